@@ -177,9 +177,12 @@ next image were reviewed the same way before their design (R11 to R13).
        gain of 9,950 at ``B_off``, where the formula gives zero. A carrier
        started without a ramp fails the same way.
      - minor
-     - The accumulator is loaded at every ``Sw``, at a restart and at the
-       first index of every ramp-down, and the formula for ``f`` is
-       normative.
+     - The formula for ``f`` is normative. The accumulator holds
+       ``g_eff << 6`` of the set in effect outside the ramps. At every ``Sw``
+       it adds the difference between the new and the old full value, which
+       cfg forms at ARM from both sets, and a restart clears it and adds the
+       full value of the committed set. A ramp-down then starts from the gain
+       in effect without a load.
      - ``tests/model/test_ramp.py`` (a gain change between a ramped start and
        a ramped stop, a start without a ramp followed by a ramped stop, the
        accumulator rule against the formula, and the stale accumulator shown

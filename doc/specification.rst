@@ -803,44 +803,64 @@ Ramp accumulator
 ~~~~~~~~~~~~~~~~
 
 The formula for ``f`` is normative. The RTL forms ``g_ramp`` without a
-multiplier or a shifter. Each slot has a 22-bit accumulator ``A`` that holds
-``(g_eff * f) << (6 - k)``, so its bits 21:6 are ``g_ramp`` exactly.
-``g_eff`` is at most 39,796 (GAIN 0xFFFF), so ``g_eff << 6`` fits 22 bits.
+multiplier or a shifter. Each slot has a 22-bit accumulator ``A`` whose bits
+21:6 go to the slot's gain multiplier in place of ``g_eff``. Outside its ramps
+``A`` holds ``g_eff << 6`` of the set in effect, or zero for a slot that is
+off, and during a ramp it holds ``(g_eff * f) << (6 - k)``, so its bits 21:6
+are ``g_ramp`` exactly. ``g_eff`` is at most 39,796 (GAIN 0xFFFF), so
+``g_eff << 6`` fits 22 bits.
 
-At ARM, cfg forms two steps for every slot with the armed ``k``. The up step
-is ``g_eff << (6 - k)`` of the armed gain. The down step is
-``g_eff << (6 - k)`` of the committed gain, because a ramp-down plays the gain
-in effect before ``Sw``. Both travel in the armed set, and the up step stays
-with the set once it is committed, for the ramps of a restart. The tx side
-loads and steps ``A`` as follows.
+The anchor clears ``A``, and otherwise ``A`` only adds an operand, modulo
+``2^22``. At ARM, cfg forms three operands for every slot from the armed slot,
+the committed slot of the same index and the armed ``k``, and they travel to tx
+with the armed set. Here ``g_new`` and ``g_old`` are the armed and committed
+``g_eff``, and a slot starts or stops by the rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operand
+     - Value
+   * - Up
+     - ``g_new << (6 - k)`` for a slot that a commit with a ramp starts,
+       otherwise ``G_new - G_old``. ``G_new`` is ``g_new << 6`` for a slot
+       that is on in the armed set and zero otherwise. ``G_old`` is
+       ``g_old << 6`` for a slot that is on in the committed set and that the
+       commit does not ramp down, and zero otherwise.
+   * - Down
+     - ``-(g_old << (6 - k))`` for a slot that a commit with a ramp stops
+   * - Restart
+     - ``g_new << (6 - k)`` with a ramp and ``g_new << 6`` without, for a slot
+       that is on, and zero for a slot that is off
+
+The restart operand stays with the set once it is committed and serves every
+restart on it. The tx side adds as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Index
-     - ``A``
-   * - ``Sw`` of a commit with a ramp, for a slot that it starts, and 83 at a
-       restart with a ramp
-     - 0
-   * - ``Sw`` of a commit, for every other slot that is on from ``Sw``, and 83
-       at a restart without a ramp
-     - ``g_eff << 6`` of the new set
-   * - ``B_on + 1`` to ``B_on + R``
-     - ``A`` plus the up step
-   * - ``B_off - R``
-     - ``g_eff << 6`` of the set in effect
+     - ``A`` adds
+   * - ``Sw`` of a commit, for every slot that it does not start with a ramp,
+       and 83 at a restart without a ramp
+     - the up operand, or the restart operand at a restart
+   * - ``B_on + 1`` to ``B_on + R``, for a slot started with a ramp
+     - the up operand, or the restart operand at a restart
    * - ``B_off - R + 1`` to ``B_off``
-     - ``A`` minus the down step
+     - the down operand
    * - any other index
-     - held
+     - nothing
 
-``A`` is loaded at every ``Sw`` because a commit can change a slot's gain or
-``R`` without starting it, and at ``B_off - R`` because a carrier started
-without a ramp, or whose gain changed after its ramp-up, would otherwise reach
-``B_off`` with a value that the down steps do not bring to zero. With GAIN
-0x8000 (``g_eff`` 19,899) ramped up at ``R = 64``, then halved without a ramp
-(``g_eff`` 9,949), 64 down steps from the stale value would leave a gain of
-9,950 at ``B_off`` where the formula gives zero.
+The up operand is a difference because ``A`` already holds ``g_eff << 6`` of
+the old set at ``Sw``. Adding ``G_new - G_old`` leaves ``g_eff << 6`` of the
+new set exactly, whatever gain changes and ramps came before, and a slot that
+the commit ramps down reaches zero at ``B_off``, which ``G_old`` then takes
+into account. A ramp-down therefore starts from the gain in effect without a
+load. With GAIN 0x8000 (``g_eff`` 19,899) ramped up at ``R = 64``, then
+halved without a ramp (``g_eff`` 9,949, up operand ``(9,949 - 19,899) << 6``),
+``A`` holds ``9,949 << 6``, and 64 down steps of 9,949 reach exactly zero at
+``B_off``. Stepping from the old value without the difference would leave a
+gain of 9,950 there, where the formula gives zero.
 
 Commit notice
 ~~~~~~~~~~~~~
@@ -850,7 +870,9 @@ the rx cycle after it takes the frame start. The notice carries ``Tc[5:0]``,
 the low six bits of the commit turn. tx takes as ``Tc`` the turn with those
 bits among the 64 turns from the turn of the index that it reads when the
 notice arrives, and sets ``B_off`` of every slot that the commit stops from
-``Tc`` and the old and new bandwidths, both of which it already holds. rx sends
+``Tc`` and the slot's down class, which it already holds. cfg forms the class
+at ARM with the operands: none, or ``B_off - 4Tc`` of 0, 44 or 66 by the table
+above. rx sends
 the notice at every commit, and tx uses it only when the set has a ramp. The
 notice schedules the ramp-down only. The configuration still switches at the
 first entry that carries the new epoch, and ``B_on`` is set there.
@@ -900,8 +922,8 @@ The handshake has the properties of every other crossing:
   without taking it, as it does for a marker request. Its output is zero, and
   the restart follows.
 
-rx commits only a set that all three domains hold, so tx knows the old and new
-bandwidth of every slot when the notice arrives. cfg already hands the armed
+rx commits only a set that all three domains hold, so tx holds the down class
+and operands of every slot when the notice arrives. cfg already hands the armed
 set to rx only once eng and tx hold it. In the next image cfg also withdraws
 rx's copy while a reset of eng or tx has cleared that domain's copy, until
 the set has been sent again. This does not change the host-timed case in which

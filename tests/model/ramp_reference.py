@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -95,51 +95,66 @@ def expected_dac(steps, i, q, turns=None):
 
 
 # ACCUMULATOR
-def accumulator_gains(slot, steps, indices, loads=True, down_from_armed=False):
-    """Bits 21:6 of the 22-bit ramp accumulator, loaded and stepped by the
-    specification's table, wrapping as a register would. loads=False loads
-    only the zero of a ramped start, as an accumulator without the loads at
-    Sw, at a restart and at B_off - R would. down_from_armed forms the down
-    step from the armed gain in place of the committed one."""
-    _, _, _, g_eff = ref.output_schedule(slot, configs(steps), indices)
-    starts, stops = ramp_bounds(slot, steps)
-    started = {on: k for on, k in starts}
-    stopping = {off - 2 ** k: (off, k) for off, k, _ in stops}
+def operands(new, old, k):
+    """Up, down and restart operands of one slot formed at ARM, by the
+    specification's table. new and old are the armed and committed settings
+    with effective enables, k the armed RAMP.LENGTH or 0."""
+    changed = new.enable and old.enable and new.bandwidth != old.bandwidth
+    starts = new.enable and (not old.enable or changed)
+    stops = old.enable and (not new.enable or changed)
+    g_new, g_old = ref.effective_gain(new.gain), ref.effective_gain(old.gain)
+    if k and starts:
+        up = g_new << (6 - k)
+    else:
+        full_new = g_new << 6 if new.enable else 0
+        full_old = g_old << 6 if old.enable and not (k and stops) else 0
+        up = full_new - full_old
+    down = -(g_old << (6 - k)) if k and stops else 0
+    restart = (g_new << (6 - k) if k else g_new << 6) if new.enable else 0
+    return up % 2 ** 22, down % 2 ** 22, restart, bool(k and starts), bool(k and new.enable)
 
-    # Steps formed at ARM with the armed k: up from the armed gain, down from the committed one
-    up_step, down_step = {}, {}
+
+def accumulator_gains(slot, steps, indices, differences=True, down_from_armed=False):
+    """Bits 21:6 of the 22-bit ramp accumulator, adding the operands of the
+    specification's tables modulo 2^22. The first step is the restart.
+    differences=False adds nothing at the Sw of a commit, as a stepped
+    accumulator without the up operand's difference would, and down_from_armed forms
+    the down operand from the armed gain in place of the committed one."""
+    mask = (1 << 22) - 1
+    adds = {}
     committed = ref.Setting()
-    for step in steps:
+    for position, step in enumerate(steps):
         new = ref.in_use(step.config)[slot]
         sw = 4 * step.turn + ref.SWITCH_DELAY
-        if step.ramp:
-            up_step[sw] = ref.effective_gain(new.gain) << (6 - step.ramp)
-            source = new if down_from_armed else committed
-            down_step[sw] = ref.effective_gain(source.gain) << (6 - step.ramp)
+        k = step.ramp
+        old = committed
+        if position == 0:
+            old = ref.Setting()
+        up, down, restart, ramp_start, restart_ramp = operands(
+            new, replace(new, enable=old.enable, bandwidth=old.bandwidth) if down_from_armed else old, k)
+        if position == 0:
+            up, ramp_start = restart, restart_ramp
+        elif not differences and not ramp_start:
+            up = 0
+        if not ramp_start:
+            adds.setdefault(sw, []).append(up)
+        else:
+            for b in range(sw + 1, sw + 2 ** k + 1):
+                adds.setdefault(b, []).append(up)
+        if down:
+            changed = new.enable and old.enable and new.bandwidth != old.bandwidth
+            offset = ref.OFFSETS[old.bandwidth]
+            if changed:
+                offset = min(offset, ref.OFFSETS[new.bandwidth])
+            off = 4 * step.turn + offset
+            for b in range(off - 2 ** k + 1, off + 1):
+                adds.setdefault(b, []).append(down)
         committed = new
-    switch_at = sorted(up_step)
-
-    def governing(b, table):
-        later = [sw for sw in switch_at if sw > b]
-        return table[later[0]] if later else None
 
     values = np.zeros(indices, np.int64)
     a = 0
-    rising = falling = None
-    switches = {4 * step.turn + ref.SWITCH_DELAY for step in steps}
     for b in range(indices):
-        if b in started:
-            a, rising = 0, (b, started[b])
-        elif b in switches and loads:
-            a = int(g_eff[b]) << 6
-        elif rising and rising[0] < b <= rising[0] + 2 ** rising[1]:
-            a += up_step[rising[0]]
-        if b in stopping:
-            falling = stopping[b]
-            if loads:
-                a = int(g_eff[b]) << 6
-        elif falling and falling[0] - 2 ** falling[1] < b <= falling[0]:
-            a -= governing(b, down_step)
-        a &= (1 << 22) - 1
+        for amount in adds.get(b, []):
+            a = (a + amount) & mask
         values[b] = a >> 6
     return values

@@ -189,8 +189,8 @@ def test_gain_change_between_a_ramped_start_and_a_ramped_stop():
     assert np.array_equal(rr.accumulator_gains(0, steps, indices)[enable], formula[enable])
     assert formula[b_off - 1] == 9949 >> 6 and formula[b_off] == 0
 
-    # Without the loads the accumulator leaves a gain of 9,950 at B_off
-    stale = rr.accumulator_gains(0, steps, indices, loads=False)
+    # Without the difference at Sw the accumulator leaves a gain of 9,950 at B_off
+    stale = rr.accumulator_gains(0, steps, indices, differences=False)
     assert stale[b_off] == 9950
     assert not np.array_equal(stale[enable], formula[enable])
 
@@ -213,7 +213,7 @@ def test_start_without_a_ramp_then_a_ramped_stop_reaches_zero():
     formula = rr.ramp_gains(0, steps, indices)
     assert formula[b_off] == 0
     assert np.array_equal(rr.accumulator_gains(0, steps, indices)[enable], formula[enable])
-    stale = rr.accumulator_gains(0, steps, indices, loads=False)
+    stale = rr.accumulator_gains(0, steps, indices, differences=False)
     assert stale[b_off] != 0
 
 

@@ -546,28 +546,29 @@ def test_ramp_length_changed_between_start_and_stop(up, down):
 
 
 def accumulator(events, indices):
-    """Bits 21:6 of a ramp accumulator. events maps an index to ("load", value),
-    ("up", step) or ("down", step), and every other index holds."""
+    """Bits 21:6 of a ramp accumulator. events maps an index to the operand that
+    it adds modulo 2^22, and every other index holds."""
     value, out = 0, np.zeros(indices, np.int64)
     for b in range(indices):
-        operation, amount = events.get(b, ("add", 0))
-        value = amount if operation == "load" else value + (-amount if operation == "down" else amount)
-        assert 0 <= value < 1 << 22
+        value = (value + events.get(b, 0)) % (1 << 22)
         out[b] = value >> 6
     return out
 
 
 def accumulator_by_the_table(on, off, g_up, g_down, k, indices, ramp_up=True, change=None):
-    """Loads and steps of one slot started at `on` and stopped at `off` with R = 2^k,
-    its gain changing to g_down at Sw = change when given."""
+    """Operands of one slot started at `on` and stopped at `off` with R = 2^k, its
+    gain changing without a ramp to g_down at Sw = change when given, by the
+    specification's tables of operands and adds."""
     length = 2 ** k
-    events = {on: ("load", 0 if ramp_up else g_up << 6)}
+    events = {}
     if ramp_up:
-        events.update({b: ("up", g_up << (6 - k)) for b in range(on + 1, on + length + 1)})
+        events.update({b: g_up << (6 - k) for b in range(on + 1, on + length + 1)})
+    else:
+        events[on] = g_up << 6
     if change is not None:
-        events[change] = ("load", g_down << 6)
-    events[off - length] = ("load", g_down << 6)
-    events.update({b: ("down", g_down << (6 - k)) for b in range(off - length + 1, off + 1)})
+        events[change] = (g_down - g_up) << 6
+    committed = g_down if change is not None else g_up
+    events.update({b: -(committed << (6 - k)) for b in range(off - length + 1, off + 1)})
     return accumulator(events, indices)
 
 
@@ -590,11 +591,10 @@ def test_stale_accumulator_is_rejected():
     """Stepped without its loads, the example of the specification leaves 9,950 at
     B_off. The model's output is compared with that stale series and must differ."""
     g_up, g_down = G_EFF[0x8000], G_EFF[0x4000]
-    events = {20: ("load", 0)}
-    events.update({b: ("up", g_up) for b in range(21, 85)})
-    events.update({b: ("down", g_down) for b in range(337, 401)})
+    events = {b: g_up for b in range(21, 85)}
+    events.update({b: -g_down for b in range(337, 401)})
     assert accumulator(events, 401)[400] == 9950
-    assert accumulator_by_the_table(20, 400, g_up, g_down, 6, 401)[400] == 0
+    assert accumulator_by_the_table(20, 400, g_up, g_down, 6, 401, change=200)[400] == 0
 
     on, change, stop = switch_index(1), switch_index(2), switch_index(3)
     off = 4 * commit_turn(3) + 44
