@@ -17,9 +17,12 @@ module cfg_arming (
     output wire [67:0]  walk_value,             // the slot as armed, gain field holds G
     output wire         commit_takes,
 
-    // TRIM, {TRIM_B, TRIM_A}
+    // TRIM, {TRIM_B, TRIM_A}, AND RAMP.LENGTH
     input  wire [9:0]   trim_shadow,
     output reg  [9:0]   trim_committed,
+    input  wire [2:0]   ramp_shadow,
+    output reg  [2:0]   ramp_committed,
+    input  wire [20:0]  frame_length,           // as held, for the ramp check at the ARM
 
     // DOMAIN STATE SEEN FROM CFG
     input  wire         rx_held,                // domain reset requested
@@ -54,6 +57,10 @@ module cfg_arming (
     output wire [543:0] tx_committed_config,
     output wire [9:0]   tx_next_trim,
     output wire [9:0]   tx_committed_trim,
+    output wire [559:0] tx_next_ramp,
+    output wire [559:0] tx_committed_ramp,
+    output wire [2:0]   tx_next_ramp_length,
+    output wire [2:0]   tx_committed_ramp_length,
     input  wire         tx_applied              // one-cycle pulse in tx_clk
 );
 
@@ -107,6 +114,11 @@ module cfg_arming (
             BW_20MHZ: tuning_limit = TUNING_LIMIT_20MHZ;
             default:  tuning_limit = 33'd0;
         endcase
+
+    // A ramp needs frames of 1,024 words, so that no commit falls inside the
+    // ramps of another
+    wire ramp_reserved = ramp_shadow == 3'd1 || ramp_shadow == 3'd2 || ramp_shadow == 3'd7;
+    wire ramp_refused  = ramp_reserved || (ramp_shadow != 3'd0 && frame_length < 21'd1024);
 
     wire slot_bad = enable_effective && (
                         slot_bandwidth == 2'd3 ||
@@ -164,6 +176,11 @@ module cfg_arming (
     wire rx_release   = arm_pending && !committed_flag && !rx_valid && !arm_ready &&
                         eng_valid && tx_valid && eng_delivered && tx_delivered;
     wire commit_now   = commit_request_synced && !rx_commit_acknowledge && !commit_busy;
+
+    // An eng or tx reset clears that domain's copy of the armed set, so rx
+    // gives up its copy until rx_release sends it again, once both hold the
+    // set. rx then never commits a set that tx does not know.
+    wire rx_withdraw  = rx_valid && (eng_held || tx_held);
     assign commit_takes = commit_now && arm_pending && !committed_flag;
     wire mute_ended   = tx_muted_previous && !tx_muted;
     wire pending_done = arm_pending && committed_flag && commit_age == COMMIT_SETTLE &&
@@ -205,7 +222,7 @@ module cfg_arming (
                 else begin
                     walking    <= 1'b1;
                     walk_slot  <= 3'd0;
-                    walk_bad   <= 1'b0;
+                    walk_bad   <= ramp_refused;
                     armed_bank <= !committed_bank;
                 end
             end
@@ -238,6 +255,11 @@ module cfg_arming (
 
             if (arm_pending && rx_valid && rx_delivered)
                 arm_ready <= 1'b1;
+
+            if (rx_withdraw) begin
+                rx_valid  <= 1'b0;
+                arm_ready <= 1'b0;
+            end
 
             // COMMIT ACCEPTED BY RX
             if (commit_now)
@@ -283,26 +305,80 @@ module cfg_arming (
             end
         end
 
-    // ARMED AND COMMITTED TRIM
-    // The trim is copied at the start of the walk and committed with the
-    // slots. Only tx uses it, so it travels in the flag bits of tx's word.
+    // ARMED AND COMMITTED TRIM AND RAMP LENGTH
+    // Both are copied at the start of the walk and committed with the slots.
+    // Only tx uses them, so they travel in the flag bits of tx's word.
     reg [9:0] trim_armed;
+    reg [2:0] ramp_armed;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             trim_armed     <= 10'd0;
             trim_committed <= 10'd0;
+            ramp_armed     <= 3'd0;
+            ramp_committed <= 3'd0;
         end else begin
-            if (arm_request && !walking && !deciding && !arm_pending)
+            if (arm_request && !walking && !deciding && !arm_pending) begin
                 trim_armed <= trim_shadow;
-            if (commit_takes)
+                ramp_armed <= ramp_shadow;
+            end
+            if (commit_takes) begin
                 trim_committed <= trim_armed;
+                ramp_committed <= ramp_armed;
+            end
         end
 
     // ARMED SLOT WRITES
     assign walk_value = {slot_gain, slot_shadow[CFG_GAIN-1:CFG_BANDWIDTH], enable_effective};
 
     wire [SLOT_CONFIG_BITS-1:0] walk_part = {gain_effective, walk_value[CFG_GAIN-1:0]};
+
+    // RAMP WORDS
+    // The word of each slot compares the slot as armed with the committed
+    // slot of the same index, which the walk reads from the committed bank
+    // in the same cycle. Steps are g_eff << (6 - k), or g_eff << 6 without a
+    // ramp, so tx needs no shifter.
+    reg [RAMP_WORD_BITS-1:0] ramps [0:15];
+
+    function [21:0] step_of(input [15:0] gain, input [2:0] length);
+        case (length)
+            3'd3:    step_of = {3'd0, gain, 3'd0};
+            3'd4:    step_of = {4'd0, gain, 2'd0};
+            3'd5:    step_of = {5'd0, gain, 1'd0};
+            3'd6:    step_of = {6'd0, gain};
+            default: step_of = {gain, 6'd0};
+        endcase
+    endfunction
+
+    wire [SLOT_CONFIG_BITS-1:0] committed_slot = sets[{committed_bank, walk_slot}];
+
+    wire        old_on        = committed_slot[CFG_ENABLE];
+    wire [1:0]  old_bandwidth = committed_slot[CFG_BANDWIDTH +: 2];
+    wire [15:0] old_gain      = committed_slot[CFG_GAIN +: 16];
+    wire        new_on        = enable_effective;
+    wire        ramp_on       = ramp_armed != 3'd0;
+    wire        bandwidth_changed  = old_bandwidth != slot_bandwidth;
+    wire        ramp_start    = ramp_on && new_on && (!old_on || bandwidth_changed);
+    wire        ramp_stop     = ramp_on && old_on && (!new_on || bandwidth_changed);
+
+    wire [21:0] new_step   = step_of(gain_effective, ramp_armed);
+    wire [21:0] old_step   = step_of(old_gain, ramp_armed);
+    wire [15:0] level_new  = new_on ? gain_effective : 16'd0;
+    wire [15:0] level_old  = old_on && !ramp_stop ? old_gain : 16'd0;
+    wire [15:0] level_step = level_new - level_old;
+
+    // Offsets grow with the bandwidth code, so the smaller code gives the
+    // smaller of o_old and o_new
+    wire [1:0]  off_bandwidth = new_on && slot_bandwidth < old_bandwidth ? slot_bandwidth
+                                                                         : old_bandwidth;
+
+    wire [21:0] up_operand      = ramp_start ? new_step : {level_step, 6'd0};
+    wire [21:0] down_operand    = ramp_stop ? 22'd0 - old_step : 22'd0;
+    wire [21:0] restart_operand = new_on ? new_step : 22'd0;
+    wire [1:0]  down_class      = ramp_stop ? off_bandwidth + 2'd1 : 2'd0;
+
+    wire [RAMP_WORD_BITS-1:0] ramp_word = {down_class, ramp_on && new_on, ramp_start,
+                                           restart_operand, down_operand, up_operand};
 
     // The banks start as the reset sets, bank 0 committed with unity gains
     // and bank 1 armed with zeros, written in the first 16 cycles.
@@ -320,10 +396,13 @@ module cfg_arming (
         end
 
     always @(posedge clk)
-        if (initializing)
-            sets[init_count] <= init_count[3] ? {SLOT_CONFIG_BITS{1'b0}} : {16'd19899, 52'd0};
-        else if (walking)
-            sets[{armed_bank, walk_slot}] <= walk_part;
+        if (initializing) begin
+            sets[init_count]  <= init_count[3] ? {SLOT_CONFIG_BITS{1'b0}} : {16'd19899, 52'd0};
+            ramps[init_count] <= {RAMP_WORD_BITS{1'b0}};
+        end else if (walking) begin
+            sets[{armed_bank, walk_slot}]  <= walk_part;
+            ramps[{armed_bank, walk_slot}] <= ramp_word;
+        end
 
     // TRANSFERS
     // Each transfer keeps its own held copy of both sets and follows the
@@ -332,7 +411,7 @@ module cfg_arming (
     // flight.
     wire walk_start   = arm_request && !walking && !deciding && !arm_pending;
     wire sets_change  = walking || commit_takes || initializing;
-    wire hold_off     = sets_change || arm_accept || pending_done || rx_release;
+    wire hold_off     = sets_change || arm_accept || pending_done || rx_release || rx_withdraw;
 
     wire [2:0] reload_wanted;
     wire [2:0] reload_committed;
@@ -362,6 +441,7 @@ module cfg_arming (
 
     wire       reload_bank = (|(reload_owner & reload_committed)) ? committed_bank : armed_bank;
     wire [SLOT_CONFIG_BITS-1:0] reload_part = sets[{reload_bank, reload_step}];
+    wire [RAMP_WORD_BITS-1:0]   reload_ramp = ramps[{reload_bank, reload_step}];
     wire       reload_last = reload_step == 3'd7;
 
     wire [1089:0] rx_word;
@@ -371,7 +451,7 @@ module cfg_arming (
     wire          unused_applied_ready;
     wire          unused_applied_data;
     wire [1088:0] eng_word;
-    wire [1108:0] tx_word;
+    wire [2234:0] tx_word;
 
     // The rx word also carries the eng restart toggle, so a release of eng
     // refreshes it and no send starts in the cycle the toggle changes
@@ -427,27 +507,31 @@ module cfg_arming (
         .destination_data  (eng_word)
     );
 
-    // The trims change only at a walk or a commit, which hold the send off
+    // Only tx takes the ramp words, beside each slot of both halves. The
+    // trims and ramp lengths change only at a walk or a commit, which hold
+    // the send off.
     cfg_set_transfer #(
-        .FLAG_BITS (21)
+        .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
+        .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
+        .FLAG_BITS       (27)
     ) tx_transfer (
         .source_clk        (clk),
         .source_reset      (reset),
         .refresh           (tx_held),
         .hold_off          (hold_off),
         .sets_change       (sets_change),
-        .flag              ({trim_committed, trim_armed, tx_valid}),
+        .flag              ({ramp_committed, ramp_armed, trim_committed, trim_armed, tx_valid}),
         .walk_start        (walk_start),
         .walking           (walking),
         .walk_last         (walk_slot == 3'd7),
-        .walk_part         (walk_part),
+        .walk_part         ({ramp_word, walk_part}),
         .commit            (commit_takes),
         .reload_wanted     (reload_wanted[2]),
         .reload_committed  (reload_committed[2]),
         .reload_start      (reload_start[2]),
         .reload_active     (reload_owner[2]),
         .reload_last       (reload_last),
-        .reload_part       (reload_part),
+        .reload_part       ({reload_ramp, reload_part}),
         .delivered         (tx_delivered),
         .destination_clk   (tx_clk),
         .destination_reset (tx_board_reset),
@@ -462,11 +546,25 @@ module cfg_arming (
     assign eng_next_config      = eng_word[543:0];
     assign eng_committed_config = eng_word[1087:544];
     assign eng_next_valid       = eng_word[1088];
-    assign tx_next_config       = tx_word[543:0];
-    assign tx_committed_config  = tx_word[1087:544];
-    assign tx_next_valid        = tx_word[1088];
-    assign tx_next_trim         = tx_word[1098:1089];
-    assign tx_committed_trim    = tx_word[1108:1099];
+    // tx word {flag, committed half, armed half}, each half slot by slot
+    localparam TX_PART = SLOT_CONFIG_BITS + RAMP_WORD_BITS;
+    localparam TX_HALF = 8 * TX_PART;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : tx_slot
+            assign tx_next_config[68*g +: 68]      = tx_word[TX_PART*g +: 68];
+            assign tx_next_ramp[70*g +: 70]        = tx_word[TX_PART*g + 68 +: 70];
+            assign tx_committed_config[68*g +: 68] = tx_word[TX_HALF + TX_PART*g +: 68];
+            assign tx_committed_ramp[70*g +: 70]   = tx_word[TX_HALF + TX_PART*g + 68 +: 70];
+        end
+    endgenerate
+
+    assign tx_next_valid            = tx_word[2*TX_HALF];
+    assign tx_next_trim             = tx_word[2*TX_HALF + 1 +: 10];
+    assign tx_committed_trim        = tx_word[2*TX_HALF + 11 +: 10];
+    assign tx_next_ramp_length      = tx_word[2*TX_HALF + 21 +: 3];
+    assign tx_committed_ramp_length = tx_word[2*TX_HALF + 24 +: 3];
 
     assign rx_commit_handover = commit_busy;
 

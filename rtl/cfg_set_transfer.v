@@ -1,6 +1,7 @@
 // Keeps the armed and committed sets for one domain, following the walk, and sends them.
 module cfg_set_transfer #(
-    parameter [543:0] COMMITTED_RESET = {8{16'd19899, 52'd0}},
+    parameter         PART_BITS       = 68,     // one slot of a set
+    parameter [8*PART_BITS-1:0] COMMITTED_RESET = {8{16'd19899, 52'd0}},
     parameter         FLAG_BITS       = 1
 ) (
     // CFG SIDE
@@ -14,7 +15,7 @@ module cfg_set_transfer #(
     input  wire           walk_start,       // the walk of an accepted ARM starts next cycle
     input  wire           walking,          // walk_part holds the armed slot of this cycle
     input  wire           walk_last,
-    input  wire [67:0]    walk_part,
+    input  wire [PART_BITS-1:0] walk_part,
     input  wire           commit,           // the armed set becomes the committed set
 
     output wire           reload_wanted,
@@ -22,7 +23,7 @@ module cfg_set_transfer #(
     input  wire           reload_start,     // the read port is ours from the next cycle
     input  wire           reload_active,    // reload_part holds the next slot
     input  wire           reload_last,
-    input  wire [67:0]    reload_part,
+    input  wire [PART_BITS-1:0] reload_part,
 
     output wire           delivered,        // the destination holds the word last refreshed
 
@@ -30,8 +31,10 @@ module cfg_set_transfer #(
     input  wire           destination_clk,
     input  wire           destination_reset,
     output wire           destination_valid,
-    output wire [1087+FLAG_BITS:0] destination_data  // {flag, committed set, armed set}
+    output wire [16*PART_BITS+FLAG_BITS-1:0] destination_data  // {flag, committed set, armed set}
 );
+
+    localparam HALF = 8 * PART_BITS;
 
     // HELD WORD
     // Each half stays equal to its bank of the set RAM. An idle transfer
@@ -40,7 +43,7 @@ module cfg_set_transfer #(
     // reloaded from the RAM one slot a cycle once the transfer is idle. Both
     // halves are plain shift registers, so a bit costs no logic. The flag is
     // taken at the send, in a cycle in which nothing changes.
-    reg  [1087+FLAG_BITS:0] held;
+    reg  [2*HALF+FLAG_BITS-1:0] held;
     reg           dirty;
     reg           in_flight;
     reg           following;            // this transfer shifts in the walk
@@ -57,11 +60,11 @@ module cfg_set_transfer #(
     wire        reload_shift    = reload_active && !sets_change;
     wire        armed_shift     = (walking && following) || (reload_shift && !reload_half);
     wire        committed_shift = reload_shift && reload_half;
-    wire [67:0] armed_part      = walking ? walk_part : reload_part;
+    wire [PART_BITS-1:0] armed_part = walking ? walk_part : reload_part;
 
     always @(posedge source_clk or posedge source_reset)
         if (source_reset) begin
-            held              <= {{FLAG_BITS{1'b0}}, COMMITTED_RESET, 544'd0};
+            held              <= {{FLAG_BITS{1'b0}}, COMMITTED_RESET, {HALF{1'b0}}};
             dirty             <= 1'b1;
             in_flight         <= 1'b0;
             following         <= 1'b0;
@@ -77,16 +80,16 @@ module cfg_set_transfer #(
                 dirty <= 1'b0;
 
             if (send) begin
-                held[1088 +: FLAG_BITS] <= flag;
+                held[2*HALF +: FLAG_BITS] <= flag;
                 in_flight  <= 1'b1;
             end else if (source_ready)
                 in_flight <= 1'b0;
 
             // HALVES
             if (armed_shift)
-                held[543:0] <= {armed_part, held[543:68]};
+                held[HALF-1:0] <= {armed_part, held[HALF-1:PART_BITS]};
             if (committed_shift)
-                held[1087:544] <= {reload_part, held[1087:612]};
+                held[2*HALF-1:HALF] <= {reload_part, held[2*HALF-1:HALF+PART_BITS]};
 
             // WALK
             if (walk_start) begin
@@ -127,7 +130,7 @@ module cfg_set_transfer #(
     // follows the walk or starts a reload, and no send starts in a cycle of
     // walk_start or hold_off.
     cdc_handshake #(
-        .WIDTH       (1088 + FLAG_BITS),
+        .WIDTH       (2 * HALF + FLAG_BITS),
         .HOLD        (0),
         .LOAD_COPIES (16)
     ) handshake (

@@ -69,6 +69,10 @@ module cfg_top #(
     output wire [543:0] tx_committed_config,
     output wire [9:0]   tx_next_trim,           // {TRIM_B, TRIM_A}
     output wire [9:0]   tx_committed_trim,
+    output wire [559:0] tx_next_ramp,           // eight ramp words, slot g at 70g
+    output wire [559:0] tx_committed_ramp,
+    output wire [2:0]   tx_next_ramp_length,    // RAMP.LENGTH codes
+    output wire [2:0]   tx_committed_ramp_length,
     input  wire         tx_applied,
     input  wire [31:0]  tx_mutes,               // Gray-coded counters
     input  wire [31:0]  tx_missing_samples,
@@ -289,6 +293,8 @@ module cfg_top #(
     wire [63:0]  clock_counts;
     wire [9:0]   trim_shadow;
     wire [9:0]   trim_committed;
+    wire [2:0]   ramp_shadow;
+    wire [2:0]   ramp_committed;
 
     register_file registers (
         .clk                  (cfg_clk),
@@ -329,7 +335,9 @@ module cfg_top #(
         .clock_counts         (clock_counts),
         .latency              (latency),
         .trim_shadow          (trim_shadow),
-        .trim_committed       (trim_committed)
+        .trim_committed       (trim_committed),
+        .ramp_shadow          (ramp_shadow),
+        .ramp_committed       (ramp_committed)
     );
 
     assign dac_a_txenable = tx_enable[0];
@@ -449,6 +457,9 @@ module cfg_top #(
         .commit_takes          (commit_takes),
         .trim_shadow           (trim_shadow),
         .trim_committed        (trim_committed),
+        .ramp_shadow           (ramp_shadow),
+        .ramp_committed        (ramp_committed),
+        .frame_length          (frame_length),
         .rx_held               (rx_held),
         .eng_held              (eng_held),
         .tx_held               (tx_held),
@@ -475,6 +486,10 @@ module cfg_top #(
         .tx_committed_config   (tx_committed_config),
         .tx_next_trim          (tx_next_trim),
         .tx_committed_trim     (tx_committed_trim),
+        .tx_next_ramp          (tx_next_ramp),
+        .tx_committed_ramp     (tx_committed_ramp),
+        .tx_next_ramp_length   (tx_next_ramp_length),
+        .tx_committed_ramp_length (tx_committed_ramp_length),
         .tx_applied            (tx_applied)
     );
 

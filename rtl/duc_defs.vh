@@ -10,6 +10,16 @@ localparam CFG_PHASE        = 36;   // 16 bits
 localparam CFG_GAIN         = 52;   // 16 bits, g_eff with the CORDIC gain folded in
 localparam CONFIG_BUS_BITS  = 8 * SLOT_CONFIG_BITS;
 
+// RAMP WORD OF A SLOT, FORMED BY CFG AT ARM
+localparam RAMP_WORD_BITS    = 70;
+localparam RAMP_UP           = 0;   // 22 bits, added at Sw and through a ramp-up
+localparam RAMP_DOWN         = 22;  // 22 bits, added through a ramp-down
+localparam RAMP_RESTART      = 44;  // 22 bits, the up step at a restart
+localparam RAMP_START        = 66;  // the commit starts the slot with a ramp
+localparam RAMP_RESTART_RAMP = 67;  // a restart ramps the slot up
+localparam RAMP_DOWN_CLASS   = 68;  // 2 bits, 0 none, 1 to 3 B_off at offset 0, 44, 66
+localparam RAMP_BUS_BITS     = 8 * RAMP_WORD_BITS;
+
 localparam BW_5MHZ  = 2'd0;
 localparam BW_10MHZ = 2'd1;
 localparam BW_20MHZ = 2'd2;

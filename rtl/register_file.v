@@ -48,9 +48,11 @@ module register_file (
     input  wire [63:0]  clock_counts,           // rx, tx, eng, ref, 16 bits each
     input  wire [31:0]  latency,
 
-    // TRIM
+    // TRIM AND RAMP
     output reg  [9:0]   trim_shadow,            // {TRIM_B, TRIM_A}
-    input  wire [9:0]   trim_committed
+    input  wire [9:0]   trim_committed,
+    output reg  [2:0]   ramp_shadow,            // RAMP.LENGTH
+    input  wire [2:0]   ramp_committed
 );
 
     // The shared definitions carry constants of every unit.
@@ -69,7 +71,9 @@ module register_file (
     localparam [14:0] ADDRESS_FRAME_LENGTH    = 15'h006;
     localparam [14:0] ADDRESS_SOFT_RESET      = 15'h007;
     localparam [14:0] ADDRESS_LATENCY         = 15'h00E;
+    localparam [14:0] ADDRESS_RAMP            = 15'h050;
     localparam [14:0] ADDRESS_TRIM            = 15'h051;
+    localparam [14:0] ADDRESS_RAMP_COMMITTED  = 15'h058;
     localparam [14:0] ADDRESS_TRIM_COMMITTED  = 15'h059;
     localparam [14:0] ADDRESS_PLAYBACK_A      = 15'h030;
     localparam [14:0] ADDRESS_PLAYBACK_B      = 15'h031;
@@ -148,6 +152,7 @@ module register_file (
             ram_write         <= 1'b0;
             ram_write_data    <= 32'd0;
             trim_shadow       <= 10'd0;
+            ramp_shadow       <= 3'd0;
         end else begin
             arm_request      <= 1'b0;
             lane_delay_write <= 1'b0;
@@ -189,6 +194,7 @@ module register_file (
                     ADDRESS_PLAYBACK_B:   playback_length_b <= playback_length_written;
                     ADDRESS_CAPTURE:      capture_start <= bus_write_data[1:0];
                     ADDRESS_TRIM:         trim_shadow <= {bus_write_data[12:8], bus_write_data[4:0]};
+                    ADDRESS_RAMP:         ramp_shadow <= bus_write_data[2:0];
                     ADDRESS_RAM_SELECT:   ram_select  <= bus_write_data[1:0];
                     ADDRESS_RAM_ADDRESS:  ram_pointer <= bus_write_data[12:0];
                     ADDRESS_RAM_DATA: begin
@@ -273,6 +279,9 @@ module register_file (
                     ADDRESS_TRIM_COMMITTED:
                                           bus_read_data <= {19'd0, trim_committed[9:5], 3'd0,
                                                             trim_committed[4:0]};
+                    ADDRESS_RAMP:         bus_read_data <= {29'd0, ramp_shadow};
+                    ADDRESS_RAMP_COMMITTED:
+                                          bus_read_data <= {29'd0, ramp_committed};
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

@@ -78,6 +78,10 @@ module tb_cfg_top #(
     wire [543:0] tx_committed_config;
     wire [9:0]   tx_next_trim;
     wire [9:0]   tx_committed_trim;
+    wire [559:0] tx_next_ramp;
+    wire [559:0] tx_committed_ramp;
+    wire [2:0]   tx_next_ramp_length;
+    wire [2:0]   tx_committed_ramp_length;
     wire         cfg_reset;
     wire         rx_board_reset;
     wire [1:0]   playback_enable;
@@ -162,6 +166,10 @@ module tb_cfg_top #(
         .tx_committed_config   (tx_committed_config),
         .tx_next_trim          (tx_next_trim),
         .tx_committed_trim     (tx_committed_trim),
+        .tx_next_ramp          (tx_next_ramp),
+        .tx_committed_ramp     (tx_committed_ramp),
+        .tx_next_ramp_length   (tx_next_ramp_length),
+        .tx_committed_ramp_length (tx_committed_ramp_length),
         .tx_applied            (tx_applied),
         .tx_mutes              (gray(tx_mute_count)),
         .tx_missing_samples    (gray(tx_missing_count)),
@@ -433,6 +441,138 @@ module tb_cfg_top #(
         end
     endtask
 
+    // RAMP WORDS
+    // The expected word of a slot is worked out from the formulas of the ramp
+    // interface, with the slot registers as written and the committed set as
+    // read back over SPI before the first case and then as last committed.
+    // Offsets are taken in buffer indices.
+    reg [3:0]  ramp_control [0:7];          // SLOT_CONTROL as written
+    reg [15:0] ramp_gain [0:7];             // GAIN as written
+    reg        old_enable [0:7];
+    reg [1:0]  old_bandwidth [0:7];
+    reg [15:0] old_gain_effective [0:7];
+    reg [69:0] expected_ramp [0:7];
+    integer    ramp_words_checked = 0;
+    integer    ramp_starts_seen = 0;
+    integer    ramp_stops_seen [1:3];
+    integer    ramp_level_falls = 0;        // up_op below zero, no ramp-up
+    integer    ramp_steps_without_ramp = 0;  // a start or stop of a commit without a ramp
+
+    function integer offset_of(input [1:0] bandwidth);
+        offset_of = bandwidth == 2'd0 ? 0 : bandwidth == 2'd1 ? 44 : 66;
+    endfunction
+
+    function [69:0] ramp_word_of(input old_on, input [1:0] old_bw, input [15:0] g_old,
+                                 input new_on, input [1:0] new_bw, input [15:0] g_new,
+                                 input [2:0] length);
+        integer    k;
+        integer    step;
+        integer    level_new;
+        integer    level_old;
+        integer    off_offset;
+        reg        ramp;
+        reg        starts;
+        reg        stops;
+        reg [21:0] up_op;
+        reg [21:0] down_op;
+        reg [21:0] restart_op;
+        reg [1:0]  down_class;
+        begin
+            k      = length;
+            ramp   = k != 0;
+            step   = ramp ? 1 << (6 - k) : 64;
+            starts = new_on && (!old_on || old_bw != new_bw);
+            stops  = old_on && (!new_on || old_bw != new_bw);
+
+            level_new = new_on ? g_new * 64 : 0;
+            level_old = old_on && !(ramp && stops) ? g_old * 64 : 0;
+            up_op      = ramp && starts ? g_new * step : level_new - level_old;
+            down_op    = ramp && stops ? 0 - g_old * step : 0;
+            restart_op = new_on ? g_new * step : 0;
+
+            off_offset = offset_of(old_bw);
+            if (new_on && old_bw != new_bw && offset_of(new_bw) < off_offset)
+                off_offset = offset_of(new_bw);
+            down_class = !(ramp && stops) ? 2'd0 : off_offset == 0 ? 2'd1 : off_offset == 44 ? 2'd2 : 2'd3;
+
+            ramp_word_of = {down_class, ramp && new_on, ramp && starts, restart_op, down_op, up_op};
+        end
+    endfunction
+
+    task ramp_slot(input integer slot, input [3:0] control, input [15:0] gain);
+        begin
+            write_slot(slot, control, 32'd0, 16'd0, gain);
+            ramp_control[slot] = control;
+            ramp_gain[slot]    = gain;
+        end
+    endtask
+
+    // Arms the slots as written with RAMP.LENGTH, checks every ramp word in
+    // tx's armed half, commits and checks the committed half.
+    task read_committed_slots;
+        integer slot;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            spi_read_burst(15'h108 + 16 * slot, 4);
+            old_enable[slot]         = words[0][0];
+            old_bandwidth[slot]      = words[0][2:1];
+            old_gain_effective[slot] = gain_effective(words[3][15:0]);
+        end
+    endtask
+
+    task ramp_case(input [2:0] length);
+        integer    slot;
+        reg        new_on [0:7];
+        reg        odd_taken;
+        reg        ramp_accepted;
+        reg [69:0] word;
+        begin
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                odd_taken = slot % 2 == 1 && ramp_control[slot - 1][0] && ramp_control[slot - 1][2:1] == 2'd2;
+                new_on[slot] = ramp_control[slot][0] && !odd_taken;
+                expected_ramp[slot] = ramp_word_of(old_enable[slot], old_bandwidth[slot],
+                                                   old_gain_effective[slot], new_on[slot],
+                                                   ramp_control[slot][2:1],
+                                                   gain_effective(ramp_gain[slot]), length);
+            end
+            spi_write(15'h050, {29'd0, length});
+            arm(ramp_accepted);
+            check(ramp_accepted, "ARM of a ramp case accepted");
+            wait (rx_next_valid);
+            check(tx_next_ramp_length === length, "armed RAMP.LENGTH in tx");
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                word = tx_next_ramp[70*slot +: 70];
+                ramp_words_checked = ramp_words_checked + 1;
+                if (word !== expected_ramp[slot]) begin
+                    errors = errors + 1;
+                    $display("FAIL %0t: RAMP.LENGTH %0d slot %0d armed ramp word %h, expected %h",
+                             $time, length, slot, word, expected_ramp[slot]);
+                end
+                if (expected_ramp[slot][66])
+                    ramp_starts_seen = ramp_starts_seen + 1;
+                if (expected_ramp[slot][69:68] != 2'd0)
+                    ramp_stops_seen[expected_ramp[slot][69:68]] = ramp_stops_seen[expected_ramp[slot][69:68]] + 1;
+                if (!expected_ramp[slot][66] && expected_ramp[slot][21])
+                    ramp_level_falls = ramp_level_falls + 1;
+                if (length == 3'd0 && expected_ramp[slot][21:0] != 22'd0)
+                    ramp_steps_without_ramp = ramp_steps_without_ramp + 1;
+            end
+            commit_and_apply;
+            check(tx_committed_ramp_length === length, "committed RAMP.LENGTH in tx");
+            for (slot = 0; slot < 8; slot = slot + 1)
+                if (tx_committed_ramp[70*slot +: 70] !== expected_ramp[slot]) begin
+                    errors = errors + 1;
+                    $display("FAIL %0t: RAMP.LENGTH %0d slot %0d committed ramp word %h, expected %h",
+                             $time, length, slot, tx_committed_ramp[70*slot +: 70], expected_ramp[slot]);
+                end
+            expect_read(15'h058, {29'd0, length}, "committed RAMP readback");
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                old_enable[slot]         = new_on[slot];
+                old_bandwidth[slot]      = ramp_control[slot][2:1];
+                old_gain_effective[slot] = gain_effective(ramp_gain[slot]);
+            end
+        end
+    endtask
+
     // PHASES
     reg [31:0] value;
     reg [31:0] value2;
@@ -455,6 +595,19 @@ module tb_cfg_top #(
     integer      edges_before [0:2];
 
     integer      tx_edge_changes = 0;
+    integer      withdraw_domain = -1;
+    time         reset_start_time;
+    time         withdraw_time;
+    time         release_time;
+    time         arrival_time;
+
+    // Arrivals of the set at the domain whose reset withdraws rx's copy
+    always @(posedge dut.arming.tx_transfer.destination_valid)
+        if (withdraw_domain == 0)
+            arrival_time = $time;
+    always @(posedge dut.arming.eng_transfer.destination_valid)
+        if (withdraw_domain == 1)
+            arrival_time = $time;
 
     always @(tx_io_reset or tx_stop_request) tx_edge_changes = tx_edge_changes + 1;
     always @(posedge rx_reset)  rx_reset_edges  = rx_reset_edges + 1;
@@ -921,8 +1074,10 @@ module tb_cfg_top #(
         spi_write(15'h059, 32'h0);
         expect_read(15'h059, 32'h00001F1F, "committed TRIM ignores writes");
         expect_read(15'h051, 32'h00000102, "shadow TRIM keeps the write after the refused ARM");
-        expect_read(15'h050, 32'h0, "RAMP unmapped");
-        expect_read(15'h058, 32'h0, "committed RAMP unmapped");
+        expect_read(15'h050, 32'h0, "RAMP reset value");
+        expect_read(15'h058, 32'h0, "committed RAMP reset value");
+        check(tx_next_ramp_length === 3'd0 && tx_committed_ramp_length === 3'd0,
+              "no ramp length in tx's sets after reset");
         spi_read_burst(15'h128, 4);
         check(words[0] === 32'hD && words[1] === LIMIT_20MHZ[31:0] && words[2] === 32'h1 && words[3] === 32'h4000,
               "committed slot 2 readback");
@@ -1202,6 +1357,167 @@ module tb_cfg_top #(
                  arrived_first, arrived_later);
         check(arrived_first > 0 && arrived_later > 0, "armed sets reach eng and tx on both sides of their release");
 
+        // ARMED SET WITHDRAWN FROM RX BY AN ENG OR A TX RESET
+        // rx gives up its copy while the reset has cleared that of eng or tx,
+        // and gets it back only after the set has reached that domain again.
+        // A commit flag in between finds nothing armed.
+        for (i = 0; i < 2; i = i + 1) begin
+            write_slot(1, 4'b0011, 32'd900 + i, 16'd0, 16'h8000);
+            arm(accepted);
+            check(accepted, "ARM before the withdrawal");
+            wait (rx_next_valid);
+            wait_cfg(20);
+            read_status(value);
+            check(value[5] && value[6], "ready before the withdrawal");
+            withdraw_domain = i;
+            withdraw_time   = 0;
+            release_time    = 0;
+            arrival_time    = 0;
+            spi_read(15'h00C, commits_before);
+            clear_events;
+            fork
+                begin
+                    @(negedge cfg_clk);
+                    if (i == 0)
+                        force dut.soft_reset = 3'b100;
+                    else
+                        force dut.soft_reset = 3'b010;
+                    @(negedge cfg_clk);
+                    release dut.soft_reset;
+                end
+                begin
+                    wait (i == 0 ? tx_reset : eng_reset);
+                    reset_start_time = $time;
+                    wait (!rx_next_valid);
+                    withdraw_time = $time;
+                    check(dut.arm_pending && !dut.arm_ready, "pending and not ready while rx's copy is withdrawn");
+                    rx_commit;
+                end
+                begin
+                    wait (i == 0 ? tx_reset : eng_reset);
+                    wait (i == 0 ? !tx_reset : !eng_reset);
+                    release_time = $time;
+                    check(!rx_next_valid, "rx holds no armed set when eng or tx leaves reset");
+                end
+            join
+            $display("Withdrawal by a%0s reset: rx set cleared %0d ns after the reset asserts",
+                     i == 0 ? " tx" : "n eng", (withdraw_time - reset_start_time) / 1000);
+            wait_cfg(10);
+            spi_read(15'h004, value);
+            check(value[8] === 1'b1 && value[2] === 1'b0 && !rx_commit_request,
+                  "a commit flag with rx's copy withdrawn commits nothing");
+            wait (rx_next_valid);
+            rx_valid_time = $time;
+            check(arrival_time > release_time && arrival_time < rx_valid_time,
+                  "rx gets the set back after it has reached eng or tx again");
+            wait_cfg(20);
+            read_status(value);
+            check(value[5] && value[6], "ready again after the withdrawal");
+            expect_read(15'h00C, commits_before, "no commit counted while withdrawn");
+            commit_and_apply;
+        end
+
+        // RAMP REGISTER AND REFUSALS
+        spi_write(15'h050, 32'hFFFF_FFFF);
+        expect_read(15'h050, 32'h7, "RAMP keeps bits 2:0");
+        spi_write(15'h058, 32'h5);
+        expect_read(15'h058, 32'h0, "committed RAMP ignores writes");
+        clear_slots;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            ramp_control[slot] = 4'd0;
+            ramp_gain[slot]    = 16'h8000;
+        end
+        spi_write(15'h006, 32'd4096);
+        for (i = 0; i < 3; i = i + 1) begin
+            spi_write(15'h050, i == 0 ? 32'd1 : i == 1 ? 32'd2 : 32'd7);
+            arm(accepted);
+            check(!accepted, "reserved RAMP.LENGTH refused");
+        end
+        spi_write(15'h006, 32'd1008);
+        expect_read(15'h006, 32'd1008, "FRAME_LENGTH one step below 1,024");
+        for (i = 3; i <= 6; i = i + 1) begin
+            spi_write(15'h050, i);
+            arm(accepted);
+            check(!accepted, "ramp with FRAME_LENGTH below 1,024 refused");
+        end
+        wait_cfg(40);
+        check(!rx_next_valid && !eng_next_valid && !tx_next_valid, "refused ramp sets are not distributed");
+        spi_write(15'h006, 32'd256);
+
+        // RAMP WORDS
+        // Each case arms every slot. Starts and stops at every bandwidth and
+        // every R, bandwidth changes both ways, a 20 MHz carrier taking and
+        // leaving slot 2j+1, gain changes with and without a ramp, and no ramp.
+        for (i = 1; i <= 3; i = i + 1)
+            ramp_stops_seen[i] = 0;
+        read_committed_slots;
+        ramp_case(3'd0);                    // FRAME_LENGTH 256 without a ramp
+        spi_write(15'h006, 32'd1024);
+
+        ramp_slot(0, 4'b0001, 16'h8000);    // starts at 5, 10 and 20 MHz
+        ramp_slot(1, 4'b0011, 16'h4000);
+        ramp_slot(2, 4'b0101, 16'h1234);
+        ramp_slot(3, 4'b0001, 16'h2222);    // under the 20 MHz pair
+        ramp_slot(4, 4'b1011, 16'hFFFF);
+        ramp_slot(5, 4'b0001, 16'h0001);
+        ramp_slot(7, 4'b0001, 16'h7FFF);
+        ramp_case(3'd6);
+
+        ramp_slot(0, 4'b0011, 16'h9000);    // 5 to 10 MHz
+        ramp_slot(1, 4'b0001, 16'h4000);    // 10 to 5 MHz
+        ramp_slot(2, 4'b0011, 16'h1234);    // 20 to 10 MHz, slot 3 starts
+        ramp_slot(4, 4'b0101, 16'hFFFF);    // 10 to 20 MHz, slot 5 stops
+        ramp_slot(7, 4'b0000, 16'h7FFF);    // 5 MHz stops
+        ramp_case(3'd3);
+
+        ramp_slot(0, 4'b0101, 16'h9000);    // 10 to 20 MHz, slot 1 stops
+        ramp_slot(2, 4'b0001, 16'h1000);    // 10 to 5 MHz
+        ramp_slot(3, 4'b0011, 16'h2222);    // 5 to 10 MHz
+        ramp_slot(4, 4'b0001, 16'hFFFF);    // 20 to 5 MHz, slot 5 starts
+        ramp_slot(5, 4'b0001, 16'h0100);
+        ramp_slot(6, 4'b0011, 16'h3000);
+        ramp_case(3'd4);
+
+        ramp_slot(0, 4'b0001, 16'h9000);    // 20 to 5 MHz, slot 1 starts
+        ramp_slot(1, 4'b0011, 16'h4000);
+        ramp_slot(2, 4'b0101, 16'h1000);    // 5 to 20 MHz, slot 3 stops
+        ramp_slot(4, 4'b0011, 16'hFFFF);    // 5 to 10 MHz
+        ramp_slot(5, 4'b0000, 16'h0100);    // 5 MHz stops
+        ramp_slot(6, 4'b0101, 16'h3000);    // 10 to 20 MHz
+        ramp_slot(7, 4'b0001, 16'h0040);    // under the 20 MHz pair
+        ramp_case(3'd5);
+
+        ramp_slot(0, 4'b0001, 16'h8000);    // gain down and up with a ramp
+        ramp_slot(1, 4'b0011, 16'h5000);
+        ramp_slot(2, 4'b0000, 16'h1000);    // 20 MHz stops, slot 3 starts
+        ramp_slot(6, 4'b0000, 16'h3000);    // 20 MHz stops, slot 7 starts
+        ramp_case(3'd6);
+
+        ramp_slot(0, 4'b0011, 16'h6000);    // without a ramp: bandwidth change,
+        ramp_slot(1, 4'b0000, 16'h5000);    // stop, start and gain change
+        ramp_slot(2, 4'b0001, 16'h7000);
+        ramp_slot(3, 4'b0011, 16'h1111);
+        ramp_slot(5, 4'b0001, 16'h0010);
+        ramp_case(3'd0);
+
+        ramp_slot(0, 4'b0000, 16'h8000);    // stops and a gain change with a
+        ramp_slot(3, 4'b0011, 16'h3333);    // ramp, of carriers started without
+        ramp_slot(5, 4'b0000, 16'h0010);    // one
+        ramp_case(3'd3);
+
+        $display("Ramp words: %0d checked, %0d ramped starts, ramped stops %0d at offset 0, %0d at 44, %0d at 66, %0d level falls, %0d steps without a ramp",
+                 ramp_words_checked, ramp_starts_seen, ramp_stops_seen[1], ramp_stops_seen[2],
+                 ramp_stops_seen[3], ramp_level_falls, ramp_steps_without_ramp);
+        check(ramp_starts_seen >= 6 && ramp_stops_seen[1] >= 2 && ramp_stops_seen[2] >= 2 &&
+              ramp_stops_seen[3] >= 2 && ramp_level_falls >= 1 && ramp_steps_without_ramp >= 6,
+              "ramp cases reach every start, stop class and step kind");
+        spi_write(15'h050, 32'd4);
+        clear_slots;
+        arm(accepted);
+        wait (rx_next_valid);
+        commit_and_apply;
+        expect_read(15'h058, 32'd4, "committed RAMP before the board reset");
+
         // REFERENCE LOSS
         snapshot_words(first_eng, first_tx);
         clear_events;
@@ -1254,6 +1570,17 @@ module tb_cfg_top #(
                  writes_timed, write_least / 1000, write_worst / 1000, WRITE_BOUND / 1000);
         check(writes_timed >= 20, "CONTROL and CAPTURE writes timed at every SPI phase");
 
+        // BOARD RESET CLEARS BOTH RAMP VALUES
+        @(negedge cfg_clk);
+        board_reset_n = 1'b0;
+        #(400000);
+        board_reset_n = 1'b1;
+        @(negedge cfg_reset);
+        expect_read(15'h050, 32'd0, "RAMP cleared by the board reset");
+        expect_read(15'h058, 32'd0, "committed RAMP cleared by the board reset");
+        check(tx_next_ramp_length === 3'd0 && tx_committed_ramp_length === 3'd0 &&
+              tx_committed_ramp === 560'd0, "tx's ramp lengths and committed words cleared by the board reset");
+
         if (errors != 0)
             $fatal(1, "FAIL tb_cfg_top, %0d errors", errors);
         $display("PASS tb_cfg_top");
@@ -1261,7 +1588,7 @@ module tb_cfg_top #(
     end
 
     initial begin
-        #(20000000000);
+        #(40000000000);
         $fatal(1, "FAIL tb_cfg_top: time-out");
     end
 
