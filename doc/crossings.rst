@@ -198,6 +198,12 @@ its width is what synthesis left, not the width of the transfer.
      - ``receiver.deframer.marker_sync``, ``resync_sync``
      - four-phase handshake
      - 2
+   * - tx, rx
+     - ``notice_acknowledge`` of the commit notice (added with the ramp,
+       after the routed run above)
+     - ``receiver.deframer.notice_acknowledge_sync`` (reset by the rx reset)
+     - four-phase handshake
+     - 1
    * - cfg, rx / eng / tx
      - armed and committed slot sets (``control.arming.rx_transfer``,
        ``eng_transfer``, ``tx_transfer``), ``host_timed`` and ``frame_length``
@@ -276,6 +282,15 @@ its width is what synthesis left, not the width of the transfer.
        ``tx_bank2_sync`` and ``tx_bank3_sync``)
      - edge-clock stop
      - 1 (+2)
+
+The rx side of the commit notice sends two things to tx. ``notice_request``
+is an rx flop that the rx reset clears, raised in the cycle after a commit and
+dropped once the synchronized acknowledge is high. ``notice_turn`` (six rx
+flops, ``Tc[5:0]``) loads only in the cycle that raises the request and is
+reset by ``rx_board_reset`` alone, so an rx reset drops the request without
+moving the turn, and the turn is stable whenever tx can sample it. Commits
+are at least a frame apart and a handshake takes about 20 tx cycles, so a
+commit never finds the previous notice unfinished.
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination

@@ -37,6 +37,9 @@ module link_deframer (
     input  wire                       marker_acknowledge,
     input  wire                       resync_request,
     output reg                        resync_acknowledge,
+    output reg                        notice_request,       // four-phase, rises the cycle after a commit
+    output reg  [5:0]                 notice_turn,          // Tc[5:0], held while the request is high
+    input  wire                       notice_acknowledge,
 
     // STATUS
     output reg                        word_aligned,
@@ -310,6 +313,37 @@ module link_deframer (
             else if (!next_valid)
                 consumed <= 1'b0;
         end
+
+    // COMMIT NOTICE
+    // tx learns of each commit here, ahead of the first entry of the new
+    // epoch, so that it can start a ramp-down in time. The turn runs on the
+    // board reset alone and loads only as the request rises, so it never
+    // moves while tx may sample it, not even when an rx reset drops the
+    // request. A handshake takes about 20 cycles and commits come at least
+    // a frame apart, so a commit never finds the last notice unfinished.
+    wire notice_acknowledge_synced;
+    wire notice_start = commit_now && !notice_request && !notice_acknowledge_synced;
+
+    cdc_sync notice_acknowledge_sync (
+        .clk   (rx_clk),
+        .reset (rx_reset),
+        .d     (notice_acknowledge),
+        .q     (notice_acknowledge_synced)
+    );
+
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            notice_request <= 1'b0;
+        else if (notice_start)
+            notice_request <= 1'b1;
+        else if (notice_acknowledge_synced)
+            notice_request <= 1'b0;
+
+    always @(posedge rx_clk or posedge rx_board_reset)
+        if (rx_board_reset)
+            notice_turn <= 6'd0;
+        else if (notice_start)
+            notice_turn <= turn[5:0];
 
     // TX HANDSHAKES AND HEARTBEAT
     reg [1:0] beat;

@@ -30,6 +30,9 @@ module link_receiver #(
     input  wire            marker_acknowledge,
     input  wire            resync_request,
     output wire            resync_acknowledge,
+    output wire            notice_request,       // commit notice, four-phase
+    output wire [5:0]      notice_turn,          // Tc[5:0]
+    input  wire            notice_acknowledge,
 
     // STATUS
     output wire            word_aligned,
@@ -82,6 +85,9 @@ module link_receiver #(
         .marker_acknowledge (marker_acknowledge),
         .resync_request     (resync_request),
         .resync_acknowledge (resync_acknowledge),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (notice_acknowledge),
         .word_aligned       (word_aligned),
         .parity_errors      (parity_errors),
         .position_errors    (position_errors),

@@ -3,7 +3,7 @@ BUILD  := $(ROOT)/build/link
 PYTHON ?= python3
 
 CASES := basic host anchor_flag handover_level handover_request misplaced parity dropped \
-         r3 rx_soft rx_held eng_reset resync overflow align1 align2 align3
+         r3 rx_soft rx_held eng_reset resync overflow align1 align2 align3 notice_reset
 SERIAL_CASES := serial0 serial1 serial2 serial3
 RTL_DIR ?= $(ROOT)/rtl
 VVP     ?= $(BUILD)/tb_link.vvp

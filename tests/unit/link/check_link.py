@@ -23,6 +23,7 @@ COUNTERS = ["parity_errors", "position_errors", "framing_losses", "commits", "ra
 class Log:
     def __init__(self, path):
         self.events, self.pops = [], [[] for _ in range(8)]
+        self.notices, self.notice_falls = [], []
         self.probe = self.counters = self.edges = None
         self.unknown = []
         for line in path.read_text().splitlines():
@@ -37,7 +38,11 @@ class Log:
                 self.counters = dict(zip(COUNTERS, map(int, rest)))
             elif kind == "E" and len(rest) == 1:
                 self.edges = int(rest[0])
-            elif kind == "X":
+            elif kind == "N" and len(rest) == 2:
+                self.notices.append((int(rest[0]), int(rest[1])))
+            elif kind == "n" and len(rest) == 2:
+                self.notice_falls.append((int(rest[0]), int(rest[1])))
+            elif kind in ("X", "V"):
                 self.unknown.append(line)
             else:
                 raise ValueError(f"unparsed log line: {line!r}")
@@ -162,9 +167,30 @@ def check_framing(case, log, rtl, folder):
     if log.counters != reference.counters:
         failures.append(f"counters {log.counters}, expected {reference.counters}")
 
+    failures += check_notices(case, log, reference)
+
     if case["probe"]:
         if log.probe != (300, 300):
             failures.append(f"slot 0 pointers at the rx reset {log.probe}, expected (300, 300)")
+    return failures
+
+
+def check_notices(case, log, reference):
+    """One notice per commit, raised with the marker's delay after the frame
+    start, carrying Tc[5:0], and dropped before the next one, by the
+    acknowledge or by an rx reset."""
+    failures = []
+    expected = [(commit["word"] + PIPELINE, commit["turn"] % 64)
+                for acquisition in reference.acquisitions for commit in acquisition["commits"]]
+    if log.notices != expected:
+        failures.append(f"notices (edge, turn) {log.notices}, expected {expected}")
+    events = sorted([(edge, 0, None) for edge, _ in log.notices] +
+                    [(edge, 1, reset) for edge, reset in log.notice_falls])
+    if [kind for _, kind, _ in events] != [0, 1] * len(log.notices):
+        failures.append(f"notice rises and falls out of order: {events}")
+    resets = sum(reset for _, reset in log.notice_falls)
+    if resets != case["notice_resets"]:
+        failures.append(f"{resets} notices dropped by an rx reset, expected {case['notice_resets']}")
     return failures
 
 
@@ -194,6 +220,8 @@ def check_alignment(case, log, rtl, folder):
         if not matched:
             failures.append(f"slot {slot}: the last acquisition matches none of the first "
                             f"four frame starts")
+    if log.notices or log.notice_falls:
+        failures.append(f"notices without a commit: {log.notices} {log.notice_falls}")
     if log.counters["framing_losses"] != sum(1 for _, end in rtl if end is not None):
         failures.append(f"framing losses {log.counters['framing_losses']}, "
                         f"RTL acquisitions {rtl}")

@@ -326,6 +326,20 @@ def case_rx_soft():
                 host_timed=0, running_reset=True)
 
 
+def case_notice_reset():
+    # tx holds its acknowledge back, and an rx reset 10 words after the first
+    # commit drops the notice request before it. The second commit after the
+    # restart sends its notice as usual. Frames of 166 turns give commit
+    # turns 166 and 332, so Tc[5:0] is neither 0 nor 32.
+    frame_length, reset_cycles = 1328, 12
+    at = LEAD + frame_length + 10
+    stream = link.stop_clock(base_stream(frame_length, 6, 15, commit_frames=(1, 4)), at,
+                             reset_cycles, rx_reset=True)
+    return dict(stream=stream, frame_length=frame_length, configs=[MIXED, CHANGED], restart=0,
+                arms=[(40, 1), (LEAD + 3 * frame_length, 0)], host_timed=0, running_reset=True,
+                notice_delay=200, notice_resets=1)
+
+
 def case_eng_reset():
     # eng reset alone in mid-traffic. The eng side shows nothing until a
     # restart, which rx starts when cfg toggles the eng restart bit after the
@@ -394,6 +408,7 @@ CASES = {
     "r3": case_r3,
     "resync": case_resync,
     "rx_soft": case_rx_soft,
+    "notice_reset": case_notice_reset,
     "eng_reset": case_eng_reset,
     "rx_held": case_rx_held,
     "overflow": case_overflow,
@@ -452,7 +467,8 @@ def write_case(name, folder):
         f"+frame_length={case['frame_length']} +host_timed={case['host_timed']} "
         f"+restart={case['restart']} +slots={len(control)} +phase={case.get('phase', 0)} "
         f"+words={len(stream)} +skew={case.get('serial', 0)} "
-        f"+acknowledge_delay={case.get('acknowledge_delay', 0)} +handover={case.get('handover', 0)}\n")
+        f"+acknowledge_delay={case.get('acknowledge_delay', 0)} +handover={case.get('handover', 0)} "
+        f"+notice_delay={case.get('notice_delay', 0)}\n")
 
     description = {
         "name": name,
@@ -468,6 +484,7 @@ def write_case(name, folder):
         "phase": case.get("phase", 0),
         "serial": case.get("serial"),
         "probe": case.get("probe", False),
+        "notice_resets": case.get("notice_resets", 0),
     }
     (folder / "case.json").write_text(json.dumps(description, indent=1))
 

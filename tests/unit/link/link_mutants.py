@@ -48,8 +48,17 @@ MUTANTS = [
     ("count_in_reset", "link_deframer.v",
      ".count (framed && !good),", ".count (!good),", "rx_held"),
     ("eng_restart_ignored", "link_deframer.v",
-     "(resync_request_synced && !resync_acknowledge) || eng_restart != eng_restart_seen;",
+     "(resync_request_synced && !resync_acknowledge) || eng_restart_local != eng_restart_seen;",
      "(resync_request_synced && !resync_acknowledge);", "eng_reset"),
+    ("notice_kept_in_reset", "link_deframer.v",
+     "always @(posedge rx_clk or posedge rx_reset)\n        if (rx_reset)\n"
+     "            notice_request <= 1'b0;",
+     "always @(posedge rx_clk or posedge rx_board_reset)\n        if (rx_board_reset)\n"
+     "            notice_request <= 1'b0;", "notice_reset"),
+    ("notice_turn_bits", "link_deframer.v",
+     "notice_turn <= turn[5:0];", "notice_turn <= turn[6:1];", "notice_reset"),
+    ("notice_every_frame_start", "link_deframer.v",
+     "wire notice_start = commit_now &&", "wire notice_start = framed_start &&", "basic"),
     ("read_in_hold", "slot_fifo.v",
      "wire pop_engine  = fifo_read[s] && shown;",
      "wire pop_engine  = fifo_read[s] && count != 2'd0;", "eng_reset"),

@@ -22,6 +22,7 @@ module tb_link;
     integer restart_setting;
     integer acknowledge_delay;   // cfg cycles from the request to the acknowledge
     integer handover_cycles;     // cfg cycles of the handover level from the request
+    integer notice_delay;        // tx cycles from the synchronized notice to its acknowledge
     integer phase;
     integer log_file;
     integer slot_index;
@@ -72,6 +73,9 @@ module tb_link;
     reg          marker_acknowledge = 1'b0;
     reg          resync_request = 1'b0;
     wire         resync_acknowledge;
+    wire         notice_request;
+    wire [5:0]   notice_turn;
+    reg          notice_acknowledge = 1'b0;
     wire         word_aligned;
     wire [31:0]  parity_errors, position_errors, framing_losses, commits, rate_errors,
                  commits_unarmed;
@@ -117,6 +121,9 @@ module tb_link;
         .marker_acknowledge (marker_acknowledge),
         .resync_request     (resync_request),
         .resync_acknowledge (resync_acknowledge),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (notice_acknowledge),
         .word_aligned       (word_aligned),
         .parity_errors      (parity_errors),
         .position_errors    (position_errors),
@@ -201,6 +208,58 @@ module tb_link;
             resync_request <= 1'b0;
     end
 
+    // TX SIDE OF THE COMMIT NOTICE
+    // tx takes the turn on the synchronized rising request and acknowledges
+    // notice_delay cycles later. Each step of the four phases is checked
+    // here, and a broken one is logged as a violation.
+    reg [1:0] notice_seen = 2'd0;
+    integer   notice_wait = 0;
+
+    always @(posedge tx_clk) begin
+        notice_seen <= {notice_seen[0], notice_request};
+        if (notice_seen[1] && !notice_acknowledge) begin
+            if (notice_wait >= notice_delay)
+                notice_acknowledge <= 1'b1;
+            notice_wait = notice_wait + 1;
+        end else if (!notice_seen[1]) begin
+            notice_acknowledge <= 1'b0;
+            notice_wait = 0;
+        end
+    end
+
+    always @(posedge notice_request) begin
+        if (notice_acknowledge)
+            $fwrite(log_file, "V %0d notice raised with the acknowledge high\n", edges);
+        if (rx_reset)
+            $fwrite(log_file, "V %0d notice raised in an rx reset\n", edges);
+    end
+
+    reg notice_high = 1'b0;
+
+    always @(notice_request) begin
+        if (notice_request === 1'b0 && notice_high) begin
+            if (!notice_acknowledge && !rx_reset)
+                $fwrite(log_file, "V %0d notice dropped without its acknowledge\n", edges);
+            else
+                $fwrite(log_file, "n %0d %0d\n", edges, rx_reset);
+        end
+        notice_high = notice_request === 1'b1;
+    end
+
+    reg       notice_sampled = 1'b0;
+    reg [5:0] notice_turn_sampled;
+
+    always @(negedge rx_clk) begin
+        if (notice_request && notice_sampled && notice_turn !== notice_turn_sampled)
+            $fwrite(log_file, "V %0d notice turn changed with the request high\n", edges);
+        notice_sampled      = notice_request;
+        notice_turn_sampled = notice_turn;
+    end
+
+    always @(posedge rx_clk)
+        if (rx_reset && notice_request)
+            $fwrite(log_file, "V %0d notice high in an rx reset\n", edges);
+
     // ENG SIDE
     reg [15:0] random = 16'hACE1;
     reg        stall  = 1'b0;
@@ -220,11 +279,14 @@ module tb_link;
     // EVENTS
     reg previous_marker  = 1'b0;
     reg previous_framing = 1'b0;
+    reg previous_notice  = 1'b0;
 
     task log_edge;
         begin
             if (marker_request && !previous_marker)
                 $fwrite(log_file, "A %0d\n", edges);
+            if (notice_request && !previous_notice)
+                $fwrite(log_file, "N %0d %0d\n", edges, notice_turn);
             if (framing != previous_framing)
                 $fwrite(log_file, "%s %0d\n", framing ? "F" : "L", edges);
             if (align_word)
@@ -232,10 +294,11 @@ module tb_link;
             if (divider_align)
                 $fwrite(log_file, "D %0d\n", edges);
             if ((^{framing, marker_request, commit_accepted, fifo_write_ready, write_sample,
-                   write_control, fifo_empty, heartbeat}) === 1'bx)
+                   write_control, fifo_empty, heartbeat, notice_request, notice_turn}) === 1'bx)
                 $fwrite(log_file, "X %0d unknown control output\n", edges);
             previous_marker  = marker_request;
             previous_framing = framing;
+            previous_notice  = notice_request;
         end
     endtask
 
@@ -265,6 +328,8 @@ module tb_link;
             acknowledge_delay = 0;
         if (!$value$plusargs("handover=%d", handover_cycles))
             handover_cycles = 0;
+        if (!$value$plusargs("notice_delay=%d", notice_delay))
+            notice_delay = 0;
         $readmemh("words.hex", words);
         $readmemh("control.hex", control);
         $readmemh("configs.hex", configs);

@@ -77,6 +77,8 @@ module tb_link_io;
     wire [35:0]  sample_entry, control_entry;
     wire         framing, heartbeat, marker_request, resync_acknowledge, word_aligned;
     wire         commit_accepted;
+    wire         notice_request;
+    wire [5:0]   notice_turn;
     wire [31:0]  parity_errors, position_errors, framing_losses, commits, rate_errors,
                  commits_unarmed;
     wire [7:0]   fifo_read;
@@ -128,6 +130,9 @@ module tb_link_io;
         .marker_acknowledge (marker_acknowledge),
         .resync_request     (1'b0),
         .resync_acknowledge (resync_acknowledge),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (1'b0),
         .word_aligned       (word_aligned),
         .parity_errors      (parity_errors),
         .position_errors    (position_errors),
@@ -176,6 +181,8 @@ module tb_link_io;
         edges = edges + 1;
         if (marker_request && !previous_marker)
             $fwrite(log_file, "A %0d\n", edges);
+        if (notice_request)
+            $fwrite(log_file, "N %0d %0d\n", edges, notice_turn);
         if (framing != previous_framing)
             $fwrite(log_file, "%s %0d\n", framing ? "F" : "L", edges);
         if (align_word)
