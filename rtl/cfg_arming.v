@@ -178,8 +178,9 @@ module cfg_arming (
     wire commit_now   = commit_request_synced && !rx_commit_acknowledge && !commit_busy;
 
     // An eng or tx reset clears that domain's copy of the armed set, so rx
-    // gives up its copy until rx_release sends it again, once both hold the
-    // set. rx then never commits a set that tx does not know.
+    // gives up its own copy, and rx_release sends it again once both hold
+    // the set. The withdrawal reaches rx a few cfg cycles after the reset
+    // asserts, and a commit in that gap ends in the reset's mute and restart.
     wire rx_withdraw  = rx_valid && (eng_held || tx_held);
     assign commit_takes = commit_now && arm_pending && !committed_flag;
     wire mute_ended   = tx_muted_previous && !tx_muted;
@@ -357,7 +358,7 @@ module cfg_arming (
     wire [15:0] old_gain      = committed_slot[CFG_GAIN +: 16];
     wire        new_on        = enable_effective;
     wire        ramp_on       = ramp_armed != 3'd0;
-    wire        bandwidth_changed  = old_bandwidth != slot_bandwidth;
+    wire        bandwidth_changed = old_bandwidth != slot_bandwidth;
     wire        ramp_start    = ramp_on && new_on && (!old_on || bandwidth_changed);
     wire        ramp_stop     = ramp_on && old_on && (!new_on || bandwidth_changed);
 
