@@ -113,6 +113,13 @@ module burnisher_duc_top #(
     wire [543:0] tx_committed_config;
     wire [9:0]   tx_next_trim;
     wire [9:0]   tx_committed_trim;
+    wire [559:0] tx_next_ramp;
+    wire [559:0] tx_committed_ramp;
+    wire [2:0]   tx_next_ramp_length;
+    wire [2:0]   tx_committed_ramp_length;
+    wire         notice_request;
+    wire [5:0]   notice_turn;
+    wire         notice_acknowledge;
     wire         tx_applied;
     wire [31:0]  tx_mutes;
     wire [31:0]  tx_missing_samples;
@@ -188,6 +195,10 @@ module burnisher_duc_top #(
         .tx_committed_config   (tx_committed_config),
         .tx_next_trim          (tx_next_trim),
         .tx_committed_trim     (tx_committed_trim),
+        .tx_next_ramp          (tx_next_ramp),
+        .tx_committed_ramp     (tx_committed_ramp),
+        .tx_next_ramp_length   (tx_next_ramp_length),
+        .tx_committed_ramp_length (tx_committed_ramp_length),
         .tx_applied            (tx_applied),
         .tx_mutes              (tx_mutes),
         .tx_missing_samples    (tx_missing_samples),
@@ -257,6 +268,9 @@ module burnisher_duc_top #(
         .commit_accepted    (rx_commit_request),
         .commit_acknowledge (rx_commit_acknowledge),
         .commit_handover    (rx_commit_handover),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (notice_acknowledge),
         .eng_restart        (rx_eng_restart),
         .framing            (framing),
         .heartbeat          (heartbeat),
@@ -338,6 +352,13 @@ module burnisher_duc_top #(
         .tx_committed_config  (tx_committed_config),
         .tx_next_trim         (tx_next_trim),
         .tx_committed_trim    (tx_committed_trim),
+        .tx_next_ramp         (tx_next_ramp),
+        .tx_committed_ramp    (tx_committed_ramp),
+        .tx_next_ramp_length  (tx_next_ramp_length),
+        .tx_committed_ramp_length (tx_committed_ramp_length),
+        .notice_request       (notice_request),
+        .notice_turn          (notice_turn),
+        .notice_acknowledge   (notice_acknowledge),
         .tx_applied           (tx_applied),
         .dac_a_bits           (dac_a_bits),
         .dac_b_bits           (dac_b_bits),

@@ -23,7 +23,16 @@ module tx_path (
     input  wire [543:0] tx_committed_config,
     input  wire [9:0]   tx_next_trim,       // {TRIM_B, TRIM_A}
     input  wire [9:0]   tx_committed_trim,
+    input  wire [559:0] tx_next_ramp,       // ramp words, slot g at 70g
+    input  wire [559:0] tx_committed_ramp,
+    input  wire [2:0]   tx_next_ramp_length,
+    input  wire [2:0]   tx_committed_ramp_length,
     output wire         tx_applied,
+
+    // COMMIT NOTICE FROM RX
+    input  wire         notice_request,
+    input  wire [5:0]   notice_turn,
+    output wire         notice_acknowledge,
 
     // DAC WORDS
     output wire [39:0]  dac_a_bits,
@@ -168,6 +177,11 @@ module tx_path (
     wire [255:0] frequency;
     wire [127:0] phase_offset, gain;
     wire [9:0]   trim;
+    wire         ramp_pending, switching;
+    wire [2:0]   ramp_length;
+    wire [7:0]   ramp_start, slot_switch, ramp_step;
+    wire [15:0]  down_class;
+    wire [6:0]   ramp_delta;
 
     tx_slot_config slot_config (
         .clk              (tx_clk),
@@ -182,7 +196,17 @@ module tx_path (
         .committed_config (tx_committed_config),
         .next_trim        (tx_next_trim),
         .committed_trim   (tx_committed_trim),
+        .next_ramp        (tx_next_ramp),
+        .committed_ramp   (tx_committed_ramp),
+        .next_ramp_length (tx_next_ramp_length),
+        .committed_ramp_length (tx_committed_ramp_length),
         .applied          (tx_applied),
+        .ramp_pending     (ramp_pending),
+        .ramp_length      (ramp_length),
+        .ramp_start       (ramp_start),
+        .down_class       (down_class),
+        .slot_switch      (slot_switch),
+        .switching        (switching),
         .enable           (enable),
         .antenna          (antenna),
         .frequency        (frequency),
@@ -191,6 +215,25 @@ module tx_path (
         .trim             (trim),
         .start            (start),
         .missing          (missing)
+    );
+
+    // RAMP WINDOWS
+    tx_ramp_control ramp_control (
+        .clk                (tx_clk),
+        .reset              (tx_reset),
+        .anchor             (anchor),
+        .check              (read_delay[3]),
+        .index              (index_check[7:0]),
+        .ramp_pending       (ramp_pending),
+        .ramp_length        (ramp_length),
+        .ramp_start         (ramp_start),
+        .down_class         (down_class),
+        .switching          (switching),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (notice_acknowledge),
+        .step               (ramp_step),
+        .delta              (ramp_delta)
     );
 
     // GAIN AND NCO PER SLOT
@@ -223,8 +266,12 @@ module tx_path (
                 .enable   (enable[g] && sample_valid),
                 .sample_i (samples[32*g + 16 +: 16]),
                 .sample_q (samples[32*g +: 16]),
-                .gain     (gain[16*g +: 16]),
-                .scaled   (scaled[18*g +: 18])
+                .gain       (gain[16*g +: 16]),
+                .switch     (slot_switch[g]),
+                .ramp_start (ramp_start[g]),
+                .step       (ramp_step[g]),
+                .delta      (ramp_delta),
+                .scaled     (scaled[18*g +: 18])
             );
 
             nco oscillator (

@@ -16,7 +16,19 @@ module tx_slot_config (
     input  wire [543:0] committed_config,
     input  wire [9:0]   next_trim,          // {TRIM_B, TRIM_A}
     input  wire [9:0]   committed_trim,
+    input  wire [559:0] next_ramp,          // ramp words, slot g at 70g
+    input  wire [559:0] committed_ramp,
+    input  wire [2:0]   next_ramp_length,   // RAMP.LENGTH
+    input  wire [2:0]   committed_ramp_length,
     output reg          applied,            // pulse, the armed set is in effect
+
+    // RAMP OF THE PENDING SET
+    output wire         ramp_pending,       // a pending commit whose set has a ramp
+    output reg  [2:0]   ramp_length,        // of the pending set
+    output reg  [7:0]   ramp_start,         // slots that the pending set starts with a ramp
+    output reg  [15:0]  down_class,         // 2 bits a slot, 0 none, 1 to 3 B_off at 4Tc + 0, 44, 66
+    output wire [7:0]   slot_switch,        // per-slot copies of the switch, with the field loads
+    output wire         switching,          // the switch, as the fields load
 
     // OUTPUT CONFIGURATION, three cycles after the check
     output reg  [7:0]   enable,
@@ -235,7 +247,13 @@ module tx_slot_config (
                     pending_frequency[32*g +: 32] <= load_source[68*g + CFG_FREQUENCY +: 32];
                     pending_phase[16*g +: 16]     <= load_source[68*g + CFG_PHASE +: 16];
                     pending_gain[16*g +: 16]      <= load_source[68*g + CFG_GAIN +: 16];
+                    ramp_start[g]                 <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
+                                                                    : next_ramp[RAMP_WORD_BITS*g + RAMP_START];
+                    down_class[2*g +: 2]          <= from_committed ? 2'd0
+                                                                    : next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
                 end
+
+            assign slot_switch[g] = switch;
 
             // OUTPUT CONFIGURATION
             // The fields load from the switch copy alone. An anchor clears
@@ -261,8 +279,16 @@ module tx_slot_config (
     // sample 0 of the acquisition. A set with no slot on before or after
     // switches when it is taken, which only moves zeros.
     always @(posedge clk)
-        if (load_pending)
+        if (load_pending) begin
             pending_trim <= load_committed ? committed_trim : next_trim;
+            ramp_length  <= load_committed ? committed_ramp_length : next_ramp_length;
+        end
+
+    // A commit's notice concerns the pending set once the restart set has
+    // switched in
+    assign ramp_pending = pending_valid && !restart && ramp_length != 3'd0;
+
+    assign switching = switch_now;
 
     always @(posedge clk or posedge reset)
         if (reset)

@@ -1,4 +1,4 @@
-// Slot gains, antenna select, combiners, final half-bands and delay trim of tx_path, for out-of-context size.
+// Slot gains with their ramp, antenna select, combiners, final half-bands and delay trim of tx_path, for out-of-context size.
 module combiner_unit (
     input  wire           clk,
     input  wire           reset,
@@ -10,6 +10,20 @@ module combiner_unit (
     input  wire [127:0]   sample_q,
     input  wire [127:0]   gain,
     output wire [143:0]   scaled,
+
+    // RAMP
+    input  wire           anchor,
+    input  wire           check,
+    input  wire [7:0]     index,
+    input  wire           ramp_pending,
+    input  wire [2:0]     ramp_length,
+    input  wire [7:0]     ramp_start,
+    input  wire [15:0]    down_class,
+    input  wire [7:0]     slot_switch,
+    input  wire           switching,
+    input  wire           notice_request,
+    input  wire [5:0]     notice_turn,
+    output wire           notice_acknowledge,
 
     // ANTENNA SELECT
     input  wire           antenna_rail,
@@ -32,18 +46,44 @@ module combiner_unit (
     output wire           trimmed_b_live
 );
 
+    // RAMP WINDOWS
+    wire [7:0] ramp_step;
+    wire [6:0] ramp_delta;
+
+    tx_ramp_control ramp_control (
+        .clk                (clk),
+        .reset              (reset),
+        .anchor             (anchor),
+        .check              (check),
+        .index              (index),
+        .ramp_pending       (ramp_pending),
+        .ramp_length        (ramp_length),
+        .ramp_start         (ramp_start),
+        .down_class         (down_class),
+        .switching          (switching),
+        .notice_request     (notice_request),
+        .notice_turn        (notice_turn),
+        .notice_acknowledge (notice_acknowledge),
+        .step               (ramp_step),
+        .delta              (ramp_delta)
+    );
+
     // SLOT GAINS
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : slot
             tx_slot_gain slot_gain (
-                .clk      (clk),
-                .rail     (slot_rail[g]),
-                .enable   (slot_enable[g]),
-                .sample_i (sample_i[16*g +: 16]),
-                .sample_q (sample_q[16*g +: 16]),
-                .gain     (gain[16*g +: 16]),
-                .scaled   (scaled[18*g +: 18])
+                .clk        (clk),
+                .rail       (slot_rail[g]),
+                .enable     (slot_enable[g]),
+                .sample_i   (sample_i[16*g +: 16]),
+                .sample_q   (sample_q[16*g +: 16]),
+                .gain       (gain[16*g +: 16]),
+                .switch     (slot_switch[g]),
+                .ramp_start (ramp_start[g]),
+                .step       (ramp_step[g]),
+                .delta      (ramp_delta),
+                .scaled     (scaled[18*g +: 18])
             );
         end
     endgenerate

@@ -21,7 +21,7 @@ RTL = [
     "rtl/nco.v", "rtl/cordic.v", "rtl/combiner.v", "rtl/final_halfband.v", "rtl/dsp_multiplier.v",
     "rtl/dac_formatter.v", "rtl/playback_capture.v", "rtl/tx_playback_ram.v",
     "rtl/tx_capture_ram.v", "rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/block_ram_dual.v",
-    "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "sim/dp16kd.v",
+    "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "rtl/tx_ramp_control.v", "sim/dp16kd.v",
 ]
 
 # Fixed timing of the RTL, in tx cycles. The formatter register holds DAC
