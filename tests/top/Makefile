@@ -4,10 +4,24 @@ JOBS ?= 2
 BUILD_JOBS ?= 4
 RUN := cd $(ROOT) && $(PYTHON) tests/top/run_top.py --build-jobs $(BUILD_JOBS)
 
-.PHONY: ci full coverage netlist four-state negative
+# TOP_ONLY names scenarios of the set to run alone, as a planted fault's check does
+TOP_ONLY ?=
+ONLY := $(if $(TOP_ONLY),--only $(TOP_ONLY))
+
+.PHONY: ci full coverage netlist four-state negative model-dry-run model-dry-run-negative
 
 ci:
-	$(RUN) --set ci --jobs $(JOBS) --monitor-window 250
+	$(RUN) --set ci --jobs $(JOBS) --monitor-window 250 $(ONLY)
+
+# The ramp scenarios through the model alone, and every (case, bandwidth, R)
+model-dry-run:
+	cd $(ROOT) && $(PYTHON) tests/top/model_dry_run.py
+	cd $(ROOT) && $(PYTHON) tests/top/model_dry_run.py --pattern 'trim_*.json' --no-coverage
+
+# A set of ramp scenarios that lacks combinations must fail the dry run
+model-dry-run-negative:
+	cd $(ROOT) && $(PYTHON) tests/top/model_dry_run.py --cases tests/cases/top/negative/ramp_coverage \
+	    | tee /dev/stderr | grep -q "^FAIL coverage: 42 combinations missing"
 
 # Every scenario check must fail on a corrupted copy of a finished ci run
 negative:

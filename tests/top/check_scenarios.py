@@ -281,6 +281,37 @@ def check(directory, plan, result):
         check_antennas_stop(directory, events, reset["time"], "board reset", result)
     if checks.get("ram_reads") or checks.get("playbacks"):
         check_playback_capture(directory, plan, events, reads, result)
+    if plan.get("notice_delay_cycles"):
+        check_notice_delay(plan, events, result)
+
+
+def check_notice_delay(plan, events, result):
+    """Every commit sends a notice, and tx's input follows rx's request the
+    requested number of rx cycles later."""
+    delay = plan["notice_delay_cycles"]
+    hooks = [int(rest[0]) for kind, _, _, rest in events if kind == "NOTICEHOOK"]
+    if hooks != [delay]:
+        result.fail(f"the testbench did not delay the commit notice by {delay} rx cycles ({hooks})")
+        return
+    edges = {"rx": [], "tx": []}
+    levels = {"rx": "0", "tx": "0"}
+    for kind, time, word, rest in events:
+        if kind == "NOTICE" and rest[1] in ("0", "1") and rest[1] != levels[rest[0]]:
+            edges[rest[0]].append((time, rest[1]))
+            levels[rest[0]] = rest[1]
+    rises = [time for time, level in edges["rx"] if level == "1"]
+    commits = len(plan["checks"]["commits"])
+    if len(rises) < commits:
+        result.fail(f"{len(rises)} commit notices for {commits} planned commits")
+    if len(edges["tx"]) != len(edges["rx"]):
+        result.fail(f"{len(edges['rx'])} edges of rx's notice request, {len(edges['tx'])} at tx's input")
+        return
+    for (sent, level), (seen, tx_level) in zip(edges["rx"], edges["tx"]):
+        if level != tx_level or seen - sent != delay * TX_PS:
+            result.fail(f"notice request {level} at {sent} ps reached tx as {tx_level} at {seen} ps, "
+                        f"not {delay} rx cycles later")
+            return
+    result.note(f"{len(rises)} commit notices, each reaching tx {delay} rx cycles after rx raised it")
 
 
 def check_reset_copy(events, result):

@@ -28,6 +28,15 @@ RESET_ACCESS_SETTLED = 4            # cfg cycles after release from which an acc
 # must neither mute later nor anchor earlier than that.
 SOFT_RESET_RX_WORDS = {"soft_reset_rx": 40, "soft_reset_eng": 80, "soft_reset_tx": 60}
 
+# Diagnostic: the model runs without the RAMP writes, to show where the ramp
+# alone makes the difference. Such a run never passes.
+MODEL_WITHOUT_RAMP = False
+
+# A playback replaces its antenna's output from the CONTROL write, and ends
+# within 13 cfg and 12 tx cycles of the write that clears it; those samples
+# are checked against the RAM, not the model.
+PLAYBACK_END_PS = 1000000
+
 
 class CheckError(Exception):
     pass
@@ -189,8 +198,26 @@ def word_shift(acquisition, swallows):
 
 
 def modelled(address):
-    return address in (model_duc.CONTROL, model_duc.ARM, model_duc.FRAME_LENGTH, model_duc.TRIM) or \
-        model_duc.Upconverter._is_slot_register(address)
+    return address in (model_duc.CONTROL, model_duc.ARM, model_duc.FRAME_LENGTH, model_duc.RAMP,
+                       model_duc.TRIM) or model_duc.Upconverter._is_slot_register(address)
+
+
+def playback_spans(writes):
+    """(antenna, first ps, last ps) of every playback, from the CONTROL writes."""
+    spans = []
+    started = [None, None]
+    for _, address, value, time in writes:
+        if address != model_duc.CONTROL:
+            continue
+        for antenna in range(2):
+            playing = bool(value >> (1 + antenna) & 1)
+            if playing and started[antenna] is None:
+                started[antenna] = time
+            elif not playing and started[antenna] is not None:
+                spans.append((antenna, started[antenna], time + PLAYBACK_END_PS))
+                started[antenna] = None
+    spans += [(antenna, time, None) for antenna, time in enumerate(started) if time is not None]
+    return spans
 
 
 def upconverter(writes, latency, resets=()):
@@ -416,6 +443,9 @@ def _check(directory, plan, result, assume_latency=None):
         elif kind == "LINKSTOP":
             fault_times[("link_stop", word)] = time
     writes = register_writes(events)
+    if MODEL_WITHOUT_RAMP:
+        result.fail("diagnostic run: RAMP writes left out of the model")
+        writes = [write for write in writes if write[1] != model_duc.RAMP]
     soft_writes = [(word, time) for word, address, value, time in writes if address == 0x007]
     for fault in plan["checks"]["faults"]:
         if fault["kind"].startswith("soft_reset"):
@@ -442,6 +472,14 @@ def _check(directory, plan, result, assume_latency=None):
         result.fail(f"DAC samples missing at tx cycles {capture.gaps}")
     if capture.unknown.any():
         result.fail(f"unknown DAC data at {int(np.flatnonzero(capture.unknown.any(axis=0))[0]) + capture.first}")
+    for antenna, first, last in playback_spans(writes):
+        low = max(int(grid.first_edge_after(first)) - capture.first, 0)
+        high = capture.last + 1 - capture.first if last is None else int(grid.first_edge_after(last)) - capture.first
+        capture.i[antenna, low:high] = 0
+        capture.q[antenna, low:high] = 0
+        capture.present[antenna, low:high] = False
+        result.note(f"DAC {'AB'[antenna]} plays back from tx cycle {low + capture.first}, not compared "
+                    f"with the model up to cycle {high + capture.first}")
 
     stream = received_stream(sent_words, events, plan)
     resets = soft_resets(plan)
@@ -715,6 +753,7 @@ def check_reset_accesses(plan, reads, result):
 
 if __name__ == "__main__":
     assumed = [int(word.split("=")[1]) for word in sys.argv if word.startswith("--assume-latency=")]
+    MODEL_WITHOUT_RAMP = "--model-without-ramp" in sys.argv
     outcome = check(sys.argv[1], assume_latency=assumed[0] if assumed else None)
     for line in outcome.notes:
         print("  " + line)

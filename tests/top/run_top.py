@@ -148,6 +148,8 @@ def build(simulator, dut, coverage, tx_clock, monitor_window, override=None, bui
     defines = [f"TX_CLOCK={tx_clock}"]
     if dut == "rtl":
         defines.append("RTL_DUT")
+    if dut == "rtl" and simulator == "verilator" and has_notice(sources):
+        defines.append("NOTICE_HOOK")
     if dut == "rtl" and monitor_window:
         defines.append(f"MONITOR_WINDOW={monitor_window}")
 
@@ -179,6 +181,12 @@ def build(simulator, dut, coverage, tx_clock, monitor_window, override=None, bui
         stamp.write_text(digest)
         print(f"built {name} in {time.time() - started:.0f} s", flush=True)
     return run
+
+
+def has_notice(sources):
+    """The top level carries rx's commit notice to tx."""
+    top = [path for path in sources if path.name == "burnisher_duc_top.v"]
+    return bool(top) and re.search(r"\bnotice_request\b", top[0].read_text()) is not None
 
 
 def scenarios(selection, only, cases=CASES):
@@ -226,6 +234,8 @@ def simulate(run, path, directory, limit_s, coverage):
     simulated_us = plan["planned_end_ps"] // 1000000 + 200
     arguments = run + [f"+out={directory}", f"+commands={directory / 'commands.txt'}",
                        f"+words={directory / 'words.txt'}", f"+max_us={simulated_us}"]
+    if plan.get("notice_delay_cycles"):
+        arguments.append(f"+notice_delay_cycles={plan['notice_delay_cycles']}")
     if coverage:
         arguments.append(f"+verilator+coverage+file+{directory / 'coverage.dat'}")
     failures = []
@@ -297,10 +307,13 @@ def main():
     parser.add_argument("--tx-clock", default="dut.tx_clk")
     parser.add_argument("--override", type=lambda text: pathlib.Path(text).resolve(),
                         help="folder whose RTL files replace those of rtl/ (faulty copies)")
+    parser.add_argument("--model-without-ramp", action="store_true",
+                        help="diagnostic: leave RAMP writes out of the model, which fails every scenario")
     parser.add_argument("--monitor-window", type=int, default=None,
                         help="cfg cycles per clock-monitor window where the scenario names none; "
                              "the RTL default (1 ms) when not given")
     arguments = parser.parse_args()
+    check_top.MODEL_WITHOUT_RAMP = arguments.model_without_ramp
 
     # Runs share build/top, so a second one waits for the first.
     BUILD.mkdir(parents=True, exist_ok=True)

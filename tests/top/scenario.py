@@ -77,6 +77,7 @@ class Builder:
         self.segments = []
         self.checks = {"reads": [], "commits": [], "faults": [], "counters": [],
                        "reset_accesses": [], "expect_mute": [], "no_mute": []}
+        self.planned_events = []    # the testbench's event lines as planned, for a model-only run
 
     # TIMELINE
     def command(self, *words):
@@ -125,7 +126,22 @@ class Builder:
 
     def spi_write(self, address, *values):
         self.command("spi_write", f"{address:x}", len(values), *(f"{value & 0xFFFFFFFF:x}" for value in values))
+        for k, value in enumerate(values):
+            edge = self.time + (16 + 32 * k + 31) * (self.sclk_low + self.sclk_high) + self.sclk_low
+            target = address if address == RAM_DATA else address + k
+            self.plan_event("SPIW", edge, f"{target:03x}", f"{value & 0xFFFFFFFF:08x}")
         self.time += self.spi_duration(16 + 32 * len(values))
+
+    def write_edge_words(self):
+        """Words from the start of a one-word write to the rising edge of its 32nd bit."""
+        return -(-(47 * (self.sclk_low + self.sclk_high) + self.sclk_low) // WORD_PS)
+
+    def plan_event(self, kind, time, *rest):
+        if self.running:
+            word = self.run_word + max(0, (time - self.run_time) // WORD_PS)
+        else:
+            word = self.stopped_at
+        self.planned_events.append((kind, int(time), int(word), list(rest)))
 
     def spi_read(self, address, tag, expect=None, mask=0xFFFFFFFF):
         self.command("spi_read", f"{address:x}", tag)
@@ -149,6 +165,7 @@ class Builder:
         self.command("spi_timing", self.sclk_high, self.sclk_low, self.spi_gap)
         self.command("board_reset", 1000000)
         self.time += 1000000 + CFG_PS + 1000
+        self.plan_event("RELEASE", self.time)
         if step.get("check_controls"):
             self.wait_ps(2000000)
             self.command("check_controls", 1)
@@ -195,6 +212,7 @@ class Builder:
         self.run_time = start
         self.run_word = self.stopped_at
         self.time = start
+        self.plan_event("LINKSTART", start, str(phase))
 
     def step_configure(self, step):
         for slot_text, settings in step["slots"].items():
@@ -206,7 +224,10 @@ class Builder:
             if isinstance(config["gain"], str):
                 config["gain"] = int(config["gain"], 0)
             control = int(config["enable"]) | BANDWIDTH_CODE[config["bandwidth"]] << 1 | config["antenna"] << 3
-            self.spi_write(SLOT_BASE + 0x10 * slot, control, config["frequency"], config["phase"], config["gain"])
+            if step.get("control_only"):
+                self.spi_write(SLOT_BASE + 0x10 * slot, control)
+            else:
+                self.spi_write(SLOT_BASE + 0x10 * slot, control, config["frequency"], config["phase"], config["gain"])
 
     def step_commit(self, step):
         """ARM and commit at a frame start chosen after the arm is ready."""
@@ -216,13 +237,26 @@ class Builder:
         if self.host_timed:
             raise ScheduleError("use timed_commit in the host-timed mode")
         self.spi_poll(STATUS, STATUS_ARM_READY, STATUS_ARM_READY, step.get("reads", 3), "arm_ready")
-        sent, frame = self.next_frame_start(self.word_now() + step.get("margin", 64))
+        reset = step.get("reset_after")
+        margin = step.get("margin", 64)
+        if reset:
+            margin = max(margin, self.write_edge_words() - reset["words"] + 8)
+        sent, frame = self.next_frame_start(self.word_now() + margin)
         if step.get("flag", True):
             self.commit_frames.append(frame)
         if step.get("applies", True):
             self.apply_plan(frame)
             self.checks["commits"].append({"word": sent, "arm_word": arm_word})
-        self.wait_word(sent + 8)
+        if reset:
+            self.reset_after_commit(sent, reset)
+        else:
+            self.wait_word(sent + 8)
+
+    def reset_after_commit(self, sent, reset):
+        """SOFT_RESET whose 32nd bit rises `words` words after the commit's frame start."""
+        start = sent + reset["words"] - self.write_edge_words()
+        self.wait_word(start)
+        self.step_soft_reset({"domain": reset["domain"]})
 
     def step_timed_commit(self, step):
         """Host-timed ARM that ends early in a frame, so the next frame start commits."""
@@ -363,21 +397,25 @@ class Builder:
         edges = step.get("edges", 2)
         self.wait_word(word - 1)
         self.command("clock_swallow", edges)
+        self.plan_event("FAULT", self.time_of_word(word), "clock_swallow", str(edges))
         self.record_fault(step, word, "clock_swallow", mute=True)
         self.wait_word(word + 1)
         if edges % 2:
             self.wait_word(word + step.get("restore_after", 20) - 1)
             self.command("clock_swallow", 1)
+            self.plan_event("FAULT", self.time_of_word(word + step.get("restore_after", 20)), "clock_swallow", "1")
             self.wait_word(word + step.get("restore_after", 20) + 1)
 
     def step_lane_slip(self, step):
         word = self.fault_word(step)
         self.wait_word(word - 1)
         self.command("lane_slip", step["lane"])
+        self.plan_event("FAULT", self.time_of_word(word), "lane_slip", str(1 << step["lane"]))
         self.record_fault(step, word, "lane_slip", mute=True)
         restore = word + step.get("words", 200)
         self.wait_word(restore - 1)
         self.command("lane_restore", step["lane"])
+        self.plan_event("RESTORE", self.time_of_word(restore), "lane", str(1 << step["lane"]))
         self.wait_word(restore + 1)
 
     def step_link_stop(self, step):
@@ -386,6 +424,7 @@ class Builder:
         self.command("link_stop")
         self.record_fault(step, word, "link_stop", mute=True)
         self.time = self.time_of_word(word)
+        self.plan_event("LINKSTOP", self.time)
         self.running = False
         self.stopped_at = word
         start = self.time
@@ -653,7 +692,8 @@ class Builder:
                 "host_timed": self.host_timed, "checks": self.checks,
                 "segments": self.segments, "commit_frames": self.commit_frames,
                 "planned_end_ps": self.time, "planned_words": self.word_now(),
-                "mute_bound": self.spec.get("mute_bound", 64)}
+                "mute_bound": self.spec.get("mute_bound", 64),
+                "notice_delay_cycles": self.spec.get("notice_delay_cycles", 0)}
         (directory / "plan.json").write_text(json.dumps(plan, indent=1))
         return plan
 

@@ -393,6 +393,43 @@ module tb_top;
     integer    copy_cycles  = -1;
 `endif
 
+    // COMMIT NOTICE
+    // +notice_delay_cycles=N hands tx the notice request N rx cycles late, by
+    // forcing tx_path's input to a delayed copy of rx's request. Icarus merges
+    // a forced input port with the net that drives it, so only a Verilator
+    // build defines NOTICE_HOOK, and a build without it flags a requested delay.
+    integer notice_delay = 0;
+
+`ifdef NOTICE_HOOK
+    reg [255:0] notice_line    = 256'd0;
+    reg         notice_delayed = 1'b0;
+
+    always @(posedge dut.rx_clk) begin
+        notice_line    <= {notice_line[254:0], dut.notice_request};
+        notice_delayed <= notice_delay < 2 ? dut.notice_request : notice_line[notice_delay - 2];
+    end
+
+    always @(dut.notice_request)
+        if (event_fd != 0) $fwrite(event_fd, "NOTICE %0t %0d rx %b\n", $time, word_index, dut.notice_request);
+
+    always @(dut.output_path.notice_request)
+        if (event_fd != 0)
+            $fwrite(event_fd, "NOTICE %0t %0d tx %b\n", $time, word_index, dut.output_path.notice_request);
+
+    task automatic delay_notice;
+        begin
+            if (notice_delay > 257)
+                log_error("notice delay beyond the 257 rx cycles of the delay line");
+            force dut.output_path.notice_request = notice_delayed;
+            $fwrite(event_fd, "NOTICEHOOK 0 0 %0d\n", notice_delay);
+        end
+    endtask
+`else
+    task automatic delay_notice;
+        log_error("notice delay requested, but this build has no commit notice hook");
+    endtask
+`endif
+
     // COMMANDS
     task automatic release_board_reset(input integer hold, input integer offset);
         begin
@@ -447,6 +484,8 @@ module tb_top;
 `endif
         $fwrite(event_fd, "PIN 0 0 ref_alarm %b\nPIN 0 0 irq_n %b\n", ref_alarm, irq_n);
         $fwrite(event_fd, "PIN 0 0 dac_a_txenable %b\nPIN 0 0 dac_b_txenable %b\n", dac_a_txenable, dac_b_txenable);
+        if ($value$plusargs("notice_delay_cycles=%d", notice_delay) && notice_delay > 0)
+            delay_notice();
 
         forever begin
             count = $fscanf(command_fd, "%s", op);
