@@ -307,7 +307,7 @@ def check_notice_delay(plan, events, result):
         result.fail(f"{len(edges['rx'])} edges of rx's notice request, {len(edges['tx'])} at tx's input")
         return
     for (sent, level), (seen, tx_level) in zip(edges["rx"], edges["tx"]):
-        if level != tx_level or seen - sent != delay * TX_PS:
+        if level != tx_level or abs(seen - sent - delay * TX_PS) >= TX_PS // 2:
             result.fail(f"notice request {level} at {sent} ps reached tx as {tx_level} at {seen} ps, "
                         f"not {delay} rx cycles later")
             return

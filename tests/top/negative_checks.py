@@ -28,10 +28,15 @@ def corrupt(text, item):
 def main():
     parser = argparse.ArgumentParser(description="Each scenario check must fail on its corrupted log.")
     parser.add_argument("--runs", default=str(ROOT / "build" / "top" / "ci"), help="folder of finished scenario runs")
+    parser.add_argument("--only", nargs="*", default=[], help="names of the corruptions to apply")
     arguments = parser.parse_args()
     runs = pathlib.Path(arguments.runs)
     failed = 0
-    for item in json.loads(CORRUPTIONS.read_text()):
+    items = [item for item in json.loads(CORRUPTIONS.read_text()) if not arguments.only or item["name"] in arguments.only]
+    if not items:
+        print("FAIL no corruption selected")
+        return 1
+    for item in items:
         source = runs / item["run"]
         target = ROOT / "build" / "top" / "negative" / item["name"]
         missing = [name for name in LOGS if not (source / name).exists()]

@@ -403,6 +403,7 @@ module tb_top;
 `ifdef NOTICE_HOOK
     reg [255:0] notice_line    = 256'd0;
     reg         notice_delayed = 1'b0;
+    time        notice_changed = 0;
 
     always @(posedge dut.rx_clk) begin
         notice_line    <= {notice_line[254:0], dut.notice_request};
@@ -412,15 +413,32 @@ module tb_top;
     always @(dut.notice_request)
         if (event_fd != 0) $fwrite(event_fd, "NOTICE %0t %0d rx %b\n", $time, word_index, dut.notice_request);
 
-    always @(dut.output_path.notice_request)
-        if (event_fd != 0)
-            $fwrite(event_fd, "NOTICE %0t %0d tx %b\n", $time, word_index, dut.output_path.notice_request);
+    // A forced expression is taken up by Verilator only at a later evaluation,
+    // one rx cycle late, and a forced value wakes no event control. tx's input
+    // is therefore forced to a constant at each change of the delayed copy,
+    // which is logged, and the input is compared with it.
+    always @(notice_delayed)
+        if (event_fd != 0 && notice_delay > 0) begin
+            notice_changed = $time;
+            if (notice_delayed)
+                force dut.output_path.notice_request = 1'b1;
+            else
+                force dut.output_path.notice_request = 1'b0;
+            $fwrite(event_fd, "NOTICE %0t %0d tx %b\n", $time, word_index, notice_delayed);
+            #(1);
+            if (dut.output_path.notice_request !== notice_delayed)
+                log_error("tx's notice input does not follow the delayed request");
+        end
+
+    always @(posedge `TX_CLOCK)
+        if (notice_delay > 0 && $time > notice_changed + 1 && dut.output_path.notice_request !== notice_delayed)
+            log_error("tx's notice input differs from the delayed request at a tx edge");
 
     task automatic delay_notice;
         begin
             if (notice_delay > 257)
                 log_error("notice delay beyond the 257 rx cycles of the delay line");
-            force dut.output_path.notice_request = notice_delayed;
+            force dut.output_path.notice_request = 1'b0;
             $fwrite(event_fd, "NOTICEHOOK 0 0 %0d\n", notice_delay);
         end
     endtask
