@@ -32,9 +32,9 @@ SOFT_RESET_RX_WORDS = {"soft_reset_rx": 40, "soft_reset_eng": 80, "soft_reset_tx
 # alone makes the difference. Such a run never passes.
 MODEL_WITHOUT_RAMP = False
 
-# A playback replaces its antenna's output from the CONTROL write, and ends
-# within 13 cfg and 12 tx cycles of the write that clears it; those samples
-# are checked against the RAM, not the model.
+# A playback replaces its antenna's output from the CONTROL write, and those
+# samples are checked against the RAM, not the model. The specification bounds
+# only the start (0.63 us), so the end is allowed 1 us after the clearing write.
 PLAYBACK_END_PS = 1000000
 
 
