@@ -55,6 +55,13 @@ module tx_ramp_control (
     // 4Tc + 66. The notice arrives while tx reads 4Tc - 129 to 4Tc - 115, so
     // tx watches for index 4Tc - 64, turn Tc - 16, and the windows count from
     // there. The up window covers Sw + 1 to Sw + R.
+    // The watch sits 16 turns before Tc, and each down counter starts from
+    // the value that reaches 255 at B_off of its class
+    localparam WATCH_TURNS = 16;
+    localparam START0      = 191;
+    localparam START44     = 147;
+    localparam START66     = 125;
+
     reg       watching, descending, rising;
     reg [5:0] watch_turn;
     reg [1:0] k_code;                   // k - 3
@@ -77,7 +84,7 @@ module tx_ramp_control (
         end else begin
             if (take && ramp_pending) begin
                 watching   <= 1'b1;
-                watch_turn <= notice_turn - 6'd16;
+                watch_turn <= notice_turn - WATCH_TURNS[5:0];
             end
             if (watch_hit) begin
                 watching   <= 1'b0;
@@ -101,9 +108,9 @@ module tx_ramp_control (
 
     always @(posedge clk)
         if (watch_hit) begin
-            count0  <= 8'd191;
-            count44 <= 8'd147;
-            count66 <= 8'd125;
+            count0  <= START0[7:0];
+            count44 <= START44[7:0];
+            count66 <= START66[7:0];
         end else if (check) begin
             count0  <= count0 + 8'd1;
             count44 <= count44 + 8'd1;
@@ -153,19 +160,21 @@ module tx_ramp_control (
     /* verilator lint_off PROCASSINIT */
     reg [15:0] code = 16'd0;
     /* verilator lint_on PROCASSINIT */
-    integer g;
+    integer slot;
 
     always @(posedge clk)
-        for (g = 0; g < 8; g = g + 1)
+        for (slot = 0; slot < 8; slot = slot + 1)
             if (switching)
-                code[2*g +: 2] <= {1'b0, ramp_start[g]};
+                code[2*slot +: 2] <= {1'b0, ramp_start[slot]};
             else if (watch_hit)
-                code[2*g +: 2] <= down_class[2*g +: 2];
+                code[2*slot +: 2] <= down_class[2*slot +: 2];
 
     function [6:0] step_size;
         input [1:0] code_k;
         step_size = 7'd8 >> code_k;
     endfunction
+
+    integer g;
 
     always @(posedge clk or posedge reset)
         if (reset) begin

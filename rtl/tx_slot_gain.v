@@ -28,7 +28,7 @@ module tx_slot_gain (
 
     always @(posedge clk)
         if (switch)
-            factor <= ramp_start ? 7'd0 : 7'd64;
+            factor <= {!ramp_start, 6'd0};      // 0 at a ramped start, else 64
         else if (step)
             factor <= factor + delta;
 
