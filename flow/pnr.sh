@@ -20,22 +20,31 @@ pid=$!
 
 # A seed that sits in strict legalisation for 15 minutes, has not reached
 # routing after 45 minutes, or runs past 100 minutes in all, is stopped and
-# counts as failed
+# counts as failed. So is a router that goes on ripping up arcs that fail
+# timing long after its overuse reached zero (scripts/pnr_summary.py --watch).
+poll=${PNR_POLL:-30}
 elapsed=0
 still=0
 while kill -0 "$pid" 2>/dev/null; do
-    sleep 30
-    elapsed=$((elapsed + 30))
+    sleep "$poll"
+    elapsed=$((elapsed + poll))
     if tail -n 1 "$out/nextpnr.log" 2>/dev/null | grep -q "^Info: Strict legalising"; then
-        still=$((still + 30))
+        still=$((still + poll))
     else
         still=0
     fi
     routing=no
     grep -q "^Info: Running router2" "$out/nextpnr.log" 2>/dev/null && routing=yes
+    stop=
     if [ "$still" -ge 900 ] || { [ "$routing" = no ] && [ "$elapsed" -ge 2700 ]; } || [ "$elapsed" -ge 6000 ]; then
+        stop="stopped after $elapsed s"
+    elif [ "$routing" = yes ] && ! reason=$(python3 scripts/pnr_summary.py --watch "$out/nextpnr.log"); then
+        stop="stopped after $elapsed s: ${reason:-router check failed}"
+    fi
+    if [ -n "$stop" ]; then
         kill "$pid"
-        echo "stopped after $elapsed s" >> "$out/times.txt"
+        echo "$stop" >> "$out/times.txt"
+        echo "seed $seed $stop" >&2
         break
     fi
 done

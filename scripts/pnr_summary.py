@@ -2,6 +2,7 @@
 """Setup and hold results of the full place-and-route seeds, and the release rule.
 
 usage: pnr_summary.py [--build DIR] COMMITTED_SEED SEED...
+       pnr_summary.py --watch LOG
 
 Reads DIR/pnr/seedN/nextpnr.log and DIR/pnr/seedN/times.txt (DIR is build by
 default) for every seed and prints each clock's routed Fmax against its target,
@@ -14,6 +15,13 @@ Hold is counted from the post-route timing report: nextpnr prints
 "N Hold/min time violations" only when N is above zero, so a report with no
 such line counts as zero, and a log without the post-route report counts as
 not analysed.
+
+router2 with the timing-driven rip-up can go on rerouting a few arcs that
+fail timing long after the overuse reaches zero. A router that has run
+ROUTER_PATIENCE iterations past its first iteration of zero overuse has not
+converged. --watch checks a running seed's log for that, and for a router
+iteration line it cannot read, and exits with 1 and the reason if it finds
+either, so that flow/pnr.sh stops the seed.
 """
 import argparse
 import os
@@ -24,6 +32,13 @@ FMAX = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': 
                   r"\((PASS|FAIL) at ([0-9.]+) MHz\)$")
 HOLD_COUNT = re.compile(r"^Info: ([0-9]+) Hold/min time violations \(showing [0-9]+ worst paths\):$")
 HOLD_PATH = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock|path) ")
+ROUTER_ITERATION = re.compile(r"^Info:\s+iter=([0-9]+) wires=[0-9]+ overused=([0-9]+) overuse=([0-9]+) "
+                              r"(?:resources=[0-9]+ overused=([0-9]+) overuse=([0-9]+) )?"
+                              r"(?:tmgfail=([0-9]+) )?archfail=(NA|[0-9]+)$")
+
+# A converging router has ended on its first iteration of zero overuse in
+# every full run of this flow so far
+ROUTER_PATIENCE = 50
 
 # Stages in the order nextpnr runs them, with the log line that opens each
 STAGES = [
@@ -49,7 +64,10 @@ class SeedResult:
         self.finished = False
         self.seconds = None
         self.problem = None
+        self.reason = None
         self.stopped = False
+        self.stop_reason = None
+        self.router = None
 
     def meets(self):
         return (self.finished and self.problem is None and self.hold == 0
@@ -58,7 +76,8 @@ class SeedResult:
 
 def read_times(path, log_path, result):
     # times.txt holds "start EPOCH", "stopped after N s" when the flow stopped
-    # nextpnr, and "end EPOCH RC" once the flow is done
+    # nextpnr (followed by ": REASON" when it was not a time limit), and
+    # "end EPOCH RC" once the flow is done
     start = end = None
     rc = None
     if os.path.exists(path):
@@ -71,6 +90,8 @@ def read_times(path, log_path, result):
                     end, rc = int(words[1]), int(words[2])
                 elif words and words[0] == "stopped":
                     result.stopped = True
+                    if ": " in line:
+                        result.stop_reason = line.split(": ", 1)[1].strip()
     if start is not None:
         if end is None and os.path.exists(log_path):
             end = int(os.path.getmtime(log_path))
@@ -79,9 +100,41 @@ def read_times(path, log_path, result):
     return rc
 
 
+def router_progress(lines):
+    """Progress of router2's main loop: None before it starts, else a dict of
+    the last iteration, the first with zero overuse and the arcs failing timing"""
+    progress = None
+    for line in lines:
+        if "iter=" not in line or " wires=" not in line:
+            continue
+        match = ROUTER_ITERATION.match(line)
+        if not match:
+            raise ValueError(f"unparsed line: {line}")
+        iteration = int(match.group(1))
+        overuse = int(match.group(3)) + int(match.group(5) or 0)
+        if progress is None:
+            progress = {"iteration": iteration, "zero_at": None, "failing": 0}
+        progress["iteration"] = iteration
+        progress["failing"] = int(match.group(6) or 0)
+        if overuse == 0 and progress["zero_at"] is None:
+            progress["zero_at"] = iteration
+    return progress
+
+
+def not_converged(progress):
+    if progress is None or progress["zero_at"] is None:
+        return None
+    past = progress["iteration"] - progress["zero_at"]
+    if past < ROUTER_PATIENCE:
+        return None
+    return (f"router did not converge ({past} iterations past zero overuse at iteration "
+            f"{progress['zero_at']}, {progress['failing']} arcs failing timing)")
+
+
 def read_log(path, result):
     with open(path) as handle:
         lines = handle.read().splitlines()
+    result.router = router_progress(lines)
     routed_at = None
     for index, line in enumerate(lines):
         for stage, marker in STAGES:
@@ -134,18 +187,44 @@ def collect(build, seed):
         return result
     result.finished = result.hold is not None
     if not result.finished:
-        limit = " by the flow's time limit" if result.stopped else ""
-        result.problem = f"stopped{limit} in {result.stage}"
+        result.reason = result.stop_reason or not_converged(result.router)
+        if result.reason:
+            result.problem = f"failed in {result.stage}"
+        else:
+            limit = " by the flow's time limit" if result.stopped else ""
+            result.problem = f"stopped{limit} in {result.stage}"
     elif rc not in (None, 0):
         result.problem = f"flow returned {rc}"
     return result
 
 
+def watch(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+        # nextpnr may be partway through writing the last line
+        lines = text.splitlines()
+        if lines and not text.endswith("\n"):
+            lines.pop()
+        reason = not_converged(router_progress(lines))
+    except (OSError, ValueError) as error:
+        reason = f"router check failed ({error})"
+    if reason:
+        print(reason)
+        return 1
+    return 0
+
+
 def main(argv):
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--build", default="build")
-    parser.add_argument("seeds", nargs="+")
+    parser.add_argument("--watch", metavar="LOG")
+    parser.add_argument("seeds", nargs="*")
     arguments = parser.parse_args(argv)
+    if arguments.watch:
+        if arguments.seeds:
+            parser.error("--watch takes no seeds")
+        return watch(arguments.watch)
     if len(arguments.seeds) < 2:
         parser.error("give the committed seed and at least one other")
     committed = arguments.seeds[0]
@@ -170,7 +249,8 @@ def main(argv):
     for result in results:
         if result.problem:
             time = "" if result.seconds is None else f" after {result.seconds} s"
-            print(f"seed {result.seed}: {result.problem}{time}")
+            reason = f": {result.reason}" if result.reason else ""
+            print(f"seed {result.seed}: {result.problem}{time}{reason}")
 
     meets = {result.seed: result.meets() for result in results}
     others = [seed for seed in seeds if seed != committed and meets[seed]]

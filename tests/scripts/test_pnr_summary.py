@@ -1,4 +1,6 @@
+import os
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -78,3 +80,138 @@ def test_no_report_is_not_a_zero(tmp_path):
     result = run(tmp_path, [(1, "meets.log", None), (2, "routing.log", None)])
     line = next(line for line in result.stdout.splitlines() if line.startswith("hold violations "))
     assert line.split()[-1] == "analysed"
+
+
+# ROUTER CONVERGENCE
+def watch(path):
+    return subprocess.run([sys.executable, str(SCRIPT), "--watch", str(path)], capture_output=True, text=True)
+
+
+def test_router_not_converging_fails(tmp_path):
+    result = run(tmp_path, [(1, "router_no_convergence.log", "start 0\n"), (2, "meets.log", None),
+                            (3, "meets.log", None)])
+    assert result.returncode == 1
+    assert ("seed 1: failed in routing after " in result.stdout
+            and ": router did not converge (50 iterations past zero overuse at iteration 8, "
+                "17 arcs failing timing)" in result.stdout)
+    assert "committed seed 1: FAILS" in result.stdout
+
+
+def test_router_stop_reason_from_flow(tmp_path):
+    times = ("start 0\nstopped after 1290 s: router did not converge (50 iterations past zero overuse at "
+             "iteration 8, 17 arcs failing timing)\nend 1300 143\n")
+    result = run(tmp_path, [(1, "meets.log", None), (2, "router_ripping_up.log", times)])
+    assert result.returncode == 1
+    assert "seed 2: failed in routing after 1300 s: router did not converge (50 iterations" in result.stdout
+    assert "other seeds meeting every clock and hold: none" in result.stdout
+
+
+def test_router_converged_passes(tmp_path):
+    result = run(tmp_path, [(1, "router_converged.log", "start 0\nend 900 0\n"), (2, "meets.log", None)])
+    assert result.returncode == 0, result.stdout
+    assert not [line for line in result.stdout.splitlines() if line.startswith("seed ")]
+
+
+def test_router_unparsed_line_fails(tmp_path):
+    result = run(tmp_path, [(1, "router_unparsed.log", None), (2, "meets.log", None)])
+    assert result.returncode == 1
+    assert "seed 1: unparsed line: Info:     iter=3" in result.stdout
+
+
+@pytest.mark.parametrize("case, code, message", [
+    ("router_no_convergence.log", 1, "router did not converge (50 iterations past zero overuse at iteration 8, "
+                                     "17 arcs failing timing)"),
+    ("router_unparsed.log", 1, "router check failed (unparsed line: Info:     iter=3"),
+    ("router_ripping_up.log", 0, ""),
+    ("router_converged.log", 0, ""),
+    ("meets.log", 0, ""),
+])
+def test_watch(case, code, message):
+    result = watch(CASES / case)
+    assert result.returncode == code
+    assert result.stdout.startswith(message)
+
+
+def test_watch_missing_log_fails(tmp_path):
+    result = watch(tmp_path / "nextpnr.log")
+    assert result.returncode == 1
+    assert result.stdout.startswith("router check failed")
+
+
+def test_watch_ignores_a_line_being_written(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    log.write_text((CASES / "router_ripping_up.log").read_text() + "Info:     iter=28 wires=8167")
+    assert watch(log).returncode == 0
+
+
+# THE FLOW'S STOP
+FAKE_NEXTPNR = """#!/bin/sh
+while [ $# -gt 0 ]; do
+    case $1 in
+    --log) log=$2; shift ;;
+    --textcfg) config=$2; shift ;;
+    esac
+    shift
+done
+cp "$CASE" "$log"
+[ "$RUN_FOR" = forever ] && exec sleep 600
+sleep "$RUN_FOR"
+echo config > "$config"
+"""
+
+FAKE_ECPPACK = """#!/bin/sh
+echo bitstream > "$3"
+"""
+
+
+def run_flow(tmp_path, case, run_for):
+    tools = tmp_path / "tools"
+    tools.mkdir()
+    for name, text in (("nextpnr-ecp5", FAKE_NEXTPNR), ("ecppack", FAKE_ECPPACK)):
+        (tools / name).write_text(text)
+        (tools / name).chmod(0o755)
+    for folder in ("flow", "scripts"):
+        (tmp_path / folder).symlink_to(ROOT / folder)
+    python = Path(sys.executable).parent
+    environment = {"PATH": f"{tools}:{python}:/usr/bin:/bin", "HOME": str(tmp_path), "PNR_POLL": "1",
+                   "CASE": str(CASES / case), "RUN_FOR": run_for}
+    # the flow and the fake router run in a session of their own, so that a
+    # flow that never stops the router leaves nothing behind
+    flow = subprocess.Popen(["sh", "flow/pnr.sh", "3"], cwd=tmp_path, env=environment, stdout=subprocess.PIPE,
+                            stderr=subprocess.PIPE, text=True, start_new_session=True)
+    try:
+        _, errors = flow.communicate(timeout=60)
+    except subprocess.TimeoutExpired:
+        os.killpg(flow.pid, signal.SIGKILL)
+        flow.communicate()
+        raise
+    times = (tmp_path / "build" / "pnr" / "seed3" / "times.txt").read_text()
+    return flow.returncode, errors, times
+
+
+def test_flow_stops_a_router_that_does_not_converge(tmp_path):
+    code, errors, times = run_flow(tmp_path, "router_no_convergence.log", "forever")
+    assert code != 0
+    assert "stopped after " in times and ": router did not converge (50 iterations" in times
+    assert "seed 3 stopped after" in errors
+    assert not (tmp_path / "build" / "pnr" / "seed3" / "burnisher_duc.bit").exists()
+    summary = subprocess.run([sys.executable, str(SCRIPT), "--build", str(tmp_path / "build"), "3", "1"],
+                             capture_output=True, text=True)
+    assert summary.returncode == 1
+    assert "seed 3: failed in routing after " in summary.stdout
+    assert "router did not converge" in summary.stdout
+
+
+def test_flow_keeps_a_router_that_is_still_ripping_up(tmp_path):
+    # the router runs through four polls of the flow before it ends
+    code, errors, times = run_flow(tmp_path, "router_ripping_up.log", "4")
+    assert code == 0, errors
+    assert "stopped" not in times
+    assert times.splitlines()[-1].endswith(" 0")
+    assert (tmp_path / "build" / "pnr" / "seed3" / "burnisher_duc.bit").exists()
+
+
+def test_flow_passes_a_converged_router(tmp_path):
+    code, errors, times = run_flow(tmp_path, "router_converged.log", "2")
+    assert code == 0, errors
+    assert "stopped" not in times
