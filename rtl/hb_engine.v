@@ -93,7 +93,7 @@ module hb_engine (
     reg [1:0]    epochs_1;
     reg [3:0]    mask_1;
     reg [127:0]  wide_data_1;      // 20 MHz samples, rounded to 16 bits
-    integer tap, bank_number, sample_number, bank_of_sample, enable_bank, write_bank;
+    integer tap, bank_number, sample_number;
 
     always @(posedge eng_clk or posedge eng_reset)
         if (eng_reset)
@@ -405,11 +405,14 @@ module hb_engine (
 
     // BUFFER WRITE
     // Sample k goes to index b+k, bank (b+k+slot) mod 4, address {slot, (b+k)[8:2]}.
-    reg [11:0] sample_index   [0:3];
-    reg [35:0] entry          [0:3];
-    reg [1:0]  sample_of_bank [0:3];
+    // Each bank registers its own kept copy of the sample select at stage
+    // 17, from the fields that index_18 and column_18 copy, so the select
+    // equals the decode of the stage 18 fields in every cycle. One decode
+    // drove the write data of all four banks, 172 loads a bit.
+    reg [11:0] sample_index [0:3];
+    reg [35:0] entry        [0:3];
 
-    always @(*) begin
+    always @(*)
         for (sample_number = 0; sample_number < 4; sample_number = sample_number + 1) begin
             sample_index[sample_number] = index_18 + sample_number[11:0];
             entry[sample_number] = {($signed(distance_18) <= $signed(sample_number[7:0])) ?
@@ -417,22 +420,26 @@ module hb_engine (
                                     sample_index[sample_number][11:9],
                                     samples_18[127-32*sample_number -: 32]};
         end
-        for (bank_of_sample = 0; bank_of_sample < 4; bank_of_sample = bank_of_sample + 1)
-            sample_of_bank[bank_of_sample] = bank_of_sample[1:0] - index_18[1:0] - column_18;
-    end
 
-    always @(posedge eng_clk or posedge eng_reset)
-        if (eng_reset)
-            buffer_write_enable <= 4'd0;
-        else
-            for (enable_bank = 0; enable_bank < 4; enable_bank = enable_bank + 1)
-                buffer_write_enable[enable_bank] <= valid[LAST] && mask_18[sample_of_bank[enable_bank]] &&
-                                                    !kill;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : write_bank
+            (* keep *) reg [1:0] sample_of_bank;
 
-    always @(posedge eng_clk)
-        for (write_bank = 0; write_bank < 4; write_bank = write_bank + 1) begin
-            buffer_write_address[9*write_bank +: 9] <= {column_18, sample_index[sample_of_bank[write_bank]][8:2]};
-            buffer_write_data[36*write_bank +: 36]  <= entry[sample_of_bank[write_bank]];
+            (* keep *)
+            always @(posedge eng_clk)
+                sample_of_bank <= k[1:0] - index_17[1:0] - column_17;
+
+            always @(posedge eng_clk or posedge eng_reset)
+                if (eng_reset)
+                    buffer_write_enable[k] <= 1'b0;
+                else
+                    buffer_write_enable[k] <= valid[LAST] && mask_18[sample_of_bank] && !kill;
+
+            always @(posedge eng_clk) begin
+                buffer_write_address[9*k +: 9] <= {column_18, sample_index[sample_of_bank][8:2]};
+                buffer_write_data[36*k +: 36]  <= entry[sample_of_bank];
+            end
         end
+    endgenerate
 
 endmodule
