@@ -86,21 +86,44 @@ module align_buffer (
     endgenerate
 
     // SLOT ORDER
-    // Each slot of the output has its own kept copy of the shift, because one
-    // pair of bits drove all 144 output multiplexers.
+    // Output slot m takes bank (m + shift) mod 4. Every 18 bits of a slot
+    // have their own kept copy of the shift, because one pair of bits drove
+    // all 144 output multiplexers. Synthesis takes the last select through
+    // the slice's PFUMX, so one LUT level follows the block RAM output
+    // register. Left to abc9, the multiplexer became a chain of three LUTs
+    // on the slowest tx path.
+    genvar bit_number;
     generate
         for (m = 0; m < 4; m = m + 1) begin : slot_order
-            (* keep *) reg [1:0] slot_shift;
+            for (half = 0; half < 2; half = half + 1) begin : part
+                (* keep *) reg [1:0] slot_shift;
 
-            (* keep *)
-            always @(posedge tx_clk or posedge tx_reset)
-                if (tx_reset)
-                    slot_shift <= 2'd0;
-                else
-                    slot_shift <= read_index[1:0];
+                (* keep *)
+                always @(posedge tx_clk or posedge tx_reset)
+                    if (tx_reset)
+                        slot_shift <= 2'd0;
+                    else
+                        slot_shift <= read_index[1:0];
 
-            wire [1:0] source_bank = m[1:0] + slot_shift;
-            assign buffer_entries[36*m +: 36] = captured[source_bank];
+                wire [17:0] near_pair = slot_shift[0] ? captured[(m + 1) % 4][18*half +: 18] :
+                                                        captured[m][18*half +: 18];
+                wire [17:0] far_pair  = slot_shift[0] ? captured[(m + 3) % 4][18*half +: 18] :
+                                                        captured[(m + 2) % 4][18*half +: 18];
+
+                for (bit_number = 0; bit_number < 18; bit_number = bit_number + 1) begin : select
+`ifdef SYNTHESIS
+                    PFUMX pair (
+                        .ALUT (far_pair[bit_number]),
+                        .BLUT (near_pair[bit_number]),
+                        .C0   (slot_shift[1]),
+                        .Z    (buffer_entries[36*m + 18*half + bit_number])
+                    );
+`else
+                    assign buffer_entries[36*m + 18*half + bit_number] =
+                        slot_shift[1] ? far_pair[bit_number] : near_pair[bit_number];
+`endif
+                end
+            end
         end
     endgenerate
 
