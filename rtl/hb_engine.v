@@ -407,8 +407,8 @@ module hb_engine (
     // Sample k goes to index b+k, bank (b+k+slot) mod 4, address {slot, (b+k)[8:2]}.
     // Each bank registers its own kept copy of the sample select at stage
     // 17, from the fields that index_18 and column_18 copy, so the select
-    // equals the decode of the stage 18 fields in every cycle. One decode
-    // drove the write data of all four banks, 172 loads a bit.
+    // equals the decode of the stage 18 fields from the first clock edge on.
+    // One decode drove the write data of all four banks, 172 loads a bit.
     reg [11:0] sample_index [0:3];
     reg [35:0] entry        [0:3];
 
