@@ -198,9 +198,19 @@ its width is what synthesis left, not the width of the transfer.
      - ``receiver.deframer.marker_sync``, ``resync_sync``
      - four-phase handshake
      - 2
+   * - rx, tx
+     - ``notice_request`` of the commit notice
+     - ``output_path.ramp_control.request_sync`` (reset by the tx reset)
+     - four-phase handshake
+     - 1
+   * - rx, tx
+     - ``notice_turn`` (``Tc[5:0]``), taken when the synchronized request
+       rises
+     - ``output_path.ramp_control.turn``
+     - held word
+     - 6
    * - tx, rx
-     - ``notice_acknowledge`` of the commit notice (added with the ramp,
-       after the routed run above)
+     - ``notice_acknowledge`` of the commit notice
      - ``receiver.deframer.notice_acknowledge_sync`` (reset by the rx reset)
      - four-phase handshake
      - 1

@@ -15,6 +15,7 @@ module tx_control (
     input  wire        missing,             // an enabled slot missed its entry
     output reg         anchor,              // frame time restarts after this cycle
     output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
+    output reg         ramp_clear,          // copy of anchor, high in reset
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
@@ -143,6 +144,14 @@ module tx_control (
             assign slot_anchor[g] = copy;
         end
     endgenerate
+
+    // The ramp accumulators and classes clear synchronously, so this copy
+    // is also high through a tx reset
+    always @(posedge clk or posedge reset)
+        if (reset)
+            ramp_clear <= 1'b1;
+        else
+            ramp_clear <= marker_rose && framing_synced;
 
     // READ SCHEDULE
     // Index frame_time - PLAYOUT_DELAY is read on phase 0 of every pair of

@@ -10,6 +10,9 @@ module tx_path (
     output wire         marker_acknowledge,
     output wire         resync_request,
     input  wire         resync_acknowledge,
+    input  wire         notice_request,
+    input  wire [5:0]   notice_turn,
+    output wire         notice_acknowledge,
 
     // ALIGNMENT BUFFERS
     output wire         buffer_read,
@@ -23,16 +26,11 @@ module tx_path (
     input  wire [543:0] tx_committed_config,
     input  wire [9:0]   tx_next_trim,       // {TRIM_B, TRIM_A}
     input  wire [9:0]   tx_committed_trim,
-    input  wire [559:0] tx_next_ramp,       // ramp words, slot g at 70g
+    input  wire [559:0] tx_next_ramp,
     input  wire [559:0] tx_committed_ramp,
     input  wire [2:0]   tx_next_ramp_length,
     input  wire [2:0]   tx_committed_ramp_length,
     output wire         tx_applied,
-
-    // COMMIT NOTICE FROM RX
-    input  wire         notice_request,
-    input  wire [5:0]   notice_turn,
-    output wire         notice_acknowledge,
 
     // DAC WORDS
     output wire [39:0]  dac_a_bits,
@@ -69,6 +67,7 @@ module tx_path (
     // SCHEDULE, MARKER AND MUTE
     wire anchor;
     wire [7:0] slot_anchor;
+    wire ramp_clear;
     wire phase;
     wire running;
     wire missing;
@@ -85,6 +84,7 @@ module tx_path (
         .missing              (missing),
         .anchor               (anchor),
         .slot_anchor          (slot_anchor),
+        .ramp_clear           (ramp_clear),
         .phase                (phase),
         .buffer_read          (buffer_read),
         .buffer_index         (buffer_index),
@@ -175,13 +175,14 @@ module tx_path (
 
     wire [7:0]   enable, antenna, start;
     wire [255:0] frequency;
-    wire [127:0] phase_offset, gain;
+    wire [127:0] phase_offset;
     wire [9:0]   trim;
-    wire         ramp_pending, switching;
-    wire [2:0]   ramp_length;
-    wire [7:0]   ramp_start, slot_switch, ramp_step;
+    wire         trim_loaded;
+    wire         switch_now;
+    wire [175:0] up_op, down_op;
+    wire [7:0]   ramp_start;
     wire [15:0]  down_class;
-    wire [6:0]   ramp_delta;
+    wire [2:0]   up_length, down_length;
 
     tx_slot_config slot_config (
         .clk              (tx_clk),
@@ -201,40 +202,60 @@ module tx_path (
         .next_ramp_length (tx_next_ramp_length),
         .committed_ramp_length (tx_committed_ramp_length),
         .applied          (tx_applied),
-        .ramp_pending     (ramp_pending),
-        .ramp_length      (ramp_length),
-        .ramp_start       (ramp_start),
-        .down_class       (down_class),
-        .slot_switch      (slot_switch),
-        .switching        (switching),
         .enable           (enable),
         .antenna          (antenna),
         .frequency        (frequency),
         .phase            (phase_offset),
-        .gain             (gain),
         .trim             (trim),
+        .trim_loaded      (trim_loaded),
         .start            (start),
-        .missing          (missing)
+        .missing          (missing),
+        .switch_now       (switch_now),
+        .up_op            (up_op),
+        .ramp_start       (ramp_start),
+        .up_length        (up_length),
+        .down_op          (down_op),
+        .down_class       (down_class),
+        .down_length      (down_length)
     );
 
-    // RAMP WINDOWS
+    // RAMP CONTROL
+    // The add cycle of index b is R+6, the cycle before the rail of b is
+    // taken, when index_check already holds b+1
+    (* keep *) reg ramp_strobe;
+
+    (* keep *)
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            ramp_strobe <= 1'b0;
+        else
+            ramp_strobe <= phase;
+
+    wire [7:0] ramp_add;
+    wire       ramp_select_up;
+
     tx_ramp_control ramp_control (
         .clk                (tx_clk),
         .reset              (tx_reset),
-        .anchor             (anchor),
-        .check              (read_delay[3]),
-        .index              (index_check[7:0]),
-        .ramp_pending       (ramp_pending),
-        .ramp_length        (ramp_length),
-        .ramp_start         (ramp_start),
-        .down_class         (down_class),
-        .switching          (switching),
+        .clear              (ramp_clear),
         .notice_request     (notice_request),
         .notice_turn        (notice_turn),
         .notice_acknowledge (notice_acknowledge),
-        .step               (ramp_step),
-        .delta              (ramp_delta)
+        .strobe             (ramp_strobe),
+        .index_turn         (index_check[7:2]),
+        .switch_now         (switch_now),
+        .down_length        (down_length[1:0]),
+        .up_length          (up_length[1:0]),
+        .down_class         (down_class),
+        .ramp_start         (ramp_start),
+        .add                (ramp_add),
+        .select_up          (ramp_select_up)
     );
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // R = 2^k is told apart by LENGTH[1:0] alone
+    wire [1:0] unused_length_bits = {up_length[2], down_length[2]};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // GAIN AND NCO PER SLOT
     wire [8*18-1:0] scaled;
@@ -261,17 +282,17 @@ module tx_path (
                 end
 
             tx_slot_gain slot_gain (
-                .clk      (tx_clk),
-                .rail     (sample_phase),
-                .enable   (enable[g] && sample_valid),
-                .sample_i (samples[32*g + 16 +: 16]),
-                .sample_q (samples[32*g +: 16]),
-                .gain       (gain[16*g +: 16]),
-                .switch     (slot_switch[g]),
-                .ramp_start (ramp_start[g]),
-                .step       (ramp_step[g]),
-                .delta      (ramp_delta),
-                .scaled     (scaled[18*g +: 18])
+                .clk       (tx_clk),
+                .rail      (sample_phase),
+                .zero      (!(enable[g] && sample_valid)),
+                .sample_i  (samples[32*g + 16 +: 16]),
+                .sample_q  (samples[32*g +: 16]),
+                .clear     (ramp_clear),
+                .add       (ramp_add[g]),
+                .select_up (ramp_select_up),
+                .up_op     (up_op[22*g +: 22]),
+                .down_op   (down_op[22*g +: 22]),
+                .scaled    (scaled[18*g +: 18])
             );
 
             nco oscillator (
@@ -435,6 +456,7 @@ module tx_path (
         .reset          (tx_reset),
         .live           (line_live),
         .trim           (trim),
+        .trim_loaded    (trim_loaded),
         .sample_a       ({fhb_a_i, fhb_a_q}),
         .sample_b       ({fhb_b_i, fhb_b_q}),
         .delayed_a      (trimmed_a),

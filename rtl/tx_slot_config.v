@@ -16,29 +16,30 @@ module tx_slot_config (
     input  wire [543:0] committed_config,
     input  wire [9:0]   next_trim,          // {TRIM_B, TRIM_A}
     input  wire [9:0]   committed_trim,
-    input  wire [559:0] next_ramp,          // ramp words, slot g at 70g
+    input  wire [559:0] next_ramp,          // 70 bits per slot
     input  wire [559:0] committed_ramp,
-    input  wire [2:0]   next_ramp_length,   // RAMP.LENGTH
+    input  wire [2:0]   next_ramp_length,
     input  wire [2:0]   committed_ramp_length,
     output reg          applied,            // pulse, the armed set is in effect
-
-    // RAMP OF THE PENDING SET
-    output wire         ramp_pending,       // a pending commit whose set has a ramp
-    output reg  [2:0]   ramp_length,        // of the pending set
-    output reg  [7:0]   ramp_start,         // slots that the pending set starts with a ramp
-    output reg  [15:0]  down_class,         // 2 bits a slot, 0 none, 1 to 3 B_off at 4Tc + 0, 44, 66
-    output wire [7:0]   slot_switch,        // per-slot copies of the switch, with the field loads
-    output wire         switching,          // the switch, as the fields load
 
     // OUTPUT CONFIGURATION, three cycles after the check
     output reg  [7:0]   enable,
     output reg  [7:0]   antenna,
     output reg  [255:0] frequency,
     output reg  [127:0] phase,
-    output reg  [127:0] gain,
     output reg  [9:0]   trim,
+    output reg          trim_loaded,        // trim was loaded in the previous cycle
     output reg  [7:0]   start,              // switched on at this index
-    output reg          missing             // pulse, an enabled slot missed its entry
+    output reg          missing,            // pulse, an enabled slot missed its entry
+
+    // RAMP, pending until the switch and in effect from it
+    output reg          switch_now,
+    output reg  [175:0] up_op,              // in effect
+    output reg  [7:0]   ramp_start,         // in effect
+    output reg  [2:0]   up_length,          // in effect
+    output reg  [175:0] down_op,            // pending
+    output reg  [15:0]  down_class,         // pending
+    output reg  [2:0]   down_length         // pending
 );
 
     /* verilator lint_off UNUSEDPARAM */
@@ -70,8 +71,9 @@ module tx_slot_config (
     reg [7:0]   pending_antenna;
     reg [255:0] pending_frequency;
     reg [127:0] pending_phase;
-    reg [127:0] pending_gain;
     reg [9:0]   pending_trim;
+    reg [175:0] pending_up_op;
+    reg [7:0]   pending_ramp_start;
 
     // Slots whose tags show the epoch change. A set that adds slots to an
     // empty output is seen on the added slots, whose entries start before Sw.
@@ -130,7 +132,6 @@ module tx_slot_config (
     wire looking   = decide && !anchor && pending_valid;
     wire empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable);
 
-    reg  switch_now;
     reg  judge;
     reg  miss_if_kept, miss_if_switched;
     wire switch_next = !anchor && !switch_now
@@ -212,14 +213,20 @@ module tx_slot_config (
         end
 
     // PER-SLOT LOADS
-    // Each slot loads from its own copies of the strobes, 66 flip-flops
-    // each. The pending fields are read only while pending_valid is set,
-    // which the same strobe sets, so they have no reset. The output fields
-    // keep theirs, because the gain and NCO of a slot that is off still
-    // take them, and an unknown value there would reach the DAC words in
-    // simulation.
+    // Each slot loads from its own copies of the strobes, about a hundred
+    // flip-flops each. The pending fields are read only while pending_valid
+    // is set, which the same strobe sets, so they have no reset. The output
+    // fields keep theirs, because the NCO and ramp accumulator of a slot that
+    // is off still take them, and an unknown value there would reach the DAC
+    // words in simulation.
     wire [543:0] load_source;
     wire [7:0]   source_enables = enables(load_source);
+
+    // The gain travels in the ramp steps, each word carries the restart
+    // fields that only the committed word supplies and the reverse
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_fields = ^{load_source, committed_ramp, next_ramp};
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : slot_load
@@ -246,14 +253,19 @@ module tx_slot_config (
                     pending_antenna[g]            <= load_source[68*g + CFG_ANTENNA];
                     pending_frequency[32*g +: 32] <= load_source[68*g + CFG_FREQUENCY +: 32];
                     pending_phase[16*g +: 16]     <= load_source[68*g + CFG_PHASE +: 16];
-                    pending_gain[16*g +: 16]      <= load_source[68*g + CFG_GAIN +: 16];
-                    ramp_start[g]                 <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
-                                                                    : next_ramp[RAMP_WORD_BITS*g + RAMP_START];
-                    down_class[2*g +: 2]          <= from_committed ? 2'd0
-                                                                    : next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
                 end
 
-            assign slot_switch[g] = switch;
+            // The restart set takes the committed word's restart step and
+            // stops nothing
+            always @(posedge clk)
+                if (load) begin
+                    pending_up_op[22*g +: 22] <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART +: 22]
+                                                                : next_ramp[RAMP_WORD_BITS*g + RAMP_UP +: 22];
+                    pending_ramp_start[g]     <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
+                                                                : next_ramp[RAMP_WORD_BITS*g + RAMP_START];
+                    down_op[22*g +: 22]       <= next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN +: 22];
+                    down_class[2*g +: 2]      <= from_committed ? 2'd0 : next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
+                end
 
             // OUTPUT CONFIGURATION
             // The fields load from the switch copy alone. An anchor clears
@@ -264,12 +276,14 @@ module tx_slot_config (
                     antenna[g]            <= 1'b0;
                     frequency[32*g +: 32] <= 32'd0;
                     phase[16*g +: 16]     <= 16'd0;
-                    gain[16*g +: 16]      <= 16'd0;
+                    up_op[22*g +: 22]     <= 22'd0;
+                    ramp_start[g]         <= 1'b0;
                 end else if (switch) begin
                     antenna[g]            <= pending_antenna[g];
                     frequency[32*g +: 32] <= pending_frequency[32*g +: 32];
                     phase[16*g +: 16]     <= pending_phase[16*g +: 16];
-                    gain[16*g +: 16]      <= pending_gain[16*g +: 16];
+                    up_op[22*g +: 22]     <= pending_up_op[22*g +: 22];
+                    ramp_start[g]         <= pending_ramp_start[g];
                 end
         end
     endgenerate
@@ -281,22 +295,26 @@ module tx_slot_config (
     always @(posedge clk)
         if (load_pending) begin
             pending_trim <= load_committed ? committed_trim : next_trim;
-            ramp_length  <= load_committed ? committed_ramp_length : next_ramp_length;
+            down_length  <= load_committed ? committed_ramp_length : next_ramp_length;
         end
-
-    // A commit's notice concerns the pending set once the restart set has
-    // switched in
-    assign ramp_pending = pending_valid && !restart && ramp_length != 3'd0;
-
-    assign switching = switch_now;
 
     always @(posedge clk or posedge reset)
         if (reset)
-            trim <= 10'd0;
-        else if (anchor)
-            trim <= committed_trim;
+            up_length <= 3'd0;
         else if (switch_now)
-            trim <= pending_trim;
+            up_length <= down_length;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            trim        <= 10'd0;
+            trim_loaded <= 1'b0;
+        end else begin
+            trim_loaded <= anchor || switch_now;
+            if (anchor)
+                trim <= committed_trim;
+            else if (switch_now)
+                trim <= pending_trim;
+        end
 
     always @(posedge clk or posedge reset)
         if (reset) begin

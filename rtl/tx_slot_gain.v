@@ -1,68 +1,53 @@
-// Slot gain with its ramp factor, one multiplier shared by the I and Q rails of a slot.
+// Slot gain, one multiplier shared by the I and Q rails of a slot, with the ramp accumulator on its gain input.
 module tx_slot_gain (
     input  wire               clk,
     input  wire               rail,       // 1 takes I, 0 takes Q
-    input  wire               enable,
+    input  wire               zero,       // the sample is not taken
     input  wire signed [15:0] sample_i,
     input  wire signed [15:0] sample_q,
-    input  wire        [15:0] gain,       // g_eff
 
-    // RAMP FACTOR F = f << (6 - k), 64 outside the ramps
-    input  wire               switch,     // the slot configuration switches
-    input  wire               ramp_start, // of the switching set
-    input  wire               step,       // F takes one ramp step
-    input  wire        [6:0]  delta,      // the step, or its negation in a ramp-down
+    // RAMP ACCUMULATOR
+    input  wire               clear,      // synchronous, anchor or tx reset
+    input  wire               add,
+    input  wire               select_up,
+    input  wire        [21:0] up_op,
+    input  wire        [21:0] down_op,
 
     output reg  signed [17:0] scaled      // five cycles after its rail is taken
 );
 
-    // RAMP FACTOR
-    // F changes on the edge that loads the slot's gain, so both rails of an
-    // index see the same factor. g_ramp = (g_eff * F) >> 6 equals
-    // (g_eff * f) >> k, and F = 64 gives g_eff exactly. F has no reset,
-    // because every restart switch sets it before a slot can be on, and its
-    // initial value keeps the product known in simulation.
-    /* verilator lint_off PROCASSINIT */
-    reg [6:0] factor = 7'd64;
-    /* verilator lint_on PROCASSINIT */
-
-    always @(posedge clk)
-        if (switch)
-            factor <= {!ramp_start, 6'd0};      // 0 at a ramped start, else 64
-        else if (step)
-            factor <= factor + delta;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] ramped;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    dsp_multiplier #(
-        .PIPELINE (0)
-    ) ramp_multiplier (
-        .clk     (clk),
-        .a       ({2'b00, gain}),
-        .b       ({11'd0, factor}),
-        .product (ramped)
-    );
-
-    // SAMPLE
-    // The operand waits a cycle in the fabric so that it meets g_ramp at the
-    // multiplier, which leaves out its pipeline register to keep the
-    // product's latency.
-    reg  signed [15:0] operand, operand_late;
+    reg  signed [15:0] operand;
     wire signed [35:0] product;
 
-    always @(posedge clk) begin
-        operand      <= enable ? (rail ? sample_i : sample_q) : 16'sd0;
-        operand_late <= operand;
-    end
+    always @(posedge clk)
+        if (zero)
+            operand <= 16'sd0;
+        else
+            operand <= rail ? sample_i : sample_q;
 
-    dsp_multiplier #(
-        .PIPELINE (0)
-    ) multiplier (
+    // RAMP ACCUMULATOR
+    // A holds (g_eff * f) << (6 - k), so its bits 21:6 are g_ramp. It steps
+    // on the edge that takes the I rail of its index into the operand, so
+    // that the multiplier's input register takes the new value with both
+    // rails.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [21:0] accumulator;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    tx_ramp_accumulator ramp (
+        .clk         (clk),
+        .clear       (clear),
+        .add         (add),
+        .select_up   (select_up),
+        .up_op       (up_op),
+        .down_op     (down_op),
+        .accumulator (accumulator)
+    );
+
+    dsp_multiplier multiplier (
         .clk     (clk),
-        .a       ({{2{operand_late[15]}}, operand_late}),
-        .b       ({2'b00, ramped[21:6]}),
+        .a       ({{2{operand[15]}}, operand}),
+        .b       ({2'b00, accumulator[21:6]}),
         .product (product)
     );
 

@@ -4,6 +4,7 @@ module tx_trim_line (
     input  wire        reset,
     input  wire        live,            // the samples belong to the acquisition
     input  wire [9:0]  trim,            // {TRIM_B, TRIM_A} in effect from the switch
+    input  wire        trim_loaded,     // trim was loaded at the end of the previous cycle
     input  wire [31:0] sample_a,
     input  wire [31:0] sample_b,
     output wire [31:0] delayed_a,       // three cycles after the sample at trim 0
@@ -12,28 +13,22 @@ module tx_trim_line (
     output wire        delayed_b_live
 );
 
-    // A new trim reaches the read address this many cycles after tx_slot_config
-    // shows it, which is the cycle in which DAC sample 2*Sw is written
-    localparam [5:0] TRIM_WAIT = 6'd41;
-
     // TRIM TIMING
-    reg [9:0] trim_next, trim_active;
-    reg [5:0] trim_wait;
+    // A trim reaches the read address 41 cycles after the cycle in which
+    // tx_slot_config shows it, which is the cycle in which DAC sample 2*Sw is
+    // written. Loads are far more than 41 cycles apart, apart from an empty
+    // set taken just after a switch, which only moves zeros.
+    reg [40:0] trim_wait;
+    reg [9:0]  trim_active;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            trim_next   <= 10'd0;
+            trim_wait   <= 41'd0;
             trim_active <= 10'd0;
-            trim_wait   <= 6'd0;
         end else begin
-            if (trim != trim_next) begin
-                trim_next <= trim;
-                trim_wait <= TRIM_WAIT;
-            end else if (trim_wait != 6'd0)
-                trim_wait <= trim_wait - 6'd1;
-
-            if (trim_wait == 6'd1)
-                trim_active <= trim_next;
+            trim_wait <= {trim_wait[39:0], trim_loaded};
+            if (trim_wait[40])
+                trim_active <= trim;
         end
 
     // ADDRESSES

@@ -77,6 +77,7 @@ CROSSINGS = [
     ("Gray pointer", "*.read_pointer_sync.meta*", "*read_gray*", "*"),
     ("Gray counter", "*.count_sync.meta*", "*", "*"),
     ("held word", "src:*cdc_handshake.v:*", "*.held*", "*"),
+    ("held word", "output_path.ramp_control.turn*", "*notice_turn*", "*"),
     ("four-phase handshake", "*request_sync.meta*", "*request*", "*"),
     ("four-phase handshake", "*acknowledge_sync.meta*", "*acknowledge*", "*"),
     ("four-phase handshake", "*.marker_sync.meta*", "*marker_acknowledge*", "*"),

@@ -5,25 +5,25 @@ module combiner_unit (
 
     // SLOT GAINS
     input  wire [7:0]     slot_rail,
-    input  wire [7:0]     slot_enable,
+    input  wire [7:0]     slot_zero,
     input  wire [127:0]   sample_i,
     input  wire [127:0]   sample_q,
-    input  wire [127:0]   gain,
     output wire [143:0]   scaled,
 
     // RAMP
-    input  wire           anchor,
-    input  wire           check,
-    input  wire [7:0]     index,
-    input  wire           ramp_pending,
-    input  wire [2:0]     ramp_length,
-    input  wire [7:0]     ramp_start,
-    input  wire [15:0]    down_class,
-    input  wire [7:0]     slot_switch,
-    input  wire           switching,
+    input  wire           ramp_clear,
     input  wire           notice_request,
     input  wire [5:0]     notice_turn,
     output wire           notice_acknowledge,
+    input  wire           ramp_strobe,
+    input  wire [5:0]     index_turn,
+    input  wire           switch_now,
+    input  wire [1:0]     down_length,
+    input  wire [1:0]     up_length,
+    input  wire [15:0]    down_class,
+    input  wire [7:0]     ramp_start,
+    input  wire [175:0]   up_op,
+    input  wire [175:0]   down_op,
 
     // ANTENNA SELECT
     input  wire           antenna_rail,
@@ -40,32 +40,33 @@ module combiner_unit (
     // DELAY TRIM
     input  wire           line_live_next,
     input  wire [9:0]     trim,
+    input  wire           trim_loaded,
     output wire [31:0]    trimmed_a,
     output wire           trimmed_a_live,
     output wire [31:0]    trimmed_b,
     output wire           trimmed_b_live
 );
 
-    // RAMP WINDOWS
-    wire [7:0] ramp_step;
-    wire [6:0] ramp_delta;
+    // RAMP CONTROL
+    wire [7:0] ramp_add;
+    wire       ramp_select_up;
 
     tx_ramp_control ramp_control (
         .clk                (clk),
         .reset              (reset),
-        .anchor             (anchor),
-        .check              (check),
-        .index              (index),
-        .ramp_pending       (ramp_pending),
-        .ramp_length        (ramp_length),
-        .ramp_start         (ramp_start),
-        .down_class         (down_class),
-        .switching          (switching),
+        .clear              (ramp_clear),
         .notice_request     (notice_request),
         .notice_turn        (notice_turn),
         .notice_acknowledge (notice_acknowledge),
-        .step               (ramp_step),
-        .delta              (ramp_delta)
+        .strobe             (ramp_strobe),
+        .index_turn         (index_turn),
+        .switch_now         (switch_now),
+        .down_length        (down_length),
+        .up_length          (up_length),
+        .down_class         (down_class),
+        .ramp_start         (ramp_start),
+        .add                (ramp_add),
+        .select_up          (ramp_select_up)
     );
 
     // SLOT GAINS
@@ -73,17 +74,17 @@ module combiner_unit (
     generate
         for (g = 0; g < 8; g = g + 1) begin : slot
             tx_slot_gain slot_gain (
-                .clk        (clk),
-                .rail       (slot_rail[g]),
-                .enable     (slot_enable[g]),
-                .sample_i   (sample_i[16*g +: 16]),
-                .sample_q   (sample_q[16*g +: 16]),
-                .gain       (gain[16*g +: 16]),
-                .switch     (slot_switch[g]),
-                .ramp_start (ramp_start[g]),
-                .step       (ramp_step[g]),
-                .delta      (ramp_delta),
-                .scaled     (scaled[18*g +: 18])
+                .clk       (clk),
+                .rail      (slot_rail[g]),
+                .zero      (slot_zero[g]),
+                .sample_i  (sample_i[16*g +: 16]),
+                .sample_q  (sample_q[16*g +: 16]),
+                .clear     (ramp_clear),
+                .add       (ramp_add[g]),
+                .select_up (ramp_select_up),
+                .up_op     (up_op[22*g +: 22]),
+                .down_op   (down_op[22*g +: 22]),
+                .scaled    (scaled[18*g +: 18])
             );
         end
     endgenerate
@@ -152,6 +153,7 @@ module combiner_unit (
         .reset          (reset),
         .live           (line_live),
         .trim           (trim),
+        .trim_loaded    (trim_loaded),
         .sample_a       ({fhb_a_i, fhb_a_q}),
         .sample_b       ({fhb_b_i, fhb_b_q}),
         .delayed_a      (trimmed_a),

@@ -5,9 +5,10 @@ PYTHON ?= python3
 RTL := $(addprefix $(ROOT)/rtl/,tx_path.v tx_control.v tx_slot_config.v tx_slot_gain.v nco.v \
          cordic.v combiner.v final_halfband.v dsp_multiplier.v dac_formatter.v playback_capture.v \
          tx_playback_ram.v tx_capture_ram.v cdc_sync.v cdc_handshake.v block_ram_dual.v \
-         block_ram_wide.v tx_trim_line.v tx_ramp_control.v)
+         block_ram_wide.v tx_trim_line.v tx_ramp_control.v tx_ramp_accumulator.v)
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+CELL_MODELS := $(shell yosys-config --datdir)/ecp5
 
 .PHONY: all lint ooc
 
@@ -24,6 +25,10 @@ lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl -I$(ROOT)/rtl/generated --top-module tx_path \
 	    $(BUILD)/cells.vlt $(MODEL) $(RTL)
 	verilator --lint-only -Wall --top-module dac_io $(BUILD)/cells.vlt $(ROOT)/rtl/dac_io.v $(CELLS)
+	printf '`verilator_config\nlint_off -file "%s/*"\n' $(CELL_MODELS) > $(BUILD)/carry.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -DSYNTHESIS -I$(CELL_MODELS) --top-module tx_ramp_accumulator \
+	    $(BUILD)/carry.vlt $(ROOT)/rtl/tx_ramp_accumulator.v \
+	    $(CELL_MODELS)/common_sim.vh $(CELL_MODELS)/ccu2c_sim.vh
 	for pipeline in 1 0; do \
 	    verilator --lint-only -Wall -DSYNTHESIS -GPIPELINE=$$pipeline --top-module dsp_multiplier \
 	        $(BUILD)/cells.vlt $(ROOT)/rtl/dsp_multiplier.v $(CELLS) || exit 1; \

@@ -21,7 +21,8 @@ RTL = [
     "rtl/nco.v", "rtl/cordic.v", "rtl/combiner.v", "rtl/final_halfband.v", "rtl/dsp_multiplier.v",
     "rtl/dac_formatter.v", "rtl/playback_capture.v", "rtl/tx_playback_ram.v",
     "rtl/tx_capture_ram.v", "rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/block_ram_dual.v",
-    "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "rtl/tx_ramp_control.v", "sim/dp16kd.v",
+    "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "rtl/tx_ramp_control.v", "rtl/tx_ramp_accumulator.v",
+    "sim/dp16kd.v",
 ]
 
 # Fixed timing of the RTL, in tx cycles. The formatter register holds DAC
@@ -42,7 +43,7 @@ MUTE_TO_FORMATTER = 2
 SERIALIZER_DELAY = 3
 
 EVENT_RESET_ON, EVENT_RESET_OFF, EVENT_MARKER, EVENT_FRAMING = 0, 1, 2, 3
-EVENT_HEARTBEAT, EVENT_NEXT, EVENT_COMMITTED = 4, 5, 6
+EVENT_HEARTBEAT, EVENT_NEXT, EVENT_COMMITTED, EVENT_NOTICE = 4, 5, 6, 7
 
 IDLE_WORD = 0x5100000000
 OVERRIDE = None
@@ -65,10 +66,38 @@ def config(**slots):
     return tuple(out)
 
 
-def pack(configuration, trim=(0, 0)):
-    """554-bit configuration bus with the gain as g_eff, raw enables, and
-    {TRIM_B, TRIM_A} above the slots."""
-    word = (trim[1] << 5 | trim[0]) << 544
+def ramp_word(new, old, length):
+    """560-bit ramp word of the armed set `new` against the committed set
+    `old` at RAMP.LENGTH `length`, 70 bits per slot."""
+    new, old = effective(new), effective(old)
+    ramp = length != 0
+    word = 0
+    for s in range(8):
+        new_on, old_on = new[s].enable, old[s].enable
+        g_new, g_old = arith.effective_gain(new[s].gain), arith.effective_gain(old[s].gain)
+        changed = new[s].bandwidth != old[s].bandwidth
+        starts = new_on and (not old_on or changed)
+        stops = old_on and (not new_on or changed)
+        step_new = g_new << (6 - length) if ramp else g_new << 6
+        if ramp and starts:
+            up = step_new
+        else:
+            up = ((g_new << 6 if new_on else 0)
+                  - (g_old << 6 if old_on and not (ramp and stops) else 0)) % (1 << 22)
+        down = -(g_old << (6 - length)) % (1 << 22) if ramp and stops else 0
+        restart = step_new if new_on else 0
+        offset = min(old[s].offset, new[s].offset) if new_on and changed else old[s].offset
+        down_class = {0: 1, 44: 2, 66: 3}[offset] if ramp and stops else 0
+        bits = (up | down << 22 | restart << 44 | int(ramp and starts) << 66
+                | int(ramp and new_on) << 67 | down_class << 68)
+        word |= bits << (70 * s)
+    return word
+
+
+def pack(configuration, trim=(0, 0), ramp=0, length=0):
+    """1117-bit configuration bus: the slots with the gain as g_eff and raw
+    enables, {TRIM_B, TRIM_A}, the ramp words and RAMP.LENGTH."""
+    word = length << 1114 | ramp << 554 | (trim[1] << 5 | trim[0]) << 544
     for s, c in enumerate(configuration):
         bits = (int(c.enable) | c.bandwidth << 1 | c.antenna << 3
                 | (c.frequency & 0xFFFFFFFF) << 4 | (c.phase & 0xFFFF) << 36
@@ -113,13 +142,15 @@ def epochs(timeline, indices):
     return sum((index >= sw).astype(int) for sw in switches) & 1
 
 
-def model_output(up, timeline, si, sq, indices):
-    """Buffer contents per slot and the DAC samples of both antennas."""
+def model_output(up, timeline, si, sq, indices, lengths=None):
+    """Buffer contents per slot and the DAC samples of both antennas, with
+    the RAMP.LENGTH of each set of the timeline."""
     turns = si.shape[0]
     buffers = [up._buffer(s, timeline, si, sq, turns, indices) for s in range(8)]
     sums = np.zeros((2, 2, indices), np.int64)
+    outputs = [duc.Output(ramp=length) for length in lengths] if lengths else None
     for s in range(8):
-        up._output(s, timeline, buffers[s], sums)
+        up._output(s, timeline, buffers[s], sums, outputs)
     dac = np.stack([arith.final_half_band(arith.saturate(sums[a], 17), up.coefficients.fhb)
                     for a in range(2)])
     return buffers, dac                      # dac: (antenna, rail, 2 * indices)
@@ -188,14 +219,23 @@ def compile_testbench(override=None, binary=BUILD / "tx_path_sim"):
 
 
 def simulate(name, lines, configurations, events, cycles, index_events=(), binary=BUILD / "tx_path_sim",
-             trims=(), **plusargs):
+             trims=(), lengths=(), notices=(), **plusargs):
+    """`lengths` gives the RAMP.LENGTH of each configuration, whose ramp word
+    is formed against the configuration before it, and `notices` the commit
+    notices as (read index, Tc) or (acquisition, read index, Tc)."""
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
     (work / "buffer.hex").write_text("\n".join(lines) + "\n")
     padded = list(configurations) + [config()] * (16 - len(configurations))
     trims = list(trims) + [(0, 0)] * (16 - len(trims))
-    (work / "configs.hex").write_text("".join("%0139x\n" % pack(c, t) for c, t in zip(padded, trims)))
+    lengths = list(lengths) + [0] * (16 - len(lengths))
+    words = [ramp_word(c, padded[k - 1] if k else duc.OFF, length)
+             for k, (c, length) in enumerate(zip(padded, lengths))]
+    (work / "configs.hex").write_text("".join("%0280x\n" % pack(c, t, w, length)
+                                              for c, t, w, length in zip(padded, trims, words, lengths)))
     (work / "events.txt").write_text("".join("%d %d %d\n" % e for e in sorted(events)))
+    rows = [e if len(e) == 3 else (0,) + tuple(e) for e in notices]
+    (work / "notices.txt").write_text("".join("%d %d %d\n" % e for e in rows))
     # (read index, config) in every acquisition, or (acquisition, read index,
     # config), config -1 for a commit
     rows = [e if len(e) == 3 else (0,) + tuple(e) for e in index_events]
@@ -223,12 +263,14 @@ def decode(word):
 
 
 def parse_log(path):
-    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "D": {}}
+    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "D": {}}
     for line in path.read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "D":
+        if fields[0] == "T":
+            log["T"].append((int(fields[1]), int(fields[2])))
+        elif fields[0] == "D":
             cycle = int(fields[1])
             log["D"][cycle] = (int(fields[2], 16), int(fields[3], 16), int(fields[4]),
                                int(fields[5]), int(fields[6]))
@@ -301,17 +343,19 @@ START_EVENTS = [(10, EVENT_RESET_OFF, 0), (12, EVENT_HEARTBEAT, 1), (12, EVENT_C
 REACQUIRE = 120
 
 
-def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, **extra):
+def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, lengths=None,
+                 notices=(), **extra):
     """One acquisition with the given commits, armed sets offered at read indices,
     and cfg's commits at the read indices in `commits`. `trims` gives the
-    (TRIM_A, TRIM_B) of each set of the timeline."""
+    (TRIM_A, TRIM_B) and `lengths` the RAMP.LENGTH of each set of the
+    timeline, and `notices` the commit notices as (read index, Tc)."""
     check = Checker(name)
     rng = np.random.default_rng(seed)
     up = duc.Upconverter()
     turns = indices // 4 + 40
     si, sq = link_samples(rng, turns)
     modelled = [(turn, effective(c)) for turn, c in timeline]
-    buffers, dac = model_output(up, modelled, si, sq, indices)
+    buffers, dac = model_output(up, modelled, si, sq, indices, lengths)
     lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
     trims = trims or [(0, 0)] * len(timeline)
     dac = trimmed(dac, timeline, trims)
@@ -322,7 +366,7 @@ def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, 
     # cycles after the start
     cycles = 2 * indices + 420
     log = simulate(name, lines, configurations, START_EVENTS, cycles, index_events,
-                   trims=trims, reacquire=REACQUIRE, **extra)
+                   trims=trims, lengths=lengths or (), notices=notices, reacquire=REACQUIRE, **extra)
 
     check.expect(len(log["F"]) == 1 and len(log["N"]) == 1,
                  f"one marker and one anchor expected, got {len(log['F'])} and {len(log['N'])}")
@@ -487,13 +531,180 @@ def case_trim_mute():
     return check.report()
 
 
-def steady_buffer(name_seed, indices):
-    """Buffer and model output of the BASE configuration from a restart."""
+# RAMP
+# Commits with a ramp come at least one 1,024-word frame (128 turns) apart.
+# The armed set is offered well before the notice, so that tx holds it when
+# the notice comes. tx reads index 4Tc - 129 at the earliest when rx commits
+# at turn Tc, and the synchronizer takes two to four cycles more. The
+# specification's margin table allows the notice up to the read of index
+# 4Tc - 115.
+NOTICE_EARLIEST = 130
+NOTICE_LATEST = 116
+OFFER_LEAD = 200
+
+
+def ramp_timeline(name, timeline, lengths, seed, notice_lead=NOTICE_EARLIEST, extra_indices=300):
+    """A timeline whose commits each send their notice `notice_lead` indices
+    before 4Tc, and whose sets are offered OFFER_LEAD indices before it."""
+    indices = 4 * timeline[-1][0] + extra_indices
+    offers = [(k, 4 * turn - OFFER_LEAD) for k, (turn, _) in enumerate(timeline) if k]
+    notices = [(4 * turn - notice_lead, turn & 63) for turn, _ in timeline[1:]]
+    check, log, dac, start = run_timeline(name, timeline, offers, indices, seed,
+                                          lengths=lengths, notices=notices)
+    takes = [index for _, index in log["T"]]
+    check.expect(len(takes) == len(notices), f"{len(notices)} notices taken expected, got {takes}")
+    for (at, _), taken in zip(notices, takes):
+        check.expect(at < taken <= at + 6, f"notice raised at the read of {at} taken at {taken}")
+    return check, log, dac, start
+
+
+# Slots 0 to 7 of the sets in RAMP_SETS: every bandwidth is added, removed
+# and changed, a 20 MHz carrier on slot 2 takes slot 3 and leaves it again,
+# and slot 5 starts when slot 4 leaves 20 MHz.
+RAMP_START = config(
+    s0=slot(bandwidth=10, antenna=0, mhz=5.0, phase=0x1234, gain=0x8000),
+    s3=slot(bandwidth=5, antenna=1, mhz=-12.5, phase=0x8000, gain=0x6000),
+    s4=slot(bandwidth=20, antenna=0, mhz=-8.0, phase=0x0100, gain=0x7000),
+    s5=slot(bandwidth=10, antenna=1, mhz=3.0, gain=0x5000),
+    s7=slot(bandwidth=10, antenna=1, mhz=15.0, phase=0xC000, gain=0x9000),
+)
+RAMP_CHANGE = config(
+    s0=slot(bandwidth=5, antenna=0, mhz=5.0, phase=0x1234, gain=0x8000),
+    s1=slot(bandwidth=5, antenna=1, mhz=-2.0, gain=0xFFFF),
+    s2=slot(bandwidth=20, antenna=0, mhz=9.0, gain=0x4000),
+    s3=slot(bandwidth=5, antenna=1, mhz=-12.5, phase=0x8000, gain=0x6000),
+    s4=slot(bandwidth=10, antenna=0, mhz=-8.0, phase=0x0100, gain=0x7000),
+    s5=slot(bandwidth=10, antenna=1, mhz=3.0, gain=0x5000),
+    s6=slot(bandwidth=20, antenna=1, mhz=-15.0, gain=0x6800),
+)
+RAMP_REMOVE = config(
+    s0=slot(bandwidth=20, antenna=0, mhz=5.0, phase=0x1234, gain=0x8000),
+    s3=slot(bandwidth=5, antenna=1, mhz=-12.5, phase=0x8000, gain=0x6000),
+    s4=slot(bandwidth=5, antenna=0, mhz=-8.0, phase=0x0100, gain=0x7000),
+    s7=slot(bandwidth=5, antenna=1, mhz=11.0, gain=0x2000),
+)
+
+
+def ramp_case(length, seed):
+    def case():
+        timeline = [(0, RAMP_START), (160, RAMP_CHANGE), (320, RAMP_REMOVE)]
+        check, log, *_ = ramp_timeline(f"ramp_{length}", timeline, [0, length, length], seed)
+        takes = [4 * turn - index for (_, index), (turn, _) in zip(log["T"], timeline[1:])]
+        check.expect(takes and max(takes) == 129, f"notices taken {takes} indices before 4Tc, "
+                     "the earliest arrival is 129")
+        return check.report()
+    return case
+
+
+def case_ramp_restart():
+    """A restart on a committed set with a ramp ramps every slot up from
+    index 83, and the next commit takes R from its own set."""
+    timeline = [(0, RAMP_CHANGE), (160, RAMP_REMOVE), (320, RAMP_START)]
+    check, *_ = ramp_timeline("ramp_restart", timeline, [6, 3, 5], seed=31)
+    return check.report()
+
+
+def case_ramp_notice_latest():
+    """The notice taken at the read of 4Tc - 115, the latest arrival of the
+    specification's margin table, with the longest ramp."""
+    timeline = [(0, RAMP_START), (160, RAMP_CHANGE), (320, RAMP_REMOVE)]
+    check, log, *_ = ramp_timeline("ramp_notice_latest", timeline, [0, 6, 6], seed=32,
+                                   notice_lead=NOTICE_LATEST)
+    takes = [4 * turn - index for (_, index), (turn, _) in zip(log["T"], timeline[1:])]
+    check.expect(takes and min(takes) == 115, f"notices taken {takes} indices before 4Tc, "
+                 "the latest arrival is 115")
+    return check.report()
+
+
+def case_ramp_gain_change():
+    """A ramped start, a gain change without a ramp, then a ramped stop: the
+    stop ends at zero."""
+    started = config(s1=slot(bandwidth=10, antenna=0, mhz=2.0, gain=0x8000),
+                     s6=slot(bandwidth=20, antenna=1, mhz=-6.0, gain=0xFFFF))
+    halved = config(s1=slot(bandwidth=10, antenna=0, mhz=2.0, gain=0x4000),
+                    s6=slot(bandwidth=20, antenna=1, mhz=-6.0, gain=0x1234))
+    timeline = [(0, config()), (160, started), (320, halved), (480, config())]
+    check, *_ = ramp_timeline("ramp_gain_change", timeline, [0, 6, 0, 6], seed=33)
+    return check.report()
+
+
+def case_ramp_unramped_start():
+    """A carrier started without a ramp and stopped with one, and a ramp
+    length changed between a start and a stop."""
+    started = config(s2=slot(bandwidth=5, antenna=1, mhz=-4.0, gain=0x9000),
+                     s5=slot(bandwidth=10, antenna=0, mhz=7.0, gain=0x7777))
+    timeline = [(0, config()), (160, started), (320, config())]
+    check, *_ = ramp_timeline("ramp_unramped_start", timeline, [0, 0, 6], seed=34)
+    changed = [(0, config()), (160, started), (320, config())]
+    other, *_ = ramp_timeline("ramp_length_change", changed, [0, 3, 6], seed=35)
+    check.failures += other.failures
+    return check.report()
+
+
+def case_ramp_mute():
+    """A missing entry mutes in the middle of a ramp-down. The windows left
+    running reach into the next acquisition, which must still be exact from
+    its restart, through the same commits and ramps."""
+    check = Checker("ramp_mute")
+    timeline = [(0, RAMP_START), (160, RAMP_CHANGE), (320, RAMP_REMOVE)]
+    lengths = [0, 6, 6]
+    indices = 4 * 320 + 300
+    miss = 4 * 160 - 20
+    rng = np.random.default_rng(36)
+    up = duc.Upconverter()
+    si, sq = link_samples(rng, indices // 4 + 40)
+    modelled = [(turn, effective(c)) for turn, c in timeline]
+    buffers, dac = model_output(up, modelled, si, sq, indices, lengths)
+    lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
+    offers = [(4 * turn - OFFER_LEAD, k) for k, (turn, _) in enumerate(timeline) if k]
+    notices = [(4 * turn - NOTICE_EARLIEST, turn & 63) for turn, _ in timeline[1:]]
+    cycles = 1800 + 2 * indices + 300     # the reacquisition starts near cycle 1780
+    log = simulate("ramp_mute", lines, [c for _, c in timeline], START_EVENTS, cycles, offers,
+                   lengths=lengths, notices=notices, reacquire=REACQUIRE, miss_index=miss, miss_slot=7)
+    check.expect(len(log["F"]) == 2 and len(log["N"]) == 2,
+                 f"two markers and anchors expected, got {log['F']} and {log['N']}")
+    if len(log["F"]) == 2:
+        first, second = log["F"][0] + DAC_OFFSET, log["F"][1] + DAC_OFFSET
+        check.compare(log, first, dac, 0, 2 * miss - MUTE_LEAD, "before the mute")
+        check.zeros(log, first + 2 * miss - MUTE_LEAD, second, "from the mute to the next acquisition")
+        check.compare(log, second, dac, 0, 2 * indices - 64, "after the restart")
+    return check.report()
+
+
+def case_ramp_reset_notice():
+    """A notice request raised in a tx reset and held until it ends is
+    acknowledged without being taken, and the restart is exact."""
+    check = Checker("ramp_reset_notice")
+    indices = 3000
+    lines, dac = steady_buffer(9, indices, length=6)
+    events = START_EVENTS + [
+        (1200, EVENT_FRAMING, 0), (1300, EVENT_RESET_ON, 0), (1304, EVENT_NOTICE, 21),
+        (1306, EVENT_FRAMING, 1), (1306, EVENT_MARKER, 0), (1380, EVENT_RESET_OFF, 0),
+    ]
+    cycles = 4200
+    log = simulate("ramp_reset_notice", lines, [BASE], events, cycles, lengths=[6],
+                   reacquire=REACQUIRE)
+    check.expect(len(log["Q"]) == 1, f"one notice request expected, got {log['Q']}")
+    check.expect(not log["T"], f"a notice held through the reset was taken: {log['T']}")
+    check.expect(len(log["K"]) == 1 and log["K"][0] > 1380,
+                 f"the request must fall once after the reset ends, fell in {log['K']}")
+    check.expect(len(log["N"]) == 2, f"two anchors expected, got {log['N']}")
+    if len(log["F"]) >= 3 and len(log["N"]) == 2:
+        starts = [log["F"][0] + DAC_OFFSET, log["F"][-1] + DAC_OFFSET]
+        check.compare(log, starts[0], dac, 0, 1200 - starts[0], "start-up acquisition")
+        check.zeros(log, 1210, starts[1], "after the reset")
+        check.compare(log, starts[1], dac, 0, cycles - starts[1] - 1, "after the reset")
+    return check.report()
+
+
+def steady_buffer(name_seed, indices, length=0):
+    """Buffer and model output of the BASE configuration from a restart at
+    RAMP.LENGTH `length`."""
     rng = np.random.default_rng(name_seed)
     up = duc.Upconverter()
     si, sq = link_samples(rng, indices // 4 + 40)
     timeline = [(0, effective(BASE))]
-    buffers, dac = model_output(up, timeline, si, sq, indices)
+    buffers, dac = model_output(up, timeline, si, sq, indices, [length])
     lines = buffer_lines(buffers, written_mask(timeline, indices), epochs(timeline, indices), rng)
     return lines, dac
 
@@ -913,6 +1124,21 @@ def case_dp16kd():
     return check.report()
 
 
+def case_ramp_accumulator():
+    """The ramp accumulator's carry chain proved equal to its plain sum, and a
+    copy with one wrong LUT INIT refused."""
+    check = Checker("ramp_accumulator")
+    script = [sys.executable, "scripts/check_ramp_accumulator.py", "--rtl"]
+    done = subprocess.run(script + [source("rtl/tx_ramp_accumulator.v", OVERRIDE)], cwd=ROOT,
+                          capture_output=True, text=True)
+    check.expect(done.returncode == 0, (done.stdout + done.stderr).strip())
+    wrong = "tests/cases/ramp_accumulator_wrong_init/tx_ramp_accumulator.v"
+    done = subprocess.run(script + [wrong], cwd=ROOT, capture_output=True, text=True)
+    check.expect(done.returncode == 1 and "base case: FAIL" in done.stdout,
+                 "the copy with a wrong INIT1 was not refused: " + (done.stdout + done.stderr).strip())
+    return check.report()
+
+
 def case_dac_io():
     """Serializer order, frame and clock pairs and latency on the project's primitive models."""
     check = Checker("dac_io")
@@ -960,10 +1186,21 @@ CASES = {
     "missing": case_missing,
     "trim": case_trim,
     "trim_mute": case_trim_mute,
+    "ramp_3": ramp_case(3, 21),
+    "ramp_4": ramp_case(4, 22),
+    "ramp_5": ramp_case(5, 23),
+    "ramp_6": ramp_case(6, 24),
+    "ramp_restart": case_ramp_restart,
+    "ramp_notice_latest": case_ramp_notice_latest,
+    "ramp_gain_change": case_ramp_gain_change,
+    "ramp_unramped_start": case_ramp_unramped_start,
+    "ramp_reset_notice": case_ramp_reset_notice,
+    "ramp_mute": case_ramp_mute,
     "reset_marker": case_reset_marker,
     "heartbeat": case_heartbeat,
     "saturation": case_saturation,
     "multiplier": case_multiplier,
+    "ramp_accumulator": case_ramp_accumulator,
     "mult18x18d": case_mult18x18d,
     "dp16kd": case_dp16kd,
     "dac_io": case_dac_io,

@@ -25,7 +25,9 @@ module tx_path_tb;
     localparam MAX_EVENTS  = 64;
 
     reg [287:0] buffer_memory [0:MAX_INDICES-1];
-    reg [553:0] configs       [0:MAX_CONFIGS-1];    // {TRIM_B, TRIM_A, slots}
+    // {RAMP.LENGTH, ramp words, TRIM_B, TRIM_A, slots}
+    localparam CONFIG_BITS = 3 + 560 + 10 + 544;
+    reg [CONFIG_BITS-1:0] configs [0:MAX_CONFIGS-1];
     integer     event_cycle   [0:MAX_EVENTS-1];
     integer     event_kind    [0:MAX_EVENTS-1];
     integer     event_value   [0:MAX_EVENTS-1];
@@ -34,6 +36,10 @@ module tx_path_tb;
     integer     index_event_at [0:MAX_EVENTS-1];
     integer     index_event_config [0:MAX_EVENTS-1];        // -1 commits the offered set
     integer     index_event_count;
+    integer     notice_acquisition [0:MAX_EVENTS-1];         // 0 in every acquisition
+    integer     notice_at [0:MAX_EVENTS-1];
+    integer     notice_value [0:MAX_EVENTS-1];
+    integer     notice_count;
     integer     indices, cycles, miss_index, miss_slot, reacquire_delay;
     integer     events_file, log_file, status;
 
@@ -44,6 +50,7 @@ module tx_path_tb;
     localparam EVENT_HEARTBEAT  = 4;
     localparam EVENT_NEXT       = 5;
     localparam EVENT_COMMITTED  = 6;
+    localparam EVENT_NOTICE     = 7;
 
     initial begin
         if (!$value$plusargs("indices=%d", indices) || !$value$plusargs("cycles=%d", cycles)) begin
@@ -88,6 +95,19 @@ module tx_path_tb;
             end
             $fclose(events_file);
         end
+        // Commit notices raised by rx when a read index is reached
+        events_file = $fopen("notices.txt", "r");
+        notice_count = 0;
+        if (events_file != 0) begin
+            status = $fscanf(events_file, "%d %d %d\n", notice_acquisition[0], notice_at[0],
+                             notice_value[0]);
+            while (status == 3 && notice_count < MAX_EVENTS) begin
+                notice_count = notice_count + 1;
+                status = $fscanf(events_file, "%d %d %d\n", notice_acquisition[notice_count],
+                                 notice_at[notice_count], notice_value[notice_count]);
+            end
+            $fclose(events_file);
+        end
         log_file = $fopen("log.txt", "w");
     end
 
@@ -102,9 +122,12 @@ module tx_path_tb;
     wire         buffer_read;
     wire [11:0]  buffer_index;
     reg  [287:0] entries_valid_cycle;
-    reg  [553:0] next_config = 554'd0;
+    reg  [CONFIG_BITS-1:0] next_config = {CONFIG_BITS{1'b0}};
     reg          next_valid = 1'b0;
-    reg  [553:0] committed_config = 554'd0;
+    reg  [CONFIG_BITS-1:0] committed_config = {CONFIG_BITS{1'b0}};
+    reg          notice_request = 1'b0;
+    reg  [5:0]   notice_turn = 6'd0;
+    wire         notice_acknowledge;
     wire         tx_applied;
     wire [39:0]  dac_a_bits, dac_b_bits;
     wire         mute;
@@ -120,6 +143,9 @@ module tx_path_tb;
         .marker_acknowledge   (marker_acknowledge),
         .resync_request       (resync_request),
         .resync_acknowledge   (resync_acknowledge),
+        .notice_request       (notice_request),
+        .notice_turn          (notice_turn),
+        .notice_acknowledge   (notice_acknowledge),
         .buffer_read          (buffer_read),
         .buffer_index         (buffer_index),
         .group0_entries       (entries_valid_cycle[143:0]),
@@ -129,13 +155,10 @@ module tx_path_tb;
         .tx_committed_config  (committed_config[543:0]),
         .tx_next_trim         (next_config[553:544]),
         .tx_committed_trim    (committed_config[553:544]),
-        .tx_next_ramp             (560'd0),
-        .tx_committed_ramp        (560'd0),
-        .tx_next_ramp_length      (3'd0),
-        .tx_committed_ramp_length (3'd0),
-        .notice_request           (1'b0),
-        .notice_turn              (6'd0),
-        .notice_acknowledge       (),
+        .tx_next_ramp         (next_config[1113:554]),
+        .tx_committed_ramp    (committed_config[1113:554]),
+        .tx_next_ramp_length  (next_config[1116:1114]),
+        .tx_committed_ramp_length (committed_config[1116:1114]),
         .tx_applied           (tx_applied),
         .dac_a_bits           (dac_a_bits),
         .dac_b_bits           (dac_b_bits),
@@ -165,6 +188,8 @@ module tx_path_tb;
     reg [287:0] entries_next;
     reg         read_pending = 1'b0;
     integer     offer;
+    reg         notice_go = 1'b0;
+    reg  [5:0]  notice_go_turn = 6'd0;
 
     always @(posedge tx_clk) begin
         entries_valid_cycle <= read_pending ? entries_next
@@ -182,6 +207,12 @@ module tx_path_tb;
             if (acquisition == 1 && read_count == miss_index)
                 entries_next[36*miss_slot + 32 +: 3] <= buffer_memory[read_count][36*miss_slot + 32 +: 3] ^ 3'd4;
             read_count <= read_count + 1;
+            for (offer = 0; offer < notice_count; offer = offer + 1)
+                if (notice_at[offer] == read_count
+                    && (notice_acquisition[offer] == 0 || notice_acquisition[offer] == acquisition)) begin
+                    notice_go      = 1'b1;
+                    notice_go_turn = notice_value[offer][5:0];
+                end
             // A commit retires the offered set and makes it the committed
             // one, as cfg does at the commit
             for (offer = 0; offer < index_event_count; offer = offer + 1)
@@ -220,6 +251,10 @@ module tx_path_tb;
                 end
                 EVENT_COMMITTED: committed_config <= configs[event_value[next_event]];
                 EVENT_HEARTBEAT: heartbeat_on <= event_value[next_event] != 0;
+                EVENT_NOTICE: begin
+                    notice_go      = 1'b1;
+                    notice_go_turn = event_value[next_event][5:0];
+                end
                 default: ;
             endcase
             next_event = next_event + 1;
@@ -254,6 +289,8 @@ module tx_path_tb;
     reg [1:0] resync_sync = 2'b00;
     reg       marker_busy = 1'b0;
     integer   reacquire_count = -1;
+    reg [1:0] notice_sync = 2'b00;
+    reg       notice_busy = 1'b0;
 
     always @(posedge rx_clk) begin
         heartbeat_count <= heartbeat_count + 2'd1;
@@ -274,6 +311,22 @@ module tx_path_tb;
             marker_request <= 1'b0;
         end else if (marker_busy && !marker_request && !acknowledge_sync[1]) begin
             marker_busy <= 1'b0;
+        end
+
+        // Commit notice, four-phase: the turn is set with the request and
+        // held until the acknowledge is seen
+        notice_sync <= {notice_sync[0], notice_acknowledge};
+        if (notice_go && !notice_busy && !notice_sync[1]) begin
+            notice_go      = 1'b0;
+            notice_busy    <= 1'b1;
+            notice_request <= 1'b1;
+            notice_turn    <= notice_go_turn;
+            $fwrite(log_file, "Q %0d\n", cycle);
+        end else if (notice_busy && notice_request && notice_sync[1]) begin
+            notice_request <= 1'b0;
+            $fwrite(log_file, "K %0d\n", cycle);
+        end else if (notice_busy && !notice_request && !notice_sync[1]) begin
+            notice_busy <= 1'b0;
         end
 
         if (resync_sync[1] && !resync_acknowledge) begin
@@ -309,6 +362,8 @@ module tx_path_tb;
         #1;
         if (dut.control.anchor)
             $fwrite(log_file, "N %0d\n", cycle);
+        if (dut.ramp_control.take)
+            $fwrite(log_file, "T %0d %0d\n", cycle, dut.buffer_index);
         $fwrite(log_file, "D %0d %h %h %0d %0d %0d\n", cycle, dac_a_bits, dac_b_bits,
                 mute, buffer_read, resync_request);
     end
