@@ -463,7 +463,9 @@ domain.
    the ARM word's 32nd bit while the clocks run and no domain is held in
    reset. rx may commit the set as soon as it holds it. A commit that comes
    before cfg has seen the end of the rx handshake leaves ARM_READY clear, and
-   EVENTS.COMMITTED shows it.
+   EVENTS.COMMITTED shows it. While an eng or tx reset is held, cfg withdraws
+   the set from rx and clears ARM_READY, and sends the set to rx again, with
+   ARM_READY, once the reset domain holds it again.
 4. When rx commits, its four-phase request reaches cfg, which copies the armed
    set to the committed set (the committed registers and every domain's
    committed copy), sets EVENTS.COMMITTED and withdraws the set from rx and
@@ -706,10 +708,9 @@ Requests that meet
 Ramp and trim registers
 -----------------------
 
-Release 1.0 leaves these addresses unmapped. The image with the trim maps
-TRIM at 0x051 and 0x059. The ramp is not built yet, so RAMP at 0x050 and 0x058
-still reads zero and ignores writes. The transmit up-converter specification
-gives the ramp, the trim and their timing.
+Release 1.0 leaves these addresses unmapped. Release 1.1 maps RAMP and TRIM
+as below. The transmit up-converter specification gives the ramp, the trim and
+their timing.
 
 .. list-table::
    :header-rows: 1
