@@ -177,15 +177,13 @@ next image were reviewed the same way before their design (R11 to R13).
        gain of 9,950 at ``B_off``, where the formula gives zero. A carrier
        started without a ramp fails the same way.
      - minor
-     - The formula for ``f`` is normative. No gain is accumulated. Each slot
-       steps a ramp factor ``F = f << (6 - k)`` and forms
-       ``(g_eff * F) >> 6`` in a multiplier of its own from the gain in
-       effect, so a gain change between a start and a stop leaves nothing
-       stale.
-     - ``tests/model/test_ramp.py`` and ``test_ramp_spec.py`` (a gain change
-       between a ramped start and a ramped stop, a start without a ramp
-       followed by a ramped stop, the factor table against the formula, and
-       the stale series shown to differ from the model). Top-level scenario
-       ``ramp_stale`` (GAIN 0x8000 halved without a ramp between a ramped
-       start and stop, a start without a ramp, R changed between start and
-       stop, GAIN 0xFFFF)
+     - The formula for ``f`` is normative. The accumulator holds
+       ``g_eff << 6`` of the set in effect outside the ramps. At every ``Sw``
+       it adds the difference between the new and the old full value, which
+       cfg forms at ARM from both sets, and a restart clears it and adds the
+       full value of the committed set. A ramp-down then starts from the gain
+       in effect without a load.
+     - ``tests/model/test_ramp.py`` (a gain change between a ramped start and
+       a ramped stop, a start without a ramp followed by a ramped stop, the
+       accumulator rule against the formula, and the stale accumulator shown
+       to miss). Top-level scenarios: not yet built

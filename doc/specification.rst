@@ -798,59 +798,68 @@ An ARM whose RAMP.LENGTH is not zero is therefore refused while FRAME_LENGTH
 is below 1,024. Within one acquisition ``g_eff`` and ``k`` then never change
 during a ramp, and no commit falls inside another commit's ramps.
 
-Ramp factor
-~~~~~~~~~~~
+Ramp accumulator
+~~~~~~~~~~~~~~~~
 
-The formula for ``f`` is normative. Each slot keeps a 7-bit ramp factor
-``F = f << (6 - k)``, which is 64 outside its ramps, and forms
-``g_ramp = (g_eff * F) >> 6`` in a multiplier of its own. Because
-``R = 2^k``, this equals ``(g_eff * f) >> k`` exactly, and ``F = 64`` gives
-``g_eff``. The product of the sample and ``g_ramp`` then goes through the slot's
-gain multiplier and the gain rule as in release 1.0. ``g_eff`` is always the
-gain of the set in effect, so a ramp-down plays the old gain and a ramp-up the
-new one, and no gain change between a start and a stop can leave a stale
-value.
+The formula for ``f`` is normative. The RTL forms ``g_ramp`` without a
+multiplier or a shifter. Each slot has a 22-bit accumulator ``A`` whose bits
+21:6 go to the slot's gain multiplier in place of ``g_eff``. Outside its ramps
+``A`` holds ``g_eff << 6`` of the set in effect, or zero for a slot that is
+off, and during a ramp it holds ``(g_eff * f) << (6 - k)``, so its bits 21:6
+are ``g_ramp`` exactly. ``g_eff`` is at most 39,796 (GAIN 0xFFFF), so
+``g_eff << 6`` fits 22 bits.
 
-At ARM, cfg forms three bits of every slot from the armed slot, the committed
-slot of the same index and the armed RAMP.LENGTH, and they travel to tx with
-the armed set:
+The anchor clears ``A``, and otherwise ``A`` only adds an operand, modulo
+``2^22``. At ARM, cfg forms three operands for every slot from the armed slot,
+the committed slot of the same index and the armed ``k``, and they travel to tx
+with the armed set. Here ``g_new`` and ``g_old`` are the armed and committed
+``g_eff``, and a slot starts or stops by the rules above.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bit
-     - Set when
-   * - Ramp start
-     - the commit has a ramp and starts the slot
-   * - Restart ramp
-     - the set has a ramp and the slot is on, so a restart on this set, once
-       committed, ramps the slot up
-   * - Down class (two bits)
-     - the commit has a ramp and stops the slot, giving ``B_off - 4Tc`` of 0,
-       44 or 66 by the table of cases above
+   * - Operand
+     - Value
+   * - Up
+     - ``g_new << (6 - k)`` for a slot that a commit with a ramp starts,
+       otherwise ``G_new - G_old``. ``G_new`` is ``g_new << 6`` for a slot
+       that is on in the armed set and zero otherwise. ``G_old`` is
+       ``g_old << 6`` for a slot that is on in the committed set and that the
+       commit does not ramp down, and zero otherwise.
+   * - Down
+     - ``-(g_old << (6 - k))`` for a slot that a commit with a ramp stops
+   * - Restart
+     - ``g_new << (6 - k)`` with a ramp and ``g_new << 6`` without, for a slot
+       that is on, and zero for a slot that is off
 
-tx changes ``F`` in the cycle that loads the slot's configuration at an
-index, so both rails of the index see the same factor.
+The restart operand stays with the set once it is committed and serves every
+restart on it. The tx side adds as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Index
-     - ``F``
-   * - ``Sw`` of a commit, and 83 at a restart
-     - 0 for a slot that it starts with a ramp, 64 for every other slot
+     - ``A`` adds
+   * - ``Sw`` of a commit, for every slot that it does not start with a ramp,
+       and 83 at a restart without a ramp
+     - the up operand, or the restart operand at a restart
    * - ``B_on + 1`` to ``B_on + R``, for a slot started with a ramp
-     - ``F + 2^(6 - k)``
+     - the up operand, or the restart operand at a restart
    * - ``B_off - R + 1`` to ``B_off``
-     - ``F - 2^(6 - k)``
+     - the down operand
    * - any other index
-     - held
+     - nothing
 
-A stopped slot reaches ``F = 0`` at ``B_off`` and holds it up to ``Sw``, and a
-slot that a commit does not start or stop holds 64 through the commit. The
-down windows of the three classes and the up window are shared by the slots.
-The down windows count from index ``4Tc - 64``, which tx finds from the
-notice below, and the up window from the switch.
+The up operand is a difference because ``A`` already holds ``g_eff << 6`` of
+the old set at ``Sw``. Adding ``G_new - G_old`` leaves ``g_eff << 6`` of the
+new set exactly, whatever gain changes and ramps came before, and a slot that
+the commit ramps down reaches zero at ``B_off``, which ``G_old`` then takes
+into account. A ramp-down therefore starts from the gain in effect without a
+load. With GAIN 0x8000 (``g_eff`` 19,899) ramped up at ``R = 64``, then
+halved without a ramp (``g_eff`` 9,949, up operand ``(9,949 - 19,899) << 6``),
+``A`` holds ``9,949 << 6``, and 64 down steps of 9,949 reach exactly zero at
+``B_off``. Stepping from the old value without the difference would leave a
+gain of 9,950 there, where the formula gives zero.
 
 Commit notice
 ~~~~~~~~~~~~~
@@ -860,7 +869,9 @@ the rx cycle after it takes the frame start. The notice carries ``Tc[5:0]``,
 the low six bits of the commit turn. tx takes as ``Tc`` the turn with those
 bits among the 64 turns from the turn of the index that it reads when the
 notice arrives, and sets ``B_off`` of every slot that the commit stops from
-``Tc`` and the slot's down class, which it already holds. rx sends
+``Tc`` and the slot's down class, which it already holds. cfg forms the class
+at ARM with the operands: none, or ``B_off - 4Tc`` of 0, 44 or 66 by the table
+above. rx sends
 the notice at every commit, and tx uses it only when the set has a ramp. The
 notice schedules the ramp-down only. The configuration still switches at the
 first entry that carries the new epoch, and ``B_on`` is set there.
@@ -911,7 +922,7 @@ The handshake has the properties of every other crossing:
   the restart follows.
 
 rx commits only a set that all three domains hold, so tx holds the down class
-of every slot when the notice arrives. cfg already hands the armed
+and operands of every slot when the notice arrives. cfg already hands the armed
 set to rx only once eng and tx hold it. cfg also withdraws rx's copy, and
 clears ARM_READY, while a reset of eng or tx is held, until the set has
 reached that domain again. rx loses its copy about 108 ns after the reset
@@ -992,7 +1003,7 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
 Model of the ramp and trim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model computes ``f`` by the formula above, not by the factor ``F``, and
+The model computes ``f`` by the formula above, not by the accumulator, and
 applies the trim per antenna to the DAC samples of each acquisition. The state
 of a sample (LIVE, MUTED, EITHER) is the same on both antennas, because the
 mute acts after the trim. ``Upconverter.write`` takes RAMP and TRIM, and ARM

@@ -1,4 +1,4 @@
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -94,31 +94,67 @@ def expected_dac(steps, i, q, turns=None):
                      for ant in range(2)])
 
 
-# RAMP FACTOR
-def factor_gains(slot, steps, indices):
-    """(g_eff * F) >> 6 per index, with the ramp factor F stepped by the
-    specification's table. The first step is the restart."""
-    _, _, _, g_eff = ref.output_schedule(slot, configs(steps), indices)
-    starts, stops = ramp_bounds(slot, steps)
-    events = {}
-    for step in steps:
-        events[4 * step.turn + ref.SWITCH_DELAY] = ("switch", None)
-    for on, k in starts:
-        events[on] = ("switch", k)
-        for b in range(on + 1, on + 2 ** k + 1):
-            events[b] = ("step", 2 ** (6 - k))
-    for off, k, _ in stops:
-        for b in range(off - 2 ** k + 1, off + 1):
-            events[b] = ("step", -2 ** (6 - k))
+# ACCUMULATOR
+def operands(new, old, k):
+    """Up, down and restart operands of one slot formed at ARM, by the
+    specification's table. new and old are the armed and committed settings
+    with effective enables, k the armed RAMP.LENGTH or 0."""
+    changed = new.enable and old.enable and new.bandwidth != old.bandwidth
+    starts = new.enable and (not old.enable or changed)
+    stops = old.enable and (not new.enable or changed)
+    g_new, g_old = ref.effective_gain(new.gain), ref.effective_gain(old.gain)
+    if k and starts:
+        up = g_new << (6 - k)
+    else:
+        full_new = g_new << 6 if new.enable else 0
+        full_old = g_old << 6 if old.enable and not (k and stops) else 0
+        up = full_new - full_old
+    down = -(g_old << (6 - k)) if k and stops else 0
+    restart = (g_new << (6 - k) if k else g_new << 6) if new.enable else 0
+    return up % 2 ** 22, down % 2 ** 22, restart, bool(k and starts), bool(k and new.enable)
+
+
+def accumulator_gains(slot, steps, indices, differences=True, down_from_armed=False):
+    """Bits 21:6 of the 22-bit ramp accumulator, adding the operands of the
+    specification's tables modulo 2^22. The first step is the restart.
+    differences=False adds nothing at the Sw of a commit, as a stepped
+    accumulator without the up operand's difference would, and down_from_armed forms
+    the down operand from the armed gain in place of the committed one."""
+    mask = (1 << 22) - 1
+    adds = {}
+    committed = ref.Setting()
+    for position, step in enumerate(steps):
+        new = ref.in_use(step.config)[slot]
+        sw = 4 * step.turn + ref.SWITCH_DELAY
+        k = step.ramp
+        old = committed
+        if position == 0:
+            old = ref.Setting()
+        up, down, restart, ramp_start, restart_ramp = operands(
+            new, replace(new, enable=old.enable, bandwidth=old.bandwidth) if down_from_armed else old, k)
+        if position == 0:
+            up, ramp_start = restart, restart_ramp
+        elif not differences and not ramp_start:
+            up = 0
+        if not ramp_start:
+            adds.setdefault(sw, []).append(up)
+        else:
+            for b in range(sw + 1, sw + 2 ** k + 1):
+                adds.setdefault(b, []).append(up)
+        if down:
+            changed = new.enable and old.enable and new.bandwidth != old.bandwidth
+            offset = ref.OFFSETS[old.bandwidth]
+            if changed:
+                offset = min(offset, ref.OFFSETS[new.bandwidth])
+            off = 4 * step.turn + offset
+            for b in range(off - 2 ** k + 1, off + 1):
+                adds.setdefault(b, []).append(down)
+        committed = new
 
     values = np.zeros(indices, np.int64)
-    factor = 64
+    a = 0
     for b in range(indices):
-        kind, amount = events.get(b, (None, None))
-        if kind == "switch":
-            factor = 64 if amount is None else 0
-        elif kind == "step":
-            factor += amount
-        assert 0 <= factor <= 64
-        values[b] = (int(g_eff[b]) * factor) >> 6
+        for amount in adds.get(b, []):
+            a = (a + amount) & mask
+        values[b] = a >> 6
     return values

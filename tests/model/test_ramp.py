@@ -167,7 +167,7 @@ def test_restart_ramps_every_slot_up_from_83():
         check_ramp_shape(ramped, flat, ref.SWITCH_DELAY, length, rising=True)
 
 
-# GAIN CHANGES AROUND A RAMP
+# STALE ACCUMULATOR
 def test_gain_change_between_a_ramped_start_and_a_ramped_stop():
     start = {0: ref.Setting(True, 10, 0, frequency=50_000_000, gain=0x8000)}
     halved = {0: ref.Setting(True, 10, 0, frequency=50_000_000, gain=0x4000)}
@@ -181,13 +181,18 @@ def test_gain_change_between_a_ramped_start_and_a_ramped_stop():
     total = sums(acquisition)
     assert total[b_off - 1] != 0 and not total[b_off:rh.switch_index(3) + 40].any()
 
-    # g_eff 19,899 and 9,949, and the factor table gives the formula
+    # g_eff 19,899 and 9,949, and the accumulator's bits 21:6 equal the formula
     assert (ref.effective_gain(0x8000), ref.effective_gain(0x4000)) == (19899, 9949)
     indices = 4 * TURNS
     enable = ref.output_schedule(0, rr.configs(steps), indices)[0]
     formula = rr.ramp_gains(0, steps, indices)
-    assert np.array_equal(rr.factor_gains(0, steps, indices)[enable], formula[enable])
+    assert np.array_equal(rr.accumulator_gains(0, steps, indices)[enable], formula[enable])
     assert formula[b_off - 1] == 9949 >> 6 and formula[b_off] == 0
+
+    # Without the difference at Sw the accumulator leaves a gain of 9,950 at B_off
+    stale = rr.accumulator_gains(0, steps, indices, differences=False)
+    assert stale[b_off] == 9950
+    assert not np.array_equal(stale[enable], formula[enable])
 
 
 def test_start_without_a_ramp_then_a_ramped_stop_reaches_zero():
@@ -207,7 +212,9 @@ def test_start_without_a_ramp_then_a_ramped_stop_reaches_zero():
     enable = ref.output_schedule(0, rr.configs(steps), indices)[0]
     formula = rr.ramp_gains(0, steps, indices)
     assert formula[b_off] == 0
-    assert np.array_equal(rr.factor_gains(0, steps, indices)[enable], formula[enable])
+    assert np.array_equal(rr.accumulator_gains(0, steps, indices)[enable], formula[enable])
+    stale = rr.accumulator_gains(0, steps, indices, differences=False)
+    assert stale[b_off] != 0
 
 
 def test_ramp_down_steps_by_the_committed_gain():
@@ -224,8 +231,9 @@ def test_ramp_down_steps_by_the_committed_gain():
     b_off = 4 * 2 * rh.FRAME_TURNS + 44
     enable = ref.output_schedule(0, rr.configs(steps), indices)[0]
     formula = rr.ramp_gains(0, steps, indices)
-    assert np.array_equal(rr.factor_gains(0, steps, indices)[enable], formula[enable])
-    assert formula[b_off - 1] == ref.effective_gain(0x8000) >> 6 and formula[b_off] == 0
+    assert np.array_equal(rr.accumulator_gains(0, steps, indices)[enable], formula[enable])
+    armed = rr.accumulator_gains(0, steps, indices, down_from_armed=True)
+    assert armed[b_off] == 9950 and formula[b_off] == 0
 
 
 # ARM CHECKS

@@ -545,43 +545,56 @@ def test_ramp_length_changed_between_start_and_stop(up, down):
                          k=down)
 
 
-def factor_by_the_table(on, off, k, indices, ramp_up=True):
-    """Ramp factor F of one slot started at `on` and stopped at `off` with
-    R = 2^k, by the specification's table: 0 or 64 at Sw, steps of 2^(6 - k)
-    up after a ramped start and down to B_off, held elsewhere."""
-    length, size = 2 ** k, 2 ** (6 - k)
-    factor, out = 64, np.zeros(indices, np.int64)
+def accumulator(events, indices):
+    """Bits 21:6 of a ramp accumulator. events maps an index to the operand that
+    it adds modulo 2^22, and every other index holds."""
+    value, out = 0, np.zeros(indices, np.int64)
     for b in range(indices):
-        if b == on:
-            factor = 0 if ramp_up else 64
-        elif ramp_up and on < b <= on + length:
-            factor += size
-        elif off - length < b <= off:
-            factor -= size
-        assert 0 <= factor <= 64
-        out[b] = factor
+        value = (value + events.get(b, 0)) % (1 << 22)
+        out[b] = value >> 6
     return out
+
+
+def accumulator_by_the_table(on, off, g_up, g_down, k, indices, ramp_up=True, change=None):
+    """Operands of one slot started at `on` and stopped at `off` with R = 2^k, its
+    gain changing without a ramp to g_down at Sw = change when given, by the
+    specification's tables of operands and adds."""
+    length = 2 ** k
+    events = {}
+    if ramp_up:
+        events.update({b: g_up << (6 - k) for b in range(on + 1, on + length + 1)})
+    else:
+        events[on] = g_up << 6
+    if change is not None:
+        events[change] = (g_down - g_up) << 6
+    committed = g_down if change is not None else g_up
+    events.update({b: -(committed << (6 - k)) for b in range(off - length + 1, off + 1)})
+    return accumulator(events, indices)
 
 
 @pytest.mark.parametrize("k", LENGTHS)
 @pytest.mark.parametrize("ramp_up", (True, False))
 @pytest.mark.parametrize("gain_change", (False, True))
-def test_factor_table_gives_the_formula(k, ramp_up, gain_change):
+def test_accumulator_table_gives_the_formula(k, ramp_up, gain_change):
     on, change, off, indices = 10, 150, 300, 320
     g_up, g_down = G_EFF[0xB000], G_EFF[0x4000] if gain_change else G_EFF[0xB000]
     b = np.arange(on, off + 1)
     g_eff = np.where(gain_change & (b >= change), g_down, g_up)
     formula = (g_eff * s.ramp_factor(b, 2 ** k, on=on if ramp_up else None, off=off)) >> k
-    factor = factor_by_the_table(on, off, k, indices, ramp_up)[on:off + 1]
-    assert np.array_equal((g_eff * factor) >> 6, formula)
-    assert factor[-1] == 0
+    got = accumulator_by_the_table(on, off, g_up, g_down, k, indices, ramp_up,
+                                   change if gain_change else None)
+    assert np.array_equal(got[on:off + 1], formula)
+    assert got[off] == 0
 
 
-def test_stale_gain_is_rejected():
-    """A ramp-down stepped by the new gain from the old full value, the stale
-    case of the design review, leaves 9,950 at B_off. The model's output is
-    compared with that stale series and must differ."""
+def test_stale_accumulator_is_rejected():
+    """Stepped without its loads, the example of the specification leaves 9,950 at
+    B_off. The model's output is compared with that stale series and must differ."""
     g_up, g_down = G_EFF[0x8000], G_EFF[0x4000]
+    events = {b: g_up for b in range(21, 85)}
+    events.update({b: -g_down for b in range(337, 401)})
+    assert accumulator(events, 401)[400] == 9950
+    assert accumulator_by_the_table(20, 400, g_up, g_down, 6, 401, change=200)[400] == 0
 
     on, change, stop = switch_index(1), switch_index(2), switch_index(3)
     off = 4 * commit_turn(3) + 44
