@@ -649,11 +649,10 @@ at the anchor itself.
 Power ramp and delay trim
 -------------------------
 
-The ramp and the trim are added after release 1.0, whose image contains
-neither of them. The image now contains the trim, and LATENCY reads 319. The
-ramp is not built yet, so the RAMP addresses are unmapped, read zero and
-ignore writes. The model computes both, and with RAMP at zero and both trims
-at zero it gives the output of release 1.0, three tx cycles later. Pins, clocks, the link format, the playout delay
+The ramp and the trim are added in release 1.1. Release 1.0 contains neither
+of them. LATENCY reads 319 with the trim's delay line in the path. With RAMP
+at zero and both trims at zero the output is that of release 1.0, three tx
+cycles later, and the model gives the same. Pins, clocks, the link format, the playout delay
 ``P`` and the engines do not change. Both additions are in the tx domain,
 apart from the commit notice that rx sends to tx and the two ARM checks.
 
@@ -924,9 +923,12 @@ The handshake has the properties of every other crossing:
 
 rx commits only a set that all three domains hold, so tx holds the down class
 and operands of every slot when the notice arrives. cfg already hands the armed
-set to rx only once eng and tx hold it. In the next image cfg also withdraws
-rx's copy while a reset of eng or tx has cleared that domain's copy, until
-the set has been sent again. This does not change the host-timed case in which
+set to rx only once eng and tx hold it. cfg also withdraws rx's copy, and
+clears ARM_READY, while a reset of eng or tx is held, until the set has
+reached that domain again. rx loses its copy about 108 ns after the reset
+asserts, and a commit in that gap is followed by the reset's mute and the
+restart. A frame start with the commit flag during the withdrawal commits
+nothing. This does not change the host-timed case in which
 ARM_READY can stay clear. A frame start after rx holds the set but before cfg
 has seen the rx handshake end still commits the set, with ARM_READY left clear
 and EVENTS.COMMITTED set. tx holds the set in that case, so the notice and the
