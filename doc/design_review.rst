@@ -151,9 +151,10 @@ next image were reviewed the same way before their design (R11 to R13).
        with a trim set); top-level scenarios ``trim`` (trim limits, a trim
        change and a mute with TRIM 31 against the model's mute window) and
        ``trim_playback`` (TRIM 31 armed, playback bit-exact and never cut
-       while STATUS.MUTE is set); tx unit case ``trim_mute``. Playback under
-       a committed TRIM of 31 is not run, because nothing commits without a
-       link
+       while STATUS.MUTE is set); tx unit case ``trim_mute``;
+       ``trim_playback_committed`` (TRIM 31 committed, then the link stopped,
+       playback bit-exact and never muted) and ``trim_link_faults`` (the mute
+       bound scenario with both trims at 31)
    * - R12
      - Measured against the gain stage alone, a tenth is tens of cells. The
        ramp needs about 66 LUT4 and 40 flip-flops per slot (22-bit
@@ -167,9 +168,10 @@ next image were reviewed the same way before their design (R11 to R13).
        steps at ARM, which removes the shifter, and each trim is one DP16KD.
      - ``make ooc-growth``, out-of-context size of the scheduler and the
        combiner unit against the release 1.0 baseline
-       (``runs/growth_baseline.rst``); with the trim built the combiner unit
-       is 2,500 logic cells and 4,029 flip-flops against limits of 2,699 and
-       4,382, and the ramp is not yet built
+       (``runs/growth_baseline.rst``). With the ramp and the trim built the
+       combiner unit is 2,675 logic cells and 4,334 flip-flops against limits
+       of 2,699 and 4,382 (``make ooc-growth`` at 474bc7f,
+       ``runs/release_1_1.rst``)
    * - R13
      - Commit 1 adds slot 0 with a ramp and GAIN 0x8000 (``g_eff`` 19,899),
        commit 2 halves the gain without a ramp, and commit 3 removes the slot
@@ -186,4 +188,5 @@ next image were reviewed the same way before their design (R11 to R13).
      - ``tests/model/test_ramp.py`` (a gain change between a ramped start and
        a ramped stop, a start without a ramp followed by a ramped stop, the
        accumulator rule against the formula, and the stale accumulator shown
-       to miss). Top-level scenarios: not yet built
+       to miss). Top-level scenario ``ramp_stale`` and tx unit cases
+       ``ramp_gain_change`` and ``ramp_unramped_start``
