@@ -404,6 +404,54 @@ and committed before it ran. The CI run of 2141f2e caught it:
     M25: rtl/tx_trim_line.v:52 constant-plus-one by make unit-tx TX_CASES=trim: caught in 18 s
     mutants: 18 caught, 0 not caught, 7 listed as equivalent
 
+With the power ramp in the image, M26 to M30 sit in the new logic. They were
+placed at chosen lines, not drawn by ``scripts/mutants.py draw``: each stands
+for one way in which the ramp can go wrong, and each names the unit case that
+exercises that line. They were first written against the ramp design of
+ae45d22 with top-level scenarios as checks, and moved to the unit cases of
+the accumulator design in 474bc7f, before the CI run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Line
+     - What the fault does
+   * - M26
+     - ``rtl/tx_ramp_control.v``, the tap of the down window for class 44
+     - the ramp-down window of the 44-index class opens one index late, so
+       the off index of such a slot moves
+   * - M27
+     - ``rtl/tx_ramp_control.v``, the term that selects the up operand
+     - the choice of the slots that add their up operand is inverted in one
+       of the two up windows, so accumulator adds go to the wrong slots
+   * - M28
+     - ``rtl/tx_ramp_control.v``, the match of the notice turn's high bits
+     - the commit notice is placed 32 turns away
+   * - M29
+     - ``rtl/cfg_arming.v``, the ARM check of FRAME_LENGTH against 1,024
+     - a ramp with a frame of exactly 1,024 words is refused
+   * - M30
+     - ``rtl/tx_ramp_control.v``, the flag that the notice's turn was seen
+     - tx never sees the notice request low after its reset, so it takes no
+       notice and schedules no ramp-down
+
+The CI run of 5e43e52 in a clean clone caught every one:
+
+::
+
+    M25: rtl/tx_trim_line.v:47 constant-plus-one by make unit-tx TX_CASES=trim: caught in 16 s
+    M26: rtl/tx_ramp_control.v:92 constant-plus-one by make unit-tx TX_CASES=ramp_6: caught in 19 s
+    M27: rtl/tx_ramp_control.v:191 drop-invert by make unit-tx TX_CASES=ramp_gain_change: caught in 21 s
+    M28: rtl/tx_ramp_control.v:72 minus-to-plus by make unit-tx TX_CASES=ramp_notice_latest: caught in 18 s
+    M29: rtl/cfg_arming.v:121 less-to-less-equal by make unit-cfg: caught in 258 s
+    M30: rtl/tx_ramp_control.v:53 one-to-zero by make unit-tx TX_CASES=ramp_3: caught in 14 s
+    mutants: 23 caught, 0 not caught, 7 listed as equivalent
+
+Because M26 to M30 were chosen rather than drawn, they show that the named
+cases catch these faults, not how often a random fault in the ramp logic is
+caught.
+
 
 CI time
 -------

@@ -343,8 +343,9 @@ Floorplan (seed 1)
 ------------------
 
 ``scripts/floorplan_fill.py`` on the routed design. Every unit's multipliers
-and block RAMs sit in their planned rows. The picture is
-``runs/pnr/placement.png``: group 0 dark blue, group 1 light blue, output
+and block RAMs sit in their planned rows. The picture of this run is
+``runs/pnr/placement.png`` at 72c1b19 (the file now holds release 1.1's):
+group 0 dark blue, group 1 light blue, output
 path green, receiver orange, control pink, other cells grey.
 
 ::

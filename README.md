@@ -59,67 +59,68 @@ files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
 context, the filter and EVM measurements, the full-length frame in Verilator,
-coverage, the four-state run and the netlist smoke test. It took 45 minutes
-for release 1.0 on this machine and writes `build/release/steps.txt`.
+coverage, the four-state run and the netlist smoke test. It took 32 minutes
+for release 1.0 and 104 minutes for release 1.1, of which one seed that never
+converged used 100, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
 
 ## Status
 
-Release 1.0 is 72c1b19: its RTL, constraints, floorplan and flow, closed by
-`make release` in a clean checkout with every step passed
-(`runs/release_1_0.rst`). Figures below come from that run unless another
-run is named. Later commits add the per-antenna delay trim to the image
-(TRIM, one DP16KD line per antenna, L0 of 319), which is the first half of
-the change for release 1.1. The image with the trim was checked by CI, the
-four-state, coverage and netlist runs, the growth measurement and place and
-route of four seeds, three of which meet every clock (`runs/trim.rst`); it is
-not a release until the power ramp is built and `make release` closes it.
+Release 1.1 is 5e43e52: release 1.0 with the per-carrier power ramp (RAMP)
+and the per-antenna delay trim (TRIM), on the same pins, clocks and PLL
+settings, closed by `make release` in a clean checkout with every step passed
+(`runs/release_1_1.rst`). Figures below come from that run unless another run
+is named. Release 1.0 is 72c1b19 (`runs/release_1_0.rst`).
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 72c1b19, `runs/filter_response.rst` | met |
-| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale, where no format saturates | `make measure-evm` at 72c1b19, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 14 of 14 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation | `make top-coverage` at 72c1b19 (the CI scenarios) | met |
-| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 316, 2,169 us simulated in 173 s; full playback and capture read-back bit-exact | `make top-frame` at 72c1b19 | met |
-| Latency fixed to one output sample | 316 or 317 tx cycles at every acquisition, including 13 random-phase resets with 2 ns wander | `make top-coverage` at 72c1b19 (the CI scenarios) | met |
-| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 119.75, rx 141.64, tx 125.68 MHz | `make release` at 72c1b19 | met |
-| Release rule: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation; least figures eng 105.79, rx 123.81, tx 125.68 MHz | `make release` at 72c1b19 | met |
-| Units out of context a third above their clocks | link rx 184.57 and eng 193.65 (targets 164, 123); engine group eng 138.22 and 158.30, tx read port 282.97 and 292.06 on seeds 1 and 2; output path tx 193.76, cfg 107.62; control cfg 78.56 (target 34), rx 288.35, eng 270.86, tx 312.11 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 72c1b19 | met |
-| Every port has its ball and I/O standard, clocks as the specification gives them | 20 ports, 72 balls, 9 clocks, 0 errors | `make pins` | met |
-| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss and resets within the model's window | `doc/specification.rst`, `make top-coverage` at 72c1b19 | met for the cases run |
-| Bitstream packs | ecppack packs all four seeds, each meeting timing (1,299,431 bytes for seed 1) | `make release` at 72c1b19 | met |
-| Testbench line coverage of the RTL, 90% | 96.6% of 2,161 lines | `make top-coverage` at 72c1b19 | met |
-| Smoke test on the synthesized netlist | bit-exact at latency 317 | `make top-netlist` at 72c1b19 | met |
-| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 72c1b19, `runs/four_state.rst` | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 1,803 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 72c1b19, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 18 of 18 rows caught, 7 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, pin and clock constraints | `bash .ci/run` at 06dbccc, `runs/mutants.rst` | met |
-| Non-clock nets above 100 loads split or kept with a reason | 48 nets, each with its reason in `flow/fanout_keep.tsv` | `make fanout`, netlist of 72c1b19 | met |
+| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 5e43e52, `runs/filter_response.rst` | met |
+| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale, where no format saturates; measured without a ramp or a trim | `make measure-evm` at 5e43e52, `runs/evm.rst` | met |
+| RTL bit-exact to the model through slot changes | 25 of 25 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps and trims | `bash .ci/run` at 5e43e52 | met |
+| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, 20 MHz carriers in slot 2j+1, restarts with ramps, the notice delayed 120 rx cycles, an rx reset between the notice and the switch, a gain change between ramps, bit-exact against the model; 29 tx unit cases | `bash .ci/run` at 5e43e52 | met for the cases run |
+| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31 armed and committed and no link, bit-exact and never muted | `bash .ci/run` at 5e43e52 | met |
+| Scheduler and combiner unit grow by no more than a tenth | scheduler 100.00% of release 1.0 in logic cells and flip-flops; combiner unit 2,675 logic cells (109.01%, limit 2,699) and 4,334 flip-flops (108.79%, limit 4,382), with 2 DP16KD added and 30 MULT18X18D as before | `make ooc-growth` at 5e43e52, `runs/release_1_1.rst` | met |
+| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 138 s; full playback and capture read-back bit-exact | `make top-frame` at 5e43e52 | met |
+| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319 with the trim line), including 13 random-phase resets with 2 ns wander | `bash .ci/run` at 5e43e52 | met |
+| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 121.20, rx 123.41, tx 132.47 MHz | `make release` at 5e43e52 | met |
+| Release rule: committed seed and one of three others meet every clock, hold too | seeds 1 and 4 meet every clock with no hold violation; least figures eng 121.20, rx 123.41, tx 130.80 MHz. Seed 2 ran to the flow's time limit and seed 3 was stopped by the router stop, neither routed | `make release` at 5e43e52 | met |
+| Units out of context a third above their clocks | link rx 184.67 and eng 188.22 (targets 164, 123); engine group eng 158.08 and 168.29, tx read port 277.16 and 256.48 on seeds 1 and 2; output path tx 199.76, cfg 117.45; control cfg 64.38 (target 34), rx 265.96, eng 273.07, tx 272.33 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 5e43e52 | met |
+| Every port has its ball and I/O standard, clocks as the specification gives them | 20 ports, 72 balls, 9 clocks, 0 errors; pins, clock constraints and PLL unchanged from release 1.0 | `make pins` at 5e43e52, diff in `runs/release_1_1.rst` | met |
+| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss and resets within the model's window, and the link faults with both trims at 31 | `doc/specification.rst`, `bash .ci/run` at 5e43e52 | met for the cases run |
+| Bitstream packs | ecppack packs seeds 1 and 4 (1,326,390 bytes for seed 1) | `make release` at 5e43e52 | met |
+| Testbench line coverage of the RTL, 90% | 97.0% of 2,357 lines | `make top-coverage` at 5e43e52 | met |
+| Smoke test on the synthesized netlist | bit-exact at latency 320, LATENCY 319 | `make top-netlist` at 5e43e52 | met |
+| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 5e43e52, `runs/four_state.rst` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,139 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 5e43e52, `doc/crossings.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 23 of 23 rows caught, 7 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, pin and clock constraints | `bash .ci/run` at 5e43e52, `runs/mutants.rst` | met |
+| Non-clock nets above 100 loads split or kept with a reason | 39 nets, each with its reason in `flow/fanout_keep.tsv`; the five ramp and load rows were added after the run, which failed on them | `make fanout`, netlist of 5e43e52 | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
 targets, so the design was neither padded nor cut to meet them.
 
 | Unit | Requirements' estimate (LUTs, RAMs, multipliers) | Measured out of context: packed logic cells, flip-flops, DP16KD, MULT18X18D | Run |
 |---|---|---|---|
-| Link receiver, deframer, slot FIFOs | 3,000, 10, 0 | 2,178, 2,150, 8, 0 | `make ooc-link` at 72c1b19 |
-| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,101, 7,650, 35, 34 | `make ooc-engine` at 72c1b19 |
-| Output path: gains, NCOs, CORDICs, combiners, final half-bands, playback, capture | 17,800, 68, 32 | 12,484, 13,131, 64, 30 | `make ooc-tx` at 72c1b19 |
-| Register bus, clock monitors, resets | 2,500, 0, 0 | 3,202, 8,269, 0, 0 | `make ooc-cfg` at 72c1b19 |
-| Whole image after synthesis | 49,300, 110, 104 | 17,373 LUT4 and 8,832 CCU2C, 34,957, 142, 98 | `make release` at 72c1b19 |
-| Whole image after packing | | 40,552 logic cells (48%), 34,957 flip-flops (41%), 142 DP16KD (68%), 98 MULT18X18D (62%) | `make release` at 72c1b19 |
+| Link receiver, deframer, slot FIFOs | 3,000, 10, 0 | 2,195, 2,159, 8, 0 | `make ooc-link` at 5e43e52 |
+| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 10,978, 7,666, 35, 34 | `make ooc-engine` at 5e43e52 |
+| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,845, 13,809, 66, 30 | `make ooc-tx` at 5e43e52 |
+| Register bus, clock monitors, resets | 2,500, 0, 0 | 3,756, 10,600, 0, 0 | `make ooc-cfg` at 5e43e52 |
+| Whole image after synthesis | 49,300, 110, 104 | 17,549 LUT4, 288 PFUMX and 8,955 CCU2C, 36,371, 144, 98 | `make release` at 5e43e52 |
+| Whole image after packing | | 41,148 logic cells (49%), 36,371 flip-flops (43%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 5e43e52 |
 
-The EBR count is 142 against the specification's budget of 138, because each
-alignment-buffer bank needs two DP16KD for its second write port.
+The EBR count is 144 against the specification's budget of 138, because each
+alignment-buffer bank needs two DP16KD for its second write port, and the
+trim takes one per antenna.
 
 ## Known issues
 
-- **Timing margin on seed 1.** Every seed meets every clock, but tx on the
-  committed seed is 2% above its target, on the alignment buffer's slot-order
-  select after the block RAM output register (`runs/release_1_0.rst`). The
-  next image registers the read data again beside the output path, and
-  splits the half-band engine's write-data select, the worst eng path of
-  seeds 2 and 3.
+- **Timing margin on seed 1.** Seeds 1 and 4 meet every clock, but rx on the
+  committed seed is 0.4% above its target (123.41 MHz), on the deframer's
+  framing logic, nine LUT levels from the parity counter to the framed flag
+  (`runs/release_1_1.rst`). The deframer now also raises the commit notice,
+  and whether that lengthened the path was not examined. Registering the
+  framing decisions a stage earlier is the next change for rx.
 - **I/O timing is not analysed by a tool.** `doc/io_timing.rst` gives budgets
   with the assumed figures marked.
 - **A bit slip of one data lane has no detection bound.** The link carries no
@@ -185,24 +186,40 @@ alignment-buffer bank needs two DP16KD for its second write port.
   link_faults are detected by one edge at 250 cycles, so a stop split evenly
   across two windows could go unseen there while the checker models it as an
   rx reset. The specification's 1 ms window tolerates 480 missing edges.
-- **Growth room for the ramp is small.** The scheduler and the combiner unit
-  may grow by 10% out of context (`make ooc-growth`,
-  `runs/growth_baseline.rst`). With the trim built the combiner unit has 199
-  logic cells and 353 flip-flops left for the ramp of eight slots, against a
-  plan of about 66 LUT4 per slot.
-- **The per-carrier power ramp is not built.** It is specified
-  (`doc/specification.rst`, Power ramp and delay trim; `doc/interface.rst`,
-  Ramp and trim registers) and modelled with model tests, and its registers
-  are unmapped in the image. Release 1.1 needs it.
-- **Delay trim checks left.** Playback under a committed TRIM of 31 is not
-  run, because nothing commits without a link; the mute bound with TRIM at 31
-  is checked against the model's mute window only. The filter, EVM, full
-  frame and out-of-context runs were not repeated with the trim.
-- **A seed can route without end.** With the timing-driven rip-up, router2
-  goes on rerouting failing arcs after the overuse reaches zero; seed 3 of
-  the trim run did so for 350 iterations (`runs/trim.rst`), and only the
-  flow's 100-minute limit ends such a seed.
+- **Growth room left.** The combiner unit is at 109.01% of its release 1.0
+  logic cells and 108.79% of its flip-flops, 24 cells and 48 flip-flops
+  below the limit of a tenth (`make ooc-growth` at 5e43e52). The split of the
+  growth between the accumulators, the ramp control and the trim lines is
+  counted from the RTL, not read from the netlist.
+- **Ramp and trim checks left.** The mute bound with TRIM at 31 is checked
+  against the model's mute window only. The filter and EVM measurements run
+  with RAMP off and both trims at zero. The netlist smoke test runs without a
+  ramp, so the accumulators' CCU2C chains, which simulation of the RTL
+  replaces by an add, see only the adds at the switch there;
+  `scripts/check_ramp_accumulator.py` checks their INIT against the add.
+  The trim line's wait on a shift line is not run with two TRIM loads
+  less than 41 cycles apart. The model does not model the withdrawal of
+  rx's armed copy while an eng or tx reset is held, which the control
+  testbench checks alone. Bit 0 of the notice turn is always 0 at the top
+  level, because the link's frame lengths give even commit turns only.
+- **A seed can route without end before zero overuse.** The flow stops
+  router2 50 iterations after the overuse reaches zero (seed 3 of release
+  1.1, after 18 minutes), but a seed whose overuse never reaches zero runs
+  to the flow's 100-minute limit. Seed 2 of release 1.1 did so, its overuse
+  falling to 257 at iteration 53 and then growing to 7,632, and it made the
+  release take 104 minutes.
 - **Fanout keep list by name.** `flow/fanout_keep.tsv` matches nets by the
   names that yosys gives them, and yosys renamed the half-band engine's
   write-data selects between two netlists, so a kept net can come back as
   unkept under a new name.
+- **Notice margin.** The specification derives 120 tx cycles (60 indices)
+  from the arrival of the commit notice at tx to the read of the first
+  ramp-down index at R = 64 and P = 128, against the 64 indices (128 tx
+  cycles) from rx's commit to that read. A notice later than its bound is not
+  specified and not run; the ramp_notice scenario delays it by 120 rx cycles.
+- **Alignment-buffer slot order.** The PFUMX form of the slot-order
+  multiplexer is exercised in the netlist smoke test and the full-device
+  runs only, and no planted fault sits in it.
+- **Playback spans** are left out of the model comparison, with an allowance
+  of 1 us at the playback end, because the specification bounds only the
+  playback start.
