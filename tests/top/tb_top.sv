@@ -393,6 +393,61 @@ module tb_top;
     integer    copy_cycles  = -1;
 `endif
 
+    // COMMIT NOTICE
+    // +notice_delay_cycles=N hands tx the notice request N rx cycles late, by
+    // forcing tx_path's input to a delayed copy of rx's request. Icarus merges
+    // a forced input port with the net that drives it, so only a Verilator
+    // build defines NOTICE_HOOK, and a build without it flags a requested delay.
+    integer notice_delay = 0;
+
+`ifdef NOTICE_HOOK
+    reg [255:0] notice_line    = 256'd0;
+    reg         notice_delayed = 1'b0;
+    time        notice_changed = 0;
+
+    always @(posedge dut.rx_clk) begin
+        notice_line    <= {notice_line[254:0], dut.notice_request};
+        notice_delayed <= notice_delay < 2 ? dut.notice_request : notice_line[notice_delay - 2];
+    end
+
+    always @(dut.notice_request)
+        if (event_fd != 0) $fwrite(event_fd, "NOTICE %0t %0d rx %b\n", $time, word_index, dut.notice_request);
+
+    // A forced expression is taken up by Verilator only at a later evaluation,
+    // one rx cycle late, and a forced value wakes no event control. tx's input
+    // is therefore forced to a constant at each change of the delayed copy,
+    // which is logged, and the input is compared with it.
+    always @(notice_delayed)
+        if (event_fd != 0 && notice_delay > 0) begin
+            notice_changed = $time;
+            if (notice_delayed)
+                force dut.output_path.notice_request = 1'b1;
+            else
+                force dut.output_path.notice_request = 1'b0;
+            $fwrite(event_fd, "NOTICE %0t %0d tx %b\n", $time, word_index, notice_delayed);
+            #(1);
+            if (dut.output_path.notice_request !== notice_delayed)
+                log_error("tx's notice input does not follow the delayed request");
+        end
+
+    always @(posedge `TX_CLOCK)
+        if (notice_delay > 0 && $time > notice_changed + 1 && dut.output_path.notice_request !== notice_delayed)
+            log_error("tx's notice input differs from the delayed request at a tx edge");
+
+    task automatic delay_notice;
+        begin
+            if (notice_delay > 257)
+                log_error("notice delay beyond the 257 rx cycles of the delay line");
+            force dut.output_path.notice_request = 1'b0;
+            $fwrite(event_fd, "NOTICEHOOK 0 0 %0d\n", notice_delay);
+        end
+    endtask
+`else
+    task automatic delay_notice;
+        log_error("notice delay requested, but this build has no commit notice hook");
+    endtask
+`endif
+
     // COMMANDS
     task automatic release_board_reset(input integer hold, input integer offset);
         begin
@@ -447,6 +502,8 @@ module tb_top;
 `endif
         $fwrite(event_fd, "PIN 0 0 ref_alarm %b\nPIN 0 0 irq_n %b\n", ref_alarm, irq_n);
         $fwrite(event_fd, "PIN 0 0 dac_a_txenable %b\nPIN 0 0 dac_b_txenable %b\n", dac_a_txenable, dac_b_txenable);
+        if ($value$plusargs("notice_delay_cycles=%d", notice_delay) && notice_delay > 0)
+            delay_notice();
 
         forever begin
             count = $fscanf(command_fd, "%s", op);
