@@ -352,8 +352,145 @@ about half of the words. The model measures this for one-lane slips (at most
 18 words in 3,000 random trials, 0.4 to 0.7% of them beyond 14). A slip of one
 data lane whose payload keeps its parity when shifted (a lane of zeros, for
 example) is never detected. This is listed as a known weakness. The baseband
-sends scrambled payload in operation, and lane skew is held by the bring-up
-delay sweep.
+sends scrambled payload in operation. Lane training removes static skew and
+whole-bit offsets at bring-up, but it runs only while the link carries the
+training pattern, so it does not detect a one-lane slip in operation.
+
+Lane training
+~~~~~~~~~~~~~
+
+At bring-up the host sets LINK_CONTROL.TRAINING, has the baseband send the
+training pattern on every lane, and sweeps the DELAYF taps and the lane slips
+while it reads an error count of each lane. The procedure and its time are in
+the interface specification (Lane training sweep). Pins, clocks, the link word
+format in operation and the tx side do not change.
+
+Every lane carries the same PRBS-15 sequence as its own serial bit stream at
+491.52 Mb/s. The sequence has the polynomial x^15 + x^14 + 1 in Fibonacci form,
+``s[n] = s[n-14] XOR s[n-15]`` with the seed ``s[0..14] = 1``, and a period of
+32767 bits. Bit ``n`` of a lane is its ``n``-th bit in time, so in a word the
+first bit in time is word bit ``4L+3``, as in operation.
+
+- The frame lane (lane 8) sends ``s[n]``.
+- Data lane ``L`` sends ``s[n - d_L]``, indices taken modulo 32767, with the
+  fixed delay ``d_L = L + 1`` bits (1 bit on lane 0 up to 8 bits on lane 7).
+  Neighbouring lanes therefore never switch alike.
+
+The baseband must send exactly these delays, because the cross-check below
+compares each data lane with the frame lane ``d_L`` bits earlier. It starts the
+pattern with ``s[0]`` on the frame lane as the first bit in time of a link
+word, but the receiver depends neither on this nor on when the pattern starts.
+The baseband sends the pattern only while its own host tells it to, and it must
+be sending it before the first dwell of a sweep. The receiver learns of
+training only through LINK_CONTROL.TRAINING.
+
+Bit window and lane slip
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The link input (``link_io``) keeps the DELAYF and IDDRX2F cells and the tap
+stepping, and hands the receiver the raw IDDRX2F bits of every rx cycle, lane
+``L`` in bits ``4L+3`` to ``4L`` with bit ``4L+3`` first in time. The bit
+alignment, the slips, the checkers, the deframer and the slot FIFOs are in the
+link receiver (``link_receiver``).
+
+Each lane has a 12-bit window ``W[11:0]``, the bits of the current rx cycle in
+``W[3:0]`` and those of the two cycles before in ``W[7:4]`` and ``W[11:8]``,
+so ``W[11]`` is the oldest bit. With ``f = 4 - late``, where ``late`` is the
+flag of the odd alignment step, the lanes form their word bits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Word bits
+   * - Frame lane
+     - ``W[f+3:f]``, as in release 1.1
+   * - Data lane ``L`` with slip ``k``
+     - ``W[f+3-k:f-k]``
+
+The slip ``k`` of a data lane is its LANE_SLIP register (LANE_SLIP0 to 7), a
+3-bit two's complement value from -4 to +3 bits. A positive ``k`` takes the lane's bits ``k`` bits
+later in time, which corrects a lane that arrives ``k`` bits late against the
+frame lane. ``k = 0`` forms the word exactly as release 1.1 does. The selection
+adds no pipeline stage, so ``D`` stays 63, ``L0`` stays 319 and LATENCY reads
+319.
+
+The slips travel to rx with the lane delays in one transfer of 87 bits
+(``{lane_slip[23:0], lane_delay[62:0]}``, the slip of lane ``L`` in
+``lane_slip[3L+2:3L]``), and rx uses the transfer's destination register
+directly. cfg sends the transfer again after every LANE_DELAY or LANE_SLIP
+write and while rx is held in reset, so rx keeps both across rx resets.
+
+Checkers
+^^^^^^^^
+
+Every lane has a self-check and every data lane a cross-check. Both take the
+raw IDDRX2F bits, which form a continuous stream on each lane whatever the word
+alignment. The aligner takes no step in training, so the stream has no gap
+while the checkers count.
+
+- Self-check, nine lanes. A word is in error when any of its four bits
+  ``b[n]`` differs from ``b[n-14] XOR b[n-15]`` of the same lane, or when the
+  lane's last 15 bits, ending with the newest bit of the word, are all zero.
+  The check needs no seed. An all-zero stream satisfies the recurrence, and
+  PRBS-15 never sends 15 zeros, so the second rule fails a lane held low. A
+  lane held high fails the recurrence.
+- Cross-check, eight data lanes. The lane's four bits after its slip, taken at
+  the fixed base 4 whatever ``late`` is (``W_L[7-k:4-k]``), are compared with
+  the frame lane's raw bits ``d_L`` bits older (``W_F[7+d_L:4+d_L]``), which
+  the checker keeps in a longer history of its own. A word is in error when
+  any bit differs. A lane one bit off fails, because a shifted PRBS
+  differs from itself on half its bits.
+
+A checker counts a word in error only while rx sees TRAINING, rx is out of
+reset, and the last DELAYF walk ended (``delay_busy`` low) at least 4 rx cycles
+before. CHECKING is this condition, registered. The error flags may be
+registered in one or two stages, with the condition aligned to them. Payload
+breaks the recurrence in most words, so nothing is counted outside training.
+
+Each count is 5 bits in rx, steps at most once per rx cycle and wraps modulo
+32. The rx counts are reset by the rx board reset only, so an rx reset neither
+clears them nor moves their Gray copies. Each count crosses to cfg as a 5-bit
+Gray code through two cfg flops, and cfg adds the difference of successive
+samples modulo 32 to a 16-bit copy, as it does for the other rx counts. At most
+five rx cycles fall in one cfg cycle, so the difference is never ambiguous.
+The copies, the clear and TRAINING_STATUS.VOID, which marks a dwell cut by an
+rx reset or a tap walk, are specified in the interface specification (Lane
+training registers).
+
+Training mode
+^^^^^^^^^^^^^
+
+LINK_CONTROL.TRAINING is a cfg register outside the armed set. It reaches rx
+through the rx control transfer, whose destination is reset by the rx board
+reset only, so rx stays in training through an rx reset.
+
+- Entering training while framed is a framing loss. Framing drops, the slot
+  FIFOs are flushed, FRAMING_LOSSES steps once and EVENTS.FRAMING_LOST is set,
+  and tx mutes both antennas (a playing antenna excepted) with MUTES stepping
+  once. Entering training while not framed counts nothing.
+- While TRAINING is set, WORD_ALIGNED and FRAMING stay 0, the aligner takes no
+  step and counts no good words, and the deframer does not hunt. No frame
+  start is acquired, so nothing commits and COMMIT_UNARMED does not count.
+  PARITY_ERRORS and POSITION_ERRORS count only while framed, so they do not
+  count in training.
+- When TRAINING clears, word alignment starts as after a framing loss, with the
+  count of 64 good words from zero, and the hunt follows. rx anchors at the
+  next good frame start and the restart follows as after any mute, with a
+  latency of ``L0`` or ``L0 + 1`` (319 or 320).
+
+Resets and faults in training follow the rules that hold outside it, and
+training adds none:
+
+- An rx reset (SOFT_RESET.RX or a link clock loss) keeps TRAINING in rx. The
+  taps walk from 0 to their LANE_DELAY values, the checkers count nothing until
+  4 rx cycles after the walk ends, and VOID is set.
+- An eng or tx reset requests a resync from rx, which finds framing already
+  dropped, so nothing more is counted. The restart comes after training ends.
+- A commit request that is outstanding when training starts reaches cfg as
+  after any framing loss, and rx does not hunt after training until cfg has
+  acknowledged it and handed the committed set out. A commit notice in flight
+  is taken by tx as before.
 
 Slots and sample indices
 ------------------------
@@ -1247,6 +1384,20 @@ README.
 The requirements' table gives 49,300 LUTs, 110 RAMs and 104 multipliers. The CF
 multipliers grow from 48 to 72 because 24 per group would need every engine
 cycle at eight 10 MHz slots.
+
+Lane training adds to the link receiver and the register bus. These figures
+are estimates, and the measured ones, out of context before and after, go in
+the README beside the others.
+
+- Link receiver: about 60 LUTs and 60 flip-flops per lane for the window, the
+  checker history, the error flags and the 5-bit counts with their Gray
+  copies, about 540 of each for the nine lanes. The room below the unit's
+  estimate is 805 LUTs (2,195 logic cells measured by ``make ooc-link`` at
+  5e43e52).
+- Register bus: about 300 flip-flops of registers (seventeen 16-bit copies,
+  the 24 slip bits, TRAINING and VOID), and 15 more per count for its
+  two-flop Gray synchronizer and its previous sample, about 550 flip-flops in
+  all.
 
 Model
 -----
