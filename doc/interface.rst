@@ -322,7 +322,8 @@ state, W1C bits are sticky and cleared by writing 1.
      - I in bits 31:16 and Q in 15:0 at RAM_ADDRESS, which then increments
 
 Counters are 32 bits, saturate, and are cleared by writing any value. A read
-returns one consistent snapshot of the counter.
+returns one consistent snapshot of the counter. The lane training counts are
+16 bits and have a clear of their own (Lane training registers).
 
 Register behaviour
 ------------------
@@ -771,3 +772,203 @@ more than release 1.0, because of the delay line.
        trim.
    * - Playback with a trim set
      - The playback is neither trimmed nor muted, as in release 1.0.
+
+Lane training registers
+-----------------------
+
+Release 1.1 leaves 0x060 to 0x081 unmapped. Release 1.2 maps the lane training
+registers below. The transmit up-converter specification gives the training
+pattern, the slip, the checkers and the training mode (Link, Lane training).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x060
+     - LINK_CONTROL
+     - RW
+     - 0
+     - bit 0 TRAINING
+   * - 0x061
+     - TRAINING_CLEAR
+     - W
+     -
+     - any write clears every training count and VOID
+   * - 0x062 to 0x069
+     - LANE_SLIP0 to 7
+     - RW
+     - 0
+     - bits 2:0, slip of data lane 0 to 7 in bits, two's complement, -4 to +3
+   * - 0x070
+     - TRAINING_STATUS
+     - RO
+     - 0
+     - bit 0 VOID, bit 1 CHECKING
+   * - 0x071 to 0x079
+     - SELF_ERRORS0 to 8
+     - RO
+     - 0
+     - words in error on the self-check of data lanes 0 to 7 and the frame
+       lane (8)
+   * - 0x07A to 0x081
+     - CROSS_ERRORS0 to 7
+     - RO
+     - 0
+     - words in error on the cross-check of data lanes 0 to 7
+
+- The training registers are outside the armed set and take effect when
+  written. They keep their values through rx, eng and tx resets, and the board
+  reset returns them to zero. TRAINING_CLEAR reads zero.
+- LANE_SLIP and LANE_DELAY are written in training only. A write outside
+  training takes effect and may lose framing.
+- Each count is a 16-bit copy in cfg of a 5-bit wrapping count in rx. It adds
+  the words in error that reach cfg, saturates at 65535 and never wraps. Writes
+  to a count are ignored, and only TRAINING_CLEAR clears it. Any write of
+  TRAINING_CLEAR clears all 17 counts and VOID in the same cfg cycle.
+- CHECKING is the rx level under which the checkers count, through two cfg
+  flops.
+- VOID is set, from the cfg cycle after a clear, in every cfg cycle in which
+  an rx reset of any cause is held, or in which TRAINING is set and CHECKING
+  reads 0. Only TRAINING_CLEAR clears it. A dwell that ends with VOID set was
+  cut by an rx reset or a tap walk, and its counts are not used.
+- A burst read from 0x070 returns TRAINING_STATUS and the 17 counts in
+  address order, 18 words. Each word is sampled after the last bit of the
+  word before it, so TRAINING_STATUS is sampled before the counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TRAINING_CLEAR in the cfg cycle of a count step
+     - The count restarts with the steps that reach cfg in that cycle, as for
+       the other counters. A step reaches cfg up to 3 cfg cycles after rx
+       counts it, so a dwell's counts may include words from just before the
+       clear.
+   * - TRAINING_CLEAR in a cfg cycle in which VOID's condition holds
+     - VOID is cleared, and set again from the next cfg cycle in which the
+       condition holds.
+   * - TRAINING set
+     - VOID is set until CHECKING reaches cfg, so a dwell must start with a
+       TRAINING_CLEAR after that. The first clear of a sweep comes a
+       LANE_DELAY burst later.
+   * - LANE_DELAY or LANE_SLIP write in a dwell
+     - The transfer reloads and the lanes walk to their taps. The checkers
+       count nothing from the load until 4 rx cycles after the walk ends, and
+       the counts keep what they held. CHECKING falls while TRAINING is set,
+       so VOID is set.
+   * - rx reset in a dwell (SOFT_RESET.RX or a link clock loss)
+     - rx stays in training and the taps walk from 0 back to LANE_DELAY. The
+       checkers count nothing from the reset until 4 rx cycles after the walk
+       ends, the counts keep what they held, and VOID is set.
+   * - TRAINING cleared during a dwell
+     - The checkers stop counting once rx sees TRAINING clear, and the counts
+       keep what they held. VOID is not set, because TRAINING reads 0, so the
+       cut dwell is not flagged. The host must not clear TRAINING before the
+       last read of a dwell.
+   * - Count read while it counts
+     - The value of one cfg cycle, between the counts at the start and the
+       end of the read.
+
+Lane training sweep
+-------------------
+
+The host finds every lane's tap and every data lane's slip at bring-up with
+the baseband sending the training pattern. A dwell is 2^16 words (533.33 us at
+122.88 MHz), from the end of the TRAINING_CLEAR transaction to the start of
+the read that follows. Tests may use a shorter dwell, which the scenario
+states.
+
+1. Write LINK_CONTROL with TRAINING set.
+2. Pass 1, for every tap ``t`` from 0 to 127: burst-write LANE_DELAY0 to 8
+   (0x010 to 0x018) with ``t``, write TRAINING_CLEAR, wait one dwell, and
+   burst-read 0x070 to 0x079 (TRAINING_STATUS and SELF_ERRORS0 to 8).
+3. Choose each lane's tap as below, and burst-write LANE_DELAY0 to 8 with the
+   chosen taps.
+4. Pass 2, for every slip ``k`` from -4 to +3: burst-write LANE_SLIP0 to 7
+   (0x062 to 0x069) with ``k``, write TRAINING_CLEAR, wait one dwell, read
+   TRAINING_STATUS, and burst-read CROSS_ERRORS0 to 7 (0x07A to 0x081).
+5. Choose each data lane's slip as below, burst-write LANE_SLIP0 to 7 with the
+   chosen slips, and write LINK_CONTROL with TRAINING clear. The link then
+   acquires as after a framing loss.
+
+A dwell that ends with VOID set is repeated at the same tap or slip, from its
+TRAINING_CLEAR write. Every dwell is void while the link clock is lost
+(STATUS.LINK_CLOCK clear), so the host then stops the sweep and reports the
+loss.
+
+The taps and slips are chosen by these rules:
+
+- A lane's error-free taps are those at which its SELF_ERRORS read 0 in a dwell
+  that was not void. The lane takes the centre of its widest run of
+  consecutive error-free taps. A run that reaches tap 0 or tap 127 counts with
+  the length that it has inside the range. Of two runs of equal length the
+  lower one is taken. The centre of the run from tap ``a`` to tap ``b`` is
+  ``(a + b) div 2``, so the lower middle tap of a run of even length.
+- A data lane keeps the one slip at which its CROSS_ERRORS read 0.
+- A lane with no error-free tap fails, and so does a data lane with no slip or
+  more than one slip that reads 0. A failed lane takes tap 0 in step 3 and
+  slip 0 in step 5, and the pass 2 counts of a lane that failed pass 1 are
+  not used.
+- If the frame lane fails, pass 2 is not run, because every cross-check
+  compares with it, and every data lane takes slip 0.
+- When any lane fails, the host reports every failed lane and leaves TRAINING
+  set in step 5, so the link stays in training.
+
+The sweep's time follows from the SPI transfers, each a 16-bit command and 32
+bits per word, at 3 MHz, the clock that the I/O timing note takes for the bus
+(25 MHz oscillator). One bit takes 0.333 us, so a single write or read takes
+16 us, a LANE_DELAY burst 101.33 us and a LANE_SLIP or CROSS_ERRORS burst
+90.67 us.
+
+.. list-table:: Sweep with every lane passing and no void dwell
+   :header-rows: 1
+
+   * - Step
+     - Transactions
+     - Bits
+     - Time
+   * - Set TRAINING
+     - 1
+     - 48
+     - 16.00 us
+   * - Pass 1, one tap: LANE_DELAY burst (304), clear (48), status and self
+       counts (336), and the dwell
+     - 3
+     - 688
+     - 229.33 us, with the dwell 762.67 us
+   * - Pass 1, 128 taps
+     - 384
+     - 88,064
+     - 97.62 ms
+   * - Chosen taps
+     - 1
+     - 304
+     - 101.33 us
+   * - Pass 2, one slip: LANE_SLIP burst (272), clear (48), status (48),
+       cross counts (272), and the dwell
+     - 4
+     - 640
+     - 213.33 us, with the dwell 746.67 us
+   * - Pass 2, 8 slips
+     - 32
+     - 5,120
+     - 5.97 ms
+   * - Chosen slips and TRAINING cleared
+     - 2
+     - 320
+     - 106.67 us
+   * - Total, 136 dwells
+     - 420
+     - 93,856
+     - 31.29 ms of transfers and 72.53 ms of dwells, 103.82 ms
+
+The chip-select times of the SPI timing table add 7 cfg cycles (280 ns) to
+every transaction at their minimum, 0.12 ms over the 420, so the sweep takes
+103.94 ms, about a tenth of a second. The host's own time between
+transactions comes on top. A void dwell repeated in pass 1 adds 661.33 us
+(clear, dwell and read), and one in pass 2 adds 656.00 us.
