@@ -38,9 +38,10 @@ Eight data lanes and the frame lane arrive at 491.52 Mb/s (unit interval UI =
 2.035 ns) with a 245.76 MHz forwarded clock on the PCLKT6_0 pair. The clock
 goes through ECLKSYNCB to the ECLK of every IDDRX2F in bank 6. Each lane passes
 its own DELAYF, whose tap count comes from the LANE_DELAY registers. The
-bring-up sweep sets each lane's delay to the centre of its eye, so the static
-offset between the clock insertion delay and each lane is calibrated out. What
-is left to budget is everything that moves the eye after the sweep.
+bring-up sweep (interface specification, Lane training sweep) sets each lane's
+delay to the centre of its eye, so the static offset between the clock
+insertion delay and each lane is calibrated out. What is left to budget is
+everything that moves the eye after the sweep.
 
 The edge clock runs at 245.76 MHz, below the 400 MHz at which the note quotes
 the generic DDRX2 receive figures, so those figures apply with 154 MHz to spare.
@@ -91,13 +92,32 @@ the note's figures, which cover the whole input path.
 Lane-to-lane skew
 ~~~~~~~~~~~~~~~~~
 
-The link has no return channel, and in operation word alignment is kept from the
-frame lane alone, so every lane must sit in the same bit as the frame lane after
-the sweep. The sweep can delay a lane by at most the DELAYF range, 127 taps of
-25 ps (3.175 ns, assumed step), and it needs one full UI of that range to find
-an eye. The static skew of any data lane against the frame lane, transmitter
-and board together, must therefore stay below 3.175 − 2.035 = 1.140 ns, and the
-sweep must choose for each lane the eye whose bits match the frame lane's word.
+The link has no return channel, and in operation word alignment is kept from
+the frame lane alone, so after the sweep every data lane's word must carry the
+bits of the frame lane's word. The bring-up sweep is the procedure of the
+interface specification (Lane training sweep). It places every lane, the frame
+lane included, at the centre of its own widest error-free run of taps on the
+training pattern, and then gives each data lane the whole-bit slip
+(LANE_SLIP, −4 to +3 bits) that puts its bits back in the frame lane's word.
+
+Every lane finds a run inside the DELAYF range. The 128 taps (0 to 127) span
+127 × 25 ps = 3.175 ns at the assumed step, more than one UI (2.035 ns, 81
+taps) and an open eye of about 0.8 ns (32 taps, the unit interval less the
+transmitter, ISI, clock and IDDRX2F terms of the table above).
+
+A data lane that arrives ``s`` later than the frame lane and sits
+``t_L − t_F`` taps from it is taken ``k = (s + (t_L − t_F) × 25 ps) / UI``
+bits late, which is a whole number at the centres of both eyes. Each lane takes
+its own widest run, so ``t_L − t_F`` can be anything from −127 to +127 taps
+(±3.175 ns). The slip covers ``k`` from −4 to +3, and with the sample points
+within half a UI of the eye centres every choice of runs is covered when
+
+- ``s + 3.175 < 3.5 UI = 7.122 ns``, so ``s < 3.947 ns`` (late), and
+- ``s − 3.175 > −4.5 UI = −9.157 ns``, so ``s > −5.982 ns`` (early).
+
+The static skew of any data lane against the frame lane, transmitter and board
+together, must therefore lie between 5.982 ns early and 3.947 ns late. The late
+side is the tighter one.
 
 .. list-table:: Static lane skew
    :header-rows: 1
@@ -106,8 +126,8 @@ sweep must choose for each lane the eye whose bits match the frame lane's word.
    * - Item
      - ns
      - Source
-   * - Limit, DELAYF range less one UI
-     - 1.140
+   * - Limit, late side, 3.5 UI less the DELAYF range
+     - 3.947
      - 25 ps step assumed
    * - Transmitter lane-to-lane skew, peak to peak
      - −0.400
@@ -116,7 +136,7 @@ sweep must choose for each lane the eye whose bits match the frame lane's word.
      - −0.200
      - assumed
    * - Margin
-     - 0.540
+     - 3.347
      -
 
 The rx clock edge sits within one bit (2.035 ns) of the link word boundary after
@@ -335,7 +355,7 @@ Summary
      - 0.570 ns (±0.285)
      - transmitter skew, 0.40 ns
    * - Link static lane skew
-     - 0.540 ns
+     - 3.347 ns
      - transmitter skew, 0.40 ns
    * - DAC A setup or hold
      - 0.407 ns
