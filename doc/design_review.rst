@@ -6,7 +6,13 @@ rates, buffer depths, clock crossings, resources and pins. Each row below is a
 fault that a case showed, the fix now in the specification, and the test or
 run that covers it. A second set of cases (C1 to C6) was worked through the plan
 later, and each is entered the same way. The power ramp and delay trim of the
-next image were reviewed the same way before their design (R11 to R13).
+next image were reviewed the same way before their design (R11 to R13), and so
+was the link lane training of release 1.2 (R14 to R19). Tap figures in R14 to
+R19 take the 25 ps DELAYF step that the I/O timing note assumes, so one bit is
+81 taps and an open eye about 32. The review found that entering or leaving
+training with a commit outstanding, a ramp notice in flight or an eng or tx
+reset follows the existing framing-loss rules. The top-level scenarios
+``training_mid_traffic`` and ``training_commit`` run those cases (planned).
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +196,89 @@ next image were reviewed the same way before their design (R11 to R13).
        accumulator rule against the formula, and the stale accumulator shown
        to miss). Top-level scenario ``ramp_stale`` and tx unit cases
        ``ramp_gain_change`` and ``ramp_unramped_start``
+   * - R14
+     - The frame lane's eyes are centred at taps 32 and 113, with runs of 33
+       and 31 taps, and a sweep that takes the widest run puts it at tap 32.
+       Data lane 5 arrives 1.0 ns (40 taps) later, inside the skew limit of
+       1.140 ns then stated, so its eye for the frame lane's bit is centred
+       at tap -8. Only taps 0 to 8 are open, and the lane sits at tap 4,
+       0.30 ns off centre against a margin of 0.285 ns. Keeping every
+       frame-lane eye does not help. With the frame lane's eyes at taps 23
+       and 104 and data lanes 0.6 ns either side, neither eye leaves both
+       data lanes a full eye.
+     - serious
+     - A whole-bit slip per data lane (LANE_SLIP, -4 to +3 bits) taken from
+       a 12-bit window ahead of the word, with no added stage. The sweep
+       centres every lane on its own widest error-free run of the
+       self-check, then keeps the one slip with no cross-check error. The
+       static skew limit follows from the slip range (I/O timing note).
+     - top-level ``training_sweep`` (one data lane 1.0 ns late and one
+       1.0 ns early, the frame lane's eyes at taps 23 and 104, one lane a
+       whole bit off, every lane centred and the link acquired bit-exact
+       afterwards); link unit cases of the slip (planned)
+   * - R15
+     - Payload breaks the PRBS-15 recurrence in 15 of 16 words, so counts
+       that run in operation saturate a 32-bit rx counter after about 37 s.
+       The clear resets only the cfg copy, so every later sweep reads zero
+       at all 128 taps on all 17 counts, and every lane is placed at tap 63
+       with none reported failed.
+     - serious
+     - The checkers count only while rx sees TRAINING. The rx counts are
+       5 bits and wrap, cross as Gray codes, and only the 16-bit cfg copies
+       saturate.
+     - top-level ``training_wrap`` (a sweep after traffic past the wrap of
+       the rx counts, and a copy driven to 65535 and cleared) and
+       ``training_mid_traffic`` (training entered in mid-traffic, with
+       FRAMING_LOSSES and MUTES stepping once and no training count
+       outside it) (planned)
+   * - R16
+     - Nine lanes at 100 LUTs exceed the 805 LUTs of room below the link
+       receiver's estimate. Seventeen counts crossed the way the 32-bit
+       counters cross take 66 rx and about 94 cfg flip-flops each, over
+       1,100 in rx and 1,500 in cfg, where the plan had 540 in all.
+     - serious
+     - 5-bit wrapping rx counts crossed as Gray codes and 16-bit cfg copies,
+       with the estimate in the specification's resource budget. The link
+       receiver and control units are measured out of context before and
+       after.
+     - ``make ooc-link`` and ``make ooc-cfg``: at 5e43e52 the link receiver
+       has 2,195 logic cells and 2,159 flip-flops and the control unit 3,756
+       and 10,600; with training (planned). The link receiver run then also
+       holds the bit alignment, which release 1.1 keeps in the link input.
+   * - R17
+     - SOFT_RESET.RX or a link clock loss returns every DELAYF to tap 0, and
+       the lanes walk back one tap per 4 rx cycles. A lane dwelling at tap 60
+       with an open run from 44 to 76 spends 176 words at closed taps and
+       reads 176 errors at tap 60. Its run splits, which moves the chosen tap
+       8.5 taps (0.21 ns) off centre.
+     - minor
+     - The checkers count nothing in an rx reset or until 4 rx cycles after a
+       walk ends, and VOID marks the dwell for the host to repeat.
+     - top-level ``training_reset_dwell`` (an rx reset inside a dwell, VOID
+       read and the dwell repeated, the same taps chosen as without the
+       reset) and ``training_sweep`` (no count from the walks between taps,
+       no void dwell) (planned)
+   * - R18
+     - An all-zero stream satisfies the PRBS-15 recurrence, so a frame lane
+       held low reads no errors at any tap and takes tap 63, and every good
+       data lane is then reported failed.
+     - minor
+     - A word is also in error while the lane's last 15 bits are all zero,
+       which PRBS-15 never sends. A failed frame lane ends the sweep after
+       pass 1.
+     - top-level ``training_stuck_lanes`` (one lane stuck low, one stuck high
+       and one skewed beyond the slip range, each reported failed and given
+       neither a tap nor a slip); link unit cases of the checker (all-zero and
+       all-one streams); ``training_sweep`` (no error from the rule on a good
+       lane) (planned)
+   * - R19
+     - The sweep's time was not derived. Counted from the transfers at the
+       3 MHz SPI clock, a first pass and a second pass over all 128 taps take
+       201 ms, 232 ms with a separate clear per count, and more with a second
+       pass per frame-lane eye.
+     - minor
+     - One write clears every count, and the second pass dwells once per slip
+       at the chosen taps. The interface specification counts the transfers:
+       103.94 ms with a dwell of 2^16 words.
+     - the transfer count of the interface specification (Lane training
+       sweep), derived and not timed by a test
