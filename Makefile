@@ -9,7 +9,7 @@ STAGE := $(PYTHON) scripts/stage.py
 .PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-coverage top-netlist top-four-state release mutants clean
 
 # CONTINUOUS INTEGRATION
-CI_TARGETS := lint model-test pins unit tb synth pack mutants
+CI_TARGETS := lint model-test pins unit tb synth fanout pack mutants
 
 ci: $(CI_TARGETS)
 
@@ -155,7 +155,7 @@ ooc-growth:
 # Every step runs even when an earlier one fails, and the release fails if any
 # did. The place-and-route seeds take eight cores, and the other steps run
 # beside them in chains of their own.
-RELEASE_PNR := pnr-seeds crossings
+RELEASE_PNR := fanout pnr-seeds crossings
 RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg
 RELEASE_MEASURE := measure-filters measure-evm
 RELEASE_TOP := top-frame top-coverage
