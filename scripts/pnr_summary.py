@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Setup and hold results of the full place-and-route seeds, and the release rule.
 
-usage: pnr_summary.py [--build DIR] COMMITTED_SEED SEED...
+usage: pnr_summary.py [--build DIR] [--meeting N] [--margin PERCENT] COMMITTED_SEED SEED...
        pnr_summary.py --watch LOG
 
 Reads DIR/pnr/seedN/nextpnr.log and DIR/pnr/seedN/times.txt (DIR is build by
 default) for every seed and prints each clock's routed Fmax against its target,
 the hold violations after routing, and the stage and run time of a seed that did
 not finish. Every seed is printed before the verdict. The exit status is 1
-unless the committed seed and at least one other meet every clock with no hold
-violation, and 1 if any seed reports a hold violation.
+unless the release rule below holds, and 1 if any seed reports a hold
+violation.
 
 Hold is counted from the post-route timing report: nextpnr prints
 "N Hold/min time violations" only when N is above zero, so a report with no
@@ -21,7 +21,16 @@ fail timing long after the overuse reaches zero. A router that has run
 ROUTER_PATIENCE iterations past its first iteration of zero overuse has not
 converged. --watch checks a running seed's log for that, and for a router
 iteration line it cannot read, and exits with 1 and the reason if it finds
-either, so that flow/pnr.sh stops the seed.
+either, so that flow/pnr.sh stops the seed and routes it again without the
+rip-up. A router whose overuse has risen far above its least value and
+stays there is stopped the same way: when the least overuse of the last
+DIVERGE_WINDOW iterations is above DIVERGE_FACTOR times the least of the run
+and above DIVERGE_FLOOR wires, before the overuse has ever reached zero.
+
+The release rule takes every seed given: each must finish routing with a
+timing report, at least --meeting of them (3 by default) must meet every
+clock with no hold violation, and the committed seed must meet every clock
+with --margin percent (5 by default) to spare.
 """
 import argparse
 import os
@@ -39,6 +48,15 @@ ROUTER_ITERATION = re.compile(r"^Info:\s+iter=([0-9]+) wires=[0-9]+ overused=([0
 # A converging router has ended on its first iteration of zero overuse in
 # every full run of this flow so far
 ROUTER_PATIENCE = 50
+
+# Seed 2 of release 1.1 fell to an overuse of 257 at iteration 53 and then
+# rose to above 1,000 by iteration 73 while the timing-driven rip-up grew from
+# 9 to 249 arcs. Converging seeds at the same commit stalled for up to 32
+# iterations at an overuse of 1 to 8 before reaching zero, which the floor
+# keeps apart from a rise.
+DIVERGE_WINDOW = 10
+DIVERGE_FACTOR = 2
+DIVERGE_FLOOR = 100
 
 # Stages in the order nextpnr runs them, with the log line that opens each
 STAGES = [
@@ -68,6 +86,7 @@ class SeedResult:
         self.stopped = False
         self.stop_reason = None
         self.router = None
+        self.rerouted = None
 
     def meets(self):
         return (self.finished and self.problem is None and self.hold == 0
@@ -88,6 +107,8 @@ def read_times(path, log_path, result):
                     start = int(words[1])
                 elif len(words) >= 3 and words[0] == "end":
                     end, rc = int(words[1]), int(words[2])
+                elif words and words[0] == "rerouted":
+                    result.rerouted = line.split(": ", 1)[1].strip() if ": " in line else "no reason given"
                 elif words and words[0] == "stopped":
                     result.stopped = True
                     if ": " in line:
@@ -113,17 +134,34 @@ def router_progress(lines):
         iteration = int(match.group(1))
         overuse = int(match.group(3)) + int(match.group(5) or 0)
         if progress is None:
-            progress = {"iteration": iteration, "zero_at": None, "failing": 0}
+            progress = {"iteration": iteration, "zero_at": None, "failing": 0, "least": None,
+                        "least_at": None, "recent": []}
         progress["iteration"] = iteration
         progress["failing"] = int(match.group(6) or 0)
         if overuse == 0 and progress["zero_at"] is None:
             progress["zero_at"] = iteration
+        if progress["least"] is None or overuse < progress["least"]:
+            progress["least"], progress["least_at"] = overuse, iteration
+        progress["recent"] = (progress["recent"] + [overuse])[-DIVERGE_WINDOW:]
     return progress
 
 
-def not_converged(progress):
-    if progress is None or progress["zero_at"] is None:
+def diverging(progress):
+    if progress is None or progress["zero_at"] is not None or len(progress["recent"]) < DIVERGE_WINDOW:
         return None
+    floor = min(progress["recent"])
+    if floor <= DIVERGE_FACTOR * progress["least"] or floor <= DIVERGE_FLOOR:
+        return None
+    return (f"router overuse rising (least {progress['least']} at iteration {progress['least_at']}, "
+            f"at least {floor} in the {DIVERGE_WINDOW} iterations to {progress['iteration']}, "
+            f"{progress['failing']} arcs failing timing)")
+
+
+def not_converged(progress):
+    if progress is None:
+        return None
+    if progress["zero_at"] is None:
+        return diverging(progress)
     past = progress["iteration"] - progress["zero_at"]
     if past < ROUTER_PATIENCE:
         return None
@@ -219,6 +257,8 @@ def main(argv):
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--watch", metavar="LOG")
+    parser.add_argument("--meeting", type=int, default=3)
+    parser.add_argument("--margin", type=float, default=5.0)
     parser.add_argument("seeds", nargs="*")
     arguments = parser.parse_args(argv)
     if arguments.watch:
@@ -251,15 +291,30 @@ def main(argv):
             time = "" if result.seconds is None else f" after {result.seconds} s"
             reason = f": {result.reason}" if result.reason else ""
             print(f"seed {result.seed}: {result.problem}{time}{reason}")
+        if result.rerouted:
+            print(f"seed {result.seed}: routed again without the timing-driven rip-up after {result.rerouted}")
 
     meets = {result.seed: result.meets() for result in results}
-    others = [seed for seed in seeds if seed != committed and meets[seed]]
+    meeting = [seed for seed in seeds if meets[seed]]
+    unfinished = [result.seed for result in results if not result.finished]
     hold_failures = [result.seed for result in results if result.hold]
-    print(f"committed seed {committed}: {'meets every clock and hold' if meets[committed] else 'FAILS'}; "
-          f"other seeds meeting every clock and hold: {', '.join(others) or 'none'}")
+    short = []
+    for clock, (fmax, _, target) in next(r for r in results if r.seed == committed).clocks.items():
+        if fmax < target * (1 + arguments.margin / 100):
+            short.append(f"{clock} {fmax:.2f} MHz below {target * (1 + arguments.margin / 100):.2f}")
+    print(f"committed seed {committed}: {'meets every clock and hold' if meets[committed] else 'FAILS'}"
+          f"{', with ' + format(arguments.margin, 'g') + '% to spare' if meets[committed] and not short else ''}; "
+          f"seeds meeting every clock and hold: {', '.join(meeting) or 'none'} of {len(seeds)}")
+    if short:
+        print(f"committed seed {committed} short of the {arguments.margin:g}% margin: {'; '.join(short)}")
+    if unfinished:
+        print(f"not routed to a timing report: seed {', '.join(unfinished)}")
     if hold_failures:
         print(f"hold violations on seed {', '.join(hold_failures)}")
-    return 0 if meets[committed] and others and not hold_failures else 1
+    passed = (meets[committed] and not short and len(meeting) >= arguments.meeting
+              and not unfinished and not hold_failures)
+    print(f"release rule: {'met' if passed else 'NOT met'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ SCRIPT = ROOT / "scripts" / "pnr_summary.py"
 CASES = ROOT / "tests" / "cases" / "pnr"
 
 
-def run(tmp_path, seeds):
+def run(tmp_path, seeds, options=()):
     """seeds: list of (seed, case log name or None, times text or None)"""
     for seed, case, times in seeds:
         directory = tmp_path / "pnr" / f"seed{seed}"
@@ -22,17 +22,44 @@ def run(tmp_path, seeds):
         if times:
             (directory / "times.txt").write_text(times)
     names = [str(seed) for seed, _, _ in seeds]
-    return subprocess.run([sys.executable, str(SCRIPT), "--build", str(tmp_path), *names],
+    return subprocess.run([sys.executable, str(SCRIPT), "--build", str(tmp_path), *options, *names],
                           capture_output=True, text=True)
 
 
-def test_two_seeds_meeting_pass(tmp_path):
+def test_three_of_four_meeting_pass(tmp_path):
     result = run(tmp_path, [(1, "meets.log", "start 100\nend 2500 0\n"), (2, "meets.log", None),
-                            (3, None, None), (4, "legalisation.log", "start 100\nstopped after 900 s\nend 1060 143\n")])
+                            (3, "setup_fail.log", "start 0\nend 50 1\n"), (4, "meets.log", None)])
     assert result.returncode == 0, result.stdout
     assert "hold violations" in result.stdout
+    assert "committed seed 1: meets every clock and hold, with 5% to spare" in result.stdout
+    assert "seeds meeting every clock and hold: 1, 2, 4 of 4" in result.stdout
+    assert "release rule: met" in result.stdout
+
+
+def test_two_of_four_meeting_fails(tmp_path):
+    result = run(tmp_path, [(1, "meets.log", None), (2, "meets.log", None),
+                            (3, "setup_fail.log", None), (4, "setup_fail.log", None)])
+    assert result.returncode == 1
+    assert "release rule: NOT met" in result.stdout
+
+
+def test_unrouted_seed_fails(tmp_path):
+    result = run(tmp_path, [(1, "meets.log", "start 100\nend 2500 0\n"), (2, "meets.log", None),
+                            (3, None, None), (4, "legalisation.log", "start 100\nstopped after 900 s\nend 1060 143\n")],
+                 options=("--meeting", "2"))
+    assert result.returncode == 1, result.stdout
     assert "seed 3: no log" in result.stdout
     assert "seed 4: stopped by the flow's time limit in legalisation after 960 s" in result.stdout
+    assert "not routed to a timing report: seed 3, 4" in result.stdout
+
+
+def test_committed_seed_without_margin_fails(tmp_path):
+    result = run(tmp_path, [(1, "meets_no_margin.log", None), (2, "meets.log", None), (3, "meets.log", None)])
+    assert result.returncode == 1
+    assert "committed seed 1: meets every clock and hold; " in result.stdout
+    assert "short of the 5% margin: $glbnet$rx_clk 125.40 MHz below 129.09" in result.stdout
+    assert run(tmp_path / "other", [(1, "meets.log", None), (2, "meets_no_margin.log", None),
+                                    (3, "meets.log", None)]).returncode == 0
 
 
 def test_every_seed_printed_when_one_is_missing(tmp_path):
@@ -63,7 +90,7 @@ def test_setup_failure(tmp_path):
     result = run(tmp_path, [(1, "meets.log", None), (2, "setup_fail.log", "start 0\nend 50 1\n")])
     assert result.returncode == 1
     assert "118.61/122.94 FAIL" in result.stdout
-    assert "other seeds meeting every clock and hold: none" in result.stdout
+    assert "seeds meeting every clock and hold: 1 of 2" in result.stdout
 
 
 @pytest.mark.parametrize("case, message", [
@@ -103,11 +130,12 @@ def test_router_stop_reason_from_flow(tmp_path):
     result = run(tmp_path, [(1, "meets.log", None), (2, "router_ripping_up.log", times)])
     assert result.returncode == 1
     assert "seed 2: failed in routing after 1300 s: router did not converge (50 iterations" in result.stdout
-    assert "other seeds meeting every clock and hold: none" in result.stdout
+    assert "seeds meeting every clock and hold: 1 of 2" in result.stdout
 
 
 def test_router_converged_passes(tmp_path):
-    result = run(tmp_path, [(1, "router_converged.log", "start 0\nend 900 0\n"), (2, "meets.log", None)])
+    result = run(tmp_path, [(1, "router_converged.log", "start 0\nend 900 0\n"), (2, "meets.log", None)],
+                 options=("--meeting", "2"))
     assert result.returncode == 0, result.stdout
     assert not [line for line in result.stdout.splitlines() if line.startswith("seed ")]
 
@@ -122,6 +150,8 @@ def test_router_unparsed_line_fails(tmp_path):
     ("router_no_convergence.log", 1, "router did not converge (50 iterations past zero overuse at iteration 8, "
                                      "17 arcs failing timing)"),
     ("router_unparsed.log", 1, "router check failed (unparsed line: Info:     iter=3"),
+    ("router_diverging.log", 1, "router overuse rising (least 257 at iteration 53, at least 678 in the 10 "
+                                "iterations to 77, 204 arcs failing timing)"),
     ("router_ripping_up.log", 0, ""),
     ("router_converged.log", 0, ""),
     ("meets.log", 0, ""),
@@ -130,6 +160,24 @@ def test_watch(case, code, message):
     result = watch(CASES / case)
     assert result.returncode == code
     assert result.stdout.startswith(message)
+
+
+def test_watch_keeps_a_router_before_the_rise_is_sustained(tmp_path):
+    lines = (CASES / "router_diverging.log").read_text().splitlines()
+    log = tmp_path / "nextpnr.log"
+    # the case holds nine stage lines and then iterations 1 to 77
+    log.write_text("\n".join(lines[:9 + 74]) + "\n")
+    assert watch(log).returncode == 0
+    log.write_text("\n".join(lines[:9 + 75]) + "\n")
+    assert watch(log).returncode == 1
+
+
+def test_rerouted_seed_is_reported(tmp_path):
+    times = ("start 0\nrerouted after 2400 s: router overuse rising (least 257 at iteration 53)\nend 4000 0\n")
+    result = run(tmp_path, [(1, "meets.log", None), (2, "meets.log", times), (3, "meets.log", None)])
+    assert result.returncode == 0, result.stdout
+    assert ("seed 2: routed again without the timing-driven rip-up after router overuse rising (least 257"
+            in result.stdout)
 
 
 def test_watch_missing_log_fails(tmp_path):
@@ -146,15 +194,26 @@ def test_watch_ignores_a_line_being_written(tmp_path):
 
 # THE FLOW'S STOP
 FAKE_NEXTPNR = """#!/bin/sh
+place=no
+ripup=no
 while [ $# -gt 0 ]; do
     case $1 in
     --log) log=$2; shift ;;
+    --write) design=$2; shift ;;
     --textcfg) config=$2; shift ;;
+    --no-route) place=yes ;;
+    --tmg-ripup) ripup=yes ;;
     esac
     shift
 done
-cp "$CASE" "$log"
-[ "$RUN_FOR" = forever ] && exec sleep 600
+if [ $place = yes ]; then
+    printf 'Info: Packing IOs..\\nInfo: Running Static placer...\\n' > "$log"
+    echo placed > "$design"
+    exit 0
+fi
+echo "$ripup" >> "$(dirname "$log")/ripup-calls"
+if [ $ripup = yes ]; then cp "$CASE" "$log"; else cp "$CASE_PLAIN" "$log"; fi
+[ $ripup = yes ] && [ "$RUN_FOR" = forever ] && exec sleep 600
 sleep "$RUN_FOR"
 echo config > "$config"
 """
@@ -164,7 +223,7 @@ echo bitstream > "$3"
 """
 
 
-def run_flow(tmp_path, case, run_for):
+def run_flow(tmp_path, case, run_for, plain_case="router_converged.log"):
     tools = tmp_path / "tools"
     tools.mkdir()
     for name, text in (("nextpnr-ecp5", FAKE_NEXTPNR), ("ecppack", FAKE_ECPPACK)):
@@ -174,7 +233,7 @@ def run_flow(tmp_path, case, run_for):
         (tmp_path / folder).symlink_to(ROOT / folder)
     python = Path(sys.executable).parent
     environment = {"PATH": f"{tools}:{python}:/usr/bin:/bin", "HOME": str(tmp_path), "PNR_POLL": "1",
-                   "CASE": str(CASES / case), "RUN_FOR": run_for}
+                   "CASE": str(CASES / case), "CASE_PLAIN": str(CASES / plain_case), "RUN_FOR": run_for}
     # the flow and the fake router run in a session of their own, so that a
     # flow that never stops the router leaves nothing behind
     flow = subprocess.Popen(["sh", "flow/pnr.sh", "3"], cwd=tmp_path, env=environment, stdout=subprocess.PIPE,
@@ -189,17 +248,37 @@ def run_flow(tmp_path, case, run_for):
     return flow.returncode, errors, times
 
 
-def test_flow_stops_a_router_that_does_not_converge(tmp_path):
-    code, errors, times = run_flow(tmp_path, "router_no_convergence.log", "forever")
-    assert code != 0
-    assert "stopped after " in times and ": router did not converge (50 iterations" in times
-    assert "seed 3 stopped after" in errors
-    assert not (tmp_path / "build" / "pnr" / "seed3" / "burnisher_duc.bit").exists()
+def calls(tmp_path):
+    return (tmp_path / "build" / "pnr" / "seed3" / "ripup-calls").read_text().split()
+
+
+@pytest.mark.parametrize("case, reason", [
+    ("router_no_convergence.log", "router did not converge (50 iterations"),
+    ("router_diverging.log", "router overuse rising (least 257 at iteration 53"),
+])
+def test_flow_reroutes_a_router_that_it_stops(tmp_path, case, reason):
+    code, errors, times = run_flow(tmp_path, case, "forever")
+    assert code == 0, errors
+    assert "rerouted after " in times and ": " + reason in times
+    assert "stopped" not in times
+    assert f"seed 3 rerouted without the timing-driven rip-up: {reason}" in errors
+    assert calls(tmp_path) == ["yes", "no"]
+    seed = tmp_path / "build" / "pnr" / "seed3"
+    assert (seed / "burnisher_duc.bit").exists()
+    assert (seed / "route-ripup.log").read_text() == (CASES / case).read_text()
+    log = (seed / "nextpnr.log").read_text()
+    assert log.startswith("Info: Packing IOs..") and log.endswith((CASES / "router_converged.log").read_text())
+
+
+def test_flow_reports_a_reroute_that_did_not_finish(tmp_path):
+    # the reroute is not watched for convergence; its log here ends before the routed result
+    code, errors, times = run_flow(tmp_path, "router_no_convergence.log", "forever", "routing.log")
+    assert calls(tmp_path) == ["yes", "no"]
     summary = subprocess.run([sys.executable, str(SCRIPT), "--build", str(tmp_path / "build"), "3", "1"],
                              capture_output=True, text=True)
     assert summary.returncode == 1
-    assert "seed 3: failed in routing after " in summary.stdout
-    assert "router did not converge" in summary.stdout
+    assert "seed 3: stopped in routing" in summary.stdout
+    assert "routed again without the timing-driven rip-up after router did not converge" in summary.stdout
 
 
 def test_flow_keeps_a_router_that_is_still_ripping_up(tmp_path):
