@@ -216,9 +216,10 @@ its width is what synthesis left, not the width of the transfer.
      - 1
    * - cfg, rx / eng / tx
      - armed and committed slot sets (``control.arming.rx_transfer``,
-       ``eng_transfer``, ``tx_transfer``), ``host_timed`` and ``frame_length``
-       (``control.rx_control_transfer``), lane delays
-       (``control.lane_delay_transfer``), playback settings and capture start
+       ``eng_transfer``, ``tx_transfer``), ``training``, ``host_timed`` and
+       ``frame_length`` (``control.rx_control_transfer``, 23 bits), lane slips
+       and lane delays (``control.lane_delay_transfer``, 87 bits), playback
+       settings and capture start
        (``output_path.sample_rams.settings_transfer``, ``start_transfer``)
      - ``*.destination_data`` of each ``cdc_handshake``
      - held word
@@ -245,6 +246,17 @@ its width is what synthesis left, not the width of the transfer.
      - ``control.*_counter.count_sync``
      - Gray counter
      - 192
+   * - rx, cfg
+     - 17 lane error counts of the training, 5 bits each (nine self-checks,
+       eight cross-checks)
+     - ``control.training_counters.lane_count[*].counter.count_sync``
+     - Gray counter
+     - 85
+   * - rx, cfg
+     - ``checking`` of the lane checkers
+     - ``control.training_counters.checking_sync``
+     - two-flop level
+     - 1
    * - tx, cfg
      - two 32-bit counters (mutes, missing samples)
      - ``control.mute_counter.count_sync``, ``missing_sample_counter``
@@ -292,6 +304,16 @@ its width is what synthesis left, not the width of the transfer.
        ``tx_bank2_sync`` and ``tx_bank3_sync``)
      - edge-clock stop
      - 1 (+2)
+
+The lane error counts of the training cross like the event counters, only
+narrower. Each rx count is 5 bits wide, wraps, and leaves a flop that only
+``rx_board_reset`` clears, so an rx reset never moves its Gray code. A count
+steps at most once per rx cycle, five times per cfg cycle at most, so the
+5-bit difference of two cfg samples never wraps, and cfg adds it to a 16-bit
+copy that saturates. The endpoint figures of the two training rows are the
+bits of the RTL. The training also adds 25 held-word bits in rx (TRAINING
+and the 24 slip bits) that the figure of 1284 from the routed run does not
+include. No routed design with the training has been checked yet.
 
 The rx side of the commit notice sends two things to tx. ``notice_request``
 is an rx flop that the rx reset clears, raised in the cycle after a commit and

@@ -93,6 +93,8 @@ module burnisher_duc_top #(
     wire [20:0]  rx_frame_length;
     wire [62:0]  rx_lane_delay;
     wire         rx_lane_delay_load;
+    wire [23:0]  unused_rx_lane_slip;
+    wire         unused_rx_training;
     wire         rx_commit_request;
     wire         rx_commit_acknowledge;
     wire         rx_commit_handover;
@@ -169,6 +171,8 @@ module burnisher_duc_top #(
         .rx_frame_length       (rx_frame_length),
         .rx_lane_delay         (rx_lane_delay),
         .rx_lane_delay_load    (rx_lane_delay_load),
+        .rx_lane_slip          (unused_rx_lane_slip),
+        .rx_training           (unused_rx_training),
         .rx_commit_request     (rx_commit_request),
         .rx_commit_acknowledge (rx_commit_acknowledge),
         .rx_commit_handover    (rx_commit_handover),
@@ -181,6 +185,9 @@ module burnisher_duc_top #(
         .rx_commit_unarmed     (rx_commits_unarmed),
         .rx_word_aligned       (rx_word_aligned),
         .rx_framing            (rx_framing),
+        .rx_checking           (1'b0),
+        .rx_self_errors        (45'd0),
+        .rx_cross_errors       (40'd0),
         .eng_clk               (eng_clk),
         .eng_reset             (unused_eng_reset),
         .eng_reset_units       (eng_reset),

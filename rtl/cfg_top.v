@@ -38,7 +38,9 @@ module cfg_top #(
     output wire         rx_host_timed,
     output wire [20:0]  rx_frame_length,
     output wire [62:0]  rx_lane_delay,
+    output wire [23:0]  rx_lane_slip,           // data lane L in 3L+2..3L
     output wire         rx_lane_delay_load,
+    output wire         rx_training,
     input  wire         rx_commit_request,
     output wire         rx_commit_acknowledge,  // cfg_clk level
     output wire         rx_commit_handover,     // cfg_clk level
@@ -51,6 +53,9 @@ module cfg_top #(
     input  wire [31:0]  rx_commit_unarmed,
     input  wire         rx_word_aligned,
     input  wire         rx_framing,
+    input  wire         rx_checking,
+    input  wire [44:0]  rx_self_errors,         // 5-bit Gray counts, frame lane in 44:40
+    input  wire [39:0]  rx_cross_errors,
 
     // ENG
     input  wire         eng_clk,
@@ -170,7 +175,7 @@ module cfg_top #(
     // both engine groups each reach more than a thousand flops through one
     // reset port, so they go through DCCA cells onto globals 5 to 7, the
     // three that the five clocks leave for fabric loads.
-    wire [15:0] cfg_copies;
+    wire [16:0] cfg_copies;
     wire [2:0]  rx_copies;
     wire [3:0]  rx_board_copies;
     wire [1:0]  eng_copies;
@@ -178,7 +183,7 @@ module cfg_top #(
     wire [4:0]  tx_copies;
     wire        tx_board_copy;
 
-    reset_tree #(.COPIES (16)) cfg_tree (
+    reset_tree #(.COPIES (17)) cfg_tree (
         .clk (cfg_clk), .root (cfg_reset_root), .copies (cfg_copies)
     );
 
@@ -216,6 +221,7 @@ module cfg_top #(
     wire [7:0] counter_reset    = cfg_copies[13:6];
     wire       transfer_reset   = cfg_copies[14];   // rx control and lane delays
     assign     cfg_reset        = cfg_copies[15];
+    wire       training_reset   = cfg_copies[16];
 
     // Domain copies. The scalar outputs repeat a copy for logic that watches
     // the domain as a whole.
@@ -295,6 +301,12 @@ module cfg_top #(
     wire [9:0]   trim_committed;
     wire [2:0]   ramp_shadow;
     wire [2:0]   ramp_committed;
+    wire         training;
+    wire         training_clear;
+    wire [23:0]  lane_slip;
+    wire         lane_slip_write;
+    wire [1:0]   training_status;
+    wire [271:0] training_counts;
 
     register_file registers (
         .clk                  (cfg_clk),
@@ -337,7 +349,13 @@ module cfg_top #(
         .trim_shadow          (trim_shadow),
         .trim_committed       (trim_committed),
         .ramp_shadow          (ramp_shadow),
-        .ramp_committed       (ramp_committed)
+        .ramp_committed       (ramp_committed),
+        .training             (training),
+        .training_clear       (training_clear),
+        .lane_slip            (lane_slip),
+        .lane_slip_write      (lane_slip_write),
+        .training_status      (training_status),
+        .training_counts      (training_counts)
     );
 
     assign dac_a_txenable = tx_enable[0];
@@ -549,6 +567,20 @@ module cfg_top #(
         .count (unused_event_counts[63:32]), .increment (missing_sample_increment)
     );
 
+    // LANE TRAINING
+    cfg_training training_counters (
+        .clk             (cfg_clk),
+        .reset           (training_reset),
+        .training        (training),
+        .clear           (training_clear),
+        .rx_held         (rx_held),
+        .rx_checking     (rx_checking),
+        .rx_self_errors  (rx_self_errors),
+        .rx_cross_errors (rx_cross_errors),
+        .status          (training_status),
+        .counts          (training_counts)
+    );
+
     // EVENTS
     reg       ref_alarm_previous;
     reg       link_good_previous;
@@ -590,43 +622,45 @@ module cfg_top #(
     };
 
     // RX CONTROL
-    reg  [21:0] rx_control_sent;
+    reg  [22:0] rx_control_sent;
     wire        unused_rx_control_delivered;
     wire        unused_rx_control_valid;
     wire        unused_lane_delay_delivered;
 
     always @(posedge cfg_clk or posedge transfer_reset)
         if (transfer_reset)
-            rx_control_sent <= 22'd0;
+            rx_control_sent <= 23'd0;
         else
-            rx_control_sent <= {host_timed, frame_length};
+            rx_control_sent <= {training, host_timed, frame_length};
 
     cfg_transfer #(
-        .WIDTH (22)
+        .WIDTH (23)
     ) rx_control_transfer (
         .source_clk        (cfg_clk),
         .source_reset      (transfer_reset),
-        .refresh           (rx_control_sent != {host_timed, frame_length} || rx_held),
-        .source_data       ({host_timed, frame_length}),
+        .refresh           (rx_control_sent != {training, host_timed, frame_length} || rx_held),
+        .source_data       ({training, host_timed, frame_length}),
         .delivered         (unused_rx_control_delivered),
         .destination_clk   (rx_clk),
         .destination_reset (rx_board_reset),
         .destination_valid (unused_rx_control_valid),
-        .destination_data  ({rx_host_timed, rx_frame_length})
+        .destination_data  ({rx_training, rx_host_timed, rx_frame_length})
     );
 
+    // The lane slips travel with the lane delays, so rx takes both from one
+    // stable word and keeps them across its own resets.
     cfg_transfer #(
-        .WIDTH (63)
+        .WIDTH (87)
     ) lane_delay_transfer (
         .source_clk        (cfg_clk),
         .source_reset      (transfer_reset),
-        .refresh           (lane_delay_write || rx_held),
-        .source_data       (lane_delay),
+        .refresh           (lane_delay_write || lane_slip_write || rx_held),
+        .source_data       ({lane_slip, lane_delay}),
         .delivered         (unused_lane_delay_delivered),
         .destination_clk   (rx_clk),
         .destination_reset (lane_delay_reset),
         .destination_valid (rx_lane_delay_load),
-        .destination_data  (rx_lane_delay)
+        .destination_data  ({rx_lane_slip, rx_lane_delay})
     );
 
 endmodule

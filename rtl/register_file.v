@@ -52,7 +52,15 @@ module register_file (
     output reg  [9:0]   trim_shadow,            // {TRIM_B, TRIM_A}
     input  wire [9:0]   trim_committed,
     output reg  [2:0]   ramp_shadow,            // RAMP.LENGTH
-    input  wire [2:0]   ramp_committed
+    input  wire [2:0]   ramp_committed,
+
+    // LANE TRAINING
+    output reg          training,               // LINK_CONTROL.TRAINING
+    output reg          training_clear,
+    output wire [23:0]  lane_slip,              // data lane L in 3L+2..3L
+    output reg          lane_slip_write,
+    input  wire [1:0]   training_status,        // {CHECKING, VOID}
+    input  wire [271:0] training_counts         // 0x071 to 0x081, 16 bits each
 );
 
     // The shared definitions carry constants of every unit.
@@ -75,6 +83,9 @@ module register_file (
     localparam [14:0] ADDRESS_TRIM            = 15'h051;
     localparam [14:0] ADDRESS_RAMP_COMMITTED  = 15'h058;
     localparam [14:0] ADDRESS_TRIM_COMMITTED  = 15'h059;
+    localparam [14:0] ADDRESS_LINK_CONTROL    = 15'h060;
+    localparam [14:0] ADDRESS_TRAINING_CLEAR  = 15'h061;
+    localparam [14:0] ADDRESS_TRAINING_STATUS = 15'h070;
     localparam [14:0] ADDRESS_PLAYBACK_A      = 15'h030;
     localparam [14:0] ADDRESS_PLAYBACK_B      = 15'h031;
     localparam [14:0] ADDRESS_CAPTURE         = 15'h032;
@@ -92,6 +103,10 @@ module register_file (
     wire        slot_hit      = bus_address[14:7] == 8'h02;
     wire [2:0]  slot          = bus_address[6:4];
     wire [3:0]  slot_offset   = bus_address[3:0];
+    wire        slip_hit      = bus_address >= 15'h062 && bus_address <= 15'h069;
+    wire [2:0]  slip_index    = bus_address[2:0] - 3'd2;        // 0x062 is lane 0
+    wire        training_hit  = bus_address >= 15'h071 && bus_address <= 15'h081;
+    wire [4:0]  training_index = bus_address[4:0] - 5'h11;      // 0x071 is SELF_ERRORS0
 
     // SLOT REGISTERS
     assign slot_write     = bus_write && slot_hit && slot_offset[3:2] == 2'b00;
@@ -108,6 +123,15 @@ module register_file (
     generate
         for (s = 0; s < 9; s = s + 1) begin : lane_pack
             assign lane_delay[7*s +: 7] = lane_delay_value[s];
+        end
+    endgenerate
+
+    // LANE SLIPS
+    reg [2:0] lane_slip_value [0:7];
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : slip_pack
+            assign lane_slip[3*s +: 3] = lane_slip_value[s];
         end
     endgenerate
 
@@ -153,6 +177,11 @@ module register_file (
             ram_write_data    <= 32'd0;
             trim_shadow       <= 10'd0;
             ramp_shadow       <= 3'd0;
+            training          <= 1'b0;
+            training_clear    <= 1'b0;
+            for (i = 0; i < 8; i = i + 1)
+                lane_slip_value[i] <= 3'd0;
+            lane_slip_write   <= 1'b0;
         end else begin
             arm_request      <= 1'b0;
             lane_delay_write <= 1'b0;
@@ -161,6 +190,8 @@ module register_file (
             counter_clear    <= 6'd0;
             ram_write        <= 1'b0;
             ram_write_step   <= 1'b0;
+            training_clear   <= 1'b0;
+            lane_slip_write  <= 1'b0;
 
             // EVENTS, A NEW EVENT WINS OVER A CLEAR IN THE SAME CYCLE
             if (bus_write && bus_address == ADDRESS_EVENTS)
@@ -195,6 +226,8 @@ module register_file (
                     ADDRESS_CAPTURE:      capture_start <= bus_write_data[1:0];
                     ADDRESS_TRIM:         trim_shadow <= {bus_write_data[12:8], bus_write_data[4:0]};
                     ADDRESS_RAMP:         ramp_shadow <= bus_write_data[2:0];
+                    ADDRESS_LINK_CONTROL: training    <= bus_write_data[0];
+                    ADDRESS_TRAINING_CLEAR: training_clear <= 1'b1;
                     ADDRESS_RAM_SELECT:   ram_select  <= bus_write_data[1:0];
                     ADDRESS_RAM_ADDRESS:  ram_pointer <= bus_write_data[12:0];
                     ADDRESS_RAM_DATA: begin
@@ -212,6 +245,11 @@ module register_file (
                     lane_delay_value[lane_index] <= bus_write_data[6:0];
                     lane_delay_write             <= 1'b1;
                 end
+
+                if (slip_hit) begin
+                    lane_slip_value[slip_index] <= bus_write_data[2:0];
+                    lane_slip_write             <= 1'b1;
+                end
             end
         end
 
@@ -221,6 +259,7 @@ module register_file (
     reg  [31:0] slot_value;
     reg  [31:0] counter_value;
     reg  [15:0] clock_value;
+    reg  [15:0] training_count;
 
     always @(*) begin
         case (slot_offset)
@@ -246,6 +285,26 @@ module register_file (
             2'd2:    clock_value = clock_counts[47:32];
             default: clock_value = clock_counts[63:48];
         endcase
+
+        case (training_index)
+            5'd0:    training_count = training_counts[15:0];
+            5'd1:    training_count = training_counts[31:16];
+            5'd2:    training_count = training_counts[47:32];
+            5'd3:    training_count = training_counts[63:48];
+            5'd4:    training_count = training_counts[79:64];
+            5'd5:    training_count = training_counts[95:80];
+            5'd6:    training_count = training_counts[111:96];
+            5'd7:    training_count = training_counts[127:112];
+            5'd8:    training_count = training_counts[143:128];
+            5'd9:    training_count = training_counts[159:144];
+            5'd10:   training_count = training_counts[175:160];
+            5'd11:   training_count = training_counts[191:176];
+            5'd12:   training_count = training_counts[207:192];
+            5'd13:   training_count = training_counts[223:208];
+            5'd14:   training_count = training_counts[239:224];
+            5'd15:   training_count = training_counts[255:240];
+            default: training_count = training_counts[271:256];
+        endcase
     end
 
     always @(posedge clk or posedge reset)
@@ -260,6 +319,10 @@ module register_file (
                 bus_read_data <= {25'd0, lane_delay_value[lane_index]};
             else if (clock_hit)
                 bus_read_data <= {16'd0, clock_value};
+            else if (slip_hit)
+                bus_read_data <= {29'd0, lane_slip_value[slip_index]};
+            else if (training_hit)
+                bus_read_data <= {16'd0, training_count};
             else
                 case (bus_address)
                     ADDRESS_ID:           bus_read_data <= IMAGE_ID;
@@ -282,6 +345,9 @@ module register_file (
                     ADDRESS_RAMP:         bus_read_data <= {29'd0, ramp_shadow};
                     ADDRESS_RAMP_COMMITTED:
                                           bus_read_data <= {29'd0, ramp_committed};
+                    ADDRESS_LINK_CONTROL: bus_read_data <= {31'd0, training};
+                    ADDRESS_TRAINING_STATUS:
+                                          bus_read_data <= {30'd0, training_status};
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

@@ -75,6 +75,7 @@ SYNCHRONIZERS = {
 CROSSINGS = [
     ("Gray pointer", "*.write_pointer_sync.meta*", "*write_gray*", "*"),
     ("Gray pointer", "*.read_pointer_sync.meta*", "*read_gray*", "*"),
+    ("Gray counter", "control.training_counters.*.count_sync.meta*", "*", "*"),
     ("Gray counter", "*.count_sync.meta*", "*", "*"),
     ("held word", "src:*cdc_handshake.v:*", "*.held*", "*"),
     ("held word", "output_path.ramp_control.turn*", "*notice_turn*", "*"),
@@ -88,6 +89,7 @@ CROSSINGS = [
     ("two-flop level", "*.level_sync.meta*", "*framing*", "*"),
     ("two-flop level", "*.tx_level_sync.meta*", "*", "*"),
     ("two-flop level", "*.rx_level_sync.meta*", "*", "*"),
+    ("two-flop level", "control.training_counters.checking_sync.meta*", "*", "*"),
     ("two-flop level", "*.handover_sync.meta*", "*handover*", "*"),
     ("divided toggle", "*.toggle_sync.meta*", "*", "*"),
     ("asynchronous input", "*.pin_sync.meta*", "*", "*"),
