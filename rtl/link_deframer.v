@@ -20,6 +20,7 @@ module link_deframer (
     input  wire                       commit_acknowledge,
     input  wire                       commit_handover,      // cfg level, committed set on its way
     input  wire                       eng_restart,          // cfg toggle, held in an rx register
+    input  wire                       training,             // rx copy on the board reset, from a flop
 
     // SLOT FIFOS
     output reg                        fifo_flush,
@@ -173,18 +174,20 @@ module link_deframer (
     wire missing        = good && !start && at_start;
     wire too_many       = window[1] && word_error;
     wire resync_event   = (resync_request_synced && !resync_acknowledge) || eng_restart_local != eng_restart_seen;
-    wire lost           = framed && (misplaced || missing || too_many || resync_event || fifo_overflow);
-    wire slip_on_loss   = too_many && first_frame && !misplaced && !missing && !resync_event && !fifo_overflow;
+    wire lost           = framed && (misplaced || missing || too_many || resync_event || fifo_overflow
+                                     || training);
+    wire slip_on_loss   = too_many && first_frame && !misplaced && !missing && !resync_event && !fifo_overflow
+                       && !training;
 
-    // A frame start word with good parity can only be lost to a resync or an
-    // overflow, which keeps the commit decision short. The anchor never
-    // commits, because the output path cannot tell a commit at turn 0 from
-    // the restart. An armed set waits for a later frame start.
+    // A frame start word with good parity can only be lost to a resync, an
+    // overflow or training, which keeps the commit decision short. The anchor
+    // never commits, because the output path cannot tell a commit at turn 0
+    // from the restart. An armed set waits for a later frame start.
     // The hunt waits while a commit is on its way to cfg or cfg still hands the
     // committed set out, so the next acquisition restarts every domain on it.
-    wire hunting        = word_aligned && !framed && !commit_accepted && !commit_handover_synced;
+    wire hunting        = word_aligned && !framed && !training && !commit_accepted && !commit_handover_synced;
     wire acquire        = hunting && good && start && fifo_write_ready;
-    wire framed_start   = framed && at_start && good && start && !resync_event && !fifo_overflow;
+    wire framed_start   = framed && at_start && good && start && !resync_event && !fifo_overflow && !training;
     wire frame_start    = framed_start || acquire;
     wire commit_now     = framed_start && armed && (host_timed || position_bit);
     wire unarmed_now    = frame_start && !armed && position_bit;
@@ -220,7 +223,12 @@ module link_deframer (
 
             if (!word_aligned) begin
                 // WORD ALIGNMENT
-                if (settle == 4'd0) begin
+                // Training holds the count of good words at zero and takes no
+                // step. The training copy runs on the board reset and is
+                // already set when an rx reset ends, inside RESET_SETTLE.
+                if (training) begin
+                    good_run <= 6'd0;
+                end else if (settle == 4'd0) begin
                     if (!good) begin
                         align_word <= 1'b1;
                         settle     <= SLIP_SETTLE;
@@ -233,6 +241,10 @@ module link_deframer (
                 end
             end else if (!framed) begin
                 // FRAME START HUNT
+                if (training) begin
+                    word_aligned <= 1'b0;
+                    good_run     <= 6'd0;
+                end
                 if (acquire) begin
                     framed            <= 1'b1;
                     framing           <= 1'b1;

@@ -1,4 +1,4 @@
-// Link input cells: per-lane DELAYF and IDDRX2F, lane delay stepping and word alignment.
+// Link input cells: per-lane DELAYF and IDDRX2F with the lane delay stepping.
 module link_io (
     input  wire        rx_edge_clk,
     input  wire        rx_clk,
@@ -8,9 +8,7 @@ module link_io (
     input  wire        link_frame,        // pad of the frame lane
     input  wire [62:0] lane_delay,        // 7-bit tap count per lane, frame lane in 62:56
     input  wire        lane_delay_load,
-    input  wire        align_word,
-    output wire [35:0] lane_bits,
-    output wire        divider_align,
+    output wire [35:0] group_bits,        // IDDRX2F outputs, not registered again
     output reg         delay_busy
 );
 
@@ -90,7 +88,6 @@ module link_io (
     // INPUT CELLS
     wire [LANES-1:0] pads = {link_frame, link_data};
     wire [LANES-1:0] delayed;
-    wire [35:0]      group_bits;
 
     genvar g;
     generate
@@ -110,9 +107,9 @@ module link_io (
             );
 
             // Q0 is the first bit in time. ALIGNWD is tied off and the one-bit
-            // step is taken in link_bit_align, where it does not depend on how
-            // the IOLOGIC slip behaves in the IDDRX2 mode, which the documents
-            // leave open.
+            // step is taken in link_bit_align in the receiver, where it does not
+            // depend on how the IOLOGIC slip behaves in the IDDRX2 mode, which
+            // the documents leave open.
             IDDRX2F #(
                 .GSR ("DISABLED")
             ) deserializer (
@@ -128,17 +125,5 @@ module link_io (
             );
         end
     endgenerate
-
-    // WORD ALIGNMENT
-    link_bit_align #(
-        .LANES (LANES)
-    ) bit_align (
-        .rx_clk        (rx_clk),
-        .rx_reset      (rx_reset),
-        .group_bits    (group_bits),
-        .align_word    (align_word),
-        .lane_bits     (lane_bits),
-        .divider_align (divider_align)
-    );
 
 endmodule

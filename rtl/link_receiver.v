@@ -1,4 +1,4 @@
-// Link deframer and slot FIFOs, from the aligned lane bits to the eng FIFO ports.
+// Link receiver: word alignment, lane slips, training checkers, deframer and slot FIFOs.
 module link_receiver #(
     parameter RESET_COPIES = 1      // 2: the deframer and the FIFOs take a copy each
 ) (
@@ -9,8 +9,16 @@ module link_receiver #(
     input  wire            eng_reset,
 
     // LINK
-    input  wire [35:0]     lane_bits,
-    output wire            align_word,
+    input  wire [35:0]     group_bits,           // IDDRX2F outputs, bit 4L+3 first in time
+    output wire            divider_align,        // to ALIGNWD of the rx CLKDIVF
+    input  wire            delay_busy,
+
+    // TRAINING
+    input  wire [23:0]     lane_slip,            // three bits per data lane
+    input  wire            training,             // rx copy, on the board reset
+    output wire            checking,
+    output wire [44:0]     self_errors,          // Gray coded, five bits per lane, frame lane last
+    output wire [39:0]     cross_errors,         // Gray coded, five bits per data lane
 
     // CONFIGURATION
     input  wire [543:0]    next_config,
@@ -49,6 +57,48 @@ module link_receiver #(
     output wire [7:0]      fifo_empty
 );
 
+    // WORD ALIGNMENT AND SLIPS
+    wire [35:0] lane_bits;
+    wire        word_late;
+    wire        align_word;
+
+    link_bit_align bit_align (
+        .rx_clk        (rx_clk),
+        .rx_reset      (rx_reset[0]),
+        .group_bits    (group_bits),
+        .lane_slip     (lane_slip),
+        .align_word    (align_word),
+        .lane_bits     (lane_bits),
+        .word_late     (word_late),
+        .divider_align (divider_align)
+    );
+
+    // TRAINING
+    // The local copy runs on the board reset like its transfer register, so
+    // it holds through an rx reset.
+    reg training_seen;
+
+    always @(posedge rx_clk or posedge rx_board_reset[0])
+        if (rx_board_reset[0])
+            training_seen <= 1'b0;
+        else
+            training_seen <= training;
+
+    link_lane_check lane_check (
+        .rx_clk         (rx_clk),
+        .rx_reset       (rx_reset[0]),
+        .rx_board_reset (rx_board_reset[0]),
+        .group_bits     (group_bits),
+        .lane_bits      (lane_bits),
+        .word_late      (word_late),
+        .training       (training_seen),
+        .delay_busy     (delay_busy),
+        .checking       (checking),
+        .self_errors    (self_errors),
+        .cross_errors   (cross_errors)
+    );
+
+    // DEFRAMER AND SLOT FIFOS
     wire        fifo_flush;
     wire [7:0]  write_sample;
     wire [35:0] sample_entry;
@@ -72,6 +122,7 @@ module link_receiver #(
         .commit_acknowledge (commit_acknowledge),
         .commit_handover    (commit_handover),
         .eng_restart        (eng_restart),
+        .training           (training_seen),
         .fifo_flush         (fifo_flush),
         .write_sample       (write_sample),
         .sample_entry       (sample_entry),

@@ -8,7 +8,7 @@ SERIAL_CASES := serial0 serial1 serial2 serial3
 RTL_DIR ?= $(ROOT)/rtl
 VVP     ?= $(BUILD)/tb_link.vvp
 RTL   := $(addprefix $(RTL_DIR)/,link_bit_align.v link_deframer.v link_gray_counter.v \
-           slot_fifo.v cdc_sync.v block_ram_wide.v)
+           link_lane_check.v slot_fifo.v cdc_sync.v block_ram_wide.v)
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 
 .PHONY: all lint mutants ooc io-pack $(CASES) $(SERIAL_CASES)

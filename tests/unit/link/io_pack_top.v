@@ -1,4 +1,4 @@
-// Placement harness for link_io on the link pins of the pin plan.
+// Placement harness for link_io and the word alignment on the link pins of the pin plan.
 module io_pack_top (
     input  wire       link_clk_p,
     input  wire [7:0] link_data_p,
@@ -11,12 +11,15 @@ module io_pack_top (
     wire        rx_clk;
     wire        divider_align;
     wire        delay_busy;
+    wire [35:0] group_bits;
     wire [35:0] lane_bits;
+    wire        word_late;
 
     reg         rx_reset = 1'b1;
     reg  [62:0] lane_delay;
     reg         lane_delay_load;
     reg         align_word;
+    reg  [23:0] lane_slip;
     reg         lane_sum;
 
     ECLKSYNCB edge_sync (
@@ -39,7 +42,8 @@ module io_pack_top (
         lane_delay      <= {lane_delay[61:0], spi_mosi};
         lane_delay_load <= spi_mosi;
         align_word      <= ^lane_delay;
-        lane_sum        <= ^lane_bits ^ delay_busy;
+        lane_slip       <= lane_delay[23:0];
+        lane_sum        <= ^lane_bits ^ word_late ^ delay_busy;
     end
 
     link_io io (
@@ -51,10 +55,19 @@ module io_pack_top (
         .link_frame      (link_frame_p),
         .lane_delay      (lane_delay),
         .lane_delay_load (lane_delay_load),
-        .align_word      (align_word),
-        .lane_bits       (lane_bits),
-        .divider_align   (divider_align),
+        .group_bits      (group_bits),
         .delay_busy      (delay_busy)
+    );
+
+    link_bit_align bit_align (
+        .rx_clk        (rx_clk),
+        .rx_reset      (rx_reset),
+        .group_bits    (group_bits),
+        .lane_slip     (lane_slip),
+        .align_word    (align_word),
+        .lane_bits     (lane_bits),
+        .word_late     (word_late),
+        .divider_align (divider_align)
     );
 
     assign spi_miso = lane_sum;

@@ -49,6 +49,7 @@ module tb_link;
     reg  [35:0]  group_bits = 36'd0;
     wire [35:0]  lane_bits;
     wire         align_word;
+    wire         word_late;
     wire         divider_align;
 
     reg  [543:0] next_config = 544'd0;
@@ -88,8 +89,10 @@ module tb_link;
         .rx_clk        (rx_clk),
         .rx_reset      (rx_reset),
         .group_bits    (group_bits),
+        .lane_slip     (24'd0),
         .align_word    (align_word),
         .lane_bits     (lane_bits),
+        .word_late     (word_late),
         .divider_align (divider_align)
     );
 
@@ -108,6 +111,7 @@ module tb_link;
         .commit_acknowledge (commit_acknowledge),
         .commit_handover    (commit_handover),
         .eng_restart        (eng_restart),
+        .training           (1'b0),
         .fifo_flush         (fifo_flush),
         .write_sample       (write_sample),
         .sample_entry       (sample_entry),

@@ -69,8 +69,10 @@ module tb_link_io;
     );
 
     // DUT
+    wire [35:0]  group_bits;
     wire [35:0]  lane_bits;
     wire         align_word;
+    wire         word_late;
     wire         delay_busy;
     wire         fifo_flush, fifo_write_ready, fifo_overflow;
     wire [7:0]   write_sample, write_control;
@@ -96,10 +98,19 @@ module tb_link_io;
         .link_frame      (link_frame),
         .lane_delay      ({9{LANE_TAPS}}),
         .lane_delay_load (lane_delay_load),
-        .align_word      (align_word),
-        .lane_bits       (lane_bits),
-        .divider_align   (divider_align),
+        .group_bits      (group_bits),
         .delay_busy      (delay_busy)
+    );
+
+    link_bit_align bit_align (
+        .rx_clk        (rx_clk),
+        .rx_reset      (rx_reset),
+        .group_bits    (group_bits),
+        .lane_slip     (24'd0),
+        .align_word    (align_word),
+        .lane_bits     (lane_bits),
+        .word_late     (word_late),
+        .divider_align (divider_align)
     );
 
     link_deframer deframer (
@@ -117,6 +128,7 @@ module tb_link_io;
         .commit_acknowledge (1'b0),
         .commit_handover    (1'b0),
         .eng_restart        (1'b0),
+        .training           (1'b0),
         .fifo_flush         (fifo_flush),
         .write_sample       (write_sample),
         .sample_entry       (sample_entry),
