@@ -93,8 +93,8 @@ module burnisher_duc_top #(
     wire [20:0]  rx_frame_length;
     wire [62:0]  rx_lane_delay;
     wire         rx_lane_delay_load;
-    wire [23:0]  unused_rx_lane_slip;
-    wire         unused_rx_training;
+    wire [23:0]  rx_lane_slip;
+    wire         rx_training;
     wire         rx_commit_request;
     wire         rx_commit_acknowledge;
     wire         rx_commit_handover;
@@ -107,6 +107,9 @@ module burnisher_duc_top #(
     wire [31:0]  rx_commits_unarmed;
     wire         rx_word_aligned;
     wire         rx_framing;
+    wire         rx_checking;
+    wire [44:0]  rx_self_errors;
+    wire [39:0]  rx_cross_errors;
     wire [543:0] eng_next_config;
     wire         eng_next_valid;
     wire [543:0] eng_committed_config;
@@ -171,8 +174,8 @@ module burnisher_duc_top #(
         .rx_frame_length       (rx_frame_length),
         .rx_lane_delay         (rx_lane_delay),
         .rx_lane_delay_load    (rx_lane_delay_load),
-        .rx_lane_slip          (unused_rx_lane_slip),
-        .rx_training           (unused_rx_training),
+        .rx_lane_slip          (rx_lane_slip),
+        .rx_training           (rx_training),
         .rx_commit_request     (rx_commit_request),
         .rx_commit_acknowledge (rx_commit_acknowledge),
         .rx_commit_handover    (rx_commit_handover),
@@ -185,9 +188,9 @@ module burnisher_duc_top #(
         .rx_commit_unarmed     (rx_commits_unarmed),
         .rx_word_aligned       (rx_word_aligned),
         .rx_framing            (rx_framing),
-        .rx_checking           (1'b0),
-        .rx_self_errors        (45'd0),
-        .rx_cross_errors       (40'd0),
+        .rx_checking           (rx_checking),
+        .rx_self_errors        (rx_self_errors),
+        .rx_cross_errors       (rx_cross_errors),
         .eng_clk               (eng_clk),
         .eng_reset             (unused_eng_reset),
         .eng_reset_units       (eng_reset),
@@ -227,9 +230,8 @@ module burnisher_duc_top #(
     assign spi_miso = spi_cs_n ? 1'bz : miso_data;
 
     // LINK INPUT
-    wire [35:0] lane_bits;
-    wire        align_word;
-    wire        unused_delay_busy;
+    wire [35:0] group_bits;
+    wire        delay_busy;
 
     link_io link_input (
         .rx_edge_clk     (rx_edge_clk),
@@ -240,10 +242,8 @@ module burnisher_duc_top #(
         .link_frame      (link_frame_p),
         .lane_delay      (rx_lane_delay),
         .lane_delay_load (rx_lane_delay_load),
-        .align_word      (align_word),
-        .lane_bits       (lane_bits),
-        .divider_align   (divider_align),
-        .delay_busy      (unused_delay_busy)
+        .group_bits      (group_bits),
+        .delay_busy      (delay_busy)
     );
 
     // DEFRAMER AND SLOT FIFOS
@@ -265,8 +265,14 @@ module burnisher_duc_top #(
         .rx_board_reset     (rx_board_reset),
         .eng_clk            (eng_clk),
         .eng_reset          (eng_reset[2]),
-        .lane_bits          (lane_bits),
-        .align_word         (align_word),
+        .group_bits         (group_bits),
+        .divider_align      (divider_align),
+        .lane_slip          (rx_lane_slip),
+        .training           (rx_training),
+        .delay_busy         (delay_busy),
+        .checking           (rx_checking),
+        .self_errors        (rx_self_errors),
+        .cross_errors       (rx_cross_errors),
         .next_config        (rx_next_config),
         .next_valid         (rx_next_valid),
         .committed_config   (rx_committed_config),
