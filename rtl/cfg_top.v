@@ -175,7 +175,7 @@ module cfg_top #(
     // both engine groups each reach more than a thousand flops through one
     // reset port, so they go through DCCA cells onto globals 5 to 7, the
     // three that the five clocks leave for fabric loads.
-    wire [16:0] cfg_copies;
+    wire [21:0] cfg_copies;
     wire [2:0]  rx_copies;
     wire [3:0]  rx_board_copies;
     wire [1:0]  eng_copies;
@@ -183,7 +183,7 @@ module cfg_top #(
     wire [4:0]  tx_copies;
     wire        tx_board_copy;
 
-    reset_tree #(.COPIES (17)) cfg_tree (
+    reset_tree #(.COPIES (22)) cfg_tree (
         .clk (cfg_clk), .root (cfg_reset_root), .copies (cfg_copies)
     );
 
@@ -221,7 +221,7 @@ module cfg_top #(
     wire [7:0] counter_reset    = cfg_copies[13:6];
     wire       transfer_reset   = cfg_copies[14];   // rx control and lane delays
     assign     cfg_reset        = cfg_copies[15];
-    wire       training_reset   = cfg_copies[16];
+    wire [5:0] training_reset   = cfg_copies[21:16];
 
     // Domain copies. The scalar outputs repeat a copy for logic that watches
     // the domain as a whole.
@@ -302,7 +302,7 @@ module cfg_top #(
     wire [2:0]   ramp_shadow;
     wire [2:0]   ramp_committed;
     wire         training;
-    wire         training_clear;
+    wire [2:0]   training_clear;
     wire [23:0]  lane_slip;
     wire         lane_slip_write;
     wire [1:0]   training_status;

@@ -1,9 +1,9 @@
 // Lane training status in cfg: the lane error counts, VOID and CHECKING.
 module cfg_training (
     input  wire         clk,
-    input  wire         reset,
+    input  wire [5:0]   reset,              // copies, lanes 3c to 3c+2 on copy c
     input  wire         training,           // LINK_CONTROL.TRAINING
-    input  wire         clear,              // TRAINING_CLEAR write
+    input  wire [2:0]   clear,              // TRAINING_CLEAR write, lanes 6c to 6c+5 on copy c
     input  wire         rx_held,            // rx reset of any cause
     input  wire         rx_checking,
     input  wire [44:0]  rx_self_errors,     // Gray counts, lane L in 5L+4..5L, frame lane 8
@@ -17,7 +17,7 @@ module cfg_training (
 
     cdc_sync checking_sync (
         .clk   (clk),
-        .reset (reset),
+        .reset (reset[5]),
         .d     (rx_checking),
         .q     (checking)
     );
@@ -26,11 +26,11 @@ module cfg_training (
     // A cycle that sets VOID wins over a clear in the same cycle.
     reg dwell_void;
 
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge reset[5])
+        if (reset[5])
             dwell_void <= 1'b0;
         else
-            dwell_void <= (dwell_void && !clear) || rx_held || (training && !checking);
+            dwell_void <= (dwell_void && !clear[2]) || rx_held || (training && !checking);
 
     assign status = {checking, dwell_void};
 
@@ -42,9 +42,9 @@ module cfg_training (
         for (lane = 0; lane < 17; lane = lane + 1) begin : lane_count
             cfg_lane_counter counter (
                 .clk        (clk),
-                .reset      (reset),
+                .reset      (reset[lane / 3]),
                 .count_gray (count_gray[5*lane +: 5]),
-                .clear      (clear),
+                .clear      (clear[lane / 6]),
                 .count      (counts[16*lane +: 16])
             );
         end

@@ -56,7 +56,7 @@ module register_file (
 
     // LANE TRAINING
     output reg          training,               // LINK_CONTROL.TRAINING
-    output reg          training_clear,
+    output wire [2:0]   training_clear,         // equal copies
     output wire [23:0]  lane_slip,              // data lane L in 3L+2..3L
     output reg          lane_slip_write,
     input  wire [1:0]   training_status,        // {CHECKING, VOID}
@@ -135,6 +135,27 @@ module register_file (
         end
     endgenerate
 
+    // TRAINING CLEAR
+    // The clear reaches 272 count flops and VOID, so it leaves in three
+    // copies of up to 97 loads. Each copy is a flop of its own with keep,
+    // because synthesis merges equal flops.
+    wire training_clear_write = bus_write && bus_address == ADDRESS_TRAINING_CLEAR;
+
+    generate
+        for (s = 0; s < 3; s = s + 1) begin : clear_copy
+            (* keep *) reg strobe;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    strobe <= 1'b0;
+                else
+                    strobe <= training_clear_write;
+
+            assign training_clear[s] = strobe;
+        end
+    endgenerate
+
     // GLOBAL REGISTERS
     reg [8:0]  events;
     reg [8:0]  irq_mask;
@@ -178,7 +199,6 @@ module register_file (
             trim_shadow       <= 10'd0;
             ramp_shadow       <= 3'd0;
             training          <= 1'b0;
-            training_clear    <= 1'b0;
             for (i = 0; i < 8; i = i + 1)
                 lane_slip_value[i] <= 3'd0;
             lane_slip_write   <= 1'b0;
@@ -190,7 +210,6 @@ module register_file (
             counter_clear    <= 6'd0;
             ram_write        <= 1'b0;
             ram_write_step   <= 1'b0;
-            training_clear   <= 1'b0;
             lane_slip_write  <= 1'b0;
 
             // EVENTS, A NEW EVENT WINS OVER A CLEAR IN THE SAME CYCLE
@@ -227,7 +246,6 @@ module register_file (
                     ADDRESS_TRIM:         trim_shadow <= {bus_write_data[12:8], bus_write_data[4:0]};
                     ADDRESS_RAMP:         ramp_shadow <= bus_write_data[2:0];
                     ADDRESS_LINK_CONTROL: training    <= bus_write_data[0];
-                    ADDRESS_TRAINING_CLEAR: training_clear <= 1'b1;
                     ADDRESS_RAM_SELECT:   ram_select  <= bus_write_data[1:0];
                     ADDRESS_RAM_ADDRESS:  ram_pointer <= bus_write_data[12:0];
                     ADDRESS_RAM_DATA: begin
