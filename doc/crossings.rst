@@ -468,6 +468,11 @@ there. The rx and eng fabric copies above 100 loads are not.
      - 70 to 102
      - fabric
    * - cfg
+     - lane error counts of the training, three lanes to a copy, with
+       CHECKING and VOID on the sixth copy (``make synth`` at 2fcb895)
+     - 93 each, 65 on the sixth
+     - fabric
+   * - cfg
      - playback and capture, host side
      - 74
      - fabric
@@ -535,6 +540,13 @@ there. The rx and eng fabric copies above 100 loads are not.
      - tx slot set, clock monitor
      - 1,081
      - global (DCCA)
+
+The training changed three of the figures above. In the netlist of ``make
+synth`` at 2fcb895, with the training wired to the link receiver, the register
+file copy drives 268 loads, the rx control and lane delay transfer copy 135,
+and the rx board-reset copy of the lane delays 91. The clear of the lane
+counts leaves the register file in three kept copies of 96, 96 and 81 loads,
+so no new cfg net reaches 100 loads.
 
 Three copies go onto global networks through DCCA cells, because each reaches
 more than a thousand flops through a single reset port: the schedulers of both
