@@ -19,8 +19,10 @@ module link_lane_check (
     localparam COUNTS     = LANES + DATA_LANES;
 
     // RAW HISTORY
-    // history1 and history2 are the same flops as the previous groups of the
-    // word alignment, which synthesis merges.
+    // history1 and history2 reset like the previous groups of the word
+    // alignment, so that synthesis merges them. The older groups and the
+    // flags below have no reset, because CHECKING stays low for four cycles
+    // after an rx reset, longer than any of them holds a value from before.
     reg [4*LANES-1:0] history1;
     reg [4*LANES-1:0] history2;
     reg [4*LANES-1:0] history3;
@@ -32,14 +34,15 @@ module link_lane_check (
         if (rx_reset) begin
             history1 <= {4*LANES{1'b0}};
             history2 <= {4*LANES{1'b0}};
-            history3 <= {4*LANES{1'b0}};
-            history4 <= {4*LANES{1'b0}};
         end else begin
             history1 <= group_bits;
             history2 <= history1;
-            history3 <= history2;
-            history4 <= history3;
         end
+
+    always @(posedge rx_clk) begin
+        history3 <= history2;
+        history4 <= history3;
+    end
 
     // COUNTING ENABLE
     // delay_busy must have been low in the four cycles before a word, so
@@ -67,14 +70,10 @@ module link_lane_check (
             wire [18:0] stream = {history4[4*g +: 3], history3[4*g +: 4], history2[4*g +: 4],
                                   history1[4*g +: 4], group_bits[4*g +: 4]};
 
-            always @(posedge rx_clk or posedge rx_reset)
-                if (rx_reset) begin
-                    sequence_error[g] <= 1'b0;
-                    zero_run[g]       <= 1'b0;
-                end else begin
-                    sequence_error[g] <= stream[3:0] != (stream[17:14] ^ stream[18:15]);
-                    zero_run[g]       <= stream[14:0] == 15'd0;
-                end
+            always @(posedge rx_clk) begin
+                sequence_error[g] <= stream[3:0] != (stream[17:14] ^ stream[18:15]);
+                zero_run[g]       <= stream[14:0] == 15'd0;
+            end
         end
     endgenerate
 
@@ -90,12 +89,9 @@ module link_lane_check (
 
     integer lane;
 
-    always @(posedge rx_clk or posedge rx_reset)
-        if (rx_reset)
-            oldest_bit <= {DATA_LANES{1'b0}};
-        else
-            for (lane = 0; lane < DATA_LANES; lane = lane + 1)
-                oldest_bit[lane] <= lane_bits[4*lane];
+    always @(posedge rx_clk)
+        for (lane = 0; lane < DATA_LANES; lane = lane + 1)
+            oldest_bit[lane] <= lane_bits[4*lane];
 
     generate
         for (g = 0; g < DATA_LANES; g = g + 1) begin : cross_check
