@@ -126,26 +126,30 @@ module link_deframer (
     // A change of the toggle from cfg is taken as a resync request, because
     // eng waits for a restart after its reset. The toggle is taken into a
     // local flop first, because its transfer register sits with the rest of
-    // the set, away from the deframer. Both copies run on the board reset
-    // alone, as the toggle does.
+    // the set, away from the deframer. The change is registered beside it,
+    // in the cycle in which the local copy takes it. Both run on the board
+    // reset alone, as the toggle does.
     reg eng_restart_local;
-    reg eng_restart_seen;
+    reg restart_event;
 
     always @(posedge rx_clk or posedge rx_board_reset)
         if (rx_board_reset) begin
             eng_restart_local <= 1'b0;
-            eng_restart_seen  <= 1'b0;
+            restart_event     <= 1'b0;
         end else begin
             eng_restart_local <= eng_restart;
-            eng_restart_seen  <= eng_restart_local;
+            restart_event     <= eng_restart != eng_restart_local;
         end
 
     // FRAMING STATE
     reg        framed;
     reg [5:0]  good_run;
+    reg        run_full;         // good_run at ALIGN_WORDS
     reg [3:0]  settle;
-    reg [20:0] position;
+    reg        settle_zero;      // settle at zero
+    reg [20:0] remaining;        // words to the last word of the frame
     reg [20:0] last_position;
+    reg        at_end;           // on the last word of the frame
     reg        at_start;
     reg [6:0]  position_sequence;
     reg [14:0] history;
@@ -161,6 +165,34 @@ module link_deframer (
     reg        consumed;
     reg        armed;
 
+    // WORD CHECKS AHEAD
+    // The frame start and position checks are registered with the word,
+    // against the frame state that the word will meet, so that the loss
+    // decision takes flops only. Each flag equals the check on at_start and
+    // the position sequence whenever the word is framed, because an
+    // acquisition clears at_start and restarts the sequence.
+    reg start_wrong;        // misplaced or missing frame start
+    reg start_here;         // good frame start where one is due
+    reg position_wrong;     // C differs from the position sequence
+    reg word_error;         // parity or position error
+
+    wire start_due    = framed && at_end;
+    wire position_due = !framed || at_start || position_sequence[1];
+    wire position_bad = !start_due && lane_bits[34] != position_due;
+
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset) begin
+            start_wrong    <= 1'b0;
+            start_here     <= 1'b0;
+            position_wrong <= 1'b0;
+            word_error     <= 1'b0;
+        end else begin
+            start_wrong    <= !(^lane_bits) && lane_bits[35] != start_due;
+            start_here     <= !(^lane_bits) && lane_bits[35] && start_due;
+            position_wrong <= position_bad;
+            word_error     <= (^lane_bits) || position_bad;
+        end
+
     // WORD CHECKS
     // The window counts the errors of the last 15 words. It never exceeds two
     // while framed, so a third error in 16 words is a set window[1] and a
@@ -168,15 +200,11 @@ module link_deframer (
     // Idle words (zero data) still pass parity one bit late, where the frame
     // lane reads C, V, P, S. The false frame starts found there lose framing on
     // word errors within a frame, so such a loss also slips one bit.
-    wire wrong_position = framed && !at_start && position_bit != position_sequence[0];
-    wire word_error     = !good || wrong_position;
-    wire misplaced      = good && start && !at_start;
-    wire missing        = good && !start && at_start;
+    wire wrong_position = framed && position_wrong;
     wire too_many       = window[1] && word_error;
-    wire resync_event   = (resync_request_synced && !resync_acknowledge) || eng_restart_local != eng_restart_seen;
-    wire lost           = framed && (misplaced || missing || too_many || resync_event || fifo_overflow
-                                     || training);
-    wire slip_on_loss   = too_many && first_frame && !misplaced && !missing && !resync_event && !fifo_overflow
+    wire resync_event   = (resync_request_synced && !resync_acknowledge) || restart_event;
+    wire lost           = framed && (start_wrong || too_many || resync_event || fifo_overflow || training);
+    wire slip_on_loss   = too_many && first_frame && !start_wrong && !resync_event && !fifo_overflow
                        && !training;
 
     // A frame start word with good parity can only be lost to a resync, an
@@ -187,24 +215,73 @@ module link_deframer (
     // committed set out, so the next acquisition restarts every domain on it.
     wire hunting        = word_aligned && !framed && !training && !commit_accepted && !commit_handover_synced;
     wire acquire        = hunting && good && start && fifo_write_ready;
-    wire framed_start   = framed && at_start && good && start && !resync_event && !fifo_overflow && !training;
+    wire framed_start   = framed && start_here && !resync_event && !fifo_overflow && !training;
     wire frame_start    = framed_start || acquire;
     wire commit_now     = framed_start && armed && (host_timed || position_bit);
     wire unarmed_now    = frame_start && !armed && position_bit;
 
+    // FRAMING FLAGS
+    // Each flag is set apart from the frame state below, as a function of a
+    // few flops, so that the loss decision reaches it through few levels.
+    // The settle count is loaded in the cycle of the step and the count of
+    // good words is held at zero while aligned, so neither waits for the
+    // loss decision.
+    wire settled   = settle_zero && !align_word;
+    wire aligning  = !word_aligned && !training && settled;
+    wire step      = (aligning && !good) || (lost && slip_on_loss);
+    wire dropped   = lost || (word_aligned && !framed && training);
+    wire run_clear = word_aligned || training || (settled && !good);
+    wire run_step  = settled && !run_full;
+
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset) begin
+            framed       <= 1'b0;
+            framing      <= 1'b0;
+            word_aligned <= 1'b0;
+            good_run     <= 6'd0;
+            run_full     <= 1'b0;
+            settle       <= RESET_SETTLE;
+            settle_zero  <= 1'b0;
+            align_word   <= 1'b0;
+            fifo_flush   <= 1'b0;
+        end else begin
+            framed     <= framed ? !lost : acquire;
+            framing    <= framed ? !lost : acquire;
+            fifo_flush <= lost;
+            align_word <= step;
+
+            // WORD ALIGNMENT
+            // Training holds the count of good words at zero and takes no
+            // step. The training copy runs on the board reset and is already
+            // set when an rx reset ends, inside RESET_SETTLE.
+            if (aligning && good && run_full)
+                word_aligned <= 1'b1;
+            else if (dropped)
+                word_aligned <= 1'b0;
+
+            if (run_clear) begin
+                good_run <= 6'd0;
+                run_full <= 1'b0;
+            end else if (run_step) begin
+                good_run <= good_run + 1'b1;
+                run_full <= good_run == ALIGN_WORDS - 1'b1;
+            end
+
+            if (align_word)
+                settle <= SLIP_SETTLE - 1'b1;
+            else if (!settle_zero)
+                settle <= settle - 1'b1;
+            settle_zero <= !align_word && settle <= 4'd1;
+        end
+
+    // FRAME STATE
     integer k;
 
     always @(posedge rx_clk or posedge rx_reset)
         if (rx_reset) begin
-            framed            <= 1'b0;
-            word_aligned      <= 1'b0;
-            framing           <= 1'b0;
-            good_run          <= 6'd0;
-            settle            <= RESET_SETTLE;
-            align_word        <= 1'b0;
-            fifo_flush        <= 1'b0;
-            position          <= 21'd0;
+            remaining         <= 21'd0;
             last_position     <= 21'd0;
+            at_end            <= 1'b0;
             at_start          <= 1'b0;
             position_sequence <= 7'h7F;
             history           <= 15'd0;
@@ -215,93 +292,47 @@ module link_deframer (
             slot_enable       <= 8'd0;
             slot_bandwidth    <= 16'd0;
             epoch             <= 1'b0;
-        end else begin
-            align_word <= 1'b0;
-            fifo_flush <= 1'b0;
-            if (settle != 4'd0)
-                settle <= settle - 1'b1;
+        end else if (acquire) begin
+            remaining         <= frame_length - 21'd2;
+            last_position     <= frame_length - 1'b1;
+            at_end            <= 1'b0;
+            at_start          <= 1'b0;
+            position_sequence <= 7'h7F;
+            history           <= 15'd0;
+            window            <= 2'd0;
+            first_frame       <= 1'b1;
+            slot              <= 3'd1;
+            turn              <= 10'd0;
+            epoch             <= 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                slot_enable[k]           <= committed_config[68*k+CFG_ENABLE];
+                slot_bandwidth[2*k +: 2] <= committed_config[68*k+CFG_BANDWIDTH +: 2];
+            end
+        end else if (framed) begin
+            // The frame state steps on the word of a loss as well, because
+            // that word is not routed and the next acquisition loads every
+            // field again. Only the framing flags wait for the loss decision,
+            // which keeps it off the enables of the counters.
+            remaining         <= at_end ? last_position : remaining - 1'b1;
+            at_end            <= !at_end && remaining == 21'd1;
+            at_start          <= at_end;
+            position_sequence <= at_start ? 7'h7F
+                                          : {position_sequence[1] ^ position_sequence[0],
+                                             position_sequence[6:1]};
+            history           <= {history[13:0], word_error};
+            window            <= window + word_error - history[14];
+            slot              <= slot + 1'b1;
+            if (slot == 3'd7)
+                turn <= turn + 1'b1;
 
-            if (!word_aligned) begin
-                // WORD ALIGNMENT
-                // Training holds the count of good words at zero and takes no
-                // step. The training copy runs on the board reset and is
-                // already set when an rx reset ends, inside RESET_SETTLE.
-                if (training) begin
-                    good_run <= 6'd0;
-                end else if (settle == 4'd0) begin
-                    if (!good) begin
-                        align_word <= 1'b1;
-                        settle     <= SLIP_SETTLE;
-                        good_run   <= 6'd0;
-                    end else if (good_run == ALIGN_WORDS) begin
-                        word_aligned <= 1'b1;
-                    end else begin
-                        good_run <= good_run + 1'b1;
-                    end
-                end
-            end else if (!framed) begin
-                // FRAME START HUNT
-                if (training) begin
-                    word_aligned <= 1'b0;
-                    good_run     <= 6'd0;
-                end
-                if (acquire) begin
-                    framed            <= 1'b1;
-                    framing           <= 1'b1;
-                    position          <= 21'd1;
-                    last_position     <= frame_length - 1'b1;
-                    at_start          <= 1'b0;
-                    position_sequence <= 7'h7F;
-                    history           <= 15'd0;
-                    window            <= 2'd0;
-                    first_frame       <= 1'b1;
-                    slot              <= 3'd1;
-                    turn              <= 10'd0;
-                    epoch             <= 1'b0;
+            // A frame start that commits cannot be a loss
+            if (frame_start) begin
+                first_frame <= 1'b0;
+                if (commit_now) begin
+                    epoch <= !epoch;
                     for (k = 0; k < 8; k = k + 1) begin
-                        slot_enable[k]           <= committed_config[68*k+CFG_ENABLE];
-                        slot_bandwidth[2*k +: 2] <= committed_config[68*k+CFG_BANDWIDTH +: 2];
-                    end
-                end
-            end else begin
-                // FRAMED WORD
-                // The frame state steps on the word of a loss as well, because
-                // that word is not routed and the next acquisition loads every
-                // field again. Only the framing flags wait for the loss
-                // decision, which keeps it off the enables of the counters.
-                position          <= (position == last_position) ? 21'd0 : position + 1'b1;
-                at_start          <= position == last_position;
-                position_sequence <= at_start ? 7'h7F
-                                              : {position_sequence[1] ^ position_sequence[0],
-                                                 position_sequence[6:1]};
-                history           <= {history[13:0], word_error};
-                window            <= window + word_error - history[14];
-                slot              <= slot + 1'b1;
-                if (slot == 3'd7)
-                    turn <= turn + 1'b1;
-
-                // A frame start that commits cannot be a loss
-                if (frame_start) begin
-                    first_frame <= 1'b0;
-                    if (commit_now) begin
-                        epoch <= !epoch;
-                        for (k = 0; k < 8; k = k + 1) begin
-                            slot_enable[k]           <= next_config[68*k+CFG_ENABLE];
-                            slot_bandwidth[2*k +: 2] <= next_config[68*k+CFG_BANDWIDTH +: 2];
-                        end
-                    end
-                end
-
-                // FRAMING LOSS
-                if (lost) begin
-                    framed       <= 1'b0;
-                    word_aligned <= 1'b0;
-                    framing      <= 1'b0;
-                    good_run     <= 6'd0;
-                    fifo_flush   <= 1'b1;
-                    if (slip_on_loss) begin
-                        align_word <= 1'b1;
-                        settle     <= SLIP_SETTLE;
+                        slot_enable[k]           <= next_config[68*k+CFG_ENABLE];
+                        slot_bandwidth[2*k +: 2] <= next_config[68*k+CFG_BANDWIDTH +: 2];
                     end
                 end
             end
@@ -405,13 +436,34 @@ module link_deframer (
     always @(posedge rx_clk)
         route_data <= data;
 
-    wire [2:0] pair_slot    = {route_slot[2:1], 1'b0};
-    wire       paired       = route_slot[0] && slot_enable[pair_slot]
-                           && slot_bandwidth[2*pair_slot +: 2] == BW_20MHZ;
-    wire       five         = slot_bandwidth[2*route_slot +: 2] == BW_5MHZ;
-    wire       taken        = route && (paired || (slot_enable[route_slot] && !(five && route_odd)));
-    wire       rate_error   = route && !paired && slot_enable[route_slot] && five && route_odd && route_valid;
-    wire [2:0] target       = paired ? pair_slot : route_slot;
+    // Each FIFO's write is formed from its own slot's configuration and, for
+    // an odd slot, from the 20 MHz carrier of the slot below, so that it
+    // depends on a few flops and not on a selection over all eight slots.
+    wire [7:0] take;
+    wire [7:0] rate_hit;
+    genvar s;
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : route_target
+            wire enabled = slot_enable[s] && route_slot == s;
+            wire five    = slot_bandwidth[2*s +: 2] == BW_5MHZ;
+
+            if (s % 2 == 0) begin : even_slot
+                wire pair_words = slot_enable[s] && slot_bandwidth[2*s +: 2] == BW_20MHZ
+                               && route_slot == s + 1;
+
+                assign take[s]     = route && (pair_words || (enabled && !(five && route_odd)));
+                assign rate_hit[s] = enabled && five;
+            end else begin : odd_slot
+                wire paired = slot_enable[s-1] && slot_bandwidth[2*(s-1) +: 2] == BW_20MHZ;
+
+                assign take[s]     = route && enabled && !paired && !(five && route_odd);
+                assign rate_hit[s] = enabled && five && !paired;
+            end
+        end
+    endgenerate
+
+    wire rate_error = route && route_odd && route_valid && |rate_hit;
 
     reg [7:0]  stage_write;
     reg [35:0] stage_entry;
@@ -421,7 +473,7 @@ module link_deframer (
             stage_write  <= 8'd0;
             write_sample <= 8'd0;
         end else begin
-            stage_write  <= taken ? (8'd1 << target) : 8'd0;
+            stage_write  <= take;
             write_sample <= stage_write;
         end
 
