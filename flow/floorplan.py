@@ -45,22 +45,27 @@ def sites(kind, x0, y0, x1, y1):
             count += 1
     return count
 
-def hold_row(region, prefix, kind, x0, y0, x1, y1):
+def hold_row(region, prefix, kind, x0, y0, x1, y1, extra=None):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    if extra:
+        for bel in ctx.getBels():
+            loc = ctx.getBelLocation(bel)
+            if ctx.getBelType(bel) == kind and extra[0] <= loc.x <= extra[2] and extra[1] <= loc.y <= extra[3]:
+                ctx.addBelToRegion(region, bel)
     cells = 0
     for name, cell in ctx.cells:
         if cell.type == kind and name.startswith(prefix):
             ctx.constrainCellToRegion(name, region)
             cells += 1
-    capacity = sites(kind, x0, y0, x1, y1)
+    capacity = sites(kind, x0, y0, x1, y1) + (sites(kind, *extra) if extra else 0)
     if cells == 0 or cells > capacity:
         raise RuntimeError(f"region {region}: {cells} cells on {capacity} sites")
     report.append(f"{region} {cells}/{capacity}")
 
-hold_row("group0_dsp", "group0.", "MULT18X18D", 1, 10, 125, 10)
-hold_row("group0_ebr", "group0.", "DP16KD", 1, 22, 125, 22)
-hold_row("group1_dsp", "group1.", "MULT18X18D", 31, 34, 125, 34)
-hold_row("group1_ebr", "group1.", "DP16KD", 31, 46, 125, 46)
+hold_row("group0_dsp", "group0.", "MULT18X18D", 1, 10, 62, 34)
+hold_row("group0_ebr", "group0.", "DP16KD", 1, 22, 62, 22, extra=(31, 46, 62, 46))
+hold_row("group1_dsp", "group1.", "MULT18X18D", 63, 10, 125, 34)
+hold_row("group1_ebr", "group1.", "DP16KD", 63, 22, 125, 46)
 hold_row("receiver_ebr", "receiver.", "DP16KD", 1, 46, 30, 46)
 hold_row("output_dsp", "output_path.", "MULT18X18D", 40, 58, 125, 58)
 hold_row("output_ebr", "output_path.", "DP16KD", 40, 70, 125, 82)
