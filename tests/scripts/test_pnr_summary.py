@@ -194,23 +194,15 @@ def test_watch_ignores_a_line_being_written(tmp_path):
 
 # THE FLOW'S STOP
 FAKE_NEXTPNR = """#!/bin/sh
-place=no
 ripup=no
 while [ $# -gt 0 ]; do
     case $1 in
     --log) log=$2; shift ;;
-    --write) design=$2; shift ;;
     --textcfg) config=$2; shift ;;
-    --no-route) place=yes ;;
     --tmg-ripup) ripup=yes ;;
     esac
     shift
 done
-if [ $place = yes ]; then
-    printf 'Info: Packing IOs..\\nInfo: Running Static placer...\\n' > "$log"
-    echo placed > "$design"
-    exit 0
-fi
 echo "$ripup" >> "$(dirname "$log")/ripup-calls"
 if [ $ripup = yes ]; then cp "$CASE" "$log"; else cp "$CASE_PLAIN" "$log"; fi
 [ $ripup = yes ] && [ "$RUN_FOR" = forever ] && exec sleep 600
@@ -265,9 +257,8 @@ def test_flow_reroutes_a_router_that_it_stops(tmp_path, case, reason):
     assert calls(tmp_path) == ["yes", "no"]
     seed = tmp_path / "build" / "pnr" / "seed3"
     assert (seed / "burnisher_duc.bit").exists()
-    assert (seed / "route-ripup.log").read_text() == (CASES / case).read_text()
-    log = (seed / "nextpnr.log").read_text()
-    assert log.startswith("Info: Packing IOs..") and log.endswith((CASES / "router_converged.log").read_text())
+    assert (seed / "nextpnr-ripup.log").read_text() == (CASES / case).read_text()
+    assert (seed / "nextpnr.log").read_text() == (CASES / "router_converged.log").read_text()
 
 
 def test_flow_reports_a_reroute_that_did_not_finish(tmp_path):
