@@ -3,10 +3,11 @@ Floorplan
 
 Data flows from the left edge to the right edge of the LFE5U-85F. The link
 enters in bank 6 on the left, the receiver and its slot FIFOs sit beside it,
-the two engine groups fill the upper half of the die, and the output path
-takes the lower half on its way to the DAC banks 2 and 3 on the right. The
-die has three DSP rows of 52 multipliers (R10, R34, R58) and four EBR rows of
-52 blocks (R22, R46, R70, R82), and the floorplan is planned by those rows.
+the two engine groups stand side by side in the upper part of the die, group 0
+on the left and group 1 on the right, and the output path takes the lower part
+on its way to the DAC banks 2 and 3 on the right. The die has three DSP rows
+of 52 multipliers (R10, R34, R58) and four EBR rows of 52 blocks (R22, R46,
+R70, R82), and the floorplan is planned by those rows.
 
 Rows
 ----
@@ -22,31 +23,27 @@ are given as nextpnr locations (X).
    * - Row
      - Contents
      - Columns
-     - Used of 52 (release run, seed 1)
-   * - DSP R10
-     - group 0 channel filter
-     - 1 to 125
-     - 34 (group 0)
+   * - DSP R10 and R34
+     - group 0 channel filter at the left, group 1 at the right
+     - 1 to 62 and 63 to 125
    * - EBR R22
-     - group 0 delay lines and alignment buffer
-     - 1 to 125
-     - 35 (group 0)
-   * - DSP R34
-     - group 1 channel filter
-     - 31 to 125
-     - 34 (group 1)
+     - group 0 delay lines and alignment buffer at the left, group 1 at the right
+     - 1 to 62 and 63 to 125
    * - EBR R46
-     - slot FIFOs at the left, group 1 delay lines and alignment buffer
-     - 1 to 30 and 31 to 125
-     - 43 (receiver 8, group 1 35)
+     - slot FIFOs, then group 0, then group 1
+     - 1 to 30, 31 to 62 and 63 to 125
    * - DSP R58
      - slot gains and both final half-bands
      - 40 to 125
-     - 30 (output path)
    * - EBR R70 and R82
      - playback and capture
      - 40 to 125
-     - 36 and 28 (output path)
+
+Until release 1.1 each group had a band across the die (group 0 in R10 and
+R22, group 1 in R34 and R46), so group 0's read-out to the output path and
+group 1's channel filter met in the middle columns. At afe3998 that crossing
+held the router's overuse on seed 2 (runs/release_1_2.rst), and the groups
+now stand side by side, each in a square of its own.
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
 h[7] = -512, a power of two, stay in logic. The output path uses 30
@@ -78,7 +75,8 @@ Measured fill
 ``scripts/floorplan_fill.py`` gives the area that holds 90% of each unit's
 logic cells and the fill of that area, counted in slices (four per PLC tile)
 and flip-flops (eight per tile). The figures are from the release 1.0 run,
-seed 1 (``runs/release_1_0.rst``).
+seed 1 (``runs/release_1_0.rst``), with the groups in bands, and were not
+measured again for the side-by-side groups.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +146,11 @@ pink, other cells grey.
 Arrangements tried
 ------------------
 
-- Bands by rows, as above: the release arrangement.
-- Each group on the left or right half of the rows R10 to R46, so that a group
-  is square rather than a band (two seeds, ``runs/pnr_closure.rst``): no
-  better than the bands.
+- Each group on the left or right half of the rows R10 to R46, as above: the
+  release 1.2 arrangement. At 983fd0e (two seeds, ``runs/pnr_closure.rst``) it
+  gave no better timing than the bands, and at afe3998 it routed every seed
+  that the bands did not (``runs/release_1_2.rst``).
+- Bands by rows, one group per band: releases 1.0 and 1.1.
 - Logic regions for the receiver and the output path (``runs/pnr_regions.rst``
   and ``runs/pnr_rows.rst``): one seed closed with router1 at 7da3d8a, the
   other seeds stalled in placement.
