@@ -6,7 +6,7 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEEDS := 1 2 3 4
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-coverage top-netlist top-four-state release mutants clean
+.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-tx-cells unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-coverage top-netlist top-four-state release mutants clean
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := lint model-test pins unit tb synth pack mutants
@@ -34,7 +34,7 @@ pins:
 	$(PYTHON) scripts/check_pins.py
 	$(PYTHON) scripts/check_clocks.py
 
-unit: unit-link unit-engine unit-tx unit-cfg
+unit: unit-link unit-engine unit-tx unit-tx-cells unit-cfg
 
 unit-link:
 	$(MAKE) -C tests/unit/link -j4 all
@@ -44,6 +44,11 @@ unit-engine:
 
 unit-tx:
 	$(MAKE) -C tests/unit/tx all
+
+# The ramp cases again on the accumulators' CCU2C chains, which the RTL
+# simulation replaces by an add
+unit-tx-cells:
+	$(MAKE) -C tests/unit/tx cells
 
 unit-cfg:
 	$(MAKE) -C tests/unit/cfg -j2 all

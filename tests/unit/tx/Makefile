@@ -10,13 +10,20 @@ MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CELL_MODELS := $(shell yosys-config --datdir)/ecp5
 
-.PHONY: all lint ooc
+.PHONY: all cells lint ooc
 
 # every case unless TX_CASES names some
 TX_CASES ?=
 
 all:
 	$(PYTHON) run_tx_tests.py $(TX_CASES)
+
+# The ramp cases on the SYNTHESIS branch, with the CCU2C and LUT4 models that
+# yosys installs, and a copy of the accumulator with a wrong INIT that must fail
+TX_CELL_CASES ?=
+
+cells:
+	$(PYTHON) run_tx_tests.py --cells $(TX_CELL_CASES)
 
 lint:
 	mkdir -p $(BUILD)

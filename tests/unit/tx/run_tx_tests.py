@@ -47,6 +47,7 @@ EVENT_HEARTBEAT, EVENT_NEXT, EVENT_COMMITTED, EVENT_NOTICE = 4, 5, 6, 7
 
 IDLE_WORD = 0x5100000000
 OVERRIDE = None
+CELLS = False           # the SYNTHESIS branch on the ECP5 cell models
 TIME_LIMIT = 900        # seconds for one simulation
 
 
@@ -210,19 +211,39 @@ def source(path, override):
     return path
 
 
-def compile_testbench(override=None, binary=BUILD / "tx_path_sim"):
-    BUILD.mkdir(parents=True, exist_ok=True)
-    command = ["iverilog", "-g2005", "-o", str(binary), "-I", "rtl",
-               "-I", "rtl/generated", *[source(path, override) for path in RTL],
-               "tests/unit/tx/tx_path_tb.v"]
+def cell_models():
+    """The CCU2C and LUT4 models that yosys installs for ECP5, read in place."""
+    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    if share.returncode != 0:
+        raise RuntimeError("yosys-config --datdir failed")
+    cells = pathlib.Path(share.stdout.strip()) / "ecp5"
+    models = [cells / "common_sim.vh", cells / "ccu2c_sim.vh"]
+    missing = [str(model) for model in models if not model.is_file()]
+    if missing:
+        raise RuntimeError("no cell model " + ", ".join(missing))
+    return [str(model) for model in models]
+
+
+def compile_testbench(override=None, binary=None, cells=None):
+    """The output path testbench, on the SYNTHESIS branch of the RTL with the
+    cell models when `cells` (by default CELLS) is set."""
+    binary = binary or BUILD / "tx_path_sim"
+    cells = CELLS if cells is None else cells
+    binary.parent.mkdir(parents=True, exist_ok=True)
+    # The flip-flop and I/O cells that common_sim.vh would include are not used
+    defines = ["-DSYNTHESIS", "-DNO_INCLUDES"] if cells else []
+    models = ["sim/mult18x18d.v", *cell_models()] if cells else []
+    command = ["iverilog", "-g2005", "-o", str(binary), "-I", "rtl", "-I", "rtl/generated", *defines,
+               *[source(path, override) for path in RTL], *models, "tests/unit/tx/tx_path_tb.v"]
     subprocess.run(command, cwd=ROOT, check=True)
 
 
-def simulate(name, lines, configurations, events, cycles, index_events=(), binary=BUILD / "tx_path_sim",
+def simulate(name, lines, configurations, events, cycles, index_events=(), binary=None,
              trims=(), lengths=(), notices=(), **plusargs):
     """`lengths` gives the RAMP.LENGTH of each configuration, whose ramp word
     is formed against the configuration before it, and `notices` the commit
     notices as (read index, Tc) or (acquisition, read index, Tc)."""
+    binary = binary or BUILD / "tx_path_sim"
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
     (work / "buffer.hex").write_text("\n".join(lines) + "\n")
@@ -543,14 +564,15 @@ NOTICE_LATEST = 116
 OFFER_LEAD = 200
 
 
-def ramp_timeline(name, timeline, lengths, seed, notice_lead=NOTICE_EARLIEST, extra_indices=300):
+def ramp_timeline(name, timeline, lengths, seed, notice_lead=NOTICE_EARLIEST, extra_indices=300,
+                  binary=None):
     """A timeline whose commits each send their notice `notice_lead` indices
     before 4Tc, and whose sets are offered OFFER_LEAD indices before it."""
     indices = 4 * timeline[-1][0] + extra_indices
     offers = [(k, 4 * turn - OFFER_LEAD) for k, (turn, _) in enumerate(timeline) if k]
     notices = [(4 * turn - notice_lead, turn & 63) for turn, _ in timeline[1:]]
     check, log, dac, start = run_timeline(name, timeline, offers, indices, seed,
-                                          lengths=lengths, notices=notices)
+                                          lengths=lengths, notices=notices, binary=binary)
     takes = [index for _, index in log["T"]]
     check.expect(len(takes) == len(notices), f"{len(notices)} notices taken expected, got {takes}")
     for (at, _), taken in zip(notices, takes):
@@ -858,7 +880,7 @@ def case_saturation():
                  "the final half-bands do not saturate at both limits")
     print(f"    model: {over_sum} antenna sums beyond 17 bits, {over_fhb} DAC words at a limit")
 
-    def differences(name, binary=BUILD / "tx_path_sim"):
+    def differences(name, binary=None):
         log = simulate(name, lines, [SATURATING], START_EVENTS, 2 * indices + 420,
                        binary=binary, reacquire=REACQUIRE)
         if len(log["F"]) != 1 or len(log["N"]) != 1:
@@ -1139,6 +1161,25 @@ def case_ramp_accumulator():
     return check.report()
 
 
+def case_ramp_wrong_init():
+    """On the cell models, the ramps of ramp_6 through a copy of the
+    accumulator with one wrong LUT INIT must differ from the model."""
+    check = Checker("ramp_wrong_init")
+    folder = ROOT / "tests" / "cases" / "ramp_accumulator_wrong_init"
+    binary = BUILD / "ramp_wrong_init" / "tx_path_sim"
+    compile_testbench(folder, binary, cells=True)
+    timeline = [(0, RAMP_START), (160, RAMP_CHANGE), (320, RAMP_REMOVE)]
+    try:
+        probe, *_ = ramp_timeline("ramp_wrong_init", timeline, [0, 6, 6], 24, binary=binary)
+        failures = probe.failures
+    except AssertionError as error:
+        failures = [str(error)]
+    check.expect(bool(failures), "the copy with a wrong INIT1 matches the model")
+    if failures:
+        print(f"    wrong INIT1 refused: {failures[0]}")
+    return check.report()
+
+
 def case_dac_io():
     """Serializer order, frame and clock pairs and latency on the project's primitive models."""
     check = Checker("dac_io")
@@ -1207,6 +1248,10 @@ CASES = {
     "playback": case_playback,
 }
 
+# Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells)
+CELL_CASES = {name: CASES[name] for name in CASES if name.startswith("ramp_") and name != "ramp_accumulator"}
+CELL_CASES["ramp_wrong_init"] = case_ramp_wrong_init
+
 
 def main():
     parser = argparse.ArgumentParser(
@@ -1215,18 +1260,29 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to run: " + ", ".join(CASES))
     parser.add_argument("--override", type=pathlib.Path,
                         help="folder whose RTL files replace those of rtl/ (fault injection)")
+    parser.add_argument("--cells", action="store_true",
+                        help="the ramp cases on the SYNTHESIS branch with the ECP5 cell models of "
+                             "yosys, in build/tx/cells/")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    global OVERRIDE, CELLS, BUILD
+    cases = CELL_CASES if arguments.cells else CASES
+    names = arguments.cases or list(cases)
+    unknown = [name for name in names if name not in cases]
     if unknown:
         parser.error("unknown case " + ", ".join(unknown))
-    global OVERRIDE
     OVERRIDE = arguments.override.resolve() if arguments.override else None
-    compile_testbench(OVERRIDE)
+    if arguments.cells:
+        CELLS = True
+        BUILD = BUILD / "cells"
+    try:
+        compile_testbench(OVERRIDE)
+    except (RuntimeError, subprocess.CalledProcessError) as error:
+        print(f"FAIL build: {error}")
+        return len(names)
     failed = 0
     for name in names:
         try:
-            ok = CASES[name]()
+            ok = cases[name]()
         except Exception as error:          # a crash is a failure, never a skip
             print(f"FAIL {name}: {type(error).__name__}: {error}")
             ok = False
