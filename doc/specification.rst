@@ -1152,6 +1152,44 @@ the stop falls. The monitor accepts 480 fewer than the nominal 7680
 (interface specification, Clock monitors), so a SOFT_RESET.RX never clears
 LINK_CLOCK and is followed by exactly one restart.
 
+A longer stop of the link clock clears LINK_CLOCK only if it takes enough
+edges out of one window. The divider counts rx cycles, so a stop of length
+``S`` delays every later edge of the divided clock (period ``T_e = 16 / 122.88
+MHz = 130.21 ns``) by ``S``. The edges that one window of ``W`` cfg cycles
+counts lie in an interval of ``W + 1`` cfg cycles, because the synchronizer
+can take an edge on either of two cfg edges. With a part ``S_i`` of the stop in
+that interval, the window counts at most ``ceil((40 ns * (W + 1) - S_i) /
+T_e)`` edges, which is below the minimum ``M`` (15/16 of nominal) when ``S_i
+>= 40 ns * (W + 1) - (M - 1) * T_e``. A stop shorter than a window falls into
+at most two windows and leaves at least half of itself in one of them, so it
+clears LINK_CLOCK at every alignment when
+
+``S >= 2 * (40 ns * (W + 1) - (M - 1) * T_e)``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window ``W`` (cfg cycles)
+     - ``M``
+     - Shortest stop seen at every alignment
+   * - 25,000 (1 ms)
+     - 7,200
+     - 125.3 us
+   * - 500
+     - 144
+     - 2.84 us
+   * - 250
+     - 72
+     - 1.59 us
+
+Link wander adds at most twice its peak-to-peak value to the bound. The CI
+scenarios phase_sweep and link_faults run the monitor at 250 cfg cycles, and
+their stops last 2.5 us, 0.91 us above the bound. Each of them reads
+EVENTS.LINK_CLOCK_LOST set after its stop and clears it for the next one. A
+stop of 0.5 us leaves the bit clear
+(``tests/cases/top/negative/link_stop_unseen``, run by ``make -C tests/top
+link-stop-negative``). The results are in ``runs/ramp_trim_checks.rst``.
+
 Loss of the reference is seen by the cfg clock monitors. They raise ref_alarm
 and STATUS.REF_ALARM, hold eng and tx in reset until the PLL relocks, and the
 restart follows as above.

@@ -8,7 +8,7 @@ RUN := cd $(ROOT) && $(PYTHON) tests/top/run_top.py --build-jobs $(BUILD_JOBS)
 TOP_ONLY ?=
 ONLY := $(if $(TOP_ONLY),--only $(TOP_ONLY))
 
-.PHONY: ci full coverage netlist four-state negative model-dry-run model-dry-run-negative
+.PHONY: ci full coverage netlist four-state negative model-dry-run model-dry-run-negative link-stop-negative
 
 ci:
 	$(RUN) --set ci --jobs $(JOBS) --monitor-window 250 $(ONLY)
@@ -22,6 +22,11 @@ model-dry-run:
 model-dry-run-negative:
 	cd $(ROOT) && $(PYTHON) tests/top/model_dry_run.py --cases tests/cases/top/negative/ramp_coverage \
 	    | tee /dev/stderr | grep -q "^FAIL coverage: 42 combinations missing"
+
+# A link stop too short for the CI monitor window must fail the LINK_CLOCK_LOST read
+link-stop-negative:
+	$(RUN) --cases $(ROOT)/tests/cases/top/negative/link_stop_unseen --set ci --jobs 1 --monitor-window 250 \
+	    | tee /dev/stderr | grep -q "^    read link_clock_lost_1: 0x[0-9a-f]*, expected 0x00000020"
 
 # Every scenario check must fail on a corrupted copy of a finished ci run
 negative:
