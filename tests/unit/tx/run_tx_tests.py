@@ -552,6 +552,57 @@ def case_trim_mute():
     return check.report()
 
 
+def case_trim_empty_after_stop():
+    """A commit that switches every slot off, and an empty set with other
+    trims offered before its Sw. tx takes the empty set a few cycles after
+    the switch, so the trim line sees two loads less than 41 cycles apart
+    while the FHB still plays out the removed carriers. The output must be
+    the model's, which applies each set's trim at DAC sample 2 Sw of its
+    commit."""
+    check = Checker("trim_empty_after_stop")
+    indices, stop, later = 1400, 96, 224
+    timeline = [(0, BASE), (stop, config()), (later, config())]
+    trims = [(3, 9), (20, 27), (11, 2)]
+    rng = np.random.default_rng(12)
+    up = duc.Upconverter()
+    si, sq = link_samples(rng, indices // 4 + 40)
+    modelled = [(turn, effective(c)) for turn, c in timeline]
+    buffers, dac = model_output(up, modelled, si, sq, indices)
+    lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
+    switch = 4 * stop + duc.SWITCH_DELAY
+    index_events = [(4 * stop - 100, 1), (4 * stop - 60, -1), (switch - 40, 2), (4 * later - 60, -1)]
+    log = simulate("trim_empty_after_stop", lines, [c for _, c in timeline], START_EVENTS,
+                   2 * indices + 420, index_events, trims=trims, reacquire=REACQUIRE)
+
+    check.expect(len(log["F"]) == 1 and len(log["N"]) == 1,
+                 f"one marker and one anchor expected, got {len(log['F'])} and {len(log['N'])}")
+    check.expect(len(log["A"]) == 2, f"two applied pulses expected, got {log['A']}")
+    if len(log["F"]) != 1 or len(log["A"]) != 2:
+        return check.report()
+    start = log["F"][0] + DAC_OFFSET
+    check.expect(log["A"][0] == start - READ_LEAD + 2 * switch + 6,
+                 f"the stop applied in cycle {log['A'][0]}, Sw {switch} read in "
+                 f"{start - READ_LEAD + 2 * switch}")
+    print(f"    trims loaded {log['A'][1] - log['A'][0]} cycles apart, the first at DAC sample {2 * switch}")
+
+    # Where the output leaves the model, compare it with the empty set's trim
+    # taken from DAC sample 2 Sw of the stop, which is what the trim line
+    # does when its wait line sees the second load before the first is out
+    count = 2 * indices - 64
+    wanted = trimmed(dac, timeline, trims)
+    early = trimmed(dac, [(0, BASE), (stop, config()), (stop, config())], trims)
+    differ = [m for m in range(count) if tuple(check.dac(log, start + m)[0]) != tuple(wanted[0, :, m])
+              or tuple(check.dac(log, start + m)[1]) != tuple(wanted[1, :, m])]
+    check.compare(log, start, wanted, 0, count, "against the model")
+    if differ:
+        probe = Checker("early")
+        probe.compare(log, start, early, 0, count, "early")
+        print(f"    {len(differ)} samples differ from the model, DAC samples {differ[0]} to {differ[-1]}; "
+              + ("the output equals the empty set's trim applied from DAC sample "
+                 f"{2 * switch}" if not probe.failures else "the output is not the early trim either"))
+    return check.report()
+
+
 # RAMP
 # Commits with a ramp come at least one 1,024-word frame (128 turns) apart.
 # The armed set is offered well before the notice, so that tx holds it when
@@ -1227,6 +1278,7 @@ CASES = {
     "missing": case_missing,
     "trim": case_trim,
     "trim_mute": case_trim_mute,
+    "trim_empty_after_stop": case_trim_empty_after_stop,
     "ramp_3": ramp_case(3, 21),
     "ramp_4": ramp_case(4, 22),
     "ramp_5": ramp_case(5, 23),
