@@ -1134,8 +1134,43 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
   change of ``d`` samples repeats or skips ``d`` FHB outputs of that antenna
   once. At a restart the committed TRIM applies from sample 0. tx loads it
   at the anchor. A set with no slot on before or after it is taken by tx when
-  it arrives, as in release 1.0, and its trim then applies from that point,
-  which only moves zeros.
+  it arrives, as in release 1.0, and its trim then applies from that point.
+  This moves only zeros when tx takes the set 42 cycles or more after a
+  switch that turned the last slot off (below).
+
+tx loads the trim at the anchor and at every switch. The trim line passes
+each load through a 41-cycle wait line and then takes the trim as it is at
+that moment, so of two loads less than 41 cycles apart the second applies
+from the sample of the first. We went through every path that loads it:
+
+- An anchor comes only after a mute or a tx reset, and the mute holds until
+  the anchor. A switch shortly before an anchor therefore changes only muted
+  samples, and after the anchor the line holds words with the live bit clear
+  for more than 64 cycles. The restart switch at index 83 is read 423 tx
+  cycles after the anchor.
+- A tx reset clears the wait line and the trim.
+- Switches at the Sw of two commits are at least one frame apart, which is
+  128 indices or 256 tx cycles.
+- A set with no slot on before or after is taken as soon as tx holds no
+  pending set, so one that is already waiting at a switch switches four
+  cycles after it. After a restart on an empty committed set this gives two
+  loads four cycles apart, but every sample is zero. After a commit that
+  turns the last slot off, an empty set that arrived before that commit's
+  Sw gives the same two loads. The host causes this by arming an empty set
+  within about 2 us of that commit, because the ARM is refused until cfg has
+  seen the commit, tx holds the set within the 1.48 us bound of ARM_READY, and
+  tx reads Sw 3.4 us after the commit.
+
+The last case is not exact. The removed carriers' last buffer entry is at
+``4Tc + 65``, which reaches FHB outputs up to ``2Sw + 10``, and a trim of up
+to 31 carries them to DAC sample ``2Sw + 41``. The model keeps the trim of
+the stop until ``2Sw`` of the empty set's own commit, while the RTL plays the
+empty set's trim from ``2Sw`` of the stop. The tx unit case
+``trim_empty_after_stop`` runs it with trims of 20 and 27 at the stop and 11
+and 2 in the empty set. The loads come 4 cycles apart, and 27 DAC samples of
+antenna A (934 to 964) differ from the model, equal to the empty set's trim
+applied from sample 934. The case fails and is listed in
+``runs/ramp_trim_checks.rst``.
 
 Model of the ramp and trim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1288,6 +1323,44 @@ monitor misses at most six edges of the divided rx clock in the window where
 the stop falls. The monitor accepts 480 fewer than the nominal 7680
 (interface specification, Clock monitors), so a SOFT_RESET.RX never clears
 LINK_CLOCK and is followed by exactly one restart.
+
+A longer stop of the link clock clears LINK_CLOCK only if it takes enough
+edges out of one window. The divider counts rx cycles, so a stop of length
+``S`` delays every later edge of the divided clock (period ``T_e = 16 / 122.88
+MHz = 130.21 ns``) by ``S``. The edges that one window of ``W`` cfg cycles
+counts lie in an interval of ``W + 1`` cfg cycles, because the synchronizer
+can take an edge on either of two cfg edges. With a part ``S_i`` of the stop in
+that interval, the window counts at most ``ceil((40 ns * (W + 1) - S_i) /
+T_e)`` edges, which is below the minimum ``M`` (15/16 of nominal) when ``S_i
+>= 40 ns * (W + 1) - (M - 1) * T_e``. A stop shorter than a window falls into
+at most two windows and leaves at least half of itself in one of them, so it
+clears LINK_CLOCK at every alignment when
+
+``S >= 2 * (40 ns * (W + 1) - (M - 1) * T_e)``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window ``W`` (cfg cycles)
+     - ``M``
+     - Shortest stop seen at every alignment
+   * - 25,000 (1 ms)
+     - 7,200
+     - 125.3 us
+   * - 500
+     - 144
+     - 2.84 us
+   * - 250
+     - 72
+     - 1.59 us
+
+Link wander adds at most twice its peak-to-peak value to the bound. The CI
+scenarios phase_sweep and link_faults run the monitor at 250 cfg cycles, and
+their stops last 2.5 us, 0.91 us above the bound. Each of them reads
+EVENTS.LINK_CLOCK_LOST set after its stop and clears it for the next one. A
+stop of 0.5 us leaves the bit clear
+(``tests/cases/top/negative/link_stop_unseen``, run by ``make -C tests/top
+link-stop-negative``). The results are in ``runs/ramp_trim_checks.rst``.
 
 Loss of the reference is seen by the cfg clock monitors. They raise ref_alarm
 and STATUS.REF_ALARM, hold eng and tx in reset until the PLL relocks, and the
