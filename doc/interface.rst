@@ -899,7 +899,11 @@ states.
 A dwell that ends with VOID set is repeated at the same tap or slip, from its
 TRAINING_CLEAR write. Every dwell is void while the link clock is lost
 (STATUS.LINK_CLOCK clear), so the host then stops the sweep and reports the
-loss.
+loss. A link clock stop inside a dwell halts the counts at once, but VOID is
+set only when the clock monitor holds rx in reset, up to 2 ms later, so a
+dwell of 2^16 words can end with too few errors and VOID clear. The host
+therefore reads EVENTS after each pass and repeats the pass when
+LINK_CLOCK_LOST is set.
 
 The taps and slips are chosen by these rules:
 

@@ -1135,8 +1135,8 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
   once. At a restart the committed TRIM applies from sample 0. tx loads it
   at the anchor. A set with no slot on before or after it is taken by tx when
   it arrives, as in release 1.0, and its trim then applies from that point.
-  This moves only zeros when tx takes the set 42 cycles or more after a
-  switch that turned the last slot off (below).
+  tx takes such a set no earlier than 64 cycles after the last switch, so
+  its trim moves only zeros (below).
 
 tx loads the trim at the anchor and at every switch. The trim line passes
 each load through a 41-cycle wait line and then takes the trim as it is at
@@ -1151,26 +1151,18 @@ from the sample of the first. We went through every path that loads it:
 - A tx reset clears the wait line and the trim.
 - Switches at the Sw of two commits are at least one frame apart, which is
   128 indices or 256 tx cycles.
-- A set with no slot on before or after is taken as soon as tx holds no
-  pending set, so one that is already waiting at a switch switches four
-  cycles after it. After a restart on an empty committed set this gives two
-  loads four cycles apart, but every sample is zero. After a commit that
-  turns the last slot off, an empty set that arrived before that commit's
-  Sw gives the same two loads. The host causes this by arming an empty set
-  within about 2 us of that commit, because the ARM is refused until cfg has
-  seen the commit, tx holds the set within the 1.48 us bound of ARM_READY, and
-  tx reads Sw 3.4 us after the commit.
-
-The last case is not exact. The removed carriers' last buffer entry is at
-``4Tc + 65``, which reaches FHB outputs up to ``2Sw + 10``, and a trim of up
-to 31 carries them to DAC sample ``2Sw + 41``. The model keeps the trim of
-the stop until ``2Sw`` of the empty set's own commit, while the RTL plays the
-empty set's trim from ``2Sw`` of the stop. The tx unit case
-``trim_empty_after_stop`` runs it with trims of 20 and 27 at the stop and 11
-and 2 in the empty set. The loads come 4 cycles apart, and 27 DAC samples of
-antenna A (934 to 964) differ from the model, equal to the empty set's trim
-applied from sample 934. The case fails and is listed in
-``runs/ramp_trim_checks.rst``.
+- A set with no slot on before or after is taken once tx holds no pending
+  set and 64 cycles have passed since the last switch. After a commit that
+  turns the last slot off, an empty set can already wait at that commit's
+  Sw, because the host may arm it within about 2 us of the commit (the ARM is
+  refused until cfg has seen the commit, tx holds the set within the 1.48 us
+  bound of ARM_READY, and tx reads Sw 3.4 us after the commit). The removed
+  carriers' last buffer entry is at ``4Tc + 65``, which reaches FHB outputs up
+  to ``2Sw + 10``, and a trim of up to 31 carries them to DAC sample
+  ``2Sw + 41``. Taken 64 cycles after the switch, the empty set's trim
+  therefore moves only zeros, as the model assumes. The tx unit case
+  ``trim_empty_after_stop`` runs it with trims of 20 and 27 at the stop and
+  11 and 2 in the empty set.
 
 Model of the ramp and trim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

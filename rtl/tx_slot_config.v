@@ -128,9 +128,20 @@ module tx_slot_config (
     // The epoch of the first fresh entry after a set is taken becomes the
     // reference, and the first later fresh entry with the other epoch is Sw.
     // A set with no slot on before or after has nothing to show it and is
-    // taken at once.
-    wire looking   = decide && !anchor && pending_valid;
-    wire empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable);
+    // taken at once, but not within 64 cycles of the last switch. The trim
+    // line takes a load 41 cycles late, so an empty set taken just after a
+    // stop would move the stop's tail under the new trim.
+    reg  [6:0] since_switch;
+    wire       looking   = decide && !anchor && pending_valid;
+    wire       empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable) && since_switch[6];
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            since_switch <= 7'd64;
+        else if (switch_now)
+            since_switch <= 7'd0;
+        else if (!since_switch[6])
+            since_switch <= since_switch + 1'b1;
 
     reg  judge;
     reg  miss_if_kept, miss_if_switched;
