@@ -13,7 +13,10 @@ module tx_control (
 
     // SCHEDULE
     input  wire        missing,             // an enabled slot missed its entry
-    output reg         anchor,              // frame time restarts after this cycle
+    output reg         read_anchor,         // copy of anchor at the buffer read registers
+    output reg         switch_anchor,       // copy of anchor at the slot configuration switch
+    output reg         field_anchor,        // copy of anchor at the output configuration
+    output reg         output_anchor,       // copy of anchor at the output gate
     output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
     output reg         ramp_clear,          // copy of anchor, high in reset
     output reg         phase,               // 0 in the cycle an index is read
@@ -106,6 +109,11 @@ module tx_control (
     reg [2:0] settled;
     reg       marker_seen_low;
     reg       marker_rose;
+    reg       anchor;           // frame time restarts after this cycle
+
+    // Framing is checked a cycle after the marker, because its own
+    // synchronizer may resolve one cycle after the marker's
+    wire anchor_next = marker_rose && framing_synced;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -113,7 +121,6 @@ module tx_control (
             marker_seen_low    <= 1'b0;
             marker_acknowledge <= 1'b0;
             marker_rose        <= 1'b0;
-            anchor             <= 1'b0;
         end else begin
             settled            <= {settled[1:0], 1'b1};
             marker_acknowledge <= marker_synced;
@@ -121,14 +128,31 @@ module tx_control (
                 marker_seen_low <= 1'b1;
 
             marker_rose <= marker_synced && !marker_acknowledge && marker_seen_low && resync_idle;
-
-            // Framing is checked a cycle later, because its own synchronizer
-            // may resolve one cycle after the marker's
-            anchor <= marker_rose && framing_synced;
         end
 
-    // Each slot NCO clears on a copy of the anchor of its own, because the
-    // clears of all eight accumulators made one net across the output path
+    // ANCHOR COPIES
+    // The read registers, the slot configuration, the output gate and each
+    // slot NCO sit apart on the die, so each takes a copy of the anchor of
+    // its own, loaded from anchor_next like the anchor itself. Every copy
+    // then equals the anchor in every cycle, and the only nets that cross
+    // the die are the two flops behind anchor_next. The copies carry keep,
+    // because yosys would merge equal flops into one.
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            anchor        <= 1'b0;
+            read_anchor   <= 1'b0;
+            switch_anchor <= 1'b0;
+            field_anchor  <= 1'b0;
+            output_anchor <= 1'b0;
+        end else begin
+            anchor        <= anchor_next;
+            read_anchor   <= anchor_next;
+            switch_anchor <= anchor_next;
+            field_anchor  <= anchor_next;
+            output_anchor <= anchor_next;
+        end
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : anchor_copy
@@ -139,7 +163,7 @@ module tx_control (
                 if (reset)
                     copy <= 1'b0;
                 else
-                    copy <= marker_rose && framing_synced;
+                    copy <= anchor_next;
 
             assign slot_anchor[g] = copy;
         end
@@ -151,7 +175,7 @@ module tx_control (
         if (reset)
             ramp_clear <= 1'b1;
         else
-            ramp_clear <= marker_rose && framing_synced;
+            ramp_clear <= anchor_next;
 
     // READ SCHEDULE
     // Index frame_time - PLAYOUT_DELAY is read on phase 0 of every pair of

@@ -65,7 +65,7 @@ module tx_path (
     localparam OUTPUT_DELAY = 48;
 
     // SCHEDULE, MARKER AND MUTE
-    wire anchor;
+    wire read_anchor, switch_anchor, field_anchor, output_anchor;
     wire [7:0] slot_anchor;
     wire ramp_clear;
     wire phase;
@@ -82,7 +82,10 @@ module tx_path (
         .resync_request       (resync_request),
         .resync_acknowledge   (resync_acknowledge),
         .missing              (missing),
-        .anchor               (anchor),
+        .read_anchor          (read_anchor),
+        .switch_anchor        (switch_anchor),
+        .field_anchor         (field_anchor),
+        .output_anchor        (output_anchor),
         .slot_anchor          (slot_anchor),
         .ramp_clear           (ramp_clear),
         .phase                (phase),
@@ -96,23 +99,24 @@ module tx_path (
     assign mute = !running;
 
     // READ PIPELINE
-    reg [OUTPUT_DELAY:1] read_delay;
-    reg [11:0]           index_read, index_check;
-    reg [287:0]          entries;
-    reg [255:0]          samples_read, samples;
-    reg                  entries_valid, samples_read_valid;
+    reg [3:1]   read_delay;
+    reg [11:0]  index_read, index_check;
+    reg [287:0] entries;
+    reg [255:0] samples_read, samples;
+    reg         entries_valid, samples_read_valid;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset)
-            read_delay <= {OUTPUT_DELAY{1'b0}};
-        else if (anchor)
-            read_delay <= {OUTPUT_DELAY{1'b0}};
+            read_delay <= 3'b000;
+        else if (read_anchor)
+            read_delay <= 3'b000;
         else
-            read_delay <= {read_delay[OUTPUT_DELAY-1:1], buffer_read};
+            read_delay <= {read_delay[2:1], buffer_read};
 
     // Six copies of the phase load the read registers, about a hundred
-    // flops each. A copy takes the next value of the phase, so it equals the
-    // phase in every cycle, reset included.
+    // flops each. Each copy toggles on its own and returns to 0 on the
+    // anchor, as the phase does, so it equals the phase in every cycle,
+    // reset included, and needs no net from the read schedule.
     genvar g;
     wire [5:0] read_phase;
 
@@ -125,7 +129,7 @@ module tx_path (
                 if (tx_reset)
                     copy <= 1'b0;
                 else
-                    copy <= !anchor && !phase;
+                    copy <= !read_anchor && !copy;
 
             assign read_phase[g] = copy;
         end
@@ -187,7 +191,8 @@ module tx_path (
     tx_slot_config slot_config (
         .clk              (tx_clk),
         .reset            (tx_reset),
-        .anchor           (anchor),
+        .anchor           (switch_anchor),
+        .field_anchor     (field_anchor),
         .running          (running),
         .check            (read_delay[3]),
         .tags             (tags),
@@ -436,6 +441,35 @@ module tx_path (
         .out_q  (fhb_b_q)
     );
 
+    // OUTPUT 0
+    // A read reaches the output gate OUTPUT_DELAY - 1 cycles after it was
+    // made, and the first one marks FHB output 0 of an acquisition. The
+    // late part of that delay spreads from the read registers to the gate,
+    // so it has no anchor clear. The gate ignores it instead for the
+    // LATE_DELAY cycles after each anchor, which hold exactly the reads that
+    // the clear of every stage would have removed.
+    localparam [31:0] LATE_DELAY = OUTPUT_DELAY - 4;
+
+    reg [LATE_DELAY:1] late_delay;
+    reg [5:0]          anchor_age;       // cycles left to ignore
+    reg                anchor_quiet;     // anchor_age is zero
+
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset) begin
+            late_delay   <= {LATE_DELAY{1'b0}};
+            anchor_age   <= 6'd0;
+            anchor_quiet <= 1'b1;
+        end else begin
+            late_delay   <= {late_delay[LATE_DELAY-1:1], read_delay[3]};
+            anchor_quiet <= !output_anchor && anchor_age[5:1] == 5'd0;
+            if (output_anchor)
+                anchor_age <= LATE_DELAY[5:0];
+            else if (!anchor_quiet)
+                anchor_age <= anchor_age - 6'd1;
+        end
+
+    wire output_read = late_delay[LATE_DELAY] && anchor_quiet;
+
     // DELAY TRIM
     // The line takes the FHB outputs from output 0 of an acquisition
     // onwards. The samples written before it read as zero at the mute
@@ -449,7 +483,7 @@ module tx_path (
         if (tx_reset)
             line_live <= 1'b0;
         else
-            line_live <= !anchor && (live || read_delay[OUTPUT_DELAY-1]);
+            line_live <= !output_anchor && (live || output_read);
 
     tx_trim_line trim_line (
         .clk            (tx_clk),
@@ -477,11 +511,11 @@ module tx_path (
             live <= 1'b0;
             open <= 1'b0;
         end else begin
-            if (anchor)
+            if (output_anchor)
                 live <= 1'b0;
-            else if (read_delay[OUTPUT_DELAY-1])
+            else if (output_read)
                 live <= 1'b1;
-            open <= running && !anchor && (live || read_delay[OUTPUT_DELAY-1]);
+            open <= running && !output_anchor && (live || output_read);
         end
 
     wire [1:0]  playback_active;

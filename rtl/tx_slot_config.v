@@ -3,6 +3,7 @@ module tx_slot_config (
     input  wire         clk,
     input  wire         reset,
     input  wire         anchor,
+    input  wire         field_anchor,       // copy of anchor for the output configuration
     input  wire         running,
 
     // BUFFER READ
@@ -309,8 +310,8 @@ module tx_slot_config (
             trim        <= 10'd0;
             trim_loaded <= 1'b0;
         end else begin
-            trim_loaded <= anchor || switch_now;
-            if (anchor)
+            trim_loaded <= field_anchor || switch_now;
+            if (field_anchor)
                 trim <= committed_trim;
             else if (switch_now)
                 trim <= pending_trim;
@@ -323,7 +324,7 @@ module tx_slot_config (
             missing <= 1'b0;
         end else begin
             missing <= judge && running && (switch_now ? miss_if_switched : miss_if_kept);
-            if (anchor) begin
+            if (field_anchor) begin
                 enable <= 8'd0;
                 start  <= 8'd0;
             end else if (switch_now) begin
