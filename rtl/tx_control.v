@@ -220,18 +220,27 @@ module tx_control (
             running <= 1'b0;
 
     // COUNTERS
+    // The events are registered before they step the counts, which keeps
+    // the missing flag of the slot configuration off the enables of 64
+    // counter flops. A count then steps one tx cycle later, which is well
+    // inside the uncertainty of its crossing to cfg.
+    reg        mute_seen, missing_seen;
     reg [31:0] mutes, missing_samples;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
+            mute_seen            <= 1'b0;
+            missing_seen         <= 1'b0;
             mutes                <= 32'd0;
             missing_samples      <= 32'd0;
             mutes_gray           <= 32'd0;
             missing_samples_gray <= 32'd0;
         end else begin
-            if (mute_event && ~&mutes)
+            mute_seen    <= mute_event;
+            missing_seen <= running && missing;
+            if (mute_seen && ~&mutes)
                 mutes <= mutes + 32'd1;
-            if (running && missing && ~&missing_samples)
+            if (missing_seen && ~&missing_samples)
                 missing_samples <= missing_samples + 32'd1;
             mutes_gray           <= mutes ^ (mutes >> 1);
             missing_samples_gray <= missing_samples ^ (missing_samples >> 1);
