@@ -22,6 +22,8 @@ module tx_control (
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
+    output reg         port_read,           // copy of buffer_read for the alignment buffers
+    output reg  [11:0] port_index,          // copy of buffer_index for the alignment buffers
     output reg         running,             // anchored and not muted
 
     // STATUS
@@ -206,6 +208,38 @@ module tx_control (
                 reading <= 1'b1;
 
             buffer_read <= phase && running && (reading || &buffer_index);
+        end
+
+    // READ PORT
+    // The alignment buffers of both groups take the read strobe and index
+    // from a copy of the schedule with its own anchor and phase, which the
+    // placer can set between the two buffers. The copy steps as the
+    // schedule above, so it equals it in every cycle. Only running and
+    // reading reach it from here, through one LUT before a flop.
+    (* keep *) reg port_anchor, port_phase;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            port_anchor <= 1'b0;
+        else
+            port_anchor <= anchor_next;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            port_phase <= 1'b0;
+            port_index <= 12'd0;
+            port_read  <= 1'b0;
+        end else if (port_anchor) begin
+            port_phase <= 1'b0;
+            port_index <= FIRST_INDEX[11:0];
+            port_read  <= 1'b0;
+        end else begin
+            port_phase <= !port_phase;
+            if (port_phase)
+                port_index <= port_index + 12'd1;
+            port_read <= port_phase && running && (reading || &port_index);
         end
 
     // MUTE

@@ -70,6 +70,8 @@ module tx_path (
     wire ramp_clear;
     wire phase;
     wire running;
+    wire schedule_read;
+    wire [11:0] schedule_index;
     wire missing;
 
     tx_control control (
@@ -89,8 +91,10 @@ module tx_path (
         .slot_anchor          (slot_anchor),
         .ramp_clear           (ramp_clear),
         .phase                (phase),
-        .buffer_read          (buffer_read),
-        .buffer_index         (buffer_index),
+        .buffer_read          (schedule_read),
+        .buffer_index         (schedule_index),
+        .port_read            (buffer_read),
+        .port_index           (buffer_index),
         .running              (running),
         .mutes_gray           (mutes_gray),
         .missing_samples_gray (missing_samples_gray)
@@ -111,17 +115,18 @@ module tx_path (
         else if (read_anchor)
             read_delay <= 3'b000;
         else
-            read_delay <= {read_delay[2:1], buffer_read};
+            read_delay <= {read_delay[2:1], schedule_read};
 
-    // Six copies of the phase load the read registers, about a hundred
-    // flops each. Each copy toggles on its own and returns to 0 on the
+    // Nine copies of the phase load the read registers, each for one slot
+    // pair of one stage or for the index and valid bits, so that no copy
+    // reaches the entries of both groups. Each copy toggles on its own and returns to 0 on the
     // anchor, as the phase does, so it equals the phase in every cycle,
     // reset included, and needs no net from the read schedule.
     genvar g;
-    wire [5:0] read_phase;
+    wire [8:0] read_phase;
 
     generate
-        for (g = 0; g < 6; g = g + 1) begin : read_copy
+        for (g = 0; g < 9; g = g + 1) begin : read_copy
             (* keep *) reg copy;
 
             (* keep *)
@@ -142,20 +147,19 @@ module tx_path (
     wire [287:0] buffer_entries = {group1_entries, group0_entries};
 
     always @(posedge tx_clk)
-        if (!read_phase[2]) begin
-            index_read         <= buffer_index;
+        if (!read_phase[8]) begin
+            index_read         <= schedule_index;
             index_check        <= index_read;
             entries_valid      <= read_delay[2];
             samples_read_valid <= entries_valid;
         end
 
-    // Slots 0 to 2, 3 to 5 and 6 to 7 of each stage share a copy
     integer e;
     always @(posedge tx_clk)
         for (e = 0; e < 8; e = e + 1) begin
-            if (!read_phase[e / 3])
+            if (!read_phase[e / 2])
                 entries[36*e +: 36] <= buffer_entries[36*e +: 36];
-            if (!read_phase[3 + e / 3])
+            if (!read_phase[4 + e / 2])
                 samples_read[32*e +: 32] <= entries[36*e +: 32];
         end
 
