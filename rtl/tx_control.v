@@ -136,8 +136,8 @@ module tx_control (
     // The read registers, the slot configuration, the output gate and each
     // slot NCO sit apart on the die, so each takes a copy of the anchor of
     // its own, loaded from anchor_next like the anchor itself. Every copy
-    // then equals the anchor in every cycle, and the only nets that cross
-    // the die are the two flops behind anchor_next. The copies carry keep,
+    // then equals the anchor in every cycle, and the net that crosses the
+    // die is anchor_next, with no logic behind it. The copies carry keep,
     // because yosys would merge equal flops into one.
     (* keep *)
     always @(posedge clk or posedge reset)
