@@ -13,12 +13,17 @@ module tx_control (
 
     // SCHEDULE
     input  wire        missing,             // an enabled slot missed its entry
-    output reg         anchor,              // frame time restarts after this cycle
+    output reg         read_anchor,         // copy of anchor at the buffer read registers
+    output reg         switch_anchor,       // copy of anchor at the slot configuration switch
+    output reg         field_anchor,        // copy of anchor at the output configuration
+    output reg         output_anchor,       // copy of anchor at the output gate
     output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
     output reg         ramp_clear,          // copy of anchor, high in reset
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
+    output reg         port_read,           // copy of buffer_read for the alignment buffers
+    output reg  [11:0] port_index,          // copy of buffer_index for the alignment buffers
     output reg         running,             // anchored and not muted
 
     // STATUS
@@ -106,6 +111,11 @@ module tx_control (
     reg [2:0] settled;
     reg       marker_seen_low;
     reg       marker_rose;
+    reg       anchor;           // frame time restarts after this cycle
+
+    // Framing is checked a cycle after the marker, because its own
+    // synchronizer may resolve one cycle after the marker's
+    wire anchor_next = marker_rose && framing_synced;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -113,7 +123,6 @@ module tx_control (
             marker_seen_low    <= 1'b0;
             marker_acknowledge <= 1'b0;
             marker_rose        <= 1'b0;
-            anchor             <= 1'b0;
         end else begin
             settled            <= {settled[1:0], 1'b1};
             marker_acknowledge <= marker_synced;
@@ -121,14 +130,31 @@ module tx_control (
                 marker_seen_low <= 1'b1;
 
             marker_rose <= marker_synced && !marker_acknowledge && marker_seen_low && resync_idle;
-
-            // Framing is checked a cycle later, because its own synchronizer
-            // may resolve one cycle after the marker's
-            anchor <= marker_rose && framing_synced;
         end
 
-    // Each slot NCO clears on a copy of the anchor of its own, because the
-    // clears of all eight accumulators made one net across the output path
+    // ANCHOR COPIES
+    // The read registers, the slot configuration, the output gate and each
+    // slot NCO sit apart on the die, so each takes a copy of the anchor of
+    // its own, loaded from anchor_next like the anchor itself. Every copy
+    // then equals the anchor in every cycle, and the net that crosses the
+    // die is anchor_next, with no logic behind it. The copies carry keep,
+    // because yosys would merge equal flops into one.
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            anchor        <= 1'b0;
+            read_anchor   <= 1'b0;
+            switch_anchor <= 1'b0;
+            field_anchor  <= 1'b0;
+            output_anchor <= 1'b0;
+        end else begin
+            anchor        <= anchor_next;
+            read_anchor   <= anchor_next;
+            switch_anchor <= anchor_next;
+            field_anchor  <= anchor_next;
+            output_anchor <= anchor_next;
+        end
+
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : anchor_copy
@@ -139,7 +165,7 @@ module tx_control (
                 if (reset)
                     copy <= 1'b0;
                 else
-                    copy <= marker_rose && framing_synced;
+                    copy <= anchor_next;
 
             assign slot_anchor[g] = copy;
         end
@@ -151,7 +177,7 @@ module tx_control (
         if (reset)
             ramp_clear <= 1'b1;
         else
-            ramp_clear <= marker_rose && framing_synced;
+            ramp_clear <= anchor_next;
 
     // READ SCHEDULE
     // Index frame_time - PLAYOUT_DELAY is read on phase 0 of every pair of
@@ -184,6 +210,38 @@ module tx_control (
             buffer_read <= phase && running && (reading || &buffer_index);
         end
 
+    // READ PORT
+    // The alignment buffers of both groups take the read strobe and index
+    // from a copy of the schedule with its own anchor and phase, which the
+    // placer can set between the two buffers. The copy steps as the
+    // schedule above, so it equals it in every cycle. Only running and
+    // reading reach it from here, through one LUT before a flop.
+    (* keep *) reg port_anchor, port_phase;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            port_anchor <= 1'b0;
+        else
+            port_anchor <= anchor_next;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            port_phase <= 1'b0;
+            port_index <= 12'd0;
+            port_read  <= 1'b0;
+        end else if (port_anchor) begin
+            port_phase <= 1'b0;
+            port_index <= FIRST_INDEX[11:0];
+            port_read  <= 1'b0;
+        end else begin
+            port_phase <= !port_phase;
+            if (port_phase)
+                port_index <= port_index + 12'd1;
+            port_read <= port_phase && running && (reading || &port_index);
+        end
+
     // MUTE
     wire mute_event = running && (!framing_synced || heartbeat_lost || missing);
 
@@ -196,18 +254,27 @@ module tx_control (
             running <= 1'b0;
 
     // COUNTERS
+    // The events are registered before they step the counts, which keeps
+    // the missing flag of the slot configuration off the enables of 64
+    // counter flops. A count then steps one tx cycle later, which is well
+    // inside the uncertainty of its crossing to cfg.
+    reg        mute_seen, missing_seen;
     reg [31:0] mutes, missing_samples;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
+            mute_seen            <= 1'b0;
+            missing_seen         <= 1'b0;
             mutes                <= 32'd0;
             missing_samples      <= 32'd0;
             mutes_gray           <= 32'd0;
             missing_samples_gray <= 32'd0;
         end else begin
-            if (mute_event && ~&mutes)
+            mute_seen    <= mute_event;
+            missing_seen <= running && missing;
+            if (mute_seen && ~&mutes)
                 mutes <= mutes + 32'd1;
-            if (running && missing && ~&missing_samples)
+            if (missing_seen && ~&missing_samples)
                 missing_samples <= missing_samples + 32'd1;
             mutes_gray           <= mutes ^ (mutes >> 1);
             missing_samples_gray <= missing_samples ^ (missing_samples >> 1);

@@ -65,11 +65,13 @@ module tx_path (
     localparam OUTPUT_DELAY = 48;
 
     // SCHEDULE, MARKER AND MUTE
-    wire anchor;
+    wire read_anchor, switch_anchor, field_anchor, output_anchor;
     wire [7:0] slot_anchor;
     wire ramp_clear;
     wire phase;
     wire running;
+    wire schedule_read;
+    wire [11:0] schedule_index;
     wire missing;
 
     tx_control control (
@@ -82,12 +84,17 @@ module tx_path (
         .resync_request       (resync_request),
         .resync_acknowledge   (resync_acknowledge),
         .missing              (missing),
-        .anchor               (anchor),
+        .read_anchor          (read_anchor),
+        .switch_anchor        (switch_anchor),
+        .field_anchor         (field_anchor),
+        .output_anchor        (output_anchor),
         .slot_anchor          (slot_anchor),
         .ramp_clear           (ramp_clear),
         .phase                (phase),
-        .buffer_read          (buffer_read),
-        .buffer_index         (buffer_index),
+        .buffer_read          (schedule_read),
+        .buffer_index         (schedule_index),
+        .port_read            (buffer_read),
+        .port_index           (buffer_index),
         .running              (running),
         .mutes_gray           (mutes_gray),
         .missing_samples_gray (missing_samples_gray)
@@ -96,28 +103,30 @@ module tx_path (
     assign mute = !running;
 
     // READ PIPELINE
-    reg [OUTPUT_DELAY:1] read_delay;
-    reg [11:0]           index_read, index_check;
-    reg [287:0]          entries;
-    reg [255:0]          samples_read, samples;
-    reg                  entries_valid, samples_read_valid;
+    reg [3:1]   read_delay;
+    reg [11:0]  index_read, index_check;
+    reg [287:0] entries;
+    reg [255:0] samples_read, samples;
+    reg         entries_valid, samples_read_valid;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset)
-            read_delay <= {OUTPUT_DELAY{1'b0}};
-        else if (anchor)
-            read_delay <= {OUTPUT_DELAY{1'b0}};
+            read_delay <= 3'b000;
+        else if (read_anchor)
+            read_delay <= 3'b000;
         else
-            read_delay <= {read_delay[OUTPUT_DELAY-1:1], buffer_read};
+            read_delay <= {read_delay[2:1], schedule_read};
 
-    // Six copies of the phase load the read registers, about a hundred
-    // flops each. A copy takes the next value of the phase, so it equals the
-    // phase in every cycle, reset included.
+    // Nine copies of the phase load the read registers, each for one slot
+    // pair of one stage or for the index and valid bits, so that no copy
+    // reaches the entries of both groups. Each copy toggles on its own and returns to 0 on the
+    // anchor, as the phase does, so it equals the phase in every cycle,
+    // reset included, and needs no net from the read schedule.
     genvar g;
-    wire [5:0] read_phase;
+    wire [8:0] read_phase;
 
     generate
-        for (g = 0; g < 6; g = g + 1) begin : read_copy
+        for (g = 0; g < 9; g = g + 1) begin : read_copy
             (* keep *) reg copy;
 
             (* keep *)
@@ -125,7 +134,7 @@ module tx_path (
                 if (tx_reset)
                     copy <= 1'b0;
                 else
-                    copy <= !anchor && !phase;
+                    copy <= !read_anchor && !copy;
 
             assign read_phase[g] = copy;
         end
@@ -138,20 +147,19 @@ module tx_path (
     wire [287:0] buffer_entries = {group1_entries, group0_entries};
 
     always @(posedge tx_clk)
-        if (!read_phase[2]) begin
-            index_read         <= buffer_index;
+        if (!read_phase[8]) begin
+            index_read         <= schedule_index;
             index_check        <= index_read;
             entries_valid      <= read_delay[2];
             samples_read_valid <= entries_valid;
         end
 
-    // Slots 0 to 2, 3 to 5 and 6 to 7 of each stage share a copy
     integer e;
     always @(posedge tx_clk)
         for (e = 0; e < 8; e = e + 1) begin
-            if (!read_phase[e / 3])
+            if (!read_phase[e / 2])
                 entries[36*e +: 36] <= buffer_entries[36*e +: 36];
-            if (!read_phase[3 + e / 3])
+            if (!read_phase[4 + e / 2])
                 samples_read[32*e +: 32] <= entries[36*e +: 32];
         end
 
@@ -187,7 +195,8 @@ module tx_path (
     tx_slot_config slot_config (
         .clk              (tx_clk),
         .reset            (tx_reset),
-        .anchor           (anchor),
+        .anchor           (switch_anchor),
+        .field_anchor     (field_anchor),
         .running          (running),
         .check            (read_delay[3]),
         .tags             (tags),
@@ -436,6 +445,35 @@ module tx_path (
         .out_q  (fhb_b_q)
     );
 
+    // OUTPUT 0
+    // A read reaches the output gate OUTPUT_DELAY - 1 cycles after it was
+    // made, and the first one marks FHB output 0 of an acquisition. The
+    // late part of that delay spreads from the read registers to the gate,
+    // so it has no anchor clear. The gate ignores it instead for the
+    // LATE_DELAY cycles after each anchor, which hold exactly the reads that
+    // the clear of every stage would have removed.
+    localparam [31:0] LATE_DELAY = OUTPUT_DELAY - 4;
+
+    reg [LATE_DELAY:1] late_delay;
+    reg [5:0]          anchor_age;       // cycles left to ignore
+    reg                anchor_quiet;     // anchor_age is zero
+
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset) begin
+            late_delay   <= {LATE_DELAY{1'b0}};
+            anchor_age   <= 6'd0;
+            anchor_quiet <= 1'b1;
+        end else begin
+            late_delay   <= {late_delay[LATE_DELAY-1:1], read_delay[3]};
+            anchor_quiet <= !output_anchor && anchor_age[5:1] == 5'd0;
+            if (output_anchor)
+                anchor_age <= LATE_DELAY[5:0];
+            else if (!anchor_quiet)
+                anchor_age <= anchor_age - 6'd1;
+        end
+
+    wire output_read = late_delay[LATE_DELAY] && anchor_quiet;
+
     // DELAY TRIM
     // The line takes the FHB outputs from output 0 of an acquisition
     // onwards. The samples written before it read as zero at the mute
@@ -449,7 +487,7 @@ module tx_path (
         if (tx_reset)
             line_live <= 1'b0;
         else
-            line_live <= !anchor && (live || read_delay[OUTPUT_DELAY-1]);
+            line_live <= !output_anchor && (live || output_read);
 
     tx_trim_line trim_line (
         .clk            (tx_clk),
@@ -477,11 +515,11 @@ module tx_path (
             live <= 1'b0;
             open <= 1'b0;
         end else begin
-            if (anchor)
+            if (output_anchor)
                 live <= 1'b0;
-            else if (read_delay[OUTPUT_DELAY-1])
+            else if (output_read)
                 live <= 1'b1;
-            open <= running && !anchor && (live || read_delay[OUTPUT_DELAY-1]);
+            open <= running && !output_anchor && (live || output_read);
         end
 
     wire [1:0]  playback_active;
