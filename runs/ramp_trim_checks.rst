@@ -102,12 +102,20 @@ carriers' tail still leaves the FHB. The model keeps the stop's trim until
    29 of 30 cases passed
 
 The specification's earlier claim that such a set only moves zeros holds
-only when tx takes it 42 cycles or more after that switch. A change to
-tx_slot_config that holds an empty set until 64 cycles after the last switch
-was tried from ``build/`` and is not committed, because that file is outside
-this change. With it, all 30 tx unit cases pass and the loads come 66 cycles
-apart (``run_tx_tests.py --override``). It was not run at the top level or on
-the netlist, and its size was not measured.
+only when tx takes it 42 cycles or more after that switch. The fix holds an
+empty set in tx_slot_config until 64 cycles after the last switch, and the
+specification's Delay trim section now gives that rule. With it ``make
+unit-tx`` passes 30 of 30 cases and the case reports the loads 66 cycles
+apart:
+
+::
+
+   trims loaded 66 cycles apart, the first at DAC sample 934
+   PASS trim_empty_after_stop
+   30 of 30 cases passed
+
+The top-level and netlist runs of the fix are those of the release 1.2 run
+(``runs/release_1_2.rst``).
 
 Runs
 ----
