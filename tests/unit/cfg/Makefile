@@ -9,9 +9,9 @@ CLOCKING := $(ROOT)/rtl/clock_generator.v $(ROOT)/rtl/reset_sync.v
 MODELS   := $(ROOT)/sim/ecp5_models.v
 CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start
+.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training
 
-all: tb_cfg_top tb_edge_start
+all: tb_cfg_top tb_edge_start tb_cfg_training
 
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl --top-module cfg_top $(RTL)
@@ -29,6 +29,10 @@ $(BUILD)/tb_edge_start.vvp: tb_edge_start.v $(CLOCKING) $(MODELS)
 	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_edge_start -o $@ tb_edge_start.v \
 	    $(CLOCKING) $(MODELS)
 
+$(BUILD)/tb_cfg_training.vvp: tb_cfg_training.v $(RTL)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_training -o $@ tb_cfg_training.v $(RTL)
+
 tb_cfg_top: $(BUILD)/tb_cfg_top.vvp
 	vvp -n $< > $(BUILD)/tb_cfg_top.log; status=$$?; tail -20 $(BUILD)/tb_cfg_top.log; \
 	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_top" $(BUILD)/tb_cfg_top.log
@@ -36,6 +40,10 @@ tb_cfg_top: $(BUILD)/tb_cfg_top.vvp
 tb_edge_start: $(BUILD)/tb_edge_start.vvp
 	vvp -n $< > $(BUILD)/tb_edge_start.log; status=$$?; tail -20 $(BUILD)/tb_edge_start.log; \
 	    [ $$status -eq 0 ] && grep -qx "PASS tb_edge_start" $(BUILD)/tb_edge_start.log
+
+tb_cfg_training: $(BUILD)/tb_cfg_training.vvp
+	vvp -n $< > $(BUILD)/tb_cfg_training.log; status=$$?; tail -20 $(BUILD)/tb_cfg_training.log; \
+	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_training" $(BUILD)/tb_cfg_training.log
 
 mutants:
 	$(PYTHON) cfg_mutants.py $(BUILD)/mutants
