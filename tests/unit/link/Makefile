@@ -5,15 +5,16 @@ PYTHON ?= python3
 CASES := basic host anchor_flag handover_level handover_request misplaced parity dropped \
          r3 rx_soft rx_held eng_reset resync overflow align1 align2 align3 notice_reset
 SERIAL_CASES := serial0 serial1 serial2 serial3
-TRAINING_CASES := train_checker train_faults train_enable train_slip_a train_slip_b \
-                  train_slip_framed_1 train_slip_framed_2 train_mode
+TRAINING_ALL := train_checker train_faults train_enable train_slip_a train_slip_b \
+                train_slip_framed_1 train_slip_framed_2 train_mode
+TRAINING_CASES ?= $(TRAINING_ALL)
 RTL_DIR ?= $(ROOT)/rtl
 VVP     ?= $(BUILD)/tb_link.vvp
 RTL   := $(addprefix $(RTL_DIR)/,link_bit_align.v link_deframer.v link_gray_counter.v \
            link_lane_check.v slot_fifo.v cdc_sync.v block_ram_wide.v)
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 
-.PHONY: all lint mutants ooc io-pack $(CASES) $(SERIAL_CASES) $(TRAINING_CASES) train_bad_logs
+.PHONY: all lint mutants ooc io-pack $(CASES) $(SERIAL_CASES) $(TRAINING_ALL) train_bad_logs
 
 all: $(CASES) $(SERIAL_CASES) $(TRAINING_CASES) train_bad_logs
 
@@ -55,7 +56,7 @@ $(BUILD)/tb_link_training.vvp: tb_link_training.v $(RTL) $(RTL_DIR)/link_receive
 	iverilog -g2012 -Wall -Wno-timescale -I$(RTL_DIR) -s tb_link_training -o $@ tb_link_training.v \
 	    $(RTL_DIR)/link_receiver.v $(RTL) $(MODEL)
 
-$(TRAINING_CASES): $(BUILD)/tb_link_training.vvp
+$(TRAINING_ALL): $(BUILD)/tb_link_training.vvp
 	rm -rf $(BUILD)/$@
 	$(PYTHON) training_cases.py write $@ $(BUILD)/$@
 	cd $(BUILD)/$@ && vvp -n $(abspath $(BUILD)/tb_link_training.vvp) $$(cat plusargs) > vvp.log
