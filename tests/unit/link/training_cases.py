@@ -459,7 +459,7 @@ class Checker:
         for latency in latencies:
             wrong = []
             for lane in range(flags.shape[0]):
-                for cycle in range(self.out_of_board_reset, cycles - latency):
+                for cycle in range(cycles - latency):
                     got = steps[lane, cycle + latency]
                     flag, allowed = flags[lane, cycle], enable[cycle]
                     if allowed == 0:
@@ -506,7 +506,7 @@ class Checker:
         checking = self.run.flag(0)
         best = None
         for latency in CHECKING_LATENCIES:
-            wrong = [cycle for cycle in range(self.out_of_board_reset, self.run.cycles - latency)
+            wrong = [cycle for cycle in range(self.run.cycles - latency)
                      if enable[cycle] >= 0 and checking[cycle + latency] != enable[cycle]]
             if best is None or len(wrong) < len(best[1]):
                 best = (latency, wrong)
