@@ -533,3 +533,127 @@ Not checked
   for that.
 - Python string statements other than docstrings are blanked with the
   docstrings. The flow scripts have none.
+
+Lane training rows
+------------------
+
+With lane training in the link receiver, M31 to M41 were drawn by
+``scripts/mutants.py draw`` from the checkers (``rtl/link_lane_check.v``) and
+from the word alignment with its slip (``rtl/link_bit_align.v``). Each draw was
+committed before its rows first ran. The checks run single lane training cases
+of the link unit (``unit-link CASES= SERIAL_CASES= TRAINING_CASES=<case>``),
+because ``train_enable`` and ``train_mode`` fail on the RTL of 094bb2f, and a
+row whose whole target already fails would be caught whatever its fault. ``train_bad_logs`` runs with every case, so
+``train_faults`` runs beside the chosen case. No row was drawn in the cfg copies:
+``tb_cfg_training`` fails on that RTL too, and ``tb_cfg_top`` ties the counts
+off.
+
+The draws, all with ``--check 'unit-link CASES= SERIAL_CASES=
+TRAINING_CASES=train_checker'`` unless given:
+
+- ``--seed 1 --count 2 rtl/link_lane_check.v`` (M31, M32)
+- ``--seed 1 --count 1 rtl/link_bit_align.v`` with ``TRAINING_CASES=train_slip_a``
+  (M33)
+- ``--seed 2 --count 2 rtl/link_lane_check.v`` (M34, M35)
+- ``--seed 3 --count 2 --match '<=|assign' rtl/link_lane_check.v`` (M36, M37),
+  then seeds 4 to 7 with ``--count 1`` (M38 to M41)
+
+M32 makes a generate loop count down, which Verilator refuses to unroll
+(``Unrolling generate loop took too long``), so it does not build and left the
+table. Every other row drawn in its place and in the place of an equivalent
+row is in the same file. From seed 3 on the draws take only lines with an
+assignment, because three of the five rows drawn from every line widened a
+declaration or a constant to no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Result
+   * - M31
+     - ``history1`` widened to 45 bits
+     - equivalent
+   * - M32
+     - cross-check generate loop counts down
+     - does not build, left the table
+   * - M33
+     - ``DATA_LANES`` of the word alignment is 10, so the frame lane's word
+       bits fall outside the register
+     - caught by ``train_slip_a``, the undelayed formed word is neither
+       ``W[7:4]`` nor ``W[6:3]``
+   * - M34
+     - ``cross_errors`` port widened by a bit
+     - equivalent
+   * - M35
+     - ``DATA_LANES`` of the checkers is 9
+     - equivalent
+   * - M36, M38
+     - the sequence and zero-run flags reset to 1
+     - equivalent
+   * - M37
+     - the Gray copies taken at ``gray[6*count +: 5]``
+     - caught by ``train_checker`` and ``train_faults``
+   * - M39
+     - the zero run taken over 16 bits
+     - equivalent
+   * - M40
+     - ``history3`` reset to 45 zero bits
+     - equivalent
+   * - M41
+     - the count enables reset to 1 in the board reset
+     - missed, then caught once the check covers the words of the board reset
+
+Every equivalent row was proved with Yosys on the checker alone, the original
+renamed ``lane_check_gold`` and the row's copy ``lane_check_gate``. M31, M35
+and M40 keep the same flops, so ``equiv_make``, ``equiv_simple -seq 5``,
+``equiv_induct`` and ``equiv_status -assert`` prove them. M34 is compared with
+a gold whose ``cross_errors`` has the same 41 bits and a zero bit 40. M36, M38
+and M39 change the value of a flag flop, so they are proved on the outputs::
+
+    read_verilog gold.v gate.v; proc; flatten; opt_clean; async2sync; dffunmap
+    miter -equiv -flatten -make_assert lane_check_gold lane_check_gate miter
+    hierarchy -top miter
+    sat -verify -tempinduct -prove-asserts -set-init-zero -maxsteps 12
+
+The same miter fails on M37 and on a checker whose recurrence taps bits 13
+and 15. M39 holds because a 15-bit zero run that follows a 1 breaks the
+recurrence on its newest bit, so such a word is in error under either rule.
+These proofs were run by hand, and no make target runs them.
+
+M41 survived its first run at 509ab41. Its count enables start at 1 when the
+board reset ends, so every count steps once in the first cycle after it. The
+check compared only the words taken after the board reset, and a step that
+early belongs to a word taken inside it. From 4d8bdf5 the check compares the
+words of the board reset too, and ``train_checker`` fails with::
+
+    FAIL train_checker: SELF_ERRORS word of cycle 2 (training 1, delay_busy 1,
+    rx reset 1) on lanes 0,1,2,3,4,5,6,7,8: expected step 0, got 1
+
+``make mutants`` at 4d8bdf5 took 10 min 0 s:
+
+::
+
+    M33: rtl/link_bit_align.v:15 minus-to-plus by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_slip_a: caught in 15 s
+    M37: rtl/link_lane_check.v:132 constant-plus-one by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_checker: caught in 15 s
+    M41: rtl/link_lane_check.v:125 zero-to-one by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_checker: caught in 13 s
+    mutants: 26 caught, 0 not caught, 14 listed as equivalent
+
+At 4d8bdf5 ``make unit-link`` and ``make unit-cfg`` fail without any fault,
+so the verdict of the older rows that run them (M04, M20 and M22, M14, M15 and
+M29) says nothing alone. We read their logs. M04 and M22 fail
+``serial1`` to ``serial3`` and M20 ``anchor_flag`` with no acquisition, and
+M14, M15 and M29 fail ``tb_cfg_top`` as recorded above, so each is still
+caught by its own check. Until the failing cases pass, a survivor among those
+rows would not be seen.
+
+Not checked:
+
+- No row sits in the training mode of the deframer or in the cfg copies, for
+  the reasons above. Faults planted there by hand, outside the table (no
+  flush or no framing loss on entry, good words counted in training, the
+  copies without saturation, VOID without the rx reset), were caught by
+  ``train_mode`` and ``tb_cfg_training``, but only with the RTL's own
+  failures beside them.
+- The rows run one training case and ``train_faults``. The other cases were
+  not run on M37 and M41.
