@@ -647,6 +647,12 @@ M14, M15 and M29 fail ``tb_cfg_top`` as recorded above, so each is still
 caught by its own check. Until the failing cases pass, a survivor among those
 rows would not be seen.
 
+The merge of 968ce3a took the resets off the checkers' flags and older raw
+groups, which deletes the anchored lines of M36, M38 and M40, so those three
+rows left the table. At 968ce3a the anchors of the other rows each match one
+line, and the proofs of M31, M34, M35 and M39 were run again on its checker
+with the same result.
+
 Not checked:
 
 - No row sits in the training mode of the deframer or in the cfg copies, for

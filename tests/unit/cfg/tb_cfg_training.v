@@ -377,7 +377,7 @@ module tb_cfg_training;
     always @(posedge cfg_clk) begin
         if ((dut.bus_write || dut.bus_read) && dut.bus_address == target_address)
             strobe_time = $time;
-        if (dut.training_counters.clear)
+        if (|dut.training_counters.clear)
             clear_time = $time;
         reset_level = watched == 0 ? rx_reset : watched == 1 ? eng_reset : watched == 2 ? tx_reset
                                    : dut.training_counters.rx_held;
@@ -650,7 +650,8 @@ module tb_cfg_training;
         fork
             clear_counts(32'hDEAD_BEEF);
             begin
-                wait (dut.training_counters.clear === 1'b1);
+                wait ((|dut.training_counters.clear) === 1'b1);
+                check((&dut.training_counters.clear) === 1'b1, "every copy of the clear in the same cycle");
                 check(dut.training_counters.status[0] === 1'b1, "VOID set before the clear");
                 for (i = 0; i < LANES; i = i + 1)
                     check(dut.training_counters.counts[16*i +: 16] !== 16'd0, "every copy nonzero before the clear");
