@@ -653,6 +653,18 @@ rows left the table. At 968ce3a the anchors of the other rows each match one
 line, and the proofs of M31, M34, M35 and M39 were run again on its checker
 with the same result.
 
+``make mutants`` at 95694a0, with the merged RTL, took 10 min 20 s::
+
+    M33: rtl/link_bit_align.v:15 minus-to-plus by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_slip_a: caught in 13 s
+    M37: rtl/link_lane_check.v:128 constant-plus-one by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_checker: caught in 20 s
+    M41: rtl/link_lane_check.v:121 zero-to-one by make unit-link CASES= SERIAL_CASES= TRAINING_CASES=train_checker: caught in 18 s
+    mutants: 26 caught, 0 not caught, 11 listed as equivalent
+
+The logs show each of M04, M20, M22, M14, M15 and M29 failing a check of its
+own beside the training cases (``serial2``, ``host`` and ``anchor_flag``
+without an acquisition, and ``ARM of a valid set accepted``, the ARM_READY
+bound and ``ARM of a ramp case accepted`` in ``tb_cfg_top``).
+
 Not checked:
 
 - No row sits in the training mode of the deframer or in the cfg copies, for
