@@ -23,14 +23,15 @@ module cfg_training (
     );
 
     // VOID
-    // A cycle that sets VOID wins over a clear in the same cycle.
+    // A clear wins over a set in the same cycle, and VOID is set again from
+    // the next cycle in which its condition holds.
     reg dwell_void;
 
     always @(posedge clk or posedge reset[5])
         if (reset[5])
             dwell_void <= 1'b0;
         else
-            dwell_void <= (dwell_void && !clear[2]) || rx_held || (training && !checking);
+            dwell_void <= !clear[2] && (dwell_void || rx_held || (training && !checking));
 
     assign status = {checking, dwell_void};
 

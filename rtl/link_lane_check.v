@@ -45,8 +45,9 @@ module link_lane_check (
     end
 
     // COUNTING ENABLE
-    // delay_busy must have been low in the four cycles before a word, so
+    // delay_busy must be low in a word's own cycle and the four before it, so
     // every history bit of a counted word was taken after the last DELAYF move.
+    // TRAINING and delay_busy are rx flops, taken here in the word's cycle.
     reg [3:0] quiet;
 
     always @(posedge rx_clk or posedge rx_reset)
@@ -55,7 +56,7 @@ module link_lane_check (
             checking <= 1'b0;
         end else begin
             quiet    <= {quiet[2:0], !delay_busy};
-            checking <= training && &quiet;
+            checking <= training && !delay_busy && &quiet;
         end
 
     // SELF-CHECKS

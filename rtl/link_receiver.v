@@ -91,7 +91,7 @@ module link_receiver #(
         .group_bits     (group_bits),
         .lane_bits      (lane_bits),
         .word_late      (word_late),
-        .training       (training_seen),
+        .training       (training),
         .delay_busy     (delay_busy),
         .checking       (checking),
         .self_errors    (self_errors),
