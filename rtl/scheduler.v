@@ -75,7 +75,7 @@ module scheduler (
     localparam [6:0]  REMOVE_FILL = SWITCH_DELAY + 1;   // zeros up to and including Sw
 
     integer role_slot, entry_slot, slot, credit_slot, cf_slot, field_slot, hb_column,
-            count_column, column, index_column, field_column;
+            count_column, line_column, column, index_column, field_column;
 
     // ROLES FROM THE CONFIGURATION
     function [2:0] own_role;
@@ -498,16 +498,22 @@ module scheduler (
     // 20 MHz task reads two consecutive places in one cycle.
     reg [71:0] queue_even [0:15];
     reg [71:0] queue_odd  [0:15];
-    reg [7:0]  queue_marker [0:3];
     reg [2:0]  queue_head   [0:3];
     reg [2:0]  queue_tail   [0:3];
-    reg [3:0]  queue_count  [0:3];
-
-    wire [2:0] push_place = queue_tail[cf_result_column];
+    reg [8:1]  queue_filled [0:3];   // bit k: k or more results queued
+    reg [7:0]  marker_line  [0:3];   // marker bit of each queued result, head in bit 0
 
     // A result that leaves the CF engine in the cycle after a restart belongs
     // to the old chains and is not queued.
     wire push = cf_result_valid && !kill;
+
+    // The push and the places that a grant frees are kept per column, so
+    // that the occupancy and the marker line each start one LUT after them
+    // and synthesis does not chain the columns' logic.
+    (* keep *) reg [3:0] pushed;      // a result lands in the column
+    (* keep *) reg [7:0] removed;     // places that the grant frees, two bits a column
+
+    wire [2:0] push_place = queue_tail[cf_result_column];
 
     always @(posedge eng_clk)
         if (push && !push_place[0])
@@ -525,6 +531,8 @@ module scheduler (
     reg [3:0]  epoch_new;
     reg [11:0] fill_index     [0:3];
     reg [6:0]  fill_left      [0:3];   // zero samples still to write
+    reg [3:0]  fill_any;               // fill_left is not zero
+    reg [3:0]  fill_mask      [0:3];   // sample mask of the next fill task
     reg [7:0]  fill_distance  [0:3];
     reg [2:0]  hb1_pointer    [0:3];
     reg [2:0]  hb1_fill       [0:3];
@@ -539,9 +547,13 @@ module scheduler (
     endfunction
 
     // HALF-BAND READY BITS AND TASK FIELDS
-    reg [3:0] want_fill;
-    reg [3:0] want_marker;
-    reg [3:0] want_chain;
+    // The fill and queue tests are flags registered with the counts they
+    // describe, and the head's marker bit is a flop of the marker line, so
+    // each ready bit is one or two LUTs from flops. The keeps stop synthesis
+    // from chaining the fields and the arbiter through the ready logic.
+    (* keep *) reg [3:0] want_fill;
+    (* keep *) reg [3:0] want_marker;
+    (* keep *) reg [3:0] want_chain;
     reg [3:0] head_marker;
     reg [1:0] want_pop  [0:3];
     reg [1:0] want_kind [0:3];
@@ -549,14 +561,13 @@ module scheduler (
 
     always @(*)
         for (hb_column = 0; hb_column < 4; hb_column = hb_column + 1) begin
-            head_marker[hb_column] = queue_marker[hb_column][queue_head[hb_column]];
-            want_fill[hb_column]   = !marker_busy[hb_column] && fill_left[hb_column] != 7'd0;
-            want_marker[hb_column] = !marker_busy[hb_column] && fill_left[hb_column] == 7'd0 &&
-                                     queue_count[hb_column] != 4'd0 && head_marker[hb_column];
-            want_chain[hb_column]  = !marker_busy[hb_column] && fill_left[hb_column] == 7'd0 &&
+            head_marker[hb_column] = marker_line[hb_column][0];
+            want_fill[hb_column]   = !marker_busy[hb_column] && fill_any[hb_column];
+            want_marker[hb_column] = !marker_busy[hb_column] && !fill_any[hb_column] &&
+                                     queue_filled[hb_column][1] && head_marker[hb_column];
+            want_chain[hb_column]  = !marker_busy[hb_column] && !fill_any[hb_column] &&
                                      !head_marker[hb_column] &&
-                                     (hb_role[hb_column] == 2'd3 ? queue_count[hb_column] >= 4'd2
-                                                                 : queue_count[hb_column] != 4'd0);
+                                     queue_filled[hb_column][hb_role[hb_column] == 2'd3 ? 2 : 1];
 
             if (want_fill[hb_column])
                 want_pop[hb_column] = 2'd0;
@@ -571,8 +582,7 @@ module scheduler (
 
             want_kind[hb_column] = want_fill[hb_column] ? KIND_FILL : hb_role[hb_column];
             if (want_fill[hb_column])
-                want_mask[hb_column] = (fill_left[hb_column] >= 7'd4) ? 4'b1111 :
-                                       (4'b0001 << fill_left[hb_column][1:0]) - 4'd1;
+                want_mask[hb_column] = fill_mask[hb_column];
             else if (want_marker[hb_column] || hb_role[hb_column] == 2'd0)
                 want_mask[hb_column] = 4'b0000;
             else
@@ -686,8 +696,7 @@ module scheduler (
         (!kept_distance[11] && kept_distance[10:7] != 4'd0)  ? 8'd127 :
         (kept_distance[11] && kept_distance[10:2] != 9'h1ff) ? 8'hfc  : kept_distance[7:0];
 
-    reg        effect_valid;
-    reg [1:0]  effect_column;
+    reg [3:0]  effect_valid;      // one bit per column
     reg        effect_epoch;
     reg        effect_change;     // the bandwidth changes, so the chain restarts
     reg [1:0]  effect_role;
@@ -696,16 +705,25 @@ module scheduler (
     reg        effect_fill;
     reg [11:0] effect_fill_index;
     reg [6:0]  effect_fill_left;
+    reg        effect_fill_any;
+    reg [3:0]  effect_fill_mask;
     reg [7:0]  effect_fill_distance;
+
+    // Sample mask of the first task of a fill of the given length
+    function [3:0] first_fill_mask;
+        input [6:0] length;
+        first_fill_mask = (length[6:2] != 5'd0) ? 4'b1111 : {1'b0, &length[1:0], length[1], |length[1:0]};
+    endfunction
+
+    wire [6:0] change_fill_left = new_on ? new_offset - old_offset : REMOVE_FILL - old_offset;
 
     always @(posedge eng_clk or posedge eng_reset)
         if (eng_reset)
-            effect_valid <= 1'b0;
+            effect_valid <= 4'd0;
         else
-            effect_valid <= commit_valid && !kill;
+            effect_valid <= {4{commit_valid && !kill}} & (4'b0001 << commit_column);
 
     always @(posedge eng_clk) begin
-        effect_column <= commit_column;
         effect_epoch  <= commit_fields[10];
         effect_change <= change_role != old_role;
         effect_role   <= change_role;
@@ -720,24 +738,47 @@ module scheduler (
                        ((old_on && (!new_on || new_offset > old_offset)) || leading_fill);
         if (old_on && (!new_on || new_offset > old_offset)) begin
             effect_fill_index    <= commit_base + {5'd0, old_offset};
-            effect_fill_left     <= new_on ? new_offset - old_offset : REMOVE_FILL - old_offset;
+            effect_fill_left     <= change_fill_left;
+            effect_fill_any      <= change_fill_left != 7'd0;
+            effect_fill_mask     <= first_fill_mask(change_fill_left);
             effect_fill_distance <= SWITCH[7:0] - {1'b0, old_offset};
         end else begin
             effect_fill_index    <= commit_base;
             effect_fill_left     <= 7'd4;
+            effect_fill_any      <= 1'b1;
+            effect_fill_mask     <= first_fill_mask(7'd4);
             effect_fill_distance <= SWITCH[7:0];
         end
     end
 
-    // Queue occupancy after this cycle's push, with and without a pop
-    reg [3:0] count_kept   [0:3];
-    reg [3:0] count_popped [0:3];
+    // Queue occupancy after this cycle's pop and push. The occupancy is a
+    // thermometer, so a pop shifts it down and a push shifts it up, and no
+    // count arithmetic sits ahead of the ready bits or the marker line.
+    reg [10:0] filled_popped [0:3];   // bit k: k or more results stay after the pop
+    reg [8:1]  filled_next   [0:3];
 
     always @(*)
         for (count_column = 0; count_column < 4; count_column = count_column + 1) begin
-            count_kept[count_column]   = queue_count[count_column] +
-                                         {3'd0, push && cf_result_column == count_column[1:0]};
-            count_popped[count_column] = count_kept[count_column] - {2'd0, pop_amount[count_column]};
+            pushed[count_column]          = push && cf_result_column == count_column[1:0];
+            removed[2*count_column +: 2]  = hb_grant[count_column] ? pop_amount[count_column] : 2'd0;
+            filled_popped[count_column]   = {2'b00, queue_filled[count_column], 1'b1} >>
+                                            removed[2*count_column +: 2];
+            filled_next[count_column]     = pushed[count_column] ? filled_popped[count_column][7:0]
+                                                                 : filled_popped[count_column][8:1];
+        end
+
+    // Marker line after this cycle's pop and push. A pop shifts the line
+    // toward the head, and a push lands at the first place left empty.
+    (* keep *) reg [31:0] marker_write;   // the push lands at this place, eight bits a column
+    reg [7:0] marker_next [0:3];
+
+    always @(*)
+        for (line_column = 0; line_column < 4; line_column = line_column + 1) begin
+            marker_write[8*line_column +: 8] = {8{pushed[line_column]}} & filled_popped[line_column][7:0] &
+                                               ~filled_popped[line_column][8:1];
+            marker_next[line_column] = ((marker_line[line_column] >> removed[2*line_column +: 2]) &
+                                        ~marker_write[8*line_column +: 8]) |
+                                       ({8{cf_result_marker}} & marker_write[8*line_column +: 8]);
         end
 
     // HALF-BAND CONTEXT UPDATE
@@ -763,13 +804,15 @@ module scheduler (
             for (column = 0; column < 4; column = column + 1) begin
                 hb_role[column]        <= 2'd0;
                 fill_left[column]      <= 7'd0;
+                fill_any[column]       <= 1'b0;
+                fill_mask[column]      <= 4'd0;
                 hb1_pointer[column]    <= 3'd0;
                 hb1_fill[column]       <= 3'd0;
                 hb2_pointer[column]    <= 3'd0;
                 hb2_fill[column]       <= 2'd0;
                 queue_head[column]     <= 3'd0;
                 queue_tail[column]     <= 3'd0;
-                queue_count[column]    <= 4'd0;
+                queue_filled[column]   <= 8'd0;
             end
         end else
             for (column = 0; column < 4; column = column + 1)
@@ -792,11 +835,13 @@ module scheduler (
                     hb_role[column]         <= (committed_role[column] == ROLE_PARTNER) ? 2'd0
                                                                                      : committed_role[column][1:0];
                     fill_left[column]       <= 7'd0;
+                    fill_any[column]        <= 1'b0;
+                    fill_mask[column]       <= 4'd0;
                     hb1_fill[column]        <= 3'd0;
                     hb2_fill[column]        <= 2'd0;
                     queue_head[column]      <= 3'd0;
                     queue_tail[column]      <= 3'd0;
-                    queue_count[column]     <= 4'd0;
+                    queue_filled[column]    <= 8'd0;
                 end else begin
                     hb_grant[column]        <= hb_pick[column];
                     hb_candidates[column]   <= hb_wanted[column] && !hb_pick[column] && !hb_grant[column];
@@ -809,11 +854,18 @@ module scheduler (
                         queue_tail[column] <= queue_tail[column] + 3'd1;
                     if (hb_grant[column])
                         queue_head[column] <= queue_head[column] + {1'b0, pop_amount[column]};
-                    queue_count[column] <= hb_grant[column] ? count_popped[column] : count_kept[column];
+                    queue_filled[column] <= filled_next[column];
 
-                    // Fill task
-                    if (grant_fill[column])
+                    // Fill task. The flags of the four fewer zeros are taken
+                    // from the bits of fill_left, with no subtraction ahead.
+                    if (grant_fill[column]) begin
                         fill_left[column] <= (fill_left[column] > 7'd4) ? fill_left[column] - 7'd4 : 7'd0;
+                        fill_any[column]  <= fill_left[column][6:3] != 4'd0 ||
+                                             (fill_left[column][2] && fill_left[column][1:0] != 2'd0);
+                        fill_mask[column] <= (fill_left[column][6:3] != 4'd0) ? 4'b1111 :
+                                             fill_left[column][2] ? first_fill_mask({5'd0, fill_left[column][1:0]})
+                                                                  : 4'b0000;
+                    end
 
                     // Marker
                     if (grant_marker[column])
@@ -835,7 +887,7 @@ module scheduler (
                     end
 
                     // Commit at the buffer: epoch switch, fills and the new chain
-                    if (effect_valid && !kill && effect_column == column[1:0]) begin
+                    if (effect_valid[column] && !kill) begin
                         marker_busy[column]    <= 1'b0;
                         epoch_old[column]      <= epoch_new[column];
                         epoch_new[column]      <= effect_epoch;
@@ -845,8 +897,11 @@ module scheduler (
                             hb2_fill[column] <= 2'd0;
                             hb_phase[column] <= 1'b0;
                         end
-                        if (effect_fill)
-                            fill_left[column] <= effect_fill_left;
+                        if (effect_fill) begin
+                            fill_left[column]  <= effect_fill_left;
+                            fill_any[column]   <= effect_fill_any;
+                            fill_mask[column]  <= effect_fill_mask;
+                        end
                     end
                 end
 
@@ -865,7 +920,7 @@ module scheduler (
                     chain_index[index_column]    <= chain_index[index_column] + 12'd4;
                     chain_distance[index_column] <= step_distance(chain_distance[index_column]);
                 end
-                if (effect_valid && !kill && effect_column == index_column[1:0]) begin
+                if (effect_valid[index_column] && !kill) begin
                     chain_index[index_column]    <= effect_chain_index;
                     chain_distance[index_column] <= effect_chain_distance;
                     if (effect_fill) begin
@@ -889,8 +944,7 @@ module scheduler (
                                                 epoch_old[field_column],
                                                 hb1_pointer[field_column], hb1_fill[field_column],
                                                 hb2_pointer[field_column], hb2_fill[field_column]};
-            if (push && cf_result_column == field_column[1:0])
-                queue_marker[field_column][queue_tail[field_column]] <= cf_result_marker;
+            marker_line[field_column]       <= marker_next[field_column];
         end
 
     // HALF-BAND SELECT AND QUEUE READ

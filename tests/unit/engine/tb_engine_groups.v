@@ -262,6 +262,13 @@ module tb_engine_groups;
     // task at an address written in that cycle, every grant is ready under
     // the state of its own cycle (the ready bits are computed ahead) and no
     // queue holds more than its eight places.
+    //
+    // The scheduler registers a stage early what its ready bits test. The
+    // testbench counts each column's results from the pushes and the pops.
+    // Every cycle, the fill flags must equal the tests of fill_left, the
+    // occupancy thermometer must equal the count, the marker line must hold
+    // the marker bits of the queued results from the head on, as a queue of
+    // eight places kept here by the scheduler's own pointers holds them.
 `define ASSERT(NAME, GROUP) begin $fwrite(log_file, "ASSERT %s %0d %0d\n", NAME, cycle, GROUP); errors = errors + 1; end
 
 `define CHECK_BANK(BANK, READ, NAME, GROUP) \
@@ -277,6 +284,9 @@ module tb_engine_groups;
     reg       G``_hb_last2 = 1'b0; \
     reg [1:0] G``_hb_last2_column = 2'd0; \
     integer   G``_column; \
+    integer   G``_place; \
+    integer   G``_count [0:3]; \
+    reg [7:0] G``_markers [0:3]; \
     wire      G``_hb_found = |G.scheduler.hb_grant; \
     wire [1:0] G``_hb_index = {G.scheduler.hb_grant[3] | G.scheduler.hb_grant[2], \
                                G.scheduler.hb_grant[3] | G.scheduler.hb_grant[1]}; \
@@ -302,9 +312,33 @@ module tb_engine_groups;
               (G.scheduler.pick_marker && G.scheduler.want_marker[G``_hb_index]) || \
               ((|G.scheduler.grant_chain)  && G.scheduler.want_chain[G``_hb_index]))) \
             `ASSERT("hb_grant_not_ready", GROUP) \
-        for (G``_column = 0; G``_column < 4; G``_column = G``_column + 1) \
-            if (G.scheduler.credit[G``_column] > 4'd8 || G.scheduler.queue_count[G``_column] > 4'd8) \
+        for (G``_column = 0; G``_column < 4; G``_column = G``_column + 1) begin \
+            if (G.scheduler.credit[G``_column] > 4'd8 || G``_count[G``_column] > 8) \
                 `ASSERT("queue_overrun", GROUP) \
+            if (!eng_reset && \
+                (G.scheduler.fill_any[G``_column]   != (G.scheduler.fill_left[G``_column] != 7'd0) || \
+                 G.scheduler.fill_mask[G``_column]  != ((G.scheduler.fill_left[G``_column] >= 7'd4) ? 4'b1111 : \
+                     (4'b0001 << G.scheduler.fill_left[G``_column][1:0]) - 4'd1))) \
+                `ASSERT("ready_flag_stale", GROUP) \
+            for (G``_place = 1; G``_place <= 8; G``_place = G``_place + 1) \
+                if (!eng_reset && G.scheduler.queue_filled[G``_column][G``_place] != (G``_count[G``_column] >= G``_place)) \
+                    `ASSERT("queue_filled_stale", GROUP) \
+            for (G``_place = 0; G``_place < 8; G``_place = G``_place + 1) \
+                if (!eng_reset && G``_place < G``_count[G``_column] && \
+                    G.scheduler.marker_line[G``_column][G``_place] !== \
+                    G``_markers[G``_column][(G.scheduler.queue_head[G``_column] + G``_place) % 8]) \
+                    `ASSERT("marker_line_stale", GROUP) \
+        end \
+        for (G``_column = 0; G``_column < 4; G``_column = G``_column + 1) \
+            if (eng_reset || G.scheduler.restart_column[G``_column]) \
+                G``_count[G``_column] <= 0; \
+            else \
+                G``_count[G``_column] <= G``_count[G``_column] + \
+                    (G.scheduler.push && G.scheduler.cf_result_column == G``_column) - \
+                    (G.scheduler.hb_grant[G``_column] ? G.scheduler.pop_amount[G``_column] : 0); \
+        if (G.scheduler.push) \
+            G``_markers[G.scheduler.cf_result_column][G.scheduler.queue_tail[G.scheduler.cf_result_column]] <= \
+                G.scheduler.cf_result_marker; \
     end
 
     `CHECK_GROUP(group0, 0)
