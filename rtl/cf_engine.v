@@ -16,7 +16,8 @@ module cf_engine (
     output reg         result_valid,
     output reg         result_marker,
     output reg  [1:0]  result_column,
-    output reg  [71:0] result_data     // {y0 I, y0 Q, y1 I, y1 Q}, or the marker fields
+    output reg  [71:0] result_data,    // {y0 I, y0 Q, y1 I, y1 Q}, or the marker fields
+    output wire [1:0]  next_column     // result_column of the next cycle, from flops
 );
 
 `include "filter_coefficients.vh"
@@ -271,6 +272,8 @@ module cf_engine (
             result_valid <= 1'b0;
         else
             result_valid <= valid[9] && !kill;
+
+    assign next_column = column_9;
 
     always @(posedge eng_clk) begin
         result_marker <= marker_9;

@@ -34,6 +34,7 @@ module engine_group (
     wire        cf_result_marker;
     wire [1:0]  cf_result_column;
     wire [71:0] cf_result_data;
+    wire [1:0]  cf_next_column;
 
     wire        hb_task_valid;
     wire [1:0]  hb_task_kind;
@@ -75,6 +76,7 @@ module engine_group (
         .cf_result_marker    (cf_result_marker),
         .cf_result_column    (cf_result_column),
         .cf_result_data      (cf_result_data),
+        .cf_next_column      (cf_next_column),
         .hb_task_valid       (hb_task_valid),
         .hb_task_kind        (hb_task_kind),
         .hb_task_column      (hb_task_column),
@@ -105,7 +107,8 @@ module engine_group (
         .result_valid  (cf_result_valid),
         .result_marker (cf_result_marker),
         .result_column (cf_result_column),
-        .result_data   (cf_result_data)
+        .result_data   (cf_result_data),
+        .next_column   (cf_next_column)
     );
 
     hb_engine hb_engine (

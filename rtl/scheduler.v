@@ -29,6 +29,7 @@ module scheduler (
     input  wire         cf_result_marker,
     input  wire [1:0]   cf_result_column,
     input  wire [71:0]  cf_result_data,
+    input  wire [1:0]   cf_next_column,
 
     // HALF-BAND TASKS
     output reg          hb_task_valid,
@@ -513,7 +514,18 @@ module scheduler (
     (* keep *) reg [3:0] pushed;      // a result lands in the column
     (* keep *) reg [7:0] removed;     // places that the grant frees, two bits a column
 
-    wire [2:0] push_place = queue_tail[cf_result_column];
+    // The place of the next result is taken a cycle early from the column
+    // that the CF engine announces, with this cycle's push and restart, so
+    // the LUT RAM write address and enables start from flops. It equals
+    // queue_tail[cf_result_column] whenever a result is pushed.
+    reg  [2:0] push_place;
+    wire [2:0] next_tail = queue_tail[cf_next_column];
+
+    always @(posedge eng_clk)
+        if (restart_column[cf_next_column])
+            push_place <= 3'd0;
+        else
+            push_place <= next_tail + {2'd0, pushed[cf_next_column]};
 
     always @(posedge eng_clk)
         if (push && !push_place[0])

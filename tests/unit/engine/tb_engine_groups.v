@@ -268,7 +268,8 @@ module tb_engine_groups;
     // Every cycle, the fill flags must equal the tests of fill_left, the
     // occupancy thermometer must equal the count, the marker line must hold
     // the marker bits of the queued results from the head on, as a queue of
-    // eight places kept here by the scheduler's own pointers holds them.
+    // eight places kept here by the scheduler's own pointers holds them, and
+    // a pushed result must land at the tail.
 `define ASSERT(NAME, GROUP) begin $fwrite(log_file, "ASSERT %s %0d %0d\n", NAME, cycle, GROUP); errors = errors + 1; end
 
 `define CHECK_BANK(BANK, READ, NAME, GROUP) \
@@ -336,9 +337,12 @@ module tb_engine_groups;
                 G``_count[G``_column] <= G``_count[G``_column] + \
                     (G.scheduler.push && G.scheduler.cf_result_column == G``_column) - \
                     (G.scheduler.hb_grant[G``_column] ? G.scheduler.pop_amount[G``_column] : 0); \
-        if (G.scheduler.push) \
+        if (G.scheduler.push) begin \
+            if (G.scheduler.push_place !== G.scheduler.queue_tail[G.scheduler.cf_result_column]) \
+                `ASSERT("push_place_stale", GROUP) \
             G``_markers[G.scheduler.cf_result_column][G.scheduler.queue_tail[G.scheduler.cf_result_column]] <= \
                 G.scheduler.cf_result_marker; \
+        end \
     end
 
     `CHECK_GROUP(group0, 0)
