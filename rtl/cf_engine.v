@@ -78,7 +78,7 @@ module cf_engine (
     reg [4:0]      fill_1;
     reg [TAPS-1:0] live_2;
 
-    integer tap, bank_number, pair;
+    integer tap, pair;
 
     always @(posedge eng_clk or posedge eng_reset)
         if (eng_reset)
@@ -116,7 +116,6 @@ module cf_engine (
     // leaves the block RAM output register at stage 2, and the fill count
     // zeroes it on the way into the stage 3 adders.
     reg            write_enable;
-    reg [6:0]      write_address [0:TAPS-1];
     reg [31:0]     write_sample;
     wire [31:0]    bank_data [0:TAPS-1];
     wire [31:0]    tap_2 [0:TAPS-1];
@@ -127,19 +126,24 @@ module cf_engine (
         else
             write_enable <= task_valid && !task_marker && !kill;
 
-    always @(posedge eng_clk) begin
+    always @(posedge eng_clk)
         write_sample <= task_payload;
-        for (bank_number = 0; bank_number < TAPS; bank_number = bank_number + 1)
-            write_address[bank_number] <= {task_column, task_pointer + 5'd1 + bank_number[4:0]};
-    end
 
+    // Each bank keeps its own write address. Synthesis merged the equal bits
+    // of the 17 addresses into a few flops that drove the whole EBR row.
     genvar k;
     generate
         for (k = 0; k < TAPS; k = k + 1) begin : bank
+            (* keep *) reg [6:0] write_address;
+
+            (* keep *)
+            always @(posedge eng_clk)
+                write_address <= {task_column, task_pointer + 5'd1 + k[4:0]};
+
             engine_delay_ram #(.WIDTH(32), .ADDRESS_BITS(7)) line (
                 .clk           (eng_clk),
                 .write_enable  (write_enable),
-                .write_address (write_address[k]),
+                .write_address (write_address),
                 .write_data    (write_sample),
                 .read_address  ({task_column, task_pointer}),
                 .read_data     (bank_data[k])
