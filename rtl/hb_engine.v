@@ -93,7 +93,7 @@ module hb_engine (
     reg [1:0]    epochs_1;
     reg [3:0]    mask_1;
     reg [127:0]  wide_data_1;      // 20 MHz samples, rounded to 16 bits
-    integer tap, bank_number, sample_number;
+    integer tap, bank_number, sample_number, index_sample, field_sample;
 
     always @(posedge eng_clk or posedge eng_reset)
         if (eng_reset)
@@ -143,9 +143,6 @@ module hb_engine (
     wire [3:0]   mask_17;
     wire [127:0] wide_data_17;
     reg  [1:0]   column_18;
-    reg  [11:0]  index_18;
-    reg  [7:0]   distance_18;
-    reg  [1:0]   epochs_18;
     reg  [3:0]   mask_18;
 
     engine_fixed_delay #(.WIDTH(156), .DELAY(16)) output_fields (
@@ -163,11 +160,8 @@ module hb_engine (
     );
 
     always @(posedge eng_clk) begin
-        column_18   <= column_17;
-        index_18    <= index_17;
-        distance_18 <= distance_17;
-        epochs_18   <= epochs_17;
-        mask_18     <= mask_17;
+        column_18 <= column_17;
+        mask_18   <= mask_17;
     end
 
     // HB1 DELAY LINE
@@ -405,21 +399,32 @@ module hb_engine (
 
     // BUFFER WRITE
     // Sample k goes to index b+k, bank (b+k+slot) mod 4, address {slot, (b+k)[8:2]}.
+    // The index, tag and epoch of each sample are formed at stage 17 and
+    // registered, so that the banks only select among flops at stage 18.
     // Each bank registers its own kept copy of the sample select at stage
-    // 17, from the fields that index_18 and column_18 copy, so the select
-    // equals the decode of the stage 18 fields from the first clock edge on.
-    // One decode drove the write data of all four banks, 172 loads a bit.
-    reg [11:0] sample_index [0:3];
-    reg [35:0] entry        [0:3];
+    // 17 from the same fields, so the select matches the stage 18 fields
+    // from the first clock edge on. One decode drove the write data of all
+    // four banks, 172 loads a bit.
+    reg [11:0] sample_index_17 [0:3];
+    reg [3:0]  sample_tag_18   [0:3];   // epoch and index bits 11:9
+    reg [6:0]  sample_place_18 [0:3];   // index bits 8:2
+    reg [35:0] entry           [0:3];
 
     always @(*)
-        for (sample_number = 0; sample_number < 4; sample_number = sample_number + 1) begin
-            sample_index[sample_number] = index_18 + sample_number[11:0];
-            entry[sample_number] = {($signed(distance_18) <= $signed(sample_number[7:0])) ?
-                                        epochs_18[1] : epochs_18[0],
-                                    sample_index[sample_number][11:9],
-                                    samples_18[127-32*sample_number -: 32]};
+        for (index_sample = 0; index_sample < 4; index_sample = index_sample + 1)
+            sample_index_17[index_sample] = index_17 + index_sample[11:0];
+
+    always @(posedge eng_clk)
+        for (field_sample = 0; field_sample < 4; field_sample = field_sample + 1) begin
+            sample_tag_18[field_sample]   <= {($signed(distance_17) <= $signed(field_sample[7:0])) ?
+                                                  epochs_17[1] : epochs_17[0],
+                                              sample_index_17[field_sample][11:9]};
+            sample_place_18[field_sample] <= sample_index_17[field_sample][8:2];
         end
+
+    always @(*)
+        for (sample_number = 0; sample_number < 4; sample_number = sample_number + 1)
+            entry[sample_number] = {sample_tag_18[sample_number], samples_18[127-32*sample_number -: 32]};
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : write_bank
@@ -436,7 +441,7 @@ module hb_engine (
                     buffer_write_enable[k] <= valid[LAST] && mask_18[sample_of_bank] && !kill;
 
             always @(posedge eng_clk) begin
-                buffer_write_address[9*k +: 9] <= {column_18, sample_index[sample_of_bank][8:2]};
+                buffer_write_address[9*k +: 9] <= {column_18, sample_place_18[sample_of_bank]};
                 buffer_write_data[36*k +: 36]  <= entry[sample_of_bank];
             end
         end
