@@ -425,8 +425,14 @@ every slot is registered a cycle ahead with the last grant masked, so the
 loop from one pick to the next closes in three to four LUT levels. A grant
 selects the slot's next context, which was formed from its own registers
 ahead of the grant, and the slot's input places move one edge later through a
-registered flag. Address arithmetic is pipelined after the pick. A slot that starts uses its fill count to treat delay-line entries older
-than its first sample as zero, so no cycles are spent clearing RAM.
+registered flag. On the half-band side, what a column's ready bits test
+(zeros still to fill, results queued and whether the head result is a commit
+marker) is held in flags that are registered with the counts they describe,
+so the ready bits and the task fields are at most three LUT levels from
+flops. The flags change no task and no cycle of the schedule. Address
+arithmetic is pipelined after the pick. A slot that starts uses its fill
+count to treat delay-line entries older than its first sample as zero, so no
+cycles are spent clearing RAM.
 
 A slot's tasks are served in the order of its samples, so the writes of one
 slot into the alignment buffer are in index order. Slots are interleaved in any
