@@ -515,17 +515,16 @@ module scheduler (
     (* keep *) reg [7:0] removed;     // places that the grant frees, two bits a column
 
     // The place of the next result is taken a cycle early from the column
-    // that the CF engine announces, with this cycle's push and restart, so
-    // the LUT RAM write address and enables start from flops. It equals
-    // queue_tail[cf_result_column] whenever a result is pushed.
-    reg  [2:0] push_place;
-    wire [2:0] next_tail = queue_tail[cf_next_column];
+    // that the CF engine announces, so that the LUT RAM write address and
+    // enables start from flops. The tail read then is still the tail at the
+    // push, because a slot is never granted in two successive cycles, so
+    // no column gets two results in a row, and the cycle after a restart
+    // pushes nothing (kill). The engine testbench asserts the place at
+    // every push.
+    reg [2:0] push_place;
 
     always @(posedge eng_clk)
-        if (restart_column[cf_next_column])
-            push_place <= 3'd0;
-        else
-            push_place <= next_tail + {2'd0, pushed[cf_next_column]};
+        push_place <= queue_tail[cf_next_column];
 
     always @(posedge eng_clk)
         if (push && !push_place[0])
