@@ -428,8 +428,8 @@ ahead of the grant, and the slot's input places move one edge later through a
 registered flag. On the half-band side, what a column's ready bits test
 (zeros still to fill, results queued and whether the head result is a commit
 marker) is held in flags that are registered with the counts they describe,
-so the ready bits and the task fields are at most three LUT levels from
-flops. The flags change no task and no cycle of the schedule. Address
+so each ready bit is one or two LUT levels from flops and each task field one
+or two more. The flags change no task and no cycle of the schedule. Address
 arithmetic is pipelined after the pick. A slot that starts uses its fill
 count to treat delay-line entries older than its first sample as zero, so no
 cycles are spent clearing RAM.
