@@ -401,14 +401,15 @@ module hb_engine (
     // Sample k goes to index b+k, bank (b+k+slot) mod 4, address {slot, (b+k)[8:2]}.
     // The index, tag and epoch of each sample are formed at stage 17 and
     // registered, so that the banks only select among flops at stage 18.
-    // Each bank registers its own kept copy of the sample select at stage
+    // Each bank registers its own kept copies of the sample select at stage
     // 17 from the same fields, so the select matches the stage 18 fields
     // from the first clock edge on. One decode drove the write data of all
-    // four banks, 172 loads a bit.
+    // four banks, 172 loads a bit, and one copy per bank still drove 131, so
+    // the sample bits and the tag, address and enable take a copy each.
     reg [11:0] sample_index_17 [0:3];
     reg [3:0]  sample_tag_18   [0:3];   // epoch and index bits 11:9
     reg [6:0]  sample_place_18 [0:3];   // index bits 8:2
-    reg [35:0] entry           [0:3];
+    reg [31:0] sample_word     [0:3];
 
     always @(*)
         for (index_sample = 0; index_sample < 4; index_sample = index_sample + 1)
@@ -424,25 +425,28 @@ module hb_engine (
 
     always @(*)
         for (sample_number = 0; sample_number < 4; sample_number = sample_number + 1)
-            entry[sample_number] = {sample_tag_18[sample_number], samples_18[127-32*sample_number -: 32]};
+            sample_word[sample_number] = samples_18[127-32*sample_number -: 32];
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : write_bank
             (* keep *) reg [1:0] sample_of_bank;
+            (* keep *) reg [1:0] field_of_bank;
 
             (* keep *)
-            always @(posedge eng_clk)
+            always @(posedge eng_clk) begin
                 sample_of_bank <= k[1:0] - index_17[1:0] - column_17;
+                field_of_bank  <= k[1:0] - index_17[1:0] - column_17;
+            end
 
             always @(posedge eng_clk or posedge eng_reset)
                 if (eng_reset)
                     buffer_write_enable[k] <= 1'b0;
                 else
-                    buffer_write_enable[k] <= valid[LAST] && mask_18[sample_of_bank] && !kill;
+                    buffer_write_enable[k] <= valid[LAST] && mask_18[field_of_bank] && !kill;
 
             always @(posedge eng_clk) begin
-                buffer_write_address[9*k +: 9] <= {column_18, sample_place_18[sample_of_bank]};
-                buffer_write_data[36*k +: 36]  <= entry[sample_of_bank];
+                buffer_write_address[9*k +: 9] <= {column_18, sample_place_18[field_of_bank]};
+                buffer_write_data[36*k +: 36]  <= {sample_tag_18[field_of_bank], sample_word[sample_of_bank]};
             end
         end
     endgenerate
