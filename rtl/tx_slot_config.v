@@ -136,19 +136,19 @@ module tx_slot_config (
     wire       looking   = decide && !anchor && pending_valid;
     wire       empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable) && since_switch[6];
 
-    always @(posedge clk or posedge reset)
-        if (reset)
-            since_switch <= 7'd64;
-        else if (switch_now)
-            since_switch <= 7'd0;
-        else if (!since_switch[6])
-            since_switch <= since_switch + 1'b1;
-
     reg  judge;
     reg  miss_if_kept, miss_if_switched;
     wire switch_next = !anchor && !switch_now
                        && (looking && (restart ? at_restart : reference_valid && |changed_seen)
                            || empty_set);
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            since_switch <= 7'd64;
+        else if (switch_next)
+            since_switch <= 7'd0;
+        else if (!since_switch[6])
+            since_switch <= since_switch + 1'b1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
