@@ -5,6 +5,8 @@
     up.arm(word, ready=None)                  # ARM, held by rx from word `ready` (default `word`)
     up.write(word, RAMP, length)              # ramp and trim of the next image, armed with the slots
     up.reset(domain, word, latest, release, anchor)   # rx, eng, tx or board reset
+    up.write(word, LINK_CONTROL, 1)           # training: out of framing until cleared
+    up.write(word, LANE_SLIP + lane, k)       # whole-bit slip of a data lane
     run = up.run(stream, framings=None)       # stream: link.LinkStream
 
 Word numbers count the words of the stream as received. `run.acquisitions`
@@ -19,7 +21,7 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from . import arith
-from .link import ALIGN_WORDS, V_BIT, ClockStop, LinkStream, deframe, flag, samples
+from .link import ALIGN_WORDS, TRAINING, V_BIT, ClockStop, LinkStream, deframe, flag, samples, shift_lanes
 
 # REGISTERS
 CONTROL = 0x001
@@ -27,6 +29,8 @@ ARM = 0x002
 FRAME_LENGTH = 0x006
 RAMP = 0x050
 TRIM = 0x051
+LINK_CONTROL = 0x060
+LANE_SLIP = 0x062               # LANE_SLIP0 to 7 at 0x062 to 0x069
 SLOT_BASE = 0x100
 SLOT_STRIDE = 0x10
 SLOT_CONTROL, FREQUENCY, PHASE, GAIN = 0, 1, 2, 3
@@ -70,6 +74,12 @@ UNCOUNTED_MUTES = ("soft reset tx", "board reset")
 RX_SEQUENCE_WORDS = 160         # the rx reset sequence, about 1.3 us
 TX_RESYNC_WORDS = 48            # 9 cfg cycles of tx reset, then the resync to rx
 ENG_RESYNC_WORDS = 64           # 9 cfg cycles of eng reset, then the release toggle to rx
+
+# LINK_CONTROL.TRAINING and LANE_SLIP reach rx through the rx transfers, in
+# received words after the write's word. The model enters training at the
+# latest word, with the mute uncertain from the earliest, and leaves it at the
+# earliest, so that rx never aligns before the model does.
+TRAINING_WORDS = (8, 80)
 
 LIVE, MUTED, EITHER = 0, 1, 2
 
@@ -183,8 +193,9 @@ class Upconverter:
 
     # REGISTER WRITES
     def write(self, word, address, value, ready=None):
-        modelled = (CONTROL, ARM, FRAME_LENGTH, RAMP, TRIM)
-        if address not in modelled and not self._is_slot_register(address):
+        modelled = (CONTROL, ARM, FRAME_LENGTH, RAMP, TRIM, LINK_CONTROL)
+        if address not in modelled and not self._is_slot_register(address) \
+                and not LANE_SLIP <= address < LANE_SLIP + SLOTS:
             raise ValueError(f"register 0x{address:03x} is not modelled")
         self._writes.append((int(word), len(self._writes), address, int(value), ready))
 
@@ -248,13 +259,73 @@ class Upconverter:
         return [write for write in self._writes
                 if not any(low <= write[0] < high for low, high in held)]
 
+    # LANE SLIPS AND TRAINING
+    def _link_writes(self):
+        """Kept writes of LINK_CONTROL and LANE_SLIP, with a clearing write at
+        every board release, as (word, address, value) in order."""
+        writes = [(index, sequence, address, value) for index, sequence, address, value, _
+                  in self._kept_writes() if address == LINK_CONTROL or LANE_SLIP <= address < LANE_SLIP + SLOTS]
+        for release in self._board_releases():
+            writes.append((release, -1, LINK_CONTROL, 0))
+            writes += [(release, -1, LANE_SLIP + lane, 0) for lane in range(SLOTS)]
+        return [(index, address, value) for index, _, address, value in sorted(writes, key=lambda item: item[:2])]
+
+    def _slipped(self, stream):
+        """The stream with each data lane taken as its LANE_SLIP gives, from
+        the latest word at which rx holds the new value."""
+        slips = [0] * SLOTS
+        segments = []
+        for word, address, value in self._link_writes():
+            if address == LINK_CONTROL:
+                continue
+            value &= 7
+            slips[address - LANE_SLIP] = value - 8 if value & 4 else value
+            segments.append((word + TRAINING_WORDS[1], [-k for k in slips] + [0]))
+        if not segments:
+            return stream
+        segments.insert(0, (0, [0] * 9))
+        return LinkStream(shift_lanes(stream.words, segments), list(stream.stops))
+
+    def training_spans(self, length=None):
+        """(earliest entry, entry, exit) in received words of every training
+        span, exit None while training lasts to the end."""
+        spans = []
+        on = None
+        for word, address, value in self._link_writes():
+            if address != LINK_CONTROL:
+                continue
+            training = bool(value & 1)
+            if training and on is None:
+                on = word
+            elif not training and on is not None:
+                spans.append((on + TRAINING_WORDS[0], on + TRAINING_WORDS[1],
+                              max(word + TRAINING_WORDS[0], on + TRAINING_WORDS[1])))
+                on = None
+        if on is not None:
+            spans.append((on + TRAINING_WORDS[0], on + TRAINING_WORDS[1], None))
+        return spans
+
+    def _training_stream(self, stream):
+        stops = list(stream.stops)
+        for earliest, entry, leave in self.training_spans():
+            if entry >= len(stream):
+                continue
+            end = len(stream) if leave is None else leave
+            stops.append(ClockStop(entry, 0, True, held=end - entry, cause=TRAINING, earliest=earliest))
+        return LinkStream(stream.words, stops)
+
+    def _prepared(self, stream):
+        resets = self._place_resets()
+        stream = self._slipped(stream)
+        if resets:
+            stream = self._reset_stream(stream, resets)
+        return self._training_stream(stream), resets
+
     # RUN
     def run(self, stream, framings=None):
         """framings, when given, replace the deframer's acquisitions and must
         have been found on the same stream."""
-        resets = self._place_resets()
-        if resets:
-            stream = self._reset_stream(stream, resets)
+        stream, resets = self._prepared(stream)
         if framings is None:
             framings = deframe(stream, self._frame_length_at)
         events, counters = [], {"arm_refused": 0, "commit_unarmed": 0, "commits": 0,
@@ -295,9 +366,9 @@ class Upconverter:
         return int(stopped or lost)
 
     def stream_with_resets(self, stream):
-        """The stream as run() deframes it, with rx stopping at each reset."""
-        resets = self._place_resets()
-        return self._reset_stream(stream, resets) if resets else stream
+        """The stream as run() deframes it, with rx stopping at each reset and
+        held in training."""
+        return self._prepared(stream)[0]
 
     # RESETS
     def _place_resets(self):
@@ -536,6 +607,9 @@ class Upconverter:
                     raise ValueError(f"the framing from word {anchor} ends in an rx reset at word "
                                      f"{framing.end}, where the stream has no rx reset")
                 earliest.append(loss - sum(s.cycles for s in stops) + MUTE_EARLIEST)
+            elif framing.cause == TRAINING:
+                stop = next(s for s in stream.stops if s.index == framing.end and s.cause == TRAINING)
+                earliest.append(stream.time(stop.earliest) - origin + MUTE_EARLIEST)
             else:
                 earliest.append(loss + MUTE_EARLIEST)
             latest.append(loss + MUTE_LATEST)

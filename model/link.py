@@ -7,7 +7,8 @@ bit first in time.
 
 A LinkStream holds the words the receiver gets, in order, and the clock stops
 between them. `deframe` applies the framing rules of the specification and
-returns one Framing per acquisition. Word alignment is abstracted: the receiver
+returns one Framing per acquisition. rx resets and training hold the
+receiver without a clock stop and are kept as stops of zero cycles. Word alignment is abstracted: the receiver
 counts good-parity words at its current bit offset, moves the offset by one bit
 after every bad word, and hunts for a frame start after 64 good words in a row.
 """
@@ -26,6 +27,9 @@ LEAD_WORDS = 96
 CHUNK = 1 << 20
 
 WORD_MASK = (1 << 36) - 1
+
+TRAINING = "training"
+HOLD_CAUSES = ("rx reset", TRAINING)   # framing ends at a hold of rx, which then skips its words
 
 
 def _prbs7():
@@ -90,6 +94,8 @@ class ClockStop:
     cycles: int         # rx cycles without a clock
     rx_reset: bool      # the stop also resets rx
     held: int = 0       # received words that rx ignores from `index` on, held in reset
+    cause: str = "rx reset"
+    earliest: int | None = None     # earliest word at which rx may stop, when uncertain
 
 
 @dataclass
@@ -258,6 +264,154 @@ def flip_bits(stream, at, bits):
     return LinkStream(words, list(stream.stops))
 
 
+# LANE BITS
+_LANE_SHIFTS = np.array([[4 * lane + 3 - t for t in range(4)] for lane in range(LANES)], np.uint64)
+
+
+def lane_bits(words):
+    """Bits of the nine lanes in time order, shape (9, 4 * words)."""
+    words = np.asarray(words, dtype=np.uint64)
+    bits = (words[None, :, None] >> _LANE_SHIFTS[:, None, :]) & np.uint64(1)
+    return bits.reshape(LANES, -1).astype(np.uint8)
+
+
+def lane_words(bits):
+    """Words from the bits of the nine lanes, the inverse of lane_bits."""
+    bits = np.asarray(bits, dtype=np.uint64).reshape(LANES, -1, 4)
+    words = np.zeros(bits.shape[1], np.uint64)
+    for lane in range(LANES):
+        for t in range(4):
+            words |= bits[lane, :, t] << _LANE_SHIFTS[lane, t]
+    return words
+
+
+def shift_lanes(words, segments):
+    """Delay each lane by whole bits, piecewise.
+
+    segments is a list of (first word, delays), delays holding one integer per
+    lane (positive later in time, negative earlier), each applying from its
+    first word up to the next. A bit from outside the words is 0.
+    """
+    words = np.asarray(words, dtype=np.uint64)
+    if not len(segments) or all(not any(delays) for _, delays in segments):
+        return words.copy()
+    bits = lane_bits(words)
+    total = bits.shape[1]
+    out = bits.copy()
+    bounds = [4 * first for first, _ in segments[1:]] + [total]
+    for (first, delays), last in zip(segments, bounds):
+        low, high = max(4 * first, 0), min(last, total)
+        if high <= low:
+            continue
+        n = np.arange(low, high)
+        for lane in range(LANES):
+            source = n - int(delays[lane])
+            inside = (source >= 0) & (source < total)
+            out[lane, low:high] = np.where(inside, bits[lane, np.clip(source, 0, total - 1)], 0)
+    return lane_words(out)
+
+
+def delay_lanes(words, delays):
+    """Every lane late by its own whole number of bits over all the words."""
+    return shift_lanes(words, [(0, delays)])
+
+
+# TRAINING PATTERN
+# PRBS-15, x^15 + x^14 + 1 in Fibonacci form, seed all ones. The frame lane
+# sends s[n] and data lane L sends s[n - (L + 1)], n counting the bits of a
+# lane from the first bit in time of the first training word.
+PRBS_PERIOD = 32767
+TRAINING_DELAYS = tuple(range(1, 9))     # d_L of data lanes 0 to 7, in bits
+SLIP_RANGE = (-4, 3)
+SLIP_BASE = 4                            # f0 of the cross-check window
+
+
+def _prbs15():
+    bits = np.ones(PRBS_PERIOD + 15, np.uint8)
+    for n in range(15, len(bits)):
+        bits[n] = bits[n - 14] ^ bits[n - 15]
+    return bits[:PRBS_PERIOD]
+
+
+PRBS15 = _prbs15()
+
+
+def training_words(count, first_bit=0, delays=TRAINING_DELAYS):
+    """`count` link words of the training pattern, bit `first_bit` first."""
+    n = first_bit + np.arange(4 * count, dtype=np.int64)
+    bits = np.zeros((LANES, len(n)), np.uint8)
+    bits[8] = PRBS15[n % PRBS_PERIOD]
+    for lane, delay in enumerate(delays):
+        bits[lane] = PRBS15[(n - delay) % PRBS_PERIOD]
+    return lane_words(bits)
+
+
+def slip_lanes(words, slips):
+    """The data lanes as LANE_SLIP takes them: slip k takes a lane's bits k
+    bits later in time. slips holds one value per data lane."""
+    return shift_lanes(words, [(0, [-int(k) for k in slips] + [0])])
+
+
+# LANE CHECKERS
+def lane_checks(words, slips=(0,) * 8, delays=TRAINING_DELAYS):
+    """Error words of the self-checks (9 lanes) and cross-checks (8 data lanes).
+
+    Each word is one rx cycle of raw group bits. A self-check word is in error
+    when a new bit differs from b[-14] XOR b[-15] of its lane or the lane's
+    last 15 bits are all zero. A cross-check word compares the lane's bits at
+    the slipped window W[7-k:4-k] with the frame lane's raw W[7+d:4+d]. Bits
+    before the first word read as 0, so the first four words are not
+    meaningful.
+    """
+    bits = lane_bits(words).astype(np.int8)
+    count = bits.shape[1] // 4
+    history = 64
+    padded = np.concatenate([np.zeros((LANES, history), np.int8), bits], axis=1)
+    n = history + np.arange(4 * count)
+
+    recurrence = padded[:, n] != (padded[:, n - 14] ^ padded[:, n - 15])
+    self_errors = recurrence.reshape(LANES, count, 4).any(axis=2)
+    ones = np.concatenate([np.zeros((LANES, 1), np.int64), np.cumsum(padded, axis=1)], axis=1)
+    newest = history + 4 * np.arange(count) + 3
+    zero = (ones[:, newest + 1] - ones[:, newest - 14]) == 0
+    self_errors |= zero
+
+    # W[i] of word m is bit 4m + 3 - i
+    cross_errors = np.zeros((8, count), bool)
+    j = (history + 4 * np.arange(count))[:, None] + np.arange(-4, 0)[None, :]
+    for lane in range(8):
+        k, d = int(slips[lane]), int(delays[lane])
+        lane_side = padded[lane, np.clip(j + k, 0, padded.shape[1] - 1)]
+        frame_side = padded[8, j - d]
+        cross_errors[lane] = (lane_side != frame_side).any(axis=1)
+    return self_errors.T, cross_errors.T
+
+
+# EYES AT THE DELAYF
+def eye_centres(delay_ps, unit_ps, step_ps=25, taps=128):
+    """(tap, bits) of every eye centre in the tap range, for a lane whose bits
+    reach the DELAYF `delay_ps` after the clock-centred position. At a centre
+    delay_ps + tap * step_ps is a whole number `bits` of unit intervals, and
+    the lane is sampled `bits` bits late."""
+    centres = []
+    bits = int(np.floor(delay_ps / unit_ps))
+    while True:
+        tap = (bits * unit_ps - delay_ps) / step_ps
+        if tap > taps - 0.5:
+            return centres
+        if tap >= -0.5:
+            centres.append((tap, bits))
+        bits += 1
+
+
+def lane_offset(delay_ps, tap, unit_ps, step_ps=25):
+    """Whole bits by which a lane is sampled late at a tap, and the distance
+    in ps of the sample point from the eye centre."""
+    total = delay_ps + tap * step_ps
+    bits = int(np.floor(total / unit_ps + 0.5))
+    return bits, total - bits * unit_ps
+
+
 # DEFRAMER
 @dataclass
 class Framing:
@@ -325,7 +479,7 @@ def deframe(stream, frame_length):
         acquisitions.append(framing)
         if framing.end is None:
             return acquisitions
-        if framing.cause == "rx reset":
+        if framing.cause in HOLD_CAUSES:
             position = framing.end + held.get(framing.end, 0)
             released = framing.end
         else:
@@ -368,6 +522,10 @@ def _next_reset(resets, position):
 
 
 def _track(stream, resets, anchor, offset, length):
+    causes = {}
+    for stop in stream.stops:
+        if stop.rx_reset:
+            causes.setdefault(stop.index, stop.cause)
     reset = _next_reset(resets, anchor + 1)
     limit = len(stream) if reset == float("inf") else int(reset)
     history = np.zeros(ERROR_WINDOW - 1, np.int64)
@@ -410,7 +568,7 @@ def _track(stream, resets, anchor, offset, length):
                             parity_errors, position_errors)
         history = np.concatenate([history, error])[-(ERROR_WINDOW - 1):]
         if finish == limit and limit < len(stream):
-            return _framing(anchor, length, offset, reset, "rx reset", starts, flags,
+            return _framing(anchor, length, offset, reset, causes.get(reset, "rx reset"), starts, flags,
                             parity_errors, position_errors)
 
     return _framing(anchor, length, offset, None, "end of stream", starts, flags,
