@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT))
 from model import duc as model_duc  # noqa: E402
 from model import link as model_link  # noqa: E402
 import check_scenarios  # noqa: E402
+import check_training  # noqa: E402
 
 WORD_PS = 8136
 QUARTER_PS = 1017
@@ -134,7 +135,7 @@ def specified_latency():
 # MODEL INPUT
 def received_stream(words, events, plan):
     """Words at the receiver: the sent words with bit-level faults and stops."""
-    stream = model_link.LinkStream(words.copy())
+    stream = model_link.LinkStream(check_training.pin_words(words, events))
     stops = []
     stop_time = None
     slips = {}
@@ -199,7 +200,9 @@ def word_shift(acquisition, swallows):
 
 def modelled(address):
     return address in (model_duc.CONTROL, model_duc.ARM, model_duc.FRAME_LENGTH, model_duc.RAMP,
-                       model_duc.TRIM) or model_duc.Upconverter._is_slot_register(address)
+                       model_duc.TRIM, model_duc.LINK_CONTROL) \
+        or model_duc.LANE_SLIP <= address < model_duc.LANE_SLIP + model_duc.SLOTS \
+        or model_duc.Upconverter._is_slot_register(address)
 
 
 def playback_spans(writes):
@@ -384,6 +387,7 @@ def check(directory, assume_latency=None):
         else:
             _check(directory, plan, result, assume_latency)
         check_scenarios.check(directory, plan, result)
+        check_training.check(directory, plan, result)
     except CheckError as error:
         result.fail(str(error))
     except Exception as error:  # a model or parser crash is a failure, never a pass
@@ -421,6 +425,7 @@ def _check(directory, plan, result, assume_latency=None):
     if not any(event[0] == "LINKSTART" for event in events):
         return
     sent_time, sent_words = read_sent(directory)
+    sent_time = check_training.pin_times(sent_time, events)
     if len(sent_words) < plan["planned_words"] - 2:
         result.fail(f"only {len(sent_words)} of {plan['planned_words']} planned words were sent")
 
@@ -461,6 +466,7 @@ def _check(directory, plan, result, assume_latency=None):
         else:
             raise CheckError(f"{fault['kind']} at word {fault['word']}: never sent")
     check_scenarios.prepare_faults(plan, events, sent_time)
+    check_training.prepare_faults(plan, events)
 
     grid = TxGrid(events)
     release = max([time for kind, time, _, _ in events if kind == "RELEASE"], default=0)
@@ -485,6 +491,9 @@ def _check(directory, plan, result, assume_latency=None):
     resets = soft_resets(plan)
     run = run_model(stream, writes, latency, resets)
     acquisitions = run.acquisitions
+    if plan.get("expect_no_acquisition"):
+        check_training.no_acquisition(run, capture, result)
+        return
     if not acquisitions:
         raise CheckError("the model found no acquisition in the sent words")
 

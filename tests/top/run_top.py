@@ -150,6 +150,8 @@ def build(simulator, dut, coverage, tx_clock, monitor_window, override=None, bui
         defines.append("RTL_DUT")
     if dut == "rtl" and simulator == "verilator" and has_notice(sources):
         defines.append("NOTICE_HOOK")
+    if dut == "rtl" and has_training(sources):
+        defines.append("TRAINING_PROBE")
     if dut == "rtl" and monitor_window:
         defines.append(f"MONITOR_WINDOW={monitor_window}")
 
@@ -187,6 +189,12 @@ def has_notice(sources):
     """The top level carries rx's commit notice to tx."""
     top = [path for path in sources if path.name == "burnisher_duc_top.v"]
     return bool(top) and re.search(r"\bnotice_request\b", top[0].read_text()) is not None
+
+
+def has_training(sources):
+    """The control unit hands rx its training level and lane slips."""
+    control = [path for path in sources if path.name == "cfg_top.v"]
+    return bool(control) and re.search(r"\brx_training\b", control[0].read_text()) is not None
 
 
 def scenarios(selection, only, cases=CASES):
@@ -236,6 +244,8 @@ def simulate(run, path, directory, limit_s, coverage):
                        f"+words={directory / 'words.txt'}", f"+max_us={simulated_us}"]
     if plan.get("notice_delay_cycles"):
         arguments.append(f"+notice_delay_cycles={plan['notice_delay_cycles']}")
+    if plan.get("jitter_seed"):
+        arguments.append(f"+jitter_seed={plan['jitter_seed']}")
     if coverage:
         arguments.append(f"+verilator+coverage+file+{directory / 'coverage.dat'}")
     failures = []

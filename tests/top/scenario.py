@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from model import link as model_link  # noqa: E402
 from model import duc as model_duc  # noqa: E402
 import link_format  # noqa: E402
+from training import TrainingSteps  # noqa: E402
 
 WORD_PS = 8136
 CFG_PS = 40002
@@ -40,7 +41,7 @@ class ScheduleError(Exception):
     pass
 
 
-class Builder:
+class Builder(TrainingSteps):
     """Turns a scenario's steps into testbench commands and link words.
 
     Time is tracked in picoseconds as the testbench will run it, so word
@@ -78,6 +79,7 @@ class Builder:
         self.checks = {"reads": [], "commits": [], "faults": [], "counters": [],
                        "reset_accesses": [], "expect_mute": [], "no_mute": []}
         self.planned_events = []    # the testbench's event lines as planned, for a model-only run
+        self.training_init()
 
     # TIMELINE
     def command(self, *words):
@@ -642,6 +644,7 @@ class Builder:
                                    lead=self.lead)
         words = stream.words[:count].copy()
         self.cross_check(words)
+        words = self.pattern_words(words)
 
         for generated, kind, argument in sorted(self.edits, key=lambda edit: -edit[0]):
             if kind == "flip":
@@ -693,7 +696,9 @@ class Builder:
                 "segments": self.segments, "commit_frames": self.commit_frames,
                 "planned_end_ps": self.time, "planned_words": self.word_now(),
                 "mute_bound": self.spec.get("mute_bound", 64),
-                "notice_delay_cycles": self.spec.get("notice_delay_cycles", 0)}
+                "notice_delay_cycles": self.spec.get("notice_delay_cycles", 0),
+                "training": self.training_plan(), "jitter_seed": self.spec.get("seed", 1),
+                "expect_no_acquisition": self.spec.get("expect_no_acquisition", False)}
         (directory / "plan.json").write_text(json.dumps(plan, indent=1))
         return plan
 

@@ -19,8 +19,8 @@ module tb_top;
     reg        cfg_clk       = 1'b0;
     reg        board_reset_n = 1'b0;
     reg        link_clk_p    = 1'b0;
-    reg  [7:0] link_data_p   = 8'd0;
-    reg        link_frame_p  = 1'b0;
+    wire [7:0] link_data_p;
+    wire       link_frame_p;
     reg        spi_sclk      = 1'b0;
     reg        spi_cs_n      = 1'b1;
     reg        spi_mosi      = 1'b0;
@@ -123,6 +123,69 @@ module tb_top;
     integer    clock_swallow = 0;           // forwarded-clock edges still to drop
     reg  [8:0] lane_delayed = 9'd0;         // lanes sent one bit late
     reg  [8:0] lane_previous = 9'd0;
+    reg  [8:0] lane_drive = 9'd0;           // transmitter side of the lane lines
+
+    // LANE LINES
+    // Each lane reaches its pin through a board delay of its own, and each of
+    // its transitions is moved by a uniform random amount within +-jitter.
+    // The IDDRX2F model samples ideally, so a lane's eye is one unit interval
+    // less twice the jitter wide: 2034 - 2 * 617 = 800 ps, 32 taps of 25 ps.
+    // The forwarded clock has no board delay and its edge sits half a unit
+    // interval after the data change, so a lane whose board delay plus its
+    // DELAYF taps make a whole number of unit intervals is sampled in the
+    // centre of its eye. Its eye centres are therefore the taps
+    // t = (k * 2034 - delay) / 25, where k is the number of bits by which the
+    // lane is sampled late. With no delay and no jitter a lane drives its pin
+    // at once, as before.
+    localparam integer UNIT_PS = 2 * QUARTER_PS;
+    localparam integer TAP_PS  = 25;
+    integer    lane_board_ps  [0:8];
+    integer    lane_jitter_ps [0:8];
+    integer    lane_stuck     [0:8];         // 0 or 1 holds the pin, -1 lets it follow
+    integer    jitter_seed = 1;
+    wire [8:0] lane_pins;
+
+    assign link_data_p  = lane_pins[7:0];
+    assign link_frame_p = lane_pins[8];
+
+    initial begin : lane_defaults
+        integer lane;
+        for (lane = 0; lane < 9; lane = lane + 1) begin
+            lane_board_ps[lane]  = 0;
+            lane_jitter_ps[lane] = 0;
+            lane_stuck[lane]     = -1;
+        end
+        if ($value$plusargs("jitter_seed=%d", jitter_seed)) begin end
+    end
+
+    genvar lane_index;
+    generate
+        for (lane_index = 0; lane_index < 9; lane_index = lane_index + 1) begin : lane_line
+            tb_lane_line #(
+                .SEED (lane_index + 1)
+            ) line (
+                .seed_offset (jitter_seed),
+                .board_ps    (lane_board_ps[lane_index]),
+                .jitter_ps   (lane_jitter_ps[lane_index]),
+                .stuck       (lane_stuck[lane_index]),
+                .in          (lane_drive[lane_index]),
+                .out         (lane_pins[lane_index])
+            );
+        end
+    endgenerate
+
+    // Eye centres of a lane in hundredths of a tap, one line each
+    task automatic log_eyes(input integer lane);
+        integer bits;
+        integer centre;
+        begin
+            for (bits = 0; bits * UNIT_PS <= lane_board_ps[lane] + 128 * TAP_PS; bits = bits + 1) begin
+                centre = (100 * (bits * UNIT_PS - lane_board_ps[lane]) + TAP_PS / 2) / TAP_PS;
+                if (centre >= -50 && centre <= 12750)
+                    $fwrite(event_fd, "EYE %0t %0d %0d %0d %0d\n", $time, word_index, lane, centre, bits);
+            end
+        end
+    endtask
 
     task automatic align_to_grid;
         integer target;
@@ -144,8 +207,7 @@ module tb_top;
                 if (lane_delayed[lane])
                     out[lane] = lane_previous[lane];
             lane_previous = bits;
-            link_data_p  = out[7:0];
-            link_frame_p = out[8];
+            lane_drive    = out;
 
             adjust = 0;
             if (wander_step_bits > 0) begin
@@ -208,8 +270,7 @@ module tb_top;
                 stop_request = 1'b0;
                 link_running = 1'b0;
                 link_clk_p   = 1'b0;
-                link_data_p  = 8'd0;
-                link_frame_p = 1'b0;
+                lane_drive   = 9'd0;
                 $fwrite(event_fd, "LINKSTOP %0t %0d\n", $time, word_index);
                 wait (link_running);
                 align_to_grid();
@@ -235,8 +296,7 @@ module tb_top;
             if (count != 2) begin
                 log_error("link stimulus exhausted");
                 link_clk_p   = 1'b0;
-                link_data_p  = 8'd0;
-                link_frame_p = 1'b0;
+                lane_drive   = 9'd0;
                 forever #(WORD_PS);
             end
             send_word(data, nibble);
@@ -446,6 +506,295 @@ module tb_top;
     task automatic delay_notice;
         log_error("notice delay requested, but this build has no commit notice hook");
     endtask
+`endif
+
+    // LANE TRAINING HOST
+    // The host procedure of the interface specification, over SPI. Pass 1
+    // steps every lane together over the taps on the self-checks, pass 2
+    // tries every slip on the cross-checks, and a dwell that ends with VOID
+    // set is repeated.
+    localparam [14:0] LANE_DELAY_ADDRESS   = 15'h010;
+    localparam [14:0] SOFT_RESET_ADDRESS   = 15'h007;
+    localparam [14:0] TRAINING_CLEAR_ADDRESS = 15'h061;
+    localparam [14:0] LANE_SLIP_ADDRESS    = 15'h062;
+    localparam [14:0] TRAINING_STATUS_ADDRESS = 15'h070;
+    localparam [14:0] CROSS_ERRORS_ADDRESS = 15'h07A;
+
+    reg [31:0] host_words [0:17];
+    reg [31:0] host_reads [0:17];
+    integer    self_counts [0:127][0:8];
+    integer    cross_counts [0:7][0:7];
+    integer    chosen_tap [0:8];
+    integer    chosen_slip [0:7];
+    integer    void_repeats = 0;
+
+    task automatic spi_write_words(input [14:0] address, input integer count);
+        reg [31:0] ignored;
+        integer    k;
+        begin
+            spi_cs_n = 1'b0;
+            spi_shift(16, {17'd0, address}, 1'b0, ignored);
+            for (k = 0; k < count; k = k + 1) begin
+                spi_shift(31, host_words[k] >> 1, 1'b0, ignored);
+                spi_mosi = host_words[k][0];
+                #(sclk_low);
+                spi_sclk = 1'b1;
+                $fwrite(event_fd, "SPIW %0t %0d %03h %08h\n", $time, word_index, address + k[14:0], host_words[k]);
+                #(sclk_high);
+                spi_sclk = 1'b0;
+            end
+            spi_end();
+        end
+    endtask
+
+    task automatic spi_read_words(input [14:0] address, input integer count, input [8*40-1:0] tag);
+        reg [31:0] ignored;
+        integer    k;
+        begin
+            spi_cs_n = 1'b0;
+            spi_shift(16, {16'd0, 1'b1, address}, 1'b0, ignored);
+            for (k = 0; k < count; k = k + 1) begin
+                miso_unknown = 1'b0;
+                spi_shift(32, 32'd0, 1'b1, host_reads[k]);
+                $fwrite(event_fd, "SPIR %0t %0d %03h %08h %0s_%0d %0d %b\n", $time, word_index,
+                        address + k[14:0], host_reads[k], tag, k, miso_unknown, miso_raw);
+            end
+            spi_end();
+        end
+    endtask
+
+    task automatic spi_write_one(input [14:0] address, input [31:0] data);
+        begin
+            host_words[0] = data;
+            spi_write_words(address, 1);
+        end
+    endtask
+
+    // Clear, dwell and read. A SOFT_RESET.RX is written `reset_after` ps into
+    // the dwell when asked, and the dwell then runs on to its full length.
+    task automatic dwell(input integer dwell_ps, input integer reset_after);
+        time started;
+        begin
+            spi_write_one(TRAINING_CLEAR_ADDRESS, 32'd1);
+            started = $time;
+            if (reset_after >= 0) begin
+                #(reset_after);
+                spi_write_one(SOFT_RESET_ADDRESS, 32'd1);
+                $fwrite(event_fd, "TRAIN %0t %0d reset_in_dwell\n", $time, word_index);
+            end
+            if ($time < started + dwell_ps)
+                #(started + dwell_ps - $time);
+        end
+    endtask
+
+    task automatic training_sweep(input integer first_tap, input integer last_tap, input integer dwell_ps,
+                                  input integer repeat_limit, input integer reset_tap, input integer reset_after);
+        integer    tap;
+        integer    lane;
+        integer    slip;
+        integer    run_start;
+        integer    best_start;
+        integer    best_length;
+        integer    passing;
+        reg        done;
+        reg        reset_done;
+        reg [8*40-1:0] read_tag;
+        begin
+            reset_done = 1'b0;
+
+            // PASS 1
+            for (tap = first_tap; tap <= last_tap; tap = tap + 1) begin
+                done = 1'b0;
+                while (!done) begin
+                    for (lane = 0; lane < 9; lane = lane + 1)
+                        host_words[lane] = tap;
+                    spi_write_words(LANE_DELAY_ADDRESS, 9);
+                    if (tap == reset_tap && !reset_done) begin
+                        dwell(dwell_ps, reset_after);
+                        reset_done = 1'b1;
+                    end else
+                        dwell(dwell_ps, -1);
+                    $sformat(read_tag, "self_%0d", tap);
+                    spi_read_words(TRAINING_STATUS_ADDRESS, 10, read_tag);
+                    done = !host_reads[0][0];
+                    if (done)
+                        for (lane = 0; lane < 9; lane = lane + 1)
+                            self_counts[tap][lane] = host_reads[1 + lane];
+                    else begin
+                        $fwrite(event_fd, "TRAIN %0t %0d void tap %0d\n", $time, word_index, tap);
+                        void_repeats = void_repeats + 1;
+                        if (void_repeats > repeat_limit) begin
+                            log_error("more VOID dwells than the sweep's repeat budget");
+                            done = 1'b1;
+                        end
+                    end
+                end
+            end
+
+            // Widest run of error-free taps, ties to the lower, lower middle tap
+            for (lane = 0; lane < 9; lane = lane + 1) begin
+                best_start  = -1;
+                best_length = 0;
+                run_start   = -1;
+                for (tap = first_tap; tap <= last_tap; tap = tap + 1)
+                    if (self_counts[tap][lane] == 0) begin
+                        if (run_start < 0)
+                            run_start = tap;
+                        if (tap - run_start + 1 > best_length) begin
+                            best_length = tap - run_start + 1;
+                            best_start  = run_start;
+                        end
+                    end else
+                        run_start = -1;
+                chosen_tap[lane] = best_length > 0 ? best_start + (best_length - 1) / 2 : -1;
+                $fwrite(event_fd, "TRAIN %0t %0d tap %0d %0d\n", $time, word_index, lane, chosen_tap[lane]);
+            end
+
+            // PASS 2
+            for (lane = 0; lane < 9; lane = lane + 1)
+                host_words[lane] = chosen_tap[lane] < 0 ? 0 : chosen_tap[lane];
+            spi_write_words(LANE_DELAY_ADDRESS, 9);
+            for (slip = -4; slip <= 3; slip = slip + 1) begin
+                done = 1'b0;
+                while (!done) begin
+                    for (lane = 0; lane < 8; lane = lane + 1)
+                        host_words[lane] = slip & 7;
+                    spi_write_words(LANE_SLIP_ADDRESS, 8);
+                    dwell(dwell_ps, -1);
+                    $sformat(read_tag, "status_slip%0d", slip + 4);
+                    spi_read_words(TRAINING_STATUS_ADDRESS, 1, read_tag);
+                    done = !host_reads[0][0];
+                    $sformat(read_tag, "cross_slip%0d", slip + 4);
+                    spi_read_words(CROSS_ERRORS_ADDRESS, 8, read_tag);
+                    if (done)
+                        for (lane = 0; lane < 8; lane = lane + 1)
+                            cross_counts[slip + 4][lane] = host_reads[lane];
+                    else begin
+                        $fwrite(event_fd, "TRAIN %0t %0d void slip %0d\n", $time, word_index, slip);
+                        void_repeats = void_repeats + 1;
+                        if (void_repeats > repeat_limit) begin
+                            log_error("more VOID dwells than the sweep's repeat budget");
+                            done = 1'b1;
+                        end
+                    end
+                end
+            end
+
+            // The one slip with no cross-check error
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                passing = 0;
+                chosen_slip[lane] = 0;
+                for (slip = -4; slip <= 3; slip = slip + 1)
+                    if (cross_counts[slip + 4][lane] == 0) begin
+                        passing = passing + 1;
+                        chosen_slip[lane] = slip;
+                    end
+                if (passing != 1 || chosen_tap[lane] < 0 || chosen_tap[8] < 0) begin
+                    $fwrite(event_fd, "TRAIN %0t %0d failed %0d %0d\n", $time, word_index, lane, passing);
+                    chosen_slip[lane] = 0;
+                end else
+                    $fwrite(event_fd, "TRAIN %0t %0d slip %0d %0d\n", $time, word_index, lane, chosen_slip[lane]);
+                host_words[lane] = chosen_slip[lane] & 7;
+            end
+            if (chosen_tap[8] < 0)
+                $fwrite(event_fd, "TRAIN %0t %0d failed 8 0\n", $time, word_index);
+            spi_write_words(LANE_SLIP_ADDRESS, 8);
+        end
+    endtask
+
+    // FIRST ACCESS AFTER AN RX RESET
+    // A transaction is shifted in up to its last bit while the link clock is
+    // stopped, and that bit's rising edge is timed from the clock monitor so
+    // that the bus strobe falls in the first cfg cycle after rx_held falls.
+    // The edge comes 1 ns after the cfg edge at which the window count reaches
+    // its last value: the pins take two cfg edges and the strobe one more, and
+    // link_good, the sequencer and rx_held take one edge each.
+    reg        held_access_read = 1'b0;
+    reg [14:0] held_access_address = 15'd0;
+    reg [31:0] held_access_value = 32'd0;
+
+    task automatic spi_hold(input reg read, input [14:0] address, input [31:0] data);
+        reg [31:0] ignored;
+        begin
+            held_access_read    = read;
+            held_access_address = address;
+            held_access_value   = data;
+            spi_cs_n = 1'b0;
+            if (read) begin
+                spi_shift(15, {16'd0, 1'b1, address} >> 1, 1'b0, ignored);
+                spi_mosi = address[0];
+            end else begin
+                spi_shift(16, {17'd0, address}, 1'b0, ignored);
+                spi_shift(31, data >> 1, 1'b0, ignored);
+                spi_mosi = data[0];
+            end
+        end
+    endtask
+
+`ifdef RTL_DUT
+    task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
+        reg [31:0] data;
+        integer    window;
+        begin
+            window = dut.MONITOR_WINDOW;
+            // a whole window with the link running, then its last cycles
+            @(posedge cfg_clk);
+            #(1);
+            while (dut.control.monitor.window_count != 0) begin
+                @(posedge cfg_clk);
+                #(1);
+            end
+            while (dut.control.monitor.window_count != window - 1 + offset) begin
+                @(posedge cfg_clk);
+                #(1);
+            end
+            #(999);
+            spi_sclk = 1'b1;
+            if (!held_access_read)
+                $fwrite(event_fd, "SPIW %0t %0d %03h %08h\n", $time, word_index, held_access_address,
+                        held_access_value);
+            #(sclk_high);
+            spi_sclk = 1'b0;
+            if (held_access_read) begin
+                miso_unknown = 1'b0;
+                spi_shift(32, 32'd0, 1'b1, data);
+                $fwrite(event_fd, "SPIR %0t %0d %03h %08h %0s %0d %b\n", $time, word_index, held_access_address,
+                        data, tag, miso_unknown, miso_raw);
+            end
+            spi_end();
+        end
+    endtask
+
+    // Bus strobes within eight cfg cycles of an rx release, by cycle from it
+    integer cycles_released = 1000;
+    reg     held_before = 1'b0;
+
+    always @(posedge cfg_clk) begin
+        if (held_before && !dut.control.rx_held) begin
+            cycles_released = 0;
+            $fwrite(event_fd, "RXRELEASE %0t %0d\n", $time, word_index);
+        end else if (cycles_released < 1000)
+            cycles_released = cycles_released + 1;
+        held_before = dut.control.rx_held;
+        if (cycles_released <= 8 && (dut.control.spi.bus_write || dut.control.spi.bus_read))
+            $fwrite(event_fd, "RXFIRST %0t %0d %0d %s %03h\n", $time, word_index, cycles_released,
+                    dut.control.spi.bus_write ? "write" : "read", dut.control.spi.bus_address);
+    end
+`else
+    task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
+        log_error("the first access after an rx reset needs the RTL hierarchy");
+    endtask
+`endif
+
+    // TRAINING AS RX SEES IT
+`ifdef TRAINING_PROBE
+    always @(dut.control.rx_training)
+        if (event_fd != 0)
+            $fwrite(event_fd, "RXTRAINING %0t %0d %b\n", $time, word_index, dut.control.rx_training);
+
+    always @(dut.control.rx_lane_slip)
+        if (event_fd != 0)
+            $fwrite(event_fd, "RXSLIP %0t %0d %06h\n", $time, word_index, dut.control.rx_lane_slip);
 `endif
 
     // COMMANDS
@@ -661,6 +1010,29 @@ module tb_top;
                 end
                 if ((read_data & value[62]) != value[61])
                     log_error("spi_poll found no match");
+            end else if (op == "lane_timing") begin
+                count = $fscanf(command_fd, "%d %d %d", index, limit, reads);
+                if (limit < reads)
+                    log_error("a lane's board delay is below its jitter");
+                lane_board_ps[index]  = limit;
+                lane_jitter_ps[index] = reads;
+                $fwrite(event_fd, "LANETIMING %0t %0d %0d %0d %0d\n", $time, word_index, index, limit, reads);
+                log_eyes(index);
+            end else if (op == "lane_stuck") begin
+                count = $fscanf(command_fd, "%d %d", index, limit);
+                lane_stuck[index] = limit;
+                $fwrite(event_fd, "STUCK %0t %0d %0d %0d\n", $time, word_index, index, limit);
+            end else if (op == "training_sweep") begin
+                count = $fscanf(command_fd, "%d %d %d %d %d %d", index, limit, wait_time, reads, value[0], value[1]);
+                $fwrite(event_fd, "TRAIN %0t %0d sweep %0d %0d %0d\n", $time, word_index, index, limit, wait_time);
+                training_sweep(index, limit, wait_time, reads, $signed(value[0]), $signed(value[1]));
+                $fwrite(event_fd, "TRAIN %0t %0d end %0d\n", $time, word_index, void_repeats);
+            end else if (op == "spi_hold") begin
+                count = $fscanf(command_fd, "%d %h %h", index, value[0], value[1]);
+                spi_hold(index != 0, value[0][14:0], value[1]);
+            end else if (op == "spi_release_after_rx_reset") begin
+                count = $fscanf(command_fd, "%d %s", index, tag);
+                spi_release_after_rx_reset(index, tag);
             end else if (op == "check_controls") begin
                 count = $fscanf(command_fd, "%d", limit);
                 check_controls = limit != 0;
@@ -754,5 +1126,64 @@ module tb_dac_capture #(
             transfer = -1;
         end
     end
+
+endmodule
+
+module tb_lane_line #(
+    parameter integer SEED = 1
+) (
+    input  wire [31:0] seed_offset,
+    input  wire [31:0] board_ps,
+    input  wire [31:0] jitter_ps,
+    input  wire [31:0] stuck,
+    input  wire        in,
+    output reg         out
+);
+
+    // EDGE QUEUE
+    // Transitions of one lane are at least a unit interval apart and the
+    // jitter spans less than that, so they leave in the order they came.
+    time    due   [0:63];
+    reg     level [0:63];
+    integer head = 0;
+    integer tail = 0;
+    integer seed;
+    integer shift;
+    event   pushed;
+
+    initial begin
+        out  = 1'b0;
+        seed = SEED * 7919 + seed_offset;
+    end
+
+    // The testbench keeps board_ps at least jitter_ps, so no edge is due
+    // before it is pushed.
+    always @(in) begin
+        shift = $signed(board_ps);
+        if (jitter_ps != 0)
+            shift = shift + $signed($unsigned($random(seed)) % (2 * jitter_ps + 1)) - $signed(jitter_ps);
+        if (shift < 0)
+            shift = 0;
+        due[tail]   = $time + shift;
+        level[tail] = in;
+        tail        = (tail + 1) % 64;
+        -> pushed;
+    end
+
+    always begin
+        if (head == tail)
+            @(pushed);
+        else begin
+            if (due[head] > $time)
+                #(due[head] - $time);
+            if ($signed(stuck) < 0)
+                out = level[head];
+            head = (head + 1) % 64;
+        end
+    end
+
+    always @(stuck)
+        if ($signed(stuck) >= 0)
+            out = stuck[0];
 
 endmodule
