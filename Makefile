@@ -6,7 +6,7 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEEDS := 1 2 3 4
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-coverage top-netlist top-four-state release mutants clean
+.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-sweep top-coverage top-netlist top-four-state release mutants clean
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := lint model-test pins unit tb synth pack mutants
@@ -101,10 +101,14 @@ measure-evm:
 	$(PYTHON) scripts/measure_evm.py --jobs $(EVM_JOBS) --seed 1 --seed 2 --backoff 12.6 \
 	    --no-saturation --out build/evm-full-scale
 
-top-full: top-frame top-coverage top-netlist top-four-state
+top-full: top-frame top-sweep top-coverage top-netlist top-four-state
 
 top-frame:
 	$(MAKE) -C tests/top full
+
+# The whole lane training sweep over 128 taps, about half an hour in Verilator
+top-sweep:
+	$(MAKE) -C tests/top sweep
 
 top-coverage:
 	$(MAKE) -C tests/top coverage
@@ -158,7 +162,7 @@ ooc-growth:
 RELEASE_PNR := pnr-seeds crossings
 RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg
 RELEASE_MEASURE := measure-filters measure-evm
-RELEASE_TOP := top-frame top-coverage
+RELEASE_TOP := top-frame top-coverage top-sweep
 RELEASE_GATES := top-four-state top-netlist
 RELEASE_STEPS := $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_MEASURE) $(RELEASE_TOP) $(RELEASE_GATES)
 

@@ -1,3 +1,6 @@
+import pathlib
+import sys
+
 import numpy as np
 import pytest
 
@@ -284,3 +287,25 @@ def test_no_training_write_leaves_the_run_unchanged():
     assert len(a) == len(b) == 1
     assert np.array_equal(h.dac(a[0]), h.dac(b[0]))
     assert np.array_equal(a[0].state, b[0].state)
+
+
+# HOST PROCEDURE OF THE TOP-LEVEL CHECK
+def host_choice():
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "top"))
+    import check_training
+    return check_training.host_choice
+
+
+@pytest.mark.parametrize("zero, first, last, chosen", [
+    ([range(2, 6), range(10, 14)], 0, 19, 3),       # equal runs: the lower, its lower middle tap
+    ([range(2, 5), range(10, 14)], 0, 19, 11),      # the wider run wins
+    ([range(0, 10)], 0, 9, 4),                      # a run touching both ends is not special
+    ([range(7, 8)], 0, 9, 7),
+    ([], 0, 9, None),
+])
+def test_host_choice_follows_the_procedure(zero, first, last, chosen):
+    counts = {tap: 5 for tap in range(first, last + 1)}
+    for run in zero:
+        for tap in run:
+            counts[tap] = 0
+    assert host_choice()(counts, first, last) == chosen

@@ -8,7 +8,7 @@ RUN := cd $(ROOT) && $(PYTHON) tests/top/run_top.py --build-jobs $(BUILD_JOBS)
 TOP_ONLY ?=
 ONLY := $(if $(TOP_ONLY),--only $(TOP_ONLY))
 
-.PHONY: ci full coverage netlist four-state negative model-dry-run model-dry-run-negative
+.PHONY: ci full sweep coverage netlist four-state negative model-dry-run model-dry-run-negative
 
 ci:
 	$(RUN) --set ci --jobs $(JOBS) --monitor-window 250 $(ONLY)
@@ -29,6 +29,9 @@ negative:
 
 full:
 	$(RUN) --set full --jobs 1 --timeout 14400
+
+sweep:
+	$(RUN) --set sweep --jobs 1 --timeout 7200
 
 coverage:
 	$(RUN) --set ci --coverage --jobs $(JOBS) --monitor-window 250

@@ -13,9 +13,9 @@ DEEP_TAPS = 2                   # taps from an eye's edge beyond which a count m
 CENTRE_TAPS = 2                 # largest distance of a chosen tap from its eye's centre
 
 # A count of a lane that errs in every word, against the words from the
-# clearing write's last edge to the read's last command edge: the write takes
-# 3 to 5 cfg cycles, the read samples 3 cycles after its edge and the count
-# reaches cfg through two flops after one or two rx stages.
+# clearing write's last edge to the edge after which the read samples it: the
+# write takes 3 to 5 cfg cycles, the read samples 3 cycles after its edge and
+# the count reaches cfg through two flops after one or two rx stages.
 DWELL_BELOW = 24
 DWELL_ABOVE = 8
 
@@ -222,6 +222,7 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
     # Reads as the host saw them
     self_counts, cross_counts = {}, {}
     voids = checking_missing = 0
+    void_counts = {}
     status = None
     cross_row = {}
     for kind, time, word, rest in section:
@@ -240,6 +241,8 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
                     checking_missing += 1
             elif not status & VOID:
                 self_counts.setdefault(tap, [0] * 9)[offset - 1] = value
+            else:
+                void_counts.setdefault(tap, [0] * 9)[offset - 1] = value
         elif name.startswith("status_slip"):
             status = value
             if value & VOID:
@@ -253,6 +256,14 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
         result.fail(f"{label}: {voids} dwells read VOID, {sweep['voids']} expected")
     if checking_missing:
         result.fail(f"{label}: {checking_missing} dwells ended with CHECKING clear and VOID clear")
+    # The checkers count nothing until the walk after an rx reset ends, so a
+    # void dwell at a tap inside every eye reads no error either
+    for tap, counts in sorted(void_counts.items()):
+        if tap == sweep["reset_tap"] and any(counts):
+            result.fail(f"{label}: the void dwell at tap {tap} after the rx reset reads self-check "
+                        f"errors {counts}, so the walk was counted")
+        elif tap == sweep["reset_tap"]:
+            result.note(f"{label}: the void dwell at tap {tap} reads no self-check error")
     missing = [tap for tap in range(first, last + 1) if tap not in self_counts]
     if missing or sorted(cross_counts) != list(range(-4, 4)):
         result.fail(f"{label}: no valid dwell at taps {missing} or slips "
@@ -304,7 +315,7 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
     for lane in range(9):
         eyes = truth(board[lane], jitter, first, last)
         check_counts(label, lane, eyes, {tap: self_counts[tap][lane] for tap in self_counts}, jitter,
-                     lane in sweep["failed"], result)
+                     lane in sweep["dead"], result)
         if lane in failed:
             continue
         widest = max(eye["width"] for eye in eyes)
@@ -346,8 +357,10 @@ def check_counts(label, lane, eyes, counts, jitter, dead, result):
 
 
 # DWELLS
-def dwell_words(events, dwell, reads):
-    """Words from the clearing write's last edge to the read's last command edge."""
+def dwell_words(events, dwell, reads, offset):
+    """Words from the clearing write's last edge to the edge after which the
+    burst read samples word `offset`: the last command edge, or the last edge
+    of the word before. The counts go on counting while the burst runs."""
     first = reads[f"{dwell['tag']}_0"][0][1]
     clears = [time for kind, time, _, rest in events if kind == "SPIW" and int(rest[0], 16) == TRAINING_CLEAR
               and time < first]
@@ -355,7 +368,7 @@ def dwell_words(events, dwell, reads):
         raise top.CheckError(f"{dwell['tag']}: no TRAINING_CLEAR before the read")
     period = 320000
     command_edge = first - 32 * period - period // 2
-    return (command_edge - clears[-1]) / WORD_PS
+    return (command_edge + 32 * offset * period - clears[-1]) / WORD_PS
 
 
 def check_dwell(events, reads, dwell, result):
@@ -371,11 +384,11 @@ def check_dwell(events, reads, dwell, result):
     if bool(status & VOID) != bool(dwell["void"]) or bool(status & CHECKING) != bool(dwell["checking"]):
         result.fail(f"{tag}: TRAINING_STATUS 0x{status:x}, expected VOID {dwell['void']} and CHECKING "
                     f"{dwell['checking']}")
-    words = dwell_words(events, dwell, reads)
     for name in COUNT_OFFSETS:
         if name == "status":
             continue
         value = values[name]
+        words = dwell_words(events, dwell, reads, COUNT_OFFSETS[name])
         want = dwell["expect"].get(name, 0 if dwell["zero_others"] else None)
         if want is None:
             continue
@@ -395,8 +408,12 @@ def check_dwell(events, reads, dwell, result):
 
 # FIRST ACCESS AFTER AN RX RESET
 def check_first_accesses(events, reads, accesses, result):
-    strobes = [(time, int(rest[0]), rest[1], int(rest[2], 16)) for kind, time, _, rest in events
-               if kind == "RXFIRST"]
+    releases = np.array([time for kind, time, _, _ in events if kind == "RXRELEASE"], np.int64)
+    strobes = []
+    for kind, time, _, rest in events:
+        if kind == "RXSTROBE" and len(releases):
+            nearest = releases[np.argmin(np.abs(releases - time))]
+            strobes.append((time, int(round((time - nearest) / CFG_PS)), rest[0], int(rest[1], 16)))
     stops = {word: time for kind, time, word, rest in events if kind == "LINKSTOP"}
     slips = [(time, int(rest[0], 16)) for kind, time, _, rest in events if kind == "RXSLIP"]
     trained = [(time, rest[0]) for kind, time, _, rest in events if kind == "RXTRAINING"]
@@ -411,7 +428,7 @@ def check_first_accesses(events, reads, accesses, result):
         mine = [item for item in strobes if stop < item[0] < until
                 and item[3] == access["address"] and item[2] == access["kind"]]
         if not mine:
-            result.fail(f"{label}: no bus strobe within eight cfg cycles of the rx release")
+            result.fail(f"{label}: no bus strobe of the held access")
             continue
         when, cycle = mine[0][0], mine[0][1]
         if cycle != access["offset"]:

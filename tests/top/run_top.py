@@ -304,7 +304,7 @@ def coverage_report(directories):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--set", default="ci", choices=["ci", "full", "netlist", "four_state"])
+    parser.add_argument("--set", default="ci", choices=["ci", "full", "sweep", "netlist", "four_state"])
     parser.add_argument("--only", nargs="*", default=[])
     parser.add_argument("--cases", default=str(CASES), help="folder of scenario files")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])

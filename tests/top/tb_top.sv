@@ -710,12 +710,14 @@ module tb_top;
     // its last value: the pins take two cfg edges and the strobe one more, and
     // link_good, the sequencer and rx_held take one edge each.
     reg        held_access_read = 1'b0;
+    reg        held_access_pending = 1'b0;
     reg [14:0] held_access_address = 15'd0;
     reg [31:0] held_access_value = 32'd0;
 
     task automatic spi_hold(input reg read, input [14:0] address, input [31:0] data);
         reg [31:0] ignored;
         begin
+            held_access_pending = 1'b1;
             held_access_read    = read;
             held_access_address = address;
             held_access_value   = data;
@@ -762,22 +764,20 @@ module tb_top;
                         data, tag, miso_unknown, miso_raw);
             end
             spi_end();
+            held_access_pending = 1'b0;
         end
     endtask
 
-    // Bus strobes within eight cfg cycles of an rx release, by cycle from it
-    integer cycles_released = 1000;
-    reg     held_before = 1'b0;
+    // rx releases and the bus strobes of a held access, each logged at the
+    // cfg edge that ends its cycle
+    reg held_before = 1'b0;
 
     always @(posedge cfg_clk) begin
-        if (held_before && !dut.control.rx_held) begin
-            cycles_released = 0;
+        if (held_before && !dut.control.rx_held)
             $fwrite(event_fd, "RXRELEASE %0t %0d\n", $time, word_index);
-        end else if (cycles_released < 1000)
-            cycles_released = cycles_released + 1;
         held_before = dut.control.rx_held;
-        if (cycles_released <= 8 && (dut.control.spi.bus_write || dut.control.spi.bus_read))
-            $fwrite(event_fd, "RXFIRST %0t %0d %0d %s %03h\n", $time, word_index, cycles_released,
+        if (held_access_pending && (dut.control.spi.bus_write || dut.control.spi.bus_read))
+            $fwrite(event_fd, "RXSTROBE %0t %0d %0s %03h\n", $time, word_index,
                     dut.control.spi.bus_write ? "write" : "read", dut.control.spi.bus_address);
     end
 `else

@@ -90,6 +90,20 @@ class TrainingSteps:
         if step.get("on", True) and step.get("in_traffic"):
             self.record_fault(step, word, "training", mute=True)
 
+    def step_commit_into_training(self, step):
+        """ARM and a commit, with TRAINING set so that its write's last edge
+        comes `words` words after the commit's frame start."""
+        self.spi_write(0x002, 1)
+        arm_word = self.word_now()
+        self.spi_poll(0x003, 1 << 6, 1 << 6, step.get("reads", 3), "arm_ready")
+        words = step["words"]
+        sent, frame = self.next_frame_start(self.word_now() + max(64, self.write_edge_words() - words + 8))
+        self.commit_frames.append(frame)
+        self.apply_plan(frame)
+        self.checks["commits"].append({"word": sent, "arm_word": arm_word})
+        self.wait_word(sent + words - self.write_edge_words())
+        self.step_training({"on": True, "in_traffic": True})
+
     def sweep_duration(self, first, last, dwell, reset_after):
         duration = self.spi_duration
         tap = duration(16 + 32 * 9) + duration(48) + dwell + duration(16 + 32 * 10)
@@ -113,11 +127,11 @@ class TrainingSteps:
         self.command("training_sweep", first, last, dwell, repeats, reset_tap, reset_after)
         start = self.time
         self.time += cost["total"] + repeats * max(cost["reset_tap"], cost["slip"])
-        self.sync()
+        self.sync_on_link()
         self.checks["training"]["sweeps"].append({
             "taps": [first, last], "dwell_ps": dwell, "repeats": repeats, "reset_tap": reset_tap,
             "voids": step.get("voids", 1 if reset_tap >= 0 else 0),
-            "failed": step.get("failed", []), "start_ps": start,
+            "failed": step.get("failed", []), "dead": step.get("dead", []), "start_ps": start,
             "planned_ps": cost["total"], "budget_ps": self.time - start})
 
     def step_training_dwell(self, step):
@@ -142,7 +156,7 @@ class TrainingSteps:
         window = self.spec.get("monitor_window")
         if window is None:
             raise TrainingError(f"{self.name}: rx_reset_access needs the scenario's own monitor_window")
-        stop_ps = step.get("stop_ps", 3 * window * CFG_PS)
+        stop_ps = step.get("stop_ps", 2 * window * CFG_PS + 2000000)
         period = self.sclk_high + self.sclk_low
         for access in step["accesses"]:
             address = int(access["address"], 0)
@@ -165,7 +179,7 @@ class TrainingSteps:
             self.command("spi_release_after_rx_reset", access.get("offset", 0), tag)
             tail = self.spi_duration(32) if read else self.sclk_high + self.sclk_low + self.spi_gap
             self.time += (2 * window + 8) * CFG_PS + period + tail
-            self.sync()
+            self.sync_on_link()
             self.checks["training"]["first_accesses"].append({
                 "tag": tag, "kind": access["kind"], "address": address, "value": value, "stop_word": word,
                 "offset": access.get("offset", 0), "expect": access.get("expect")})
@@ -173,6 +187,15 @@ class TrainingSteps:
                 self.spi_read(address, tag + "_back")
             for follow in access.get("then", []):
                 getattr(self, "step_" + follow["do"])(follow)
+
+    def sync_on_link(self):
+        """Hold the testbench at the planned point by the link's word count,
+        which the Builder and the testbench share even where the Builder's
+        clock runs ahead of the testbench's, as it does after board resets."""
+        if self.running:
+            self.wait_word(self.word_now())
+        else:
+            self.sync()
 
     def training_plan(self):
         return {"lane_board_ps": self.lane_board, "lane_jitter_ps": self.lane_jitter,
