@@ -737,19 +737,29 @@ module tb_top;
     task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
         reg [31:0] data;
         integer    window;
+        integer    minimum;
+        integer    edges;
+        reg        found;
         begin
-            window = dut.MONITOR_WINDOW;
-            // a whole window with the link running, then its last cycles
-            @(posedge cfg_clk);
-            #(1);
-            while (dut.control.monitor.window_count != 0) begin
+            // The window end at which link_good rises releases rx two edges
+            // later. An edge up to two before it is found by the count so
+            // far, which only grows, and one or two after it by link_good
+            // set while rx is still held. RX_MINIMUM is cfg_top's figure.
+            window  = dut.MONITOR_WINDOW;
+            minimum = window * 7200 / 25000;
+            found   = 1'b0;
+            for (edges = 0; edges < 4 * window && !found; edges = edges + 1) begin
                 @(posedge cfg_clk);
                 #(1);
+                if (offset <= 0)
+                    found = dut.control.monitor.window_count == window - 1 + offset
+                            && dut.control.monitor.running[0] >= minimum && dut.control.rx_held;
+                else
+                    found = dut.control.monitor.window_count == offset - 1 && dut.control.monitor.link_good
+                            && dut.control.rx_held;
             end
-            while (dut.control.monitor.window_count != window - 1 + offset) begin
-                @(posedge cfg_clk);
-                #(1);
-            end
+            if (!found)
+                log_error("no rx release within four monitor windows of a held access");
             #(999);
             spi_sclk = 1'b1;
             if (!held_access_read)
