@@ -106,7 +106,8 @@ top-full: top-frame top-sweep top-coverage top-netlist top-four-state
 top-frame:
 	$(MAKE) -C tests/top full
 
-# The whole lane training sweep over 128 taps, about half an hour in Verilator
+# Lane training at full length: the whole sweep over 128 taps, about half an
+# hour in Verilator, and an rx reset inside a dwell of 24 us
 top-sweep:
 	$(MAKE) -C tests/top sweep
 

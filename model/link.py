@@ -388,18 +388,19 @@ def lane_checks(words, slips=(0,) * 8, delays=TRAINING_DELAYS):
 
 
 # EYES AT THE DELAYF
-def eye_centres(delay_ps, unit_ps, step_ps=25, taps=128):
-    """(tap, bits) of every eye centre in the tap range, for a lane whose bits
-    reach the DELAYF `delay_ps` after the clock-centred position. At a centre
-    delay_ps + tap * step_ps is a whole number `bits` of unit intervals, and
-    the lane is sampled `bits` bits late."""
+def eye_centres(delay_ps, unit_ps, step_ps=25, taps=128, margin=0):
+    """(tap, bits) of every eye centre in the tap range, widened by `margin`
+    taps either side, for a lane whose bits reach the DELAYF `delay_ps` after
+    the clock-centred position. At a centre delay_ps + tap * step_ps is a
+    whole number `bits` of unit intervals, and the lane is sampled `bits`
+    bits late."""
     centres = []
-    bits = int(np.floor(delay_ps / unit_ps))
+    bits = int(np.floor((delay_ps - margin * step_ps) / unit_ps))
     while True:
         tap = (bits * unit_ps - delay_ps) / step_ps
-        if tap > taps - 0.5:
+        if tap > taps - 0.5 + margin:
             return centres
-        if tap >= -0.5:
+        if tap >= -0.5 - margin:
             centres.append((tap, bits))
         bits += 1
 

@@ -309,3 +309,10 @@ def test_host_choice_follows_the_procedure(zero, first, last, chosen):
         for tap in run:
             counts[tap] = 0
     assert host_choice()(counts, first, last) == chosen
+
+
+def test_eye_centres_with_a_margin_take_eyes_cut_by_the_range():
+    # Centred at tap -1 and 128.36, these eyes still open taps 0 to 15 and 113 to 127
+    assert [round(tap, 2) for tap, _ in link.eye_centres(10195, 2034)] == [80.36]
+    assert [round(tap, 2) for tap, _ in link.eye_centres(10195, 2034, margin=16)] == [-1.0, 80.36]
+    assert [round(tap, 2) for tap, _ in link.eye_centres(8995, 2034, margin=16)] == [47.0, 128.36]

@@ -387,10 +387,17 @@ def check(directory, assume_latency=None):
         else:
             _check(directory, plan, result, assume_latency)
         check_scenarios.check(directory, plan, result)
-        check_training.check(directory, plan, result)
     except CheckError as error:
         result.fail(str(error))
     except Exception as error:  # a model or parser crash is a failure, never a pass
+        result.fail(f"checker error: {type(error).__name__}: {error}")
+    # The training checks read the host's registers, not the output, so they
+    # run even where the model comparison stopped early
+    try:
+        check_training.check(directory, plan, result)
+    except CheckError as error:
+        result.fail(str(error))
+    except Exception as error:
         result.fail(f"checker error: {type(error).__name__}: {error}")
     summary = {"name": result.name, "failures": result.failures, "notes": result.notes}
     (directory / "result.json").write_text(json.dumps(summary, indent=1))

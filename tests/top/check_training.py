@@ -196,7 +196,7 @@ def truth(board, jitter, first, last):
     """Eye centres of a lane with the width of their open run inside the range."""
     half = UNIT_PS / 2 - jitter
     eyes = []
-    for centre, bits in link.eye_centres(board, UNIT_PS, TAP_PS):
+    for centre, bits in link.eye_centres(board, UNIT_PS, TAP_PS, margin=UNIT_PS // TAP_PS):
         taps = [tap for tap in range(first, last + 1) if abs(tap - centre) * TAP_PS <= half]
         eyes.append({"centre": centre, "bits": bits, "width": len(taps)})
     return eyes
