@@ -283,8 +283,12 @@ class Upconverter:
             segments.append((word + TRAINING_WORDS[1], [-k for k in slips] + [0]))
         if not segments:
             return stream
+
+        # A lane taken later lacks its last bits, so those words are left out
         segments.insert(0, (0, [0] * 9))
-        return LinkStream(shift_lanes(stream.words, segments), list(stream.stops))
+        words = shift_lanes(stream.words, segments)
+        short = -(-max(max(-delay for delay in delays) for _, delays in segments) // 4)
+        return LinkStream(words[:len(words) - short], list(stream.stops))
 
     def training_spans(self, length=None):
         """(earliest entry, entry, exit) in received words of every training

@@ -263,7 +263,9 @@ def test_lane_slips_undo_lane_delays(delays):
     assert trained.anchor == h.frame_word(7)
     turn = (trained.anchor - h.LEAD) // 8
     timeline = [(0, h.config({})), (h.TURNS_PER_FRAME, h.config(SETTINGS))]
-    h.assert_live_matches(trained, ref.expected_dac(timeline, i[turn:], q[turn:]))
+    expected = ref.expected_dac(timeline, i[turn:], q[turn:])
+    # A slipped lane lacks its last bits, so the model leaves out the last word
+    h.assert_live_matches(trained, expected, minimum=expected.shape[-1] - 16)
     assert [commit.word for commit in trained.commits] == [h.frame_word(8)]
 
     # Without the slips the lanes stay apart and nothing is acquired after training

@@ -76,6 +76,10 @@ def pin_words(words, events):
         segments.append((word, delays))
     words = link.shift_lanes(words, segments)
 
+    # A lane that is early lacks its last bits at the end of the run
+    short = -(-max(max(-delay for delay in delays) for _, delays in segments) // 4)
+    words = words[:len(words) - short]
+
     stuck = [(word, int(rest[0]), int(rest[1])) for kind, _, word, rest in events if kind == "STUCK"]
     if stuck:
         bits = link.lane_bits(words)
