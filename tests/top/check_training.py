@@ -131,6 +131,7 @@ def check(directory, plan, result):
                     f"{plan['training']['lane_board_ps']} and {plan['training']['lane_jitter_ps']}")
     check_eyes(events, board, result)
     check_crossing(events, result)
+    check_slip_copy(events, result)
     sweeps = [k for k, event in enumerate(events) if event[0] == "TRAIN" and event[3][0] == "sweep"]
     if len(sweeps) != len(training["sweeps"]):
         result.fail(f"{len(sweeps)} sweeps ran, {len(training['sweeps'])} planned")
@@ -179,6 +180,25 @@ def check_crossing(events, result):
                         f"later, outside the model's {low} to {high}")
         else:
             result.note(f"LINK_CONTROL.TRAINING {int(wanted)} reached rx {delay} words after its write")
+
+
+def check_slip_copy(events, result):
+    """rx's copy of the slips changes only for a lane that was written, so an
+    rx reset keeps it."""
+    written = {}
+    previous = None
+    for kind, time, word, rest in events:
+        if kind == "SPIW" and LANE_SLIP <= int(rest[0], 16) < LANE_SLIP + 8:
+            written.setdefault(int(rest[0], 16) - LANE_SLIP, []).append(int(rest[1], 16) & 7)
+        elif kind == "RXSLIP":
+            value = int(rest[0], 16)
+            if previous is not None:
+                for lane in range(8):
+                    now = (value >> (3 * lane)) & 7
+                    if now != (previous >> (3 * lane)) & 7 and now not in written.get(lane, []):
+                        result.fail(f"rx's slip of lane {lane} became {now} at {time} ps with no such write")
+            previous = value
+            written = {}
 
 
 # HOST SWEEP
