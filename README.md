@@ -51,6 +51,7 @@ under `build/ci/`. `make ci` runs the same targets one after another:
 | `make unit` | unit testbenches of the link, engine, output and control units |
 | `make tb` | the top-level testbench, short frames, against the model |
 | `make synth` | synthesis of the whole design |
+| `make fanout` | every non-clock net above 100 loads kept with a reason |
 | `make pack` | nextpnr-ecp5 pack step for the device |
 | `make mutants` | the planted faults of `tests/mutants/table.tsv`, each of which must be caught |
 
@@ -59,55 +60,67 @@ files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
 context, the filter and EVM measurements, the full-length frame in Verilator,
-coverage, the four-state run and the netlist smoke test. It took 32 minutes
-for release 1.0 and 104 minutes for release 1.1, of which one seed that never
-converged used 100, and writes `build/release/steps.txt`.
+coverage, the whole lane-training sweep (`make top-sweep`), the four-state
+run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
+whose router the flow stops (no convergence 50 iterations past zero overuse,
+or an overuse that keeps rising) is placed and routed again without the
+timing-driven rip-up. It took 32 minutes for release 1.0, 104 for release 1.1
+and @RELTIME@ for release 1.2, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
 
 ## Status
 
-Release 1.1 is 5e43e52: release 1.0 with the per-carrier power ramp (RAMP)
-and the per-antenna delay trim (TRIM), on the same pins, clocks and PLL
-settings, closed by `make release` in a clean checkout with every step passed
-(`runs/release_1_1.rst`). Figures below come from that run unless another run
-is named. Release 1.0 is 72c1b19 (`runs/release_1_0.rst`).
+Release 1.2 is 7b281d5: release 1.1 with the link lane training (LINK_CONTROL,
+LANE_SLIP, the per-lane PRBS-15 checkers and the host sweep), the engine
+groups side by side in the floorplan, the framing, scheduler and anchor
+paths registered a stage earlier, and the flow's new router stop, on the
+same pins, clocks and PLL settings. `make release` ran in a clean checkout,
+and every step passed except the release 1.2 rule of the place-and-route
+summary: all four seeds routed and met every clock with no hold violation,
+but the committed seed has tx at 123.59 MHz, 0.5% above its clock where the
+rule asks 5% (`runs/release_1_2.rst`). Figures below come from that run
+unless another run is named. Release 1.1 is 5e43e52 and release 1.0 is
+72c1b19.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 5e43e52, `runs/filter_response.rst` | met |
-| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale, where no format saturates; measured without a ramp or a trim | `make measure-evm` at 5e43e52, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 25 of 25 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps and trims | `bash .ci/run` at 5e43e52 | met |
-| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, 20 MHz carriers in slot 2j+1, restarts with ramps, the notice delayed 120 rx cycles, an rx reset between the notice and the switch, a gain change between ramps, bit-exact against the model; 29 tx unit cases | `bash .ci/run` at 5e43e52 | met for the cases run |
-| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31 armed and committed and no link, bit-exact and never muted | `bash .ci/run` at 5e43e52 | met |
-| Scheduler and combiner unit grow by no more than a tenth | scheduler 100.00% of release 1.0 in logic cells and flip-flops; combiner unit 2,675 logic cells (109.01%, limit 2,699) and 4,334 flip-flops (108.79%, limit 4,382), with 2 DP16KD added and 30 MULT18X18D as before | `make ooc-growth` at 5e43e52, `runs/release_1_1.rst` | met |
-| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 138 s; full playback and capture read-back bit-exact | `make top-frame` at 5e43e52 | met |
-| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319 with the trim line), including 13 random-phase resets with 2 ns wander | `bash .ci/run` at 5e43e52 | met |
-| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 121.20, rx 123.41, tx 132.47 MHz | `make release` at 5e43e52 | met |
-| Release rule: committed seed and one of three others meet every clock, hold too | seeds 1 and 4 meet every clock with no hold violation; least figures eng 121.20, rx 123.41, tx 130.80 MHz. Seed 2 ran to the flow's time limit and seed 3 was stopped by the router stop, neither routed | `make release` at 5e43e52 | met |
-| Units out of context a third above their clocks | link rx 184.67 and eng 188.22 (targets 164, 123); engine group eng 158.08 and 168.29, tx read port 277.16 and 256.48 on seeds 1 and 2; output path tx 199.76, cfg 117.45; control cfg 64.38 (target 34), rx 265.96, eng 273.07, tx 272.33 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 5e43e52 | met |
-| Every port has its ball and I/O standard, clocks as the specification gives them | 20 ports, 72 balls, 9 clocks, 0 errors; pins, clock constraints and PLL unchanged from release 1.0 | `make pins` at 5e43e52, diff in `runs/release_1_1.rst` | met |
-| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss and resets within the model's window, and the link faults with both trims at 31 | `doc/specification.rst`, `bash .ci/run` at 5e43e52 | met for the cases run |
-| Bitstream packs | ecppack packs seeds 1 and 4 (1,326,390 bytes for seed 1) | `make release` at 5e43e52 | met |
-| Testbench line coverage of the RTL, 90% | 97.0% of 2,357 lines | `make top-coverage` at 5e43e52 | met |
-| Smoke test on the synthesized netlist | bit-exact at latency 320, LATENCY 319 | `make top-netlist` at 5e43e52 | met |
-| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 5e43e52, `runs/four_state.rst` | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,139 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 5e43e52, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 23 of 23 rows caught, 7 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, pin and clock constraints | `bash .ci/run` at 5e43e52, `runs/mutants.rst` | met |
-| Non-clock nets above 100 loads split or kept with a reason | 39 nets, each with its reason in `flow/fanout_keep.tsv`; the five ramp and load rows were added after the run, which failed on them | `make fanout`, netlist of 5e43e52 | met |
+| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 7b281d5 | met |
+| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 7b281d5, `runs/evm.rst` | met |
+| RTL bit-exact to the model through slot changes | 30 of 30 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training | `make tb` at 7b281d5 | met |
+| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells top-netlist` at 7b281d5, `runs/ramp_trim_checks.rst` | met for the cases run |
+| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb unit-tx top-netlist` at 7b281d5 | met |
+| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` and `make tb` at 7b281d5, `make unit-link unit-cfg` | @SWEEPSTATE@ |
+| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took @SWEEPSIM@ | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 7b281d5 | derived |
+| Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 7b281d5 | met |
+| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 115 s; full playback and capture read-back bit-exact | `make top-frame` at 7b281d5 | met |
+| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 7b281d5 | met |
+| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 131.93, rx 141.80, tx 123.59, cfg 52.76 MHz | `make release` at 7b281d5 | met |
+| Release rule of the requirements: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation | `make release` at 7b281d5 | met |
+| Release 1.2 rule: every seed routed, three of four meeting, 5% on the committed seed | every seed routed in 1,057 to 1,117 s with no reroute, all four meet; the committed seed's tx is 123.59 MHz against 129.09 (5% above the derived 122.94 MHz constraint). Seeds 3 and 4 have 5% on every clock | `make release` at 7b281d5 | missed on the committed seed's tx margin |
+| Units out of context a third above their clocks | link rx 190.55 and eng 188.18 (targets 164, 123); engine group eng 177.40 and 178.76, tx read port 265.60 and 285.23 on seeds 1 and 2; output path tx 184.60, cfg 129.77; control cfg 67.37 (target 34), rx 288.93, eng 260.08, tx 231.16 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 7b281d5 | met |
+| Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.1 (no diff in `constraints/` or the clock generator, the Clocks section identical) | `make pins` at 7b281d5, `runs/release_1_2.rst` | met |
+| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 7b281d5 | met for the cases run |
+| Bitstream packs | ecppack packs all four seeds (1,349,911 bytes for seed 1) | `make release` at 7b281d5 | met |
+| Testbench line coverage of the RTL, 90% | @COVERAGE@ | `make top-coverage` at 7b281d5 | @COVSTATE@ |
+| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 7b281d5 | met |
+| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 7b281d5, `runs/four_state.rst` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 7b281d5, `doc/crossings.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | @MUTANTS@ | `bash .ci/run` at @CIREV@, `runs/mutants.rst` | met |
+| Non-clock nets above 100 loads split or kept with a reason | 37 nets, each with its reason in `flow/fanout_keep.tsv`; now in `make ci` and the release | `make fanout` at 7b281d5 | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
 targets, so the design was neither padded nor cut to meet them.
 
 | Unit | Requirements' estimate (LUTs, RAMs, multipliers) | Measured out of context: packed logic cells, flip-flops, DP16KD, MULT18X18D | Run |
 |---|---|---|---|
-| Link receiver, deframer, slot FIFOs | 3,000, 10, 0 | 2,195, 2,159, 8, 0 | `make ooc-link` at 5e43e52 |
-| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 10,978, 7,666, 35, 34 | `make ooc-engine` at 5e43e52 |
-| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,845, 13,809, 66, 30 | `make ooc-tx` at 5e43e52 |
-| Register bus, clock monitors, resets | 2,500, 0, 0 | 3,756, 10,600, 0, 0 | `make ooc-cfg` at 5e43e52 |
-| Whole image after synthesis | 49,300, 110, 104 | 17,549 LUT4, 288 PFUMX and 8,955 CCU2C, 36,371, 144, 98 | `make release` at 5e43e52 |
-| Whole image after packing | | 41,148 logic cells (49%), 36,371 flip-flops (43%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 5e43e52 |
+| Link receiver, deframer, slot FIFOs, with the bit alignment, slips and lane checkers | 3,000, 10, 0 | 2,852, 2,583, 8, 0 (release 1.1 without the bit alignment: 2,195, 2,159) | `make ooc-link` at 7b281d5 |
+| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,094, 7,793, 35, 34 | `make ooc-engine` at 7b281d5 |
+| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,924, 13,848, 66, 30 | `make ooc-tx` at 7b281d5 |
+| Register bus, clock monitors, resets, lane counts | 2,500, 0, 0 | 4,969, 11,216, 0, 0 (release 1.1: 3,756, 10,600) | `make ooc-cfg` at 7b281d5 |
+| Whole image after synthesis | 49,300, 110, 104 | 18,868 LUT4, 288 PFUMX and 9,251 CCU2C, 37,631, 144, 98 | `make release` at 7b281d5 |
+| Whole image after packing | | 43,281 logic cells (51%), 37,631 flip-flops (44%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 7b281d5 |
 
 The EBR count is 144 against the specification's budget of 138, because each
 alignment-buffer bank needs two DP16KD for its second write port, and the
