@@ -133,11 +133,12 @@ The engine testbench keeps its own count and marker queue for each column
 from the pushes and pops. Every cycle it asserts ``fill_any`` and
 ``fill_mask`` against ``fill_left``, the thermometer against the count and
 the marker line against the queue, and at every push the place against the
-tail. Planted faults M31 to M33 were drawn by ``scripts/mutants.py draw
---seed 1`` from the new lines and committed in 35c77b8 before they ran.
-``scripts/mutants.py run --only M31 M32 M33`` at 2e3df93 caught all three with
-``make unit-engine``, M32 through ``ready_flag_stale`` and M31 and M33
-through the model comparison.
+tail. Planted faults M42 to M44 were drawn by ``scripts/mutants.py draw
+--seed 1`` from the new lines and committed in 35c77b8 before they ran, under
+the names M31 to M33, which the lane-training draws took at the same time;
+they were renamed when the two tables were joined. ``scripts/mutants.py run
+--only`` at 2e3df93 caught all three with ``make unit-engine``, M43 through
+``ready_flag_stale`` and M42 and M44 through the model comparison.
 
 Probes that were not kept, each on a copy of the RTL with the mixed
 scenario: ``queue_filled_stale`` fired on a thermometer that a push did not
@@ -264,8 +265,7 @@ Not checked
   seed 4 after; the endpoints of seeds 2 and 3 were not listed.
 - LUT levels and endpoint arrivals were read from the netlists and from
   nextpnr's ``report.json`` by scripts that are not kept in the repository.
-- ``runs/mutants.rst`` and the README were not updated for M31 to M33 and the
-  new figures.
+- The rows M42 to M44 are recorded here, not in ``runs/mutants.rst``.
 - The seed 2 write-data select was not split further. A copy of the select
   for each half of the sample bits is the next step for that path.
 - The release 1.2 rule asks 5% of margin on every clock of the committed
