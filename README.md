@@ -128,19 +128,35 @@ trim takes one per antenna.
 
 ## Known issues
 
-- **Timing margin on seed 1.** Seeds 1 and 4 meet every clock, but rx on the
-  committed seed is 0.4% above its target (123.41 MHz), on the deframer's
-  framing logic, nine LUT levels from the parity counter to the framed flag
-  (`runs/release_1_1.rst`). The deframer now also raises the commit notice,
-  and whether that lengthened the path was not examined. Registering the
-  framing decisions a stage earlier is the next change for rx.
+- **Release 1.2 rule missed on the committed seed's tx margin.** All four
+  seeds route and meet every clock, but seed 1 has tx at 123.59 MHz, 0.5%
+  above the derived 122.94 MHz constraint, where the rule asks 129.09. Its
+  limit is the ramp clear, one flop in the tx control driving the LSR of the
+  eight slots' accumulators along DSP row R58, 7.41 ns of routing with no
+  LUT; on seeds 2 to 4 the tx limits are the slot configuration's per-slot
+  load and switch strobes (6.6 to 7.2 ns of routing). Copies of those strobes
+  per part, as the anchor now has, are the next change
+  (`runs/release_1_2.rst`). Seeds 3 and 4 have 5% on every clock; the
+  committed seed stays 1.
 - **I/O timing is not analysed by a tool.** `doc/io_timing.rst` gives budgets
   with the assumed figures marked.
-- **A bit slip of one data lane has no detection bound.** The link carries no
-  per-lane redundancy, so such a slip is found only through parity, with
-  probability about one half per word on random payload, and never on a lane
-  whose payload keeps its parity when shifted (`doc/specification.rst`, Word
-  alignment and framing).
+- **A bit slip of one data lane has no detection bound in operation.** Lane
+  training removes static skew and bit offsets at bring-up, but the link
+  carries no per-lane redundancy in operation, so such a slip is found only
+  through parity, with probability about one half per word on random
+  payload, and never on a lane whose payload keeps its parity when shifted
+  (`doc/specification.rst`, Word alignment and framing).
+- **Lane training limits.** A link clock stop inside a dwell is flagged VOID
+  only when the clock monitor holds rx in reset, up to 2 ms later, so the
+  host procedure reads EVENTS.LINK_CLOCK_LOST after each pass. The testbench
+  eye is made by transition jitter of 800 ps (32 taps), not by a model of the
+  IDDRX2F setup and hold. The CI set runs the sweep over taps 19 to 41 with
+  16-tap eyes, and the whole sweep runs only in `make top-sweep`. After
+  training, a link that sends idle words can pass parity at a wrong bit
+  offset (the existing first-frame rule then slips), so the bring-up
+  scenarios send random idle words. The checker RTL was compared with the
+  specification's reference by the link unit cases; the cfg VOID and clear
+  rules by the control unit testbench.
 - **Model scope.** Playback start and stop and capture start are taken from
   the testbench, because the specification bounds their delay but does not fix
   it. A reference loss is modelled as an rx reset with a clock stop, so the
@@ -180,10 +196,14 @@ trim takes one per antenna.
 - **The floorplan has no planted fault**, because no CI check places the
   design.
 - **Reset copies above 100 loads remain** where a unit takes one reset port
-  for all its flops: the slot FIFO read side (446), the deframer (417 and
-  313), the slot FIFO write side and the link input (244 to 152), and the cfg
-  units. Each is kept with its routed delay in `flow/fanout_keep.tsv`;
-  splitting them needs a reset port per part inside those units.
+  for all its flops: the slot FIFO read side, the deframer, the slot FIFO
+  write side and the link input, and the cfg units, each kept with its
+  reason in `flow/fanout_keep.tsv`. No reset net carried overuse in the
+  congestion of release 1.1's seed 2 (`runs/closure_1_2.rst`), so no reset
+  port per part was added; at 7b281d5 the rx board-reset copy to the lane
+  counts' and the deframer counters' LSR is the rx limit of seeds 2 and 3
+  (6.24 and 6.70 ns of routing, 6.92 and 7.38 ns in all against 8.13 ns), and a port per
+  part there is the next rx change.
 - **Scheduler equivalence.** The restructured scheduler was compared port by
   port, cycle by cycle, with the scheduler of 1975e86 on every engine
   scenario by a harness that is not kept in the repository, because it needs
@@ -192,39 +212,39 @@ trim takes one per antenna.
 - **Two planted faults are caught only through unknown values.** M06 and M24
   are caught because the four-state simulator reads an unknown bit; in a
   two-state simulation or on the netlist they would probably change nothing.
-- **Link-clock monitor margin in the CI scenarios.** CI shortens the monitor
-  window to 250 cfg cycles, where a clock stop tolerates 4.8 missing edges.
-  The resets scenario runs at 500 cycles, because a SOFT_RESET.RX stops the
-  rx edge clock for six edges. The 1.5 us link stops of phase_sweep and
-  link_faults are detected by one edge at 250 cycles, so a stop split evenly
-  across two windows could go unseen there while the checker models it as an
-  rx reset. The specification's 1 ms window tolerates 480 missing edges.
+- **Link-clock monitor window in CI.** CI shortens the monitor window to 250
+  cfg cycles, where a stop must last 1.59 us to be seen at every window
+  alignment (`doc/specification.rst`, Resets); the stops of phase_sweep,
+  link_faults, trim, trim_link_faults and ramp_arm are 2 to 2.5 us, and
+  link_stop_unseen shows a 0.5 us stop failing. The 2 us stops of
+  ramp_restart run at a 500-cycle window, whose bound is 2.84 us, so whether
+  the monitor sees them depends on their alignment.
 - **Growth room left.** The combiner unit is at 109.01% of its release 1.0
   logic cells and 108.79% of its flip-flops, 24 cells and 48 flip-flops
-  below the limit of a tenth (`make ooc-growth` at 5e43e52). The split of the
+  below the limit of a tenth, and the scheduler at 104.06% and 103.03%
+  (`make ooc-growth` at 7b281d5). The split of the
   growth between the accumulators, the ramp control and the trim lines is
   counted from the RTL, not read from the netlist.
 - **Ramp and trim checks left.** The mute bound with TRIM at 31 is checked
   against the model's mute window only. The filter and EVM measurements run
-  with RAMP off and both trims at zero. The netlist smoke test runs without a
-  ramp, so the accumulators' CCU2C chains, which simulation of the RTL
-  replaces by an add, see only the adds at the switch there;
-  `scripts/check_ramp_accumulator.py` checks their INIT against the add.
-  The trim line's wait on a shift line is not run with two TRIM loads
-  less than 41 cycles apart. The model does not model the withdrawal of
+  with RAMP off and both trims at zero. The netlist runs ramps at lengths 6
+  and 4 only, with no bandwidth change, restart or mute. The model does not
+  model the withdrawal of
   rx's armed copy while an eng or tx reset is held, which the control
   testbench checks alone. Bit 0 of the notice turn is always 0 at the top
   level, because the link's frame lengths give even commit turns only.
-- **A seed can route without end before zero overuse.** The flow stops
-  router2 50 iterations after the overuse reaches zero (seed 3 of release
-  1.1, after 18 minutes), but a seed whose overuse never reaches zero runs
-  to the flow's 100-minute limit. Seed 2 of release 1.1 did so, its overuse
-  falling to 257 at iteration 53 and then growing to 7,632, and it made the
-  release take 104 minutes.
+- **Router stop and reroute.** router2 is stopped 50 iterations past zero
+  overuse or when its overuse rises (the least of the last 10 iterations
+  above twice the run's least and above 100), and the seed is placed and
+  routed again without the timing-driven rip-up, which relies on the static
+  placer giving the same placement for a seed (seen on one seed). The reroute
+  was exercised on seed 4 of the floorplan trial, not in the release run,
+  where no seed needed it.
 - **Fanout keep list by name.** `flow/fanout_keep.tsv` matches nets by the
   names that yosys gives them, and yosys renamed the half-band engine's
   write-data selects between two netlists, so a kept net can come back as
-  unkept under a new name.
+  unkept under a new name. The row for the ARM walk is kept under both of the
+  names seen so far.
 - **Notice margin.** The specification derives 120 tx cycles (60 indices)
   from the arrival of the commit notice at tx to the read of the first
   ramp-down index at R = 64 and P = 128, against the 64 indices (128 tx
