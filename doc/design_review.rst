@@ -12,7 +12,7 @@ R19 take the 25 ps DELAYF step that the I/O timing note assumes, so one bit is
 81 taps and an open eye about 32. The review found that entering or leaving
 training with a commit outstanding, a ramp notice in flight or an eng or tx
 reset follows the existing framing-loss rules. The top-level scenarios
-``training_mid_traffic`` and ``training_commit`` run those cases (planned).
+``training_mid_traffic`` and ``training_commit`` run those cases.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,9 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - top-level ``training_sweep`` (one data lane 1.0 ns late and one
        1.0 ns early, the frame lane's eyes at taps 23 and 104, one lane a
        whole bit off, every lane centred and the link acquired bit-exact
-       afterwards); link unit cases of the slip (planned)
+       afterwards, ``make top-sweep``); ``training_sweep_reduced`` in CI
+       over taps 19 to 41; link unit cases train_slip_a, train_slip_b,
+       train_slip_framed_1 and train_slip_framed_2
    * - R15
      - Payload breaks the PRBS-15 recurrence in 15 of 16 words, so counts
        that run in operation saturate a 32-bit rx counter after about 37 s.
@@ -230,7 +232,9 @@ reset follows the existing framing-loss rules. The top-level scenarios
        the rx counts, and a copy driven to 65535 and cleared) and
        ``training_mid_traffic`` (training entered in mid-traffic, with
        FRAMING_LOSSES and MUTES stepping once and no training count
-       outside it) (planned)
+       outside it); link unit cases train_checker and train_enable (the rx
+       counts' wrap); control unit testbench tb_cfg_training (saturation and
+       the one clear)
    * - R16
      - Nine lanes at 100 LUTs exceed the 805 LUTs of room below the link
        receiver's estimate. Seventeen counts crossed the way the 32-bit
@@ -243,7 +247,9 @@ reset follows the existing framing-loss rules. The top-level scenarios
        after.
      - ``make ooc-link`` and ``make ooc-cfg``: at 5e43e52 the link receiver
        has 2,195 logic cells and 2,159 flip-flops and the control unit 3,756
-       and 10,600; with training (planned). The link receiver run then also
+       and 10,600; at 7b281d5, with training, the link receiver has 2,852
+       and 2,583 (rx 190.55 MHz against 164) and the control unit 4,969 and
+       11,216 (cfg 67.37 MHz against 34). The link receiver run then also
        holds the bit alignment, which release 1.1 keeps in the link input.
    * - R17
      - SOFT_RESET.RX or a link clock loss returns every DELAYF to tap 0, and
@@ -256,8 +262,11 @@ reset follows the existing framing-loss rules. The top-level scenarios
        walk ends, and VOID marks the dwell for the host to repeat.
      - top-level ``training_reset_dwell`` (an rx reset inside a dwell, VOID
        read and the dwell repeated, the same taps chosen as without the
-       reset) and ``training_sweep`` (no count from the walks between taps,
-       no void dwell) (planned)
+       reset, ``make top-sweep``), an rx reset inside the dwell at tap 30 of
+       ``training_sweep_reduced`` in CI, link unit case train_enable (no
+       count in the 4 cycles after a walk), control unit testbench
+       tb_cfg_training (VOID rules), and ``training_sweep`` (no count from
+       the walks between taps, no void dwell)
    * - R18
      - An all-zero stream satisfies the PRBS-15 recurrence, so a frame lane
        held low reads no errors at any tap and takes tap 63, and every good
@@ -269,8 +278,8 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - top-level ``training_stuck_lanes`` (one lane stuck low, one stuck high
        and one skewed beyond the slip range, each reported failed and given
        neither a tap nor a slip); link unit cases of the checker (all-zero and
-       all-one streams); ``training_sweep`` (no error from the rule on a good
-       lane) (planned)
+       all-one streams, train_faults); ``training_sweep`` (no error from the
+       rule on a good lane)
    * - R19
      - The sweep's time was not derived. Counted from the transfers at the
        3 MHz SPI clock, a first pass and a second pass over all 128 taps take

@@ -103,7 +103,7 @@ unless another run is named. Release 1.1 is 5e43e52 and release 1.0 is
 | Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.1 (no diff in `constraints/` or the clock generator, the Clocks section identical) | `make pins` at 7b281d5, `runs/release_1_2.rst` | met |
 | Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 7b281d5 | met for the cases run |
 | Bitstream packs | ecppack packs all four seeds (1,349,911 bytes for seed 1) | `make release` at 7b281d5 | met |
-| Testbench line coverage of the RTL, 90% | @COVERAGE@ | `make top-coverage` at 7b281d5 | @COVSTATE@ |
+| Testbench line coverage of the RTL, 90% | 97.4% of 2,555 lines | `make top-coverage` at 7b281d5 | met |
 | Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 7b281d5 | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 7b281d5, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 7b281d5, `doc/crossings.rst` | met |
