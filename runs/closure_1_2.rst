@@ -1,5 +1,5 @@
 Routing of release 1.1's seeds 2 and 3, and the side-by-side floorplan
-=====================================================================
+======================================================================
 
 Release 1.1 routed two seeds of four. We ran seeds 2 and 3 of afe3998 (the
 release 1.1 image) again with router2's congestion heatmaps

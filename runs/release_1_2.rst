@@ -6,7 +6,7 @@ training, the engine groups side by side, the framing, scheduler and anchor
 paths registered a stage earlier, and the flow's stop for a rising overuse,
 on the same pins, clocks and PLL settings. ``make release`` ran in a clean
 checkout with an empty ``build/`` and an empty ``HOME``, five chains side by
-side. Every step passed except ``pnr-seeds``, whose summary applies the
+side, in 72 minutes. Every step passed except ``pnr-seeds``, whose summary applies the
 release 1.2 rule and failed it on the committed seed's tx margin:
 
 ::
@@ -24,7 +24,7 @@ release 1.2 rule and failed it on the committed seed's tx margin:
    pnr-seeds FAILED in 1118 s
    crossings passed in 42 s
    top-coverage passed in 1952 s
-   @SWEEPLINE@
+   top-sweep passed in 1939 s
 
 Changes from 5e43e52
 --------------------
@@ -172,7 +172,14 @@ Other steps
 - Filters: images 60.01 dB, ripple 0.0293 dB. EVM 0.0715 to 0.1700%.
 - Full frame bit-exact at latency 319; netlist_smoke at 320 and netlist_ramp
   at 319; four-state run passed; coverage 97.4% of 2,555 lines.
-- Lane sweep: @SWEEP@
+- Lane sweep (``make top-sweep``): training_sweep ran the whole host
+  procedure over SPI, taps 0 to 127 at a dwell of 2.00 us, in 30.476 ms
+  simulated (1,608 s). Every lane ended within 0.36 taps of its eye centre
+  with the right slip, and the link then acquired at latency 319 and ran
+  bit-exact. training_reset_dwell passed with its 24 us dwell.
+- ``bash .ci/run`` in a clean clone of c7f6d07 with an empty ``HOME``: 9 of
+  9 targets passed in 17 min 34 s, 30 top-level scenarios bit-exact and the
+  LATENCY check, 29 planted faults caught with 11 listed as equivalent.
 - Growth (``make ooc-growth`` at 7b281d5, outside the release): scheduler
   104.06% of release 1.0's logic cells and 103.03% of its flip-flops,
   combiner unit 109.01% and 108.79%.

@@ -65,7 +65,7 @@ run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
 whose router the flow stops (no convergence 50 iterations past zero overuse,
 or an overuse that keeps rising) is placed and routed again without the
 timing-driven rip-up. It took 32 minutes for release 1.0, 104 for release 1.1
-and @RELTIME@ for release 1.2, and writes `build/release/steps.txt`.
+and 72 minutes for release 1.2, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
@@ -81,7 +81,8 @@ and every step passed except the release 1.2 rule of the place-and-route
 summary: all four seeds routed and met every clock with no hold violation,
 but the committed seed has tx at 123.59 MHz, 0.5% above its clock where the
 rule asks 5% (`runs/release_1_2.rst`). Figures below come from that run
-unless another run is named. Release 1.1 is 5e43e52 and release 1.0 is
+unless another run is named. `bash .ci/run` in a clean clone of c7f6d07, with
+an empty `HOME`, passed 9 of 9 targets in 17 min 34 s. Release 1.1 is 5e43e52 and release 1.0 is
 72c1b19.
 
 | Target | Figure | Run | State |
@@ -91,8 +92,8 @@ unless another run is named. Release 1.1 is 5e43e52 and release 1.0 is
 | RTL bit-exact to the model through slot changes | 30 of 30 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training | `make tb` at 7b281d5 | met |
 | Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells top-netlist` at 7b281d5, `runs/ramp_trim_checks.rst` | met for the cases run |
 | Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb unit-tx top-netlist` at 7b281d5 | met |
-| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` and `make tb` at 7b281d5, `make unit-link unit-cfg` | @SWEEPSTATE@ |
-| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took @SWEEPSIM@ | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 7b281d5 | derived |
+| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` and `make tb` at 7b281d5, `make unit-link unit-cfg` | met; every lane within 0.36 taps of its eye centre in the whole sweep |
+| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took 30.476 ms simulated at a dwell of 2.00 us (1,608 s in Verilator) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 7b281d5 | derived |
 | Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 7b281d5 | met |
 | Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 115 s; full playback and capture read-back bit-exact | `make top-frame` at 7b281d5 | met |
 | Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 7b281d5 | met |
@@ -107,7 +108,7 @@ unless another run is named. Release 1.1 is 5e43e52 and release 1.0 is
 | Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 7b281d5 | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 7b281d5, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 7b281d5, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | @MUTANTS@ | `bash .ci/run` at @CIREV@, `runs/mutants.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 29 of 29 rows caught, 11 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, pin and clock constraints | `bash .ci/run` at c7f6d07, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
 | Non-clock nets above 100 loads split or kept with a reason | 37 nets, each with its reason in `flow/fanout_keep.tsv`; now in `make ci` and the release | `make fanout` at 7b281d5 | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
