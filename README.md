@@ -203,8 +203,8 @@ trim takes one per antenna.
   congestion of release 1.1's seed 2 (`runs/closure_1_2.rst`), so no reset
   port per part was added; at 7b281d5 the rx board-reset copy to the lane
   counts' and the deframer counters' LSR is the rx limit of seeds 2 and 3
-  (6.24 and 6.70 ns of routing, 6.92 and 7.38 ns in all against 8.13 ns), and a port per
-  part there is the next rx change.
+  (6.24 and 6.70 ns of routing, 6.92 and 7.38 ns in all against 8.13 ns),
+  and a port per part there is the next rx change.
 - **Scheduler equivalence.** The restructured scheduler was compared port by
   port, cycle by cycle, with the scheduler of 1975e86 on every engine
   scenario by a harness that is not kept in the repository, because it needs
