@@ -257,3 +257,7 @@ trim takes one per antenna.
 - **Playback spans** are left out of the model comparison, with an allowance
   of 1 us at the playback end, because the specification bounds only the
   playback start.
+- **Repeated code.** The control unit's training testbench repeats the SPI
+  tasks and the unit's wiring of `tb_cfg_top.v`, the top-level testbench's
+  sweep tasks repeat each other in places, and `rtl/cfg_lane_counter.v`
+  repeats `rtl/cfg_counter.v` at other widths.
