@@ -157,7 +157,11 @@ trim takes one per antenna.
   offset (the existing first-frame rule then slips), so the bring-up
   scenarios send random idle words. The checker RTL was compared with the
   specification's reference by the link unit cases; the cfg VOID and clear
-  rules by the control unit testbench.
+  rules by the control unit testbench. With the frame lane's eyes at taps 23
+  and 104, its choice between them rests on one tap of measured run width
+  (runs of 31 and 32 taps in training_sweep, which took 104), and every data
+  lane's slip moves by one bit with it, so a data lane near the end of the
+  -4 to +3 range can fall out of it depending on that choice.
 - **Model scope.** Playback start and stop and capture start are taken from
   the testbench, because the specification bounds their delay but does not fix
   it. A reference loss is modelled as an rx reset with a clock stop, so the
