@@ -2,7 +2,8 @@
 module cfg_set_transfer #(
     parameter         PART_BITS       = 68,     // one slot of a set
     parameter [8*PART_BITS-1:0] COMMITTED_RESET = {8{16'd19899, 52'd0}},
-    parameter         FLAG_BITS       = 1
+    parameter         FLAG_BITS       = 1,
+    parameter         LOAD_COPIES     = 16      // strobe copies of the destination load
 ) (
     // CFG SIDE
     input  wire           source_clk,
@@ -132,7 +133,7 @@ module cfg_set_transfer #(
     cdc_handshake #(
         .WIDTH       (2 * HALF + FLAG_BITS),
         .HOLD        (0),
-        .LOAD_COPIES (16)
+        .LOAD_COPIES (LOAD_COPIES)
     ) handshake (
         .source_clk        (source_clk),
         .source_reset      (source_reset),

@@ -18,7 +18,8 @@ module tx_control (
     output reg         field_anchor,        // copy of anchor at the output configuration
     output reg         output_anchor,       // copy of anchor at the output gate
     output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
-    output reg         ramp_clear,          // copy of anchor, high in reset
+    output wire [8:0]  ramp_clear,          // copies of anchor, high in reset: slot accumulators
+                                            // 0 to 7, and the ramp control at 8
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
@@ -171,13 +172,24 @@ module tx_control (
         end
     endgenerate
 
-    // The ramp accumulators and classes clear synchronously, so this copy
-    // is also high through a tx reset
-    always @(posedge clk or posedge reset)
-        if (reset)
-            ramp_clear <= 1'b1;
-        else
-            ramp_clear <= anchor_next;
+    // The ramp accumulators and classes clear synchronously, so these copies
+    // are also high through a tx reset. Each slot's accumulator has a copy of
+    // its own and the ramp control the ninth, because one copy for all 177
+    // loads crossed the output path's multiplier row.
+    generate
+        for (g = 0; g < 9; g = g + 1) begin : ramp_clear_copy
+            (* keep *) reg copy;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    copy <= 1'b1;
+                else
+                    copy <= anchor_next;
+
+            assign ramp_clear[g] = copy;
+        end
+    endgenerate
 
     // READ SCHEDULE
     // Index frame_time - PLAYOUT_DELAY is read on phase 0 of every pair of

@@ -67,7 +67,7 @@ module tx_path (
     // SCHEDULE, MARKER AND MUTE
     wire read_anchor, switch_anchor, field_anchor, output_anchor;
     wire [7:0] slot_anchor;
-    wire ramp_clear;
+    wire [8:0] ramp_clear;
     wire phase;
     wire running;
     wire schedule_read;
@@ -246,7 +246,7 @@ module tx_path (
     tx_ramp_control ramp_control (
         .clk                (tx_clk),
         .reset              (tx_reset),
-        .clear              (ramp_clear),
+        .clear              (ramp_clear[8]),
         .notice_request     (notice_request),
         .notice_turn        (notice_turn),
         .notice_acknowledge (notice_acknowledge),
@@ -296,7 +296,7 @@ module tx_path (
                 .zero      (!(enable[g] && sample_valid)),
                 .sample_i  (samples[32*g + 16 +: 16]),
                 .sample_q  (samples[32*g +: 16]),
-                .clear     (ramp_clear),
+                .clear     (ramp_clear[g]),
                 .add       (ramp_add[g]),
                 .select_up (ramp_select_up),
                 .up_op     (up_op[22*g +: 22]),

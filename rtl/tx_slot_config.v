@@ -65,6 +65,40 @@ module tx_slot_config (
         end
     endfunction
 
+    // INPUT STAGE
+    // The sets, trims and ramp lengths from the cfg transfer pass one
+    // register before any use, so that no load of the pending set reaches
+    // back to the transfer's copy of the word: each slot's fields sit a
+    // register away from the copy and a register away from the output
+    // configuration. The whole word, its valid flag with it, arrives one tx
+    // cycle later, as if the transfer had taken a cycle more, and the
+    // pending fields keep the values of the word that was offered. The data
+    // has no reset: it is read only at a load, and no load comes in the
+    // first cycles after a reset. The flag keeps its reset, so that no offer
+    // is seen before the word is known.
+    reg [543:0] next_config_q, committed_config_q;
+    reg [559:0] next_ramp_q, committed_ramp_q;
+    reg [9:0]   next_trim_q, committed_trim_q;
+    reg [2:0]   next_ramp_length_q, committed_ramp_length_q;
+    reg         next_valid_q;
+
+    always @(posedge clk) begin
+        next_config_q           <= next_config;
+        committed_config_q      <= committed_config;
+        next_ramp_q             <= next_ramp;
+        committed_ramp_q        <= committed_ramp;
+        next_trim_q             <= next_trim;
+        committed_trim_q        <= committed_trim;
+        next_ramp_length_q      <= next_ramp_length;
+        committed_ramp_length_q <= committed_ramp_length;
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            next_valid_q <= 1'b0;
+        else
+            next_valid_q <= next_valid;
+
     // PENDING SET
     reg         pending_valid;
     reg         restart;            // the pending set is the restart set
@@ -173,7 +207,7 @@ module tx_slot_config (
     reg  next_offered;
     reg  load_pending;
     reg  load_committed;
-    wire next_rising = next_valid && !next_valid_last;
+    wire next_rising = next_valid_q && !next_valid_last;
     wire take_next   = next_offered && !pending_valid && !restart && !load_pending;
 
     // Both strobes have their next values here, so that every slot can load
@@ -197,7 +231,7 @@ module tx_slot_config (
             applied         <= 1'b0;
             load_pending    <= load_pending_next;
             load_committed  <= load_committed_next;
-            next_valid_last <= next_valid;
+            next_valid_last <= next_valid_q;
             if (next_rising)
                 next_offered <= 1'b1;
 
@@ -207,7 +241,7 @@ module tx_slot_config (
                 // is part of the restart set.
                 pending_valid  <= 1'b0;
                 restart        <= 1'b1;
-                next_offered   <= next_valid && (next_offered || next_rising
+                next_offered   <= next_valid_q && (next_offered || next_rising
                                                  || (pending_valid && !restart));
             end else if (load_pending) begin
                 pending_valid   <= 1'b1;
@@ -225,39 +259,47 @@ module tx_slot_config (
         end
 
     // PER-SLOT LOADS
-    // Each slot loads from its own copies of the strobes, about a hundred
-    // flip-flops each. The pending fields are read only while pending_valid
-    // is set, which the same strobe sets, so they have no reset. The output
-    // fields keep theirs, because the NCO and ramp accumulator of a slot that
-    // is off still take them, and an unknown value there would reach the DAC
-    // words in simulation.
+    // Each slot loads from its own copies of the strobes: one pair for the
+    // fields beside its NCO (enable, antenna, frequency, phase), about fifty
+    // flip-flops, and one pair for the fields beside its ramp accumulator
+    // (the ramp steps, start and class), about fifty more. One pair for all
+    // of a slot's fields reached from the NCO to the accumulator. The
+    // pending fields are read only while pending_valid is set, which the
+    // same strobe sets, so they have no reset. The output fields keep
+    // theirs, because the NCO and ramp accumulator of a slot that is off
+    // still take them, and an unknown value there would reach the DAC words
+    // in simulation.
     wire [543:0] load_source;
     wire [7:0]   source_enables = enables(load_source);
 
     // The gain travels in the ramp steps, each word carries the restart
     // fields that only the committed word supplies and the reverse
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_fields = ^{load_source, committed_ramp, next_ramp};
+    wire unused_fields = ^{load_source, committed_ramp_q, next_ramp_q};
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : slot_load
-            (* keep *) reg load, from_committed, switch;
+            (* keep *) reg load, from_committed, ramp_load, ramp_from_committed, switch;
 
             (* keep *)
             always @(posedge clk or posedge reset)
                 if (reset) begin
-                    load           <= 1'b0;
-                    from_committed <= 1'b0;
-                    switch         <= 1'b0;
+                    load                <= 1'b0;
+                    from_committed      <= 1'b0;
+                    ramp_load           <= 1'b0;
+                    ramp_from_committed <= 1'b0;
+                    switch              <= 1'b0;
                 end else begin
-                    load           <= load_pending_next;
-                    from_committed <= load_committed_next;
-                    switch         <= switch_next;
+                    load                <= load_pending_next;
+                    from_committed      <= load_committed_next;
+                    ramp_load           <= load_pending_next;
+                    ramp_from_committed <= load_committed_next;
+                    switch              <= switch_next;
                 end
 
-            assign load_source[68*g +: 68] = from_committed ? committed_config[68*g +: 68]
-                                                            : next_config[68*g +: 68];
+            assign load_source[68*g +: 68] = from_committed ? committed_config_q[68*g +: 68]
+                                                            : next_config_q[68*g +: 68];
 
             always @(posedge clk)
                 if (load) begin
@@ -270,13 +312,13 @@ module tx_slot_config (
             // The restart set takes the committed word's restart step and
             // stops nothing
             always @(posedge clk)
-                if (load) begin
-                    pending_up_op[22*g +: 22] <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART +: 22]
-                                                                : next_ramp[RAMP_WORD_BITS*g + RAMP_UP +: 22];
-                    pending_ramp_start[g]     <= from_committed ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
-                                                                : next_ramp[RAMP_WORD_BITS*g + RAMP_START];
-                    down_op[22*g +: 22]       <= next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN +: 22];
-                    down_class[2*g +: 2]      <= from_committed ? 2'd0 : next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
+                if (ramp_load) begin
+                    pending_up_op[22*g +: 22] <= ramp_from_committed ? committed_ramp_q[RAMP_WORD_BITS*g + RAMP_RESTART +: 22]
+                                                                     : next_ramp_q[RAMP_WORD_BITS*g + RAMP_UP +: 22];
+                    pending_ramp_start[g]     <= ramp_from_committed ? committed_ramp_q[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
+                                                                     : next_ramp_q[RAMP_WORD_BITS*g + RAMP_START];
+                    down_op[22*g +: 22]       <= next_ramp_q[RAMP_WORD_BITS*g + RAMP_DOWN +: 22];
+                    down_class[2*g +: 2]      <= ramp_from_committed ? 2'd0 : next_ramp_q[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
                 end
 
             // OUTPUT CONFIGURATION
@@ -306,8 +348,8 @@ module tx_slot_config (
     // switches when it is taken, which only moves zeros.
     always @(posedge clk)
         if (load_pending) begin
-            pending_trim <= load_committed ? committed_trim : next_trim;
-            down_length  <= load_committed ? committed_ramp_length : next_ramp_length;
+            pending_trim <= load_committed ? committed_trim_q : next_trim_q;
+            down_length  <= load_committed ? committed_ramp_length_q : next_ramp_length_q;
         end
 
     always @(posedge clk or posedge reset)
@@ -323,7 +365,7 @@ module tx_slot_config (
         end else begin
             trim_loaded <= field_anchor || switch_now;
             if (field_anchor)
-                trim <= committed_trim;
+                trim <= committed_trim_q;
             else if (switch_now)
                 trim <= pending_trim;
         end
