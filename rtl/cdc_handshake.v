@@ -2,7 +2,9 @@
 module cdc_handshake #(
     parameter WIDTH       = 32,
     parameter HOLD        = 1,  // 0: the source keeps source_data stable itself
-    parameter LOAD_COPIES = 0   // above 0: a wide word loads a cycle later from copies of the strobe
+    parameter LOAD_COPIES = 0,  // above 0: a wide word loads a cycle later from copies of the strobe
+    parameter LOAD_ROOTS  = 0   // above 0: the copies take the strobe a cycle later from this many
+                                // root copies, so the word loads two cycles after the acknowledge
 ) (
     // SOURCE
     input  wire             source_clk,
@@ -90,9 +92,10 @@ module cdc_handshake #(
                         destination_data <= held;
                 end
         end else begin : copied_load
-            // A wide word loads one cycle after the acknowledge rises, each
-            // part from its own copy of the strobe, because one enable for
-            // every bit crossed the destination unit. The word is still held:
+            // A wide word loads one cycle after the acknowledge rises (two
+            // with roots), each part from its own copy of the strobe, because
+            // one enable for every bit crossed the destination unit. The word
+            // is still held:
             // the source changes it only after the acknowledge has passed its
             // synchronizer, two source cycles at the least.
             // Each copy is a flop of its own with keep, because synthesis
@@ -100,6 +103,31 @@ module cdc_handshake #(
             localparam PART = (WIDTH + LOAD_COPIES - 1) / LOAD_COPIES;
             wire [LOAD_COPIES-1:0] load;
             genvar copy;
+
+            // With roots, one decision no longer reaches every copy across
+            // the destination unit: the roots sit between, and each copy
+            // takes the strobe from its own root. The word is held long
+            // enough for the cycle this adds, as above.
+            wire [LOAD_COPIES-1:0] feed;
+
+            if (LOAD_ROOTS == 0) begin : direct_feed
+                assign feed = {LOAD_COPIES{take}};
+            end else begin : root_feed
+                genvar root;
+                for (root = 0; root < LOAD_ROOTS; root = root + 1) begin : load_root
+                    (* keep *) reg strobe;
+
+                    (* keep *)
+                    always @(posedge destination_clk or posedge destination_reset)
+                        if (destination_reset)
+                            strobe <= 1'b0;
+                        else
+                            strobe <= take;
+                end
+                for (copy = 0; copy < LOAD_COPIES; copy = copy + 1) begin : root_of_copy
+                    assign feed[copy] = load_root[copy * LOAD_ROOTS / LOAD_COPIES].strobe;
+                end
+            end
 
             for (copy = 0; copy < LOAD_COPIES; copy = copy + 1) begin : load_copy
                 (* keep *) reg strobe;
@@ -109,7 +137,7 @@ module cdc_handshake #(
                     if (destination_reset)
                         strobe <= 1'b0;
                     else
-                        strobe <= take;
+                        strobe <= feed[copy];
 
                 assign load[copy] = strobe;
             end

@@ -512,12 +512,15 @@ module cfg_arming (
     // trims and ramp lengths change only at a walk or a commit, which hold
     // the send off. The tx word is twice as wide as the others, and it loads
     // from 32 copies of the strobe, about 70 bits each, because 16 copies of
-    // up to 101 loads each spread across the output path.
+    // up to 101 loads each spread across the output path. The copies take
+    // the strobe from four roots, because the acknowledge decision could not
+    // reach 32 copies across the output path in one cycle.
     cfg_set_transfer #(
         .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
         .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
         .FLAG_BITS       (27),
-        .LOAD_COPIES     (32)
+        .LOAD_COPIES     (32),
+        .LOAD_ROOTS      (4)
     ) tx_transfer (
         .source_clk        (clk),
         .source_reset      (reset),

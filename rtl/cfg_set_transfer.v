@@ -3,7 +3,8 @@ module cfg_set_transfer #(
     parameter         PART_BITS       = 68,     // one slot of a set
     parameter [8*PART_BITS-1:0] COMMITTED_RESET = {8{16'd19899, 52'd0}},
     parameter         FLAG_BITS       = 1,
-    parameter         LOAD_COPIES     = 16      // strobe copies of the destination load
+    parameter         LOAD_COPIES     = 16,     // strobe copies of the destination load
+    parameter         LOAD_ROOTS      = 0       // root copies between the decision and the copies
 ) (
     // CFG SIDE
     input  wire           source_clk,
@@ -133,7 +134,8 @@ module cfg_set_transfer #(
     cdc_handshake #(
         .WIDTH       (2 * HALF + FLAG_BITS),
         .HOLD        (0),
-        .LOAD_COPIES (LOAD_COPIES)
+        .LOAD_COPIES (LOAD_COPIES),
+        .LOAD_ROOTS  (LOAD_ROOTS)
     ) handshake (
         .source_clk        (source_clk),
         .source_reset      (source_reset),

@@ -125,13 +125,46 @@ module slot_fifo #(
                 else
                     read_pointer_rx <= gray_to_binary(read_gray_synced);
 
-            wire full = write_pointer[ADDRESS_BITS] != read_pointer_rx[ADDRESS_BITS]
-                     && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx[ADDRESS_BITS-1:0];
+            // FULL FLAG
+            // The flag is a register that equals the comparison of
+            // write_pointer with read_pointer_rx in every cycle in which a
+            // write can come. It is computed a cycle ahead from the values
+            // both pointers take at the edge: read_pointer_rx takes the
+            // converted synchronizer output, and write_pointer steps exactly
+            // when a write is accepted. So the overflow flag of the eight
+            // slots sits a register after the comparison, not seven LUT
+            // levels after the pointers. The flag has no reset. Both resets
+            // hold their pointers and the synchronizer still, and while the
+            // clock runs in reset the flag follows them. A reset asserted
+            // while the rx clock is stopped can leave it stale, but a reset
+            // also sets the flush request, which keeps the write side closed
+            // for the whole flush handshake, many rx cycles, and the flag is
+            // right again after one. A simulation assertion below compares it
+            // with the pointers whenever the write side is open.
+            wire full_now = write_pointer[ADDRESS_BITS] != read_pointer_rx[ADDRESS_BITS]
+                         && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx[ADDRESS_BITS-1:0];
             wire write  = (write_sample[s] || write_control[s]) && write_open && !flush;
+            reg  full;
             wire accept = write && !full;
             wire [POINTER_BITS-1:0] write_next = write_pointer + 1'b1;
+            wire [POINTER_BITS-1:0] read_pointer_rx_next = gray_to_binary(read_gray_synced);
+            wire full_if_kept = write_pointer[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
+                             && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
+            wire full_if_stepped = write_next[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
+                                && write_next[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
+
+            always @(posedge rx_clk)
+                full <= accept ? full_if_stepped : full_if_kept;
 
             assign full_write[s] = write && full;
+
+`ifndef SYNTHESIS
+            // Simulation assertion of the flag, in every testbench that holds
+            // the slot FIFOs as RTL
+            always @(posedge rx_clk)
+                if (write_open && full !== full_now)
+                    $fatal(1, "slot_fifo slot %0d: full flag %b, pointers give %b", s, full, full_now);
+`endif
 
             always @(posedge rx_clk or posedge rx_board_reset)
                 if (rx_board_reset) begin

@@ -17,9 +17,10 @@ module tx_control (
     output reg         switch_anchor,       // copy of anchor at the slot configuration switch
     output reg         field_anchor,        // copy of anchor at the output configuration
     output reg         output_anchor,       // copy of anchor at the output gate
-    output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
+    output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO and its
+                                            // configuration fields
     output wire [8:0]  ramp_clear,          // copies of anchor, high in reset: slot accumulators
-                                            // 0 to 7, and the ramp control at 8
+                                            // and their ramp fields 0 to 7, the ramp control 8
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
@@ -174,8 +175,10 @@ module tx_control (
 
     // The ramp accumulators and classes clear synchronously, so these copies
     // are also high through a tx reset. Each slot's accumulator has a copy of
-    // its own and the ramp control the ninth, because one copy for all 177
-    // loads crossed the output path's multiplier row.
+    // its own, which also chooses the half for the slot's ramp fields in the
+    // slot configuration's input stage, and the ramp control the ninth,
+    // because one copy for all 177 loads crossed the output path's
+    // multiplier row.
     generate
         for (g = 0; g < 9; g = g + 1) begin : ramp_clear_copy
             (* keep *) reg copy;

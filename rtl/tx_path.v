@@ -197,6 +197,8 @@ module tx_path (
         .reset            (tx_reset),
         .anchor           (switch_anchor),
         .field_anchor     (field_anchor),
+        .slot_anchor      (slot_anchor),
+        .ramp_anchor      (ramp_clear[7:0]),
         .running          (running),
         .check            (read_delay[3]),
         .tags             (tags),

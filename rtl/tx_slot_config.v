@@ -4,6 +4,9 @@ module tx_slot_config (
     input  wire         reset,
     input  wire         anchor,
     input  wire         field_anchor,       // copy of anchor for the output configuration
+    input  wire [7:0]   slot_anchor,        // copies of anchor, one per slot NCO
+    input  wire [7:0]   ramp_anchor,        // copies of anchor, one per slot ramp accumulator,
+                                            // high in reset
     input  wire         running,
 
     // BUFFER READ
@@ -66,27 +69,55 @@ module tx_slot_config (
     endfunction
 
     // INPUT STAGE
-    // The sets, trims and ramp lengths from the cfg transfer pass one
-    // register before any use, so that no load of the pending set reaches
-    // back to the transfer's copy of the word: each slot's fields sit a
-    // register away from the copy and a register away from the output
-    // configuration. The whole word, its valid flag with it, arrives one tx
-    // cycle later, as if the transfer had taken a cycle more, and the
-    // pending fields keep the values of the word that was offered. The data
-    // has no reset: it is read only at a load, and no load comes in the
-    // first cycles after a reset. The flag keeps its reset, so that no offer
-    // is seen before the word is known.
-    reg [543:0] next_config_q, committed_config_q;
-    reg [559:0] next_ramp_q, committed_ramp_q;
+    // The sets from the cfg transfer pass one register before the pending
+    // set, so that no load of the pending set reaches back to the transfer's
+    // copy of the word. The register takes, for each slot, the half that a
+    // load in the next cycle takes: a load follows an anchor by one cycle and
+    // takes the committed set, and a load after an offer takes the armed set
+    // (see PENDING SET LOAD). The choice is made by the slot's own copies of
+    // the anchor beside its NCO and its ramp accumulator, so each slot's
+    // fields need no strobe from the centre before their load. The trims,
+    // ramp lengths and the valid flag pass one register too, so the whole
+    // word reaches the slot configuration one tx cycle later, as if the
+    // transfer had taken a cycle more. The data has no reset: it is read only
+    // at a load, and no load comes in the first cycles after a reset. The
+    // flag keeps its reset, so that no offer is seen before the word is
+    // known.
+    reg [543:0] config_q;
+    reg [375:0] ramp_q;                 // 47 bits per slot
     reg [9:0]   next_trim_q, committed_trim_q;
     reg [2:0]   next_ramp_length_q, committed_ramp_length_q;
     reg         next_valid_q;
 
+    // Each slot's ramp fields: the up step and start, the down step and the
+    // down class. The restart set takes the committed word's restart step and
+    // stops nothing.
+    localparam RQ_UP    = 0;
+    localparam RQ_START = 22;
+    localparam RQ_DOWN  = 23;
+    localparam RQ_CLASS = 45;
+    localparam RQ_BITS  = 47;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : input_stage
+            always @(posedge clk) begin
+                config_q[68*g +: 68] <= slot_anchor[g] ? committed_config[68*g +: 68]
+                                                       : next_config[68*g +: 68];
+                ramp_q[RQ_BITS*g + RQ_UP +: 22] <= ramp_anchor[g]
+                    ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART +: 22]
+                    : next_ramp[RAMP_WORD_BITS*g + RAMP_UP +: 22];
+                ramp_q[RQ_BITS*g + RQ_START] <= ramp_anchor[g]
+                    ? committed_ramp[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
+                    : next_ramp[RAMP_WORD_BITS*g + RAMP_START];
+                ramp_q[RQ_BITS*g + RQ_DOWN +: 22] <= next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN +: 22];
+                ramp_q[RQ_BITS*g + RQ_CLASS +: 2] <= ramp_anchor[g]
+                    ? 2'd0 : next_ramp[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        next_config_q           <= next_config;
-        committed_config_q      <= committed_config;
-        next_ramp_q             <= next_ramp;
-        committed_ramp_q        <= committed_ramp;
         next_trim_q             <= next_trim;
         committed_trim_q        <= committed_trim;
         next_ramp_length_q      <= next_ramp_length;
@@ -128,7 +159,6 @@ module tx_slot_config (
     // the decision fans out to every configuration register
     wire [7:0] fresh;
     wire [7:0] epoch;
-    genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : tag_compare
             assign fresh[g] = tags[4*g +: 3] == index[11:9];
@@ -176,11 +206,15 @@ module tx_slot_config (
                        && (looking && (restart ? at_restart : reference_valid && |changed_seen)
                            || empty_set);
 
+    // The count restarts from the registered switch_now at 1, a cycle later
+    // than a restart at 0 from switch_next would, so that the decision does
+    // not reach the count's enables. The two counts differ only in the cycle
+    // of switch_now, in which switch_next is low whatever the count.
     always @(posedge clk or posedge reset)
         if (reset)
             since_switch <= 7'd64;
-        else if (switch_next)
-            since_switch <= 7'd0;
+        else if (switch_now)
+            since_switch <= 7'd1;
         else if (!since_switch[6])
             since_switch <= since_switch + 1'b1;
 
@@ -210,8 +244,11 @@ module tx_slot_config (
     wire next_rising = next_valid_q && !next_valid_last;
     wire take_next   = next_offered && !pending_valid && !restart && !load_pending;
 
-    // Both strobes have their next values here, so that every slot can load
-    // from its own copies of them
+    // The load strobe has its next value here, so that every slot can load
+    // from its own copies of it. A load in cycle t takes the committed set
+    // exactly when the anchor was high in cycle t-1: an anchor loads it, and
+    // a take clears load_committed_next. The input stage makes the same
+    // choice from its anchor copies in cycle t-1.
     wire taken               = !anchor && !switch_now && take_next;
     wire load_pending_next   = anchor || taken;
     wire load_committed_next = anchor || (load_committed && !taken);
@@ -259,66 +296,53 @@ module tx_slot_config (
         end
 
     // PER-SLOT LOADS
-    // Each slot loads from its own copies of the strobes: one pair for the
-    // fields beside its NCO (enable, antenna, frequency, phase), about fifty
-    // flip-flops, and one pair for the fields beside its ramp accumulator
-    // (the ramp steps, start and class), about fifty more. One pair for all
-    // of a slot's fields reached from the NCO to the accumulator. The
-    // pending fields are read only while pending_valid is set, which the
-    // same strobe sets, so they have no reset. The output fields keep
-    // theirs, because the NCO and ramp accumulator of a slot that is off
-    // still take them, and an unknown value there would reach the DAC words
-    // in simulation.
-    wire [543:0] load_source;
-    wire [7:0]   source_enables = enables(load_source);
+    // Each slot loads from its own copies of the strobe: one for the fields
+    // beside its NCO (enable, antenna, frequency, phase), about fifty
+    // flip-flops, and one for the fields beside its ramp accumulator (the
+    // ramp steps, start and class), about fifty more. One copy for all of a
+    // slot's fields reached from the NCO to the accumulator. The pending
+    // fields are read only while pending_valid is set, which the same strobe
+    // sets, so they have no reset. The output fields keep theirs, because
+    // the NCO and ramp accumulator of a slot that is off still take them, and
+    // an unknown value there would reach the DAC words in simulation.
+    wire [7:0] source_enables = enables(config_q);
 
     // The gain travels in the ramp steps, each word carries the restart
     // fields that only the committed word supplies and the reverse
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_fields = ^{load_source, committed_ramp_q, next_ramp_q};
+    wire unused_fields = ^{config_q, committed_ramp, next_ramp};
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : slot_load
-            (* keep *) reg load, from_committed, ramp_load, ramp_from_committed, switch;
+            (* keep *) reg load, ramp_load, switch;
 
             (* keep *)
             always @(posedge clk or posedge reset)
                 if (reset) begin
-                    load                <= 1'b0;
-                    from_committed      <= 1'b0;
-                    ramp_load           <= 1'b0;
-                    ramp_from_committed <= 1'b0;
-                    switch              <= 1'b0;
+                    load      <= 1'b0;
+                    ramp_load <= 1'b0;
+                    switch    <= 1'b0;
                 end else begin
-                    load                <= load_pending_next;
-                    from_committed      <= load_committed_next;
-                    ramp_load           <= load_pending_next;
-                    ramp_from_committed <= load_committed_next;
-                    switch              <= switch_next;
+                    load      <= load_pending_next;
+                    ramp_load <= load_pending_next;
+                    switch    <= switch_next;
                 end
-
-            assign load_source[68*g +: 68] = from_committed ? committed_config_q[68*g +: 68]
-                                                            : next_config_q[68*g +: 68];
 
             always @(posedge clk)
                 if (load) begin
                     pending_enable[g]             <= source_enables[g];
-                    pending_antenna[g]            <= load_source[68*g + CFG_ANTENNA];
-                    pending_frequency[32*g +: 32] <= load_source[68*g + CFG_FREQUENCY +: 32];
-                    pending_phase[16*g +: 16]     <= load_source[68*g + CFG_PHASE +: 16];
+                    pending_antenna[g]            <= config_q[68*g + CFG_ANTENNA];
+                    pending_frequency[32*g +: 32] <= config_q[68*g + CFG_FREQUENCY +: 32];
+                    pending_phase[16*g +: 16]     <= config_q[68*g + CFG_PHASE +: 16];
                 end
 
-            // The restart set takes the committed word's restart step and
-            // stops nothing
             always @(posedge clk)
                 if (ramp_load) begin
-                    pending_up_op[22*g +: 22] <= ramp_from_committed ? committed_ramp_q[RAMP_WORD_BITS*g + RAMP_RESTART +: 22]
-                                                                     : next_ramp_q[RAMP_WORD_BITS*g + RAMP_UP +: 22];
-                    pending_ramp_start[g]     <= ramp_from_committed ? committed_ramp_q[RAMP_WORD_BITS*g + RAMP_RESTART_RAMP]
-                                                                     : next_ramp_q[RAMP_WORD_BITS*g + RAMP_START];
-                    down_op[22*g +: 22]       <= next_ramp_q[RAMP_WORD_BITS*g + RAMP_DOWN +: 22];
-                    down_class[2*g +: 2]      <= ramp_from_committed ? 2'd0 : next_ramp_q[RAMP_WORD_BITS*g + RAMP_DOWN_CLASS +: 2];
+                    pending_up_op[22*g +: 22] <= ramp_q[RQ_BITS*g + RQ_UP +: 22];
+                    pending_ramp_start[g]     <= ramp_q[RQ_BITS*g + RQ_START];
+                    down_op[22*g +: 22]       <= ramp_q[RQ_BITS*g + RQ_DOWN +: 22];
+                    down_class[2*g +: 2]      <= ramp_q[RQ_BITS*g + RQ_CLASS +: 2];
                 end
 
             // OUTPUT CONFIGURATION
