@@ -330,8 +330,10 @@ loads it in one cycle. None of them is read by another domain outside the
 handshake. The three slot-set transfers (``cfg_set_transfer``) change their
 ``held`` only while their handshake is idle: they shift in the ARM walk, or
 reload a half from the LUT RAM of the sets, and a send never starts in a cycle
-in which the sets or the valid flag change. Their destinations load the word
-one cycle after the acknowledge rises, from sixteen copies of the load strobe.
+in which the sets or the valid flag change. The rx and eng destinations load
+the word one cycle after the acknowledge rises, from sixteen copies of the
+load strobe. The tx destination, twice as wide, loads it two cycles after the
+acknowledge rises, from 32 copies that take the strobe from four root copies.
 The source changes the word only after the acknowledge has passed its
 two-flop synchronizer, at least two cfg cycles (80 ns) later, so the word is
 still held at the load.

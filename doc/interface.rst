@@ -533,6 +533,11 @@ within four cycles (34.7 ns), inside the first cfg cycle, so their phases take
 4 cfg cycles and their handshakes 8. The tx handshake runs beside that of eng
 and ends first. rx received the set with its valid flag clear in the same
 cycle as eng and tx, and that transfer has ended before the flag is sent.
+The tx acknowledge rises on the same edge as the root copies of the load
+strobe, and the word reaches the slot configuration's input stage three tx
+cycles later (the load copies, the destination register and the input
+stage), 26.0 ns at 115.2 MHz. cfg sees the acknowledge only after its two flops, at least one
+cfg cycle (40 ns) later, so tx holds the set whenever cfg counts it as held.
 
 The bound holds when the transfers are idle at the ARM. An ARM request in the
 first 10 cfg cycles after ARM_PENDING clears, which only a host that has not

@@ -146,7 +146,10 @@ module slot_fifo #(
             wire write  = (write_sample[s] || write_control[s]) && write_open && !flush;
             reg  full;
             wire accept = write && !full;
-            wire [POINTER_BITS-1:0] write_next = write_pointer + 1'b1;
+            // write_next is a register that holds write_pointer + 1, so that
+            // no adder sits between the accept decision and the flag: with
+            // a wire, synthesis folded the step into an add of accept.
+            reg  [POINTER_BITS-1:0] write_next;
             wire [POINTER_BITS-1:0] read_pointer_rx_next = gray_to_binary(read_gray_synced);
             wire full_if_kept = write_pointer[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
                              && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
@@ -169,9 +172,11 @@ module slot_fifo #(
             always @(posedge rx_clk or posedge rx_board_reset)
                 if (rx_board_reset) begin
                     write_pointer <= {POINTER_BITS{1'b0}};
+                    write_next    <= {{(POINTER_BITS-1){1'b0}}, 1'b1};
                     write_gray    <= {POINTER_BITS{1'b0}};
                 end else if (accept) begin
                     write_pointer <= write_next;
+                    write_next    <= write_next + 1'b1;
                     write_gray    <= write_next ^ (write_next >> 1);
                 end
 
