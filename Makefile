@@ -111,8 +111,9 @@ top-full: top-frame top-sweep top-coverage top-netlist top-four-state
 top-frame:
 	$(MAKE) -C tests/top full
 
-# Lane training at full length: the whole sweep over 128 taps, about half an
-# hour in Verilator, and an rx reset inside a dwell of 24 us
+# Lane training at full length, about 45 minutes in Verilator: the whole sweep
+# over 128 taps, an rx reset inside a dwell of 24 us, the counts driven past
+# their wrap and to saturation, and the stuck lanes
 top-sweep:
 	$(MAKE) -C tests/top sweep
 

@@ -37,7 +37,8 @@ def main():
         print("FAIL no corruption selected")
         return 1
     for item in items:
-        source = runs / item["run"]
+        # A run of another set lies beside the ci folder
+        source = (runs.parent / item["set"] if "set" in item else runs) / item["run"]
         target = ROOT / "build" / "top" / "negative" / item["name"]
         missing = [name for name in LOGS if not (source / name).exists()]
         if missing:

@@ -128,8 +128,9 @@ module tb_top;
     // LANE LINES
     // Each lane reaches its pin through a board delay of its own, and each of
     // its transitions is moved by a uniform random amount within +-jitter.
-    // The IDDRX2F model samples ideally, so a lane's eye is one unit interval
-    // less twice the jitter wide: 2034 - 2 * 617 = 800 ps, 32 taps of 25 ps.
+    // The IDDRX2F model samples ideally and is left as it is, so a lane's eye
+    // is one unit interval less twice the jitter wide: 2034 - 2 * 617 = 800 ps,
+    // 32 taps of 25 ps.
     // The forwarded clock has no board delay and its edge sits half a unit
     // interval after the data change, so a lane whose board delay plus its
     // DELAYF taps make a whole number of unit intervals is sampled in the
@@ -155,7 +156,8 @@ module tb_top;
             lane_jitter_ps[lane] = 0;
             lane_stuck[lane]     = -1;
         end
-        if ($value$plusargs("jitter_seed=%d", jitter_seed)) begin end
+        if (!$value$plusargs("jitter_seed=%d", jitter_seed))
+            jitter_seed = 1;
     end
 
     genvar lane_index;
