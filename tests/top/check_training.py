@@ -247,6 +247,7 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
     self_counts, cross_counts = {}, {}
     voids = checking_missing = 0
     void_counts = {}
+    complete = {}
     status = None
     cross_row = {}
     for kind, time, word, rest in section:
@@ -257,6 +258,9 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
         offset = int(offset)
         if name.startswith("self_"):
             tap = int(name[5:])
+            if offset == 0:
+                complete[tap] = set()
+            complete.setdefault(tap, set()).add(offset)
             if offset == 0:
                 status = value
                 if value & VOID:
@@ -288,7 +292,8 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
                         f"errors {counts}, so the walk was counted")
         elif tap == sweep["reset_tap"]:
             result.note(f"{label}: the void dwell at tap {tap} reads no self-check error")
-    missing = [tap for tap in range(first, last + 1) if tap not in self_counts]
+    missing = [tap for tap in range(first, last + 1)
+               if tap not in self_counts or complete.get(tap) != set(range(10))]
     if missing or sorted(cross_counts) != list(range(-4, 4)):
         result.fail(f"{label}: no valid dwell at taps {missing} or slips "
                     f"{sorted(set(range(-4, 4)) - set(cross_counts))}")
