@@ -211,7 +211,8 @@ def scenarios(selection, only, cases=CASES):
         raise RunError(f"no scenario {' '.join(sorted(missing))}")
     if not found:
         raise RunError(f"no scenario in set {selection}")
-    return found
+    # A scenario marked long starts first, so that it does not run alone at the end
+    return sorted(found, key=lambda path: not json.loads(path.read_text()).get("long", False))
 
 
 # An rx sequence stops the rx edge clock for 16 cfg cycles, which costs the
