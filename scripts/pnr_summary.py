@@ -25,7 +25,9 @@ either, so that flow/pnr.sh stops the seed and routes it again without the
 rip-up. A router whose overuse has risen far above its least value and
 stays there is stopped the same way: when the least overuse of the last
 DIVERGE_WINDOW iterations is above DIVERGE_FACTOR times the least of the run
-and above DIVERGE_FLOOR wires, before the overuse has ever reached zero.
+and above DIVERGE_FLOOR wires, before the overuse has ever reached zero. A
+router whose overuse has not fallen below its least value for ROUTER_STALL
+iterations, before it has ever reached zero, is stopped the same way.
 
 The release rule takes every seed given: each must finish routing with a
 timing report, at least --meeting of them (3 by default) must meet every
@@ -57,6 +59,13 @@ ROUTER_PATIENCE = 50
 DIVERGE_WINDOW = 10
 DIVERGE_FACTOR = 2
 DIVERGE_FLOOR = 100
+
+# In the 20 router logs of the release 1.2 run and its trials that reached
+# zero overuse with the rip-up, the longest run of iterations without a new
+# least overuse before zero was 37. Two seeds of a later trial, with an rx
+# path that could not meet its clock, held an overuse of 1 from iterations
+# 252 and 555 until stopped at 947 and 876 with 47 to 92 arcs failing timing.
+ROUTER_STALL = 100
 
 # Stages in the order nextpnr runs them, with the log line that opens each
 STAGES = [
@@ -157,11 +166,22 @@ def diverging(progress):
             f"{progress['failing']} arcs failing timing)")
 
 
+def stalled(progress):
+    if progress is None or progress["zero_at"] is not None:
+        return None
+    without = progress["iteration"] - progress["least_at"]
+    if without < ROUTER_STALL:
+        return None
+    return (f"router overuse stalled (least {progress['least']} at iteration {progress['least_at']}, "
+            f"none lower in the {without} iterations to {progress['iteration']}, "
+            f"{progress['failing']} arcs failing timing)")
+
+
 def not_converged(progress):
     if progress is None:
         return None
     if progress["zero_at"] is None:
-        return diverging(progress)
+        return diverging(progress) or stalled(progress)
     past = progress["iteration"] - progress["zero_at"]
     if past < ROUTER_PATIENCE:
         return None
