@@ -152,6 +152,8 @@ def test_router_unparsed_line_fails(tmp_path):
     ("router_unparsed.log", 1, "router check failed (unparsed line: Info:     iter=3"),
     ("router_diverging.log", 1, "router overuse rising (least 257 at iteration 53, at least 678 in the 10 "
                                 "iterations to 77, 204 arcs failing timing)"),
+    ("router_stalled.log", 1, "router overuse stalled (least 1 at iteration 252, none lower in the 108 "
+                              "iterations to 360, 54 arcs failing timing)"),
     ("router_ripping_up.log", 0, ""),
     ("router_converged.log", 0, ""),
     ("meets.log", 0, ""),
@@ -170,6 +172,90 @@ def test_watch_keeps_a_router_before_the_rise_is_sustained(tmp_path):
     assert watch(log).returncode == 0
     log.write_text("\n".join(lines[:9 + 75]) + "\n")
     assert watch(log).returncode == 1
+
+
+def test_watch_stops_a_stalled_router_after_100_iterations(tmp_path):
+    lines = (CASES / "router_stalled.log").read_text().splitlines()
+    log = tmp_path / "nextpnr.log"
+    # the case holds nine stage lines, iterations 1 to 3 and then 240 to 360
+    log.write_text("\n".join(lines[:12 + 112]) + "\n")
+    assert lines[12 + 111].startswith("Info:     iter=351 ")
+    result = watch(log)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout == ""
+    log.write_text("\n".join(lines[:12 + 113]) + "\n")
+    result = watch(log)
+    assert result.returncode == 1
+    assert result.stdout == ("router overuse stalled (least 1 at iteration 252, none lower in the 100 "
+                             "iterations to 352, 47 arcs failing timing)\n")
+
+
+def failing(iteration):
+    return 40 + iteration % 9
+
+
+def router_log(path, overuse, last):
+    """overuse: function of the iteration; writes router iterations 1 to last"""
+    lines = ["Info: Running router2...", "Info: Setting up routing resources...",
+             "Info: Running main router loop..."]
+    for iteration in range(1, last + 1):
+        lines.append(f"Info:     iter={iteration} wires=863220 overused={overuse(iteration)} "
+                     f"overuse={overuse(iteration)} tmgfail={failing(iteration)} archfail=NA")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def test_watch_restarts_the_stall_on_a_lower_overuse(tmp_path):
+    # least 3 from iteration 10, then 2 from iteration 90
+    def overuse(iteration):
+        if iteration < 10:
+            return 40
+        if iteration < 90:
+            return 3 + iteration % 2
+        return 2 + iteration % 2
+
+    log = tmp_path / "nextpnr.log"
+    for last in (109, 110, 150, 189):
+        router_log(log, overuse, last)
+        assert watch(log).returncode == 0, last
+    router_log(log, overuse, 190)
+    result = watch(log)
+    assert result.returncode == 1
+    assert result.stdout == ("router overuse stalled (least 2 at iteration 90, none lower in the 100 "
+                             f"iterations to 190, {failing(190)} arcs failing timing)\n")
+
+
+def test_watch_keeps_counting_through_an_equal_overuse(tmp_path):
+    # least 3 at iteration 10, and 3 again at every even iteration after it
+    def overuse(iteration):
+        return 40 if iteration < 10 else 3 + iteration % 2
+
+    log = tmp_path / "nextpnr.log"
+    router_log(log, overuse, 109)
+    assert watch(log).returncode == 0
+    router_log(log, overuse, 110)
+    result = watch(log)
+    assert result.returncode == 1
+    assert result.stdout == ("router overuse stalled (least 3 at iteration 10, none lower in the 100 "
+                             f"iterations to 110, {failing(110)} arcs failing timing)\n")
+
+
+def test_watch_judges_a_router_past_zero_by_convergence(tmp_path):
+    # least 1 from iteration 10, zero at iteration 106 only, then 1 and 2 again
+    def overuse(iteration):
+        if iteration < 10:
+            return 40
+        return 0 if iteration == 106 else 1 + iteration % 2
+
+    log = tmp_path / "nextpnr.log"
+    for last in (109, 110, 155):
+        router_log(log, overuse, last)
+        result = watch(log)
+        assert result.returncode == 0, (last, result.stdout)
+    router_log(log, overuse, 156)
+    result = watch(log)
+    assert result.returncode == 1
+    assert result.stdout == ("router did not converge (50 iterations past zero overuse at iteration 106, "
+                             f"{failing(156)} arcs failing timing)\n")
 
 
 def test_rerouted_seed_is_reported(tmp_path):
@@ -247,6 +333,7 @@ def calls(tmp_path):
 @pytest.mark.parametrize("case, reason", [
     ("router_no_convergence.log", "router did not converge (50 iterations"),
     ("router_diverging.log", "router overuse rising (least 257 at iteration 53"),
+    ("router_stalled.log", "router overuse stalled (least 1 at iteration 252"),
 ])
 def test_flow_reroutes_a_router_that_it_stops(tmp_path, case, reason):
     code, errors, times = run_flow(tmp_path, case, "forever")
