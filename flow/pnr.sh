@@ -12,8 +12,9 @@ begin=$(date +%s)
 # Polls a running nextpnr and stops it on a stall or a limit. A run that sits
 # in strict legalisation for 15 minutes, has not reached routing after 45
 # minutes, or runs past 100 minutes is stopped. So is a router that goes on
-# ripping up arcs long after its overuse reached zero, or whose overuse keeps
-# rising (scripts/pnr_summary.py --watch).
+# ripping up arcs long after its overuse reached zero, whose overuse keeps
+# rising, or whose overuse has not fallen for 100 iterations before reaching
+# zero (scripts/pnr_summary.py --watch).
 poll=${PNR_POLL:-30}
 supervise() {
     pid=$1

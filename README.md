@@ -63,7 +63,8 @@ context, the filter and EVM measurements, the full-length frame in Verilator,
 coverage, the whole lane-training sweep (`make top-sweep`), the four-state
 run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
 whose router the flow stops (no convergence 50 iterations past zero overuse,
-or an overuse that keeps rising) is placed and routed again without the
+an overuse that keeps rising, or one that has not fallen for 100 iterations
+before reaching zero) is placed and routed again without the
 timing-driven rip-up. It took 32 minutes for release 1.0, 104 for release 1.1
 and 72 minutes for release 1.2, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
@@ -239,8 +240,9 @@ trim takes one per antenna.
   testbench checks alone. Bit 0 of the notice turn is always 0 at the top
   level, because the link's frame lengths give even commit turns only.
 - **Router stop and reroute.** router2 is stopped 50 iterations past zero
-  overuse or when its overuse rises (the least of the last 10 iterations
-  above twice the run's least and above 100), and the seed is placed and
+  overuse, when its overuse rises (the least of the last 10 iterations
+  above twice the run's least and above 100), or when no lower overuse has
+  come for 100 iterations before zero, and the seed is placed and
   routed again without the timing-driven rip-up, which relies on the static
   placer giving the same placement for a seed (seen on one seed). The reroute
   was exercised on seed 4 of the floorplan trial, not in the release run,
