@@ -148,12 +148,21 @@ module slot_fifo #(
             wire accept = write && !full;
             // write_next is a register that holds write_pointer + 1, so that
             // no adder sits between the accept decision and the flag: with
-            // a wire, synthesis folded the step into an add of accept.
+            // a wire, synthesis folded the step into an add of accept. It is
+            // loaded every cycle from the pointer's own next value, with no
+            // reset, so it is right one edge after any start.
+            wire [POINTER_BITS-1:0] write_step = write_pointer + 1'b1;
             reg  [POINTER_BITS-1:0] write_next;
+
+            always @(posedge rx_clk)
+                write_next <= accept ? write_step + 1'b1 : write_step;
+
             wire [POINTER_BITS-1:0] read_pointer_rx_next = gray_to_binary(read_gray_synced);
-            wire full_if_kept = write_pointer[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
+            // Both comparisons are kept as nets, so that synthesis cannot
+            // push the accept choice into their LUT chains
+            (* keep *) wire full_if_kept = write_pointer[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
                              && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
-            wire full_if_stepped = write_next[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
+            (* keep *) wire full_if_stepped = write_next[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
                                 && write_next[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
 
             always @(posedge rx_clk)
@@ -172,12 +181,10 @@ module slot_fifo #(
             always @(posedge rx_clk or posedge rx_board_reset)
                 if (rx_board_reset) begin
                     write_pointer <= {POINTER_BITS{1'b0}};
-                    write_next    <= {{(POINTER_BITS-1){1'b0}}, 1'b1};
                     write_gray    <= {POINTER_BITS{1'b0}};
                 end else if (accept) begin
-                    write_pointer <= write_next;
-                    write_next    <= write_next + 1'b1;
-                    write_gray    <= write_next ^ (write_next >> 1);
+                    write_pointer <= write_step;
+                    write_gray    <= write_step ^ (write_step >> 1);
                 end
 
             // READ POINTER
