@@ -139,9 +139,9 @@ meet every clock with them. The worst eng paths of seeds 2 and 3 lie in
 group 1's band (the half-band engine's buffer write data), so a rebalance is
 the first floorplan change to try if eng margin is needed.
 
-The release 1.0 placement picture is ``runs/pnr/placement.png``: group 0
-dark blue, group 1 light blue, output path green, receiver orange, control
-pink, other cells grey.
+The placement picture of the committed seed of release 1.2 (seed 1 at
+820125f) is ``runs/pnr/placement.png``: group 0 dark blue, group 1 light
+blue, output path green, receiver orange, control pink, other cells grey.
 
 Arrangements tried
 ------------------

@@ -66,63 +66,65 @@ whose router the flow stops (no convergence 50 iterations past zero overuse,
 an overuse that keeps rising, or one that has not fallen for 100 iterations
 before reaching zero) is placed and routed again without the
 timing-driven rip-up. It took 32 minutes for release 1.0, 104 for release 1.1
-and 72 minutes for release 1.2, and writes `build/release/steps.txt`.
+and 72 minutes for both runs of release 1.2, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
 
 ## Status
 
-Release 1.2 is 7b281d5: release 1.1 with the link lane training (LINK_CONTROL,
+Release 1.2 is 820125f: release 1.1 with the link lane training (LINK_CONTROL,
 LANE_SLIP, the per-lane PRBS-15 checkers and the host sweep), the engine
 groups side by side in the floorplan, the framing, scheduler and anchor
-paths registered a stage earlier, and the flow's new router stop, on the
-same pins, clocks and PLL settings. `make release` ran in a clean checkout,
-and every step passed except the release 1.2 rule of the place-and-route
-summary: all four seeds routed and met every clock with no hold violation,
-but the committed seed has tx at 123.59 MHz, 0.5% above its clock where the
-rule asks 5% (`runs/release_1_2.rst`). Figures below come from that run
-unless another run is named. `bash .ci/run` in a clean clone of c7f6d07, with
-an empty `HOME`, passed 9 of 9 targets in 17 min 34 s. Release 1.1 is 5e43e52 and release 1.0 is
-72c1b19.
+paths registered a stage earlier, the tx strobes split per part, the slot
+FIFO full flag registered, and the flow's router stops, on the same pins,
+clocks and PLL settings. `make release` ran in a clean clone with an empty
+`HOME`, and every step passed, the release 1.2 rule with it: all four seeds
+routed and met every clock with no hold violation, and the committed seed
+has 5% on every clock (`runs/release_1_2.rst`). Figures below come from that
+run unless another run is named. A first release run at 7b281d5 missed the
+rule on the committed seed's tx margin (`runs/release_1_2.rst`, First run;
+`runs/tx_rx_strobes.rst`). `bash .ci/run` in a clean clone of 70825f9,
+whose RTL is that of 820125f, with an empty `HOME`, passed 9 of 9 targets in
+15 min 1 s. Release 1.1 is 5e43e52 and release 1.0 is 72c1b19.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 7b281d5 | met |
-| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 7b281d5, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 30 of 30 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training | `make tb` at 7b281d5 | met |
-| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells top-netlist` at 7b281d5, `runs/ramp_trim_checks.rst` | met for the cases run |
-| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb unit-tx top-netlist` at 7b281d5 | met |
-| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` and `make tb` at 7b281d5, `make unit-link unit-cfg` | met; every lane within 0.36 taps of its eye centre in the whole sweep |
-| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took 30.476 ms simulated at a dwell of 2.00 us (1,608 s in Verilator) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 7b281d5 | derived |
-| Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 7b281d5 | met |
-| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 115 s; full playback and capture read-back bit-exact | `make top-frame` at 7b281d5 | met |
-| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 7b281d5 | met |
-| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 131.93, rx 141.80, tx 123.59, cfg 52.76 MHz | `make release` at 7b281d5 | met |
-| Release rule of the requirements: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation | `make release` at 7b281d5 | met |
-| Release 1.2 rule: every seed routed, three of four meeting, 5% on the committed seed | every seed routed in 1,057 to 1,117 s with no reroute, all four meet; the committed seed's tx is 123.59 MHz against 129.09 (5% above the derived 122.94 MHz constraint). Seeds 3 and 4 have 5% on every clock | `make release` at 7b281d5 | missed on the committed seed's tx margin |
-| Units out of context a third above their clocks | link rx 190.55 and eng 188.18 (targets 164, 123); engine group eng 177.40 and 178.76, tx read port 265.60 and 285.23 on seeds 1 and 2; output path tx 184.60, cfg 129.77; control cfg 67.37 (target 34), rx 288.93, eng 260.08, tx 231.16 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 7b281d5 | met |
-| Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.1 (no diff in `constraints/` or the clock generator, the Clocks section identical) | `make pins` at 7b281d5, `runs/release_1_2.rst` | met |
-| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 7b281d5 | met for the cases run |
-| Bitstream packs | ecppack packs all four seeds (1,349,911 bytes for seed 1) | `make release` at 7b281d5 | met |
-| Testbench line coverage of the RTL, 90% | 97.4% of 2,555 lines | `make top-coverage` at 7b281d5 | met |
-| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 7b281d5 | met |
-| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 7b281d5, `runs/four_state.rst` | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 7b281d5, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 29 of 29 rows caught, 11 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, pin and clock constraints | `bash .ci/run` at c7f6d07, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
-| Non-clock nets above 100 loads split or kept with a reason | 37 nets, each with its reason in `flow/fanout_keep.tsv`; now in `make ci` and the release | `make fanout` at 7b281d5 | met |
+| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 820125f | met |
+| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 820125f, `runs/evm.rst` | met |
+| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; four more training scenarios in `make top-sweep` | `make tb` at 820125f's RTL, `make top-sweep` at 820125f | met |
+| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells` at c702fc1, whose tx RTL is that of 820125f, `make top-netlist` at 820125f, `runs/ramp_trim_checks.rst` | met for the cases run |
+| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb` at 820125f's RTL, `make unit-tx` at c702fc1, `make top-netlist` at 820125f | met |
+| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 820125f and `make tb` at 820125f's RTL, `make unit-link unit-cfg` | met; every lane within 0.36 taps of its eye centre in the whole sweep |
+| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took 30.476 ms simulated at a dwell of 2.00 us (1,642 s in Verilator) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 820125f | derived |
+| Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 70825f9, whose RTL is that of 820125f | met |
+| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 92 s; full playback and capture read-back bit-exact | `make top-frame` at 820125f | met |
+| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 820125f's RTL | met |
+| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 123.78, rx 140.92, tx 147.56, cfg 51.65 MHz | `make release` at 820125f | met |
+| Release rule of the requirements: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation | `make release` at 820125f | met |
+| Release 1.2 rule: every seed routed, three of four meeting, 5% on the committed seed | every seed routed in 816 to 936 s with no stop or reroute, all four meet; the committed seed's least margin is rx at 140.92 MHz against 129.09 (5% above the derived 122.94 MHz constraint). Seeds 1 to 3 have 5% on every clock, seed 4's tx 3.8% | `make release` at 820125f | met |
+| Units out of context a third above their clocks | link rx 194.63 and eng 190.80 (targets 164, 123); engine group eng 177.40 and 178.76, tx read port 265.60 and 285.23 on seeds 1 and 2; output path tx 199.92, cfg 120.38; control cfg 69.46 (target 34), rx 283.93, eng 243.01, tx 288.93 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 820125f | met |
+| Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.1 (no diff in `constraints/` or the clock generator, the Clocks section identical) | `make pins` at 820125f, `runs/release_1_2.rst` | met |
+| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 820125f's RTL | met for the cases run |
+| Bitstream packs | ecppack packs all four seeds (1,360,157 bytes for seed 1) | `make release` at 820125f | met |
+| Testbench line coverage of the RTL, 90% | 97.4% of 2,584 lines | `make top-coverage` at 820125f | met |
+| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 820125f | met |
+| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 820125f, `runs/four_state.rst` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 820125f, `doc/crossings.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 29 of 29 rows caught, 11 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, pin and clock constraints | `bash .ci/run` at 70825f9, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
+| Non-clock nets above 100 loads split or kept with a reason | 32 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 820125f | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
 targets, so the design was neither padded nor cut to meet them.
 
 | Unit | Requirements' estimate (LUTs, RAMs, multipliers) | Measured out of context: packed logic cells, flip-flops, DP16KD, MULT18X18D | Run |
 |---|---|---|---|
-| Link receiver, deframer, slot FIFOs, with the bit alignment, slips and lane checkers | 3,000, 10, 0 | 2,852, 2,583, 8, 0 (release 1.1 without the bit alignment: 2,195, 2,159) | `make ooc-link` at 7b281d5 |
-| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,094, 7,793, 35, 34 | `make ooc-engine` at 7b281d5 |
-| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,924, 13,848, 66, 30 | `make ooc-tx` at 7b281d5 |
-| Register bus, clock monitors, resets, lane counts | 2,500, 0, 0 | 4,969, 11,216, 0, 0 (release 1.1: 3,756, 10,600) | `make ooc-cfg` at 7b281d5 |
-| Whole image after synthesis | 49,300, 110, 104 | 18,868 LUT4, 288 PFUMX and 9,251 CCU2C, 37,631, 144, 98 | `make release` at 7b281d5 |
-| Whole image after packing | | 43,281 logic cells (51%), 37,631 flip-flops (44%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 7b281d5 |
+| Link receiver, deframer, slot FIFOs, with the bit alignment, slips and lane checkers | 3,000, 10, 0 | 3,105, 2,591, 8, 0 (release 1.1 without the bit alignment: 2,195, 2,159) | `make ooc-link` at 820125f |
+| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,094, 7,793, 35, 34 | `make ooc-engine` at 820125f |
+| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,885, 14,666, 66, 30 | `make ooc-tx` at 820125f |
+| Register bus, clock monitors, resets, lane counts | 2,500, 0, 0 | 4,968, 11,236, 0, 0 (release 1.1: 3,756, 10,600) | `make ooc-cfg` at 820125f |
+| Whole image after synthesis | 49,300, 110, 104 | 18,982 LUT4, 288 PFUMX and 9,293 CCU2C, 38,477, 144, 98 | `make release` at 820125f |
+| Whole image after packing | | 43,513 logic cells (52%), 38,477 flip-flops (46%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 820125f |
 
 The EBR count is 144 against the specification's budget of 138, because each
 alignment-buffer bank needs two DP16KD for its second write port, and the
@@ -130,16 +132,34 @@ trim takes one per antenna.
 
 ## Known issues
 
-- **Release 1.2 rule missed on the committed seed's tx margin.** All four
-  seeds route and meet every clock, but seed 1 has tx at 123.59 MHz, 0.5%
-  above the derived 122.94 MHz constraint, where the rule asks 129.09. Its
-  limit is the ramp clear, one flop in the tx control driving the LSR of the
-  eight slots' accumulators along DSP row R58, 7.41 ns of routing with no
-  LUT; on seeds 2 to 4 the tx limits are the slot configuration's per-slot
-  load and switch strobes (6.6 to 7.2 ns of routing). Copies of those strobes
-  per part, as the anchor now has, are the next change
-  (`runs/release_1_2.rst`). Seeds 3 and 4 have 5% on every clock; the
-  committed seed stays 1.
+- **Margins of the release 1.2 image.** The committed seed has 5% on every
+  clock, its least margin being rx at 140.92 MHz (14.6% above the derived
+  constraint). Seed 4's tx has 3.8%, on a copy of the tx transfer's load
+  strobe (7.44 ns of routing to about 70 destination flops), which also
+  limits seed 3's tx (129.89 MHz). The rx limit on every seed is now the
+  slot FIFO full flag's own comparison, 6 to 10 LUT levels from the
+  synchronized read pointer inside one slot (`runs/release_1_2.rst`).
+- **The tx input stage shifts the set word by a cycle.** The slot
+  configuration sees the tx transfer's word one tx cycle later than the
+  transfer lands, and takes the committed half after an anchor from the word
+  of the anchor's cycle. This is argued from the transfer's timing and run by
+  the existing tx, control and top-level tests; no test aims a transfer at
+  the cycle after an anchor (`runs/tx_rx_strobes.rst`).
+- **Slot FIFO full flag.** The flag has no reset and relies on the flush
+  request keeping the write side closed for many rx cycles after any reset.
+  A simulation assertion compares it with the pointers whenever the write
+  side is open, in every testbench that holds the FIFOs as RTL; the netlist
+  and four-state runs do not carry it.
+- **Router stall threshold.** The stop after 100 iterations without a lower
+  overuse is set from 20 logs that reached zero with the rip-up (longest
+  plateau 37); no figure was taken for reroutes without the rip-up, and a
+  router whose overuse falls a little every 99 iterations is ended only by
+  the 100-minute limit.
+- **Repeated copy flops.** The kept copy flops of the anchor, the ramp clear,
+  the slot loads and the transfer's load strobes repeat the same few lines in
+  several files (`duplicates --change` lists them). They were left as they
+  are, because the fanout keep list and the record name the nets by their
+  generate blocks.
 - **I/O timing is not analysed by a tool.** `doc/io_timing.rst` gives budgets
   with the assumed figures marked.
 - **A bit slip of one data lane has no detection bound in operation.** Lane
@@ -153,7 +173,9 @@ trim takes one per antenna.
   host procedure reads EVENTS.LINK_CLOCK_LOST after each pass. The testbench
   eye is made by transition jitter of 800 ps (32 taps), not by a model of the
   IDDRX2F setup and hold. The CI set runs the sweep over taps 19 to 41 with
-  16-tap eyes, and the whole sweep runs only in `make top-sweep`. After
+  16-tap eyes, and the whole sweep, the counts past their wrap and to
+  saturation (training_wrap), the stuck lanes and the 24 us reset dwell run
+  only in `make top-sweep`. After
   training, a link that sends idle words can pass parity at a wrong bit
   offset (the existing first-frame rule then slips), so the bring-up
   scenarios send random idle words. The checker RTL was compared with the
@@ -206,10 +228,9 @@ trim takes one per antenna.
   write side and the link input, and the cfg units, each kept with its
   reason in `flow/fanout_keep.tsv`. No reset net carried overuse in the
   congestion of release 1.1's seed 2 (`runs/closure_1_2.rst`), so no reset
-  port per part was added; at 7b281d5 the rx board-reset copy to the lane
-  counts' and the deframer counters' LSR is the rx limit of seeds 2 and 3
-  (6.24 and 6.70 ns of routing, 6.92 and 7.38 ns in all against 8.13 ns),
-  and a port per part there is the next rx change.
+  port per part was added. At 7b281d5 the rx board-reset copy to the lane
+  counts' and the deframer counters' LSR was the rx limit of seeds 2 and 3
+  (6.24 and 6.70 ns of routing); at 820125f it limits no seed.
 - **Scheduler equivalence.** The restructured scheduler was compared port by
   port, cycle by cycle, with the scheduler of 1975e86 on every engine
   scenario by a harness that is not kept in the repository, because it needs
@@ -228,7 +249,7 @@ trim takes one per antenna.
 - **Growth room left.** The combiner unit is at 109.01% of its release 1.0
   logic cells and 108.79% of its flip-flops, 24 cells and 48 flip-flops
   below the limit of a tenth, and the scheduler at 104.06% and 103.03%
-  (`make ooc-growth` at 7b281d5). The split of the
+  (`make ooc-growth` at 70825f9, whose RTL is that of 820125f). The split of the
   growth between the accumulators, the ramp control and the trim lines is
   counted from the RTL, not read from the netlist.
 - **Ramp and trim checks left.** The mute bound with TRIM at 31 is checked
@@ -245,8 +266,9 @@ trim takes one per antenna.
   come for 100 iterations before zero, and the seed is placed and
   routed again without the timing-driven rip-up, which relies on the static
   placer giving the same placement for a seed (seen on one seed). The reroute
-  was exercised on seed 4 of the floorplan trial, not in the release run,
-  where no seed needed it.
+  was exercised on seed 4 of the floorplan trial and on seeds of the later
+  trials, not in the release run, where no seed needed a stop. The stall
+  stop has run only on its test cases, made from a stalled trial seed.
 - **Fanout keep list by name.** `flow/fanout_keep.tsv` matches nets by the
   names that yosys gives them, and yosys renamed the half-band engine's
   write-data selects between two netlists, so a kept net can come back as
