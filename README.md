@@ -148,8 +148,8 @@ trim takes one per antenna.
 - **Slot FIFO full flag.** The flag has no reset and relies on the flush
   request keeping the write side closed for many rx cycles after any reset.
   A simulation assertion compares it with the pointers whenever the write
-  side is open, in every testbench that holds the FIFOs as RTL; the netlist
-  and four-state runs do not carry it.
+  side is open, in every testbench that holds the FIFOs as RTL, the
+  four-state run in Icarus among them; the netlist runs do not carry it.
 - **Router stall threshold.** The stop after 100 iterations without a lower
   overuse is set from 20 logs that reached zero with the rip-up (longest
   plateau 37); no figure was taken for reroutes without the rip-up, and a
@@ -157,9 +157,8 @@ trim takes one per antenna.
   the 100-minute limit.
 - **Repeated copy flops.** The kept copy flops of the anchor, the ramp clear,
   the slot loads and the transfer's load strobes repeat the same few lines in
-  several files (`duplicates --change` lists them). They were left as they
-  are, because the fanout keep list and the record name the nets by their
-  generate blocks.
+  three files. They were left as they are, because the fanout keep list and
+  the run records name the nets by their generate blocks.
 - **I/O timing is not analysed by a tool.** `doc/io_timing.rst` gives budgets
   with the assumed figures marked.
 - **A bit slip of one data lane has no detection bound in operation.** Lane
