@@ -789,6 +789,39 @@ armed set nor bring back an older one. An armed set that was not committed
 stays armed and may commit at a frame start after the next anchor, but never
 at the anchor itself.
 
+tx holds both sets and the armed set's valid flag in the word of its set
+transfer (clock crossings document, Configuration copies). At an anchor, tx
+restarts on the committed set of the word that it holds in the anchor's
+cycle, the tx cycle after which the frame time starts from zero. A word
+loaded in a later cycle takes no part in that restart. When the valid flag
+of the word held in the anchor's cycle is set, its armed set is offered again
+after the restart switch and switches at the Sw of its commit. When the flag
+is clear, tx does not wait for that set.
+
+After the board reset the word changes only at an ARM and at a commit, and
+every other send repeats it. The two come near an anchor as follows:
+
+- The host writes ARM without regard to the link, so an ARM's word can reach
+  tx in any tx cycle, the anchor's own included. It changes the armed set
+  and sets the flag.
+- A commit's word lands at least five tx cycles before the anchor's cycle.
+  rx hunts for the anchor only once cfg counts the committed set as held by
+  tx, and cfg sees tx's acknowledge at least 40 ns after it rises (interface
+  specification, Time to ARM_READY). rx sees the end of the handover at
+  least one rx cycle after that, and the anchor follows rx's frame start by
+  at least one tx cycle, while tx loads the word two tx cycles after its
+  acknowledge. The word therefore leads the anchor by at least 40 ns, more
+  than 4.9 tx cycles at 122.88 MHz and 4.6 at the lowest accepted clock, so
+  by five whole cycles.
+- The first commit after an anchor comes at a frame start at least 256 words
+  (2.08 us) after it, and its word follows that frame start.
+
+The tx unit cases ``anchor_offer_*`` and ``anchor_commit_*`` load the word
+in the cycle before the anchor, in its cycle and in the cycle after it, and
+the top-level scenario restart_arm lands an ARM's word in the anchor's cycle
+of a restart, with the set committed at the next frame start in the
+host-timed mode.
+
 Power ramp and delay trim
 -------------------------
 
