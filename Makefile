@@ -45,8 +45,8 @@ unit-engine:
 unit-tx:
 	$(MAKE) -C tests/unit/tx all
 
-# The ramp cases again on the accumulators' CCU2C chains, which the RTL
-# simulation replaces by an add
+# The ramp and anchor cases again on the accumulators' CCU2C chains, which
+# the RTL simulation replaces by an add
 unit-tx-cells:
 	$(MAKE) -C tests/unit/tx cells
 

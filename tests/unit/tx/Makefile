@@ -18,8 +18,9 @@ TX_CASES ?=
 all:
 	$(PYTHON) run_tx_tests.py $(TX_CASES)
 
-# The ramp cases on the SYNTHESIS branch, with the CCU2C and LUT4 models that
-# yosys installs, and a copy of the accumulator with a wrong INIT that must fail
+# The ramp and anchor cases on the SYNTHESIS branch, with the CCU2C and LUT4
+# models that yosys installs, and a copy of the accumulator with a wrong INIT
+# that must fail
 TX_CELL_CASES ?=
 
 cells:

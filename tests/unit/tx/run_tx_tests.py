@@ -44,6 +44,7 @@ SERIALIZER_DELAY = 3
 
 EVENT_RESET_ON, EVENT_RESET_OFF, EVENT_MARKER, EVENT_FRAMING = 0, 1, 2, 3
 EVENT_HEARTBEAT, EVENT_NEXT, EVENT_COMMITTED, EVENT_NOTICE = 4, 5, 6, 7
+EVENT_COMMIT = 8        # the commit's word: the set becomes the committed one, next_valid drops
 
 IDLE_WORD = 0x5100000000
 OVERRIDE = None
@@ -239,10 +240,11 @@ def compile_testbench(override=None, binary=None, cells=None):
 
 
 def simulate(name, lines, configurations, events, cycles, index_events=(), binary=None,
-             trims=(), lengths=(), notices=(), **plusargs):
+             trims=(), lengths=(), notices=(), anchor_events=(), **plusargs):
     """`lengths` gives the RAMP.LENGTH of each configuration, whose ramp word
-    is formed against the configuration before it, and `notices` the commit
-    notices as (read index, Tc) or (acquisition, read index, Tc)."""
+    is formed against the configuration before it, `notices` the commit
+    notices as (read index, Tc) or (acquisition, read index, Tc), and
+    `anchor_events` words aimed at an anchor as (marker, offset, kind, config)."""
     binary = binary or BUILD / "tx_path_sim"
     work = BUILD / name
     work.mkdir(parents=True, exist_ok=True)
@@ -261,6 +263,7 @@ def simulate(name, lines, configurations, events, cycles, index_events=(), binar
     # config), config -1 for a commit
     rows = [e if len(e) == 3 else (0,) + tuple(e) for e in index_events]
     (work / "index_events.txt").write_text("".join("%d %d %d\n" % e for e in rows))
+    (work / "anchor_events.txt").write_text("".join("%d %d %d %d\n" % e for e in anchor_events))
     arguments = ["+indices=%d" % len(lines), "+cycles=%d" % cycles]
     arguments += ["+%s=%s" % item for item in plusargs.items()]
     result = subprocess.run(["vvp", "-n", str(binary), *arguments],
@@ -284,7 +287,7 @@ def decode(word):
 
 
 def parse_log(path):
-    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "D": {}}
+    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "W": [], "D": {}}
     for line in path.read_text().split("\n"):
         fields = line.split()
         if not fields:
@@ -514,6 +517,115 @@ def case_restart_after_commit():
                  f"got {log['A']}")
     check.compare(log, start, dac, 0, 2 * indices - 64, "after the restart")
     return check.report()
+
+
+# SET WORD AT AN ANCHOR
+# The restart after a framing loss reads a buffer made for its expected
+# timeline. The start-up acquisition runs ANCHOR_COMMITTED on the same
+# entries and ends before any epoch change, so every slot that it has on is
+# on in every restart set. The committed and armed sets have no 20 MHz
+# carrier, so every slot's own fields reach the output, and each slot
+# differs between them.
+ANCHOR_COMMITTED = config(
+    s0=slot(bandwidth=10, antenna=0, mhz=5.0, phase=0x1234, gain=0x8000),
+    s2=slot(bandwidth=5, antenna=1, mhz=-7.0, gain=0x5000),
+    s3=slot(bandwidth=5, antenna=1, mhz=-12.5, phase=0x8000, gain=0x6000),
+    s4=slot(bandwidth=10, antenna=0, mhz=-8.0, phase=0x0100, gain=0x7000),
+    s7=slot(bandwidth=10, antenna=1, mhz=15.0, phase=0xC000, gain=0x9000),
+)
+ANCHOR_ARMED = config(
+    s0=slot(bandwidth=10, antenna=1, mhz=6.3, phase=0x4000, gain=0x7000),
+    s1=slot(bandwidth=5, antenna=0, mhz=-3.0, phase=0x2222, gain=0x8800),
+    s2=slot(bandwidth=5, antenna=1, mhz=-6.0, gain=0x6000),
+    s3=slot(bandwidth=5, antenna=0, mhz=-12.5, phase=0x2000, gain=0x3000),
+    s4=slot(bandwidth=10, antenna=1, mhz=-9.0, phase=0x0100, gain=0x5000),
+    s5=slot(bandwidth=10, antenna=1, mhz=3.0, gain=0x5000),
+    s6=slot(bandwidth=10, antenna=0, mhz=10.0, phase=0x7000, gain=0x4400),
+    s7=slot(bandwidth=10, antenna=0, mhz=12.0, phase=0x1000, gain=0x4000),
+)
+ANCHOR_LATER = config(
+    s0=slot(bandwidth=10, antenna=1, mhz=7.1, phase=0x4000, gain=0x7000),
+    s2=slot(bandwidth=10, antenna=1, mhz=-6.0, gain=0x6000),
+    s3=slot(bandwidth=5, antenna=0, mhz=-12.5, phase=0x2000, gain=0x7000),
+    s4=slot(bandwidth=10, antenna=1, mhz=-9.0, phase=0x0100, gain=0x5000),
+    s6=slot(bandwidth=20, antenna=0, mhz=4.0, phase=0x7000, gain=0x4400),
+    s7=slot(bandwidth=10, antenna=0, mhz=12.0, phase=0x1000, gain=0x4000),
+)
+ANCHOR_SETS = [ANCHOR_COMMITTED, ANCHOR_ARMED, ANCHOR_LATER]
+ANCHOR_TRIMS = [(3, 9), (11, 2), (20, 27)]
+ANCHOR_TURN = 160
+ANCHOR_OFFSETS = {"before": -1, "at": 0, "after": 1}
+
+
+def anchor_case(kind, where, seed):
+    """The tx set word lands in the cycle before the restart's anchor, in the
+    anchor's cycle or in the cycle after it (specification, Link loss and
+    epochs).
+
+    offer: the word arms a set that differs from the committed one, as an ARM
+    does. Wherever it lands, the restart runs the committed set and the armed
+    set switches at the Sw of its commit.
+
+    commit: the word makes the set that tx took in the start-up acquisition
+    the committed one and clears the valid flag, as a commit does. Held in
+    the anchor's cycle, it restarts tx on that set, and the next commit
+    switches at its own Sw. A word after the anchor's cycle leaves the
+    restart on the old set with the taken set still armed, so that set
+    switches at the next epoch change. A commit's word never comes this close
+    to an anchor in operation."""
+    def case():
+        offset = ANCHOR_OFFSETS[where]
+        name = f"anchor_{kind}_{where}"
+        check = Checker(name)
+        indices, tc = 1400, ANCHOR_TURN
+        committed, armed, later = range(3)
+        if kind == "offer":
+            anchor_events = [(2, offset, EVENT_NEXT, armed)]
+            index_events = [(2, 4 * tc - 90, -1)]
+            expected = [committed, armed]
+        else:
+            anchor_events = [(2, offset, EVENT_COMMIT, armed)]
+            index_events = [(1, 120, armed), (2, 4 * tc - 100, later), (2, 4 * tc - 90, -1)]
+            expected = [armed, later] if offset <= 0 else [committed, armed]
+
+        timeline = [(0, ANCHOR_SETS[expected[0]]), (tc, ANCHOR_SETS[expected[1]])]
+        rng = np.random.default_rng(seed)
+        up = duc.Upconverter()
+        si, sq = link_samples(rng, indices // 4 + 40)
+        modelled = [(turn, effective(c)) for turn, c in timeline]
+        buffers, dac = model_output(up, modelled, si, sq, indices)
+        lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
+        dac = trimmed(dac, timeline, [ANCHOR_TRIMS[k] for k in expected])
+
+        events = START_EVENTS + [(1000, EVENT_FRAMING, 0), (1200, EVENT_FRAMING, 1),
+                                 (1202, EVENT_MARKER, 0)]
+        cycles = 1202 + 2 * indices + 340
+        log = simulate(name, lines, ANCHOR_SETS, events, cycles, index_events, trims=ANCHOR_TRIMS,
+                       anchor_events=anchor_events, reacquire=REACQUIRE)
+
+        check.expect(len(log["F"]) == 2 and len(log["N"]) == 2,
+                     f"two markers and anchors expected, got {log['F']} and {log['N']}")
+        if len(log["F"]) < 2 or len(log["N"]) < 2:
+            return check.report()
+        anchor = log["N"][1]
+        near = [w - anchor for w in log["W"] if abs(w - anchor) <= 4]
+        check.expect(near == [offset], f"the word must land at anchor {offset:+d} alone, "
+                     f"words near the anchor in cycle {anchor}: {near}")
+        start = log["F"][1] + DAC_OFFSET
+        switch = 4 * tc + duc.SWITCH_DELAY
+        check.expect(log["A"] == [start - READ_LEAD + 2 * switch + 6],
+                     f"one switch report at Sw {switch} of the restart expected, got {log['A']}")
+
+        # A mute ends the comparison at the next marker
+        end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64)
+        check.compare(log, start, dac, 0, end - start, "restart")
+        muted = [c for c in range(start, end) if log["D"][c][2] == 1]
+        if muted:
+            check.expect(False, f"muted from cycle {muted[0]}, DAC sample {muted[0] - start}")
+        print(f"    word at anchor {offset:+d} (cycle {anchor}), restart on set {expected[0]}, "
+              f"set {expected[1]} from DAC sample {2 * switch}")
+        return check.report()
+    return case
 
 
 def case_trim():
@@ -1275,6 +1387,8 @@ CASES = {
     "empty": case_empty,
     "commit_before_take": case_commit_before_take,
     "restart_after_commit": case_restart_after_commit,
+    **{f"anchor_{kind}_{where}": anchor_case(kind, where, 40 + 3 * k + j)
+       for k, kind in enumerate(("offer", "commit")) for j, where in enumerate(ANCHOR_OFFSETS)},
     "missing": case_missing,
     "trim": case_trim,
     "trim_mute": case_trim_mute,
@@ -1300,8 +1414,10 @@ CASES = {
     "playback": case_playback,
 }
 
-# Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells)
-CELL_CASES = {name: CASES[name] for name in CASES if name.startswith("ramp_") and name != "ramp_accumulator"}
+# Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells). The
+# anchor cases load each accumulator's restart operand from the input stage.
+CELL_CASES = {name: CASES[name] for name in CASES
+              if name.startswith(("ramp_", "anchor_")) and name != "ramp_accumulator"}
 CELL_CASES["ramp_wrong_init"] = case_ramp_wrong_init
 
 

@@ -40,6 +40,11 @@ module tx_path_tb;
     integer     notice_at [0:MAX_EVENTS-1];
     integer     notice_value [0:MAX_EVENTS-1];
     integer     notice_count;
+    integer     anchor_event_marker [0:MAX_EVENTS-1];        // 1 for the first marker
+    integer     anchor_event_offset [0:MAX_EVENTS-1];        // tx cycles after the anchor
+    integer     anchor_event_kind [0:MAX_EVENTS-1];
+    integer     anchor_event_value [0:MAX_EVENTS-1];
+    integer     anchor_event_count;
     integer     indices, cycles, miss_index, miss_slot, reacquire_delay;
     integer     events_file, log_file, status;
 
@@ -51,6 +56,7 @@ module tx_path_tb;
     localparam EVENT_NEXT       = 5;
     localparam EVENT_COMMITTED  = 6;
     localparam EVENT_NOTICE     = 7;
+    localparam EVENT_COMMIT     = 8;    // the commit's word: the set becomes committed, next_valid drops
 
     initial begin
         if (!$value$plusargs("indices=%d", indices) || !$value$plusargs("cycles=%d", cycles)) begin
@@ -105,6 +111,20 @@ module tx_path_tb;
                 notice_count = notice_count + 1;
                 status = $fscanf(events_file, "%d %d %d\n", notice_acquisition[notice_count],
                                  notice_at[notice_count], notice_value[notice_count]);
+            end
+            $fclose(events_file);
+        end
+        // Words aimed at a cycle of an anchor, as (marker, offset, kind, value)
+        events_file = $fopen("anchor_events.txt", "r");
+        anchor_event_count = 0;
+        if (events_file != 0) begin
+            status = $fscanf(events_file, "%d %d %d %d\n", anchor_event_marker[0], anchor_event_offset[0],
+                             anchor_event_kind[0], anchor_event_value[0]);
+            while (status == 4 && anchor_event_count < MAX_EVENTS) begin
+                anchor_event_count = anchor_event_count + 1;
+                status = $fscanf(events_file, "%d %d %d %d\n", anchor_event_marker[anchor_event_count],
+                                 anchor_event_offset[anchor_event_count], anchor_event_kind[anchor_event_count],
+                                 anchor_event_value[anchor_event_count]);
             end
             $fclose(events_file);
         end
@@ -236,6 +256,9 @@ module tx_path_tb;
     reg     marker_go = 1'b0;
     integer applied_wait = -1;
     reg     heartbeat_on = 1'b0;
+    integer aimed;
+    integer marker_count = 0;
+    integer marker_cycle = -100;
 
     always @(posedge tx_clk) begin
         cycle <= cycle + 1;
@@ -255,10 +278,33 @@ module tx_path_tb;
                     notice_go      = 1'b1;
                     notice_go_turn = event_value[next_event][5:0];
                 end
+                EVENT_COMMIT: begin
+                    committed_config <= configs[event_value[next_event]];
+                    next_valid       <= 1'b0;
+                end
                 default: ;
             endcase
             next_event = next_event + 1;
         end
+
+        // A word aimed at anchor + offset loads on the edge that starts that
+        // cycle. The anchor is taken to follow the marker's F cycle by four,
+        // and the log shows where both fell.
+        for (aimed = 0; aimed < anchor_event_count; aimed = aimed + 1)
+            if (anchor_event_marker[aimed] == marker_count
+                && cycle == marker_cycle + 3 + anchor_event_offset[aimed])
+                case (anchor_event_kind[aimed])
+                    EVENT_NEXT: begin
+                        next_config <= configs[anchor_event_value[aimed]];
+                        next_valid  <= 1'b1;
+                    end
+                    EVENT_COMMITTED: committed_config <= configs[anchor_event_value[aimed]];
+                    EVENT_COMMIT: begin
+                        committed_config <= configs[anchor_event_value[aimed]];
+                        next_valid       <= 1'b0;
+                    end
+                    default: ;
+                endcase
 
         // The configuration side drops the armed set a few cycles after
         // the output path applied it, and keeps it as the committed set
@@ -352,16 +398,25 @@ module tx_path_tb;
     reg marker_seen = 1'b0;
     always @(negedge tx_clk)
         if (marker_request && !marker_seen) begin
-            marker_seen = 1'b1;
+            marker_seen  = 1'b1;
+            marker_count = marker_count + 1;
+            marker_cycle = cycle;
             $fwrite(log_file, "F %0d\n", cycle);
         end else if (!marker_request) begin
             marker_seen = 1'b0;
         end
 
+    // W marks the cycles in which the set word at the ports differs from
+    // the cycle before
+    reg [2*CONFIG_BITS:0] word_before = {(2*CONFIG_BITS+1){1'b0}};
+
     always @(posedge tx_clk) begin
         #1;
         if (dut.control.anchor)
             $fwrite(log_file, "N %0d\n", cycle);
+        if ({next_valid, next_config, committed_config} !== word_before)
+            $fwrite(log_file, "W %0d\n", cycle);
+        word_before = {next_valid, next_config, committed_config};
         if (dut.ramp_control.take)
             $fwrite(log_file, "T %0d %0d\n", cycle, dut.buffer_index);
         $fwrite(log_file, "D %0d %h %h %0d %0d %0d\n", cycle, dac_a_bits, dac_b_bits,
