@@ -283,6 +283,34 @@ def check(directory, plan, result):
         check_playback_capture(directory, plan, events, reads, result)
     if plan.get("notice_delay_cycles"):
         check_notice_delay(plan, events, result)
+    if checks.get("anchor_arms"):
+        check_anchor_arms(plan, events, result)
+
+
+def check_anchor_arms(plan, events, result):
+    """The first rise of tx's valid flag after each planned ARM lies within
+    the planned tx cycles of the anchor taken on the planned frame start."""
+    anchors = [(time, word) for kind, time, word, rest in events if kind == "TXANCHOR"]
+    rises = [time for kind, time, word, rest in events if kind == "TXVALID" and rest[0] == "1"]
+    if not anchors or not rises:
+        result.fail("no TXANCHOR or TXVALID line, so the ARM's word was not placed against the anchor")
+        return
+    grid = top.TxGrid(events)
+    for arm in plan["checks"]["anchor_arms"]:
+        word = arm["anchor_word"]
+        near = [time for time, logged in anchors if word <= logged <= word + 64]
+        later = [time for time in rises if time > arm["arm_edge_ps"]]
+        if not near or not later:
+            result.fail(f"ARM at {arm['arm_edge_ps']} ps: no tx anchor on frame start {word}, or no rise "
+                        f"of tx's valid flag after the ARM")
+            continue
+        offset = int(grid.last_edge_at_or_before(later[0])) - int(grid.last_edge_at_or_before(near[0]))
+        low, high = arm["landing"]
+        if low <= offset <= high:
+            result.note(f"ARM's set word at tx anchor {offset:+d} (frame start {word})")
+        else:
+            result.fail(f"ARM's set word at tx anchor {offset:+d} (frame start {word}), "
+                        f"planned {low:+d} to {high:+d}")
 
 
 def check_notice_delay(plan, events, result):

@@ -275,6 +275,43 @@ class Builder(TrainingSteps):
         self.wait_word(next_sent + 8)
         self.spi_read(STATUS, "status_after_commit")
 
+    def step_restart_arm(self, step):
+        """A stray frame start `lead_words` before a frame start, on which rx
+        anchors again, and a host-timed ARM whose 32nd bit rises `arm_ps`
+        from that frame start at the pins, so that its set word reaches tx
+        beside the anchor. The set commits at the next frame start.
+
+        `arm_ps` was found by runs. The word follows the first cfg edge after
+        the ARM's bit, so it moves in steps of one cfg cycle (4.9 tx cycles),
+        and the scenario's lead sets where those steps fall against the tx
+        anchor. The check fails where the word leaves `landing`."""
+        if not self.host_timed:
+            raise ScheduleError(f"{self.name}: restart_arm runs in the host-timed mode")
+        lead = step.get("lead_words", 160)
+        if not 96 <= lead <= self.frame_length - 32:
+            raise ScheduleError(f"{self.name}: the stray start must come 96 words or more before the "
+                                f"anchor and after the frame start before it")
+        edge = 47 * (self.sclk_low + self.sclk_high) + self.sclk_low
+        earliest = self.word_now() + -(-(edge - step["arm_ps"]) // WORD_PS) + lead + 16
+        anchor, _ = self.next_frame_start(earliest)
+        fault = anchor - lead
+        self.edits.append((self.generated(fault), "start", 1))
+        self.record_fault(step, fault, "stray_start", mute=True)
+
+        arm_edge = self.time_of_word(anchor) + step["arm_ps"]
+        if arm_edge - edge < self.time:
+            raise ScheduleError(f"{self.name}: the ARM for frame start {anchor} would start in the past")
+        self.time = arm_edge - edge
+        self.sync()
+        self.spi_write(ARM, 1)
+        arm_word = self.run_word + (arm_edge - self.run_time) // WORD_PS
+        commit, frame = self.next_frame_start(anchor + 1)
+        self.apply_plan(frame)
+        self.checks["commits"].append({"word": commit, "arm_word": arm_word})
+        self.checks.setdefault("anchor_arms", []).append(
+            {"anchor_word": anchor, "arm_edge_ps": arm_edge, "landing": step.get("landing", [-1, 1])})
+        self.wait_word(commit + 8)
+
     def step_flag(self, step):
         """A frame start with C set and nothing armed."""
         sent, frame = self.next_frame_start(self.word_now() + 64)

@@ -455,6 +455,18 @@ module tb_top;
     integer    copy_cycles  = -1;
 `endif
 
+    // TX SET WORD AND ANCHOR
+    // The valid flag of tx's set word and tx's anchor, each logged at the tx
+    // edge where it changes, so that the tx cycles between an ARM's word and
+    // the anchor beside it can be counted.
+`ifdef RTL_DUT
+    always @(dut.tx_next_valid)
+        if (event_fd != 0) $fwrite(event_fd, "TXVALID %0t %0d %b\n", $time, word_index, dut.tx_next_valid);
+
+    always @(posedge dut.output_path.control.anchor)
+        if (event_fd != 0) $fwrite(event_fd, "TXANCHOR %0t %0d\n", $time, word_index);
+`endif
+
     // COMMIT NOTICE
     // +notice_delay_cycles=N hands tx the notice request N rx cycles late, by
     // forcing tx_path's input to a delayed copy of rx's request. Icarus merges
