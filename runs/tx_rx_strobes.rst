@@ -144,7 +144,8 @@ Not checked
 
 - The input stage's one-cycle shift is argued from the transfer's timing and
   run by the existing tx, control and top-level tests. No test aims a
-  transfer at the cycle after an anchor.
+  transfer at the cycle after an anchor. Later cases do
+  (``runs/tx_anchor_word.rst``).
 - The worst paths were read from each seed's critical path report and the
   detailed net timings of the routed designs. The trials at c702fc1 and
   abc59d8 ran on RTL that was changed again before the release run.

@@ -92,7 +92,7 @@ whose RTL is that of 820125f, with an empty `HOME`, passed 9 of 9 targets in
 |---|---|---|---|
 | Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 820125f | met |
 | EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 820125f, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; four more training scenarios in `make top-sweep` | `make tb` at 820125f's RTL, `make top-sweep` at 820125f | met |
+| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; four more training scenarios in `make top-sweep`; restart_arm (an ARM's word in a restart's anchor cycle), added to the CI set later, passed with host_timed and anchor_flag | `make tb` at 820125f's RTL, `make top-sweep` at 820125f, `run_top.py --only restart_arm host_timed anchor_flag` at 9fbb30a | met |
 | Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells` at c702fc1, whose tx RTL is that of 820125f, `make top-netlist` at 820125f, `runs/ramp_trim_checks.rst` | met for the cases run |
 | Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb` at 820125f's RTL, `make unit-tx` at c702fc1, `make top-netlist` at 820125f | met |
 | Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 820125f and `make tb` at 820125f's RTL, `make unit-link unit-cfg` | met; every lane within 0.36 taps of its eye centre in the whole sweep |
@@ -139,12 +139,30 @@ trim takes one per antenna.
   limits seed 3's tx (129.89 MHz). The rx limit on every seed is now the
   slot FIFO full flag's own comparison, 6 to 10 LUT levels from the
   synchronized read pointer inside one slot (`runs/release_1_2.rst`).
-- **The tx input stage shifts the set word by a cycle.** The slot
-  configuration sees the tx transfer's word one tx cycle later than the
-  transfer lands, and takes the committed half after an anchor from the word
-  of the anchor's cycle. This is argued from the transfer's timing and run by
-  the existing tx, control and top-level tests; no test aims a transfer at
-  the cycle after an anchor (`runs/tx_rx_strobes.rst`).
+- **The tx set word at an anchor.** The slot configuration sees the tx
+  transfer's word one tx cycle after it lands. The specification (Link loss
+  and epochs) gives the rule at an anchor: tx restarts on the committed set
+  of the word that it holds in the anchor's cycle, and offers that word's
+  armed set again only while its valid flag is set. The tx unit cases
+  `anchor_offer_*` (an ARM's word) and `anchor_commit_*` (a commit's word)
+  load the word in the cycle before the anchor, in its cycle and in the
+  cycle after it, and restart_arm lands an ARM's word in the anchor's cycle
+  of a restart. All pass except anchor_commit_at, below (`make unit-tx
+  unit-tx-cells` and `run_top.py --only restart_arm host_timed anchor_flag`
+  at 9fbb30a, `runs/tx_anchor_word.rst`).
+- **A commit's word in the anchor's own cycle (anchor_commit_at fails).** tx
+  restarts on the new committed set, but its offer decision reads the valid
+  flag of the cycle before, so it offers the withdrawn set again and
+  switches to it at the next commit's Sw, where slots that the next commit
+  removed read missing entries and mute. The protocol keeps a commit's word
+  at least five tx cycles before an anchor, so no top-level scenario reaches
+  it. The RTL before the input stage (44db980) passes this case and fails
+  anchor_commit_after instead, because it restarts on the word of the cycle
+  after the anchor. `make unit-tx` and `make unit-tx-cells`, and
+  so `make unit` and CI, fail on this case until the RTL is changed. The
+  anchor's own TRIM load also takes the word of the cycle before, which the
+  DAC does not show, because the FHB output is zero until the restart switch
+  loads the trim again at index 83.
 - **Slot FIFO full flag.** The flag has no reset and relies on the flush
   request keeping the write side closed for many rx cycles after any reset.
   A simulation assertion compares it with the pointers whenever the write
