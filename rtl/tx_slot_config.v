@@ -275,11 +275,13 @@ module tx_slot_config (
             if (anchor) begin
                 // An armed set not yet in effect is offered again after the
                 // restart switch while it is still armed. Once committed, it
-                // is part of the restart set.
+                // is part of the restart set. The flag is the one of the
+                // anchor's own cycle, whose word the input stage takes for
+                // the restart, not the registered flag of the cycle before.
                 pending_valid  <= 1'b0;
                 restart        <= 1'b1;
-                next_offered   <= next_valid_q && (next_offered || next_rising
-                                                 || (pending_valid && !restart));
+                next_offered   <= next_valid && (next_offered || next_rising
+                                               || (pending_valid && !restart));
             end else if (load_pending) begin
                 pending_valid   <= 1'b1;
                 reference_valid <= 1'b0;
