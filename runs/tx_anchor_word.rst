@@ -164,6 +164,17 @@ Alone, the six cases took 32 s with the testbench build, and restart_arm 26
 to 32 s. CI gains them in ``make unit-tx`` and ``make unit-tx-cells`` and
 the scenario in ``make tb``.
 
+Fix
+---
+
+The anchor's offer decision now reads ``next_valid``, the flag of the
+anchor's own cycle, in place of ``next_valid_q``, so the flag and the
+committed half come from the same word. At 7c5b1d2 the six cases pass
+(32 s), ``make unit-tx`` passes 36 of 36 and ``make unit-tx-cells`` 17 of 17.
+anchor_commit_after still restarts on the old set and switches to the
+withdrawn one, which is the outcome the rule gives for a word after the
+anchor.
+
 Not run
 -------
 

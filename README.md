@@ -147,22 +147,15 @@ trim takes one per antenna.
   `anchor_offer_*` (an ARM's word) and `anchor_commit_*` (a commit's word)
   load the word in the cycle before the anchor, in its cycle and in the
   cycle after it, and restart_arm lands an ARM's word in the anchor's cycle
-  of a restart. All pass except anchor_commit_at, below (`make unit-tx
-  unit-tx-cells` and `run_top.py --only restart_arm host_timed anchor_flag`
-  at 9fbb30a, `runs/tx_anchor_word.rst`).
-- **A commit's word in the anchor's own cycle (anchor_commit_at fails).** tx
-  restarts on the new committed set, but its offer decision reads the valid
-  flag of the cycle before, so it offers the withdrawn set again and
-  switches to it at the next commit's Sw, where slots that the next commit
-  removed read missing entries and mute. The protocol keeps a commit's word
-  at least five tx cycles before an anchor, so no top-level scenario reaches
-  it. The RTL before the input stage (44db980) passes this case and fails
-  anchor_commit_after instead, because it restarts on the word of the cycle
-  after the anchor. `make unit-tx` and `make unit-tx-cells`, and
-  so `make unit` and CI, fail on this case until the RTL is changed. The
-  anchor's own TRIM load also takes the word of the cycle before, which the
-  DAC does not show, because the FHB output is zero until the restart switch
-  loads the trim again at index 83.
+  of a restart. anchor_commit_at failed at 9fbb30a, because the anchor's
+  offer decision read the valid flag of the cycle before; the decision now
+  reads the flag of the anchor's own cycle, and all six cases pass (`make
+  unit-tx unit-tx-cells` at eb962c0, `runs/tx_anchor_word.rst`).
+- **The anchor's trim load.** At an anchor the slot configuration loads the
+  trims of the word of the cycle before, where the slots take the word of
+  the anchor's own cycle. The DAC cannot show it, because the FHB output is
+  zero until the restart switch loads the trim again at index 83, and no
+  case checks it (`runs/tx_anchor_word.rst`).
 - **Slot FIFO full flag.** The flag has no reset and relies on the flush
   request keeping the write side closed for many rx cycles after any reset.
   A simulation assertion compares it with the pointers whenever the write
