@@ -1367,9 +1367,11 @@ restart follows as above.
 Before a clock has run
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration loads every flop with its reset value, so cfg reads defined
-values from a domain whose clock has never run. Such a domain stays in reset,
-and the host sees its reset state:
+Configuration loads every flop with its set or reset value (REGSET of its
+TRELLIS_FF): the value that its reset gives it, or for a flop without a reset
+0, and 1 only where it is declared with an initial value of 1. cfg therefore
+reads defined values from a domain whose clock has never run. Such a domain
+stays in reset, and the host sees its reset state:
 
 - LINK_CLOCK reads 1 until the first monitor window after the board reset
   ends. With no link clock it then reads 0, LINK_CLOCK_LOST is set and rx is
@@ -1383,13 +1385,26 @@ and the host sees its reset state:
   present. MUTE reads 1 until tx anchors on a marker.
 - ARM_PENDING, ARM_READY, CAPTURE_A_BUSY and CAPTURE_B_BUSY read 0.
 
-Some flops whose value cfg reads are reset through a synchronizer in their own
-clock, which in simulation stays unknown until that clock runs. They carry
-their reset value as a declaration initial value, which yosys maps to the
-flop's value at configuration, so that a four-state simulation agrees with the
-device. These are the four monitor dividers, the rx event counters, the rx
-commit request and the receiving-end acknowledge of the word handshakes
-between cfg and the other domains.
+In simulation a flop takes that value only from an edge of its reset or at
+an edge of its clock while its reset is held. The flops below would stay
+unknown in a four-state simulation, so each carries its configuration value
+as a declaration initial value:
+
+- the five synchronizers of board_reset_n (cfg, rx, eng, tx and reference),
+  whose input has no edge at time zero and whose clock may first run long
+  after the pin is released. Each starts set, and every flop behind it is
+  reset at the first edges of its clock,
+- the four monitor dividers, the rx event counters, the rx commit request and
+  the receiving-end acknowledge of the word handshakes between cfg and the
+  other domains, which cfg reads or waits on before their clock has run.
+
+yosys maps a flop that has a reset as it stands only where its initial value
+equals the reset value (yosys command reference, synth_lattice, map_ffs), and
+drops the value once the flop is mapped, so these initial values change no
+flop's configuration value.
+The synchronizers of the rx, eng and tx domain resets have none, because the
+first request from the sequencer reaches every flop of their domain as an
+edge, which an initial value would remove.
 
 Resource budget
 ---------------

@@ -119,32 +119,41 @@ module cfg_top #(
     // leaves reset on the third cfg edge after board_reset_n rises. At 25 MHz
     // a single stage has 40 ns to settle.
     reset_sync #(
-        .STAGES (2)
+        .STAGES    (2),
+        .START_SET (1)
     ) cfg_reset_sync (
         .clk       (cfg_clk),
         .reset_in  (!board_reset_n),
         .reset_out (cfg_reset_root)
     );
 
-    reset_sync rx_board_reset_sync (
+    reset_sync #(
+        .START_SET (1)
+    ) rx_board_reset_sync (
         .clk       (rx_clk),
         .reset_in  (!board_reset_n),
         .reset_out (rx_board_reset_root)
     );
 
-    reset_sync eng_board_reset_sync (
+    reset_sync #(
+        .START_SET (1)
+    ) eng_board_reset_sync (
         .clk       (eng_clk),
         .reset_in  (!board_reset_n),
         .reset_out (eng_board_reset_root)
     );
 
-    reset_sync tx_board_reset_sync (
+    reset_sync #(
+        .START_SET (1)
+    ) tx_board_reset_sync (
         .clk       (tx_clk),
         .reset_in  (!board_reset_n),
         .reset_out (tx_board_reset_root)
     );
 
-    reset_sync ref_board_reset_sync (
+    reset_sync #(
+        .START_SET (1)
+    ) ref_board_reset_sync (
         .clk       (ref_clock),
         .reset_in  (!board_reset_n),
         .reset_out (ref_board_reset)
