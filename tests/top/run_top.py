@@ -378,20 +378,19 @@ def main():
             sys.stdout.flush()
 
     # LATENCY against the specification
-    if arguments.set != "four_state":
-        specified, source = check_top.specified_latency()
-        if arguments.only and not latency_registers:
-            print("SKIP latency_specification: no scenario of this selection reads LATENCY")
-        elif specified is None:
-            failed += 1
-            print(f"FAIL latency_specification: {source}")
-        elif latency_registers != {specified}:
-            failed += 1
-            print(f"FAIL latency_specification: LATENCY read {sorted(latency_registers)}, "
-                  f"specification L0 {specified}")
-        else:
-            passed += 1
-            print(f"PASS latency_specification: LATENCY {specified}")
+    specified, source = check_top.specified_latency()
+    if arguments.only and not latency_registers:
+        print("SKIP latency_specification: no scenario of this selection reads LATENCY")
+    elif specified is None:
+        failed += 1
+        print(f"FAIL latency_specification: {source}")
+    elif latency_registers != {specified}:
+        failed += 1
+        print(f"FAIL latency_specification: LATENCY read {sorted(latency_registers)}, "
+              f"specification L0 {specified}")
+    else:
+        passed += 1
+        print(f"PASS latency_specification: LATENCY {specified}")
 
     if arguments.coverage:
         try:
