@@ -109,7 +109,7 @@ whose RTL is that of 820125f, with an empty `HOME`, passed 9 of 9 targets in
 | Bitstream packs | ecppack packs all four seeds (1,360,157 bytes for seed 1) | `make release` at 820125f | met |
 | Testbench line coverage of the RTL, 90% | 97.4% of 2,584 lines | `make top-coverage` at 820125f | met |
 | Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 820125f | met |
-| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock | `make top-four-state` at 820125f, `runs/four_state.rst` | met |
+| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 8096fb3, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 820125f, `doc/crossings.rst` | met |
 | Planted faults caught, one in constraints or flow settings at the least | 29 of 29 rows caught, 11 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, pin and clock constraints | `bash .ci/run` at 70825f9, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
 | Non-clock nets above 100 loads split or kept with a reason | 32 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 820125f | met |
@@ -205,10 +205,14 @@ trim takes one per antenna.
 - **An eng reset always costs a framing loss and a restart**, even with no
   slot on, and the checker places it 80 words after the write, inside a
   measured window of 70 to 130 words.
-- **Four-state run scope.** The board-reset synchronizers have no initial
-  value, so a four-state run with a link was not made; the playback and
-  capture RAMs read unknown in simulation until written; the 25,000-cycle
-  monitor window was not run in Icarus.
+- **Four-state run scope.** The run with the link has one link phase and no
+  link fault, stop, reset or later slot change. Until the link clock first
+  runs, the flops behind the rx board reset are unknown in simulation, and in
+  the run without a link they stay so, reaching no pin or register. The
+  playback and capture RAMs read unknown in simulation until written, and the
+  25,000-cycle monitor window was not run in Icarus. The link run takes 4.5 to
+  5.5 minutes in Icarus, so both runs stay in the release set
+  (`runs/four_state.rst`).
 - **DSP and block RAM cells.** The instantiated MULT18X18D and DP16KD are
   checked only against the project's own models (`sim/mult18x18d.v`,
   `sim/dp16kd.v`) and the cells' declarations, and nextpnr does not time the
