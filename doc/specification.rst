@@ -1352,13 +1352,65 @@ clears LINK_CLOCK at every alignment when
      - 72
      - 1.59 us
 
-Link wander adds at most twice its peak-to-peak value to the bound. The CI
-scenarios phase_sweep and link_faults run the monitor at 250 cfg cycles, and
-their stops last 2.5 us, 0.91 us above the bound. Each of them reads
-EVENTS.LINK_CLOCK_LOST set after its stop and clears it for the next one. A
-stop of 0.5 us leaves the bit clear
-(``tests/cases/top/negative/link_stop_unseen``, run by ``make -C tests/top
-link-stop-negative``). The results are in ``runs/ramp_trim_checks.rst``.
+Link wander adds at most twice its peak-to-peak value to the bound. The
+testbench runs cfg at 40.002 ns and the link at 8.136 ns a word (``T_e`` of
+130.176 ns) with 2 ns of wander peak to peak, which gives a bound of 1.600 us
+at 250 cfg cycles and 2.856 us at 500. The model takes every stop of the link
+clock as an rx reset, so the monitor must see each stop of a CI scenario, and
+every stop lasts at least the bound of its scenario's window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Window
+     - Stops
+     - Margin
+     - What the monitor saw is read from
+   * - clock_monitors
+     - 250
+     - one of 50 us
+     - 48.40 us
+     - STATUS.LINK_CLOCK and EVENTS.LINK_CLOCK_LOST during the stop
+   * - link_faults
+     - 250
+     - one of 2.5 us
+     - 0.90 us
+     - EVENTS.LINK_CLOCK_LOST after the stop
+   * - phase_sweep
+     - 250
+     - twelve of 2.5 us
+     - 0.90 us
+     - EVENTS.LINK_CLOCK_LOST after each stop
+   * - ramp_arm, trim, trim_link_faults
+     - 250
+     - one of 2 us each
+     - 0.40 us
+     - not read
+   * - ramp_restart
+     - 500
+     - two of 3.5 us
+     - 0.64 us
+     - EVENTS.LINK_CLOCK_LOST after each stop
+   * - reset_access
+     - 250
+     - 29 of 22.0 us
+     - 20.40 us
+     - the testbench waits for the monitor to hold rx
+   * - trim_playback_committed
+     - 250
+     - one of 220 us
+     - 218.40 us
+     - STATUS.LINK_CLOCK during the stop
+
+ramp_restart runs at 500 cycles because it takes SOFT_RESET.RX, whose
+16-cycle stop of the rx edge clock a window of 250 cycles may count as a loss.
+A stop of 0.5 us is seen at no alignment of a window of 250 cycles, because
+every window then still counts at least ``floor((40 ns * (W - 1) - S) / T_e)``
+= 72 edges, which is ``M``.
+``tests/cases/top/negative/link_stop_unseen`` reads LINK_CLOCK_LOST clear
+after such a stop, and ``make -C tests/top link-stop-negative`` requires that
+read to fail.
 
 Loss of the reference is seen by the cfg clock monitors. They raise ref_alarm
 and STATUS.REF_ALARM, hold eng and tx in reset until the PLL relocks, and the

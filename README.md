@@ -243,12 +243,15 @@ trim takes one per antenna.
   are caught because the four-state simulator reads an unknown bit; in a
   two-state simulation or on the netlist they would probably change nothing.
 - **Link-clock monitor window in CI.** CI shortens the monitor window to 250
-  cfg cycles, where a stop must last 1.59 us to be seen at every window
-  alignment (`doc/specification.rst`, Resets); the stops of phase_sweep,
-  link_faults, trim, trim_link_faults and ramp_arm are 2 to 2.5 us, and
-  link_stop_unseen shows a 0.5 us stop failing. The 2 us stops of
-  ramp_restart run at a 500-cycle window, whose bound is 2.84 us, so whether
-  the monitor sees them depends on their alignment.
+  cfg cycles, and to 500 in ramp_restart, which takes SOFT_RESET.RX. With
+  the testbench's clock periods and wander, a stop must then last 1.600 us
+  or 2.856 us to be seen at every window alignment (`doc/specification.rst`,
+  Resets). Every link stop of a CI scenario lasts at least its bound
+  (ramp_restart's last 3.5 us). The least margin is 0.40 us, on the 2 us
+  stops of ramp_arm, trim and trim_link_faults, which do not read what the
+  monitor saw; the other scenarios check it during or after each stop. The
+  bound assumes a synchronizer that takes an edge on one of two cfg edges,
+  and each read shows one alignment, not the worst (`runs/link_stops.rst`).
 - **Growth room left.** The combiner unit is at 109.01% of its release 1.0
   logic cells and 108.79% of its flip-flops, 24 cells and 48 flip-flops
   below the limit of a tenth, and the scheduler at 104.06% and 103.03%
