@@ -1385,13 +1385,65 @@ clears LINK_CLOCK at every alignment when
      - 72
      - 1.59 us
 
-Link wander adds at most twice its peak-to-peak value to the bound. The CI
-scenarios phase_sweep and link_faults run the monitor at 250 cfg cycles, and
-their stops last 2.5 us, 0.91 us above the bound. Each of them reads
-EVENTS.LINK_CLOCK_LOST set after its stop and clears it for the next one. A
-stop of 0.5 us leaves the bit clear
-(``tests/cases/top/negative/link_stop_unseen``, run by ``make -C tests/top
-link-stop-negative``). The results are in ``runs/ramp_trim_checks.rst``.
+Link wander adds at most twice its peak-to-peak value to the bound. The
+testbench runs cfg at 40.002 ns and the link at 8.136 ns a word (``T_e`` of
+130.176 ns) with 2 ns of wander peak to peak, which gives a bound of 1.600 us
+at 250 cfg cycles and 2.856 us at 500. The model takes every stop of the link
+clock as an rx reset, so the monitor must see each stop of a CI scenario, and
+every stop lasts at least the bound of its scenario's window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Window
+     - Stops
+     - Margin
+     - What the monitor saw is read from
+   * - clock_monitors
+     - 250
+     - one of 50 us
+     - 48.40 us
+     - STATUS.LINK_CLOCK and EVENTS.LINK_CLOCK_LOST during the stop
+   * - link_faults
+     - 250
+     - one of 2.5 us
+     - 0.90 us
+     - EVENTS.LINK_CLOCK_LOST after the stop
+   * - phase_sweep
+     - 250
+     - twelve of 2.5 us
+     - 0.90 us
+     - EVENTS.LINK_CLOCK_LOST after each stop
+   * - ramp_arm, trim, trim_link_faults
+     - 250
+     - one of 2 us each
+     - 0.40 us
+     - not read
+   * - ramp_restart
+     - 500
+     - two of 3.5 us
+     - 0.64 us
+     - EVENTS.LINK_CLOCK_LOST after each stop
+   * - reset_access
+     - 250
+     - 29 of 22.0 us
+     - 20.40 us
+     - the testbench waits for the monitor to hold rx
+   * - trim_playback_committed
+     - 250
+     - one of 220 us
+     - 218.40 us
+     - STATUS.LINK_CLOCK during the stop
+
+ramp_restart runs at 500 cycles because it takes SOFT_RESET.RX, whose
+16-cycle stop of the rx edge clock a window of 250 cycles may count as a loss.
+A stop of 0.5 us is seen at no alignment of a window of 250 cycles, because
+every window then still counts at least ``floor((40 ns * (W - 1) - S) / T_e)``
+= 72 edges, which is ``M``.
+``tests/cases/top/negative/link_stop_unseen`` reads LINK_CLOCK_LOST clear
+after such a stop, and ``make -C tests/top link-stop-negative`` requires that
+read to fail.
 
 Loss of the reference is seen by the cfg clock monitors. They raise ref_alarm
 and STATUS.REF_ALARM, hold eng and tx in reset until the PLL relocks, and the
@@ -1400,9 +1452,11 @@ restart follows as above.
 Before a clock has run
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration loads every flop with its reset value, so cfg reads defined
-values from a domain whose clock has never run. Such a domain stays in reset,
-and the host sees its reset state:
+Configuration loads every flop with its set or reset value (REGSET of its
+TRELLIS_FF): the value that its reset gives it, or for a flop without a reset
+0, and 1 only where it is declared with an initial value of 1. cfg therefore
+reads defined values from a domain whose clock has never run. Such a domain
+stays in reset, and the host sees its reset state:
 
 - LINK_CLOCK reads 1 until the first monitor window after the board reset
   ends. With no link clock it then reads 0, LINK_CLOCK_LOST is set and rx is
@@ -1416,13 +1470,26 @@ and the host sees its reset state:
   present. MUTE reads 1 until tx anchors on a marker.
 - ARM_PENDING, ARM_READY, CAPTURE_A_BUSY and CAPTURE_B_BUSY read 0.
 
-Some flops whose value cfg reads are reset through a synchronizer in their own
-clock, which in simulation stays unknown until that clock runs. They carry
-their reset value as a declaration initial value, which yosys maps to the
-flop's value at configuration, so that a four-state simulation agrees with the
-device. These are the four monitor dividers, the rx event counters, the rx
-commit request and the receiving-end acknowledge of the word handshakes
-between cfg and the other domains.
+In simulation a flop takes that value only from an edge of its reset or at
+an edge of its clock while its reset is held. The flops below would stay
+unknown in a four-state simulation, so each carries its configuration value
+as a declaration initial value:
+
+- the five synchronizers of board_reset_n (cfg, rx, eng, tx and reference),
+  whose input has no edge at time zero and whose clock may first run long
+  after the pin is released. Each starts set, and every flop behind it is
+  reset at the first edges of its clock,
+- the four monitor dividers, the rx event counters, the rx commit request and
+  the receiving-end acknowledge of the word handshakes between cfg and the
+  other domains, which cfg reads or waits on before their clock has run.
+
+yosys maps a flop that has a reset as it stands only where its initial value
+equals the reset value (yosys command reference, synth_lattice, map_ffs), and
+drops the value once the flop is mapped, so these initial values change no
+flop's configuration value.
+The synchronizers of the rx, eng and tx domain resets have none, because the
+first request from the sequencer reaches every flop of their domain as an
+edge, which an initial value would remove.
 
 Resource budget
 ---------------
