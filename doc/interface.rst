@@ -897,9 +897,15 @@ states.
 4. Pass 2, for every slip ``k`` from -4 to +3: burst-write LANE_SLIP0 to 7
    (0x062 to 0x069) with ``k``, write TRAINING_CLEAR, wait one dwell, read
    TRAINING_STATUS, and burst-read CROSS_ERRORS0 to 7 (0x07A to 0x081).
-5. Choose each data lane's slip as below, burst-write LANE_SLIP0 to 7 with the
-   chosen slips, and write LINK_CONTROL with TRAINING clear. The link then
-   acquires as after a framing loss.
+5. Choose each data lane's slip as below. When a data lane that passed pass 1
+   has no slip that reads 0 and the frame lane has a second run, write
+   LANE_DELAY8 (0x018) with the centre of that run and run pass 2 again as in
+   step 4. Keep the pass in which fewer data lanes fail, the first one when
+   both have as many, and if the first is kept, write LANE_DELAY8 back to the
+   tap of step 3.
+6. Burst-write LANE_SLIP0 to 7 with the slips of the pass kept, and write
+   LINK_CONTROL with TRAINING clear. The link then acquires as after a
+   framing loss.
 
 A dwell that ends with VOID set is repeated at the same tap or slip, from its
 TRAINING_CLEAR write. Every dwell is void while the link clock is lost
@@ -920,13 +926,35 @@ The taps and slips are chosen by these rules:
   ``(a + b) div 2``, so the lower middle tap of a run of even length.
 - A data lane keeps the one slip at which its CROSS_ERRORS read 0.
 - A lane with no error-free tap fails, and so does a data lane with no slip or
-  more than one slip that reads 0. A failed lane takes tap 0 in step 3 and
-  slip 0 in step 5, and the pass 2 counts of a lane that failed pass 1 are
-  not used.
+  more than one slip that reads 0 in the pass kept. A failed lane takes tap 0
+  in step 3 and slip 0 in step 6, and the pass 2 counts of a lane that failed
+  pass 1 are not used.
+- The frame lane's second run is its widest run of error-free taps apart from
+  the one that it took in step 3, with the same rules for ties and centres.
+  It counts only if it is at most 2 taps shorter than the run taken. The runs
+  of two eyes of the same width can differ by a tap at each edge, because an
+  edge falls between taps and moves with the jitter seen in a dwell, and a
+  run that tap 0 or tap 127 cuts by up to 2 taps has its centre within a tap
+  of the eye centre.
+- In pass 2 again only LANE_DELAY8 moves. The data lanes keep the taps of
+  step 3, which each chose on its own self-check.
 - If the frame lane fails, pass 2 is not run, because every cross-check
   compares with it, and every data lane takes slip 0.
 - When any lane fails, the host reports every failed lane and leaves TRAINING
-  set in step 5, so the link stays in training.
+  set in step 6, so the link stays in training.
+
+The frame lane has one eye or two in the 128 taps, their centres one unit
+interval (81 taps) apart. At its other eye every data lane is taken one bit
+earlier or later against it, so every data lane's slip moves by one. A data
+lane just outside the slip range with the frame lane at one eye can therefore
+pass with it at the other, while a lane at the other end of the range can
+fail there, which is why the pass with fewer failures is kept. Within the
+static skew limit of the I/O timing note every choice of runs leaves every
+data lane inside the slip range, so a lane within the limit never needs pass
+2 again. It lets a lane beyond the limit pass only when the frame lane has two
+eyes of nearly equal width in the range. The data lanes' own second runs are
+not tried. A data lane that fails for another reason, such as a wrong pattern
+delay, costs one more pass 2 and fails in both.
 
 The sweep's time follows from the SPI transfers, each a 16-bit command and 32
 bits per word, at 3 MHz, the clock that the I/O timing note takes for the bus
@@ -934,7 +962,7 @@ bits per word, at 3 MHz, the clock that the I/O timing note takes for the bus
 16 us, a LANE_DELAY burst 101.33 us and a LANE_SLIP or CROSS_ERRORS burst
 90.67 us.
 
-.. list-table:: Sweep with every lane passing and no void dwell
+.. list-table:: Sweep with no void dwell
    :header-rows: 1
 
    * - Step
@@ -975,9 +1003,15 @@ bits per word, at 3 MHz, the clock that the I/O timing note takes for the bus
      - 420
      - 93,856
      - 31.29 ms of transfers and 72.53 ms of dwells, 103.82 ms
+   * - Pass 2 again, when it runs: LANE_DELAY8 (48), 8 slips, LANE_DELAY8
+       back (48)
+     - 34
+     - 5,216
+     - 1.74 ms of transfers and 4.27 ms of dwells, 6.01 ms
 
 The chip-select times of the SPI timing table add 7 cfg cycles (280 ns) to
 every transaction at their minimum, 0.12 ms over the 420, so the sweep takes
-103.94 ms, about a tenth of a second. The host's own time between
+103.94 ms, about a tenth of a second. With pass 2 run again it takes 454
+transactions and 144 dwells, at most 109.95 ms. The host's own time between
 transactions comes on top. A void dwell repeated in pass 1 adds 661.33 us
 (clear, dwell and read), and one in pass 2 adds 656.00 us.

@@ -117,7 +117,10 @@ within half a UI of the eye centres every choice of runs is covered when
 
 The static skew of any data lane against the frame lane, transmitter and board
 together, must therefore lie between 5.982 ns early and 3.947 ns late. The late
-side is the tighter one.
+side is the tighter one. When a data lane finds no slip, the sweep runs its
+second pass again with the frame lane at its other eye, which can bring a lane
+beyond these limits into the slip range. It does not widen them, because a
+frame lane with one eye in the DELAYF range leaves no such choice.
 
 .. list-table:: Static lane skew
    :header-rows: 1
