@@ -28,7 +28,7 @@ lint:
 
 model-test:
 	$(PYTHON) model/coefficients.py --check
-	$(PYTHON) -m pytest -q -m "not slow" tests/model tests/scripts
+	$(PYTHON) -m pytest -q -m "not slow" tests/model tests/scripts tests/top/test_sweep_choice.py
 
 pins:
 	$(PYTHON) scripts/check_pins.py

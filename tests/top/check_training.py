@@ -202,18 +202,62 @@ def check_slip_copy(events, result):
 
 
 # HOST SWEEP
-def host_choice(counts, first, last):
-    """The procedure's tap: the centre of the widest run of zero counts, ties
-    to the lower run, the lower middle tap of an even run; None if no tap."""
+SECOND_RUN_SHORTER = 2          # taps by which the frame lane's second run may be shorter than its first
+
+
+def widest_run(counts, first, last, leave_out=()):
+    """(start, length) of the widest run of zero counts outside `leave_out`,
+    ties to the lower run; None if there is none."""
     best, best_length, start = None, 0, None
     for tap in range(first, last + 1):
-        if counts[tap] == 0:
+        if counts[tap] == 0 and tap not in leave_out:
             start = tap if start is None else start
             if tap - start + 1 > best_length:
                 best, best_length = start, tap - start + 1
         else:
             start = None
-    return None if best is None else best + (best_length - 1) // 2
+    return None if best is None else (best, best_length)
+
+
+def run_centre(run):
+    """The lower middle tap of an even run."""
+    return None if run is None else run[0] + (run[1] - 1) // 2
+
+
+def host_choice(counts, first, last):
+    """The procedure's tap: the centre of the widest run of zero counts, ties
+    to the lower run, the lower middle tap of an even run; None if no tap."""
+    return run_centre(widest_run(counts, first, last))
+
+
+def second_run_tap(counts, first, last):
+    """The frame lane's second tap: the centre of its widest run apart from
+    the one taken, if that run is at most SECOND_RUN_SHORTER taps shorter."""
+    taken = widest_run(counts, first, last)
+    if taken is None:
+        return None
+    second = widest_run(counts, first, last, range(taken[0], taken[0] + taken[1]))
+    if second is None or second[1] + SECOND_RUN_SHORTER < taken[1]:
+        return None
+    return run_centre(second)
+
+
+def slip_choice(cross_counts, taps):
+    """Each data lane's one passing slip, or None, and the lanes with a tap
+    but no passing slip."""
+    slips, missing = [], []
+    for lane in range(8):
+        passing = [k for k in range(-4, 4) if cross_counts[k][lane] == 0]
+        good = taps[lane] is not None and taps[8] is not None and len(passing) == 1
+        slips.append(passing[0] if good else None)
+        if taps[lane] is not None and not passing:
+            missing.append(lane)
+    return slips, missing
+
+
+def keeps_again(slips, again_slips):
+    """Pass 2 again is kept only when fewer data lanes fail in it."""
+    return again_slips.count(None) < slips.count(None)
 
 
 def truth(board, jitter, first, last):
@@ -243,19 +287,23 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
     result.note(f"{label}: taps {first} to {last}, dwell {sweep['dwell_ps'] / 1e6:.2f} us, "
                 f"{(end[1] - started) / 1e9:.3f} ms simulated")
 
-    # Reads as the host saw them
-    self_counts, cross_counts = {}, {}
+    # Reads as the host saw them, pass 2 and pass 2 again
+    self_counts, cross_counts = {}, ({}, {})
     voids = checking_missing = 0
     void_counts = {}
     complete = {}
     status = None
-    cross_row = {}
+    again_from = None
     for kind, time, word, rest in section:
         if kind != "SPIR":
             continue
         value, tag = int(rest[1], 16), rest[2]
         name, _, offset = tag.rpartition("_")
         offset = int(offset)
+        again = name.startswith("again_")
+        if again:
+            name = name[6:]
+            again_from = time if again_from is None else again_from
         if name.startswith("self_"):
             tap = int(name[5:])
             if offset == 0:
@@ -278,8 +326,7 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
             elif not value & CHECKING:
                 checking_missing += 1
         elif name.startswith("cross_slip") and not status & VOID:
-            cross_row = cross_counts.setdefault(int(name[10:]) - 4, [0] * 8)
-            cross_row[offset] = value
+            cross_counts[int(again)].setdefault(int(name[10:]) - 4, [0] * 8)[offset] = value
     if voids != sweep["voids"]:
         result.fail(f"{label}: {voids} dwells read VOID, {sweep['voids']} expected")
     if checking_missing:
@@ -294,30 +341,54 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
             result.note(f"{label}: the void dwell at tap {tap} reads no self-check error")
     missing = [tap for tap in range(first, last + 1)
                if tap not in self_counts or complete.get(tap) != set(range(10))]
-    if missing or sorted(cross_counts) != list(range(-4, 4)):
+    slips_read = [sorted(counts) == list(range(-4, 4)) for counts in cross_counts]
+    if missing or not slips_read[0] or (cross_counts[1] and not slips_read[1]):
         result.fail(f"{label}: no valid dwell at taps {missing} or slips "
-                    f"{sorted(set(range(-4, 4)) - set(cross_counts))}")
+                    f"{sorted(set(range(-4, 4)) - set(cross_counts[0]))}"
+                    + (f", again {sorted(set(range(-4, 4)) - set(cross_counts[1]))}" if cross_counts[1] else ""))
         return
 
     # The procedure worked again from the reads, against the testbench's host
     taps = [host_choice({tap: self_counts[tap][lane] for tap in self_counts}, first, last) for lane in range(9)]
-    slips = []
-    for lane in range(8):
-        passing = [k for k in range(-4, 4) if cross_counts[k][lane] == 0]
-        good = taps[lane] is not None and taps[8] is not None and len(passing) == 1
-        slips.append(passing[0] if good else None)
+    slips, no_slip = slip_choice(cross_counts[0], taps)
+    second = None
+    if no_slip and taps[8] is not None:
+        second = second_run_tap({tap: self_counts[tap][8] for tap in self_counts}, first, last)
+    if (second is not None) != sweep["second_run"]:
+        result.fail(f"{label}: the procedure {'runs' if second is not None else 'does not run'} pass 2 again "
+                    f"(lanes without a slip {no_slip}, frame lane's second tap {second}), the scenario "
+                    f"expects {'it' if sweep['second_run'] else 'no second run'}")
+    if (second is not None) != bool(cross_counts[1]):
+        result.fail(f"{label}: the testbench's host {'ran' if cross_counts[1] else 'did not run'} pass 2 "
+                    f"again, the procedure {'runs it at tap ' + str(second) if second is not None else 'does not'}")
+        return
+    frame_tap, kept = taps[8], 0
+    if second is not None:
+        again_slips, _ = slip_choice(cross_counts[1], taps)
+        result.note(f"{label}: pass 2 again with the frame lane at tap {second}: {again_slips.count(None)} data "
+                    f"lanes failed, {slips.count(None)} at tap {taps[8]}")
+        if keeps_again(slips, again_slips):
+            frame_tap, kept, slips = second, 1, again_slips
     failed = sorted({lane for lane in range(9) if taps[lane] is None}
                     | {lane for lane in range(8) if slips[lane] is None}
                     | (set(range(8)) if taps[8] is None else set()))
-    host = {"tap": {}, "slip": {}, "failed": set()}
+    host = {"tap": {}, "slip": {}, "failed": set(), "again": [], "frame": []}
     for kind, _, _, rest in section:
         if kind == "TRAIN" and rest[0] in ("tap", "slip"):
             host[rest[0]][int(rest[1])] = int(rest[2])
         elif kind == "TRAIN" and rest[0] == "failed":
             host["failed"].add(int(rest[1]))
+        elif kind == "TRAIN" and rest[0] in ("again", "frame"):
+            host[rest[0]].append(int(rest[1]))
     mine_taps = {lane: -1 if tap is None else tap for lane, tap in enumerate(taps)}
     if host["tap"] != mine_taps:
         result.fail(f"{label}: the testbench's host chose taps {host['tap']}, the procedure {mine_taps}")
+    if host["again"] != ([] if second is None else [second]):
+        result.fail(f"{label}: the testbench's host ran pass 2 again at frame taps {host['again']}, "
+                    f"the procedure at {second}")
+    if host["frame"] != [-1 if frame_tap is None else frame_tap]:
+        result.fail(f"{label}: the testbench's host left the frame lane at {host['frame']}, the procedure at "
+                    f"{frame_tap}")
     if sorted(host["failed"] | {lane for lane, tap in host["tap"].items() if tap < 0}) != failed:
         result.fail(f"{label}: the testbench's host failed lanes {sorted(host['failed'])}, the procedure {failed}")
     for lane in range(8):
@@ -325,14 +396,20 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
             result.fail(f"{label}: lane {lane}: the testbench's host chose slip {host['slip'].get(lane)}, "
                         f"the procedure {slips[lane]}")
 
-    # What the host left in the registers
+    # What the host left in the registers, the last write to each
     delay_writes = [item for item in section if item[0] == "SPIW" and 0x010 <= int(item[3][0], 16) <= 0x018]
     slip_writes = [item for item in section if item[0] == "SPIW" and 0x062 <= int(item[3][0], 16) <= 0x069]
-    final_taps = {int(item[3][0], 16) - 0x010: int(item[3][1], 16) for item in delay_writes[-9:]}
-    final_slips = {int(item[3][0], 16) - 0x062: slip_value(int(item[3][1], 16)) for item in slip_writes[-8:]}
+    final_taps = {int(item[3][0], 16) - 0x010: int(item[3][1], 16) for item in delay_writes}
+    final_slips = {int(item[3][0], 16) - 0x062: slip_value(int(item[3][1], 16)) for item in slip_writes}
+    if second is not None:
+        moved = [int(item[3][1], 16) for item in delay_writes if int(item[3][0], 16) == 0x018 and item[1] < again_from]
+        if not moved or moved[-1] != second:
+            result.fail(f"{label}: LANE_DELAY8 was {moved[-1] if moved else None} for pass 2 again, the "
+                        f"procedure's second tap {second}")
     for lane in range(9):
-        if lane not in failed and final_taps.get(lane) != taps[lane]:
-            result.fail(f"{label}: LANE_DELAY{lane} left at {final_taps.get(lane)}, chosen {taps[lane]}")
+        want = frame_tap if lane == 8 else taps[lane]
+        if lane not in failed and final_taps.get(lane) != want:
+            result.fail(f"{label}: LANE_DELAY{lane} left at {final_taps.get(lane)}, chosen {want}")
     for lane in range(8):
         if lane not in failed and final_slips.get(lane) != slips[lane]:
             result.fail(f"{label}: LANE_SLIP{lane} left at {final_slips.get(lane)}, chosen {slips[lane]}")
@@ -340,29 +417,30 @@ def check_sweep(events, start, sweep, board, jitter, result, label):
     # Against the eyes that the testbench made
     if failed != sorted(sweep["failed"]):
         result.fail(f"{label}: lanes {failed} failed, {sorted(sweep['failed'])} expected to")
-    frame_bits = None if taps[8] is None else link.lane_offset(board[8], taps[8], UNIT_PS, TAP_PS)[0]
+    frame_bits = None if frame_tap is None else link.lane_offset(board[8], frame_tap, UNIT_PS, TAP_PS)[0]
     for lane in range(9):
         eyes = truth(board[lane], jitter, first, last)
         check_counts(label, lane, eyes, {tap: self_counts[tap][lane] for tap in self_counts}, jitter,
                      lane in sweep["dead"], result)
         if lane in failed:
             continue
+        tap = frame_tap if lane == 8 else taps[lane]
         widest = max(eye["width"] for eye in eyes)
-        near = min(eyes, key=lambda eye: abs(eye["centre"] - taps[lane]))
-        off = taps[lane] - near["centre"]
+        near = min(eyes, key=lambda eye: abs(eye["centre"] - tap))
+        off = tap - near["centre"]
         if abs(off) > CENTRE_TAPS or near["width"] < widest - 2:
-            result.fail(f"{label}: lane {lane} at tap {taps[lane]}, {off:+.2f} taps from the eye at "
+            result.fail(f"{label}: lane {lane} at tap {tap}, {off:+.2f} taps from the eye at "
                         f"{near['centre']:.2f} (run of {near['width']} taps, widest {widest})")
             continue
-        result.note(f"{label}: lane {lane} at tap {taps[lane]}, {off:+.2f} taps from its eye's centre")
+        result.note(f"{label}: lane {lane} at tap {tap}, {off:+.2f} taps from its eye's centre")
         if lane == 8:
             continue
-        bits = link.lane_offset(board[lane], taps[lane], UNIT_PS, TAP_PS)[0]
+        bits = link.lane_offset(board[lane], tap, UNIT_PS, TAP_PS)[0]
         right = bits - frame_bits
         if slips[lane] != right:
             result.fail(f"{label}: lane {lane} is {right} bits late against the frame lane, slip "
                         f"{slips[lane]} chosen")
-        wrong = [k for k in range(-4, 4) if k != right and cross_counts[k][lane] == 0]
+        wrong = [k for k in range(-4, 4) if k != right and cross_counts[kept][k][lane] == 0]
         if wrong:
             result.fail(f"{label}: lane {lane} reads no cross-check error at the wrong slips {wrong}")
 

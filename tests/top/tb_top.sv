@@ -513,8 +513,9 @@ module tb_top;
     // LANE TRAINING HOST
     // The host procedure of the interface specification, over SPI. Pass 1
     // steps every lane together over the taps on the self-checks, pass 2
-    // tries every slip on the cross-checks, and a dwell that ends with VOID
-    // set is repeated.
+    // tries every slip on the cross-checks, and runs again with the frame
+    // lane at its second run when a data lane finds no slip. A dwell that
+    // ends with VOID set is repeated.
     localparam [14:0] LANE_DELAY_ADDRESS   = 15'h010;
     localparam [14:0] SOFT_RESET_ADDRESS   = 15'h007;
     localparam [14:0] TRAINING_CLEAR_ADDRESS = 15'h061;
@@ -525,9 +526,13 @@ module tb_top;
     reg [31:0] host_words [0:17];
     reg [31:0] host_reads [0:17];
     integer    self_counts [0:127][0:8];
-    integer    cross_counts [0:7][0:7];
+    integer    cross_counts [0:1][0:7][0:7];  // pass 2, and again at the frame lane's second run
     integer    chosen_tap [0:8];
-    integer    chosen_slip [0:7];
+    integer    chosen_run [0:8];              // length of the run each lane took
+    integer    chosen_slip [0:1][0:7];
+    integer    passing_slips [0:1][0:7];
+    integer    slip_failures [0:1];
+    integer    slips_missing [0:1];           // lanes with a tap but no passing slip
     integer    void_repeats = 0;
 
     task automatic spi_write_words(input [14:0] address, input integer count);
@@ -589,15 +594,82 @@ module tb_top;
         end
     endtask
 
+    // Pass 2: every slip at the chosen taps, into cross_counts[round]
+    task automatic slip_pass(input integer round, input integer dwell_ps, input integer repeat_limit);
+        integer    lane;
+        integer    slip;
+        reg        done;
+        reg [8*40-1:0] read_tag;
+        begin
+            for (slip = -4; slip <= 3; slip = slip + 1) begin
+                done = 1'b0;
+                while (!done) begin
+                    for (lane = 0; lane < 8; lane = lane + 1)
+                        host_words[lane] = slip & 7;
+                    spi_write_words(LANE_SLIP_ADDRESS, 8);
+                    dwell(dwell_ps, -1);
+                    if (round == 0)
+                        $sformat(read_tag, "status_slip%0d", slip + 4);
+                    else
+                        $sformat(read_tag, "again_status_slip%0d", slip + 4);
+                    spi_read_words(TRAINING_STATUS_ADDRESS, 1, read_tag);
+                    done = !host_reads[0][0];
+                    if (round == 0)
+                        $sformat(read_tag, "cross_slip%0d", slip + 4);
+                    else
+                        $sformat(read_tag, "again_cross_slip%0d", slip + 4);
+                    spi_read_words(CROSS_ERRORS_ADDRESS, 8, read_tag);
+                    if (done)
+                        for (lane = 0; lane < 8; lane = lane + 1)
+                            cross_counts[round][slip + 4][lane] = host_reads[lane];
+                    else begin
+                        $fwrite(event_fd, "TRAIN %0t %0d void slip %0d\n", $time, word_index, slip);
+                        void_repeats = void_repeats + 1;
+                        if (void_repeats > repeat_limit) begin
+                            log_error("more VOID dwells than the sweep's repeat budget");
+                            done = 1'b1;
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
+    // The one slip with no cross-check error, per lane
+    task automatic choose_slips(input integer round);
+        integer lane;
+        integer slip;
+        begin
+            slip_failures[round] = 0;
+            slips_missing[round] = 0;
+            for (lane = 0; lane < 8; lane = lane + 1) begin
+                passing_slips[round][lane] = 0;
+                chosen_slip[round][lane] = 0;
+                for (slip = -4; slip <= 3; slip = slip + 1)
+                    if (cross_counts[round][slip + 4][lane] == 0) begin
+                        passing_slips[round][lane] = passing_slips[round][lane] + 1;
+                        chosen_slip[round][lane] = slip;
+                    end
+                if (passing_slips[round][lane] != 1 || chosen_tap[lane] < 0 || chosen_tap[8] < 0) begin
+                    chosen_slip[round][lane] = 0;
+                    slip_failures[round] = slip_failures[round] + 1;
+                    if (passing_slips[round][lane] == 0 && chosen_tap[lane] >= 0)
+                        slips_missing[round] = slips_missing[round] + 1;
+                end
+            end
+        end
+    endtask
+
     task automatic training_sweep(input integer first_tap, input integer last_tap, input integer dwell_ps,
                                   input integer repeat_limit, input integer reset_tap, input integer reset_after);
         integer    tap;
         integer    lane;
-        integer    slip;
         integer    run_start;
         integer    best_start;
         integer    best_length;
-        integer    passing;
+        integer    frame_first;
+        integer    second_tap;
+        integer    kept;
         reg        done;
         reg        reset_done;
         reg [8*40-1:0] read_tag;
@@ -649,6 +721,9 @@ module tb_top;
                     end else
                         run_start = -1;
                 chosen_tap[lane] = best_length > 0 ? best_start + (best_length - 1) / 2 : -1;
+                chosen_run[lane] = best_length;
+                if (lane == 8)
+                    frame_first = best_start;
                 $fwrite(event_fd, "TRAIN %0t %0d tap %0d %0d\n", $time, word_index, lane, chosen_tap[lane]);
             end
 
@@ -656,47 +731,52 @@ module tb_top;
             for (lane = 0; lane < 9; lane = lane + 1)
                 host_words[lane] = chosen_tap[lane] < 0 ? 0 : chosen_tap[lane];
             spi_write_words(LANE_DELAY_ADDRESS, 9);
-            for (slip = -4; slip <= 3; slip = slip + 1) begin
-                done = 1'b0;
-                while (!done) begin
-                    for (lane = 0; lane < 8; lane = lane + 1)
-                        host_words[lane] = slip & 7;
-                    spi_write_words(LANE_SLIP_ADDRESS, 8);
-                    dwell(dwell_ps, -1);
-                    $sformat(read_tag, "status_slip%0d", slip + 4);
-                    spi_read_words(TRAINING_STATUS_ADDRESS, 1, read_tag);
-                    done = !host_reads[0][0];
-                    $sformat(read_tag, "cross_slip%0d", slip + 4);
-                    spi_read_words(CROSS_ERRORS_ADDRESS, 8, read_tag);
-                    if (done)
-                        for (lane = 0; lane < 8; lane = lane + 1)
-                            cross_counts[slip + 4][lane] = host_reads[lane];
-                    else begin
-                        $fwrite(event_fd, "TRAIN %0t %0d void slip %0d\n", $time, word_index, slip);
-                        void_repeats = void_repeats + 1;
-                        if (void_repeats > repeat_limit) begin
-                            log_error("more VOID dwells than the sweep's repeat budget");
-                            done = 1'b1;
-                        end
-                    end
-                end
-            end
+            slip_pass(0, dwell_ps, repeat_limit);
+            choose_slips(0);
+            kept = 0;
 
-            // The one slip with no cross-check error
+            // PASS 2 AT THE FRAME LANE'S SECOND RUN
+            // Its widest run apart from the one taken, if no more than two
+            // taps shorter. The data lanes keep their taps.
+            second_tap = -1;
+            if (slips_missing[0] > 0 && chosen_tap[8] >= 0) begin
+                best_start  = -1;
+                best_length = 0;
+                run_start   = -1;
+                for (tap = first_tap; tap <= last_tap; tap = tap + 1)
+                    if (self_counts[tap][8] == 0 && (tap < frame_first || tap >= frame_first + chosen_run[8])) begin
+                        if (run_start < 0)
+                            run_start = tap;
+                        if (tap - run_start + 1 > best_length) begin
+                            best_length = tap - run_start + 1;
+                            best_start  = run_start;
+                        end
+                    end else
+                        run_start = -1;
+                if (best_length > 0 && best_length + 2 >= chosen_run[8])
+                    second_tap = best_start + (best_length - 1) / 2;
+            end
+            if (second_tap >= 0) begin
+                $fwrite(event_fd, "TRAIN %0t %0d again %0d\n", $time, word_index, second_tap);
+                spi_write_one(LANE_DELAY_ADDRESS + 15'd8, second_tap);
+                slip_pass(1, dwell_ps, repeat_limit);
+                choose_slips(1);
+                if (slip_failures[1] < slip_failures[0])
+                    kept = 1;
+                else
+                    spi_write_one(LANE_DELAY_ADDRESS + 15'd8, chosen_tap[8]);
+            end
+            $fwrite(event_fd, "TRAIN %0t %0d frame %0d\n", $time, word_index, kept ? second_tap : chosen_tap[8]);
+
+            // Slips of the pass kept
             for (lane = 0; lane < 8; lane = lane + 1) begin
-                passing = 0;
-                chosen_slip[lane] = 0;
-                for (slip = -4; slip <= 3; slip = slip + 1)
-                    if (cross_counts[slip + 4][lane] == 0) begin
-                        passing = passing + 1;
-                        chosen_slip[lane] = slip;
-                    end
-                if (passing != 1 || chosen_tap[lane] < 0 || chosen_tap[8] < 0) begin
-                    $fwrite(event_fd, "TRAIN %0t %0d failed %0d %0d\n", $time, word_index, lane, passing);
-                    chosen_slip[lane] = 0;
-                end else
-                    $fwrite(event_fd, "TRAIN %0t %0d slip %0d %0d\n", $time, word_index, lane, chosen_slip[lane]);
-                host_words[lane] = chosen_slip[lane] & 7;
+                if (chosen_tap[lane] < 0 || chosen_tap[8] < 0 || passing_slips[kept][lane] != 1)
+                    $fwrite(event_fd, "TRAIN %0t %0d failed %0d %0d\n", $time, word_index, lane,
+                            passing_slips[kept][lane]);
+                else
+                    $fwrite(event_fd, "TRAIN %0t %0d slip %0d %0d\n", $time, word_index, lane,
+                            chosen_slip[kept][lane]);
+                host_words[lane] = chosen_slip[kept][lane] & 7;
             end
             if (chosen_tap[8] < 0)
                 $fwrite(event_fd, "TRAIN %0t %0d failed 8 0\n", $time, word_index);

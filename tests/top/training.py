@@ -104,33 +104,37 @@ class TrainingSteps:
         self.wait_word(sent + words - self.write_edge_words())
         self.step_training({"on": True, "in_traffic": True})
 
-    def sweep_duration(self, first, last, dwell, reset_after):
+    def sweep_duration(self, first, last, dwell, reset_after, second_run=False):
         duration = self.spi_duration
         tap = duration(16 + 32 * 9) + duration(48) + dwell + duration(16 + 32 * 10)
         slip = duration(16 + 32 * 8) + duration(48) + dwell + duration(48) + duration(16 + 32 * 8)
         reset_tap = tap + max(0, reset_after + duration(48) - dwell) if reset_after >= 0 else tap
+        again = 2 * duration(48) + 8 * slip if second_run else 0
         return {"tap": tap, "slip": slip, "reset_tap": reset_tap,
                 "total": (last - first + 1) * tap + (reset_tap - tap) + duration(16 + 32 * 9) + 8 * slip
-                + duration(16 + 32 * 8)}
+                + again + duration(16 + 32 * 8)}
 
     def step_training_sweep(self, step):
         """The host sweep: pass 1 over taps first to last, pass 2 over the
-        slips, at `dwell_ps`, with up to `repeats` void dwells repeated."""
+        slips, at `dwell_ps`, with up to `repeats` void dwells repeated.
+        `second_run` marks a sweep in which pass 2 must run again with the
+        frame lane at its second run, and plans the time for it."""
         first, last = step.get("taps", [0, 127])
         dwell = step["dwell_ps"]
         repeats = step.get("repeats", 2)
         reset_tap = step.get("reset_tap", -1)
         reset_after = step.get("reset_after_ps", -1) if reset_tap >= 0 else -1
+        second_run = bool(step.get("second_run", False))
         if not 0 <= first <= last <= 127:
             raise TrainingError(f"{self.name}: taps {first} to {last} are outside 0 to 127")
-        cost = self.sweep_duration(first, last, dwell, reset_after)
+        cost = self.sweep_duration(first, last, dwell, reset_after, second_run)
         self.command("training_sweep", first, last, dwell, repeats, reset_tap, reset_after)
         start = self.time
         self.time += cost["total"] + repeats * max(cost["reset_tap"], cost["slip"])
         self.sync_on_link()
         self.checks["training"]["sweeps"].append({
             "taps": [first, last], "dwell_ps": dwell, "repeats": repeats, "reset_tap": reset_tap,
-            "voids": step.get("voids", 1 if reset_tap >= 0 else 0),
+            "voids": step.get("voids", 1 if reset_tap >= 0 else 0), "second_run": second_run,
             "failed": step.get("failed", []), "dead": step.get("dead", []), "start_ps": start,
             "planned_ps": cost["total"], "budget_ps": self.time - start})
 
