@@ -111,9 +111,10 @@ top-full: top-frame top-sweep top-coverage top-netlist top-four-state
 top-frame:
 	$(MAKE) -C tests/top full
 
-# Lane training at full length, about 45 minutes in Verilator: the whole sweep
-# over 128 taps, an rx reset inside a dwell of 24 us, the counts driven past
-# their wrap and to saturation, and the stuck lanes
+# Lane training at full length in Verilator, two scenarios at a time: the
+# whole sweep over 128 taps, the whole sweep that runs pass 2 again at the
+# frame lane's second run, an rx reset inside a dwell of 24 us, the counts
+# driven past their wrap and to saturation, and the stuck lanes
 top-sweep:
 	$(MAKE) -C tests/top sweep
 

@@ -35,8 +35,9 @@ negative:
 full:
 	$(RUN) --set full --jobs 1 --timeout 14400
 
+# The two whole sweeps run side by side, and the short cases follow them
 sweep:
-	$(RUN) --set sweep --jobs 1 --timeout 7200
+	$(RUN) --set sweep --jobs 2 --timeout 7200
 
 coverage:
 	$(RUN) --set ci --coverage --jobs $(JOBS) --monitor-window 250
