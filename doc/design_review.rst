@@ -215,9 +215,13 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - top-level ``training_sweep`` (one data lane 1.0 ns late and one
        1.0 ns early, the frame lane's eyes at taps 23 and 104, one lane a
        whole bit off, every lane centred and the link acquired bit-exact
-       afterwards, ``make top-sweep``); ``training_sweep_reduced`` in CI
-       over taps 19 to 41; link unit cases train_slip_a, train_slip_b,
-       train_slip_framed_1 and train_slip_framed_2
+       afterwards, ``make top-sweep``); ``training_eye_choice`` (the frame
+       lane's runs 31 and 32 taps wide, a data lane beyond the skew limit
+       with no slip at the frame lane's first tap, pass 2 run again at its
+       second run and every lane passing, ``make top-sweep``);
+       ``training_sweep_reduced`` in CI over taps 19 to 41; link unit cases
+       train_slip_a, train_slip_b, train_slip_framed_1 and
+       train_slip_framed_2
    * - R15
      - Payload breaks the PRBS-15 recurrence in 15 of 16 words, so counts
        that run in operation saturate a 32-bit rx counter after about 37 s.
@@ -288,6 +292,7 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - minor
      - One write clears every count, and the second pass dwells once per slip
        at the chosen taps. The interface specification counts the transfers:
-       103.94 ms with a dwell of 2^16 words.
+       103.94 ms with a dwell of 2^16 words, and at most 109.95 ms when the
+       second pass runs again with the frame lane at its second run.
      - the transfer count of the interface specification (Lane training
        sweep), derived and not timed by a test

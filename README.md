@@ -60,7 +60,7 @@ files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
 context, the filter and EVM measurements, the full-length frame in Verilator,
-coverage, the whole lane-training sweep (`make top-sweep`), the four-state
+coverage, the whole lane-training sweeps (`make top-sweep`), the four-state
 run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
 whose router the flow stops (no convergence 50 iterations past zero overuse,
 an overuse that keeps rising, or one that has not fallen for 100 iterations
@@ -92,11 +92,11 @@ whose RTL is that of 820125f, with an empty `HOME`, passed 9 of 9 targets in
 |---|---|---|---|
 | Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 820125f | met |
 | EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 820125f, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; four more training scenarios in `make top-sweep` | `make tb` at 820125f's RTL, `make top-sweep` at 820125f | met |
+| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; five more training scenarios in `make top-sweep` | `make tb` at 820125f's RTL, `make top-sweep` at 6f912cf, whose RTL is that of 820125f | met |
 | Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells` at c702fc1, whose tx RTL is that of 820125f, `make top-netlist` at 820125f, `runs/ramp_trim_checks.rst` | met for the cases run |
 | Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb` at 820125f's RTL, `make unit-tx` at c702fc1, `make top-netlist` at 820125f | met |
-| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 820125f and `make tb` at 820125f's RTL, `make unit-link unit-cfg` | met; every lane within 0.36 taps of its eye centre in the whole sweep |
-| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz; the simulated whole sweep at its short dwell took 30.476 ms simulated at a dwell of 2.00 us (1,642 s in Verilator) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 820125f | derived |
+| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; a second whole sweep (training_eye_choice) whose frame lane has runs of 31 and 32 taps and takes tap 95, where a lane 9.045 ns early, beyond the static skew limit, finds no slip, so pass 2 runs again with the frame lane at tap 15 and every lane passes and acquires bit-exact, where the procedure of f84ceca failed the lane (`runs/lane_eye_choice.rst`); training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 6f912cf and `make tb` at f858f82, both with the RTL of 820125f, `make unit-link unit-cfg` in `bash .ci/run` at 70825f9 | met; every lane within 0.36 taps of its eye centre in the whole sweep, within 0.88 in training_eye_choice (the frame lane, whose run tap 0 cuts) |
+| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz, at most 109.95 ms when pass 2 runs again; the simulated whole sweep took 30.476 ms at a dwell of 2.00 us (1,642 s in Verilator at 820125f, 1,822 s at 6f912cf beside training_eye_choice), and 32.161 ms with pass 2 run again (training_eye_choice, 1,898 s) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 820125f and 6f912cf | derived |
 | Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 70825f9, whose RTL is that of 820125f | met |
 | Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 92 s; full playback and capture read-back bit-exact | `make top-frame` at 820125f | met |
 | Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 820125f's RTL | met |
@@ -172,9 +172,11 @@ trim takes one per antenna.
   host procedure reads EVENTS.LINK_CLOCK_LOST after each pass. The testbench
   eye is made by transition jitter of 800 ps (32 taps), not by a model of the
   IDDRX2F setup and hold. The CI set runs the sweep over taps 19 to 41 with
-  16-tap eyes, and the whole sweep, the counts past their wrap and to
-  saturation (training_wrap), the stuck lanes and the 24 us reset dwell run
-  only in `make top-sweep`. After
+  16-tap eyes, and the whole sweep, the whole sweep that runs pass 2 again
+  (training_eye_choice, about 32 minutes, too long for the CI lane), the
+  counts past their wrap and to saturation (training_wrap), the stuck lanes
+  and the 24 us reset dwell run only in `make top-sweep`, which runs two
+  scenarios at a time. After
   training, a link that sends idle words can pass parity at a wrong bit
   offset (the existing first-frame rule then slips), so the bring-up
   scenarios send random idle words. The checker RTL was compared with the
@@ -182,8 +184,16 @@ trim takes one per antenna.
   rules by the control unit testbench. With the frame lane's eyes at taps 23
   and 104, its choice between them rests on one tap of measured run width
   (runs of 31 and 32 taps in training_sweep, which took 104), and every data
-  lane's slip moves by one bit with it, so a data lane near the end of the
-  -4 to +3 range can fall out of it depending on that choice.
+  lane's slip moves by one bit with it. Within the static skew limit of the
+  I/O timing note every data lane stays in the slip range either way. A lane
+  beyond the limit that finds no slip gets pass 2 again with the frame lane
+  at its second run, and passes there in training_eye_choice (`make
+  top-sweep` at 6f912cf), but it still fails when the frame lane has one eye
+  in the range or when the other eye puts as many lanes out of range, since
+  the data lanes' own second runs are not tried. The pass kept on a tie is
+  checked by pytest and on a corrupted log, and no scenario runs it. The
+  testbench's host runs pass 2 even when the frame lane fails, where the
+  procedure does not, and no scenario has a failed frame lane.
 - **Model scope.** Playback start and stop and capture start are taken from
   the testbench, because the specification bounds their delay but does not fix
   it. A reference loss is modelled as an rx reset with a clock stop, so the
