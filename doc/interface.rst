@@ -105,7 +105,7 @@ is implied by the pair.
      - 1 each
      - LVCMOS33
      - cfg_clk
-     - CONTROL.TXENABLE_A and TXENABLE_B
+     - CONTROL.TXENABLE_A and TXENABLE_B, low while STATUS.OVERPOWER is set
 
 SPI protocol
 ------------
@@ -203,17 +203,19 @@ state, W1C bits are sticky and cleared by writing 1.
    * - 0x003
      - STATUS
      - RO
-     - 0x092
+     - 0x892
      - bit 0 PLL_LOCK, 1 LINK_CLOCK, 2 WORD_ALIGNED, 3 FRAMING, 4 MUTE,
        5 ARM_PENDING, 6 ARM_READY, 7 REF_ALARM, 8 CAPTURE_A_BUSY,
-       9 CAPTURE_B_BUSY. With no link clock it reads 0x011 once the PLL is
-       locked and the first monitor window has ended.
+       9 CAPTURE_B_BUSY, 10 OVERPOWER, 11 GATE_CLOSED. With no link clock
+       it reads 0x011 once the PLL is locked, the first monitor window has
+       ended and tx has opened its gate.
    * - 0x004
      - EVENTS
      - W1C
      - 0
      - bit 0 FRAMING_LOST, 1 MUTED, 2 COMMITTED, 3 ARM_REFUSED, 4 REF_LOST,
-       5 LINK_CLOCK_LOST, 6 MISSING_SAMPLE, 7 CAPTURE_DONE, 8 COMMIT_UNARMED
+       5 LINK_CLOCK_LOST, 6 MISSING_SAMPLE, 7 CAPTURE_DONE, 8 COMMIT_UNARMED,
+       9 OVERPOWER_A, 10 OVERPOWER_B
    * - 0x005
      - IRQ_MASK
      - RW
@@ -371,8 +373,10 @@ Register behaviour
      - CAPTURE_A_BUSY or CAPTURE_B_BUSY falls
    * - COMMIT_UNARMED
      - rx counts a frame start with C set and nothing armed
+   * - OVERPOWER_A, OVERPOWER_B
+     - cfg takes a trip request whose cause names the antenna
 
-STATUS bits 2, 3, 4, 8 and 9 are levels of the rx and tx domains through two
+STATUS bits 2, 3, 4, 8, 9 and 11 are levels of the rx and tx domains through two
 cfg flops. PLL_LOCK is the PLL lock through two flops.
 
 Latency
@@ -777,6 +781,142 @@ more than release 1.0, because of the delay line.
        trim.
    * - Playback with a trim set
      - The playback is neither trimmed nor muted, as in release 1.0.
+
+Power and protection registers
+------------------------------
+
+Release 1.2 leaves 0x090 to 0x09F unmapped. Release 1.3 maps the power meter
+and over-power protection registers below. The transmit up-converter
+specification gives the tap, the windows, the takes, the trip and the clear
+(Power meter and over-power protection).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x090
+     - POWER_WINDOW
+     - RW
+     - 16
+     - bits 4:0 ``k``, a meter window of ``2^k`` samples. A value below 8 is
+       taken as 8 and one above 20 as 20
+   * - 0x091
+     - OVERPOWER_WINDOW
+     - RW
+     - 8
+     - bits 3:0 ``q``, a protection window of ``2^q`` samples. A value below 4
+       is taken as 4 and one above 12 as 12
+   * - 0x092
+     - OVERPOWER_LEVEL
+     - RW
+     - 0xFFFFFFFF
+     - the mean ``p`` at or above which a protection window is over. Above
+       0x80000000 the protection never trips
+   * - 0x093
+     - OVERPOWER_COUNT
+     - RW
+     - 4
+     - bits 3:0, the successive over windows that trip, 0 taken as 1
+   * - 0x094
+     - OVERPOWER_CLEAR
+     - W
+     -
+     - writing 1 to bit 0 clears the trip
+   * - 0x098
+     - POWER_SEQUENCE
+     - RO
+     - 0
+     - bits 15:0, the sequence number of the window whose readings 0x099 to
+       0x09C hold
+   * - 0x099
+     - POWER_MEAN_A
+     - RO
+     - 0
+     - mean ``p`` of antenna A over the window
+   * - 0x09A
+     - POWER_PEAK_A
+     - RO
+     - 0
+     - largest ``p`` of antenna A in the window
+   * - 0x09B
+     - POWER_MEAN_B
+     - RO
+     - 0
+     -
+   * - 0x09C
+     - POWER_PEAK_B
+     - RO
+     - 0
+     -
+   * - 0x09D
+     - POWER_TAKEN
+     - RO
+     - 0
+     - bits 15:0 the sequence number of the window that the last settings take
+       started, bits 31:16 that of the window that the last opening started
+
+POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL and OVERPOWER_COUNT read the
+value written after the limits above, are outside the armed set and act on
+their own, at a window start (transmit up-converter specification,
+Determinism). The board reset returns them to their reset values. The readings
+0x098 to 0x09D are one snapshot, replaced at each window end only while
+spi_cs_n is high, so a burst read from 0x098 returns the words of one window.
+They keep their values through rx, eng and tx resets, and the board reset
+returns them to zero.
+
+The trip also shows in the global registers:
+
+- STATUS bit 10 OVERPOWER, cfg's trip flop, and bit 11 GATE_CLOSED, tx's gate
+  through two cfg flops,
+- EVENTS bit 9 OVERPOWER_A and bit 10 OVERPOWER_B, set when cfg takes a trip
+  request whose cause names that antenna,
+- dac_a_txenable and dac_b_txenable low while STATUS.OVERPOWER is set, whatever
+  CONTROL says.
+
+After a trip the host:
+
+1. reads EVENTS to find the antenna, and burst-reads 0x098 to 0x09C to see
+   the power that tripped, which the meter goes on measuring behind the gate,
+2. removes or lowers the offending slots with an ARM and waits for the commit
+   and its ramps, or stops the playback,
+3. checks from the readings of a later window that the power is below the
+   level,
+4. writes OVERPOWER_CLEAR, then writes 1 to EVENTS bits 9 and 10.
+
+The gate opens at a window start 0.13 us to 0.24 us plus one protection
+window after the clear, and the link path returns through a restart at the
+next anchor with its ramps. POWER_TAKEN bits 31:16 then name the window that
+the opening started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - OVERPOWER_CLEAR while cfg sees a trip request
+     - The request wins, and the trip stays set.
+   * - OVERPOWER_CLEAR while the power is still over the level
+     - The gate opens at a window start, and the protection trips again at the
+       end of the OVERPOWER_COUNT-th window after the opening.
+   * - OVERPOWER_CLEAR with no trip set
+     - No effect.
+   * - A setting written while tripped
+     - Taken at a window start as at any time. The gate stays closed.
+   * - Two settings written in a row
+     - Each may be taken at its own window start, or both at one, and
+       POWER_TAKEN names the last.
+   * - A tx reset during a trip
+     - The gate stays closed and the trip stays set until a clear.
+   * - The board reset during a trip
+     - The trip clears, and the gate opens at the first window start after tx
+       sees it clear.
+   * - A commit or a mute while tripped
+     - The commit is applied to the link path behind the closed gate. The
+       mute changes nothing at the pins.
 
 Lane training registers
 -----------------------

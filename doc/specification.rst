@@ -1186,6 +1186,271 @@ unless FRAME_LENGTH is lowered after the ARM. The model's default ``L0`` is
 319, the figure of the image with the trim. The model tests of the ramp and
 the trim are ``tests/model/test_ramp.py`` and ``tests/model/test_trim.py``.
 
+Power meter and over-power protection
+-------------------------------------
+
+Release 1.3 adds a power meter and an over-power protection at the DAC end of
+each antenna. Pins, clocks, PLL settings, the link format, the engines, the
+playout delay ``P``, ``D = 63`` and ``L0 = 319`` do not change. The meter and the
+protection are in the tx domain, and the trip state, the settings and the host
+copies of the readings are in cfg. The registers are in the interface
+specification (Power and protection registers).
+
+Tap and power
+~~~~~~~~~~~~~
+
+The tap is each antenna's DAC-bound sample ahead of the gate: the select of
+playback, trimmed link sample and zero that fed the formatter in release 1.2.
+While the gate is closed the tap still carries what would be sent, so the host
+can read the cause of a trip before it clears it. The tap sample of tx cycle
+``t`` is the value that the gate passes to the formatter register at the end of
+``t``.
+
+Each tap sample gives
+
+``p = I^2 + Q^2``
+
+as a 32-bit unsigned number. Its largest value is ``2^31``, at ``I = Q = -32768``.
+Each antenna forms ``p`` in two MULT18X18D, one for ``I^2`` and one for ``Q^2``,
+so the image takes four more than release 1.2. Full scale in every figure is
+the power of a full-scale complex tone, ``32767^2`` (0x3FFF0001), and a power in
+dBFS is ``10 log10(p / 32767^2)``.
+
+Windows and takes
+~~~~~~~~~~~~~~~~~
+
+One 20-bit sample count ``C`` serves both antennas, the meter and the
+protection, so every reading covers the same output samples on both antennas.
+``C`` is 0 in the first tx cycle after a tx reset and steps by one in every tx
+cycle. A meter window is ``2^k`` samples, from a sample with ``C mod 2^k = 0``,
+and a protection window is ``2^q`` samples, from a sample with
+``C mod 2^q = 0``.
+
+tx changes its settings and opens its gate only at a window start, the first
+sample of a protection window, and such a change is called a take. A take
+starts ``C`` again from 0 at its own sample, so a meter window and a protection
+window both start there. The meter window and the protection window that a
+take cuts short are dropped: no reading is reported for them, and they count
+neither as over nor as under. Two kinds of take exist:
+
+- a settings take, when the set that tx last received from cfg differs from
+  the set in force,
+- an opening, when the gate is closed and tx sees no trip (Trip state).
+
+When both fall on one window start, they are one take.
+
+Meter
+~~~~~
+
+POWER_WINDOW sets ``k``, from 8 to 20 (2.08 us to 8.53 ms). Each antenna sums
+``p`` over the meter window in 52 bits, which hold ``2^20`` samples of
+``2^31``, and keeps the window's largest ``p``. At the end of each window tx
+registers, per antenna:
+
+- the mean, the window's sum shifted right by ``k`` and truncated to 32 bits,
+- the peak, the largest ``p`` of the window,
+
+with the window's 16-bit sequence number. Windows are numbered from 1 after a
+tx reset, and the number steps at every reported window, so a dropped window
+passes its number to the window that the take starts. At ``k = 8`` the number
+wraps after 136 ms, and a host that polls more often than that can tell how
+many windows have ended between two reads.
+
+The five words and the two take numbers (Determinism) cross to cfg as one
+snapshot at every window end. cfg copies a snapshot into the power registers
+only while spi_cs_n is high, so every word that one SPI transaction reads
+comes from the same window. The crossing takes at most 0.5 us (Clock
+crossings), well inside the shortest window of 2.08 us, so no window end finds
+it busy. The RTL asserts this in simulation.
+
+Protection
+~~~~~~~~~~
+
+Each antenna also sums ``p`` over the protection window of ``2^q`` samples in
+44 bits, with ``q`` from 4 to 12 (OVERPOWER_WINDOW, 130 ns to 33.3 us). A
+window is over when its mean, the sum shifted right by ``q`` and truncated, is
+at or above OVERPOWER_LEVEL, that is when the sum is at least ``OVERPOWER_LEVEL
+* 2^q``. The mean is at most ``2^31``, so a level above 0x80000000 never trips,
+and the reset value 0xFFFFFFFF leaves the protection disabled.
+
+Each antenna counts successive over windows. An under window returns its count
+to zero, and the count stops at 15. Every take returns both counts to zero.
+The protection trips at the end of a window in which either count reaches
+OVERPOWER_COUNT (1 to 15) while the gate is open. The cause is each antenna
+whose count reached it in that window, so both can be named.
+
+A trip closes the gate of both antennas at the same output sample, playback
+included, and mutes the link path. A closed gate gives zero samples to the
+formatter and to capture, so capture records what goes to the DAC. The gate
+acts in the select ahead of the formatter register and adds no cycle.
+
+The trip bound is counted from the tx cycle of the last tap sample of the
+tripping window to the first zero at the DAC pins. It must be no more than 16
+tx cycles (130 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget (tx cycles)
+   * - Tap register
+     - 1
+   * - MULT18X18D input, pipeline and output registers
+     - 3
+   * - Sum of ``I^2`` and ``Q^2``
+     - 1
+   * - Window sum in two halves with a registered carry
+     - 2
+   * - Compare with the level
+     - 1
+   * - Over count and trip decision
+     - 1
+   * - Gate register
+     - 1
+   * - Gate register to DAC pins (formatter and ODDRX2F)
+     - 6
+   * - Total, worst case
+     - 16
+
+The response to a step in power is counted from the first sample of the step
+at the tap. A step that starts just after a window start may leave that window
+under, so the first zero reaches the pins between ``n * 2^q`` and ``(n + 1) *
+2^q`` samples plus 16 tx cycles after the step, ``n`` being OVERPOWER_COUNT, for a
+step that makes every later window over.
+
+.. list-table:: Response at OVERPOWER_COUNT 1
+   :header-rows: 1
+
+   * - ``q``
+     - Window
+     - Response
+   * - 4
+     - 16 samples, 130 ns
+     - 0.26 to 0.39 us
+   * - 8
+     - 256 samples, 2.08 us
+     - 2.21 to 4.30 us
+   * - 12
+     - 4,096 samples, 33.3 us
+     - 33.5 to 66.8 us
+
+Trip state
+~~~~~~~~~~
+
+A trip is decided in tx, which closes its gate in the next cycle and raises a
+trip request to cfg with the cause. The request is a four-phase handshake whose
+tx flops are reset by the board reset only, so a tx reset neither clears nor
+repeats it. cfg takes the request, sets its trip flop and latches the cause in
+EVENTS.OVERPOWER_A and OVERPOWER_B, and raises its acknowledge one cfg cycle
+after the trip flop. tx lowers the request when it sees the acknowledge, and
+cfg lowers the acknowledge when it sees the request low.
+
+The trip flop is outside the rx, eng and tx resets. While it is set:
+
+- STATUS.OVERPOWER reads 1,
+- both txenable pins are low whatever CONTROL says,
+- irq_n follows IRQ_MASK for the two EVENTS bits, as for every event.
+
+The trip flop crosses to tx on a two-flop synchronizer whose flops the tx reset
+sets, so tx sees a trip until it has seen cfg's flop clear. tx keeps its gate
+closed while the synchronized flop is set, while its request is high or while
+the synchronized acknowledge is high, and opens it at the first window start
+after all three are low. A tx reset closes the gate, so a power-up or a tx
+reset opens the gate at the first window start after tx has seen cfg's trip
+flop clear, and a tx reset during a trip keeps it closed. STATUS.GATE_CLOSED
+shows tx's gate through two cfg flops.
+
+The trip also mutes the link path. While tx sees a trip, the mute holds and an
+anchor is not taken: a marker request is acknowledged without anchoring. The
+mute steps MUTES and sets EVENTS.MUTED if the link path was running. At the
+opening that ends a trip, tx requests a resync, so the link path returns as
+after every mute, through a restart at the next anchor with every enabled slot
+switched on at index 83 with its ramp, both antennas aligned at ``L0``. An
+opening after a tx reset or a power-up with no trip requests no resync of its
+own. Playback resumes at the opening.
+
+Clear
+~~~~~
+
+A write of 1 to OVERPOWER_CLEAR clears cfg's trip flop, unless cfg sees a trip
+request in the same cycle, in which case the request wins and the trip stays.
+The opening follows at the first window start after tx has seen the flop
+clear. A clear while the power is still above the level opens the gate, and
+the protection trips again at the end of the OVERPOWER_COUNT-th window after
+the opening, because the opening returns the counts to zero. The host must
+read EVENTS, remove or lower the offending slots and wait for their ramps to
+end before it clears (interface specification, Power and protection
+registers).
+
+Determinism
+~~~~~~~~~~~
+
+The settings and the clear come from the free-running cfg clock, so the window
+in which tx takes them depends on the phase of the crossings. tx therefore
+reports, in POWER_TAKEN and in every snapshot, the sequence number of the
+window that the last settings take started and of the window that the last
+opening started, and the model takes the windows that tx reports as inputs,
+as it takes the acquisitions.
+
+The bounds are counted from the rising spi_sclk edge of the 32nd bit of the
+write:
+
+- a settings write is taken at a window start between 0.17 us and 0.65 us
+  plus one protection window of the settings in force after the edge,
+- a clear is taken at a window start between 0.13 us and 0.24 us plus one
+  protection window after the edge, if no trip request is pending.
+
+A write reaches its register 3 to 5 cfg cycles after the edge (interface
+specification, SPI protocol). cfg sends the set of four settings to tx again
+and again over one handshake, so a new value waits for the transfer in flight
+to end, about 0.37 us at most, and its own transfer then reaches tx in 2 to 3
+tx cycles and one more. The trip flop reaches tx through two tx flops, 2 to 3
+tx cycles. The top-level testbench checks both bounds at every write.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Meter and protection
+   * - rx alone
+     - Meter and protection run on. A trip is kept, and a marker after the rx
+       restart is acknowledged without anchoring while the trip holds.
+   * - eng alone
+     - as rx alone
+   * - tx alone
+     - ``C``, the sums, counts, peaks and the sequence number restart, and the
+       gate closes. The settings in force are kept. The trip request and cfg's
+       trip flop are kept, so a trip outlives the reset and the gate opens only
+       after a clear. Without a trip the gate opens at the first window start
+       after tx sees cfg's flop clear, 2^q samples after the reset.
+   * - board
+     - Every register returns to its reset value and cfg's trip flop clears.
+       The gate opens as after a tx reset.
+   * - reference loss, PLL unlock
+     - tx is held in reset. A trip is kept in cfg and in the request.
+
+A mute from a link loss during a trip keeps the gate closed and the trip set.
+Neither the snapshot port of cfg nor the settings port of tx takes a transfer
+while its own side is in reset: the snapshot source is reset with tx, and the
+settings destination with tx.
+
+Model of the meter and the protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples in an EITHER state make a reading depend on the RTL's choice, so the
+model computes the readings from the tap stream that the testbench records,
+after the tap stream has been compared sample by sample with the model. From
+that stream, the reported takes and their settings it computes every window's
+mean, peak and sequence number, every over count, the tx cycle of each trip
+and its cause, and the gate's zero samples from each trip to the next opening.
+A trip ends the acquisition in which it falls with a mute, and the
+acquisition that follows the opening is the restart. The testbench compares
+the readings at every window end from a tx probe and at some windows from SPI
+reads.
+
 Clocks
 ------
 
@@ -1382,6 +1647,7 @@ and the host sees its reset state:
 - PLL_LOCK reads 0 and REF_ALARM 1 until the PLL locks with the reference
   present. MUTE reads 1 until tx anchors on a marker.
 - ARM_PENDING, ARM_READY, CAPTURE_A_BUSY and CAPTURE_B_BUSY read 0.
+- OVERPOWER reads 0, and GATE_CLOSED reads 1 until tx opens its gate.
 
 Some flops whose value cfg reads are reset through a synchronizer in their own
 clock, which in simulation stays unknown until that clock runs. They carry
