@@ -1712,15 +1712,29 @@ README.
      - 2,500
      - 0
      - 0
+   * - Power meter and over-power protection
+     - 2
+     - 500
+     - 0
+     - 2
    * - Total
      -
-     - 53,300 (64%)
+     - 54,300 (65%)
      - 138 (66%)
-     - 104 (67%)
+     - 108 (69%)
 
 The requirements' table gives 49,300 LUTs, 110 RAMs and 104 multipliers. The CF
 multipliers grow from 48 to 72 because 24 per group would need every engine
 cycle at eight 10 MHz slots.
+
+The power meter and protection take two MULT18X18D per antenna. The
+budget's multiplier total is a plan, and the image measures fewer: release 1.2
+has 98 MULT18X18D after synthesis (README, Resources), so release 1.3 must
+have 102 of the 156 in the device. The estimate of about 1,000 LUTs and 1,500
+flip-flops in tx is for the two 52-bit meter sums, the two 44-bit protection
+sums, the peaks, the compares and the snapshot, and about 200 flip-flops in
+cfg for the settings, the readings and the trip. The output path and the
+control unit are measured out of context before and after.
 
 Lane training adds to the link receiver and the register bus. These figures
 are estimates, and the measured ones, out of context before and after, go in
