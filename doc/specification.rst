@@ -1729,7 +1729,7 @@ cycle at eight 10 MHz slots.
 
 The power meter and protection take two MULT18X18D per antenna. The
 budget's multiplier total is a plan, and the image measures fewer: release 1.2
-has 98 MULT18X18D after synthesis (README, Resources), so release 1.3 must
+has 98 MULT18X18D after synthesis (``make release`` at 820125f), so release 1.3 must
 have 102 of the 156 in the device. The estimate of about 1,000 LUTs and 1,500
 flip-flops in tx is for the two 52-bit meter sums, the two 44-bit protection
 sums, the peaks, the compares and the snapshot, and about 200 flip-flops in
