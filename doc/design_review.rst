@@ -7,7 +7,8 @@ fault that a case showed, the fix now in the specification, and the test or
 run that covers it. A second set of cases (C1 to C6) was worked through the plan
 later, and each is entered the same way. The power ramp and delay trim of the
 next image were reviewed the same way before their design (R11 to R13), and so
-was the link lane training of release 1.2 (R14 to R19). Tap figures in R14 to
+was the link lane training of release 1.2 (R14 to R19), and the power meter
+and over-power protection of release 1.3 (R20 to R24). Tap figures in R14 to
 R19 take the 25 ps DELAYF step that the I/O timing note assumes, so one bit is
 81 taps and an open eye about 32. The review found that entering or leaving
 training with a commit outstanding, a ramp notice in flight or an eng or tx
@@ -291,3 +292,54 @@ reset follows the existing framing-loss rules. The top-level scenarios
        103.94 ms with a dwell of 2^16 words.
      - the transfer count of the interface specification (Lane training
        sweep), derived and not timed by a test
+   * - R20
+     - The clear crosses to tx only as an event. At power-up, after a tx
+       reset or a reference relock, tx waits for a clear that never comes,
+       and both antennas send zeros with STATUS showing no trip. With q = 4
+       and OVERPOWER_COUNT 1 and the power still high, a repeated clear pulse
+       still in flight reopens the gate on a trip that cfg has not yet
+       registered.
+     - serious
+     - cfg's trip flop crosses as a level on a synchronizer whose tx flops the
+       tx reset sets. tx holds its trip request through a tx reset until cfg
+       acknowledges it, keeps the gate closed while either is set, and a
+       request wins over a clear that meets it.
+     - top-level ``overpower_clear_still_over``, ``overpower_resets``; tx unit
+       cases of the trip and clear; control unit cases of the trip, the clear
+       and the request that meets it
+   * - R21
+     - cfg runs from the free oscillator, so a clear or a set of settings
+       reaches tx on one of two adjacent tx cycles and, at q = 4, in one of
+       two windows. Every later reading and trip sample then moves, and a
+       sample-by-sample comparison fails in some runs.
+     - serious
+     - Settings and clears are taken only at a window start, tx reports the
+       sequence number of the window that took each, the specification bounds
+       the delay from the SPI write once, and the model takes the reported
+       windows as inputs.
+     - top-level ``overpower_phases`` (settings and clears at several phases
+       of cfg_clk, each within the bound and bit-exact), the bound checked at
+       every write in every scenario
+   * - R22
+     - A clear steps every remaining carrier from zero to its full gain
+       mid-symbol on both antennas, where every other start is ramped.
+     - minor
+     - The trip holds the link path's mute, and the opening requests a
+       resync, so the link path returns through a restart with every enabled
+       slot ramped from index 83 at ``L0``.
+     - top-level ``overpower_clear_restart`` (ramps set, the restart
+       bit-exact at latency 319 or 320)
+   * - R23
+     - The plan's budget gives 104 multipliers, so four more make 108, not the
+       102 that the plan states.
+     - minor
+     - The specification takes the measured base of 98 MULT18X18D and gains a
+       resource row for the meter.
+     - ``make synth``: 102 MULT18X18D expected
+   * - R24
+     - An 8-bit window sequence number wraps every 533 us at k = 8, so a host
+       polling every 1 ms cannot tell how many windows ended.
+     - minor
+     - A 16-bit sequence number, wrapping after 136 ms at k = 8.
+     - top-level ``power_burst_read`` (the number read across more than 256
+       windows); control unit case of the sequence number
