@@ -3,5 +3,6 @@
 link: link words, the deframer and impairments. arith: the integer arithmetic of
 the datapath. duc: the Upconverter from register writes and link words to DAC
 samples. playback: the playback and capture RAMs and the DAC samples per tx
-cycle.
+cycle. power: the power meter, the over-power protection and its gate, from
+the tap streams.
 """
