@@ -1974,6 +1974,115 @@ A host write during playback is played from the next pass of its address. A
 pass of that address within 32 cycles of the write's cycle may play the old or
 the new word (EITHER), to cover the crossing and the read pipeline.
 
+Power meter and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The meter and the protection are in ``model/power.py``. They work on the tap
+samples of both antennas per tx cycle, as the testbench records them, with
+the takes, the tx releases and the clears as inputs. Times are tx cycles at
+the tap. A tap sample reaches the DAC pins ``TAP_TO_PINS = 6`` cycles later,
+and the first gated sample after a trip is ``GATE_DELAY = 10`` cycles after
+the last sample of the tripping window, both from the trip bound table
+(Protection).
+
+.. code-block:: python
+
+   from model import power
+
+   fast = power.Settings(k=8, q=4, level=0x10000000, count=2)
+   takes = [power.Take(cycle, settings=fast), power.Take(opened, opening=True)]
+   meter = power.run(first, tap_i, tap_q, [power.Reset(release, start=held)], takes, clears)
+   meter.windows.mean[antenna], meter.trips, meter.gate, meter.errors
+   power.mute_acquisition(acquisition, c0_tap, meter.trips[0])
+
+.. list-table:: Calls
+   :header-rows: 1
+
+   * - Call
+     - Use
+   * - ``Settings(k, q, level, count)``, ``Settings.from_registers(...)``
+     - a set of POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL and
+       OVERPOWER_COUNT, the second applying the register limits.
+       ``RESET_SETTINGS`` holds the reset values.
+   * - ``Reset(release, start=None, board=False)``
+     - a tx release, ``C = 0`` at ``release``, held in reset from ``start``.
+       A board reset also returns the settings to their reset values and
+       clears the trip.
+   * - ``Take(cycle, settings=None, opening=False)``
+     - a take that tx reports, at the first sample of the window it starts
+   * - ``run(first, tap_i, tap_q, resets, takes=(), clears=(), settings)``
+     - a ``PowerRun`` from the int16 tap samples of shape (2, n) from cycle
+       ``first``, which must hold a release. ``clears`` are the cycles at
+       which OVERPOWER_CLEAR writes take effect in cfg, and ``settings`` are
+       in force at the first release.
+   * - ``link_mute(trip)``
+     - ``(first, stop)``: the link path's tap samples may be zero from
+       ``first`` and are zero from ``stop`` until the restart
+   * - ``mute_acquisition(acquisition, c0, trip)``
+     - ends an acquisition of ``Upconverter.run`` with the trip's mute as
+       EITHER and MUTED samples, ``c0`` being the tap cycle of its sample 0
+   * - ``PowerRun.gated(i, q)``, ``PowerRun.closed_spans()``
+     - the tap samples after the gate, and the cycles of every closed span
+   * - ``tone_power(amplitude)``
+     - a ``Figure`` of the mean of a complex tone rounded to the tap, as a
+       playback holds it: ``value = A^2``, with ``low`` and ``high`` from the
+       rounding of each rail and of the mean
+   * - ``slot_tone_power(sample, gain, frequency)``
+     - a ``Figure`` of the mean of one slot fed a constant link sample, in
+       steady state after its ramp: ``M^2 (1 + a^2) / 2`` with ``M`` the gained
+       sample times the CORDIC gain and ``a`` the FHB summing phase's gain at
+       the NCO frequency, bounded by every rounding after the slot gain
+
+.. list-table:: ``PowerRun``
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - ``windows``
+     - every reported meter window: ``end`` (cycle of its last sample),
+       ``sequence``, ``k``, ``mean`` and ``peak`` (2, n), the two POWER_TAKEN
+       fields of its snapshot, and ``certain``, false for a window that ends
+       less than 9 cycles before a tx reset and may be lost with it
+   * - ``protection``
+     - every whole protection window: ``end``, ``q``, ``mean``, ``over`` and
+       the over ``count`` of each antenna after it
+   * - ``dropped``
+     - the windows that a take or a reset cut short, with the sequence
+       number that a meter window passes on
+   * - ``takes``
+     - each take with the settings then in force and the sequence number of
+       the window that it starts
+   * - ``trips``
+     - the last tap sample of each tripping window (``cycle``), the
+       ``cause`` (bit 0 A, bit 1 B), and ``decision``, ``gated`` and ``pins``
+       9, 10 and 16 cycles later
+   * - ``gate``, ``sample_count``
+     - per cycle, the gate (true where it passes the sample) and ``C``
+       (-1 where tx is held in reset)
+   * - ``errors``
+     - every rule that the reported takes break: a take off the window grid
+       or in reset, an opening while the gate is open or while a trip is
+       held with no clear after its decision, an opening at a release, and
+       a release with no trip held that is not followed by an opening at
+       its first window start after ``C = 0``
+
+Where the rules above leave a choice, the model takes these:
+
+- A trip mutes the link path at the tap from 9 to 12 cycles after the last
+  sample of the tripping window, so the link samples of those three cycles
+  may be either value.
+- A clear releases a trip if it takes effect after the trip's decision. A
+  clear within 16 cycles of the decision may meet the request in cfg, so
+  the release that follows is not held to its first window start.
+- A tx release within 64 cycles of a decision, with the handshake still in
+  flight, is not held to its first window start either.
+- A take at the window start that follows a whole window keeps that
+  window's over result and its trip, and returns the counts to zero after
+  it, although the window's sum is still in the pipeline at the take.
+- A tx reset that asserts by the decision cycle of a tripping window clears
+  the pipeline, and no trip is made.
+- Both POWER_TAKEN fields of tx are zero after a tx release.
+
 What the model abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
