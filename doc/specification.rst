@@ -2061,7 +2061,7 @@ the last sample of the tripping window, both from the trip bound table
        (-1 where tx is held in reset)
    * - ``errors``
      - every rule that the reported takes break: a take off the window grid
-       or in reset, an opening while the gate is open or while a trip is
+       or in reset, a settings take of the set already in force, an opening while the gate is open or while a trip is
        held with no clear after its decision, an opening at a release, and
        a release with no trip held that is not followed by an opening at
        its first window start after ``C = 0``

@@ -386,6 +386,8 @@ class _Meter:
 
         next_sequence = (self.seq + 1) & SEQUENCE_MASK
         if take.settings is not None:
+            if take.settings == self.settings:
+                self.errors.append(f"settings take at {cycle} with the set already in force")
             self.settings = take.settings
             self.settings_taken = next_sequence
         if take.opening:
