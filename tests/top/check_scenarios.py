@@ -113,12 +113,15 @@ def prepare_faults(plan, events, sent_time):
         fault["rx_reset_word"] = int(np.searchsorted(sent_time, later[0]))
 
 
-def excuse_clock_stops(capture, events, grid, result):
+def excuse_clock_stops(capture, events, grid, result, delay=0):
     """Samples cut short by an allowed stop of the DAC clock are not gaps.
 
     The tx domain is in reset when its clock runs again, so the first samples
     after the restart must be zero. They are checked here and then cleared,
     so that a stale sample does not also upset the search for the next anchor.
+    A stream taken `delay` cycles ahead of the pins (the tap) is checked from
+    `delay` cycles after the restart, and the samples that it carried into the
+    stop, which never reach the pins, are cleared with them.
     """
     missing = np.flatnonzero(~capture.present.all(axis=0)) + capture.first
     excused = np.zeros(len(missing), bool)
@@ -131,14 +134,14 @@ def excuse_clock_stops(capture, events, grid, result):
             continue
         excused |= (missing >= before - STOP_MARGIN[0]) & (missing <= after + STOP_MARGIN[1])
         low = max(after - capture.first, 0)
-        high = min(after + STOP_MARGIN[1] - capture.first, capture.i.shape[1])
-        for offset in range(low, high):
+        high = min(after + delay + STOP_MARGIN[1] - capture.first, capture.i.shape[1])
+        for offset in range(min(low + delay, high), high):
             for antenna in range(2):
                 if capture.i[antenna, offset] or capture.q[antenna, offset]:
-                    result.fail(f"DAC {'AB'[antenna]} sends ({capture.i[antenna, offset]}, "
-                                f"{capture.q[antenna, offset]}) at tx cycle {capture.first + offset}, "
-                                f"{capture.first + offset - after} cycles after its clock ran again "
-                                f"while tx is still in reset")
+                    result.fail(f"{'tap' if delay else 'DAC'} {'AB'[antenna]} sends "
+                                f"({capture.i[antenna, offset]}, {capture.q[antenna, offset]}) at tx cycle "
+                                f"{capture.first + offset - delay}, {capture.first + offset - delay - after} "
+                                f"cycles after its clock ran again while tx is still in reset")
         capture.i[:, low:high] = 0
         capture.q[:, low:high] = 0
     capture.gaps = [int(cycle) for cycle in missing[~excused][:5]]
@@ -257,6 +260,12 @@ def write_part(directory, folder, plan, events, sent, keep):
         lines = (directory / f"dac_{name}.log").read_text().splitlines()
         kept = [line for line in lines if keep(int(line.split()[0] if line[0].isdigit() else line.split()[1]))]
         (folder / f"dac_{name}.log").write_text("\n".join(kept) + "\n")
+    if (directory / "tap.log").exists():
+        grid = top.TxGrid(top.read_events(directory))
+        lines = (directory / "tap.log").read_text().splitlines()
+        times = top.check_power.cycle_times(grid, [int(line.split()[0]) for line in lines])
+        kept = [line for line, time in zip(lines, times) if keep(int(time))]
+        (folder / "tap.log").write_text("\n".join(kept) + "\n")
 
 
 # SCENARIO CHECKS AT THE PINS AND REGISTERS
@@ -530,7 +539,13 @@ def check_playback_capture(directory, plan, events, reads, result):
         elif address == 0x032:
             capture_writes.append((time, value & 3))
 
-    played = check_playbacks(control, history, grid, pins, capture, result)
+    # Playback is checked at the tap, ahead of the gate, and capture at the pins
+    power_run = getattr(result, "power", None)
+    if power_run is not None and power_run.tap is not None:
+        tap = power_run.tap.at_pins()
+        played = check_playbacks(control, history, grid, pin_words(tap), tap, result)
+    else:
+        played = check_playbacks(control, history, grid, pins, capture, result)
     started = find_captures(checks, capture_writes, reads, grid, pins, capture, result)
     check_ram_reads(checks, reads, rams, history, started, pins, capture, result)
     return played

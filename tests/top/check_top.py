@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import duc as model_duc  # noqa: E402
 from model import link as model_link  # noqa: E402
+import check_power  # noqa: E402
 import check_scenarios  # noqa: E402
 import check_training  # noqa: E402
 
@@ -303,6 +304,18 @@ class Capture:
         gaps = np.flatnonzero(~self.present.all(axis=0))
         self.gaps = [int(first + gap) for gap in gaps[:5]]
 
+    @classmethod
+    def from_samples(cls, first, i, q, present, unknown):
+        """A stream of both antennas from tx cycle `first`, as the probes give it."""
+        self = cls.__new__(cls)
+        self.cycles = {}
+        self.broken = []
+        self.first, self.last = int(first), int(first) + i.shape[1] - 1
+        self.i, self.q, self.present, self.unknown = i, q, present, unknown
+        gaps = np.flatnonzero(~present.all(axis=0))
+        self.gaps = [int(first + gap) for gap in gaps[:5]]
+        return self
+
     def window(self, c0, count):
         """Captured I, Q and presence for cycles c0 .. c0+count-1."""
         i = np.zeros((2, count), np.int64)
@@ -385,7 +398,13 @@ def check(directory, assume_latency=None):
         if check_scenarios.split_points(plan):
             check_scenarios.check_parts(directory, plan, result, assume_latency)
         else:
-            _check(directory, plan, result, assume_latency)
+            events = read_events(directory)
+            power_run = None
+            if any(event[0] == "END" for event in events):
+                power_run = check_power.Power(directory, plan, events, result)
+            result.power = power_run
+            _check(directory, plan, result, assume_latency, power_run)
+            check_power.check(directory, plan, power_run, result)
         check_scenarios.check(directory, plan, result)
     except CheckError as error:
         result.fail(str(error))
@@ -404,7 +423,7 @@ def check(directory, assume_latency=None):
     return result
 
 
-def _check(directory, plan, result, assume_latency=None):
+def _check(directory, plan, result, assume_latency=None, power_run=None):
     events = read_events(directory)
     ends = [event for event in events if event[0] == "END"]
     for kind, time, word, rest in events:
@@ -474,6 +493,8 @@ def _check(directory, plan, result, assume_latency=None):
             raise CheckError(f"{fault['kind']} at word {fault['word']}: never sent")
     check_scenarios.prepare_faults(plan, events, sent_time)
     check_training.prepare_faults(plan, events)
+    if power_run is not None and power_run.meter is not None:
+        power_run.mark_faults(plan)
 
     grid = TxGrid(events)
     release = max([time for kind, time, _, _ in events if kind == "RELEASE"], default=0)
@@ -485,6 +506,13 @@ def _check(directory, plan, result, assume_latency=None):
         result.fail(f"DAC samples missing at tx cycles {capture.gaps}")
     if capture.unknown.any():
         result.fail(f"unknown DAC data at {int(np.flatnonzero(capture.unknown.any(axis=0))[0]) + capture.first}")
+
+    # The tap, ahead of the gate, is compared with the model, and the DAC pins
+    # with the gated tap
+    if power_run is not None and power_run.tap is not None:
+        power_run.pins = capture
+        capture = power_run.tap.at_pins()
+        check_scenarios.excuse_clock_stops(capture, events, grid, result, check_power.TAP_TO_PINS)
     for antenna, first, last in playback_spans(writes):
         low = max(int(grid.first_edge_after(first)) - capture.first, 0)
         high = capture.last + 1 - capture.first if last is None else int(grid.first_edge_after(last)) - capture.first
@@ -496,6 +524,8 @@ def _check(directory, plan, result, assume_latency=None):
 
     stream = received_stream(sent_words, events, plan)
     resets = soft_resets(plan)
+    if power_run is not None and power_run.meter is not None:
+        resets += power_run.resyncs(sent_time)
     run = run_model(stream, writes, latency, resets)
     acquisitions = run.acquisitions
     if plan.get("expect_no_acquisition"):
@@ -514,7 +544,7 @@ def _check(directory, plan, result, assume_latency=None):
         acquisition.sent_anchor = acquisition.anchor + word_shift(acquisition, swallows)
         extend_mute_windows([acquisition], plan, sent_time, grid, latency)
         check_scenarios.cut_at_clock_stops(acquisition, events, grid, sent_time, latency)
-        outcome = compare_acquisition(acquisition, sent_time, grid, capture, latency)
+        outcome = compare_acquisition(acquisition, sent_time, grid, capture, latency, power_run)
         if outcome["mismatches"] and k not in forced:
             previous = compared[-1] if compared else None
             candidate = later_anchor(acquisition, previous, sent_time, sent_words, grid, capture, latency)
@@ -562,19 +592,26 @@ def _check(directory, plan, result, assume_latency=None):
     check_silence(compared, capture, result)
     check_mutes(plan, compared, grid, result)
     check_commits(plan, run, sent_words, events, result)
+    if power_run is not None and power_run.meter is not None:
+        run.counters["mutes"] += power_run.mutes(compared, stream, upconverter(writes, latency, resets))
     check_counters(plan, run, reads, result)
     check_saturation(plan, compared, result)
 
 
 
-def compare_acquisition(acquisition, sent_time, grid, capture, latency):
+def compare_acquisition(acquisition, sent_time, grid, capture, latency, power_run=None):
     anchor_edge = int(grid.first_edge_after(sent_time[acquisition.sent_anchor]))
     count = acquisition.dac_i.shape[1]
 
-    # Search from the first nonzero model sample, since zeros match at any latency
+    # Search from the first nonzero model sample, since zeros match at any
+    # latency, and stop before a trip's mute where enough samples come before it
     live = ((acquisition.dac_i != 0) | (acquisition.dac_q != 0)).any(axis=0)
     start = int(np.flatnonzero(live)[0]) if live.any() else 0
     limit = min(count, start + SEARCH_SAMPLES)
+    if power_run is not None:
+        cut = power_run.search_limit(anchor_edge, latency)
+        if cut is not None and cut >= start + SEARCH_BELOW:
+            limit = min(limit, cut)
     scores = {}
     for candidate in range(latency - SEARCH_BELOW, latency + SEARCH_ABOVE + 1):
         i, q, present = capture.window(anchor_edge + candidate, limit)
@@ -582,6 +619,11 @@ def compare_acquisition(acquisition, sent_time, grid, capture, latency):
         scores[candidate] = int((marks == 1).sum())
     best = min(scores, key=lambda candidate: (scores[candidate], abs(candidate - latency)))
     c0 = anchor_edge + best
+    if power_run is not None:
+        power_run.prepare_acquisition(acquisition, c0, anchor_edge)
+        i, q, present = capture.window(c0, limit)
+        scores[best] = int((classify(acquisition, i, q, present, limit) == 1).sum())
+        count = acquisition.dac_i.shape[1]
     full_i, full_q, full_present = capture.window(c0, count)
     i, q = full_i, full_q
     marks = classify(acquisition, full_i, full_q, full_present)
@@ -683,6 +725,9 @@ def check_mutes(plan, compared, grid, result):
             if start <= fault_edge < end:
                 owner = (acquisition, outcome)
         label = f"{fault['kind']} at word {fault['word']}"
+        if fault.get("during_trip"):
+            result.note(f"{label}: during a trip, whose mute holds the link path")
+            continue
         if owner is None:
             result.fail(f"{label}: no acquisition was running at the fault")
             continue

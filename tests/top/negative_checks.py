@@ -13,7 +13,7 @@ sys.path.insert(0, str(HERE))
 import check_top  # noqa: E402
 
 CORRUPTIONS = ROOT / "tests" / "cases" / "top" / "negative" / "corruptions.json"
-LOGS = ("plan.json", "events.log", "words_sent.log", "dac_a.log", "dac_b.log")
+LOGS = ("plan.json", "events.log", "words_sent.log", "dac_a.log", "dac_b.log", "tap.log")
 
 
 def corrupt(text, item):

@@ -73,7 +73,7 @@ class Builder(TrainingSteps):
         self.host_timed = False
 
         self.shadow = {slot: dict(enable=False, bandwidth=10, antenna=0, frequency=0, phase=0,
-                                  gain=0x8000) for slot in range(8)}
+                                  gain=0x8000, sample=None) for slot in range(8)}
         self.active = {}            # slot -> open baseband segment
         self.segments = []
         self.checks = {"reads": [], "commits": [], "faults": [], "counters": [],
@@ -298,7 +298,8 @@ class Builder(TrainingSteps):
                 del self.active[slot]
         for slot, bandwidth in plan.items():
             if slot not in self.active:
-                segment = {"slot": slot, "bandwidth": bandwidth, "start": turn, "stop": None}
+                segment = {"slot": slot, "bandwidth": bandwidth, "start": turn, "stop": None,
+                           "sample": self.shadow[slot]["sample"]}
                 self.active[slot] = segment
                 self.segments.append(segment)
 
@@ -551,7 +552,7 @@ class Builder(TrainingSteps):
 
         # Every register is back at its default, and every slot is off
         self.shadow = {slot: dict(enable=False, bandwidth=10, antenna=0, frequency=0, phase=0,
-                                  gain=0x8000) for slot in range(8)}
+                                  gain=0x8000, sample=None) for slot in range(8)}
         self.initial_registers(step)
 
     def step_reset_read(self, step):
@@ -576,6 +577,12 @@ class Builder(TrainingSteps):
     def ram_words(self, step):
         if "words" in step:
             return [int(word, 0) for word in step["words"]]
+        if "tone" in step:
+            tone = step["tone"]
+            phase = 2 * np.pi * tone["cycles"] * np.arange(tone["length"]) / tone["length"]
+            i = np.round(tone["amplitude"] * np.cos(phase)).astype(np.int64)
+            q = np.round(tone["amplitude"] * np.sin(phase)).astype(np.int64)
+            return [int((a & 0xFFFF) << 16 | (b & 0xFFFF)) for a, b in zip(i, q)]
         return [int(word) for word in self.rng.integers(0, 1 << 32, step["random"], dtype=np.uint64)]
 
     def step_ram_write(self, step):
@@ -626,9 +633,12 @@ class Builder(TrainingSteps):
         for segment in self.segments:
             stop = turns if segment["stop"] is None else segment["stop"]
             need = 2 * (stop - segment["start"]) + 2
+            if segment.get("sample") is not None:
+                samples = np.tile(np.array(segment["sample"], np.int64), (need, 1))
+            else:
+                samples = self.samples(need)
             carriers.append({"slot": segment["slot"], "bandwidth": segment["bandwidth"],
-                             "start": segment["start"], "stop": stop,
-                             "samples": self.samples(need)})
+                             "start": segment["start"], "stop": stop, "samples": samples})
         i, q, valid = model_link.place_carriers(turns, carriers)
         if self.idle == "random":
             idle = valid == 0

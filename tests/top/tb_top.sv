@@ -5,6 +5,9 @@
 `define TX_CLOCK dut.tx_clk
 `endif
 
+`define TAP_A dut.output_path.dac_a_sample
+`define TAP_B dut.output_path.dac_b_sample
+
 module tb_top;
 
     // TIMING
@@ -432,6 +435,46 @@ module tb_top;
         .data  (dac_b_data_p),
         .frame (dac_b_frame_p)
     );
+
+    // TAP, TX RESET AND REGISTER PROBES
+    // The tap of each antenna, the stream ahead of the gate, is logged in
+    // every tx cycle, and tx_path's reset at each change, each sampled on the
+    // falling tx edge, in the middle of the cycle that it names. cycle counts
+    // the rising tx edges before that cycle, as the TXGRID lines do.
+`ifdef RTL_DUT
+    tb_tap_log tap_log (
+        .clk   (`TX_CLOCK),
+        .count (tx_count),
+        .tap_a (`TAP_A),
+        .tap_b (`TAP_B)
+    );
+
+    reg tx_reset_seen = 1'bx;
+
+    always @(negedge `TX_CLOCK)
+        if (event_fd != 0 && dut.output_path.tx_reset !== tx_reset_seen) begin
+            tx_reset_seen = dut.output_path.tx_reset;
+            $fwrite(event_fd, "TXRESET %0t %0d %0d %b\n", $time, word_index, tx_count - 1, tx_reset_seen);
+        end
+
+    // A power register write is logged at the cfg edge at which it takes effect,
+    // the one after the bus strobe
+    reg [14:0] power_write_address;
+    reg [31:0] power_write_data;
+
+    always @(negedge cfg_clk)
+        if (event_fd != 0 && dut.control.spi.bus_write && dut.control.spi.bus_address >= 15'h090
+            && dut.control.spi.bus_address <= 15'h094) begin
+            power_write_address = dut.control.spi.bus_address;
+            power_write_data    = dut.control.spi.bus_write_data;
+            @(posedge cfg_clk);
+            $fwrite(event_fd, "BUSWRITE %0t %0d %03h %08h\n", $time, word_index, power_write_address,
+                    power_write_data);
+        end
+`endif
+
+    always @(spi_cs_n)
+        if (event_fd != 0) $fwrite(event_fd, "CS %0t %0d %b\n", $time, word_index, spi_cs_n);
 
     // RESET COPY
     // The schedulers gate their FIFO reads with a local copy of the eng reset,
@@ -1197,5 +1240,26 @@ module tb_lane_line #(
     always @(stuck)
         if ($signed(stuck) >= 0)
             out = stuck[0];
+
+endmodule
+
+module tb_tap_log (
+    input wire        clk,
+    input wire [31:0] count,
+    input wire [31:0] tap_a,
+    input wire [31:0] tap_b
+);
+
+    reg [8*512-1:0] out_dir;
+    integer fd;
+
+    initial begin
+        if (!$value$plusargs("out=%s", out_dir))
+            out_dir = ".";
+        fd = $fopen({out_dir, "/tap.log"}, "w");
+    end
+
+    always @(negedge clk)
+        $fwrite(fd, "%0d %0h %0h\n", count - 1, tap_a, tap_b);
 
 endmodule

@@ -1,0 +1,642 @@
+import numpy as np
+
+import check_top as top
+from model import power
+
+TX_PS = 8136
+CFG_PS = 40002
+
+# The formatter register and the ODDRX2F take a tap sample of tx cycle t to
+# the DAC pins in cycle t + 3. The specification's trip bound gives this step
+# a budget of 6, which the trip bound check holds at the pins.
+TAP_TO_PINS = 3
+
+# Determinism bounds of the specification, in ps from the 32nd rising spi_sclk
+# edge of the write to the take's window start
+SETTINGS_BOUND = (170000, 650000)
+CLEAR_BOUND = (130000, 240000)
+SNAPSHOT_BOUND = 500000
+
+SETTINGS_REGISTERS = (power.POWER_WINDOW, power.OVERPOWER_WINDOW, power.OVERPOWER_LEVEL, power.OVERPOWER_COUNT)
+POWER_READINGS = range(power.POWER_SEQUENCE, power.POWER_TAKEN + 1)
+
+# Testbench allowances, not figures of the specification. cfg takes a trip
+# request through two flops and sets its trip flop, and the txenable and irq_n
+# flops follow one cycle later, so 6 cfg cycles cover the pins after the tx
+# decision.
+TRIP_PINS_CFG = 6
+
+# The readings copy the snapshot while spi_cs_n reads high through its
+# synchronizer and one flop more: they can change up to the fourth cfg edge
+# after spi_cs_n falls, and take a snapshot that came while it was low at the
+# fifth edge after it rises (interface specification, Power and protection
+# registers).
+CS_FALL_CFG = 4
+CS_RISE_CFG = 5
+
+# A clear this close to a trip decision may meet the request in cfg
+REQUEST_MARGIN_PS = 300000
+
+# Window ends this close to the end of the log may not yet have reached the probe
+PROBE_PIPELINE = 32
+
+
+def cycle_times(grid, cycles):
+    """Time of the rising tx edge that starts each cycle."""
+    cycles = np.asarray(cycles, np.int64)
+    k = np.maximum(np.searchsorted(grid.count, cycles, side="right") - 1, 0)
+    return grid.time[k] + (cycles - grid.count[k]) * grid.period[k]
+
+
+def cycle_time(grid, cycle):
+    return int(cycle_times(grid, [cycle])[0])
+
+
+def hex_value(text):
+    return -1 if "x" in text or "z" in text else int(text, 16)
+
+
+# TAP
+class Tap:
+    """Tap samples of both antennas per tx cycle, from cycle `first`."""
+
+    def __init__(self, directory, grid, start_time):
+        path = directory / "tap.log"
+        rows = [line.split() for line in path.read_text().splitlines()]
+        if not rows or any(len(row) != 3 for row in rows):
+            raise top.CheckError("tap.log is empty or holds an unparsed line")
+        cycles = np.array([int(row[0]) for row in rows], np.int64)
+        if len(cycles) > 1 and not np.all(np.diff(cycles) == 1):
+            bad = int(np.flatnonzero(np.diff(cycles) != 1)[0])
+            raise top.CheckError(f"tap.log skips from cycle {cycles[bad]} to {cycles[bad + 1]}")
+        words = np.array([[hex_value(row[1]), hex_value(row[2])] for row in rows], np.int64).T
+        keep = cycle_times(grid, cycles) > start_time
+        if not keep.any():
+            raise top.CheckError("no tap sample after the last board reset")
+        cycles, words = cycles[keep], words[:, keep]
+        self.first = int(cycles[0])
+        self.last = int(cycles[-1])
+        self.unknown = words < 0
+        words = np.where(self.unknown, 0, words)
+        i = (words >> 16) & 0xFFFF
+        q = words & 0xFFFF
+        self.i = np.where(i >= 0x8000, i - 0x10000, i)
+        self.q = np.where(q >= 0x8000, q - 0x10000, q)
+
+    def at_pins(self):
+        """The tap as the model comparison takes the DAC stream, in pin cycles."""
+        present = np.ones(self.i.shape, bool)
+        return top.Capture.from_samples(self.first + TAP_TO_PINS, self.i.copy(), self.q.copy(), present,
+                                        self.unknown.copy())
+
+
+# PROBES
+def probe_lines(events, kind):
+    return [(time, word, rest) for name, time, word, rest in events if name == kind]
+
+
+def levels(events, kind):
+    """(cycle, level) of a probe logged at its changes."""
+    return [(int(rest[0]), rest[1]) for _, _, rest in probe_lines(events, kind)]
+
+
+class Power:
+    """The tap, the tx probes and the model of the meter and protection for one run."""
+
+    def __init__(self, directory, plan, events, result):
+        self.plan = plan
+        self.events = events
+        self.result = result
+        self.grid = top.TxGrid(events)
+        self.release_time = max([time for kind, time, _, _ in events if kind == "RELEASE"], default=0)
+        self.tap = Tap(directory, self.grid, self.release_time) if (directory / "tap.log").exists() else None
+        self.probed = any(kind == "POWERPROBE" for kind, _, _, _ in events)
+        self.meter = None
+        self.take_delays = []
+        self.clear_delays = []
+        self.snapshots = []
+        self.trips = []
+        self.spans = []             # (decision cycle, opening cycle or None) of every trip
+        if self.tap is None:
+            if any(kind == "WINDOW" for kind, _, _, _ in events):
+                raise top.CheckError("the RTL run wrote no tap.log")
+            result.note("no tap probe in this design under test: the DAC stream is compared with the model, "
+                        "and the gate, the meter and the protection are not checked")
+            return
+        if not self.probed:
+            result.fail("the testbench has no probe of the tx power unit in this build")
+            return
+        self.run_model()
+
+    def end_time(self):
+        return cycle_time(self.grid, self.tap.last)
+
+    # MODEL RUN
+    def resets(self):
+        """Every tx release in the tap stream, with the cycle from which tx was held."""
+        changes = levels(self.events, "TXRESET")
+        held = None
+        level = "1"
+        for cycle, value in changes:
+            if cycle <= self.tap.first:
+                level = value
+        if level == "1":
+            held = self.tap.first
+        board_resets = [time for kind, time, _, _ in self.events if kind == "RESET"]
+        resets = []
+        previous = None
+        for cycle, value in changes:
+            if cycle <= self.tap.first or cycle > self.tap.last:
+                continue
+            if value == "1" and held is None:
+                held = cycle
+            elif value == "0" and held is not None:
+                start_time = cycle_time(self.grid, held)
+                board = previous is None or any(previous <= time <= start_time + TX_PS for time in board_resets)
+                resets.append(power.Reset(cycle, start=held, board=board))
+                previous = cycle_time(self.grid, cycle)
+                held = None
+        if held is not None:
+            self.held_at_end = held
+        else:
+            self.held_at_end = None
+        if not resets:
+            raise top.CheckError("tx never left reset in the tap stream")
+        return resets
+
+    def takes(self):
+        takes = []
+        for _, _, rest in probe_lines(self.events, "POWERTAKE"):
+            cycle = int(rest[0])
+            if not self.tap.first <= cycle <= self.tap.last:
+                continue
+            k, q, level, count = int(rest[1]), int(rest[2]), int(rest[3], 16), int(rest[4])
+            settings = power.Settings(k=k, q=q, level=level, count=count) if rest[5] == "1" else None
+            takes.append(power.Take(cycle, settings=settings, opening=rest[6] == "1"))
+        return takes
+
+    def clears(self):
+        return [int(self.grid.last_edge_at_or_before(time)) for time, _, rest in probe_lines(self.events, "BUSWRITE")
+                if int(rest[0], 16) == power.OVERPOWER_CLEAR and int(rest[1], 16) & 1
+                and time > self.release_time]
+
+    def run_model(self):
+        tap = self.tap
+        if tap.unknown.any():
+            cycle = int(np.flatnonzero(tap.unknown.any(axis=0))[0]) + tap.first
+            raise top.CheckError(f"unknown tap sample at tx cycle {cycle}")
+        self.reset_list = self.resets()
+        first_release = self.reset_list[0].held_from
+        low = first_release - tap.first
+        self.first = first_release
+        try:
+            self.meter = power.run(first_release, tap.i[:, low:], tap.q[:, low:], self.reset_list,
+                                   self.takes(), self.clears())
+        except ValueError as error:
+            raise top.CheckError(f"power model: {error}")
+        for error in self.meter.errors:
+            self.result.fail(f"power model: {error}")
+        openings = [take.cycle for take in self.meter.takes if take.opening]
+        for trip in self.meter.trips:
+            later = [cycle for cycle in openings if cycle > trip.decision]
+            self.spans.append((trip.decision, later[0] if later else None))
+        self.trips = self.meter.trips
+
+    # LINK PATH
+    def tripped(self, cycle):
+        """True while tx holds a trip, from its decision to the opening."""
+        return any(start <= cycle and (stop is None or cycle < stop) for start, stop in self.spans)
+
+    def resyncs(self, sent_time):
+        """("tx", received word) of the resync that each opening after a trip requests."""
+        words = []
+        for _, stop in self.spans:
+            if stop is not None:
+                words.append(("tx", int(np.searchsorted(sent_time, cycle_time(self.grid, stop)))))
+        return words
+
+    def prepare_acquisition(self, acquisition, c0, anchor_edge):
+        """The trip's mute on the acquisition whose DAC sample 0 is at pin cycle
+        c0, and none of its output when tx anchored it during a trip."""
+        if self.meter is None:
+            return
+        if self.tripped(anchor_edge):
+            acquisition.dac_i = np.zeros_like(acquisition.dac_i)
+            acquisition.dac_q = np.zeros_like(acquisition.dac_q)
+            acquisition.state = np.full(len(acquisition.state), top.model_duc.MUTED, np.uint8)
+            acquisition.mute_window = (0, 0)
+            acquisition.during_trip = True
+            return
+        for trip in self.trips:
+            first, _ = power.link_mute(trip)
+            if c0 - TAP_TO_PINS <= first < c0 - TAP_TO_PINS + len(acquisition.state):
+                power.mute_acquisition(acquisition, c0 - TAP_TO_PINS, trip)
+                acquisition.tripped = True
+                break
+
+    def search_limit(self, anchor_edge, latency):
+        """DAC samples from the anchor edge that the latency search may use: those
+        before the earliest trip mute at any latency it tries."""
+        firsts = [power.link_mute(trip)[0] for trip in self.trips]
+        later = [first + TAP_TO_PINS - anchor_edge - latency - top.SEARCH_ABOVE for first in firsts
+                 if first + TAP_TO_PINS > anchor_edge]
+        return min(later, default=None)
+
+    def mark_faults(self, plan):
+        """A fault while tx holds a trip meets a link path that the trip has already muted."""
+        for fault in plan["checks"]["faults"]:
+            if "time" in fault and self.tripped(int(self.grid.last_edge_at_or_before(fault["time"]))):
+                fault["during_trip"] = True
+
+    def mutes(self, compared, stream, up):
+        """MUTES as the specification counts them with trips: one for a link path
+        that a trip mutes, none for an acquisition that tx never ran."""
+        prepared = up.stream_with_resets(stream)
+        adjustment = 0
+        for acquisition, outcome in compared:
+            counted = top.model_duc.Upconverter._mutes(prepared, acquisition)
+            if getattr(acquisition, "during_trip", False):
+                adjustment -= counted
+            elif getattr(acquisition, "tripped", False):
+                adjustment += 1 - counted
+        return adjustment
+
+
+# CHECKS
+def check(directory, plan, power_run, result):
+    if power_run is None or power_run.meter is None:
+        return
+    check_gate(power_run, result)
+    check_windows(power_run, result)
+    check_trips(power_run, result)
+    check_pins(directory, power_run, result)
+    check_snapshots(power_run, result)
+    check_reads(power_run, result)
+    check_settings_bounds(power_run, result)
+    check_clear_bounds(power_run, result)
+    check_trip_pins(power_run, result)
+
+
+def check_gate(power_run, result):
+    meter, tap = power_run.meter, power_run.tap
+    gate = np.zeros(len(meter.gate), bool)
+    changes = levels(power_run.events, "GATE")
+    value = False
+    position = 0
+    for cycle, level in changes + [(tap.last + 1, None)]:
+        index = min(max(cycle - meter.first, 0), len(gate))
+        gate[position:index] = value
+        position = max(position, index)
+        value = level == "1"
+    differs = np.flatnonzero(gate != meter.gate)
+    if len(differs):
+        cycle = int(differs[0]) + meter.first
+        result.fail(f"gate at tx cycle {cycle} is {'open' if gate[differs[0]] else 'closed'} at the probe, "
+                    f"{'open' if meter.gate[differs[0]] else 'closed'} in the model "
+                    f"({len(differs)} cycles differ)")
+    spans = meter.closed_spans()
+    result.note(f"gate closed in {len(spans)} spans, model and probe agree"
+                if not len(differs) else f"gate closed in {len(spans)} spans in the model")
+
+
+def check_windows(power_run, result):
+    meter = power_run.meter
+    windows = meter.windows
+    probes = {}
+    for _, _, rest in probe_lines(power_run.events, "POWERWINDOW"):
+        values = [int(rest[0])] + [int(text, 16) for text in rest[1:]]
+        probes[values[0]] = values[1:]
+    last = power_run.tap.last
+    matched = 0
+    for index in range(len(windows)):
+        end = int(windows.end[index])
+        want = [int(windows.sequence[index]), int(windows.mean[0, index]), int(windows.peak[0, index]),
+                int(windows.mean[1, index]), int(windows.peak[1, index]),
+                int(windows.settings_taken[index]), int(windows.opening_taken[index])]
+        got = probes.pop(end, None)
+        certain = bool(windows.certain[index]) and end <= last - PROBE_PIPELINE
+        if got is None:
+            if certain:
+                result.fail(f"meter window {want[0]} ending at tx cycle {end} was not reported")
+            continue
+        if got != want:
+            names = ("sequence", "mean A", "peak A", "mean B", "peak B", "settings taken", "opening taken")
+            wrong = [f"{name} 0x{have:x}, model 0x{model:x}" for name, have, model in zip(names, got, want)
+                     if have != model]
+            result.fail(f"meter window ending at tx cycle {end}: {'; '.join(wrong)}")
+        matched += 1
+    for end, got in sorted(probes.items()):
+        if power_run.first <= end <= last:
+            result.fail(f"the probe reports a meter window {got[0]} ending at tx cycle {end}, which the "
+                        f"model does not have")
+    power_run.probe_windows = matched
+    result.note(f"{matched} meter windows bit-exact against the model")
+
+
+def check_trips(power_run, result):
+    probes = [(int(rest[0]), int(rest[1])) for _, _, rest in probe_lines(power_run.events, "POWERTRIP")
+              if power_run.first <= int(rest[0]) <= power_run.tap.last]
+    model = [(trip.decision, trip.cause) for trip in power_run.trips]
+    if probes != model:
+        result.fail(f"trip decisions (tx cycle, cause) at the probe {probes}, in the model {model}")
+    for trip in power_run.trips:
+        result.note(f"trip after the window ending at tx cycle {trip.cycle}, cause {trip.cause}, "
+                    f"decision at {trip.decision}")
+
+
+def check_pins(directory, power_run, result):
+    """Each DAC sample is the tap sample TAP_TO_PINS cycles earlier, after the gate."""
+    meter, tap = power_run.meter, power_run.tap
+    pins = top.Capture(directory, power_run.grid, power_run.release_time)
+    gated_i, gated_q = meter.gated(tap.i[:, meter.first - tap.first:], tap.q[:, meter.first - tap.first:])
+    low = max(pins.first, meter.first + TAP_TO_PINS)
+    high = min(pins.last, tap.last + TAP_TO_PINS)
+    if high < low:
+        result.fail("no DAC sample overlaps the tap stream")
+        return
+    cycles = np.arange(low, high + 1)
+    expect_i = gated_i[:, cycles - TAP_TO_PINS - meter.first]
+    expect_q = gated_q[:, cycles - TAP_TO_PINS - meter.first]
+    seen_i = pins.i[:, cycles - pins.first]
+    seen_q = pins.q[:, cycles - pins.first]
+    present = pins.present[:, cycles - pins.first]
+    equal = (seen_i == expect_i) & (seen_q == expect_q)
+
+    # The formatter and the serializers are reset with tx, so the samples still
+    # in that pipeline at a reset may be zero
+    zero = (seen_i == 0) & (seen_q == 0)
+    excused = np.zeros(len(cycles), bool)
+    for reset in power_run.reset_list:
+        excused |= (cycles >= reset.held_from) & (cycles < reset.held_from + TAP_TO_PINS)
+    bad = np.argwhere(present & ~equal & ~(zero & excused[np.newaxis, :]))
+    if len(bad):
+        antenna, index = bad[np.argsort(bad[:, 1], kind="stable")][0]
+        cycle = int(cycles[index])
+        result.fail(f"DAC {'AB'[antenna]} sends ({seen_i[antenna, index]}, {seen_q[antenna, index]}) at tx cycle "
+                    f"{cycle}, the gated tap of cycle {cycle - TAP_TO_PINS} is ({expect_i[antenna, index]}, "
+                    f"{expect_q[antenna, index]}); {len(bad)} samples differ")
+    else:
+        result.note(f"DAC samples of tx cycles {low} to {high} equal the gated tap {TAP_TO_PINS} cycles earlier")
+
+    # Trip bound at the pins: zero from 16 cycles after the tripping window up to the opening
+    for trip, (_, stop) in zip(power_run.trips, power_run.spans):
+        first = trip.cycle + power.TRIP_BOUND
+        last = high if stop is None else min(high, stop + TAP_TO_PINS - 1)
+        span = (cycles >= first) & (cycles <= last)
+        loud = np.flatnonzero(span & (present & ~zero).any(axis=0))
+        if loud.size:
+            result.fail(f"DAC output not zero at tx cycle {int(cycles[loud[0]])}, after the trip bound of the "
+                        f"window that ended at {trip.cycle}")
+        else:
+            result.note(f"both DACs zero from tx cycle {first} to {last} after the trip at {trip.cycle}")
+
+
+def check_snapshots(power_run, result):
+    snapshots = []
+    for time, _, rest in probe_lines(power_run.events, "SNAPSHOT"):
+        snapshots.append((time, [int(text, 16) for text in rest]))
+    windows = {}
+    for _, _, rest in probe_lines(power_run.events, "POWERWINDOW"):
+        windows.setdefault(int(rest[1], 16), []).append((int(rest[0]), [int(text, 16) for text in rest[1:]]))
+    used = set()
+    for time, words in snapshots:
+        if time <= power_run.release_time:
+            continue
+        candidates = [(end, values) for end, values in windows.get(words[0], []) if end not in used
+                      and cycle_time(power_run.grid, end + 1) <= time]
+        if not candidates:
+            result.fail(f"snapshot of window {words[0]} reached cfg at {time} ps with no window of that "
+                        f"number before it at the probe")
+            continue
+        end, values = candidates[-1]
+        used.add(end)
+        taken = values[5] | values[6] << 16
+        if values[:5] != words[:5] or taken != words[5]:
+            result.fail(f"snapshot of window {words[0]} at {time} ps holds {[hex(word) for word in words]}, "
+                        f"the probe {[hex(word) for word in values[:5]] + [hex(taken)]}")
+        delay = time - cycle_time(power_run.grid, end + 1)
+        if delay > SNAPSHOT_BOUND:
+            result.fail(f"snapshot of window {words[0]} reached cfg {delay} ps after the window ended, "
+                        f"bound {SNAPSHOT_BOUND} ps")
+    missing = [end for values in windows.values() for end, _ in values
+               if end not in used and cycle_time(power_run.grid, end + 1) + SNAPSHOT_BOUND < power_run.end_time()
+               and cycle_time(power_run.grid, end) > power_run.release_time]
+    if missing:
+        result.fail(f"{len(missing)} meter windows never reached cfg as a snapshot, the first ending at tx "
+                    f"cycle {min(missing)}")
+    power_run.snapshots = [(time, words) for time, words in snapshots if time > power_run.release_time]
+
+
+
+def check_reads(power_run, result):
+    """Every read of the power registers returns the snapshot that cfg held,
+    and every word of one transaction comes from one window."""
+    events = power_run.events
+    edges = [(time, rest[0]) for time, _, rest in probe_lines(events, "CS")]
+    falls = [time for time, level in edges if level == "0"]
+    transactions = {}
+    for time, _, rest in probe_lines(events, "SPIR"):
+        address = int(rest[0], 16)
+        if address not in POWER_READINGS or time <= power_run.release_time:
+            continue
+        start = max([fall for fall in falls if fall < time], default=None)
+        if start is None:
+            raise top.CheckError(f"read of 0x{address:03x} at {time} ps has no spi_cs_n fall before it")
+        transactions.setdefault(start, []).append((address, int(rest[1], 16), rest[2]))
+
+    # A snapshot is copied a cycle after it arrives while spi_cs_n reads high,
+    # or after spi_cs_n rises again, and the copy stops a few cycles after it falls
+    copies = [(power_run.release_time, [0] * 6)]
+    for time, words in power_run.snapshots:
+        level = pin_level(edges, time)
+        rise = min([when for when, value in edges if value == "1" and when >= time], default=None)
+        copied = time + CFG_PS if level != "0" else (None if rise is None else rise + CS_RISE_CFG * CFG_PS)
+        if copied is not None:
+            copies.append((copied, words))
+    copies.sort(key=lambda item: item[0])
+    fields = {address: index for index, address in enumerate(POWER_READINGS)}
+    for start, words in sorted(transactions.items()):
+        settled = [values for time, values in copies if time <= start - CFG_PS]
+        allowed = settled[-1:] + [values for time, values in copies
+                                  if start - CFG_PS < time <= start + CS_FALL_CFG * CFG_PS]
+        match = [values for values in allowed
+                 if all(values[fields[address]] == value for address, value, _ in words)]
+        tags = ", ".join(tag for _, _, tag in words)
+        if not match:
+            shown = ", ".join(f"0x{address:03x} 0x{value:08x}" for address, value, _ in words)
+            result.fail(f"power register read ({tags}) at {start} ps gives {shown}, no snapshot that cfg held "
+                        f"(windows {[values[0] for values in allowed]})")
+        else:
+            result.note(f"power register read ({tags}) at {start} ps gives window {match[0][0]}")
+    power_run.read_transactions = transactions
+
+
+def register_sets(power_run):
+    """(edge time, settings after the write) of every settings write since the last board release."""
+    held = {power.POWER_WINDOW: 16, power.OVERPOWER_WINDOW: 8, power.OVERPOWER_LEVEL: power.LEVEL_MASK,
+            power.OVERPOWER_COUNT: 4}
+    sets = [(power_run.release_time, power.RESET_SETTINGS, None)]
+    for time, _, rest in probe_lines(power_run.events, "SPIW"):
+        address = int(rest[0], 16)
+        if address in SETTINGS_REGISTERS and time > power_run.release_time:
+            held[address] = int(rest[1], 16)
+            sets.append((time, power.Settings.from_registers(held[power.POWER_WINDOW],
+                                                             held[power.OVERPOWER_WINDOW],
+                                                             held[power.OVERPOWER_LEVEL],
+                                                             held[power.OVERPOWER_COUNT]), address))
+    return sets
+
+
+def settings_at(sets, time):
+    current = sets[0][1]
+    for edge, settings, _ in sets:
+        if edge <= time:
+            current = settings
+    return current
+
+
+def in_force(power_run, time):
+    """tx's settings at `time`, from the reported takes."""
+    current = power.RESET_SETTINGS
+    for take in power_run.meter.takes:
+        if cycle_time(power_run.grid, take.cycle) <= time:
+            current = take.settings
+    return current
+
+
+def held_in_reset(power_run, start, stop):
+    for reset in power_run.reset_list[1:]:
+        if cycle_time(power_run.grid, reset.held_from) <= stop and cycle_time(power_run.grid, reset.release) >= start:
+            return True
+    return power_run.held_at_end is not None and cycle_time(power_run.grid, power_run.held_at_end) <= stop
+
+
+def window_ps(settings):
+    return (1 << settings.q) * TX_PS
+
+
+def check_settings_bounds(power_run, result):
+    sets = register_sets(power_run)
+    end = power_run.end_time()
+    checked = 0
+
+    # Each settings take carries a set that cfg held between the bounds before it
+    previous = power.RESET_SETTINGS
+    for take in power_run.meter.takes:
+        if not take.settings_take:
+            previous = take.settings
+            continue
+        time = cycle_time(power_run.grid, take.cycle)
+        upper = SETTINGS_BOUND[1] + window_ps(previous)
+        edges = [edge for edge, _, _ in sets if time - upper < edge <= time - SETTINGS_BOUND[0]]
+        held = {settings_at(sets, moment) for moment in [time - upper] + edges}
+        if take.settings not in held:
+            result.fail(f"settings take at tx cycle {take.cycle} ({time} ps) takes {take.settings}, which cfg did "
+                        f"not hold from {upper} ps to {SETTINGS_BOUND[0]} ps before it")
+        previous = take.settings
+
+    # Each write is taken, or overtaken by a later one, by its upper bound
+    for index, (edge, settings, address) in enumerate(sets):
+        if address is None:
+            continue
+        before = in_force(power_run, edge)
+        upper = edge + SETTINGS_BOUND[1] + window_ps(before)
+        if upper > end:
+            result.note(f"settings write of 0x{address:03x} at {edge} ps: the run ends before its bound")
+            continue
+        if held_in_reset(power_run, edge, upper):
+            result.note(f"settings write of 0x{address:03x} at {edge} ps: tx is held in reset within its bound, "
+                        f"not checked")
+            continue
+        later = [item[1] for item in sets[index:] if item[0] <= upper - SETTINGS_BOUND[0]]
+        taken = in_force(power_run, upper)
+        if taken not in later:
+            result.fail(f"settings write of 0x{address:03x} at {edge} ps: tx holds {taken} "
+                        f"{SETTINGS_BOUND[1] + window_ps(before)} ps after the edge, not {settings}")
+            continue
+        takes = [take for take in power_run.meter.takes if take.settings_take and take.settings == settings
+                 and edge < cycle_time(power_run.grid, take.cycle) <= upper]
+        if takes:
+            delay = cycle_time(power_run.grid, takes[0].cycle) - edge
+            result.note(f"settings write of 0x{address:03x} at {edge} ps taken at tx cycle {takes[0].cycle}, "
+                        f"{delay} ps after the edge")
+            power_run.take_delays.append((edge, takes[0].cycle, delay))
+        checked += 1
+    result.note(f"{checked} settings writes within the specification's bounds")
+
+
+def trip_held(power_run, time):
+    """The trip that cfg holds at `time`: decided before it and not yet opened."""
+    for start, stop in power_run.spans:
+        if cycle_time(power_run.grid, start) < time and (stop is None or cycle_time(power_run.grid, stop) > time):
+            return start
+    return None
+
+
+def check_clear_bounds(power_run, result):
+    clears = [time for time, _, rest in probe_lines(power_run.events, "SPIW")
+              if int(rest[0], 16) == power.OVERPOWER_CLEAR and int(rest[1], 16) & 1
+              and time > power_run.release_time]
+    openings = [take for take in power_run.meter.takes if take.opening]
+    decisions = [cycle_time(power_run.grid, trip.decision) for trip in power_run.trips]
+    end = power_run.end_time()
+    for edge in clears:
+        decision = trip_held(power_run, edge)
+        if decision is None:
+            result.note(f"clear at {edge} ps with no trip held")
+            continue
+        if any(abs(edge - time) < REQUEST_MARGIN_PS for time in decisions):
+            result.note(f"clear at {edge} ps within {REQUEST_MARGIN_PS} ps of a trip decision, bound not checked")
+            continue
+        upper = edge + CLEAR_BOUND[1] + window_ps(in_force(power_run, edge))
+        if upper > end or held_in_reset(power_run, edge, upper):
+            result.note(f"clear at {edge} ps: tx is held in reset or the run ends within its bound, not checked")
+            continue
+        after = [take for take in openings if cycle_time(power_run.grid, take.cycle) > edge]
+        if not after or cycle_time(power_run.grid, after[0].cycle) > upper:
+            result.fail(f"clear at {edge} ps: no opening by {upper - edge} ps after the edge")
+            continue
+        delay = cycle_time(power_run.grid, after[0].cycle) - edge
+        if delay < CLEAR_BOUND[0]:
+            result.fail(f"clear at {edge} ps opened the gate at tx cycle {after[0].cycle}, {delay} ps after the "
+                        f"edge, before the bound of {CLEAR_BOUND[0]} ps")
+        else:
+            result.note(f"clear at {edge} ps opened the gate at tx cycle {after[0].cycle}, {delay} ps after the edge")
+            power_run.clear_delays.append((edge, after[0].cycle, delay))
+
+
+def pin_level(edges, time):
+    value = None
+    for when, level in edges:
+        if when > time:
+            break
+        value = level
+    return value
+
+
+def check_trip_pins(power_run, result):
+    """txenable low while cfg holds a trip, and irq_n low for an unmasked cause."""
+    events = power_run.events
+    pins = {}
+    for kind, time, word, rest in events:
+        if kind == "PIN":
+            pins.setdefault(rest[0], []).append((time, rest[1]))
+    masks = [(time, int(rest[1], 16)) for time, _, rest in probe_lines(events, "SPIW") if int(rest[0], 16) == 0x005]
+    for trip, (start, stop) in zip(power_run.trips, power_run.spans):
+        decided = cycle_time(power_run.grid, trip.decision)
+        low_from = decided + TRIP_PINS_CFG * CFG_PS
+        clears = [time for time, _, rest in probe_lines(events, "BUSWRITE")
+                  if int(rest[0], 16) == power.OVERPOWER_CLEAR and int(rest[1], 16) & 1 and time > decided]
+        boards = [time for kind, time, _, _ in events if kind == "RESET" and time > decided]
+        low_to = min(clears + boards + [power_run.end_time()])
+        for name in ("dac_a_txenable", "dac_b_txenable"):
+            edges = pins.get(name, [])
+            high = [time for time, level in edges if low_from <= time < low_to and level != "0"]
+            if pin_level(edges, low_from) != "0" or high:
+                result.fail(f"{name} is not low from {low_from} ps to {low_to} ps during the trip decided at tx "
+                            f"cycle {trip.decision}")
+        mask = max([(time, value) for time, value in masks if time < decided], default=(0, 0))[1]
+        if mask >> 9 & trip.cause:
+            if pin_level(pins.get("irq_n", []), low_from) != "0":
+                result.fail(f"irq_n is not low {TRIP_PINS_CFG} cfg cycles after the trip decided at tx cycle "
+                            f"{trip.decision}, with IRQ_MASK 0x{mask:03x}")
