@@ -862,11 +862,14 @@ specification gives the tap, the windows, the takes, the trip and the clear
 POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL and OVERPOWER_COUNT read the
 value written after the limits above, are outside the armed set and act on
 their own, at a window start (transmit up-converter specification,
-Determinism). The board reset returns them to their reset values. The readings
-0x098 to 0x09D are one snapshot, replaced at each window end only while
-spi_cs_n is high, so a burst read from 0x098 returns the words of one window.
-They keep their values through rx, eng and tx resets, and the board reset
-returns them to zero.
+Determinism). The limits apply to the bits named, and the other bits of a
+write are ignored, so a write of 0x25 to POWER_WINDOW gives 8. The board reset
+returns them to their reset values.
+
+The readings 0x098 to 0x09D are one snapshot, replaced at each window end only
+while spi_cs_n is high, so a burst read from 0x098 returns the words of one
+window. They keep their values through rx, eng and tx resets, and the board
+reset returns them to zero.
 
 The trip also shows in the global registers:
 

@@ -69,6 +69,7 @@ module cfg_top #(
     input  wire         tx_clk,
     output wire         tx_reset,
     output wire [3:0]   tx_reset_units,         // output path, DAC serializers, group 0, group 1
+    output wire         tx_power_board_reset,   // board reset alone, in tx_clk, for the trip request
     output wire [543:0] tx_next_config,
     output wire         tx_next_valid,
     output wire [543:0] tx_committed_config,
@@ -83,6 +84,17 @@ module cfg_top #(
     input  wire [31:0]  tx_missing_samples,
     input  wire         tx_mute,
     input  wire [1:0]   tx_capture_busy,
+
+    // POWER METER AND OVER-POWER PROTECTION
+    output wire [4:0]   power_window,
+    output wire [3:0]   overpower_window,
+    output wire [31:0]  overpower_level,
+    output wire [3:0]   overpower_count,
+    output wire         overpower_trip,
+    output reg          overpower_acknowledge,
+    input  wire         overpower_request,      // tx flop, four-phase
+    input  wire [1:0]   overpower_cause,        // {B, A}, held while the request is high
+    input  wire         gate_closed,            // tx level
 
     // PLAYBACK AND CAPTURE, CFG SIDE
     output wire [1:0]   playback_enable,
@@ -181,7 +193,7 @@ module cfg_top #(
     wire [1:0]  eng_copies;
     wire        eng_board_copy;
     wire [4:0]  tx_copies;
-    wire        tx_board_copy;
+    wire [1:0]  tx_board_copies;
 
     reset_tree #(.COPIES (22)) cfg_tree (
         .clk (cfg_clk), .root (cfg_reset_root), .copies (cfg_copies)
@@ -207,8 +219,8 @@ module cfg_top #(
         .clk (tx_clk), .root (tx_reset_root), .copies (tx_copies)
     );
 
-    reset_tree #(.COPIES (1)) tx_board_tree (
-        .clk (tx_clk), .root (tx_board_reset_root), .copies (tx_board_copy)
+    reset_tree #(.COPIES (2)) tx_board_tree (
+        .clk (tx_clk), .root (tx_board_reset_root), .copies (tx_board_copies)
     );
 
     // cfg copies
@@ -226,6 +238,7 @@ module cfg_top #(
     // Domain copies. The scalar outputs repeat a copy for logic that watches
     // the domain as a whole.
     wire eng_board_reset = eng_board_copy;
+    wire tx_board_copy   = tx_board_copies[0];
     wire tx_board_reset;
     wire tx_path_reset;
     wire groups_eng_reset;
@@ -239,6 +252,7 @@ module cfg_top #(
     assign eng_reset            = groups_eng_reset;
     assign tx_reset             = tx_copies[0];              // control unit
     assign tx_reset_units       = {tx_copies[4:2], tx_path_reset};
+    assign tx_power_board_reset = tx_board_copies[1];
 
     // A unit placed out of context has no global network to reach
 `ifdef OUT_OF_CONTEXT
@@ -287,13 +301,14 @@ module cfg_top #(
     wire [67:0]  slot_read_value;
     wire         arm_request;
     wire         host_timed;
-    wire [1:0]   tx_enable;
+    wire [1:0]   txenable;
     wire [20:0]  frame_length;
     wire [62:0]  lane_delay;
     wire         lane_delay_write;
     wire [2:0]   soft_reset;
-    wire [9:0]   status;
-    wire [8:0]   event_set;
+    wire [11:0]  status;
+    wire [10:0]  event_set;
+    wire         overpower_request_synced;
     wire [191:0] counter_values;
     wire [5:0]   counter_clear;
     wire [63:0]  clock_counts;
@@ -326,7 +341,7 @@ module cfg_top #(
         .arm_request          (arm_request),
         .host_timed           (host_timed),
         .playback_enable      (playback_enable),
-        .tx_enable            (tx_enable),
+        .txenable             (txenable),
         .frame_length         (frame_length),
         .lane_delay           (lane_delay),
         .lane_delay_write     (lane_delay_write),
@@ -355,11 +370,17 @@ module cfg_top #(
         .lane_slip            (lane_slip),
         .lane_slip_write      (lane_slip_write),
         .training_status      (training_status),
-        .training_counts      (training_counts)
+        .training_counts      (training_counts),
+        .power_window         (power_window),
+        .overpower_window     (overpower_window),
+        .overpower_level      (overpower_level),
+        .overpower_count      (overpower_count),
+        .overpower_trip       (overpower_trip),
+        .overpower_request    (overpower_request_synced)
     );
 
-    assign dac_a_txenable = tx_enable[0];
-    assign dac_b_txenable = tx_enable[1];
+    assign dac_a_txenable = txenable[0];
+    assign dac_b_txenable = txenable[1];
 
     // CLOCK MONITORS AND RESET SEQUENCING
     wire link_good;
@@ -412,6 +433,7 @@ module cfg_top #(
     wire       framing_synced;
     wire       mute_synced;
     wire [1:0] capture_busy_synced;
+    wire       gate_closed_synced;
 
     cdc_sync #(
         .WIDTH (2)
@@ -422,15 +444,41 @@ module cfg_top #(
         .q     ({word_aligned_synced, framing_synced})
     );
 
+    // The gate and the mute read closed and set until tx reports, as tx
+    // holds both in its reset.
     cdc_sync #(
-        .WIDTH       (3),
-        .RESET_VALUE (3'b100)
+        .WIDTH       (4),
+        .RESET_VALUE (4'b1100)
     ) tx_level_sync (
         .clk   (cfg_clk),
         .reset (sequencer_reset),
-        .d     ({tx_mute, tx_capture_busy}),
-        .q     ({mute_synced, capture_busy_synced})
+        .d     ({gate_closed, tx_mute, tx_capture_busy}),
+        .q     ({gate_closed_synced, mute_synced, capture_busy_synced})
     );
+
+    // OVER-POWER TRIP HANDSHAKE
+    // The cause is held while the request is high, so it is taken without a
+    // synchronizer at the first cycle of the synchronized request. The trip
+    // flop is set in the same cycle (register file), and the acknowledge
+    // follows a cycle later.
+    reg  overpower_request_seen;
+    wire overpower_take = overpower_request_synced && !overpower_request_seen;
+
+    cdc_sync overpower_request_sync (
+        .clk   (cfg_clk),
+        .reset (sequencer_reset),
+        .d     (overpower_request),
+        .q     (overpower_request_synced)
+    );
+
+    always @(posedge cfg_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            overpower_request_seen <= 1'b0;
+            overpower_acknowledge  <= 1'b0;
+        end else begin
+            overpower_request_seen <= overpower_request_synced;
+            overpower_acknowledge  <= overpower_request_seen && overpower_request_synced;
+        end
 
     // SLOT STORE
     wire        walking;
@@ -598,6 +646,7 @@ module cfg_top #(
         end
 
     assign event_set = {
+        overpower_take ? overpower_cause : 2'b00,                  // OVERPOWER_B, OVERPOWER_A
         unarmed_commit_increment,                                   // COMMIT_UNARMED
         |(capture_busy_previous & ~capture_busy_synced),        // CAPTURE_DONE
         missing_sample_increment,                                   // MISSING_SAMPLE
@@ -610,6 +659,8 @@ module cfg_top #(
     };
 
     assign status = {
+        gate_closed_synced,
+        overpower_trip,
         capture_busy_synced,
         ref_alarm,
         arm_ready,

@@ -23,7 +23,7 @@ module register_file (
     // CONTROL
     output reg          host_timed,
     output reg  [1:0]   playback_enable,        // bit 0 antenna A
-    output reg  [1:0]   tx_enable,
+    output reg  [1:0]   txenable,               // pins, CONTROL bits low while tripped
     output reg  [20:0]  frame_length,
     output wire [62:0]  lane_delay,
     output reg          lane_delay_write,
@@ -40,8 +40,8 @@ module register_file (
     input  wire [31:0]  ram_read_data,
 
     // STATUS, EVENTS AND COUNTERS
-    input  wire [9:0]   status,
-    input  wire [8:0]   event_set,
+    input  wire [11:0]  status,
+    input  wire [10:0]  event_set,
     output reg          irq_n,
     input  wire [191:0] counter_values,         // 0x008 to 0x00D, 32 bits each
     output reg  [5:0]   counter_clear,
@@ -60,7 +60,15 @@ module register_file (
     output wire [23:0]  lane_slip,              // data lane L in 3L+2..3L
     output reg          lane_slip_write,
     input  wire [1:0]   training_status,        // {CHECKING, VOID}
-    input  wire [271:0] training_counts         // 0x071 to 0x081, 16 bits each
+    input  wire [271:0] training_counts,        // 0x071 to 0x081, 16 bits each
+
+    // POWER METER AND OVER-POWER PROTECTION
+    output reg  [4:0]   power_window,
+    output reg  [3:0]   overpower_window,
+    output reg  [31:0]  overpower_level,
+    output reg  [3:0]   overpower_count,
+    output reg          overpower_trip,
+    input  wire         overpower_request       // synchronized
 );
 
     // The shared definitions carry constants of every unit.
@@ -92,6 +100,11 @@ module register_file (
     localparam [14:0] ADDRESS_RAM_SELECT      = 15'h040;
     localparam [14:0] ADDRESS_RAM_ADDRESS     = 15'h041;
     localparam [14:0] ADDRESS_RAM_DATA        = 15'h042;
+    localparam [14:0] ADDRESS_POWER_WINDOW    = 15'h090;
+    localparam [14:0] ADDRESS_OVERPOWER_WINDOW = 15'h091;
+    localparam [14:0] ADDRESS_OVERPOWER_LEVEL = 15'h092;
+    localparam [14:0] ADDRESS_OVERPOWER_COUNT = 15'h093;
+    localparam [14:0] ADDRESS_OVERPOWER_CLEAR = 15'h094;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -157,8 +170,9 @@ module register_file (
     endgenerate
 
     // GLOBAL REGISTERS
-    reg [8:0]  events;
-    reg [8:0]  irq_mask;
+    reg [1:0]  tx_enable;
+    reg [10:0] events;
+    reg [10:0] irq_mask;
     reg [12:0] ram_pointer;
     reg        ram_lookahead;
     reg        ram_write_step;
@@ -167,6 +181,14 @@ module register_file (
     wire [13:0] playback_length_written =
         (bus_write_data[31:0] == 32'd0)    ? 14'd1 :
         (bus_write_data[31:0] > 32'd8192)  ? 14'd8192 : bus_write_data[13:0];
+    wire [4:0]  power_window_written =
+        (bus_write_data[4:0] < 5'd8)  ? 5'd8 :
+        (bus_write_data[4:0] > 5'd20) ? 5'd20 : bus_write_data[4:0];
+    wire [3:0]  overpower_window_written =
+        (bus_write_data[3:0] < 4'd4)  ? 4'd4 :
+        (bus_write_data[3:0] > 4'd12) ? 4'd12 : bus_write_data[3:0];
+    wire [3:0]  overpower_count_written =
+        (bus_write_data[3:0] == 4'd0) ? 4'd1 : bus_write_data[3:0];
 
     // During a RAM_DATA read burst the port is addressed one sample ahead, so
     // the next word is settled when the slave loads it.
@@ -186,8 +208,8 @@ module register_file (
             playback_length_b <= 14'd8192;
             capture_start     <= 2'b00;
             arm_request       <= 1'b0;
-            events            <= 9'd0;
-            irq_mask          <= 9'd0;
+            events            <= 11'd0;
+            irq_mask          <= 11'd0;
             irq_n             <= 1'b1;
             counter_clear     <= 6'd0;
             ram_select        <= 2'd0;
@@ -202,6 +224,10 @@ module register_file (
             for (i = 0; i < 8; i = i + 1)
                 lane_slip_value[i] <= 3'd0;
             lane_slip_write   <= 1'b0;
+            power_window      <= 5'd16;
+            overpower_window  <= 4'd8;
+            overpower_level   <= 32'hFFFF_FFFF;
+            overpower_count   <= 4'd4;
         end else begin
             arm_request      <= 1'b0;
             lane_delay_write <= 1'b0;
@@ -214,11 +240,11 @@ module register_file (
 
             // EVENTS, A NEW EVENT WINS OVER A CLEAR IN THE SAME CYCLE
             if (bus_write && bus_address == ADDRESS_EVENTS)
-                events <= (events & ~bus_write_data[8:0]) | event_set;
+                events <= (events & ~bus_write_data[10:0]) | event_set;
             else
                 events <= events | event_set;
 
-            irq_n <= (events & irq_mask) == 9'd0;
+            irq_n <= (events & irq_mask) == 11'd0;
 
             // RAM POINTER
             if (ram_write_step || ram_read_step)
@@ -236,7 +262,7 @@ module register_file (
                         tx_enable       <= bus_write_data[9:8];
                     end
                     ADDRESS_ARM:          arm_request <= bus_write_data[0];
-                    ADDRESS_IRQ_MASK:     irq_mask    <= bus_write_data[8:0];
+                    ADDRESS_IRQ_MASK:     irq_mask    <= bus_write_data[10:0];
                     ADDRESS_FRAME_LENGTH: frame_length <= (frame_length_written < 21'd256)
                                                           ? 21'd256 : frame_length_written;
                     ADDRESS_SOFT_RESET:   soft_reset  <= bus_write_data[2:0];
@@ -246,6 +272,13 @@ module register_file (
                     ADDRESS_TRIM:         trim_shadow <= {bus_write_data[12:8], bus_write_data[4:0]};
                     ADDRESS_RAMP:         ramp_shadow <= bus_write_data[2:0];
                     ADDRESS_LINK_CONTROL: training    <= bus_write_data[0];
+                    ADDRESS_POWER_WINDOW: power_window <= power_window_written;
+                    ADDRESS_OVERPOWER_WINDOW:
+                                          overpower_window <= overpower_window_written;
+                    ADDRESS_OVERPOWER_LEVEL:
+                                          overpower_level <= bus_write_data;
+                    ADDRESS_OVERPOWER_COUNT:
+                                          overpower_count <= overpower_count_written;
                     ADDRESS_RAM_SELECT:   ram_select  <= bus_write_data[1:0];
                     ADDRESS_RAM_ADDRESS:  ram_pointer <= bus_write_data[12:0];
                     ADDRESS_RAM_DATA: begin
@@ -270,6 +303,30 @@ module register_file (
                 end
             end
         end
+
+    // OVER-POWER TRIP
+    // A clear loses to a request seen in the same cycle.
+    wire overpower_clear = bus_write && bus_address == ADDRESS_OVERPOWER_CLEAR && bus_write_data[0];
+    wire overpower_trip_next = overpower_request || (overpower_trip && !overpower_clear);
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            overpower_trip <= 1'b0;
+        else
+            overpower_trip <= overpower_trip_next;
+
+    // TXENABLE PINS
+    // Each pin is a flop loaded with the next CONTROL bit and the next trip
+    // state, so it keeps the timing of a CONTROL write and cannot glitch when
+    // a write and a trip meet in one cycle.
+    wire       control_write  = bus_write && bus_address == ADDRESS_CONTROL;
+    wire [1:0] tx_enable_next = control_write ? bus_write_data[9:8] : tx_enable;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            txenable <= 2'b00;
+        else
+            txenable <= overpower_trip_next ? 2'b00 : tx_enable_next;
 
     // READBACK
     // Every selection is a case over its index, so no variable part-select
@@ -346,9 +403,9 @@ module register_file (
                     ADDRESS_ID:           bus_read_data <= IMAGE_ID;
                     ADDRESS_CONTROL:      bus_read_data <= {22'd0, tx_enable, 5'd0,
                                                             playback_enable, host_timed};
-                    ADDRESS_STATUS:       bus_read_data <= {22'd0, status};
-                    ADDRESS_EVENTS:       bus_read_data <= {23'd0, events};
-                    ADDRESS_IRQ_MASK:     bus_read_data <= {23'd0, irq_mask};
+                    ADDRESS_STATUS:       bus_read_data <= {20'd0, status};
+                    ADDRESS_EVENTS:       bus_read_data <= {21'd0, events};
+                    ADDRESS_IRQ_MASK:     bus_read_data <= {21'd0, irq_mask};
                     ADDRESS_FRAME_LENGTH: bus_read_data <= {11'd0, frame_length};
                     ADDRESS_LATENCY:      bus_read_data <= latency;
                     ADDRESS_PLAYBACK_A:   bus_read_data <= {18'd0, playback_length_a};
@@ -366,6 +423,13 @@ module register_file (
                     ADDRESS_LINK_CONTROL: bus_read_data <= {31'd0, training};
                     ADDRESS_TRAINING_STATUS:
                                           bus_read_data <= {30'd0, training_status};
+                    ADDRESS_POWER_WINDOW: bus_read_data <= {27'd0, power_window};
+                    ADDRESS_OVERPOWER_WINDOW:
+                                          bus_read_data <= {28'd0, overpower_window};
+                    ADDRESS_OVERPOWER_LEVEL:
+                                          bus_read_data <= overpower_level;
+                    ADDRESS_OVERPOWER_COUNT:
+                                          bus_read_data <= {28'd0, overpower_count};
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

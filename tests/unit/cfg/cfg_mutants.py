@@ -66,11 +66,9 @@ MUTANTS = [
     ("walk_not_followed", "cfg_set_transfer.v",
      "following     <= idle;",
      "following     <= 1'b0;"),
-    ("txenable_late", "cfg_top.v",
-     "assign dac_a_txenable = tx_enable[0];\n    assign dac_b_txenable = tx_enable[1];",
-     "reg [1:0] tx_enable_late = 2'b00;\n"
-     "    always @(posedge cfg_clk) tx_enable_late <= tx_enable;\n"
-     "    assign dac_a_txenable = tx_enable_late[0];\n    assign dac_b_txenable = tx_enable_late[1];"),
+    ("txenable_late", "register_file.v",
+     "txenable <= overpower_trip_next ? 2'b00 : tx_enable_next;",
+     "txenable <= overpower_trip ? 2'b00 : tx_enable;"),
     ("switch_report_in_reset", "cfg_arming.v",
      ".source_reset      (tx_reset),", ".source_reset      (tx_board_reset),"),
     ("switch_report_late_release", "cfg_arming.v",

@@ -106,6 +106,7 @@ module tb_cfg_top #(
     reg  [31:0]  tx_missing_count = 32'd0;
     reg          tx_mute = 1'b1;
     reg  [1:0]   tx_capture_busy = 2'b00;
+    reg          tx_gate_closed;
 
     function [31:0] gray(input [31:0] value);
         gray = value ^ (value >> 1);
@@ -180,6 +181,16 @@ module tb_cfg_top #(
         .tx_missing_samples    (gray(tx_missing_count)),
         .tx_mute               (tx_mute),
         .tx_capture_busy       (tx_capture_busy),
+        .tx_power_board_reset  (),
+        .power_window          (),
+        .overpower_window      (),
+        .overpower_level       (),
+        .overpower_count       (),
+        .overpower_trip        (),
+        .overpower_acknowledge (),
+        .overpower_request     (1'b0),
+        .overpower_cause       (2'b00),
+        .gate_closed           (tx_gate_closed),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),
@@ -246,6 +257,13 @@ module tb_cfg_top #(
     endtask
 
     // TX STUB
+    // The gate is closed in the tx reset and opens on its release.
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            tx_gate_closed <= 1'b1;
+        else
+            tx_gate_closed <= 1'b0;
+
     integer capture_pulses = 0;
     reg [1:0] capture_bits = 2'b00;
 
@@ -778,7 +796,7 @@ module tb_cfg_top #(
 
         // START-UP
         #(2000000);
-        expect_read(15'h003, 32'h092, "STATUS before the PLL locks");
+        expect_read(15'h003, 32'h892, "STATUS before the PLL locks");
         pll_lock = 1'b1;
         wait (!tx_reset && !eng_reset && !rx_reset);
         check(ref_alarm === 1'b0, "ref_alarm low once locked");
