@@ -868,7 +868,20 @@ returns them to their reset values.
 
 The readings 0x098 to 0x09D are one snapshot, replaced at each window end only
 while spi_cs_n is high, so a burst read from 0x098 returns the words of one
-window. They keep their values through rx, eng and tx resets, and the board
+window. At the cycle level, cfg copies the latest snapshot into them in every
+cfg cycle in which spi_cs_n, through the two flops of the SPI pin synchronizer
+and one flop more, reads high:
+
+- the readings can change up to the third cfg edge after spi_cs_n falls, or
+  the fourth when the fall comes too close to an edge, and not after it,
+- the first word of a read is sampled after the last command bit, at least
+  123 cfg cycles after spi_cs_n falls (SPI protocol), so every word of one
+  transaction comes from one snapshot,
+- a window that ends while spi_cs_n is low is copied at the fourth or fifth
+  cfg edge after spi_cs_n rises, so the readings hold the latest window once
+  a transaction has ended. A host that keeps spi_cs_n low sees no new window.
+
+The readings keep their values through rx, eng and tx resets, and the board
 reset returns them to zero.
 
 The trip also shows in the global registers:

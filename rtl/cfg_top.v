@@ -95,6 +95,8 @@ module cfg_top #(
     input  wire         overpower_request,      // tx flop, four-phase
     input  wire [1:0]   overpower_cause,        // {B, A}, held while the request is high
     input  wire         gate_closed,            // tx level
+    input  wire         power_snapshot_valid,
+    input  wire [175:0] power_snapshot,         // cfg flops, held between pulses
 
     // PLAYBACK AND CAPTURE, CFG SIDE
     output wire [1:0]   playback_enable,
@@ -376,8 +378,12 @@ module cfg_top #(
         .overpower_level      (overpower_level),
         .overpower_count      (overpower_count),
         .overpower_trip       (overpower_trip),
-        .overpower_request    (overpower_request_synced)
+        .overpower_request    (overpower_request_synced),
+        .power_snapshot       (power_snapshot)
     );
+
+    // The readings follow the held snapshot word, so its pulse is not needed
+    wire unused_snapshot_valid = power_snapshot_valid;
 
     assign dac_a_txenable = txenable[0];
     assign dac_b_txenable = txenable[1];

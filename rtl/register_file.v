@@ -68,7 +68,8 @@ module register_file (
     output reg  [31:0]  overpower_level,
     output reg  [3:0]   overpower_count,
     output reg          overpower_trip,
-    input  wire         overpower_request       // synchronized
+    input  wire         overpower_request,      // synchronized
+    input  wire [175:0] power_snapshot
 );
 
     // The shared definitions carry constants of every unit.
@@ -105,6 +106,12 @@ module register_file (
     localparam [14:0] ADDRESS_OVERPOWER_LEVEL = 15'h092;
     localparam [14:0] ADDRESS_OVERPOWER_COUNT = 15'h093;
     localparam [14:0] ADDRESS_OVERPOWER_CLEAR = 15'h094;
+    localparam [14:0] ADDRESS_POWER_SEQUENCE  = 15'h098;
+    localparam [14:0] ADDRESS_POWER_MEAN_A    = 15'h099;
+    localparam [14:0] ADDRESS_POWER_PEAK_A    = 15'h09A;
+    localparam [14:0] ADDRESS_POWER_MEAN_B    = 15'h09B;
+    localparam [14:0] ADDRESS_POWER_PEAK_B    = 15'h09C;
+    localparam [14:0] ADDRESS_POWER_TAKEN     = 15'h09D;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -328,6 +335,41 @@ module register_file (
         else
             txenable <= overpower_trip_next ? 2'b00 : tx_enable_next;
 
+    // POWER READINGS
+    // The copy follows the held snapshot while spi_cs_n reads high, so every
+    // word of one transaction comes from one window, and a snapshot that
+    // arrives during a transaction is copied once it ends. The enable leaves
+    // in two copies of 88 loads a cycle after the synchronized chip select,
+    // which is harmless because a read samples its first word at least 16
+    // spi_sclk periods after the start.
+    reg [175:0] power_reading;
+    wire [1:0]  reading_open;
+
+    generate
+        for (s = 0; s < 2; s = s + 1) begin : reading_enable
+            (* keep *) reg open;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    open <= 1'b0;
+                else
+                    open <= !bus_selected;
+
+            assign reading_open[s] = open;
+        end
+    endgenerate
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            power_reading <= 176'd0;
+        else begin
+            if (reading_open[0])
+                power_reading[87:0] <= power_snapshot[87:0];
+            if (reading_open[1])
+                power_reading[175:88] <= power_snapshot[175:88];
+        end
+
     // READBACK
     // Every selection is a case over its index, so no variable part-select
     // builds a shifter.
@@ -430,6 +472,13 @@ module register_file (
                                           bus_read_data <= overpower_level;
                     ADDRESS_OVERPOWER_COUNT:
                                           bus_read_data <= {28'd0, overpower_count};
+                    ADDRESS_POWER_SEQUENCE:
+                                          bus_read_data <= {16'd0, power_reading[15:0]};
+                    ADDRESS_POWER_MEAN_A: bus_read_data <= power_reading[47:16];
+                    ADDRESS_POWER_PEAK_A: bus_read_data <= power_reading[79:48];
+                    ADDRESS_POWER_MEAN_B: bus_read_data <= power_reading[111:80];
+                    ADDRESS_POWER_PEAK_B: bus_read_data <= power_reading[143:112];
+                    ADDRESS_POWER_TAKEN:  bus_read_data <= power_reading[175:144];
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

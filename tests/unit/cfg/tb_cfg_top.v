@@ -191,6 +191,8 @@ module tb_cfg_top #(
         .overpower_request     (1'b0),
         .overpower_cause       (2'b00),
         .gate_closed           (tx_gate_closed),
+        .power_snapshot_valid  (1'b0),
+        .power_snapshot        (176'd0),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),

@@ -205,6 +205,8 @@ module tb_cfg_training;
         .overpower_request     (1'b0),
         .overpower_cause       (2'b00),
         .gate_closed           (1'b1),
+        .power_snapshot_valid  (1'b0),
+        .power_snapshot        (176'd0),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),
