@@ -28,6 +28,11 @@ module tx_control (
     output reg  [11:0] port_index,          // copy of buffer_index for the alignment buffers
     output reg         running,             // anchored and not muted
 
+    // OVER-POWER TRIP
+    input  wire        trip_synced,         // cfg's trip flop, two flops set by the reset
+    input  wire        trip_held,           // trip decided or its request in flight
+    input  wire        opening,             // the output gate opens with this sample
+
     // STATUS
     output reg  [31:0] mutes_gray,
     output reg  [31:0] missing_samples_gray
@@ -88,6 +93,7 @@ module tx_control (
 
     // RESYNC REQUEST
     // A tx reset asks for a resync, so the reset value of the wish is set
+    reg  tripped;               // from a trip to the opening that ends it
     reg  resync_wanted;
     wire resync_idle = !resync_wanted && !resync_request && !resync_acknowledge_synced;
 
@@ -103,7 +109,7 @@ module tx_control (
                 resync_wanted  <= 1'b0;
             end
 
-            if (running && missing)
+            if (running && missing || opening && tripped)
                 resync_wanted <= 1'b1;
         end
 
@@ -117,7 +123,7 @@ module tx_control (
 
     // Framing is checked a cycle after the marker, because its own
     // synchronizer may resolve one cycle after the marker's
-    wire anchor_next = marker_rose && framing_synced;
+    wire anchor_next = marker_rose && framing_synced && !tripped;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -131,8 +137,20 @@ module tx_control (
             if (settled[2] && !marker_synced)
                 marker_seen_low <= 1'b1;
 
-            marker_rose <= marker_synced && !marker_acknowledge && marker_seen_low && resync_idle;
+            marker_rose <= marker_synced && !marker_acknowledge && marker_seen_low && resync_idle
+                           && !tripped;
         end
+
+    // TRIP
+    // A trip holds the mute and refuses anchors until the opening that ends
+    // it, which asks for a resync. The reset sets the trip synchronizer,
+    // which shows cfg's flop two cycles later, so it is read only once
+    // settled and a reset alone is no trip.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            tripped <= 1'b0;
+        else
+            tripped <= trip_synced && settled[2] || trip_held || tripped && !opening;
 
     // ANCHOR COPIES
     // The read registers, the slot configuration, the output gate and each
@@ -258,7 +276,7 @@ module tx_control (
         end
 
     // MUTE
-    wire mute_event = running && (!framing_synced || heartbeat_lost || missing);
+    wire mute_event = running && (!framing_synced || heartbeat_lost || missing || tripped);
 
     always @(posedge clk or posedge reset)
         if (reset)

@@ -42,6 +42,20 @@ module tx_path (
     output wire [31:0]  mutes_gray,
     output wire [31:0]  missing_samples_gray,
 
+    // POWER METER AND OVER-POWER PROTECTION
+    input  wire         tx_board_reset,         // request side and settings in force
+    input  wire [4:0]   power_window,           // cfg flops, k of 8 to 20
+    input  wire [3:0]   overpower_window,       // q of 4 to 12
+    input  wire [31:0]  overpower_level,
+    input  wire [3:0]   overpower_count,        // 1 to 15
+    input  wire         overpower_trip,         // cfg's trip flop
+    input  wire         overpower_acknowledge,  // cfg flop, four-phase
+    output wire         overpower_request,      // tx flop, four-phase
+    output wire [1:0]   overpower_cause,        // {B, A}, held while the request is high
+    output wire         gate_closed,            // tx flop
+    output wire         power_snapshot_valid,   // one cfg cycle
+    output wire [175:0] power_snapshot,         // cfg flops, held until the next pulse
+
     // HOST PORT
     input  wire         cfg_clk,
     input  wire         cfg_reset,
@@ -73,6 +87,7 @@ module tx_path (
     wire schedule_read;
     wire [11:0] schedule_index;
     wire missing;
+    wire trip_synced, trip_held, opening;
 
     tx_control control (
         .clk                  (tx_clk),
@@ -96,6 +111,9 @@ module tx_path (
         .port_read            (buffer_read),
         .port_index           (buffer_index),
         .running              (running),
+        .trip_synced          (trip_synced),
+        .trip_held            (trip_held),
+        .opening              (opening),
         .mutes_gray           (mutes_gray),
         .missing_samples_gray (missing_samples_gray)
     );
@@ -529,10 +547,16 @@ module tx_path (
     wire        pass_a = open && trimmed_a_live;
     wire        pass_b = open && trimmed_b_live;
 
-    wire [31:0] dac_a_sample = playback_active[0] ? playback_a
-                             : pass_a ? trimmed_a : 32'd0;
-    wire [31:0] dac_b_sample = playback_active[1] ? playback_b
-                             : pass_b ? trimmed_b : 32'd0;
+    // The tap is the DAC-bound sample ahead of the gate, and the gate acts
+    // in the same select, so it adds no cycle before the formatter
+    wire [31:0] tap_a = playback_active[0] ? playback_a
+                      : pass_a ? trimmed_a : 32'd0;
+    wire [31:0] tap_b = playback_active[1] ? playback_b
+                      : pass_b ? trimmed_b : 32'd0;
+    wire        gate_a_closed, gate_b_closed;
+
+    wire [31:0] dac_a_sample = gate_a_closed ? 32'd0 : tap_a;
+    wire [31:0] dac_b_sample = gate_b_closed ? 32'd0 : tap_b;
 
     dac_formatter formatter_a (
         .clk      (tx_clk),
@@ -548,6 +572,33 @@ module tx_path (
         .sample_i (dac_b_sample[31:16]),
         .sample_q (dac_b_sample[15:0]),
         .bits     (dac_b_bits)
+    );
+
+    // POWER METER AND GATE
+    tx_power power_meter (
+        .tx_clk                (tx_clk),
+        .tx_reset              (tx_reset),
+        .tx_board_reset        (tx_board_reset),
+        .tap_a                 (tap_a),
+        .tap_b                 (tap_b),
+        .gate_a_closed         (gate_a_closed),
+        .gate_b_closed         (gate_b_closed),
+        .gate_closed           (gate_closed),
+        .trip_synced           (trip_synced),
+        .trip_held             (trip_held),
+        .opening               (opening),
+        .cfg_clk               (cfg_clk),
+        .cfg_reset             (cfg_reset),
+        .power_window          (power_window),
+        .overpower_window      (overpower_window),
+        .overpower_level       (overpower_level),
+        .overpower_count       (overpower_count),
+        .overpower_trip        (overpower_trip),
+        .overpower_acknowledge (overpower_acknowledge),
+        .overpower_request     (overpower_request),
+        .overpower_cause       (overpower_cause),
+        .power_snapshot_valid  (power_snapshot_valid),
+        .power_snapshot        (power_snapshot)
     );
 
     // PLAYBACK AND CAPTURE

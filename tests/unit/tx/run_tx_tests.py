@@ -22,6 +22,7 @@ RTL = [
     "rtl/dac_formatter.v", "rtl/playback_capture.v", "rtl/tx_playback_ram.v",
     "rtl/tx_capture_ram.v", "rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/block_ram_dual.v",
     "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "rtl/tx_ramp_control.v", "rtl/tx_ramp_accumulator.v",
+    "rtl/tx_power.v",
     "sim/dp16kd.v",
 ]
 
