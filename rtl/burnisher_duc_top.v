@@ -56,6 +56,7 @@ module burnisher_duc_top #(
     wire [1:0] rx_board_reset;         // deframer, slot FIFOs
     wire [2:0] eng_reset;              // group 0, group 1, slot FIFOs
     wire [3:0] tx_reset;               // output path, DAC serializers, group 0, group 1
+    wire       tx_board_reset;         // tx slot set, power meter request side
     wire       unused_rx_reset;        // single copies, not used at this level
     wire       unused_rx_board_reset;
     wire       unused_eng_reset;
@@ -139,6 +140,17 @@ module burnisher_duc_top #(
     wire         ram_write;
     wire [31:0]  ram_write_data;
     wire [31:0]  ram_read_data;
+    wire [4:0]   power_window;
+    wire [3:0]   overpower_window;
+    wire [31:0]  overpower_level;
+    wire [3:0]   overpower_count;
+    wire         overpower_trip;
+    wire         overpower_acknowledge;
+    wire         overpower_request;
+    wire [1:0]   overpower_cause;
+    wire         gate_closed;
+    wire         power_snapshot_valid;
+    wire [175:0] power_snapshot;
     wire         miso_data;
 
     cfg_top #(
@@ -200,6 +212,7 @@ module burnisher_duc_top #(
         .tx_clk                (tx_clk),
         .tx_reset              (unused_tx_reset),
         .tx_reset_units        (tx_reset),
+        .tx_board_reset        (tx_board_reset),
         .tx_next_config        (tx_next_config),
         .tx_next_valid         (tx_next_valid),
         .tx_committed_config   (tx_committed_config),
@@ -214,6 +227,17 @@ module burnisher_duc_top #(
         .tx_missing_samples    (tx_missing_samples),
         .tx_mute               (tx_mute),
         .tx_capture_busy       (tx_capture_busy),
+        .power_window          (power_window),
+        .overpower_window      (overpower_window),
+        .overpower_level       (overpower_level),
+        .overpower_count       (overpower_count),
+        .overpower_trip        (overpower_trip),
+        .overpower_acknowledge (overpower_acknowledge),
+        .overpower_request     (overpower_request),
+        .overpower_cause       (overpower_cause),
+        .gate_closed           (gate_closed),
+        .power_snapshot_valid  (power_snapshot_valid),
+        .power_snapshot        (power_snapshot),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),
@@ -379,6 +403,18 @@ module burnisher_duc_top #(
         .capture_busy         (tx_capture_busy),
         .mutes_gray           (tx_mutes),
         .missing_samples_gray (tx_missing_samples),
+        .tx_board_reset       (tx_board_reset),
+        .power_window         (power_window),
+        .overpower_window     (overpower_window),
+        .overpower_level      (overpower_level),
+        .overpower_count      (overpower_count),
+        .overpower_trip       (overpower_trip),
+        .overpower_acknowledge (overpower_acknowledge),
+        .overpower_request    (overpower_request),
+        .overpower_cause      (overpower_cause),
+        .gate_closed          (gate_closed),
+        .power_snapshot_valid (power_snapshot_valid),
+        .power_snapshot       (power_snapshot),
         .cfg_clk              (cfg_clk),
         .cfg_reset            (cfg_reset),
         .playback_enable      (playback_enable),
