@@ -212,7 +212,7 @@ module burnisher_duc_top #(
         .tx_clk                (tx_clk),
         .tx_reset              (unused_tx_reset),
         .tx_reset_units        (tx_reset),
-        .tx_board_reset        (tx_board_reset),
+        .tx_power_board_reset  (tx_board_reset),
         .tx_next_config        (tx_next_config),
         .tx_next_valid         (tx_next_valid),
         .tx_committed_config   (tx_committed_config),
