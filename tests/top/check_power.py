@@ -27,12 +27,10 @@ POWER_READINGS = range(power.POWER_SEQUENCE, power.POWER_TAKEN + 1)
 TRIP_PINS_CFG = 6
 
 # The readings copy the snapshot while spi_cs_n reads high through its
-# synchronizer and one flop more: they can change up to the fourth cfg edge
-# after spi_cs_n falls, and take a snapshot that came while it was low at the
-# fifth edge after it rises (interface specification, Power and protection
+# synchronizer and one flop more, so they can change up to the fourth cfg edge
+# after spi_cs_n falls (interface specification, Power and protection
 # registers).
 CS_FALL_CFG = 4
-CS_RISE_CFG = 5
 
 # A clear this close to a trip decision may meet the request in cfg
 REQUEST_MARGIN_PS = 300000
@@ -226,13 +224,28 @@ class Power:
             acquisition.state = np.full(len(acquisition.state), top.model_duc.MUTED, np.uint8)
             acquisition.mute_window = (0, 0)
             acquisition.during_trip = True
+            self.cut_at_opening(acquisition, c0, anchor_edge)
             return
         for trip in self.trips:
             first, _ = power.link_mute(trip)
             if c0 - TAP_TO_PINS <= first < c0 - TAP_TO_PINS + len(acquisition.state):
                 power.mute_acquisition(acquisition, c0 - TAP_TO_PINS, trip)
                 acquisition.tripped = True
+                self.cut_at_opening(acquisition, c0, trip.decision)
                 break
+
+    def cut_at_opening(self, acquisition, c0, cycle):
+        """The muted samples end at the opening that ends the trip, after which
+        the link path's output belongs to the restart. An acquisition that the
+        model anchors while tx is held in reset reaches past it otherwise."""
+        stops = [stop for start, stop in self.spans if stop is not None and start <= cycle < stop]
+        if not stops:
+            return
+        end = max(stops[0] + TAP_TO_PINS - c0, 0)
+        if end < len(acquisition.state):
+            acquisition.dac_i = acquisition.dac_i[:, :end]
+            acquisition.dac_q = acquisition.dac_q[:, :end]
+            acquisition.state = acquisition.state[:end]
 
     def search_limit(self, anchor_edge, latency):
         """DAC samples from the anchor edge that the latency search may use: those
@@ -275,6 +288,8 @@ def check(directory, plan, power_run, result):
     check_settings_bounds(power_run, result)
     check_clear_bounds(power_run, result)
     check_trip_pins(power_run, result)
+    check_expectations(power_run, plan, result)
+    check_first_accesses(power_run, plan, result)
 
 
 def check_gate(power_run, result):
@@ -434,25 +449,27 @@ def check_reads(power_run, result):
     events = power_run.events
     edges = [(time, rest[0]) for time, _, rest in probe_lines(events, "CS")]
     falls = [time for time, level in edges if level == "0"]
-    transactions = {}
+    # A burst's words are logged with the address of its command, so each
+    # word's address is counted from the start of its transaction
+    words = {}
     for time, _, rest in probe_lines(events, "SPIR"):
-        address = int(rest[0], 16)
-        if address not in POWER_READINGS or time <= power_run.release_time:
-            continue
         start = max([fall for fall in falls if fall < time], default=None)
         if start is None:
-            raise top.CheckError(f"read of 0x{address:03x} at {time} ps has no spi_cs_n fall before it")
-        transactions.setdefault(start, []).append((address, int(rest[1], 16), rest[2]))
+            raise top.CheckError(f"read at {time} ps has no spi_cs_n fall before it")
+        words.setdefault(start, []).append((int(rest[0], 16), int(rest[1], 16), rest[2]))
+    transactions = {}
+    for start, items in words.items():
+        base = items[0][0]
+        for index, (address, value, tag) in enumerate(items):
+            if len(items) > 1 and address == base:
+                address = base + index
+            if address in POWER_READINGS and start > power_run.release_time:
+                transactions.setdefault(start, []).append((address, value, tag))
 
-    # A snapshot is copied a cycle after it arrives while spi_cs_n reads high,
-    # or after spi_cs_n rises again, and the copy stops a few cycles after it falls
-    copies = [(power_run.release_time, [0] * 6)]
-    for time, words in power_run.snapshots:
-        level = pin_level(edges, time)
-        rise = min([when for when, value in edges if value == "1" and when >= time], default=None)
-        copied = time + CFG_PS if level != "0" else (None if rise is None else rise + CS_RISE_CFG * CFG_PS)
-        if copied is not None:
-            copies.append((copied, words))
+    # The readings follow the latest snapshot while spi_cs_n reads high, so a
+    # transaction reads the latest one that reached cfg before the copy
+    # stopped, a few cycles after spi_cs_n fell
+    copies = [(power_run.release_time, [0] * 6)] + [(time + CFG_PS, words) for time, words in power_run.snapshots]
     copies.sort(key=lambda item: item[0])
     fields = {address: index for index, address in enumerate(POWER_READINGS)}
     for start, words in sorted(transactions.items()):
@@ -640,3 +657,182 @@ def check_trip_pins(power_run, result):
             if pin_level(pins.get("irq_n", []), low_from) != "0":
                 result.fail(f"irq_n is not low {TRIP_PINS_CFG} cfg cycles after the trip decided at tx cycle "
                             f"{trip.decision}, with IRQ_MASK 0x{mask:03x}")
+
+
+# SCENARIO EXPECTATIONS
+def marks(events):
+    return {rest[0]: time for time, _, rest in probe_lines(events, "MARK")}
+
+
+def phase_bins(power_run, times):
+    """Distinct eighths of a tx cycle at which cfg edges fall after the tx edge before them."""
+    bins = set()
+    for time in times:
+        edge = cycle_time(power_run.grid, int(power_run.grid.last_edge_at_or_before(time)))
+        bins.add((time - edge) * 8 // TX_PS)
+    return bins
+
+
+def check_expectations(power_run, plan, result):
+    expect = plan["checks"].get("power")
+    if not expect:
+        return
+    if power_run is None or power_run.meter is None:
+        result.fail("the scenario expects power readings, and the run has no power model")
+        return
+    meter = power_run.meter
+    events = power_run.events
+    marked = marks(events)
+
+    # Trips
+    trips = expect.get("trips")
+    if trips is not None:
+        causes = [trip.cause for trip in power_run.trips]
+        if len(causes) != trips["count"] or (trips.get("causes") is not None and causes != trips["causes"]):
+            result.fail(f"{len(causes)} trips with causes {causes}, the scenario expects {trips['count']}"
+                        + (f" with causes {trips['causes']}" if trips.get("causes") is not None else ""))
+        else:
+            result.note(f"{len(causes)} trips with causes {causes}, as the scenario expects")
+
+    # Closed forms
+    probes = {int(rest[0]): [int(text, 16) for text in rest[1:]]
+              for _, _, rest in probe_lines(events, "POWERWINDOW")}
+    for tone in expect.get("tones", []):
+        start, end = marked.get(tone["start"]), marked.get(tone["end"])
+        if start is None or end is None:
+            result.fail(f"no mark {tone['start']} or {tone['end']} in the log")
+            continue
+        inside = [index for index in range(len(meter.windows))
+                  if cycle_time(power_run.grid, int(meter.windows.end[index]) - (1 << int(meter.windows.k[index])) + 1)
+                  >= start and cycle_time(power_run.grid, int(meter.windows.end[index]) + 1) <= end]
+        if not inside:
+            result.fail(f"no meter window lies between {tone['start']} and {tone['end']}")
+            continue
+        figures = []
+        for item in tone["tones"]:
+            antenna = item["antenna"]
+            if "amplitude" in item:
+                figure = power.tone_power(item["amplitude"])
+            else:
+                figure = power.slot_tone_power(tuple(item["sample"]), item["gain"], item["frequency"])
+            figures.append(figure)
+            readings = []
+            for index in inside:
+                got = probes.get(int(meter.windows.end[index]))
+                reading = got[1 + 2 * antenna] if got else int(meter.windows.mean[antenna, index])
+                readings.append(reading)
+                if tone.get("k") is not None and int(meter.windows.k[index]) != tone["k"]:
+                    result.fail(f"window {int(meter.windows.sequence[index])} has k = {int(meter.windows.k[index])}, "
+                                f"the scenario measures at k = {tone['k']}")
+            outside = [reading for reading in readings if not figure.contains(reading)]
+            label = f"antenna {'AB'[antenna]} from {tone['start']}"
+            if outside:
+                result.fail(f"{label}: mean {outside[0]} outside the closed form {figure.value:.1f} "
+                            f"({figure.low:.1f} to {figure.high:.1f}) in {len(outside)} of {len(readings)} windows")
+            else:
+                result.note(f"{label}: {len(readings)} window means {min(readings)} to {max(readings)} within the "
+                            f"closed form {figure.value:.1f} ({figure.low:.1f} to {figure.high:.1f}, "
+                            f"{figure.dbfs:.2f} dBFS)")
+        if tone.get("distinct") and len(figures) == 2:
+            if figures[0].low <= figures[1].high and figures[1].low <= figures[0].high:
+                result.fail(f"the closed forms of the two antennas overlap from {tone['start']}")
+
+    # Sequence number across many windows
+    reads = {}
+    for time, _, rest in probe_lines(events, "SPIR"):
+        reads.setdefault(rest[2], []).append(int(rest[1], 16))
+    for span in expect.get("spans", []):
+        first, last = reads.get(span["first"]), reads.get(span["last"])
+        if not first or not last:
+            result.fail(f"POWER_SEQUENCE was not read at {span['first']} and {span['last']}")
+            continue
+        moved = (last[-1] - first[-1]) & 0xFFFF
+        if moved < span["windows"]:
+            result.fail(f"POWER_SEQUENCE moved by {moved} from {span['first']} to {span['last']}, "
+                        f"at least {span['windows']} expected")
+        else:
+            result.note(f"POWER_SEQUENCE moved by {moved} windows from {span['first']} to {span['last']}")
+
+    # Phases of the settings writes and the clears
+    phases = expect.get("phases")
+    if phases:
+        writes = [time for time, _, rest in probe_lines(events, "BUSWRITE")
+                  if int(rest[0], 16) in SETTINGS_REGISTERS and time > power_run.release_time]
+        clears = [time for time, _, rest in probe_lines(events, "BUSWRITE")
+                  if int(rest[0], 16) == power.OVERPOWER_CLEAR and time > power_run.release_time]
+        for name, times, delays in (("settings", writes, power_run.take_delays),
+                                    ("clears", clears, power_run.clear_delays)):
+            bins = phase_bins(power_run, times)
+            windows = {(cycle - int(power_run.grid.last_edge_at_or_before(edge))) for edge, cycle, _ in delays}
+            if len(bins) < phases[name]:
+                result.fail(f"{name}: cfg edges at {len(bins)} eighths of a tx cycle, {phases[name]} wanted")
+            else:
+                result.note(f"{name}: cfg edges at {len(bins)} eighths of a tx cycle, taken {sorted(windows)} tx "
+                            f"cycles after the edge")
+
+
+def check_capture_trip(power_run, started, checks, reads, result):
+    """A capture that covers a trip holds zeros from the first gated sample at the pins."""
+    if power_run is None or power_run.meter is None:
+        result.fail("the scenario expects a capture of a trip, and the run has no power model")
+        return
+    seen = False
+    for antenna, time, first, unique in started:
+        words = {}
+        for read in checks.get("ram_reads", []):
+            if read["ram"] != ("capture_a", "capture_b")[antenna]:
+                continue
+            for k in range(read["count"]):
+                got = reads.get(f"{read['tag']}_{k}")
+                if got and got[0][1] > time:
+                    words[(read["address"] + k) % 8192] = got[0][0]
+        for trip, (_, stop) in zip(power_run.trips, power_run.spans):
+            zero_from = trip.gated + TAP_TO_PINS - first
+            zero_to = 8192 if stop is None else min(8192, stop + TAP_TO_PINS - first)
+            if not 0 < zero_from < 8192:
+                continue
+            before = [value for address, value in words.items() if address < zero_from]
+            after = [value for address, value in words.items() if zero_from <= address < zero_to]
+            label = f"capture {'AB'[antenna]} from {time} ps"
+            if not after or any(after) or not any(before):
+                result.fail(f"{label}: the words read back do not show the trip at capture word {zero_from} "
+                            f"({len(before)} words before it, {sum(1 for value in after if value)} of "
+                            f"{len(after)} after it nonzero)")
+            else:
+                seen = True
+                result.note(f"{label}: zeros from word {zero_from}, the first gated sample of the trip at "
+                            f"tx cycle {trip.cycle}, in the {len(after)} words read back after it")
+    if not seen:
+        result.fail("no capture read back covers a trip")
+
+
+def check_first_accesses(power_run, plan, result):
+    """Each held access lands its bus strobe `offset` cfg cycles after the
+    release of the domain whose soft reset was forced for it."""
+    accesses = plan["checks"].get("power", {}).get("first_accesses", [])
+    if not accesses:
+        return
+    events = power_run.events
+    pulses = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "SOFTPULSE")]
+    releases = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "HELDRELEASE")]
+    strobes = [(time, rest[0], int(rest[1], 16)) for time, _, rest in probe_lines(events, "RXSTROBE")]
+    if len(pulses) != len(accesses):
+        result.fail(f"{len(pulses)} forced soft resets for {len(accesses)} first accesses")
+        return
+    names = ("rx", "eng", "tx")
+    for access, (pulse, domain) in zip(accesses, pulses):
+        label = f"{access['tag']} ({access['kind']} 0x{access['address']:03x} after a {names[domain]} reset)"
+        if domain != access["domain"]:
+            result.fail(f"{label}: the forced pulse reset domain {names[domain]}")
+            continue
+        release = min([time for time, which in releases if which == domain and time > pulse], default=None)
+        strobe = min([time for time, kind, address in strobes if time > pulse and kind == access["kind"]
+                      and address == access["address"]], default=None)
+        if release is None or strobe is None:
+            result.fail(f"{label}: no {'release' if release is None else 'bus strobe'} after the forced reset")
+            continue
+        cycle = int(round((strobe - release) / CFG_PS))
+        if cycle != access["offset"]:
+            result.fail(f"{label}: bus strobe in cycle {cycle} after the release, planned {access['offset']}")
+        else:
+            result.note(f"{label}: bus strobe in cycle {cycle} after the release")

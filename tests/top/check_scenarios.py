@@ -209,7 +209,8 @@ def check_parts(directory, plan, result, assume_latency):
         if parts[0] != "TXGRID":
             parts[2] = str(max(0, int(parts[2]) - base))
         renumbered.append(" ".join(parts))
-    renumbered += [line for line in lines if line.startswith("WINDOW") or line.startswith("PIN 0 ")]
+    renumbered += [line for line in lines if line.startswith("WINDOW") or line.startswith("PIN 0 ")
+                   or line.startswith("POWERPROBE")]
     shifted = []
     for line in sent[base:]:
         parts = line.split()
@@ -443,6 +444,13 @@ def check_ref_stop(stop, events, pins, window, result):
         result.note(f"{label}: tx clock stopped after cycle {gap[0]} and ran again from {gap[1]}, "
                     f"{grid_time(grid, gap[1]) - restarted} ps after the reference returned")
 
+    # A trip holds the link path's mute through the reference loss, so the
+    # output resumes only after the host's clear
+    power_run = getattr(result, "power", None)
+    if power_run is not None and power_run.meter is not None and top.check_power.trip_held(power_run, stopped):
+        result.note(f"{label}: during a trip, so the output stays muted until the host clears it")
+        return
+
     # traffic resumes without a host write, latency L0 or L0 + 1, checked by the model comparison
     writes = [time for kind, time, word, rest in events if kind == "SPIW" and stopped <= time]
     acquisitions = getattr(result, "acquisitions", [])
@@ -543,10 +551,15 @@ def check_playback_capture(directory, plan, events, reads, result):
     power_run = getattr(result, "power", None)
     if power_run is not None and power_run.tap is not None:
         tap = power_run.tap.at_pins()
-        played = check_playbacks(control, history, grid, pin_words(tap), tap, result)
+        resets = [] if power_run.meter is None else [
+            (reset.held_from + top.check_power.TAP_TO_PINS, reset.release + top.check_power.TAP_TO_PINS)
+            for reset in power_run.reset_list[1:]]
+        played = check_playbacks(control, history, grid, pin_words(tap), tap, result, resets)
     else:
         played = check_playbacks(control, history, grid, pins, capture, result)
     started = find_captures(checks, capture_writes, reads, grid, pins, capture, result)
+    if checks.get("power", {}).get("capture_trip"):
+        top.check_power.check_capture_trip(power_run, started, checks, reads, result)
     check_ram_reads(checks, reads, rams, history, started, pins, capture, result)
     return played
 
@@ -578,7 +591,10 @@ def playback_expected(antenna, length, history, start, stop, cycle_time):
     return expected, other
 
 
-def check_playbacks(control, history, grid, pins, capture, result):
+def check_playbacks(control, history, grid, pins, capture, result, resets=()):
+    """Each playback plays its loop from word 0. A tx reset, given as the
+    (first held, release) pin cycles, stops it, and the loop starts again
+    from word 0 after the release, with zeros in between."""
     played = []
     for index, (time, bits, lengths) in enumerate(control):
         if not bits:
@@ -586,33 +602,68 @@ def check_playbacks(control, history, grid, pins, capture, result):
         stop_time = next((later for later, later_bits, _ in control[index + 1:] if later_bits != bits), None)
         first = int(grid.first_edge_after(time))
         stop = int(grid.first_edge_after(stop_time)) if stop_time else capture.last + 1
+        cuts = [(held, release) for held, release in resets if first < held < stop]
         for antenna in range(2):
             if not bits >> antenna & 1:
                 continue
             label = f"playback {'AB'[antenna]} from {time} ps"
-            length = lengths[antenna]
-            row = pins[antenna, first - capture.first:stop - capture.first]
-            loud = np.flatnonzero(row != 0)
-            if not len(loud) or loud[0] >= PLAYBACK_SEARCH:
-                result.fail(f"{label}: no playback at the DAC pins within {PLAYBACK_SEARCH} tx cycles")
-                continue
-            found = int(loud[0])
-            expected, other = playback_expected(antenna, length, history, first + found, stop,
-                                                lambda cycle: grid_time(grid, cycle))
-            seen = row[found:]
-            good = (seen == expected) | (seen == other)
-            if (expected < 0).any():
-                result.fail(f"{label}: RAM words below the length {length} were never written")
-            elif not good.all():
-                bad = int(np.flatnonzero(~good)[0])
-                result.fail(f"{label}: cycle {first + found + bad} shows 0x{int(seen[bad]) & 0xFFFFFFFF:08x}, "
-                            f"RAM word {bad % length} is 0x{int(expected[bad]):08x}; the loop starts "
-                            f"{found} cycles after the CONTROL write")
-                continue
-            result.note(f"{label}: word 0 at the pins {found} tx cycles after the CONTROL write, "
-                        f"{len(seen)} cycles of a loop of {length} compared")
-            played.append((antenna, first + found))
+            start = first
+            for held, release in cuts + [(stop, None)]:
+                found = play_segment(antenna, lengths[antenna], history, grid, pins, capture, start, held,
+                                     label, "the CONTROL write" if start == first else "the release", result)
+                if found is None:
+                    break
+                if start == first:
+                    played.append((antenna, found))
+                if release is None:
+                    break
+                after = pins[antenna, held - capture.first:min(release, stop) - capture.first]
+                if (after != 0).any():
+                    result.fail(f"{label}: the tap is not zero while tx is held in reset from cycle {held}")
+                    break
+                start = release
+                label = f"playback {'AB'[antenna]} after the tx release at cycle {release}"
     return played
+
+
+def play_segment(antenna, length, history, grid, pins, capture, first, stop, label, since, result):
+    """The pin cycle of word 0 of a loop that starts after cycle `first` and
+    plays up to `stop`, None when it fails."""
+    row = pins[antenna, first - capture.first:stop - capture.first]
+    loud = np.flatnonzero(row != 0)
+    if not len(loud) or loud[0] >= PLAYBACK_SEARCH:
+        result.fail(f"{label}: no playback at the DAC pins within {PLAYBACK_SEARCH} tx cycles")
+        return None
+
+    # The first nonzero sample where the link path carries nothing, else the
+    # first sample from which the loop's first words follow
+    found = int(loud[0])
+    probe = length + 64
+    for candidate in loud[loud < PLAYBACK_SEARCH]:
+        candidate = int(candidate)
+        count = min(probe, len(row) - candidate)
+        expected, other = playback_expected(antenna, length, history, first + candidate,
+                                            first + candidate + count, lambda cycle: grid_time(grid, cycle))
+        seen = row[candidate:candidate + count]
+        if ((seen == expected) | (seen == other)).all():
+            found = candidate
+            break
+    expected, other = playback_expected(antenna, length, history, first + found, stop,
+                                        lambda cycle: grid_time(grid, cycle))
+    seen = row[found:]
+    good = (seen == expected) | (seen == other)
+    if (expected < 0).any():
+        result.fail(f"{label}: RAM words below the length {length} were never written")
+        return None
+    if not good.all():
+        bad = int(np.flatnonzero(~good)[0])
+        result.fail(f"{label}: cycle {first + found + bad} shows 0x{int(seen[bad]) & 0xFFFFFFFF:08x}, "
+                    f"RAM word {bad % length} is 0x{int(expected[bad]):08x}; the loop starts "
+                    f"{found} cycles after {since}")
+        return None
+    result.note(f"{label}: word 0 at the pins {found} tx cycles after {since}, "
+                f"{len(seen)} cycles of a loop of {length} compared")
+    return first + found
 
 
 def find_captures(checks, capture_writes, reads, grid, pins, capture, result):

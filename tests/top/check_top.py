@@ -634,7 +634,9 @@ def compare_acquisition(acquisition, sent_time, grid, capture, latency, power_ru
                       "state": ["LIVE", "MUTED", "EITHER"][int(acquisition.state[m])],
                       "rtl": [int(i[antenna, m]), int(q[antenna, m])],
                       "model": [int(acquisition.dac_i[antenna, m]), int(acquisition.dac_q[antenna, m])]})
-    compared = int((marks != 2).all(axis=0).sum())
+    # A playback takes its antenna out of the comparison, so a sample counts
+    # where either antenna was compared
+    compared = int((marks != 2).any(axis=0).sum())
     nonzero = int(((acquisition.dac_i != 0) | (acquisition.dac_q != 0)).any(axis=0).sum())
 
     # Sample alignment of the antennas: each alone must also match best at c0

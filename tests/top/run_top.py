@@ -152,6 +152,8 @@ def build(simulator, dut, coverage, tx_clock, monitor_window, override=None, bui
         defines.append("NOTICE_HOOK")
     if dut == "rtl" and has_training(sources):
         defines.append("TRAINING_PROBE")
+    if dut == "rtl" and has_power(sources):
+        defines.append("POWER_PROBE")
     if dut == "rtl" and monitor_window:
         defines.append(f"MONITOR_WINDOW={monitor_window}")
 
@@ -195,6 +197,12 @@ def has_training(sources):
     """The control unit hands rx its training level and lane slips."""
     control = [path for path in sources if path.name == "cfg_top.v"]
     return bool(control) and re.search(r"\brx_training\b", control[0].read_text()) is not None
+
+
+def has_power(sources):
+    """The output path holds the power meter and the gate."""
+    path = [path for path in sources if path.name == "tx_path.v"]
+    return bool(path) and re.search(r"\btx_power\s+power_meter\b", path[0].read_text()) is not None
 
 
 def scenarios(selection, only, cases=CASES):

@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from model import link as model_link  # noqa: E402
 from model import duc as model_duc  # noqa: E402
 import link_format  # noqa: E402
+from power_steps import PowerSteps  # noqa: E402
 from training import TrainingSteps  # noqa: E402
 
 WORD_PS = 8136
@@ -41,7 +42,7 @@ class ScheduleError(Exception):
     pass
 
 
-class Builder(TrainingSteps):
+class Builder(TrainingSteps, PowerSteps):
     """Turns a scenario's steps into testbench commands and link words.
 
     Time is tracked in picoseconds as the testbench will run it, so word
@@ -80,6 +81,7 @@ class Builder(TrainingSteps):
                        "reset_accesses": [], "expect_mute": [], "no_mute": []}
         self.planned_events = []    # the testbench's event lines as planned, for a model-only run
         self.training_init()
+        self.power_init()
 
     # TIMELINE
     def command(self, *words):

@@ -5,8 +5,7 @@
 `define TX_CLOCK dut.tx_clk
 `endif
 
-`define TAP_A dut.output_path.dac_a_sample
-`define TAP_B dut.output_path.dac_b_sample
+`define POWER dut.output_path.power_meter
 
 module tb_top;
 
@@ -445,8 +444,8 @@ module tb_top;
     tb_tap_log tap_log (
         .clk   (`TX_CLOCK),
         .count (tx_count),
-        .tap_a (`TAP_A),
-        .tap_b (`TAP_B)
+        .tap_a (dut.output_path.tap_a),
+        .tap_b (dut.output_path.tap_b)
     );
 
     reg tx_reset_seen = 1'bx;
@@ -456,6 +455,44 @@ module tb_top;
             tx_reset_seen = dut.output_path.tx_reset;
             $fwrite(event_fd, "TXRESET %0t %0d %0d %b\n", $time, word_index, tx_count - 1, tx_reset_seen);
         end
+
+    // TX POWER PROBES
+    // Each flag of the power unit describes the tap sample of its cycle. A
+    // take is logged with the settings in force from its sample, a window end
+    // with its words when they leave for cfg 20 cycles later, a trip at its
+    // decision, and the gate at each change. A snapshot is logged when it
+    // reaches cfg.
+`ifdef POWER_PROBE
+    reg gate_seen = 1'bx;
+
+    always @(negedge `TX_CLOCK)
+        if (event_fd != 0) begin
+            if (`POWER.take)
+                $fwrite(event_fd, "POWERTAKE %0t %0d %0d %0d %0d %08h %0d %b %b\n", $time, word_index, tx_count - 1,
+                        `POWER.in_force[44:40], `POWER.in_force[39:36], `POWER.in_force[35:4],
+                        `POWER.in_force[3:0], `POWER.settings_take, `POWER.opening);
+            if (`POWER.meter_end_delay[20])
+                $fwrite(event_fd, "POWERWINDOW %0t %0d %0d %04h %08h %08h %08h %08h %04h %04h\n", $time, word_index,
+                        tx_count - 21, `POWER.end_sequence, `POWER.mean_word[0], `POWER.peak_word[0],
+                        `POWER.mean_word[1], `POWER.peak_word[1], `POWER.end_settings_number,
+                        `POWER.end_opening_number);
+            if (`POWER.trip)
+                $fwrite(event_fd, "POWERTRIP %0t %0d %0d %0d\n", $time, word_index, tx_count - 1, `POWER.trip_cause);
+            if (`POWER.gate_a !== gate_seen) begin
+                gate_seen = `POWER.gate_a;
+                $fwrite(event_fd, "GATE %0t %0d %0d %b\n", $time, word_index, tx_count - 1, !gate_seen);
+            end
+            if (`POWER.gate_b !== `POWER.gate_a)
+                log_error("the gates of the two antennas differ");
+        end
+
+    always @(negedge cfg_clk)
+        if (event_fd != 0 && dut.output_path.power_snapshot_valid)
+            $fwrite(event_fd, "SNAPSHOT %0t %0d %04h %08h %08h %08h %08h %08h\n", $time, word_index,
+                    dut.output_path.power_snapshot[15:0], dut.output_path.power_snapshot[47:16],
+                    dut.output_path.power_snapshot[79:48], dut.output_path.power_snapshot[111:80],
+                    dut.output_path.power_snapshot[143:112], dut.output_path.power_snapshot[175:144]);
+`endif
 
     // A power register write is logged at the cfg edge at which it takes effect,
     // the one after the bus strobe
@@ -823,6 +860,72 @@ module tb_top;
         end
     endtask
 
+    // FIRST ACCESS AFTER A SOFT RESET
+    // A soft reset of one domain holds it for 8 cfg cycles, shorter than a
+    // transaction, so the pulse of the register file is forced while a held
+    // access waits, and the access's last bit rises 1 ns after the cfg edge
+    // from which its strobe lands `offset` cycles after the release. The
+    // strobe takes three cfg edges after the bit (two pin flops and the
+    // strobe). eng and tx are released the edge after their timer reaches
+    // zero, and rx the edge after it enters RUN from START at the end of its
+    // timer, which needs the link clock measured good.
+    task automatic spi_release_after_soft_reset(input integer domain, input integer offset,
+                                                input [8*40-1:0] tag);
+        reg [31:0] data;
+        integer    edges;
+        integer    steps;
+        reg        found;
+        begin
+            steps = dut.control.sequencer.STEP_CYCLES;
+            @(negedge cfg_clk);
+            force dut.control.soft_reset = 3'b001 << domain;
+            $fwrite(event_fd, "SOFTPULSE %0t %0d %0d\n", $time, word_index, domain);
+            @(negedge cfg_clk);
+            release dut.control.soft_reset;
+            found = 1'b0;
+            for (edges = 0; edges < 200 && !found; edges = edges + 1) begin
+                @(posedge cfg_clk);
+                #(1);
+                case (domain)
+                    0: found = dut.control.sequencer.rx_state == 2'd2 && dut.control.monitor.link_good
+                               && dut.control.sequencer.rx_timer == steps - 2 + offset;
+                    1: found = dut.control.sequencer.eng_timer == 2 - offset;
+                    default: found = dut.control.sequencer.tx_soft_timer == 2 - offset;
+                endcase
+            end
+            if (!found)
+                log_error("no release within 200 cfg cycles of a forced soft reset");
+            #(999);
+            spi_sclk = 1'b1;
+            if (!held_access_read)
+                $fwrite(event_fd, "SPIW %0t %0d %03h %08h\n", $time, word_index, held_access_address,
+                        held_access_value);
+            #(sclk_high);
+            spi_sclk = 1'b0;
+            if (held_access_read) begin
+                miso_unknown = 1'b0;
+                spi_shift(32, 32'd0, 1'b1, data);
+                $fwrite(event_fd, "SPIR %0t %0d %03h %08h %0s %0d %b\n", $time, word_index, held_access_address,
+                        data, tag, miso_unknown, miso_raw);
+            end
+            spi_end();
+            held_access_pending = 1'b0;
+        end
+    endtask
+
+    // Releases of every domain as cfg sees them
+    reg [2:0] held_seen = 3'b111;
+
+    always @(posedge cfg_clk) begin
+        if (held_seen[0] && !dut.control.rx_held)
+            $fwrite(event_fd, "HELDRELEASE %0t %0d 0\n", $time, word_index);
+        if (held_seen[1] && !dut.control.eng_held)
+            $fwrite(event_fd, "HELDRELEASE %0t %0d 1\n", $time, word_index);
+        if (held_seen[2] && !dut.control.tx_held)
+            $fwrite(event_fd, "HELDRELEASE %0t %0d 2\n", $time, word_index);
+        held_seen = {dut.control.tx_held, dut.control.eng_held, dut.control.rx_held};
+    end
+
     // rx releases and the bus strobes of a held access, each logged at the
     // cfg edge that ends its cycle
     reg held_before = 1'b0;
@@ -838,6 +941,11 @@ module tb_top;
 `else
     task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
         log_error("the first access after an rx reset needs the RTL hierarchy");
+    endtask
+
+    task automatic spi_release_after_soft_reset(input integer domain, input integer offset,
+                                                input [8*40-1:0] tag);
+        log_error("the first access after a soft reset needs the RTL hierarchy");
     endtask
 `endif
 
@@ -903,6 +1011,9 @@ module tb_top;
         // fails any scenario that checks the clock monitors
 `ifdef RTL_DUT
         $fwrite(event_fd, "WINDOW 0 0 %0d\n", dut.MONITOR_WINDOW);
+`endif
+`ifdef POWER_PROBE
+        $fwrite(event_fd, "POWERPROBE 0 0 1\n");
 `endif
         $fwrite(event_fd, "PIN 0 0 ref_alarm %b\nPIN 0 0 irq_n %b\n", ref_alarm, irq_n);
         $fwrite(event_fd, "PIN 0 0 dac_a_txenable %b\nPIN 0 0 dac_b_txenable %b\n", dac_a_txenable, dac_b_txenable);
@@ -1085,6 +1196,9 @@ module tb_top;
             end else if (op == "spi_hold") begin
                 count = $fscanf(command_fd, "%d %h %h", index, value[0], value[1]);
                 spi_hold(index != 0, value[0][14:0], value[1]);
+            end else if (op == "spi_release_after_soft_reset") begin
+                count = $fscanf(command_fd, "%d %d %s", index, limit, tag);
+                spi_release_after_soft_reset(index, limit, tag);
             end else if (op == "spi_release_after_rx_reset") begin
                 count = $fscanf(command_fd, "%d %s", index, tag);
                 spi_release_after_rx_reset(index, tag);
