@@ -109,20 +109,21 @@ module tx_power (
             in_force <= settings;
 
     // LEVEL * 2^q
-    // The level is shifted one bit per cycle after a settings take, q cycles
-    // at most 12, which costs a LUT per bit where a shifter would take three.
-    // It is complete 12 cycles after the take's sample, before any window
-    // of the new settings reads it.
+    // The level loads from the set in force in the take's cycle and shifts
+    // one bit per cycle, q cycles at most 12, which costs a LUT per bit
+    // where a shifter would take three. It is complete 13 cycles after the
+    // take's sample, before any window of the new settings reads it.
     reg [43:0] level_shifted;
     reg [3:0]  level_steps;
+    reg        settings_take;
 
     always @(posedge tx_clk or posedge tx_board_reset)
         if (tx_board_reset) begin
             level_shifted <= {12'd0, 32'hFFFFFFFF} << 8;
             level_steps   <= 4'd0;
-        end else if (take_next && settings_wanted) begin
-            level_shifted <= {12'd0, settings[35:4]};
-            level_steps   <= settings[39:36];
+        end else if (settings_take) begin
+            level_shifted <= {12'd0, in_force[35:4]};
+            level_steps   <= protection_shift;
         end else if (level_steps != 4'd0) begin
             level_shifted <= level_shifted << 1;
             level_steps   <= level_steps - 4'd1;
@@ -133,7 +134,7 @@ module tx_power (
     // its own sample, so it always follows a protection window end.
     reg [19:0] count;
     reg        meter_start, meter_end, protection_start;
-    reg        take, settings_take;
+    reg        take;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
@@ -266,28 +267,28 @@ module tx_power (
     // that stage t + n reads the flags of sample t from delay n
     reg [5:1]  meter_start_delay;
     reg [20:1] meter_end_delay;
-    reg [12:1] protection_start_delay;
+    reg [14:1] protection_start_delay;
     reg [8:1]  protection_end_delay, take_delay, open_delay;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
             meter_start_delay      <= 5'd0;
             meter_end_delay        <= 20'd0;
-            protection_start_delay <= 12'd0;
+            protection_start_delay <= 14'd0;
             protection_end_delay   <= 8'd0;
             take_delay             <= 8'd0;
             open_delay             <= 8'd0;
         end else begin
             meter_start_delay      <= {meter_start_delay[4:1], meter_start};
             meter_end_delay        <= {meter_end_delay[19:1], meter_end};
-            protection_start_delay <= {protection_start_delay[11:1], protection_start};
+            protection_start_delay <= {protection_start_delay[13:1], protection_start};
             protection_end_delay   <= {protection_end_delay[7:1], protection_end};
             take_delay             <= {take_delay[7:1], take};
             open_delay             <= {open_delay[7:1], !gate_status};
         end
 
     // WINDOW SETTINGS
-    // The level and the count limit of a protection window load 12 cycles
+    // The level and the count limit of a protection window load 14 cycles
     // after its first sample, once the window before it has been decided
     // and the level shifted, so a take never changes them under a decision
     // in flight
@@ -295,7 +296,7 @@ module tx_power (
     reg [3:0]  window_limit;        // OVERPOWER_COUNT - 1
 
     always @(posedge tx_clk)
-        if (protection_start_delay[12]) begin
+        if (protection_start_delay[14]) begin
             window_level <= level_shifted;
             window_limit <= limit - 4'd1;
         end
@@ -474,11 +475,12 @@ module tx_power (
     // SNAPSHOT
     // The words are registers that change only at a window end, at least
     // 256 cycles apart, so the handshake sends them without a copy of its
-    // own. A window's snapshot leaves in t + 20, after the last shift.
+    // own. A window's snapshot leaves in t + 20, after the last shift. cfg
+    // loads it from two copies of the strobe, each for 88 bits.
     wire snapshot_ready;
     wire report = meter_end_delay[20];
 
-    cdc_handshake #(.WIDTH(176), .HOLD(0)) snapshot_transfer (
+    cdc_handshake #(.WIDTH(176), .HOLD(0), .LOAD_COPIES(2)) snapshot_transfer (
         .source_clk        (tx_clk),
         .source_reset      (tx_reset),
         .source_valid      (report),

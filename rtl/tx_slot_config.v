@@ -218,6 +218,9 @@ module tx_slot_config (
         else if (!since_switch[6])
             since_switch <= since_switch + 1'b1;
 
+    // switch_now is kept apart from the slots' copies below, with which
+    // yosys would otherwise merge it and their loads
+    (* keep *)
     always @(posedge clk or posedge reset)
         if (reset) begin
             switch_now       <= 1'b0;
