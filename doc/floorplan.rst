@@ -33,8 +33,9 @@ are given as nextpnr locations (X).
      - slot FIFOs, then group 0, then group 1
      - 1 to 30, 31 to 62 and 63 to 125
    * - DSP R58
-     - slot gains and both final half-bands
-     - 40 to 125
+     - antenna A's final half-band and power multipliers, then antenna B's,
+       and the slot gains in the sites that they leave
+     - 58 to 88, 91 to 125, and 40 to 125
    * - EBR R70 and R82
      - playback and capture
      - 40 to 125
@@ -46,8 +47,23 @@ held the router's overuse on seed 2 (runs/release_1_2.rst), and the groups
 now stand side by side, each in a square of its own.
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
-h[7] = -512, a power of two, stay in logic. The output path uses 30
+h[7] = -512, a power of two, stay in logic. The output path uses 34
 multipliers and 64 block RAMs.
+
+R58 has 36 multiplier sites from column 40. Each antenna's final half-band
+takes 11 of them and its power meter two more, for ``I^2`` and ``Q^2``. Each
+antenna's 13 are held in a part of the row of 14 sites, so that its power
+multipliers take the DSP block next to its half-band, on the way to that
+antenna's output select, and the eight slot gains take the eight sites of
+columns 40 to 54 and the two spares. In the release 1.2 run the half-bands
+took columns 73 to 96 and 97 to 119 and the slot gains 44 to 70 (seed 1 at
+820125f), so antenna A's half-band moves two blocks to the left and the slot
+gains close up at the left end.
+
+The regions were checked for their capacity alone: ``flow/floorplan.py`` ran
+before placement on the packed image, synthesized with a stand-in for the
+control unit's power ports, and reported 13 of 14 sites in each antenna's
+part and 34 of 36 in the row. No place and route has been run with them.
 
 Other placement constraints
 ---------------------------

@@ -68,6 +68,14 @@ hold_row("group1_dsp", "group1.", "MULT18X18D", 63, 10, 125, 34)
 hold_row("group1_ebr", "group1.", "DP16KD", 63, 22, 125, 46)
 hold_row("receiver_ebr", "receiver.", "DP16KD", 1, 46, 30, 46)
 hold_row("output_dsp", "output_path.", "MULT18X18D", 40, 58, 125, 58)
+
+# Each antenna's power multipliers share its final half-band's part of the
+# row, which is nearest its tap. The slot gains keep the output path's region
+# and take the sites that the two parts leave.
+hold_row("antenna_a_dsp", ("output_path.halfband_a.", "output_path.power_meter.antenna[0]."),
+         "MULT18X18D", 58, 58, 88, 58)
+hold_row("antenna_b_dsp", ("output_path.halfband_b.", "output_path.power_meter.antenna[1]."),
+         "MULT18X18D", 91, 58, 125, 58)
 hold_row("output_ebr", "output_path.", "DP16KD", 40, 70, 125, 82)
 
 print("FLOORPLAN " + ", ".join(report))
