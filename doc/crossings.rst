@@ -274,10 +274,54 @@ its width is what synthesis left, not the width of the transfer.
      - two-flop level
      - 1
    * - tx, cfg
-     - ``tx_mute`` (an inverter after ``running``), ``capture_busy``
+     - ``tx_mute`` (an inverter after ``running``), ``capture_busy``, and
+       ``gate_closed`` of the power meter (added with the meter, after the
+       routed runs below)
      - ``control.tx_level_sync``
      - two-flop level
-     - 3
+     - 4
+   * - cfg, tx
+     - power meter settings ``k``, ``q``, OVERPOWER_LEVEL and
+       OVERPOWER_COUNT, sent over and over
+       (``output_path.power_meter.settings_transfer``)
+     - ``*.destination_data``
+     - held word
+     - 45
+   * - tx, cfg
+     - power meter snapshot: sequence number, means, peaks and take numbers
+       (``output_path.power_meter.snapshot_transfer``), loaded from tx
+       registers
+     - ``*.destination_data``
+     - held word
+     - 176
+   * - both ways
+     - request and acknowledge of the two power meter handshakes
+     - ``*.request_sync``, ``*.acknowledge_sync``
+     - four-phase handshake
+     - 4
+   * - tx, cfg
+     - ``overpower_request``, the trip request (reset by the tx board reset
+       only)
+     - ``control.overpower_request_sync``
+     - four-phase handshake
+     - 1
+   * - cfg, tx
+     - ``overpower_acknowledge``
+     - ``output_path.power_meter.acknowledge_sync`` (reset by the tx board
+       reset only)
+     - four-phase handshake
+     - 1
+   * - tx, cfg
+     - ``overpower_cause``, held while the request is high
+     - ``control.registers.events`` bits 9 and 10
+     - held word
+     - 2
+   * - cfg, tx
+     - ``overpower_trip``, cfg's trip flop
+     - ``output_path.power_meter.trip_sync`` (both flops set by the tx
+       reset)
+     - two-flop level
+     - 1
    * - rx, tx, eng, ref to cfg
      - clocks divided by 16 for the frequency monitors
      - ``control.monitor.toggle_sync``
@@ -323,6 +367,31 @@ reset by ``rx_board_reset`` alone, so an rx reset drops the request without
 moving the turn, and the turn is stable whenever tx can sample it. Commits
 are at least a frame apart and a handshake takes about 20 tx cycles, so a
 commit never finds the previous notice unfinished.
+
+The power meter's rows count the bits of the RTL, not a routed design. The
+over-power trip crosses both ways. tx raises ``overpower_request`` with
+``overpower_cause`` in the cycle after its trip decision, from flops that only
+the tx board-reset copy clears, and drops the request once cfg's acknowledge
+has passed ``acknowledge_sync``, whose flops take the same reset. A tx reset
+therefore neither drops a request in flight nor raises a second one, and the
+handshake ends as it would have without the reset. The cause loads with the
+request and holds until the request has fallen, so cfg takes it into EVENTS
+without a synchronizer in the cycle in which its synchronized request rises,
+two or three cfg cycles after the cause settled. cfg's trip flop, which is
+outside the rx, eng and tx resets, comes back as a level on ``trip_sync``.
+The tx reset sets both of its flops, so after a reset tx sees a trip until
+cfg's flop has been seen clear through both, and the gate cannot open on the
+reset value of the synchronizer.
+
+The snapshot handshake takes its word straight from tx registers (``HOLD``
+0), as the slot-set transfers do. The readings and numbers load at a window
+end and hold until the next, at least 256 tx cycles (2.08 us) later, and a
+handshake ends within 0.4 us with every delay at its bound, so the word is
+stable from the request until the acknowledge has returned. cfg loads it one
+cycle after the acknowledge rises from two copies of the load strobe. The
+settings transfer runs all the time, as the playback settings do, and its
+destination is reset with tx. tx compares the set received with the set in
+force only once a set has landed after the reset.
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination
@@ -475,7 +544,9 @@ there. The rx and eng fabric copies above 100 loads are not.
      - 93 each, 65 on the sixth
      - fabric
    * - cfg
-     - playback and capture, host side
+     - playback and capture, host side, and the power meter's settings
+       source and snapshot destination (304 in the netlist of ``make synth``
+       with the meter)
      - 74
      - fabric
    * - cfg
@@ -539,7 +610,9 @@ there. The rx and eng fabric copies above 100 loads are not.
      - 3 each
      - fabric
    * - tx board
-     - tx slot set, clock monitor
+     - tx slot set, clock monitor, and the power meter's request side,
+       settings in force and shifted level (128 flops in the netlist of
+       ``make synth`` with the meter)
      - 1,081
      - global (DCCA)
 
@@ -614,13 +687,28 @@ or port it does not know, a clock it has no period for, or an arc without a
 routed delay. It writes every endpoint to a report (``--report``, by default
 under ``build/crossings/``) and prints one summary line.
 
+The power meter added three rows to the script's table. The trip
+synchronizer is recognised by its name (``trip_sync``) and its source
+``overpower_trip``, the cause by its source ``overpower_cause`` and its sink
+in ``control.registers.events``, and the snapshot, whose source holds its own
+word, by a handshake destination whose source is a register of
+``rtl/tx_power.v``. The cause and the request keep their names through
+synthesis with a ``keep`` attribute. The request and the acknowledge fit the
+four-phase rows as they stood, and ``gate_closed`` the row of
+``control.tx_level_sync``.
+
 ``pytest tests/scripts/test_check_crossings.py`` runs it on the hand-made
 netlists ``tests/cases/crossings_*.json`` (an unclassified crossing, a marker
 path over its bound, a two-input LUT ahead of a synchronizer, an unknown cell,
 missing and incomplete delay files), each of which must fail with its own
 message, and on a small design of the project's synchronizers that it places
-and routes under ``build/crossings/small``. That design passes, and a variant
-with a tx flop reading a cfg register directly fails as unclassified.
+and routes under ``build/crossings/small``. The small design holds
+``tx_power`` with stand-ins for cfg's settings, trip flop, acknowledge and
+event bits. It passes with each of the power meter's crossings under its
+method. A variant with a tx flop reading a cfg register directly fails as
+unclassified, and the same variant fails on a cfg flop that reads the cause
+outside the event bits (unclassified) and on a trip synchronizer behind a
+two-input gate.
 
 Runs
 ----

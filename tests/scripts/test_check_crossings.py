@@ -25,8 +25,11 @@ BAD_CASES = [
      "cell unit.serializer: type OSERX4 not understood"),
 ]
 
-# Two domains joined by the project's own synchronizers. BAD adds a tx flop
-# that reads a cfg register and a handshake request with no synchronizer.
+# Two domains joined by the project's own synchronizers, and the power meter
+# with stand-ins for cfg's side of its trip. BAD adds a tx flop that reads a
+# cfg register and a handshake request with no synchronizer, a cfg flop that
+# reads the trip cause outside the event register, and a trip synchronizer
+# behind a two-input gate.
 PROBE = """
 module crossings_unit #(parameter BAD = 0) (
     input  wire cfg_clk,
@@ -36,7 +39,8 @@ module crossings_unit #(parameter BAD = 0) (
     output wire [3:0] word_out,
     output wire level_out,
     output wire [31:0] count_out,
-    output wire copy_out
+    output wire copy_out,
+    output wire power_out
 );
     wire cfg_reset, tx_reset, data_synced;
     reset_sync cfg_reset_sync (.clk(cfg_clk), .reset_in(!board_reset_n), .reset_out(cfg_reset));
@@ -63,22 +67,99 @@ module crossings_unit #(parameter BAD = 0) (
         .destination_reset(tx_reset), .destination_valid(arrived), .destination_data(word_out));
 
     reg tx_level;
+    wire gate_closed, gate_synced;
     always @(posedge tx_clk) tx_level <= arrived ^ tx_level;
-    cdc_sync tx_level_sync (.clk(cfg_clk), .reset(cfg_reset), .d(tx_level), .q(level_out));
+    cdc_sync #(.WIDTH(2)) tx_level_sync (.clk(cfg_clk), .reset(cfg_reset), .d({gate_closed, tx_level}),
+        .q({gate_synced, level_out}));
 
     wire [31:0] gray;
     wire        unused_increment;
-    link_gray_counter events (.clk(tx_clk), .reset(tx_reset), .count(arrived), .gray(gray));
+    link_gray_counter event_count (.clk(tx_clk), .reset(tx_reset), .count(arrived), .gray(gray));
     cfg_counter mute_counter (.clk(cfg_clk), .reset(cfg_reset), .count_gray(gray), .freeze(1'b0),
         .clear(data_synced), .count(count_out), .increment(unused_increment));
 
+    // Power meter on a noise tap. cfg holds the settings, the trip flop,
+    // the acknowledge and the event bits as the control unit does.
+    reg  [31:0] noise;
+    reg  [3:0]  overpower_count;
+    reg         overpower_trip, overpower_acknowledge, request_seen;
+    wire [1:0]  events;
+    wire        overpower_request, request_synced, snapshot_valid;
+    wire [1:0]  overpower_cause;
+    wire        gate_a_closed, gate_b_closed, trip_synced, trip_held, opening;
+    wire [175:0] snapshot;
+
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            noise <= 32'h1;
+        else
+            noise <= {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
+
+    cdc_sync overpower_request_sync (.clk(cfg_clk), .reset(cfg_reset), .d(overpower_request),
+        .q(request_synced));
+
+    always @(posedge cfg_clk or posedge cfg_reset)
+        if (cfg_reset) begin
+            overpower_count <= 4'd1;
+            overpower_trip <= 1'b0;
+            overpower_acknowledge <= 1'b0;
+            request_seen <= 1'b0;
+        end else begin
+            overpower_count <= overpower_count + {3'd0, data_synced};
+            overpower_trip <= request_synced || (overpower_trip && !data_synced);
+            request_seen <= request_synced;
+            overpower_acknowledge <= request_seen && request_synced;
+        end
+
+    crossings_control control (.cfg_clk(cfg_clk), .cfg_reset(cfg_reset),
+        .take(request_synced && !request_seen), .cause(overpower_cause), .events_out(events));
+
+    tx_power power_meter (
+        .tx_clk(tx_clk), .tx_reset(tx_reset), .tx_board_reset(tx_reset), .tap_a(noise),
+        .tap_b({noise[15:0], noise[31:16]}), .gate_a_closed(gate_a_closed), .gate_b_closed(gate_b_closed),
+        .gate_closed(gate_closed), .trip_synced(trip_synced), .trip_held(trip_held), .opening(opening),
+        .cfg_clk(cfg_clk), .cfg_reset(cfg_reset), .power_window(5'd8), .overpower_window(4'd4),
+        .overpower_level({overpower_count, 24'd0}), .overpower_count(overpower_count), .overpower_trip(overpower_trip),
+        .overpower_acknowledge(overpower_acknowledge), .overpower_request(overpower_request),
+        .overpower_cause(overpower_cause), .power_snapshot_valid(snapshot_valid), .power_snapshot(snapshot));
+
+    wire power_bits = ^{events, gate_synced, snapshot, snapshot_valid};
+    reg  tx_power_bits;
+    always @(posedge tx_clk) tx_power_bits <= ^{gate_a_closed, gate_b_closed, trip_synced, trip_held, opening};
+
     generate
         if (BAD) begin : unsynchronized
-            reg copy;
+            reg copy, copy_cause;
+            wire gated_trip;
             always @(posedge tx_clk) copy <= word[3] ^ ready;
-            assign copy_out = copy;
+            always @(posedge cfg_clk) copy_cause <= overpower_cause[0];
+            cdc_sync trip_sync (.clk(tx_clk), .reset(tx_reset), .d(overpower_trip && data_synced), .q(gated_trip));
+            assign copy_out = copy ^ gated_trip;
+            assign power_out = power_bits ^ tx_power_bits ^ copy_cause;
         end else begin : synchronized
             assign copy_out = ready;
+            assign power_out = power_bits ^ tx_power_bits;
+        end
+    endgenerate
+endmodule
+
+// The event bits sit where the control unit's register file keeps them
+module crossings_control (
+    input  wire       cfg_clk,
+    input  wire       cfg_reset,
+    input  wire       take,
+    input  wire [1:0] cause,
+    output wire [1:0] events_out
+);
+    generate
+        if (1) begin : registers
+            (* keep *) reg [1:0] events;
+            always @(posedge cfg_clk or posedge cfg_reset)
+                if (cfg_reset)
+                    events <= 2'b00;
+                else
+                    events <= events | (take ? cause : 2'b00);
+            assign events_out = events;
         end
     endgenerate
 endmodule
@@ -91,12 +172,14 @@ module crossings_probe #(parameter BAD = 0) (
     output wire [3:0] word_out,
     output wire level_out,
     output wire count_out,
-    output wire copy_out
+    output wire copy_out,
+    output wire power_out
 );
     wire [31:0] count;
     crossings_unit #(.BAD(BAD)) unit (
         .cfg_clk(cfg_clk), .tx_clk(tx_clk), .board_reset_n(board_reset_n), .data_in(data_in),
-        .word_out(word_out), .level_out(level_out), .count_out(count), .copy_out(copy_out));
+        .word_out(word_out), .level_out(level_out), .count_out(count), .copy_out(copy_out),
+        .power_out(power_out));
     assign count_out = ^count;
 endmodule
 """
@@ -113,6 +196,7 @@ LOCATE COMP "word_out[3]" SITE "A21";
 LOCATE COMP "level_out" SITE "B21";
 LOCATE COMP "count_out" SITE "C21";
 LOCATE COMP "copy_out" SITE "A13";
+LOCATE COMP "power_out" SITE "B13";
 FREQUENCY PORT "cfg_clk" 25 MHz;
 FREQUENCY PORT "tx_clk" 122.88 MHz;
 """
@@ -159,8 +243,8 @@ def route_probe(bad):
     netlist = BUILD / f"{name}.json"
     routed = BUILD / f"{name}_routed.json"
     sources = ["rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/reset_sync.v", "rtl/link_gray_counter.v",
-               "rtl/cfg_counter.v"]
-    script = (f"read_verilog {BUILD / 'crossings_probe.v'} {' '.join(sources)}; "
+               "rtl/cfg_counter.v", "rtl/tx_power.v", "rtl/dsp_multiplier.v"]
+    script = (f"read_verilog -DSYNTHESIS {BUILD / 'crossings_probe.v'} {' '.join(sources)}; "
               f"chparam -set BAD {int(bad)} crossings_probe; "
               f"synth_ecp5 -top crossings_probe -json {netlist}")
     environment = dict(os.environ, TMPDIR="/tmp")
@@ -183,6 +267,21 @@ def test_routed_probe_passes():
                    "two-flop level", "asynchronous input"):
         assert f"\n{method} " in report, method
 
+    # The crossings of the power meter, each by its method and source
+    endpoints = [line.strip() for line in report.splitlines() if line.startswith("  ") and " | " in line]
+    for method, domains, source in (
+            ("two-flop level", "cfg -> tx", "unit.overpower_trip ->"),
+            ("four-phase handshake", "cfg -> tx", "unit.overpower_acknowledge ->"),
+            ("four-phase handshake", "tx -> cfg", "unit.overpower_request ->"),
+            ("two-flop level", "tx -> cfg", "unit.gate_closed ->"),
+            ("held word", "tx -> cfg", "unit.overpower_cause[1] ->")):
+        rows = [line for line in endpoints if line.startswith(f"{method} | {domains} | {source}")]
+        assert rows and all(line.endswith("| ok") for line in rows), (method, source)
+    snapshot = [line for line in endpoints if line.startswith("held word | tx -> cfg | unit.power_meter.")]
+    settings = [line for line in endpoints if line.startswith("held word | cfg -> tx")
+                and "(unit.power_meter.settings_transfer." in line]
+    assert len(snapshot) >= 100 and settings, (len(snapshot), len(settings))
+
 
 def test_routed_probe_with_unsynchronized_flop_fails():
     routed = route_probe(bad=True)
@@ -190,6 +289,9 @@ def test_routed_probe_with_unsynchronized_flop_fails():
     assert result.returncode == 1
     assert "unclassified crossing: unit.word[3] (cfg) -> unit.unsynchronized.copy" in result.stdout
     assert "unclassified crossing: unit.transfer.request (cfg) -> unit.unsynchronized.copy" in result.stdout
+    assert "-> unit.unsynchronized.copy_cause" in result.stdout
+    assert ("logic with more than one input before the first stage: unit.overpower_trip (cfg) -> "
+            "unit.unsynchronized.trip_sync.meta") in result.stdout
 
 
 def test_netlist_without_device_settings_fails(tmp_path):
