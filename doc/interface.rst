@@ -887,7 +887,7 @@ After a trip the host:
    level,
 4. writes OVERPOWER_CLEAR, then writes 1 to EVENTS bits 9 and 10.
 
-The gate opens at a window start 0.13 us to 0.24 us plus one protection
+The gate opens at a window start 0.14 us to 0.24 us plus one protection
 window after the clear, and the link path returns through a restart at the
 next anchor with its ramps. POWER_TAKEN bits 31:16 then name the window that
 the opening started.

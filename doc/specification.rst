@@ -1263,6 +1263,12 @@ comes from the same window. The crossing takes at most 0.5 us (Clock
 crossings), well inside the shortest window of 2.08 us, so no window end finds
 it busy. The RTL asserts this in simulation.
 
+tx raises the snapshot's request in cycle ``t + 20`` of a window whose last
+tap sample is in cycle ``t``, once the mean is formed. A tx reset held from
+that cycle or earlier drops the snapshot, and one held within the next 0.16 us
+may drop it, because cfg loads the words 2 to 4 cfg cycles after the request
+rises.
+
 Protection
 ~~~~~~~~~~
 
@@ -1286,30 +1292,48 @@ acts in the select ahead of the formatter register and adds no cycle.
 
 The trip bound is counted from the tx cycle of the last tap sample of the
 tripping window to the first zero at the DAC pins. It must be no more than 16
-tx cycles (130 ns).
+tx cycles (130 ns). The table follows the RTL's pipeline, with the last tap
+sample of the window in cycle ``t`` and each register loaded at the end of
+its cycle. The first tap sample that the gate holds at zero is that of cycle
+``t + 10``.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - tx cycle
      - Budget (tx cycles)
    * - Tap register
+     - ``t``
      - 1
    * - MULT18X18D input, pipeline and output registers
+     - ``t + 1`` to ``t + 3``
      - 3
    * - Sum of ``I^2`` and ``Q^2``
+     - ``t + 4``
      - 1
-   * - Window sum in two halves with a registered carry
-     - 2
-   * - Compare with the level
+   * - Low halves of the window sums, with a registered carry
+     - ``t + 5``
      - 1
-   * - Over count and trip decision
+   * - High halves, and the low half of the protection sum against the
+       level
+     - ``t + 6``
      - 1
-   * - Gate register
+   * - High half against the level, window over
+     - ``t + 7``
      - 1
-   * - Gate register to DAC pins (formatter and ODDRX2F)
+   * - Over counts and trip decision
+     - ``t + 8``
+     - 1
+   * - Gate register (one copy per antenna and one for STATUS)
+     - ``t + 9``
+     - 1
+   * - Gate register to DAC pins (select, formatter, output register and
+       ODDRX2F), as from the mute register
+     - ``t + 10`` to ``t + 15``
      - 6
    * - Total, worst case
+     -
      - 16
 
 The response to a step in power is counted from the first sample of the step
@@ -1360,14 +1384,18 @@ reset opens the gate at the first window start after tx has seen cfg's trip
 flop clear, and a tx reset during a trip keeps it closed. STATUS.GATE_CLOSED
 shows tx's gate through two cfg flops.
 
-The trip also mutes the link path. While tx sees a trip, the mute holds and an
-anchor is not taken: a marker request is acknowledged without anchoring. The
-mute steps MUTES and sets EVENTS.MUTED if the link path was running. At the
-opening that ends a trip, tx requests a resync, so the link path returns as
-after every mute, through a restart at the next anchor with every enabled slot
-switched on at index 83 with its ramp, both antennas aligned at ``L0``. An
-opening after a tx reset or a power-up with no trip requests no resync of its
-own. Playback resumes at the opening.
+The trip also mutes the link path. From cycle ``t + 10``, while tx sees a
+trip and until the opening that ends it, the mute holds and an anchor is not
+taken: a marker request is acknowledged without anchoring. The link path's
+samples are zero at the tap from cycle ``t + 12``. The mute steps MUTES and
+sets EVENTS.MUTED if the link path was running. At the opening that ends a
+trip, tx requests a resync, so the link path returns as after every mute,
+through a restart at the next anchor with every enabled slot switched on at
+index 83 with its ramp, both antennas aligned at ``L0``. After a tx reset the
+synchronizer of cfg's trip flop holds its reset value for two cycles, so the
+link path reads it only from the third. An opening after a tx reset or a
+power-up with no trip therefore requests no resync of its own. Playback
+resumes at the opening.
 
 Clear
 ~~~~~
@@ -1393,19 +1421,52 @@ opening started, and the model takes the windows that tx reports as inputs,
 as it takes the acquisitions.
 
 The bounds are counted from the rising spi_sclk edge of the 32nd bit of the
-write:
+write to the start of the tx cycle of the take's tap sample:
 
-- a settings write is taken at a window start between 0.17 us and 0.65 us
+- a settings write is taken at a window start between 0.19 us and 0.57 us
   plus one protection window of the settings in force after the edge,
-- a clear is taken at a window start between 0.13 us and 0.24 us plus one
+- a clear is taken at a window start between 0.14 us and 0.24 us plus one
   protection window after the edge, if no trip request is pending.
 
-A write reaches its register 3 to 5 cfg cycles after the edge (interface
-specification, SPI protocol). cfg sends the set of four settings to tx again
-and again over one handshake, so a new value waits for the transfer in flight
-to end, about 0.37 us at most, and its own transfer then reaches tx in 2 to 3
-tx cycles and one more. The trip flop reaches tx through two tx flops, 2 to 3
-tx cycles. The top-level testbench checks both bounds at every write.
+cfg sends the set of four settings to tx again and again over one handshake,
+whose word is loaded at each request. The requests are 6 cfg cycles apart,
+and 8 with every crossing delay at the limit of its method (Clock crossings),
+so a new value is loaded at the first request at least one cfg cycle after
+its register changes. The set in force is compared with the set received in
+a register, and the take falls at the first window start two tx cycles or
+more after the set lands. The trip flop passes two tx flops, and the opening
+is decided in a register a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Settings (ns)
+     - Clear (ns)
+   * - Register write, 3 to 5 cfg cycles after the edge (interface
+       specification, SPI protocol)
+     - 120 to 200
+     - 120 to 200
+   * - Wait for the request that loads the new value
+     - 40 to 320
+     -
+   * - Request to the set in tx, 2 to 4 tx cycles
+     - 16.3 to 32.6
+     -
+   * - Trip flop to the first synchronizer stage, up to 2 tx cycles
+     -
+     - 0 to 16.3
+   * - To the take: 2 to ``1 + 2^q`` tx cycles after the set lands, 3 to ``2 +
+       2^q`` after the first synchronizer stage
+     - 16.3 to 8.1 plus one window
+     - 24.4 to 16.3 plus one window
+   * - Total
+     - 192.6 to 560.7 plus one window
+     - 144.4 to 232.6 plus one window
+
+With the routed crossing delays of a few nanoseconds the requests are 6 cfg
+cycles apart and a settings take comes at most 0.48 us plus one window after
+the edge. The top-level testbench checks both bounds at every write.
 
 Resets
 ~~~~~~
@@ -1654,8 +1715,9 @@ clock, which in simulation stays unknown until that clock runs. They carry
 their reset value as a declaration initial value, which yosys maps to the
 flop's value at configuration, so that a four-state simulation agrees with the
 device. These are the four monitor dividers, the rx event counters, the rx
-commit request and the receiving-end acknowledge of the word handshakes
-between cfg and the other domains.
+commit request, the receiving-end acknowledge of the word handshakes
+between cfg and the other domains, the over-power request and its cause, and
+tx's gate copies, which start closed.
 
 Resource budget
 ---------------
