@@ -1268,6 +1268,42 @@ def case_playback():
     return check.report()
 
 
+def run_power_smoke(work, meter):
+    work.mkdir(parents=True, exist_ok=True)
+    subprocess.run(["iverilog", "-g2012", "-o", str(work / "sim"), "-I", "rtl", str(meter),
+                    "rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/dsp_multiplier.v",
+                    "tests/unit/tx/power_smoke_tb.v"], cwd=ROOT, check=True)
+    result = subprocess.run(["vvp", "-n", "sim"], cwd=work, capture_output=True, text=True,
+                            timeout=TIME_LIMIT)
+    (work / "vvp.txt").write_text(result.stdout + result.stderr)
+    return result
+
+
+def case_power_smoke():
+    """Smoke case of tx_power alone, not the unit's tests: the opening 2^q samples
+    after a reset, every snapshot against the testbench's sums, the gate closed
+    from tap cycle t + 10 of two trips, a tx reset in a trip, a clear with the
+    power high and one with it low, and a copy of the unit that decides a trip
+    from the gate of the wrong cycle, which must fail."""
+    check = Checker("power_smoke")
+    meter = source("rtl/tx_power.v", OVERRIDE)
+    result = run_power_smoke(BUILD / "power_smoke", meter)
+    check.expect(result.returncode == 0 and "PASS power_smoke" in result.stdout
+                 and "FAIL" not in result.stdout,
+                 "simulation failed: " + " | ".join(result.stdout.split("\n")[:3]))
+
+    work = BUILD / "power_smoke_wrong_gate"
+    work.mkdir(parents=True, exist_ok=True)
+    text = (ROOT / meter).read_text()
+    decision = "trip <= protection_end_delay[8] && open_delay[8]"
+    check.expect(decision in text, "trip decision not found for the planted fault")
+    wrong = work / "tx_power.v"
+    wrong.write_text(text.replace(decision, "trip <= protection_end_delay[8] && open_delay[7]"))
+    result = run_power_smoke(work, wrong)
+    check.expect("FAIL" in result.stdout, "the gate of the wrong cycle passed")
+    return check.report()
+
+
 CASES = {
     "cordic": case_cordic,
     "cordic_netlist": case_cordic_netlist,
@@ -1299,6 +1335,7 @@ CASES = {
     "dp16kd": case_dp16kd,
     "dac_io": case_dac_io,
     "playback": case_playback,
+    "power_smoke": case_power_smoke,
 }
 
 # Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells)
