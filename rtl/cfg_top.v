@@ -69,7 +69,7 @@ module cfg_top #(
     input  wire         tx_clk,
     output wire         tx_reset,
     output wire [3:0]   tx_reset_units,         // output path, DAC serializers, group 0, group 1
-    output wire         tx_power_board_reset,   // board reset alone, in tx_clk, for the trip request
+    output wire         tx_board_reset,         // board reset alone, in tx_clk, on a global
     output wire [543:0] tx_next_config,
     output wire         tx_next_valid,
     output wire [543:0] tx_committed_config,
@@ -195,7 +195,7 @@ module cfg_top #(
     wire [1:0]  eng_copies;
     wire        eng_board_copy;
     wire [4:0]  tx_copies;
-    wire [1:0]  tx_board_copies;
+    wire        tx_board_copy;
 
     reset_tree #(.COPIES (22)) cfg_tree (
         .clk (cfg_clk), .root (cfg_reset_root), .copies (cfg_copies)
@@ -221,8 +221,8 @@ module cfg_top #(
         .clk (tx_clk), .root (tx_reset_root), .copies (tx_copies)
     );
 
-    reset_tree #(.COPIES (2)) tx_board_tree (
-        .clk (tx_clk), .root (tx_board_reset_root), .copies (tx_board_copies)
+    reset_tree #(.COPIES (1)) tx_board_tree (
+        .clk (tx_clk), .root (tx_board_reset_root), .copies (tx_board_copy)
     );
 
     // cfg copies
@@ -240,8 +240,6 @@ module cfg_top #(
     // Domain copies. The scalar outputs repeat a copy for logic that watches
     // the domain as a whole.
     wire eng_board_reset = eng_board_copy;
-    wire tx_board_copy   = tx_board_copies[0];
-    wire tx_board_reset;
     wire tx_path_reset;
     wire groups_eng_reset;
 
@@ -254,7 +252,6 @@ module cfg_top #(
     assign eng_reset            = groups_eng_reset;
     assign tx_reset             = tx_copies[0];              // control unit
     assign tx_reset_units       = {tx_copies[4:2], tx_path_reset};
-    assign tx_power_board_reset = tx_board_copies[1];
 
     // A unit placed out of context has no global network to reach
 `ifdef OUT_OF_CONTEXT

@@ -181,7 +181,7 @@ module tb_cfg_top #(
         .tx_missing_samples    (gray(tx_missing_count)),
         .tx_mute               (tx_mute),
         .tx_capture_busy       (tx_capture_busy),
-        .tx_power_board_reset  (),
+        .tx_board_reset        (),
         .power_window          (),
         .overpower_window      (),
         .overpower_level       (),

@@ -195,7 +195,7 @@ module tb_cfg_training;
         .tx_missing_samples    (32'd0),
         .tx_mute               (1'b1),
         .tx_capture_busy       (2'b00),
-        .tx_power_board_reset  (),
+        .tx_board_reset        (),
         .power_window          (),
         .overpower_window      (),
         .overpower_level       (),
