@@ -1325,7 +1325,7 @@ its cycle. The first tap sample that the gate holds at zero is that of cycle
    * - Over counts and trip decision
      - ``t + 8``
      - 1
-   * - Gate register (one copy per antenna and one for STATUS)
+   * - Gate register, with its copies in each antenna's select
      - ``t + 9``
      - 1
    * - Gate register to DAC pins (select, formatter, output register and

@@ -530,6 +530,9 @@ module tx_path (
     // trim. The gate opens three cycles before the line delivers output 0,
     // while the line still reads samples from before output 0, which pass
     // as zero. Playback does not depend on the link, so the mute leaves it.
+    wire open_next = running && !output_anchor && (live || output_read);
+    wire gate_next;
+
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
             live <= 1'b0;
@@ -539,7 +542,21 @@ module tx_path (
                 live <= 1'b0;
             else if (output_read)
                 live <= 1'b1;
-            open <= running && !output_anchor && (live || output_read);
+            open <= open_next;
+        end
+
+    // Copies of open that the output gate also closes, loaded from the
+    // gate's next value
+    (* keep *) reg link_open_a, link_open_b;
+
+    (* keep *)
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset) begin
+            link_open_a <= 1'b0;
+            link_open_b <= 1'b0;
+        end else begin
+            link_open_a <= open_next && !gate_next;
+            link_open_b <= open_next && !gate_next;
         end
 
     wire [1:0]  playback_active;
@@ -547,16 +564,32 @@ module tx_path (
     wire        pass_a = open && trimmed_a_live;
     wire        pass_b = open && trimmed_b_live;
 
-    // The tap is the DAC-bound sample ahead of the gate, and the gate acts
-    // in the same select, so it adds no cycle before the formatter
+    // The tap is the DAC-bound sample ahead of the output gate. The gated
+    // select is formed beside it, not from it, with the gate folded into
+    // the playback flag and into the copies of open, so that the trim
+    // line's live bit still passes two LUTs to the formatter and the gate
+    // adds no cycle.
     wire [31:0] tap_a = playback_active[0] ? playback_a
                       : pass_a ? trimmed_a : 32'd0;
     wire [31:0] tap_b = playback_active[1] ? playback_b
                       : pass_b ? trimmed_b : 32'd0;
     wire        gate_a_closed, gate_b_closed;
 
-    wire [31:0] dac_a_sample = gate_a_closed ? 32'd0 : tap_a;
-    wire [31:0] dac_b_sample = gate_b_closed ? 32'd0 : tap_b;
+    wire [31:0] dac_a_sample = playback_active[0] && !gate_a_closed ? playback_a
+                             : link_open_a && trimmed_a_live ? trimmed_a : 32'd0;
+    wire [31:0] dac_b_sample = playback_active[1] && !gate_b_closed ? playback_b
+                             : link_open_b && trimmed_b_live ? trimmed_b : 32'd0;
+
+`ifndef SYNTHESIS
+    // Simulation assertion of the gated select against the tap, once its
+    // flags are known
+    always @(posedge tx_clk)
+        if (^{playback_active, open, link_open_a, link_open_b, gate_a_closed, gate_b_closed} !== 1'bx
+            && (dac_a_sample !== (gate_a_closed ? 32'd0 : tap_a)
+                || dac_b_sample !== (gate_b_closed ? 32'd0 : tap_b)))
+            $fatal(1, "tx_path: gated sample differs from the gated tap (A %h tap %h, B %h tap %h, gate %b)",
+                   dac_a_sample, tap_a, dac_b_sample, tap_b, gate_a_closed);
+`endif
 
     dac_formatter formatter_a (
         .clk      (tx_clk),
@@ -584,6 +617,7 @@ module tx_path (
         .gate_a_closed         (gate_a_closed),
         .gate_b_closed         (gate_b_closed),
         .gate_closed           (gate_closed),
+        .gate_next             (gate_next),
         .trip_synced           (trip_synced),
         .trip_held             (trip_held),
         .opening               (opening),

@@ -10,6 +10,7 @@ module tx_power (
     output wire         gate_a_closed,       // select copies, equal in every cycle
     output wire         gate_b_closed,
     output wire         gate_closed,         // copy for STATUS.GATE_CLOSED
+    output wire         gate_next,           // the copies' value in the next cycle
 
     // TRIP STATE FOR THE LINK PATH
     output wire         trip_synced,         // cfg's trip flop, set in the tx reset
@@ -205,7 +206,7 @@ module tx_power (
     (* keep *) reg gate_a = 1'b1, gate_b = 1'b1, gate_status = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
-    wire gate_next = trip || (gate_status && !(take_next && may_open));
+    assign gate_next = trip || (gate_status && !(take_next && may_open));
 
     (* keep *)
     always @(posedge tx_clk or posedge tx_reset)

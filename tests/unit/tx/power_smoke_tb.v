@@ -34,6 +34,7 @@ module power_smoke_tb;
         .gate_a_closed         (gate_a_closed),
         .gate_b_closed         (gate_b_closed),
         .gate_closed           (gate_closed),
+        .gate_next             (),
         .trip_synced           (trip_synced),
         .trip_held             (trip_held),
         .opening               (opening),
