@@ -12,10 +12,16 @@ CFG_PS = 40002
 TAP_TO_PINS = 3
 
 # Determinism bounds of the specification, in ps from the 32nd rising spi_sclk
-# edge of the write to the take's window start
-SETTINGS_BOUND = (170000, 650000)
-CLEAR_BOUND = (130000, 240000)
+# edge of the write to the start of the take's tx cycle, each plus one
+# protection window at the top
+SETTINGS_BOUND = (190000, 570000)
+CLEAR_BOUND = (140000, 240000)
 SNAPSHOT_BOUND = 500000
+
+# tx sends a window's snapshot in cycle t + 20 of its last tap sample t. A tx
+# reset held from that cycle drops it, and one held up to 0.16 us later may.
+REPORT_CYCLES = 20
+REPORT_RESET_PS = 160000
 
 SETTINGS_REGISTERS = (power.POWER_WINDOW, power.OVERPOWER_WINDOW, power.OVERPOWER_LEVEL, power.OVERPOWER_COUNT)
 POWER_READINGS = range(power.POWER_SEQUENCE, power.POWER_TAKEN + 1)
@@ -32,8 +38,10 @@ TRIP_PINS_CFG = 6
 # registers).
 CS_FALL_CFG = 4
 
-# A clear this close to a trip decision may meet the request in cfg
+# A clear that takes effect up to this long after a trip decision may meet
+# the request in cfg. A write takes effect at most 5 cfg cycles after its edge.
 REQUEST_MARGIN_PS = 300000
+WRITE_CFG = 5
 
 # Window ends this close to the end of the log may not yet have reached the probe
 PROBE_PIPELINE = 32
@@ -322,14 +330,16 @@ def check_windows(power_run, result):
         values = [int(rest[0])] + [int(text, 16) for text in rest[1:]]
         probes[values[0]] = values[1:]
     last = power_run.tap.last
+    holds = [reset.held_from for reset in power_run.reset_list[1:]]
     matched = 0
     for index in range(len(windows)):
         end = int(windows.end[index])
+        dropped = any(end < held <= end + REPORT_CYCLES for held in holds)
         want = [int(windows.sequence[index]), int(windows.mean[0, index]), int(windows.peak[0, index]),
                 int(windows.mean[1, index]), int(windows.peak[1, index]),
                 int(windows.settings_taken[index]), int(windows.opening_taken[index])]
         got = probes.pop(end, None)
-        certain = bool(windows.certain[index]) and end <= last - PROBE_PIPELINE
+        certain = bool(windows.certain[index]) and end <= last - PROBE_PIPELINE and not dropped
         if got is None:
             if certain:
                 result.fail(f"meter window {want[0]} ending at tx cycle {end} was not reported")
@@ -433,9 +443,12 @@ def check_snapshots(power_run, result):
         if delay > SNAPSHOT_BOUND:
             result.fail(f"snapshot of window {words[0]} reached cfg {delay} ps after the window ended, "
                         f"bound {SNAPSHOT_BOUND} ps")
+    holds = [cycle_time(power_run.grid, reset.held_from) for reset in power_run.reset_list[1:]]
     missing = [end for values in windows.values() for end, _ in values
                if end not in used and cycle_time(power_run.grid, end + 1) + SNAPSHOT_BOUND < power_run.end_time()
-               and cycle_time(power_run.grid, end) > power_run.release_time]
+               and cycle_time(power_run.grid, end) > power_run.release_time
+               and not any(0 <= held - cycle_time(power_run.grid, end + REPORT_CYCLES) <= REPORT_RESET_PS + CFG_PS
+                           for held in holds)]
     if missing:
         result.fail(f"{len(missing)} meter windows never reached cfg as a snapshot, the first ending at tx "
                     f"cycle {min(missing)}")
@@ -561,9 +574,9 @@ def check_settings_bounds(power_run, result):
         if upper > end:
             result.note(f"settings write of 0x{address:03x} at {edge} ps: the run ends before its bound")
             continue
-        if held_in_reset(power_run, edge, upper):
-            result.note(f"settings write of 0x{address:03x} at {edge} ps: tx is held in reset within its bound, "
-                        f"not checked")
+        if held_in_reset(power_run, edge + WRITE_CFG * CFG_PS, upper):
+            result.note(f"settings write of 0x{address:03x} at {edge} ps: tx is held in reset after the register "
+                        f"changes and within its bound, not checked")
             continue
         later = [item[1] for item in sets[index:] if item[0] <= upper - SETTINGS_BOUND[0]]
         taken = in_force(power_run, upper)
@@ -602,11 +615,11 @@ def check_clear_bounds(power_run, result):
         if decision is None:
             result.note(f"clear at {edge} ps with no trip held")
             continue
-        if any(abs(edge - time) < REQUEST_MARGIN_PS for time in decisions):
-            result.note(f"clear at {edge} ps within {REQUEST_MARGIN_PS} ps of a trip decision, bound not checked")
+        if any(edge - REQUEST_MARGIN_PS < time <= edge + WRITE_CFG * CFG_PS for time in decisions):
+            result.note(f"clear at {edge} ps within {REQUEST_MARGIN_PS} ps after a trip decision, bound not checked")
             continue
         upper = edge + CLEAR_BOUND[1] + window_ps(in_force(power_run, edge))
-        if upper > end or held_in_reset(power_run, edge, upper):
+        if upper > end or held_in_reset(power_run, edge + WRITE_CFG * CFG_PS, upper):
             result.note(f"clear at {edge} ps: tx is held in reset or the run ends within its bound, not checked")
             continue
         after = [take for take in openings if cycle_time(power_run.grid, take.cycle) > edge]

@@ -869,6 +869,8 @@ module tb_top;
     // strobe). eng and tx are released the edge after their timer reaches
     // zero, and rx the edge after it enters RUN from START at the end of its
     // timer, which needs the link clock measured good.
+    reg [2:0] soft_pulse = 3'b000;          // static, as a forced value must be
+
     task automatic spi_release_after_soft_reset(input integer domain, input integer offset,
                                                 input [8*40-1:0] tag);
         reg [31:0] data;
@@ -878,7 +880,8 @@ module tb_top;
         begin
             steps = dut.control.sequencer.STEP_CYCLES;
             @(negedge cfg_clk);
-            force dut.control.soft_reset = 3'b001 << domain;
+            soft_pulse = 3'b001 << domain;
+            force dut.control.soft_reset = soft_pulse;
             $fwrite(event_fd, "SOFTPULSE %0t %0d %0d\n", $time, word_index, domain);
             @(negedge cfg_clk);
             release dut.control.soft_reset;
