@@ -1219,6 +1219,332 @@ unless FRAME_LENGTH is lowered after the ARM. The model's default ``L0`` is
 319, the figure of the image with the trim. The model tests of the ramp and
 the trim are ``tests/model/test_ramp.py`` and ``tests/model/test_trim.py``.
 
+Power meter and over-power protection
+-------------------------------------
+
+Release 1.3 adds a power meter and an over-power protection at the DAC end of
+each antenna. Pins, clocks, PLL settings, the link format, the engines, the
+playout delay ``P``, ``D = 63`` and ``L0 = 319`` do not change. The meter and the
+protection are in the tx domain, and the trip state, the settings and the host
+copies of the readings are in cfg. The registers are in the interface
+specification (Power and protection registers).
+
+Tap and power
+~~~~~~~~~~~~~
+
+The tap is each antenna's DAC-bound sample ahead of the gate: the select of
+playback, trimmed link sample and zero that fed the formatter in release 1.2.
+While the gate is closed the tap still carries what would be sent, so the host
+can read the cause of a trip before it clears it. The tap sample of tx cycle
+``t`` is the value that the gate passes to the formatter register at the end of
+``t``.
+
+Each tap sample gives
+
+``p = I^2 + Q^2``
+
+as a 32-bit unsigned number. Its largest value is ``2^31``, at ``I = Q = -32768``.
+Each antenna forms ``p`` in two MULT18X18D, one for ``I^2`` and one for ``Q^2``,
+so the image takes four more than release 1.2. Full scale in every figure is
+the power of a full-scale complex tone, ``32767^2`` (0x3FFF0001), and a power in
+dBFS is ``10 log10(p / 32767^2)``.
+
+Windows and takes
+~~~~~~~~~~~~~~~~~
+
+One 20-bit sample count ``C`` serves both antennas, the meter and the
+protection, so every reading covers the same output samples on both antennas.
+``C`` is 0 in the first tx cycle after a tx reset and steps by one in every tx
+cycle. A meter window is ``2^k`` samples, from a sample with ``C mod 2^k = 0``,
+and a protection window is ``2^q`` samples, from a sample with
+``C mod 2^q = 0``.
+
+tx changes its settings and opens its gate only at a window start, the first
+sample of a protection window, and such a change is called a take. A take
+starts ``C`` again from 0 at its own sample, so a meter window and a protection
+window both start there. The meter window and the protection window that a
+take cuts short are dropped: no reading is reported for them, and they count
+neither as over nor as under. Two kinds of take exist:
+
+- a settings take, when the set that tx last received from cfg differs from
+  the set in force,
+- an opening, when the gate is closed and tx sees no trip (Trip state).
+
+When both fall on one window start, they are one take.
+
+Meter
+~~~~~
+
+POWER_WINDOW sets ``k``, from 8 to 20 (2.08 us to 8.53 ms). Each antenna sums
+``p`` over the meter window in 52 bits, which hold ``2^20`` samples of
+``2^31``, and keeps the window's largest ``p``. At the end of each window tx
+registers, per antenna:
+
+- the mean, the window's sum shifted right by ``k`` and truncated to 32 bits,
+- the peak, the largest ``p`` of the window,
+
+with the window's 16-bit sequence number. Windows are numbered from 1 after a
+tx reset, and the number steps at every reported window, so a dropped window
+passes its number to the window that the take starts. At ``k = 8`` the number
+wraps after 136 ms, and a host that polls more often than that can tell how
+many windows have ended between two reads.
+
+The five words and the two take numbers (Determinism) cross to cfg as one
+snapshot at every window end. cfg copies a snapshot into the power registers
+only while spi_cs_n is high, so every word that one SPI transaction reads
+comes from the same window. The crossing takes at most 0.5 us (Clock
+crossings), well inside the shortest window of 2.08 us, so no window end finds
+it busy. The RTL asserts this in simulation.
+
+tx raises the snapshot's request in cycle ``t + 20`` of a window whose last
+tap sample is in cycle ``t``, once the mean is formed. A tx reset held from
+that cycle or earlier drops the snapshot, and one held within the next 0.16 us
+may drop it, because cfg loads the words 2 to 4 cfg cycles after the request
+rises.
+
+Protection
+~~~~~~~~~~
+
+Each antenna also sums ``p`` over the protection window of ``2^q`` samples in
+44 bits, with ``q`` from 4 to 12 (OVERPOWER_WINDOW, 130 ns to 33.3 us). A
+window is over when its mean, the sum shifted right by ``q`` and truncated, is
+at or above OVERPOWER_LEVEL, that is when the sum is at least ``OVERPOWER_LEVEL
+* 2^q``. The mean is at most ``2^31``, so a level above 0x80000000 never trips,
+and the reset value 0xFFFFFFFF leaves the protection disabled.
+
+Each antenna counts successive over windows. An under window returns its count
+to zero, and the count stops at 15. Every take returns both counts to zero.
+The protection trips at the end of a window in which either count reaches
+OVERPOWER_COUNT (1 to 15) while the gate is open. The cause is each antenna
+whose count reached it in that window, so both can be named.
+
+A trip closes the gate of both antennas at the same output sample, playback
+included, and mutes the link path. A closed gate gives zero samples to the
+formatter and to capture, so capture records what goes to the DAC. The gate
+acts in the select ahead of the formatter register and adds no cycle.
+
+The trip bound is counted from the tx cycle of the last tap sample of the
+tripping window to the first zero at the DAC pins. It must be no more than 16
+tx cycles (130 ns). The table follows the RTL's pipeline, with the last tap
+sample of the window in cycle ``t`` and each register loaded at the end of
+its cycle. The first tap sample that the gate holds at zero is that of cycle
+``t + 10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - tx cycle
+     - Budget (tx cycles)
+   * - Tap register
+     - ``t``
+     - 1
+   * - MULT18X18D input, pipeline and output registers
+     - ``t + 1`` to ``t + 3``
+     - 3
+   * - Sum of ``I^2`` and ``Q^2``
+     - ``t + 4``
+     - 1
+   * - Low halves of the window sums, with a registered carry
+     - ``t + 5``
+     - 1
+   * - High halves, and the low half of the protection sum against the
+       level
+     - ``t + 6``
+     - 1
+   * - High half against the level, window over
+     - ``t + 7``
+     - 1
+   * - Over counts and trip decision
+     - ``t + 8``
+     - 1
+   * - Gate register, with its copies in each antenna's select
+     - ``t + 9``
+     - 1
+   * - Gate register to DAC pins (select, formatter, output register and
+       ODDRX2F), as from the mute register
+     - ``t + 10`` to ``t + 15``
+     - 6
+   * - Total, worst case
+     -
+     - 16
+
+The response to a step in power is counted from the first sample of the step
+at the tap. A step that starts just after a window start may leave that window
+under, so the first zero reaches the pins between ``n * 2^q`` and ``(n + 1) *
+2^q`` samples plus 16 tx cycles after the step, ``n`` being OVERPOWER_COUNT, for a
+step that makes every later window over.
+
+.. list-table:: Response at OVERPOWER_COUNT 1
+   :header-rows: 1
+
+   * - ``q``
+     - Window
+     - Response
+   * - 4
+     - 16 samples, 130 ns
+     - 0.26 to 0.39 us
+   * - 8
+     - 256 samples, 2.08 us
+     - 2.21 to 4.30 us
+   * - 12
+     - 4,096 samples, 33.3 us
+     - 33.5 to 66.8 us
+
+Trip state
+~~~~~~~~~~
+
+A trip is decided in tx, which closes its gate in the next cycle and raises a
+trip request to cfg with the cause. The request is a four-phase handshake whose
+tx flops are reset by the board reset only, so a tx reset neither clears nor
+repeats it. cfg takes the request, sets its trip flop and latches the cause in
+EVENTS.OVERPOWER_A and OVERPOWER_B, and raises its acknowledge one cfg cycle
+after the trip flop. tx lowers the request when it sees the acknowledge, and
+cfg lowers the acknowledge when it sees the request low.
+
+The trip flop is outside the rx, eng and tx resets. While it is set:
+
+- STATUS.OVERPOWER reads 1,
+- both txenable pins are low whatever CONTROL says,
+- irq_n follows IRQ_MASK for the two EVENTS bits, as for every event.
+
+The trip flop crosses to tx on a two-flop synchronizer whose flops the tx reset
+sets, so tx sees a trip until it has seen cfg's flop clear. tx keeps its gate
+closed while the synchronized flop is set, while its request is high or while
+the synchronized acknowledge is high, and opens it at the first window start
+after all three are low. A tx reset closes the gate, so a power-up or a tx
+reset opens the gate at the first window start after tx has seen cfg's trip
+flop clear, and a tx reset during a trip keeps it closed. STATUS.GATE_CLOSED
+shows tx's gate through two cfg flops.
+
+The trip also mutes the link path. From cycle ``t + 10``, while tx sees a
+trip and until the opening that ends it, the mute holds and an anchor is not
+taken: a marker request is acknowledged without anchoring. The link path's
+samples are zero at the tap from cycle ``t + 12``. The mute steps MUTES and
+sets EVENTS.MUTED if the link path was running. At the opening that ends a
+trip, tx requests a resync, so the link path returns as after every mute,
+through a restart at the next anchor with every enabled slot switched on at
+index 83 with its ramp, both antennas aligned at ``L0``. After a tx reset the
+synchronizer of cfg's trip flop holds its reset value for two cycles, so the
+link path reads it only from the third. An opening after a tx reset or a
+power-up with no trip therefore requests no resync of its own. Playback
+resumes at the opening.
+
+Clear
+~~~~~
+
+A write of 1 to OVERPOWER_CLEAR clears cfg's trip flop, unless cfg sees a trip
+request in the same cycle, in which case the request wins and the trip stays.
+The opening follows at the first window start after tx has seen the flop
+clear. A clear while the power is still above the level opens the gate, and
+the protection trips again at the end of the OVERPOWER_COUNT-th window after
+the opening, because the opening returns the counts to zero. The host must
+read EVENTS, remove or lower the offending slots and wait for their ramps to
+end before it clears (interface specification, Power and protection
+registers).
+
+Determinism
+~~~~~~~~~~~
+
+The settings and the clear come from the free-running cfg clock, so the window
+in which tx takes them depends on the phase of the crossings. tx therefore
+reports, in POWER_TAKEN and in every snapshot, the sequence number of the
+window that the last settings take started and of the window that the last
+opening started, and the model takes the windows that tx reports as inputs,
+as it takes the acquisitions.
+
+The bounds are counted from the rising spi_sclk edge of the 32nd bit of the
+write to the start of the tx cycle of the take's tap sample:
+
+- a settings write is taken at a window start between 0.19 us and 0.57 us
+  plus one protection window of the settings in force after the edge,
+- a clear is taken at a window start between 0.14 us and 0.24 us plus one
+  protection window after the edge, if no trip request is pending.
+
+cfg sends the set of four settings to tx again and again over one handshake,
+whose word is loaded at each request. The requests are 6 cfg cycles apart,
+and 8 with every crossing delay at the limit of its method (Clock crossings),
+so a new value is loaded at the first request at least one cfg cycle after
+its register changes. The set in force is compared with the set received in
+a register, and the take falls at the first window start two tx cycles or
+more after the set lands. The trip flop passes two tx flops, and the opening
+is decided in a register a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Settings (ns)
+     - Clear (ns)
+   * - Register write, 3 to 5 cfg cycles after the edge (interface
+       specification, SPI protocol)
+     - 120 to 200
+     - 120 to 200
+   * - Wait for the request that loads the new value
+     - 40 to 320
+     -
+   * - Request to the set in tx, 2 to 4 tx cycles
+     - 16.3 to 32.6
+     -
+   * - Trip flop to the first synchronizer stage, up to 2 tx cycles
+     -
+     - 0 to 16.3
+   * - To the take: 2 to ``1 + 2^q`` tx cycles after the set lands, 3 to ``2 +
+       2^q`` after the first synchronizer stage
+     - 16.3 to 8.1 plus one window
+     - 24.4 to 16.3 plus one window
+   * - Total
+     - 192.6 to 560.7 plus one window
+     - 144.4 to 232.6 plus one window
+
+With the routed crossing delays of a few nanoseconds the requests are 6 cfg
+cycles apart and a settings take comes at most 0.48 us plus one window after
+the edge. The top-level testbench checks both bounds at every write.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Meter and protection
+   * - rx alone
+     - Meter and protection run on. A trip is kept, and a marker after the rx
+       restart is acknowledged without anchoring while the trip holds.
+   * - eng alone
+     - as rx alone
+   * - tx alone
+     - ``C``, the sums, counts, peaks and the sequence number restart, and the
+       gate closes. The settings in force are kept. The trip request and cfg's
+       trip flop are kept, so a trip outlives the reset and the gate opens only
+       after a clear. Without a trip the gate opens at the first window start
+       after tx sees cfg's flop clear, 2^q samples after the reset.
+   * - board
+     - Every register returns to its reset value and cfg's trip flop clears.
+       The gate opens as after a tx reset.
+   * - reference loss, PLL unlock
+     - tx is held in reset. A trip is kept in cfg and in the request.
+
+A mute from a link loss during a trip keeps the gate closed and the trip set.
+Neither the snapshot port of cfg nor the settings port of tx takes a transfer
+while its own side is in reset: the snapshot source is reset with tx, and the
+settings destination with tx.
+
+Model of the meter and the protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples in an EITHER state make a reading depend on the RTL's choice, so the
+model computes the readings from the tap stream that the testbench records,
+after the tap stream has been compared sample by sample with the model. From
+that stream, the reported takes and their settings it computes every window's
+mean, peak and sequence number, every over count, the tx cycle of each trip
+and its cause, and the gate's zero samples from each trip to the next opening.
+A trip ends the acquisition in which it falls with a mute, and the
+acquisition that follows the opening is the restart. The testbench compares
+the readings at every window end from a tx probe and at some windows from SPI
+reads.
+
 Clocks
 ------
 
@@ -1469,6 +1795,7 @@ stays in reset, and the host sees its reset state:
 - PLL_LOCK reads 0 and REF_ALARM 1 until the PLL locks with the reference
   present. MUTE reads 1 until tx anchors on a marker.
 - ARM_PENDING, ARM_READY, CAPTURE_A_BUSY and CAPTURE_B_BUSY read 0.
+- OVERPOWER reads 0, and GATE_CLOSED reads 1 until tx opens its gate.
 
 In simulation a flop takes that value only from an edge of its reset or at
 an edge of its clock while its reset is held. The flops below would stay
@@ -1481,7 +1808,9 @@ as a declaration initial value:
   reset at the first edges of its clock,
 - the four monitor dividers, the rx event counters, the rx commit request and
   the receiving-end acknowledge of the word handshakes between cfg and the
-  other domains, which cfg reads or waits on before their clock has run.
+  other domains, which cfg reads or waits on before their clock has run,
+- the over-power request and its cause, and tx's gate copies, which start
+  closed.
 
 yosys maps a flop that has a reset as it stands only where its initial value
 equals the reset value (yosys command reference, synth_lattice, map_ffs), and
@@ -1546,15 +1875,29 @@ README.
      - 2,500
      - 0
      - 0
+   * - Power meter and over-power protection
+     - 2
+     - 500
+     - 0
+     - 2
    * - Total
      -
-     - 53,300 (64%)
+     - 54,300 (65%)
      - 138 (66%)
-     - 104 (67%)
+     - 108 (69%)
 
 The requirements' table gives 49,300 LUTs, 110 RAMs and 104 multipliers. The CF
 multipliers grow from 48 to 72 because 24 per group would need every engine
 cycle at eight 10 MHz slots.
+
+The power meter and protection take two MULT18X18D per antenna. The
+budget's multiplier total is a plan, and the image measures fewer: release 1.2
+has 98 MULT18X18D after synthesis (``make release`` at 820125f), so release 1.3 must
+have 102 of the 156 in the device. The estimate of about 1,000 LUTs and 1,500
+flip-flops in tx is for the two 52-bit meter sums, the two 44-bit protection
+sums, the peaks, the compares and the snapshot, and about 200 flip-flops in
+cfg for the settings, the readings and the trip. The output path and the
+control unit are measured out of context before and after.
 
 Lane training adds to the link receiver and the register bus. These figures
 are estimates, and the measured ones, out of context before and after, go in
@@ -1807,6 +2150,115 @@ same meaning, ``Timeline.matches(i, q)`` compares pin samples and
 A host write during playback is played from the next pass of its address. A
 pass of that address within 32 cycles of the write's cycle may play the old or
 the new word (EITHER), to cover the crossing and the read pipeline.
+
+Power meter and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The meter and the protection are in ``model/power.py``. They work on the tap
+samples of both antennas per tx cycle, as the testbench records them, with
+the takes, the tx releases and the clears as inputs. Times are tx cycles at
+the tap. A tap sample reaches the DAC pins ``TAP_TO_PINS = 6`` cycles later,
+and the first gated sample after a trip is ``GATE_DELAY = 10`` cycles after
+the last sample of the tripping window, both from the trip bound table
+(Protection).
+
+.. code-block:: python
+
+   from model import power
+
+   fast = power.Settings(k=8, q=4, level=0x10000000, count=2)
+   takes = [power.Take(cycle, settings=fast), power.Take(opened, opening=True)]
+   meter = power.run(first, tap_i, tap_q, [power.Reset(release, start=held)], takes, clears)
+   meter.windows.mean[antenna], meter.trips, meter.gate, meter.errors
+   power.mute_acquisition(acquisition, c0_tap, meter.trips[0])
+
+.. list-table:: Calls
+   :header-rows: 1
+
+   * - Call
+     - Use
+   * - ``Settings(k, q, level, count)``, ``Settings.from_registers(...)``
+     - a set of POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL and
+       OVERPOWER_COUNT, the second applying the register limits.
+       ``RESET_SETTINGS`` holds the reset values.
+   * - ``Reset(release, start=None, board=False)``
+     - a tx release, ``C = 0`` at ``release``, held in reset from ``start``.
+       A board reset also returns the settings to their reset values and
+       clears the trip.
+   * - ``Take(cycle, settings=None, opening=False)``
+     - a take that tx reports, at the first sample of the window it starts
+   * - ``run(first, tap_i, tap_q, resets, takes=(), clears=(), settings)``
+     - a ``PowerRun`` from the int16 tap samples of shape (2, n) from cycle
+       ``first``, which must hold a release. ``clears`` are the cycles at
+       which OVERPOWER_CLEAR writes take effect in cfg, and ``settings`` are
+       in force at the first release.
+   * - ``link_mute(trip)``
+     - ``(first, stop)``: the link path's tap samples may be zero from
+       ``first`` and are zero from ``stop`` until the restart
+   * - ``mute_acquisition(acquisition, c0, trip)``
+     - ends an acquisition of ``Upconverter.run`` with the trip's mute as
+       EITHER and MUTED samples, ``c0`` being the tap cycle of its sample 0
+   * - ``PowerRun.gated(i, q)``, ``PowerRun.closed_spans()``
+     - the tap samples after the gate, and the cycles of every closed span
+   * - ``tone_power(amplitude)``
+     - a ``Figure`` of the mean of a complex tone rounded to the tap, as a
+       playback holds it: ``value = A^2``, with ``low`` and ``high`` from the
+       rounding of each rail and of the mean
+   * - ``slot_tone_power(sample, gain, frequency)``
+     - a ``Figure`` of the mean of one slot fed a constant link sample, in
+       steady state after its ramp: ``M^2 (1 + a^2) / 2`` with ``M`` the gained
+       sample times the CORDIC gain and ``a`` the FHB summing phase's gain at
+       the NCO frequency, bounded by every rounding after the slot gain
+
+.. list-table:: ``PowerRun``
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - ``windows``
+     - every reported meter window: ``end`` (cycle of its last sample),
+       ``sequence``, ``k``, ``mean`` and ``peak`` (2, n), the two POWER_TAKEN
+       fields of its snapshot, and ``certain``, false for a window that ends
+       less than 9 cycles before a tx reset and may be lost with it
+   * - ``protection``
+     - every whole protection window: ``end``, ``q``, ``mean``, ``over`` and
+       the over ``count`` of each antenna after it
+   * - ``dropped``
+     - the windows that a take or a reset cut short, with the sequence
+       number that a meter window passes on
+   * - ``takes``
+     - each take with the settings then in force and the sequence number of
+       the window that it starts
+   * - ``trips``
+     - the last tap sample of each tripping window (``cycle``), the
+       ``cause`` (bit 0 A, bit 1 B), and ``decision``, ``gated`` and ``pins``
+       9, 10 and 16 cycles later
+   * - ``gate``, ``sample_count``
+     - per cycle, the gate (true where it passes the sample) and ``C``
+       (-1 where tx is held in reset)
+   * - ``errors``
+     - every rule that the reported takes break: a take off the window grid
+       or in reset, a settings take of the set already in force, an opening while the gate is open or while a trip is
+       held with no clear after its decision, an opening at a release, and
+       a release with no trip held that is not followed by an opening at
+       its first window start after ``C = 0``
+
+Where the rules above leave a choice, the model takes these:
+
+- A trip mutes the link path at the tap from 9 to 12 cycles after the last
+  sample of the tripping window, so the link samples of those three cycles
+  may be either value.
+- A clear releases a trip if it takes effect after the trip's decision. A
+  clear within 16 cycles of the decision may meet the request in cfg, so
+  the release that follows is not held to its first window start.
+- A tx release within 64 cycles of a decision, with the handshake still in
+  flight, is not held to its first window start either.
+- A take at the window start that follows a whole window keeps that
+  window's over result and its trip, and returns the counts to zero after
+  it, although the window's sum is still in the pipeline at the take.
+- A tx reset that asserts by the decision cycle of a tripping window clears
+  the pipeline, and no trip is made.
+- Both POWER_TAKEN fields of tx are zero after a tx release.
 
 What the model abstracts
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from model import link as model_link  # noqa: E402
 from model import duc as model_duc  # noqa: E402
 import link_format  # noqa: E402
+from power_steps import PowerSteps  # noqa: E402
 from training import TrainingSteps  # noqa: E402
 
 WORD_PS = 8136
@@ -41,7 +42,7 @@ class ScheduleError(Exception):
     pass
 
 
-class Builder(TrainingSteps):
+class Builder(TrainingSteps, PowerSteps):
     """Turns a scenario's steps into testbench commands and link words.
 
     Time is tracked in picoseconds as the testbench will run it, so word
@@ -73,13 +74,14 @@ class Builder(TrainingSteps):
         self.host_timed = False
 
         self.shadow = {slot: dict(enable=False, bandwidth=10, antenna=0, frequency=0, phase=0,
-                                  gain=0x8000) for slot in range(8)}
+                                  gain=0x8000, sample=None) for slot in range(8)}
         self.active = {}            # slot -> open baseband segment
         self.segments = []
         self.checks = {"reads": [], "commits": [], "faults": [], "counters": [],
                        "reset_accesses": [], "expect_mute": [], "no_mute": []}
         self.planned_events = []    # the testbench's event lines as planned, for a model-only run
         self.training_init()
+        self.power_init()
 
     # TIMELINE
     def command(self, *words):
@@ -335,7 +337,8 @@ class Builder(TrainingSteps):
                 del self.active[slot]
         for slot, bandwidth in plan.items():
             if slot not in self.active:
-                segment = {"slot": slot, "bandwidth": bandwidth, "start": turn, "stop": None}
+                segment = {"slot": slot, "bandwidth": bandwidth, "start": turn, "stop": None,
+                           "sample": self.shadow[slot]["sample"]}
                 self.active[slot] = segment
                 self.segments.append(segment)
 
@@ -588,7 +591,7 @@ class Builder(TrainingSteps):
 
         # Every register is back at its default, and every slot is off
         self.shadow = {slot: dict(enable=False, bandwidth=10, antenna=0, frequency=0, phase=0,
-                                  gain=0x8000) for slot in range(8)}
+                                  gain=0x8000, sample=None) for slot in range(8)}
         self.initial_registers(step)
 
     def step_reset_read(self, step):
@@ -613,6 +616,12 @@ class Builder(TrainingSteps):
     def ram_words(self, step):
         if "words" in step:
             return [int(word, 0) for word in step["words"]]
+        if "tone" in step:
+            tone = step["tone"]
+            phase = 2 * np.pi * tone["cycles"] * np.arange(tone["length"]) / tone["length"]
+            i = np.round(tone["amplitude"] * np.cos(phase)).astype(np.int64)
+            q = np.round(tone["amplitude"] * np.sin(phase)).astype(np.int64)
+            return [int((a & 0xFFFF) << 16 | (b & 0xFFFF)) for a, b in zip(i, q)]
         return [int(word) for word in self.rng.integers(0, 1 << 32, step["random"], dtype=np.uint64)]
 
     def step_ram_write(self, step):
@@ -663,9 +672,12 @@ class Builder(TrainingSteps):
         for segment in self.segments:
             stop = turns if segment["stop"] is None else segment["stop"]
             need = 2 * (stop - segment["start"]) + 2
+            if segment.get("sample") is not None:
+                samples = np.tile(np.array(segment["sample"], np.int64), (need, 1))
+            else:
+                samples = self.samples(need)
             carriers.append({"slot": segment["slot"], "bandwidth": segment["bandwidth"],
-                             "start": segment["start"], "stop": stop,
-                             "samples": self.samples(need)})
+                             "start": segment["start"], "stop": stop, "samples": samples})
         i, q, valid = model_link.place_carriers(turns, carriers)
         if self.idle == "random":
             idle = valid == 0
