@@ -9,6 +9,8 @@ from dataclasses import replace
 
 import numpy as np
 
+import power_cases
+
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
@@ -1299,6 +1301,8 @@ CASES = {
     "dac_io": case_dac_io,
     "playback": case_playback,
 }
+
+CASES.update(power_cases.register(sys.modules[__name__]))
 
 # Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells)
 CELL_CASES = {name: CASES[name] for name in CASES if name.startswith("ramp_") and name != "ramp_accumulator"}
