@@ -351,6 +351,7 @@ class Reference:
         self.resets = log.resets()
         self.writes = log.setting_writes()
         self.flops = log.flop_intervals()
+        self.requests = log.rises(log.request)
 
     def sums(self, first, last):
         return (int(self.sum_a[last + 1] - self.sum_a[first]),
@@ -448,7 +449,10 @@ class Reference:
                     for a in range(2):
                         counts[a] = min(15, counts[a] + 1) if sums[a] >= settings.level * unit_q else 0
                     reached = [c >= max(1, settings.count) for c in counts]
-                    if gate_open and any(reached) and not optional:
+                    # a trip this close to a reset stands if its request rose before the reset
+                    stands = not optional or any(last + 1 < r <= min(last + TRIP_BOUND, end)
+                                                 for r in self.requests)
+                    if gate_open and any(reached) and stands:
                         out.trips.append((last, int(reached[0]) | int(reached[1]) << 1, first))
                         gate_open = False
                         free = self.clear_after(log.time(last))
@@ -722,7 +726,7 @@ class Runner:
         binary = work / "power_sim"
         command = ["verilator", "--binary", "--timing", "-O3", "--top-module", "power_tb", "-j", "2",
                    "-Mdir", str(work / "obj"), "-o", str(binary), "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Irtl", "-Irtl/generated",
+                   "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "-Wno-ZERODLY", "-Irtl", "-Irtl/generated",
                    *sources]
         digest = hashlib.sha256(" ".join(command).encode()
                                 + b"".join((h.ROOT / path).read_bytes() for path in sources)).hexdigest()
@@ -977,13 +981,13 @@ def trips_in(outcome, start, layout, loop, first, length):
             if first <= (t - start) % loop < first + length + 16]
 
 
-def case_power_trip(harness, runner):
+def case_power_trip(harness, runner, name="power_trip", clock=None):
     """q = 4 at OVERPOWER_COUNT 1 and then 3: trips on A, on B and on both,
     power of exactly LEVEL over and LEVEL - 1 under, two over windows and an
     under one that restart the count, and a clear while still over that
     trips again after exactly OVERPOWER_COUNT windows. cfg clears every trip
     150 tx cycles after setting its flop."""
-    check = harness.Checker("power_trip")
+    check = harness.Checker(name)
     rng = np.random.default_rng(41)
     words_a, words_b = sections(rng, TRIP_LAYOUT)
     loop = len(words_a)
@@ -992,7 +996,7 @@ def case_power_trip(harness, runner):
     # the last quiet section of the first loop, which starts 10 to 60 cycles after the release
     events += [(40 + loop - 250, OVERPOWER_COUNT, 3)]
     cycles = 40 + 2 * loop + 100
-    log = runner.simulate(Scenario("power_trip", cycles, events, (words_a, words_b)))
+    log = runner.simulate(Scenario(name, cycles, events, (words_a, words_b), plusargs=clock or {}))
     tap_a, tap_b, starts = playback_tap(log, words_a, words_b, check)
     outcome = evaluate(check, runner, log, tap_a, tap_b, harness)
     if outcome is None or not starts:
@@ -1172,12 +1176,18 @@ def case_power_link(harness, runner):
     return check.report()
 
 
+# cfg_clk slower by 1 in 2,000 and started at another phase, so the writes
+# and clears meet tx at phases that move through the run
+DRIFT = {"cfg_half": 20.01, "cfg_start": 13.7}
+
+
 def register(harness):
     runner = Runner(harness)
     cases = {
         "power_meter": case_power_meter,
         "power_long": case_power_long,
         "power_trip": case_power_trip,
+        "power_trip_drift": lambda h, r: case_power_trip(h, r, "power_trip_drift", DRIFT),
         "power_resets": case_power_resets,
         "power_link": case_power_link,
     }
