@@ -144,7 +144,7 @@ class PowerLog:
         cycles, words_a, words_b, flags = [], [], [], []
         self.snapshots, self.trips, self.clears, self.acknowledges = [], [], [], []
         self.writes, self.anchors, self.markers, self.resyncs, self.mutes = [], [], [], [], []
-        self.probes, self.unknown = [], []
+        self.probes, self.take_probes, self.unknown = [], [], []
         for line in path.read_text().splitlines():
             fields = line.split()
             if not fields:
@@ -174,7 +174,9 @@ class PowerLog:
             elif kind == "W":
                 self.writes.append((float(fields[2]), int(fields[3]), int(fields[4], 16)))
             elif kind == "E":
-                self.probes.append(tuple(int(x, 0) for x in fields[1:]))
+                self.probes.append((int(fields[1]), int(fields[2])))
+            elif kind == "G":
+                self.take_probes.append((int(fields[1]), int(fields[2]), int(fields[3])))
             elif kind == "N":
                 self.anchors.append(int(fields[1]))
             elif kind in ("F", "R"):
@@ -594,6 +596,8 @@ def check_dac(check, log, outcome, tap_a, tap_b, serializer_delay):
         firsts = []
         for dac, tap in ((log.dac_a, tap_a), (log.dac_b, tap_b)):
             span = range(trip_last + 2, min(trip_last + TRIP_BOUND + 16, log.last + 1))
+            check.expect(all(log.logged[c] for c in span), f"trip {number}: the formatter words after "
+                         f"{trip_last} are not logged")
             firsts.append(next((c for c in span if dac[c] == 0 and tap[c - 1] != 0), None))
         zeros.append(firsts[0])
         check.expect(firsts[0] is not None and firsts[0] == firsts[1],
@@ -670,17 +674,30 @@ def check_snapshot_times(check, log, pairs):
     return (min(delays), max(delays)) if delays else (0.0, 0.0)
 
 
-def check_probe(check, log, pairs):
-    """The tx probe of every window end names the window's sequence number
-    and last sample cycle."""
-    probes = {sequence: cycle for cycle, sequence in log.probes}
-    wrong = [(w.sequence, w.last, probes.get(w.sequence)) for w, _ in pairs
-             if w.sequence in probes and probes[w.sequence] != w.last]
-    absent = [w.sequence for w, _ in pairs if w.sequence not in probes]
-    check.expect(not absent, f"{len(absent)} windows without a probe line, the first sequence "
-                 f"{absent[0] if absent else 0}")
-    check.expect(not wrong, f"{len(wrong)} probe lines at other cycles, the first (sequence, last "
-                 f"sample, probe) {wrong[0] if wrong else ()}")
+def check_probe(check, log, outcome):
+    """tx's probe of every window end names the last tap sample and the
+    number of each reported window, and of no other, and its take probe
+    names the first sample of each take and its kind."""
+    ends = {w.last: w for w in outcome.windows}
+    wrong = [(c, n) for c, n in log.probes if c not in ends or ends[c].sequence != n]
+    seen = {c for c, _ in log.probes}
+    absent = [w for w in outcome.windows if not w.optional and w.last not in seen]
+    check.expect(not wrong, f"{len(wrong)} window-end probes at no reference window end or with another "
+                 f"number, the first (cycle, sequence) {wrong[0] if wrong else ()}")
+    check.expect(not absent, f"{len(absent)} reference windows without a window-end probe, the first "
+                 f"ending in {absent[0].last if absent else 0}")
+    takes = {}
+    for s, _, _, _ in outcome.takes:
+        takes[s] = (1, takes.get(s, (0, 0))[1])
+    for s, _, _ in outcome.openings:
+        takes[s] = (takes.get(s, (0, 0))[0], 1)
+    probed = {c: (settings, opening) for c, settings, opening in log.take_probes if c <= log.last}
+    horizon = log.last - TAIL_MARGIN
+    differ = sorted(c for c in set(takes) | set(probed) if c < horizon and takes.get(c) != probed.get(c))
+    check.expect(not differ, f"take probes differ from the reference takes in {len(differ)} cycles, the first "
+                 f"{differ[0] if differ else 0}: probe (settings, opening) {probed.get(differ[0]) if differ else ()}, "
+                 f"reference {takes.get(differ[0]) if differ else ()}")
+    return len(log.probes), len(log.take_probes)
 
 
 def bound_figures(log, outcome):
@@ -817,9 +834,8 @@ def check_all(check, log, outcome, tap_a, tap_b, harness):
     requests = check_requests(check, log, outcome)
     check_gate_flag(check, log, outcome, zeros)
     delays = check_snapshot_times(check, log, pairs)
-    if log.probes or PROBE_REQUIRED:
-        check_probe(check, log, pairs)
-    return pairs, pins, requests, delays
+    probes = check_probe(check, log, outcome)
+    return pairs, pins, requests, delays, probes
 
 
 def evaluate(check, runner, log, tap_a, tap_b, harness, uncertain=None):
@@ -847,7 +863,7 @@ def evaluate(check, runner, log, tap_a, tap_b, harness, uncertain=None):
         figures = check_all(findings, log, outcome, tap_a, tap_b, harness)
         if chosen is None or (chosen[1].failures and not findings.failures):
             chosen = (outcome, findings, figures)
-    outcome, findings, (pairs, pins, requests, delays) = chosen
+    outcome, findings, (pairs, pins, requests, delays, probes) = chosen
     for failure in findings.failures:
         check.expect(False, failure)
     if len(distinct) > 1:
@@ -860,11 +876,9 @@ def evaluate(check, runner, log, tap_a, tap_b, harness, uncertain=None):
     if outcome.trips:
         print(f"    trips: causes {[c for _, c, _ in outcome.trips]}, first zero at the pins "
               f"{pins} tx cycles and request {requests} cycles after the last tap sample")
-    print(f"    snapshots {delays[0]:.0f} to {delays[1]:.0f} ns after the window's last tap sample")
+    print(f"    snapshots {delays[0]:.0f} to {delays[1]:.0f} ns after the window's last tap sample, "
+          f"{probes[0]} window-end and {probes[1]} take probes")
     return outcome
-
-
-PROBE_REQUIRED = False
 
 
 def meter_pattern(seed):
@@ -935,16 +949,21 @@ def case_power_meter(harness, runner):
 
 
 def case_power_long(harness, runner):
-    """One window at k = 20 with I = Q = -32768 on A, whose sum is 2^51."""
+    """One window at k = 20 with I = Q = -32768 on A, whose sum is 2^51,
+    then at q = 12 a level of 0x80000001, which never trips, and one of
+    0x80000000, which trips on A when the 44-bit sum is 2^43."""
     check = harness.Checker("power_long")
     rng = np.random.default_rng(37)
     words_a = [word(-32768, -32768)] * 8192
     words_b = random_words(rng, 32767, 8192)
     events = playback_events(words_a) + [(10, BOARD_OFF, 0)]
     events += settings_events(600, Settings(k=20, q=12))
-    cycles = 1200 + 256 * 4 + (1 << 20) + 400
+    later = 1200 + 256 * 4 + (1 << 20) + 400
+    events += [(later, OVERPOWER_LEVEL, 0x80000001), (later, OVERPOWER_COUNT, 1)]
+    events += [(later + 20000, OVERPOWER_LEVEL, 0x80000000)]
+    cycles = later + 32000
     log = runner.simulate(Scenario("power_long", cycles, events, (words_a, words_b),
-                                   plusargs={"dac_until": 6000}))
+                                   plusargs={"dac_until": 6000, "dac_from": later - 100}))
     tap_a, tap_b, _ = playback_tap(log, words_a, words_b, check)
     outcome = evaluate(check, runner, log, tap_a, tap_b, harness)
     if outcome is None:
@@ -952,8 +971,12 @@ def case_power_long(harness, runner):
     long = [w for w in outcome.windows if w.last - w.first == (1 << 20) - 1]
     check.expect(len(long) == 1 and long[0].mean_a == FULL_SCALE and long[0].peak_a == FULL_SCALE,
                  f"one k = 20 window of mean 0x80000000 on A expected, got {[fmt(w.words()) for w in long]}")
+    takes = [s for s, _, _, _ in outcome.takes]
+    check.expect(len(takes) == 3 and [c for _, c, _ in outcome.trips] == [1]
+                 and outcome.trips[0][0] == takes[2] + 4095,
+                 f"one trip on A at the end of the first q = 12 window after the take of 0x80000000 "
+                 f"expected, takes {takes}, trips {outcome.trips}")
     return check.report()
-
 
 
 TRIP_LAYOUT = [

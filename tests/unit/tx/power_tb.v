@@ -41,7 +41,7 @@ module power_tb;
     integer     event_cycle [0:MAX_EVENTS-1];
     integer     event_kind  [0:MAX_EVENTS-1];
     reg [31:0]  event_value [0:MAX_EVENTS-1];
-    integer     event_count, indices, cycles, playback_count, reacquire_delay, dac_until;
+    integer     event_count, indices, cycles, playback_count, reacquire_delay, dac_until, dac_from;
     integer     events_file, log_file, status;
 
     localparam EVENT_RESET_ON        = 0;
@@ -75,6 +75,8 @@ module power_tb;
             reacquire_delay = 120;
         if (!$value$plusargs("dac_until=%d", dac_until))
             dac_until = -1;
+        if (!$value$plusargs("dac_from=%d", dac_from))
+            dac_from = -1;
         if (indices > 0) begin
             $readmemh("buffer.hex", buffer_memory, 0, indices - 1);
             $readmemh("configs.hex", configs);
@@ -542,11 +544,19 @@ module power_tb;
         if (loaded) begin
             if (dut.control.anchor)
                 $fwrite(log_file, "N %0d\n", cycle);
+            // tx_power's flags of each cycle's tap sample: the last sample
+            // of a meter window with its number, and the first of a take
+            if (dut.power_meter.meter_end)
+                $fwrite(log_file, "E %0d %0d\n", cycle, dut.power_meter.next_sequence);
+            if (dut.power_meter.take)
+                $fwrite(log_file, "G %0d %0d %0d\n", cycle, dut.power_meter.settings_take,
+                        dut.power_meter.opening);
             if (mutes_gray !== mutes_logged) begin
                 mutes_logged = mutes_gray;
                 $fwrite(log_file, "M %0d %h\n", cycle, mutes_gray);
             end
-            if (dac_until < 0 || cycle < dac_until)
+            // D lines of the cycles before dac_until and from dac_from only
+            if (dac_until < 0 || cycle < dac_until || (dac_from >= 0 && cycle >= dac_from))
                 $fwrite(log_file, "D %0d %h %h %b%b%b%b%b%b\n", cycle, dac_a_bits, dac_b_bits,
                         tx_reset, mute, resync_request, gate_closed, overpower_cause, overpower_request);
         end

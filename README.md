@@ -55,6 +55,16 @@ under `build/ci/`. `make ci` runs the same targets one after another:
 | `make pack` | nextpnr-ecp5 pack step for the device |
 | `make mutants` | the planted faults of `tests/mutants/table.tsv`, each of which must be caught |
 
+The output path's power meter and over-power protection cases of `make unit-tx`
+(`power_*` in `tests/unit/tx/power_cases.py`) run tx_path in Verilator from
+`tests/unit/tx/power_tb.v`, because one window at k = 20 is 2^20 tx cycles,
+and the other cases run in Icarus Verilog. The testbench plays cfg's part on
+tx_path's cfg ports, and the expected readings, trips and gate come from a
+reference of the specification in the test script, which places every
+settings take and opening after a clear at one of the window starts that the
+specification's bounds allow and checks that the snapshots and tx's probes
+name that one.
+
 Full-size runs are outside CI. `make release` runs them all from committed
 files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
