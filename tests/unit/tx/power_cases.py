@@ -17,25 +17,35 @@ AUTO_CLEAR, RESET_AFTER = 30, 31
 
 # Bounds of the specification (Determinism) at the cfg flops, in ns. A write
 # reaches its register 3 to 5 cfg cycles (120 to 200 ns) after the SPI edge
-# whatever tx does, so tx alone must take a settings write between 170 - 120
-# and 650 - 200 ns plus one protection window of the settings in force, and
-# a clear between 130 - 120 and 240 - 200 ns plus one protection window.
-SETTINGS_EARLIEST, SETTINGS_LATEST = 50.0, 450.0
-CLEAR_EARLIEST, CLEAR_LATEST = 10.0, 40.0
+# whatever tx does, so tx alone must take a settings write between 190 - 120
+# and 570 - 200 ns plus one protection window of the settings in force, and
+# a clear between 140 - 120 and 240 - 200 ns plus one protection window. With
+# the crossing delays of simulation a settings take comes at most 480 ns plus
+# one window after the SPI edge, 280 ns plus one window after the register.
+SETTINGS_EARLIEST, SETTINGS_LATEST, SETTINGS_SIMULATED = 70.0, 370.0, 280.0
+CLEAR_EARLIEST, CLEAR_LATEST = 20.0, 40.0
 
 # Trip bound, last tap sample of the tripping window to the first zero at
-# the DAC pins, in tx cycles
+# the DAC pins, in tx cycles, and the first tap sample that the gate holds at
+# zero, counted from that last sample
 TRIP_BOUND = 16
+FIRST_GATED = 10
 
-# The readings are registered within the trip budget's 8 cycles from the tap
-# (tap register, multipliers, sum, split window sum, one register), and the
-# snapshot crossing then takes at most 0.5 us
-SNAPSHOT_NS = 8 * TX_NS + 500.0
+# The link path's samples are zero at the tap from this cycle after the
+# tripping window's last sample
+LINK_ZERO = 12
 
-# Windows that end this close to a tx reset may or may not be reported, and
-# those this close to the end of the run may not have reached cfg yet
+# tx raises the snapshot's request 20 cycles after the window's last tap
+# sample, and the crossing takes at most 0.5 us. A tx reset from that cycle on
+# drops the snapshot, one in the next 0.16 us may drop it.
+SNAPSHOT_REQUEST = 20
+SNAPSHOT_NS = SNAPSHOT_REQUEST * TX_NS + 500.0
+SNAPSHOT_UNSURE = 20
+
+# A trip whose window ends this close to a tx reset stands if its request
+# rose, and windows this close to the end of the run may not have reached cfg
 RESET_MARGIN = 24
-TAIL_MARGIN = 100
+TAIL_MARGIN = 120
 
 
 @dataclass(frozen=True)
@@ -141,7 +151,7 @@ class PowerLog:
 
     def __init__(self, path):
         self.zero_time = self.end = None
-        cycles, words_a, words_b, flags = [], [], [], []
+        cycles, words_a, words_b, flags, taps_a, taps_b = [], [], [], [], [], []
         self.snapshots, self.trips, self.clears, self.acknowledges = [], [], [], []
         self.writes, self.anchors, self.markers, self.resyncs, self.mutes = [], [], [], [], []
         self.probes, self.take_probes, self.unknown = [], [], []
@@ -155,6 +165,8 @@ class PowerLog:
                 words_a.append(fields[2])
                 words_b.append(fields[3])
                 flags.append(fields[4])
+                taps_a.append(int(fields[5], 16))
+                taps_b.append(int(fields[6], 16))
             elif kind == "Z":
                 self.zero_time = float(fields[1])
             elif kind == "Y":
@@ -196,6 +208,8 @@ class PowerLog:
         self.framed = np.ones(size, bool)
         self.flags = np.zeros((size, 7), np.int8)
         self.logged = np.zeros(size, bool)
+        self.tap_a = np.zeros(size, np.int64)
+        self.tap_b = np.zeros(size, np.int64)
         if cycles:
             index = np.array(cycles)
             self.dac_a[index], framed_a = decode_words(words_a)
@@ -203,6 +217,8 @@ class PowerLog:
             self.framed[index] = framed_a & framed_b
             self.flags[index] = np.array([[int(ch) for ch in f] for f in flags], np.int8)
             self.logged[index] = True
+            self.tap_a[index] = taps_a
+            self.tap_b[index] = taps_b
         self.flags[0, 0] = 1
         self.tx_reset = self.flags[:, 0]
         self.mute = self.flags[:, 1]
@@ -311,6 +327,7 @@ class Window:
     last: int
     optional: bool = False
     wild: bool = False                    # readings not known, only the numbers
+    dropped: bool = False                 # ended, but the snapshot is lost to a tx reset
 
     def words(self):
         return (self.sequence, self.mean_a, self.peak_a, self.mean_b, self.peak_b,
@@ -330,7 +347,7 @@ class Outcome:
     windows: list = field(default_factory=list)
     trips: list = field(default_factory=list)       # (last sample, cause, first sample)
     openings: list = field(default_factory=list)    # (sample, sequence, clear time or None)
-    takes: list = field(default_factory=list)       # (sample, sequence, write time, settings)
+    takes: list = field(default_factory=list)       # (sample, sequence, write time, window before)
     choices: list = field(default_factory=list)
 
 
@@ -386,7 +403,7 @@ class Reference:
         for n, (_, release) in enumerate(self.resets):
             following = self.resets[n + 1][0] if n + 1 < len(self.resets) else None
             end = following if following is not None else self.horizon + 1
-            optional_from = end - RESET_MARGIN if following is not None else self.horizon - TAIL_MARGIN
+            margin = RESET_MARGIN if following is not None else TAIL_MARGIN
             origin = release
             sequence, counts, gate_open = 1, [0, 0], False
             settings_take = opening_take = 0
@@ -429,8 +446,9 @@ class Reference:
                     origin = s
                     counts = [0, 0]
                     if take_settings:
+                        window = (1 << settings.q) * TX_NS
                         write_time, settings = self.writes[write_index]
-                        out.takes.append((s, sequence, write_time, settings))
+                        out.takes.append((s, sequence, write_time, window))
                         settings_take = sequence
                         write_index += 1
                         write_skip = None
@@ -443,7 +461,7 @@ class Reference:
                 last = s + min(unit_q, unit_k) - 1
                 if last >= end - 1:
                     break
-                optional = last >= optional_from
+                optional = last >= end - margin
 
                 if (last + 1 - origin) % unit_q == 0:
                     first = last + 1 - unit_q
@@ -463,11 +481,16 @@ class Reference:
                 if (last + 1 - origin) % unit_k == 0:
                     first = last + 1 - unit_k
                     sums = self.sums(first, last)
+                    if following is None:
+                        lost, unsure = False, last >= end - TAIL_MARGIN
+                    else:
+                        lost = end <= last + SNAPSHOT_REQUEST
+                        unsure = not lost and end <= last + SNAPSHOT_REQUEST + SNAPSHOT_UNSURE
                     out.windows.append(Window(
                         sequence, sums[0] >> settings.k, int(self.power_a[first:last + 1].max()),
                         sums[1] >> settings.k, int(self.power_b[first:last + 1].max()),
-                        settings_take, opening_take, first, last, optional,
-                        self.uncertain[last + 1] != self.uncertain[first]))
+                        settings_take, opening_take, first, last, unsure,
+                        self.uncertain[last + 1] != self.uncertain[first], lost))
                     sequence = (sequence + 1) & 0xFFFF
                 s = last + 1
         return out
@@ -483,6 +506,7 @@ def match_windows(reference, observed, partial=False):
     """Pairs the observed snapshots with reference windows in order, where an
     optional window may be absent. With `partial` the reference may end
     first. Returns the pairs, the snapshots matched and the first difference."""
+    reference = [w for w in reference if not w.dropped]
     pairs, r = [], 0
     for n, snapshot in enumerate(observed):
         skipped = []
@@ -547,8 +571,8 @@ def solve(reference, observed, tap_a, tap_b, options=8, budget=3000):
 
 
 # CHECKS
-def gate_states(log, outcome, closing_slack):
-    """Per tap sample: 1 passed, 0 zeroed, 2 either (inside the trip bound)."""
+def gate_states(log, outcome):
+    """Per tap sample: 1 passed, 0 held at zero."""
     state = np.zeros(log.last + 2, np.int8)
     marks = sorted([(s, "open") for s, _, _ in outcome.openings]
                    + [(t, "trip") for t, _, _ in outcome.trips]
@@ -559,9 +583,8 @@ def gate_states(log, outcome, closing_slack):
             state[cursor:cycle] = gate
             cursor, gate = cycle, True
         elif kind == "trip":
-            state[cursor:cycle + 1] = gate
-            state[cycle + 1:cycle + 1 + closing_slack] = 2
-            cursor, gate = cycle + 1 + closing_slack, False
+            state[cursor:cycle + FIRST_GATED] = gate
+            cursor, gate = cycle + FIRST_GATED, False
         else:
             # the formatter is reset in the cycle the reset asserts
             state[cursor:cycle - 1] = gate
@@ -571,23 +594,22 @@ def gate_states(log, outcome, closing_slack):
 
 
 def check_dac(check, log, outcome, tap_a, tap_b, serializer_delay):
-    """Formatter words against the tap and the gate, and the first zero of
-    every trip on both antennas in the trip bound. Returns the first zero
-    cycles and the tap-to-pin figures."""
-    slack = TRIP_BOUND - serializer_delay - 2
-    state = gate_states(log, outcome, slack)
+    """Formatter words against the tap and the gate, which holds the tap at
+    zero from FIRST_GATED cycles after the tripping window's last sample to
+    the opening, on both antennas. Returns the first zero cycle of every trip
+    and its tap-to-pin figure."""
+    state = gate_states(log, outcome)
     cycles = np.arange(2, log.last + 1)
     logged = log.logged[cycles]
     shown = state[cycles - 1]
     for antenna, dac, tap in (("A", log.dac_a, tap_a), ("B", log.dac_b, tap_b)):
         wrong = cycles[logged & (((shown == 1) & (dac[cycles] != tap[cycles - 1]))
-                                 | ((shown == 0) & (dac[cycles] != 0))
-                                 | ((shown == 2) & (dac[cycles] != 0) & (dac[cycles] != tap[cycles - 1])))]
+                                 | ((shown == 0) & (dac[cycles] != 0)))]
         if wrong.size:
             c = int(wrong[0])
             check.expect(False, f"antenna {antenna}: {wrong.size} formatter words differ, the first in "
                          f"cycle {c}: {dac[c]:#010x}, tap {tap[c - 1]:#010x}, gate "
-                         f"{('closed', 'open', 'closing')[state[c - 1]]}")
+                         f"{('closed', 'open')[state[c - 1]]}")
     unframed = cycles[logged & ~log.framed[cycles] & (log.tx_reset[cycles] == 0)]
     check.expect(unframed.size == 0, f"{unframed.size} formatter words with wrong frame or clock bits")
 
@@ -600,15 +622,28 @@ def check_dac(check, log, outcome, tap_a, tap_b, serializer_delay):
                          f"{trip_last} are not logged")
             firsts.append(next((c for c in span if dac[c] == 0 and tap[c - 1] != 0), None))
         zeros.append(firsts[0])
-        check.expect(firsts[0] is not None and firsts[0] == firsts[1],
+        check.expect(firsts[0] is not None and firsts[0] == firsts[1] == trip_last + FIRST_GATED + 1,
                      f"trip {number}: first zero at the formatter in cycle {firsts[0]} on A and {firsts[1]} "
-                     f"on B, the tripping window's last tap sample in {trip_last}")
+                     f"on B, the tripping window's last tap sample in {trip_last}, so "
+                     f"{trip_last + FIRST_GATED + 1} expected")
         if firsts[0] is not None:
             pins = firsts[0] + serializer_delay - trip_last
             figures.append(pins)
             check.expect(pins <= TRIP_BOUND, f"trip {number}: first zero at the pins {pins} tx cycles after "
                          f"the tripping window's last tap sample, bound {TRIP_BOUND}")
     return zeros, figures
+
+
+def check_tap(check, log, tap_a, tap_b):
+    """tx_path's tap words, while the gate is closed as well, against the tap
+    that the playback loops or the link path's model give."""
+    cycles = np.flatnonzero(log.logged[:log.last + 1])
+    for antenna, probe, tap in (("A", log.tap_a, tap_a), ("B", log.tap_b, tap_b)):
+        wrong = cycles[probe[cycles] != tap[cycles]]
+        check.expect(wrong.size == 0, f"tap {antenna}: {wrong.size} words differ from the expected tap, the "
+                     f"first in cycle {wrong[0] if wrong.size else 0}: "
+                     f"{probe[wrong[0]] if wrong.size else 0:#010x}, expected {tap[wrong[0]] if wrong.size else 0:#010x}")
+    return cycles.size
 
 
 def check_requests(check, log, outcome):
@@ -666,6 +701,15 @@ def check_gate_flag(check, log, outcome, zeros):
                  + (f", the first {wrong[0]}" if wrong.size else ""))
 
 
+def check_take_times(check, log, outcome):
+    """Every settings take within the bound that the crossing delays of
+    simulation give, 280 ns plus one window after the register write."""
+    late = [(s, round(log.time(s) - t - window)) for s, _, t, window in outcome.takes
+            if log.time(s) - t > SETTINGS_SIMULATED + window]
+    check.expect(not late, f"settings takes later than {SETTINGS_SIMULATED:.0f} ns plus one window after "
+                 f"the write, (sample, ns beyond the window) {late}")
+
+
 def check_snapshot_times(check, log, pairs):
     delays = [s.time - log.time(w.last) for w, s in pairs]
     late = [d for d in delays if d > SNAPSHOT_NS]
@@ -681,7 +725,7 @@ def check_probe(check, log, outcome):
     ends = {w.last: w for w in outcome.windows}
     wrong = [(c, n) for c, n in log.probes if c not in ends or ends[c].sequence != n]
     seen = {c for c, _ in log.probes}
-    absent = [w for w in outcome.windows if not w.optional and w.last not in seen]
+    absent = [w for w in outcome.windows if w.last < log.last - TAIL_MARGIN and w.last not in seen]
     check.expect(not wrong, f"{len(wrong)} window-end probes at no reference window end or with another "
                  f"number, the first (cycle, sequence) {wrong[0] if wrong else ()}")
     check.expect(not absent, f"{len(absent)} reference windows without a window-end probe, the first "
@@ -703,7 +747,7 @@ def check_probe(check, log, outcome):
 def bound_figures(log, outcome):
     """Delays of the settings takes and the openings after a clear from their
     cfg flop, in ns."""
-    settings = [log.time(s) - t for s, _, t, _ in outcome.takes]
+    settings = [(log.time(s) - t, window) for s, _, t, window in outcome.takes]
     openings = [log.time(s) - t for s, _, t in outcome.openings if t is not None]
     return settings, openings
 
@@ -830,10 +874,12 @@ class Findings:
 
 def check_all(check, log, outcome, tap_a, tap_b, harness):
     pairs, _, _ = match_windows(outcome.windows, log.snapshots)
+    check_tap(check, log, tap_a, tap_b)
     zeros, pins = check_dac(check, log, outcome, tap_a, tap_b, harness.SERIALIZER_DELAY)
     requests = check_requests(check, log, outcome)
     check_gate_flag(check, log, outcome, zeros)
     delays = check_snapshot_times(check, log, pairs)
+    check_take_times(check, log, outcome)
     probes = check_probe(check, log, outcome)
     return pairs, pins, requests, delays, probes
 
@@ -871,8 +917,8 @@ def evaluate(check, runner, log, tap_a, tap_b, harness, uncertain=None):
               f"{'one passes' if not findings.failures else 'none passes'} every check")
     settings, openings = bound_figures(log, outcome)
     print(f"    {len(pairs)} windows bit-exact, {len(outcome.takes)} settings takes "
-          f"{[round(x) for x in settings]} ns after the write, {len(outcome.openings)} openings "
-          f"(after a clear {[round(x) for x in openings]} ns), {len(outcome.trips)} trips")
+          f"(ns after the write, window ns) {[(round(x), round(w)) for x, w in settings]}, "
+          f"{len(outcome.openings)} openings (ns after a clear {[round(x) for x in openings]}), {len(outcome.trips)} trips")
     if outcome.trips:
         print(f"    trips: causes {[c for _, c, _ in outcome.trips]}, first zero at the pins "
               f"{pins} tx cycles and request {requests} cycles after the last tap sample")
@@ -934,11 +980,11 @@ def case_power_meter(harness, runner):
     check.expect(len(truncated) > 100, f"only {len(truncated)} windows whose sums are cut by the shift")
     check.expect(max(s.sequence for s in log.snapshots) > 300, "the sequence number did not pass 300")
     check.expect(len(outcome.takes) == 4, f"four settings takes expected, got {outcome.takes}")
-    for s, sequence, _, settings in outcome.takes:
+    for s, sequence, _, _ in outcome.takes:
         window = next((w for w in outcome.windows if w.sequence == sequence and w.first >= s), None)
         check.expect(window is not None and window.first == s,
                      f"the take at {s} does not start window {sequence}: {window}")
-    cut = [s for s, sequence, _, settings in outcome.takes
+    cut = [s for s, _, _, _ in outcome.takes
            if not any(w.last == s - 1 for w in outcome.windows)]
     check.expect(len(cut) >= 2, f"only {len(cut)} takes cut a meter window short")
     check.expect([c for _, c, _ in outcome.trips] == [1] and outcome.trips[0][0] > outcome.takes[3][0],
@@ -1116,12 +1162,13 @@ def gray_decode(value):
     return out
 
 
-def link_tap(log, dac, harness, check):
-    """Tap words of the link path: DAC sample m of each acquisition in the
-    cycle before the formatter holds it, zero from the mute register on
-    (the formatter shows the mute MUTE_TO_FORMATTER cycles after the flag).
-    Returns the taps and the cycles around each mute where the tap is not
-    known to the cycle."""
+def link_tap(log, dac, harness, trips=None):
+    """Tap words of the link path: DAC sample m of each anchored acquisition
+    in the cycle before the formatter holds it, up to the trip that mutes
+    it. The tap is zero from LINK_ZERO cycles after the tripping window's
+    last sample, or without the trips from the cycle after the mute flag
+    rises (the formatter shows a mute MUTE_TO_FORMATTER cycles after the
+    flag), and then the cycles around it are returned as not known."""
     size = log.last + 2
     tap_a = np.zeros(size, np.int64)
     tap_b = np.zeros(size, np.int64)
@@ -1133,12 +1180,15 @@ def link_tap(log, dac, harness, check):
     mutes = log.rises(log.mute)
     for f in anchored:
         start = f + harness.DAC_OFFSET
-        stop = next((m for m in mutes if m > start), size - 1) + harness.MUTE_TO_FORMATTER - 1
+        if trips is None:
+            stop = next((m for m in mutes if m > start), size - 1) + harness.MUTE_TO_FORMATTER - 1
+            uncertain[max(0, stop - 4):stop + 4] = 1
+        else:
+            stop = next((t + LINK_ZERO for t, _, _ in trips if t > start), size - 1)
         stop = min(stop, start - 1 + count, size)
         cycles = np.arange(start - 1, stop)
         tap_a[cycles] = words[0][cycles - start + 1]
         tap_b[cycles] = words[1][cycles - start + 1]
-        uncertain[max(0, stop - 4):stop + 4] = 1
     return tap_a, tap_b, uncertain, anchored
 
 
@@ -1160,8 +1210,14 @@ def case_power_link(harness, runner):
     log = runner.simulate(Scenario("power_link", cycles, events, buffer=lines,
                                    configs=[base] + [harness.pack(harness.config())] * 15,
                                    plusargs={"reacquire": harness.REACQUIRE}))
-    tap_a, tap_b, uncertain, anchored = link_tap(log, dac, harness, check)
-    outcome = evaluate(check, runner, log, tap_a, tap_b, harness, uncertain)
+    # The trips found with the mute flag's tap place the tap's zero exactly
+    tap_a, tap_b, uncertain, anchored = link_tap(log, dac, harness)
+    reference = Reference(log, power_of(tap_a), power_of(tap_b), uncertain=uncertain)
+    solutions, _, _ = solve(reference, log.snapshots, tap_a, tap_b)
+    trips = solutions[0].trips if solutions else None
+    check.expect(bool(solutions), "no outcome gives the snapshots with the tap from the mute flag")
+    tap_a, tap_b, _, anchored = link_tap(log, dac, harness, trips)
+    outcome = evaluate(check, runner, log, tap_a, tap_b, harness)
     if outcome is None:
         return check.report()
 
@@ -1174,7 +1230,7 @@ def case_power_link(harness, runner):
     power_up, opening = outcome.openings[0][0], outcome.openings[1][0]
 
     mute = next((m for m in log.rises(log.mute) if m > trip_last), None)
-    check.expect(mute is not None and mute <= trip_last + TRIP_BOUND,
+    check.expect(mute is not None and trip_last + FIRST_GATED <= mute <= trip_last + LINK_ZERO,
                  f"mute flag rose in cycle {mute}, the tripping window's last tap sample in {trip_last}")
     counts = [(c, gray_decode(v)) for c, v in log.mutes]
     check.expect([n for _, n in counts] == [1] and trip_last < counts[0][0] <= trip_last + 40,

@@ -534,8 +534,9 @@ module power_tb;
             marker_seen = 1'b0;
         end
 
-    // One D line per tx cycle: the formatter words and the tx flags
-    // {tx_reset, mute, resync_request, gate_closed, cause, request}
+    // One D line per tx cycle: the formatter words, the tx flags
+    // {tx_reset, mute, resync_request, gate_closed, cause, request} and the
+    // tap words ahead of the gate
     reg [31:0] mutes_logged = 32'd0;
     always @(posedge tx_clk) begin
         #1;
@@ -557,8 +558,9 @@ module power_tb;
             end
             // D lines of the cycles before dac_until and from dac_from only
             if (dac_until < 0 || cycle < dac_until || (dac_from >= 0 && cycle >= dac_from))
-                $fwrite(log_file, "D %0d %h %h %b%b%b%b%b%b\n", cycle, dac_a_bits, dac_b_bits,
-                        tx_reset, mute, resync_request, gate_closed, overpower_cause, overpower_request);
+                $fwrite(log_file, "D %0d %h %h %b%b%b%b%b%b %h %h\n", cycle, dac_a_bits, dac_b_bits,
+                        tx_reset, mute, resync_request, gate_closed, overpower_cause, overpower_request,
+                        dut.tap_a, dut.tap_b);
         end
     end
 
