@@ -9,6 +9,8 @@ from dataclasses import replace
 
 import numpy as np
 
+import power_cases
+
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
@@ -1451,6 +1453,8 @@ CASES = {
     "playback": case_playback,
     "power_smoke": case_power_smoke,
 }
+
+CASES.update(power_cases.register(sys.modules[__name__]))
 
 # Cases run on the SYNTHESIS branch with the ECP5 cell models (--cells). The
 # anchor cases load each accumulator's restart operand from the input stage.
