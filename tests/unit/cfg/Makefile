@@ -9,9 +9,9 @@ CLOCKING := $(ROOT)/rtl/clock_generator.v $(ROOT)/rtl/reset_sync.v
 MODELS   := $(ROOT)/sim/ecp5_models.v
 CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training
+.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power
 
-all: tb_cfg_top tb_edge_start tb_cfg_training
+all: tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power
 
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl --top-module cfg_top $(RTL)
@@ -33,6 +33,10 @@ $(BUILD)/tb_cfg_training.vvp: tb_cfg_training.v $(RTL)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_training -o $@ tb_cfg_training.v $(RTL)
 
+$(BUILD)/tb_cfg_power.vvp: tb_cfg_power.v $(RTL)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_power -o $@ tb_cfg_power.v $(RTL)
+
 tb_cfg_top: $(BUILD)/tb_cfg_top.vvp
 	vvp -n $< > $(BUILD)/tb_cfg_top.log; status=$$?; tail -20 $(BUILD)/tb_cfg_top.log; \
 	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_top" $(BUILD)/tb_cfg_top.log
@@ -44,6 +48,10 @@ tb_edge_start: $(BUILD)/tb_edge_start.vvp
 tb_cfg_training: $(BUILD)/tb_cfg_training.vvp
 	vvp -n $< > $(BUILD)/tb_cfg_training.log; status=$$?; tail -20 $(BUILD)/tb_cfg_training.log; \
 	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_training" $(BUILD)/tb_cfg_training.log
+
+tb_cfg_power: $(BUILD)/tb_cfg_power.vvp
+	vvp -n $< > $(BUILD)/tb_cfg_power.log; status=$$?; tail -20 $(BUILD)/tb_cfg_power.log; \
+	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_power" $(BUILD)/tb_cfg_power.log
 
 mutants:
 	$(PYTHON) cfg_mutants.py $(BUILD)/mutants
