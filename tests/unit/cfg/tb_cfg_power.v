@@ -392,7 +392,7 @@ module tb_cfg_power;
         end
     endtask
 
-    task expect_read(input [14:0] address, input [31:0] expected, input [8*64-1:0] text);
+    task expect_read(input [14:0] address, input [31:0] expected, input [8*100-1:0] text);
         reg [31:0] value;
         begin
             spi_read(address, value);
@@ -443,7 +443,7 @@ module tb_cfg_power;
         end
     endtask
 
-    task expect_settings(input [8*64-1:0] text);
+    task expect_settings(input [8*100-1:0] text);
         integer index;
         begin
             spi_read_burst(POWER_WINDOW, 4);
@@ -483,7 +483,7 @@ module tb_cfg_power;
     // READINGS
     reg [175:0] readings_expected = 176'd0;
 
-    task expect_readings(input [175:0] snapshot, input [8*64-1:0] text);
+    task expect_readings(input [175:0] snapshot, input [8*100-1:0] text);
         integer index;
         begin
             spi_read_burst(POWER_SEQUENCE, 6);
@@ -567,7 +567,7 @@ module tb_cfg_power;
     integer take_worst = 0;
     integer acknowledge_fall_worst = 0;
 
-    task fresh_trip(input [1:0] cause, input [8*48-1:0] text);
+    task fresh_trip(input [1:0] cause, input [8*100-1:0] text);
         integer cycles;
         begin
             check(overpower_trip === 1'b0, "no trip before a fresh trip");
@@ -580,8 +580,8 @@ module tb_cfg_power;
             wait (overpower_acknowledge);
             if (acknowledge_rise_time - trip_rise_time != CYCLE) begin
                 errors = errors + 1;
-                $display("FAIL %0t: %0s: acknowledge %0d ps after the trip flop, expected one cfg cycle",
-                         $time, text, acknowledge_rise_time - trip_rise_time);
+                $display("FAIL %0t: %0s: acknowledge at %0t, trip flop at %0t, expected one cfg cycle later",
+                         $time, text, acknowledge_rise_time, trip_rise_time);
             end
             check(overpower_request === 1'b1, "request still high when the acknowledge rises");
             finish_handshake;
@@ -595,7 +595,7 @@ module tb_cfg_power;
         end
     endtask
 
-    task expect_trip(input expected, input [8*64-1:0] text);
+    task expect_trip(input expected, input [8*100-1:0] text);
         reg [31:0] value;
         begin
             spi_read(STATUS, value);
@@ -607,7 +607,7 @@ module tb_cfg_power;
         end
     endtask
 
-    task expect_events(input [31:0] expected, input [8*64-1:0] text);
+    task expect_events(input [31:0] expected, input [8*100-1:0] text);
         reg [31:0] value;
         begin
             spi_read(EVENTS, value);
@@ -763,7 +763,7 @@ module tb_cfg_power;
         end
     endfunction
 
-    task check_burst(input time cs_time, input [8*48-1:0] text);
+    task check_burst(input time cs_time, input [8*100-1:0] text);
         integer    index;
         integer    strict;
         integer    near;
@@ -1157,6 +1157,8 @@ module tb_cfg_power;
                 check(tx_reset === 1'b1, "request raised with tx held in reset");
             end
         join
+        wait (overpower_trip);
+        check(tx_reset === 1'b1, "a request raised during a tx reset is taken before tx leaves reset");
         finish_handshake;
         expect_trip(1'b1, "a request raised during a tx reset is taken");
         expect_events(EVENT_A, "EVENTS of a request raised during a tx reset");
@@ -1288,10 +1290,13 @@ module tb_cfg_power;
             for (register = 0; register < 15; register = register + 1) begin
                 if (register < 5) begin
                     address = POWER_WINDOW + register;
-                    data = register == 0 ? (kind == 0 ? 32'd11 : kind == 1 ? 32'd3 : 32'h1F) :
+                    data = register == 0 ? (kind == 0 ? 32'd12 : kind == 1 ? 32'd3 : 32'h1F) :
                            register == 1 ? (kind == 0 ? 32'd5 : kind == 1 ? 32'hF : 32'd2) :
                            register == 2 ? 32'h0100_005A * (kind + 1) :
                            register == 3 ? (kind == 0 ? 32'd0 : kind == 1 ? 32'd9 : 32'd15) : 32'd1;
+                    if (register < 4)
+                        check(setting_after(address, data) != setting[register],
+                              "a write in the first cfg cycle after a reset changes the register");
                     access_at_release(kind, 1'b1, address, data, register < 4 ? setting[register] : 32'd0,
                                       value, landed);
                     if (register < 4) begin
