@@ -852,6 +852,8 @@ module tb_cfg_power;
 
     integer interval [0:7];
     integer burst_offset [0:15];
+    time    burst_end;
+    reg     acceptable;
     integer expected_sent;
     reg     retripped;
 
@@ -982,7 +984,23 @@ module tb_cfg_power;
             if (sent_count - pulses_before < pulses_in_burst_least)
                 pulses_in_burst_least = sent_count - pulses_before;
             check_burst(cs_fall_time, "burst read while snapshots arrive");
-            wait_cfg(1);
+
+            // The window that ended last during the burst is copied once
+            // spi_cs_n has risen, so the next read sees it.
+            burst_end = cs_rise_time;
+            previous_number = words[0][15:0];
+            spi_read(POWER_SEQUENCE, value);
+            index = last_sent_before(burst_end);
+            acceptable = value[15:0] == sent_value[index % HISTORY][15:0];
+            for (count = index + 1; count < sent_count; count = count + 1)
+                if (sent_time[count % HISTORY] <= cs_fall_time + 4 * CYCLE &&
+                    value[15:0] == sent_value[count % HISTORY][15:0])
+                    acceptable = 1'b1;
+            if (!acceptable || value[15:0] == previous_number) begin
+                errors = errors + 1;
+                $display("FAIL %0t: read right after a burst: sequence %0d, the last window of the burst %0d",
+                         $time, value[15:0], sent_value[index % HISTORY][15:0]);
+            end
 
             // A later transaction sees a newer snapshot once one has arrived with spi_cs_n high.
             after_pulse(10);
