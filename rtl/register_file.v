@@ -106,12 +106,6 @@ module register_file (
     localparam [14:0] ADDRESS_OVERPOWER_LEVEL = 15'h092;
     localparam [14:0] ADDRESS_OVERPOWER_COUNT = 15'h093;
     localparam [14:0] ADDRESS_OVERPOWER_CLEAR = 15'h094;
-    localparam [14:0] ADDRESS_POWER_SEQUENCE  = 15'h098;
-    localparam [14:0] ADDRESS_POWER_MEAN_A    = 15'h099;
-    localparam [14:0] ADDRESS_POWER_PEAK_A    = 15'h09A;
-    localparam [14:0] ADDRESS_POWER_MEAN_B    = 15'h09B;
-    localparam [14:0] ADDRESS_POWER_PEAK_B    = 15'h09C;
-    localparam [14:0] ADDRESS_POWER_TAKEN     = 15'h09D;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -127,6 +121,8 @@ module register_file (
     wire [2:0]  slip_index    = bus_address[2:0] - 3'd2;        // 0x062 is lane 0
     wire        training_hit  = bus_address >= 15'h071 && bus_address <= 15'h081;
     wire [4:0]  training_index = bus_address[4:0] - 5'h11;      // 0x071 is SELF_ERRORS0
+    wire        reading_hit   = bus_address >= 15'h098 && bus_address <= 15'h09D;
+    wire [2:0]  reading_index = bus_address[2:0];               // 0x098 is POWER_SEQUENCE
 
     // SLOT REGISTERS
     assign slot_write     = bus_write && slot_hit && slot_offset[3:2] == 2'b00;
@@ -342,6 +338,9 @@ module register_file (
     // in two copies of 88 loads a cycle after the synchronized chip select,
     // which is harmless because a read samples its first word at least 16
     // spi_sclk periods after the start.
+    // The readings take no reset, which keeps 176 loads off the register
+    // reset. The enable is set in the reset, so they copy the snapshot, which
+    // the board reset clears, on every cfg edge of the reset and after it.
     reg [175:0] power_reading;
     wire [1:0]  reading_open;
 
@@ -352,7 +351,7 @@ module register_file (
             (* keep *)
             always @(posedge clk or posedge reset)
                 if (reset)
-                    open <= 1'b0;
+                    open <= 1'b1;
                 else
                     open <= !bus_selected;
 
@@ -360,15 +359,12 @@ module register_file (
         end
     endgenerate
 
-    always @(posedge clk or posedge reset)
-        if (reset)
-            power_reading <= 176'd0;
-        else begin
-            if (reading_open[0])
-                power_reading[87:0] <= power_snapshot[87:0];
-            if (reading_open[1])
-                power_reading[175:88] <= power_snapshot[175:88];
-        end
+    always @(posedge clk) begin
+        if (reading_open[0])
+            power_reading[87:0] <= power_snapshot[87:0];
+        if (reading_open[1])
+            power_reading[175:88] <= power_snapshot[175:88];
+    end
 
     // READBACK
     // Every selection is a case over its index, so no variable part-select
@@ -377,6 +373,7 @@ module register_file (
     reg  [31:0] counter_value;
     reg  [15:0] clock_value;
     reg  [15:0] training_count;
+    reg  [31:0] reading_value;
 
     always @(*) begin
         case (slot_offset)
@@ -422,6 +419,15 @@ module register_file (
             5'd15:   training_count = training_counts[255:240];
             default: training_count = training_counts[271:256];
         endcase
+
+        case (reading_index)
+            3'd0:    reading_value = {16'd0, power_reading[15:0]};     // POWER_SEQUENCE
+            3'd1:    reading_value = power_reading[47:16];             // POWER_MEAN_A
+            3'd2:    reading_value = power_reading[79:48];
+            3'd3:    reading_value = power_reading[111:80];
+            3'd4:    reading_value = power_reading[143:112];
+            default: reading_value = power_reading[175:144];           // POWER_TAKEN
+        endcase
     end
 
     always @(posedge clk or posedge reset)
@@ -440,6 +446,8 @@ module register_file (
                 bus_read_data <= {29'd0, lane_slip_value[slip_index]};
             else if (training_hit)
                 bus_read_data <= {16'd0, training_count};
+            else if (reading_hit)
+                bus_read_data <= reading_value;
             else
                 case (bus_address)
                     ADDRESS_ID:           bus_read_data <= IMAGE_ID;
@@ -472,13 +480,6 @@ module register_file (
                                           bus_read_data <= overpower_level;
                     ADDRESS_OVERPOWER_COUNT:
                                           bus_read_data <= {28'd0, overpower_count};
-                    ADDRESS_POWER_SEQUENCE:
-                                          bus_read_data <= {16'd0, power_reading[15:0]};
-                    ADDRESS_POWER_MEAN_A: bus_read_data <= power_reading[47:16];
-                    ADDRESS_POWER_PEAK_A: bus_read_data <= power_reading[79:48];
-                    ADDRESS_POWER_MEAN_B: bus_read_data <= power_reading[111:80];
-                    ADDRESS_POWER_PEAK_B: bus_read_data <= power_reading[143:112];
-                    ADDRESS_POWER_TAKEN:  bus_read_data <= power_reading[175:144];
                     default:              bus_read_data <= 32'd0;
                 endcase
         end
