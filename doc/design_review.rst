@@ -304,9 +304,12 @@ reset follows the existing framing-loss rules. The top-level scenarios
        tx reset sets. tx holds its trip request through a tx reset until cfg
        acknowledges it, keeps the gate closed while either is set, and a
        request wins over a clear that meets it.
-     - top-level ``overpower_clear_still_over``, ``overpower_resets``; tx unit
-       cases of the trip and clear; control unit cases of the trip, the clear
-       and the request that meets it
+     - top-level ``overpower_clear_still_over``, ``overpower_resets`` (tx
+       resets with and without a trip), ``overpower_domain_resets`` (rx and
+       eng resets and a framing loss, before and during a trip),
+       ``overpower_ref_loss``, ``overpower_board_reset`` and
+       ``power_reset_access``; tx unit cases of the trip and clear; control
+       unit cases of the trip, the clear and the request that meets it
    * - R21
      - cfg runs from the free oscillator, so a clear or a set of settings
        reaches tx on one of two adjacent tx cycles and, at q = 4, in one of

@@ -55,11 +55,26 @@ under `build/ci/`. `make ci` runs the same targets one after another:
 | `make pack` | nextpnr-ecp5 pack step for the device |
 | `make mutants` | the planted faults of `tests/mutants/table.tsv`, each of which must be caught |
 
+The top-level testbench logs each antenna's tap, the stream ahead of the
+output gate, in every tx cycle, with probes of the power unit (takes with
+their settings, window ends with their words, trip decisions, the gate) and
+the snapshots as they reach cfg. The tap is compared with the model as the DAC
+stream was before release 1.3, the DAC pins with the tap three cycles earlier
+after the gate, and every meter window, trip and gate cycle with
+`model/power.py` run on the tap with the takes that tx reports. SPI reads of
+the power registers are held to the snapshot that cfg held, and every settings
+write and clear to the specification's bounds (Determinism). The power
+scenarios of the CI set are `power_*` and `overpower_*`, tens to hundreds of
+microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
+8.6 ms of simulated time, runs in `make top-frame` beside the full-length
+frame.
+
 Full-size runs are outside CI. `make release` runs them all from committed
 files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
-context, the filter and EVM measurements, the full-length frame in Verilator,
+context, the filter and EVM measurements, the full-length frame and the meter
+at k = 20 in Verilator,
 coverage, the whole lane-training sweep (`make top-sweep`), the four-state
 run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
 whose router the flow stops (no convergence 50 iterations past zero overuse,
@@ -131,6 +146,55 @@ alignment-buffer bank needs two DP16KD for its second write port, and the
 trim takes one per antenna.
 
 ## Known issues
+
+- **tx's settings in force start at zero in simulation (miss).** In
+  `rtl/tx_power.v` the set in force, the level times 2^q and the window
+  masks are reset by the tx board-reset copy alone and carry no declaration
+  initial value. At power-up board_reset_n is low before tx_clk runs, so that
+  copy never rises in simulation and the set in force is zero. tx then takes
+  the reset set as a settings take and opens its gate 4,096 samples after
+  its release, where the specification opens it at the first window start
+  after tx sees cfg's trip flop clear, 256 samples after the release
+  (Power meter and over-power protection, Trip state and Resets), and says
+  that flops reset through a synchronizer in their own clock carry their
+  reset value as an initial value (Resets, Before a clock has run). Every
+  top-level scenario fails with "power model: no opening at 297, the first
+  window start after the release at 41 with no trip held" (`make tb`). With
+  the initial values added in a local copy of `tx_power.v`
+  (`tests/top/run_top.py --override`), 40 of the 41 CI scenarios pass, and
+  power_reset_access fails as below.
+- **A settings write in the first cfg cycle after a tx reset misses its bound
+  (miss).** power_reset_access writes OVERPOWER_LEVEL and OVERPOWER_COUNT in
+  the first cfg cycle after a SOFT_RESET.TX with q = 5, and tx takes each
+  0.930 us after the write's 32nd rising spi_sclk edge, where the
+  specification allows 0.57 us plus one protection window, 0.83 us
+  (Determinism). The settings transfer in flight when tx enters reset ends
+  only after the release, so the new value waits for one more transfer than
+  the derivation counts. The same writes at q = 4 are taken 0.539 us after
+  the edge.
+- **Tap to pins.** The specification's model takes a tap sample to the DAC
+  pins 6 tx cycles later, the budget of the trip bound's last step. The
+  formatter register and the ODDRX2F model take 3, so the testbench holds
+  the pins to the gated tap 3 cycles earlier and checks the trip bound of 16
+  cycles at the pins.
+- **Readings after a trip on carriers.** The trip mutes the link path ahead
+  of the tap, so the meter reads zero from the mute on. Only the window that
+  ends with the trip shows the power that tripped, and at k = 8 the next
+  window replaces it 2.08 us later, before a host read can start. A playback
+  that trips is still measured behind the gate.
+- **Power checks left out.** The netlist runs have no tap probe, so there
+  the DAC stream is compared with the model directly and the gate, the meter
+  and the protection are not checked. A settings write or a clear whose bound
+  contains a tx reset after its register changes is not held to the bound.
+  The playback check takes a tx reset to restart the loop from word 0, which
+  the RTL does and the specification does not state. A scenario with a board
+  reset in traffic checks playback only after the reset, so
+  overpower_board_reset trips on a carrier, and the reference loss during a
+  trip has a scenario of its own. The first accesses after rx, eng and tx
+  resets force the register file's SOFT_RESET pulse while the access is
+  held, because a host cannot place a transaction in the first cycle after
+  an 8-cycle pulse, and run without carriers because the model is not told
+  of those resets. EVENTS.MUTED is not compared with the model.
 
 - **Margins of the release 1.2 image.** The committed seed has 5% on every
   clock, its least margin being rx at 140.92 MHz (14.6% above the derived
