@@ -675,3 +675,45 @@ Not checked:
   failures beside them.
 - The rows run one training case and ``train_faults``. The other cases were
   not run on M37 and M41.
+
+Power meter and over-power protection
+-------------------------------------
+
+With the power meter in the output path and its registers in the control
+unit, M45 to M55 were drawn in the new lines, each row committed before its
+first run:
+
+- ``--seed 45 --count 1 --check unit-tx rtl/tx_power.v`` (M45), then
+  ``--match "<="`` with seeds 48, 50 and 53 (M48, M50 and M51, M53)
+- ``--seed 46 --count 1 --check unit-cfg --match "overpower|power_|trip"
+  rtl/register_file.v`` (M46), then the same file with a match on assignments
+  of those names and seeds 49 and 54 (M49, M54), and ``--match
+  "overpower_trip|overpower_acknowledge|trip_"`` with seed 55 (M55)
+- ``--seed 47 --count 1 --check unit-tx --match trip rtl/tx_control.v``
+  (M47)
+
+Most lines of the new RTL admit only constant-plus-one, and on a width or a
+part-select it widens a vector whose new bit is dropped or never read, so
+seven of the eleven rows are equivalent. Each reason is in the table. M45
+widens a flag delay line, M46 the OVERPOWER_LEVEL register, M48 and M50 the
+source of a shift into a narrower register, M49 and M54 the halves of the
+readings' copy, and M52 a read-back slice. The reasons were derived from
+the Verilog width rules, and the unit runs agree (``make unit-tx`` and
+``make unit-cfg`` pass on each). No miter was run.
+
+``python3 scripts/mutants.py run --only ...``, M47 at d611332, M51, M53 and
+M54 at b774f52 and M55 at 0a075f9::
+
+    M47: rtl/tx_control.v:141 and-to-or by make unit-tx: caught in 197 s
+    M51: rtl/tx_power.v:441 constant-plus-one by make unit-tx: caught in 202 s
+    M53: rtl/tx_power.v:367 constant-plus-one by make unit-tx: caught in 208 s
+    M54: rtl/register_file.v:370 constant-plus-one by make unit-cfg: MISSED in 200 s
+    M55: rtl/register_file.v:313 and-to-or by make unit-cfg: caught in 104 s
+
+M45 and M46 (at d611332) and M54 survived and are listed as equivalent, as
+above. M48, M49, M50 and M52 were found equivalent from their lines and not
+run.
+
+M47 lets a marker rise during a trip, M51 shifts the mean two bits per cycle,
+M53 reads the second meter flag past the end of its delay line, and M55 holds
+the trip flop set until a clear.
