@@ -1405,8 +1405,11 @@ cfg lowers the acknowledge when it sees the request low.
 The trip flop is outside the rx, eng and tx resets. While it is set:
 
 - STATUS.OVERPOWER reads 1,
-- both txenable pins are low whatever CONTROL says,
-- irq_n follows IRQ_MASK for the two EVENTS bits, as for every event.
+- both txenable pins are low whatever CONTROL says.
+
+irq_n follows the two EVENTS bits through IRQ_MASK as it follows every event,
+so it rises again when the host clears them, whether or not the trip is still
+set.
 
 The trip flop crosses to tx on a two-flop synchronizer whose flops the tx reset
 sets, so tx sees a trip until it has seen cfg's flop clear. tx keeps its gate
@@ -1499,7 +1502,18 @@ is decided in a register a cycle later.
 
 With the routed crossing delays of a few nanoseconds the requests are 6 cfg
 cycles apart and a settings take comes at most 0.48 us plus one window after
-the edge. The top-level testbench checks both bounds at every write.
+the edge.
+
+A tx reset holds the settings transfer in flight, and when tx leaves reset
+that transfer still carries the set that it loaded before. A set whose
+register changes before the release, or less than one request period at the
+limit (8 cfg cycles, 0.32 us) after it, therefore waits for one request more.
+Its bound counts from the later of the edge and the release and grows by
+0.32 us, to 0.89 us plus one window. A tx reset that asserts inside a bound
+suspends it, and the bound then counts from the release in the same way. The
+top-level testbench checks both bounds at every write that no tx reset
+suspends (power_reset_access writes in the first cfg cycle after a tx
+reset).
 
 Resets
 ~~~~~~

@@ -15,6 +15,11 @@ TAP_TO_PINS = 3
 # edge of the write to the start of the take's tx cycle, each plus one
 # protection window at the top
 SETTINGS_BOUND = (190000, 570000)
+
+# A set whose register changes less than one request period after a tx
+# release, or before it, waits for the transfer that the reset held, so its
+# bound counts from the release and grows by that period
+RESET_REQUEST_PS = 320000
 CLEAR_BOUND = (140000, 240000)
 SNAPSHOT_BOUND = 500000
 
@@ -545,6 +550,13 @@ def window_ps(settings):
     return (1 << settings.q) * TX_PS
 
 
+def reset_start(power_run, change, stop):
+    """The tx release from which a settings bound counts, if one held the transfer."""
+    releases = [cycle_time(power_run.grid, reset.release) for reset in power_run.reset_list[1:]]
+    held = [time for time in releases if change - RESET_REQUEST_PS < time <= stop]
+    return max(held) if held else None
+
+
 def check_settings_bounds(power_run, result):
     sets = register_sets(power_run)
     end = power_run.end_time()
@@ -558,6 +570,8 @@ def check_settings_bounds(power_run, result):
             continue
         time = cycle_time(power_run.grid, take.cycle)
         upper = SETTINGS_BOUND[1] + window_ps(previous)
+        if reset_start(power_run, time - upper - RESET_REQUEST_PS, time) is not None:
+            upper += RESET_REQUEST_PS
         edges = [edge for edge, _, _ in sets if time - upper < edge <= time - SETTINGS_BOUND[0]]
         held = {settings_at(sets, moment) for moment in [time - upper] + edges}
         if take.settings not in held:
@@ -571,6 +585,9 @@ def check_settings_bounds(power_run, result):
             continue
         before = in_force(power_run, edge)
         upper = edge + SETTINGS_BOUND[1] + window_ps(before)
+        release = reset_start(power_run, edge + WRITE_CFG * CFG_PS, upper)
+        if release is not None:
+            upper = max(edge, release) + SETTINGS_BOUND[1] + RESET_REQUEST_PS + window_ps(before)
         if upper > end:
             result.note(f"settings write of 0x{address:03x} at {edge} ps: the run ends before its bound")
             continue
