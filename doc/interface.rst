@@ -896,7 +896,10 @@ The trip also shows in the global registers:
 After a trip the host:
 
 1. reads EVENTS to find the antenna, and burst-reads 0x098 to 0x09C to see
-   the power that tripped, which the meter goes on measuring behind the gate,
+   the power of the window that tripped, until the next window end replaces
+   it. A playback is still measured behind the gate, but the trip mutes the
+   link path ahead of the tap, so after a trip on carriers the later windows
+   read zero,
 2. removes or lowers the offending slots with an ARM and waits for the commit
    and its ramps, or stops the playback,
 3. checks from the readings of a later window that the power is below the

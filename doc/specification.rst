@@ -1235,7 +1235,9 @@ Tap and power
 The tap is each antenna's DAC-bound sample ahead of the gate: the select of
 playback, trimmed link sample and zero that fed the formatter in release 1.2.
 While the gate is closed the tap still carries what would be sent, so the host
-can read the cause of a trip before it clears it. The tap sample of tx cycle
+can read the cause of a trip before it clears it. The trip also mutes the link
+path ahead of the tap (Trip state), so after a trip on carriers only the window
+that tripped shows their power, and a playback is measured behind the gate. The tap sample of tx cycle
 ``t`` is the value that the gate passes to the formatter register at the end of
 ``t``.
 

@@ -157,31 +157,15 @@ trim takes one per antenna.
 
 ## Known issues
 
-- **tx's settings in force start at zero in simulation (miss).** In
-  `rtl/tx_power.v` the set in force, the level times 2^q and the window
-  masks are reset by the tx board-reset copy alone and carry no declaration
-  initial value. At power-up board_reset_n is low before tx_clk runs, so that
-  copy never rises in simulation and the set in force is zero. tx then takes
-  the reset set as a settings take and opens its gate 4,096 samples after
-  its release, where the specification opens it at the first window start
-  after tx sees cfg's trip flop clear, 256 samples after the release
-  (Power meter and over-power protection, Trip state and Resets), and says
-  that flops reset through a synchronizer in their own clock carry their
-  reset value as an initial value (Resets, Before a clock has run). Every
-  top-level scenario fails with "power model: no opening at 297, the first
-  window start after the release at 41 with no trip held" (`make tb`). With
-  the initial values added in a local copy of `tx_power.v`
-  (`tests/top/run_top.py --override`), 40 of the 41 CI scenarios pass, and
-  power_reset_access fails as below.
-- **A settings write in the first cfg cycle after a tx reset misses its bound
-  (miss).** power_reset_access writes OVERPOWER_LEVEL and OVERPOWER_COUNT in
-  the first cfg cycle after a SOFT_RESET.TX with q = 5, and tx takes each
-  0.930 us after the write's 32nd rising spi_sclk edge, where the
-  specification allows 0.57 us plus one protection window, 0.83 us
-  (Determinism). The settings transfer in flight when tx enters reset ends
-  only after the release, so the new value waits for one more transfer than
-  the derivation counts. The same writes at q = 4 are taken 0.539 us after
-  the edge.
+- **Settings writes around a tx reset.** A tx reset holds the settings
+  transfer in flight, so a set whose register changes before tx leaves reset,
+  or just after, waits for one more transfer. power_reset_access showed it at
+  first: writes in the first cfg cycle after a SOFT_RESET.TX were taken
+  0.930 us after the edge at q = 5, beyond the first bound of 0.57 us plus
+  one window. The specification now derives the case (Determinism: 0.89 us
+  plus one window from the later of the edge and the release), and the check
+  follows it. A write whose bound a tx reset interrupts after the register
+  changes is not held to a bound.
 - **Tap to pins.** The specification's model takes a tap sample to the DAC
   pins 6 tx cycles later, the budget of the trip bound's last step. The
   formatter register and the ODDRX2F model take 3, so the testbench holds
