@@ -687,10 +687,12 @@ or port it does not know, a clock it has no period for, or an arc without a
 routed delay. It writes every endpoint to a report (``--report``, by default
 under ``build/crossings/``) and prints one summary line.
 
-The power meter added three rows to the script's table. The trip
+The power meter added four rows to the script's table. The trip
 synchronizer is recognised by its name (``trip_sync``) and its source
 ``overpower_trip``, the cause by its source ``overpower_cause`` and its sink
-in ``control.registers.events``, and the snapshot, whose source holds its own
+in ``control.registers.events`` or, in the image, in the register block of
+``rtl/register_file.v``, because synthesis names the event flops there after
+the LUTs merged into them, and the snapshot, whose source holds its own
 word, by a handshake destination whose source is a register of
 ``rtl/tx_power.v``. The cause and the request keep their names through
 synthesis with a ``keep`` attribute. The request and the acknowledge fit the
