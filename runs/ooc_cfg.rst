@@ -173,6 +173,64 @@ after every change (2,021 LUT4, 8,178 flip-flops). It met every clock on seeds
 1 and 2 (cfg_clk 72.14 and 82.45 MHz) but doubled the time from an ARM to
 ARM_READY, and it was reverted.
 
+Router of release 1.3
+---------------------
+
+Cause. In the release run at 14d522a, ``make ooc-cfg`` placed the unit (5,214
+logic cells, 11,472 flip-flops, 74 LUT RAM cells) and then spent 1,462 s in
+router1, the default router of nextpnr-ecp5, with 22,198 of 41,172 arcs still
+to route and about 250 fewer per 1,000 iterations; the step was stopped there.
+The first release run at d7ff959 was stopped in the same route. At 820125f the
+whole step took 200 s.
+
+Fix. The unit is routed with router2, the router of the full-device flow, and
+a route that runs past an hour fails the step (``timeout``, exit status 124).
+The same placement of 14d522a, taken from that run's netlist, then routed in
+24 s:
+
+::
+
+   nextpnr-ecp5 ... --freq 34 --pre-pack ooc_clocks.py --seed 1 --router router2
+   Info: Router2 time 23.90s
+   Info: Max frequency for clock 'ref_clock': 711.24 MHz (PASS at 164.02 MHz)
+   Info: Max frequency for clock    'rx_clk': 191.28 MHz (PASS at 164.02 MHz)
+   Info: Max frequency for clock   'eng_clk': 196.19 MHz (PASS at 123.00 MHz)
+   Info: Max frequency for clock    'tx_clk': 168.58 MHz (PASS at 164.02 MHz)
+   Info: Max frequency for clock   'cfg_clk': 59.13 MHz (PASS at 34.00 MHz)
+
+With the static placer as well, every clock also met (cfg_clk 51.27, rx_clk
+170.04, eng_clk 150.58, tx_clk 198.14 MHz); the default placer was kept, so
+that only the router changed. With ``OOC_LIMIT=10`` the step failed on the
+timeout, as a route past the limit must.
+
+.. list-table:: Before and after (MHz)
+   :header-rows: 1
+
+   * - Run
+     - cfg_clk (34)
+     - rx_clk (164)
+     - eng_clk (123)
+     - tx_clk (164)
+   * - 820125f, router1
+     - 69.46
+     - 283.93
+     - 243.01
+     - 288.93
+   * - 14d522a, router1
+     - not routed in 1,462 s
+     -
+     -
+     -
+   * - 14d522a, router2
+     - 59.13
+     - 191.28
+     - 196.19
+     - 168.58
+
+The tx_clk figure is 2.8% above its target of a third over 122.88 MHz; its
+path is a copy of the tx transfer's load strobe to the CE of a flop of the
+committed set, 0.40 ns of logic and 5.54 ns of routing.
+
 Not checked
 -----------
 

@@ -60,6 +60,10 @@ mutants:
 # cfg at 34 MHz, a third above 25 MHz, with the domain clocks of the crossings
 OOC  := $(abspath $(BUILD)/ooc)
 SEED ?= 1
+# router2, as in the full-device flow: with router1 the unit's route of
+# release 1.3 still had 22,198 arcs to route after 1,462 s, where router2 ends
+# in 24 s. A route that runs past the limit fails the step (timeout exits 124).
+OOC_LIMIT ?= 3600
 
 ooc:
 	mkdir -p $(OOC)
@@ -67,8 +71,9 @@ ooc:
 	    $(abspath $(RTL)); \
 	    synth_ecp5 -nowidelut -top cfg_top -json $(OOC)/cfg_top.json; \
 	    tee -q -o $(OOC)/utilization.txt stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+	timeout $(OOC_LIMIT) nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
 	    --json $(OOC)/cfg_top.json --freq 34 --pre-pack ooc_clocks.py --seed $(SEED) \
+	    --router router2 \
 	    --report $(OOC)/report-seed$(SEED).json --log $(OOC)/nextpnr-seed$(SEED).log
 
 # CLOCK GENERATOR ON THE PINS
