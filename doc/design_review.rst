@@ -343,7 +343,8 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - minor
      - The specification takes the measured base of 98 MULT18X18D and gains a
        resource row for the meter.
-     - ``make synth``: 102 MULT18X18D expected
+     - synthesis of the whole image: 102 MULT18X18D in ``make release`` at
+       14d522a (``runs/release_1_3.rst``)
    * - R24
      - An 8-bit window sequence number wraps every 533 us at k = 8, so a host
        polling every 1 ms cannot tell how many windows ended.

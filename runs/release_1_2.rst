@@ -178,7 +178,8 @@ path. The rx limit on every seed is now the full flag's own comparison: the
 Gray-to-binary conversion of the synchronized read pointer and the
 comparison with the write pointer, inside one slot.
 
-Seed 1's placement is pictured in ``runs/pnr/placement.png``.
+Seed 1's placement was pictured in ``runs/pnr/placement.png``, which now holds
+release 1.3's.
 
 First run at 7b281d5
 ~~~~~~~~~~~~~~~~~~~~

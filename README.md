@@ -85,75 +85,89 @@ and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
 context, the filter and EVM measurements, the full-length frame and the meter
 at k = 20 in Verilator, coverage, the whole lane-training sweeps (`make
-top-sweep`), the four-state
-run and the netlist smoke test, with `make fanout` ahead of the seeds. A seed
-whose router the flow stops (no convergence 50 iterations past zero overuse,
-an overuse that keeps rising, or one that has not fallen for 100 iterations
-before reaching zero) is placed and routed again without the
-timing-driven rip-up. It took 32 minutes for release 1.0, 104 for release 1.1
-and 72 minutes for both runs of release 1.2, and writes `build/release/steps.txt`.
+top-sweep`), the four-state run and the netlist smoke test, with `make
+fanout` ahead of the seeds. A seed whose router the flow stops (no
+convergence 50 iterations past zero overuse, an overuse that keeps rising,
+or one that has not fallen for 100 iterations before reaching zero) is
+placed and routed again without the timing-driven rip-up. The control
+unit's route out of context runs under a limit of one hour. The release
+took 32 minutes for release 1.0, 104 for release 1.1, 72 for both runs of
+release 1.2 and 86 for release 1.3, and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
 
 ## Status
 
-Release 1.2 is 820125f: release 1.1 with the link lane training (LINK_CONTROL,
-LANE_SLIP, the per-lane PRBS-15 checkers and the host sweep), the engine
-groups side by side in the floorplan, the framing, scheduler and anchor
-paths registered a stage earlier, the tx strobes split per part, the slot
-FIFO full flag registered, and the flow's router stops, on the same pins,
-clocks and PLL settings. `make release` ran in a clean clone with an empty
-`HOME`, and every step passed, the release 1.2 rule with it: all four seeds
-routed and met every clock with no hold violation, and the committed seed
-has 5% on every clock (`runs/release_1_2.rst`). Figures below come from that
-run unless another run is named. A first release run at 7b281d5 missed the
-rule on the committed seed's tx margin (`runs/release_1_2.rst`, First run;
-`runs/tx_rx_strobes.rst`). `bash .ci/run` in a clean clone of 70825f9,
-whose RTL is that of 820125f, with an empty `HOME`, passed 9 of 9 targets in
-15 min 1 s. Release 1.1 is 5e43e52 and release 1.0 is 72c1b19.
+Release 1.3 is 5d4585f, whose RTL is that of 14d522a: release 1.2 with the
+power meter and the over-power protection at the DAC end of each antenna
+(POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL, OVERPOWER_COUNT,
+OVERPOWER_CLEAR, the readings 0x098 to 0x09D, STATUS bits 10 and 11, EVENTS
+bits 9 and 10), the anchor's offer decision on the valid flag of the
+anchor's own cycle, the board-reset synchronizers set at configuration, and
+the lane sweep's pass 2 repeated at the frame lane's second run, on the same
+pins, clocks and PLL settings as release 1.2. `make release` ran in a clean
+clone of 5d4585f with an empty `HOME` in 86 minutes, and every step
+passed, the release 1.2 rule with it: all four seeds routed and met every
+clock with no hold violation, and the committed seed has 5% on every clock
+(`runs/release_1_3.rst`). Figures below come from that run unless another
+run is named. Two earlier release runs with the same RTL did not pass: at
+d7ff959 the crossing check failed on a name, and at 14d522a the control
+unit's route out of context had not ended after 1,462 s with router1
+(`runs/release_1_3.rst`, Earlier runs; `runs/ooc_cfg.rst`). `bash .ci/run`
+in a clean clone of 5d4585f with no `HOME` set passed 9 of 9 targets in
+21 min 9 s beside the release run, and in a clean clone of 14d522a with an
+empty `HOME` in 18 min 49 s. Release 1.2 is 820125f, release 1.1 is 5e43e52
+and release 1.0 is 72c1b19.
 
 | Target | Figure | Run | State |
 |---|---|---|---|
-| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 820125f | met |
-| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 820125f, `runs/evm.rst` | met |
-| RTL bit-exact to the model through slot changes | 28 of 28 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims and lane training; five more training scenarios in `make top-sweep`; restart_arm (an ARM's word in a restart's anchor cycle), added to the CI set later, passed with host_timed and anchor_flag | `make tb` at 820125f's RTL, `make top-sweep` at 6f912cf, whose RTL is that of 820125f, `run_top.py --only restart_arm host_timed anchor_flag` at 9fbb30a | met |
-| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells` at c702fc1, whose tx RTL is that of 820125f, `make top-netlist` at 820125f, `runs/ramp_trim_checks.rst` | met for the cases run |
-| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb` at 820125f's RTL, `make unit-tx` at c702fc1, `make top-netlist` at 820125f | met |
-| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; a second whole sweep (training_eye_choice) whose frame lane has runs of 31 and 32 taps and takes tap 95, where a lane 9.045 ns early, beyond the static skew limit, finds no slip, so pass 2 runs again with the frame lane at tap 15 and every lane passes and acquires bit-exact, where the procedure of f84ceca failed the lane (`runs/lane_eye_choice.rst`); training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 6f912cf and `make tb` at f858f82, both with the RTL of 820125f, `make unit-link unit-cfg` in `bash .ci/run` at 70825f9 | met; every lane within 0.36 taps of its eye centre in the whole sweep, within 0.88 in training_eye_choice (the frame lane, whose run tap 0 cuts) |
-| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz, at most 109.95 ms when pass 2 runs again; the simulated whole sweep took 30.476 ms at a dwell of 2.00 us (1,642 s in Verilator at 820125f, 1,822 s at 6f912cf beside training_eye_choice), and 32.161 ms with pass 2 run again (training_eye_choice, 1,898 s) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 820125f and 6f912cf | derived |
-| Scheduler and combiner unit grow by no more than a tenth | scheduler 2,540 logic cells (104.06%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%), as at release 1.1 | `make ooc-growth` at 70825f9, whose RTL is that of 820125f | met |
-| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 92 s; full playback and capture read-back bit-exact | `make top-frame` at 820125f | met |
-| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits included | `make tb` at 820125f's RTL | met |
-| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 123.78, rx 140.92, tx 147.56, cfg 51.65 MHz | `make release` at 820125f | met |
-| Release rule of the requirements: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation | `make release` at 820125f | met |
-| Release 1.2 rule: every seed routed, three of four meeting, 5% on the committed seed | every seed routed in 816 to 936 s with no stop or reroute, all four meet; the committed seed's least margin is rx at 140.92 MHz against 129.09 (5% above the derived 122.94 MHz constraint). Seeds 1 to 3 have 5% on every clock, seed 4's tx 3.8% | `make release` at 820125f | met |
-| Units out of context a third above their clocks | link rx 194.63 and eng 190.80 (targets 164, 123); engine group eng 177.40 and 178.76, tx read port 265.60 and 285.23 on seeds 1 and 2; output path tx 199.92, cfg 120.38; control cfg 69.46 (target 34), rx 283.93, eng 243.01, tx 288.93 MHz | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 820125f | met |
-| Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.1 (no diff in `constraints/` or the clock generator, the Clocks section identical) | `make pins` at 820125f, `runs/release_1_2.rst` | met |
-| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 820125f's RTL | met for the cases run |
-| Bitstream packs | ecppack packs all four seeds (1,360,157 bytes for seed 1) | `make release` at 820125f | met |
-| Testbench line coverage of the RTL, 90% | 97.4% of 2,584 lines | `make top-coverage` at 820125f | met |
-| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319 | `make top-netlist` at 820125f | met |
-| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 8096fb3, `runs/four_state.rst` | met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,250 crossing endpoints and 88 dual-clock RAMs, all within bound, least margin 0.922 ns on the tx stop net | `make crossings` on seed 1 at 820125f, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 29 of 29 rows caught, 11 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, pin and clock constraints | `bash .ci/run` at 70825f9, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
-| Non-clock nets above 100 loads split or kept with a reason | 32 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 820125f | met |
+| Filter stopband 60 dB, ripple 0.05 dB, whole cascade after rounding | images 60.01 dB at the tuning limits, ripple 0.0293 dB at most | `make measure-filters` at 5d4585f | met |
+| EVM below 1% per carrier, 64-QAM OFDM, 1,400 symbols per carrier | 0.0715 to 0.1700% over 23 carriers in six plans, seeds 1 and 2, at 13 dB and at 12.6 dB below full scale; measured without a ramp or a trim | `make measure-evm` at 5d4585f, `runs/evm.rst` | met |
+| RTL bit-exact to the model through slot changes | 42 of 42 CI scenarios bit for bit on both antennas: add, remove, retune, bandwidth changes, link faults, resets of every domain and of the board, reference loss, playback and capture, saturation, ramps, trims, lane training, a restart with an ARM's word in the anchor's cycle, and the power scenarios below; five training scenarios in `make top-sweep` | `make tb` in `bash .ci/run` at 5d4585f, `make top-sweep` at 5d4585f | met |
+| Transmit power meter per antenna | every window's mean and peak of both antennas bit-exact against the model in every CI scenario, 156 to 440 windows at k = 8 in each power scenario; one carrier per antenna within the closed form for its gain, the antennas at gains 0x6000 and 0x3000 and trims 5 and 17 reading differently, playback on antenna B measured; k = 20 in power_meter_k20; burst reads of the six words during window ends at k = 8 each from one window, the sequence number read across more than 256 windows; the tx unit cases of the meter against a reference written from the specification | `make tb` in `bash .ci/run` at 5d4585f (power_meter, power_burst_read), `make top-frame` at 5d4585f, `make unit-tx` in `bash .ci/run` at 5d4585f | met |
+| Over-power trip from the last sample of the tripping window to the first zero at the DAC pins, 16 tx cycles | 23 trips in 10 CI scenarios (a gain commit, a full-scale playback with the link path muted, a clear while still over at q = 4 and OVERPOWER_COUNT 1, resets of each domain and the board, reference and link loss during a trip, several cfg phases): decision at t + 9 and the first gated tap sample at t + 10 in every trip, the pins equal to the gated tap 3 cycles later and both DACs zero from t + 16 until the opening; both txenable pins low, STATUS, EVENTS, the cause and irq_n as specified; capture shows the zeros; with OVERPOWER_LEVEL at its reset value a full-scale playback does not trip | `make tb` in `bash .ci/run` at 5d4585f | met for the cases run |
+| Clear after a trip and determinism of settings and clears | gates open at one window start; after the offending slot is removed with its ramp, the link path restarts at the next anchor with ramps from index 83, latency 319 and 320, both antennas bit-exact; every settings write and clear taken at the window that tx reports and within the specification's bound (Determinism), at several phases of cfg_clk against tx | `make tb` in `bash .ci/run` at 5d4585f (overpower_clear_restart, overpower_phases) | met for the cases run |
+| Power registers in the first cfg cycle after each reset | each new register read and written in the first cfg cycle after rx, eng and tx resets by SOFT_RESET and after the board reset; no port takes a transfer while the logic behind it is in reset | `make tb` in `bash .ci/run` at 5d4585f (power_reset_access), `make unit-cfg` (tb_cfg_power) | met for the cases run |
+| The tx set word at an anchor | the tx unit cases load an ARM's word and a commit's word in the cycle before the anchor, in its cycle and in the cycle after it, each against the choice of the specification (Link loss and epochs); restart_arm lands an ARM's word in the anchor's cycle of a restart; anchor_commit_at failed at 9fbb30a and passes since eb962c0 (`runs/tx_anchor_word.rst`) | `make unit-tx unit-tx-cells tb` in `bash .ci/run` at 5d4585f | met |
+| Power ramp on every slot enable and disable | R of 8, 16, 32 and 64 indices on add, remove and bandwidth change at each bandwidth, and the other ramp cases of release 1.1; the ramp cases also run on the synthesis branch with the CCU2C cell models (`make unit-tx-cells`) and on the netlist (netlist_ramp) | `make unit-tx unit-tx-cells` in `bash .ci/run` at 5d4585f, `make top-netlist` at 5d4585f, `runs/ramp_trim_checks.rst` | met for the cases run |
+| Delay trim per antenna, 0 to 31 output samples | each limit on each antenna, a trim change, a mute with TRIM 31, playback with TRIM 31, an empty set after a stop (trim_empty_after_stop), and trims of 5 and 11 on the netlist | `make tb unit-tx` in `bash .ci/run` at 5d4585f, `make top-netlist` at 5d4585f | met |
+| Link lane training | the whole sweep over SPI (taps 0 to 127, slips -4 to +3) with one lane 1.0 ns late, one 1.0 ns early, one a bit off and the frame lane's eyes at taps 23 and 104, every lane within 2 taps of its eye centre with the right slip, then acquisition and bit-exact traffic; a second whole sweep (training_eye_choice) whose frame lane has runs of 31 and 32 taps and takes tap 95, where a lane 9.045 ns early, beyond the static skew limit, finds no slip, so pass 2 runs again with the frame lane at tap 15 and every lane passes and acquires bit-exact, where the procedure of f84ceca failed the lane (`runs/lane_eye_choice.rst`); training in traffic and with a commit outstanding, counts past the rx wrap and to saturation, an rx reset in a dwell, stuck and out-of-range lanes reported failed | `make top-sweep` at 5d4585f, `make tb unit-link unit-cfg` in `bash .ci/run` at 5d4585f | met; every lane within 0.36 taps of its eye centre in the whole sweep, within 0.88 in training_eye_choice (the frame lane, whose run tap 0 cuts) |
+| Lane sweep time | 103.94 ms at a dwell of 2^16 words from the SPI transfers at 3 MHz, at most 109.95 ms when pass 2 runs again; the simulated whole sweep took 30.476 ms at a dwell of 2.00 us (1,567 s in Verilator at 5d4585f), and 32.161 ms with pass 2 run again (training_eye_choice, 1,658 s) | `doc/interface.rst`, Lane training sweep; `make top-sweep` at 5d4585f | derived |
+| Scheduler and combiner unit grow by no more than a tenth | scheduler 2,541 logic cells (104.10%) and 1,496 flip-flops (103.03%); combiner unit 2,675 (109.01%) and 4,334 (108.79%) | `make ooc-growth` at 14d522a, whose RTL is that of 5d4585f | met |
+| Full-length 122,880-word frame at full load in Verilator | bit-exact at latency 319, 2,169 us simulated in 122 s; power_meter_k20 bit-exact on every window of 2^20 samples, 8,956 us simulated in 514 s; full playback and capture read-back bit-exact | `make top-frame` at 5d4585f | met |
+| Latency fixed to one output sample | 319 or 320 tx cycles at every acquisition (L0 319), training exits, trips and clears included; LATENCY reads 319 | `make tb` in `bash .ci/run` at 5d4585f | met |
+| eng_clk 92.16 MHz, rx_clk and tx_clk 122.88 MHz, full device | seed 1: eng 133.40, rx 143.10, tx 134.55, cfg 48.49 MHz | `make release` at 5d4585f | met |
+| Release rule of the requirements: committed seed and one of three others meet every clock, hold too | all four seeds meet every clock with no hold violation | `make release` at 5d4585f | met |
+| Release 1.2 rule: every seed routed, three of four meeting, 5% on the committed seed | every seed routed in 966 to 1,117 s with no stop or reroute, all four meet; the committed seed's least margin is tx at 134.55 MHz against 129.09 (5% above the derived 122.94 MHz constraint). Seeds 1 to 3 have 5% on every clock, seed 4's rx 4.4% | `make release` at 5d4585f | met |
+| Units out of context a third above their clocks | link rx 194.63 and eng 190.80 (targets 164, 123); engine group eng 177.40 and 178.76, tx read port 265.60 and 285.23 on seeds 1 and 2; output path tx 181.29 (199.92 at 820125f), cfg 115.59 (120.38); control cfg 59.13 (target 34), rx 191.28, eng 196.19, tx 168.58 MHz, routed with router2 (release 1.2 with router1: 69.46, 283.93, 243.01, 288.93; `runs/ooc_cfg.rst`) | `make ooc-link ooc-engine ooc-tx ooc-cfg` at 5d4585f | met; the control unit's tx 2.8% above its target |
+| Every port has its ball and I/O standard, clocks as the specification gives them | pins, clock constraints and PLL unchanged from release 1.2 (no diff in `constraints/`, the clock generator or `doc/pinout.rst` against 820125f, the Clocks section identical) | `make pins` at 5d4585f, `runs/release_1_3.rst` | met |
+| Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 5d4585f | met for the cases run |
+| Bitstream packs | ecppack packs all four seeds (1,378,243 bytes for seed 1) | `make release` at 5d4585f | met |
+| Testbench line coverage of the RTL, 90% | 97.7% of 2,842 lines (97.4% of 2,584 at 820125f); tx_power.v 178 of 178, register_file.v 208 of 215 | `make top-coverage` at 5d4585f | met |
+| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; the meter and the gate are not checked there | `make top-netlist` at 5d4585f | met |
+| Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 5d4585f, `runs/four_state.rst` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,481 crossing endpoints, 88 dual-clock RAMs and 2 same-clock endpoints, all within bound, none unclassified, least margin 0.922 ns on the tx stop net; the meter's settings and snapshot handshakes, the trip request and the cause among them | `make crossings` on seed 1 at 5d4585f, `doc/crossings.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 33 of 33 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, pin and clock constraints | `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
+| Non-clock nets above 100 loads split or kept with a reason | 33 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 5d4585f | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
 targets, so the design was neither padded nor cut to meet them.
 
 | Unit | Requirements' estimate (LUTs, RAMs, multipliers) | Measured out of context: packed logic cells, flip-flops, DP16KD, MULT18X18D | Run |
 |---|---|---|---|
-| Link receiver, deframer, slot FIFOs, with the bit alignment, slips and lane checkers | 3,000, 10, 0 | 3,105, 2,591, 8, 0 (release 1.1 without the bit alignment: 2,195, 2,159) | `make ooc-link` at 820125f |
-| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,094, 7,793, 35, 34 | `make ooc-engine` at 820125f |
-| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture | 17,800, 68, 32 | 12,885, 14,666, 66, 30 | `make ooc-tx` at 820125f |
-| Register bus, clock monitors, resets, lane counts | 2,500, 0, 0 | 4,968, 11,236, 0, 0 (release 1.1: 3,756, 10,600) | `make ooc-cfg` at 820125f |
-| Whole image after synthesis | 49,300, 110, 104 | 18,982 LUT4, 288 PFUMX and 9,293 CCU2C, 38,477, 144, 98 | `make release` at 820125f |
-| Whole image after packing | | 43,513 logic cells (52%), 38,477 flip-flops (46%), 144 DP16KD (69%), 98 MULT18X18D (62%) | `make release` at 820125f |
+| Link receiver, deframer, slot FIFOs, with the bit alignment, slips and lane checkers | 3,000, 10, 0 | 3,105, 2,591, 8, 0 (release 1.1 without the bit alignment: 2,195, 2,159) | `make ooc-link` at 5d4585f |
+| Scheduler and two engines, per group (two groups) | 13,000, 16, 36 | 11,094, 7,793, 35, 34 | `make ooc-engine` at 5d4585f |
+| Output path: gains and ramps, NCOs, CORDICs, combiners, final half-bands, trim lines, playback, capture, power meter and gate | 17,800, 68, 32 | 14,147, 15,951, 66, 34 (release 1.2 without the meter: 12,885, 14,666, 66, 30) | `make ooc-tx` at 5d4585f |
+| Power meter and over-power protection, within the output path | none; the specification's budget: about 1,000 LUTs, 1,500 flip-flops, 4 multipliers | 4 MULT18X18D within the output path's figures; tx_power synthesized alone: 549 LUT4, 231 CCU2C, 1,281 flip-flops, 4 MULT18X18D, not packed | `make ooc-tx` at 5d4585f; `synth_ecp5 -nowidelut -top tx_power` at 14d522a |
+| Register bus, clock monitors, resets, lane counts, power registers and trip state | 2,500, 0, 0 | 5,214, 11,472, 0, 0, with 74 LUT RAM cells (release 1.2: 4,968, 11,236) | `make ooc-cfg` at 5d4585f |
+| Whole image after synthesis | 49,300, 110, 104 | 19,777 LUT4, 288 PFUMX and 9,529 CCU2C, 39,997, 144, 102 | `make release` at 5d4585f |
+| Whole image after packing | | 44,852 logic cells (53%), 39,997 flip-flops (47%), 144 DP16KD (69%), 102 MULT18X18D (65%) | `make release` at 5d4585f |
 
 The EBR count is 144 against the specification's budget of 138, because each
 alignment-buffer bank needs two DP16KD for its second write port, and the
-trim takes one per antenna.
+trim takes one per antenna. The multiplier count is 102, the 98 of release
+1.2 and two per antenna for the meter, as the specification's budget gives.
 
 ## Known issues
 
@@ -190,25 +204,16 @@ trim takes one per antenna.
   an 8-cycle pulse, and run without carriers because the model is not told
   of those resets. EVENTS.MUTED is not compared with the model.
 
-- **Margins of the release 1.2 image.** The committed seed has 5% on every
-  clock, its least margin being rx at 140.92 MHz (14.6% above the derived
-  constraint). Seed 4's tx has 3.8%, on a copy of the tx transfer's load
-  strobe (7.44 ns of routing to about 70 destination flops), which also
-  limits seed 3's tx (129.89 MHz). The rx limit on every seed is now the
-  slot FIFO full flag's own comparison, 6 to 10 LUT levels from the
-  synchronized read pointer inside one slot (`runs/release_1_2.rst`).
-- **The tx set word at an anchor.** The slot configuration sees the tx
-  transfer's word one tx cycle after it lands. The specification (Link loss
-  and epochs) gives the rule at an anchor: tx restarts on the committed set
-  of the word that it holds in the anchor's cycle, and offers that word's
-  armed set again only while its valid flag is set. The tx unit cases
-  `anchor_offer_*` (an ARM's word) and `anchor_commit_*` (a commit's word)
-  load the word in the cycle before the anchor, in its cycle and in the
-  cycle after it, and restart_arm lands an ARM's word in the anchor's cycle
-  of a restart. anchor_commit_at failed at 9fbb30a, because the anchor's
-  offer decision read the valid flag of the cycle before; the decision now
-  reads the flag of the anchor's own cycle, and all six cases pass (`make
-  unit-tx unit-tx-cells` at eb962c0, `runs/tx_anchor_word.rst`).
+- **Margins of the release 1.3 image.** The committed seed has 5% on every
+  clock, its least margin being tx at 134.55 MHz (9.4% above the derived
+  constraint), on the power meter's peak compare of antenna 0: the 32-bit
+  power word reaches the compare's borrow chain over 3.42 ns of routing.
+  Seed 4's rx has 4.4%, on the rx board-reset copy to the deframer's unarmed
+  count (7.11 ns of routing to its LSR), and seed 4's tx 5.2%, on the ramp
+  line to a slot accumulator. A copy of the tx transfer's load strobe limits
+  seed 3's tx (147.73 MHz), and the rx limit of seeds 1 to 3 is the slot FIFO
+  full flag's own comparison, 8 or 9 logic steps inside one slot
+  (`runs/release_1_3.rst`).
 - **The anchor's trim load.** At an anchor the slot configuration loads the
   trims of the word of the cycle before, where the slots take the word of
   the anchor's own cycle. The DAC cannot show it, because the FHB output is
@@ -312,12 +317,20 @@ trim takes one per antenna.
   congestion of release 1.1's seed 2 (`runs/closure_1_2.rst`), so no reset
   port per part was added. At 7b281d5 the rx board-reset copy to the lane
   counts' and the deframer counters' LSR was the rx limit of seeds 2 and 3
-  (6.24 and 6.70 ns of routing); at 820125f it limits no seed.
+  (6.24 and 6.70 ns of routing); at 820125f it limited no seed, and at
+  5d4585f it limits seed 4's rx (128.34 MHz, 4.4% above the derived
+  constraint, 7.11 ns of routing to the deframer's unarmed count).
 - **Scheduler equivalence.** The restructured scheduler was compared port by
   port, cycle by cycle, with the scheduler of 1975e86 on every engine
   scenario by a harness that is not kept in the repository, because it needs
   a copy of the old RTL. The engine unit tests and every top-level scenario
   check it against the model.
+- **Planted faults in the power lines.** Of M45 to M55, drawn in the power
+  meter, the power registers and the trip hold, four are caught (M47, M51,
+  M53, M55) and seven are listed as equivalent, because constant-plus-one on
+  a width or part-select there widens a vector whose new bit is dropped or
+  never read. The reasons come from the Verilog width rules and the unit
+  runs; no miter was run (`runs/mutants.rst`).
 - **Two planted faults are caught only through unknown values.** M06 and M24
   are caught because the four-state simulator reads an unknown bit; in a
   two-state simulation or on the netlist they would probably change nothing.
@@ -333,8 +346,8 @@ trim takes one per antenna.
   and each read shows one alignment, not the worst (`runs/link_stops.rst`).
 - **Growth room left.** The combiner unit is at 109.01% of its release 1.0
   logic cells and 108.79% of its flip-flops, 24 cells and 48 flip-flops
-  below the limit of a tenth, and the scheduler at 104.06% and 103.03%
-  (`make ooc-growth` at 70825f9, whose RTL is that of 820125f). The split of the
+  below the limit of a tenth, and the scheduler at 104.10% and 103.03%
+  (`make ooc-growth` at 14d522a). The split of the
   growth between the accumulators, the ramp control and the trim lines is
   counted from the RTL, not read from the netlist.
 - **Ramp and trim checks left.** The mute bound with TRIM at 31 is checked
@@ -370,7 +383,10 @@ trim takes one per antenna.
 - **Playback spans** are left out of the model comparison, with an allowance
   of 1 us at the playback end, because the specification bounds only the
   playback start.
-- **Repeated code.** The control unit's training testbench repeats the SPI
-  tasks and the unit's wiring of `tb_cfg_top.v`, the top-level testbench's
+- **Repeated code.** The control unit's training and power testbenches
+  (`tb_cfg_training.v`, `tb_cfg_power.v`) repeat the SPI tasks and the
+  unit's wiring of `tb_cfg_top.v`, the tx power testbenches
+  (`power_tb.v`, `power_smoke_tb.v`) repeat parts of `tx_path_tb.v` and
+  `playback_tb.v` and the top level's port list, the top-level testbench's
   sweep tasks repeat each other in places, and `rtl/cfg_lane_counter.v`
   repeats `rtl/cfg_counter.v` at other widths.
