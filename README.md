@@ -116,7 +116,8 @@ d7ff959 the crossing check failed on a name, and at 14d522a the control
 unit's route out of context had not ended after 1,462 s with router1
 (`runs/release_1_3.rst`, Earlier runs; `runs/ooc_cfg.rst`). `bash .ci/run`
 in a clean clone of 5d4585f with no `HOME` set passed 9 of 9 targets in
-21 min 9 s beside the release run, and in a clean clone of 14d522a with an
+21 min 9 s beside the release run, in a clean clone of 5a60fa0, which adds
+only these records, in 16 min 54 s, and in a clean clone of 14d522a with an
 empty `HOME` in 18 min 49 s. Release 1.2 is 820125f, release 1.1 is 5e43e52
 and release 1.0 is 72c1b19.
 
