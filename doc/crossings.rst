@@ -316,6 +316,12 @@ its width is what synthesis left, not the width of the transfer.
      - ``control.registers.events`` bits 9 and 10
      - held word
      - 2
+   * - tx, cfg
+     - ``overpower_record``, the trip record (each antenna's mean over the
+       tripping protection window), held while the request is high
+     - ``control.registers.trip_record``
+     - held word
+     - 64
    * - cfg, tx
      - ``overpower_trip``, cfg's trip flop
      - ``output_path.power_meter.trip_sync`` (both flops set by the tx
@@ -377,7 +383,10 @@ therefore neither drops a request in flight nor raises a second one, and the
 handshake ends as it would have without the reset. The cause loads with the
 request and holds until the request has fallen, so cfg takes it into EVENTS
 without a synchronizer in the cycle in which its synchronized request rises,
-two or three cfg cycles after the cause settled. cfg's trip flop, which is
+two or three cfg cycles after the cause settled. The trip record
+(``overpower_record``, 64 bits) loads in the same cycle as the cause from
+flops with the same reset, holds as long, and cfg loads it into
+``trip_record`` in the cycle in which it takes the cause. cfg's trip flop, which is
 outside the rx, eng and tx resets, comes back as a level on ``trip_sync``.
 The tx reset sets both of its flops, so after a reset tx sees a trip until
 cfg's flop has been seen clear through both, and the gate cannot open on the

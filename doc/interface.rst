@@ -786,9 +786,10 @@ Power and protection registers
 ------------------------------
 
 Release 1.2 leaves 0x090 to 0x09F unmapped. Release 1.3 maps the power meter
-and over-power protection registers below. The transmit up-converter
-specification gives the tap, the windows, the takes, the trip and the clear
-(Power meter and over-power protection).
+and over-power protection registers below, and release 1.4 adds the trip
+record at 0x095 and 0x096. The transmit up-converter specification gives the
+tap, the windows, the takes, the trip, its record and the clear (Power meter
+and over-power protection).
 
 .. list-table::
    :header-rows: 1
@@ -826,6 +827,17 @@ specification gives the tap, the windows, the takes, the trip and the clear
      - W
      -
      - writing 1 to bit 0 clears the trip
+   * - 0x095
+     - TRIP_MEAN_A
+     - RO
+     - 0
+     - bits 31:0, mean ``p`` of antenna A over the protection window of the
+       last trip, the window's sum shifted right by ``q``
+   * - 0x096
+     - TRIP_MEAN_B
+     - RO
+     - 0
+     - the same for antenna B
    * - 0x098
      - POWER_SEQUENCE
      - RO
@@ -884,6 +896,17 @@ and one flop more, reads high:
 The readings keep their values through rx, eng and tx resets, and the board
 reset returns them to zero.
 
+TRIP_MEAN_A and TRIP_MEAN_B hold the trip record. Both load in the cfg cycle
+that takes a trip request, the cycle that sets STATUS.OVERPOWER and EVENTS
+bits 9 and 10, so a read that follows a read of STATUS.OVERPOWER set returns
+the record of that trip or of a later one. They name both antennas whatever the cause, keep their values through
+the clear and through rx, eng and tx resets, and change only at the next trip.
+The board reset returns them to zero, and they read zero until the first trip.
+A read in the first cfg cycle after a reset ends returns the record as the
+reset left it.
+A mean is at most ``2^31`` (0x80000000), and a trip at OVERPOWER_LEVEL ``L``
+leaves at least ``L`` in the record of each antenna that the cause names.
+
 The trip also shows in the global registers:
 
 - STATUS bit 10 OVERPOWER, cfg's trip flop, and bit 11 GATE_CLOSED, tx's gate
@@ -895,11 +918,11 @@ The trip also shows in the global registers:
 
 After a trip the host:
 
-1. reads EVENTS to find the antenna, and burst-reads 0x098 to 0x09C to see
-   the power of the window that tripped, until the next window end replaces
-   it. A playback is still measured behind the gate, but the trip mutes the
-   link path ahead of the tap, so after a trip on carriers the later windows
-   read zero,
+1. reads EVENTS to find the antenna, and TRIP_MEAN_A and TRIP_MEAN_B for
+   the power of the protection window that tripped. The meter readings 0x098
+   to 0x09C show later windows. A playback is still measured behind the gate,
+   but the trip mutes the link path ahead of the tap, so after a trip on
+   carriers they read zero,
 2. removes or lowers the offending slots with an ARM and waits for the commit
    and its ramps, or stops the playback,
 3. checks from the readings of a later window that the power is below the
@@ -930,9 +953,15 @@ the opening started.
        POWER_TAKEN names the last.
    * - A tx reset during a trip
      - The gate stays closed and the trip stays set until a clear.
+       TRIP_MEAN_A and TRIP_MEAN_B keep the record, also when the reset meets
+       the request in flight.
    * - The board reset during a trip
-     - The trip clears, and the gate opens at the first window start after tx
-       sees it clear.
+     - The trip clears, TRIP_MEAN_A and TRIP_MEAN_B read zero, and the gate
+       opens at the first window start after tx sees the trip clear.
+   * - A trip after a clear
+     - TRIP_MEAN_A and TRIP_MEAN_B take the record of the new trip in the
+       cycle that sets EVENTS, whether or not the host has read the record
+       before.
    * - A commit or a mute while tripped
      - The commit is applied to the link path behind the closed gate. The
        mute changes nothing at the pins.

@@ -1404,6 +1404,20 @@ EVENTS.OVERPOWER_A and OVERPOWER_B, and raises its acknowledge one cfg cycle
 after the trip flop. tx lowers the request when it sees the acknowledge, and
 cfg lowers the acknowledge when it sees the request low.
 
+The request also carries the trip record, which tells the host what power
+tripped. After a trip on carriers the link path is muted ahead of the tap, so
+only the tripping window shows their power, and at ``k = 8`` the next meter
+window replaces it 2.08 us later, before a host read can start. With the
+cause, tx therefore holds each antenna's mean over the protection window that
+tripped: the window's sum shifted right by ``q`` and truncated to 32 bits,
+the value that the over compare of that window tested. Both antennas are
+recorded whatever the cause. The record loads with the request, holds while
+the request is high and, like the request, is reset by the board reset only.
+cfg loads the two means into TRIP_MEAN_A and TRIP_MEAN_B in the cycle that
+sets its trip flop and the EVENTS bits, and holds them until the next trip
+replaces them. The clear and the rx, eng and tx resets leave the record as it
+is, and the board reset returns it to zero.
+
 The trip flop is outside the rx, eng and tx resets. While it is set:
 
 - STATUS.OVERPOWER reads 1,
@@ -1444,9 +1458,9 @@ The opening follows at the first window start after tx has seen the flop
 clear. A clear while the power is still above the level opens the gate, and
 the protection trips again at the end of the OVERPOWER_COUNT-th window after
 the opening, because the opening returns the counts to zero. The host must
-read EVENTS, remove or lower the offending slots and wait for their ramps to
-end before it clears (interface specification, Power and protection
-registers).
+read EVENTS and the trip record, remove or lower the offending slots and wait
+for their ramps to end before it clears (interface specification, Power and
+protection registers). The clear leaves the record as it is.
 
 Determinism
 ~~~~~~~~~~~
@@ -1526,19 +1540,21 @@ Resets
    * - Reset
      - Meter and protection
    * - rx alone
-     - Meter and protection run on. A trip is kept, and a marker after the rx
-       restart is acknowledged without anchoring while the trip holds.
+     - Meter and protection run on. A trip and its record are kept, and a
+       marker after the rx restart is acknowledged without anchoring while
+       the trip holds.
    * - eng alone
      - as rx alone
    * - tx alone
      - ``C``, the sums, counts, peaks and the sequence number restart, and the
-       gate closes. The settings in force are kept. The trip request and cfg's
-       trip flop are kept, so a trip outlives the reset and the gate opens only
-       after a clear. Without a trip the gate opens at the first window start
+       gate closes. The settings in force are kept. The trip request with
+       its cause and record, and cfg's trip flop and record registers are
+       kept, so a trip outlives the reset and the gate opens only after a
+       clear. Without a trip the gate opens at the first window start
        after tx sees cfg's flop clear, 2^q samples after the reset.
    * - board
-     - Every register returns to its reset value and cfg's trip flop clears.
-       The gate opens as after a tx reset.
+     - Every register returns to its reset value, cfg's trip flop clears and
+       the trip record reads zero. The gate opens as after a tx reset.
    * - reference loss, PLL unlock
      - tx is held in reset. A trip is kept in cfg and in the request.
 
@@ -1555,11 +1571,11 @@ model computes the readings from the tap stream that the testbench records,
 after the tap stream has been compared sample by sample with the model. From
 that stream, the reported takes and their settings it computes every window's
 mean, peak and sequence number, every over count, the tx cycle of each trip
-and its cause, and the gate's zero samples from each trip to the next opening.
+with its cause and its record, and the gate's zero samples from each trip to the next opening.
 A trip ends the acquisition in which it falls with a mute, and the
 acquisition that follows the opening is the restart. The testbench compares
 the readings at every window end from a tx probe and at some windows from SPI
-reads.
+reads, and the trip record from SPI reads after a trip.
 
 Clocks
 ------
