@@ -290,13 +290,13 @@ def decode(word):
 
 
 def parse_log(path):
-    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "W": [], "D": {}}
+    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "W": [], "L": [], "D": {}}
     for line in path.read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "T":
-            log["T"].append((int(fields[1]), int(fields[2])))
+        if fields[0] in ("T", "L"):
+            log[fields[0]].append((int(fields[1]), int(fields[2])))
         elif fields[0] == "D":
             cycle = int(fields[1])
             log["D"][cycle] = (int(fields[2], 16), int(fields[3], 16), int(fields[4]),
@@ -629,6 +629,61 @@ def anchor_case(kind, where, seed):
               f"set {expected[1]} from DAC sample {2 * switch}")
         return check.report()
     return case
+
+
+ANCHOR_TRIM_AT = (25, 6)
+
+
+def case_anchor_trim_at():
+    """A commit's word in the restart anchor's own cycle that changes only the
+    trims. The slots restart on that word, and the trim register of the slot
+    configuration must take it too, at the anchor and at the restart switch
+    (specification, Link loss and epochs). The DAC cannot show the anchor's
+    load, because the final half-band output is zero until index 83, so the
+    case reads every load of the register."""
+    name = "anchor_trim_at"
+    check = Checker(name)
+    indices = 1400
+    sets = ANCHOR_SETS + [ANCHOR_COMMITTED]
+    trims = ANCHOR_TRIMS + [ANCHOR_TRIM_AT]
+    anchor_events = [(2, 0, EVENT_COMMIT, len(sets) - 1)]
+
+    rng = np.random.default_rng(47)
+    up = duc.Upconverter()
+    si, sq = link_samples(rng, indices // 4 + 40)
+    modelled = [(0, effective(ANCHOR_COMMITTED))]
+    buffers, dac = model_output(up, modelled, si, sq, indices)
+    lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
+    dac = trimmed(dac, [(0, ANCHOR_COMMITTED)], [ANCHOR_TRIM_AT])
+
+    events = START_EVENTS + [(1000, EVENT_FRAMING, 0), (1200, EVENT_FRAMING, 1), (1202, EVENT_MARKER, 0)]
+    cycles = 1202 + 2 * indices + 340
+    log = simulate(name, lines, sets, events, cycles, trims=trims, anchor_events=anchor_events,
+                   reacquire=REACQUIRE)
+
+    check.expect(len(log["F"]) == 2 and len(log["N"]) == 2,
+                 f"two markers and anchors expected, got {log['F']} and {log['N']}")
+    if len(log["F"]) < 2 or len(log["N"]) < 2:
+        return check.report()
+    anchor = log["N"][1]
+    near = [w - anchor for w in log["W"] if abs(w - anchor) <= 4]
+    check.expect(near == [0], f"the word must land in the anchor's cycle {anchor} alone, words near it: {near}")
+
+    # Loads of the trim register: the anchor's, then the restart switch's
+    wanted = ANCHOR_TRIM_AT[1] << 5 | ANCHOR_TRIM_AT[0]
+    loads = [(cycle, value) for cycle, value in log["L"] if cycle > anchor]
+    check.expect(len(loads) == 2 and loads[0][0] == anchor + 1,
+                 f"two trim loads expected after the anchor in cycle {anchor}, the first in the next cycle, "
+                 f"got {loads}")
+    for cycle, value in loads:
+        check.expect(value == wanted,
+                     f"trim loaded in cycle {cycle} (anchor {anchor}) is A {value & 31} B {value >> 5}, the "
+                     f"word of the anchor's cycle holds A {ANCHOR_TRIM_AT[0]} B {ANCHOR_TRIM_AT[1]}")
+
+    start = log["F"][1] + DAC_OFFSET
+    end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64)
+    check.compare(log, start, dac, 0, end - start, "restart")
+    return check.report()
 
 
 def case_trim():
@@ -1428,6 +1483,7 @@ CASES = {
     "restart_after_commit": case_restart_after_commit,
     **{f"anchor_{kind}_{where}": anchor_case(kind, where, 40 + 3 * k + j)
        for k, kind in enumerate(("offer", "commit")) for j, where in enumerate(ANCHOR_OFFSETS)},
+    "anchor_trim_at": case_anchor_trim_at,
     "missing": case_missing,
     "trim": case_trim,
     "trim_mute": case_trim_mute,

@@ -431,6 +431,8 @@ module tx_path_tb;
         word_before = {next_valid, next_config, committed_config};
         if (dut.ramp_control.take)
             $fwrite(log_file, "T %0d %0d\n", cycle, dut.buffer_index);
+        if (dut.slot_config.trim_loaded)
+            $fwrite(log_file, "L %0d %0d\n", cycle, dut.slot_config.trim);
         $fwrite(log_file, "D %0d %h %h %0d %0d %0d\n", cycle, dac_a_bits, dac_b_bits,
                 mute, buffer_read, resync_request);
     end
