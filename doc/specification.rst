@@ -792,7 +792,8 @@ at the anchor itself.
 tx holds both sets and the armed set's valid flag in the word of its set
 transfer (clock crossings document, Configuration copies). At an anchor, tx
 restarts on the committed set of the word that it holds in the anchor's
-cycle, the tx cycle after which the frame time starts from zero. A word
+cycle, the tx cycle after which the frame time starts from zero. The slots,
+the trims and the ramp length all come from that word. A word
 loaded in a later cycle takes no part in that restart. When the valid flag
 of the word held in the anchor's cycle is set, its armed set is offered again
 after the restart switch and switches at the Sw of its commit. When the flag
@@ -820,7 +821,10 @@ The tx unit cases ``anchor_offer_*`` and ``anchor_commit_*`` load the word
 in the cycle before the anchor, in its cycle and in the cycle after it, and
 the top-level scenario restart_arm lands an ARM's word in the anchor's cycle
 of a restart, with the set committed at the next frame start in the
-host-timed mode.
+host-timed mode. The tx unit case ``anchor_trim_at`` loads a word in the
+anchor's cycle that changes only the trims, and reads both loads of the trim
+register, at the anchor and at the restart switch. The DAC cannot show the
+anchor's load, because the final half-band output is zero until index 83.
 
 Power ramp and delay trim
 -------------------------
@@ -1172,7 +1176,8 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
   trim is the old one for ``m < 2Sw`` and the new one from ``m = 2Sw``, so a
   change of ``d`` samples repeats or skips ``d`` FHB outputs of that antenna
   once. At a restart the committed TRIM applies from sample 0. tx loads it
-  at the anchor. A set with no slot on before or after it is taken by tx when
+  at the anchor from the word that it holds in the anchor's cycle, the word
+  on which the slots restart (Link loss and epochs). A set with no slot on before or after it is taken by tx when
   it arrives, as in release 1.0, and its trim then applies from that point.
   tx takes such a set no earlier than 64 cycles after the last switch, so
   its trim moves only zeros (below).

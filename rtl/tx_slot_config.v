@@ -373,8 +373,10 @@ module tx_slot_config (
 
     // TRIM
     // The committed trim applies from the anchor, so that it covers DAC
-    // sample 0 of the acquisition. A set with no slot on before or after
-    // switches when it is taken, which only moves zeros.
+    // sample 0 of the acquisition. The anchor loads it from the word of its
+    // own cycle at the port, ahead of the input stage, because the slots and
+    // the restart's pending trim take that word too. A set with no slot on
+    // before or after switches when it is taken, which only moves zeros.
     always @(posedge clk)
         if (load_pending) begin
             pending_trim <= load_committed ? committed_trim_q : next_trim_q;
@@ -394,7 +396,7 @@ module tx_slot_config (
         end else begin
             trim_loaded <= field_anchor || switch_now;
             if (field_anchor)
-                trim <= committed_trim_q;
+                trim <= committed_trim;
             else if (switch_now)
                 trim <= pending_trim;
         end
