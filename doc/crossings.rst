@@ -704,7 +704,9 @@ in ``control.registers.events`` or, in the image, in the register block of
 the LUTs merged into them, and the snapshot, whose source holds its own
 word, by a handshake destination whose source is a register of
 ``rtl/tx_power.v``. The cause and the request keep their names through
-synthesis with a ``keep`` attribute. The request and the acknowledge fit the
+synthesis with a ``keep`` attribute. The trip record adds two rows of the
+same form, by its source ``overpower_record`` (kept by name as the cause is)
+and its sink ``control.registers.trip_record`` or the register block. The request and the acknowledge fit the
 four-phase rows as they stood, and ``gate_closed`` the row of
 ``control.tx_level_sync``.
 
@@ -717,9 +719,11 @@ and routes under ``build/crossings/small``. The small design holds
 ``tx_power`` with stand-ins for cfg's settings, trip flop, acknowledge and
 event bits. It passes with each of the power meter's crossings under its
 method. A variant with a tx flop reading a cfg register directly fails as
-unclassified, and the same variant fails on a cfg flop that reads the cause
-outside the event bits (unclassified) and on a trip synchronizer behind a
-two-input gate.
+unclassified, and the same variant fails on cfg flops that read the cause
+outside the event bits and the trip record outside its register (both
+unclassified) and on a trip synchronizer behind a two-input gate. The small
+design's cfg side holds a stand-in of the record register, and the good
+variant classifies the record's bits as held words.
 
 Runs
 ----

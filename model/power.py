@@ -2,6 +2,7 @@
 
     meter = power.run(first, tap_i, tap_q, resets, takes, clears)
     meter.windows.mean[antenna], meter.trips, meter.gate, meter.errors
+    meter.record(cycle)
     power.mute_acquisition(acquisition, c0, trip)
 
 Times are tx cycles at the tap. The tap sample of cycle t is the value that
@@ -22,6 +23,8 @@ OVERPOWER_WINDOW = 0x091
 OVERPOWER_LEVEL = 0x092
 OVERPOWER_COUNT = 0x093
 OVERPOWER_CLEAR = 0x094
+TRIP_MEAN_A = 0x095
+TRIP_MEAN_B = 0x096
 POWER_SEQUENCE = 0x098
 POWER_MEAN_A = 0x099
 POWER_PEAK_A = 0x09A
@@ -185,6 +188,7 @@ class Taken:
 class Trip:
     cycle: int                  # last tap sample of the tripping window
     cause: int                  # CAUSE_A, CAUSE_B or both
+    mean: tuple = (0, 0)        # the record: each antenna's window sum >> q, A then B
 
     @property
     def decision(self):
@@ -212,6 +216,26 @@ class PowerRun:
     takes: list                 # Taken, in order
     trips: list                 # Trip, in order
     errors: list = field(default_factory=list)
+    board_resets: list = field(default_factory=list)    # first cycle held in each board reset
+
+    def record(self, cycle):
+        """TRIP_MEAN_A and TRIP_MEAN_B as a read in tx cycle `cycle` finds
+        them: the record of the last trip that cfg has taken, zero before
+        the first trip and after a board reset. None within REQUEST_CYCLES
+        after a decision, where cfg may not yet have taken the request."""
+        events = sorted([(trip.decision, 1, trip) for trip in self.trips]
+                        + [(start, 0, None) for start in self.board_resets], key=lambda event: event[:2])
+        value = (0, 0)
+        for when, kind, trip in events:
+            if when >= cycle:
+                break
+            if kind == 0:
+                value = (0, 0)
+            elif cycle <= when + REQUEST_CYCLES:
+                return None
+            else:
+                value = trip.mean
+        return {TRIP_MEAN_A: int(value[A]), TRIP_MEAN_B: int(value[B])}
 
     def gated(self, i, q):
         """Tap samples of shape (2, n) after the gate, as the formatter takes them."""
@@ -459,7 +483,8 @@ class _Meter:
         ends = start + ((index + 1) << q) - 1
         self.protection["end"].append(ends)
         self.protection["q"].append(np.full(whole, q, np.int64))
-        self.protection["mean"].append(sums >> q)
+        means = (sums >> q) & MEAN_MASK
+        self.protection["mean"].append(means)
         self.protection["over"].append(over)
         self.protection["count"].append(count)
 
@@ -471,7 +496,8 @@ class _Meter:
             return
         window = int(tripping[0])
         trip = Trip(cycle=int(ends[window]),
-                    cause=int(reached[A, window]) * CAUSE_A + int(reached[B, window]) * CAUSE_B)
+                    cause=int(reached[A, window]) * CAUSE_A + int(reached[B, window]) * CAUSE_B,
+                    mean=(int(means[A, window]), int(means[B, window])))
 
         # A tx reset that asserts by the decision clears the pipeline, so no trip
         if cause == "reset" and start + power.shape[1] <= trip.decision:
@@ -505,7 +531,8 @@ class _Meter:
                                        count=joined(self.protection["count"], 2))
         return PowerRun(first=self.first, sample_count=self.sample_count, gate=gate, windows=windows,
                         protection=protection, dropped=self.dropped, takes=self.taken, trips=self.trips,
-                        errors=self.errors)
+                        errors=self.errors,
+                        board_resets=[reset.held_from for reset in self.resets if reset.board])
 
 
 # LINK PATH MUTE

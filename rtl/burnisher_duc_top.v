@@ -148,6 +148,7 @@ module burnisher_duc_top #(
     wire         overpower_acknowledge;
     wire         overpower_request;
     wire [1:0]   overpower_cause;
+    wire [63:0]  overpower_record;
     wire         gate_closed;
     wire         power_snapshot_valid;
     wire [175:0] power_snapshot;
@@ -235,6 +236,7 @@ module burnisher_duc_top #(
         .overpower_acknowledge (overpower_acknowledge),
         .overpower_request     (overpower_request),
         .overpower_cause       (overpower_cause),
+        .overpower_record      (overpower_record),
         .gate_closed           (gate_closed),
         .power_snapshot_valid  (power_snapshot_valid),
         .power_snapshot        (power_snapshot),
@@ -412,6 +414,7 @@ module burnisher_duc_top #(
         .overpower_acknowledge (overpower_acknowledge),
         .overpower_request    (overpower_request),
         .overpower_cause      (overpower_cause),
+        .overpower_record     (overpower_record),
         .gate_closed          (gate_closed),
         .power_snapshot_valid (power_snapshot_valid),
         .power_snapshot       (power_snapshot),

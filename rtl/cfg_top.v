@@ -94,6 +94,7 @@ module cfg_top #(
     output reg          overpower_acknowledge,
     input  wire         overpower_request,      // tx flop, four-phase
     input  wire [1:0]   overpower_cause,        // {B, A}, held while the request is high
+    input  wire [63:0]  overpower_record,       // trip means {B, A}, held with the cause
     input  wire         gate_closed,            // tx level
     input  wire         power_snapshot_valid,
     input  wire [175:0] power_snapshot,         // cfg flops, held between pulses
@@ -317,6 +318,7 @@ module cfg_top #(
     wire [11:0]  status;
     wire [10:0]  event_set;
     wire         overpower_request_synced;
+    wire         overpower_take;
     wire [191:0] counter_values;
     wire [5:0]   counter_clear;
     wire [63:0]  clock_counts;
@@ -385,6 +387,8 @@ module cfg_top #(
         .overpower_count      (overpower_count),
         .overpower_trip       (overpower_trip),
         .overpower_request    (overpower_request_synced),
+        .overpower_take       (overpower_take),
+        .overpower_record     (overpower_record),
         .power_snapshot       (power_snapshot)
     );
 
@@ -474,7 +478,7 @@ module cfg_top #(
     // flop is set in the same cycle (register file), and the acknowledge
     // follows a cycle later.
     reg  overpower_request_seen;
-    wire overpower_take = overpower_request_synced && !overpower_request_seen;
+    assign overpower_take = overpower_request_synced && !overpower_request_seen;
 
     cdc_sync overpower_request_sync (
         .clk   (cfg_clk),

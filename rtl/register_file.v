@@ -69,6 +69,8 @@ module register_file (
     output reg  [3:0]   overpower_count,
     output reg          overpower_trip,
     input  wire         overpower_request,      // synchronized
+    input  wire         overpower_take,         // first cycle of the synchronized request
+    input  wire [63:0]  overpower_record,       // tx flops, held while the request is high
     input  wire [175:0] power_snapshot
 );
 
@@ -106,6 +108,8 @@ module register_file (
     localparam [14:0] ADDRESS_OVERPOWER_LEVEL = 15'h092;
     localparam [14:0] ADDRESS_OVERPOWER_COUNT = 15'h093;
     localparam [14:0] ADDRESS_OVERPOWER_CLEAR = 15'h094;
+    localparam [14:0] ADDRESS_TRIP_MEAN_A     = 15'h095;
+    localparam [14:0] ADDRESS_TRIP_MEAN_B     = 15'h096;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -318,6 +322,17 @@ module register_file (
         else
             overpower_trip <= overpower_trip_next;
 
+    // TRIP RECORD
+    // Taken with the cause, without a synchronizer, because tx holds it from
+    // before the request rises until the request has fallen
+    reg [63:0] trip_record;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            trip_record <= 64'd0;
+        else if (overpower_take)
+            trip_record <= overpower_record;
+
     // TXENABLE PINS
     // Each pin is a flop loaded with the next CONTROL bit and the next trip
     // state, so it keeps the timing of a CONTROL write and cannot glitch when
@@ -480,6 +495,8 @@ module register_file (
                                           bus_read_data <= overpower_level;
                     ADDRESS_OVERPOWER_COUNT:
                                           bus_read_data <= {28'd0, overpower_count};
+                    ADDRESS_TRIP_MEAN_A:  bus_read_data <= trip_record[31:0];
+                    ADDRESS_TRIP_MEAN_B:  bus_read_data <= trip_record[63:32];
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

@@ -52,6 +52,7 @@ module tx_path (
     input  wire         overpower_acknowledge,  // cfg flop, four-phase
     output wire         overpower_request,      // tx flop, four-phase
     output wire [1:0]   overpower_cause,        // {B, A}, held while the request is high
+    output wire [63:0]  overpower_record,       // trip means {B, A}, held with the cause
     output wire         gate_closed,            // tx flop
     output wire         power_snapshot_valid,   // one cfg cycle
     output wire [175:0] power_snapshot,         // cfg flops, held until the next pulse
@@ -631,6 +632,7 @@ module tx_path (
         .overpower_acknowledge (overpower_acknowledge),
         .overpower_request     (overpower_request),
         .overpower_cause       (overpower_cause),
+        .overpower_record      (overpower_record),
         .power_snapshot_valid  (power_snapshot_valid),
         .power_snapshot        (power_snapshot)
     );

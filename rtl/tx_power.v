@@ -30,6 +30,7 @@ module tx_power (
     /* verilator lint_off PROCASSINIT */
     (* keep *) output reg         overpower_request = 1'b0, // four-phase, known before tx_clk runs
     (* keep *) output reg [1:0]   overpower_cause = 2'b00,  // held while the request is high
+    (* keep *) output reg [63:0]  overpower_record = 64'd0, // {B, A} trip means, held as the cause
     /* verilator lint_on PROCASSINIT */
     output wire         power_snapshot_valid,
     output wire [175:0] power_snapshot
@@ -250,13 +251,17 @@ module tx_power (
         .q     (acknowledge_synced)
     );
 
+    wire [31:0] trip_mean [0:1];
+
     always @(posedge tx_clk or posedge tx_board_reset)
         if (tx_board_reset) begin
             overpower_request <= 1'b0;
             overpower_cause   <= 2'b00;
+            overpower_record  <= 64'd0;
         end else if (trip) begin
             overpower_request <= 1'b1;
             overpower_cause   <= trip_cause;
+            overpower_record  <= {trip_mean[1], trip_mean[0]};
         end else if (overpower_request && acknowledge_synced) begin
             overpower_request <= 1'b0;
         end
@@ -295,11 +300,13 @@ module tx_power (
     // in flight
     reg [43:0] window_level;
     reg [3:0]  window_limit;        // OVERPOWER_COUNT - 1
+    reg [3:0]  window_shift;        // q
 
     always @(posedge tx_clk)
         if (protection_start_delay[14]) begin
             window_level <= level_shifted;
             window_limit <= limit - 4'd1;
+            window_shift <= protection_shift;
         end
 
     // MEAN SHIFT
@@ -396,6 +403,7 @@ module tx_power (
             // compared in t + 6 beside the high half's add, and the window
             // is over in t + 7 when sum >= level * 2^q.
             reg [21:0] protection_low, protection_high;
+            reg [21:4] protection_low_held;
             reg [9:0]  protection_top;
             reg        protection_carry;
             reg        low_reached, window_over;
@@ -406,12 +414,36 @@ module tx_power (
                 protection_top  <= power[31:22];
                 protection_high <= (protection_second ? 22'd0 : protection_high)
                                  + {12'd0, protection_top} + {21'd0, protection_carry};
+                protection_low_held <= protection_low[21:4];
                 low_reached     <= protection_low >= window_level[21:0];
                 window_over     <= protection_high > window_level[43:22]
                                 || (protection_high == window_level[43:22] && low_reached);
             end
 
             assign over[g] = window_over;
+
+            // Trip record, the window's mean beside its compare in t + 7.
+            // It is held from t + 8 until the next window end, so the trip
+            // decided in t + 8 loads it with the request in t + 9. q is at
+            // least 4, so the low four bits of the sum never reach it.
+            wire [39:0] window_sum = {protection_high, protection_low_held};
+            reg  [31:0] window_mean;
+
+            always @(posedge tx_clk)
+                if (protection_end_delay[7])
+                    case (window_shift)
+                        4'd4:    window_mean <= window_sum[31:0];
+                        4'd5:    window_mean <= window_sum[32:1];
+                        4'd6:    window_mean <= window_sum[33:2];
+                        4'd7:    window_mean <= window_sum[34:3];
+                        4'd8:    window_mean <= window_sum[35:4];
+                        4'd9:    window_mean <= window_sum[36:5];
+                        4'd10:   window_mean <= window_sum[37:6];
+                        4'd11:   window_mean <= window_sum[38:7];
+                        default: window_mean <= window_sum[39:8];
+                    endcase
+
+            assign trip_mean[g] = window_mean;
 
             // READING
             // The peak of a window ending at t is complete in t + 6 and its

@@ -81,9 +81,11 @@ CROSSINGS = [
     ("held word", "src:*cdc_handshake.v:*", "src:*tx_power.v:*", "*"),
     ("held word", "output_path.ramp_control.turn*", "*notice_turn*", "*"),
     ("held word", "*control.registers.events*", "*overpower_cause*", "*"),
+    ("held word", "*control.registers.trip_record*", "*overpower_record*", "*"),
     # synthesis names the EVENTS flops of the image after merged LUTs, so
     # the cause's sinks are known there by the register block's source line
     ("held word", "src:*register_file.v:*", "*overpower_cause*", "*"),
+    ("held word", "src:*register_file.v:*", "*overpower_record*", "*"),
     ("four-phase handshake", "*request_sync.meta*", "*request*", "*"),
     ("four-phase handshake", "*acknowledge_sync.meta*", "*acknowledge*", "*"),
     ("four-phase handshake", "*.marker_sync.meta*", "*marker_acknowledge*", "*"),

@@ -554,3 +554,43 @@ def test_opening_after_a_release_is_at_the_first_window_start():
     i, q = quiet(400)
     assert model_run(0, i, q, [release(0), take(16, opening=True)], settings).errors == []
     assert len(model_run(0, i, q, [release(0), take(32, opening=True)], settings).errors) >= 1
+
+
+# TRIP RECORD
+def test_trip_record_held_and_replaced():
+    # Trips at q = 4 and then q = 6, each recording the tripping window's
+    # mean of both antennas. The record holds through the clear and a tx
+    # reset, a second trip replaces it and the board reset returns it to zero.
+    base = 16
+    i, q = quiet(1600)
+    fill(i, q, 0, base + 32, base + 48, 3000, 4000)          # p = 25,000,000 on A
+    fill(i, q, 1, base + 32, base + 48, 1000)                # 1,000,000 on B
+    i[1, base + 47] = 2000                                   # B's sum is 16,000,000 + 3,000,000
+    fill(i, q, 0, 576, 640, 100)
+    fill(i, q, 1, 576, 640, -5000, 5000)                     # 50,000,000 on B
+    i[1, 639] = 5001
+    settings = (8, 4, 20_000_000, 1)
+    events = [release(0), take(base, opening=True), take(512, settings=(8, 6, 20_000_000, 1), opening=True),
+              release(1000, held_from=990), release(1400, held_from=1390, board=True)]
+    meter = model_run(0, i, q, events, settings, clears=[300])
+    first, second = meter.trips
+    assert (first.cycle, first.cause, first.mean) == (base + 47, power.CAUSE_A, (25_000_000, (19_000_000) // 16))
+    b_sum = 63 * 50_000_000 + 5001 ** 2 + 5000 ** 2
+    assert (second.cycle, second.cause, second.mean) == (639, power.CAUSE_B, (10_000, b_sum >> 6))
+
+    assert meter.record(first.decision) == {power.TRIP_MEAN_A: 0, power.TRIP_MEAN_B: 0}
+    assert meter.record(first.decision + 1) is None
+    held = {power.TRIP_MEAN_A: 25_000_000, power.TRIP_MEAN_B: 19_000_000 // 16}
+    assert meter.record(first.decision + power.REQUEST_CYCLES + 1) == held
+    assert meter.record(500) == held                         # after the clear at 300
+    assert meter.record(second.decision + power.REQUEST_CYCLES + 1)[power.TRIP_MEAN_B] == b_sum >> 6
+    assert meter.record(1200)[power.TRIP_MEAN_B] == b_sum >> 6          # after a tx reset
+    assert meter.record(1395) == {power.TRIP_MEAN_A: 0, power.TRIP_MEAN_B: 0}
+
+
+def test_trip_record_full_scale_at_q_12():
+    # The largest mean, 2^31 from a 44-bit sum of 2^43, fits the record.
+    i, q = quiet(16 + 3 * 4096)
+    fill(i, q, 0, 16, 16 + 3 * 4096, FULL, FULL)
+    meter = model_run(0, i, q, [release(0), take(16, opening=True)], (8, 12, 0x80000000, 1))
+    assert [(t.cycle, t.mean) for t in meter.trips] == [(16 + 4095, (1 << 31, 0))]

@@ -27,9 +27,9 @@ BAD_CASES = [
 
 # Two domains joined by the project's own synchronizers, and the power meter
 # with stand-ins for cfg's side of its trip. BAD adds a tx flop that reads a
-# cfg register and a handshake request with no synchronizer, a cfg flop that
-# reads the trip cause outside the event register, and a trip synchronizer
-# behind a two-input gate.
+# cfg register and a handshake request with no synchronizer, cfg flops that
+# read the trip cause and the trip record outside the register block, and a
+# trip synchronizer behind a two-input gate.
 PROBE = """
 module crossings_unit #(parameter BAD = 0) (
     input  wire cfg_clk,
@@ -86,6 +86,8 @@ module crossings_unit #(parameter BAD = 0) (
     wire [1:0]  events;
     wire        overpower_request, request_synced, snapshot_valid;
     wire [1:0]  overpower_cause;
+    wire [63:0] overpower_record;
+    wire        record_bits;
     wire        gate_a_closed, gate_b_closed, trip_synced, trip_held, opening;
     wire [175:0] snapshot;
 
@@ -112,7 +114,8 @@ module crossings_unit #(parameter BAD = 0) (
         end
 
     crossings_control control (.cfg_clk(cfg_clk), .cfg_reset(cfg_reset),
-        .take(request_synced && !request_seen), .cause(overpower_cause), .events_out(events));
+        .take(request_synced && !request_seen), .cause(overpower_cause), .record(overpower_record),
+        .events_out(events), .record_out(record_bits));
 
     tx_power power_meter (
         .tx_clk(tx_clk), .tx_reset(tx_reset), .tx_board_reset(tx_reset), .tap_a(noise),
@@ -121,21 +124,23 @@ module crossings_unit #(parameter BAD = 0) (
         .cfg_clk(cfg_clk), .cfg_reset(cfg_reset), .power_window(5'd8), .overpower_window(4'd4),
         .overpower_level({overpower_count, 24'd0}), .overpower_count(overpower_count), .overpower_trip(overpower_trip),
         .overpower_acknowledge(overpower_acknowledge), .overpower_request(overpower_request),
-        .overpower_cause(overpower_cause), .power_snapshot_valid(snapshot_valid), .power_snapshot(snapshot));
+        .overpower_cause(overpower_cause), .overpower_record(overpower_record),
+        .power_snapshot_valid(snapshot_valid), .power_snapshot(snapshot));
 
-    wire power_bits = ^{events, gate_synced, snapshot, snapshot_valid};
+    wire power_bits = ^{events, record_bits, gate_synced, snapshot, snapshot_valid};
     reg  tx_power_bits;
     always @(posedge tx_clk) tx_power_bits <= ^{gate_a_closed, gate_b_closed, trip_synced, trip_held, opening};
 
     generate
         if (BAD) begin : unsynchronized
-            reg copy, copy_cause;
+            reg copy, copy_cause, copy_record;
             wire gated_trip;
             always @(posedge tx_clk) copy <= word[3] ^ ready;
             always @(posedge cfg_clk) copy_cause <= overpower_cause[0];
+            always @(posedge cfg_clk) copy_record <= overpower_record[37];
             cdc_sync trip_sync (.clk(tx_clk), .reset(tx_reset), .d(overpower_trip && data_synced), .q(gated_trip));
             assign copy_out = copy ^ gated_trip;
-            assign power_out = power_bits ^ tx_power_bits ^ copy_cause;
+            assign power_out = power_bits ^ tx_power_bits ^ copy_cause ^ copy_record;
         end else begin : synchronized
             assign copy_out = ready;
             assign power_out = power_bits ^ tx_power_bits;
@@ -143,23 +148,32 @@ module crossings_unit #(parameter BAD = 0) (
     endgenerate
 endmodule
 
-// The event bits sit where the control unit's register file keeps them
+// The event bits and the trip record sit where the control unit's register
+// file keeps them
 module crossings_control (
-    input  wire       cfg_clk,
-    input  wire       cfg_reset,
-    input  wire       take,
-    input  wire [1:0] cause,
-    output wire [1:0] events_out
+    input  wire        cfg_clk,
+    input  wire        cfg_reset,
+    input  wire        take,
+    input  wire [1:0]  cause,
+    input  wire [63:0] record,
+    output wire [1:0]  events_out,
+    output wire        record_out
 );
     generate
         if (1) begin : registers
             (* keep *) reg [1:0] events;
+            (* keep *) reg [63:0] trip_record;
             always @(posedge cfg_clk or posedge cfg_reset)
-                if (cfg_reset)
+                if (cfg_reset) begin
                     events <= 2'b00;
-                else
+                    trip_record <= 64'd0;
+                end else begin
                     events <= events | (take ? cause : 2'b00);
+                    if (take)
+                        trip_record <= record;
+                end
             assign events_out = events;
+            assign record_out = ^trip_record;
         end
     endgenerate
 endmodule
@@ -274,7 +288,9 @@ def test_routed_probe_passes():
             ("four-phase handshake", "cfg -> tx", "unit.overpower_acknowledge ->"),
             ("four-phase handshake", "tx -> cfg", "unit.overpower_request ->"),
             ("two-flop level", "tx -> cfg", "unit.gate_closed ->"),
-            ("held word", "tx -> cfg", "unit.overpower_cause[1] ->")):
+            ("held word", "tx -> cfg", "unit.overpower_cause[1] ->"),
+            ("held word", "tx -> cfg", "unit.overpower_record[0] ->"),
+            ("held word", "tx -> cfg", "unit.overpower_record[63] ->")):
         rows = [line for line in endpoints if line.startswith(f"{method} | {domains} | {source}")]
         assert rows and all(line.endswith("| ok") for line in rows), (method, source)
     snapshot = [line for line in endpoints if line.startswith("held word | tx -> cfg | unit.power_meter.")]
@@ -290,6 +306,7 @@ def test_routed_probe_with_unsynchronized_flop_fails():
     assert "unclassified crossing: unit.word[3] (cfg) -> unit.unsynchronized.copy" in result.stdout
     assert "unclassified crossing: unit.transfer.request (cfg) -> unit.unsynchronized.copy" in result.stdout
     assert "-> unit.unsynchronized.copy_cause" in result.stdout
+    assert "unit.overpower_record[37] (tx) -> unit.unsynchronized.copy_record" in result.stdout
     assert ("logic with more than one input before the first stage: unit.overpower_trip (cfg) -> "
             "unit.unsynchronized.trip_sync.meta") in result.stdout
 

@@ -25,6 +25,7 @@ module tb_cfg_power;
     localparam [14:0] OVERPOWER_LEVEL  = 15'h092;
     localparam [14:0] OVERPOWER_COUNT  = 15'h093;
     localparam [14:0] OVERPOWER_CLEAR  = 15'h094;
+    localparam [14:0] TRIP_MEAN_A      = 15'h095;
     localparam [14:0] POWER_SEQUENCE   = 15'h098;
     localparam [14:0] POWER_TAKEN      = 15'h09D;
 
@@ -77,6 +78,7 @@ module tb_cfg_power;
     wire         overpower_acknowledge;
     reg          overpower_request = 1'b0;
     reg  [1:0]   overpower_cause = 2'b00;
+    reg  [63:0]  overpower_record = 64'd0;
     reg          gate_closed = 1'b1;
     reg          power_snapshot_valid = 1'b0;
     reg  [175:0] power_snapshot = 176'd0;
@@ -162,6 +164,7 @@ module tb_cfg_power;
         .overpower_acknowledge (overpower_acknowledge),
         .overpower_request     (overpower_request),
         .overpower_cause       (overpower_cause),
+        .overpower_record      (overpower_record),
         .gate_closed           (gate_closed),
         .power_snapshot_valid  (power_snapshot_valid),
         .power_snapshot        (power_snapshot),
@@ -194,11 +197,16 @@ module tb_cfg_power;
     reg       request_wanted = 1'b0;
     reg [1:0] request_cause = 2'b00;
 
+    // Each request carries a record of its own, {B, A}, so that a read shows
+    // which request cfg took last
+    reg [31:0] requests = 32'd0;
+
     always @(posedge tx_clk or posedge tx_board_reset)
         if (tx_board_reset) begin
             acknowledge_sync  <= 2'b00;
             overpower_request <= 1'b0;
             overpower_cause   <= 2'b00;
+            overpower_record  <= 64'd0;
         end else begin
             acknowledge_sync <= {acknowledge_sync[0], overpower_acknowledge};
             if (overpower_request && acknowledge_sync[1])
@@ -206,6 +214,8 @@ module tb_cfg_power;
             else if (request_wanted && !overpower_request && !acknowledge_sync[1]) begin
                 overpower_request <= 1'b1;
                 overpower_cause   <= request_cause;
+                overpower_record  <= {32'hB000_0001 + requests, 32'h7A00_0001 + requests};
+                requests          <= requests + 32'd1;
                 request_wanted    <= 1'b0;
             end
         end
@@ -619,6 +629,17 @@ module tb_cfg_power;
         end
     endtask
 
+    task expect_record(input [63:0] expected, input [8*100-1:0] text);
+        begin
+            spi_read_burst(TRIP_MEAN_A, 2);
+            if (words[0] !== expected[31:0] || words[1] !== expected[63:32]) begin
+                errors = errors + 1;
+                $display("FAIL %0t: %0s: TRIP_MEAN_A 0x%08h, TRIP_MEAN_B 0x%08h, expected 0x%08h and 0x%08h",
+                         $time, text, words[0], words[1], expected[31:0], expected[63:32]);
+            end
+        end
+    endtask
+
     task clear_trip;
         begin
             spi_write(OVERPOWER_CLEAR, 32'd1);
@@ -829,6 +850,7 @@ module tb_cfg_power;
     reg [14:0]  address;
     reg [31:0]  data;
     reg [175:0] snapshot;
+    reg [63:0]  record;
     time        start_time;
     integer     take_cycles;
     integer     clear_cycles;
@@ -871,7 +893,7 @@ module tb_cfg_power;
         check(words[2] === 32'hFFFF_FFFF, "OVERPOWER_LEVEL reset value, read in the first cycle after the board reset");
         check(words[3] === 32'd4, "OVERPOWER_COUNT reset value, read in the first cycle after the board reset");
         for (i = 5; i < 8; i = i + 1)
-            check(words[i] === 32'd0, "0x095 to 0x097 read zero");
+            check(words[i] === 32'd0, "TRIP_MEAN_A, TRIP_MEAN_B and 0x097 read zero after the board reset");
         for (i = 8; i < 14; i = i + 1)
             check(words[i] === 32'd0, "readings 0x098 to 0x09D zero after the board reset");
         check(power_window === 5'd16 && overpower_window === 4'd8 && overpower_level === 32'hFFFF_FFFF &&
@@ -945,7 +967,7 @@ module tb_cfg_power;
             spi_write(i < 3 ? 15'h095 + i : 15'h09E + i - 3, 32'hFFFF_FFFF);
         spi_read_burst(15'h095, 3);
         check(words[0] === 32'd0 && words[1] === 32'd0 && words[2] === 32'd0,
-              "0x095 to 0x097 read zero after a write");
+              "TRIP_MEAN_A, TRIP_MEAN_B and 0x097 read zero after a write, before any trip");
         spi_read_burst(15'h09E, 2);
         check(words[0] === 32'd0 && words[1] === 32'd0, "0x09E and 0x09F read zero after a write");
         for (i = 0; i < 6; i = i + 1)
@@ -1094,6 +1116,10 @@ module tb_cfg_power;
         spi_write(EVENTS, 32'h7FF);
         fresh_trip(2'b01, "trip with cause A");
         expect_trip(1'b1, "STATUS.OVERPOWER after a trip");
+        expect_record(overpower_record, "trip record after a trip with cause A");
+        spi_write(TRIP_MEAN_A, 32'h0);
+        spi_write(TRIP_MEAN_A + 1, 32'h0);
+        expect_record(overpower_record, "trip record ignores writes");
         expect_events(EVENT_A, "EVENTS after a trip with cause A");
         check(irq_n === 1'b1, "irq_n high with the events masked");
         check(dac_a_txenable === 1'b0 && dac_b_txenable === 1'b0, "txenable pins low while tripped");
@@ -1133,6 +1159,8 @@ module tb_cfg_power;
         make_trip(2'b11);
         expect_events(EVENT_A | EVENT_B, "EVENTS after a request naming both antennas");
         expect_trip(1'b1, "trip after three requests");
+        expect_record(overpower_record, "trip record of the third request");
+        record = overpower_record;
         spi_write(CONTROL, 32'h100);
         wait_cfg(6);
         check(dac_a_txenable === 1'b0 && dac_b_txenable === 1'b0, "txenable pins low with TXENABLE_A while tripped");
@@ -1142,6 +1170,7 @@ module tb_cfg_power;
         check(trip_fall_time - sclk_rise_time >= 3 * CYCLE && trip_fall_time - sclk_rise_time <= WRITE_BOUND,
               "clear in effect 3 to 5 cfg cycles after its 32nd bit");
         expect_trip(1'b0, "trip cleared by OVERPOWER_CLEAR");
+        expect_record(record, "trip record kept by the clear");
         wait_cfg(4);
         check(dac_a_txenable === 1'b1 && dac_b_txenable === 1'b0, "txenable pins follow CONTROL after the clear");
         expect_events(EVENT_A | EVENT_B, "EVENTS kept by the clear");
@@ -1156,6 +1185,8 @@ module tb_cfg_power;
         // Trips by B and by both, each fresh
         spi_write(IRQ_MASK, EVENT_A | EVENT_B);
         fresh_trip(2'b10, "trip with cause B");
+        check(overpower_record !== record, "a new record for the trip after the clear");
+        expect_record(overpower_record, "trip record replaced by the trip after a clear");
         check(irq_fall_time == acknowledge_rise_time, "irq_n low one cfg cycle after a fresh trip");
         expect_events(EVENT_B, "EVENTS after a trip with cause B");
         clear_trip;
@@ -1188,6 +1219,7 @@ module tb_cfg_power;
         write_setting(OVERPOWER_COUNT, 32'd5);
         send_snapshot(snapshot_of(16'h4321));
         make_trip(2'b10);
+        record = overpower_record;
         spi_write(CONTROL, 32'h300);
         for (kind = 0; kind < 3; kind = kind + 1) begin
             spi_write(SOFT_RESET, 32'd1 << kind);
@@ -1205,6 +1237,7 @@ module tb_cfg_power;
             check(dac_a_txenable === 1'b0 && dac_b_txenable === 1'b0, "txenable pins low after a domain reset while tripped");
             expect_settings("settings kept through a domain reset");
             expect_readings(snapshot_of(16'h4321), "readings kept through a domain reset");
+            expect_record(record, "trip record kept through a domain reset");
         end
         clear_trip;
         expect_trip(1'b0, "clear after the domain resets");
@@ -1288,6 +1321,7 @@ module tb_cfg_power;
             $display("Clear against a request: take %0d cfg cycles after the clear, clear %0d cycles before the acknowledge falls, trip fell %0d times, ends %b",
                      difference, margin, trip_falls - falls_before, overpower_trip);
             expect_events(retripped ? EVENT_A | EVENT_B : EVENT_A, "EVENTS latched by the sweep's request");
+            expect_record(overpower_record, "trip record of the sweep's request");
             spi_write(EVENTS, EVENT_A | EVENT_B);
         end
         check(same_cycle_cases >= 1, "a clear in the same cfg cycle as the take");
@@ -1305,7 +1339,7 @@ module tb_cfg_power;
         for (kind = 0; kind < 3; kind = kind + 1) begin
             snapshot = snapshot_of(16'hC000 + kind);
             send_snapshot(snapshot);
-            for (register = 0; register < 15; register = register + 1) begin
+            for (register = 0; register < 17; register = register + 1) begin
                 if (register < 5) begin
                     address = POWER_WINDOW + register;
                     data = register == 0 ? (kind == 0 ? 32'd12 : kind == 1 ? 32'd3 : 32'h1F) :
@@ -1324,10 +1358,13 @@ module tb_cfg_power;
                         expect_trip(1'b0, "OVERPOWER_CLEAR written in the first cfg cycle after a reset");
                     check(landed, "write placed in the first cfg cycle after the reset");
                 end else begin
-                    address = register < 9 ? POWER_WINDOW + register - 5 : POWER_SEQUENCE + register - 9;
+                    address = register < 9 ? POWER_WINDOW + register - 5 :
+                              register < 15 ? POWER_SEQUENCE + register - 9 : TRIP_MEAN_A + register - 15;
                     access_at_release(kind, 1'b0, address, 32'd0, 32'd0, value, landed);
                     check(landed, "read placed in the first cfg cycle after the reset");
-                    data = register < 9 ? setting[register - 5] : reading_of(snapshot, register - 9);
+                    data = register < 9 ? setting[register - 5] :
+                           register < 15 ? reading_of(snapshot, register - 9) :
+                           register == 15 ? overpower_record[31:0] : overpower_record[63:32];
                     if (value !== data) begin
                         errors = errors + 1;
                         $display("FAIL %0t: read of 0x%03h in the first cfg cycle after the %0s reset: 0x%08h, expected 0x%08h",
@@ -1360,6 +1397,8 @@ module tb_cfg_power;
             check(words[i] === setting[i], "settings at their reset values, read in the first cycle after the board reset");
         for (i = 8; i < 14; i = i + 1)
             check(words[i] === 32'd0, "readings zero after the board reset during a trip");
+        check(words[5] === 32'd0 && words[6] === 32'd0,
+              "TRIP_MEAN_A and TRIP_MEAN_B zero in the first cycle after the board reset during a trip");
         expect_trip(1'b0, "trip cleared by the board reset");
         expect_events(32'd0, "EVENTS cleared by the board reset");
         check(irq_n === 1'b1, "irq_n high after the board reset");

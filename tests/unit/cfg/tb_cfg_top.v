@@ -190,6 +190,7 @@ module tb_cfg_top #(
         .overpower_acknowledge (),
         .overpower_request     (1'b0),
         .overpower_cause       (2'b00),
+        .overpower_record      (64'd0),
         .gate_closed           (tx_gate_closed),
         .power_snapshot_valid  (1'b0),
         .power_snapshot        (176'd0),

@@ -204,6 +204,7 @@ module tb_cfg_training;
         .overpower_acknowledge (),
         .overpower_request     (1'b0),
         .overpower_cause       (2'b00),
+        .overpower_record      (64'd0),
         .gate_closed           (1'b1),
         .power_snapshot_valid  (1'b0),
         .power_snapshot        (176'd0),

@@ -56,6 +56,7 @@ module playback_tb;
         .overpower_acknowledge (1'b0),
         .overpower_request    (),
         .overpower_cause      (),
+        .overpower_record     (),
         .gate_closed          (),
         .power_snapshot_valid (),
         .power_snapshot       (),

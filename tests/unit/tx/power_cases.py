@@ -153,6 +153,7 @@ class PowerLog:
         self.zero_time = self.end = None
         cycles, words_a, words_b, flags, taps_a, taps_b = [], [], [], [], [], []
         self.snapshots, self.trips, self.clears, self.acknowledges = [], [], [], []
+        self.records = []                   # trip record of each T line, {B, A}
         self.writes, self.anchors, self.markers, self.resyncs, self.mutes = [], [], [], [], []
         self.probes, self.take_probes, self.unknown = [], [], []
         for line in path.read_text().splitlines():
@@ -179,6 +180,7 @@ class PowerLog:
                 self.snapshots.append(Snapshot(int(fields[1]), float(fields[2]), *parts))
             elif kind == "T":
                 self.trips.append((float(fields[2]), int(fields[3]), int(fields[4])))
+                self.records.append(int(fields[5], 16))
             elif kind == "C":
                 self.clears.append((float(fields[2]), int(fields[3])))
             elif kind == "K":
@@ -346,6 +348,7 @@ class Outcome:
     reason: str = ""
     windows: list = field(default_factory=list)
     trips: list = field(default_factory=list)       # (last sample, cause, first sample)
+    trip_means: list = field(default_factory=list)  # (A, B), the tripping window's sums >> q
     openings: list = field(default_factory=list)    # (sample, sequence, clear time or None)
     takes: list = field(default_factory=list)       # (sample, sequence, write time, window before)
     choices: list = field(default_factory=list)
@@ -474,6 +477,7 @@ class Reference:
                                                  for r in self.requests)
                     if gate_open and any(reached) and stands:
                         out.trips.append((last, int(reached[0]) | int(reached[1]) << 1, first))
+                        out.trip_means.append(tuple((total >> settings.q) & 0xFFFFFFFF for total in sums))
                         gate_open = False
                         free = self.clear_after(log.time(last))
                         fixed = open_skip = None
@@ -651,6 +655,7 @@ def check_requests(check, log, outcome):
     until cfg's acknowledge and never repeated."""
     rises, falls = log.rises(log.request), log.falls(log.request)
     sets = [(t, cause) for t, value, cause in log.trips if value == 1]
+    records = [record for (_, value, _), record in zip(log.trips, log.records) if value == 1]
     acknowledged = [t for t, value in log.acknowledges if value == 1]
     trips = outcome.trips
     check.expect(len(rises) == len(trips),
@@ -671,6 +676,10 @@ def check_requests(check, log, outcome):
         if number < len(sets):
             check.expect(sets[number][1] == cause,
                          f"trip {number}: cfg latched cause {sets[number][1]}, expected {cause}")
+            means = outcome.trip_means[number]
+            seen = (records[number] & 0xFFFFFFFF, records[number] >> 32)
+            check.expect(seen == means, f"trip {number}: cfg took the record A {seen[0]:#010x} B {seen[1]:#010x}, "
+                         f"the tripping window's means are A {means[0]:#010x} B {means[1]:#010x}")
         acknowledge = next((t for t in acknowledged if t > log.time(rise)), None)
         check.expect(acknowledge is not None, f"trip {number}: no acknowledge after the request of cycle {rise}")
         if fall is None:

@@ -48,6 +48,7 @@ module power_smoke_tb;
         .overpower_acknowledge (overpower_acknowledge),
         .overpower_request     (overpower_request),
         .overpower_cause       (overpower_cause),
+        .overpower_record      (),
         .power_snapshot_valid  (snapshot_valid),
         .power_snapshot        (snapshot)
     );

@@ -150,6 +150,7 @@ module power_tb;
     reg          overpower_acknowledge = 1'b0;
     wire         overpower_request;
     wire [1:0]   overpower_cause;
+    wire [63:0]  overpower_record;
     wire         gate_closed;
     wire         power_snapshot_valid;
     wire [175:0] power_snapshot;
@@ -206,6 +207,7 @@ module power_tb;
         .tx_board_reset           (tx_board_reset),
         .overpower_request        (overpower_request),
         .overpower_cause          (overpower_cause),
+        .overpower_record         (overpower_record),
         .gate_closed              (gate_closed),
         .power_snapshot_valid     (power_snapshot_valid),
         .power_snapshot           (power_snapshot)
@@ -375,6 +377,7 @@ module power_tb;
     reg [1:0] gate_sync = 2'b00;
     reg       request_taken = 1'b0;
     reg [1:0] trip_cause = 2'b00;
+    reg [63:0] record_first = 64'd0, record_second = 64'd0;
 
     always @(posedge cfg_clk) begin
         if (board_on) begin
@@ -404,6 +407,8 @@ module power_tb;
             request_sync <= {request_sync[0], overpower_request};
             cause_first  <= overpower_cause;
             cause_second <= cause_first;
+            record_first  <= overpower_record;
+            record_second <= record_first;
             gate_sync    <= {gate_sync[0], gate_closed};
 
             if (request_sync[1] && !request_taken) begin
@@ -411,14 +416,14 @@ module power_tb;
                 overpower_trip <= 1'b1;
                 trip_cause     <= cause_second;
                 trip_seen      = 1'b1;
-                $fwrite(log_file, "T %0d %0.3f 1 %0d\n", cycle, $realtime, cause_second);
+                $fwrite(log_file, "T %0d %0.3f 1 %0d %h\n", cycle, $realtime, cause_second, record_second);
             end
             if (write_clear) begin
                 if (request_sync[1]) begin
                     $fwrite(log_file, "C %0d %0.3f 0\n", cycle, $realtime);
                 end else begin
                     if (overpower_trip)
-                        $fwrite(log_file, "T %0d %0.3f 0 0\n", cycle, $realtime);
+                        $fwrite(log_file, "T %0d %0.3f 0 0 0\n", cycle, $realtime);
                     overpower_trip <= 1'b0;
                     $fwrite(log_file, "C %0d %0.3f 1\n", cycle, $realtime);
                 end

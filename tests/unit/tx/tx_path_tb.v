@@ -195,6 +195,7 @@ module tx_path_tb;
         .overpower_acknowledge (1'b0),
         .overpower_request    (),
         .overpower_cause      (),
+        .overpower_record     (),
         .gate_closed          (),
         .power_snapshot_valid (),
         .power_snapshot       (),
