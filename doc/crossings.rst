@@ -384,13 +384,13 @@ handshake ends as it would have without the reset. The cause loads with the
 request and holds until the request has fallen, so cfg takes it into EVENTS
 without a synchronizer in the cycle in which its synchronized request rises,
 two or three cfg cycles after the cause settled. The trip record
-(``overpower_record``, 64 bits) loads in the same cycle as the cause from
-flops with the same reset, holds as long, and cfg loads it into
-``trip_record`` in the cycle in which it takes the cause. cfg's trip flop, which is
-outside the rx, eng and tx resets, comes back as a level on ``trip_sync``.
-The tx reset sets both of its flops, so after a reset tx sees a trip until
-cfg's flop has been seen clear through both, and the gate cannot open on the
-reset value of the synchronizer.
+(``overpower_record``, 64 bits) loads in the same cycle as the cause from flops
+with the same reset, holds as long, and cfg loads it into ``trip_record`` in
+the cycle in which it takes the cause. cfg's trip flop, which is outside the
+rx, eng and tx resets, comes back as a level on ``trip_sync``. The tx reset
+sets both of its flops, so after a reset tx sees a trip until cfg's flop has
+been seen clear through both, and the gate cannot open on the reset value of
+the synchronizer.
 
 The snapshot handshake takes its word straight from tx registers (``HOLD``
 0), as the slot-set transfers do. The readings and numbers load at a window
@@ -696,19 +696,19 @@ or port it does not know, a clock it has no period for, or an arc without a
 routed delay. It writes every endpoint to a report (``--report``, by default
 under ``build/crossings/``) and prints one summary line.
 
-The power meter added four rows to the script's table. The trip
-synchronizer is recognised by its name (``trip_sync``) and its source
-``overpower_trip``, the cause by its source ``overpower_cause`` and its sink
-in ``control.registers.events`` or, in the image, in the register block of
+The power meter added four rows to the script's table. The trip synchronizer is
+recognised by its name (``trip_sync``) and its source ``overpower_trip``, the
+cause by its source ``overpower_cause`` and its sink in
+``control.registers.events`` or, in the image, in the register block of
 ``rtl/register_file.v``, because synthesis names the event flops there after
-the LUTs merged into them, and the snapshot, whose source holds its own
-word, by a handshake destination whose source is a register of
-``rtl/tx_power.v``. The cause and the request keep their names through
-synthesis with a ``keep`` attribute. The trip record adds two rows of the
-same form, by its source ``overpower_record`` (kept by name as the cause is)
-and its sink ``control.registers.trip_record`` or the register block. The request and the acknowledge fit the
-four-phase rows as they stood, and ``gate_closed`` the row of
-``control.tx_level_sync``.
+the LUTs merged into them, and the snapshot, whose source holds its own word,
+by a handshake destination whose source is a register of ``rtl/tx_power.v``.
+The cause and the request keep their names through synthesis with a ``keep``
+attribute. The trip record adds two rows of the same form, by its source
+``overpower_record`` (kept by name as the cause is) and its sink
+``control.registers.trip_record`` or the register block. The request and the
+acknowledge fit the four-phase rows as they stood, and ``gate_closed`` the row
+of ``control.tx_level_sync``.
 
 ``pytest tests/scripts/test_check_crossings.py`` runs it on the hand-made
 netlists ``tests/cases/crossings_*.json`` (an unclassified crossing, a marker

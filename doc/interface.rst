@@ -897,15 +897,15 @@ The readings keep their values through rx, eng and tx resets, and the board
 reset returns them to zero.
 
 TRIP_MEAN_A and TRIP_MEAN_B hold the trip record. Both load in the cfg cycle
-that takes a trip request, the cycle that sets STATUS.OVERPOWER and EVENTS
-bits 9 and 10, so a read that follows a read of STATUS.OVERPOWER set returns
-the record of that trip or of a later one. They name both antennas whatever the cause, keep their values through
-the clear and through rx, eng and tx resets, and change only at the next trip.
-The board reset returns them to zero, and they read zero until the first trip.
-A read in the first cfg cycle after a reset ends returns the record as the
-reset left it.
-A mean is at most ``2^31`` (0x80000000), and a trip at OVERPOWER_LEVEL ``L``
-leaves at least ``L`` in the record of each antenna that the cause names.
+that takes a trip request, the cycle that sets STATUS.OVERPOWER and EVENTS bits
+9 and 10, so a read that follows a read of STATUS.OVERPOWER set returns the
+record of that trip or of a later one. They name both antennas whatever the
+cause, keep their values through the clear and through rx, eng and tx resets,
+and change only at the next trip. The board reset returns them to zero, and
+they read zero until the first trip. A read in the first cfg cycle after a
+reset ends returns the record as the reset left it. A mean is at most ``2^31``
+(0x80000000), and a trip at OVERPOWER_LEVEL ``L`` leaves at least ``L`` in the
+record of each antenna that the cause names.
 
 The trip also shows in the global registers:
 

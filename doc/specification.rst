@@ -723,6 +723,29 @@ measured as the interface specification records. The delay trim adds 3 tx
 cycles (Delay trim), so the image with the trim has ``D = 63`` and
 ``L0 = 319``.
 
+``D`` and ``L0``, the mute bound and the trip bound are counted at the pins
+through the project's simulation models of IDDRX2F and ODDRX2F
+(``sim/ecp5_models.v``). They are behavioural models of the project's own, and
+their latency is not taken from a document of the cells, so the device can take
+a different number of cycles in each. On the model, the word that the ODDRX2F
+system-clock register takes at the end of a cycle starts at the pins half a tx
+cycle later when the serializer reset is released with the edge clock stopped,
+as the image's reset sequence releases it, and a whole tx cycle later when it
+is released with the clock running, as the tx unit testbench of ``dac_io``
+releases it. The tx unit power cases count the pins from that testbench and
+read 14 cycles for the trip bound, where the top-level testbench reads 13.
+
+A difference between the models and the cells is a fixed offset of the
+absolute ``L0`` at the device's pins. The nine link lanes pass alike through
+IDDRX2F cells on one edge clock, the two DACs through ODDRX2F cells on edge
+clocks of one phase, and every reset releases them by the same sequence, so
+the offset is the same on both antennas and after every reset. It leaves the
+alignment of the antennas and the constant latency after every reset as they
+are, but LATENCY does not show it, and the timing advance of the baseband
+must take the absolute latency from a bring-up measurement from a link frame
+marker to the DAC output. The trip bound and the mute bound keep 3 and 2 tx
+cycles of their budgets for the ODDRX2F (Protection, Mute bound).
+
 Mute and recovery
 -----------------
 
@@ -765,7 +788,8 @@ output at the DAC pins. It must be no more than 64 output samples.
      - 3
    * - Heartbeat timeout instead of the two lines above
      - 20
-   * - tx mute register to DAC pins (formatter and ODDRX2F)
+   * - tx mute register to DAC pins (open register, select and formatter
+       register, output register and ODDRX2F), 4 in the RTL
      - 6
    * - Total, worst case
      - 30
@@ -773,6 +797,14 @@ output at the DAC pins. It must be no more than 64 output samples.
 Samples that entered before detection reach the DAC ``L0`` cycles after their
 arrival, which is far beyond the bound, so a damaged sample is never
 transmitted. The tx pipeline depth above is a budget that the RTL must meet.
+The mute register is ``running`` of the tx control. When it is low from
+cycle ``m``, the open register zeroes the link path's tap sample of ``m + 1``,
+the formatter, output and ODDRX2F system-clock registers follow, and the zero
+word starts at the pins in cycle ``m + 4``, so the RTL takes 4 of the 6
+cycles budgeted. With the heartbeat path the RTL's worst case is ``4 + 20 + 4
+= 28`` tx cycles against the budget's 30, and the 2 cycles left are kept for
+the I/O cells (Latency). The total stays a budget, because the link input
+and the detection rows are figures of the budget, not counts of the RTL.
 
 Link loss and epochs
 ~~~~~~~~~~~~~~~~~~~~
@@ -1177,10 +1209,10 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
   change of ``d`` samples repeats or skips ``d`` FHB outputs of that antenna
   once. At a restart the committed TRIM applies from sample 0. tx loads it
   at the anchor from the word that it holds in the anchor's cycle, the word
-  on which the slots restart (Link loss and epochs). A set with no slot on before or after it is taken by tx when
-  it arrives, as in release 1.0, and its trim then applies from that point.
-  tx takes such a set no earlier than 64 cycles after the last switch, so
-  its trim moves only zeros (below).
+  on which the slots restart (Link loss and epochs). A set with no slot on
+  before or after it is taken by tx when it arrives, as in release 1.0, and
+  its trim then applies from that point. tx takes such a set no earlier than
+  64 cycles after the last switch, so its trim moves only zeros (below).
 
 tx loads the trim at the anchor and at every switch. The trim line passes
 each load through a 41-cycle wait line and then takes the trim as it is at
@@ -1332,17 +1364,19 @@ acts in the select ahead of the formatter register and adds no cycle.
 
 The trip bound is counted from the tx cycle of the last tap sample of the
 tripping window to the first zero at the DAC pins. It must be no more than 16
-tx cycles (130 ns). The table follows the RTL's pipeline, with the last tap
+tx cycles (130 ns). The table gives the RTL's pipeline, with the last tap
 sample of the window in cycle ``t`` and each register loaded at the end of
 its cycle. The first tap sample that the gate holds at zero is that of cycle
-``t + 10``.
+``t + 10``, and its word starts at the DAC pins in cycle ``t + 13``, so the
+RTL takes 13 of the 16 cycles. The other 3 are kept for the I/O cells, whose
+latency is that of the simulation models (Latency).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - tx cycle
-     - Budget (tx cycles)
+     - RTL (tx cycles)
    * - Tap register
      - ``t``
      - 1
@@ -1359,7 +1393,8 @@ its cycle. The first tap sample that the gate holds at zero is that of cycle
        level
      - ``t + 6``
      - 1
-   * - High half against the level, window over
+   * - High half against the level, window over, and the window's mean
+       for the trip record
      - ``t + 7``
      - 1
    * - Over counts and trip decision
@@ -1368,19 +1403,29 @@ its cycle. The first tap sample that the gate holds at zero is that of cycle
    * - Gate register, with its copies in each antenna's select
      - ``t + 9``
      - 1
-   * - Gate register to DAC pins (select, formatter, output register and
-       ODDRX2F), as from the mute register
-     - ``t + 10`` to ``t + 15``
-     - 6
-   * - Total, worst case
+   * - Select and formatter register
+     - ``t + 10``
+     - 1
+   * - Output register beside the I/O cells
+     - ``t + 11``
+     - 1
+   * - ODDRX2F system-clock register. The model starts the word at the pins
+       half a tx cycle later, on the edge-clock edge in the middle of
+       ``t + 13``
+     - ``t + 12``
+     - 1
+   * - Total, to the first zero at the pins in ``t + 13``
+     -
+     - 13
+   * - Bound
      -
      - 16
 
-The response to a step in power is counted from the first sample of the step
-at the tap. A step that starts just after a window start may leave that window
+The response to a step in power is counted from the first sample of the step at
+the tap. A step that starts just after a window start may leave that window
 under, so the first zero reaches the pins between ``n * 2^q`` and ``(n + 1) *
-2^q`` samples plus 16 tx cycles after the step, ``n`` being OVERPOWER_COUNT, for a
-step that makes every later window over.
+2^q`` samples plus at most 16 tx cycles (13 in the RTL) after the step, ``n``
+being OVERPOWER_COUNT, for a step that makes every later window over.
 
 .. list-table:: Response at OVERPOWER_COUNT 1
    :header-rows: 1
@@ -1576,11 +1621,11 @@ model computes the readings from the tap stream that the testbench records,
 after the tap stream has been compared sample by sample with the model. From
 that stream, the reported takes and their settings it computes every window's
 mean, peak and sequence number, every over count, the tx cycle of each trip
-with its cause and its record, and the gate's zero samples from each trip to the next opening.
-A trip ends the acquisition in which it falls with a mute, and the
-acquisition that follows the opening is the restart. The testbench compares
-the readings at every window end from a tx probe and at some windows from SPI
-reads, and the trip record from SPI reads after a trip.
+with its cause and its record, and the gate's zero samples from each trip to
+the next opening. A trip ends the acquisition in which it falls with a mute,
+and the acquisition that follows the opening is the restart. The testbench
+compares the readings at every window end from a tx probe and at some windows
+from SPI reads, and the trip record from SPI reads after a trip.
 
 Clocks
 ------
@@ -1936,6 +1981,14 @@ sums, the peaks, the compares and the snapshot, and about 200 flip-flops in
 cfg for the settings, the readings and the trip. The output path and the
 control unit are measured out of context before and after.
 
+The trip record adds 64 flip-flops in cfg and, in tx, the held low halves of
+the protection sums, the two window means and the record. ``synth_ecp5
+-nowidelut -top tx_power`` on the unit alone gives 943 LUT4, 231 CCU2C, 1,449
+flip-flops and 4 MULT18X18D at bf844e7, against 549 LUT4, 231 CCU2C and 1,281
+flip-flops at 533469a. Most of the 394 LUT4 select 32 of the sum's 40 bits by
+``q`` for each antenna. The unit then exceeds the estimate of about 1,000 LUTs
+(1,405 LUT4 with two per CCU2C).
+
 Lane training adds to the link receiver and the register bus. These figures
 are estimates, and the measured ones, out of context before and after, go in
 the README beside the others.
@@ -2194,10 +2247,10 @@ Power meter and protection
 The meter and the protection are in ``model/power.py``. They work on the tap
 samples of both antennas per tx cycle, as the testbench records them, with
 the takes, the tx releases and the clears as inputs. Times are tx cycles at
-the tap. A tap sample reaches the DAC pins ``TAP_TO_PINS = 6`` cycles later,
+the tap. A tap sample reaches the DAC pins ``TAP_TO_PINS = 3`` cycles later,
 and the first gated sample after a trip is ``GATE_DELAY = 10`` cycles after
-the last sample of the tripping window, both from the trip bound table
-(Protection).
+the last sample of the tripping window, both from the RTL column of the trip
+bound table (Protection). ``TRIP_BOUND = 16`` is the bound.
 
 .. code-block:: python
 
@@ -2268,8 +2321,13 @@ the last sample of the tripping window, both from the trip bound table
        the window that it starts
    * - ``trips``
      - the last tap sample of each tripping window (``cycle``), the
-       ``cause`` (bit 0 A, bit 1 B), and ``decision``, ``gated`` and ``pins``
-       9, 10 and 16 cycles later
+       ``cause`` (bit 0 A, bit 1 B), the trip record ``mean`` (each antenna's
+       window sum shifted right by ``q``), and ``decision``, ``gated`` and
+       ``pins`` 9, 10 and 13 cycles later
+   * - ``record(cycle)``
+     - TRIP_MEAN_A and TRIP_MEAN_B as a read in tx cycle ``cycle`` finds
+       them, or None within 16 cycles after a trip decision, where cfg may
+       not yet have taken the request
    * - ``gate``, ``sample_count``
      - per cycle, the gate (true where it passes the sample) and ``C``
        (-1 where tx is held in reset)

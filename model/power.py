@@ -44,9 +44,11 @@ FULL_SCALE = 32767 ** 2
 A, B = 0, 1
 CAUSE_A, CAUSE_B = 1, 2
 
-# Trip bound of the specification, in tx cycles from the last tap sample of
-# the tripping window. The steps up to the gate register set the first gated
-# tap sample, and the last row is the tap's own delay to the DAC pins.
+# RTL column of the specification's trip bound table, in tx cycles from the
+# last tap sample of the tripping window. The steps up to the gate register
+# set the first gated tap sample, and the last row is the tap's own delay to
+# the DAC pins. TRIP_BOUND is the bound, which leaves 3 cycles for the I/O
+# cells.
 TRIP_BOUND_STEPS = (
     ("tap register", 1),
     ("MULT18X18D input, pipeline and output registers", 3),
@@ -55,12 +57,13 @@ TRIP_BOUND_STEPS = (
     ("compare with the level", 1),
     ("over count and trip decision", 1),
     ("gate register", 1),
-    ("gate register to DAC pins", 6),
+    ("select and formatter, output and ODDRX2F system-clock registers", 3),
 )
 DECISION_DELAY = sum(cycles for _, cycles in TRIP_BOUND_STEPS[:6])
 GATE_DELAY = DECISION_DELAY + TRIP_BOUND_STEPS[6][1]
 TAP_TO_PINS = TRIP_BOUND_STEPS[7][1]
-TRIP_BOUND = GATE_DELAY + TAP_TO_PINS
+PINS_DELAY = GATE_DELAY + TAP_TO_PINS
+TRIP_BOUND = 16
 
 # The specification mutes the link path at the trip but gives the mute no
 # cycle of its own, so the tap may carry the link samples from the decision
@@ -202,7 +205,7 @@ class Trip:
     @property
     def pins(self):
         """First zero at the DAC pins."""
-        return self.cycle + TRIP_BOUND
+        return self.cycle + PINS_DELAY
 
 
 @dataclass

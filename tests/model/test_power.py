@@ -5,7 +5,8 @@ from model import power
 
 RESET = (16, 8, 0xFFFFFFFF, 4)          # k, q, OVERPOWER_LEVEL, OVERPOWER_COUNT after the board reset
 COUNT_STOP = 15
-GATE_TO_PINS = 6                        # gate register to the DAC pins, in the trip bound's table
+GATE_TO_PINS = 3                        # first gated tap sample to the DAC pins, in the trip bound's table
+TRIP_PINS = 13                          # last tap sample of the window to the first zero at the pins
 TRIP_BOUND = 16
 FULL = -32768                           # I = Q = -32768 gives p = 2^31
 
@@ -197,16 +198,16 @@ def check_gate(meter, expected, tap_i, tap_q):
         if kind == "release":
             assert first <= anchor
         else:
-            assert anchor < first <= anchor + TRIP_BOUND - GATE_TO_PINS
+            assert anchor < first <= anchor + TRIP_PINS - GATE_TO_PINS
     for trip in meter.trips:
-        assert trip.pins - trip.cycle <= TRIP_BOUND
+        assert trip.pins - trip.cycle == TRIP_PINS <= TRIP_BOUND
 
     # Zero where the bound leaves the gate surely closed, the tap where it is open
     closed = np.zeros(tap_i.shape[1], bool)
     sure = np.zeros(tap_i.shape[1], bool)
     for (first, stop), (kind, anchor, opening) in zip(spans, expected["closed"]):
         closed[first:stop] = True
-        sure[(anchor if kind == "release" else anchor + TRIP_BOUND - GATE_TO_PINS):opening] = True
+        sure[(anchor if kind == "release" else anchor + TRIP_PINS - GATE_TO_PINS):opening] = True
     gated_i, gated_q = meter.gated(tap_i, tap_q)
     assert not np.any(gated_i[:, sure]) and not np.any(gated_q[:, sure])
     np.testing.assert_array_equal(gated_i[:, ~closed], tap_i[:, ~closed])
@@ -486,7 +487,7 @@ def test_tx_reset_during_a_trip_keeps_the_gate_closed():
     meter = model_run(0, i, q, events, settings, clears=[1500])
     trip, = meter.trips
     spans = meter.closed_spans()
-    assert spans[-1][1] == 1512 and spans[-1][0] <= trip.cycle + TRIP_BOUND - GATE_TO_PINS
+    assert spans[-1][1] == 1512 and spans[-1][0] <= trip.cycle + TRIP_PINS - GATE_TO_PINS
     compare(meter, reference(0, i, q, events, settings), i, q)
 
 

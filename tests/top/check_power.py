@@ -6,10 +6,10 @@ from model import power
 TX_PS = 8136
 CFG_PS = 40002
 
-# The formatter register and the ODDRX2F take a tap sample of tx cycle t to
-# the DAC pins in cycle t + 3. The specification's trip bound gives this step
-# a budget of 6, which the trip bound check holds at the pins.
-TAP_TO_PINS = 3
+# The formatter, output and ODDRX2F system-clock registers take a tap sample
+# of tx cycle t to the DAC pins in cycle t + 3, as the RTL column of the
+# specification's trip bound table gives it
+TAP_TO_PINS = power.TAP_TO_PINS
 
 # Determinism bounds of the specification, in ps from the 32nd rising spi_sclk
 # edge of the write to the start of the take's tx cycle, each plus one
@@ -408,17 +408,36 @@ def check_pins(directory, power_run, result):
     else:
         result.note(f"DAC samples of tx cycles {low} to {high} equal the gated tap {TAP_TO_PINS} cycles earlier")
 
-    # Trip bound at the pins: zero from 16 cycles after the tripping window up to the opening
+    # Trip at the pins: zero from the RTL's cycle, 13 after the tripping
+    # window, up to the opening, and the sample before it the ungated tap
     for trip, (_, stop) in zip(power_run.trips, power_run.spans):
-        first = trip.cycle + power.TRIP_BOUND
+        first = trip.pins
+        if first - trip.cycle > power.TRIP_BOUND:
+            result.fail(f"the model puts the first zero at the pins {first - trip.cycle} tx cycles after the "
+                        f"tripping window, beyond the bound of {power.TRIP_BOUND}")
         last = high if stop is None else min(high, stop + TAP_TO_PINS - 1)
         span = (cycles >= first) & (cycles <= last)
         loud = np.flatnonzero(span & (present & ~zero).any(axis=0))
         if loud.size:
-            result.fail(f"DAC output not zero at tx cycle {int(cycles[loud[0]])}, after the trip bound of the "
-                        f"window that ended at {trip.cycle}")
+            result.fail(f"DAC output not zero at tx cycle {int(cycles[loud[0]])}, after the first zero at the "
+                        f"pins in {first} of the window that ended at {trip.cycle}")
+        elif first > last:
+            result.fail(f"no DAC sample from the first zero at the pins in tx cycle {first} after the trip at "
+                        f"{trip.cycle}")
         else:
             result.note(f"both DACs zero from tx cycle {first} to {last} after the trip at {trip.cycle}")
+        before = first - 1
+        if low <= before <= high:
+            source = before - TAP_TO_PINS - tap.first
+            seen = (pins.i[:, before - pins.first], pins.q[:, before - pins.first])
+            wanted = (tap.i[:, source], tap.q[:, source])
+            if not (pins.present[:, before - pins.first].all() and np.array_equal(seen[0], wanted[0])
+                    and np.array_equal(seen[1], wanted[1])):
+                result.fail(f"DAC samples at tx cycle {before}, the cycle before the first zero after the trip "
+                            f"at {trip.cycle}, are not the ungated tap of cycle {before - TAP_TO_PINS}")
+            elif not (np.any(wanted[0]) or np.any(wanted[1])):
+                result.note(f"the tap of cycle {before - TAP_TO_PINS} is zero, so the DACs cannot show that the "
+                            f"gate was still open then")
 
 
 def check_snapshots(power_run, result):
