@@ -322,6 +322,33 @@ its width is what synthesis left, not the width of the transfer.
        reset)
      - two-flop level
      - 1
+   * - cfg, tx
+     - CFR pulse RAMs, host write port on cfg, read by the generators in tx
+     - ``2N`` DP16KD (``N`` per antenna)
+     - dual-clock RAM
+     - ``2N``
+   * - tx, cfg
+     - CFR page levels, one per antenna and page
+     - two-flop synchronizer in the control unit
+     - two-flop level
+     - 4
+   * - tx, cfg
+     - CFR count snapshot: the window's sequence number and four 32-bit
+       counts, loaded from tx registers at a meter window end
+     - ``*.destination_data`` of its own handshake
+     - held word
+     - 144
+   * - both ways
+     - request and acknowledge of the CFR count snapshot's handshake
+     - ``*.request_sync``, ``*.acknowledge_sync``
+     - four-phase handshake
+     - 2
+   * - cfg, tx
+     - CFR fields of the armed and committed sets: per antenna the enable,
+       ``T^2`` (30 bits), ``A`` and the page, in the tx slot-set transfer
+     - ``*.destination_data`` of ``control.arming.tx_transfer``
+     - held word
+     - ``4(32 + w_A)``
    * - rx, tx, eng, ref to cfg
      - clocks divided by 16 for the frequency monitors
      - ``control.monitor.toggle_sync``
@@ -392,6 +419,27 @@ cycle after the acknowledge rises from two copies of the load strobe. The
 settings transfer runs all the time, as the playback settings do, and its
 destination is reset with tx. tx compares the set received with the set in
 force only once a set has landed after the reset.
+
+CFR adds the five rows above them, which count the bits of the
+specification. ``w_A`` is the width of the rotation start ``A`` (transmit
+up-converter specification, Parameters), and the first-stage names follow
+the RTL once it is built. No routed design with CFR has been checked.
+
+- The page levels are tx flops, set while a page is in force in tx or a
+  generator plays it. They are levels and not events, and cfg only refuses
+  writes on them, so a level seen a cfg cycle late delays a write and
+  changes no outcome that the holds of the specification allow. cfg's own
+  switch hold ends on the existing switch handshake (``applied_handshake``),
+  which adds no crossing.
+- The count snapshot is built as the power meter's: its word comes straight
+  from tx registers loaded in the cycle of the power snapshot's request, and
+  holds until the next window end, at least 256 tx cycles later. The
+  handshake ends within 0.5 us, so the word is stable from the request until
+  the acknowledge has returned. Its source is reset with tx and its
+  destination with cfg.
+- The CFR fields widen the tx slot-set word and follow its rules: cfg
+  changes the word only while the handshake is idle, and tx loads it two
+  cycles after the acknowledge rises.
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination
@@ -648,6 +696,12 @@ Dual-clock RAMs
 - Playback and capture. The host and the tx side each use their own port. What
   a host access sees while the tx side runs is stated in the interface
   specification and is not checked here.
+- CFR pulse pages. cfg writes a page only while no hold names it, and tx
+  reads only the page in force and the pages that its generators play,
+  which tx's level and cfg's holds cover without a gap (transmit
+  up-converter specification, Crest factor reduction, Pages). A page becomes
+  readable again only through an ARM that names it, after the last accepted
+  write, so the two ports never use one page at once.
 
 Inside the I/O cells
 ~~~~~~~~~~~~~~~~~~~~

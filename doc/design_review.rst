@@ -7,8 +7,9 @@ fault that a case showed, the fix now in the specification, and the test or
 run that covers it. A second set of cases (C1 to C6) was worked through the plan
 later, and each is entered the same way. The power ramp and delay trim of the
 next image were reviewed the same way before their design (R11 to R13), and so
-was the link lane training of release 1.2 (R14 to R19), and the power meter
-and over-power protection of release 1.3 (R20 to R24). Tap figures in R14 to
+was the link lane training of release 1.2 (R14 to R19), the power meter
+and over-power protection of release 1.3 (R20 to R24), and the crest factor
+reduction of release 1.4 (R25 to R31). Tap figures in R14 to
 R19 take the 25 ps DELAYF step that the I/O timing note assumes, so one bit is
 81 taps and an open eye about 32. The review found that entering or leaving
 training with a commit outstanding, a ramp notice in flight or an eng or tx
@@ -352,3 +353,95 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - A 16-bit sequence number, wrapping after 136 ms at k = 8.
      - top-level ``power_burst_read`` (the number read across more than 256
        windows); control unit case of the sequence number
+   * - R25
+     - A 5 MHz carrier's occupied edge is 0.5 MHz from its adjacent channel,
+       and a 128-tap window at 122.88 Msps needs about 3.5 MHz of transition
+       for 60 dB. With pulse components as wide as the carrier, one 5 MHz
+       carrier gave -61 to -54 dBc of CFR noise in the adjacent channel, and
+       eight contiguous 5 MHz carriers -59 to -55 dBc, against -65 dBc.
+     - serious
+     - Components may be narrower than the occupied band, ``L`` may reach
+       256 (two pages still fit one DP16KD), and a sparse plan of 5 MHz
+       carriers with empty channels beside each is among the plans on which
+       ``N``, ``L``, ``W`` and the widths are chosen.
+     - ``make measure-cfr`` on every plan of ``make measure-evm`` at both
+       backoffs and the sparse 5 MHz plan: PAPR, EVM, CFR's contribution in
+       each first empty adjacent channel and the drop rate
+   * - R26
+     - A generator is allocated ``W`` samples and the error's latency after
+       its peak. A peak 20 samples before an anchor, left in CFR's input
+       because a trip mutes after CFR, takes a generator after the anchor and
+       plays past the plan's mask, and the FHB carries old content past the
+       anchor too.
+     - serious
+     - At an anchor every generator is freed, no peak below ``a + TAIL``
+       takes one, and the output of the ``D_cfr + TAIL`` cycles from the
+       anchor is zero. The specification derives ``TAIL`` against the link
+       path's zero stretch of about ``2(P + 83)`` cycles, so no link sample is
+       lost.
+     - tests/unit/cfr case ``anchor_peaks``, top-level ``cfr_trip_anchor``
+       (a trip cleared with peaks in the cycles before the anchor) and
+       ``cfr_link_loss`` (a link loss with peaks in flight), both bit-exact
+       after the restart
+   * - R27
+     - A stopped carrier fades from ``4Tc - R`` and plays at zero gain from
+       ``B_off``, both ahead of ``Sw``, while a page change in the same commit
+       leaves its component in flight until ``Sw + L``. At RAMP 6 and a CFR
+       EVM of 3% the empty band holds noise about -30 dBc against its
+       neighbour for at least 128 samples.
+     - serious
+     - Pages change only in commits that change no slot. A page-only commit
+       drops a component before a stop and adds one after a start, retune or
+       antenna move, and the specification derives the margins for any host
+       timing. The interface specification gives the sequence and its time.
+     - ``make measure-cfr`` across a stop and a start with their page-only
+       commits (CFR's out-of-band contribution), top-level
+       ``cfr_plan_changes`` (add, remove, retune and bandwidth change with
+       ramps and the page-only commits, CFR enabled and disabled by a commit,
+       bit-exact)
+   * - R28
+     - S0 runs on page 0, the host writes page 1, arms S1 and the baseband
+       commits it. tx reaches ``Sw`` at least 2.08 us later and old pulses
+       read page 0 for ``L`` samples more, so a write to page 0 allowed at the
+       commit lands under running generators at a time the model cannot
+       place.
+     - serious
+     - tx returns a level per page, set while the page is in force or a
+       generator plays it. cfg refuses a write, and flags it, while that
+       level, the committed set or the armed set names the page, and holds
+       the old page itself until tx acknowledges the switch.
+     - tests/unit/cfr case ``page_take``, top-level ``cfr_page_refused`` (a
+       write into the old page after a commit and before its level falls,
+       refused and flagged, the output bit-exact), control unit cases of the
+       holds
+   * - R29
+     - The EBR estimate implied ``N = 6``, whose 20 multipliers per antenna
+       break the cap of 18, and the logic figure did not follow from the
+       plan's own table.
+     - minor
+     - ``N = 4`` with four multipliers per product or ``N = 5`` with three,
+       at most 138 MULT18X18D and about 156 DP16KD, and about 50,000 logic
+       cells from the 44,852 measured at release 1.3.
+     - synthesis of the image in ``make release`` against these figures
+       (specification, Resource budget)
+   * - R30
+     - The mute keeps its tx timing while the link content moves ``D_cfr``
+       later, so at a link loss release 1.4 mutes other content than release
+       1.3 delayed, and the meter windows cover shifted content.
+     - minor
+     - With CFR off the reference is the release 1.4 model with CFR off, and
+       every target of the requirements holds.
+     - every CI top-level scenario against the release 1.4 model with CFR off,
+       with the latency ``319 + D_cfr`` or one more at every acquisition and
+       LATENCY read
+   * - R31
+     - A peak count can step every ``W + 1`` tx cycles, faster than the 40 ns
+       cfg period when ``W`` is 3 or less, so a Gray count can change twice
+       between cfg samples and read wrong, and a low threshold makes every
+       local maximum a peak.
+     - minor
+     - The counts cross by a snapshot taken at each meter window end, with the
+       window's sequence number.
+     - tests/unit/cfr case ``threshold_limits`` (thresholds 1 and 32767),
+       top-level ``cfr_threshold_floor`` (threshold 1, the counts read back
+       against the model)

@@ -215,7 +215,7 @@ state, W1C bits are sticky and cleared by writing 1.
      - 0
      - bit 0 FRAMING_LOST, 1 MUTED, 2 COMMITTED, 3 ARM_REFUSED, 4 REF_LOST,
        5 LINK_CLOCK_LOST, 6 MISSING_SAMPLE, 7 CAPTURE_DONE, 8 COMMIT_UNARMED,
-       9 OVERPOWER_A, 10 OVERPOWER_B
+       9 OVERPOWER_A, 10 OVERPOWER_B, 11 PULSE_REFUSED
    * - 0x005
      - IRQ_MASK
      - RW
@@ -375,6 +375,8 @@ Register behaviour
      - rx counts a frame start with C set and nothing armed
    * - OVERPOWER_A, OVERPOWER_B
      - cfg takes a trip request whose cause names the antenna
+   * - PULSE_REFUSED
+     - cfg refuses a CFR_PULSE_DATA write into a page that a hold names
 
 STATUS bits 2, 3, 4, 8, 9 and 11 are levels of the rx and tx domains through two
 cfg flops. PLL_LOCK is the PLL lock through two flops.
@@ -392,6 +394,10 @@ once. The delay trim adds 3 cycles to the output path, which then contributes
 315 cycles from the first rising tx edge after the falling-edge marker flop
 samples the request, and ``make tb`` at 080d145 measured 319 or 320 at every
 acquisition. An antenna's latency is ``L0 + TRIM`` or one more.
+
+Release 1.4 adds CFR's fixed delay, so LATENCY reads ``L0 = 319 + D_cfr``
+(transmit up-converter specification, Crest factor reduction). The figure
+holds with CFR enabled or disabled.
 
 Clock monitors
 ~~~~~~~~~~~~~~
@@ -936,6 +942,300 @@ the opening started.
    * - A commit or a mute while tripped
      - The commit is applied to the link path behind the closed gate. The
        mute changes nothing at the pins.
+
+Crest factor reduction registers
+--------------------------------
+
+Release 1.3 leaves 0x0A0 to 0x0BF unmapped. Release 1.4 maps the crest factor
+reduction (CFR) registers below. The transmit up-converter specification gives
+the unit, its settings and takes, the pages, the anchor rule and the counts
+(Crest factor reduction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0A0
+     - CFR_ENABLE
+     - RW shadow
+     - 0
+     - bit 0 antenna A, bit 1 antenna B, CFR on
+   * - 0x0A1
+     - CFR_THRESHOLD_A
+     - RW shadow
+     - 32767
+     - bits 14:0 the threshold ``T`` of antenna A, a magnitude in output LSBs,
+       1 to 32767. A value of 0 is taken as 1
+   * - 0x0A2
+     - CFR_THRESHOLD_B
+     - RW shadow
+     - 32767
+     - the same for antenna B
+   * - 0x0A3
+     - CFR_PAGE
+     - RW shadow
+     - 0
+     - bit 0 the pulse page of antenna A, bit 1 that of antenna B
+   * - 0x0A4
+     - CFR_PULSE_ADDRESS
+     - RW
+     - 0
+     - bits 7:0 the word ``k``, bit 8 PAGE, bit 12 ANTENNA (0 A, 1 B)
+   * - 0x0A5
+     - CFR_PULSE_DATA
+     - W
+     -
+     - ``c_i`` in bits 31:16 and ``c_q`` in 15:0, written to word ``k`` of
+       the page of every generator of the antenna, after which ``k`` steps.
+       Refused while a hold names the page
+   * - 0x0A6
+     - CFR_PAGE_BUSY
+     - RO
+     - 0x5
+     - bits 3:0 the pages that cfg refuses, bits 7:4 tx's page levels alone,
+       each as bit 0 A page 0, 1 A page 1, 2 B page 0, 3 B page 1
+   * - 0x0A7
+     - CFR_SEQUENCE
+     - RO
+     - 0
+     - bits 15:0, the sequence number of the meter window at whose end the
+       counts 0x0A8 to 0x0AB were taken
+   * - 0x0A8
+     - CFR_PEAKS_A
+     - RO
+     - 0
+     - peaks of antenna A that took a generator
+   * - 0x0A9
+     - CFR_DROPS_A
+     - RO
+     - 0
+     - peaks of antenna A dropped with no generator free
+   * - 0x0AA
+     - CFR_PEAKS_B
+     - RO
+     - 0
+     -
+   * - 0x0AB
+     - CFR_DROPS_B
+     - RO
+     - 0
+     -
+   * - 0x0B0 to 0x0B3
+     - CFR_ENABLE, CFR_THRESHOLD_A, CFR_THRESHOLD_B, CFR_PAGE
+     - RO
+     - as above
+     - the committed values
+
+CFR_ENABLE, CFR_THRESHOLD_A, CFR_THRESHOLD_B and CFR_PAGE are part of the
+armed set like the slot registers, RAMP and TRIM. ARM copies them, a commit
+makes them the committed values, and tx takes them at ``Sw``. The board reset
+returns the shadow and the committed values to their reset values.
+
+- CFR_THRESHOLD keeps bits 14:0 of a write, takes 0 as 1 and reads the value
+  held. cfg forms ``T^2`` and the rotation start ``A`` of each antenna from
+  the threshold by the integer rules of the specification (Detection and
+  error), and both travel in the armed set in place of ``T``. Forming them
+  must not lengthen the ARM bounds (Arming and commit), so cfg forms them
+  after the threshold's write, which the next SPI word follows by at least
+  256 cfg cycles.
+- CFR_PULSE_DATA behaves as RAM_DATA in a burst: the burst stays on it and
+  ``k`` steps after each word, wrapping from 255 to 0 with PAGE and ANTENNA
+  unchanged. A write loads the RAMs 4 to 6 cfg cycles after the rising
+  spi_sclk edge of its 32nd bit, and the holds are judged in that cfg cycle.
+  Words from ``k = L`` up are written and never read. The pulse RAMs have no
+  host read port, and CFR_PULSE_DATA reads zero.
+- A refused write writes nothing, sets EVENTS.PULSE_REFUSED and still steps
+  ``k``, so the rest of a burst lands at its own addresses and is refused
+  too.
+- The counts wrap at 2^32 and restart from zero at a tx reset. Writes to them
+  are ignored, and they have no clear.
+- The readings 0x0A7 to 0x0AB are one snapshot, replaced at each meter window
+  end only while spi_cs_n is high, by the rule and the cycles of the power
+  readings (Power and protection registers). A burst read from 0x0A7 returns
+  five words of one snapshot, and CFR_SEQUENCE matches POWER_SEQUENCE of the
+  same window. They keep their values through rx, eng and tx resets until the
+  next snapshot, and the board reset returns them to zero.
+- The pulse RAMs have no reset. Their contents are undefined until written
+  and are kept through every reset, the board reset included.
+
+Page holds
+~~~~~~~~~~
+
+A write is refused while any of four holds names its page: tx's level for the
+page through its synchronizer, the committed set, the pending armed set, and
+cfg's own hold on a page that a commit left until tx acknowledges the switch.
+The specification (Crest factor reduction, Pages) gives when each is set and
+cleared. CFR_PAGE_BUSY bits 3:0 show their union, the pages that a write would
+find refused, and bits 7:4 tx's levels alone, the page in force and the pages
+that generators still play.
+
+After the board reset the committed page of both antennas is page 0, so
+CFR_PAGE_BUSY reads 0x5 until tx runs and then 0x55. A first pulse therefore
+goes into page 1. After a page-only commit the old page is busy until its last
+pulse has ended, at most ``L`` samples (2.08 us at ``L = 256``) after the take
+and 2 or 3 cfg cycles more. A host that writes the next pulse only after it
+has seen ARM_PENDING clear and the old page's bit of CFR_PAGE_BUSY clear is
+never refused.
+
+Enabling CFR
+~~~~~~~~~~~~
+
+With carriers running on an antenna:
+
+1. write CFR_PULSE_ADDRESS with ANTENNA, PAGE 1 (the page not in force) and
+   ``k = 0``, and burst-write the ``L`` words of the pulse to
+   CFR_PULSE_DATA, for each antenna,
+2. read EVENTS and check that PULSE_REFUSED is clear,
+3. write CFR_THRESHOLD_A and B, CFR_PAGE with the written pages and
+   CFR_ENABLE, in a set that changes no slot, and write ARM.
+
+The pulse is the host's design from the antenna's carrier plan
+(specification, Pulse design), as ``L`` complex words of 16 bits with 14
+fraction bits, the centre word ``L/2`` at 1.0 (0x4000 in ``c_i``). A set that
+enables CFR with a page that has never been written sends undefined words to
+the generators, and the model has no expected output for it. The host must not
+do this.
+
+Plan changes with CFR
+~~~~~~~~~~~~~~~~~~~~~
+
+With CFR enabled on an antenna, the host changes that antenna's page only in
+commits that change no slot, called page-only commits below, and a commit that
+changes a slot keeps the pages (specification, Plan changes). Each carrier's
+component is in the pulse only while the carrier runs on the antenna at that
+frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sequence
+   * - Stop a carrier
+     - a page-only commit with a pulse without its component, then the stop
+   * - Start a carrier
+     - the start, then a page-only commit with a pulse that adds its
+       component
+   * - Retune, or change a carrier's bandwidth
+     - a page-only commit without its component, the change, then a
+       page-only commit with the component at its new frequency and width
+   * - Move a carrier from antenna X to antenna Y
+     - a page-only commit without its component on X, the move, then a
+       page-only commit that adds it on Y
+   * - Change gains only
+     - one commit. A page-only commit after it may re-weight the pulse.
+   * - Change thresholds or disable CFR
+     - one commit, which may also change slots
+
+A change of several carriers takes one page-only commit before it for every
+component that it drops, and one after it for every component that it adds,
+with each antenna's pulse written once. Each page-only commit runs:
+
+1. wait until CFR_PAGE_BUSY shows the page not in force free (bits 3:0),
+2. write CFR_PULSE_ADDRESS and burst-write the pulse into that page, for each
+   antenna whose pulse changes, and read EVENTS to check PULSE_REFUSED,
+3. write CFR_PAGE with the new pages and write ARM,
+4. wait for the commit, and for ARM_PENDING to clear, before the next ARM.
+
+The second pulse of a retune or a move goes into the page that the first
+page-only commit left, once its bit clears, which can be before the change
+commits. The time follows from the SPI transfers at 3 MHz (one bit 0.333 us,
+a single write or read 16 us) and the frame, ``F = FRAME_LENGTH / 122.88
+MHz``, 1 ms at the default, if the baseband commits at the first frame start
+after ARM_READY.
+
+.. list-table:: One page-only commit
+   :header-rows: 1
+
+   * - Step
+     - Bits
+     - Time
+   * - CFR_PULSE_ADDRESS write and a pulse burst of ``L = 256`` words, per
+       antenna (``64 + 32L`` bits)
+     - 8,256
+     - 2.752 ms
+   * - EVENTS read, CFR_PAGE and ARM writes, STATUS read for ARM_READY
+       (within 1.48 us of the ARM)
+     - 192
+     - 64 us
+   * - wait for the frame start with the commit flag
+     -
+     - up to ``F``
+   * - switch 3.44 us after the commit's frame start, ARM_PENDING clear 64
+       cfg cycles after the commit, STATUS read
+     - 48
+     - 20 us
+   * - Total, one antenna's pulse
+     - 8,496
+     - 2.836 ms plus up to ``F``, 3.84 ms at the default
+
+The old page is free within about 2.5 us of the switch (the take follows the
+switch through the read pipeline, and the last old pulse ends ``L`` samples
+later), long before the next pulse can be written, so step 1 adds no wait to a later commit. The chip-select times of
+the SPI timing table add 280 ns per transaction.
+
+.. list-table:: Time added by CFR to a plan change, one antenna's pulse per page-only commit
+   :header-rows: 1
+
+   * - Change
+     - Page-only commits
+     - Added time
+   * - Stop, start
+     - 1
+     - 2.836 ms plus up to ``F``, 3.84 ms at the default
+   * - Retune, bandwidth change, antenna move
+     - 2
+     - 5.672 ms plus up to ``2F``, 7.67 ms at the default
+
+For a start the pulse can be written before the start is armed, which leaves
+84 us plus up to ``F`` after the start's commit. Each further antenna whose
+pulse a page-only commit changes adds 2.752 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - CFR_PULSE_DATA write into a page that a hold names
+     - Refused. Nothing is written, EVENTS.PULSE_REFUSED is set and ``k``
+       steps.
+   * - CFR_PULSE_DATA write into the page not in force while the page in
+       force plays
+     - Accepted. The generators read only pages that a hold names.
+   * - CFR_PULSE_DATA write in the cfg cycle in which the last hold of its
+       page clears
+     - Decided by the holds of that cycle, so it may be refused. A write in a
+       later cycle is accepted, and no generator reads the page.
+   * - CFR_PULSE_DATA write while tx is held in reset
+     - Decided by the holds as at any time. The committed page stays refused,
+       and the other page is written.
+   * - CFR_PULSE_DATA write followed by an ARM that names the page
+     - The write loads the RAMs 4 to 6 cfg cycles after its edge and the ARM
+       walk starts after the ARM word, at least 256 cfg cycles later, so the
+       set carries the written words.
+   * - ARM that names a page which is still busy (the page that the last
+       commit left, while pulses on it end)
+     - Accepted. Every write since that page was last named was refused, so
+       it holds the words that it had then.
+   * - ARM that changes both a page and a slot
+     - Accepted, and applied as specified. A stopped or moved carrier's band
+       can then receive cancellation noise for up to ``L`` samples, so the
+       host must not do this.
+   * - Commit that clears CFR_ENABLE
+     - New peaks stop at FHB output ``2Sw``, and pulses in flight end on their
+       own page.
+   * - Threshold or enable change in a commit that changes slots
+     - Applied at ``Sw`` with the slots.
+   * - CFR_THRESHOLD or CFR_PAGE written while a set is pending
+     - Changes the shadow value only, as for every shadow register.
+   * - tx reset between a commit and its switch
+     - tx restarts on the committed set, and the restart stands for the
+       switch, which ends cfg's switch hold.
+   * - Count read while CFR counts
+     - The values of the last snapshot, all from one meter window end.
 
 Lane training registers
 -----------------------

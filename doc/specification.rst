@@ -683,8 +683,9 @@ last buffer write, and ``P + 66 + 4`` stays inside the 512 indices of the buffer
 
 At each index every enabled slot is read, scaled by ``g_eff``, rotated by its
 NCO and added into the sum of its antenna. Each antenna sum passes the FHB to
-122.88 Msps and goes to the DAC formatter. Playback can replace the FHB output of
-an antenna, and capture records what goes to the DAC.
+122.88 Msps, the antenna's crest factor reduction (CFR) and its delay trim, and
+goes to the DAC formatter. Playback can replace the link path of an antenna, and
+capture records what goes to the DAC.
 
 Each DAC takes I[15:8], I[7:0], Q[15:8] and Q[7:0] of one sample on four
 successive edges of its 245.76 MHz DDR clock, with the frame pair set during the
@@ -721,7 +722,8 @@ output but not the count.
 synchronizer and the tx output path. Release 1.0's RTL gives ``D = 60``,
 measured as the interface specification records. The delay trim adds 3 tx
 cycles (Delay trim), so the image with the trim has ``D = 63`` and
-``L0 = 319``.
+``L0 = 319``. CFR adds its fixed delay ``D_cfr`` (Crest factor reduction), so
+release 1.4 has ``D = 63 + D_cfr`` and ``L0 = 319 + D_cfr``.
 
 Mute and recovery
 -----------------
@@ -1561,6 +1563,331 @@ acquisition that follows the opening is the restart. The testbench compares
 the readings at every window end from a tx probe and at some windows from SPI
 reads.
 
+Crest factor reduction
+----------------------
+
+Release 1.4 adds peak-cancellation crest factor reduction (CFR) to the link
+path of each antenna, so that the power amplifier can run with less backoff.
+Each antenna's sum of OFDM carriers reaches a peak-to-average power ratio of
+about 10 dB at a probability of 10^-4 without it. Pins, clocks, PLL settings,
+the link format, the engines and the playout delay ``P`` do not change, and
+with CFR disabled on both antennas every other rule of this specification
+holds as before. The arithmetic of the unit is given in Detection and error,
+Generators and pulse and Pulse design, and its parameters (``N``, ``L``,
+``W``, ``TAIL`` and the widths) in Parameters. The registers and the host
+procedures are in the interface specification (Crest factor reduction
+registers).
+
+Position and delay
+~~~~~~~~~~~~~~~~~~
+
+Each antenna has its own CFR unit in tx, between the FHB and the delay trim
+line. It takes one complex sample of 16-bit I and Q per tx cycle. The trim,
+the mute register, the playback selection, the meter tap, the gate and capture
+follow it unchanged:
+
+- the meter and the protection measure what CFR leaves,
+- the mute and a trip act on CFR's output, so the mute bound (30 tx cycles),
+  the trip bound (16 tx cycles) and the playback start bound do not change,
+- playback never passes through CFR.
+
+CFR's output sample ``n`` leaves exactly ``D_cfr`` tx cycles after its input
+sample ``n`` entered, with CFR enabled or disabled and whatever it cancels.
+``D_cfr`` is the unit's pipeline depth as the RTL gives it (Parameters). The
+latency is therefore the same through every enable, threshold, page and plan
+change:
+
+``D = 63 + D_cfr`` and ``L0 = 2P + D = 319 + D_cfr``
+
+LATENCY reads this ``L0``, and the baseband's timing advance takes it. An
+antenna's latency is ``L0 + TRIM`` or one more. Every rule that is stated in
+FHB output or DAC sample numbers still holds with the same numbers: DAC sample
+``m`` leaves in cycle ``c0 + m`` and carries FHB output ``m - TRIM``, FHB
+outputs before output 0 of an acquisition count as zero, and TRIM changes at
+DAC sample ``2Sw``. The controls of the trim line (its live bits and its trim
+loads) move ``D_cfr`` cycles later with the samples.
+
+The mute keeps its tx timing while the link content moves ``D_cfr`` cycles
+later, so at a link loss release 1.4 mutes other content samples than release
+1.3 would with a delay of ``D_cfr``, and the meter windows cover shifted
+content. With CFR off the output is bit-exact to the release 1.4 model with
+CFR off, which is the reference for every earlier scenario.
+
+Settings and takes
+~~~~~~~~~~~~~~~~~~
+
+Each antenna has a CFR set of three fields. They travel in the armed set with
+the slots, RAMP and TRIM, an ARM copies them, and a commit makes them the
+committed set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Register
+     - Reset
+     - In tx
+   * - enable
+     - CFR_ENABLE, a bit per antenna
+     - 0, off
+     - 1 bit
+   * - threshold ``T``, a magnitude in output LSBs, 1 to 32767
+     - CFR_THRESHOLD_A, CFR_THRESHOLD_B
+     - 32767
+     - ``T^2`` (30 bits) and the rotation start ``A`` (Detection and error),
+       both formed in cfg
+   * - pulse page
+     - CFR_PAGE, a bit per antenna
+     - 0
+     - 1 bit
+
+tx takes a committed CFR set at the switch index ``Sw`` of its commit, with
+the rest of the commit. CFR judges its input samples from FHB output ``2Sw``
+onwards with the new set and those before it with the old one. A peak is
+judged with the enable and the threshold of its own sample, and a generator
+plays the page of the set in force at its peak until its pulse ends, so a
+pulse in flight at a take ends as it started. A take that clears the enable
+stops new peaks only.
+
+- At a restart the committed CFR set applies to every sample of the
+  acquisition.
+- A set with no slot on before or after it is taken by tx when it arrives
+  (interface specification, Arming and commit), no earlier than 64 tx cycles
+  after the last switch. CFR takes it at FHB output ``2Sw + 11`` of that
+  switch or later, or at any sample when no slot has been on since the
+  anchor. The last buffer entry of a removed carrier (``4Tc + 65``) reaches
+  FHB outputs up to ``2Sw + 10``, so no sample at or after such a take can be
+  a peak, and the output does not depend on the sample at which it falls.
+
+Apart from that case, whose sample changes no output, the model knows the
+exact sample of every take from ``Sw``, as it does for TRIM.
+
+Pages
+~~~~~
+
+Each generator has its own DP16KD that holds two pages of the antenna's pulse
+(address ``{page, k}``), read in tx and written from cfg through the host port
+of the interface specification. One host write goes to the same word of every
+generator of its antenna. tx keeps, per antenna and page, a level that is set
+in every cycle in which the page is the page of the set in force in tx or a
+generator of that antenna plays a pulse that started on it. The four levels
+reach cfg through two-flop synchronizers.
+
+cfg refuses a pulse write, and sets EVENTS.PULSE_REFUSED, while any of the
+holds below names the page of the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold
+     - Set
+     - Cleared
+   * - tx's level, through its synchronizer
+     - when the page is in force in tx or a generator plays it
+     - when neither holds, at most ``L`` samples after the take that leaves
+       the page, counted at allocation (Generators and pulse), and 2 or 3
+       cfg cycles later in cfg
+   * - committed set
+     - at the commit that names the page
+     - at the commit that leaves it
+   * - armed set
+     - at the ARM that names the page
+     - at the commit of that set
+   * - switch hold of cfg
+     - at the commit that leaves the page
+     - when tx acknowledges the switch to the set of that commit, or when a
+       restart stands for the switch (interface specification, Arming and
+       commit)
+
+tx reaches ``Sw`` at least ``P`` indices (2.08 us) after rx accepts the
+commit, and the old page's pulses play on for up to ``L`` samples after it.
+cfg's own hold keeps the old page from the commit until tx has acknowledged
+the switch, and tx's level, seen on its synchronizer before the acknowledge
+arrives, covers the page from its take until the last pulse on it ends. The
+two holds therefore overlap, and no write can land in a page that a generator
+may read.
+
+A page becomes readable in tx only through a set that names it, and every
+write is refused from the ARM of that set until the page's last pulse ends.
+The words that tx reads from a page are therefore those that stood at the ARM
+that named it, and the model takes each page's pulse at that ARM.
+
+Plan changes
+~~~~~~~~~~~~
+
+A carrier that stops fades from index ``4Tc - R`` and plays at zero gain from
+``B_off``, both ahead of ``Sw``. A page change in its own commit would leave
+its component in the page in force until ``Sw`` and in flight for ``L``
+samples after it, so cancellation noise would go into a band that is already
+empty. We therefore change pages only in commits that change no slot:
+
+- Before a stop, a page-only commit drops the carrier's component while the
+  carrier still runs at full power.
+- After a start, a retune or an antenna move, a page-only commit adds the
+  component once the carrier runs at its new place. A retune, an antenna
+  move and a bandwidth change stop the carrier at its old place too, so its
+  component is dropped before them as before a stop.
+
+Every carrier named in either page then runs while pulses of that page are in
+flight. The margins below hold for any host timing, because the second commit
+of each pair can only be armed once ARM_PENDING of the first has cleared, which
+needs tx's switch. Samples are numbered as FHB outputs of the acquisition, so a
+commit at turn ``Tc`` takes effect at FHB output ``2Sw = 8Tc + 166``, and the
+frame start of turn ``T`` comes ``8T`` rx cycles after that of the anchor. The
+figures take ``L = 256`` and ``R = 64``, the largest values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - FHB output
+   * - Page-only commit at turn ``Tc1``, its take at ``2Sw1``
+     - ``8Tc1 + 166``
+   * - Last sample of an old-page pulse, from a peak one sample before the
+       take, ``L/2 - 1`` after the peak
+     - ``8Tc1 + 292``
+   * - Frame start of the next commit, turn ``Tc2``. tx reads ``Sw1`` 423
+       cycles after the frame start of ``Tc1``, cfg sees the switch at
+       least one cfg cycle later, and the ARM walk takes 10 cfg cycles
+       more, 477 tx cycles in all
+     - ``8Tc2`` at least ``8Tc1 + 477``
+   * - Stop at ``Tc2``, first faded output ``2(4Tc2 - R + 1)``
+     - at least ``8Tc1 + 351``, 59 after the last old-page pulse sample
+   * - Start at ``Tc2``, first output made only of full-gain indices,
+       ``2(Sw2 + R + 23)`` through the 47-tap FHB
+     - ``8Tc2 + 340``
+   * - Page-only commit at ``Tc3``, first sample of a new-page pulse,
+       ``L/2`` ahead of the take at ``2Sw3``
+     - ``8Tc3 + 38``, at least ``8Tc2 + 515``, 175 after full gain
+
+A retune or an antenna move has no ramp, and the carrier runs at its new
+place from FHB output ``2Sw2``, which leaves the page-only commit after it a
+larger margin still. The interface specification gives the host sequence and
+its time (Crest factor reduction registers, Plan changes with CFR).
+
+Anchor and restart
+~~~~~~~~~~~~~~~~~~
+
+The mute acts after CFR. A trip also mutes after CFR, so CFR's input can carry
+live content right up to an anchor, and the FHB, which has no clear, carries
+content read before the mute for a while after it. At an anchor, numbered as
+the CFR input sample ``a`` that enters in the anchor's tx cycle (the cycle
+after which the frame time starts from zero):
+
+- every generator is freed, and the rest of its pulse is not played,
+- no peak at a sample below ``a + TAIL`` takes a generator, and such a peak
+  is counted neither as cancelled nor as dropped,
+- the output that leaves in the ``D_cfr + TAIL`` tx cycles from the anchor's
+  cycle is zero, which covers input samples ``a - D_cfr`` to ``a + TAIL - 1``,
+- samples before ``a`` count as ``p = 0`` in the window of a later sample.
+
+Nothing from before a mute or a trip then leaves CFR: samples that left
+before the anchor were muted, the held output covers the rest of the old
+stream and the FHB's old content, and no pulse outlives the anchor or starts
+from a peak in that content.
+
+No link sample is lost, because the link path is zero for about
+``2(P + 83)`` tx cycles after an anchor. Reads stop at the mute, and after
+the anchor the buffer is read from index 0, ``2P`` cycles later, with every
+slot off until the restart switches it on at index 83 (Mute and recovery).
+FHB output ``m`` of the acquisition enters CFR at least ``2P + m`` cycles
+after the anchor, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CFR input sample
+     - Content
+   * - below ``a + TAIL``
+     - the old stream and the FHB's old content. No peak is allocated, and
+       the output is held at zero.
+   * - ``a + TAIL`` to FHB output 165
+     - zero. FHB output 0 enters at ``a + 256`` or later, and a restarted
+       slot reaches the FHB output first at output 166, at ``a + 422`` or
+       later.
+   * - from FHB output 166
+     - the restarted slots, ramped up from index 83. The earliest pulse
+       sample of a peak here lies ``L/2`` before it, at ``a + 294`` or later
+       for ``L = 256``.
+
+The rule therefore costs nothing when ``TAIL`` lies between two limits:
+
+- Upper limit ``2(P + 83) - L/2``, 294 at ``L = 256``, so that no pulse of a
+  restarted peak reaches a held sample. The hold then also ends before FHB
+  output 0 leaves CFR, which is at least ``2P = 256`` cycles after the
+  anchor.
+- Lower limit: the old content. Index ``b`` enters CFR as FHB outputs ``2b``
+  and ``2b + 1`` about 49 cycles after its read (Output path), and the 47-tap
+  FHB keeps it until output ``2b + 46``, so content read in the last cycle
+  before a mute reaches CFR's input up to about 95 cycles after the mute. A
+  ``TAIL`` of 96 or more covers it whatever the time from the mute to the
+  anchor. A smaller ``TAIL`` relies on that time, which the rx side's
+  realignment sets (at least 64 good words before the hunt) and which this
+  specification does not bound.
+
+A tx reset acts on CFR as an anchor at its release. The real anchor of the
+restart comes later and applies the rule again.
+
+Counts
+~~~~~~
+
+Per antenna tx counts the peaks that take a generator (CFR_PEAKS) and the
+peaks that find none free and are dropped (CFR_DROPS), in 32 bits that wrap.
+A peak is counted in the cycle of its allocation (Generators and pulse). The
+counts restart from zero at a tx reset and are not otherwise cleared, so the
+host works with differences.
+
+A count can step every ``W + 1`` tx cycles, faster than the 40 ns cfg period
+when ``W`` is 3 or less, so a Gray code could change twice between two cfg
+samples. The counts therefore cross by snapshot. In the tx cycle in which tx
+raises the power meter's snapshot request (``t + 20`` for a window whose last
+tap sample is in cycle ``t``), it also loads both antennas' counts and the
+window's sequence number into the CFR count snapshot, which crosses to cfg
+over a four-phase handshake of its own. The snapshot holds every peak
+allocated or dropped up to cycle ``t + 19``. A window that a take cuts short
+has no snapshot, as it has no reading. cfg copies the latest snapshot into
+CFR_SEQUENCE and the four counts under the spi_cs_n rule of the power
+readings, so a burst read from CFR_SEQUENCE returns five words of one
+snapshot. The handshake is built as the power snapshot's and must end, as
+that one does, within 0.5 us, well inside the shortest window of 2.08 us. The model gives the counts at every window end from the
+allocation cycles, and the testbench compares the snapshot at every window
+end from a tx probe and at some windows from SPI reads.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - CFR
+   * - rx alone, eng alone
+     - CFR runs on. The link path mutes after it, and the restart's anchor
+       applies the anchor rule. Settings, pages, counts and the pulse RAMs are
+       kept, and the page levels follow the generators.
+   * - tx alone, PLL unlock, reference loss
+     - Every generator is freed, the delay line and the output are zero, the
+       counts and the snapshot restart, and the page levels are low while the
+       reset is held. On release tx loads the committed CFR set with the rest
+       of the committed configuration, its page's level rises, and the release
+       acts as an anchor. An armed set is offered again and is taken at the
+       ``Sw`` of its commit. cfg's committed, armed and switch holds are
+       kept, so a write to the page in force stays refused through the reset.
+       The pulse RAMs keep their contents.
+   * - board
+     - Every CFR register returns to its reset value (CFR disabled, page 0
+       committed, thresholds 32767, counts and snapshot zero), cfg's holds
+       clear, and tx is reset as above. The pulse RAMs keep their contents,
+       which are undefined at power-up, so the host writes a page before a
+       set with CFR enabled names it.
+   * - cfg alone
+     - cannot occur, as for every unit
+
+No port takes a transfer while the logic behind it is in reset. The pulse
+write port is a cfg port, so it takes writes while tx is held in reset, and
+the holds decide them as at any time. The count snapshot's source is reset
+with tx, and its destination with cfg.
+
 Clocks
 ------
 
@@ -1638,6 +1965,11 @@ this table and the VCO to the figure above.
      - snapshot under a four-phase handshake, levels through two flops
    * - cfg and tx, playback and capture RAM
      - dual-clock EBR, host port on cfg
+   * - cfg to tx, CFR pulse RAMs
+     - dual-clock EBR, host write port on cfg, writes refused in pages that
+       tx may read (Crest factor reduction, Pages)
+   * - tx to cfg, CFR page levels
+     - level, two-flop synchronizer
    * - every clock to cfg
      - divided toggle into the frequency monitors
 
@@ -1896,11 +2228,16 @@ README.
      - 500
      - 0
      - 2
+   * - Crest factor reduction
+     - 2
+     - 2,500
+     - ``N + 1``
+     - up to 18
    * - Total
      -
-     - 54,300 (65%)
-     - 138 (66%)
-     - 108 (69%)
+     - 59,300 (71%)
+     - ``140 + 2N``
+     - 144 (92%)
 
 The requirements' table gives 49,300 LUTs, 110 RAMs and 104 multipliers. The CF
 multipliers grow from 48 to 72 because 24 per group would need every engine
@@ -1913,6 +2250,41 @@ have 102 of the 156 in the device. The estimate of about 1,000 LUTs and 1,500
 flip-flops in tx is for the two 52-bit meter sums, the two 44-bit protection
 sums, the peaks, the compares and the snapshot, and about 200 flip-flops in
 cfg for the settings, the readings and the trip. The output path and the
+control unit are measured out of context before and after.
+
+CFR takes, per antenna, ``N`` DP16KD for the generators' pulse pages and one
+for its delay line, two MULT18X18D for ``|x|^2`` and the generators'
+multipliers: ``N = 4`` with four per complex product or ``N = 5`` with three,
+16 or 15, so at most 18 per antenna. The logic is about 2,500 LUTs per
+antenna (the compare, the window, the error's CORDIC, the allocation, the
+sum and the saturating subtraction). The budget's totals are plan figures
+and overstate the image, as they did for the meter. From the measured image
+of release 1.3 (44,852 logic cells, 102 MULT18X18D and 144 DP16KD, ``make
+release`` at 5d4585f) release 1.4 must have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Release 1.3, measured
+     - CFR, both antennas
+     - Release 1.4, of the device
+   * - Logic cells
+     - 44,852
+     - about 5,000
+     - about 50,000 of 83,640 (60%)
+   * - MULT18X18D
+     - 102
+     - at most 36
+     - at most 138 of 156 (88%)
+   * - DP16KD
+     - 144
+     - ``2(N + 1)``, 12 at ``N = 5``
+     - about 156 of 208 (75%)
+
+The free multiplier sites are 18 in each half of R10 and R34 beside the
+engine groups, 16 in R58 left of column 40 and 2 at its right, so CFR's
+generators are placed by row capacity (floorplan). The output path and the
 control unit are measured out of context before and after.
 
 Lane training adds to the link receiver and the register bus. These figures
