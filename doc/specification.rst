@@ -1775,8 +1775,10 @@ the CFR input sample ``a`` that enters in the anchor's tx cycle (the cycle
 after which the frame time starts from zero):
 
 - every generator is freed, and the rest of its pulse is not played,
-- no peak at a sample below ``a + TAIL`` takes a generator, and such a peak
-  is counted neither as cancelled nor as dropped,
+- from the anchor's cycle on, no peak at a sample below ``a + TAIL`` takes a
+  generator, and such a peak is counted neither as cancelled nor as dropped.
+  A peak offered to the generators before the anchor's cycle has already
+  taken a generator or been dropped, and is counted so,
 - the output that leaves in the ``D_cfr + TAIL`` tx cycles from the anchor's
   cycle is zero, which covers input samples ``a - D_cfr`` to ``a + TAIL - 1``,
 - samples before ``a`` count as ``p = 0`` in the window of a later sample.
