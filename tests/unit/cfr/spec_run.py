@@ -29,10 +29,10 @@ MISSES = {}
 def compile_bench():
     BUILD.mkdir(parents=True, exist_ok=True)
     binary = BUILD / "spec_tb.vvp"
-    sources = [HERE / "spec_tb.v", HERE / "spec_dut.v"]
+    # The block RAM model of the RTL's own tree; the rest is found by module name
+    sources = [HERE / "spec_tb.v", HERE / "spec_dut.v", RTL.parent / "sim" / "dp16kd.v"]
     command = ["iverilog", "-g2012", "-o", str(binary), "-I", str(RTL), "-I", str(RTL / "generated"),
-               "-y", str(RTL), "-y", str(ROOT / "sim"), "-Y", ".v", "-s", "spec_tb",
-               *map(str, sources)]
+               "-y", str(RTL), "-Y", ".v", "-s", "spec_tb", *map(str, sources)]
     subprocess.run(command, check=True, timeout=TIME_LIMIT)
     return binary
 
