@@ -18,13 +18,13 @@ module spec_tb;
     end
 
     // UNIT
-    reg         tx_reset = 1'b1;
+    reg         tx_reset = 1'b0;
     reg  [15:0] x_i = 16'd0, x_q = 16'd0;
     reg         take = 1'b0, anchor = 1'b0;
     reg         enable = 1'b0, page = 1'b0;
     reg  [29:0] threshold_squared = 30'd0;
     reg  [23:0] rotation_start = 24'd0;
-    reg         cfg_reset = 1'b1;
+    reg         cfg_reset = 1'b0;
     reg         write = 1'b0, write_page = 1'b0;
     reg  [7:0]  write_address = 8'd0;
     reg  [31:0] write_data = 32'd0;
@@ -55,6 +55,14 @@ module spec_tb;
         .write_address     (write_address),
         .write_data        (write_data)
     );
+
+    // Both resets rise just after time zero, as the first request of the
+    // reset sequencer reaches every flop of a domain as an edge
+    initial begin
+        #1;
+        tx_reset = 1'b1;
+        cfg_reset = 1'b1;
+    end
 
     // FILES
     reg [1023:0] stimulus_name, writes_name, dump_name;
