@@ -63,6 +63,13 @@ class Case:
         for page in (0, 1):
             self.write_page(RESET_CYCLES + 2 + page * length * WRITE_SPACING, page, self.pages[page])
 
+    def held(self):
+        """Cycles whose recorded outputs show the reset: the stimulus of cycle
+        n takes effect halfway through it, after the outputs are recorded."""
+        held = np.zeros(self.cycles, bool)
+        held[1:] = self.reset[:-1]
+        return held
+
     def releases(self):
         held = self.reset
         return [n for n in range(1, self.cycles) if held[n - 1] and not held[n]]
@@ -380,7 +387,7 @@ def expected(case):
     forced[:delay] = True
     for anchor in anchors:
         forced[anchor:anchor + delay + parameters.tail] = True
-    forced |= case.reset
+    forced |= case.held()
     y_i[forced] = 0
     y_q[forced] = 0
 
@@ -402,7 +409,7 @@ def expected_counts(case, offers, delay):
     for n in range(case.cycles):
         start = max(s for s in starts if s <= n)
         counts[n] = np.count_nonzero((offers >= start) & (offers <= n - delay))
-    counts[case.reset] = 0
+    counts[case.held()] = 0
     return counts
 
 
@@ -451,7 +458,7 @@ def page_levels(case, expect):
                 level[page, n] = 1
             elif n > last + settle:
                 level[page, n] = 0
-    level[:, case.reset] = 0
+    level[:, case.held()] = 0
     return level
 
 

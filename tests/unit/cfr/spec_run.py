@@ -108,9 +108,14 @@ def check(case, y_i, y_q, busy, peaks, drops, unknown):
         if good:
             fits.append(lag)
     if not fits:
-        final = (int(peaks[-1]), int(drops[-1]))
-        problems.append(f"counts match no delay of 0 to 4 cycles after the offer: final peaks and "
-                        f"drops {final}, model {len(expect.offers)} and {len(expect.drop_offers)}")
+        model_peaks = spec_cases.expected_counts(case, expect.offers, 1)
+        model_drops = spec_cases.expected_counts(case, expect.drop_offers, 1)
+        wrong = np.flatnonzero((peaks != model_peaks) | (drops != model_drops))
+        problems.append(f"counts match no delay of 0 to 4 cycles after the offer: at one cycle, "
+                        f"first off in cycle {wrong[0]} with peaks and drops "
+                        f"({peaks[wrong[0]]}, {drops[wrong[0]]}) against ({model_peaks[wrong[0]]}, "
+                        f"{model_drops[wrong[0]]}), final ({peaks[-1]}, {drops[-1]}) against "
+                        f"({model_peaks[-1]}, {model_drops[-1]})")
 
     # Page levels
     levels = spec_cases.page_levels(case, expect)
