@@ -325,17 +325,23 @@ def reset_access(parameters):
     case.hold_reset(reset_first, reset_last)
     case.take(reset_last, threshold=6000, page=1)
 
-    # page 1 rewritten during the reset, page 0 from the first cfg cycle after it
+    # Page 1 rewritten in part during the reset, and page 0 from the first cfg
+    # cycle after it, each starting beside the centre, where a lost word shows
+    centre = length // 2
     during = smooth_pulse(length, 24)
+    during[centre - 1] = (-20000, 9000)
+    during_words = [centre - 1] + list(range(37, length, 37))
+    for number, k in enumerate(during_words):
+        case.writes.append((reset_first + 2 + number * WRITE_SPACING, 1, k, *during[k]))
     after = smooth_pulse(length, 25)
-    for k in range(0, length, 37):
-        case.writes.append((reset_first + 2 + (k // 37) * WRITE_SPACING, 1, k, *during[k]))
-    rewrite_start = reset_last
-    case.write_page(rewrite_start, 0, after)
-    rewrite_end = rewrite_start + length * WRITE_SPACING + 8
+    after[centre + 1] = (15000, -21000)
+    order = [centre + 1] + [k for k in range(length) if k != centre + 1]
+    for number, k in enumerate(order):
+        case.writes.append((reset_last + number * WRITE_SPACING, 0, k, *after[k]))
+    rewrite_end = reset_last + length * WRITE_SPACING + 8
 
     written = pages[1].copy()
-    written[::37] = during[::37]
+    written[during_words] = during[during_words]
     case.loads.append(cfr.Load(reset_last, 1, written))
     case.take(rewrite_end, threshold=6000, page=0)
     case.loads.append(cfr.Load(rewrite_end, 0, after))
