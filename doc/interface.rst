@@ -1037,8 +1037,8 @@ returns the shadow and the committed values to their reset values.
 
 - CFR_THRESHOLD keeps bits 14:0 of a write, takes 0 as 1 and reads the value
   held. cfg forms ``T^2`` and the rotation start ``A`` of each antenna from
-  the threshold by the integer rules of the specification (Detection and
-  error), and both travel in the armed set in place of ``T``. Forming them
+  the threshold by the integer rules of the specification (Crest factor
+  reduction, Error), and both travel in the armed set in place of ``T``. Forming them
   must not lengthen the ARM bounds (Arming and commit), so cfg forms them
   after the threshold's write, which the next SPI word follows by at least
   256 cfg cycles.

@@ -1572,9 +1572,10 @@ Each antenna's sum of OFDM carriers reaches a peak-to-average power ratio of
 about 10 dB at a probability of 10^-4 without it. Pins, clocks, PLL settings,
 the link format, the engines and the playout delay ``P`` do not change, and
 with CFR disabled on both antennas every other rule of this specification
-holds as before. The arithmetic of the unit is given in Detection and error,
-Generators and pulse and Pulse design, and its parameters (``N``, ``L``,
-``W``, ``TAIL`` and the widths) in Parameters. The registers and the host
+holds as before. The unit's arithmetic is given in Arithmetic (Detection,
+Error, Generators and pulse, Sum and saturation), its parameters (``N``,
+``L``, ``W``, ``TAIL``, the widths, ``lambda`` and ``D_cfr``) in Parameters,
+and the host's pulse in Pulse design. The registers and the host
 procedures are in the interface specification (Crest factor reduction
 registers).
 
@@ -1634,7 +1635,7 @@ committed set.
    * - threshold ``T``, a magnitude in output LSBs, 1 to 32767
      - CFR_THRESHOLD_A, CFR_THRESHOLD_B
      - 32767
-     - ``T^2`` (30 bits) and the rotation start ``A`` (Detection and error),
+     - ``T^2`` (30 bits) and the rotation start ``A`` (Error),
        both formed in cfg
    * - pulse page
      - CFR_PAGE, a bit per antenna
@@ -1783,11 +1784,6 @@ after which the frame time starts from zero):
   cycle is zero, which covers input samples ``a - D_cfr`` to ``a + TAIL - 1``,
 - samples before ``a`` count as ``p = 0`` in the window of a later sample.
 
-Nothing from before a mute or a trip then leaves CFR: samples that left
-before the anchor were muted, the held output covers the rest of the old
-stream and the FHB's old content, and no pulse outlives the anchor or starts
-from a peak in that content.
-
 No link sample is lost, because the link path is zero for about
 ``2(P + 83)`` tx cycles after an anchor. Reads stop at the mute, and after
 the anchor the buffer is read from index 0, ``2P`` cycles later, with every
@@ -1801,31 +1797,43 @@ after the anchor, so:
    * - CFR input sample
      - Content
    * - below ``a + TAIL``
-     - the old stream and the FHB's old content. No peak is allocated, and
-       the output is held at zero.
+     - the old stream and the FHB's old content. No peak is allocated from
+       the anchor on, and the output is held at zero.
    * - ``a + TAIL`` to FHB output 165
-     - zero. FHB output 0 enters at ``a + 256`` or later, and a restarted
-       slot reaches the FHB output first at output 166, at ``a + 422`` or
-       later.
+     - the rest of the FHB's old content, then zero. FHB output 0 enters at
+       ``a + 256`` or later, and a restarted slot reaches the FHB output
+       first at output 166, at ``a + 422`` or later.
    * - from FHB output 166
      - the restarted slots, ramped up from index 83. The earliest pulse
        sample of a peak here lies ``L/2`` before it, at ``a + 294`` or later
        for ``L = 256``.
 
-The rule therefore costs nothing when ``TAIL`` lies between two limits:
+The FHB has no clear. Index ``b`` enters CFR as FHB outputs ``2b`` and
+``2b + 1`` about 49 cycles after its read in the RTL's read pipeline, and the
+47-tap FHB keeps it until output ``2b + 46``, so content read in the last
+cycle before a mute reaches CFR's input up to about 95 cycles after the mute.
+An anchor follows the mute by the rx side's realignment, at least 64 good
+words before the hunt, which this specification does not bound further, so
+the old content can reach ``a + 31`` and lie beyond ``a + TAIL``. Nothing
+from before a mute or a trip reaches the DAC all the same:
 
-- Upper limit ``2(P + 83) - L/2``, 294 at ``L = 256``, so that no pulse of a
-  restarted peak reaches a held sample. The hold then also ends before FHB
-  output 0 leaves CFR, which is at least ``2P = 256`` cycles after the
-  anchor.
-- Lower limit: the old content. Index ``b`` enters CFR as FHB outputs ``2b``
-  and ``2b + 1`` about 49 cycles after its read (Output path), and the 47-tap
-  FHB keeps it until output ``2b + 46``, so content read in the last cycle
-  before a mute reaches CFR's input up to about 95 cycles after the mute. A
-  ``TAIL`` of 96 or more covers it whatever the time from the mute to the
-  anchor. A smaller ``TAIL`` relies on that time, which the rx side's
-  realignment sets (at least 64 good words before the hunt) and which this
-  specification does not bound.
+- samples that left CFR before the anchor were muted,
+- no pulse outlives the anchor,
+- a peak in old content after ``a + TAIL`` lies at ``a + 95`` at the latest,
+  so its pulse ends by ``a + 95 + L/2 - 1``, ``a + 222`` at ``L = 256``,
+  before FHB output 0 at ``a + 256``,
+- the trim line takes nothing before FHB output 0 as live, its live bits
+  moving ``D_cfr`` later with the samples (Position and delay).
+
+``TAIL`` is therefore bounded as follows:
+
+- at least ``W``, so that the window of the first peak allowed lies after
+  ``a``,
+- at most ``2(P + 83) - L/2``, 294 at ``L = 256``, so that no pulse of a
+  restarted peak reaches a held sample,
+- 96 or more keeps CFR's own output free of old content whatever the time
+  from the mute to the anchor. A smaller value (Parameters) leaves old
+  content to the trim line's live bits.
 
 A tx reset acts on CFR as an anchor at its release. The real anchor of the
 restart comes later and applies the rule again.
