@@ -6,7 +6,7 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEEDS := 1 2 3 4
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-tx-cells unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm top-full top-frame top-sweep top-coverage top-netlist top-four-state release mutants clean
+.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-tx-cells unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm measure-cfr top-full top-frame top-sweep top-coverage top-netlist top-four-state release mutants clean
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := lint model-test pins unit tb synth fanout pack mutants
@@ -92,7 +92,7 @@ pnr-seed%:
 
 ooc: ooc-link ooc-engine ooc-tx ooc-cfg
 
-measure: measure-filters measure-evm
+measure: measure-filters measure-evm measure-cfr
 
 measure-filters:
 	$(PYTHON) scripts/measure_filters.py
@@ -105,6 +105,13 @@ measure-evm:
 	$(PYTHON) scripts/measure_evm.py --jobs $(EVM_JOBS) --seed 1 --seed 2
 	$(PYTHON) scripts/measure_evm.py --jobs $(EVM_JOBS) --seed 1 --seed 2 --backoff 12.6 \
 	    --no-saturation --out build/evm-full-scale
+
+# CFR on every EVM plan and a sparse 5 MHz plan, at 13 and 12.6 dB, with the
+# chosen parameters, pulse rule and threshold rule
+CFR_JOBS ?= 5
+
+measure-cfr:
+	$(PYTHON) scripts/measure_cfr.py --jobs $(CFR_JOBS)
 
 top-full: top-frame top-sweep top-coverage top-netlist top-four-state
 
@@ -169,7 +176,7 @@ ooc-growth:
 # beside them in chains of their own.
 RELEASE_PNR := fanout pnr-seeds crossings
 RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg
-RELEASE_MEASURE := measure-filters measure-evm
+RELEASE_MEASURE := measure-filters measure-evm measure-cfr
 RELEASE_TOP := top-frame top-coverage top-sweep
 RELEASE_GATES := top-four-state top-netlist
 RELEASE_STEPS := $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_MEASURE) $(RELEASE_TOP) $(RELEASE_GATES)
