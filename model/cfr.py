@@ -243,8 +243,8 @@ def run(i, q, takes=(), anchors=(), pages=None, parameters=Parameters(), initial
     # No allocation from an anchor's offer cycle until TAIL samples after it
     offered = peaks + parameters.offer_latency
     epoch = np.searchsorted(anchors, offered, side="right")
-    latest = np.where(epoch > 0, anchors[np.maximum(epoch - 1, 0)], np.iinfo(np.int64).min)
-    kept = (epoch == 0) | (peaks >= latest + parameters.tail)
+    latest = np.concatenate([[np.iinfo(np.int64).min // 2], anchors])[epoch]
+    kept = peaks >= latest + parameters.tail
     suppressed = peaks[~kept]
     peaks, epoch = peaks[kept], epoch[kept]
 
@@ -281,9 +281,7 @@ def run(i, q, takes=(), anchors=(), pages=None, parameters=Parameters(), initial
 
     # Exact sum of the products, cut at the next anchor
     following = np.searchsorted(anchors, peak_samples + parameters.offer_latency, side="right")
-    stop = np.where(following < len(anchors), anchors[np.minimum(following, len(anchors) - 1)],
-                    count)
-    stop = np.minimum(stop, count)
+    stop = np.minimum(np.concatenate([anchors, [count]])[following], count)
     a_i, a_q = e_i[taken], e_q[taken]
     sum_i = np.zeros(count, np.int64)
     sum_q = np.zeros(count, np.int64)

@@ -30,7 +30,8 @@ OUT_OF_BAND_LIMIT = -65.0           # dBc
 CCDF = 1e-4
 THRESHOLD_DB = 7.7                  # X of the host rule T = rms * 10^(X / 20)
 BACKOFFS = (13.0, 12.6)
-SUBFRAMES = 20
+SUBFRAMES = 50
+SEEDS = (1, 2)
 DAC_PER_TURN = int(evm.DAC_RATE / evm.TURN_RATE)
 
 # CASES
@@ -219,6 +220,23 @@ def report(outcomes, args):
                 print(f"    {row['carrier']:<28} EVM off {100 * off.get(row['carrier'], np.nan):.4f}%, "
                       f"on {100 * row['evm']:.3f}%, out of band {channel}")
 
+    # Worst figures of each choice over every case, backoff and seed
+    print()
+    worst = {}
+    for outcome in outcomes:
+        for measured in outcome["choices"]:
+            figures = worst.setdefault(measured["choice"], [[], [], [], [], []])
+            figures[0] += [row["papr_off"] for row in measured["antennas"]]
+            figures[1] += [row["papr_on"] for row in measured["antennas"]]
+            figures[2] += [row["evm"] for row in measured["carriers"]]
+            figures[3] += [row["out_of_band"] for row in measured["carriers"]
+                           if row["out_of_band"] is not None]
+            figures[4] += [row["drop_rate"] for row in measured["antennas"]]
+    for label, figures in worst.items():
+        print(f"worst of {label}: PAPR off {max(figures[0]):.2f} dB, on {max(figures[1]):.2f} dB, "
+              f"EVM {100 * max(figures[2]):.3f}%, out of band {max(figures[3], default=np.nan):.2f} dBc, "
+              f"drops {100 * max(figures[4]):.3f}%")
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="PAPR, EVM and out-of-band figures of CFR on the "
@@ -226,7 +244,8 @@ def main(argv=None):
     parser.add_argument("--subframes", type=int, default=SUBFRAMES)
     parser.add_argument("--backoff", type=float, action="append",
                         help="rms in dB below full scale (repeatable, default 13 and 12.6)")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, action="append",
+                        help="seed of the QAM symbols (repeatable, default 1 and 2)")
     parser.add_argument("--case", action="append", choices=sorted(CASES),
                         help="run only this case (repeatable)")
     parser.add_argument("--threshold-db", type=float, action="append",
@@ -263,25 +282,26 @@ def main(argv=None):
         choices.append(Choice(parameters, threshold, attenuation, margin, not args.no_narrowing))
 
     names = args.case or list(CASES)
-    tasks = sorted(itertools.product(names, args.backoff or BACKOFFS),
+    tasks = sorted(itertools.product(names, args.backoff or BACKOFFS, args.seed or SEEDS),
                    key=lambda task: -len(CASES[task[0]]))
     if args.jobs == 1:
-        outcomes = [measure_case(name, backoff, args.seed, choices, args.subframes)
-                    for name, backoff in tasks]
+        outcomes = [measure_case(name, backoff, seed, choices, args.subframes)
+                    for name, backoff, seed in tasks]
     else:
         context = multiprocessing.get_context("fork")
         with concurrent.futures.ProcessPoolExecutor(args.jobs, mp_context=context) as pool:
-            futures = [pool.submit(measure_case, name, backoff, args.seed, choices, args.subframes)
-                       for name, backoff in tasks]
+            futures = [pool.submit(measure_case, name, backoff, seed, choices, args.subframes)
+                       for name, backoff, seed in tasks]
             outcomes = [future.result() for future in futures]
-    outcomes.sort(key=lambda outcome: (names.index(outcome["case"]), -outcome["backoff"]))
+    outcomes.sort(key=lambda outcome: (names.index(outcome["case"]), -outcome["backoff"],
+                                       outcome["seed"]))
 
     report(outcomes, args)
-    failures = [f"{o['case']}, {o['backoff']:g} dB: {failure}"
+    failures = [f"{o['case']}, {o['backoff']:g} dB, seed {o['seed']}: {failure}"
                 for o in outcomes for failure in o["failures"]]
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "summary.json").write_text(json.dumps(dict(
-        commit=args.commit, subframes=args.subframes, seed=args.seed, outcomes=outcomes,
+        commit=args.commit, subframes=args.subframes, outcomes=outcomes,
         failures=failures), indent=1) + "\n")
     print()
     for failure in failures:
