@@ -110,6 +110,14 @@ def test_isolated_peak_is_cut_to_the_threshold():
     assert result.i[n0 + CENTRE] == i[n0 + CENTRE] and result.i[n0 - CENTRE - 1] == 0
 
 
+@pytest.mark.parametrize("threshold", [1, 3, 15000, 32767])
+def test_threshold_limits(threshold):
+    # |x| equal to T is not above it, one LSB more in q is
+    i, q = spikes(800, [200, 500], [(threshold, 0), (threshold, 1)])
+    result = cfr.run(i, q, [on(threshold)], [], impulse_pages(), P)
+    assert result.allocated[:, 0].tolist() == [500]
+
+
 @pytest.mark.parametrize("gap", [1, P.window, P.window + 1])
 def test_peaks_closer_than_w(gap):
     n0 = 700
