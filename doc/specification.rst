@@ -1561,6 +1561,256 @@ acquisition that follows the opening is the restart. The testbench compares
 the readings at every window end from a tx probe and at some windows from SPI
 reads.
 
+Crest factor reduction
+----------------------
+
+Release 1.4 adds peak-cancellation crest factor reduction (CFR) to each
+antenna's link path in tx, between the FHB and the delay trim line. It takes
+one complex sample ``x[n]`` (16-bit I and Q) in every tx cycle and gives
+``y[n]`` a fixed ``D_cfr`` cycles later. A sample whose magnitude exceeds the
+antenna's threshold ``T`` and is the largest within ``W`` samples either side
+is a peak. Its excess ``e = x (1 - T / |x|)`` is removed by subtracting ``e``
+times a band-limited pulse ``c`` centred on the peak, so the peak falls to
+``T`` and the correction stays inside the carriers' bands. Each antenna has
+``N`` pulse generators, and a peak that finds none free is dropped.
+
+Arithmetic
+~~~~~~~~~~
+
+Every value below is an exact integer. Right shifts are arithmetic (floor),
+and a rounding adds half an LSB before the shift. The settings ``enable``,
+``T``, ``T^2``, ``A`` and the page are those of the set in force at the sample
+named.
+
+Detection
+^^^^^^^^^
+
+``p[n] = i^2 + q^2`` is 32 bits unsigned, exact, from two MULT18X18D per
+antenna. Its largest value is ``2^31`` at ``i = q = -32768``.
+
+``x[n]`` is a peak when all of these hold:
+
+- ``enable`` is set and ``p[n] > T^2`` (so ``|x| = T`` is not a peak),
+- ``p[n] > p[m]`` for every ``m`` from ``n - W`` to ``n - 1``,
+- ``p[n] >= p[m]`` for every ``m`` from ``n + 1`` to ``n + W``.
+
+Of two equal maxima within ``W`` samples the earlier is the peak. A sample that
+entered before the latest anchor counts as ``p = 0`` in the comparison. A peak
+can occur at most every ``W + 1`` samples.
+
+Error
+^^^^^
+
+The error is formed without a multiplier, by a vectoring CORDIC on ``x`` and a
+rotation of the constant ``A`` back by the same steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - Fold
+     - ``f = (i < 0)``. If ``f``, ``(i', q') = (-i, -q)``, else ``(i, q)``
+   * - Start
+     - ``X0 = i' << G``, ``Y0 = q' << G``, ``U0 = A``, ``V0 = 0``
+   * - Stage k, 0 to NC - 1
+     - ``d = +1`` if ``Yk >= 0``, else ``-1``.
+       ``X(k+1) = Xk + d (Yk >> k)``, ``Y(k+1) = Yk - d (Xk >> k)``,
+       ``U(k+1) = Uk - d (Vk >> k)``, ``V(k+1) = Vk + d (Uk >> k)``
+   * - Unfold
+     - if ``f``, ``(U, V) = (-U_NC, -V_NC)``, else ``(U_NC, V_NC)``
+   * - Error
+     - ``e_i = ((i << G) - U + 2^(G-EF-1)) >> (G - EF)``,
+       ``e_q = ((q << G) - V + 2^(G-EF-1)) >> (G - EF)``
+
+cfg forms the two threshold words from ``T`` when the set is armed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Width
+     - Rule
+   * - ``T``
+     - 15
+     - 1 to 32767, a magnitude in output LSBs
+   * - ``T^2``
+     - 30
+     - ``T * T``
+   * - ``A``
+     - 18 unsigned
+     - ``(T * KINV + 2^(15-G)) >> (16 - G)`` with ``KINV = round(2^16 / K) = 39797``
+       and ``K = prod(sqrt(1 + 2^-2k))`` over the NC stages
+
+``(U, V)`` is then ``T e^(j angle(x)) 2^G`` to within the CORDIC's residual
+angle, and ``e`` points along ``x`` with magnitude ``|x| - T``. Against the
+exact ``x (1 - T / |x|)`` the error of ``e`` is at most ``T 2^(1-NC) + 2`` LSB
+(``tests/model/test_cfr.py``, over corner and random inputs at ``T`` = 1, 17768
+and 32767). ``X``, ``Y``, ``U``, ``V`` and ``e`` before the rounding
+fit ``WC = 18 + G`` bits, and ``e_i`` and ``e_q`` fit ``EW = 17 + EF`` bits.
+
+Generators and pulse
+^^^^^^^^^^^^^^^^^^^^
+
+Each antenna has ``N`` generators numbered from 0. A peak at ``n0`` is offered
+``lambda`` cycles after ``x[n0]`` entered and takes the lowest-numbered free
+generator. A generator whose last peak was ``n1`` is free for ``n0`` when
+``n0 - n1 >= L``, because it plays exactly ``L`` samples. A peak that finds no
+generator free is dropped. Both outcomes are counted per antenna (peaks
+cancelled and peaks dropped). The anchor's effect on allocation is given with
+the anchor rule.
+
+An allocated generator latches ``(e_i, e_q)`` and the page in force at ``n0``,
+and for ``k = n - n0 + L/2`` from 0 to ``L - 1`` gives
+
+``prod[n] = e * c[k]``, that is ``(e_i c_i - e_q c_q, e_i c_q + e_q c_i)``,
+
+exactly. ``c[k]`` is word ``k`` of the page in its own DP16KD. The three
+products of the form used,
+
+``k1 = c_i (e_i + e_q)``, ``k2 = e_i (c_q - c_i)``, ``k3 = e_q (c_i + c_q)``,
+real part ``k1 - k3``, imaginary part ``k1 + k2``,
+
+give the same integers as four. ``e_i + e_q`` has 18 bits and the two sums of
+the pulse 17 bits, so each product takes one MULT18X18D.
+
+.. list-table:: Pulse word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:16
+     - ``c_i[k]``
+     - two's complement, 14 fraction bits (1.0 is 16384)
+   * - 15:0
+     - ``c_q[k]``
+     - two's complement, 14 fraction bits
+
+A page holds ``L`` words at ``k = 0`` to ``L - 1``. The host's pulse has
+``c[L/2] = (16384, 0)``, so a lone peak is cut to ``T`` exactly up to the error
+of ``e``. The model does not require it.
+
+Sum and saturation
+^^^^^^^^^^^^^^^^^^
+
+The products of every playing generator are added exactly and rounded once:
+
+``s[n] = (sum of prod[n] + 2^(13+EF)) >> (14 + EF)`` per part,
+
+``y[n] = sat16(x[n] - s[n])`` per part.
+
+With no generator playing ``s[n] = 0`` and ``y[n] = x[n]``. Each part of a
+product is below ``2^32`` in magnitude, so the sum of five fits 36 bits. ``y[n]`` is
+formed the same way with CFR enabled or not, so ``D_cfr`` does not change. A
+set that clears ``enable`` stops new peaks only, and pulses in flight finish
+on their own page.
+
+Parameters
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Derivation
+   * - ``N``, generators
+     - 5
+     - Three multipliers per product, so ``5 * 3 + 2 = 17`` MULT18X18D per
+       antenna within 18. Four generators with four multipliers dropped up to
+       three times as many peaks (``runs/cfr_choice.rst``).
+   * - ``L``, pulse length
+     - 256
+     - Two pages of 256 words in one DP16KD (512 x 36). The longest pulse gave
+       the lowest EVM at the same PAPR.
+   * - ``W``, peak window
+     - 3
+     - ``W`` from 2 to 4 gave the same PAPR within 0.05 dB. A wider window
+       misses separate peaks of wide plans.
+   * - ``NC``, CORDIC stages
+     - 12
+     - Error of ``e`` at most ``T 2^-11 + 2`` LSB.
+   * - ``G``, guard bits
+     - 3
+     - ``WC = 21``
+   * - ``EF``, error fraction bits
+     - 0
+     - ``EW = 17``, so ``e_i + e_q`` fits one 18-bit operand
+   * - ``TAIL``
+     - 24
+     - the FHB's tail (anchor rule)
+   * - ``lambda``, ``D_cfr``
+     - RTL pipeline
+     - ``D_cfr >= lambda + L/2`` and ``lambda > W``
+
+The model (``model/cfr.py``) takes the peak offer latency ``lambda`` and
+``D_cfr`` as parameters, because they decide which peaks near an anchor are
+allocated and where the anchor's hold lies. Its output is indexed like its
+input.
+
+Pulse design
+~~~~~~~~~~~~
+
+The host computes each antenna's pulse from that antenna's carrier plan
+(centre frequency, bandwidth and power of each carrier) and writes it to a
+page that no generator plays. ``model/cfr_pulse.py`` holds the procedure. It
+uses IEEE double precision and no random numbers, so a plan always gives the
+same words.
+
+For each carrier ``j`` we form a complex band-pass component of ``L`` taps
+centred on the carrier, with ``m = k - L/2``:
+
+``h_j[k] = w[k] e^(j 2 pi f_j m / Fs) * integral from -b_low to b_high of e^(j 2 pi f m / Fs) df / Fs``
+
+where ``Fs = 122.88 MHz``, ``f_j`` is the carrier's NCO frequency and ``w`` is
+a Kaiser window of ``L + 1`` points (the first ``L`` used) for the attenuation
+below. Each edge ``b`` starts at the carrier's occupied edge. On a side whose
+adjacent channel at channel spacing holds no carrier of the antenna, the edge
+is pulled in so that the window's transition ends where that channel's
+occupied band starts:
+
+``b = min(occupied edge, channel spacing - occupied edge - dF / 2)``
+
+with ``dF = (A - 7.95) / 14.36 * Fs / L``, Kaiser's estimate of the transition
+width. A side next to another carrier keeps the occupied edge, because that
+carrier's own component covers the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Window
+     - Kaiser, ``A = 50`` dB, ``beta = 4.53``, ``dF = 1.406`` MHz at ``L = 256``
+   * - 5 MHz carrier
+     - occupied edge 2.25 MHz, pulled in to 2.047 MHz beside an empty channel
+   * - 10 MHz carrier
+     - occupied edge 4.5 MHz, not pulled in (5.5 - 0.703 MHz is beyond it)
+   * - 20 MHz carrier
+     - occupied edge 9 MHz, not pulled in
+   * - Weight
+     - ``sqrt(P_j / E_j)``, with ``P_j`` the carrier's power and
+       ``E_j = sum |h_j[k]|^2``
+   * - Scaling
+     - the weighted sum divided by its (real) value at ``k = L/2``
+   * - Words
+     - each part rounded to 14 fraction bits, ``c[L/2]`` set to (16384, 0)
+
+The noise that a generator adds to carrier ``j`` is ``|e|^2`` times the
+energy of component ``j`` in that band, so the weights give every carrier the
+same share of cancellation noise per unit of its power, and hence the same
+EVM. Where the plan uses ``share_gains`` (equal power spectral density) every
+weight is equal.
+
+The host sets ``T`` from the antenna's rms magnitude at the CFR input, in
+output LSBs (the plan's level, or the square root of the meter's mean with CFR
+off):
+
+``T = round(rms * 10^(7.7 / 20))``, limited to 1 to 32767.
+
+At 13 dB below full scale (rms 7,336) this gives ``T = 17,801``.
+
 Clocks
 ------
 
