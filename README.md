@@ -30,7 +30,7 @@ is fixed after every reset, loss and change.
 | sim/ | behavioural models of the ECP5 I/O, clock, MULT18X18D and DP16KD cells, for simulation only |
 | constraints/ | LPF files: pins and clocks |
 | flow/ | synthesis and place-and-route scripts |
-| model/ | bit-exact Python model, coefficient generator, EVM measurement |
+| model/ | bit-exact Python model, coefficient generator, EVM measurement, CFR and its pulse design |
 | scripts/ | checks, measurements and run tools |
 | tests/ | model tests, unit testbenches, the top-level testbench, planted faults, test cases |
 
@@ -83,7 +83,7 @@ Full-size runs are outside CI. `make release` runs them all from committed
 files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
-context, the filter and EVM measurements, the full-length frame and the meter
+context, the filter, EVM and CFR measurements, the full-length frame and the meter
 at k = 20 in Verilator, coverage, the whole lane-training sweeps (`make
 top-sweep`), the four-state run and the netlist smoke test, with `make
 fanout` ahead of the seeds. A seed whose router the flow stops (no
