@@ -151,6 +151,14 @@ module burnisher_duc_top #(
     wire         gate_closed;
     wire         power_snapshot_valid;
     wire [175:0] power_snapshot;
+    wire [131:0] tx_next_cfr;
+    wire [131:0] tx_committed_cfr;
+    wire [3:0]   cfr_page_busy;
+    wire         cfr_pulse_write;
+    wire [9:0]   cfr_pulse_address;
+    wire [31:0]  cfr_pulse_data;
+    wire         cfr_counts_valid;
+    wire [127:0] cfr_counts;
     wire         miso_data;
 
     cfg_top #(
@@ -222,6 +230,8 @@ module burnisher_duc_top #(
         .tx_committed_ramp     (tx_committed_ramp),
         .tx_next_ramp_length   (tx_next_ramp_length),
         .tx_committed_ramp_length (tx_committed_ramp_length),
+        .tx_next_cfr           (tx_next_cfr),
+        .tx_committed_cfr      (tx_committed_cfr),
         .tx_applied            (tx_applied),
         .tx_mutes              (tx_mutes),
         .tx_missing_samples    (tx_missing_samples),
@@ -238,6 +248,12 @@ module burnisher_duc_top #(
         .gate_closed           (gate_closed),
         .power_snapshot_valid  (power_snapshot_valid),
         .power_snapshot        (power_snapshot),
+        .cfr_page_busy         (cfr_page_busy),
+        .cfr_pulse_write       (cfr_pulse_write),
+        .cfr_pulse_address     (cfr_pulse_address),
+        .cfr_pulse_data        (cfr_pulse_data),
+        .cfr_counts_valid      (cfr_counts_valid),
+        .cfr_counts            (cfr_counts),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),
@@ -393,6 +409,8 @@ module burnisher_duc_top #(
         .tx_committed_ramp    (tx_committed_ramp),
         .tx_next_ramp_length  (tx_next_ramp_length),
         .tx_committed_ramp_length (tx_committed_ramp_length),
+        .tx_next_cfr          (tx_next_cfr),
+        .tx_committed_cfr     (tx_committed_cfr),
         .notice_request       (notice_request),
         .notice_turn          (notice_turn),
         .notice_acknowledge   (notice_acknowledge),
@@ -415,6 +433,12 @@ module burnisher_duc_top #(
         .gate_closed          (gate_closed),
         .power_snapshot_valid (power_snapshot_valid),
         .power_snapshot       (power_snapshot),
+        .cfr_page_busy        (cfr_page_busy),
+        .cfr_pulse_write      (cfr_pulse_write),
+        .cfr_pulse_address    (cfr_pulse_address),
+        .cfr_pulse_data       (cfr_pulse_data),
+        .cfr_counts_valid     (cfr_counts_valid),
+        .cfr_counts           (cfr_counts),
         .cfg_clk              (cfg_clk),
         .cfg_reset            (cfg_reset),
         .playback_enable      (playback_enable),

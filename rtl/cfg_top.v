@@ -79,6 +79,8 @@ module cfg_top #(
     output wire [559:0] tx_committed_ramp,
     output wire [2:0]   tx_next_ramp_length,    // RAMP.LENGTH codes
     output wire [2:0]   tx_committed_ramp_length,
+    output wire [131:0] tx_next_cfr,            // CFR set of antenna A in 65:0
+    output wire [131:0] tx_committed_cfr,
     input  wire         tx_applied,
     input  wire [31:0]  tx_mutes,               // Gray-coded counters
     input  wire [31:0]  tx_missing_samples,
@@ -97,6 +99,14 @@ module cfg_top #(
     input  wire         gate_closed,            // tx level
     input  wire         power_snapshot_valid,
     input  wire [175:0] power_snapshot,         // cfg flops, held between pulses
+
+    // CREST FACTOR REDUCTION
+    input  wire [3:0]   cfr_page_busy,          // tx levels, page p of antenna a in bit 2a+p
+    output wire         cfr_pulse_write,        // one-cycle strobe
+    output wire [9:0]   cfr_pulse_address,      // {antenna, page, k}
+    output wire [31:0]  cfr_pulse_data,
+    input  wire         cfr_counts_valid,
+    input  wire [127:0] cfr_counts,             // cfg flops, held between pulses
 
     // PLAYBACK AND CAPTURE, CFG SIDE
     output wire [1:0]   playback_enable,
@@ -330,6 +340,11 @@ module cfg_top #(
     wire         lane_slip_write;
     wire [1:0]   training_status;
     wire [271:0] training_counts;
+    wire [1:0]   cfr_enable_shadow;
+    wire [1:0]   cfr_page_shadow;
+    wire [1:0]   cfr_threshold_write;
+    wire [29:0]  cfr_threshold;
+    wire [3:0]   cfr_page_held;
 
     register_file registers (
         .clk                  (cfg_clk),
@@ -385,11 +400,54 @@ module cfg_top #(
         .overpower_count      (overpower_count),
         .overpower_trip       (overpower_trip),
         .overpower_request    (overpower_request_synced),
-        .power_snapshot       (power_snapshot)
+        .power_snapshot       (power_snapshot),
+        .cfr_enable_shadow    (cfr_enable_shadow),
+        .cfr_page_shadow      (cfr_page_shadow),
+        .cfr_threshold_write  (cfr_threshold_write),
+        .cfr_threshold        (cfr_threshold),
+        .cfr_page_held        (cfr_page_held),
+        .cfr_pulse_write      (cfr_pulse_write),
+        .cfr_pulse_address    (cfr_pulse_address),
+        .cfr_counts           (cfr_counts)
     );
 
-    // The readings follow the held snapshot word, so its pulse is not needed
-    wire unused_snapshot_valid = power_snapshot_valid;
+    assign cfr_pulse_data = ram_write_data;
+
+    // The readings follow the held snapshot words, so their pulses are not needed
+    wire unused_snapshot_valid = power_snapshot_valid || cfr_counts_valid;
+
+    // CFR THRESHOLD TERMS
+    // A write starts 16 cycles of formation, and the next register write,
+    // an ARM included, comes at least 254 cfg cycles later: 32 spi_sclk
+    // periods of 8 cfg cycles, less a cycle of synchronizer spread at each
+    // end.
+    wire [59:0] cfr_squared;
+    wire [37:0] cfr_rotation;
+    wire        cfr_forming;
+
+    cfg_cfr_threshold cfr_threshold_terms (
+        .clk       (cfg_clk),
+        .reset     (registers_reset),
+        .write     (cfr_threshold_write),
+        .value     (bus_write_data[14:0]),
+        .threshold (cfr_threshold),
+        .squared   (cfr_squared),
+        .rotation  (cfr_rotation),
+        .busy      (cfr_forming)
+    );
+
+    // {page, A, T^2, T, enable} of each antenna
+    wire [131:0] cfr_shadow = {cfr_page_shadow[1], cfr_rotation[37:19], cfr_squared[59:30],
+                               cfr_threshold[29:15], cfr_enable_shadow[1],
+                               cfr_page_shadow[0], cfr_rotation[18:0], cfr_squared[29:0],
+                               cfr_threshold[14:0], cfr_enable_shadow[0]};
+
+`ifndef SYNTHESIS
+    always @(posedge cfg_clk)
+        if (cfr_forming && (arm_request || cfr_threshold_write != 2'b00))
+            $fatal(1, "cfg_top: %0s finds the CFR threshold terms in formation",
+                   arm_request ? "an ARM" : "a threshold write");
+`endif
 
     assign dac_a_txenable = txenable[0];
     assign dac_b_txenable = txenable[1];
@@ -457,15 +515,18 @@ module cfg_top #(
     );
 
     // The gate and the mute read closed and set until tx reports, as tx
-    // holds both in its reset.
+    // holds both in its reset. The CFR page levels read free, as tx clears
+    // them in its reset.
+    wire [3:0] cfr_page_busy_synced;
+
     cdc_sync #(
-        .WIDTH       (4),
-        .RESET_VALUE (4'b1100)
+        .WIDTH       (8),
+        .RESET_VALUE (8'b00001100)
     ) tx_level_sync (
         .clk   (cfg_clk),
         .reset (sequencer_reset),
-        .d     ({gate_closed, tx_mute, tx_capture_busy}),
-        .q     ({gate_closed_synced, mute_synced, capture_busy_synced})
+        .d     ({cfr_page_busy, gate_closed, tx_mute, tx_capture_busy}),
+        .q     ({cfr_page_busy_synced, gate_closed_synced, mute_synced, capture_busy_synced})
     );
 
     // OVER-POWER TRIP HANDSHAKE
@@ -538,6 +599,9 @@ module cfg_top #(
         .ramp_shadow           (ramp_shadow),
         .ramp_committed        (ramp_committed),
         .frame_length          (frame_length),
+        .cfr_shadow            (cfr_shadow),
+        .cfr_page_busy         (cfr_page_busy_synced),
+        .cfr_page_held         (cfr_page_held),
         .rx_held               (rx_held),
         .eng_held              (eng_held),
         .tx_held               (tx_held),
@@ -568,6 +632,8 @@ module cfg_top #(
         .tx_committed_ramp     (tx_committed_ramp),
         .tx_next_ramp_length   (tx_next_ramp_length),
         .tx_committed_ramp_length (tx_committed_ramp_length),
+        .tx_next_cfr           (tx_next_cfr),
+        .tx_committed_cfr      (tx_committed_cfr),
         .tx_applied            (tx_applied)
     );
 

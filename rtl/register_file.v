@@ -69,7 +69,17 @@ module register_file (
     output reg  [3:0]   overpower_count,
     output reg          overpower_trip,
     input  wire         overpower_request,      // synchronized
-    input  wire [175:0] power_snapshot
+    input  wire [175:0] power_snapshot,
+
+    // CREST FACTOR REDUCTION
+    output reg  [1:0]   cfr_enable_shadow,      // bit 0 antenna A
+    output reg  [1:0]   cfr_page_shadow,
+    output wire [1:0]   cfr_threshold_write,    // strobes, the value in bus_write_data
+    input  wire [29:0]  cfr_threshold,          // {T_B, T_A} as held
+    input  wire [3:0]   cfr_page_held,          // page p of antenna a in bit 2a+p
+    output reg          cfr_pulse_write,
+    output reg  [9:0]   cfr_pulse_address,      // {antenna, page, k}, data in ram_write_data
+    input  wire [127:0] cfr_counts              // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A}
 );
 
     // The shared definitions carry constants of every unit.
@@ -106,6 +116,13 @@ module register_file (
     localparam [14:0] ADDRESS_OVERPOWER_LEVEL = 15'h092;
     localparam [14:0] ADDRESS_OVERPOWER_COUNT = 15'h093;
     localparam [14:0] ADDRESS_OVERPOWER_CLEAR = 15'h094;
+    localparam [14:0] ADDRESS_CFR_ENABLE      = 15'h0A0;
+    localparam [14:0] ADDRESS_CFR_THRESHOLD_A = 15'h0A1;
+    localparam [14:0] ADDRESS_CFR_THRESHOLD_B = 15'h0A2;
+    localparam [14:0] ADDRESS_CFR_PAGE        = 15'h0A3;
+    localparam [14:0] ADDRESS_CFR_PULSE_ADDRESS = 15'h0A4;
+    localparam [14:0] ADDRESS_CFR_PULSE_DATA  = 15'h0A5;
+    localparam [14:0] ADDRESS_CFR_PAGE_BUSY   = 15'h0A6;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -123,6 +140,8 @@ module register_file (
     wire [4:0]  training_index = bus_address[4:0] - 5'h11;      // 0x071 is SELF_ERRORS0
     wire        reading_hit   = bus_address >= 15'h098 && bus_address <= 15'h09D;
     wire [2:0]  reading_index = bus_address[2:0];               // 0x098 is POWER_SEQUENCE
+    wire        count_hit     = bus_address >= 15'h0A8 && bus_address <= 15'h0AB;
+    wire [1:0]  count_index   = bus_address[1:0];               // 0x0A8 is CFR_PEAKS_A
 
     // SLOT REGISTERS
     assign slot_write     = bus_write && slot_hit && slot_offset[3:2] == 2'b00;
@@ -174,8 +193,8 @@ module register_file (
 
     // GLOBAL REGISTERS
     reg [1:0]  tx_enable;
-    reg [10:0] events;
-    reg [10:0] irq_mask;
+    reg [11:0] events;
+    reg [11:0] irq_mask;
     reg [12:0] ram_pointer;
     reg        ram_lookahead;
     reg        ram_write_step;
@@ -192,6 +211,19 @@ module register_file (
         (bus_write_data[3:0] > 4'd12) ? 4'd12 : bus_write_data[3:0];
     wire [3:0]  overpower_count_written =
         (bus_write_data[3:0] == 4'd0) ? 4'd1 : bus_write_data[3:0];
+
+    // CFR PULSE WRITE PORT
+    // A data write to a page that cfg holds sets CFR_REFUSED and no strobe.
+    // k steps after every data write, refused or not.
+    reg  [7:0]  pulse_k;
+    reg         pulse_page;
+    reg         pulse_antenna;
+    wire        pulse_data_write = bus_write && bus_address == ADDRESS_CFR_PULSE_DATA;
+    wire        pulse_refused    = pulse_data_write && cfr_page_held[{pulse_antenna, pulse_page}];
+    wire [11:0] events_new       = {pulse_refused, event_set};
+
+    assign cfr_threshold_write = {bus_write && bus_address == ADDRESS_CFR_THRESHOLD_B,
+                                  bus_write && bus_address == ADDRESS_CFR_THRESHOLD_A};
 
     // During a RAM_DATA read burst the port is addressed one sample ahead, so
     // the next word is settled when the slave loads it.
@@ -211,8 +243,8 @@ module register_file (
             playback_length_b <= 14'd8192;
             capture_start     <= 2'b00;
             arm_request       <= 1'b0;
-            events            <= 11'd0;
-            irq_mask          <= 11'd0;
+            events            <= 12'd0;
+            irq_mask          <= 12'd0;
             irq_n             <= 1'b1;
             counter_clear     <= 6'd0;
             ram_select        <= 2'd0;
@@ -231,6 +263,13 @@ module register_file (
             overpower_window  <= 4'd8;
             overpower_level   <= 32'hFFFF_FFFF;
             overpower_count   <= 4'd4;
+            cfr_enable_shadow <= 2'b00;
+            cfr_page_shadow   <= 2'b00;
+            pulse_k           <= 8'd0;
+            pulse_page        <= 1'b0;
+            pulse_antenna     <= 1'b0;
+            cfr_pulse_write   <= 1'b0;
+            cfr_pulse_address <= 10'd0;
         end else begin
             arm_request      <= 1'b0;
             lane_delay_write <= 1'b0;
@@ -240,14 +279,15 @@ module register_file (
             ram_write        <= 1'b0;
             ram_write_step   <= 1'b0;
             lane_slip_write  <= 1'b0;
+            cfr_pulse_write  <= 1'b0;
 
             // EVENTS, A NEW EVENT WINS OVER A CLEAR IN THE SAME CYCLE
             if (bus_write && bus_address == ADDRESS_EVENTS)
-                events <= (events & ~bus_write_data[10:0]) | event_set;
+                events <= (events & ~bus_write_data[11:0]) | events_new;
             else
-                events <= events | event_set;
+                events <= events | events_new;
 
-            irq_n <= (events & irq_mask) == 11'd0;
+            irq_n <= (events & irq_mask) == 12'd0;
 
             // RAM POINTER
             if (ram_write_step || ram_read_step)
@@ -265,7 +305,7 @@ module register_file (
                         tx_enable       <= bus_write_data[9:8];
                     end
                     ADDRESS_ARM:          arm_request <= bus_write_data[0];
-                    ADDRESS_IRQ_MASK:     irq_mask    <= bus_write_data[10:0];
+                    ADDRESS_IRQ_MASK:     irq_mask    <= bus_write_data[11:0];
                     ADDRESS_FRAME_LENGTH: frame_length <= (frame_length_written < 21'd256)
                                                           ? 21'd256 : frame_length_written;
                     ADDRESS_SOFT_RESET:   soft_reset  <= bus_write_data[2:0];
@@ -288,6 +328,19 @@ module register_file (
                         ram_write      <= 1'b1;
                         ram_write_data <= bus_write_data;
                         ram_write_step <= 1'b1;
+                    end
+                    ADDRESS_CFR_ENABLE:   cfr_enable_shadow <= bus_write_data[1:0];
+                    ADDRESS_CFR_PAGE:     cfr_page_shadow   <= bus_write_data[1:0];
+                    ADDRESS_CFR_PULSE_ADDRESS: begin
+                        pulse_k       <= bus_write_data[7:0];
+                        pulse_page    <= bus_write_data[8];
+                        pulse_antenna <= bus_write_data[12];
+                    end
+                    ADDRESS_CFR_PULSE_DATA: begin
+                        cfr_pulse_write   <= !pulse_refused;
+                        cfr_pulse_address <= {pulse_antenna, pulse_page, pulse_k};
+                        ram_write_data    <= bus_write_data;
+                        pulse_k           <= pulse_k + 8'd1;
                     end
                     default: ;
                 endcase
@@ -331,21 +384,22 @@ module register_file (
         else
             txenable <= overpower_trip_next ? 2'b00 : tx_enable_next;
 
-    // POWER READINGS
+    // POWER READINGS AND CFR COUNTS
     // The copy follows the held snapshot while spi_cs_n reads high, so every
     // word of one transaction comes from one window, and a snapshot that
     // arrives during a transaction is copied once it ends. The enable leaves
-    // in two copies of 88 loads a cycle after the synchronized chip select,
+    // in four copies of up to 88 loads a cycle after the synchronized chip select,
     // which is harmless because a read samples its first word at least 16
     // spi_sclk periods after the start.
     // The readings take no reset, which keeps 176 loads off the register
     // reset. The enable is set in the reset, so they copy the snapshot, which
     // the board reset clears, on every cfg edge of the reset and after it.
     reg [175:0] power_reading;
-    wire [1:0]  reading_open;
+    reg [127:0] count_reading;
+    wire [3:0]  reading_open;
 
     generate
-        for (s = 0; s < 2; s = s + 1) begin : reading_enable
+        for (s = 0; s < 4; s = s + 1) begin : reading_enable
             (* keep *) reg open;
 
             (* keep *)
@@ -364,6 +418,10 @@ module register_file (
             power_reading[87:0] <= power_snapshot[87:0];
         if (reading_open[1])
             power_reading[175:88] <= power_snapshot[175:88];
+        if (reading_open[2])
+            count_reading[63:0] <= cfr_counts[63:0];
+        if (reading_open[3])
+            count_reading[127:64] <= cfr_counts[127:64];
     end
 
     // READBACK
@@ -374,6 +432,7 @@ module register_file (
     reg  [15:0] clock_value;
     reg  [15:0] training_count;
     reg  [31:0] reading_value;
+    reg  [31:0] count_value;
 
     always @(*) begin
         case (slot_offset)
@@ -428,6 +487,13 @@ module register_file (
             3'd4:    reading_value = power_reading[143:112];
             default: reading_value = power_reading[175:144];           // POWER_TAKEN
         endcase
+
+        case (count_index)
+            2'd0:    count_value = count_reading[31:0];
+            2'd1:    count_value = count_reading[63:32];
+            2'd2:    count_value = count_reading[95:64];
+            default: count_value = count_reading[127:96];
+        endcase
     end
 
     always @(posedge clk or posedge reset)
@@ -448,14 +514,16 @@ module register_file (
                 bus_read_data <= {16'd0, training_count};
             else if (reading_hit)
                 bus_read_data <= reading_value;
+            else if (count_hit)
+                bus_read_data <= count_value;
             else
                 case (bus_address)
                     ADDRESS_ID:           bus_read_data <= IMAGE_ID;
                     ADDRESS_CONTROL:      bus_read_data <= {22'd0, tx_enable, 5'd0,
                                                             playback_enable, host_timed};
                     ADDRESS_STATUS:       bus_read_data <= {20'd0, status};
-                    ADDRESS_EVENTS:       bus_read_data <= {21'd0, events};
-                    ADDRESS_IRQ_MASK:     bus_read_data <= {21'd0, irq_mask};
+                    ADDRESS_EVENTS:       bus_read_data <= {20'd0, events};
+                    ADDRESS_IRQ_MASK:     bus_read_data <= {20'd0, irq_mask};
                     ADDRESS_FRAME_LENGTH: bus_read_data <= {11'd0, frame_length};
                     ADDRESS_LATENCY:      bus_read_data <= latency;
                     ADDRESS_PLAYBACK_A:   bus_read_data <= {18'd0, playback_length_a};
@@ -480,6 +548,16 @@ module register_file (
                                           bus_read_data <= overpower_level;
                     ADDRESS_OVERPOWER_COUNT:
                                           bus_read_data <= {28'd0, overpower_count};
+                    ADDRESS_CFR_ENABLE:   bus_read_data <= {30'd0, cfr_enable_shadow};
+                    ADDRESS_CFR_THRESHOLD_A:
+                                          bus_read_data <= {17'd0, cfr_threshold[14:0]};
+                    ADDRESS_CFR_THRESHOLD_B:
+                                          bus_read_data <= {17'd0, cfr_threshold[29:15]};
+                    ADDRESS_CFR_PAGE:     bus_read_data <= {30'd0, cfr_page_shadow};
+                    ADDRESS_CFR_PULSE_ADDRESS:
+                                          bus_read_data <= {19'd0, pulse_antenna, 3'd0, pulse_page, pulse_k};
+                    ADDRESS_CFR_PAGE_BUSY:
+                                          bus_read_data <= {28'd0, cfr_page_held};
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

@@ -30,6 +30,8 @@ module tx_path (
     input  wire [559:0] tx_committed_ramp,
     input  wire [2:0]   tx_next_ramp_length,
     input  wire [2:0]   tx_committed_ramp_length,
+    input  wire [131:0] tx_next_cfr,            // CFR set of antenna A in 65:0
+    input  wire [131:0] tx_committed_cfr,
     output wire         tx_applied,
 
     // DAC WORDS
@@ -55,6 +57,14 @@ module tx_path (
     output wire         gate_closed,            // tx flop
     output wire         power_snapshot_valid,   // one cfg cycle
     output wire [175:0] power_snapshot,         // cfg flops, held until the next pulse
+
+    // CREST FACTOR REDUCTION
+    output wire [3:0]   cfr_page_busy,          // tx flops, page p of antenna a in bit 2a+p
+    input  wire         cfr_pulse_write,        // cfg_clk, one cycle
+    input  wire [9:0]   cfr_pulse_address,      // {antenna, page, k}
+    input  wire [31:0]  cfr_pulse_data,
+    output wire         cfr_counts_valid,       // one cfg cycle
+    output wire [127:0] cfr_counts,             // cfg flops, held until the next pulse
 
     // HOST PORT
     input  wire         cfg_clk,
@@ -464,6 +474,13 @@ module tx_path (
         .out_i  (fhb_b_i),
         .out_q  (fhb_b_q)
     );
+
+    wire unused_cfr = ^{tx_next_cfr, tx_committed_cfr, cfr_pulse_write, cfr_pulse_address,
+                        cfr_pulse_data};
+
+    assign cfr_page_busy    = 4'd0;
+    assign cfr_counts_valid = 1'b0;
+    assign cfr_counts       = 128'd0;
 
     // OUTPUT 0
     // A read reaches the output gate OUTPUT_DELAY - 1 cycles after it was

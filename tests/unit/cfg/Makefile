@@ -4,7 +4,8 @@ PYTHON ?= python3
 
 RTL := $(addprefix $(ROOT)/rtl/,cfg_top.v spi_slave.v register_file.v cfg_arming.v cfg_set_transfer.v \
          cfg_transfer.v cfg_counter.v cfg_lane_counter.v cfg_training.v clock_monitor.v \
-         reset_sequencer.v cfg_slot_store.v cdc_sync.v cdc_handshake.v reset_sync.v reset_tree.v)
+         reset_sequencer.v cfg_slot_store.v cdc_sync.v cdc_handshake.v reset_sync.v reset_tree.v \
+         cfg_cfr_threshold.v)
 CLOCKING := $(ROOT)/rtl/clock_generator.v $(ROOT)/rtl/reset_sync.v
 MODELS   := $(ROOT)/sim/ecp5_models.v
 CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v

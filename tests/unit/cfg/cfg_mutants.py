@@ -16,7 +16,7 @@ ROOT = HERE.parents[2]
 SOURCES = ["cfg_top.v", "spi_slave.v", "register_file.v", "cfg_arming.v", "cfg_set_transfer.v",
            "cfg_transfer.v", "cfg_counter.v", "cfg_lane_counter.v", "cfg_training.v", "clock_monitor.v",
            "reset_sequencer.v", "cfg_slot_store.v", "cdc_sync.v", "cdc_handshake.v", "reset_sync.v",
-           "reset_tree.v"]
+           "reset_tree.v", "cfg_cfr_threshold.v"]
 
 # name, file, text, replacement
 MUTANTS = [
