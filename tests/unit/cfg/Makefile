@@ -8,17 +8,20 @@ RTL := $(addprefix $(ROOT)/rtl/,cfg_top.v spi_slave.v register_file.v cfg_arming
          cfg_cfr_threshold.v)
 CLOCKING := $(ROOT)/rtl/clock_generator.v $(ROOT)/rtl/reset_sync.v
 MODELS   := $(ROOT)/sim/ecp5_models.v
+COUNTS   := $(addprefix $(ROOT)/rtl/,tx_cfr_counts.v cdc_handshake.v cdc_sync.v)
 CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power
+.PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power \
+        tb_cfg_cfr tb_cfg_cfr_negative
 
-all: tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power
+all: tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power tb_cfg_cfr tb_cfg_cfr_negative
 
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl --top-module cfg_top $(RTL)
 	mkdir -p $(BUILD)
 	printf '`verilator_config\nlint_off -file "%s"\n' $(CELLS) > $(BUILD)/cells.vlt
 	verilator --lint-only -Wall --top-module clock_generator $(BUILD)/cells.vlt $(CLOCKING) $(CELLS)
+	verilator --lint-only -Wall --top-module tx_cfr_counts $(COUNTS)
 
 # TESTBENCHES
 $(BUILD)/tb_cfg_top.vvp: tb_cfg_top.v $(RTL)
@@ -37,6 +40,26 @@ $(BUILD)/tb_cfg_training.vvp: tb_cfg_training.v $(RTL)
 $(BUILD)/tb_cfg_power.vvp: tb_cfg_power.v $(RTL)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_power -o $@ tb_cfg_power.v $(RTL)
+
+# The CFR registers, the page rule and the counts. The negative build forces
+# an ARM into a threshold formation, which cfg_top must stop.
+$(BUILD)/tb_cfg_cfr.vvp: tb_cfg_cfr.v spi_host.vh $(RTL) $(COUNTS)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_cfr -o $@ tb_cfg_cfr.v $(RTL) $(ROOT)/rtl/tx_cfr_counts.v
+
+$(BUILD)/tb_cfg_cfr_negative.vvp: tb_cfg_cfr.v spi_host.vh $(RTL) $(COUNTS)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -DFORMATION_NEGATIVE -I$(ROOT)/rtl -s tb_cfg_cfr -o $@ tb_cfg_cfr.v \
+	    $(RTL) $(ROOT)/rtl/tx_cfr_counts.v
+
+tb_cfg_cfr: $(BUILD)/tb_cfg_cfr.vvp
+	vvp -n $< > $(BUILD)/tb_cfg_cfr.log; status=$$?; tail -20 $(BUILD)/tb_cfg_cfr.log; \
+	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_cfr" $(BUILD)/tb_cfg_cfr.log
+
+tb_cfg_cfr_negative: $(BUILD)/tb_cfg_cfr_negative.vvp
+	vvp -n $< > $(BUILD)/tb_cfg_cfr_negative.log; status=$$?; tail -5 $(BUILD)/tb_cfg_cfr_negative.log; \
+	    [ $$status -ne 0 ] && grep -q "an ARM finds the CFR threshold terms in formation" \
+	    $(BUILD)/tb_cfg_cfr_negative.log
 
 tb_cfg_top: $(BUILD)/tb_cfg_top.vvp
 	vvp -n $< > $(BUILD)/tb_cfg_top.log; status=$$?; tail -20 $(BUILD)/tb_cfg_top.log; \
