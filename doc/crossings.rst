@@ -300,6 +300,22 @@ its width is what synthesis left, not the width of the transfer.
      - four-phase handshake
      - 4
    * - tx, cfg
+     - CFR page levels, one per page of each antenna, tx flops
+     - ``control.tx_level_sync``
+     - two-flop level
+     - 4
+   * - tx, cfg
+     - CFR counts: peaks cancelled and peaks dropped of each antenna, copied
+       at each request (``tx_cfr_counts.snapshot_transfer``)
+     - ``*.destination_data``
+     - held word
+     - 128
+   * - both ways
+     - request and acknowledge of the CFR count handshake
+     - ``*.request_sync``, ``*.acknowledge_sync``
+     - four-phase handshake
+     - 2
+   * - tx, cfg
      - ``overpower_request``, the trip request (reset by the tx board reset
        only)
      - ``control.overpower_request_sync``
@@ -392,6 +408,26 @@ cycle after the acknowledge rises from two copies of the load strobe. The
 settings transfer runs all the time, as the playback settings do, and its
 destination is reset with tx. tx compares the set received with the set in
 force only once a set has landed after the reset.
+
+Release 1.4 widens the tx slot-set word by the CFR sets of both antennas,
+armed and committed, 66 bits per antenna and set (enable, T, T^2, A and the
+page). They travel in the flag bits beside the trims and ramp lengths, so the
+flag grows from 27 to 291 bits and the word from 2,235 to 2,499 bits, about 78
+bits for each of the 32 load copies. cfg changes the CFR sets only at the
+start of an ARM walk and at a commit, which hold the send off, so the word is
+held as before. The rows above count the bits of the RTL. The held bits that
+synthesis keeps depend on what the CFR units read, and no routed design with
+CFR has been checked.
+
+The CFR page levels are tx flops that the CFR units set while a page is in
+force or played. They join the four levels of ``control.tx_level_sync``, reset
+to 0 with the cfg sequencer, so the check classifies them by that row. The
+count handshake runs all the time, as the power meter's settings transfer
+does. Its source copies the four counts into ``held_word`` at each request
+(``HOLD`` 1), and cfg loads the copy from two strobe copies of 64 bits each.
+The counts and the source side take the tx reset, and cfg keeps the last
+snapshot through it. The pulse RAMs of the CFR units are written through a
+host port on cfg, as the playback RAMs are (dual-clock RAM, below).
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination
@@ -648,6 +684,21 @@ Dual-clock RAMs
 - Playback and capture. The host and the tx side each use their own port. What
   a host access sees while the tx side runs is stated in the interface
   specification and is not checked here.
+- CFR pulse pages. cfg refuses a write to a page while its synchronized tx
+  level, the committed set, a pending armed set or the set that the last
+  commit replaced names it, the last until cfg has seen tx's switch (the
+  ``tx_applied`` handshake, or the restart on the committed set) and the 64
+  cycles of the commit settle have passed. A page enters use in tx only at a
+  switch to a set that cfg already holds by the commit or the arming, and it
+  leaves use by a level that stays set while generators play it. tx must
+  raise ``tx_applied`` no earlier than the cycle in which its levels show the
+  switch, and end the mute of a restart no earlier than the cycle in which
+  they show the committed set. cfg takes both reports through synchronizers
+  that sample after that cycle (the mute shares ``control.tx_level_sync``
+  with the levels), so when cfg releases its own hold the level synchronizer
+  already carries a value from after the switch, and the level holds the page
+  until its last generator ends. No write therefore reaches a page that a
+  generator reads.
 
 Inside the I/O cells
 ~~~~~~~~~~~~~~~~~~~~
