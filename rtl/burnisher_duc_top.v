@@ -151,14 +151,14 @@ module burnisher_duc_top #(
     wire         gate_closed;
     wire         power_snapshot_valid;
     wire [175:0] power_snapshot;
-    wire [131:0] tx_next_cfr;
-    wire [131:0] tx_committed_cfr;
+    wire [99:0]  tx_next_cfr;
+    wire [99:0]  tx_committed_cfr;
     wire [3:0]   cfr_page_busy;
     wire         cfr_pulse_write;
     wire [9:0]   cfr_pulse_address;
     wire [31:0]  cfr_pulse_data;
     wire         cfr_counts_valid;
-    wire [127:0] cfr_counts;
+    wire [143:0] cfr_counts;
     wire         miso_data;
 
     cfg_top #(

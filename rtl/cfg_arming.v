@@ -24,8 +24,10 @@ module cfg_arming (
     output reg  [2:0]   ramp_committed,
     input  wire [20:0]  frame_length,           // as held, for the ramp check at the ARM
 
-    // CFR SETS, ANTENNA A IN 65:0
-    input  wire [131:0] cfr_shadow,
+    // CFR SETS, ANTENNA A IN 49:0
+    input  wire [99:0]  cfr_shadow,
+    input  wire [29:0]  cfr_threshold_shadow,   // {T_B, T_A}
+    output wire [33:0]  cfr_committed_registers, // {PAGE, ENABLE, T_B, T_A}
     input  wire [3:0]   cfr_page_busy,          // tx levels, synchronized, page p of antenna a in bit 2a+p
     output wire [3:0]   cfr_page_held,
 
@@ -66,8 +68,8 @@ module cfg_arming (
     output wire [559:0] tx_committed_ramp,
     output wire [2:0]   tx_next_ramp_length,
     output wire [2:0]   tx_committed_ramp_length,
-    output wire [131:0] tx_next_cfr,
-    output wire [131:0] tx_committed_cfr,
+    output wire [99:0]  tx_next_cfr,
+    output wire [99:0]  tx_committed_cfr,
     input  wire         tx_applied              // one-cycle pulse in tx_clk
 );
 
@@ -337,28 +339,40 @@ module cfg_arming (
         end
 
     // ARMED AND COMMITTED CFR SETS
-    // They travel beside the trims. The page of the set that a commit
-    // replaces stays held until the switch is seen, as ARM_PENDING is.
-    reg [131:0] cfr_armed;
-    reg [131:0] cfr_committed;
-    reg [1:0]   cfr_previous_page;
+    // The sets travel beside the trims, and the thresholds stay in cfg for
+    // the committed registers. The page that a commit leaves stays held
+    // until the switch or a restart is seen.
+    reg [99:0] cfr_armed;
+    reg [99:0] cfr_committed;
+    reg [29:0] cfr_threshold_armed;
+    reg [29:0] cfr_threshold_committed;
+    reg [1:0]  cfr_previous_page;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            cfr_armed         <= 132'd0;
-            cfr_committed     <= 132'd0;
-            cfr_previous_page <= 2'b00;
+            cfr_armed               <= 100'd0;
+            cfr_committed           <= 100'd0;
+            cfr_threshold_armed     <= {2{15'd32767}};
+            cfr_threshold_committed <= {2{15'd32767}};
+            cfr_previous_page       <= 2'b00;
         end else begin
-            if (arm_request && !walking && !deciding && !arm_pending)
-                cfr_armed <= cfr_shadow;
+            if (arm_request && !walking && !deciding && !arm_pending) begin
+                cfr_armed           <= cfr_shadow;
+                cfr_threshold_armed <= cfr_threshold_shadow;
+            end
             if (commit_takes) begin
-                cfr_committed     <= cfr_armed;
-                cfr_previous_page <= {cfr_committed[CFR_SET_BITS + CFR_SET_PAGE],
-                                      cfr_committed[CFR_SET_PAGE]};
+                cfr_committed           <= cfr_armed;
+                cfr_threshold_committed <= cfr_threshold_armed;
+                cfr_previous_page       <= {cfr_committed[CFR_SET_BITS + CFR_SET_PAGE],
+                                            cfr_committed[CFR_SET_PAGE]};
             end
         end
 
     // PAGE HOLDS
+    wire switch_hold = committed_flag && !applied_seen && !restart_seen;
+    wire [1:0] committed_pages;
+    wire [1:0] committed_enables;
+
     genvar a;
     generate
         for (a = 0; a < 2; a = a + 1) begin : page_hold
@@ -366,11 +380,15 @@ module cfg_arming (
             wire armed_page     = cfr_armed[CFR_SET_BITS*a + CFR_SET_PAGE];
             wire [1:0] named    = {committed_page, !committed_page} |
                                   ({2{arm_pending}} & {armed_page, !armed_page}) |
-                                  ({2{committed_flag}} & {cfr_previous_page[a], !cfr_previous_page[a]});
+                                  ({2{switch_hold}} & {cfr_previous_page[a], !cfr_previous_page[a]});
 
             assign cfr_page_held[2*a +: 2] = named | cfr_page_busy[2*a +: 2];
+            assign committed_pages[a]      = committed_page;
+            assign committed_enables[a]    = cfr_committed[CFR_SET_BITS*a + CFR_SET_ENABLE];
         end
     endgenerate
+
+    assign cfr_committed_registers = {committed_pages, committed_enables, cfr_threshold_committed};
 
     // ARMED SLOT WRITES
     assign walk_value = {slot_gain, slot_shadow[CFG_GAIN-1:CFG_BANDWIDTH], enable_effective};
@@ -495,7 +513,7 @@ module cfg_arming (
     wire          unused_applied_ready;
     wire          unused_applied_data;
     wire [1088:0] eng_word;
-    wire [2498:0] tx_word;
+    wire [2434:0] tx_word;
 
     // The rx word also carries the eng restart toggle, so a release of eng
     // refreshes it and no send starts in the cycle the toggle changes
@@ -554,14 +572,14 @@ module cfg_arming (
     // Only tx takes the ramp words, beside each slot of both halves. The
     // trims, ramp lengths and CFR sets change only at a walk or a commit,
     // which hold the send off. The tx word is twice as wide as the others, and
-    // it loads from 32 copies of the strobe, about 78 bits each, because 16 copies of
+    // it loads from 32 copies of the strobe, about 77 bits each, because 16 copies of
     // up to 101 loads each spread across the output path. The copies take
     // the strobe from four roots, because the acknowledge decision could not
     // reach 32 copies across the output path in one cycle.
     cfg_set_transfer #(
         .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
         .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
-        .FLAG_BITS       (291),
+        .FLAG_BITS       (227),
         .LOAD_COPIES     (32),
         .LOAD_ROOTS      (4)
     ) tx_transfer (
@@ -616,8 +634,8 @@ module cfg_arming (
     assign tx_committed_trim        = tx_word[2*TX_HALF + 11 +: 10];
     assign tx_next_ramp_length      = tx_word[2*TX_HALF + 21 +: 3];
     assign tx_committed_ramp_length = tx_word[2*TX_HALF + 24 +: 3];
-    assign tx_next_cfr              = tx_word[2*TX_HALF + 27 +: 132];
-    assign tx_committed_cfr         = tx_word[2*TX_HALF + 159 +: 132];
+    assign tx_next_cfr              = tx_word[2*TX_HALF + 27 +: 100];
+    assign tx_committed_cfr         = tx_word[2*TX_HALF + 127 +: 100];
 
     assign rx_commit_handover = commit_busy;
 

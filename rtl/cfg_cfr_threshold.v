@@ -8,7 +8,7 @@ module cfg_cfr_threshold #(
     input  wire [14:0]  value,
     output wire [29:0]  threshold,              // {T_B, T_A}
     output wire [59:0]  squared,                // {T_B^2, T_A^2}
-    output wire [37:0]  rotation,               // {A_B, A_A}
+    output wire [35:0]  rotation,               // {A_B, A_A}
     output wire         busy
 );
 
@@ -26,6 +26,9 @@ module cfg_cfr_threshold #(
     localparam [CFR_ROTATION_BITS-1:0] ROTATION_RESET = ROTATION_WIDE[CFR_ROTATION_BITS-1:0];
 
     localparam [15:0] GAIN_INVERSE = CFR_GAIN_INVERSE;
+
+    // A write of 0 is taken as 1
+    wire [14:0] limited = value == 15'd0 ? 15'd1 : value;
 
     // SHIFT-AND-ADD MULTIPLIERS
     // T * T and T * KINV, one bit of T per cycle, each with the product's
@@ -62,11 +65,11 @@ module cfg_cfr_threshold #(
                 running      <= 1'b1;
                 target       <= write[1];
                 step         <= 4'd0;
-                multiplicand <= value;
+                multiplicand <= limited;
                 square_high  <= 15'd0;
-                square_low   <= value;
+                square_low   <= limited;
                 product_high <= 16'd0;
-                product_low  <= value;
+                product_low  <= limited;
             end else if (running) begin
                 square_high  <= square_sum[15:1];
                 square_low   <= {square_sum[0], square_low[14:1]};
@@ -98,9 +101,9 @@ module cfg_cfr_threshold #(
             rotation_value[1]  <= ROTATION_RESET;
         end else begin
             if (write[0])
-                threshold_value[0] <= value;
+                threshold_value[0] <= limited;
             if (write[1])
-                threshold_value[1] <= value;
+                threshold_value[1] <= limited;
             if (storing) begin
                 squared_value[target]  <= {square_high, square_low};
                 rotation_value[target] <= rounded[CFR_ROTATION_BITS:1];

@@ -79,8 +79,8 @@ module cfg_top #(
     output wire [559:0] tx_committed_ramp,
     output wire [2:0]   tx_next_ramp_length,    // RAMP.LENGTH codes
     output wire [2:0]   tx_committed_ramp_length,
-    output wire [131:0] tx_next_cfr,            // CFR set of antenna A in 65:0
-    output wire [131:0] tx_committed_cfr,
+    output wire [99:0]  tx_next_cfr,            // CFR set of antenna A in 49:0
+    output wire [99:0]  tx_committed_cfr,
     input  wire         tx_applied,
     input  wire [31:0]  tx_mutes,               // Gray-coded counters
     input  wire [31:0]  tx_missing_samples,
@@ -106,7 +106,7 @@ module cfg_top #(
     output wire [9:0]   cfr_pulse_address,      // {antenna, page, k}
     output wire [31:0]  cfr_pulse_data,
     input  wire         cfr_counts_valid,
-    input  wire [127:0] cfr_counts,             // cfg flops, held between pulses
+    input  wire [143:0] cfr_counts,             // cfg flops, held between pulses
 
     // PLAYBACK AND CAPTURE, CFG SIDE
     output wire [1:0]   playback_enable,
@@ -344,7 +344,9 @@ module cfg_top #(
     wire [1:0]   cfr_page_shadow;
     wire [1:0]   cfr_threshold_write;
     wire [29:0]  cfr_threshold;
+    wire [33:0]  cfr_committed;
     wire [3:0]   cfr_page_held;
+    wire [3:0]   cfr_page_busy_synced;
 
     register_file registers (
         .clk                  (cfg_clk),
@@ -405,7 +407,9 @@ module cfg_top #(
         .cfr_page_shadow      (cfr_page_shadow),
         .cfr_threshold_write  (cfr_threshold_write),
         .cfr_threshold        (cfr_threshold),
+        .cfr_committed        (cfr_committed),
         .cfr_page_held        (cfr_page_held),
+        .cfr_page_levels      (cfr_page_busy_synced),
         .cfr_pulse_write      (cfr_pulse_write),
         .cfr_pulse_address    (cfr_pulse_address),
         .cfr_counts           (cfr_counts)
@@ -422,7 +426,7 @@ module cfg_top #(
     // periods of 8 cfg cycles, less a cycle of synchronizer spread at each
     // end.
     wire [59:0] cfr_squared;
-    wire [37:0] cfr_rotation;
+    wire [35:0] cfr_rotation;
     wire        cfr_forming;
 
     cfg_cfr_threshold cfr_threshold_terms (
@@ -436,11 +440,9 @@ module cfg_top #(
         .busy      (cfr_forming)
     );
 
-    // {page, A, T^2, T, enable} of each antenna
-    wire [131:0] cfr_shadow = {cfr_page_shadow[1], cfr_rotation[37:19], cfr_squared[59:30],
-                               cfr_threshold[29:15], cfr_enable_shadow[1],
-                               cfr_page_shadow[0], cfr_rotation[18:0], cfr_squared[29:0],
-                               cfr_threshold[14:0], cfr_enable_shadow[0]};
+    // {page, A, T^2, enable} of each antenna
+    wire [99:0] cfr_shadow = {cfr_page_shadow[1], cfr_rotation[35:18], cfr_squared[59:30], cfr_enable_shadow[1],
+                              cfr_page_shadow[0], cfr_rotation[17:0], cfr_squared[29:0], cfr_enable_shadow[0]};
 
 `ifndef SYNTHESIS
     always @(posedge cfg_clk)
@@ -517,8 +519,6 @@ module cfg_top #(
     // The gate and the mute read closed and set until tx reports, as tx
     // holds both in its reset. The CFR page levels read free, as tx clears
     // them in its reset.
-    wire [3:0] cfr_page_busy_synced;
-
     cdc_sync #(
         .WIDTH       (8),
         .RESET_VALUE (8'b00001100)
@@ -600,6 +600,8 @@ module cfg_top #(
         .ramp_committed        (ramp_committed),
         .frame_length          (frame_length),
         .cfr_shadow            (cfr_shadow),
+        .cfr_threshold_shadow  (cfr_threshold),
+        .cfr_committed_registers (cfr_committed),
         .cfr_page_busy         (cfr_page_busy_synced),
         .cfr_page_held         (cfr_page_held),
         .rx_held               (rx_held),

@@ -43,13 +43,12 @@ localparam ENTRY_RESTART   = 2'd2;  // start from zero state with the committed 
 // {epoch, index[11:9], I[15:0], Q[15:0]}
 localparam BUFFER_ENTRY_BITS = 36;
 
-// CFR SET OF ONE ANTENNA, THRESHOLD TERMS FORMED BY CFG
-localparam CFR_GUARD_BITS     = 4;      // G of the error CORDIC
+// CFR SET OF ONE ANTENNA IN TX, THRESHOLD TERMS FORMED BY CFG
+localparam CFR_GUARD_BITS     = 3;      // G of the error CORDIC
 localparam CFR_GAIN_INVERSE   = 39797;  // round(2^16 / K_NC), equal for every NC from 10 up
 localparam CFR_ROTATION_BITS  = 15 + CFR_GUARD_BITS;
 localparam CFR_SET_ENABLE     = 0;      // 1 bit
-localparam CFR_SET_THRESHOLD  = 1;      // 15 bits, T
-localparam CFR_SET_SQUARED    = 16;     // 30 bits, T^2
-localparam CFR_SET_ROTATION   = 46;     // CFR_ROTATION_BITS bits, A
+localparam CFR_SET_SQUARED    = 1;      // 30 bits, T^2
+localparam CFR_SET_ROTATION   = 31;     // CFR_ROTATION_BITS bits, A
 localparam CFR_SET_PAGE       = CFR_SET_ROTATION + CFR_ROTATION_BITS;
 localparam CFR_SET_BITS       = CFR_SET_PAGE + 1;

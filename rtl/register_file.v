@@ -76,10 +76,12 @@ module register_file (
     output reg  [1:0]   cfr_page_shadow,
     output wire [1:0]   cfr_threshold_write,    // strobes, the value in bus_write_data
     input  wire [29:0]  cfr_threshold,          // {T_B, T_A} as held
+    input  wire [33:0]  cfr_committed,          // {PAGE, ENABLE, T_B, T_A}
     input  wire [3:0]   cfr_page_held,          // page p of antenna a in bit 2a+p
+    input  wire [3:0]   cfr_page_levels,        // tx's levels alone, synchronized
     output reg          cfr_pulse_write,
     output reg  [9:0]   cfr_pulse_address,      // {antenna, page, k}, data in ram_write_data
-    input  wire [127:0] cfr_counts              // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A}
+    input  wire [143:0] cfr_counts              // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A, SEQUENCE}
 );
 
     // The shared definitions carry constants of every unit.
@@ -123,6 +125,10 @@ module register_file (
     localparam [14:0] ADDRESS_CFR_PULSE_ADDRESS = 15'h0A4;
     localparam [14:0] ADDRESS_CFR_PULSE_DATA  = 15'h0A5;
     localparam [14:0] ADDRESS_CFR_PAGE_BUSY   = 15'h0A6;
+    localparam [14:0] ADDRESS_CFR_ENABLE_COMMITTED = 15'h0B0;
+    localparam [14:0] ADDRESS_CFR_THRESHOLD_A_COMMITTED = 15'h0B1;
+    localparam [14:0] ADDRESS_CFR_THRESHOLD_B_COMMITTED = 15'h0B2;
+    localparam [14:0] ADDRESS_CFR_PAGE_COMMITTED = 15'h0B3;
 
     // ADDRESS DECODE
     wire        counter_hit   = bus_address >= 15'h008 && bus_address <= 15'h00D;
@@ -140,8 +146,8 @@ module register_file (
     wire [4:0]  training_index = bus_address[4:0] - 5'h11;      // 0x071 is SELF_ERRORS0
     wire        reading_hit   = bus_address >= 15'h098 && bus_address <= 15'h09D;
     wire [2:0]  reading_index = bus_address[2:0];               // 0x098 is POWER_SEQUENCE
-    wire        count_hit     = bus_address >= 15'h0A8 && bus_address <= 15'h0AB;
-    wire [1:0]  count_index   = bus_address[1:0];               // 0x0A8 is CFR_PEAKS_A
+    wire        count_hit     = bus_address >= 15'h0A7 && bus_address <= 15'h0AB;
+    wire [2:0]  count_index   = bus_address[2:0];               // 0x0A7 is CFR_SEQUENCE
 
     // SLOT REGISTERS
     assign slot_write     = bus_write && slot_hit && slot_offset[3:2] == 2'b00;
@@ -213,7 +219,7 @@ module register_file (
         (bus_write_data[3:0] == 4'd0) ? 4'd1 : bus_write_data[3:0];
 
     // CFR PULSE WRITE PORT
-    // A data write to a page that cfg holds sets CFR_REFUSED and no strobe.
+    // A data write to a page that cfg holds sets PULSE_REFUSED and no strobe.
     // k steps after every data write, refused or not.
     reg  [7:0]  pulse_k;
     reg         pulse_page;
@@ -395,7 +401,7 @@ module register_file (
     // reset. The enable is set in the reset, so they copy the snapshot, which
     // the board reset clears, on every cfg edge of the reset and after it.
     reg [175:0] power_reading;
-    reg [127:0] count_reading;
+    reg [143:0] count_reading;
     wire [3:0]  reading_open;
 
     generate
@@ -419,9 +425,9 @@ module register_file (
         if (reading_open[1])
             power_reading[175:88] <= power_snapshot[175:88];
         if (reading_open[2])
-            count_reading[63:0] <= cfr_counts[63:0];
+            count_reading[71:0] <= cfr_counts[71:0];
         if (reading_open[3])
-            count_reading[127:64] <= cfr_counts[127:64];
+            count_reading[143:72] <= cfr_counts[143:72];
     end
 
     // READBACK
@@ -489,10 +495,11 @@ module register_file (
         endcase
 
         case (count_index)
-            2'd0:    count_value = count_reading[31:0];
-            2'd1:    count_value = count_reading[63:32];
-            2'd2:    count_value = count_reading[95:64];
-            default: count_value = count_reading[127:96];
+            3'd7:    count_value = {16'd0, count_reading[15:0]};       // CFR_SEQUENCE
+            3'd0:    count_value = count_reading[47:16];               // CFR_PEAKS_A
+            3'd1:    count_value = count_reading[79:48];
+            3'd2:    count_value = count_reading[111:80];
+            default: count_value = count_reading[143:112];             // CFR_DROPS_B
         endcase
     end
 
@@ -557,7 +564,15 @@ module register_file (
                     ADDRESS_CFR_PULSE_ADDRESS:
                                           bus_read_data <= {19'd0, pulse_antenna, 3'd0, pulse_page, pulse_k};
                     ADDRESS_CFR_PAGE_BUSY:
-                                          bus_read_data <= {28'd0, cfr_page_held};
+                                          bus_read_data <= {24'd0, cfr_page_levels, cfr_page_held};
+                    ADDRESS_CFR_ENABLE_COMMITTED:
+                                          bus_read_data <= {30'd0, cfr_committed[31:30]};
+                    ADDRESS_CFR_THRESHOLD_A_COMMITTED:
+                                          bus_read_data <= {17'd0, cfr_committed[14:0]};
+                    ADDRESS_CFR_THRESHOLD_B_COMMITTED:
+                                          bus_read_data <= {17'd0, cfr_committed[29:15]};
+                    ADDRESS_CFR_PAGE_COMMITTED:
+                                          bus_read_data <= {30'd0, cfr_committed[33:32]};
                     default:              bus_read_data <= 32'd0;
                 endcase
         end

@@ -1,14 +1,16 @@
-// Peak and drop counts of both CFR units, sent to cfg as one snapshot after another.
+// Peak and drop counts of both CFR units, sent to cfg at each power meter window end.
 module tx_cfr_counts (
     input  wire         tx_clk,
     input  wire         tx_reset,
     input  wire [1:0]   peak,                   // one-cycle pulses, bit 0 antenna A
     input  wire [1:0]   drop,
+    input  wire         window_report,          // the cycle of the meter's snapshot request
+    input  wire [15:0]  window_sequence,        // that window's sequence number
 
     input  wire         cfg_clk,
     input  wire         cfg_reset,
     output wire         counts_valid,           // one cfg cycle
-    output wire [127:0] counts                  // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A}, cfg flops
+    output wire [143:0] counts                  // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A, SEQUENCE}, cfg flops
 );
 
     // COUNTS, WRAPPING
@@ -28,22 +30,28 @@ module tx_cfr_counts (
         end
 
     // SNAPSHOT
-    // The handshake takes a copy of the four counts at each request and
-    // starts the next as soon as the last has ended, so cfg receives a
-    // snapshot about every ten cfg cycles. cfg loads it from two copies of
-    // the strobe, each for 64 bits.
-    /* verilator lint_off PINCONNECTEMPTY */
-    cdc_handshake #(.WIDTH(128), .LOAD_COPIES(2)) snapshot_transfer (
+    // The handshake copies the counts and the number in the report cycle, so
+    // the snapshot holds every event up to the cycle before. A handshake
+    // ends well inside the shortest window, and cfg loads the copy from two
+    // copies of the strobe, each for 72 bits.
+    wire snapshot_ready;
+
+    cdc_handshake #(.WIDTH(144), .LOAD_COPIES(2)) snapshot_transfer (
         .source_clk        (tx_clk),
         .source_reset      (tx_reset),
-        .source_valid      (1'b1),
-        .source_ready      (),
-        .source_data       ({drops_b, peaks_b, drops_a, peaks_a}),
+        .source_valid      (window_report),
+        .source_ready      (snapshot_ready),
+        .source_data       ({drops_b, peaks_b, drops_a, peaks_a, window_sequence}),
         .destination_clk   (cfg_clk),
         .destination_reset (cfg_reset),
         .destination_valid (counts_valid),
         .destination_data  (counts)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+
+`ifndef SYNTHESIS
+    always @(posedge tx_clk)
+        if (window_report && !snapshot_ready)
+            $fatal(1, "tx_cfr_counts: window %0d finds the snapshot handshake busy", window_sequence);
+`endif
 
 endmodule

@@ -30,8 +30,8 @@ module tx_path (
     input  wire [559:0] tx_committed_ramp,
     input  wire [2:0]   tx_next_ramp_length,
     input  wire [2:0]   tx_committed_ramp_length,
-    input  wire [131:0] tx_next_cfr,            // CFR set of antenna A in 65:0
-    input  wire [131:0] tx_committed_cfr,
+    input  wire [99:0]  tx_next_cfr,            // CFR set of antenna A in 49:0
+    input  wire [99:0]  tx_committed_cfr,
     output wire         tx_applied,
 
     // DAC WORDS
@@ -64,7 +64,7 @@ module tx_path (
     input  wire [9:0]   cfr_pulse_address,      // {antenna, page, k}
     input  wire [31:0]  cfr_pulse_data,
     output wire         cfr_counts_valid,       // one cfg cycle
-    output wire [127:0] cfr_counts,             // cfg flops, held until the next pulse
+    output wire [143:0] cfr_counts,             // cfg flops, held until the next pulse
 
     // HOST PORT
     input  wire         cfg_clk,
@@ -480,7 +480,7 @@ module tx_path (
 
     assign cfr_page_busy    = 4'd0;
     assign cfr_counts_valid = 1'b0;
-    assign cfr_counts       = 128'd0;
+    assign cfr_counts       = 144'd0;
 
     // OUTPUT 0
     // A read reaches the output gate OUTPUT_DELAY - 1 cycles after it was

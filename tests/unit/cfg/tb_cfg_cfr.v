@@ -10,8 +10,9 @@ module tb_cfg_cfr;
     localparam integer ENG_HALF = 5425;
     localparam integer REF_HALF = 4069;
     localparam integer WINDOW   = 500;
-    localparam integer STAGES   = 14;           // NC of the error CORDIC
-    localparam integer GUARD    = 4;            // G
+    localparam integer STAGES   = 12;           // NC of the error CORDIC
+    localparam integer GUARD    = 3;            // G
+    localparam integer REPORT_PERIOD = 256;     // tx cycles of the shortest meter window
     localparam integer FORMATION_CYCLES = 16;
 
     localparam [14:0] ARM               = 15'h002;
@@ -25,11 +26,28 @@ module tb_cfg_cfr;
     localparam [14:0] CFR_PULSE_ADDRESS = 15'h0A4;
     localparam [14:0] CFR_PULSE_DATA    = 15'h0A5;
     localparam [14:0] CFR_PAGE_BUSY     = 15'h0A6;
-    localparam [14:0] CFR_PEAKS_A       = 15'h0A8;
+    localparam [14:0] CFR_SEQUENCE      = 15'h0A7;
+    localparam [14:0] CFR_ENABLE_COMMITTED = 15'h0B0;
 
     localparam [31:0] REFUSED = 32'h800;
 
     integer errors = 0;
+
+    // Shadow, armed and committed values as the host wrote them
+    reg [14:0] threshold_now [0:1];
+    reg [1:0]  enable_now;
+    reg [1:0]  page_now;
+    reg [14:0] threshold_armed [0:1];
+    reg [1:0]  enable_armed;
+    reg [1:0]  page_armed;
+    reg [14:0] threshold_committed [0:1];
+    reg [1:0]  enable_committed = 2'b00;
+    reg [1:0]  page_committed = 2'b00;
+
+    initial begin
+        threshold_committed[0] = 15'd32767;
+        threshold_committed[1] = 15'd32767;
+    end
 
     // CLOCKS
     reg cfg_clk = 1'b0;
@@ -60,14 +78,14 @@ module tb_cfg_cfr;
     reg          rx_commit_request = 1'b0;
     wire         rx_commit_acknowledge;
     reg          tx_applied = 1'b0;
-    wire [131:0] tx_next_cfr;
-    wire [131:0] tx_committed_cfr;
+    wire [99:0]  tx_next_cfr;
+    wire [99:0]  tx_committed_cfr;
     reg  [3:0]   cfr_page_busy = 4'd0;
     wire         cfr_pulse_write;
     wire [9:0]   cfr_pulse_address;
     wire [31:0]  cfr_pulse_data;
     wire         cfr_counts_valid;
-    wire [127:0] cfr_counts;
+    wire [143:0] cfr_counts;
 
     cfg_top #(
         .MONITOR_WINDOW (WINDOW),
@@ -177,18 +195,47 @@ module tb_cfg_cfr;
     `include "spi_host.vh"
 
     // COUNT SNAPSHOTS FROM TX
-    reg [1:0] peak = 2'b00;
-    reg [1:0] drop = 2'b00;
+    // A window report every REPORT_PERIOD tx cycles, numbered from 1 after
+    // each tx reset. The counts that each snapshot must carry are kept by
+    // its number.
+    reg [1:0]   peak = 2'b00;
+    reg [1:0]   drop = 2'b00;
+    reg         window_report = 1'b0;
+    reg [15:0]  window_sequence = 16'd0;
+    integer     report_timer = 0;
+    reg [127:0] tally = 128'd0;             // {DROPS_B, PEAKS_B, DROPS_A, PEAKS_A}
+    reg [127:0] reported [0:65535];
+
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset) begin
+            window_report   <= 1'b0;
+            window_sequence <= 16'd0;
+            report_timer    =  0;
+            tally           <= 128'd0;
+        end else begin
+            if (window_report)
+                reported[window_sequence] = tally;
+            tally <= tally + {{31'd0, drop[1]}, 32'd0, 32'd0, 32'd0}
+                           + {32'd0, {31'd0, peak[1]}, 32'd0, 32'd0}
+                           + {32'd0, 32'd0, {31'd0, drop[0]}, 32'd0}
+                           + {32'd0, 32'd0, 32'd0, {31'd0, peak[0]}};
+            report_timer  = report_timer + 1;
+            window_report <= report_timer % REPORT_PERIOD == 0;
+            if (report_timer % REPORT_PERIOD == 0)
+                window_sequence <= window_sequence + 16'd1;
+        end
 
     tx_cfr_counts counts (
-        .tx_clk       (tx_clk),
-        .tx_reset     (tx_reset),
-        .peak         (peak),
-        .drop         (drop),
-        .cfg_clk      (cfg_clk),
-        .cfg_reset    (cfg_reset),
-        .counts_valid (cfr_counts_valid),
-        .counts       (cfr_counts)
+        .tx_clk          (tx_clk),
+        .tx_reset        (tx_reset),
+        .peak            (peak),
+        .drop            (drop),
+        .window_report   (window_report),
+        .window_sequence (window_sequence),
+        .cfg_clk         (cfg_clk),
+        .cfg_reset       (cfg_reset),
+        .counts_valid    (cfr_counts_valid),
+        .counts          (cfr_counts)
     );
 
     // RX STUB
@@ -217,12 +264,30 @@ module tb_cfg_cfr;
         if (dut.commit_takes)
             commit_time = $time;
 
+    task expect_committed(input [8*100-1:0] text);
+        begin
+            spi_transfer(1'b1, CFR_ENABLE_COMMITTED, 4);
+            if (words[0] !== enable_committed || words[1] !== threshold_committed[0] ||
+                words[2] !== threshold_committed[1] || words[3] !== page_committed) begin
+                errors = errors + 1;
+                $display("FAIL %0t: %0s: committed registers %0h %0d %0d %0h, expected %0h %0d %0d %0h", $time,
+                         text, words[0], words[1], words[2], words[3], enable_committed,
+                         threshold_committed[0], threshold_committed[1], page_committed);
+            end
+        end
+    endtask
+
     task commit;
         begin
             commit_wanted = 1'b1;
             wait (rx_commit_request);
+            threshold_committed[0] = threshold_armed[0];
+            threshold_committed[1] = threshold_armed[1];
+            enable_committed = enable_armed;
+            page_committed   = page_armed;
             wait (!rx_commit_request);
             wait_cfg(4);
+            expect_committed("committed registers after a commit");
         end
     endtask
 
@@ -311,13 +376,13 @@ module tb_cfg_cfr;
             if (refused) begin
                 if (strobes != strobes_before || value[11] !== 1'b1) begin
                     errors = errors + 1;
-                    $display("FAIL %0t: %0s: %0d strobes and CFR_REFUSED %b, expected a refusal", $time,
+                    $display("FAIL %0t: %0s: %0d strobes and PULSE_REFUSED %b, expected a refusal", $time,
                              text, strobes - strobes_before, value[11]);
                 end
             end else if (strobes != strobes_before + 1 || value[11] !== 1'b0 ||
                          strobe_address !== {antenna, page_number, k} || strobe_data !== data) begin
                 errors = errors + 1;
-                $display("FAIL %0t: %0s: %0d strobes at 0x%03h with 0x%08h, CFR_REFUSED %b, expected one at 0x%03h with 0x%08h",
+                $display("FAIL %0t: %0s: %0d strobes at 0x%03h with 0x%08h, PULSE_REFUSED %b, expected one at 0x%03h with 0x%08h",
                          $time, text, strobes - strobes_before, strobe_address, strobe_data, value[11],
                          {antenna, page_number, k}, data);
             end
@@ -349,33 +414,29 @@ module tb_cfg_cfr;
         end
     endfunction
 
-    function [18:0] rotation_of(input [14:0] threshold);
+    function [17:0] rotation_of(input [14:0] threshold);
         reg [63:0] wide;
         begin
             wide = threshold;
             wide = (wide * gain_inverse + (64'd1 << (15 - GUARD))) >> (16 - GUARD);
-            rotation_of = wide[18:0];
+            rotation_of = wide[17:0];
         end
     endfunction
 
-    function [65:0] set_of(input enable, input [14:0] threshold, input page_number);
-        set_of = {page_number, rotation_of(threshold), squared_of(threshold), threshold, enable};
+    function [49:0] set_of(input enable, input [14:0] threshold, input page_number);
+        set_of = {page_number, rotation_of(threshold), squared_of(threshold), enable};
     endfunction
-
-    reg [14:0] threshold_now [0:1];
-    reg [1:0]  enable_now;
-    reg [1:0]  page_now;
 
     task expect_terms(input [8*100-1:0] text);
         integer antenna;
         begin
             for (antenna = 0; antenna < 2; antenna = antenna + 1)
                 if (dut.cfr_squared[30*antenna +: 30] !== squared_of(threshold_now[antenna]) ||
-                    dut.cfr_rotation[19*antenna +: 19] !== rotation_of(threshold_now[antenna])) begin
+                    dut.cfr_rotation[18*antenna +: 18] !== rotation_of(threshold_now[antenna])) begin
                     errors = errors + 1;
                     $display("FAIL %0t: %0s: antenna %0d T %0d gives T^2 %0d and A %0d, expected %0d and %0d",
                              $time, text, antenna, threshold_now[antenna], dut.cfr_squared[30*antenna +: 30],
-                             dut.cfr_rotation[19*antenna +: 19], squared_of(threshold_now[antenna]),
+                             dut.cfr_rotation[18*antenna +: 18], squared_of(threshold_now[antenna]),
                              rotation_of(threshold_now[antenna]));
                 end
         end
@@ -384,7 +445,7 @@ module tb_cfg_cfr;
     task write_threshold(input antenna, input [14:0] threshold);
         begin
             spi_write(antenna ? CFR_THRESHOLD_B : CFR_THRESHOLD_A, {17'd0, threshold});
-            threshold_now[antenna] = threshold;
+            threshold_now[antenna] = threshold == 15'd0 ? 15'd1 : threshold;
         end
     endtask
 
@@ -406,11 +467,13 @@ module tb_cfg_cfr;
 
     // SETS IN THE TX WORD
     task expect_tx_set(input committed, input [8*100-1:0] text);
-        reg [131:0] expected;
-        reg [131:0] got;
+        reg [99:0] expected;
+        reg [99:0] got;
         begin
-            expected = {set_of(enable_now[1], threshold_now[1], page_now[1]),
-                        set_of(enable_now[0], threshold_now[0], page_now[0])};
+            expected = committed ? {set_of(enable_committed[1], threshold_committed[1], page_committed[1]),
+                                    set_of(enable_committed[0], threshold_committed[0], page_committed[0])}
+                                 : {set_of(enable_armed[1], threshold_armed[1], page_armed[1]),
+                                    set_of(enable_armed[0], threshold_armed[0], page_armed[0])};
             got = committed ? tx_committed_cfr : tx_next_cfr;
             if (got !== expected) begin
                 errors = errors + 1;
@@ -426,15 +489,20 @@ module tb_cfg_cfr;
             spi_write(CFR_PAGE, {30'd0, pages});
             page_now = pages;
             spi_write(ARM, 32'd1);
+            threshold_armed[0] = threshold_now[0];
+            threshold_armed[1] = threshold_now[1];
+            enable_armed = enable_now;
+            page_armed   = page_now;
             wait_cfg(60);
             spi_read(STATUS, value);
             check(value[5] === 1'b1 && value[6] === 1'b1, "ARM accepted and ready");
         end
     endtask
 
+    // Bits 3:0 against the holds expected, bits 7:4 against tx's levels
     task expect_held(input [3:0] expected, input [8*100-1:0] text);
         begin
-            expect_read(CFR_PAGE_BUSY, {28'd0, expected}, text);
+            expect_read(CFR_PAGE_BUSY, {24'd0, cfr_page_busy, expected}, text);
         end
     endtask
 
@@ -552,16 +620,30 @@ module tb_cfg_cfr;
         end
     endtask
 
+    // A burst from CFR_SEQUENCE must carry the counts reported with its number
+    function burst_matches(input integer dummy);
+        reg [127:0] expected;
+        begin
+            expected = reported[words[0][15:0]];
+            burst_matches = words[0][31:16] === 16'd0 && words[1] === expected[31:0] &&
+                            words[2] === expected[63:32] && words[3] === expected[95:64] &&
+                            words[4] === expected[127:96];
+        end
+    endfunction
+
+    // Once the pulses have stopped and two windows have ended, a burst reads
+    // every count sent
     task expect_counts(input [8*100-1:0] text);
         integer index;
         begin
-            wait_cfg(30);
-            spi_transfer(1'b1, CFR_PEAKS_A, 4);
+            repeat (2 * REPORT_PERIOD + 40) @(posedge tx_clk);
+            spi_transfer(1'b1, CFR_SEQUENCE, 5);
+            check(burst_matches(0), "counts burst equal to the snapshot of its sequence number");
             for (index = 0; index < 4; index = index + 1)
-                if (words[index] !== sent[index]) begin
+                if (words[index + 1] !== sent[index]) begin
                     errors = errors + 1;
-                    $display("FAIL %0t: %0s: read %0d at 0x%03h, expected %0d", $time, text, words[index],
-                             CFR_PEAKS_A + index, sent[index]);
+                    $display("FAIL %0t: %0s: read %0d at 0x%03h, expected %0d", $time, text, words[index + 1],
+                             CFR_SEQUENCE + index + 1, sent[index]);
                 end
         end
     endtask
@@ -615,11 +697,14 @@ module tb_cfg_cfr;
         check(words[3] === 32'd0, "CFR_PAGE reset value");
         check(words[4] === 32'd0, "CFR_PULSE_ADDRESS reset value");
         check(words[5] === 32'd0, "CFR_PULSE_DATA reads zero");
-        check(words[6] === 32'h5, "CFR_PAGE_BUSY holds page 0 of both antennas after the board reset");
-        check(words[7] === 32'd0, "0x0A7 reads zero");
-        for (i = 8; i < 12; i = i + 1)
-            check(words[i] === 32'd0, "counts zero after the board reset");
+        check(words[6] === 32'h5 || words[6] === 32'h55,
+              "CFR_PAGE_BUSY holds page 0 of both antennas after the board reset");
+        for (i = 7; i < 12; i = i + 1)
+            check(words[i] === 32'd0, "sequence and counts zero after the board reset");
         expect_terms("reset values of the threshold terms");
+        spi_transfer(1'b1, CFR_ENABLE_COMMITTED, 4);
+        check(words[0] === 32'd0 && words[1] === 32'd32767 && words[2] === 32'd32767 && words[3] === 32'd0,
+              "committed registers at their reset values after the board reset");
 
         // WRITE OF EVERY CFR REGISTER IN THE FIRST CYCLE AFTER THE BOARD RESET
         @(negedge cfg_clk);
@@ -644,7 +729,7 @@ module tb_cfg_cfr;
         check(words[0] === 32'h3 && words[1] === 32'd1000 && words[2] === 32'd23170 && words[3] === 32'h2,
               "shadow registers written in the first cycle after the board reset");
         check(words[4] === 32'h1180, "CFR_PULSE_ADDRESS stepped by the data write");
-        check(words[6] === 32'h5, "CFR_PAGE_BUSY unchanged by shadow writes");
+        check(words[6][3:0] === 4'h5, "CFR_PAGE_BUSY unchanged by shadow writes");
         expect_terms("terms of the first burst");
 
         wait (!tx_reset && !eng_reset && !rx_reset);
@@ -673,7 +758,8 @@ module tb_cfg_cfr;
             write_threshold(i % 2, threshold);
             wait_cfg(FORMATION_CYCLES);
             expect_terms("threshold terms");
-            expect_read(i % 2 ? CFR_THRESHOLD_B : CFR_THRESHOLD_A, {17'd0, threshold}, "threshold read back");
+            expect_read(i % 2 ? CFR_THRESHOLD_B : CFR_THRESHOLD_A, {17'd0, threshold_now[i % 2]},
+                        "threshold read back");
         end
         check(forming_worst <= FORMATION_CYCLES, "formation within 16 cfg cycles");
 
@@ -709,10 +795,10 @@ module tb_cfg_cfr;
         // REFUSAL AND FLAG
         spi_write(IRQ_MASK, REFUSED);
         pulse_write(1'b0, 1'b0, 8'd10, 32'hA5A5_0001, 1'b1, "write to the committed page of A");
-        check(irq_n === 1'b0, "irq_n low after a refusal with CFR_REFUSED unmasked");
+        check(irq_n === 1'b0, "irq_n low after a refusal with PULSE_REFUSED unmasked");
         spi_write(EVENTS, REFUSED);
         wait_cfg(2);
-        check(irq_n === 1'b1, "irq_n high after CFR_REFUSED is cleared");
+        check(irq_n === 1'b1, "irq_n high after PULSE_REFUSED is cleared");
         spi_write(IRQ_MASK, 32'd0);
         pulse_write(1'b0, 1'b1, 8'd255, 32'hA5A5_0003, 1'b0, "write to page 1 of A, k wraps");
         pulse_write(1'b1, 1'b0, 8'd0, 32'hA5A5_0004, 1'b1, "write to the committed page of B");
@@ -763,18 +849,21 @@ module tb_cfg_cfr;
         check($time - applied_time <= 8 * CYCLE, "hold released within 8 cfg cycles of the switch");
         expect_held(4'h5, "old page free after the switch is seen");
 
-        // The switch before the commit, as with no slot on: the hold lasts 64 cfg cycles from the commit
+        // The switch before the commit, as with no slot on: the switch has
+        // been seen, so the commit leaves the old page free
         arm_pages(2'b01);
         tx_switch(2'b01, 0);
         wait_cfg(20);
+        expect_held(4'h7, "old page held by the committed set after an early switch");
         commit_wanted = 1'b1;
         wait (dut.commit_takes);
         start = $time;
+        page_committed = 2'b01;
         wait (dut.cfr_page_held[0] === 1'b0);
-        check($time - start >= 64 * CYCLE, "hold kept for the commit settle after an early switch");
-        check($time - start <= 72 * CYCLE, "hold released at the end of the commit settle");
+        check($time - start <= 2 * CYCLE, "old page free at the commit after an early switch");
         wait (!rx_commit_request);
         wait_pending_done;
+        expect_committed("committed registers after an early switch");
         levels_silent = 1'b0;
         wait_cfg(8);
         expect_held(4'h6, "A on page 1 after the early switch");
@@ -785,23 +874,23 @@ module tb_cfg_cfr;
         send_counts(0, 7, 11, 13);
         expect_counts("peaks and drops of both antennas");
 
-        // One snapshot per burst: every count steps in every tx cycle
+        // One snapshot per burst: every count steps in every tx cycle, and
+        // every burst must equal the snapshot of its own window
         bursts_equal = 0;
         @(posedge tx_clk);
         peak <= 2'b11;
         drop <= 2'b11;
         previous_word = 0;
         for (i = 0; i < 8; i = i + 1) begin
-            spi_transfer(1'b1, CFR_PEAKS_A, 4);
-            if (words[0] - sent[0] === words[1] - sent[1] && words[0] - sent[0] === words[2] - sent[2] &&
-                words[0] - sent[0] === words[3] - sent[3] && words[0] > previous_word)
+            spi_transfer(1'b1, CFR_SEQUENCE, 5);
+            if (burst_matches(0) && words[0] > previous_word)
                 bursts_equal = bursts_equal + 1;
             else
-                $display("FAIL %0t: burst of counts not of one snapshot: %0d %0d %0d %0d", $time,
-                         words[0], words[1], words[2], words[3]);
+                $display("FAIL %0t: burst of counts not the snapshot of window %0d: %0d %0d %0d %0d", $time,
+                         words[0], words[1], words[2], words[3], words[4]);
             previous_word = words[0];
         end
-        check(bursts_equal == 8, "every burst of counts from one snapshot");
+        check(bursts_equal == 8, "every burst of counts from the snapshot of its window");
         @(posedge tx_clk);
         peak <= 2'b00;
         drop <= 2'b00;
@@ -845,7 +934,9 @@ module tb_cfg_cfr;
 
         for (kind = 0; kind < 3; kind = kind + 1) begin
             access_at_release(kind, 1'b0, CFR_PAGE_BUSY, 0, value, landed);
-            check(landed && value === 32'h6, "CFR_PAGE_BUSY read in the first cycle after a domain reset");
+            // tx's levels are low in a tx reset and reach cfg 2 or 3 cycles after it
+            check(landed && value === (kind == 2 ? 32'h06 : 32'h66),
+                  "CFR_PAGE_BUSY read in the first cycle after a domain reset");
             tried = tried + 1;
             placed = placed + landed;
 
@@ -878,7 +969,7 @@ module tb_cfg_cfr;
             if (kind == 2)
                 for (i = 0; i < 4; i = i + 1)
                     sent[i] = 0;
-            access_at_release(kind, 1'b0, CFR_PEAKS_A + 2, 0, value, landed);
+            access_at_release(kind, 1'b0, CFR_SEQUENCE + 3, 0, value, landed);
             if (value !== sent[2]) begin
                 errors = errors + 1;
                 $display("FAIL %0t: CFR_PEAKS_B read %0d in the first cycle after the %0s reset, expected %0d",

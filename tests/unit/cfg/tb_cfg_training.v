@@ -214,7 +214,7 @@ module tb_cfg_training;
         .cfr_pulse_address     (),
         .cfr_pulse_data        (),
         .cfr_counts_valid      (1'b0),
-        .cfr_counts            (128'd0),
+        .cfr_counts            (144'd0),
         .playback_enable       (playback_enable),
         .playback_length_a     (playback_length_a),
         .playback_length_b     (playback_length_b),
