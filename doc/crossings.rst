@@ -300,22 +300,6 @@ its width is what synthesis left, not the width of the transfer.
      - four-phase handshake
      - 4
    * - tx, cfg
-     - CFR page levels, one per page of each antenna, tx flops
-     - ``control.tx_level_sync``
-     - two-flop level
-     - 4
-   * - tx, cfg
-     - CFR counts: peaks cancelled and peaks dropped of each antenna, copied
-       at each request (``tx_cfr_counts.snapshot_transfer``)
-     - ``*.destination_data``
-     - held word
-     - 128
-   * - both ways
-     - request and acknowledge of the CFR count handshake
-     - ``*.request_sync``, ``*.acknowledge_sync``
-     - four-phase handshake
-     - 2
-   * - tx, cfg
      - ``overpower_request``, the trip request (reset by the tx board reset
        only)
      - ``control.overpower_request_sync``
@@ -338,6 +322,35 @@ its width is what synthesis left, not the width of the transfer.
        reset)
      - two-flop level
      - 1
+   * - cfg, tx
+     - CFR pulse RAMs, host write port on cfg, read by the generators in tx
+     - ``2N`` DP16KD (``N`` per antenna)
+     - dual-clock RAM
+     - ``2N``
+   * - tx, cfg
+     - CFR page levels, one per antenna and page
+     - ``control.tx_level_sync``, with the gate, mute and capture levels
+     - two-flop level
+     - 4
+   * - tx, cfg
+     - CFR count snapshot: the window's sequence number and four 32-bit
+       counts, loaded in the cycle of the power snapshot's request
+       (``tx_cfr_counts.snapshot_transfer``)
+     - ``*.destination_data`` of its own handshake
+     - held word
+     - 144
+   * - both ways
+     - request and acknowledge of the CFR count snapshot's handshake
+     - ``*.request_sync``, ``*.acknowledge_sync``
+     - four-phase handshake
+     - 2
+   * - cfg, tx
+     - CFR fields of the armed and committed sets: per antenna the enable,
+       ``T^2`` (30 bits), ``A`` (18 bits) and the page, in the tx slot-set
+       transfer
+     - ``*.destination_data`` of ``control.arming.tx_transfer``
+     - held word
+     - 200
    * - rx, tx, eng, ref to cfg
      - clocks divided by 16 for the frequency monitors
      - ``control.monitor.toggle_sync``
@@ -409,25 +422,32 @@ settings transfer runs all the time, as the playback settings do, and its
 destination is reset with tx. tx compares the set received with the set in
 force only once a set has landed after the reset.
 
-Release 1.4 widens the tx slot-set word by the CFR sets of both antennas,
-armed and committed, 66 bits per antenna and set (enable, T, T^2, A and the
-page). They travel in the flag bits beside the trims and ramp lengths, so the
-flag grows from 27 to 291 bits and the word from 2,235 to 2,499 bits, about 78
-bits for each of the 32 load copies. cfg changes the CFR sets only at the
-start of an ARM walk and at a commit, which hold the send off, so the word is
-held as before. The rows above count the bits of the RTL. The held bits that
-synthesis keeps depend on what the CFR units read, and no routed design with
-CFR has been checked.
+CFR adds the five rows above them, which count the bits of the RTL. The
+first stages of the pulse RAMs and of the count snapshot follow the
+integration of the CFR units. No routed design with CFR has been checked.
 
-The CFR page levels are tx flops that the CFR units set while a page is in
-force or played. They join the four levels of ``control.tx_level_sync``, reset
-to 0 with the cfg sequencer, so the check classifies them by that row. The
-count handshake runs all the time, as the power meter's settings transfer
-does. Its source copies the four counts into ``held_word`` at each request
-(``HOLD`` 1), and cfg loads the copy from two strobe copies of 64 bits each.
-The counts and the source side take the tx reset, and cfg keeps the last
-snapshot through it. The pulse RAMs of the CFR units are written through a
-host port on cfg, as the playback RAMs are (dual-clock RAM, below).
+- The page levels are tx flops, set while a page is in force in tx or a
+  generator plays it. They join the levels of ``control.tx_level_sync``,
+  reset to 0 with the cfg sequencer, so the check classifies them by that
+  row. They are levels and not events, and cfg only refuses writes on them,
+  so a level seen a cfg cycle late delays a write and changes no outcome
+  that the holds of the specification allow. cfg's own switch hold ends on
+  the existing switch handshake (``applied_handshake``) or on the mute's end
+  at a restart, which add no crossing.
+- The count snapshot is built as the power meter's. ``tx_cfr_counts`` copies
+  the counts and the sequence number into the handshake's ``held_word`` in
+  the cycle of the power snapshot's request, and the copy holds until the
+  next window end, at least 256 tx cycles later. The handshake ends within
+  0.5 us, so the word is stable from the request until the acknowledge has
+  returned, and a simulation assertion stops a run in which a window end
+  finds it busy. cfg loads the word from two strobe copies of 72 bits. Its
+  source is reset with tx and its destination with cfg.
+- The CFR fields widen the tx slot-set word and follow its rules. They
+  travel in the flag bits beside the trims, so the flag grows from 27 to 227
+  bits and the word from 2,235 to 2,435, about 77 bits for each of the 32
+  load copies. cfg changes them only at the start of an ARM walk and at a
+  commit, which hold the send off, so the word changes only while the
+  handshake is idle, and tx loads it two cycles after the acknowledge rises.
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination
@@ -684,21 +704,17 @@ Dual-clock RAMs
 - Playback and capture. The host and the tx side each use their own port. What
   a host access sees while the tx side runs is stated in the interface
   specification and is not checked here.
-- CFR pulse pages. cfg refuses a write to a page while its synchronized tx
-  level, the committed set, a pending armed set or the set that the last
-  commit replaced names it, the last until cfg has seen tx's switch (the
-  ``tx_applied`` handshake, or the restart on the committed set) and the 64
-  cycles of the commit settle have passed. A page enters use in tx only at a
-  switch to a set that cfg already holds by the commit or the arming, and it
-  leaves use by a level that stays set while generators play it. tx must
-  raise ``tx_applied`` no earlier than the cycle in which its levels show the
-  switch, and end the mute of a restart no earlier than the cycle in which
-  they show the committed set. cfg takes both reports through synchronizers
-  that sample after that cycle (the mute shares ``control.tx_level_sync``
-  with the levels), so when cfg releases its own hold the level synchronizer
-  already carries a value from after the switch, and the level holds the page
-  until its last generator ends. No write therefore reaches a page that a
-  generator reads.
+- CFR pulse pages. cfg writes a page only while no hold names it, and tx
+  reads only the page in force and the pages that its generators play,
+  which tx's level and cfg's holds cover without a gap (transmit
+  up-converter specification, Crest factor reduction, Pages). A page becomes
+  readable again only through an ARM that names it, after the last accepted
+  write, so the two ports never use one page at once. The overlap needs tx
+  to raise ``tx_applied`` no earlier than the cycle in which its levels show
+  the switch, and to end the mute of a restart no earlier than the cycle in
+  which they show the committed set. cfg then takes either report through a
+  synchronizer that samples after that cycle, so when its switch hold ends,
+  the level synchronizer already carries a value from after the switch.
 
 Inside the I/O cells
 ~~~~~~~~~~~~~~~~~~~~
