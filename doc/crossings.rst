@@ -335,12 +335,13 @@ its width is what synthesis left, not the width of the transfer.
      - ``2N``
    * - tx, cfg
      - CFR page levels, one per antenna and page
-     - two-flop synchronizer in the control unit
+     - ``control.tx_level_sync``, with the gate, mute and capture levels
      - two-flop level
      - 4
    * - tx, cfg
      - CFR count snapshot: the window's sequence number and four 32-bit
-       counts, loaded from tx registers at a meter window end
+       counts, loaded in the cycle of the power snapshot's request
+       (``tx_cfr_counts.snapshot_transfer``)
      - ``*.destination_data`` of its own handshake
      - held word
      - 144
@@ -351,10 +352,11 @@ its width is what synthesis left, not the width of the transfer.
      - 2
    * - cfg, tx
      - CFR fields of the armed and committed sets: per antenna the enable,
-       ``T^2`` (30 bits), ``A`` and the page, in the tx slot-set transfer
+       ``T^2`` (30 bits), ``A`` (18 bits) and the page, in the tx slot-set
+       transfer
      - ``*.destination_data`` of ``control.arming.tx_transfer``
      - held word
-     - ``4(32 + w_A)``
+     - 200
    * - rx, tx, eng, ref to cfg
      - clocks divided by 16 for the frequency monitors
      - ``control.monitor.toggle_sync``
@@ -429,26 +431,32 @@ settings transfer runs all the time, as the playback settings do, and its
 destination is reset with tx. tx compares the set received with the set in
 force only once a set has landed after the reset.
 
-CFR adds the five rows above them, which count the bits of the
-specification. ``w_A`` is the width of the rotation start ``A`` (transmit
-up-converter specification, Parameters), and the first-stage names follow
-the RTL once it is built. No routed design with CFR has been checked.
+CFR adds the five rows above them, which count the bits of the RTL. The
+first stages of the pulse RAMs and of the count snapshot follow the
+integration of the CFR units. No routed design with CFR has been checked.
 
 - The page levels are tx flops, set while a page is in force in tx or a
-  generator plays it. They are levels and not events, and cfg only refuses
-  writes on them, so a level seen a cfg cycle late delays a write and
-  changes no outcome that the holds of the specification allow. cfg's own
-  switch hold ends on the existing switch handshake (``applied_handshake``),
-  which adds no crossing.
-- The count snapshot is built as the power meter's: its word comes straight
-  from tx registers loaded in the cycle of the power snapshot's request, and
-  holds until the next window end, at least 256 tx cycles later. The
-  handshake ends within 0.5 us, so the word is stable from the request until
-  the acknowledge has returned. Its source is reset with tx and its
-  destination with cfg.
-- The CFR fields widen the tx slot-set word and follow its rules: cfg
-  changes the word only while the handshake is idle, and tx loads it two
-  cycles after the acknowledge rises.
+  generator plays it. They join the levels of ``control.tx_level_sync``,
+  reset to 0 with the cfg sequencer, so the check classifies them by that
+  row. They are levels and not events, and cfg only refuses writes on them,
+  so a level seen a cfg cycle late delays a write and changes no outcome
+  that the holds of the specification allow. cfg's own switch hold ends on
+  the existing switch handshake (``applied_handshake``) or on the mute's end
+  at a restart, which add no crossing.
+- The count snapshot is built as the power meter's. ``tx_cfr_counts`` copies
+  the counts and the sequence number into the handshake's ``held_word`` in
+  the cycle of the power snapshot's request, and the copy holds until the
+  next window end, at least 256 tx cycles later. The handshake ends within
+  0.5 us, so the word is stable from the request until the acknowledge has
+  returned, and a simulation assertion stops a run in which a window end
+  finds it busy. cfg loads the word from two strobe copies of 72 bits. Its
+  source is reset with tx and its destination with cfg.
+- The CFR fields widen the tx slot-set word and follow its rules. They
+  travel in the flag bits beside the trims, so the flag grows from 27 to 227
+  bits and the word from 2,235 to 2,435, about 77 bits for each of the 32
+  load copies. cfg changes them only at the start of an ARM walk and at a
+  commit, which hold the send off, so the word changes only while the
+  handshake is idle, and tx loads it two cycles after the acknowledge rises.
 
 The configuration copies in cfg are quasi-static: the source holds the word in
 ``held`` from the request until the acknowledge returns, and the destination
@@ -710,7 +718,12 @@ Dual-clock RAMs
   which tx's level and cfg's holds cover without a gap (transmit
   up-converter specification, Crest factor reduction, Pages). A page becomes
   readable again only through an ARM that names it, after the last accepted
-  write, so the two ports never use one page at once.
+  write, so the two ports never use one page at once. The overlap needs tx
+  to raise ``tx_applied`` no earlier than the cycle in which its levels show
+  the switch, and to end the mute of a restart no earlier than the cycle in
+  which they show the committed set. cfg then takes either report through a
+  synchronizer that samples after that cycle, so when its switch hold ends,
+  the level synchronizer already carries a value from after the switch.
 
 Inside the I/O cells
 ~~~~~~~~~~~~~~~~~~~~
