@@ -2,10 +2,10 @@
 module tx_cfr #(
     parameter GENERATORS        = 5,      // N
     parameter LENGTH            = 256,    // L, at most 256 so that two pages fit one DP16KD
-    parameter WINDOW            = 4,      // W
-    parameter STAGES            = 14,     // NC
-    parameter GUARD             = 4,      // G
-    parameter ERROR_FRACTION    = 1,      // EF
+    parameter WINDOW            = 3,      // W
+    parameter STAGES            = 12,     // NC
+    parameter GUARD             = 3,      // G
+    parameter ERROR_FRACTION    = 0,      // EF
     parameter TAIL              = 24,
     parameter THREE_MULTIPLIERS = 1,      // 1 for three MULT18X18D per generator, 0 for four
     parameter INDEX_BITS        = 3       // generator number in the probe
@@ -58,17 +58,19 @@ module tx_cfr #(
     localparam SHIFT         = 14 + ERROR_FRACTION;
     localparam CORRECTION    = SUM_WIDTH - SHIFT;                    // width of s
     localparam PEAK_STAGE    = WINDOW + 7;
-    localparam ERROR_STAGE   = STAGES + 3;
+    localparam ERROR_STAGE   = STAGES + 4;
 
     // INPUT REGISTER AND SETTINGS IN FORCE
-    // Stage 1 holds the sample of the previous cycle and its settings
-    reg [15:0]         sample_i, sample_q;
+    // Stage 1 holds the sample of the previous cycle and its settings. The
+    // delay line and the detector take kept copies of the sample, placed
+    // beside each, and the CORDIC registers its own.
+    reg [15:0]         sample_i, sample_q, detector_i, detector_q;
     reg                enable_force, page_force;
     reg [29:0]         squared_force;
     reg [14+GUARD:0]   rotation_force;
 
-    always @(posedge tx_clk)
-        {sample_i, sample_q} <= {x_i, x_q};
+    (* keep *) always @(posedge tx_clk) {sample_i, sample_q}     <= {x_i, x_q};
+    (* keep *) always @(posedge tx_clk) {detector_i, detector_q} <= {x_i, x_q};
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
@@ -91,8 +93,8 @@ module tx_cfr #(
 
     tx_cfr_detector #(.WINDOW(WINDOW)) detector (
         .clk               (tx_clk),
-        .sample_i          (sample_i),
-        .sample_q          (sample_q),
+        .sample_i          (detector_i),
+        .sample_q          (detector_q),
         .enable            (enable_force),
         .threshold_squared (squared_force),
         .peak              (peak)
@@ -104,8 +106,8 @@ module tx_cfr #(
         .ERROR_FRACTION (ERROR_FRACTION)
     ) cordic (
         .clk            (tx_clk),
-        .sample_i       (sample_i),
-        .sample_q       (sample_q),
+        .x_i            (x_i),
+        .x_q            (x_q),
         .rotation_start (rotation_force),
         .error_i        (error_i),
         .error_q        (error_q)

@@ -1,7 +1,7 @@
 // Cancellation pulse generator of the CFR unit: its own two-page pulse RAM, the play counter and the complex product with the peak's error.
 module tx_cfr_generator #(
     parameter LENGTH            = 256,    // pulse words played per peak, at most 256
-    parameter ERROR_WIDTH       = 18,
+    parameter ERROR_WIDTH       = 17,
     parameter THREE_MULTIPLIERS = 1,      // 0 for four MULT18X18D
     parameter PRODUCT_WIDTH     = ERROR_WIDTH + 17
 ) (

@@ -5,7 +5,7 @@
 function integer cfr_offer_latency;
     input integer window;
     input integer stages;
-    cfr_offer_latency = (stages + 3 > window + 7) ? stages + 3 : window + 7;
+    cfr_offer_latency = (stages + 4 > window + 7) ? stages + 4 : window + 7;
 endfunction
 
 // Registered levels of the generator sum, the rounding constant included
