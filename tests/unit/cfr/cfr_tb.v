@@ -4,10 +4,10 @@ module cfr_tb;
 
     parameter GENERATORS        = 5;
     parameter LENGTH            = 256;
-    parameter WINDOW            = 4;
-    parameter STAGES            = 14;
-    parameter GUARD             = 4;
-    parameter ERROR_FRACTION    = 1;
+    parameter WINDOW            = 3;
+    parameter STAGES            = 12;
+    parameter GUARD             = 3;
+    parameter ERROR_FRACTION    = 0;
     parameter TAIL              = 24;
     parameter THREE_MULTIPLIERS = 1;
 

@@ -4,6 +4,7 @@ import os
 import pathlib
 import subprocess
 import sys
+import zlib
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -37,10 +38,12 @@ class Shape:
                 "TAIL": self.tail, "THREE_MULTIPLIERS": self.three}
 
 
+# The unit's own parameters, the three-multiplier form at EF = 1 where the
+# error sum takes all 18 bits, and the four-multiplier form
 SHAPES = {
-    "n5": Shape(5, 256, 4, 14, 4, 1, 1),
-    "n5ef0": Shape(5, 256, 3, 12, 3, 0, 1),
-    "n4": Shape(4, 128, 4, 14, 4, 1, 0),
+    "unit": Shape(5, 256, 3, 12, 3, 0, 1),
+    "fraction": Shape(5, 256, 4, 14, 4, 1, 1),
+    "four": Shape(4, 128, 4, 14, 4, 1, 0),
 }
 
 
@@ -96,6 +99,15 @@ def case_peaky(shape, rng, count=24000):
             gap = int(rng.integers(1, shape.window + 1))
             i[n + gap] = i[n] * rng.choice([1, -1]) + int(rng.integers(-3, 4))
             q[n + gap] = q[n] + int(rng.integers(-3, 4))
+    # |x|^2 exactly at T^2 (no peak) and one above it, with T = 8000 in force
+    for n, (a, b) in zip(range(2975, 7000, 350), [(8000, 0), (0, -8000), (4800, 6400), (8000, 1),
+                                                 (-6400, 4800), (1, 8000)]):
+        i[n], q[n] = a, b
+    # equal maxima inside the window, where the earlier one is the peak
+    for n in range(7075, 7800, 350):
+        i[n], q[n] = 20000, 5000
+        i[n + shape.window], q[n + shape.window] = -20000, -5000
+        i[n + 1], q[n + 1] = 5000, -20000
     # a burst of peaks W + 1 apart, more than the generators take
     for n in range(8000, 8000 + 12 * (shape.window + 1), shape.window + 1):
         i[n], q[n] = 30000, -20000
@@ -117,8 +129,9 @@ def case_anchor(shape, rng, count=24000):
     i = np.round(rng.normal(0, 5000, count)).astype(np.int64)
     q = np.round(rng.normal(0, 5000, count)).astype(np.int64)
     anchors = [5000, 5400, 12000]
-    for a in anchors:
-        for offset in range(-60, 40, 7):
+    # the last anchor has a peak at a + TAIL - 1, the others at a + TAIL
+    for a, first in zip(anchors, (-60, -60, -61)):
+        for offset in range(first, 40, 7):
             i[a + offset] = 25000 * rng.choice([1, -1])
     reset = (16000, 16010)
     for offset in range(-300, 0, 13):
@@ -261,6 +274,37 @@ def run_case(name, shape_name, seed):
     if want_drops != got_drops:
         problems.append(f"drops differ: {len(got_drops)} in RTL, {len(want_drops)} in the model")
 
+    # Page use: a page is busy in cycle t when a sample in t - 1 - lambda to
+    # t - 2 has it in force with CFR on, or a generator addresses it in t - 1
+    sets, index = cfr.settings_per_sample(takes, count)
+    enabled = np.array([x.enable for x in sets])[index]
+    paged = np.array([x.page for x in sets])[index]
+    usable = np.ones(count, bool)
+    usable[:START + offer + 2] = False
+    for first, end in stimulus.resets:
+        usable[first:end + offer + 2] = False
+    anchor_list = np.array(sorted(anchors), dtype=np.int64)
+    for number in range(2):
+        use = np.concatenate([[0], np.cumsum(enabled & (paged == number))])
+        t = np.arange(count)
+        low, high = np.clip(t - 1 - offer, 0, count), np.clip(t - 1, 0, count)
+        want = use[high] - use[low] > 0
+        reading = np.zeros(count + 1, np.int64)
+        for n0, _, _, _, number_used in model.allocated:
+            if number_used != number:
+                continue
+            start = n0 + offer + 1
+            later = anchor_list[anchor_list > n0 + offer]
+            end = min(start + shape.length, (later[0] if later.size else count + 1), count)
+            if end > start:
+                reading[start:end] += 1
+        want |= np.concatenate([[False], reading[:count - 1] > 0])
+        got = (table[:, 2] >> number & 1).astype(bool)
+        bad = np.flatnonzero(usable & (got != want))
+        if bad.size:
+            problems.append(f"page {number} busy differs in {bad.size} cycles, first cycle {bad[0]} "
+                            f"RTL {int(got[bad[0]])}")
+
     figures = (f"{len(got_rows)} peaks cancelled, {len(got_drops)} dropped, "
                f"{int(np.sum(np.abs(table[:, 0]) == 32767) + np.sum(table[:, 0] == -32768))} saturated i")
     return problems, figures, delay, offer
@@ -280,10 +324,10 @@ def main():
 
     pairs = arguments.cases or [f"{c}:{s}" for s in SHAPES for c in CASES]
     failed = 0
-    for seed, pair in enumerate(pairs):
+    for pair in pairs:
         name, shape_name = pair.split(":")
         try:
-            problems, figures, delay, offer = run_case(name, shape_name, seed + 11)
+            problems, figures, delay, offer = run_case(name, shape_name, zlib.crc32(pair.encode()))
         except (AssertionError, subprocess.CalledProcessError, subprocess.TimeoutExpired, ValueError,
                 OverflowError) as error:
             problems, figures, delay, offer = [str(error)], "", "?", "?"
