@@ -114,12 +114,11 @@ module tx_cfr #(
     );
 
     // ALIGNMENT TO THE OFFER
-    // The later of the peak and the error waits for the other. The page and
-    // the enable travel with every sample to the offer, and they make the
-    // busy levels.
-    reg  [OFFER:2]                enable_delay, page_delay;
-    wire [OFFER:1]                enable_stage = {enable_delay, enable_force};
-    wire [OFFER:1]                page_stage   = {page_delay, page_force};
+    // The later of the peak and the error waits for the other. The page
+    // travels with every sample to the offer, and a page is in force while
+    // a sample on its way there holds it, enabled or not.
+    reg  [OFFER:2]                page_delay;
+    wire [OFFER:1]                page_stage = {page_delay, page_force};
     wire                          offer_peak;
     wire [2*ERROR_WIDTH-1:0]      offer_error;
 
@@ -152,13 +151,10 @@ module tx_cfr #(
     endgenerate
 
     always @(posedge tx_clk or posedge tx_reset)
-        if (tx_reset) begin
-            enable_delay <= {(OFFER-1){1'b0}};
-            page_delay   <= {(OFFER-1){1'b0}};
-        end else begin
-            enable_delay <= enable_stage[OFFER-1:1];
-            page_delay   <= page_stage[OFFER-1:1];
-        end
+        if (tx_reset)
+            page_delay <= {(OFFER-1){1'b0}};
+        else
+            page_delay <= page_stage[OFFER-1:1];
 
     wire signed [ERROR_WIDTH-1:0] offer_i = offer_error[2*ERROR_WIDTH-1:ERROR_WIDTH];
     wire signed [ERROR_WIDTH-1:0] offer_q = offer_error[ERROR_WIDTH-1:0];
@@ -273,7 +269,7 @@ module tx_cfr #(
             peak_dropped     <= offered && !taken[GENERATORS];
             allocation_valid <= offered && taken[GENERATORS];
             page_busy        <= generator_pages
-                              | {|(enable_stage & page_stage), |(enable_stage & ~page_stage)};
+                              | {|page_stage, |(~page_stage)};
         end
 
     always @(posedge tx_clk) begin

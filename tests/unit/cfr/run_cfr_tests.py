@@ -275,9 +275,8 @@ def run_case(name, shape_name, seed):
         problems.append(f"drops differ: {len(got_drops)} in RTL, {len(want_drops)} in the model")
 
     # Page use: a page is busy in cycle t when a sample in t - 1 - lambda to
-    # t - 2 has it in force with CFR on, or a generator addresses it in t - 1
+    # t - 2 has it in force, or a generator addresses it in t - 1
     sets, index = cfr.settings_per_sample(takes, count)
-    enabled = np.array([x.enable for x in sets])[index]
     paged = np.array([x.page for x in sets])[index]
     usable = np.ones(count, bool)
     usable[:START + offer + 2] = False
@@ -285,7 +284,7 @@ def run_case(name, shape_name, seed):
         usable[first:end + offer + 2] = False
     anchor_list = np.array(sorted(anchors), dtype=np.int64)
     for number in range(2):
-        use = np.concatenate([[0], np.cumsum(enabled & (paged == number))])
+        use = np.concatenate([[0], np.cumsum(paged == number)])
         t = np.arange(count)
         low, high = np.clip(t - 1 - offer, 0, count), np.clip(t - 1, 0, count)
         want = use[high] - use[low] > 0
