@@ -50,8 +50,11 @@ unit-tx:
 unit-tx-cells:
 	$(MAKE) -C tests/unit/tx cells
 
+# every testbench unless CFG_TESTS names some
+CFG_TESTS ?= all
+
 unit-cfg:
-	$(MAKE) -C tests/unit/cfg -j2 all
+	$(MAKE) -C tests/unit/cfg -j2 $(CFG_TESTS)
 
 tb:
 	$(MAKE) -C tests/top ci
