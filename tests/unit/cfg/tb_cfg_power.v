@@ -572,7 +572,13 @@ module tb_cfg_power;
         begin
             check(overpower_trip === 1'b0, "no trip before a fresh trip");
             raise_request(cause);
-            wait (overpower_trip);
+
+            // Every later step waits for a trip, so a request that sets none
+            // ends the run here rather than at the time-out
+            for (cycles = 0; cycles < 16 && overpower_trip !== 1'b1; cycles = cycles + 1)
+                @(posedge cfg_clk);
+            if (overpower_trip !== 1'b1)
+                $fatal(1, "FAIL tb_cfg_power: %0s: the trip flop is not set 16 cfg cycles after the request", text);
             cycles = (trip_rise_time - request_rise_time + CYCLE - 1) / CYCLE;
             if (cycles > take_worst)
                 take_worst = cycles;
@@ -1223,9 +1229,12 @@ module tb_cfg_power;
         @(negedge cfg_clk);
         start_time = $time;
         raise_request(2'b01);
+
+        // The wait ends on the edge itself, where the edge monitor may not
+        // yet have stored its time
         wait (overpower_trip);
-        take_cycles = (trip_rise_time - start_time - CFG_HALF) / CYCLE;
-        check((trip_rise_time - start_time - CFG_HALF) % CYCLE == 0, "trip flop changes on a cfg edge");
+        take_cycles = ($time - start_time - CFG_HALF) / CYCLE;
+        check(($time - start_time - CFG_HALF) % CYCLE == 0, "trip flop changes on a cfg edge");
         finish_handshake;
         @(negedge cfg_clk);
         start_time = $time;
