@@ -1645,6 +1645,14 @@ and the host's pulse in Pulse design. The registers and the host
 procedures are in the interface specification (Crest factor reduction
 registers).
 
+The unit of each antenna takes one complex sample ``x[n]`` (16-bit I and Q) in every tx cycle and gives
+``y[n]`` a fixed ``D_cfr`` cycles later. A sample whose magnitude exceeds the
+antenna's threshold ``T`` and is the largest within ``W`` samples either side
+is a peak. Its excess ``e = x (1 - T / |x|)`` is removed by subtracting ``e``
+times a band-limited pulse ``c`` centred on the peak, so the peak falls to
+``T`` and the correction stays inside the carriers' bands. Each antenna has
+``N`` pulse generators, and a peak that finds none free is dropped.
+
 Position and delay
 ~~~~~~~~~~~~~~~~~~
 
@@ -1963,19 +1971,6 @@ No port takes a transfer while the logic behind it is in reset. The pulse
 write port is a cfg port, so it takes writes while tx is held in reset, and
 the holds decide them as at any time. The count snapshot's source is reset
 with tx, and its destination with cfg.
-
-Crest factor reduction
-----------------------
-
-Release 1.4 adds peak-cancellation crest factor reduction (CFR) to each
-antenna's link path in tx, between the FHB and the delay trim line. It takes
-one complex sample ``x[n]`` (16-bit I and Q) in every tx cycle and gives
-``y[n]`` a fixed ``D_cfr`` cycles later. A sample whose magnitude exceeds the
-antenna's threshold ``T`` and is the largest within ``W`` samples either side
-is a peak. Its excess ``e = x (1 - T / |x|)`` is removed by subtracting ``e``
-times a band-limited pulse ``c`` centred on the peak, so the peak falls to
-``T`` and the correction stays inside the carriers' bands. Each antenna has
-``N`` pulse generators, and a peak that finds none free is dropped.
 
 Arithmetic
 ~~~~~~~~~~
