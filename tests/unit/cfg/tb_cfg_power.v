@@ -961,7 +961,7 @@ module tb_cfg_power;
         expect_readings(176'd0, "readings ignore writes");
         expect_settings("settings kept across writes to their neighbours");
         spi_write(IRQ_MASK, 32'hFFFF_FFFF);
-        expect_read(IRQ_MASK, 32'h7FF, "IRQ_MASK has a bit for OVERPOWER_A and OVERPOWER_B");
+        expect_read(IRQ_MASK, 32'hFFF, "IRQ_MASK has a bit for OVERPOWER_A, OVERPOWER_B and PULSE_REFUSED");
         spi_write(IRQ_MASK, 32'h0);
 
         // READINGS OF ONE SNAPSHOT
