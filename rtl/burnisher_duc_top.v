@@ -35,10 +35,13 @@ module burnisher_duc_top #(
     `include "duc_defs.vh"
     /* verilator lint_on UNUSEDPARAM */
 
+    `include "tx_cfr_timing.vh"
+
     // Nominal latency L0 = 2P + D in tx cycles. D is the depth of the link
     // input, the marker synchronizer and the tx output path, as measured by
-    // the top-level testbench.
-    localparam [31:0] PIPELINE_DEPTH = 32'd63;
+    // the top-level testbench, with CFR's fixed delay D_cfr.
+    localparam [31:0] PIPELINE_DEPTH = 32'd63
+                                     + cfr_delay(CFR_GENERATORS, CFR_LENGTH, CFR_WINDOW, CFR_STAGES);
     localparam [31:0] NOMINAL_LATENCY = 2 * PLAYOUT_DELAY + PIPELINE_DEPTH;
 
     // CLOCKS AND RESETS

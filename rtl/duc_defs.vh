@@ -52,3 +52,9 @@ localparam CFR_SET_SQUARED    = 1;      // 30 bits, T^2
 localparam CFR_SET_ROTATION   = 31;     // CFR_ROTATION_BITS bits, A
 localparam CFR_SET_PAGE       = CFR_SET_ROTATION + CFR_ROTATION_BITS;
 localparam CFR_SET_BITS       = CFR_SET_PAGE + 1;
+
+// CFR UNIT OF EACH ANTENNA, CHOSEN ON THE MODEL
+localparam CFR_GENERATORS = 5;      // N, three MULT18X18D per generator
+localparam CFR_LENGTH     = 256;    // L
+localparam CFR_WINDOW     = 3;      // W
+localparam CFR_STAGES     = 12;     // NC

@@ -17,6 +17,7 @@ module tx_control (
     output reg         switch_anchor,       // copy of anchor at the slot configuration switch
     output reg         field_anchor,        // copy of anchor at the output configuration
     output reg         output_anchor,       // copy of anchor at the output gate
+    output wire        cfr_anchor,          // the anchor decision, a cycle ahead of the copies
     output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO and its
                                             // configuration fields
     output wire [8:0]  ramp_clear,          // copies of anchor, high in reset: slot accumulators
@@ -124,6 +125,11 @@ module tx_control (
     // Framing is checked a cycle after the marker, because its own
     // synchronizer may resolve one cycle after the marker's
     wire anchor_next = marker_rose && framing_synced && !tripped;
+
+    // CFR numbers the anchor by the sample that enters it in the anchor's
+    // cycle and takes the pulse a cycle earlier, so it gets the decision
+    // itself, one LUT behind three flops
+    assign cfr_anchor = anchor_next;
 
     always @(posedge clk or posedge reset)
         if (reset) begin

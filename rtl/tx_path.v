@@ -81,16 +81,24 @@ module tx_path (
     output wire [31:0]  ram_read_data
 );
 
+    /* verilator lint_off UNUSEDPARAM */
+    // The shared definitions serve every unit
+    `include "duc_defs.vh"
+    /* verilator lint_on UNUSEDPARAM */
+    `include "tx_cfr_timing.vh"
+
     // Index b is read in cycle R (phase 0). Its entries are registered in
     // R+2, checked in R+3, the switch is decided in R+4 and takes effect in
     // R+5, and the samples are scaled from R+6. The rotations of slot pairs
     // enter in R+12 and R+13, the antenna sums leave in R+37 and R+38, FHB
-    // outputs 2b and 2b+1 enter the trim line in R+49 and R+50, and at trim
-    // 0 they reach the formatter register in R+52 and R+53.
-    localparam OUTPUT_DELAY = 48;
+    // outputs 2b and 2b+1 enter CFR in R+49 and R+50 and the trim line
+    // D_cfr cycles later, and at trim 0 they reach the formatter register
+    // in R+52+D_cfr and R+53+D_cfr.
+    localparam CFR_DELAY    = cfr_delay(CFR_GENERATORS, CFR_LENGTH, CFR_WINDOW, CFR_STAGES);
+    localparam OUTPUT_DELAY = 48 + CFR_DELAY;
 
     // SCHEDULE, MARKER AND MUTE
-    wire read_anchor, switch_anchor, field_anchor, output_anchor;
+    wire read_anchor, switch_anchor, field_anchor, output_anchor, cfr_anchor;
     wire [7:0] slot_anchor;
     wire [8:0] ramp_clear;
     wire phase;
@@ -114,6 +122,7 @@ module tx_path (
         .switch_anchor        (switch_anchor),
         .field_anchor         (field_anchor),
         .output_anchor        (output_anchor),
+        .cfr_anchor           (cfr_anchor),
         .slot_anchor          (slot_anchor),
         .ramp_clear           (ramp_clear),
         .phase                (phase),
@@ -215,6 +224,7 @@ module tx_path (
     wire [127:0] phase_offset;
     wire [9:0]   trim;
     wire         trim_loaded;
+    wire [99:0]  cfr_set;
     wire         switch_now;
     wire [175:0] up_op, down_op;
     wire [7:0]   ramp_start;
@@ -241,6 +251,8 @@ module tx_path (
         .committed_ramp   (tx_committed_ramp),
         .next_ramp_length (tx_next_ramp_length),
         .committed_ramp_length (tx_committed_ramp_length),
+        .next_cfr         (tx_next_cfr),
+        .committed_cfr    (tx_committed_cfr),
         .applied          (tx_applied),
         .enable           (enable),
         .antenna          (antenna),
@@ -248,6 +260,7 @@ module tx_path (
         .phase            (phase_offset),
         .trim             (trim),
         .trim_loaded      (trim_loaded),
+        .cfr              (cfr_set),
         .start            (start),
         .missing          (missing),
         .switch_now       (switch_now),
@@ -476,12 +489,88 @@ module tx_path (
         .out_q  (fhb_b_q)
     );
 
-    wire unused_cfr = ^{tx_next_cfr, tx_committed_cfr, cfr_pulse_write, cfr_pulse_address,
-                        cfr_pulse_data};
+    // CREST FACTOR REDUCTION
+    // The set loaded with the trim is taken 43 cycles later, in the cycle in
+    // which FHB output 2Sw enters CFR, or 2P + 43 cycles after an anchor,
+    // long before FHB output 0
+    reg  [42:0] cfr_take_wait;
+    wire        cfr_take = cfr_take_wait[42];
 
-    assign cfr_page_busy    = 4'd0;
-    assign cfr_counts_valid = 1'b0;
-    assign cfr_counts       = 144'd0;
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            cfr_take_wait <= 43'd0;
+        else
+            cfr_take_wait <= {cfr_take_wait[41:0], trim_loaded};
+
+    wire [31:0] cfr_in_a = {fhb_a_i, fhb_a_q};
+    wire [31:0] cfr_in_b = {fhb_b_i, fhb_b_q};
+    wire [63:0] cfr_out;                // {B, A}
+    wire [1:0]  cfr_peak, cfr_drop;
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : cfr
+            wire [CFR_SET_BITS-1:0] set = cfr_set[CFR_SET_BITS*g +: CFR_SET_BITS];
+            wire [31:0] sample = g == 0 ? cfr_in_a : cfr_in_b;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            // The allocation probe serves the testbenches
+            wire                       allocation_valid, allocation_page;
+            wire [2:0]                 allocation_generator;
+            wire [16:0]                allocation_error_i, allocation_error_q;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            tx_cfr #(
+                .GENERATORS (CFR_GENERATORS),
+                .LENGTH     (CFR_LENGTH),
+                .WINDOW     (CFR_WINDOW),
+                .STAGES     (CFR_STAGES),
+                .GUARD      (CFR_GUARD_BITS)
+            ) unit (
+                .tx_clk               (tx_clk),
+                .tx_reset             (tx_reset),
+                .x_i                  (sample[31:16]),
+                .x_q                  (sample[15:0]),
+                .y_i                  (cfr_out[32*g + 16 +: 16]),
+                .y_q                  (cfr_out[32*g +: 16]),
+                .take                 (cfr_take),
+                .enable               (set[CFR_SET_ENABLE]),
+                .threshold_squared    (set[CFR_SET_SQUARED +: 30]),
+                .rotation_start       (set[CFR_SET_ROTATION +: CFR_ROTATION_BITS]),
+                .page                 (set[CFR_SET_PAGE]),
+                .anchor               (cfr_anchor),
+                .page_busy            (cfr_page_busy[2*g +: 2]),
+                .peak_cancelled       (cfr_peak[g]),
+                .peak_dropped         (cfr_drop[g]),
+                .allocation_valid     (allocation_valid),
+                .allocation_generator (allocation_generator),
+                .allocation_error_i   (allocation_error_i),
+                .allocation_error_q   (allocation_error_q),
+                .allocation_page      (allocation_page),
+                .cfg_clk              (cfg_clk),
+                .cfg_reset            (cfg_reset),
+                .pulse_write          (cfr_pulse_write && cfr_pulse_address[9] == (g == 1)),
+                .pulse_address        (cfr_pulse_address[8:0]),
+                .pulse_data           (cfr_pulse_data)
+            );
+        end
+    endgenerate
+
+    // Counts, taken at each power meter snapshot request
+    wire        window_report;
+    wire [15:0] window_sequence;
+
+    tx_cfr_counts cfr_counts_snapshot (
+        .tx_clk          (tx_clk),
+        .tx_reset        (tx_reset),
+        .peak            (cfr_peak),
+        .drop            (cfr_drop),
+        .window_report   (window_report),
+        .window_sequence (window_sequence),
+        .cfg_clk         (cfg_clk),
+        .cfg_reset       (cfg_reset),
+        .counts_valid    (cfr_counts_valid),
+        .counts          (cfr_counts)
+    );
 
     // OUTPUT 0
     // A read reaches the output gate OUTPUT_DELAY - 1 cycles after it was
@@ -491,29 +580,30 @@ module tx_path (
     // LATE_DELAY cycles after each anchor, which hold exactly the reads that
     // the clear of every stage would have removed.
     localparam [31:0] LATE_DELAY = OUTPUT_DELAY - 4;
+    localparam        AGE_BITS   = $clog2(LATE_DELAY + 1);
 
-    reg [LATE_DELAY:1] late_delay;
-    reg [5:0]          anchor_age;       // cycles left to ignore
-    reg                anchor_quiet;     // anchor_age is zero
+    reg [LATE_DELAY:1]   late_delay;
+    reg [AGE_BITS-1:0]   anchor_age;     // cycles left to ignore
+    reg                  anchor_quiet;   // anchor_age is zero
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
             late_delay   <= {LATE_DELAY{1'b0}};
-            anchor_age   <= 6'd0;
+            anchor_age   <= {AGE_BITS{1'b0}};
             anchor_quiet <= 1'b1;
         end else begin
             late_delay   <= {late_delay[LATE_DELAY-1:1], read_delay[3]};
-            anchor_quiet <= !output_anchor && anchor_age[5:1] == 5'd0;
+            anchor_quiet <= !output_anchor && anchor_age[AGE_BITS-1:1] == {(AGE_BITS-1){1'b0}};
             if (output_anchor)
-                anchor_age <= LATE_DELAY[5:0];
+                anchor_age <= LATE_DELAY[AGE_BITS-1:0];
             else if (!anchor_quiet)
-                anchor_age <= anchor_age - 6'd1;
+                anchor_age <= anchor_age - 1'b1;
         end
 
     wire output_read = late_delay[LATE_DELAY] && anchor_quiet;
 
     // DELAY TRIM
-    // The line takes the FHB outputs from output 0 of an acquisition
+    // The line takes CFR's outputs from FHB output 0 of an acquisition
     // onwards. The samples written before it read as zero at the mute
     // register, so the first TRIM samples after an anchor are zero.
     reg  live, open;
@@ -527,14 +617,14 @@ module tx_path (
         else
             line_live <= !output_anchor && (live || output_read);
 
-    tx_trim_line trim_line (
+    tx_trim_line #(.LOAD_DELAY(41 + CFR_DELAY)) trim_line (
         .clk            (tx_clk),
         .reset          (tx_reset),
         .live           (line_live),
         .trim           (trim),
         .trim_loaded    (trim_loaded),
-        .sample_a       ({fhb_a_i, fhb_a_q}),
-        .sample_b       ({fhb_b_i, fhb_b_q}),
+        .sample_a       (cfr_out[31:0]),
+        .sample_b       (cfr_out[63:32]),
         .delayed_a      (trimmed_a),
         .delayed_a_live (trimmed_a_live),
         .delayed_b      (trimmed_b),
@@ -651,7 +741,9 @@ module tx_path (
         .overpower_cause       (overpower_cause),
         .overpower_record      (overpower_record),
         .power_snapshot_valid  (power_snapshot_valid),
-        .power_snapshot        (power_snapshot)
+        .power_snapshot        (power_snapshot),
+        .window_report         (window_report),
+        .window_sequence       (window_sequence)
     );
 
     // PLAYBACK AND CAPTURE

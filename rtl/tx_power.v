@@ -33,7 +33,11 @@ module tx_power (
     (* keep *) output reg [63:0]  overpower_record = 64'd0, // {B, A} trip means, held as the cause
     /* verilator lint_on PROCASSINIT */
     output wire         power_snapshot_valid,
-    output wire [175:0] power_snapshot
+    output wire [175:0] power_snapshot,
+
+    // CFR COUNT SNAPSHOT, taken with the power snapshot
+    output wire         window_report,       // the cycle of the snapshot request
+    output wire [15:0]  window_sequence      // that window's sequence number
 );
 
     // SETTINGS TRANSFER
@@ -512,6 +516,9 @@ module tx_power (
     // loads it from two copies of the strobe, each for 88 bits.
     wire snapshot_ready;
     wire report = meter_end_delay[20];
+
+    assign window_report   = report;
+    assign window_sequence = end_sequence;
 
     cdc_handshake #(.WIDTH(176), .HOLD(0), .LOAD_COPIES(2)) snapshot_transfer (
         .source_clk        (tx_clk),

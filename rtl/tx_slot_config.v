@@ -24,6 +24,8 @@ module tx_slot_config (
     input  wire [559:0] committed_ramp,
     input  wire [2:0]   next_ramp_length,
     input  wire [2:0]   committed_ramp_length,
+    input  wire [99:0]  next_cfr,           // CFR sets {B, A}
+    input  wire [99:0]  committed_cfr,
     output reg          applied,            // pulse, the armed set is in effect
 
     // OUTPUT CONFIGURATION, three cycles after the check
@@ -32,7 +34,8 @@ module tx_slot_config (
     output reg  [255:0] frequency,
     output reg  [127:0] phase,
     output reg  [9:0]   trim,
-    output reg          trim_loaded,        // trim was loaded in the previous cycle
+    output reg          trim_loaded,        // trim and cfr were loaded in the previous cycle
+    output reg  [99:0]  cfr,                // in effect from the switch, like trim
     output reg  [7:0]   start,              // switched on at this index
     output reg          missing,            // pulse, an enabled slot missed its entry
 
@@ -86,6 +89,7 @@ module tx_slot_config (
     reg [543:0] config_q;
     reg [375:0] ramp_q;                 // 47 bits per slot
     reg [9:0]   next_trim_q, committed_trim_q;
+    reg [99:0]  next_cfr_q, committed_cfr_q;
     reg [2:0]   next_ramp_length_q, committed_ramp_length_q;
     reg         next_valid_q;
 
@@ -120,6 +124,8 @@ module tx_slot_config (
     always @(posedge clk) begin
         next_trim_q             <= next_trim;
         committed_trim_q        <= committed_trim;
+        next_cfr_q              <= next_cfr;
+        committed_cfr_q         <= committed_cfr;
         next_ramp_length_q      <= next_ramp_length;
         committed_ramp_length_q <= committed_ramp_length;
     end
@@ -138,6 +144,7 @@ module tx_slot_config (
     reg [255:0] pending_frequency;
     reg [127:0] pending_phase;
     reg [9:0]   pending_trim;
+    reg [99:0]  pending_cfr;
     reg [175:0] pending_up_op;
     reg [7:0]   pending_ramp_start;
 
@@ -193,12 +200,12 @@ module tx_slot_config (
     // The epoch of the first fresh entry after a set is taken becomes the
     // reference, and the first later fresh entry with the other epoch is Sw.
     // A set with no slot on before or after has nothing to show it and is
-    // taken at once, but not within 64 cycles of the last switch. The trim
-    // line takes a load 41 cycles late, so an empty set taken just after a
-    // stop would move the stop's tail under the new trim.
-    reg  [6:0] since_switch;
+    // taken at once, but not within 256 cycles of the last switch. The trim
+    // line takes a load 41 + D_cfr cycles late, so an empty set taken just
+    // after a stop would move the stop's tail under the new trim.
+    reg  [8:0] since_switch;
     wire       looking   = decide && !anchor && pending_valid;
-    wire       empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable) && since_switch[6];
+    wire       empty_set = pending_valid && !restart && !(|enable) && !(|pending_enable) && since_switch[8];
 
     reg  judge;
     reg  miss_if_kept, miss_if_switched;
@@ -212,10 +219,10 @@ module tx_slot_config (
     // of switch_now, in which switch_next is low whatever the count.
     always @(posedge clk or posedge reset)
         if (reset)
-            since_switch <= 7'd64;
+            since_switch <= 9'd256;
         else if (switch_now)
-            since_switch <= 7'd1;
-        else if (!since_switch[6])
+            since_switch <= 9'd1;
+        else if (!since_switch[8])
             since_switch <= since_switch + 1'b1;
 
     // switch_now is kept apart from the slots' copies below, with which
@@ -380,6 +387,7 @@ module tx_slot_config (
     always @(posedge clk)
         if (load_pending) begin
             pending_trim <= load_committed ? committed_trim_q : next_trim_q;
+            pending_cfr  <= load_committed ? committed_cfr_q : next_cfr_q;
             down_length  <= load_committed ? committed_ramp_length_q : next_ramp_length_q;
         end
 
@@ -400,6 +408,15 @@ module tx_slot_config (
             else if (switch_now)
                 trim <= pending_trim;
         end
+
+    // CFR sets, loaded as the trims. The units take them 43 cycles later, at
+    // FHB output 2Sw. No other load comes within 256 cycles of a switch but
+    // an anchor's, which loads the committed set that the restart plays.
+    always @(posedge clk)
+        if (field_anchor)
+            cfr <= committed_cfr;
+        else if (switch_now)
+            cfr <= pending_cfr;
 
     always @(posedge clk or posedge reset)
         if (reset) begin

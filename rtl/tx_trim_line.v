@@ -1,5 +1,7 @@
 // Delay trim of both antennas' final half-band outputs, one DP16KD per antenna.
-module tx_trim_line (
+module tx_trim_line #(
+    parameter LOAD_DELAY = 41           // trim shown to the write of DAC sample 2*Sw
+) (
     input  wire        clk,
     input  wire        reset,
     input  wire        live,            // the samples belong to the acquisition
@@ -14,20 +16,20 @@ module tx_trim_line (
 );
 
     // TRIM TIMING
-    // A trim reaches the read address 41 cycles after the cycle in which
-    // tx_slot_config shows it, which is the cycle in which DAC sample 2*Sw is
-    // written. Loads are far more than 41 cycles apart, apart from an empty
-    // set taken just after a switch, which only moves zeros.
-    reg [40:0] trim_wait;
-    reg [9:0]  trim_active;
+    // A trim reaches the read address LOAD_DELAY cycles after the cycle in
+    // which tx_slot_config shows it, which is the cycle in which DAC sample
+    // 2*Sw is written. Loads are more than LOAD_DELAY cycles apart, apart
+    // from an anchor's, which only moves zeros.
+    reg [LOAD_DELAY-1:0] trim_wait;
+    reg [9:0]            trim_active;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            trim_wait   <= 41'd0;
+            trim_wait   <= {LOAD_DELAY{1'b0}};
             trim_active <= 10'd0;
         end else begin
-            trim_wait <= {trim_wait[39:0], trim_loaded};
-            if (trim_wait[40])
+            trim_wait <= {trim_wait[LOAD_DELAY-2:0], trim_loaded};
+            if (trim_wait[LOAD_DELAY-1])
                 trim_active <= trim;
         end
 

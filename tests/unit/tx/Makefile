@@ -5,7 +5,8 @@ PYTHON ?= python3
 RTL := $(addprefix $(ROOT)/rtl/,tx_path.v tx_control.v tx_slot_config.v tx_slot_gain.v nco.v \
          cordic.v combiner.v final_halfband.v dsp_multiplier.v dac_formatter.v playback_capture.v \
          tx_playback_ram.v tx_capture_ram.v cdc_sync.v cdc_handshake.v block_ram_dual.v \
-         block_ram_wide.v tx_trim_line.v tx_ramp_control.v tx_ramp_accumulator.v tx_power.v)
+         block_ram_wide.v tx_trim_line.v tx_ramp_control.v tx_ramp_accumulator.v tx_power.v \
+         tx_cfr.v tx_cfr_detector.v tx_cfr_cordic.v tx_cfr_generator.v tx_cfr_counts.v)
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 CELL_MODELS := $(shell yosys-config --datdir)/ecp5

@@ -24,7 +24,8 @@ RTL = [
     "rtl/dac_formatter.v", "rtl/playback_capture.v", "rtl/tx_playback_ram.v",
     "rtl/tx_capture_ram.v", "rtl/cdc_sync.v", "rtl/cdc_handshake.v", "rtl/block_ram_dual.v",
     "rtl/block_ram_wide.v", "rtl/tx_trim_line.v", "rtl/tx_ramp_control.v", "rtl/tx_ramp_accumulator.v",
-    "rtl/tx_power.v",
+    "rtl/tx_power.v", "rtl/tx_cfr.v", "rtl/tx_cfr_detector.v", "rtl/tx_cfr_cordic.v",
+    "rtl/tx_cfr_generator.v", "rtl/tx_cfr_counts.v",
     "sim/dp16kd.v",
 ]
 
