@@ -19,7 +19,8 @@ module spi_slave (
     input  wire [31:0] bus_read_data      // valid the cycle after bus_read
 );
 
-    localparam [14:0] RAM_DATA_ADDRESS = 15'h042;
+    localparam [14:0] RAM_DATA_ADDRESS       = 15'h042;
+    localparam [14:0] CFR_PULSE_DATA_ADDRESS = 15'h0A5;
 
     // PIN SYNCHRONIZERS
     wire sclk_synced;
@@ -56,8 +57,9 @@ module spi_slave (
     reg        advance_pending;
 
     wire [31:0] word_in = {shift_in, mosi_synced};
-    wire [14:0] next_address = (bus_address == RAM_DATA_ADDRESS) ? bus_address
-                                                                 : bus_address + 15'd1;
+    // A burst stays on either data port, whose own address steps instead
+    wire [14:0] next_address = (bus_address == RAM_DATA_ADDRESS || bus_address == CFR_PULSE_DATA_ADDRESS)
+                               ? bus_address : bus_address + 15'd1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin

@@ -1247,9 +1247,10 @@ module tb_top;
                         spi_mosi = value[index][0];
                         #(sclk_low);
                         spi_sclk = 1'b1;
-                        // A burst steps the address, except at RAM_DATA
+                        // A burst steps the address, except at RAM_DATA and CFR_PULSE_DATA
                         $fwrite(event_fd, "SPIW %0t %0d %03h %08h\n", $time, word_index,
-                                value[63][14:0] == 15'h042 ? 15'h042 : value[63][14:0] + index, value[index]);
+                                value[63][14:0] == 15'h042 || value[63][14:0] == 15'h0A5
+                                ? value[63][14:0] : value[63][14:0] + index, value[index]);
                         #(sclk_high);
                         spi_sclk = 1'b0;
                     end
