@@ -4,6 +4,8 @@
     up.write(word, address, value)            # register write, in effect from that word on
     up.arm(word, ready=None)                  # ARM, held by rx from word `ready` (default `word`)
     up.write(word, RAMP, length)              # ramp and trim of the next image, armed with the slots
+    up.write(word, CFR_ENABLE, 3)             # CFR settings, armed with the slots; pulse words
+                                              # through CFR_PULSE_ADDRESS and CFR_PULSE_DATA
     up.reset(domain, word, latest, release, anchor)   # rx, eng, tx or board reset
     up.write(word, LINK_CONTROL, 1)           # training: out of framing until cleared
     up.write(word, LANE_SLIP + lane, k)       # whole-bit slip of a data lane
@@ -20,7 +22,7 @@ from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from . import arith
+from . import arith, cfr
 from .link import ALIGN_WORDS, TRAINING, V_BIT, ClockStop, LinkStream, deframe, flag, samples, shift_lanes
 
 # REGISTERS
@@ -31,6 +33,12 @@ RAMP = 0x050
 TRIM = 0x051
 LINK_CONTROL = 0x060
 LANE_SLIP = 0x062               # LANE_SLIP0 to 7 at 0x062 to 0x069
+CFR_ENABLE = 0x0A0
+CFR_THRESHOLD = (0x0A1, 0x0A2)  # antenna A, B
+CFR_PAGE = 0x0A3
+CFR_PULSE_ADDRESS = 0x0A4
+CFR_PULSE_DATA = 0x0A5
+CFR_REGISTERS = (CFR_ENABLE, *CFR_THRESHOLD, CFR_PAGE, CFR_PULSE_ADDRESS, CFR_PULSE_DATA)
 SLOT_BASE = 0x100
 SLOT_STRIDE = 0x10
 SLOT_CONTROL, FREQUENCY, PHASE, GAIN = 0, 1, 2, 3
@@ -47,8 +55,19 @@ SWITCH_DELAY = 83
 BANDWIDTH_MHZ = {0: 5, 1: 10, 2: 20}
 GROUP_DELAY_OFFSET = {0: 0, 1: 44, 2: 66}
 
+# CFR of each antenna with the RTL's offer latency lambda and delay D_cfr
+CFR_PARAMETERS = cfr.Parameters(offer_latency=16, delay=157)
+
 # Pipeline depth D of the RTL, as the interface specification states it
-DEFAULT_LATENCY = 2 * PLAYOUT_DELAY + 63
+DEFAULT_LATENCY = 2 * PLAYOUT_DELAY + 63 + CFR_PARAMETERS.delay
+
+# A pulse write into the page that a commit leaves is refused until the page
+# is free in tx, which depends on the pulses in flight and the crossing. In
+# received words after the commit's frame start: refused for certain before
+# the first figure (tx takes the new set at about 480), accepted for certain
+# from the second (the last old pulse ends about 760 and cfg decides a write
+# up to 30 words after its edge). The model does not place a write between.
+CFR_LEFT_PAGE_WORDS = (480, 820)
 
 # Tuning limit |f_c| + f_in/2 <= 25.6 MHz as NCO words, per bandwidth code
 # Largest |FREQUENCY| per bandwidth code, from the rounded cascade response
@@ -103,10 +122,15 @@ class SlotConfig:
 OFF = tuple(SlotConfig() for _ in range(SLOTS))
 
 
+OFF_CFR = (cfr.Settings(), cfr.Settings())
+
+
 @dataclass(frozen=True)
 class Output:
     ramp: int = 0               # RAMP.LENGTH: 0 no ramp, k = 3 to 6 for R = 2^k
     trim: tuple = (0, 0)        # TRIM_A and TRIM_B in DAC samples
+    cfr: tuple = OFF_CFR        # cfr.Settings of antenna A and B
+    pulses: tuple = field(default=(None, None), compare=False)  # words of each named page at the ARM
 
 
 NO_OUTPUT_CHANGE = Output()
@@ -155,6 +179,7 @@ class Acquisition:
     mute_window: tuple | None   # (first EITHER sample, first MUTED sample)
     rate_errors: int = 0
     restart_output: Output = NO_OUTPUT_CHANGE
+    cfr: tuple = (None, None)   # cfr.Result of each antenna where a set enables CFR
 
 
 @dataclass
@@ -183,6 +208,63 @@ class _Armed:
     output: Output = NO_OUTPUT_CHANGE
 
 
+def _output_shadow():
+    """RAMP, TRIM and the CFR settings as the board reset leaves them."""
+    return {RAMP: 0, TRIM: 0, CFR_ENABLE: 0, CFR_THRESHOLD[0]: cfr.FULL_SCALE,
+            CFR_THRESHOLD[1]: cfr.FULL_SCALE, CFR_PAGE: 0}
+
+
+def _signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+class _PulseRams:
+    """The pulse pages of both antennas as the host's writes leave them.
+
+    A write is refused while the committed or the armed set names its page,
+    and after a commit that leaves the page until its last pulse has ended
+    (CFR_LEFT_PAGE_WORDS). The pages keep their words through the board reset.
+    """
+
+    def __init__(self, length):
+        self.length = length
+        self.ram = np.zeros((2, 2, 256, 2), np.int64)     # antenna, page, k, (c_i, c_q)
+        self.address = 0
+        self.left = []          # (antenna, page, word of the commit that left it)
+
+    def board_reset(self):
+        self.address = 0
+        self.left = []
+
+    def words(self, antenna, page):
+        return self.ram[antenna, page, :self.length].copy()
+
+    def leave(self, word, old, new):
+        for antenna in range(2):
+            if new.cfr[antenna].page != old.cfr[antenna].page:
+                self.left.append((antenna, old.cfr[antenna].page, word))
+
+    def write(self, word, value, committed, armed, events):
+        k, page, antenna = self.address & 0xFF, self.address >> 8 & 1, self.address >> 12 & 1
+        self.address = (self.address & ~0xFF) | ((k + 1) & 0xFF)
+        held = committed.cfr[antenna].page == page
+        held |= armed is not None and armed.output.cfr[antenna].page == page
+        for left_antenna, left_page, commit in self.left:
+            if (left_antenna, left_page) != (antenna, page):
+                continue
+            since = word - commit
+            if since < CFR_LEFT_PAGE_WORDS[0]:
+                held = True
+            elif since < CFR_LEFT_PAGE_WORDS[1]:
+                raise ValueError(f"pulse write at word {word} into page {page} of antenna {'AB'[antenna]}, "
+                                 f"{since} words after the commit that left it: refused or taken")
+        if held:
+            events.append({"word": word, "event": "pulse refused", "antenna": antenna, "page": page, "k": k})
+            return
+        self.ram[antenna, page, k] = (_signed16(value >> 16), _signed16(value))
+
+
 class Upconverter:
     def __init__(self, coefficients=None, latency=DEFAULT_LATENCY, tuning_limits=None):
         self.coefficients = coefficients if coefficients is not None else arith.load_coefficients()
@@ -193,7 +275,7 @@ class Upconverter:
 
     # REGISTER WRITES
     def write(self, word, address, value, ready=None):
-        modelled = (CONTROL, ARM, FRAME_LENGTH, RAMP, TRIM, LINK_CONTROL)
+        modelled = (CONTROL, ARM, FRAME_LENGTH, RAMP, TRIM, LINK_CONTROL, *CFR_REGISTERS)
         if address not in modelled and not self._is_slot_register(address) \
                 and not LANE_SLIP <= address < LANE_SLIP + SLOTS:
             raise ValueError(f"register 0x{address:03x} is not modelled")
@@ -426,7 +508,8 @@ class Upconverter:
 
         shadow = {slot: [0, 0, 0, 0x8000] for slot in range(SLOTS)}
         control = 0
-        output_shadow = {RAMP: 0, TRIM: 0}
+        output_shadow = _output_shadow()
+        pulses = _PulseRams(CFR_PARAMETERS.length)
         committed = OFF
         committed_output = NO_OUTPUT_CHANGE
         armed = None
@@ -438,7 +521,8 @@ class Upconverter:
             if event[0] == "board":
                 shadow = {slot: [0, 0, 0, 0x8000] for slot in range(SLOTS)}
                 control, committed, armed = 0, OFF, None
-                output_shadow = {RAMP: 0, TRIM: 0}
+                output_shadow = _output_shadow()
+                pulses.board_reset()
                 committed_output = NO_OUTPUT_CHANGE
                 for name in counters:
                     counters[name] = 0
@@ -450,11 +534,21 @@ class Upconverter:
                     control = value
                 elif address == ARM and value & 1:
                     armed = self._arm(word, ready, shadow, control, armed, events, counters,
-                                      output_shadow)
+                                      output_shadow, pulses)
                 elif address == RAMP:
                     output_shadow[RAMP] = value & 0x7
                 elif address == TRIM:
                     output_shadow[TRIM] = value & 0x1F1F
+                elif address == CFR_ENABLE:
+                    output_shadow[CFR_ENABLE] = value & 3
+                elif address in CFR_THRESHOLD:
+                    output_shadow[address] = max(1, value & 0x7FFF)
+                elif address == CFR_PAGE:
+                    output_shadow[CFR_PAGE] = value & 3
+                elif address == CFR_PULSE_ADDRESS:
+                    pulses.address = value & 0x11FF
+                elif address == CFR_PULSE_DATA:
+                    pulses.write(word, value, committed_output, armed, events)
                 elif self._is_slot_register(address):
                     slot, register = divmod(address - SLOT_BASE, SLOT_STRIDE)
                     shadow[slot][register] = value
@@ -469,6 +563,7 @@ class Upconverter:
                 restart_outputs[k] = committed_output
             ready = armed is not None and word >= armed.ready
             if ready and word != anchor and (armed.host_timed or c):
+                pulses.leave(word, committed_output, armed.output)
                 committed = armed.config
                 committed_output = armed.output
                 turn = (word - anchor) // 8
@@ -482,7 +577,7 @@ class Upconverter:
                 counters["commit_unarmed"] += 1
         return restarts, restart_outputs, commits
 
-    def _arm(self, word, ready, shadow, control, armed, events, counters, output_shadow):
+    def _arm(self, word, ready, shadow, control, armed, events, counters, output_shadow, pulses):
         if armed is not None:
             events.append({"word": word, "event": "arm refused", "reason": "a set is pending"})
             counters["arm_refused"] += 1
@@ -497,7 +592,12 @@ class Upconverter:
                 frequency=frequency - (1 << 32) if frequency >= 1 << 31 else frequency,
                 phase=phase & 0xFFFF, gain=gain & 0xFFFF))
         config = tuple(config)
-        output = Output(ramp=output_shadow[RAMP], trim=trim_fields(output_shadow[TRIM]))
+        settings = tuple(cfr.Settings(enable=bool(output_shadow[CFR_ENABLE] >> antenna & 1),
+                                      threshold=output_shadow[CFR_THRESHOLD[antenna]],
+                                      page=output_shadow[CFR_PAGE] >> antenna & 1)
+                         for antenna in range(2))
+        output = Output(ramp=output_shadow[RAMP], trim=trim_fields(output_shadow[TRIM]), cfr=settings,
+                        pulses=tuple(pulses.words(antenna, settings[antenna].page) for antenna in range(2)))
         reason = self._refusal(config) or self._output_refusal(output, word)
         if reason:
             events.append({"word": word, "event": "arm refused", "reason": reason})
@@ -567,7 +667,12 @@ class Upconverter:
             count = max(first_muted, tail)
             live_limit = first_muted
 
+        # With CFR the FHB outputs are needed up to a pulse's half length and
+        # the peak window past the last live sample
+        cfr_on = [any(output.cfr[antenna].enable for output in outputs) for antenna in range(2)]
         indices = (live_limit + 1) // 2
+        if any(cfr_on):
+            indices += (CFR_PARAMETERS.length // 2 + CFR_PARAMETERS.window) // 2 + 2
         sums = np.zeros((2, 2, indices), np.int64)
         for slot in range(SLOTS):
             buffer = self._buffer(slot, timeline, si, sq, turns, indices)
@@ -575,8 +680,11 @@ class Upconverter:
 
         dac_i = np.zeros((2, count), np.int16)
         dac_q = np.zeros((2, count), np.int16)
+        reductions = [None, None]
         for antenna in range(2):
             out = arith.final_half_band(arith.saturate(sums[antenna], 17), self.coefficients.fhb)
+            if cfr_on[antenna]:
+                out, reductions[antenna] = self._cfr(antenna, out, timeline, outputs)
             source = self._trimmed(antenna, timeline, outputs, live_limit)
             present = source >= 0
             dac_i[antenna, :live_limit] = np.where(present, out[0, np.maximum(source, 0)], 0)
@@ -593,7 +701,7 @@ class Upconverter:
             restart_config=restart, commits=commits, dac_i=dac_i, dac_q=dac_q,
             state=state, mute_window=window,
             rate_errors=self._rate_errors(words, timeline, turns),
-            restart_output=restart_output)
+            restart_output=restart_output, cfr=tuple(reductions))
 
     def _mute_window(self, stream, framing, anchor, end, resets=()):
         """(first EITHER, first MUTED) DAC sample, first MUTED None if no mute
@@ -633,6 +741,27 @@ class Upconverter:
         bounds = [bound - self.latency + 1 for bound in latest]
         first_muted = max(0, min(bounds)) if bounds else None
         return first_either, first_muted
+
+    @staticmethod
+    def _cfr(antenna, out, timeline, outputs):
+        """CFR of one antenna on the FHB outputs of an acquisition. The restart
+        set applies from output 0 and each commit's set from FHB output 2 Sw,
+        and each set's page holds the words that it held at the set's ARM."""
+        length = CFR_PARAMETERS.length
+        restart = outputs[0]
+        pages = np.zeros((2, length, 2), np.int64)
+        if restart.pulses[antenna] is not None:
+            pages[restart.cfr[antenna].page] = restart.pulses[antenna]
+        takes, loads = [], []
+        for (turn, _), output in zip(timeline[1:], outputs[1:]):
+            sample = 2 * (4 * turn + SWITCH_DELAY)
+            settings = output.cfr[antenna]
+            words = output.pulses[antenna]
+            takes.append(cfr.Take(sample, settings))
+            loads.append(cfr.Load(sample, settings.page,
+                                  np.zeros((length, 2), np.int64) if words is None else words))
+        result = cfr.run(out[0], out[1], takes, (), pages, CFR_PARAMETERS, restart.cfr[antenna], loads)
+        return np.stack([result.i, result.q]), result
 
     @staticmethod
     def _trimmed(antenna, timeline, outputs, count):
