@@ -384,9 +384,12 @@ cfg flops. PLL_LOCK is the PLL lock through two flops.
 Latency
 ~~~~~~~
 
-LATENCY reads ``L0 = 319`` tx cycles: the playout delay of 2P = 256 cycles and
-``D = 63`` cycles of link input, marker synchronizer and tx output pipeline.
-Release 1.0 had ``D = 60``, measured on the RTL by the top-level testbench,
+LATENCY reads ``L0 = 476`` tx cycles: the playout delay of 2P = 256 cycles,
+63 cycles of link input, marker synchronizer and tx output pipeline, and CFR's
+fixed delay ``D_cfr = 157`` (transmit up-converter specification, Crest factor
+reduction), so ``D = 220``. The figure holds with CFR enabled or disabled.
+
+Releases 1.1 to 1.3 read 319, with ``D = 63``. Release 1.0 had ``D = 60``, measured on the RTL by the top-level testbench,
 not derived. In its CI scenarios at f083ad4 (``python3 tests/top/run_top.py
 --set ci``) every acquisition measured 316 or 317, and phase_sweep, with 13 rx
 resets at random link phases and 2 ns of wander, gave 316 twelve times and 317
@@ -395,9 +398,8 @@ once. The delay trim adds 3 cycles to the output path, which then contributes
 samples the request, and ``make tb`` at 080d145 measured 319 or 320 at every
 acquisition. An antenna's latency is ``L0 + TRIM`` or one more.
 
-Release 1.4 adds CFR's fixed delay, so LATENCY reads ``L0 = 319 + D_cfr``
-(transmit up-converter specification, Crest factor reduction). The figure
-holds with CFR enabled or disabled.
+Release 1.4 adds CFR's fixed delay, so LATENCY reads ``L0 = 319 + D_cfr``,
+476 with ``D_cfr = 157``.
 
 Clock monitors
 ~~~~~~~~~~~~~~
@@ -765,8 +767,8 @@ reset returns the shadow and the committed values to zero.
 
 An ARM is also refused, with EVENTS.ARM_REFUSED, when RAMP.LENGTH is 1, 2 or
 7, or when RAMP.LENGTH is not zero and FRAME_LENGTH is below 1,024. The check
-reads FRAME_LENGTH as it is at the ARM. LATENCY reads 319 tx cycles, three
-more than release 1.0, because of the delay line.
+reads FRAME_LENGTH as it is at the ARM. The delay line added three cycles to
+LATENCY (Latency).
 
 .. list-table::
    :header-rows: 1

@@ -722,8 +722,8 @@ output but not the count.
 synchronizer and the tx output path. Release 1.0's RTL gives ``D = 60``,
 measured as the interface specification records. The delay trim adds 3 tx
 cycles (Delay trim), so the image with the trim has ``D = 63`` and
-``L0 = 319``. CFR adds its fixed delay ``D_cfr`` (Crest factor reduction), so
-release 1.4 has ``D = 63 + D_cfr`` and ``L0 = 319 + D_cfr``.
+``L0 = 319``. CFR adds its fixed delay ``D_cfr = 157`` (Crest factor
+reduction), so release 1.4 has ``D = 220`` and ``L0 = 476``.
 
 ``D`` and ``L0``, the mute bound and the trip bound are counted at the pins
 through the project's simulation models of IDDRX2F and ODDRX2F
@@ -1214,12 +1214,12 @@ antenna with trim ``t`` it carries FHB output ``m - t``:
   on which the slots restart (Link loss and epochs). A set with no slot on
   before or after it is taken by tx when it arrives, as in release 1.0, and
   its trim then applies from that point. tx takes such a set no earlier than
-  64 cycles after the last switch, so its trim moves only zeros (below).
+  256 cycles after the last switch, so its trim moves only zeros (below).
 
 tx loads the trim at the anchor and at every switch. The trim line passes
-each load through a 41-cycle wait line and then takes the trim as it is at
-that moment, so of two loads less than 41 cycles apart the second applies
-from the sample of the first. We went through every path that loads it:
+each load through a wait line of ``41 + D_cfr`` cycles (198) and then takes the
+trim as it is at that moment, so of two loads closer than that the second
+applies from the sample of the first. We went through every path that loads it:
 
 - An anchor comes only after a mute or a tx reset, and the mute holds until
   the anchor. A switch shortly before an anchor therefore changes only muted
@@ -1230,15 +1230,17 @@ from the sample of the first. We went through every path that loads it:
 - Switches at the Sw of two commits are at least one frame apart, which is
   128 indices or 256 tx cycles.
 - A set with no slot on before or after is taken once tx holds no pending
-  set and 64 cycles have passed since the last switch. After a commit that
+  set and 256 cycles have passed since the last switch, more than the wait
+  line. After a commit that
   turns the last slot off, an empty set can already wait at that commit's
   Sw, because the host may arm it within about 2 us of the commit (the ARM is
   refused until cfg has seen the commit, tx holds the set within the 1.48 us
   bound of ARM_READY, and tx reads Sw 3.4 us after the commit). The removed
   carriers' last buffer entry is at ``4Tc + 65``, which reaches FHB outputs up
   to ``2Sw + 10``, and a trim of up to 31 carries them to DAC sample
-  ``2Sw + 41``. Taken 64 cycles after the switch, the empty set's trim
-  therefore moves only zeros, as the model assumes. The tx unit case
+  ``2Sw + 41``. Taken 256 cycles after the switch, after the stop's own
+  load has left the wait line, the empty set's trim therefore moves only
+  zeros, as the model assumes. The tx unit case
   ``trim_empty_after_stop`` runs it with trims of 20 and 27 at the stop and
   11 and 2 in the empty set.
 
@@ -1255,7 +1257,7 @@ RAMP.LENGTH code) and ``trim`` (antenna A, antenna B). The model raises
 ValueError when a ramp-down of a slot would begin before its ramp-up ends, or a
 ramp-up would run past the next switch index, which the ARM check rules out
 unless FRAME_LENGTH is lowered after the ARM. The model's default ``L0`` is
-319, the figure of the image with the trim. The model tests of the ramp and
+476, the figure of the image with the trim and CFR. The model tests of the ramp and
 the trim are ``tests/model/test_ramp.py`` and ``tests/model/test_trim.py``.
 
 Power meter and over-power protection
@@ -1672,7 +1674,7 @@ sample ``n`` entered, with CFR enabled or disabled and whatever it cancels.
 latency is therefore the same through every enable, threshold, page and plan
 change:
 
-``D = 63 + D_cfr`` and ``L0 = 2P + D = 319 + D_cfr``
+``D = 63 + D_cfr = 220`` and ``L0 = 2P + D = 319 + D_cfr = 476``
 
 LATENCY reads this ``L0``, and the baseband's timing advance takes it. An
 antenna's latency is ``L0 + TRIM`` or one more. Every rule that is stated in
@@ -1727,9 +1729,9 @@ stops new peaks only.
 - At a restart the committed CFR set applies to every sample of the
   acquisition.
 - A set with no slot on before or after it is taken by tx when it arrives
-  (interface specification, Arming and commit), no earlier than 64 tx cycles
-  after the last switch. CFR takes it at FHB output ``2Sw + 11`` of that
-  switch or later, or at any sample when no slot has been on since the
+  (interface specification, Arming and commit), no earlier than 256 tx
+  cycles after the last switch. CFR takes it at FHB output ``2Sw + 256`` of
+  that switch or later, or at any sample when no slot has been on since the
   anchor. The last buffer entry of a removed carrier (``4Tc + 65``) reaches
   FHB outputs up to ``2Sw + 10``, so no sample at or after such a take can be
   a peak, and the output does not depend on the sample at which it falls.
@@ -2139,8 +2141,11 @@ Parameters
      - 24
      - the FHB's tail (anchor rule)
    * - ``lambda``, ``D_cfr``
-     - RTL pipeline
-     - ``D_cfr >= lambda + L/2`` and ``lambda > W``
+     - 16, 157
+     - the RTL's pipeline (``rtl/tx_cfr_timing.vh``): the CORDIC's ``NC + 4``
+       for ``lambda``, then ``L/2``, 10 cycles of pulse read and product and 3
+       levels of the generator sum, so ``D_cfr >= lambda + L/2`` and
+       ``lambda > W``
 
 The model (``model/cfr.py``) takes the peak offer latency ``lambda`` and
 ``D_cfr`` as parameters, because they decide which peaks near an anchor are

@@ -33,10 +33,13 @@ RTL = [
 # sample m in cycle F + DAC_OFFSET + m, where F is the tx cycle whose falling
 # edge first samples the marker request high. A missing entry at index b
 # zeroes both antennas from DAC sample 2b - MUTE_LEAD. Index b is read in
-# cycle F + DAC_OFFSET - READ_LEAD + 2b.
-DAC_OFFSET = 313
-MUTE_LEAD = 43
-READ_LEAD = 52
+# cycle F + DAC_OFFSET - READ_LEAD + 2b. CFR delays the link path by
+# CFR_DELAY (D_cfr) while the mute keeps its tx timing, so a run that ends in
+# a mute leaves that many DAC samples fewer to compare.
+CFR_DELAY = 157
+DAC_OFFSET = 313 + CFR_DELAY
+MUTE_LEAD = 43 + CFR_DELAY
+READ_LEAD = 52 + CFR_DELAY
 
 # Cycles from the logged mute flag (running low) to the first zero word in
 # the formatter register
@@ -402,22 +405,24 @@ def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, 
         return check, log, dac, None
     start = log["F"][0] + DAC_OFFSET
     check.zeros(log, log["F"][0], start, "before DAC sample 0")
-    check.compare(log, start, dac, 0, 2 * indices - 64, "acquisition")
-    live = int(np.count_nonzero(np.any(dac[:, :, :2 * indices - 64] != 0, axis=1)))
+    check.compare(log, start, dac, 0, 2 * indices - 64 - CFR_DELAY, "acquisition")
+    live = int(np.count_nonzero(np.any(dac[:, :, :2 * indices - 64 - CFR_DELAY] != 0, axis=1)))
     check.expect(live > indices, f"only {live} nonzero model samples to compare")
 
     # Each armed set is applied in the cycle after index Sw of its commit is
     # decided, except a set with no slot on before or after, which nothing
-    # shows and which is applied when it is offered
+    # shows and which is applied when it is offered, but not within 256
+    # cycles of the switch before it (the restart's at index 83 first)
     first_read = start - READ_LEAD
     for k, applied in enumerate(log["A"][:len(timeline) - 1]):
         turn = timeline[k + 1][0]
         switch = 4 * turn + duc.SWITCH_DELAY
         nothing_on = not any(c.enable for c in modelled[k][1] + modelled[k + 1][1])
         if nothing_on:
-            offered = first_read + 2 * offers[k][1]
+            previous = log["A"][k - 1] if k else first_read + 2 * duc.SWITCH_DELAY + 6
+            offered = max(first_read + 2 * offers[k][1], previous + 256)
             check.expect(offered < applied <= offered + 8,
-                         f"empty set offered at cycle {offered} applied in {applied}")
+                         f"empty set offered or free from cycle {offered} applied in {applied}")
         else:
             check.expect(applied == first_read + 2 * switch + 6,
                          f"commit at turn {turn} applied in cycle {applied}, "
@@ -519,7 +524,7 @@ def case_restart_after_commit():
     check.expect(log["A"] == [start - READ_LEAD + 2 * switch + 6],
                  f"one switch report at Sw {switch} of the second acquisition expected, "
                  f"got {log['A']}")
-    check.compare(log, start, dac, 0, 2 * indices - 64, "after the restart")
+    check.compare(log, start, dac, 0, 2 * indices - 64 - CFR_DELAY, "after the restart")
     return check.report()
 
 
@@ -621,7 +626,7 @@ def anchor_case(kind, where, seed):
                      f"one switch report at Sw {switch} of the restart expected, got {log['A']}")
 
         # A mute ends the comparison at the next marker
-        end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64)
+        end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64 - CFR_DELAY)
         check.compare(log, start, dac, 0, end - start, "restart")
         muted = [c for c in range(start, end) if log["D"][c][2] == 1]
         if muted:
@@ -682,7 +687,7 @@ def case_anchor_trim_at():
                      f"word of the anchor's cycle holds A {ANCHOR_TRIM_AT[0]} B {ANCHOR_TRIM_AT[1]}")
 
     start = log["F"][1] + DAC_OFFSET
-    end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64)
+    end = min(log["F"][2] if len(log["F"]) > 2 else cycles, start + 2 * indices - 64 - CFR_DELAY)
     check.compare(log, start, dac, 0, end - start, "restart")
     return check.report()
 
@@ -725,8 +730,8 @@ def case_trim_mute():
 
 def case_trim_empty_after_stop():
     """A commit that switches every slot off, and an empty set with other
-    trims offered before its Sw. tx takes the empty set a few cycles after
-    the switch, so the trim line sees two loads less than 41 cycles apart
+    trims offered before its Sw. tx takes the empty set 256 cycles after the
+    switch, once the stop's trim load has left the trim line's wait line,
     while the FHB still plays out the removed carriers. The output must be
     the model's, which applies each set's trim at DAC sample 2 Sw of its
     commit."""
@@ -759,7 +764,7 @@ def case_trim_empty_after_stop():
     # Where the output leaves the model, compare it with the empty set's trim
     # taken from DAC sample 2 Sw of the stop, which is what the trim line
     # does when its wait line sees the second load before the first is out
-    count = 2 * indices - 64
+    count = 2 * indices - 64 - CFR_DELAY
     wanted = trimmed(dac, timeline, trims)
     early = trimmed(dac, [(0, BASE), (stop, config()), (stop, config())], trims)
     differ = [m for m in range(count) if tuple(check.dac(log, start + m)[0]) != tuple(wanted[0, :, m])
@@ -911,7 +916,7 @@ def case_ramp_mute():
         first, second = log["F"][0] + DAC_OFFSET, log["F"][1] + DAC_OFFSET
         check.compare(log, first, dac, 0, 2 * miss - MUTE_LEAD, "before the mute")
         check.zeros(log, first + 2 * miss - MUTE_LEAD, second, "from the mute to the next acquisition")
-        check.compare(log, second, dac, 0, 2 * indices - 64, "after the restart")
+        check.compare(log, second, dac, 0, 2 * indices - 64 - CFR_DELAY, "after the restart")
     return check.report()
 
 
@@ -1108,7 +1113,7 @@ def case_saturation():
         if len(log["F"]) != 1 or len(log["N"]) != 1:
             return f"one marker and one anchor expected, got {len(log['F'])} and {len(log['N'])}"
         probe = Checker(name)
-        probe.compare(log, log["F"][0] + DAC_OFFSET, dac, 0, 2 * indices - 64, "saturating acquisition")
+        probe.compare(log, log["F"][0] + DAC_OFFSET, dac, 0, 2 * indices - 64 - CFR_DELAY, "saturating acquisition")
         return probe.failures
 
     for failure in differences("saturation") or []:
