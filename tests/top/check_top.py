@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import duc as model_duc  # noqa: E402
 from model import link as model_link  # noqa: E402
+import check_cfr  # noqa: E402
 import check_power  # noqa: E402
 import check_scenarios  # noqa: E402
 import check_training  # noqa: E402
@@ -201,7 +202,7 @@ def word_shift(acquisition, swallows):
 
 def modelled(address):
     return address in (model_duc.CONTROL, model_duc.ARM, model_duc.FRAME_LENGTH, model_duc.RAMP,
-                       model_duc.TRIM, model_duc.LINK_CONTROL) \
+                       model_duc.TRIM, model_duc.LINK_CONTROL, *model_duc.CFR_REGISTERS) \
         or model_duc.LANE_SLIP <= address < model_duc.LANE_SLIP + model_duc.SLOTS \
         or model_duc.Upconverter._is_slot_register(address)
 
@@ -596,6 +597,7 @@ def _check(directory, plan, result, assume_latency=None, power_run=None):
         run.counters["mutes"] += power_run.mutes(compared, stream, upconverter(writes, latency, resets))
     check_counters(plan, run, reads, result)
     check_saturation(plan, compared, result)
+    check_cfr.check(plan, compared, power_run, reads, result)
 
 
 

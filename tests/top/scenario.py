@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from model import link as model_link  # noqa: E402
 from model import duc as model_duc  # noqa: E402
 import link_format  # noqa: E402
+from cfr_steps import CfrSteps  # noqa: E402
 from power_steps import PowerSteps  # noqa: E402
 from training import TrainingSteps  # noqa: E402
 
@@ -35,6 +36,7 @@ PLAYBACK_LENGTH = (0x030, 0x031)
 CAPTURE = 0x032
 RAM_SELECT, RAM_ADDRESS, RAM_DATA = 0x040, 0x041, 0x042
 RAMS = {"playback_a": 0, "playback_b": 1, "capture_a": 2, "capture_b": 3}
+CFR_PULSE_DATA = 0x0A5
 PLAYBACK = (1 << 1, 1 << 2)
 
 
@@ -42,7 +44,7 @@ class ScheduleError(Exception):
     pass
 
 
-class Builder(TrainingSteps, PowerSteps):
+class Builder(TrainingSteps, PowerSteps, CfrSteps):
     """Turns a scenario's steps into testbench commands and link words.
 
     Time is tracked in picoseconds as the testbench will run it, so word
@@ -82,6 +84,7 @@ class Builder(TrainingSteps, PowerSteps):
         self.planned_events = []    # the testbench's event lines as planned, for a model-only run
         self.training_init()
         self.power_init()
+        self.cfr_init()
 
     # TIMELINE
     def command(self, *words):
@@ -132,7 +135,7 @@ class Builder(TrainingSteps, PowerSteps):
         self.command("spi_write", f"{address:x}", len(values), *(f"{value & 0xFFFFFFFF:x}" for value in values))
         for k, value in enumerate(values):
             edge = self.time + (16 + 32 * k + 31) * (self.sclk_low + self.sclk_high) + self.sclk_low
-            target = address if address == RAM_DATA else address + k
+            target = address if address in (RAM_DATA, CFR_PULSE_DATA) else address + k
             self.plan_event("SPIW", edge, f"{target:03x}", f"{value & 0xFFFFFFFF:08x}")
         self.time += self.spi_duration(16 + 32 * len(values))
 
@@ -674,6 +677,8 @@ class Builder(TrainingSteps, PowerSteps):
             need = 2 * (stop - segment["start"]) + 2
             if segment.get("sample") is not None:
                 samples = np.tile(np.array(segment["sample"], np.int64), (need, 1))
+            elif self.waveform == "ofdm":
+                samples = self.ofdm_samples(segment["bandwidth"], need)
             else:
                 samples = self.samples(need)
             carriers.append({"slot": segment["slot"], "bandwidth": segment["bandwidth"],
