@@ -6,7 +6,7 @@ LPF := constraints/pins.lpf constraints/clocks.lpf
 SEEDS := 1 2 3 4
 STAGE := $(PYTHON) scripts/stage.py
 
-.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-tx-cells unit-cfg tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm measure-cfr top-full top-frame top-sweep top-coverage top-netlist top-four-state release mutants clean
+.PHONY: ci print-ci-targets lint model-test pins unit unit-link unit-engine unit-tx unit-tx-cells unit-cfg unit-cfr unit-cfr-development tb synth fanout pack pnr pnr-seeds crossings ooc ooc-growth measure measure-filters measure-evm measure-cfr top-full top-frame top-sweep top-coverage top-netlist top-four-state release mutants clean
 
 # CONTINUOUS INTEGRATION
 CI_TARGETS := lint model-test pins unit tb synth fanout pack mutants
@@ -34,7 +34,7 @@ pins:
 	$(PYTHON) scripts/check_pins.py
 	$(PYTHON) scripts/check_clocks.py
 
-unit: unit-link unit-engine unit-tx unit-tx-cells unit-cfg
+unit: unit-link unit-engine unit-tx unit-tx-cells unit-cfg unit-cfr
 
 unit-link:
 	$(MAKE) -C tests/unit/link -j4 all
@@ -55,6 +55,14 @@ CFG_TESTS ?= all
 
 unit-cfg:
 	$(MAKE) -C tests/unit/cfg -j2 $(CFG_TESTS)
+
+# The CFR unit's cases from the specification against model/cfr.py, and its
+# development cases at three parameter sets in the release
+unit-cfr:
+	$(MAKE) -C tests/unit/cfr spec
+
+unit-cfr-development:
+	$(MAKE) -C tests/unit/cfr all
 
 tb:
 	$(MAKE) -C tests/top ci
@@ -178,7 +186,7 @@ ooc-growth:
 # did. The place-and-route seeds take eight cores, and the other steps run
 # beside them in chains of their own.
 RELEASE_PNR := fanout pnr-seeds crossings
-RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg
+RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg unit-cfr-development
 RELEASE_MEASURE := measure-filters measure-evm measure-cfr
 RELEASE_TOP := top-frame top-coverage top-sweep
 RELEASE_GATES := top-four-state top-netlist

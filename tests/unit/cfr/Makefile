@@ -7,13 +7,19 @@ RTL := $(addprefix $(ROOT)/rtl/,tx_cfr.v tx_cfr_detector.v tx_cfr_cordic.v tx_cf
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint ooc ooc-cfr
+.PHONY: all spec lint ooc ooc-cfr
 
 # every case unless CFR_CASES names some (case:shape)
 CFR_CASES ?=
 
 all:
 	$(PYTHON) run_cfr_tests.py $(CFR_CASES)
+
+# The cases written from the specification, every one unless CFR_SPEC_CASES names some
+CFR_SPEC_CASES ?=
+
+spec:
+	$(PYTHON) spec_run.py $(CFR_SPEC_CASES)
 
 # The unit at its own defaults and at the four-multiplier form
 lint:

@@ -48,7 +48,7 @@ under `build/ci/`. `make ci` runs the same targets one after another:
 | `make lint` | Verilator lint of the whole RTL |
 | `make model-test` | generated coefficients current, pytest of the model, EVM on short records, pin check |
 | `make pins` | the LPF against the pin plan and the Trellis database, the clock constraints and PLL settings against the specification's clock table |
-| `make unit` | unit testbenches of the link, engine, output and control units |
+| `make unit` | unit testbenches of the link, engine, output and control units, and the CFR unit's cases from the specification |
 | `make tb` | the top-level testbench, short frames, against the model |
 | `make synth` | synthesis of the whole design |
 | `make fanout` | every non-clock net above 100 loads kept with a reason |
@@ -83,7 +83,9 @@ Full-size runs are outside CI. `make release` runs them all from committed
 files, in five chains side by side, and fails if any step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
-context, the filter, EVM and CFR measurements, the full-length frame and the meter
+context, the CFR unit's development cases at three parameter sets (`make
+unit-cfr-development`, about 2.5 minutes), the filter, EVM and CFR measurements,
+the full-length frame and the meter
 at k = 20 in Verilator, coverage, the whole lane-training sweeps (`make
 top-sweep`), the four-state run and the netlist smoke test, with `make
 fanout` ahead of the seeds. A seed whose router the flow stops (no
