@@ -490,17 +490,17 @@ module tx_path (
     );
 
     // CREST FACTOR REDUCTION
-    // The set loaded with the trim is taken 43 cycles later, in the cycle in
-    // which FHB output 2Sw enters CFR, or 2P + 43 cycles after an anchor,
-    // long before FHB output 0
-    reg  [42:0] cfr_take_wait;
-    wire        cfr_take = cfr_take_wait[42];
+    // The set loaded with the trim is taken 42 cycles after the slot
+    // configuration shows it, in the cycle in which FHB output 2Sw enters
+    // CFR, or 42 cycles after an anchor, long before FHB output 0
+    reg  [41:0] cfr_take_wait;
+    wire        cfr_take = cfr_take_wait[41];
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset)
-            cfr_take_wait <= 43'd0;
+            cfr_take_wait <= 42'd0;
         else
-            cfr_take_wait <= {cfr_take_wait[41:0], trim_loaded};
+            cfr_take_wait <= {cfr_take_wait[40:0], trim_loaded};
 
     wire [31:0] cfr_in_a = {fhb_a_i, fhb_a_q};
     wire [31:0] cfr_in_b = {fhb_b_i, fhb_b_q};

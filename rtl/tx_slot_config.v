@@ -409,7 +409,7 @@ module tx_slot_config (
                 trim <= pending_trim;
         end
 
-    // CFR sets, loaded as the trims. The units take them 43 cycles later, at
+    // CFR sets, loaded as the trims. The units take them 42 cycles later, at
     // FHB output 2Sw. No other load comes within 256 cycles of a switch but
     // an anchor's, which loads the committed set that the restart plays.
     always @(posedge clk)

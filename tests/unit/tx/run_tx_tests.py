@@ -294,12 +294,13 @@ def decode(word):
 
 
 def parse_log(path):
-    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "W": [], "L": [], "D": {}}
+    log = {"F": [], "R": [], "N": [], "A": [], "S": [], "Q": [], "K": [], "T": [], "W": [], "L": [], "C": [],
+           "D": {}}
     for line in path.read_text().split("\n"):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] in ("T", "L"):
+        if fields[0] in ("T", "L", "C"):
             log[fields[0]].append((int(fields[1]), int(fields[2])))
         elif fields[0] == "D":
             cycle = int(fields[1])
@@ -386,10 +387,10 @@ def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, 
     turns = indices // 4 + 40
     si, sq = link_samples(rng, turns)
     modelled = [(turn, effective(c)) for turn, c in timeline]
-    buffers, dac = model_output(up, modelled, si, sq, indices, lengths)
+    buffers, fhb = model_output(up, modelled, si, sq, indices, lengths)
     lines = buffer_lines(buffers, written_mask(modelled, indices), epochs(modelled, indices), rng)
     trims = trims or [(0, 0)] * len(timeline)
-    dac = trimmed(dac, timeline, trims)
+    dac = trimmed(fhb, timeline, trims)
 
     configurations = [c for _, c in timeline]
     index_events = [(at, k) for k, at in offers] + [(at, -1) for at in commits]
@@ -429,7 +430,29 @@ def run_timeline(name, timeline, offers, indices, seed, commits=(), trims=None, 
                          f"Sw {switch} read in {first_read + 2 * switch}")
     check.expect(len(log["A"]) == len(timeline) - 1,
                  f"{len(timeline) - 1} applied pulses expected, got {len(log['A'])}")
+    check_cfr_takes(check, log, fhb, modelled)
     return check, log, dac, start
+
+
+def check_cfr_takes(check, log, fhb, timeline):
+    """CFR takes each set in the cycle in which FHB output 2 Sw of its switch
+    enters it: the anchor's set first, then the restart's at index 83 and
+    each commit's. A set with no slot on before or after switches when it is
+    offered and is not checked. Where FHB outputs 2 Sw - 1 and 2 Sw + 1 hold
+    other words, a take a sample off is told apart."""
+    takes = [word for _, word in log["C"]]
+    check.expect(len(takes) == len(timeline) + 1,
+                 f"{len(timeline) + 1} CFR takes expected (anchor, restart, commits), got {len(takes)}")
+    packed = lambda m: (int(fhb[0, 0, m]) & 0xFFFF) << 16 | (int(fhb[0, 1, m]) & 0xFFFF)
+    told = 0
+    for k, ((turn, configuration), word) in enumerate(zip(timeline, takes[1:])):
+        if k and not any(c.enable for c in timeline[k - 1][1] + configuration):
+            continue
+        sample = 2 * (4 * turn + duc.SWITCH_DELAY)
+        check.expect(word == packed(sample), f"the set of turn {turn} taken with FHB word 0x{word:08x}, "
+                     f"FHB output {sample} is 0x{packed(sample):08x}")
+        told += packed(sample - 1) != packed(sample) != packed(sample + 1)
+    check.expect(told > 0, "no CFR take could be told from its neighbours")
 
 
 def case_basic():

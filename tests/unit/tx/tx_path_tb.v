@@ -442,6 +442,8 @@ module tx_path_tb;
             $fwrite(log_file, "T %0d %0d\n", cycle, dut.buffer_index);
         if (dut.slot_config.trim_loaded)
             $fwrite(log_file, "L %0d %0d\n", cycle, dut.slot_config.trim);
+        if (dut.cfr_take)
+            $fwrite(log_file, "C %0d %0d\n", cycle, {dut.fhb_a_i, dut.fhb_a_q});
         $fwrite(log_file, "D %0d %h %h %0d %0d %0d\n", cycle, dac_a_bits, dac_b_bits,
                 mute, buffer_read, resync_request);
     end
