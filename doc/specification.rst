@@ -1787,7 +1787,12 @@ may read.
 A page becomes readable in tx only through a set that names it, and every
 write is refused from the ARM of that set until the page's last pulse ends.
 The words that tx reads from a page are therefore those that stood at the ARM
-that named it, and the model takes each page's pulse at that ARM.
+that named it, and the model takes each page's pulse at that ARM. The model
+refuses a write while its committed or armed set names the page, and for 480
+received words after the commit that leaves it. From 480 to 820 words after
+that commit cfg's decision depends on the pulses in flight and the crossing,
+so the model stops with an error on a write there, and from 820 words on it
+takes the write.
 
 Plan changes
 ~~~~~~~~~~~~
@@ -1919,7 +1924,7 @@ Counts
 
 Per antenna tx counts the peaks that take a generator (CFR_PEAKS) and the
 peaks that find none free and are dropped (CFR_DROPS), in 32 bits that wrap.
-A peak is counted in the cycle of its allocation (Generators and pulse). The
+A peak is counted in the cycle after its offer (Generators and pulse). The
 counts restart from zero at a tx reset and are not otherwise cleared, so the
 host works with differences.
 
@@ -1930,7 +1935,7 @@ raises the power meter's snapshot request (``t + 20`` for a window whose last
 tap sample is in cycle ``t``), it also loads both antennas' counts and the
 window's sequence number into the CFR count snapshot, which crosses to cfg
 over a four-phase handshake of its own. The snapshot holds every peak
-allocated or dropped up to cycle ``t + 19``. A window that a take cuts short
+counted up to cycle ``t + 19``, so offered up to cycle ``t + 18``. A window that a take cuts short
 has no snapshot, as it has no reading. cfg copies the latest snapshot into
 CFR_SEQUENCE and the four counts under the spi_cs_n rule of the power
 readings, so a burst read from CFR_SEQUENCE returns five words of one
