@@ -492,15 +492,31 @@ module tx_path (
     // CREST FACTOR REDUCTION
     // The set loaded with the trim is taken 42 cycles after the slot
     // configuration shows it, in the cycle in which FHB output 2Sw enters
-    // CFR, or 42 cycles after an anchor, long before FHB output 0
-    reg  [41:0] cfr_take_wait;
-    wire        cfr_take = cfr_take_wait[41];
+    // CFR, or 42 cycles after an anchor, long before FHB output 0. Each unit
+    // takes its own copy of the last stage.
+    reg  [40:0] cfr_take_wait;
+    wire [1:0]  cfr_take;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset)
-            cfr_take_wait <= 42'd0;
+            cfr_take_wait <= 41'd0;
         else
-            cfr_take_wait <= {cfr_take_wait[40:0], trim_loaded};
+            cfr_take_wait <= {cfr_take_wait[39:0], trim_loaded};
+
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : cfr_take_copy
+            (* keep *) reg copy;
+
+            (* keep *)
+            always @(posedge tx_clk or posedge tx_reset)
+                if (tx_reset)
+                    copy <= 1'b0;
+                else
+                    copy <= cfr_take_wait[40];
+
+            assign cfr_take[g] = copy;
+        end
+    endgenerate
 
     wire [31:0] cfr_in_a = {fhb_a_i, fhb_a_q};
     wire [31:0] cfr_in_b = {fhb_b_i, fhb_b_q};
@@ -532,7 +548,7 @@ module tx_path (
                 .x_q                  (sample[15:0]),
                 .y_i                  (cfr_out[32*g + 16 +: 16]),
                 .y_q                  (cfr_out[32*g +: 16]),
-                .take                 (cfr_take),
+                .take                 (cfr_take[g]),
                 .enable               (set[CFR_SET_ENABLE]),
                 .threshold_squared    (set[CFR_SET_SQUARED +: 30]),
                 .rotation_start       (set[CFR_SET_ROTATION +: CFR_ROTATION_BITS]),

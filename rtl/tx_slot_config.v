@@ -387,7 +387,6 @@ module tx_slot_config (
     always @(posedge clk)
         if (load_pending) begin
             pending_trim <= load_committed ? committed_trim_q : next_trim_q;
-            pending_cfr  <= load_committed ? committed_cfr_q : next_cfr_q;
             down_length  <= load_committed ? committed_ramp_length_q : next_ramp_length_q;
         end
 
@@ -409,14 +408,46 @@ module tx_slot_config (
                 trim <= pending_trim;
         end
 
-    // CFR sets, loaded as the trims. The units take them 42 cycles later, at
-    // FHB output 2Sw. No other load comes within 256 cycles of a switch but
-    // an anchor's, which loads the committed set that the restart plays.
-    always @(posedge clk)
-        if (field_anchor)
-            cfr <= committed_cfr;
-        else if (switch_now)
-            cfr <= pending_cfr;
+    // CFR SETS
+    // Loaded as the trims, from copies of the load, select and switch
+    // strobes of their own, one set per antenna, because 100 bits more would
+    // take each strobe past 100 loads. The select copy follows the select's
+    // own recurrence, so that yosys does not merge it with the select. The
+    // anchor loads the word of its own cycle a cycle later from the input
+    // stage, where no switch can follow it. The units take a set 42 cycles
+    // after the trim shows its switch, at FHB output 2Sw. No other load
+    // comes within 256 cycles of a switch but an anchor's, which loads the
+    // committed set that the restart plays.
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : cfr_load
+            (* keep *) reg load, from_committed, anchor_load, switch;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset) begin
+                    load           <= 1'b0;
+                    from_committed <= 1'b0;
+                    anchor_load    <= 1'b0;
+                    switch         <= 1'b0;
+                end else begin
+                    load           <= load_pending_next;
+                    from_committed <= anchor || (from_committed && !taken);
+                    anchor_load    <= field_anchor;
+                    switch         <= switch_next;
+                end
+
+            always @(posedge clk)
+                if (load)
+                    pending_cfr[50*g +: 50] <= from_committed ? committed_cfr_q[50*g +: 50]
+                                                              : next_cfr_q[50*g +: 50];
+
+            always @(posedge clk)
+                if (anchor_load)
+                    cfr[50*g +: 50] <= committed_cfr_q[50*g +: 50];
+                else if (switch)
+                    cfr[50*g +: 50] <= pending_cfr[50*g +: 50];
+        end
+    endgenerate
 
     always @(posedge clk or posedge reset)
         if (reset) begin

@@ -315,6 +315,7 @@ class Checker:
     def __init__(self, name):
         self.name = name
         self.failures = []
+        self.cfr_takes_told = 0
 
     def expect(self, condition, message):
         if not condition:
@@ -439,7 +440,8 @@ def check_cfr_takes(check, log, fhb, timeline):
     enters it: the anchor's set first, then the restart's at index 83 and
     each commit's. A set with no slot on before or after switches when it is
     offered and is not checked. Where FHB outputs 2 Sw - 1 and 2 Sw + 1 hold
-    other words, a take a sample off is told apart."""
+    other words, a take a sample off is told apart, and the number of such
+    takes is kept for the cases that need one."""
     takes = [word for _, word in log["C"]]
     check.expect(len(takes) == len(timeline) + 1,
                  f"{len(timeline) + 1} CFR takes expected (anchor, restart, commits), got {len(takes)}")
@@ -452,7 +454,7 @@ def check_cfr_takes(check, log, fhb, timeline):
         check.expect(word == packed(sample), f"the set of turn {turn} taken with FHB word 0x{word:08x}, "
                      f"FHB output {sample} is 0x{packed(sample):08x}")
         told += packed(sample - 1) != packed(sample) != packed(sample + 1)
-    check.expect(told > 0, "no CFR take could be told from its neighbours")
+    check.cfr_takes_told = told
 
 
 def case_basic():
@@ -478,6 +480,7 @@ def case_changes():
     timeline = [(0, BASE), (96, retune), (256, reshape)]
     offers = [(1, 4 * 96 - 100), (2, 4 * 256 - 100)]
     check, *_ = run_timeline("changes", timeline, offers, 1400, seed=2)
+    check.expect(check.cfr_takes_told > 0, "no CFR take could be told from its neighbours")
     return check.report()
 
 
