@@ -8,7 +8,8 @@ RUN := cd $(ROOT) && $(PYTHON) tests/top/run_top.py --build-jobs $(BUILD_JOBS)
 TOP_ONLY ?=
 ONLY := $(if $(TOP_ONLY),--only $(TOP_ONLY))
 
-.PHONY: ci full sweep coverage netlist four-state negative model-dry-run model-dry-run-negative link-stop-negative
+.PHONY: ci full sweep coverage netlist four-state negative model-dry-run model-dry-run-negative link-stop-negative \
+        pin-trip-negative
 
 ci:
 	$(RUN) --set ci --jobs $(JOBS) --monitor-window 250 $(ONLY)
@@ -27,6 +28,11 @@ model-dry-run-negative:
 link-stop-negative:
 	$(RUN) --cases $(ROOT)/tests/cases/top/negative/link_stop_unseen --set ci --jobs 1 --monitor-window 250 \
 	    | tee /dev/stderr | grep -q "^    read link_clock_lost_1: 0x[0-9a-f]*, expected 0x00000020"
+
+# A playback that cannot trip within the run must fail the trip check at the pins
+pin-trip-negative:
+	$(RUN) --cases $(ROOT)/tests/cases/top/negative/pin_trip_unseen --set netlist --jobs 1 \
+	    | tee /dev/stderr | grep -q "^    pin trips: no trip at the pins"
 
 # Every scenario check must fail on a corrupted copy of a finished ci run
 negative:

@@ -866,3 +866,159 @@ def check_first_accesses(power_run, plan, result):
             result.fail(f"{label}: bus strobe in cycle {cycle} after the release, planned {access['offset']}")
         else:
             result.note(f"{label}: bus strobe in cycle {cycle} after the release")
+
+
+# TRIP AT THE PINS
+# The specification's trip bound (Protection), in tx cycles
+TRIP_BOUND_CYCLES = 16
+
+
+def pin_settings(writes, before):
+    """OVERPOWER_WINDOW, OVERPOWER_LEVEL and OVERPOWER_COUNT held at `before`."""
+    held = {power.OVERPOWER_WINDOW: 8, power.OVERPOWER_LEVEL: power.LEVEL_MASK, power.OVERPOWER_COUNT: 4}
+    for time, address, value in writes:
+        if time < before and address in held:
+            held[address] = value
+    return held[power.OVERPOWER_WINDOW], held[power.OVERPOWER_LEVEL], held[power.OVERPOWER_COUNT]
+
+
+def first_index(flags, low, high=None):
+    hits = np.flatnonzero(flags[low:high])
+    return None if not len(hits) else low + int(hits[0])
+
+
+def check_pin_trips(directory, events, expect, result):
+    """Trips of a full-scale playback from the DAC pins, the txenable pins and
+    the logged writes alone, without a probe inside the design.
+
+    The first trip follows a step that may fall anywhere in a window, so its
+    first zero must come within OVERPOWER_COUNT + 1 windows and the bound of
+    the first full-scale sample at the pins. A clear while still over opens
+    the gate at a window start, so the protection trips again after exactly
+    OVERPOWER_COUNT windows of full-scale samples, and the first zero must
+    follow the last of them at the pins within the bound. Both ends are taken
+    at the pins, which leaves out the tap's own delay to them."""
+    bound = expect.get("bound", TRIP_BOUND_CYCLES)
+    grid = top.TxGrid(events)
+    release = max([time for kind, time, _, _ in events if kind == "RELEASE"], default=0)
+    pins = top.Capture(directory, grid, release)
+    writes = [(time, int(rest[0], 16), int(rest[1], 16)) for time, _, rest in probe_lines(events, "SPIW")
+              if time > release]
+    starts = [time for time, address, value in writes if address == 0x001 and value >> 1 & 3]
+    if not starts:
+        result.fail("pin trips: no playback was started")
+        return
+    start = starts[0]
+    stops = [time for time, address, value in writes if address == 0x001 and not value >> 1 & 3 and time > start]
+    q, level, count = pin_settings(writes, start)
+    window = 1 << q
+    clears = [time for time, address, value in writes
+              if address == power.OVERPOWER_CLEAR and value & 1 and time > start]
+    if pins.unknown.any() or not pins.present.all():
+        result.fail("pin trips: the DAC pins have unknown or missing samples")
+        return
+
+    sample_power = pins.i ** 2 + pins.q ** 2
+    loud = (sample_power >= level).any(axis=0)
+    quiet = (pins.i == 0) & (pins.q == 0)
+    closed = quiet.all(axis=0)
+
+    def cycle(index):
+        return pins.first + index
+
+    def index_after(time):
+        return max(int(grid.first_edge_after(time)) - pins.first, 0)
+
+    played = index_after(stops[0]) if stops else pins.i.shape[1]
+    step = first_index(loud, index_after(start), played)
+    if step is None:
+        result.fail(f"pin trips: no sample at or above OVERPOWER_LEVEL 0x{level:08x} at the DAC pins after the "
+                    f"playback start")
+        return
+    opening = step
+    zeros = []
+    for number in range(expect["count"]):
+        zero = first_index(closed, opening + 1, played)
+        if zero is None:
+            result.fail(f"pin trips: no trip at the pins after tx cycle {cycle(opening)}, before the playback "
+                        f"stops")
+            return
+        firsts = [first_index(quiet[antenna], opening + 1) for antenna in range(2)]
+        if firsts != [zero, zero]:
+            result.fail(f"pin trips: trip {number + 1} zeroes DAC A from tx cycle {cycle(firsts[0])} and DAC B "
+                        f"from {cycle(firsts[1])}, not at one sample")
+        if number == 0:
+            limit = (count + 1) * window + bound
+            response = zero - step
+            if response > limit:
+                result.fail(f"pin trips: first zero at tx cycle {cycle(zero)}, {response} cycles after the first "
+                            f"full-scale sample at the pins, beyond {limit} ({count + 1} windows of {window} and "
+                            f"the trip bound of {bound})")
+            else:
+                result.note(f"pin trips: first zero {response} cycles after the first full-scale sample at the "
+                            f"pins (tx cycle {cycle(step)}), within {limit}")
+        else:
+            last = opening + count * window - 1
+            under = np.flatnonzero(~loud[opening:last + 1])
+            if len(under):
+                result.fail(f"pin trips: the sample of tx cycle {cycle(opening + int(under[0]))} in the windows "
+                            f"after the opening at {cycle(opening)} is below the level")
+            elif not last < zero <= last + bound:
+                result.fail(f"pin trips: after the opening at tx cycle {cycle(opening)} the first zero is at "
+                            f"{cycle(zero)}, {zero - last} cycles after the last full-scale sample of the "
+                            f"tripping window ({count} windows of {window}), bound {bound}")
+            else:
+                result.note(f"pin trips: after the opening at tx cycle {cycle(opening)} the first zero is "
+                            f"{zero - last} cycles after the last full-scale sample of the tripping window, "
+                            f"bound {bound}")
+        zeros.append(zero)
+
+        later = [time for time in clears if time > cycle_time(grid, cycle(zero))]
+        end = index_after(later[0]) if later else pins.i.shape[1]
+        open_again = first_index(~closed, zero, end)
+        if open_again is not None:
+            result.fail(f"pin trips: DAC output at tx cycle {cycle(open_again)}, after the trip at "
+                        f"{cycle(zero)} and before its clear")
+            return
+        if number + 1 < expect["count"]:
+            if not later:
+                result.fail(f"pin trips: no clear after trip {number + 1}")
+                return
+            opening = first_index(~closed, end)
+            if opening is None or not (~quiet[:, opening]).all():
+                result.fail(f"pin trips: the gate did not open both antennas at one sample after the clear at "
+                            f"{later[0]} ps")
+                return
+    tail = first_index(~closed, zeros[-1])
+    if tail is not None:
+        result.fail(f"pin trips: DAC output at tx cycle {cycle(tail)} after the last trip, "
+                    f"{expect['count']} trips expected")
+    check_pin_enables(events, grid, [cycle(zero) for zero in zeros], clears, start, result)
+
+
+def check_pin_enables(events, grid, zeros, clears, start, result):
+    """Both txenable pins high before the playback and after each clear, and
+    low from TRIP_PINS_CFG cfg cycles after each first zero to the next clear."""
+    edges = {}
+    for kind, time, _, rest in events:
+        if kind == "PIN":
+            edges.setdefault(rest[0], []).append((time, rest[1]))
+    for name in ("dac_a_txenable", "dac_b_txenable"):
+        pin = edges.get(name, [])
+        if pin_level(pin, start) != "1":
+            result.fail(f"pin trips: {name} is not high when the playback starts")
+        falls = [time for time, level in pin if level == "0" and time > start]
+        if len(falls) != len(zeros):
+            result.fail(f"pin trips: {name} fell {len(falls)} times after the playback start, once per trip "
+                        f"expected ({len(zeros)})")
+        for zero in zeros:
+            low_from = cycle_time(grid, zero) + TRIP_PINS_CFG * CFG_PS
+            later = [time for time in clears if time > low_from]
+            low_to = later[0] if later else max(time for kind, time, _, _ in events)
+            high = [time for time, level in pin if low_from <= time < low_to and level != "0"]
+            if pin_level(pin, low_from) != "0" or high:
+                result.fail(f"pin trips: {name} is not low from {low_from} ps to {low_to} ps")
+            if later and pin_level(pin, later[0] + (WRITE_CFG + 1) * CFG_PS) != "1":
+                result.fail(f"pin trips: {name} is not high {WRITE_CFG + 1} cfg cycles after the clear at "
+                            f"{later[0]} ps")
+    result.note(f"pin trips: both txenable pins low through each of {len(zeros)} trips and high after each clear")

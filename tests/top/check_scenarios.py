@@ -295,6 +295,8 @@ def check(directory, plan, result):
         check_notice_delay(plan, events, result)
     if checks.get("anchor_arms"):
         check_anchor_arms(plan, events, result)
+    if checks.get("power", {}).get("pin_trips"):
+        top.check_power.check_pin_trips(directory, events, checks["power"]["pin_trips"], result)
 
 
 def check_anchor_arms(plan, events, result):

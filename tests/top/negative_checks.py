@@ -14,6 +14,8 @@ import check_top  # noqa: E402
 
 CORRUPTIONS = ROOT / "tests" / "cases" / "top" / "negative" / "corruptions.json"
 LOGS = ("plan.json", "events.log", "words_sent.log", "dac_a.log", "dac_b.log", "tap.log")
+# A netlist run has no tap, and a run without the link sends no words
+OPTIONAL = {"netlist_netlist": ("tap.log", "words_sent.log")}
 
 
 def corrupt(text, item):
@@ -40,7 +42,9 @@ def main():
         # A run of another set lies beside the ci folder
         source = (runs.parent / item["set"] if "set" in item else runs) / item["run"]
         target = ROOT / "build" / "top" / "negative" / item["name"]
-        missing = [name for name in LOGS if not (source / name).exists()]
+        optional = OPTIONAL.get(item.get("set"), ())
+        logs = [name for name in LOGS if name not in optional or (source / name).exists()]
+        missing = [name for name in logs if not (source / name).exists()]
         if missing:
             failed += 1
             print(f"FAIL {item['name']}: run {source} has no {' '.join(missing)}")
@@ -48,7 +52,7 @@ def main():
         if target.exists():
             shutil.rmtree(target)
         target.mkdir(parents=True)
-        for name in LOGS:
+        for name in logs:
             shutil.copy(source / name, target / name)
         text = corrupt((target / item["file"]).read_text(), item)
         if text is None:

@@ -79,6 +79,11 @@ class PowerSteps:
         """Settings writes and clears taken at no fewer distinct delays, in tx cycles, than given."""
         self.checks["power"]["phases"] = {"settings": step.get("settings", 0), "clears": step.get("clears", 0)}
 
+    def step_expect_pin_trips(self, step):
+        """Trips of a playback checked at the DAC and txenable pins alone, for a
+        design under test without probes; `bound` replaces the trip bound."""
+        self.checks["power"]["pin_trips"] = {key: step[key] for key in ("count", "bound") if key in step}
+
     def step_expect_capture_trip(self, step):
         """A capture that holds a trip records zeros from the first gated sample."""
         self.checks["power"]["capture_trip"] = True
