@@ -717,3 +717,140 @@ run.
 M47 lets a marker rise during a trip, M51 shifts the mean two bits per cycle,
 M53 reads the second meter flag past the end of its delay line, and M55 holds
 the trip flop set until a clear.
+
+Trip decisions
+--------------
+
+Seven of M45 to M55 are equivalent, so few rows sat in the lines that decide
+a trip. M56 to M61 were added in those lines and committed at 8571a85 before
+their first run. M56 to M60 were drawn by ``scripts/mutants.py draw`` with
+``--count 1``, one draw per decision, each with a ``--match`` that names the
+deciding lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Draw
+     - Row
+   * - window over the level
+     - ``--seed 56 --match 'low_reached +<=|window_over +<=|protection_high == window_level'``
+     - M56
+   * - over count against OVERPOWER_COUNT
+     - ``--seed 57 --match 'reach_[ab] =|window_limit +<='``
+     - M57
+   * - next value of the gate
+     - ``--seed 58 --match 'gate_next ='``
+     - M58
+   * - take at a window start
+     - ``--seed 59 --match 'take_next +='``
+     - M59
+   * - request and clear in cfg
+     - ``--seed 60 --match 'overpower_trip_next =|overpower_clear =|overpower_acknowledge +<= overpower|overpower_take ='``
+     - M60
+
+The first four are in ``rtl/tx_power.v`` with the check ``unit-tx
+TX_CASES=power_trip``, the fifth in ``rtl/register_file.v`` and
+``rtl/cfg_top.v`` with ``unit-cfg CFG_TESTS=tb_cfg_power``. ``make unit-cfg``
+takes ``CFG_TESTS`` from 6b7edd6 on, so a row can run one control testbench.
+Both checks pass without a fault (17 s and 108 s at 8571a85).
+
+The draw leaves out a line that already holds a row, and the trip flop's
+next value in ``rtl/register_file.v``, where a request meets a clear, holds
+M55. M60 therefore landed in the take of the request's cause in
+``rtl/cfg_top.v``. M61 was placed by hand on the trip flop's line with
+or-to-and, because it is the one operator of the list that lets a clear
+beat a request in the same cycle (drop-invert leaves that outcome as it is,
+and and-to-or is M55).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Result
+   * - M56
+     - ``protection_high != window_level[43:22] && low_reached``, so a window
+       whose high half is below the level's counts as over when its low half
+       reaches the level's
+     - caught by ``power_trip``, trips where the reference has none
+   * - M57
+     - the count limit is OVERPOWER_COUNT + 1
+     - caught by ``power_trip``, no first zero where the reference trips
+   * - M58
+     - ``gate_status || !(take_next && may_open)``, so a closed gate never
+       opens
+     - caught by ``power_trip``, no playback reaches the DAC
+   * - M59
+     - ``protection_end || (...)``, so a take no longer waits for a window
+       start
+     - caught by ``power_trip``, no opening that the DAC shows
+   * - M60
+     - the cause is taken from the second cycle of the synchronized request
+       on, not in its first
+     - caught by ``tb_cfg_power``, irq_n falls a cfg cycle after the
+       acknowledge instead of with it
+   * - M61
+     - ``overpower_request && (overpower_trip && !overpower_clear)``, so the
+       trip flop is never set
+     - caught by ``tb_cfg_power``, at first only by its 40 ms time-out
+
+M60 changes no decision of the trip itself, only when EVENTS and irq_n
+follow the request, and tb_cfg_power catches it on the timing of irq_n.
+M61 was caught at 8571a85 after 252 s, by the time-out, because every later
+step of tb_cfg_power waits for a trip. From 1723d6e a fresh trip waits at most
+16 cfg cycles for the flop, and M61 fails there with::
+
+    FAIL tb_cfg_power: trip with cause A: the trip flop is not set 16 cfg cycles after the request
+
+That wait moved the order in which Icarus wakes two processes on the trip
+flop's edge, the calibration of the clear sweep and the monitor that stores
+the edge's time, and the calibration read a stale time (``trip flop changes
+on a cfg edge`` failed without a fault). It now takes the time from
+``$time``, and the log of the unplanted testbench is unchanged but for a line
+number.
+
+``python3 scripts/mutants.py run --only M56 M57 M58 M59 M60 M61 --jobs 2`` at
+8571a85 took 5 min 19 s, and ``--only M60 M61`` at 1723d6e 1 min 58 s::
+
+    M56: rtl/tx_power.v:411 equal-to-unequal by make unit-tx TX_CASES=power_trip: caught in 33 s
+    M57: rtl/tx_power.v:302 minus-to-plus by make unit-tx TX_CASES=power_trip: caught in 31 s
+    M58: rtl/tx_power.v:209 and-to-or by make unit-tx TX_CASES=power_trip: caught in 32 s
+    M59: rtl/tx_power.v:104 and-to-or by make unit-tx TX_CASES=power_trip: caught in 33 s
+    M60: rtl/cfg_top.v:477 drop-invert by make unit-cfg CFG_TESTS=tb_cfg_power: caught in 117 s
+    M61: rtl/register_file.v:313 or-to-and by make unit-cfg CFG_TESTS=tb_cfg_power: caught in 94 s
+
+``make mutants`` ran at 72fc8e0 before the new rows and at 1723d6e after
+them, on the shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Caught, missed, equivalent
+     - Wall time
+     - Load average during the run
+   * - 72fc8e0
+     - 33, 0, 18
+     - 17 min 19 s
+     - about 3 to 5
+   * - 1723d6e
+     - 39, 0, 18
+     - 23 min 37 s
+     - up to 9.5
+
+The six new rows took 307 s of row time at 1723d6e, about 2 min 35 s of wall
+time at two rows side by side. The rest of the difference is the load of
+other work: the same older rows ran 20 to 40% longer in the second run (M47
+174 and 221 s, M51 181 and 254 s, M55 112 and 134 s).
+
+Not checked:
+
+- M56 to M59 are caught by one unit case each. ``power_trip`` places every
+  trip at the cycle that its reference gives, so a fault that moves a trip by
+  a window is seen there, but no top-level scenario was run on these rows.
+- M61 changes every trip, not only a request that meets a clear. No operator
+  of the list changes the meeting alone on that line.
+- The rows sit in lines of ``rtl/tx_power.v``, ``rtl/register_file.v`` and
+  ``rtl/cfg_top.v`` as they are at 72fc8e0. A later rewrite of such a line
+  carries its fault with it.

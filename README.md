@@ -149,7 +149,7 @@ and release 1.0 is 72c1b19.
 | Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; the meter and the gate are not checked there | `make top-netlist` at 5d4585f | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 5d4585f, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,481 crossing endpoints, 88 dual-clock RAMs and 2 same-clock endpoints, all within bound, none unclassified, least margin 0.922 ns on the tx stop net; the meter's settings and snapshot handshakes, the trip request and the cause among them | `make crossings` on seed 1 at 5d4585f, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 33 of 33 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, pin and clock constraints | `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 39 of 39 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, trip decision, pin and clock constraints; 33 of 33 before M56 to M61 | `make mutants` at 1723d6e (23 min 37 s), `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
 | Non-clock nets above 100 loads split or kept with a reason | 33 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 5d4585f | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
@@ -331,7 +331,15 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   M53, M55) and seven are listed as equivalent, because constant-plus-one on
   a width or part-select there widens a vector whose new bit is dropped or
   never read. The reasons come from the Verilog width rules and the unit
-  runs; no miter was run (`runs/mutants.rst`).
+  runs; no miter was run (`runs/mutants.rst`). M56 to M61 sit in the lines
+  that decide a trip (the window over the level, the count against
+  OVERPOWER_COUNT, the gate's next value, the take at a window start, the
+  request's cause and the trip flop in cfg) and are all caught, by the
+  `power_trip` unit case and by `tb_cfg_power`. M61 changes every trip, not
+  only a request that meets a clear, because no operator of the list changes
+  that outcome alone. The six rows add about 2.5 minutes to `make mutants`,
+  which took 17 min 19 s at 72fc8e0 and 23 min 37 s at 1723d6e under a
+  heavier load of other work.
 - **Two planted faults are caught only through unknown values.** M06 and M24
   are caught because the four-state simulator reads an unknown bit; in a
   two-state simulation or on the netlist they would probably change nothing.
