@@ -30,6 +30,7 @@ REPORT_RESET_PS = 160000
 
 SETTINGS_REGISTERS = (power.POWER_WINDOW, power.OVERPOWER_WINDOW, power.OVERPOWER_LEVEL, power.OVERPOWER_COUNT)
 POWER_READINGS = range(power.POWER_SEQUENCE, power.POWER_TAKEN + 1)
+TRIP_MEAN_A, TRIP_MEAN_B = 0x095, 0x096
 
 # Testbench allowances, not figures of the specification. cfg takes a trip
 # request through two flops and sets its trip flop, and the txenable and irq_n
@@ -303,6 +304,7 @@ def check(directory, plan, power_run, result):
     check_trip_pins(power_run, result)
     check_expectations(power_run, plan, result)
     check_first_accesses(power_run, plan, result)
+    check_trip_records(power_run, plan, result)
 
 
 def check_gate(power_run, result):
@@ -461,9 +463,9 @@ def check_snapshots(power_run, result):
 
 
 
-def check_reads(power_run, result):
-    """Every read of the power registers returns the snapshot that cfg held,
-    and every word of one transaction comes from one window."""
+def read_transactions(power_run, addresses):
+    """(address, value, tag) of the reads of `addresses` since the last board
+    release, by the time of the spi_cs_n fall that started their transaction."""
     events = power_run.events
     edges = [(time, rest[0]) for time, _, rest in probe_lines(events, "CS")]
     falls = [time for time, level in edges if level == "0"]
@@ -481,8 +483,15 @@ def check_reads(power_run, result):
         for index, (address, value, tag) in enumerate(items):
             if len(items) > 1 and address == base:
                 address = base + index
-            if address in POWER_READINGS and start > power_run.release_time:
+            if address in addresses and start > power_run.release_time:
                 transactions.setdefault(start, []).append((address, value, tag))
+    return transactions
+
+
+def check_reads(power_run, result):
+    """Every read of the power registers returns the snapshot that cfg held,
+    and every word of one transaction comes from one window."""
+    transactions = read_transactions(power_run, POWER_READINGS)
 
     # The readings follow the latest snapshot while spi_cs_n reads high, so a
     # transaction reads the latest one that reached cfg before the copy
@@ -846,6 +855,13 @@ def check_first_accesses(power_run, plan, result):
     pulses = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "SOFTPULSE")]
     releases = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "HELDRELEASE")]
     strobes = [(time, rest[0], int(rest[1], 16)) for time, _, rest in probe_lines(events, "RXSTROBE")]
+    if plan.get("part"):
+        # a scenario split at a board reset makes its accesses in order, so
+        # each part holds a run of them at its own end of the list
+        accesses = accesses[len(accesses) - len(pulses):] if plan["part"].startswith("after") \
+            else accesses[:len(pulses)]
+        if not accesses:
+            return
     if len(pulses) != len(accesses):
         result.fail(f"{len(pulses)} forced soft resets for {len(accesses)} first accesses")
         return
@@ -1022,3 +1038,76 @@ def check_pin_enables(events, grid, zeros, clears, start, result):
                 result.fail(f"pin trips: {name} is not high {WRITE_CFG + 1} cfg cycles after the clear at "
                             f"{later[0]} ps")
     result.note(f"pin trips: both txenable pins low through each of {len(zeros)} trips and high after each clear")
+
+
+# TRIP RECORD
+def trip_record(power_run, trip):
+    """Each antenna's mean over the tripping protection window, from the tap:
+    the window's sum of I^2 + Q^2 shifted right by q, truncated to 32 bits."""
+    q = in_force(power_run, cycle_time(power_run.grid, trip.cycle)).q
+    tap = power_run.tap
+    low, high = trip.cycle - (1 << q) + 1 - tap.first, trip.cycle + 1 - tap.first
+    if low < 0:
+        raise top.CheckError(f"the tripping window ending at tx cycle {trip.cycle} starts before the tap log")
+    sums = power.tap_power(tap.i[:, low:high], tap.q[:, low:high]).astype(np.uint64).sum(axis=1)
+    record = tuple(int(total) >> q & power.MEAN_MASK for total in sums)
+    model = getattr(trip, "record", None)
+    if model is not None and tuple(int(value) for value in model) != record:
+        raise top.CheckError(f"the model's record of the trip at tx cycle {trip.cycle} is {model}, the tap's "
+                             f"tripping window gives {record}")
+    return record
+
+
+def check_trip_records(power_run, plan, result):
+    """Every read of TRIP_MEAN_A and B returns the record of the last trip that
+    cfg took before the read, zero before the first, and the trips that the
+    scenario names."""
+    transactions = read_transactions(power_run, (TRIP_MEAN_A, TRIP_MEAN_B))
+    wanted = plan["checks"].get("power", {}).get("records", {})
+    if plan.get("part"):
+        # each part of a scenario split at a board reset holds its own reads
+        logged = {rest[2] for _, _, rest in probe_lines(power_run.events, "SPIR")}
+        logged |= {tag.rsplit("_", 1)[0] for tag in logged}
+        wanted = {tag: number for tag, number in wanted.items() if tag in logged}
+    if not transactions and not wanted:
+        return
+    records = [trip_record(power_run, trip) for trip in power_run.trips]
+    takes = [cycle_time(power_run.grid, trip.decision) for trip in power_run.trips]
+    for number, (trip, record) in enumerate(zip(power_run.trips, records), 1):
+        named = [record[antenna] for antenna in range(2) if trip.cause >> antenna & 1]
+        low = [value for value in named if value < in_force(power_run, cycle_time(power_run.grid, trip.cycle)).level]
+        if low:
+            result.fail(f"trip {number}: the record of a named antenna, 0x{low[0]:08x}, is below OVERPOWER_LEVEL")
+    seen = {}
+    for start, words in sorted(transactions.items()):
+        # cfg takes a trip within TRIP_PINS_CFG cfg cycles of its decision, and
+        # a read samples its register a few cycles after spi_cs_n falls
+        settled = [number for number, time in enumerate(takes, 1) if time + TRIP_PINS_CFG * CFG_PS <= start]
+        allowed = settled[-1:] or [0]
+        allowed += [number for number, time in enumerate(takes, 1)
+                    if start < time + TRIP_PINS_CFG * CFG_PS <= start + (16 + CS_FALL_CFG) * CFG_PS]
+        values = {0: (0, 0)}
+        values.update({number: record for number, record in enumerate(records, 1)})
+        match = [number for number in allowed
+                 if all(values[number][address - TRIP_MEAN_A] == value for address, value, _ in words)]
+        tags = ", ".join(tag for _, _, tag in words)
+        shown = ", ".join(f"0x{address:03x} 0x{value:08x}" for address, value, _ in words)
+        for _, _, tag in words:
+            seen[tag] = seen[tag.rsplit("_", 1)[0]] = match[0] if match else None
+        if not match:
+            expected = "; ".join(f"trip {number}: 0x{values[number][0]:08x} 0x{values[number][1]:08x}"
+                                 for number in allowed)
+            result.fail(f"trip record read ({tags}) at {start} ps gives {shown}, expected {expected}")
+            continue
+        result.note(f"trip record read ({tags}) at {start} ps gives {shown}, "
+                    + (f"the record of trip {match[0]}" if match[0] else "no trip yet"))
+    for tag, number in wanted.items():
+        if tag not in seen:
+            result.fail(f"trip record read {tag} did not happen after the last board reset")
+        elif seen[tag] is not None and seen[tag] != number:
+            result.fail(f"trip record read {tag} shows trip {seen[tag]}, the scenario expects trip {number}")
+    named = sorted({number for number in wanted.values() if number})
+    if len({records[number - 1] for number in named if number <= len(records)}) < len(named):
+        result.fail(f"the trips {named} that the scenario names leave equal records, so a replaced record "
+                    f"cannot be told from a kept one")
+

@@ -79,6 +79,11 @@ class PowerSteps:
         """Settings writes and clears taken at no fewer distinct delays, in tx cycles, than given."""
         self.checks["power"]["phases"] = {"settings": step.get("settings", 0), "clears": step.get("clears", 0)}
 
+    def step_expect_trip_records(self, step):
+        """The trip whose record each read of TRIP_MEAN_A and B returns, by
+        tag, counted from 1 after the last board reset, 0 for none."""
+        self.checks["power"]["records"] = step["reads"]
+
     def step_expect_pin_trips(self, step):
         """Trips of a playback checked at the DAC and txenable pins alone, for a
         design under test without probes; `bound` replaces the trip bound."""
@@ -126,6 +131,8 @@ class PowerSteps:
             self.checks["power"].setdefault("first_accesses", []).append(
                 {"tag": tag, "domain": domains[domain], "kind": access["kind"], "address": address,
                  "offset": access.get("offset", 0)})
+            if "expect" in access:
+                self.checks["reads"].append({"tag": tag, "mask": 0xFFFFFFFF, "value": int(access["expect"], 0)})
             if "back" in access:
                 self.spi_read(address, tag + "_back", expect=int(access["back"], 0))
             for follow in access.get("then", []):

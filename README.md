@@ -73,9 +73,12 @@ stream was before release 1.3, the DAC pins with the tap three cycles earlier
 after the gate, and every meter window, trip and gate cycle with
 `model/power.py` run on the tap with the takes that tx reports. SPI reads of
 the power registers are held to the snapshot that cfg held, and every settings
-write and clear to the specification's bounds (Determinism). The power
-scenarios of the CI set are `power_*` and `overpower_*`, tens to hundreds of
-microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
+write and clear to the specification's bounds (Determinism). Every read of
+the trip record (TRIP_MEAN_A and B) is held to each antenna's mean over the
+tripping protection window, summed from the tap, of the last trip that cfg
+took before the read, or to zero before the first. The power scenarios of
+the CI set are `power_*`, `overpower_*` and `trip_record_*`, tens to hundreds
+of microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
 8.6 ms of simulated time, runs in `make top-frame` beside the full-length
 frame.
 
@@ -191,6 +194,17 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   ends with the trip shows the power that tripped, and at k = 8 the next
   window replaces it 2.08 us later, before a host read can start. A playback
   that trips is still measured behind the gate.
+- **Trip record scenarios fail.** `trip_record_carriers` (a trip by a gain
+  commit, a clear and a trip by playback that replaces the record, a tx reset
+  during that trip) and `trip_record_resets` (the record in the first cfg
+  cycle after rx, eng and tx resets and after the board reset, which returns
+  it to zero) read TRIP_MEAN_A and B at 0x095 and 0x096, which the RTL of
+  this commit does not map. Both fail on every record read, and `make tb`
+  fails with them. The rest of each scenario passes (`run_top.py --only
+  trip_record_carriers trip_record_resets` at the commit that adds them,
+  958 and 673 us simulated in 46 and 29 s). The expected record is summed
+  from the tap over the tripping window that the model places; where the
+  model's trips carry a `record` of their own, the two must agree.
 - **Power checks left out.** The netlist runs have no tap probe, so there
   the DAC stream is compared with the model directly and the gate, the meter
   and the protection are not checked. A settings write or a clear whose bound
