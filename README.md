@@ -149,7 +149,7 @@ and release 1.0 is 72c1b19.
 | Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 5d4585f | met for the cases run |
 | Bitstream packs | ecppack packs all four seeds (1,378,243 bytes for seed 1) | `make release` at 5d4585f | met |
 | Testbench line coverage of the RTL, 90% | 97.7% of 2,842 lines (97.4% of 2,584 at 820125f); tx_power.v 178 of 178, register_file.v 208 of 215 | `make top-coverage` at 5d4585f | met |
-| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; the meter and the gate are not checked there | `make top-netlist` at 5d4585f | met |
+| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; netlist_trip trips twice on a full-scale playback, the first zero at the pins 10 tx cycles after the last full-scale sample of the tripping window (bound 16), both DACs at one sample, both txenable pins low through each trip; the meter is not checked there | `make top-netlist` at fe7c6c0 (608 s), `runs/netlist_trip.rst` | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 5d4585f, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,481 crossing endpoints, 88 dual-clock RAMs and 2 same-clock endpoints, all within bound, none unclassified, least margin 0.922 ns on the tx stop net; the meter's settings and snapshot handshakes, the trip request and the cause among them | `make crossings` on seed 1 at 5d4585f, `doc/crossings.rst` | met |
 | Planted faults caught, one in constraints or flow settings at the least | 39 of 39 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, trip decision, pin and clock constraints; 33 of 33 before M56 to M61 | `make mutants` at 1723d6e (23 min 37 s), `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
@@ -201,13 +201,17 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   it to zero) read TRIP_MEAN_A and B at 0x095 and 0x096, which the RTL of
   this commit does not map. Both fail on every record read, and `make tb`
   fails with them. The rest of each scenario passes (`run_top.py --only
-  trip_record_carriers trip_record_resets` at the commit that adds them,
-  958 and 673 us simulated in 46 and 29 s). The expected record is summed
+  trip_record_carriers trip_record_resets` at 532228c, 958 and 673 us
+  simulated in 45 and 30 s). The expected record is summed
   from the tap over the tripping window that the model places; where the
   model's trips carry a `record` of their own, the two must agree.
 - **Power checks left out.** The netlist runs have no tap probe, so there
-  the DAC stream is compared with the model directly and the gate, the meter
-  and the protection are not checked. A settings write or a clear whose bound
+  the DAC stream is compared with the model directly and the meter is not
+  checked. netlist_trip checks a playback trip from the pins alone, which
+  holds the trip bound from the pin cycle of the tripping window's last
+  sample rather than from its tap cycle, and the first trip only to
+  OVERPOWER_COUNT + 1 windows, because the pins do not show the window grid;
+  no trip on carriers runs on the netlist (`runs/netlist_trip.rst`). A settings write or a clear whose bound
   contains a tx reset after its register changes is not held to the bound.
   The playback check takes a tx reset to restart the loop from word 0, which
   the RTL does and the specification does not state. A scenario with a board
@@ -317,7 +321,8 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   `sim/dp16kd.v`) and the cells' declarations, and nextpnr does not time the
   multiply between the MULT18X18D input and output registers; its database
   gives 3.07 ns against the 10.85 ns eng cycle.
-- **Netlist smoke test** runs one short scenario and logs no monitor window.
+- **Netlist smoke test** runs three short scenarios (netlist_smoke,
+  netlist_ramp, netlist_trip) and logs no monitor window.
 - **rx counters** are reset by the board reset only; the host copies freeze
   across an rx reset, so the host sees the counts the interface gives.
 - **Flip-flops left.** The final half-band's register delay line, 32-bit Gray
