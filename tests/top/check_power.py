@@ -30,6 +30,7 @@ REPORT_RESET_PS = 160000
 
 SETTINGS_REGISTERS = (power.POWER_WINDOW, power.OVERPOWER_WINDOW, power.OVERPOWER_LEVEL, power.OVERPOWER_COUNT)
 POWER_READINGS = range(power.POWER_SEQUENCE, power.POWER_TAKEN + 1)
+TRIP_MEAN_A, TRIP_MEAN_B = 0x095, 0x096
 
 # Testbench allowances, not figures of the specification. cfg takes a trip
 # request through two flops and sets its trip flop, and the txenable and irq_n
@@ -303,6 +304,7 @@ def check(directory, plan, power_run, result):
     check_trip_pins(power_run, result)
     check_expectations(power_run, plan, result)
     check_first_accesses(power_run, plan, result)
+    check_trip_records(power_run, plan, result)
 
 
 def check_gate(power_run, result):
@@ -480,9 +482,9 @@ def check_snapshots(power_run, result):
 
 
 
-def check_reads(power_run, result):
-    """Every read of the power registers returns the snapshot that cfg held,
-    and every word of one transaction comes from one window."""
+def read_transactions(power_run, addresses):
+    """(address, value, tag) of the reads of `addresses` since the last board
+    release, by the time of the spi_cs_n fall that started their transaction."""
     events = power_run.events
     edges = [(time, rest[0]) for time, _, rest in probe_lines(events, "CS")]
     falls = [time for time, level in edges if level == "0"]
@@ -500,8 +502,15 @@ def check_reads(power_run, result):
         for index, (address, value, tag) in enumerate(items):
             if len(items) > 1 and address == base:
                 address = base + index
-            if address in POWER_READINGS and start > power_run.release_time:
+            if address in addresses and start > power_run.release_time:
                 transactions.setdefault(start, []).append((address, value, tag))
+    return transactions
+
+
+def check_reads(power_run, result):
+    """Every read of the power registers returns the snapshot that cfg held,
+    and every word of one transaction comes from one window."""
+    transactions = read_transactions(power_run, POWER_READINGS)
 
     # The readings follow the latest snapshot while spi_cs_n reads high, so a
     # transaction reads the latest one that reached cfg before the copy
@@ -865,6 +874,13 @@ def check_first_accesses(power_run, plan, result):
     pulses = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "SOFTPULSE")]
     releases = [(time, int(rest[0])) for time, _, rest in probe_lines(events, "HELDRELEASE")]
     strobes = [(time, rest[0], int(rest[1], 16)) for time, _, rest in probe_lines(events, "RXSTROBE")]
+    if plan.get("part"):
+        # a scenario split at a board reset makes its accesses in order, so
+        # each part holds a run of them at its own end of the list
+        accesses = accesses[len(accesses) - len(pulses):] if plan["part"].startswith("after") \
+            else accesses[:len(pulses)]
+        if not accesses:
+            return
     if len(pulses) != len(accesses):
         result.fail(f"{len(pulses)} forced soft resets for {len(accesses)} first accesses")
         return
@@ -885,3 +901,232 @@ def check_first_accesses(power_run, plan, result):
             result.fail(f"{label}: bus strobe in cycle {cycle} after the release, planned {access['offset']}")
         else:
             result.note(f"{label}: bus strobe in cycle {cycle} after the release")
+
+
+# TRIP AT THE PINS
+# The specification's trip bound (Protection), in tx cycles
+TRIP_BOUND_CYCLES = 16
+
+
+def pin_settings(writes, before):
+    """OVERPOWER_WINDOW, OVERPOWER_LEVEL and OVERPOWER_COUNT held at `before`."""
+    held = {power.OVERPOWER_WINDOW: 8, power.OVERPOWER_LEVEL: power.LEVEL_MASK, power.OVERPOWER_COUNT: 4}
+    for time, address, value in writes:
+        if time < before and address in held:
+            held[address] = value
+    return held[power.OVERPOWER_WINDOW], held[power.OVERPOWER_LEVEL], held[power.OVERPOWER_COUNT]
+
+
+def first_index(flags, low, high=None):
+    hits = np.flatnonzero(flags[low:high])
+    return None if not len(hits) else low + int(hits[0])
+
+
+def check_pin_trips(directory, events, expect, result):
+    """Trips of a full-scale playback from the DAC pins, the txenable pins and
+    the logged writes alone, without a probe inside the design.
+
+    The first trip follows a step that may fall anywhere in a window, so its
+    first zero must come within OVERPOWER_COUNT + 1 windows and the bound of
+    the first full-scale sample at the pins. A clear while still over opens
+    the gate at a window start, so the protection trips again after exactly
+    OVERPOWER_COUNT windows of full-scale samples, and the first zero must
+    follow the last of them at the pins within the bound. Both ends are taken
+    at the pins, which leaves out the tap's own delay to them."""
+    bound = expect.get("bound", TRIP_BOUND_CYCLES)
+    grid = top.TxGrid(events)
+    release = max([time for kind, time, _, _ in events if kind == "RELEASE"], default=0)
+    pins = top.Capture(directory, grid, release)
+    writes = [(time, int(rest[0], 16), int(rest[1], 16)) for time, _, rest in probe_lines(events, "SPIW")
+              if time > release]
+    starts = [time for time, address, value in writes if address == 0x001 and value >> 1 & 3]
+    if not starts:
+        result.fail("pin trips: no playback was started")
+        return
+    start = starts[0]
+    stops = [time for time, address, value in writes if address == 0x001 and not value >> 1 & 3 and time > start]
+    q, level, count = pin_settings(writes, start)
+    window = 1 << q
+    clears = [time for time, address, value in writes
+              if address == power.OVERPOWER_CLEAR and value & 1 and time > start]
+    if pins.unknown.any() or not pins.present.all():
+        result.fail("pin trips: the DAC pins have unknown or missing samples")
+        return
+
+    sample_power = pins.i ** 2 + pins.q ** 2
+    loud = (sample_power >= level).any(axis=0)
+    quiet = (pins.i == 0) & (pins.q == 0)
+    closed = quiet.all(axis=0)
+
+    def cycle(index):
+        return pins.first + index
+
+    def index_after(time):
+        return max(int(grid.first_edge_after(time)) - pins.first, 0)
+
+    played = index_after(stops[0]) if stops else pins.i.shape[1]
+    step = first_index(loud, index_after(start), played)
+    if step is None:
+        result.fail(f"pin trips: no sample at or above OVERPOWER_LEVEL 0x{level:08x} at the DAC pins after the "
+                    f"playback start")
+        return
+    opening = step
+    zeros = []
+    for number in range(expect["count"]):
+        zero = first_index(closed, opening + 1, played)
+        if zero is None:
+            result.fail(f"pin trips: no trip at the pins after tx cycle {cycle(opening)}, before the playback "
+                        f"stops")
+            return
+        firsts = [first_index(quiet[antenna], opening + 1) for antenna in range(2)]
+        if firsts != [zero, zero]:
+            result.fail(f"pin trips: trip {number + 1} zeroes DAC A from tx cycle {cycle(firsts[0])} and DAC B "
+                        f"from {cycle(firsts[1])}, not at one sample")
+        if number == 0:
+            limit = (count + 1) * window + bound
+            response = zero - step
+            if response > limit:
+                result.fail(f"pin trips: first zero at tx cycle {cycle(zero)}, {response} cycles after the first "
+                            f"full-scale sample at the pins, beyond {limit} ({count + 1} windows of {window} and "
+                            f"the trip bound of {bound})")
+            else:
+                result.note(f"pin trips: first zero {response} cycles after the first full-scale sample at the "
+                            f"pins (tx cycle {cycle(step)}), within {limit}")
+        else:
+            last = opening + count * window - 1
+            under = np.flatnonzero(~loud[opening:last + 1])
+            if len(under):
+                result.fail(f"pin trips: the sample of tx cycle {cycle(opening + int(under[0]))} in the windows "
+                            f"after the opening at {cycle(opening)} is below the level")
+            elif not last < zero <= last + bound:
+                result.fail(f"pin trips: after the opening at tx cycle {cycle(opening)} the first zero is at "
+                            f"{cycle(zero)}, {zero - last} cycles after the last full-scale sample of the "
+                            f"tripping window ({count} windows of {window}), bound {bound}")
+            else:
+                result.note(f"pin trips: after the opening at tx cycle {cycle(opening)} the first zero is "
+                            f"{zero - last} cycles after the last full-scale sample of the tripping window, "
+                            f"bound {bound}")
+        zeros.append(zero)
+
+        later = [time for time in clears if time > cycle_time(grid, cycle(zero))]
+        end = index_after(later[0]) if later else pins.i.shape[1]
+        open_again = first_index(~closed, zero, end)
+        if open_again is not None:
+            result.fail(f"pin trips: DAC output at tx cycle {cycle(open_again)}, after the trip at "
+                        f"{cycle(zero)} and before its clear")
+            return
+        if number + 1 < expect["count"]:
+            if not later:
+                result.fail(f"pin trips: no clear after trip {number + 1}")
+                return
+            opening = first_index(~closed, end)
+            if opening is None or not (~quiet[:, opening]).all():
+                result.fail(f"pin trips: the gate did not open both antennas at one sample after the clear at "
+                            f"{later[0]} ps")
+                return
+    tail = first_index(~closed, zeros[-1])
+    if tail is not None:
+        result.fail(f"pin trips: DAC output at tx cycle {cycle(tail)} after the last trip, "
+                    f"{expect['count']} trips expected")
+    check_pin_enables(events, grid, [cycle(zero) for zero in zeros], clears, start, result)
+
+
+def check_pin_enables(events, grid, zeros, clears, start, result):
+    """Both txenable pins high before the playback and after each clear, and
+    low from TRIP_PINS_CFG cfg cycles after each first zero to the next clear."""
+    edges = {}
+    for kind, time, _, rest in events:
+        if kind == "PIN":
+            edges.setdefault(rest[0], []).append((time, rest[1]))
+    for name in ("dac_a_txenable", "dac_b_txenable"):
+        pin = edges.get(name, [])
+        if pin_level(pin, start) != "1":
+            result.fail(f"pin trips: {name} is not high when the playback starts")
+        falls = [time for time, level in pin if level == "0" and time > start]
+        if len(falls) != len(zeros):
+            result.fail(f"pin trips: {name} fell {len(falls)} times after the playback start, once per trip "
+                        f"expected ({len(zeros)})")
+        for zero in zeros:
+            low_from = cycle_time(grid, zero) + TRIP_PINS_CFG * CFG_PS
+            later = [time for time in clears if time > low_from]
+            low_to = later[0] if later else max(time for kind, time, _, _ in events)
+            high = [time for time, level in pin if low_from <= time < low_to and level != "0"]
+            if pin_level(pin, low_from) != "0" or high:
+                result.fail(f"pin trips: {name} is not low from {low_from} ps to {low_to} ps")
+            if later and pin_level(pin, later[0] + (WRITE_CFG + 1) * CFG_PS) != "1":
+                result.fail(f"pin trips: {name} is not high {WRITE_CFG + 1} cfg cycles after the clear at "
+                            f"{later[0]} ps")
+    result.note(f"pin trips: both txenable pins low through each of {len(zeros)} trips and high after each clear")
+
+
+# TRIP RECORD
+def trip_record(power_run, trip):
+    """Each antenna's mean over the tripping protection window, from the tap:
+    the window's sum of I^2 + Q^2 shifted right by q, truncated to 32 bits."""
+    q = in_force(power_run, cycle_time(power_run.grid, trip.cycle)).q
+    tap = power_run.tap
+    low, high = trip.cycle - (1 << q) + 1 - tap.first, trip.cycle + 1 - tap.first
+    if low < 0:
+        raise top.CheckError(f"the tripping window ending at tx cycle {trip.cycle} starts before the tap log")
+    sums = power.tap_power(tap.i[:, low:high], tap.q[:, low:high]).astype(np.uint64).sum(axis=1)
+    record = tuple(int(total) >> q & power.MEAN_MASK for total in sums)
+    model = getattr(trip, "record", None)
+    if model is not None and tuple(int(value) for value in model) != record:
+        raise top.CheckError(f"the model's record of the trip at tx cycle {trip.cycle} is {model}, the tap's "
+                             f"tripping window gives {record}")
+    return record
+
+
+def check_trip_records(power_run, plan, result):
+    """Every read of TRIP_MEAN_A and B returns the record of the last trip that
+    cfg took before the read, zero before the first, and the trips that the
+    scenario names."""
+    transactions = read_transactions(power_run, (TRIP_MEAN_A, TRIP_MEAN_B))
+    wanted = plan["checks"].get("power", {}).get("records", {})
+    if plan.get("part"):
+        # each part of a scenario split at a board reset holds its own reads
+        logged = {rest[2] for _, _, rest in probe_lines(power_run.events, "SPIR")}
+        logged |= {tag.rsplit("_", 1)[0] for tag in logged}
+        wanted = {tag: number for tag, number in wanted.items() if tag in logged}
+    if not transactions and not wanted:
+        return
+    records = [trip_record(power_run, trip) for trip in power_run.trips]
+    takes = [cycle_time(power_run.grid, trip.decision) for trip in power_run.trips]
+    for number, (trip, record) in enumerate(zip(power_run.trips, records), 1):
+        named = [record[antenna] for antenna in range(2) if trip.cause >> antenna & 1]
+        low = [value for value in named if value < in_force(power_run, cycle_time(power_run.grid, trip.cycle)).level]
+        if low:
+            result.fail(f"trip {number}: the record of a named antenna, 0x{low[0]:08x}, is below OVERPOWER_LEVEL")
+    seen = {}
+    for start, words in sorted(transactions.items()):
+        # cfg takes a trip within TRIP_PINS_CFG cfg cycles of its decision, and
+        # a read samples its register a few cycles after spi_cs_n falls
+        settled = [number for number, time in enumerate(takes, 1) if time + TRIP_PINS_CFG * CFG_PS <= start]
+        allowed = settled[-1:] or [0]
+        allowed += [number for number, time in enumerate(takes, 1)
+                    if start < time + TRIP_PINS_CFG * CFG_PS <= start + (16 + CS_FALL_CFG) * CFG_PS]
+        values = {0: (0, 0)}
+        values.update({number: record for number, record in enumerate(records, 1)})
+        match = [number for number in allowed
+                 if all(values[number][address - TRIP_MEAN_A] == value for address, value, _ in words)]
+        tags = ", ".join(tag for _, _, tag in words)
+        shown = ", ".join(f"0x{address:03x} 0x{value:08x}" for address, value, _ in words)
+        for _, _, tag in words:
+            seen[tag] = seen[tag.rsplit("_", 1)[0]] = match[0] if match else None
+        if not match:
+            expected = "; ".join(f"trip {number}: 0x{values[number][0]:08x} 0x{values[number][1]:08x}"
+                                 for number in allowed)
+            result.fail(f"trip record read ({tags}) at {start} ps gives {shown}, expected {expected}")
+            continue
+        result.note(f"trip record read ({tags}) at {start} ps gives {shown}, "
+                    + (f"the record of trip {match[0]}" if match[0] else "no trip yet"))
+    for tag, number in wanted.items():
+        if tag not in seen:
+            result.fail(f"trip record read {tag} did not happen after the last board reset")
+        elif seen[tag] is not None and seen[tag] != number:
+            result.fail(f"trip record read {tag} shows trip {seen[tag]}, the scenario expects trip {number}")
+    named = sorted({number for number in wanted.values() if number})
+    if len({records[number - 1] for number in named if number <= len(records)}) < len(named):
+        result.fail(f"the trips {named} that the scenario names leave equal records, so a replaced record "
+                    f"cannot be told from a kept one")
+

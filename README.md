@@ -73,9 +73,12 @@ stream was before release 1.3, the DAC pins with the tap three cycles earlier
 after the gate, and every meter window, trip and gate cycle with
 `model/power.py` run on the tap with the takes that tx reports. SPI reads of
 the power registers are held to the snapshot that cfg held, and every settings
-write and clear to the specification's bounds (Determinism). The power
-scenarios of the CI set are `power_*` and `overpower_*`, tens to hundreds of
-microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
+write and clear to the specification's bounds (Determinism). Every read of
+the trip record (TRIP_MEAN_A and B) is held to each antenna's mean over the
+tripping protection window, summed from the tap, of the last trip that cfg
+took before the read, or to zero before the first. The power scenarios of
+the CI set are `power_*`, `overpower_*` and `trip_record_*`, tens to hundreds
+of microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
 8.6 ms of simulated time, runs in `make top-frame` beside the full-length
 frame.
 
@@ -148,10 +151,10 @@ and release 1.0 is 72c1b19.
 | Mute within 64 output samples | budget of 30 tx cycles, link_faults, ref_loss, resets and training entry within the model's window | `doc/specification.rst`, `make tb` at 5d4585f | met for the cases run |
 | Bitstream packs | ecppack packs all four seeds (1,378,243 bytes for seed 1) | `make release` at 5d4585f | met |
 | Testbench line coverage of the RTL, 90% | 97.7% of 2,842 lines (97.4% of 2,584 at 820125f); tx_power.v 178 of 178, register_file.v 208 of 215 | `make top-coverage` at 5d4585f | met |
-| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; the meter and the gate are not checked there | `make top-netlist` at 5d4585f | met |
+| Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; netlist_trip trips twice on a full-scale playback, the first zero at the pins 10 tx cycles after the last full-scale sample of the tripping window (bound 16), both DACs at one sample, both txenable pins low through each trip; the meter is not checked there | `make top-netlist` at fe7c6c0 (608 s), `runs/netlist_trip.rst` | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 5d4585f, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,481 crossing endpoints, 88 dual-clock RAMs and 2 same-clock endpoints, all within bound, none unclassified, least margin 0.922 ns on the tx stop net; the meter's settings and snapshot handshakes, the trip request and the cause among them | `make crossings` on seed 1 at 5d4585f, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 33 of 33 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, pin and clock constraints | `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 39 of 39 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, trip decision, pin and clock constraints; 33 of 33 before M56 to M61 | `make mutants` at 1723d6e (23 min 37 s), `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
 | Non-clock nets above 100 loads split or kept with a reason | 33 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 5d4585f | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
@@ -193,9 +196,24 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   ends with the trip shows the power that tripped, and at k = 8 the next
   window replaces it 2.08 us later, before a host read can start. A playback
   that trips is still measured behind the gate.
+- **Trip record scenarios fail.** `trip_record_carriers` (a trip by a gain
+  commit, a clear and a trip by playback that replaces the record, a tx reset
+  during that trip) and `trip_record_resets` (the record in the first cfg
+  cycle after rx, eng and tx resets and after the board reset, which returns
+  it to zero) read TRIP_MEAN_A and B at 0x095 and 0x096, which the RTL of
+  this commit does not map. Both fail on every record read, and `make tb`
+  fails with them. The rest of each scenario passes (`run_top.py --only
+  trip_record_carriers trip_record_resets` at 532228c, 958 and 673 us
+  simulated in 45 and 30 s). The expected record is summed
+  from the tap over the tripping window that the model places; where the
+  model's trips carry a `record` of their own, the two must agree.
 - **Power checks left out.** The netlist runs have no tap probe, so there
-  the DAC stream is compared with the model directly and the gate, the meter
-  and the protection are not checked. A settings write or a clear whose bound
+  the DAC stream is compared with the model directly and the meter is not
+  checked. netlist_trip checks a playback trip from the pins alone, which
+  holds the trip bound from the pin cycle of the tripping window's last
+  sample rather than from its tap cycle, and the first trip only to
+  OVERPOWER_COUNT + 1 windows, because the pins do not show the window grid;
+  no trip on carriers runs on the netlist (`runs/netlist_trip.rst`). A settings write or a clear whose bound
   contains a tx reset after its register changes is not held to the bound.
   The playback check takes a tx reset to restart the loop from word 0, which
   the RTL does and the specification does not state. A scenario with a board
@@ -305,7 +323,8 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   `sim/dp16kd.v`) and the cells' declarations, and nextpnr does not time the
   multiply between the MULT18X18D input and output registers; its database
   gives 3.07 ns against the 10.85 ns eng cycle.
-- **Netlist smoke test** runs one short scenario and logs no monitor window.
+- **Netlist smoke test** runs three short scenarios (netlist_smoke,
+  netlist_ramp, netlist_trip) and logs no monitor window.
 - **rx counters** are reset by the board reset only; the host copies freeze
   across an rx reset, so the host sees the counts the interface gives.
 - **Flip-flops left.** The final half-band's register delay line, 32-bit Gray
@@ -333,7 +352,15 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
   M53, M55) and seven are listed as equivalent, because constant-plus-one on
   a width or part-select there widens a vector whose new bit is dropped or
   never read. The reasons come from the Verilog width rules and the unit
-  runs; no miter was run (`runs/mutants.rst`).
+  runs; no miter was run (`runs/mutants.rst`). M56 to M61 sit in the lines
+  that decide a trip (the window over the level, the count against
+  OVERPOWER_COUNT, the gate's next value, the take at a window start, the
+  request's cause and the trip flop in cfg) and are all caught, by the
+  `power_trip` unit case and by `tb_cfg_power`. M61 changes every trip, not
+  only a request that meets a clear, because no operator of the list changes
+  that outcome alone. The six rows add about 2.5 minutes to `make mutants`,
+  which took 17 min 19 s at 72fc8e0 and 23 min 37 s at 1723d6e under a
+  heavier load of other work.
 - **Two planted faults are caught only through unknown values.** M06 and M24
   are caught because the four-state simulator reads an unknown bit; in a
   two-state simulation or on the netlist they would probably change nothing.
