@@ -1744,6 +1744,9 @@ Parameters
      - RTL pipeline
      - ``D_cfr >= lambda + L/2`` and ``lambda > W``
 
+The figures behind each value are those of ``runs/cfr_choice.rst``, from
+``make measure-cfr`` and its variants at 3ef2e87 and dbed878.
+
 The model (``model/cfr.py``) takes the peak offer latency ``lambda`` and
 ``D_cfr`` as parameters, because they decide which peaks near an anchor are
 allocated and where the anchor's hold lies. Its output is indexed like its
@@ -1809,7 +1812,11 @@ off):
 
 ``T = round(rms * 10^(7.7 / 20))``, limited to 1 to 32767.
 
-At 13 dB below full scale (rms 7,336) this gives ``T = 17,801``.
+At 13 dB below full scale (rms 7,336) this gives ``T = 17,801``. With this
+rule and the pulse above, ``make measure-cfr`` at 3ef2e87 measured a PAPR at
+``10^-4`` of at most 7.77 dB (9.75 dB with CFR off), an EVM of at most 3.65%,
+CFR's contribution in the first empty adjacent channel at most -85.39 dBc and
+at most 0.51% of peaks dropped, over every plan of the measurement.
 
 Clocks
 ------
