@@ -336,7 +336,8 @@ Both runs were made at 3ef2e87 on the whole measurement.
 - A threshold too high, ``--threshold-db 9``, returned 1 with 44 failures, every
   antenna above 8.0 dB (up to 9.01 dB). EVM was 1.18% at most.
 - Components as wide as the occupied band at 128 taps with a 60 dB window
-  (``--no-narrowing --length 128 --attenuation 60``), the case of the review,
+  (``--no-narrowing --length 128 --attenuation 60``), the case of R25 of the
+  design review,
   returned 1 with 56 failures, every one out of band and every one on a 5 MHz
   carrier: -57.15 dBc for the 5 MHz carrier alone, -56.52 on the mixed plan,
   -57.39 on the channel-spaced plan and -52.46 on the sparse plan, against the
