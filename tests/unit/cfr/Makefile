@@ -7,13 +7,19 @@ RTL := $(addprefix $(ROOT)/rtl/,tx_cfr.v tx_cfr_detector.v tx_cfr_cordic.v tx_cf
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all lint ooc ooc-cfr
+.PHONY: all netlist lint ooc ooc-cfr
 
 # every case unless CFR_CASES names some (case:shape)
 CFR_CASES ?=
 
 all:
 	$(PYTHON) run_cfr_tests.py $(CFR_CASES)
+
+# The synthesized unit on the cell models, about ten minutes a case
+CFR_NETLIST_CASES ?= peaky:unit anchor:unit
+
+netlist:
+	$(PYTHON) run_cfr_tests.py --netlist $(CFR_NETLIST_CASES)
 
 # The unit at its own defaults and at the four-multiplier form
 lint:

@@ -48,7 +48,10 @@ module cfr_tb;
     wire [2:0]             allocation_generator;
     wire [ERROR_WIDTH-1:0] allocation_error_i, allocation_error_q;
 
-    tx_cfr #(
+    // The netlist has the unit's own parameters
+    tx_cfr
+`ifndef NETLIST
+    #(
         .GENERATORS        (GENERATORS),
         .LENGTH            (LENGTH),
         .WINDOW            (WINDOW),
@@ -57,7 +60,9 @@ module cfr_tb;
         .ERROR_FRACTION    (ERROR_FRACTION),
         .TAIL              (TAIL),
         .THREE_MULTIPLIERS (THREE_MULTIPLIERS)
-    ) dut (
+    )
+`endif
+    dut (
         .tx_clk               (tx_clk),
         .tx_reset             (tx_reset),
         .x_i                  (x_i),

@@ -2,6 +2,7 @@
 import argparse
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import zlib
@@ -13,7 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "cfr"
 RTL = ["rtl/tx_cfr.v", "rtl/tx_cfr_detector.v", "rtl/tx_cfr_cordic.v", "rtl/tx_cfr_generator.v",
        "rtl/dsp_multiplier.v", "rtl/block_ram_wide.v", "sim/dp16kd.v"]
-TIME_LIMIT = 900        # seconds for one simulation
+TIME_LIMIT = 1800       # seconds for one simulation
 START = 4               # cycles of the first tx reset
 UNKNOWN = -(1 << 40)
 
@@ -146,8 +147,37 @@ def case_anchor(shape, rng, count=24000):
 CASES = {"random": case_random, "peaky": case_peaky, "anchor": case_anchor}
 
 
+# NETLIST
+# The unit as make ooc synthesizes it, at its own parameters, on the yosys
+# cell library and the project's DP16KD and MULT18X18D models, each checked
+# against the netlist by its script as the top-level netlist run does
+def netlist_sources():
+    json = BUILD / "ooc" / "tx_cfr.json"
+    done = subprocess.run(["make", "-C", str(ROOT / "tests" / "unit" / "cfr"), str(json)],
+                          capture_output=True, text=True)
+    if done.returncode != 0 or not json.exists():
+        raise AssertionError("synthesis failed: " + (done.stdout + done.stderr).strip()[-400:])
+    netlist = BUILD / "netlist" / "tx_cfr.v"
+    netlist.parent.mkdir(parents=True, exist_ok=True)
+    done = subprocess.run(["yosys", "-q", "-p", f"read_json {json}; write_verilog -noattr {netlist}"],
+                          capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    if done.returncode != 0:
+        raise AssertionError("yosys write_verilog failed: " + done.stderr.strip()[-400:])
+    if re.search(r"^\s*\\\$_", netlist.read_text(), re.M):
+        raise AssertionError("the netlist keeps yosys generic cells")
+    for script, model in (("check_dp16kd.py", "sim/dp16kd.v"), ("check_mult18x18d.py", "sim/mult18x18d.v")):
+        done = subprocess.run([sys.executable, str(ROOT / "scripts" / script), "--model", str(ROOT / model),
+                               "--netlist", str(netlist)], capture_output=True, text=True)
+        if done.returncode != 0:
+            raise AssertionError(f"{script} failed: " + (done.stdout + done.stderr).strip()[-400:])
+    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True)
+    library = pathlib.Path(share.stdout.strip()) / "ecp5"
+    cells = [library / name for name in ("common_sim.vh", "ccu2c_sim.vh")]
+    return [str(netlist)] + [str(path) for path in cells] + ["sim/dp16kd.v", "sim/mult18x18d.v"], library
+
+
 # SIMULATION
-def simulate(work, shape, stimulus, parameters):
+def simulate(work, shape, stimulus, parameters, netlist=False):
     count = len(stimulus.i)
     reset = np.zeros(count, bool)
     reset[:START] = True
@@ -190,7 +220,13 @@ def simulate(work, shape, stimulus, parameters):
     defines = []
     for name, value in shape.plusargs().items():
         defines += ["-P", f"cfr_tb.{name}={value}"]
-    subprocess.run(["iverilog", "-g2005", "-o", str(work / "sim"), "-I", "rtl", *defines, *RTL,
+    if netlist:
+        sources, library = netlist_sources()
+        defines += ["-g2012", "-DNETLIST", "-I", str(library)]
+    else:
+        sources = RTL
+        defines += ["-g2005"]
+    subprocess.run(["iverilog", "-o", str(work / "sim"), "-I", "rtl", *defines, *sources,
                     "tests/unit/cfr/cfr_tb.v"], cwd=ROOT, check=True)
     result = subprocess.run(["vvp", "-n", "sim", f"+count={count}", f"+writes={len(writes)}",
                              f"+ahead={ahead}"], cwd=work, capture_output=True, text=True,
@@ -213,18 +249,20 @@ def simulate(work, shape, stimulus, parameters):
 
 
 # CHECK
-def run_case(name, shape_name, seed):
+def run_case(name, shape_name, seed, netlist=False):
     shape = SHAPES[shape_name]
+    if netlist and shape_name != "unit":
+        raise ValueError("the netlist has the unit's own parameters only")
     rng = np.random.default_rng(seed)
     stimulus = CASES[name](shape, rng)
     count = len(stimulus.i)
-    work = BUILD / f"{name}_{shape_name}"
+    work = BUILD / (f"{name}_{shape_name}" + ("_netlist" if netlist else ""))
 
     # The model's latencies are the RTL's, read from the log
     guess = cfr.Parameters(generators=shape.generators, length=shape.length, window=shape.window,
                            stages=shape.stages, guard=shape.guard, error_fraction=shape.error_fraction,
                            tail=shape.tail, offer_latency=200, delay=400)
-    delay, offer, reset, table = simulate(work, shape, stimulus, guess)
+    delay, offer, reset, table = simulate(work, shape, stimulus, guess, netlist)
     parameters = cfr.Parameters(generators=shape.generators, length=shape.length, window=shape.window,
                                 stages=shape.stages, guard=shape.guard, error_fraction=shape.error_fraction,
                                 tail=shape.tail, offer_latency=offer, delay=delay)
@@ -313,6 +351,8 @@ def main():
     global cfr
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", help="case:shape, every pair when none")
+    parser.add_argument("--netlist", action="store_true",
+                        help="the synthesized unit in place of the RTL, unit shape only")
     parser.add_argument("--model-root", default=os.environ.get("CFR_MODEL_ROOT", str(ROOT)),
                         help="checkout whose model/cfr.py is the reference")
     arguments = parser.parse_args()
@@ -321,12 +361,14 @@ def main():
     cfr = model_cfr
     print(f"model: {pathlib.Path(cfr.__file__).resolve()}")
 
-    pairs = arguments.cases or [f"{c}:{s}" for s in SHAPES for c in CASES]
+    pairs = arguments.cases or [f"{c}:{s}" for s in SHAPES for c in CASES
+                                if s == "unit" or not arguments.netlist]
     failed = 0
     for pair in pairs:
         name, shape_name = pair.split(":")
         try:
-            problems, figures, delay, offer = run_case(name, shape_name, zlib.crc32(pair.encode()))
+            problems, figures, delay, offer = run_case(name, shape_name, zlib.crc32(pair.encode()),
+                                                       arguments.netlist)
         except (AssertionError, subprocess.CalledProcessError, subprocess.TimeoutExpired, ValueError,
                 OverflowError) as error:
             problems, figures, delay, offer = [str(error)], "", "?", "?"
