@@ -7,7 +7,7 @@ RTL := $(addprefix $(ROOT)/rtl/,tx_cfr.v tx_cfr_detector.v tx_cfr_cordic.v tx_cf
 MODEL := $(abspath $(ROOT)/sim/dp16kd.v)
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
-.PHONY: all spec lint ooc ooc-cfr
+.PHONY: all spec netlist lint ooc ooc-cfr
 
 # every case unless CFR_CASES names some (case:shape)
 CFR_CASES ?=
@@ -20,6 +20,12 @@ CFR_SPEC_CASES ?=
 
 spec:
 	$(PYTHON) spec_run.py $(CFR_SPEC_CASES)
+
+# The synthesized unit on the cell models, about ten minutes a case
+CFR_NETLIST_CASES ?= peaky:unit anchor:unit
+
+netlist:
+	$(PYTHON) run_cfr_tests.py --netlist $(CFR_NETLIST_CASES)
 
 # The unit at its own defaults and at the four-multiplier form
 lint:
