@@ -3,8 +3,9 @@ module cdc_handshake #(
     parameter WIDTH       = 32,
     parameter HOLD        = 1,  // 0: the source keeps source_data stable itself
     parameter LOAD_COPIES = 0,  // above 0: a wide word loads a cycle later from copies of the strobe
-    parameter LOAD_ROOTS  = 0   // above 0: the copies take the strobe a cycle later from this many
+    parameter LOAD_ROOTS  = 0,  // above 0: the copies take the strobe a cycle later from this many
                                 // root copies, so the word loads two cycles after the acknowledge
+    parameter DATA_RESET  = 1   // 0: the copied word has no reset, only destination_valid
 ) (
     // SOURCE
     input  wire             source_clk,
@@ -142,18 +143,30 @@ module cdc_handshake #(
                 assign load[copy] = strobe;
             end
 
-            integer bit_index;
             always @(posedge destination_clk or posedge destination_reset)
-                if (destination_reset) begin
+                if (destination_reset)
                     destination_valid <= 1'b0;
-                    destination_data  <= {WIDTH{1'b0}};
-                end else begin
+                else
                     destination_valid <= load[0];
+
+            // Without DATA_RESET the user must show that no flop of the word
+            // is read before the first load after a destination reset
+            integer bit_index;
+            if (DATA_RESET) begin : data_with_reset
+                always @(posedge destination_clk or posedge destination_reset)
+                    if (destination_reset)
+                        destination_data <= {WIDTH{1'b0}};
+                    else if (|load)
+                        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+                            if (load[bit_index / PART])
+                                destination_data[bit_index] <= held[bit_index];
+            end else begin : data_without_reset
+                always @(posedge destination_clk)
                     if (|load)
                         for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
                             if (load[bit_index / PART])
                                 destination_data[bit_index] <= held[bit_index];
-                end
+            end
         end
     endgenerate
 

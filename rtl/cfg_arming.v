@@ -576,12 +576,22 @@ module cfg_arming (
     // up to 101 loads each spread across the output path. The copies take
     // the strobe from four roots, because the acknowledge decision could not
     // reach 32 copies across the output path in one cycle.
+    //
+    // The tx copy of the word has no reset, because the board reset's single
+    // net to its 2,435 flops limited tx out of context. Every reader of the
+    // word sits in the tx domain, which the reset sequencer holds from the
+    // board reset until LOCK_SETTLE + 3 * STEP_CYCLES cfg cycles after the
+    // PLL is seen locked, while the first send leaves a few cfg cycles after
+    // cfg's reset ends and loads about eight tx cycles after the tx board
+    // reset ends. The word is therefore loaded before tx leaves its reset,
+    // and the assertion below checks it in every simulation.
     cfg_set_transfer #(
         .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
         .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
         .FLAG_BITS       (227),
         .LOAD_COPIES     (32),
-        .LOAD_ROOTS      (4)
+        .LOAD_ROOTS      (4),
+        .DATA_RESET      (0)
     ) tx_transfer (
         .source_clk        (clk),
         .source_reset      (reset),
@@ -636,6 +646,26 @@ module cfg_arming (
     assign tx_committed_ramp_length = tx_word[2*TX_HALF + 24 +: 3];
     assign tx_next_cfr              = tx_word[2*TX_HALF + 27 +: 100];
     assign tx_committed_cfr         = tx_word[2*TX_HALF + 127 +: 100];
+
+`ifndef SYNTHESIS
+    // Checked at each release of tx from a reset that it was seen to enter,
+    // so the unknown start of a four-state simulation is left out
+    reg tx_word_loaded;
+    reg tx_reset_seen;
+
+    always @(posedge tx_clk or posedge tx_board_reset)
+        if (tx_board_reset)
+            tx_word_loaded <= 1'b0;
+        else if (unused_tx_arrival)
+            tx_word_loaded <= 1'b1;
+
+    always @(posedge tx_reset)
+        tx_reset_seen <= 1'b1;
+
+    always @(negedge tx_reset)
+        if (tx_reset_seen && !tx_word_loaded)
+            $fatal(1, "cfg_arming: tx leaves reset before the tx set word is loaded");
+`endif
 
     assign rx_commit_handover = commit_busy;
 

@@ -4,7 +4,8 @@ module cfg_set_transfer #(
     parameter [8*PART_BITS-1:0] COMMITTED_RESET = {8{16'd19899, 52'd0}},
     parameter         FLAG_BITS       = 1,
     parameter         LOAD_COPIES     = 16,     // strobe copies of the destination load
-    parameter         LOAD_ROOTS      = 0       // root copies between the decision and the copies
+    parameter         LOAD_ROOTS      = 0,      // root copies between the decision and the copies
+    parameter         DATA_RESET      = 1       // 0: the destination word has no reset
 ) (
     // CFG SIDE
     input  wire           source_clk,
@@ -135,7 +136,8 @@ module cfg_set_transfer #(
         .WIDTH       (2 * HALF + FLAG_BITS),
         .HOLD        (0),
         .LOAD_COPIES (LOAD_COPIES),
-        .LOAD_ROOTS  (LOAD_ROOTS)
+        .LOAD_ROOTS  (LOAD_ROOTS),
+        .DATA_RESET  (DATA_RESET)
     ) handshake (
         .source_clk        (source_clk),
         .source_reset      (source_reset),
