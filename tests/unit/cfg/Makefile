@@ -12,9 +12,10 @@ COUNTS   := $(addprefix $(ROOT)/rtl/,tx_cfr_counts.v cdc_handshake.v cdc_sync.v)
 CELLS    := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: all lint mutants ooc edge-probe tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power \
-        tb_cfg_cfr tb_cfg_cfr_negative
+        tb_cfg_cfr tb_cfg_cfr_negative tb_cfg_word_negative
 
-all: tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power tb_cfg_cfr tb_cfg_cfr_negative
+all: tb_cfg_top tb_edge_start tb_cfg_training tb_cfg_power tb_cfg_cfr tb_cfg_cfr_negative \
+     tb_cfg_word_negative
 
 lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl --top-module cfg_top $(RTL)
@@ -27,6 +28,11 @@ lint:
 $(BUILD)/tb_cfg_top.vvp: tb_cfg_top.v $(RTL)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -Wall -Wno-timescale -I$(ROOT)/rtl -s tb_cfg_top -o $@ tb_cfg_top.v $(RTL)
+
+# The tx set word held in cfg, which the release of tx must catch
+$(BUILD)/tb_cfg_word_negative.vvp: tb_cfg_top.v $(RTL)
+	mkdir -p $(BUILD)
+	iverilog -g2012 -Wall -Wno-timescale -DWORD_NEGATIVE -I$(ROOT)/rtl -s tb_cfg_top -o $@ tb_cfg_top.v $(RTL)
 
 $(BUILD)/tb_edge_start.vvp: tb_edge_start.v $(CLOCKING) $(MODELS)
 	mkdir -p $(BUILD)
@@ -64,6 +70,11 @@ tb_cfg_cfr_negative: $(BUILD)/tb_cfg_cfr_negative.vvp
 tb_cfg_top: $(BUILD)/tb_cfg_top.vvp
 	vvp -n $< > $(BUILD)/tb_cfg_top.log; status=$$?; tail -20 $(BUILD)/tb_cfg_top.log; \
 	    [ $$status -eq 0 ] && grep -qx "PASS tb_cfg_top" $(BUILD)/tb_cfg_top.log
+
+tb_cfg_word_negative: $(BUILD)/tb_cfg_word_negative.vvp
+	vvp -n $< > $(BUILD)/tb_cfg_word_negative.log; status=$$?; tail -5 $(BUILD)/tb_cfg_word_negative.log; \
+	    [ $$status -ne 0 ] && grep -q "tx leaves reset before the tx set word is loaded" \
+	    $(BUILD)/tb_cfg_word_negative.log
 
 tb_edge_start: $(BUILD)/tb_edge_start.vvp
 	vvp -n $< > $(BUILD)/tb_edge_start.log; status=$$?; tail -20 $(BUILD)/tb_edge_start.log; \

@@ -784,6 +784,12 @@ module tb_cfg_top #(
         end
     end
 
+`ifdef WORD_NEGATIVE
+    // A tx set word that never leaves cfg must stop the simulation when tx
+    // leaves its reset
+    initial force dut.arming.tx_transfer.hold_off = 1'b1;
+`endif
+
     initial begin
         for (i = 0; i < 32768; i = i + 1)
             ram[i] = 32'd0;
