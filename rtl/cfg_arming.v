@@ -572,10 +572,11 @@ module cfg_arming (
     // Only tx takes the ramp words, beside each slot of both halves. The
     // trims, ramp lengths and CFR sets change only at a walk or a commit,
     // which hold the send off. The tx word is twice as wide as the others, and
-    // it loads from 32 copies of the strobe, about 77 bits each, because 16 copies of
-    // up to 101 loads each spread across the output path. The copies take
-    // the strobe from four roots, because the acknowledge decision could not
-    // reach 32 copies across the output path in one cycle.
+    // it loads from 48 copies of the strobe, 51 bits each, because 32 copies
+    // of 77 bits spread too far for one cycle once the CFR sets joined the
+    // word. The copies take the strobe from six roots, because the
+    // acknowledge decision could not reach every copy across the output path
+    // in one cycle.
     //
     // The tx copy of the word has no reset, because the board reset's single
     // net to its 2,435 flops limited tx out of context. Every reader of the
@@ -589,8 +590,8 @@ module cfg_arming (
         .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
         .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
         .FLAG_BITS       (227),
-        .LOAD_COPIES     (32),
-        .LOAD_ROOTS      (4),
+        .LOAD_COPIES     (48),
+        .LOAD_ROOTS      (6),
         .DATA_RESET      (0)
     ) tx_transfer (
         .source_clk        (clk),
