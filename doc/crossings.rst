@@ -467,10 +467,14 @@ reload a half from the LUT RAM of the sets, and a send never starts in a cycle
 in which the sets or the valid flag change. The rx and eng destinations load
 the word one cycle after the acknowledge rises, from sixteen copies of the
 load strobe. The tx destination, twice as wide, loads it two cycles after the
-acknowledge rises, from 32 copies that take the strobe from four root copies.
+acknowledge rises, from 48 copies that take the strobe from six root copies.
 The source changes the word only after the acknowledge has passed its
 two-flop synchronizer, at least two cfg cycles (80 ns) later, so the word is
-still held at the load.
+still held at the load. The tx copy has no reset. tx leaves its own reset
+only after the first load that follows a board reset, because the sequencer
+holds it for LOCK_SETTLE and three start-up steps after the PLL is seen
+locked, and a simulation check in ``cfg_arming`` stops the run at any tx
+release before that load.
 
 Resets that cross domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~
