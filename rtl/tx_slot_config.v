@@ -412,11 +412,27 @@ module tx_slot_config (
     // CFR sets, loaded as the trims. The units take them 43 cycles later, at
     // FHB output 2Sw. No other load comes within 256 cycles of a switch but
     // an anchor's, which loads the committed set that the restart plays.
-    always @(posedge clk)
-        if (field_anchor)
-            cfr <= committed_cfr;
-        else if (switch_now)
-            cfr <= pending_cfr;
+    // Each antenna's half loads from a copy of switch_now of its own, so
+    // that its enable is formed beside its CFR unit. One shared enable for
+    // all 100 bits limited tx at 123.12 MHz (7.55 ns of routing).
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : cfr_load
+            (* keep *) reg switch;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    switch <= 1'b0;
+                else
+                    switch <= switch_next;
+
+            always @(posedge clk)
+                if (field_anchor)
+                    cfr[CFR_SET_BITS*g +: CFR_SET_BITS] <= committed_cfr[CFR_SET_BITS*g +: CFR_SET_BITS];
+                else if (switch)
+                    cfr[CFR_SET_BITS*g +: CFR_SET_BITS] <= pending_cfr[CFR_SET_BITS*g +: CFR_SET_BITS];
+        end
+    endgenerate
 
     always @(posedge clk or posedge reset)
         if (reset) begin
