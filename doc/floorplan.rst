@@ -15,7 +15,9 @@ Rows
 Each unit's multipliers and block RAMs are held in its rows by placement
 regions (``flow/floorplan.py``). The regions hold only DSP and EBR cells, and
 each unit's logic follows its hard blocks in global placement. The columns
-are given as nextpnr locations (X).
+are given as nextpnr locations (X). A DSP row has 52 multiplier sites in
+pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
+(X 4 to 120).
 
 .. list-table::
    :header-rows: 1
@@ -23,47 +25,83 @@ are given as nextpnr locations (X).
    * - Row
      - Contents
      - Columns
-   * - DSP R10 and R34
+     - Used of the sites held
+   * - DSP R10
      - group 0 channel filter at the left, group 1 at the right
      - 1 to 62 and 63 to 125
+     - 27 and 25 sites, with the R34 ends below
+   * - DSP R34
+     - group 0, antenna A's CFR generators, antenna B's CFR generators,
+       group 1
+     - 1 to 18, 22 to 59, 62 to 97, 100 to 125
+     - group 0 34 of 35 and group 1 34 of 35 with R10; generators 15 of 18
+       and 15 of 16
    * - EBR R22
-     - group 0 delay lines and alignment buffer at the left, group 1 at the right
+     - group 0 delay lines and alignment buffer at the left, group 1 at the
+       right
      - 1 to 62 and 63 to 125
+     - 35 of 36 for each group with R46
    * - EBR R46
-     - slot FIFOs, then group 0, then group 1
-     - 1 to 30, 31 to 62 and 63 to 125
+     - slot FIFOs, antenna A's pulse RAMs, group 0, group 1, antenna B's
+       pulse RAMs
+     - 1 to 28, 31 to 42, 44 to 62, 63 to 89, 91 to 125
+     - 8 of 12, 5 of 6, 5 of 14
    * - DSP R58
-     - antenna A's final half-band and power multipliers, then antenna B's,
-       and the slot gains in the sites that they leave
-     - 58 to 88, 91 to 125, and 40 to 125
+     - slot gains, then antenna A's final half-band, power and CFR detector
+       multipliers, then antenna B's
+     - 22 to 45, 49 to 83, 87 to 125
+     - 8 of 12, 15 of 16, 15 of 16
    * - EBR R70 and R82
-     - playback and capture
+     - playback and capture, trim lines, CFR delay lines
      - 40 to 125
+     - 68 of 72
 
-Until release 1.1 each group had a band across the die (group 0 in R10 and
-R22, group 1 in R34 and R46), so group 0's read-out to the output path and
-group 1's channel filter met in the middle columns. At afe3998 that crossing
-held the router's overuse on seed 2 (runs/release_1_2.rst), and the groups
-now stand side by side, each in a square of its own.
+The counts are those that ``flow/floorplan.py`` printed before placement in
+the runs of ``runs/cfr_timing.rst``. With these regions every seed that
+finished routing met every clock with no hold violation, but not with the
+5% of the release rule, and the groups spread around the generators in the
+middle of their squares (Place and route in that record).
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
-h[7] = -512, a power of two, stay in logic. The output path uses 34
-multipliers and 64 block RAMs.
+h[7] = -512, a power of two, stay in logic. The output path uses 68
+multipliers and 78 block RAMs, 34 and 12 of them for CFR.
 
-R58 has 36 multiplier sites from column 40. Each antenna's final half-band
-takes 11 of them and its power meter two more, for ``I^2`` and ``Q^2``. Each
-antenna's 13 are held in a part of the row of 14 sites, so that its power
-multipliers take the DSP block next to its half-band, on the way to that
-antenna's output select, and the eight slot gains take the eight sites of
-columns 40 to 54 and the two spares. In the release 1.2 run the half-bands
-took columns 73 to 96 and 97 to 119 and the slot gains 44 to 70 (seed 1 at
-820125f), so antenna A's half-band moves two blocks to the left and the slot
-gains close up at the left end.
+CFR adds 17 multipliers and 6 block RAMs per antenna: 2 multipliers for
+``|x|^2``, and 5 generators of 3 multipliers and one pulse RAM each, beside
+the delay line. Release 1.3 left 54 multiplier sites free: 16 in R58 left
+of column 40, 2 in R58 at its right, and 20 and 16 in the squares of groups
+0 and 1 (R10 and R34), which kept 14 and 16 of their multipliers in R10 and
+20 and 18 in R34 on seed 1. No single free area holds an antenna's 17, so
+we placed CFR by its data flow.
 
-The regions were checked for their capacity alone: ``flow/floorplan.py`` ran
-before placement on the packed image, synthesized with a stand-in for the
-control unit's power ports, and reported 13 of 14 sites in each antenna's
-part and 34 of 36 in the row. No place and route has been run with them.
+- The detector squares each sample of the final half-band's output at
+  122.88 Msps, so its two multipliers join that antenna's part of R58 with
+  the half-band and the power meter. The parts grow from 14 to 16 sites,
+  and the slot gains move left to columns 22 to 45 to make room. The gains
+  take their samples from both groups' alignment buffers, so their column
+  matters least.
+- The generators play a pulse for L = 256 cycles from one error, so their
+  inputs are the pulse RAM's words and an error held for the whole pulse.
+  Each antenna's 15 multipliers take the inner sites of R34 above its pulse
+  RAMs in R46, antenna A's over group 0 and antenna B's over group 1, and
+  their products reach the generator sum through one register each. The
+  groups move their multipliers to R10 and keep only the outer ends of R34.
+- The delay lines stay in the output path's EBR region with the trim lines,
+  which their outputs feed after the subtraction.
+
+R46 holds both groups' alignment buffers in its middle (columns 44 to 89 on
+seed 1 of the release 1.3 run), so antenna A's pulse RAMs take the sites
+between the slot FIFOs and group 0, and antenna B's the free right end of
+the row.
+
+Until release 1.3, R58 held the slot gains at columns 40 to 54 and each
+antenna's half-band and power multipliers in 14 sites (58 to 88 and 91 to
+125), and the groups took R10 and R34 as their squares. At release 1.1 each
+group had a band across the die (group 0 in R10 and R22, group 1 in R34 and
+R46), so group 0's read-out to the output path and group 1's channel
+filter met in the middle columns. At afe3998 that crossing held the
+router's overuse on seed 2 (runs/release_1_2.rst), and the groups have
+stood side by side since, each in a square of its own.
 
 Other placement constraints
 ---------------------------
