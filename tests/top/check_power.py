@@ -1070,8 +1070,8 @@ def trip_record(power_run, trip):
         raise top.CheckError(f"the tripping window ending at tx cycle {trip.cycle} starts before the tap log")
     sums = power.tap_power(tap.i[:, low:high], tap.q[:, low:high]).astype(np.uint64).sum(axis=1)
     record = tuple(int(total) >> q & power.MEAN_MASK for total in sums)
-    model = getattr(trip, "record", None)
-    if model is not None and tuple(int(value) for value in model) != record:
+    model = tuple(int(value) for value in trip.mean)
+    if model != record:
         raise top.CheckError(f"the model's record of the trip at tx cycle {trip.cycle} is {model}, the tap's "
                              f"tripping window gives {record}")
     return record
