@@ -59,8 +59,9 @@ pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
 The counts are those that ``flow/floorplan.py`` printed before placement in
 the runs of ``runs/cfr_timing.rst``. With these regions every seed that
 finished routing met every clock with no hold violation, but not with the
-5% of the release rule, and the groups spread around the generators in the
-middle of their squares (Place and route in that record).
+5% of the release rule, two seeds of four did not route for congestion, and
+the groups spread around the generators in the middle of their squares
+(Place and route in that record).
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
 h[7] = -512, a power of two, stay in logic. The output path uses 68

@@ -5,10 +5,10 @@ The image of 9a09d7b adds one CFR unit per antenna to the output path. These
 runs measured it against the plan, closed the control unit's tx side out of
 context, redid the floorplan by row capacity for the new multipliers and
 block RAMs, and placed and routed the image twice. The release 1.3 rule is
-not yet met: every seed that finished routing meets every clock with no hold
-violation, but tx and rx have about 1% above their derived constraints where
-the rule asks for 5%, and the timing-driven router of three seeds of four
-was stopped for rising overuse.
+not met. In the second run seeds 1 and 4 meet every clock with no hold
+violation, but tx has about 1.5% above its derived constraint where the rule
+asks for 5%, and seeds 2 and 3 did not route: their overuse rose with the
+timing-driven rip-up and again without it.
 
 Resources
 ---------
@@ -140,6 +140,15 @@ not finish global placement: its multiplier and block-RAM overlap stayed at
 20.6% and 9.0% for over 3,000 iterations, and it was stopped. The output
 path does not yet meet its target out of context.
 
+At 80bffcc (the CFR set enables of the second run) seed 1 gave cfg 126.94
+MHz and tx 146.13 MHz, limited inside the CFR unit of antenna B, whose
+squarer output reaches the threshold compare over the die::
+
+   clk-to-q  0.40  0.40 Source cfr[1].unit.detector.power_TRELLIS_FF_Q_3.Q
+   routing  3.22  3.62 Net cfr[1].unit.detector.power[2] (46,41) -> (102,39)
+   ... compare carry chain, candidate
+   2.22 ns logic, 4.62 ns routing
+
 Floorplan
 ---------
 
@@ -174,7 +183,22 @@ for the 100 bits of both antennas' CFR sets and the trims, 120 loads. At
 in the same cycle, so the set reaches the units exactly as before. Seeds 2,
 3 and 4 of that run were stopped by the router watch for rising overuse
 (least 38, 235 and 25, with 211, 523 and 250 arcs failing timing) and were
-being placed again for the reroute when the run was stopped for the second.
+being placed again for the reroute when we stopped the run to start the
+second.
+
+The second run's summary (``scripts/pnr_summary.py 1 1 2 3 4``)::
+
+   seed 2: failed in routing after 2104 s: router overuse rising (least 155 at iteration 48, at least 327 in the 10 iterations to 74, 0 arcs failing timing)
+   seed 2: routed again without the timing-driven rip-up after router overuse rising (least 55 at iteration 72, at least 131 in the 10 iterations to 108, 96 arcs failing timing)
+   seed 3: failed in routing after 2345 s: router overuse rising (least 324 at iteration 32, at least 683 in the 10 iterations to 64, 0 arcs failing timing)
+   seed 3: routed again without the timing-driven rip-up after router overuse rising (least 399 at iteration 36, at least 867 in the 10 iterations to 68, 305 arcs failing timing)
+   committed seed 1: meets every clock and hold; seeds meeting every clock and hold: 1, 4 of 4
+   committed seed 1 short of the 5% margin: $glbnet$rx_clk 125.61 MHz below 129.09; $glbnet$tx_clk 124.97 MHz below 129.09
+   not routed to a timing report: seed 2, 3
+   release rule: NOT met
+
+Seeds 2 and 3 fail on congestion, not only on timing: without the rip-up
+their overuse rose again with no arc failing timing.
 
 .. list-table:: Routed Fmax (MHz)
    :header-rows: 1
@@ -212,7 +236,7 @@ being placed again for the reroute when the run was stopped for the second.
    * - flow time, router2 iterations
      - 966 s, 95
      - 1,148 s, 58
-     - 907 s, 85
+     - 906 s, 85
      - 1,089 s, 120
 
 The limiting paths of 80bffcc:
@@ -235,12 +259,26 @@ into the left edge, and output-path cells in the top right corner above
 group 1: the CFR generators in R34 take the middle of the groups' squares,
 and the groups spread around them.
 
+We then placed and routed seed 1 once more by hand, with the nextpnr
+command of ``flow/pnr.sh`` and a trial floorplan that keeps group 0's square
+whole (R10 and R34 up to column 36): antenna A's generators in R58 left of
+column 40 over its pulse RAMs in R70, slot gains 0 to 3 in R34 beside group
+0's alignment buffer and 4 to 7 in R58 at columns 40 to 45. It routed in 113
+iterations with eng 114.88, rx 140.11, tx 122.07 and cfg 51.96 MHz and no
+hold violation, so tx missed its constraint by 0.7%. The rx limit moved off
+the slot FIFOs, and the tx limit became combiner A's adder tree, whose sum
+reached its register over 29 columns (1.94 ns logic, 6.25 ns routing). The
+trial is not committed, and one seed does not show whether it routes more
+seeds.
+
 Not run or not checked
 ----------------------
 
-- The release 1.3 rule: 5% on tx and rx is not met on any finished seed,
-  and seeds 2 and 3 of the second run had not finished when this record was
-  written.
+- The release 1.3 rule is not met: tx lacks the 5% on both routed seeds,
+  rx on seed 1, and seeds 2 and 3 do not route.
+- Only one path per clock was read from each seed's report, and the router's
+  congestion was not located: nextpnr's log gives the overuse per iteration
+  but not where it is.
 - The CFR set change of 80bffcc is checked by reasoning only (the copy
   takes ``switch_next`` as ``switch_now`` does). The tx unit cases drive
   the CFR sets at zero, and at 9a09d7b they already differ from the model
