@@ -115,7 +115,7 @@ eng logic did not change, so they show the spread of one seed's placement
 rather than an effect of the changes. The control unit has 5,694 logic cells and
 12,594 flip-flops at 0c35b1b (5,681 and 12,576 at 9a09d7b).
 
-``make unit-cfg`` passed every testbench at 01471de, with
+``make unit-cfg`` passed every testbench at 01471de and again at 2ff9683, with
 ``tb_cfg_word_negative`` added at 7661e61: the tx transfer's send is held
 off from the start, and the release check stops the run at 83.9 us, as it
 must. The first form of the check fired in the testbench's first tx cycles,
