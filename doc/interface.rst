@@ -1073,12 +1073,13 @@ returns the shadow and the committed values to their reset values.
   must not lengthen the ARM bounds (Arming and commit), so cfg forms them
   after the threshold's write, which the next SPI word follows by at least
   256 cfg cycles.
-- CFR_PULSE_DATA behaves as RAM_DATA in a burst: the burst stays on it and
+- CFR_PULSE_DATA behaves as RAM_DATA in a write burst: the burst stays on it and
   ``k`` steps after each word, wrapping from 255 to 0 with PAGE and ANTENNA
   unchanged. A write loads the RAMs 4 to 6 cfg cycles after the rising
   spi_sclk edge of its 32nd bit, and the holds are judged in that cfg cycle.
   Words from ``k = L`` up are written and never read. The pulse RAMs have no
-  host read port, and CFR_PULSE_DATA reads zero.
+  host read port, and CFR_PULSE_DATA reads zero. A read burst steps past it
+  to the next address.
 - A refused write writes nothing, sets EVENTS.PULSE_REFUSED and still steps
   ``k``, so the rest of a burst lands at its own addresses and is refused
   too.

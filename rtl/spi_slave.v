@@ -57,9 +57,12 @@ module spi_slave (
     reg        advance_pending;
 
     wire [31:0] word_in = {shift_in, mosi_synced};
-    // A burst stays on either data port, whose own address steps instead
-    wire [14:0] next_address = (bus_address == RAM_DATA_ADDRESS || bus_address == CFR_PULSE_DATA_ADDRESS)
-                               ? bus_address : bus_address + 15'd1;
+    // A burst stays on RAM_DATA, and a write burst on CFR_PULSE_DATA, whose
+    // own address steps instead. CFR_PULSE_DATA reads zero, so a read burst
+    // steps past it to the registers above.
+    wire        stays        = bus_address == RAM_DATA_ADDRESS
+                               || bus_address == CFR_PULSE_DATA_ADDRESS && !read_mode;
+    wire [14:0] next_address = stays ? bus_address : bus_address + 15'd1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
