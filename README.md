@@ -172,7 +172,71 @@ alignment-buffer bank needs two DP16KD for its second write port, and the
 trim takes one per antenna. The multiplier count is 102, the 98 of release
 1.2 and two per antenna for the meter, as the specification's budget gives.
 
+### Crest factor reduction in the image
+
+Release 1.4 is in progress. The image carries one CFR unit per antenna
+between the final half-band and the trim line, with `D_cfr = 157`, so
+LATENCY reads `L0 = 476`. The model applies `model/cfr.py` to each
+antenna's FHB outputs per acquisition, with the restart's set from output 0
+and each commit's from FHB output 2Sw, and the pulse pages as written over
+SPI. These runs decided it:
+
+- `bash .ci/run` at 001e2f1 took 21 min 31 s: `make tb` 1,278 s (43 of 43,
+  every earlier CI scenario with CFR off at latency 476 or 477 and LATENCY
+  476, and cfr_steady), `make mutants` 1,289 s (39 caught, 18 equivalent),
+  `make synth` 195 s, `make model-test` 128 s, `make lint` 11 s, `make pack`
+  9 s and `make pins` 0 s passed. `make unit` failed in 357 s on a check of
+  the CFR take that asked every ramp case for a take told from its
+  neighbours (fixed in 7287cb9), and `make fanout` failed (Known issues).
+  After it, at 7287cb9, `make unit-tx` (6 min 22 s), `make unit-tx-cells`
+  (3 min 38 s) and `make unit-cfr` (28 s, reset_access a listed miss)
+  passed, and `make unit-cfg` failed on tb_cfg_cfr, whose burst read ran
+  into the SPI burst that stayed on CFR_PULSE_DATA since d49ea37. At cafbb49,
+  where only a write burst stays there, `make unit-cfg` passed in 3 min 58 s,
+  and cfr_steady, link_faults, overpower_clear_restart and ramp_restart
+  passed again. `bash .ci/run` has not been run again since 001e2f1.
+- cfr_steady: six carriers of 64-QAM OFDM on two antennas, each antenna's
+  pulse from `model/cfr_pulse.py` burst-written over SPI, thresholds by the
+  host rule, CFR enabled by a commit, bit-exact on both antennas, 64 peaks
+  read back as the model counts them. It takes about 290 s of the CI's
+  `make tb`, most of it the 512 pulse words at the SPI clock's limit.
+- Synthesis at 7287cb9 (`make synth` and the pack step): 22,878 LUT4, 288
+  PFUMX, 11,908 CCU2C, 356 TRELLIS_DPR16X4, 49,756 flip-flops, 136
+  MULT18X18D and 156 DP16KD; packed, 53,561 logic cells (64%) and 49,756
+  flip-flops (59%). The plan expected about 50,000 logic cells, at most 138
+  multipliers and about 156 DP16KD.
+
 ## Known issues
+
+- **Fanout with CFR in use.** Once tx_path uses the CFR sets, yosys keeps
+  the control unit's CFR fields, and `make fanout` at 7287cb9 finds six nets
+  above 100 loads that `flow/fanout_keep.tsv` does not keep: the tx
+  transfer's send (228 loads), commit_takes (164), walk_start (154), two
+  decodes of the register file (111 and 117, names that yosys makes) in cfg,
+  and the load of the CFR count snapshot's 144-bit hold register in
+  `cdc_handshake` (145, tx). At 38e2214, where the CFR ports were unused,
+  none was above 100. They are to be split or kept with a measured reason.
+- **CFR page level after a tx reset.** The unit restarts its page pipeline
+  on page 0, and tx takes the committed CFR set only at the restart's
+  anchor, because the tx set word is reset with tx. Page 0's level is
+  therefore set from the release until 42 cycles after the anchor, whatever
+  the committed page, where the specification has tx take the committed set
+  at the release. Writes into page 0 are refused for that time, which is
+  safe but stricter. The unit case reset_access is a listed miss for it.
+- **CFR counts around an anchor.** Old FHB content can reach CFR up to about
+  95 cycles after a mute, past `a + TAIL`, and a peak there takes a
+  generator and is counted. Its pulse ends before FHB output 0, so the
+  output does not change, but the model starts each acquisition from zero
+  and does not count it. A scenario that reads the counts across a mute with
+  CFR on must allow for it.
+- **CFR anchor net.** CFR takes the anchor a cycle ahead of the anchor's
+  copies, so both units get `anchor_next` of tx_control, one LUT behind
+  three flops, and it crosses the output path. Its timing has not been run.
+- **CFR checks not yet written.** No planted fault sits in the CFR lines, the
+  tx unit cases drive no CFR set, so the anchor's load of the committed CFR
+  set of its own cycle has no check with CFR enabled, and the
+  CFR scenarios of the review other than cfr_steady are still to come.
+
 
 - **Settings writes around a tx reset.** A tx reset holds the settings
   transfer in flight, so a set whose register changes before tx leaves reset,
