@@ -13,6 +13,7 @@ from model import link as model_link  # noqa: E402
 from model import duc as model_duc  # noqa: E402
 import link_format  # noqa: E402
 from cfr_steps import CfrSteps  # noqa: E402
+from cfr_scenario_steps import CfrScenarioSteps  # noqa: E402
 from power_steps import PowerSteps  # noqa: E402
 from training import TrainingSteps  # noqa: E402
 
@@ -44,7 +45,7 @@ class ScheduleError(Exception):
     pass
 
 
-class Builder(TrainingSteps, PowerSteps, CfrSteps):
+class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
     """Turns a scenario's steps into testbench commands and link words.
 
     Time is tracked in picoseconds as the testbench will run it, so word
