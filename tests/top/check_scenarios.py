@@ -239,6 +239,8 @@ def part_of(plan, lines, base, end, label):
 
     checks["reads"] = [read for read in checks["reads"] if read["tag"] in tags]
     checks["reset_accesses"] = [access for access in checks["reset_accesses"] if access["tag"] in tags]
+    if "cfr" in checks:
+        checks["cfr"]["counts"] = [count for count in checks["cfr"]["counts"] if f"{count['tag']}_0" in tags]
     checks["faults"] = [dict(fault, word=fault["word"] - base) for fault in checks["faults"] if inside(fault["word"])]
     checks["commits"] = [dict(commit, word=commit["word"] - base, arm_word=commit["arm_word"] - base)
                          for commit in checks["commits"] if inside(commit["word"])]

@@ -456,6 +456,18 @@ module tb_top;
             $fwrite(event_fd, "TXRESET %0t %0d %0d %b\n", $time, word_index, tx_count - 1, tx_reset_seen);
         end
 
+    // CFR PROBES
+    // Each count pulse of a CFR unit and each anchor that CFR takes, with the
+    // tx cycle that the pulse describes, for the count checks.
+    always @(negedge `TX_CLOCK)
+        if (event_fd != 0) begin
+            if (dut.output_path.cfr_peak != 2'b00 || dut.output_path.cfr_drop != 2'b00)
+                $fwrite(event_fd, "CFRCOUNT %0t %0d %0d %b %b\n", $time, word_index, tx_count - 1,
+                        dut.output_path.cfr_peak, dut.output_path.cfr_drop);
+            if (dut.output_path.cfr_anchor)
+                $fwrite(event_fd, "CFRANCHOR %0t %0d %0d\n", $time, word_index, tx_count - 1);
+        end
+
     // TX POWER PROBES
     // Each flag of the power unit describes the tap sample of its cycle. A
     // take is logged with the settings in force from its sample, a window end
