@@ -343,9 +343,11 @@ def main():
         print("waiting for another run of tests/top/run_top.py", flush=True)
         fcntl.flock(lock, fcntl.LOCK_EX)
 
-    passed = failed = 0
+    passed = failed = missed = 0
     try:
         paths = scenarios(arguments.set, arguments.only, arguments.cases)
+        listed_misses = {path.stem: json.loads(path.read_text())["miss"] for path in paths
+                         if "miss" in json.loads(path.read_text())}
         windows = monitor_windows(paths, arguments.monitor_window, arguments.dut)
         runs = {window: build(arguments.simulator, arguments.dut, arguments.coverage, arguments.tx_clock,
                               window, arguments.override, arguments.build_jobs)
@@ -372,8 +374,19 @@ def main():
             if facts.get("latency_register") is not None:
                 latency_registers.add(facts["latency_register"])
             values = sorted(set(facts.get("latencies", [])))
-            if failures:
+            miss = listed_misses.get(name)
+            if miss is not None and failures and any(miss["expect"] in line for line in failures):
+                missed += 1
+                print(f"MISS {name} ({seconds:.0f} s, latencies {values}), listed: {miss['reason']}")
+                for line in failures[:6]:
+                    print(f"    {line}")
+            elif miss is not None and not failures:
                 failed += 1
+                print(f"FAIL {name} ({seconds:.0f} s): listed as a miss but passes, so the list is out of date")
+            elif failures:
+                failed += 1
+                if miss is not None:
+                    failures = [f"listed miss whose failures no longer contain {miss['expect']!r}"] + failures
                 print(f"FAIL {name} ({seconds:.0f} s, latencies {values})")
                 for line in failures[:12]:
                     print(f"    {line}")
@@ -417,7 +430,7 @@ def main():
             failed += 1
             print(f"FAIL line_coverage: {error}")
 
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {missed} listed misses, {failed} failed")
     return 1 if failed else 0
 
 
