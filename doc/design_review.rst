@@ -382,7 +382,10 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - tests/unit/cfr case ``anchor_peaks``, top-level ``cfr_trip_anchor``
        (a trip cleared with peaks in the cycles before the anchor) and
        ``cfr_link_loss`` (a link loss with peaks in flight), both bit-exact
-       after the restart
+       after the restart. Both are listed misses on their count reads, and
+       ``cfr_trip_anchor`` cannot place a peak in the last cycles before the
+       anchor, because the trip's mute stops the link reads about 7,500
+       cycles before it (README, Known issues)
    * - R27
      - A stopped carrier fades from ``4Tc - R`` and plays at zero gain from
        ``B_off``, both ahead of ``Sw``, while a page change in the same commit
@@ -395,7 +398,8 @@ reset follows the existing framing-loss rules. The top-level scenarios
        antenna move, and the specification derives the margins for any host
        timing. The interface specification gives the sequence and its time.
      - ``make measure-cfr`` across a stop and a start with their page-only
-       commits (CFR's out-of-band contribution), top-level
+       commits (CFR's out-of-band contribution; not built, the measurement
+       has one take), top-level
        ``cfr_plan_changes`` (add, remove, retune and bandwidth change with
        ramps and the page-only commits, CFR enabled and disabled by a commit,
        bit-exact)
@@ -410,7 +414,7 @@ reset follows the existing framing-loss rules. The top-level scenarios
        generator plays it. cfg refuses a write, and flags it, while that
        level, the committed set or the armed set names the page, and holds
        the old page itself until tx acknowledges the switch.
-     - tests/unit/cfr case ``page_take``, top-level ``cfr_page_refused`` (a
+     - tests/unit/cfr case ``page_take``, top-level ``cfr_page_refusal`` (a
        write into the old page after a commit and before its level falls,
        refused and flagged, the output bit-exact), control unit cases of the
        holds
@@ -422,8 +426,9 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - ``N = 4`` with four multipliers per product or ``N = 5`` with three,
        at most 138 MULT18X18D and about 156 DP16KD, and about 50,000 logic
        cells from the 44,852 measured at release 1.3.
-     - synthesis of the image in ``make release`` against these figures
-       (specification, Resource budget)
+     - synthesis of the image against these figures (specification,
+       Resource budget): 136 MULT18X18D, 156 DP16KD and 53,561 logic cells
+       at 7287cb9 (``runs/cfr_timing.rst``), the logic above the plan
    * - R30
      - The mute keeps its tx timing while the link content moves ``D_cfr``
        later, so at a link loss release 1.4 mutes other content than release
@@ -443,5 +448,5 @@ reset follows the existing framing-loss rules. The top-level scenarios
      - The counts cross by a snapshot taken at each meter window end, with the
        window's sequence number.
      - tests/unit/cfr case ``threshold_limits`` (thresholds 1 and 32767),
-       top-level ``cfr_threshold_floor`` (threshold 1, the counts read back
+       top-level ``cfr_threshold_low`` (threshold 1, the counts read back
        against the model)
