@@ -104,6 +104,33 @@ that `flow/fanout_keep.tsv` does not keep with a reason.
 
 ## Status
 
+main carries release 1.3 with the changes below, on the same pins, clocks
+and PLL settings; release 1.4 is not closed yet. `bash .ci/run` in a clean
+clone of 3ea1487 with no `HOME` set: 9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s.
+
+- Crest factor reduction: one CFR unit per antenna between the final
+  half-band and the trim line, `D_cfr = 157`, so LATENCY reads `L0 = 476`;
+  the registers 0x0A0 to 0x0B3 and EVENTS bit 11 (PULSE_REFUSED); the model
+  (`model/cfr.py`, the host's pulse design in `model/cfr_pulse.py`) and
+  `make measure-cfr` in the release set. The figures are in "Release 1.4 in
+  progress" below, and the image does not yet meet the release 1.3 rule
+  (`runs/cfr_timing.rst`).
+- The trip record: TRIP_MEAN_A and TRIP_MEAN_B (0x095, 0x096) hold each
+  antenna's mean over the protection window that tripped, from the trip
+  through the clear and the rx, eng and tx resets until the next trip or the
+  board reset.
+- The anchor loads the trims of the word of its own cycle, as the slots do
+  (tx unit case anchor_trim_at, which failed on the RTL of 72fc8e0).
+- The trip bound table in the RTL's cycles: the first zero reaches the pins
+  13 tx cycles after the last sample of the tripping window, against the
+  bound of 16, and the top-level check holds every trip to that cycle.
+- Planted faults M56 to M61 in the lines that decide a trip, M62 to M65 in
+  the CFR unit, and the netlist scenario netlist_trip.
+
+The table below gives the figures of release 1.3 unless another run is
+named; with CFR in the path, LATENCY reads 476 and every earlier CI scenario
+runs at latency 476 or 477 with CFR off.
+
 Release 1.3 is 5d4585f, whose RTL is that of 14d522a: release 1.2 with the
 power meter and the over-power protection at the DAC end of each antenna
 (POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL, OVERPOWER_COUNT,
@@ -154,7 +181,7 @@ and release 1.0 is 72c1b19.
 | Smoke test on the synthesized netlist | netlist_smoke bit-exact at latency 320 and netlist_ramp at 319, LATENCY 319; netlist_trip trips twice on a full-scale playback, the first zero at the pins 10 tx cycles after the last full-scale sample of the tripping window (bound 16), both DACs at one sample, both txenable pins low through each trip; the meter is not checked there | `make top-netlist` at fe7c6c0 (608 s), `runs/netlist_trip.rst` | met |
 | Four-state run shows no unknown control output after reset | no unknown control output, DAC pin or register bit read, with no link clock, and with the link through acquisition, a commit of two slots and about 180 us of traffic, bit-exact to the model at latency 319 | `make top-four-state` at 5d4585f, `runs/four_state.rst` | met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,481 crossing endpoints, 88 dual-clock RAMs and 2 same-clock endpoints, all within bound, none unclassified, least margin 0.922 ns on the tx stop net; the meter's settings and snapshot handshakes, the trip request and the cause among them | `make crossings` on seed 1 at 5d4585f, `doc/crossings.rst` | met |
-| Planted faults caught, one in constraints or flow settings at the least | 39 of 39 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, trip decision, pin and clock constraints; 33 of 33 before M56 to M61 | `make mutants` at 1723d6e (23 min 37 s), `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
+| Planted faults caught, one in constraints or flow settings at the least | 43 of 43 rows caught, 18 listed as equivalent, rows in the scheduler, engines, alignment buffer, deframer, arming, NCO, delay trim line, ramp control, lane checkers, bit alignment, power meter, power registers, trip hold, trip decision, CFR unit, pin and clock constraints; 33 of 33 at 5d4585f, before M56 to M65 | `make mutants` in `bash .ci/run` at 3ea1487 (1,614 s), `bash .ci/run` at 5d4585f, `runs/mutants.rst`, `runs/eng_timing.rst` | met |
 | Non-clock nets above 100 loads split or kept with a reason | 33 nets, each with its reason in `flow/fanout_keep.tsv`; in `make ci` and the release | `make fanout` at 5d4585f | met |
 
 Resources, measured against the requirements' estimates. The estimates are not
@@ -175,50 +202,59 @@ alignment-buffer bank needs two DP16KD for its second write port, and the
 trim takes one per antenna. The multiplier count is 102, the 98 of release
 1.2 and two per antenna for the meter, as the specification's budget gives.
 
-### Crest factor reduction in the image
+### Release 1.4 in progress
 
-Release 1.4 is in progress. The image carries one CFR unit per antenna
-between the final half-band and the trim line, with `D_cfr = 157`, so
-LATENCY reads `L0 = 476`. The model applies `model/cfr.py` to each
-antenna's FHB outputs per acquisition, with the restart's set from output 0
-and each commit's from FHB output 2Sw, and the pulse pages as written over
-SPI. These runs decided it:
+| Target | Figure | Run | State |
+|---|---|---|---|
+| PAPR at 10^-4 at most 8.0 dB per antenna with CFR on | 7.73 to 7.77 dB on every plan of the EVM measurement and a sparse plan of 5 MHz carriers, at 13 and 12.6 dB, seeds 1 and 2, 6,144,000 samples per antenna; 9.64 to 9.75 dB with CFR off | `make measure-cfr` at 3ef2e87 (2 min 35 s), `runs/cfr_choice.rst` | met on the model |
+| EVM at most 4% per carrier with CFR on | 2.15 to 3.65% (the sparse 5 MHz plan is the worst); with CFR off below 0.171% | `make measure-cfr` at 3ef2e87 | met on the model |
+| CFR's contribution out of band at most -65 dBc | -85.39 dBc at worst, in each carrier's first empty adjacent channel | `make measure-cfr` at 3ef2e87 | met on the model |
+| Peaks dropped | 0.51% at worst (sparse plan), N = 5 | `make measure-cfr` at 3ef2e87 | measured |
+| CFR unit bit-exact to the model | 8 of 9 cases written from the specification (reset_access a listed miss); the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` in `bash .ci/run` at 3ea1487, `make unit-cfr-development` at 7287cb9, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
+| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit, 64 peaks counted), cfr_page_refusal, cfr_threshold_low and cfr_board_reset_access in CI; cfr_link_loss, cfr_trip_anchor and cfr_power listed misses on counts and a settings take with the output bit-exact; cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) passed at c83255e and runs in `make top-frame` with cfr_resets and cfr_reset_access (listed misses); full_frame_cfr and netlist_cfr passed at c83255e | `make tb` in `bash .ci/run` at 3ea1487; `run_top.py` at c83255e | met for the cases run |
+| Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, LATENCY 476 | `make tb` in `bash .ci/run` at 3ea1487 | met |
+| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,561 packed logic cells (64%), 22,878 LUT4, 11,908 CCU2C, 49,756 flip-flops | `make synth` and `make pack` at 7287cb9 | multipliers and block RAMs met, logic about 3,500 cells over |
+| Units out of context a third above their clocks | control unit tx 184.81 MHz and cfg 57.50 (from 137.97 at the first CFR commit); output path tx 146.13 and cfg 126.94 MHz, against 164.02 for tx | `make ooc-cfg` at 0c35b1b, `make ooc-tx` at 80bffcc, `runs/cfr_timing.rst` | output path not met |
+| Release 1.3 rule with CFR | second run: seeds 1 and 4 meet every clock with no hold violation but tx has about 1.5% (124.97 and 124.27 MHz against 129.09 for 5%), seeds 2 and 3 do not route (overuse rising with and without the timing-driven rip-up) | `make pnr-seeds` at 80bffcc, `runs/cfr_timing.rst` | not met |
+| Trip record | a trip by a gain commit and a trip by playback, each record read after the trip equal to the tapped window's mean and to the model; kept through the clear and a tx reset, replaced by the next trip, zero after the board reset; read in the first cfg cycle after each reset | `make tb` in `bash .ci/run` at 3ea1487 (trip_record_carriers, trip_record_resets), `make unit-cfg` (tb_cfg_power) | met for the cases run |
 
-- `bash .ci/run` at 001e2f1 took 21 min 31 s: `make tb` 1,278 s (43 of 43,
-  every earlier CI scenario with CFR off at latency 476 or 477 and LATENCY
-  476, and cfr_steady), `make mutants` 1,289 s (39 caught, 18 equivalent),
-  `make synth` 195 s, `make model-test` 128 s, `make lint` 11 s, `make pack`
-  9 s and `make pins` 0 s passed. `make unit` failed in 357 s on a check of
-  the CFR take that asked every ramp case for a take told from its
-  neighbours (fixed in 7287cb9), and `make fanout` failed (Known issues).
-  After it, at 7287cb9, `make unit-tx` (6 min 22 s), `make unit-tx-cells`
-  (3 min 38 s) and `make unit-cfr` (28 s, reset_access a listed miss)
-  passed, and `make unit-cfg` failed on tb_cfg_cfr, whose burst read ran
-  into the SPI burst that stayed on CFR_PULSE_DATA since d49ea37. At cafbb49,
-  where only a write burst stays there, `make unit-cfg` passed in 3 min 58 s,
-  and cfr_steady, link_faults, overpower_clear_restart and ramp_restart
-  passed again. `bash .ci/run` has not been run again since 001e2f1.
-- cfr_steady: six carriers of 64-QAM OFDM on two antennas, each antenna's
-  pulse from `model/cfr_pulse.py` burst-written over SPI, thresholds by the
-  host rule, CFR enabled by a commit, bit-exact on both antennas, 64 peaks
-  read back as the model counts them. It takes about 290 s of the CI's
-  `make tb`, most of it the 512 pulse words at the SPI clock's limit.
-- Synthesis at 7287cb9 (`make synth` and the pack step): 22,878 LUT4, 288
-  PFUMX, 11,908 CCU2C, 356 TRELLIS_DPR16X4, 49,756 flip-flops, 136
-  MULT18X18D and 156 DP16KD; packed, 53,561 logic cells (64%) and 49,756
-  flip-flops (59%). The plan expected about 50,000 logic cells, at most 138
-  multipliers and about 156 DP16KD.
+The listed misses of `make tb` are scenarios whose file names the miss with
+its reason and a failure text that its failures must contain; a listed
+scenario that passes, or one that fails otherwise, fails the run. This was
+seen to fail once on each bad input (a wrong failure text and a passing
+scenario listed) at 3ea1487.
 
 ## Known issues
 
-- **Fanout with CFR in use.** Once tx_path uses the CFR sets, yosys keeps
-  the control unit's CFR fields, and `make fanout` at 7287cb9 finds six nets
-  above 100 loads that `flow/fanout_keep.tsv` does not keep: the tx
-  transfer's send (228 loads), commit_takes (164), walk_start (154), two
-  decodes of the register file (111 and 117, names that yosys makes) in cfg,
-  and the load of the CFR count snapshot's 144-bit hold register in
-  `cdc_handshake` (145, tx). At 38e2214, where the CFR ports were unused,
-  none was above 100. They are to be split or kept with a measured reason.
+- **Release 1.4 timing not closed.** The image with CFR misses the release
+  1.3 rule: on the second run tx has about 1.5% on seeds 1 and 4 (the power
+  meter B's peak compare over 36 columns with 6.41 ns of routing, and a slot
+  anchor copy to the slot configuration's input stage with 7.47 ns), and
+  seeds 2 and 3 do not route. The output path out of context reaches tx
+  146.13 MHz against 164.02, limited inside the CFR detector. Where the
+  congestion sits has not been located (`runs/cfr_timing.rst`). The
+  release rules of the requirements are therefore not shown for this
+  image, and no `make release` has run with CFR.
+- **CFR logic above the plan.** Each unit takes about 3,300 logic cells
+  against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
+  the sum tree 185), and the image 53,561 packed cells against about
+  50,000. An error formed only for peaks in a CORDIC shared over W + 1
+  cycles would save about 350 CCU2C per antenna; it is not built.
+- **CFR scenarios listed as misses.** cfr_link_loss and cfr_resets: the
+  model's CFR stops at the mute plus about 134 samples, where the RTL counts
+  peaks and drops in the final half-band's old content up to the anchor, so
+  the counts differ by 2 to 19 while the output is bit-exact. cfr_trip_anchor:
+  the model's CFR runs through a trip up to the anchor, where the RTL's
+  input stops with the link reads at the trip's mute (PEAKS_A 103 against
+  228). cfr_power: the power unit takes a settings word a whole protection
+  window late when a repeated word lands in the window-start cycle
+  (`settings_wanted` in `tx_power.v` needs `settings_valid` low), 33.9 us
+  after the write at q = 12 against the specification's bound; the earlier
+  scenarios use q of 6 or less. cfr_reset_access: the testbench looks for
+  the release of a forced rx reset within 200 cfg cycles, too short when an
+  rx reset in traffic costs the link-clock monitor a window, and a snapshot
+  of window 0 reached cfg after a forced tx reset in one run, which is not
+  yet explained.
 - **CFR page level after a tx reset.** The unit restarts its page pipeline
   on page 0, and tx takes the committed CFR set only at the restart's
   anchor, because the tx set word is reset with tx. Page 0's level is
@@ -226,21 +262,37 @@ SPI. These runs decided it:
   the committed page, where the specification has tx take the committed set
   at the release. Writes into page 0 are refused for that time, which is
   safe but stricter. The unit case reset_access is a listed miss for it.
-- **CFR counts around an anchor.** Old FHB content can reach CFR up to about
-  95 cycles after a mute, past `a + TAIL`, and a peak there takes a
-  generator and is counted. Its pulse ends before FHB output 0, so the
-  output does not change, but the model starts each acquisition from zero
-  and does not count it. A scenario that reads the counts across a mute with
-  CFR on must allow for it.
+- **A peak just before an anchor at top level.** A trip's mute stops the
+  link reads, so CFR's input is zero for about 7,500 cycles before the
+  restart's anchor, and no top-level scenario places a peak in the last
+  cycles before an anchor; cfr_link_loss has generators allocated 216 and 239
+  cycles before the anchor still playing when it comes, with the output
+  bit-exact. The unit case anchor_peaks is the only test of that edge.
 - **CFR anchor net.** CFR takes the anchor a cycle ahead of the anchor's
   copies, so both units get `anchor_next` of tx_control, one LUT behind
-  three flops, and it crosses the output path. Its timing has not been run.
-- **CFR checks not yet written.** No planted fault sits in the CFR lines, the
-  tx unit cases drive no CFR set, so the anchor's load of the committed CFR
-  set of its own cycle has no check with CFR enabled, and the
-  CFR scenarios of the review other than cfr_steady are still to come.
-
-
+  three flops, and it crosses the output path. Its timing is in the
+  place-and-route runs of `runs/cfr_timing.rst` only.
+- **CFR cases not run in full.** The CI scenarios write only 4 to 32 words
+  of each pulse, because a whole pulse takes 2.7 ms over SPI, and rely on
+  the simulated block RAM and the model's pages starting at zero;
+  full_frame_cfr writes whole pulses. The tx unit cases drive no CFR set, so
+  the anchor's load of the committed CFR set of its own cycle is checked only
+  at top level. The measurement has one take and one anchor and plans of
+  equal power density per carrier; takes, page changes and anchors in
+  traffic are checked by the model tests and the scenarios. A pulse write
+  between 480 and 820 words after a commit is one that the model cannot
+  place, so it stops there, and no scenario writes in that range.
+- **CI time.** `make tb` and `make mutants` are each about 21 minutes in
+  their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
+  at (9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s); cfr_plan_changes, cfr_resets and cfr_reset_access run in
+  `make top-frame` for that reason.
+- **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
+  DAC pins are counted through the project's own IDDRX2F and ODDRX2F
+  simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
+  document of the cells. Any difference on the device is a fixed offset of
+  the absolute L0 at the pins, the same on both antennas and after every
+  reset, which the baseband's timing advance must take from a bring-up
+  measurement (specification, Latency).
 - **Settings writes around a tx reset.** A tx reset holds the settings
   transfer in flight, so a set whose register changes before tx leaves reset,
   or just after, waits for one more transfer. power_reset_access showed it at
@@ -250,27 +302,11 @@ SPI. These runs decided it:
   plus one window from the later of the edge and the release), and the check
   follows it. A write whose bound a tx reset interrupts after the register
   changes is not held to a bound.
-- **Tap to pins.** The specification's model takes a tap sample to the DAC
-  pins 6 tx cycles later, the budget of the trip bound's last step. The
-  formatter register and the ODDRX2F model take 3, so the testbench holds
-  the pins to the gated tap 3 cycles earlier and checks the trip bound of 16
-  cycles at the pins.
 - **Readings after a trip on carriers.** The trip mutes the link path ahead
-  of the tap, so the meter reads zero from the mute on. Only the window that
-  ends with the trip shows the power that tripped, and at k = 8 the next
-  window replaces it 2.08 us later, before a host read can start. A playback
-  that trips is still measured behind the gate.
-- **Trip record scenarios fail.** `trip_record_carriers` (a trip by a gain
-  commit, a clear and a trip by playback that replaces the record, a tx reset
-  during that trip) and `trip_record_resets` (the record in the first cfg
-  cycle after rx, eng and tx resets and after the board reset, which returns
-  it to zero) read TRIP_MEAN_A and B at 0x095 and 0x096, which the RTL of
-  this commit does not map. Both fail on every record read, and `make tb`
-  fails with them. The rest of each scenario passes (`run_top.py --only
-  trip_record_carriers trip_record_resets` at 532228c, 958 and 673 us
-  simulated in 45 and 30 s). The expected record is summed
-  from the tap over the tripping window that the model places; where the
-  model's trips carry a `record` of their own, the two must agree.
+  of the tap, so the meter reads zero from the mute on, and at k = 8 the next
+  window replaces the tripping one 2.08 us later. The trip record (TRIP_MEAN_A
+  and B) keeps each antenna's mean over the protection window that tripped
+  for the host. A playback that trips is still measured behind the gate.
 - **Power checks left out.** The netlist runs have no tap probe, so there
   the DAC stream is compared with the model directly and the meter is not
   checked. netlist_trip checks a playback trip from the pins alone, which
@@ -299,11 +335,6 @@ SPI. These runs decided it:
   seed 3's tx (147.73 MHz), and the rx limit of seeds 1 to 3 is the slot FIFO
   full flag's own comparison, 8 or 9 logic steps inside one slot
   (`runs/release_1_3.rst`).
-- **The anchor's trim load.** At an anchor the slot configuration loads the
-  trims of the word of the cycle before, where the slots take the word of
-  the anchor's own cycle. The DAC cannot show it, because the FHB output is
-  zero until the restart switch loads the trim again at index 83, and no
-  case checks it (`runs/tx_anchor_word.rst`).
 - **Slot FIFO full flag.** The flag has no reset and relies on the flush
   request keeping the write side closed for many rx cycles after any reset.
   A simulation assertion compares it with the pointers whenever the write
