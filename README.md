@@ -211,7 +211,7 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
 | CFR's contribution out of band at most -65 dBc | -85.39 dBc at worst, in each carrier's first empty adjacent channel | `make measure-cfr` at 3ef2e87 | met on the model |
 | Peaks dropped | 0.51% at worst (sparse plan), N = 5 | `make measure-cfr` at 3ef2e87 | measured |
 | CFR unit bit-exact to the model | 8 of 9 cases written from the specification (reset_access a listed miss); the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` in `bash .ci/run` at 3ea1487, `make unit-cfr-development` at 7287cb9, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
-| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit, 64 peaks counted), cfr_page_refusal, cfr_threshold_low and cfr_board_reset_access in CI; cfr_link_loss, cfr_trip_anchor and cfr_power listed misses on counts and a settings take with the output bit-exact; cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) passed at c83255e and runs in `make top-frame` with cfr_resets and cfr_reset_access (listed misses); full_frame_cfr and netlist_cfr passed at c83255e | `make tb` in `bash .ci/run` at 3ea1487; `run_top.py` at c83255e | met for the cases run |
+| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit, 64 peaks counted), cfr_page_refusal, cfr_threshold_low and cfr_board_reset_access in CI; cfr_link_loss, cfr_trip_anchor and cfr_power listed misses on counts and a settings take with the output bit-exact; cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps, CFR enabled and disabled by commits) at 46f6430 with the CI monitor window; cfr_resets and cfr_reset_access (listed misses), full_frame_cfr (bit-exact with whole pulses, latency 477) and power_meter_k20 in `make top-frame` at 46f6430; netlist_cfr and netlist_trip on the netlist at 46f6430 | `make tb` in `bash .ci/run` at 3ea1487, `run_top.py --set ci --only cfr_plan_changes` at 46f6430, `make top-frame` and `make top-netlist` at 46f6430 | met for the cases run |
 | Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, LATENCY 476 | `make tb` in `bash .ci/run` at 3ea1487 | met |
 | Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,561 packed logic cells (64%), 22,878 LUT4, 11,908 CCU2C, 49,756 flip-flops | `make synth` and `make pack` at 7287cb9 | multipliers and block RAMs met, logic about 3,500 cells over |
 | Units out of context a third above their clocks | control unit tx 184.81 MHz and cfg 57.50 (from 137.97 at the first CFR commit); output path tx 146.13 and cfg 126.94 MHz, against 164.02 for tx | `make ooc-cfg` at 0c35b1b, `make ooc-tx` at 80bffcc, `runs/cfr_timing.rst` | output path not met |
@@ -284,8 +284,7 @@ scenario listed) at 3ea1487.
   place, so it stops there, and no scenario writes in that range.
 - **CI time.** `make tb` and `make mutants` are each about 21 minutes in
   their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
-  at (9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s); cfr_plan_changes, cfr_resets and cfr_reset_access run in
-  `make top-frame` for that reason.
+  at (9 of 9 targets passed in about 30 minutes at 3ea1487, the longest lanes make mutants with 1,614 s and make tb with 1,498 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
 - **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
   DAC pins are counted through the project's own IDDRX2F and ODDRX2F
   simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
