@@ -106,7 +106,7 @@ that `flow/fanout_keep.tsv` does not keep with a reason.
 
 main carries release 1.3 with the changes below, on the same pins, clocks
 and PLL settings; release 1.4 is not closed yet. `bash .ci/run` in a clean
-clone of 3ea1487 with no `HOME` set: 9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s.
+clone of 3ea1487 with no `HOME` set: 9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s. In a clean clone of 3d2bce4, which puts cfr_plan_changes back in CI, 9 of 9 passed in about 32 minutes (make tb 1,691 s with 50 passed and 3 listed misses, make mutants 1,794 s).
 
 - Crest factor reduction: one CFR unit per antenna between the final
   half-band and the trim line, `D_cfr = 157`, so LATENCY reads `L0 = 476`;
