@@ -72,17 +72,23 @@ module tx_cfr #(
     (* keep *) always @(posedge tx_clk) {sample_i, sample_q}     <= {x_i, x_q};
     (* keep *) always @(posedge tx_clk) {detector_i, detector_q} <= {x_i, x_q};
 
+    // The set of the inputs is the committed set while the reset is held. It
+    // is taken until three cycles after the release, because the committed
+    // word can land just before the release and reaches the inputs two
+    // cycles later.
+    reg [2:0] restart_steps;
+    wire      restarting = restart_steps[2];
+
     always @(posedge tx_clk or posedge tx_reset)
-        if (tx_reset) begin
-            enable_force <= 1'b0;
-            page_force   <= 1'b0;
-        end else if (take) begin
-            enable_force <= enable;
-            page_force   <= page;
-        end
+        if (tx_reset)
+            restart_steps <= 3'b111;
+        else
+            restart_steps <= {restart_steps[1:0], 1'b0};
 
     always @(posedge tx_clk)
-        if (take) begin
+        if (take || restarting) begin
+            enable_force   <= enable;
+            page_force     <= page;
             squared_force  <= threshold_squared;
             rotation_force <= rotation_start;
         end
@@ -150,9 +156,9 @@ module tx_cfr #(
         end
     endgenerate
 
-    always @(posedge tx_clk or posedge tx_reset)
-        if (tx_reset)
-            page_delay <= {(OFFER-1){1'b0}};
+    always @(posedge tx_clk)
+        if (restarting)
+            page_delay <= {(OFFER-1){page}};
         else
             page_delay <= page_stage[OFFER-1:1];
 

@@ -93,7 +93,9 @@ module tx_control (
         end
 
     // RESYNC REQUEST
-    // A tx reset asks for a resync, so the reset value of the wish is set
+    // A tx reset asks for a resync, so the reset value of the wish is set.
+    // A heartbeat loss asks too, because rx keeps framing through a clock
+    // stop that its monitor does not see and would send no new marker.
     reg  tripped;               // from a trip to the opening that ends it
     reg  resync_wanted;
     wire resync_idle = !resync_wanted && !resync_request && !resync_acknowledge_synced;
@@ -110,7 +112,7 @@ module tx_control (
                 resync_wanted  <= 1'b0;
             end
 
-            if (running && missing || opening && tripped)
+            if (running && (missing || heartbeat_lost) || opening && tripped)
                 resync_wanted <= 1'b1;
         end
 

@@ -88,9 +88,11 @@ module tx_power (
 
     // TAKE DECISION
     // A settings take needs a set received since the tx reset that differs
-    // from the set in force. The comparison is a register, so it is not used
-    // in the cycle in which a new set lands.
-    reg received, differ;
+    // from the set in force. The comparison is a register, so a take loads
+    // the set that it compared, one cycle old, and a set landing in the
+    // take's cycle waits for the next window start.
+    reg        received, differ;
+    reg [44:0] compared;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
@@ -101,18 +103,21 @@ module tx_power (
             differ   <= (received || settings_valid) && settings != in_force;
         end
 
+    always @(posedge tx_clk)
+        compared <= settings;
+
     wire acknowledge_synced;
     reg  may_open;
     reg  protection_end;
 
-    wire settings_wanted = differ && !settings_valid;
+    wire settings_wanted = differ;
     wire take_next       = protection_end && (settings_wanted || may_open);
 
     always @(posedge tx_clk or posedge tx_board_reset)
         if (tx_board_reset)
             in_force <= RESET_SETTINGS;
         else if (take_next && settings_wanted)
-            in_force <= settings;
+            in_force <= compared;
 
     // LEVEL * 2^q
     // The level loads from the set in force in the take's cycle and shifts

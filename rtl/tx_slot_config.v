@@ -417,7 +417,8 @@ module tx_slot_config (
     // stage, where no switch can follow it. The units take a set 42 cycles
     // after the trim shows its switch, at FHB output 2Sw. No other load
     // comes within 256 cycles of a switch but an anchor's, which loads the
-    // committed set that the restart plays.
+    // committed set that the restart plays. The anchor load is set by the
+    // reset, so the committed set is in place from the release.
     generate
         for (g = 0; g < 2; g = g + 1) begin : cfr_load
             (* keep *) reg load, from_committed, anchor_load, switch;
@@ -427,7 +428,7 @@ module tx_slot_config (
                 if (reset) begin
                     load           <= 1'b0;
                     from_committed <= 1'b0;
-                    anchor_load    <= 1'b0;
+                    anchor_load    <= 1'b1;
                     switch         <= 1'b0;
                 end else begin
                     load           <= load_pending_next;
