@@ -275,7 +275,7 @@ module tx_cfr #(
             peak_dropped     <= offered && !taken[GENERATORS];
             allocation_valid <= offered && taken[GENERATORS];
             page_busy        <= generator_pages
-                              | {|page_stage, |(~page_stage)};
+                              | (restarting ? {page, !page} : {|page_stage, |(~page_stage)});
         end
 
     always @(posedge tx_clk) begin

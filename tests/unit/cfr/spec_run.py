@@ -22,11 +22,7 @@ PLANNED = cfr.Parameters()
 
 # Cases that fail against the RTL, with the reason. A listed case that passes
 # fails the run too, so the list stays true.
-MISSES = {
-    "reset_access": "after a tx reset the unit's pipeline of pages to the offer restarts on page 0, so "
-                    "page 0's level stays set for lambda cycles after the release although the take in the "
-                    "first cycle after it names page 1",
-}
+MISSES = {}
 
 
 # SIMULATION
