@@ -1050,17 +1050,20 @@ def case_reset_marker():
 
 
 def case_heartbeat():
-    """Heartbeat stop and framing loss mute both antennas at one sample."""
+    """Heartbeat stop and framing loss mute both antennas at one sample. The
+    heartbeat's mute asks for a resync, which rx takes once its clock runs
+    again, and the restart needs no other marker."""
     check = Checker("heartbeat")
     indices = 3000
     lines, dac = steady_buffer(6, indices)
     events = START_EVENTS + [(1500, EVENT_HEARTBEAT, 0), (1700, EVENT_HEARTBEAT, 1),
-                             (1800, EVENT_MARKER, 0),
                              (3500, EVENT_FRAMING, 0), (3700, EVENT_FRAMING, 1),
                              (3702, EVENT_MARKER, 0)]
     cycles = 5200
     log = simulate("heartbeat", lines, [BASE], events, cycles, reacquire=REACQUIRE)
     check.expect(len(log["N"]) == 3, f"three anchors expected, got {log['N']}")
+    check.expect(len(log["S"]) == 2 and 1700 <= log["S"][1] < 1800,
+                 f"resyncs at start and after the heartbeat's return expected, got {log['S']}")
     if len(log["F"]) != 3:
         check.expect(False, f"three markers expected, got {log['F']}")
         return check.report()

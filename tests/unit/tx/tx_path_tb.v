@@ -396,22 +396,26 @@ module tx_path_tb;
             notice_busy <= 1'b0;
         end
 
-        if (resync_sync[1] && !resync_acknowledge) begin
-            resync_acknowledge <= 1'b1;
-            framing            <= 1'b0;
-            $fwrite(log_file, "S %0d\n", cycle);
-        end else if (!resync_sync[1] && resync_acknowledge) begin
-            resync_acknowledge <= 1'b0;
-            if (reacquire_delay > 0)
-                reacquire_count <= reacquire_delay;
-        end
+        // A heartbeat stop stands for a stopped link clock, so the resync
+        // and the reacquisition wait for the clock to run again
+        if (heartbeat_on) begin
+            if (resync_sync[1] && !resync_acknowledge) begin
+                resync_acknowledge <= 1'b1;
+                framing            <= 1'b0;
+                $fwrite(log_file, "S %0d\n", cycle);
+            end else if (!resync_sync[1] && resync_acknowledge) begin
+                resync_acknowledge <= 1'b0;
+                if (reacquire_delay > 0)
+                    reacquire_count <= reacquire_delay;
+            end
 
-        if (reacquire_count == 0) begin
-            framing   <= 1'b1;
-            marker_go = 1'b1;
+            if (reacquire_count == 0) begin
+                framing   <= 1'b1;
+                marker_go = 1'b1;
+            end
+            if (reacquire_count >= 0)
+                reacquire_count <= reacquire_count - 1;
         end
-        if (reacquire_count >= 0)
-            reacquire_count <= reacquire_count - 1;
     end
 
     // LOG
