@@ -245,8 +245,9 @@ Each slot has a 32-bit phase accumulator at 61.44 Msps. At buffer index ``b``
 the rotation angle is ``theta[b] = acc[b] + (PHASE << 16)`` modulo 2^32, where
 ``acc[b] = acc[b-1] + FREQUENCY(b)`` modulo 2^32 and ``FREQUENCY(b)`` is the
 word in effect at ``b``. ``acc`` is zero at the anchor and is set to zero at the
-index where a slot is switched on. A retune changes only the increment, so the
-phase is continuous.
+index where a slot is switched on. A bandwidth change does not switch the slot
+on, so ``acc`` runs on through it. A retune changes only the increment and keeps
+the phase continuous.
 
 The rotator multiplies by ``exp(j*2*pi*theta/2^32)`` with a quadrant step and 16
 CORDIC stages:
@@ -329,11 +330,12 @@ errors in the first frame after an acquisition also steps by one bit, because
 a wrong offset can pass parity on idle words.
 
 While framing is acquired, a word is in error when its parity fails or, on
-words other than a frame start, when C differs from the position sequence.
-Framing is lost at once on a frame start at any other position than a multiple
-of FRAME_LENGTH from the anchor, or on a missing frame start. It is also lost
-when 3 of the last 16 words were in error. Lost framing mutes both antennas and
-returns the receiver to word alignment.
+words other than a frame start, when C differs from the position sequence. A
+frame start at another position has its C compared with the position sequence
+like any other word. Framing is lost at once on a frame start at any other
+position than a multiple of FRAME_LENGTH from the anchor, or on a missing frame
+start. It is also lost when 3 of the last 16 words were in error. Lost framing
+mutes both antennas and returns the receiver to word alignment.
 
 A slip of ``k`` whole words (``k`` not a multiple of 127) makes the received C
 differ from the expected one in a shifted copy of the sequence. The worst case
