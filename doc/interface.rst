@@ -439,9 +439,17 @@ unit, on the fourth edge of that clock after the sequencer releases it.
   SOFT_RESET.TX hold their domain in reset for 9 cfg cycles. The tx edge
   clocks, the tx CLKDIVF and the serializers keep running through
   SOFT_RESET.TX, so the DACs receive zero samples with an unbroken frame
-  pattern. A PLL unlock or a reference loss runs the tx sequence again.
+  pattern. A PLL unlock or a reference loss runs the tx sequence again. From
+  the unlock or the loss until the sequence starts the edge clocks again, the
+  DAC pins are undefined.
 - Every release of eng makes rx drop framing, so an eng reset always ends in a
-  mute and a restart, with or without a slot on.
+  mute and a restart, with or without a slot on. Until the resync's framing
+  loss, 70 to 130 link words after the SOFT_RESET.ENG write, the output
+  carries the samples that eng wrote before the reset. In the resets scenario
+  the two SOFT_RESET.ENG writes made with carriers on were followed by 86 and
+  87 tx cycles of samples that matched the model before the first zero at the
+  pins (``python3 tests/top/run_top.py --set ci --only resets
+  --monitor-window 250`` at 25b847f).
 
 The stop of the tx edge clocks is released by a flop on the free-running PLL
 output, so the ECLKSYNCB of bank 2 (DAC B data) and those of bank 3 (DAC A, the
