@@ -236,7 +236,7 @@ state, W1C bits are sticky and cleared by writing 1.
      - PARITY_ERRORS
      - RO
      - 0
-     - words with bad parity while aligned
+     - words with bad parity while framed
    * - 0x009
      - POSITION_ERRORS
      - RO
@@ -655,9 +655,8 @@ Requests that meet
      - Both ports of the EBR work at once. A host write during playback is
        played from the next pass of that address. A host read during capture
        returns the old or the new sample of that address, never a mix of the two.
-   * - RAM_SELECT or RAM_ADDRESS written while RAM_DATA is used
-     - Takes effect at the next transaction, as a burst runs in one direction
-       and RAM_DATA does not advance the burst address.
+   * - RAM_SELECT or RAM_ADDRESS written ahead of RAM_DATA in one burst
+     - The RAM_DATA words of that burst use the new select and address.
    * - Mute while an antenna plays back
      - The playback goes on. The mute zeroes the FHB output, which the
        playback replaces, so a playing antenna is not muted. STATUS.MUTE and
@@ -1310,7 +1309,7 @@ pattern, the slip, the checkers and the training mode (Link, Lane training).
    * - 0x070
      - TRAINING_STATUS
      - RO
-     - 0
+     - 0x1
      - bit 0 VOID, bit 1 CHECKING
    * - 0x071 to 0x079
      - SELF_ERRORS0 to 8
@@ -1325,8 +1324,9 @@ pattern, the slip, the checkers and the training mode (Link, Lane training).
      - words in error on the cross-check of data lanes 0 to 7
 
 - The training registers are outside the armed set and take effect when
-  written. They keep their values through rx, eng and tx resets, and the board
-  reset returns them to zero. TRAINING_CLEAR reads zero.
+  written. Apart from TRAINING_STATUS, they keep their values through rx, eng
+  and tx resets, and the board reset returns them to zero. TRAINING_CLEAR
+  reads zero.
 - LANE_SLIP and LANE_DELAY are written in training only. A write outside
   training takes effect and may lose framing.
 - Each count is a 16-bit copy in cfg of a 5-bit wrapping count in rx. It adds
@@ -1337,8 +1337,9 @@ pattern, the slip, the checkers and the training mode (Link, Lane training).
   flops.
 - VOID is set, from the cfg cycle after a clear, in every cfg cycle in which
   an rx reset of any cause is held, or in which TRAINING is set and CHECKING
-  reads 0. Only TRAINING_CLEAR clears it. A dwell that ends with VOID set was
-  cut by an rx reset or a tap walk, and its counts are not used.
+  reads 0. Only TRAINING_CLEAR clears it. The board reset holds rx in reset,
+  so VOID reads 1 after it. A dwell that ends with VOID set was cut by an rx
+  reset or a tap walk, and its counts are not used.
 - A burst read from 0x070 returns TRAINING_STATUS and the 17 counts in
   address order, 18 words. Each word is sampled after the last bit of the
   word before it, so TRAINING_STATUS is sampled before the counts.
