@@ -194,7 +194,8 @@ state, W1C bits are sticky and cleared by writing 1.
      - RW
      - 0
      - bit 0 HOST_TIMED, bit 1 PLAYBACK_A, bit 2 PLAYBACK_B, bit 8 TXENABLE_A,
-       bit 9 TXENABLE_B
+       bit 9 TXENABLE_B. Change HOST_TIMED only while STATUS.ARM_PENDING is
+       clear.
    * - 0x002
      - ARM
      - W

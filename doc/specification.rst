@@ -3010,6 +3010,9 @@ What the model abstracts
   can miss a frame start that the model acquires. The testbench then sees a
   later anchor.
 - The arm-to-ready delay is the caller's ``ready`` word.
+- The model takes CONTROL.HOST_TIMED at ARM with the armed set, while rx takes
+  it as it is written. Both give the same commits, because the host changes it
+  only while ARM_PENDING is clear (interface specification, Register map).
 - The mute cycle is a window. The first zero leaves between 1 and 14 tx cycles
   (4 + 1 + 3 + 6 of the mute budget) after the arrival of the word that loses
   framing. After a clock stop of at least 10 cycles it may leave from 13 cycles
@@ -3041,7 +3044,6 @@ Where the rules above leave a choice, the model takes these:
   frame start nor a commit.
 - The 3-in-16 count starts at the anchor, and a bad word during the hunt is
   ignored.
-- CONTROL.HOST_TIMED is taken at ARM and travels with the armed set.
 - An armed set ready at rx stays ready across a framing loss, and the C flag
   of the next anchor neither commits it nor counts as COMMIT_UNARMED.
 - The ARM checks apply to enabled slots only, and slot 2j+1 is not checked
