@@ -2359,7 +2359,10 @@ slot-set transfer. Every other copy is a fabric net. ``doc/crossings.rst``
        whether or not a slot is on.
    * - tx
      - PLL unlock, SOFT_RESET.TX
-     - outputs zero. On release tx loads the committed configuration,
+     - outputs zero while its clocks run. A PLL unlock stops the edge
+       clocks, so the DAC pins are undefined until the tx sequence starts
+       them again (interface specification, Resets and start-up). On
+       release tx loads the committed configuration,
        acknowledges any marker request that is already high without anchoring,
        and requests a resync. It anchors only on a later rising request.
 
