@@ -276,6 +276,23 @@ def simulate(run, path, directory, limit_s, coverage):
     return path.stem, failures, result.notes, simulated, facts
 
 
+# A listed miss waives only the failure lines that contain its text
+def judge(failures, miss):
+    """PASS, MISS or FAIL of one scenario, and the failure lines behind it."""
+    if miss is None:
+        return ("FAIL", failures) if failures else ("PASS", [])
+    if not failures:
+        return "FAIL", ["listed as a miss but passes, so the list is out of date"]
+    waived = [line for line in failures if miss["expect"] in line]
+    others = [line for line in failures if miss["expect"] not in line]
+    if not waived:
+        return "FAIL", [f"listed miss whose failures no longer contain {miss['expect']!r}"] + failures
+    if others:
+        return "FAIL", [f"failures besides the listed miss {miss['expect']!r} ({len(others)} not waived, "
+                        f"{len(waived)} waived)"] + others
+    return "MISS", waived
+
+
 def coverage_report(directories):
     files = [str(directory / "coverage.dat") for directory in directories
              if (directory / "coverage.dat").exists()]
@@ -375,23 +392,20 @@ def main():
                 latency_registers.add(facts["latency_register"])
             values = sorted(set(facts.get("latencies", [])))
             miss = listed_misses.get(name)
-            if miss is not None and failures and any(miss["expect"] in line for line in failures):
+            verdict, lines = judge(failures, miss)
+            if verdict == "MISS":
                 missed += 1
                 print(f"MISS {name} ({seconds:.0f} s, latencies {values}), listed: {miss['reason']}")
-                for line in failures[:6]:
+                for line in lines[:6]:
                     print(f"    {line}")
-            elif miss is not None and not failures:
+            elif verdict == "FAIL":
                 failed += 1
-                print(f"FAIL {name} ({seconds:.0f} s): listed as a miss but passes, so the list is out of date")
-            elif failures:
-                failed += 1
-                if miss is not None:
-                    failures = [f"listed miss whose failures no longer contain {miss['expect']!r}"] + failures
                 print(f"FAIL {name} ({seconds:.0f} s, latencies {values})")
-                for line in failures[:12]:
+                shown = lines if miss is not None else lines[:12]
+                for line in shown:
                     print(f"    {line}")
-                if len(failures) > 12:
-                    print(f"    ... {len(failures) - 12} more in {BUILD / label / name / 'result.json'}")
+                if len(lines) > len(shown):
+                    print(f"    ... {len(lines) - len(shown)} more in {BUILD / label / name / 'result.json'}")
             else:
                 passed += 1
                 print(f"PASS {name} ({seconds:.0f} s, {facts.get('simulated_us', 0):.0f} us simulated, "
