@@ -11,8 +11,10 @@ ROOT = HERE.parents[1]
 sys.path.insert(0, str(HERE))
 
 import check_top  # noqa: E402
+import run_top  # noqa: E402
 
-CORRUPTIONS = ROOT / "tests" / "cases" / "top" / "negative" / "corruptions.json"
+CASES = ROOT / "tests" / "cases" / "top"
+CORRUPTIONS = CASES / "negative" / "corruptions.json"
 LOGS = ("plan.json", "events.log", "words_sent.log", "dac_a.log", "dac_b.log", "tap.log")
 # A netlist run has no tap, and a run without the link sends no words
 OPTIONAL = {"netlist_netlist": ("tap.log", "words_sent.log")}
@@ -61,12 +63,24 @@ def main():
             continue
         (target / item["file"]).write_text(text)
         outcome = check_top.check(target)
-        hits = [line for line in outcome.failures if item["expect"] in line]
+        failures = outcome.failures
+
+        # Judged against the listed miss of the run's scenario, the added failure must fail the run
+        if item.get("listed"):
+            miss = json.loads((CASES / f"{item['run']}.json").read_text()).get("miss")
+            verdict, failures = run_top.judge(outcome.failures, miss)
+            if miss is None or verdict != "FAIL" or not failures[0].startswith("failures besides the listed miss"):
+                failed += 1
+                print(f"FAIL {item['name']}: judged {verdict} against the listed miss {miss}, "
+                      f"not failed on a line besides it; lines {failures[:3]}")
+                continue
+
+        hits = [line for line in failures if item["expect"] in line]
         if hits:
-            print(f"PASS {item['name']}: {hits[0]}")
+            print(f"PASS {item['name']}: {hits[0]}" + (f" ({failures[0]})" if item.get("listed") else ""))
         else:
             failed += 1
-            print(f"FAIL {item['name']}: no failure contains {item['expect']!r}; failures {outcome.failures[:3]}")
+            print(f"FAIL {item['name']}: no failure contains {item['expect']!r}; failures {failures[:3]}")
     print(f"{failed} of the corrupted logs were not caught")
     return 1 if failed else 0
 
