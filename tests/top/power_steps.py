@@ -116,14 +116,29 @@ class PowerSteps:
         of a write with the value that the register holds after its limits."""
         period = self.sclk_high + self.sclk_low
         domains = {"rx": 0, "eng": 1, "tx": 2}
+        rx_pulse = None
         for access in step["accesses"]:
             address = int(access["address"], 0)
             value = int(access.get("value", "0"), 0)
             read = access["kind"] == "read"
             domain = access["domain"]
             tag = access.get("tag", f"first_{domain}_{access['kind']}_{address:03x}")
+            hold = (15 if read else 47) * period
+
+            # Two 16-cycle stops of the rx edge clock in one short monitor
+            # window take its count below RX_MINIMUM, and rx then waits for a
+            # good window, so rx pulses are kept more than a window apart.
+            if domain == "rx":
+                window = self.spec.get("monitor_window")
+                if window is None:
+                    raise PowerError(f"{self.name}: a first access after an rx reset needs the scenario's own "
+                                     f"monitor_window")
+                if rx_pulse is not None and self.time + hold < rx_pulse + (window + 32) * CFG_PS:
+                    self.wait_ps(rx_pulse + (window + 32) * CFG_PS - self.time - hold)
+                rx_pulse = self.time + hold
+
             self.command("spi_hold", int(read), f"{address:x}", f"{value:x}")
-            self.time += (15 if read else 47) * period
+            self.time += hold
             self.command("spi_release_after_soft_reset", domains[domain], access.get("offset", 0), tag)
             tail = self.spi_duration(32) if read else period + self.spi_gap
             self.time += 60 * CFG_PS + tail
