@@ -88,7 +88,7 @@ pack: synth
 # Seed 1 is the committed seed. A failing seed does not stop the others.
 pnr: synth
 	$(STAGE) pnr-seed$(SEED) --inputs build/synth/burnisher_duc.json $(LPF) flow/pnr.sh \
-	    flow/floorplan.py flow/post_route.py scripts/placement_picture.py scripts/pnr_summary.py \
+	    flow/floorplan.py flow/pre_route.py flow/post_route.py scripts/placement_picture.py scripts/pnr_summary.py \
 	    --outputs build/pnr/seed$(SEED)/burnisher_duc.bit -- sh flow/pnr.sh $(SEED)
 
 pnr-seeds: synth

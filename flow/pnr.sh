@@ -5,7 +5,9 @@ seed=$1
 out=build/pnr/seed$seed
 mkdir -p "$out"
 rm -f "$out"/*.log "$out/routed.json" "$out/report.json" \
-    "$out/burnisher_duc.config" "$out/burnisher_duc.bit"
+    "$out/burnisher_duc.config" "$out/burnisher_duc.bit" "$out/placement.txt"
+rm -rf "$out/heatmap"
+mkdir -p "$out/heatmap"
 echo "start $(date +%s)" > "$out/times.txt"
 begin=$(date +%s)
 
@@ -58,12 +60,16 @@ router_stop=
 # stop of that second run fails the seed.
 # Routing a saved placement is not used, because nextpnr derives the internal
 # clock constraints only while it packs.
+# The router writes its overuse by tile and by net at every iteration, and
+# flow/pre_route.py the placement, for scripts/congestion.py.
+export PNR_OUT="$out"
 run() {
     nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
         --json build/synth/burnisher_duc.json \
         --lpf constraints/pins.lpf --lpf constraints/clocks.lpf \
         --placer static --router router2 "$@" --threads 2 --seed "$seed" \
-        --pre-place flow/floorplan.py --post-route flow/post_route.py \
+        --pre-place flow/floorplan.py --pre-route flow/pre_route.py \
+        --post-route flow/post_route.py --router2-heatmap "$out/heatmap/router" \
         --report "$out/report.json" --detailed-timing-report \
         --write "$out/routed.json" \
         --textcfg "$out/burnisher_duc.config" \
@@ -77,6 +83,9 @@ if [ "$result" -eq 2 ] && [ -n "$router_stop" ]; then
     echo "rerouted after $elapsed s: $router_stop" >> "$out/times.txt"
     echo "seed $seed rerouted without the timing-driven rip-up: $router_stop" >&2
     mv "$out/nextpnr.log" "$out/nextpnr-ripup.log"
+    rm -rf "$out/heatmap-ripup"
+    mv "$out/heatmap" "$out/heatmap-ripup"
+    mkdir -p "$out/heatmap"
     run
     result=$?
 fi
