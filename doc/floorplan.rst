@@ -31,37 +31,32 @@ pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
      - 1 to 62 and 63 to 125
      - 27 and 25 sites, with the R34 ends below
    * - DSP R34
-     - group 0, antenna A's CFR generators, antenna B's CFR generators,
-       group 1
-     - 1 to 18, 22 to 59, 62 to 97, 100 to 125
-     - group 0 34 of 35 and group 1 34 of 35 with R10; generators 15 of 18
-       and 15 of 16
+     - group 0, slot gains, antenna B's CFR generators, group 1
+     - 1 to 36, 37 to 54, 62 to 97, 100 to 125
+     - group 0 34 of 43 and group 1 34 of 35 with R10; slot gains 8 of 8;
+       generators 15 of 16
    * - EBR R22
      - group 0 delay lines and alignment buffer at the left, group 1 at the
        right
      - 1 to 62 and 63 to 125
      - 35 of 36 for each group with R46
    * - EBR R46
-     - slot FIFOs, antenna A's pulse RAMs, group 0, group 1, antenna B's
-       pulse RAMs
-     - 1 to 28, 31 to 42, 44 to 62, 63 to 89, 91 to 125
-     - 8 of 12, 5 of 6, 5 of 14
+     - slot FIFOs, group 0, group 1, antenna B's pulse RAMs
+     - 1 to 28, 44 to 62, 63 to 89, 91 to 125
+     - 8 of 12, 5 of 14
    * - DSP R58
-     - slot gains, then antenna A's final half-band, power and CFR detector
-       multipliers, then antenna B's
-     - 22 to 45, 49 to 83, 87 to 125
-     - 8 of 12, 15 of 16, 15 of 16
+     - antenna A's CFR generators, then antenna A's final half-band, power
+       and CFR detector multipliers, then antenna B's
+     - 1 to 39, 49 to 83, 87 to 125
+     - 15 of 16, 15 of 16, 15 of 16
    * - EBR R70 and R82
-     - playback and capture, trim lines, CFR delay lines
-     - 40 to 125
-     - 68 of 72
+     - antenna A's pulse RAMs (R70), then playback and capture, trim lines,
+       CFR delay lines
+     - 1 to 39, 40 to 125
+     - 5 of 16, 68 of 72
 
 The counts are those that ``flow/floorplan.py`` printed before placement in
-the runs of ``runs/cfr_timing.rst``. With these regions every seed that
-finished routing met every clock with no hold violation, but not with the
-5% of the release rule, two seeds of four did not route for congestion, and
-the groups spread around the generators in the middle of their squares
-(Place and route in that record).
+the runs of ``runs/cfr_timing.rst`` (Group 0's square whole).
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
 h[7] = -512, a power of two, stay in logic. The output path uses 68
@@ -77,23 +72,23 @@ we placed CFR by its data flow.
 
 - The detector squares each sample of the final half-band's output at
   122.88 Msps, so its two multipliers join that antenna's part of R58 with
-  the half-band and the power meter. The parts grow from 14 to 16 sites,
-  and the slot gains move left to columns 22 to 45 to make room. The gains
-  take their samples from both groups' alignment buffers, so their column
-  matters least.
+  the half-band and the power meter. The parts grow from 14 to 16 sites.
 - The generators play a pulse for L = 256 cycles from one error, so their
-  inputs are the pulse RAM's words and an error held for the whole pulse.
-  Each antenna's 15 multipliers take the inner sites of R34 above its pulse
-  RAMs in R46, antenna A's over group 0 and antenna B's over group 1, and
-  their products reach the generator sum through one register each. The
-  groups move their multipliers to R10 and keep only the outer ends of R34.
+  inputs are the pulse RAM's words and an error held for the whole pulse,
+  and their products reach the generator sum through one register each.
+  Antenna A's 15 multipliers take R58 left of column 40 above its pulse RAMs
+  at the left of R70, and antenna B's the middle of R34 above its pulse RAMs
+  at the right of R46. Group 0 keeps R10 and R34 up to column 36 as its
+  square, and group 1 R10 and the right end of R34.
+- The slot gains sit together in R34 at columns 40 to 54, above both
+  groups' alignment buffers in R46, so that each combiner's adder tree takes
+  its eight slots from one place.
 - The delay lines stay in the output path's EBR region with the trim lines,
   which their outputs feed after the subtraction.
 
 R46 holds both groups' alignment buffers in its middle (columns 44 to 89 on
-seed 1 of the release 1.3 run), so antenna A's pulse RAMs take the sites
-between the slot FIFOs and group 0, and antenna B's the free right end of
-the row.
+seed 1 of the release 1.3 run), so antenna B's pulse RAMs take the free
+right end of the row.
 
 Until release 1.3, R58 held the slot gains at columns 40 to 54 and each
 antenna's half-band and power multipliers in 14 sites (58 to 88 and 91 to
@@ -209,3 +204,12 @@ Arrangements tried
 - Logic regions for the receiver and the output path (``runs/pnr_regions.rst``
   and ``runs/pnr_rows.rst``): one seed closed with router1 at 7da3d8a, the
   other seeds stalled in placement.
+- Both antennas' CFR generators in the inner part of R34 above their pulse
+  RAMs in R46, with the groups in R10 and the outer ends of R34 and the
+  slot gains in R58 at columns 22 to 45 (``runs/cfr_timing.rst``): two
+  seeds of four did not route, and the groups spread around the generators
+  in the middle of their squares.
+- Group 0's square whole with slot gains 0 to 3 in R34 and 4 to 7 in R58 at
+  columns 40 to 45: seed 1 routed, but combiner A's adder tree then spanned
+  both rows, and seed 2 still had an overuse of 150 at router iteration 82
+  (``runs/cfr_timing.rst``).
