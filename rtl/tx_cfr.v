@@ -394,7 +394,7 @@ module tx_cfr #(
     // PARAMETER LIMITS
     // Elaboration stops on a setting that the datapath does not hold
     generate
-        if (LENGTH < 3 || LENGTH > 256 || LENGTH % 2 != 0 || TAIL < WINDOW || GUARD <= ERROR_FRACTION
+        if (LENGTH < 3 || LENGTH > 256 || LENGTH % 2 != 0 || WINDOW < 2 || TAIL < WINDOW || GUARD <= ERROR_FRACTION
             || ERROR_WIDTH > 18 || DELAY - 5 > 511 || GENERATORS > (1 << INDEX_BITS)
             || (!THREE_MULTIPLIERS && GENERATORS > 4) || (THREE_MULTIPLIERS && GENERATORS > 5)) begin : limits
             tx_cfr_parameters_out_of_range limit ();

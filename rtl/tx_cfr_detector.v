@@ -33,15 +33,15 @@ module tx_cfr_detector #(
     wire [9:0] unused_square_bits = {square_i[35:31], square_q[35:31]};
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // SETTINGS TO STAGE 5
-    reg [5:2]  enable_delay;
-    reg [29:0] squared_delay [2:5];
+    // SETTINGS TO STAGE 6
+    reg [6:2]  enable_delay;
+    reg [29:0] squared_delay [2:6];
     integer s, h, j, k;
 
     always @(posedge clk) begin
-        enable_delay     <= {enable_delay[4:2], enable};
+        enable_delay     <= {enable_delay[5:2], enable};
         squared_delay[2] <= threshold_squared;
-        for (s = 3; s <= 5; s = s + 1)
+        for (s = 3; s <= 6; s = s + 1)
             squared_delay[s] <= squared_delay[s-1];
     end
 
@@ -61,17 +61,22 @@ module tx_cfr_detector #(
     // Bit j - 1 of an entry is p[m] > p[m-j]. Its complement is p[m-j] >=
     // p[m], the later half of the window of sample m - j, so WINDOW
     // comparators serve both halves. Entry e is stage 6 + e.
+    // The threshold compare takes p from a copy of its own in stage 6 and
+    // its entry e is stage 7 + e, so that the squarers' sum need not reach
+    // the settings pipeline across the unit in one cycle.
     reg [WINDOW-1:0]            compared;
     reg [WINDOW*(WINDOW+1)-1:0] greater;
-    reg [WINDOW:0]              candidate;
+    reg [WINDOW-1:0]            candidate;
+    (* keep *) reg [31:0]       threshold_power;
 
     always @(*)
         for (j = 1; j <= WINDOW; j = j + 1)
             compared[j-1] = power > history[j];
 
     always @(posedge clk) begin
-        greater   <= {greater[WINDOW*WINDOW-1:0], compared};
-        candidate <= {candidate[WINDOW-1:0], enable_delay[5] && power > {2'b00, squared_delay[5]}};
+        greater         <= {greater[WINDOW*WINDOW-1:0], compared};
+        threshold_power <= power;
+        candidate       <= {candidate[WINDOW-2:0], enable_delay[6] && threshold_power > {2'b00, squared_delay[6]}};
     end
 
     // WINDOW
@@ -83,6 +88,6 @@ module tx_cfr_detector #(
             later[k] = !greater[WINDOW*(WINDOW-k) + k - 1];
 
     always @(posedge clk)
-        peak <= candidate[WINDOW] && &greater[WINDOW*WINDOW +: WINDOW] && &later;
+        peak <= candidate[WINDOW-1] && &greater[WINDOW*WINDOW +: WINDOW] && &later;
 
 endmodule

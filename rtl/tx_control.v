@@ -18,10 +18,12 @@ module tx_control (
     output reg         field_anchor,        // copy of anchor at the output configuration
     output reg         output_anchor,       // copy of anchor at the output gate
     output wire        cfr_anchor,          // the anchor decision, a cycle ahead of the copies
-    output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO and its
-                                            // configuration fields
+    output wire [7:0]  slot_anchor,         // copies of anchor, one per slot NCO
     output wire [8:0]  ramp_clear,          // copies of anchor, high in reset: slot accumulators
-                                            // and their ramp fields 0 to 7, the ramp control 8
+                                            // 0 to 7, the ramp control 8
+    output wire [7:0]  stage_anchor,        // copies of anchor, one per slot at the slot
+                                            // configuration's input stage
+    output wire [7:0]  stage_ramp_clear,    // the same for the slots' ramp fields, high in reset
     output reg         phase,               // 0 in the cycle an index is read
     output reg         buffer_read,
     output reg  [11:0] buffer_index,
@@ -186,25 +188,32 @@ module tx_control (
     genvar g;
     generate
         for (g = 0; g < 8; g = g + 1) begin : anchor_copy
-            (* keep *) reg copy;
+            (* keep *) reg copy, stage_copy;
 
             (* keep *)
             always @(posedge clk or posedge reset)
-                if (reset)
-                    copy <= 1'b0;
-                else
-                    copy <= anchor_next;
+                if (reset) begin
+                    copy       <= 1'b0;
+                    stage_copy <= 1'b0;
+                end else begin
+                    copy       <= anchor_next;
+                    stage_copy <= anchor_next;
+                end
 
-            assign slot_anchor[g] = copy;
+            assign slot_anchor[g]  = copy;
+            assign stage_anchor[g] = stage_copy;
         end
     endgenerate
 
     // The ramp accumulators and classes clear synchronously, so these copies
     // are also high through a tx reset. Each slot's accumulator has a copy of
-    // its own, which also chooses the half for the slot's ramp fields in the
-    // slot configuration's input stage, and the ramp control the ninth,
-    // because one copy for all 177 loads crossed the output path's
-    // multiplier row.
+    // its own, and the ramp control the ninth, because one copy for all 177
+    // loads crossed the output path's multiplier row.
+    // The slot configuration's input stage sits by the transfer's word, away
+    // from the slots, so it chooses each slot's halves from copies of its own
+    // (stage_anchor, and stage_ramp_clear with the reset value of the
+    // accumulators' copies). A slot's copy drove both its NCO and its 68
+    // input bits across the die.
     generate
         for (g = 0; g < 9; g = g + 1) begin : ramp_clear_copy
             (* keep *) reg copy;
@@ -217,6 +226,19 @@ module tx_control (
                     copy <= anchor_next;
 
             assign ramp_clear[g] = copy;
+        end
+
+        for (g = 0; g < 8; g = g + 1) begin : stage_ramp_copy
+            (* keep *) reg copy;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    copy <= 1'b1;
+                else
+                    copy <= anchor_next;
+
+            assign stage_ramp_clear[g] = copy;
         end
     endgenerate
 

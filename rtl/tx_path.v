@@ -99,7 +99,7 @@ module tx_path (
 
     // SCHEDULE, MARKER AND MUTE
     wire read_anchor, switch_anchor, field_anchor, output_anchor, cfr_anchor;
-    wire [7:0] slot_anchor;
+    wire [7:0] slot_anchor, stage_anchor, stage_ramp_clear;
     wire [8:0] ramp_clear;
     wire phase;
     wire running;
@@ -125,6 +125,8 @@ module tx_path (
         .cfr_anchor           (cfr_anchor),
         .slot_anchor          (slot_anchor),
         .ramp_clear           (ramp_clear),
+        .stage_anchor         (stage_anchor),
+        .stage_ramp_clear     (stage_ramp_clear),
         .phase                (phase),
         .buffer_read          (schedule_read),
         .buffer_index         (schedule_index),
@@ -236,8 +238,8 @@ module tx_path (
         .reset            (tx_reset),
         .anchor           (switch_anchor),
         .field_anchor     (field_anchor),
-        .slot_anchor      (slot_anchor),
-        .ramp_anchor      (ramp_clear[7:0]),
+        .slot_anchor      (stage_anchor),
+        .ramp_anchor      (stage_ramp_clear),
         .running          (running),
         .check            (read_delay[3]),
         .tags             (tags),

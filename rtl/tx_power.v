@@ -375,7 +375,7 @@ module tx_power (
 
             // Each stage keeps copies of the window flags of its own, so
             // that no flag drives the sums of both antennas
-            (* keep *) reg meter_first, meter_second, protection_first, protection_second;
+            (* keep *) reg meter_first, meter_second, protection_first, protection_second, peak_first;
 
             (* keep *)
             always @(posedge tx_clk) begin
@@ -383,6 +383,7 @@ module tx_power (
                 meter_second      <= meter_start_delay[5];
                 protection_first  <= protection_start_delay[4];
                 protection_second <= protection_start_delay[5];
+                peak_first        <= meter_start_delay[5];
             end
 
             // Meter sum, 52 bits in two halves with a registered carry. The
@@ -391,21 +392,28 @@ module tx_power (
             reg [25:8] meter_low_held;
             reg [5:0]  meter_top;
             reg        meter_carry;
-            reg [31:0] peak;
-
-            // The borrow of one subtraction is the comparison, so that it
-            // maps to a single carry chain ahead of the peak's enable
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [32:0] peak_margin = {1'b0, peak} - {1'b0, power};
-            /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge tx_clk) begin
                 {meter_carry, meter_low} <= {1'b0, meter_first ? 26'd0 : meter_low} + {1'b0, power[25:0]};
                 meter_top      <= power[31:26];
                 meter_high     <= (meter_second ? 26'd0 : meter_high) + {20'd0, meter_top} + {25'd0, meter_carry};
                 meter_low_held <= meter_low[25:8];
-                if (meter_first || peak_margin[32])
-                    peak <= power;
+            end
+
+            // Peak, from a copy of p in t + 5 beside its compare, because p
+            // itself sits at the squarers and the compare drives the
+            // enables of all 32 peak bits. The borrow of one subtraction is
+            // the comparison, so that it maps to a single carry chain.
+            reg [31:0] peak_power, peak;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [32:0] peak_margin = {1'b0, peak} - {1'b0, peak_power};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            always @(posedge tx_clk) begin
+                peak_power <= power;
+                if (peak_first || peak_margin[32])
+                    peak <= peak_power;
             end
 
             // Protection sum, 44 bits in two halves. The low half is
@@ -455,8 +463,8 @@ module tx_power (
             assign trip_mean[g] = window_mean;
 
             // READING
-            // The peak of a window ending at t is complete in t + 6 and its
-            // sum in t + 7. The sum then shifts right one bit per cycle, k -
+            // The peak and the sum of a window ending at t are complete in
+            // t + 7. The sum then shifts right one bit per cycle, k -
             // 8 times, so its low 32 bits end as the mean. A shifter would
             // cost four times the LUTs.
             (* keep *) reg peak_load, sum_load;
@@ -469,7 +477,7 @@ module tx_power (
                     peak_load <= 1'b0;
                     sum_load  <= 1'b0;
                 end else begin
-                    peak_load <= meter_end_delay[5];
+                    peak_load <= meter_end_delay[6];
                     sum_load  <= meter_end_delay[6];
                 end
 

@@ -4,9 +4,8 @@ module tx_slot_config (
     input  wire         reset,
     input  wire         anchor,
     input  wire         field_anchor,       // copy of anchor for the output configuration
-    input  wire [7:0]   slot_anchor,        // copies of anchor, one per slot NCO
-    input  wire [7:0]   ramp_anchor,        // copies of anchor, one per slot ramp accumulator,
-                                            // high in reset
+    input  wire [7:0]   slot_anchor,        // copies of anchor, one per slot
+    input  wire [7:0]   ramp_anchor,        // copies of anchor, one per slot, high in reset
     input  wire         running,
 
     // BUFFER READ
@@ -77,9 +76,9 @@ module tx_slot_config (
     // copy of the word. The register takes, for each slot, the half that a
     // load in the next cycle takes: a load follows an anchor by one cycle and
     // takes the committed set, and a load after an offer takes the armed set
-    // (see PENDING SET LOAD). The choice is made by the slot's own copies of
-    // the anchor beside its NCO and its ramp accumulator, so each slot's
-    // fields need no strobe from the centre before their load. The trims,
+    // (see PENDING SET LOAD). The choice is made by each slot's own copies of
+    // the anchor, so no slot's fields wait for a strobe from the centre
+    // before their load. The trims,
     // ramp lengths and the valid flag pass one register too, so the whole
     // word reaches the slot configuration one tx cycle later, as if the
     // transfer had taken a cycle more. The data has no reset: it is read only
