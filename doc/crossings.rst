@@ -639,8 +639,13 @@ there. The rx and eng fabric copies above 100 loads are not.
      - 244
      - fabric
    * - rx board
-     - deframer (commit handshake, event counters)
-     - 417
+     - deframer (commit handshake)
+     - 215
+     - fabric
+   * - rx board
+     - deframer event counters, which cfg reads and which are placed near
+       it (``make synth`` with the copy)
+     - 396
      - fabric
    * - rx board
      - slot FIFOs, write pointers

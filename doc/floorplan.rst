@@ -31,9 +31,9 @@ pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
      - 1 to 62 and 63 to 125
      - 27 and 25 sites, with the R34 ends below
    * - DSP R34
-     - group 0, slot gains, antenna B's CFR generators, group 1
-     - 1 to 36, 37 to 54, 62 to 97, 100 to 125
-     - group 0 34 of 43 and group 1 34 of 35 with R10; slot gains 8 of 8;
+     - group 0, slot gains, group 1, antenna B's CFR generators
+     - 1 to 36, 37 to 54, 58 to 83, 87 to 125
+     - group 0 34 of 43 and group 1 34 of 37 with R10; slot gains 8 of 8;
        generators 15 of 16
    * - EBR R22
      - group 0 delay lines and alignment buffer at the left, group 1 at the
@@ -77,9 +77,10 @@ we placed CFR by its data flow.
   inputs are the pulse RAM's words and an error held for the whole pulse,
   and their products reach the generator sum through one register each.
   Antenna A's 15 multipliers take R58 left of column 40 above its pulse RAMs
-  at the left of R70, and antenna B's the middle of R34 above its pulse RAMs
-  at the right of R46. Group 0 keeps R10 and R34 up to column 36 as its
-  square, and group 1 R10 and the right end of R34.
+  at the left of R70, and antenna B's the right end of R34 above its pulse
+  RAMs at the right of R46 and its detector in R58. Group 0 keeps R10 and
+  R34 up to column 36 as its square, and group 1 R10 and R34 at columns 58
+  to 83, so that no generator sits inside a group's square.
 - The slot gains sit together in R34 at columns 40 to 54, above both
   groups' alignment buffers in R46, so that each combiner's adder tree takes
   its eight slots from one place.
@@ -209,7 +210,11 @@ Arrangements tried
   slot gains in R58 at columns 22 to 45 (``runs/cfr_timing.rst``): two
   seeds of four did not route, and the groups spread around the generators
   in the middle of their squares.
+- Group 0's square whole and the slot gains together in R34, with antenna
+  B's generators in R34 at columns 62 to 97 and group 1 at its right end:
+  seeds 1 to 3 routed, and on seed 4 the overuse rose where the generators
+  sit among group 1 (``runs/cfr_timing.rst``, Third run).
 - Group 0's square whole with slot gains 0 to 3 in R34 and 4 to 7 in R58 at
   columns 40 to 45: seed 1 routed, but combiner A's adder tree then spanned
-  both rows, and seed 2 still had an overuse of 150 at router iteration 82
+  both rows, and seed 2 still had an overuse of 150 at router iteration 84
   (``runs/cfr_timing.rst``).

@@ -36,7 +36,7 @@ report = ["tx_stop_retime " + " ".join(f"{cell.name}@{cell.bel}" for cell in sto
 # DSP AND EBR ROWS
 # Each unit's multipliers and block RAMs are held in the rows the
 # architecture plans, and its logic follows them in global placement. Each
-# engine group keeps R10 and an outer end of R34 as its square.
+# engine group keeps R10 and a part of R34 as its square.
 def sites(kind, x0, y0, x1, y1):
     count = 0
     for bel in ctx.getBels():
@@ -65,7 +65,7 @@ def hold_row(region, prefix, kind, x0, y0, x1, y1, extra=None, exclude=()):
 
 hold_row("group0_dsp", "group0.", "MULT18X18D", 1, 10, 62, 10, extra=(1, 34, 36, 34))
 hold_row("group0_ebr", "group0.", "DP16KD", 1, 22, 62, 22, extra=(44, 46, 62, 46))
-hold_row("group1_dsp", "group1.", "MULT18X18D", 63, 10, 125, 10, extra=(100, 34, 125, 34))
+hold_row("group1_dsp", "group1.", "MULT18X18D", 63, 10, 125, 10, extra=(58, 34, 83, 34))
 hold_row("group1_ebr", "group1.", "DP16KD", 63, 22, 125, 22, extra=(63, 46, 89, 46))
 hold_row("receiver_ebr", "receiver.", "DP16KD", 1, 46, 28, 46)
 
@@ -73,8 +73,9 @@ hold_row("receiver_ebr", "receiver.", "DP16KD", 1, 46, 28, 46)
 # Each antenna's final half-band, power multipliers and CFR detector share a
 # part of R58, so that the half-band output reaches both squarers in one
 # short hop. Antenna A's CFR generators take R58 left of column 40 above
-# their pulse RAMs in R70, and antenna B's the middle of R34 above theirs in
-# R46. Group 0 keeps R34 up to column 36, so its square stays whole. The slot
+# their pulse RAMs in R70, and antenna B's the right end of R34 above theirs
+# in R46 and its detector in R58. Group 0 keeps R34 up to column 36 and
+# group 1 its columns 58 to 83, so neither square holds generators. The slot
 # gains sit together in R34 above both groups' alignment buffers, so that
 # the combiners' adder trees stay in one place. The delay lines stay with
 # the trim lines and the sample RAMs.
@@ -88,7 +89,7 @@ output_dsp += hold_row("antenna_b_dsp", ("output_path.halfband_b.", "output_path
                                          "output_path.cfr[1].unit.detector."),
                        "MULT18X18D", 87, 58, 125, 58)
 output_dsp += hold_row("cfr_a_dsp", generators[0], "MULT18X18D", 1, 58, 39, 58)
-output_dsp += hold_row("cfr_b_dsp", generators[1], "MULT18X18D", 62, 34, 97, 34)
+output_dsp += hold_row("cfr_b_dsp", generators[1], "MULT18X18D", 87, 34, 125, 34)
 hold_row("cfr_a_ebr", generators[0], "DP16KD", 1, 70, 39, 70)
 hold_row("cfr_b_ebr", generators[1], "DP16KD", 91, 46, 125, 46)
 hold_row("output_ebr", "output_path.", "DP16KD", 40, 70, 125, 82, exclude=generators)

@@ -56,7 +56,7 @@ module burnisher_duc_top #(
     wire rx_clk;
     wire       cfg_reset;
     wire [2:0] rx_reset;               // link input, deframer, slot FIFOs
-    wire [1:0] rx_board_reset;         // deframer, slot FIFOs
+    wire [2:0] rx_board_reset;         // deframer, slot FIFOs, deframer counters
     wire [2:0] eng_reset;              // group 0, group 1, slot FIFOs
     wire [3:0] tx_reset;               // output path, DAC serializers, group 0, group 1
     wire       tx_board_reset;         // tx slot set, power meter request side
@@ -307,7 +307,8 @@ module burnisher_duc_top #(
     ) receiver (
         .rx_clk             (rx_clk),
         .rx_reset           (rx_reset[2:1]),
-        .rx_board_reset     (rx_board_reset),
+        .rx_board_reset     (rx_board_reset[1:0]),
+        .rx_counter_reset   (rx_board_reset[2]),
         .eng_clk            (eng_clk),
         .eng_reset          (eng_reset[2]),
         .group_bits         (group_bits),

@@ -31,7 +31,7 @@ module cfg_top #(
     output wire         rx_reset,
     output wire [2:0]   rx_reset_units,         // link input, deframer, slot FIFOs
     output wire         rx_board_reset,         // board reset alone, in rx_clk
-    output wire [1:0]   rx_board_reset_units,   // deframer, slot FIFOs
+    output wire [2:0]   rx_board_reset_units,   // deframer, slot FIFOs, deframer counters
     output wire [543:0] rx_next_config,
     output wire         rx_next_valid,
     output wire [543:0] rx_committed_config,
@@ -211,7 +211,7 @@ module cfg_top #(
     // three that the five clocks leave for fabric loads.
     wire [21:0] cfg_copies;
     wire [2:0]  rx_copies;
-    wire [3:0]  rx_board_copies;
+    wire [4:0]  rx_board_copies;
     wire [1:0]  eng_copies;
     wire        eng_board_copy;
     wire [4:0]  tx_copies;
@@ -225,7 +225,7 @@ module cfg_top #(
         .clk (rx_clk), .root (rx_reset_root), .copies (rx_copies)
     );
 
-    reset_tree #(.COPIES (4)) rx_board_tree (
+    reset_tree #(.COPIES (5)) rx_board_tree (
         .clk (rx_clk), .root (rx_board_reset_root), .copies (rx_board_copies)
     );
 
@@ -266,7 +266,7 @@ module cfg_top #(
     assign rx_reset_units       = rx_copies;
     assign rx_reset             = rx_copies[0];
     assign rx_board_reset       = rx_board_copies[0];        // control unit
-    assign rx_board_reset_units = rx_board_copies[2:1];
+    assign rx_board_reset_units = {rx_board_copies[4], rx_board_copies[2:1]};
     wire   lane_delay_reset     = rx_board_copies[3];        // beside the link input
     assign eng_reset_units      = {eng_copies[1], groups_eng_reset, groups_eng_reset};
     assign eng_reset            = groups_eng_reset;

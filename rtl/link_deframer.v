@@ -3,6 +3,7 @@ module link_deframer (
     input  wire                       rx_clk,
     input  wire                       rx_reset,
     input  wire                       rx_board_reset,       // board reset alone, kept through an rx reset
+    input  wire                       rx_counter_reset,     // copy of rx_board_reset for the counts
 
     // LINK
     input  wire [35:0]                lane_bits,
@@ -553,44 +554,46 @@ module link_deframer (
             rate_backlog <= rate_backlog - (rate_backlog != 4'd0) + (rate_turn_end ? turn_total : 4'd0);
         end
 
+    // The counts are read in cfg, so they are placed away from the rest of
+    // the deframer and take a copy of the board reset of their own
     link_gray_counter parity_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (framed && !good),
         .gray  (parity_errors)
     );
 
     link_gray_counter position_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (wrong_position),
         .gray  (position_errors)
     );
 
     link_gray_counter loss_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (loss_event),
         .gray  (framing_losses)
     );
 
     link_gray_counter commit_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (commit_now),
         .gray  (commits)
     );
 
     link_gray_counter rate_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (rate_backlog != 4'd0),
         .gray  (rate_errors)
     );
 
     link_gray_counter unarmed_counter (
         .clk   (rx_clk),
-        .reset (rx_board_reset),
+        .reset (rx_counter_reset),
         .count (unarmed_now),
         .gray  (commits_unarmed)
     );

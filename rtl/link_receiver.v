@@ -5,6 +5,7 @@ module link_receiver #(
     input  wire            rx_clk,
     input  wire [RESET_COPIES-1:0] rx_reset,
     input  wire [RESET_COPIES-1:0] rx_board_reset,
+    input  wire            rx_counter_reset,     // copy of the board reset for the deframer's counts
     input  wire            eng_clk,
     input  wire            eng_reset,
 
@@ -111,6 +112,7 @@ module link_receiver #(
         .rx_clk             (rx_clk),
         .rx_reset           (rx_reset[0]),
         .rx_board_reset     (rx_board_reset[0]),
+        .rx_counter_reset   (rx_counter_reset),
         .lane_bits          (lane_bits),
         .align_word         (align_word),
         .next_config        (next_config),

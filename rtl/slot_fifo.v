@@ -146,24 +146,29 @@ module slot_fifo #(
             wire write  = (write_sample[s] || write_control[s]) && write_open && !flush;
             reg  full;
             wire accept = write && !full;
-            // write_next is a register that holds write_pointer + 1, so that
-            // no adder sits between the accept decision and the flag: with
-            // a wire, synthesis folded the step into an add of accept. It is
-            // loaded every cycle from the pointer's own next value, with no
-            // reset, so it is right one edge after any start.
+            // write_next_gray is a register that holds the Gray code of
+            // write_pointer + 1, so that no adder sits between the accept
+            // decision and the flag: with a wire, synthesis folded the step
+            // into an add of accept. It is loaded every cycle from the
+            // pointer's own next value, with no reset, so it is right one
+            // edge after any start.
             wire [POINTER_BITS-1:0] write_step = write_pointer + 1'b1;
-            reg  [POINTER_BITS-1:0] write_next;
+            wire [POINTER_BITS-1:0] write_after = write_step + 1'b1;
+            reg  [POINTER_BITS-1:0] write_next_gray;
 
             always @(posedge rx_clk)
-                write_next <= accept ? write_step + 1'b1 : write_step;
+                write_next_gray <= accept ? write_after ^ (write_after >> 1) : write_step ^ (write_step >> 1);
 
-            wire [POINTER_BITS-1:0] read_pointer_rx_next = gray_to_binary(read_gray_synced);
-            // Both comparisons are kept as nets, so that synthesis cannot
-            // push the accept choice into their LUT chains
-            (* keep *) wire full_if_kept = write_pointer[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
-                             && write_pointer[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
-            (* keep *) wire full_if_stepped = write_next[ADDRESS_BITS] != read_pointer_rx_next[ADDRESS_BITS]
-                                && write_next[ADDRESS_BITS-1:0] == read_pointer_rx_next[ADDRESS_BITS-1:0];
+            // The pointers are compared in Gray code, because the conversion
+            // of the synchronized read pointer to binary is a chain of seven
+            // LUT levels. Binary w and r differ in the top bit alone exactly
+            // when their Gray codes differ in the top two bits alone.
+            // write_gray always holds the Gray code of write_pointer. Both
+            // comparisons are kept as nets, so that synthesis cannot push
+            // the accept choice into them.
+            wire [POINTER_BITS-1:0] full_gray = read_gray_synced ^ {2'b11, {(POINTER_BITS-2){1'b0}}};
+            (* keep *) wire full_if_kept    = write_gray == full_gray;
+            (* keep *) wire full_if_stepped = write_next_gray == full_gray;
 
             always @(posedge rx_clk)
                 full <= accept ? full_if_stepped : full_if_kept;

@@ -126,6 +126,7 @@ module tx_cfr #(
     reg  [OFFER:2]                page_delay;
     wire [OFFER:1]                page_stage = {page_delay, page_force};
     wire                          offer_peak;
+    wire [GENERATORS-1:0]         offer_peak_copy;     // one per generator's grant
     wire [2*ERROR_WIDTH-1:0]      offer_error;
 
     generate
@@ -138,8 +139,21 @@ module tx_cfr #(
                     peak_delay[s] <= peak_delay[s-1];
             end
             assign offer_peak = peak_delay[OFFER];
+
+            // The generators sit in their own multiplier row, away from the
+            // detector, so each grant takes a copy of the offer's peak
+            // stage of its own
+            wire [OFFER:PEAK_STAGE] peak_stage = {peak_delay, peak};
+            (* keep *) reg [GENERATORS-1:0] peak_copy;
+
+            (* keep *)
+            always @(posedge tx_clk)
+                peak_copy <= {GENERATORS{peak_stage[OFFER-1]}};
+
+            assign offer_peak_copy = peak_copy;
         end else begin : peak_now
-            assign offer_peak = peak;
+            assign offer_peak      = peak;
+            assign offer_peak_copy = {GENERATORS{peak}};
         end
 
         if (OFFER > ERROR_STAGE) begin : error_wait
@@ -206,7 +220,7 @@ module tx_cfr #(
     genvar g;
     generate
         for (g = 0; g < GENERATORS; g = g + 1) begin : choice
-            assign grant[g]   = offered && free[g] && !taken[g];
+            assign grant[g]   = offer_peak_copy[g] && allow && free[g] && !taken[g];
             assign taken[g+1] = taken[g] || free[g];
         end
     endgenerate

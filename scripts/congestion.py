@@ -6,7 +6,7 @@ usage: congestion.py SEED_DIR [--iteration N] [--heatmap NAME] [--block TILES] [
 SEED_DIR holds placement.txt (flow/pre_route.py) and the folder NAME (heatmap
 by default) of router2's per-iteration files router_congestion_by_coordinate_N.csv
 and router_congestion_by_net_N.csv. Without --iteration the last iteration
-written is read. The overuse is summed over square blocks of tiles, and each
+written is read. The net bindings on overused wires are summed over square blocks of tiles, and each
 of the fullest blocks is printed with the units whose cells it holds. The
 nets with the most overused wires follow, each with its unit and the box of
 its end points.
@@ -55,8 +55,9 @@ def main():
                 value = int(field)
                 if value > 0:
                     tiles[(x, y)] = value
+    # A wire shared by two nets counts twice here and once in the log's overuse
     total = sum(tiles.values())
-    print(f"iteration {iteration}: overuse {total} on {len(tiles)} tiles")
+    print(f"iteration {iteration}: {total} net bindings on overused wires, in {len(tiles)} tiles")
 
     # PLACEMENT
     cells = collections.defaultdict(collections.Counter)
@@ -76,7 +77,7 @@ def main():
     blocks = collections.Counter()
     for (x, y), value in tiles.items():
         blocks[(x // block, y // block)] += value
-    print(f"fullest blocks of {block}x{block} tiles (X, Y ranges), overuse, units by cell count:")
+    print(f"fullest blocks of {block}x{block} tiles (X, Y ranges), bindings, units by cell count:")
     for (bx, by), value in blocks.most_common(arguments.top):
         units = ", ".join(f"{unit} {count}" for unit, count in cells[(bx, by)].most_common(4))
         print(f"  X {bx * block}-{bx * block + block - 1}, Y {by * block}-{by * block + block - 1}: "

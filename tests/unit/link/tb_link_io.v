@@ -117,6 +117,7 @@ module tb_link_io;
         .rx_clk             (rx_clk),
         .rx_reset           (rx_reset),
         .rx_board_reset     (rx_board_reset),
+        .rx_counter_reset   (rx_board_reset),
         .lane_bits          (lane_bits),
         .align_word         (align_word),
         .next_config        (544'd0),
