@@ -29,7 +29,7 @@ pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
    * - DSP R10
      - group 0 channel filter at the left, group 1 at the right
      - 1 to 62 and 63 to 125
-     - 27 and 25 sites, with the R34 ends below
+     - 27 and 25 sites, with their parts of R34 below
    * - DSP R34
      - group 0, slot gains, group 1, antenna B's CFR generators
      - 1 to 36, 37 to 54, 58 to 83, 87 to 125
@@ -56,7 +56,7 @@ pairs (X 4 and 5, 8 and 9, up to 118 and 119), and an EBR row has 52 blocks
      - 5 of 16, 68 of 72
 
 The counts are those that ``flow/floorplan.py`` printed before placement in
-the runs of ``runs/cfr_timing.rst`` (Group 0's square whole).
+the final run of ``runs/cfr_timing.rst``.
 
 Each group uses 34 multipliers and 35 block RAMs. Its two products by
 h[7] = -512, a power of two, stay in logic. The output path uses 68
