@@ -155,7 +155,7 @@ class PowerLog:
         self.snapshots, self.trips, self.clears, self.acknowledges = [], [], [], []
         self.records = []                   # trip record of each T line, {B, A}
         self.writes, self.anchors, self.markers, self.resyncs, self.mutes = [], [], [], [], []
-        self.probes, self.take_probes, self.unknown = [], [], []
+        self.probes, self.take_probes, self.landings, self.unknown = [], [], [], []
         for line in path.read_text().splitlines():
             fields = line.split()
             if not fields:
@@ -191,6 +191,8 @@ class PowerLog:
                 self.probes.append((int(fields[1]), int(fields[2])))
             elif kind == "G":
                 self.take_probes.append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif kind == "V":
+                self.landings.append((int(fields[1]), int(fields[2], 16)))
             elif kind == "N":
                 self.anchors.append(int(fields[1]))
             elif kind in ("F", "R"):
@@ -1163,6 +1165,105 @@ def case_power_resets(harness, runner):
     return check.report()
 
 
+# cfg_clk at exactly five tx cycles. The timeline starts on a cfg edge, so
+# cfg's settings handshake lands a word every 30 tx cycles at a phase that the
+# cfg clock fixes and the tx release does not move.
+LOCKED = {"cfg_half": 20.0, "cfg_start": 1.3}
+LANDING_PERIOD = 30
+
+
+def settings_word(settings):
+    """The set as tx_power receives it, {k, q, level, count}."""
+    return settings.k << 40 | settings.q << 36 | settings.level << 4 | settings.count
+
+
+def case_power_take_repeat(harness, runner):
+    """A changed set is taken at the first window start two cycles or more
+    after it lands, although cfg's repeat of it lands in the cycle that
+    decides that window start, and a repeat equal to the set in force that
+    lands in such a cycle is never taken. A first run finds the landing
+    cycles and the first take, and the second places the change and the grid
+    of q = 5 windows on them."""
+    check = harness.Checker("power_take_repeat")
+    rng = np.random.default_rng(53)
+    words_a, words_b = sections(rng, [(1000, "quiet", "quiet")])
+    first = Settings(k=8, q=5, level=LEVEL, count=4)
+    changed = replace(first, k=9, count=3)
+    window = 1 << first.q
+
+    def events(board_off, change=None):
+        out = playback_events(words_a) + [(board_off, BOARD_OFF, 0)] + settings_events(600, first)
+        if change is not None:
+            out += [(change, POWER_WINDOW, changed.k), (change, OVERPOWER_COUNT, changed.count)]
+        return out
+
+    # LANDINGS AND THE FIRST TAKE
+    trial = runner.simulate(Scenario("power_take_repeat_trial", 1200, events(10), (words_a, words_b),
+                                     plusargs=LOCKED))
+    landings = [c for c, _ in trial.landings]
+    takes = [c for c, settings, _ in trial.take_probes if settings]
+    check.expect(len(landings) > 10 and set(np.diff(landings).tolist()) == {LANDING_PERIOD},
+                 f"landings in {landings[:8]}, one every {LANDING_PERIOD} cycles expected")
+    check.expect(len(takes) == 1, f"one settings take expected in the first run, got {takes}")
+    if check.failures:
+        return check.report()
+
+    # PLACEMENT
+    # A repeat lands 30 cycles after its set, and every window start lies
+    # 2^q from the take, so the repeat decides the due window start only
+    # when the set lands an odd number of cycles after the take. A release
+    # one cycle later moves the take and leaves the landings.
+    shift = 1 - (landings[0] - takes[0]) % 2
+    origin = takes[0] + shift
+    phase = landings[0] % LANDING_PERIOD
+    arrival = next((c for c in range(origin + 2 * window, origin + 40 * window)
+                    if c % LANDING_PERIOD == phase and (c + LANDING_PERIOD + 1 - origin) % window == 0), None)
+    check.expect(arrival is not None, f"no landing after the take in {origin} has its repeat in the cycle "
+                 f"before a window start")
+    if arrival is None:
+        return check.report()
+    due = arrival + LANDING_PERIOD + 1
+    # Written two cycles after the landing before, so cfg's register changes
+    # after that word's request loaded it and well ahead of the next request
+    change = arrival - LANDING_PERIOD + 2
+    cycles = due + 16 * LANDING_PERIOD + 600
+
+    log = runner.simulate(Scenario("power_take_repeat", cycles, events(10 + shift, change),
+                                   (words_a, words_b), plusargs=LOCKED))
+    tap_a, tap_b, _ = playback_tap(log, words_a, words_b, check)
+    outcome = evaluate(check, runner, log, tap_a, tap_b, harness)
+
+    # THE CHANGED SET
+    landed = dict(log.landings)
+    old, new = settings_word(first), settings_word(changed)
+    check.expect(all((c - phase) % LANDING_PERIOD == 0 for c in landed),
+                 f"landings off the first run's phase: {[c for c in landed if (c - phase) % LANDING_PERIOD][:5]}")
+    first_new = next((c for c, value in log.landings if value == new), None)
+    check.expect(first_new == arrival, f"the changed set landed first in cycle {first_new}, placed in {arrival}")
+    check.expect(landed.get(due - 1) == new, f"no repeat of the changed set landed in cycle {due - 1}, "
+                 f"which decides the window start {due}: landings {sorted(c for c in landed if abs(c - due) < 40)}")
+    settings_takes = [c for c, settings, _ in log.take_probes if settings]
+    check.expect(settings_takes == [origin, due],
+                 f"settings takes in {settings_takes}, expected the first set's in {origin} and the changed "
+                 f"set's in {due}, the first window start two cycles or more after it landed in {arrival}")
+
+    # REPEATS OF THE SET IN FORCE AT A WINDOW START
+    deciding = [c for c, value in log.landings
+                if (origin <= c < arrival and value == old and (c + 1 - origin) % window == 0)
+                or (c >= due and value == new and (c + 1 - due) % window == 0)]
+    check.expect(any(c >= due for c in deciding), "no repeat of the changed set landed in a cycle that "
+                 "decides a window start after its take")
+    taken = [c + 1 for c in deciding if any(t == c + 1 for t in settings_takes)]
+    check.expect(not taken, f"repeats of the set in force taken at the window starts {taken}")
+    if outcome is not None:
+        check.expect(len(outcome.takes) == 2 and outcome.takes[-1][0] == due,
+                     f"the reference placed the takes in {[s for s, _, _, _ in outcome.takes]}")
+    print(f"    landings every {LANDING_PERIOD} cycles from {landings[0]}, release moved by {shift}, "
+          f"changed set landed in {arrival} and again in {due - 1}, taken in {settings_takes[1:]}, "
+          f"repeats of the set in force in the deciding cycles {deciding}")
+    return check.report()
+
+
 def gray_decode(value):
     out = 0
     while value:
@@ -1277,6 +1378,7 @@ def register(harness):
         "power_trip": case_power_trip,
         "power_trip_drift": lambda h, r: case_power_trip(h, r, "power_trip_drift", DRIFT),
         "power_resets": case_power_resets,
+        "power_take_repeat": case_power_take_repeat,
         "power_link": case_power_link,
     }
     return {name: (lambda function: lambda: function(harness, runner))(function)

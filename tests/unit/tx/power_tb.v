@@ -565,6 +565,9 @@ module power_tb;
             if (dut.power_meter.take)
                 $fwrite(log_file, "G %0d %0d %0d\n", cycle, dut.power_meter.settings_take,
                         dut.power_meter.opening);
+            // a settings word from cfg's handshake lands in this cycle
+            if (dut.power_meter.settings_valid)
+                $fwrite(log_file, "V %0d %h\n", cycle, dut.power_meter.settings);
             if (mutes_gray !== mutes_logged) begin
                 mutes_logged = mutes_gray;
                 $fwrite(log_file, "M %0d %h\n", cycle, mutes_gray);
