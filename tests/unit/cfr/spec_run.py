@@ -23,9 +23,10 @@ PLANNED = cfr.Parameters()
 # Cases that fail against the RTL, with the reason. A listed case that passes
 # fails the run too, so the list stays true.
 MISSES = {
-    "reset_access": "after a tx reset the unit's pipeline of pages to the offer restarts on page 0, so "
-                    "page 0's level stays set for lambda cycles after the release although the take in the "
-                    "first cycle after it names page 1",
+    "reset_access": "the unit takes the page on its inputs while the tx reset is held, where the case keeps "
+                    "page 0 of the old set, so page 0's level is set for one cycle after the release although "
+                    "the take in the first cycle after it names page 1. At the top level "
+                    "tx_slot_config holds the committed set on the inputs through the reset",
 }
 
 
