@@ -190,6 +190,7 @@ def high_fanout(netlist, above, drivers=()):
             "domain": domain_label(netlist.domain(bit)),
             "loads": len(users),
             "driver": driver_text,
+            "driver_cell": driver[0] if driver else "",
             "net": netlist.net_name(bit),
         })
     rows.sort(key=lambda row: (row["domain"].startswith("mixed"), row["domain"] == "none",
@@ -220,6 +221,14 @@ def read_keep(path):
 def matches(pattern, name):
     """A keep pattern matches a whole net name, with * for any text and brackets taken literally."""
     return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def keeps(pattern, row):
+    """A keep row names a net, or with "driver " ahead of the pattern the cell that drives it,
+    because synthesis names some merged LUT outputs after unrelated flops."""
+    if pattern.startswith("driver "):
+        return matches(pattern[len("driver "):], row["driver_cell"])
+    return matches(pattern, row["net"])
 
 
 def format_table(rows, above, netlist_path):
@@ -271,9 +280,9 @@ def main(argv):
         over = [row for row in rows if row["loads"] > options.limit]
         kept = []
         for row in over:
-            reasons = [reason for pattern, reason in keep if matches(pattern, row["net"])]
+            reasons = [reason for pattern, reason in keep if keeps(pattern, row)]
             (kept if reasons else failures).append(row)
-        unused = [pattern for pattern, _ in keep if not any(matches(pattern, row["net"]) for row in over)]
+        unused = [pattern for pattern, _ in keep if not any(keeps(pattern, row) for row in over)]
         lines += ["", f"Limit {options.limit} loads: {len(over)} nets above it, "
                       f"{len(kept)} kept by {options.keep}, {len(failures)} not kept"]
         lines += [f"  not kept: {row['net']} ({row['loads']} loads, {row['domain']})" for row in failures]
