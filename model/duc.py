@@ -23,7 +23,8 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 from . import arith, cfr
-from .link import ALIGN_WORDS, TRAINING, V_BIT, ClockStop, LinkStream, deframe, flag, samples, shift_lanes
+from .link import (ALIGN_WORDS, RESYNC, TRAINING, V_BIT, ClockStop, LinkStream, deframe, flag, samples,
+                   shift_lanes)
 
 # REGISTERS
 CONTROL = 0x001
@@ -80,6 +81,13 @@ HEARTBEAT_EARLIEST = 13
 HEARTBEAT_LATEST = 30
 HEARTBEAT_POSSIBLE = 10
 HEARTBEAT_CERTAIN = 20
+
+# A heartbeat timeout asks rx for a resync, whose request waits in rx's
+# synchronizer while the clock is stopped, so rx drops framing within a few
+# words of the restart. The model drops it at the first word after the stop,
+# which never makes it align later than the RTL, so the RTL's anchor is the
+# same or a later frame start.
+HEARTBEAT_RESYNC_WORDS = 0
 
 # Resets of one domain and the board reset
 RESET_CAUSES = {"rx": "soft reset rx", "eng": "soft reset eng", "tx": "soft reset tx",
@@ -265,6 +273,26 @@ class _PulseRams:
         self.ram[antenna, page, k] = (_signed16(value >> 16), _signed16(value))
 
 
+def heartbeat_lost(stop):
+    """Whether tx's heartbeat times out in a link clock stop without an rx reset.
+    A stop of 10 to 19 cycles may or may not, so its caller must say which."""
+    if stop.heartbeat is not None:
+        return stop.heartbeat
+    if stop.cycles >= HEARTBEAT_CERTAIN:
+        return True
+    if stop.cycles < HEARTBEAT_POSSIBLE:
+        return False
+    raise ValueError(f"a clock stop of {stop.cycles} cycles at word {stop.index} may or may not time out "
+                     f"the heartbeat, so the stop must say which")
+
+
+def _mutes_in_stop(stop):
+    """A clock stop that mutes the output through the heartbeat."""
+    if stop.rx_reset:
+        return stop.cycles >= HEARTBEAT_CERTAIN
+    return stop.cycles > 0 and heartbeat_lost(stop)
+
+
 class Upconverter:
     def __init__(self, coefficients=None, latency=DEFAULT_LATENCY, tuning_limits=None):
         self.coefficients = coefficients if coefficients is not None else arith.load_coefficients()
@@ -405,7 +433,19 @@ class Upconverter:
         stream = self._slipped(stream)
         if resets:
             stream = self._reset_stream(stream, resets)
+        stream = self._resync_stream(stream)
         return self._training_stream(stream), resets
+
+    @staticmethod
+    def _resync_stream(stream):
+        """The stream with tx's resync request after every clock stop that
+        times out the heartbeat while rx runs on. rx takes the request only
+        where it frames."""
+        resyncs = [ClockStop(stop.index + HEARTBEAT_RESYNC_WORDS, 0, False, cause=RESYNC)
+                   for stop in stream.stops if not stop.rx_reset and stop.cycles and heartbeat_lost(stop)]
+        if not resyncs:
+            return stream
+        return LinkStream(stream.words, list(stream.stops) + resyncs)
 
     # RUN
     def run(self, stream, framings=None):
@@ -444,10 +484,9 @@ class Upconverter:
     @staticmethod
     def _mutes(stream, framing):
         """1 when the output of an acquisition is muted: by its loss, or by a
-        clock stop long enough to stop the heartbeat for certain."""
+        clock stop that times out the heartbeat."""
         end = framing.end if framing.end is not None else len(stream)
-        stopped = any(framing.anchor < stop.index <= end and stop.cycles >= HEARTBEAT_CERTAIN
-                      for stop in stream.stops)
+        stopped = any(framing.anchor < stop.index <= end and _mutes_in_stop(stop) for stop in stream.stops)
         lost = framing.end is not None and framing.cause not in UNCOUNTED_MUTES
         return int(stopped or lost)
 
@@ -711,14 +750,19 @@ class Upconverter:
         for reset in resets:
             earliest.append(stream.time(reset.word) - origin + MUTE_EARLIEST)
             latest.append(stream.time(reset.latest) - origin + MUTE_LATEST)
-        if framing.end is not None and framing.cause not in RESET_CAUSES.values():
+        # A resync follows the heartbeat's mute, whose bounds come from its stop below
+        if framing.end is not None and framing.cause not in (*RESET_CAUSES.values(), RESYNC):
             loss = stream.time(framing.end) - origin
             if framing.cause == "rx reset":
                 stops = [s for s in stream.stops if s.index == framing.end and s.rx_reset]
                 if not stops:
                     raise ValueError(f"the framing from word {anchor} ends in an rx reset at word "
                                      f"{framing.end}, where the stream has no rx reset")
-                earliest.append(loss - sum(s.cycles for s in stops) + MUTE_EARLIEST)
+                first = [s.earliest for s in stops if s.earliest is not None]
+                if first:
+                    earliest.append(stream.time(min(first)) - origin + MUTE_EARLIEST)
+                else:
+                    earliest.append(loss - sum(s.cycles for s in stops) + MUTE_EARLIEST)
             elif framing.cause == TRAINING:
                 stop = next(s for s in stream.stops if s.index == framing.end and s.cause == TRAINING)
                 earliest.append(stream.time(stop.earliest) - origin + MUTE_EARLIEST)
@@ -728,9 +772,9 @@ class Upconverter:
         for stop in stream.stops:
             if anchor < stop.index <= end:
                 stopped = stream.time(stop.index) - stop.cycles - origin
-                if stop.cycles >= HEARTBEAT_POSSIBLE:
+                if stop.rx_reset and stop.cycles >= HEARTBEAT_POSSIBLE or _mutes_in_stop(stop):
                     earliest.append(stopped + HEARTBEAT_EARLIEST)
-                if stop.cycles >= HEARTBEAT_CERTAIN:
+                if _mutes_in_stop(stop):
                     latest.append(stopped + HEARTBEAT_LATEST)
         if not earliest:
             return None

@@ -8,7 +8,9 @@ bit first in time.
 A LinkStream holds the words the receiver gets, in order, and the clock stops
 between them. `deframe` applies the framing rules of the specification and
 returns one Framing per acquisition. rx resets and training hold the
-receiver without a clock stop and are kept as stops of zero cycles. Word alignment is abstracted: the receiver
+receiver without a clock stop and are kept as stops of zero cycles, and so is a
+resync that tx requests, which drops framing where it reaches a framed receiver.
+Word alignment is abstracted: the receiver
 counts good-parity words at its current bit offset, moves the offset by one bit
 after every bad word, and hunts for a frame start after 64 good words in a row.
 """
@@ -29,6 +31,7 @@ CHUNK = 1 << 20
 WORD_MASK = (1 << 36) - 1
 
 TRAINING = "training"
+RESYNC = "resync"
 HOLD_CAUSES = ("rx reset", TRAINING)   # framing ends at a hold of rx, which then skips its words
 
 
@@ -96,6 +99,7 @@ class ClockStop:
     held: int = 0       # received words that rx ignores from `index` on, held in reset
     cause: str = "rx reset"
     earliest: int | None = None     # earliest word at which rx may stop, when uncertain
+    heartbeat: bool | None = None   # tx's heartbeat timed out in the stop, None to take it from the length
 
 
 @dataclass
@@ -222,10 +226,14 @@ def drop_words(stream, at, count):
     return LinkStream(words, _shifted_stops(stream, at, count))
 
 
-def stop_clock(stream, at, cycles, rx_reset=False):
-    """Stop the link clock for `cycles` words from word `at`; those words are lost."""
+def stop_clock(stream, at, cycles, rx_reset=False, heartbeat=None):
+    """Stop the link clock for `cycles` words from word `at`; those words are lost.
+
+    heartbeat says whether tx's heartbeat timed out in the stop, which the
+    length decides for a stop below 10 cycles or of 20 cycles or more.
+    """
     words = np.concatenate([stream.words[:at], stream.words[at + cycles:]])
-    stops = _shifted_stops(stream, at, cycles) + [ClockStop(at, cycles, rx_reset)]
+    stops = _shifted_stops(stream, at, cycles) + [ClockStop(at, cycles, rx_reset, heartbeat=heartbeat)]
     return LinkStream(words, stops)
 
 
@@ -527,7 +535,15 @@ def _track(stream, resets, anchor, offset, length):
     for stop in stream.stops:
         if stop.rx_reset:
             causes.setdefault(stop.index, stop.cause)
+
+    # A resync request ends the framing like a reset, and rx then aligns again
+    # from the next word
+    resyncs = sorted(stop.index for stop in stream.stops if stop.cause == RESYNC and not stop.rx_reset)
+    resync = _next_reset(resyncs, anchor + 1)
     reset = _next_reset(resets, anchor + 1)
+    if resync < reset:
+        reset = resync
+        causes[int(resync)] = RESYNC
     limit = len(stream) if reset == float("inf") else int(reset)
     history = np.zeros(ERROR_WINDOW - 1, np.int64)
     starts, flags = [], []

@@ -11,6 +11,7 @@ import reference as ref
 
 TURNS = 10 * h.TURNS_PER_FRAME
 STOP_CYCLES = 40
+STOPS = ("clock stop", "short stop")
 MUTE_BOUND = 64                 # DAC samples from the first bad word at the pins
 
 FIRST = {0: ref.Setting(True, 10, 0, frequency=100_000_000, gain=0x9000),
@@ -32,17 +33,20 @@ def frame_starts(length):
 
 
 def lose_link(words, kind, at):
-    """Impaired stream and the number of words it lost."""
+    """Impaired stream and the number of words it lost. A clock stop resets rx,
+    and a short stop is one that the link-clock monitor does not see."""
     stream = link.LinkStream(words)
     if kind == "clock stop":
         return link.stop_clock(stream, at, STOP_CYCLES, rx_reset=True), STOP_CYCLES
+    if kind == "short stop":
+        return link.stop_clock(stream, at, STOP_CYCLES), STOP_CYCLES
     return link.drop_words(stream, at, 2), 2
 
 
 def arrival(received, kind, removed):
     """rx cycle of a received word after the loss. Lost words take clock cycles
     only while the clock is stopped."""
-    return received + (removed if kind == "clock stop" else 0)
+    return received + (removed if kind in STOPS else 0)
 
 
 def restart_case(kind, loss_word, second_ready, commit_frames):
@@ -63,6 +67,9 @@ def check_first_acquisition(run, up, i, q, kind, loss_word, removed, timeline):
     assert first.anchor == h.LEAD
     if kind == "clock stop":
         assert first.end == loss_word
+    elif kind == "short stop":
+        assert first.end == loss_word + duc.HEARTBEAT_RESYNC_WORDS
+        assert first.cause == link.RESYNC
     else:
         assert loss_word <= first.end < loss_word + 14
 
@@ -101,7 +108,7 @@ def check_restart(run, i, q, kind, loss_word, removed, timeline):
     return second
 
 
-@pytest.mark.parametrize("kind", ["clock stop", "word slip"])
+@pytest.mark.parametrize("kind", ["clock stop", "short stop", "word slip"])
 def test_restart_uses_last_commit_and_keeps_the_armed_set(kind):
     loss = h.frame_word(3) + 77
     run, up, i, q, removed = restart_case(kind, loss, h.frame_word(1) + 3,
@@ -113,7 +120,7 @@ def test_restart_uses_last_commit_and_keeps_the_armed_set(kind):
     assert run.counters["commits"] == 1
 
 
-@pytest.mark.parametrize("kind", ["clock stop", "word slip"])
+@pytest.mark.parametrize("kind", ["clock stop", "short stop", "word slip"])
 def test_armed_set_commits_at_a_flag_after_the_restart(kind):
     loss = h.frame_word(3) + 77
     run, up, i, q, removed = restart_case(kind, loss, h.frame_word(1) + 3,
@@ -126,7 +133,7 @@ def test_armed_set_commits_at_a_flag_after_the_restart(kind):
                   [(0, h.config(FIRST)), (flagged_turn, h.config(SECOND))])
 
 
-@pytest.mark.parametrize("kind", ["clock stop", "word slip"])
+@pytest.mark.parametrize("kind", ["clock stop", "short stop", "word slip"])
 def test_commit_just_before_a_loss_is_kept(kind):
     loss = h.frame_word(3) + 5
     run, up, i, q, removed = restart_case(kind, loss, h.frame_word(1) + 3,
@@ -137,7 +144,7 @@ def test_commit_just_before_a_loss_is_kept(kind):
     check_restart(run, i, q, kind, loss, removed, [(0, h.config(SECOND))])
 
 
-@pytest.mark.parametrize("kind", ["clock stop", "word slip"])
+@pytest.mark.parametrize("kind", ["clock stop", "short stop", "word slip"])
 def test_armed_set_never_commits_at_the_new_anchor(kind):
     # The flag on the new anchor neither commits nor counts, and the set
     # stays armed for the next flag
@@ -206,10 +213,78 @@ def test_counters_of_a_reset(domain, losses, mutes):
     assert (run.counters["framing_losses"], run.counters["mutes"]) == (losses, mutes)
 
 
-@pytest.mark.parametrize("kind, losses", [("clock stop", 0), ("dropped words", 1)])
+@pytest.mark.parametrize("kind, losses", [("clock stop", 0), ("short stop", 1), ("dropped words", 1)])
 def test_counters_of_a_link_loss(kind, losses):
     i, q, valid = stimulus()
     stream, _ = lose_link(ref.encode(i, q, valid, h.FRAME), kind, h.LEAD + 3 * h.FRAME + 50)
     run = h.upconverter().run(stream)
     assert len(run.acquisitions) == 2
     assert (run.counters["framing_losses"], run.counters["mutes"]) == (losses, 1)
+
+
+# CLOCK STOPS THAT THE MONITOR DOES NOT SEE
+def held_stream(words, at, cycles, heartbeat=None):
+    """A stop that delays the words without losing any, as the testbench makes it."""
+    return link.LinkStream(words, [link.ClockStop(at, cycles, False, heartbeat=heartbeat)])
+
+
+def acquisitions_of(run):
+    return [(a.anchor, a.end, a.cause) for a in run.acquisitions]
+
+
+@pytest.mark.parametrize("cycles, heartbeat", [(9, None), (14, False), (19, False)])
+def test_stop_without_heartbeat_timeout_passes_through(cycles, heartbeat):
+    i, q, valid = stimulus()
+    words = ref.encode(i, q, valid, h.FRAME)
+    plain = h.upconverter().run(link.LinkStream(words))
+    stopped = h.upconverter().run(held_stream(words, h.frame_word(3) + 77, cycles, heartbeat))
+    assert acquisitions_of(stopped) == acquisitions_of(plain)
+    assert np.all(stopped.acquisitions[0].state == duc.LIVE)
+    assert np.array_equal(h.dac(stopped.acquisitions[0]), h.dac(plain.acquisitions[0]))
+    assert (stopped.counters["framing_losses"], stopped.counters["mutes"]) == (0, 0)
+
+
+@pytest.mark.parametrize("cycles, heartbeat", [(20, None), (300, None), (14, True), (19, True)])
+def test_heartbeat_timeout_mutes_resyncs_and_restarts(cycles, heartbeat):
+    i, q, valid = stimulus()
+    words = ref.encode(i, q, valid, h.FRAME)
+    at = h.frame_word(3) + 77
+    run = h.upconverter().run(held_stream(words, at, cycles, heartbeat))
+    first, second = run.acquisitions
+    assert (first.end, first.cause) == (at + duc.HEARTBEAT_RESYNC_WORDS, link.RESYNC)
+    assert second.anchor == h.frame_word(4)
+
+    # Muted from the heartbeat's bounds, counted once each
+    stopped = at - first.anchor
+    assert first.mute_window == (stopped + duc.HEARTBEAT_EARLIEST - h.upconverter().latency - 3,
+                                 stopped + duc.HEARTBEAT_LATEST - h.upconverter().latency + 1)
+    assert (run.counters["framing_losses"], run.counters["mutes"]) == (1, 1)
+
+    # The restart equals the one after a stop that resets rx
+    reset = h.upconverter().run(link.LinkStream(words, [link.ClockStop(at, cycles, True)]))
+    assert reset.acquisitions[1].anchor == second.anchor
+    assert np.array_equal(h.dac(reset.acquisitions[1]), h.dac(second))
+    assert (reset.counters["framing_losses"], reset.counters["mutes"]) == (0, 1)
+
+
+@pytest.mark.parametrize("cycles", [10, 19])
+def test_stop_of_ten_to_nineteen_cycles_needs_the_outcome(cycles):
+    i, q, valid = stimulus()
+    stream = held_stream(ref.encode(i, q, valid, h.FRAME), h.frame_word(3) + 77, cycles)
+    with pytest.raises(ValueError, match="may or may not time out the heartbeat"):
+        h.upconverter().run(stream)
+
+
+def test_stop_while_rx_aligns_counts_nothing():
+    # tx is already muted by the loss, so the heartbeat mutes nothing more and
+    # rx has no framing for the resync to drop
+    i, q, valid = stimulus()
+    words = ref.encode(i, q, valid, h.FRAME)
+    loss = h.frame_word(3) + 77
+    slipped = link.drop_words(link.LinkStream(words), loss, 2)
+    alone = h.upconverter().run(slipped)
+    end = alone.acquisitions[0].end
+    stopped = link.LinkStream(slipped.words, [link.ClockStop(end + 20, 300, False)])
+    run = h.upconverter().run(stopped)
+    assert acquisitions_of(run) == acquisitions_of(alone)
+    assert (run.counters["framing_losses"], run.counters["mutes"]) == (1, 1)
