@@ -288,3 +288,18 @@ def test_stop_while_rx_aligns_counts_nothing():
     run = h.upconverter().run(stopped)
     assert acquisitions_of(run) == acquisitions_of(alone)
     assert (run.counters["framing_losses"], run.counters["mutes"]) == (1, 1)
+
+
+def test_monitor_hold_after_a_stop_opens_its_mute_at_the_earliest_word():
+    # The monitor's hold comes after the restart, as an rx reset spanning the
+    # words at which it may reach rx
+    i, q, valid = stimulus()
+    words = ref.encode(i, q, valid, h.FRAME)
+    up = h.upconverter()
+    hold = h.frame_word(3) + 77
+    exact = up.run(link.LinkStream(words, [link.ClockStop(hold, 0, True, held=300)]))
+    spread = up.run(link.LinkStream(words, [link.ClockStop(hold, 0, True, held=300, earliest=hold - 8)]))
+    assert acquisitions_of(spread) == acquisitions_of(exact)
+    first_exact, first_spread = exact.acquisitions[0], spread.acquisitions[0]
+    assert first_spread.mute_window == (first_exact.mute_window[0] - 8, first_exact.mute_window[1])
+    assert (spread.counters["framing_losses"], spread.counters["mutes"]) == (0, 1)

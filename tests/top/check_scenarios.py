@@ -299,6 +299,45 @@ def check(directory, plan, result):
         check_anchor_arms(plan, events, result)
     if checks.get("power", {}).get("pin_trips"):
         top.check_power.check_pin_trips(directory, events, checks["power"]["pin_trips"], result)
+    if checks.get("stop_counts"):
+        check_stop_counts(plan, reads, result)
+
+
+def check_stop_counts(plan, reads, result):
+    """Every link stop that mutes counts one mute and, through its resync, one
+    framing loss, so from one read to the next each count steps by the number
+    of such stops between them."""
+    stops = [fault for fault in plan["checks"]["faults"] if fault["kind"] == "link_stop"]
+    previous = None
+    for entry in plan["checks"]["stop_counts"]:
+        values = {}
+        for name in ("mutes", "framing_losses"):
+            got = reads.get(f"stop_counts_{entry['number']}_{name}")
+            if not got:
+                result.fail(f"stop counts {entry['number']}: {name.upper()} was not read")
+                return
+            values[name] = got[-1][0]
+        if previous is not None:
+            between = stops[previous[0]["stops"]:entry["stops"]]
+            if any(fault["mute"] == "heartbeat" for fault in between):
+                result.fail(f"stop counts {entry['number']}: a stop's heartbeat outcome was never decided")
+                return
+            for fault in between:
+                if "heartbeat" in fault:
+                    outcome = "timed out" if fault["heartbeat"]["timed_out"] else "did not time out"
+                    result.note(f"link stop at word {fault['word']}, {fault['heartbeat']['cycles']} cycles: "
+                                f"the heartbeat {outcome}")
+            muted = sum(1 for fault in between if fault["mute"])
+            words = ", ".join(str(fault["word"]) for fault in between)
+            for name, value in values.items():
+                stepped = value - previous[1][name]
+                if stepped != muted:
+                    result.fail(f"stop counts {entry['number']}: {name.upper()} stepped by {stepped} over the "
+                                f"stops at words {words}, of which {muted} muted")
+                else:
+                    result.note(f"stop counts {entry['number']}: {name.upper()} {value}, stepped by {stepped} "
+                                f"over the stops at words {words}")
+        previous = (entry, values)
 
 
 def check_anchor_arms(plan, events, result):

@@ -1,4 +1,5 @@
 import json
+import math
 import pathlib
 import re
 import sys
@@ -30,6 +31,14 @@ RESET_ACCESS_SETTLED = 4            # cfg cycles after release from which an acc
 # write (9 cfg cycles of reset, then the release toggle to rx), and the model
 # must neither mute later nor anchor earlier than that.
 SOFT_RESET_RX_WORDS = {"soft_reset_rx": 40, "soft_reset_eng": 80, "soft_reset_tx": 60}
+
+# The monitor decides a hold of rx at a cfg edge, and rx drops framing two cfg
+# cycles later, 10 words after the LINKLOST line at the pins and about 6 at the
+# deframer in link_faults, phase_sweep and trim_link_faults. The model's rx
+# reset spans these received words after the line.
+MONITOR_HOLD_WORDS = (2, 10)
+MONITOR_SLACK_PS = 8 * 40002        # the monitor's synchronizer and decision after its window
+HEARTBEAT_DECISION_PS = 32 * WORD_PS    # a heartbeat timeout after a short stop comes within this
 
 # Diagnostic: the model runs without the RAMP writes, to show where the ramp
 # alone makes the difference. Such a run never passes.
@@ -135,18 +144,19 @@ def specified_latency():
 
 
 # MODEL INPUT
-def received_stream(words, events, plan):
-    """Words at the receiver: the sent words with bit-level faults and stops."""
+def received_stream(words, events, plan, planned=False):
+    """Words at the receiver: the sent words with bit-level faults and stops.
+    A planned run has no monitor, so each of its stops is taken as an rx reset."""
     stream = model_link.LinkStream(check_training.pin_words(words, events))
-    stops = []
+    stops = [] if planned else link_stops(events, plan)
     stop_time = None
     slips = {}
     for kind, time, word, rest in events:
         if kind == "LINKSTOP":
             stop_time = (time, word)
         elif kind == "LINKSTART" and stop_time is not None:
-            cycles = int(round((time - stop_time[0]) / WORD_PS))
-            stops.append(model_link.ClockStop(word, cycles, True))
+            if planned:
+                stops.append(model_link.ClockStop(word, int(round((time - stop_time[0]) / WORD_PS)), True))
             stop_time = None
         elif kind == "FAULT" and rest[0] == "clock_swallow":
             for _ in range(int(rest[1])):
@@ -166,6 +176,56 @@ def received_stream(words, events, plan):
         if "rx_reset_word" in fault:
             stops.append(model_link.ClockStop(fault["rx_reset_word"], 0, True))
     return model_link.LinkStream(stream.words, stops)
+
+
+def link_stops(events, plan):
+    """Each link clock stop and the monitor's hold of rx that follows it.
+
+    A stop during which the monitor holds rx is an rx reset at the stop. After
+    any other stop rx runs on, the heartbeat mutes and asks for a resync, and a
+    hold that the monitor decides after the restart is an rx reset of its own,
+    from the monitor's decision to the rx release. A stop of 10 to 19 cycles
+    times out the heartbeat where tx mutes during it or just after it.
+    """
+    stops = []
+    pairs = []
+    stop_time = None
+    for kind, time, word, rest in events:
+        if kind == "LINKSTOP":
+            stop_time = (time, word)
+        elif kind == "LINKSTART" and stop_time is not None:
+            pairs.append((stop_time[0], time, word))
+            stop_time = None
+    if not pairs:
+        return stops
+    window_ps = check_scenarios.monitor_window(events) * check_scenarios.CFG_PS
+    losses = [(time, word) for kind, time, word, rest in events if kind == "LINKLOST"]
+    mutes = [time for kind, time, word, rest in events if kind == "TXMUTE"]
+    releases = [(time, word) for kind, time, word, rest in events if kind == "RXRELEASE"]
+    faults = {fault["word"]: fault for fault in plan["checks"]["faults"] if fault["kind"] == "link_stop"}
+    for number, (stopped, started, word) in enumerate(pairs):
+        cycles = int(round((started - stopped) / WORD_PS))
+        following = pairs[number + 1][0] if number + 1 < len(pairs) else math.inf
+        seen = [(time, lost) for time, lost in losses
+                if stopped <= time <= min(started + window_ps + MONITOR_SLACK_PS, following)]
+        if seen and seen[0][0] <= started:
+            stops.append(model_link.ClockStop(word, cycles, True))
+            continue
+        heartbeat = None
+        if model_duc.HEARTBEAT_POSSIBLE <= cycles < model_duc.HEARTBEAT_CERTAIN:
+            heartbeat = any(stopped <= time <= started + HEARTBEAT_DECISION_PS for time in mutes)
+        stops.append(model_link.ClockStop(word, cycles, False, heartbeat=heartbeat))
+        fault = faults.get(word)
+        if fault is not None and fault["mute"] == "heartbeat":
+            fault["mute"] = bool(heartbeat) if heartbeat is not None else cycles >= model_duc.HEARTBEAT_CERTAIN
+            fault["heartbeat"] = {"cycles": cycles, "timed_out": fault["mute"]}
+        if seen:
+            time, lost = seen[0]
+            later = [released for when, released in releases if when > time]
+            first, last = lost + MONITOR_HOLD_WORDS[0], lost + MONITOR_HOLD_WORDS[1]
+            release = max(later[0], last) if later else last + (1 << 40)    # held to the end of the run
+            stops.append(model_link.ClockStop(last, 0, True, held=release - last, earliest=first))
+    return stops
 
 
 def soft_resets(plan):

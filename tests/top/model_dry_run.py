@@ -53,7 +53,7 @@ def planned_run(path):
                 raise DryRunError(f"{fault['kind']}: no SOFT_RESET write planned")
             fault["write_word"] = later[0][0]
             soft.remove(later[0])
-    stream = check_top.received_stream(words, events, plan)
+    stream = check_top.received_stream(words, events, plan, planned=True)
     resets = check_top.soft_resets(plan)
     return spec, builder, stream, writes, resets
 

@@ -374,6 +374,16 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
             self.spi_read(COUNTERS[name], "counter_" + name)
         self.checks["counters"].append({"exact": step.get("exact", [])})
 
+    def step_stop_counts(self, step):
+        """MUTES and FRAMING_LOSSES after the link stops so far, each step of
+        them held to the stops that muted since the previous read."""
+        entries = self.checks.setdefault("stop_counts", [])
+        number = len(entries)
+        for name in ("mutes", "framing_losses"):
+            self.spi_read(COUNTERS[name], f"stop_counts_{number}_{name}")
+        stops = sum(1 for fault in self.checks["faults"] if fault["kind"] == "link_stop")
+        entries.append({"number": number, "stops": stops})
+
     def step_expect_saturation(self, step):
         """The model output must hold at least this many DAC words at a limit."""
         self.checks["saturation"] = step["words"]
@@ -385,7 +395,12 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
 
     # FAULTS
     def fault_word(self, step):
-        return self.word_now() + step.get("after", 40)
+        """`after` words from now, moved on to `frame_position` in its frame where given."""
+        word = self.word_now() + step.get("after", 40)
+        if "frame_position" in step:
+            position = (self.generated(word) - self.lead) % self.frame_length
+            word += (step["frame_position"] - position) % self.frame_length
+        return word
 
     def step_parity(self, step):
         """Bad parity on `count` words `spacing` apart."""

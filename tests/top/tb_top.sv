@@ -557,6 +557,19 @@ module tb_top;
 
     always @(posedge dut.output_path.control.anchor)
         if (event_fd != 0) $fwrite(event_fd, "TXANCHOR %0t %0d\n", $time, word_index);
+
+    // LINK STOPS
+    // A stop that the link-clock monitor sees holds rx in reset at the end of
+    // its window, and a stop of 10 to 19 cycles may or may not time out tx's
+    // heartbeat. The model takes both from these lines.
+    always @(negedge dut.control.link_good)
+        if (event_fd != 0) $fwrite(event_fd, "LINKLOST %0t %0d\n", $time, word_index);
+
+    always @(negedge dut.output_path.control.running)
+        if (event_fd != 0) $fwrite(event_fd, "TXMUTE %0t %0d\n", $time, word_index);
+
+    always @(negedge dut.receiver.deframer.framing)
+        if (event_fd != 0) $fwrite(event_fd, "RXLOST %0t %0d\n", $time, word_index);
 `endif
 
     // COMMIT NOTICE
