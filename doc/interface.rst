@@ -683,6 +683,18 @@ Requests that meet
        scenario two rx, three eng and two tx resets give 5 FRAMING_LOSSES
        and 5 MUTES, and the scenario compares both counts exactly with the
        model's (``make tb`` at 86d869d).
+   * - Link clock stop and the counters
+     - A stop of at least 20 cycles that the link-clock monitor does not see
+       while it lasts times out the heartbeat, and the mute counts once in
+       MUTES. The resync that the mute requests makes rx drop framing, which
+       counts once in FRAMING_LOSSES, unless the monitor then holds rx in
+       reset before rx takes it. A hold after the restart's anchor ends that
+       output too and counts one more mute, but no loss. A stop of 10 to 19
+       cycles may time out the heartbeat. When it does, it counts as a stop of
+       20 cycles, and when it does not, the output runs on and nothing is
+       counted. In link_short_stops stops of 20, 17, 40 and 64 cycles each
+       count one mute and one loss, and a stop of 12 cycles counts neither
+       (``make -C tests/top ci`` at 20c0805).
    * - CONTROL.PLAYBACK or CAPTURE write and the first sample
      - The first played word reaches the pins, and the first captured sample
        is the DAC sample of a tx cycle, within 13 cfg cycles and 12 tx cycles

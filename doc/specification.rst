@@ -2400,9 +2400,10 @@ clears LINK_CLOCK at every alignment when
 Link wander adds at most twice its peak-to-peak value to the bound. The
 testbench runs cfg at 40.002 ns and the link at 8.136 ns a word (``T_e`` of
 130.176 ns) with 2 ns of wander peak to peak, which gives a bound of 1.600 us
-at 250 cfg cycles and 2.856 us at 500. The model takes every stop of the link
-clock as an rx reset, so the monitor must see each stop of a CI scenario, and
-every stop lasts at least the bound of its scenario's window:
+at 250 cfg cycles and 2.856 us at 500. The testbench gives the model each
+stop of the link clock and the word at which the monitor holds rx in reset, if
+it does. Every stop of the scenarios below lasts at least the bound of its
+scenario's window:
 
 .. list-table::
    :header-rows: 1
@@ -2452,7 +2453,11 @@ ramp_restart runs at 500 cycles because it takes SOFT_RESET.RX, whose
 16-cycle stop of the rx edge clock a window of 250 cycles may count as a loss.
 A stop of 0.5 us is seen at no alignment of a window of 250 cycles, because
 every window then still counts at least ``floor((40 ns * (W - 1) - S) / T_e)``
-= 72 edges, which is ``M``.
+= 72 edges, which is ``M``. The same holds for every stop up to
+``40 ns * (W - 1) - M * T_e`` = 0.585 us, or 0.584 us with the testbench's
+periods and wander. link_short_stops runs stops of 12 to 64 cycles (0.10 to
+0.52 us), which no window of 250 cycles sees, and reads LINK_CLOCK_LOST clear
+after each.
 ``tests/cases/top/negative/link_stop_unseen`` reads LINK_CLOCK_LOST clear
 after such a stop, and ``make -C tests/top link-stop-negative`` requires that
 read to fail.
@@ -2683,7 +2688,8 @@ compares every DAC sample with it.
    * - ``link.drop_words``, ``slip_bit``, ``flip_bits``, ``stop_clock``
      - impairments on a stream: whole words lost, a one-bit slip of one lane or
        of the forwarded clock (every lane), bit errors, a clock stop with or
-       without an rx reset
+       without an rx reset, and for a stop of 10 to 19 cycles whether it
+       times out the heartbeat (``heartbeat``)
    * - ``link.deframe(stream, frame_length)``
      - one ``Framing`` per acquisition: anchor word, bit offset, the word at
        which framing is lost and why, acquired frame starts and their C flags
@@ -3012,17 +3018,23 @@ What the model abstracts
   (4 + 1 + 3 + 6 of the mute budget) after the arrival of the word that loses
   framing. After a clock stop of at least 10 cycles it may leave from 13 cycles
   after the stop (the last toggle up to 4 cycles before it, then 16 cycles of
-  timeout), and after a stop of at least 20 cycles it leaves within the
-  budget's 30. With latency ``L0`` or ``L0 + 1``, any anchor phase and half a
-  cycle of wander, the first zero is DAC sample ``t - L0 - 3`` to
-  ``t' - L0 + 1`` for the earliest ``t`` and latest ``t'`` bound, so a framing
-  loss gives 17 EITHER samples.
+  timeout). After a stop of at least 20 cycles, or a shorter one that times
+  out the heartbeat, it leaves within the budget's 30. With latency ``L0`` or
+  ``L0 + 1``, any anchor phase and half a cycle of wander, the first zero is
+  DAC sample ``t - L0 - 3`` to ``t' - L0 + 1`` for the earliest ``t`` and
+  latest ``t'`` bound, so a framing loss gives 17 EITHER samples.
 - ``L0`` is a parameter. Its default is the RTL's ``2P + 63 = 319`` of the
   interface specification, and the testbench passes the value read from
   LATENCY.
 - A missing sample (a write later than its read) is not modelled. Samples
-  after a short clock stop are taken to arrive within the playout delay, and a
-  long stop is modelled with ``rx_reset`` set.
+  after a clock stop that does not time out the heartbeat are taken to arrive
+  within the playout delay. A stop during which the link-clock monitor holds
+  rx in reset is modelled with ``rx_reset`` set, and a hold that the monitor
+  decides after the stop has ended as an rx reset of its own at the words
+  that the caller gives.
+- After a stop that times out the heartbeat without an rx reset, rx drops
+  framing for the resync at the first word after the stop, which in the RTL
+  comes up to a few words later. rx then aligns again from the next word.
 - Counters other than those in ``Run.counters``, STATUS and EVENTS are not
   modelled. CAPTURE_A_BUSY, CAPTURE_B_BUSY and CAPTURE_DONE follow from the
   capture's cycles but are not given by the model.
@@ -3059,10 +3071,15 @@ Where the rules above leave a choice, the model takes these:
   expected value.
 - ``Run.counters`` follow the counter rule of the interface specification.
   An acquisition that ends counts as a framing loss unless an rx reset, a
-  link clock stop with an rx reset or the board reset ends it. It counts as a
-  mute unless a tx reset or the board reset ends it, and it also counts once
-  when a clock stop of at least 20 cycles falls in it. A stop of 10 to 19
-  cycles may mute the output without a loss, which the model does not count.
+  link clock stop with an rx reset or the board reset ends it, and as a mute
+  unless a tx reset or the board reset ends it. A clock stop of at least 20
+  cycles that falls in an acquisition without an rx reset ends it through the
+  heartbeat's resync, so it counts once in MUTES and once in FRAMING_LOSSES.
+  If the monitor holds rx in reset before the resync, the stop counts the
+  mute alone. A later hold that ends the restart's acquisition counts one more
+  mute and no loss. A stop of 10 to 19 cycles counts as one of 20 when the
+  caller says that it times out the heartbeat and counts nothing otherwise,
+  and a stop below 10 cycles counts nothing.
 - The FHB summing phase is the even output: ``y[2n] = sum(e[k] * (x[n-k] +
   x[n-23+k]))`` and ``y[2n+1] = x[n-11]``, with ``e[0]`` outermost as in the
   coefficient generator.
