@@ -126,6 +126,32 @@ clone of 3ea1487 with no `HOME` set: 9 of 9 targets passed in about 30 minutes, 
   bound of 16, and the top-level check holds every trip to that cycle.
 - Planted faults M56 to M61 in the lines that decide a trip, M62 to M65 in
   the CFR unit, and the netlist scenario netlist_trip.
+- A heartbeat loss asks rx for a resync like every other mute cause, so a
+  link clock stop that the link-clock monitor does not see ends in a restart
+  with no host access, where both antennas stayed muted until a
+  SOFT_RESET.RX. The model takes such a stop as a stop and no longer as an rx
+  reset. Cases: link_short_stops (stops of 12 to 64 tx cycles) and the tx
+  unit case heartbeat, both failing on the RTL of 25b847f.
+- A settings write of the power unit is taken at the first window start after
+  it lands, also when cfg's repeat of the set lands in the deciding cycle,
+  where the take had waited a whole protection window. Cases: the tx unit case
+  power_take_repeat, failing on the RTL of 25b847f, and cfr_power, no longer a
+  listed miss.
+- tx holds the committed CFR set from the release of a tx reset, so
+  CFR_PAGE_BUSY names the committed pages through the reset and a write into
+  a page that no set names is taken. Cases: cfr_tx_release_pages and the CFR
+  unit case reset_access, both failing on the RTL of 25b847f. The other
+  fields of the tx set word (slots, trims, ramp length) are taken at the
+  restart's anchor, and until it the output is muted and no register shows
+  them.
+- A listed miss of the top-level testbench waives only the failure lines that
+  contain its text.
+- Timing work on the CFR image (`runs/cfr_timing.rst`): floorplan with engine
+  group 0's square whole and the CFR generators moved out of the groups'
+  squares, the power meter's peak compare on a copy of p, the slot
+  configuration's input stage on anchor copies of its own, the CFR threshold
+  compare a stage later, the slot FIFO full flag compared in Gray code, and
+  the CFR count events registered before the counts.
 
 The table below gives the figures of release 1.3 unless another run is
 named; with CFR in the path, LATENCY reads 476 and every earlier CI scenario
@@ -218,11 +244,13 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
 | Release 1.3 rule with CFR | second run: seeds 1 and 4 meet every clock with no hold violation but tx has about 1.5% (124.97 and 124.27 MHz against 129.09 for 5%), seeds 2 and 3 do not route (overuse rising with and without the timing-driven rip-up) | `make pnr-seeds` at 80bffcc, `runs/cfr_timing.rst` | not met |
 | Trip record | a trip by a gain commit and a trip by playback, each record read after the trip equal to the tapped window's mean and to the model; kept through the clear and a tx reset, replaced by the next trip, zero after the board reset; read in the first cfg cycle after each reset | `make tb` in `bash .ci/run` at 3ea1487 (trip_record_carriers, trip_record_resets), `make unit-cfg` (tb_cfg_power) | met for the cases run |
 
-The listed misses of `make tb` are scenarios whose file names the miss with
-its reason and a failure text that its failures must contain; a listed
-scenario that passes, or one that fails otherwise, fails the run. This was
-seen to fail once on each bad input (a wrong failure text and a passing
-scenario listed) at 3ea1487.
+The listed misses of `make tb` and `make top-frame` are scenarios whose file
+names the miss with its reason and a failure text. A listed miss waives only
+the failure lines that contain its text, and a listed scenario that passes,
+whose failures no longer contain the text, or that has any other failure line
+fails the run. This was seen to fail once on each bad input (a wrong failure
+text and a passing scenario listed) at 3ea1487, and on an extra failure line
+(`listed_miss_extra_failure` of `make -C tests/top negative`) at a574fc1.
 
 ## Known issues
 
@@ -246,22 +274,17 @@ scenario listed) at 3ea1487.
   the counts differ by 2 to 19 while the output is bit-exact. cfr_trip_anchor:
   the model's CFR runs through a trip up to the anchor, where the RTL's
   input stops with the link reads at the trip's mute (PEAKS_A 103 against
-  228). cfr_power: the power unit takes a settings word a whole protection
-  window late when a repeated word lands in the window-start cycle
-  (`settings_wanted` in `tx_power.v` needs `settings_valid` low), 33.9 us
-  after the write at q = 12 against the specification's bound; the earlier
-  scenarios use q of 6 or less. cfr_reset_access: the testbench looks for
-  the release of a forced rx reset within 200 cfg cycles, too short when an
-  rx reset in traffic costs the link-clock monitor a window, and a snapshot
-  of window 0 reached cfg after a forced tx reset in one run, which is not
-  yet explained.
-- **CFR page level after a tx reset.** The unit restarts its page pipeline
-  on page 0, and tx takes the committed CFR set only at the restart's
-  anchor, because the tx set word is reset with tx. Page 0's level is
-  therefore set from the release until 42 cycles after the anchor, whatever
-  the committed page, where the specification has tx take the committed set
-  at the release. Writes into page 0 are refused for that time, which is
-  safe but stricter. The unit case reset_access is a listed miss for it.
+  228). The text of these misses ("CFR count read") would also waive a count
+  read that did not happen or a sequence number that the model lacks.
+- **Power snapshot during a tx reset (cfr_reset_access, listed miss).** A tx
+  reset that asserts 21 or 22 tx cycles after a meter window end, one or two
+  cycles after the snapshot's request, lets cfg load that snapshot while tx
+  is held, with POWER_SEQUENCE and POWER_TAKEN cleared and the readings of
+  the window that ended. Five of the scenario's 16 tx resets land there at
+  e9589cd, where the specification has such a snapshot dropped or delivered
+  whole. No SPI read of the scenario saw the values. The CFR count snapshot
+  uses the same handshake with its data reset, so in the same case it would
+  deliver zero counts, which nothing checks.
 - **A peak just before an anchor at top level.** A trip's mute stops the
   link reads, so CFR's input is zero for about 7,500 cycles before the
   restart's anchor, and no top-level scenario places a peak in the last
@@ -387,8 +410,14 @@ scenario listed) at 3ea1487.
   the testbench, because the specification bounds their delay but does not fix
   it. A reference loss is modelled as an rx reset with a clock stop, so the
   model counts no framing loss and one mute where the RTL counts a loss and no
-  mute; ref_loss does not compare counters. A clock stop of 10 to 19 cycles
-  counts no mute in the model.
+  mute; ref_loss does not compare counters. A clock stop of 10 to 19 cycles may or may not time out the heartbeat, so
+  the model takes the outcome from its caller, which the top-level checker
+  reads from tx's mute in the RTL. A stop that times out counts one mute and
+  one framing loss, like a longer one. The model drops framing for the resync
+  at the first word after the stop, where the RTL does so 2 to 5 words later,
+  so a frame start 64 to about 70 words after a stop could be anchored
+  differently. The checker allows a later RTL anchor, and link_short_stops
+  keeps its stops 156 words before a frame start.
 - **ARM_READY can stay clear.** In host-timed mode, a frame start in the few
   cycles before cfg sees the rx handshake end commits the set, and ARM_READY
   never rises for it; EVENTS.COMMITTED shows the commit. The bound of 1.48 us
@@ -403,7 +432,9 @@ scenario listed) at 3ea1487.
   after a tx reset only through the marker case.
 - **An eng reset always costs a framing loss and a restart**, even with no
   slot on, and the checker places it 80 words after the write, inside a
-  measured window of 70 to 130 words.
+  measured window of 70 to 130 words. The checker allows zeros from the
+  write on, so it does not hold the output to the live samples that the
+  interface gives up to the framing loss.
 - **Four-state run scope.** The run with the link has one link phase and no
   link fault, stop, reset or later slot change. Until the link clock first
   runs, the flops behind the rx board reset are unknown in simulation, and in
@@ -463,7 +494,11 @@ scenario listed) at 3ea1487.
   the testbench's clock periods and wander, a stop must then last 1.600 us
   or 2.856 us to be seen at every window alignment (`doc/specification.rst`,
   Resets). Every link stop of a CI scenario lasts at least its bound
-  (ramp_restart's last 3.5 us). The least margin is 0.40 us, on the 2 us
+  (ramp_restart's last 3.5 us), except those of link_short_stops. Its stops
+  of 12 to 64 tx cycles (at most 0.52 us) stay below the 0.584 us that no
+  alignment of the window sees, and LINK_CLOCK_LOST reads clear after each.
+  No scenario runs a stop between the two figures, which only some
+  alignments see (`runs/heartbeat_stops.rst`). The least margin is 0.40 us, on the 2 us
   stops of ramp_arm, trim and trim_link_faults, which do not read what the
   monitor saw; the other scenarios check it during or after each stop. The
   bound assumes a synchronizer that takes an edge on one of two cfg edges,
@@ -495,7 +530,9 @@ scenario listed) at 3ea1487.
   names that yosys gives them, and yosys renamed the half-band engine's
   write-data selects between two netlists, so a kept net can come back as
   unkept under a new name. The row for the ARM walk is kept under both of the
-  names seen so far.
+  names seen so far. The slot store's read select is kept by a row that names
+  its driving LUT, because synthesis names that net after unrelated flops and
+  the name changed with RTL elsewhere.
 - **Notice margin.** The specification derives 120 tx cycles (60 indices)
   from the arrival of the commit notice at tx to the read of the first
   ramp-down index at R = 64 and P = 128, against the 64 indices (128 tx
@@ -507,6 +544,10 @@ scenario listed) at 3ea1487.
 - **Playback spans** are left out of the model comparison, with an allowance
   of 1 us at the playback end, because the specification bounds only the
   playback start.
+- **Stale negative corruptions.** Three corruptions of `make -C tests/top
+  negative` (training_crossing_late, power_trip_pins_late and
+  power_trip_pins_early) find no line to corrupt in the logs of the present
+  testbench, so those checks are not shown to fail.
 - **Repeated code.** The control unit's training and power testbenches
   (`tb_cfg_training.v`, `tb_cfg_power.v`) repeat the SPI tasks and the
   unit's wiring of `tb_cfg_top.v`, the tx power testbenches
