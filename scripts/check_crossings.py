@@ -74,6 +74,9 @@ SYNCHRONIZERS = {
 # matching row wins.
 CROSSINGS = [
     ("Gray pointer", "*.write_pointer_sync.meta*", "*write_gray*", "*"),
+    # The top bit of the Gray code is the pointer's own, so synthesis keeps
+    # one flop for both and may name its net after the full flag's LUTs
+    ("Gray pointer", "*.write_pointer_sync.meta*", "*.write_pointer_TRELLIS_FF_Q*", "*"),
     ("Gray pointer", "*.read_pointer_sync.meta*", "*read_gray*", "*"),
     ("Gray counter", "control.training_counters.*.count_sync.meta*", "*", "*"),
     ("Gray counter", "*.count_sync.meta*", "*", "*"),
