@@ -416,8 +416,9 @@ reset follows the existing framing-loss rules. The top-level scenarios
        the old page itself until tx acknowledges the switch.
      - tests/unit/cfr case ``page_take``, top-level ``cfr_page_refusal`` (a
        write into the old page after a commit and before its level falls,
-       refused and flagged, the output bit-exact), control unit cases of the
-       holds
+       refused and flagged, the output bit-exact), ``cfr_tx_release_pages``
+       (the committed pages' levels through a tx reset and a write into a
+       page that no set names taken), control unit cases of the holds
    * - R29
      - The EBR estimate implied ``N = 6``, whose 20 multipliers per antenna
        break the cap of 18, and the logic figure did not follow from the

@@ -188,7 +188,7 @@ comparison, as in release 1.2; seed 4's rx limit is the rx board-reset copy
 to the deframer's counters, which limited seeds 2 and 3 of the first release
 1.2 run and no seed of 820125f.
 
-Seed 1's placement is pictured in ``runs/pnr/placement.png``.
+Seed 1's placement was pictured in ``runs/pnr/placement.png``, which now holds the release 1.4 attempt (``runs/release_1_4.rst``).
 
 Out of context
 --------------

@@ -105,8 +105,11 @@ that `flow/fanout_keep.tsv` does not keep with a reason.
 ## Status
 
 main carries release 1.3 with the changes below, on the same pins, clocks
-and PLL settings; release 1.4 is not closed yet. `bash .ci/run` in a clean
-clone of 3ea1487 with no `HOME` set: 9 of 9 targets passed in about 30 minutes, the longest lanes make mutants (1,614 s, 43 caught, 18 equivalent) and make tb (1,498 s, 49 passed and 3 listed misses); make unit 842 s. In a clean clone of 3d2bce4, which puts cfr_plan_changes back in CI, 9 of 9 passed in about 32 minutes (make tb 1,691 s with 50 passed and 3 listed misses, make mutants 1,794 s).
+and PLL settings; release 1.4 is not closed yet. `make release` ran in a
+clean clone of 4a0c19a with `HOME` unset (`runs/release_1_4.rst`): the
+release 1.3 rule is missed on tx's margin and on seed 2, and the output path
+misses its target out of context. `bash .ci/run` in a clean clone of
+bdd6493 with no `HOME` set: see the CI line below the list.
 
 - Crest factor reduction: one CFR unit per antenna between the final
   half-band and the trim line, `D_cfr = 157`, so LATENCY reads `L0 = 476`;
@@ -236,12 +239,17 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
 | EVM at most 4% per carrier with CFR on | 2.15 to 3.65% (the sparse 5 MHz plan is the worst); with CFR off below 0.171% | `make measure-cfr` at 3ef2e87 | met on the model |
 | CFR's contribution out of band at most -65 dBc | -85.39 dBc at worst, in each carrier's first empty adjacent channel | `make measure-cfr` at 3ef2e87 | met on the model |
 | Peaks dropped | 0.51% at worst (sparse plan), N = 5 | `make measure-cfr` at 3ef2e87 | measured |
-| CFR unit bit-exact to the model | 8 of 9 cases written from the specification (reset_access a listed miss); the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` in `bash .ci/run` at 3ea1487, `make unit-cfr-development` at 7287cb9, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
-| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit, 64 peaks counted), cfr_page_refusal, cfr_threshold_low and cfr_board_reset_access in CI; cfr_link_loss, cfr_trip_anchor and cfr_power listed misses on counts and a settings take with the output bit-exact; cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps, CFR enabled and disabled by commits) at 46f6430 with the CI monitor window; cfr_resets and cfr_reset_access (listed misses), full_frame_cfr (bit-exact with whole pulses, latency 477) and power_meter_k20 in `make top-frame` at 46f6430; netlist_cfr and netlist_trip on the netlist at 46f6430 | `make tb` in `bash .ci/run` at 3ea1487, `run_top.py --set ci --only cfr_plan_changes` at 46f6430, `make top-frame` and `make top-netlist` at 46f6430 | met for the cases run |
-| Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, LATENCY 476 | `make tb` in `bash .ci/run` at 3ea1487 | met |
-| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,561 packed logic cells (64%), 22,878 LUT4, 11,908 CCU2C, 49,756 flip-flops | `make synth` and `make pack` at 7287cb9 | multipliers and block RAMs met, logic about 3,500 cells over |
-| Units out of context a third above their clocks | control unit tx 184.81 MHz and cfg 57.50 (from 137.97 at the first CFR commit); output path tx 146.13 and cfg 126.94 MHz, against 164.02 for tx | `make ooc-cfg` at 0c35b1b, `make ooc-tx` at 80bffcc, `runs/cfr_timing.rst` | output path not met |
-| Release 1.3 rule with CFR | second run: seeds 1 and 4 meet every clock with no hold violation but tx has about 1.5% (124.97 and 124.27 MHz against 129.09 for 5%), seeds 2 and 3 do not route (overuse rising with and without the timing-driven rip-up) | `make pnr-seeds` at 80bffcc, `runs/cfr_timing.rst` | not met |
+| CFR unit bit-exact to the model | 9 of 9 cases written from the specification; the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` at 4a0c19a, `make unit-cfr-development` in `make release` at 4a0c19a, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
+| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit), cfr_page_refusal, cfr_threshold_low, cfr_board_reset_access, cfr_power, cfr_tx_release_pages and cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) in CI; cfr_link_loss and cfr_trip_anchor listed misses on counts with the output bit-exact; full_frame_cfr (bit-exact with whole pulses, latency 477) and power_meter_k20 in `make top-frame`, with cfr_resets and cfr_reset_access listed misses; netlist_cfr and netlist_trip on the netlist | `make tb` at 934543a (53 passed, 2 listed misses), `make top-frame` and `make top-netlist` in `make release` at 4a0c19a | met for the cases run |
+| Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, the short link stops included, LATENCY 476 | `make tb` at 934543a | met |
+| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,664 packed logic cells (64%), 22,961 LUT4, 11,910 CCU2C, 49,951 flip-flops | `make release` at 4a0c19a | multipliers and block RAMs met, logic about 3,700 cells over |
+| Units out of context a third above their clocks | link rx 204.79, eng 197.67; engine group eng 177.40 and 178.76; control unit cfg 52.61, rx 182.62, eng 177.02, tx 172.44; output path tx 146.16 and cfg 138.12 MHz, against 164.02 for tx | `make release` at 4a0c19a, `runs/release_1_4.rst` | output path not met |
+| Release rule of the requirements with CFR | seeds 1, 3 and 4 meet every clock with no hold violation, seed 2 misses tx (88.79 MHz after the reroute); seed 1 eng 122.96, rx 149.16, tx 127.24, cfg 54.95 MHz | `make release` at 4a0c19a, `runs/release_1_4.rst` | met |
+| Release 1.3 rule with CFR | seed 2 needed the reroute, and seed 1's tx has 3.5% (127.24 MHz against 129.09 for 5%); the timing trial at bf72bc5 routed all four seeds with no stop, every seed meeting, seed 1's tx at 127.68 | `make release` at 4a0c19a, `make pnr-seeds` at bf72bc5 (`runs/cfr_timing.rst`) | not met |
+| Pins, clocks and PLL | unchanged from release 1.3 (`git diff 5d4585f 4a0c19a` of `constraints/`, the clock generator and `doc/pinout.rst` is empty) | `runs/release_1_4.rst` | met |
+| Every clock crossing bounded in the routed delays | 2,895 endpoints, 0 faults, least margin 0.922 ns, after a classification row for the slot FIFO's Gray pointer; the release step failed on five crossings unclassified by name | `scripts/check_crossings.py` at bdd6493 on seed 1 of `make release` at 4a0c19a | met, step not run again |
+| Netlist, four-state run, bitstream | netlist_cfr, netlist_ramp, netlist_smoke and netlist_trip pass; the four-state runs pass; ecppack packs seeds 1, 3 and 4 (1,576,276 bytes for seed 1) | `make release` at 4a0c19a | met |
+| Short link clock stops | stops of 12 to 64 tx cycles in traffic, each that mutes restarting at L0 or L0 + 1 bit-exact with one mute and one framing loss, LINK_CLOCK_LOST clear | `make tb` at 934543a (link_short_stops), `runs/heartbeat_stops.rst` | met for the cases run |
 | Trip record | a trip by a gain commit and a trip by playback, each record read after the trip equal to the tapped window's mean and to the model; kept through the clear and a tx reset, replaced by the next trip, zero after the board reset; read in the first cfg cycle after each reset | `make tb` in `bash .ci/run` at 3ea1487 (trip_record_carriers, trip_record_resets), `make unit-cfg` (tb_cfg_power) | met for the cases run |
 
 The listed misses of `make tb` and `make top-frame` are scenarios whose file
@@ -255,14 +263,18 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 ## Known issues
 
 - **Release 1.4 timing not closed.** The image with CFR misses the release
-  1.3 rule: on the second run tx has about 1.5% on seeds 1 and 4 (the power
-  meter B's peak compare over 36 columns with 6.41 ns of routing, and a slot
-  anchor copy to the slot configuration's input stage with 7.47 ns), and
-  seeds 2 and 3 do not route. The output path out of context reaches tx
-  146.13 MHz against 164.02, limited inside the CFR detector. Where the
-  congestion sits has not been located (`runs/cfr_timing.rst`). The
-  release rules of the requirements are therefore not shown for this
-  image, and no `make release` has run with CFR.
+  1.3 rule on its third place and route (after 01471de and 80bffcc): in
+  `make release` at 4a0c19a seed 1's tx has 3.5% (127.24 MHz against 129.09),
+  limited by the CFR anchor decision, which crosses the die from tx_control
+  to both CFR units with 6.02 ns of routing, and seed 2 did not converge and
+  missed tx after the reroute. seed 1's cfg is 54.95 MHz, 0.65 MHz below
+  80bffcc, the one clock slower than an earlier CFR figure. The best figure
+  is the trial at bf72bc5, every seed routed and meeting with tx 127.68 MHz
+  on seed 1. The output path out of context reaches tx 146.16 MHz against
+  164.02. A registered anchor, decided a cycle earlier in tx_control, is the
+  next step and is not built (`runs/release_1_4.rst`, `runs/cfr_timing.rst`).
+  top-coverage and top-sweep of that release had not ended when its figures
+  were taken, so the release 1.3 coverage and sweep figures stand.
 - **CFR logic above the plan.** Each unit takes about 3,300 logic cells
   against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
   the sum tree 185), and the image 53,561 packed cells against about
@@ -274,8 +286,13 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   the counts differ by 2 to 19 while the output is bit-exact. cfr_trip_anchor:
   the model's CFR runs through a trip up to the anchor, where the RTL's
   input stops with the link reads at the trip's mute (PEAKS_A 103 against
-  228). The text of these misses ("CFR count read") would also waive a count
-  read that did not happen or a sequence number that the model lacks.
+  228). After a tx reset the RTL, whose release loads the committed CFR set
+  and acts as an anchor, counts peaks in the final half-band's old content
+  that enters after the release plus TAIL, which the model's CFR input lacks
+  (cfr_resets in `make top-frame` at 4a0c19a: CFR_PEAKS_A 14 against 9). This
+  cause is found by reasoning and not confirmed by a probe. The text of these
+  misses ("CFR count read") would also waive a count read that did not
+  happen or a sequence number that the model lacks.
 - **Power snapshot during a tx reset (cfr_reset_access, listed miss).** A tx
   reset that asserts 21 or 22 tx cycles after a meter window end, one or two
   cycles after the snapshot's request, lets cfg load that snapshot while tx
