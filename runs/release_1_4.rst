@@ -46,9 +46,16 @@ ended when this record was written:
    * - top-netlist
      - passed in 3,735 s: netlist_cfr, netlist_ramp, netlist_smoke and
        netlist_trip, LATENCY 476
-   * - top-coverage, top-sweep
+   * - top-coverage
+     - FAILED in 4,536 s: line coverage 97.5% of 3,253 RTL lines, but
+       cfr_link_loss, link_faults, phase_sweep and ramp_restart failed
+       against the model, which at 4a0c19a still took every link stop as an
+       rx reset (no latency matches the model after the stop, an extra
+       framing loss counted); the model and checker of 934543a take each
+       stop as a stop, and all four pass in ``make tb`` there
+   * - top-sweep
      - still running when this record was written; no figure is taken from
-       them
+       it
 
 Place and route
 ---------------
@@ -177,7 +184,8 @@ pins, clocks and PLL settings are those of release 1.3.
 Not run or not checked
 ----------------------
 
-- top-coverage and top-sweep had not ended when the results were taken.
+- top-sweep had not ended when the results were taken, and top-coverage
+  was not run again with the model of 934543a.
 - The crossing step was not run again after the checker change, and the
   new row matches every write pointer flop, so a binary pointer bit wired
   into the synchronizer would pass by name.

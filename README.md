@@ -273,8 +273,11 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   on seed 1. The output path out of context reaches tx 146.16 MHz against
   164.02. A registered anchor, decided a cycle earlier in tx_control, is the
   next step and is not built (`runs/release_1_4.rst`, `runs/cfr_timing.rst`).
-  top-coverage and top-sweep of that release had not ended when its figures
-  were taken, so the release 1.3 coverage and sweep figures stand.
+  In that release top-coverage measured 97.5% of 3,253 RTL lines but failed
+  on four scenarios whose link stops the model of 4a0c19a still took as rx
+  resets (mended in the model at 934543a, not run again), and top-sweep had
+  not ended when the figures were taken, so the release 1.3 sweep figures
+  stand.
 - **CFR logic above the plan.** Each unit takes about 3,300 logic cells
   against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
   the sum tree 185), and the image 53,561 packed cells against about
