@@ -109,7 +109,9 @@ and PLL settings; release 1.4 is not closed yet. `make release` ran in a
 clean clone of 4a0c19a with `HOME` unset (`runs/release_1_4.rst`): the
 release 1.3 rule is missed on tx's margin and on seed 2, and the output path
 misses its target out of context. `bash .ci/run` in a clean clone of
-bdd6493 with no `HOME` set: see the CI line below the list.
+bdd6493 with no `HOME` set passed 9 of 9 targets in 2,989 s beside the
+release run: make mutants 2,986 s (43 caught, 18 equivalent), make tb 2,409 s
+(53 passed, 2 listed misses), make unit 1,748 s, make model-test 281 s.
 
 - Crest factor reduction: one CFR unit per antenna between the final
   half-band and the trim line, `D_cfr = 157`, so LATENCY reads `L0 = 476`;
@@ -325,9 +327,10 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   traffic are checked by the model tests and the scenarios. A pulse write
   between 480 and 820 words after a commit is one that the model cannot
   place, so it stops there, and no scenario writes in that range.
-- **CI time.** `make tb` and `make mutants` are each about 21 minutes in
+- **CI time.** `make tb` and `make mutants` are each more than 25 minutes in
   their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
-  at (9 of 9 targets passed in about 30 minutes at 3ea1487, the longest lanes make mutants with 1,614 s and make tb with 1,498 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
+  at (9 of 9 targets passed in about 30 minutes at 3ea1487, and in 2,989 s at
+  bdd6493 beside a release run, the longest lane make mutants with 2,986 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
 - **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
   DAC pins are counted through the project's own IDDRX2F and ODDRX2F
   simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
