@@ -94,7 +94,10 @@ slice path, CCU2 A0 to F1). In the bounds, ``Td`` is the destination period and
      - The word is loaded in the third destination edge after the request
        reaches the first synchronizer stage, and the request leaves on the same
        source edge as the word. The bound ignores the request's own delay, so
-       it is conservative.
+       it is conservative. A source reset ends the request and leaves the
+       word, which the destination may still load, and a simulation assertion
+       stops a run in which the word changes from the first destination edge
+       that sees the request until its load.
    * - Gray pointer, Gray counter
      - delay of every bit below ``min(Ts, Td)``
      - none
@@ -425,7 +428,10 @@ The snapshot handshake takes its word straight from tx registers (``HOLD``
 0), as the slot-set transfers do. The readings and numbers load at a window
 end and hold until the next, at least 256 tx cycles (2.08 us) later, and a
 handshake ends within 0.4 us with every delay at its bound, so the word is
-stable from the request until the acknowledge has returned. cfg loads it one
+stable from the request until the acknowledge has returned. A tx reset ends
+the request but leaves the word, because cfg may have seen the request and
+loads the word up to four cfg cycles later, and the first window end after
+the reset is 256 tx cycles after its release. cfg loads it one
 cycle after the acknowledge rises from two copies of the load strobe. The
 settings transfer runs all the time, as the playback settings do, and its
 destination is reset with tx. tx compares the set received with the set in
@@ -450,7 +456,9 @@ integration of the CFR units. No routed design with CFR has been checked.
   0.5 us, so the word is stable from the request until the acknowledge has
   returned, and a simulation assertion stops a run in which a window end
   finds it busy. cfg loads the word from two strobe copies of 72 bits. Its
-  source is reset with tx and its destination with cfg.
+  source is reset with tx and its destination with cfg. The held word has
+  no reset, so a request that a tx reset ends is loaded whole or not at
+  all.
 - The CFR fields widen the tx slot-set word and follow its rules. They
   travel in the flag bits beside the trims, so the flag grows from 27 to 227
   bits and the word from 2,235 to 2,435, about 77 bits for each of the 32

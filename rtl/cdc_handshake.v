@@ -36,16 +36,22 @@ module cdc_handshake #(
 
     assign source_ready = !request && !acknowledge_synced;
 
-    // With HOLD 0 the sender must not change source_data from the cycle of
-    // source_valid until source_ready is high again.
+    // A word that the destination may still take does not change until it
+    // is loaded. A source reset ends the request, but the destination may
+    // already have seen it and load the word up to four of its cycles later
+    // (two with a direct load, three with copies, four with roots), so the
+    // reset leaves the word as it is. With HOLD 0 the sender must not change
+    // source_data from the cycle of source_valid until source_ready is high
+    // again, nor for four destination cycles after a source reset; with
+    // HOLD 1 the held word changes only when the next request rises, and a
+    // sender whose source_valid can be high in its reset needs a destination
+    // reset with it.
     generate
         if (HOLD) begin : hold_register
             reg [WIDTH-1:0] held_word;
 
-            always @(posedge source_clk or posedge source_reset)
-                if (source_reset)
-                    held_word <= {WIDTH{1'b0}};
-                else if (!request && !acknowledge_synced && source_valid)
+            always @(posedge source_clk)
+                if (!request && !acknowledge_synced && source_valid)
                     held_word <= source_data;
 
             assign held = held_word;
@@ -55,6 +61,8 @@ module cdc_handshake #(
     endgenerate
 
     // DESTINATION SIDE
+    wire loads_pending;     // a load of the word follows in a later cycle
+
     // The acknowledge starts at its value after configuration. Left unknown
     // until the destination clock runs, it would stall the source for good.
     wire request_synced;
@@ -92,6 +100,8 @@ module cdc_handshake #(
                     if (take)
                         destination_data <= held;
                 end
+
+            assign loads_pending = 1'b0;
         end else begin : copied_load
             // A wide word loads one cycle after the acknowledge rises (two
             // with roots), each part from its own copy of the strobe, because
@@ -149,6 +159,8 @@ module cdc_handshake #(
                 else
                     destination_valid <= load[0];
 
+            assign loads_pending = |feed || |load;
+
             // Without DATA_RESET the user must show that no flop of the word
             // is read before the first load after a destination reset
             integer bit_index;
@@ -169,6 +181,33 @@ module cdc_handshake #(
             end
         end
     endgenerate
+
+`ifndef SYNTHESIS
+    // SIMULATION CHECK
+    // The word must not change while the destination may still load it:
+    // from a destination edge that finds the request high, through the
+    // synchronizer, until its loads are done, also when a source reset
+    // ends the request in between. A destination reset ends the watch,
+    // because it drops the loads.
+    reg [WIDTH-1:0] word_last;
+    reg             request_sampled;
+    reg             watching;
+    wire            watching_now = request || request_sampled || request_synced || loads_pending;
+
+    always @(posedge destination_clk or posedge destination_reset)
+        if (destination_reset) begin
+            request_sampled <= 1'b0;
+            watching        <= 1'b0;
+        end else begin
+            if (watching && held !== word_last)
+                $fatal(1, "%m: the word changed while the destination could load it");
+            request_sampled <= request;
+            watching        <= watching_now;
+        end
+
+    always @(posedge destination_clk)
+        word_last <= held;
+`endif
 
     cdc_sync acknowledge_sync (
         .clk   (source_clk),

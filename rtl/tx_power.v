@@ -187,9 +187,6 @@ module tx_power (
             next_sequence       <= 16'd1;
             settings_number     <= 16'd0;
             opening_number      <= 16'd0;
-            end_sequence        <= 16'd0;
-            end_settings_number <= 16'd0;
-            end_opening_number  <= 16'd0;
             end_offset          <= 4'd0;
         end else begin
             if (settings_take)
@@ -198,11 +195,19 @@ module tx_power (
                 opening_number <= next_sequence;
             if (meter_end) begin
                 next_sequence       <= next_sequence + 16'd1;
-                end_sequence        <= next_sequence;
-                end_settings_number <= settings_number;
-                end_opening_number  <= opening_number;
                 end_offset          <= meter_offset[3:0];
             end
+        end
+
+    // The snapshot sends these numbers with the readings, and cfg may load
+    // them up to four cfg cycles after a tx reset has ended the request, so
+    // the reset leaves them, like the readings. The first window end after a
+    // reset comes at least 2^8 cycles after its release.
+    always @(posedge tx_clk)
+        if (meter_end) begin
+            end_sequence        <= next_sequence;
+            end_settings_number <= settings_number;
+            end_opening_number  <= opening_number;
         end
 
     // GATE
@@ -524,7 +529,8 @@ module tx_power (
 
     // SNAPSHOT
     // The words are registers that change only at a window end, at least
-    // 256 cycles apart, so the handshake sends them without a copy of its
+    // 256 cycles apart and at least 256 cycles after a tx reset, which leaves
+    // them as they are, so the handshake sends them without a copy of its
     // own. A window's snapshot leaves in t + 20, after the last shift. cfg
     // loads it from two copies of the strobe, each for 88 bits.
     wire snapshot_ready;
