@@ -191,6 +191,7 @@ def high_fanout(netlist, above, drivers=()):
             "loads": len(users),
             "driver": driver_text,
             "driver_cell": driver[0] if driver else "",
+            "load_cells": [cell for cell, _ in users],
             "net": netlist.net_name(bit),
         })
     rows.sort(key=lambda row: (row["domain"].startswith("mixed"), row["domain"] == "none",
@@ -225,9 +226,14 @@ def matches(pattern, name):
 
 def keeps(pattern, row):
     """A keep row names a net, or with "driver " ahead of the pattern the cell that drives it,
-    because synthesis names some merged LUT outputs after unrelated flops."""
+    because synthesis names some merged LUT outputs after unrelated flops. With "loads " ahead
+    of the pattern it keeps a net of which more than half of the loads are pins of matching
+    cells, for a merged LUT whose driver and net both take unrelated names."""
     if pattern.startswith("driver "):
         return matches(pattern[len("driver "):], row["driver_cell"])
+    if pattern.startswith("loads "):
+        inside = sum(1 for cell in row["load_cells"] if matches(pattern[len("loads "):], cell))
+        return 2 * inside > len(row["load_cells"])
     return matches(pattern, row["net"])
 
 

@@ -116,3 +116,16 @@ def test_project_keep_list_reads():
     result = run(CASES / "fanout_small.json", "--limit", 100, "--keep", ROOT / "flow" / "fanout_keep.tsv")
     assert result.returncode == 0, result.stderr
     assert "0 nets above it" in result.stdout
+
+
+def test_loads_row_keeps_a_net_mostly_inside_a_unit():
+    result = run(CASES / "fanout_small.json", "--limit", 3, "--fail",
+                 "--keep", CASES / "fanout_keep_loads.tsv")
+    assert result.returncode == 1
+    assert "not kept: reset_a" not in result.stdout
+    assert "not kept: reset_b" not in result.stdout
+    assert "not kept: bus[1]" not in result.stdout
+    # half of enable's loads and 7 of data_in's 15 are in unit_a
+    assert "not kept: enable (4 loads, mixed (clk_a, clk_b))" in result.stdout
+    assert "not kept: data_in (15 loads, mixed (clk_a, clk_b))" in result.stdout
+    assert "2 nets above 3 loads are not in" in result.stderr
