@@ -31,6 +31,38 @@ def model_counts(compared, releases, end):
     return counts
 
 
+def check_snapshots(power_run, result):
+    """Every CFR count snapshot that reaches cfg carries the number of a meter
+    window that tx reported before it, each window once."""
+    if power_run is None or power_run.meter is None:
+        return
+    reported = {}
+    for _, _, rest in check_power.probe_lines(power_run.events, "POWERWINDOW"):
+        end = int(rest[0])
+        if check_power.cycle_time(power_run.grid, end) > power_run.release_time:
+            reported.setdefault(int(rest[1], 16), []).append(end)
+    used = set()
+    arrived = 0
+    for time, _, rest in check_power.probe_lines(power_run.events, "CFRSNAPSHOT"):
+        if time <= power_run.release_time:
+            continue
+        arrived += 1
+        sequence = int(rest[0], 16)
+        ends = [end for end in reported.get(sequence, []) if end not in used
+                and check_power.cycle_time(power_run.grid, end + 1) <= time]
+        if not ends:
+            result.fail(f"CFR count snapshot of window {sequence} reached cfg at {time} ps with no window of that "
+                        f"number before it at the probe")
+            continue
+        used.add(ends[-1])
+    windows = sum(len(ends) for ends in reported.values())
+    if windows > 2 and not arrived:
+        result.fail(f"no CFR count snapshot reached cfg, though the probe reported {windows} meter windows")
+    else:
+        result.note(f"{arrived} CFR count snapshots reached cfg, {len(used)} of them of a window that the probe "
+                    f"reported")
+
+
 def check(plan, compared, power_run, reads, result):
     """The CFR counts read over SPI against the model, at the meter window
     whose sequence number they carry."""

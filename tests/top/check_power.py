@@ -305,6 +305,7 @@ def check(directory, plan, power_run, result):
     check_expectations(power_run, plan, result)
     check_first_accesses(power_run, plan, result)
     check_trip_records(power_run, plan, result)
+    check_snapshot_resets(power_run, plan, result)
 
 
 def check_gate(power_run, result):
@@ -715,6 +716,80 @@ def check_trip_pins(power_run, result):
             if pin_level(pins.get("irq_n", []), low_from) != "0":
                 result.fail(f"irq_n is not low {TRIP_PINS_CFG} cfg cycles after the trip decided at tx cycle "
                             f"{trip.decision}, with IRQ_MASK 0x{mask:03x}")
+
+
+# TX RESETS AGAINST THE WINDOW GRID
+def spi_reads(events):
+    """The last value read at each tag."""
+    return {rest[2]: int(rest[1], 16) for _, _, rest in probe_lines(events, "SPIR")}
+
+
+def check_snapshot_resets(power_run, plan, result):
+    """Each tx reset that the testbench placed against the window grid lies in
+    its arc, and the reads after it give the snapshot of the window before the
+    reset, or of the one before that, whole."""
+    expect = plan["checks"].get("power", {}).get("snapshot_resets")
+    if not expect:
+        return
+    placed = probe_lines(power_run.events, "SNAPRESET")
+    if len(placed) != len(expect["resets"]):
+        result.fail(f"{len(placed)} tx resets were placed against the window grid, {len(expect['resets'])} planned")
+    windows = power_run.meter.windows
+    reads = spi_reads(power_run.events)
+    resets = power_run.reset_list
+    offsets = []
+    for index, ((time, _, rest), planned) in enumerate(zip(placed, expect["resets"])):
+        cycle = int(power_run.grid.last_edge_at_or_before(time))
+        number = next((k for k, reset in enumerate(resets) if reset.held_from in (cycle, cycle + 1)), 0)
+        since = resets[number - 1].release if number else None
+        held = resets[number].held_from
+        before = [k for k in range(len(windows)) if number and since <= int(windows.end[k]) < held]
+        if not before:
+            result.fail(f"tx reset {index} at {time} ps is no tx reset of the tap stream that follows a meter "
+                        f"window of the model")
+            continue
+        last = before[-1]
+        end = int(windows.end[last])
+        sequence = int(windows.sequence[last])
+        offset = (time - cycle_time(power_run.grid, end)) / TX_PS
+        offsets.append((offset, resets[number].held_from - end))
+        label = f"tx reset {index} at t + {offset:.2f} after window {sequence}"
+        if int(rest[0]) != end:
+            result.fail(f"{label}: the testbench placed it against the window ending at tx cycle {rest[0]}, "
+                        f"the model's window ends at {end}")
+        arc = int(rest[1])
+        if not 0 <= arc < len(expect["arcs"]):
+            result.fail(f"{label}: the testbench found no window in which it lands in an open arc")
+        elif not expect["arcs"][arc][0] <= offset <= expect["arcs"][arc][1]:
+            result.fail(f"{label}: outside its arc, t + {expect['arcs'][arc][0]} to t + {expect['arcs'][arc][1]}")
+
+        # Snapshots of this grid that the reads may give
+        whole = {}
+        for k in before[-2:]:
+            whole[int(windows.sequence[k])] = [int(windows.sequence[k]), int(windows.mean[0, k]),
+                                               int(windows.peak[0, k]), int(windows.mean[1, k]),
+                                               int(windows.peak[1, k]),
+                                               int(windows.settings_taken[k]) | int(windows.opening_taken[k]) << 16]
+        names = " or ".join(str(known) for known in sorted(whole))
+        cfr = reads.get(planned["cfr"])
+        words = [reads.get(f"{planned['power']}_{offset_word}") for offset_word in range(6)]
+        if cfr is None or None in words:
+            result.fail(f"{label}: the reads after the reset did not happen")
+            continue
+        if cfr & 0xFFFF not in whole:
+            result.fail(f"{label}: CFR_SEQUENCE {cfr & 0xFFFF}, not {names}")
+        shown = ", ".join(f"0x{word:x}" for word in words[1:])
+        if words[0] & 0xFFFF == 0 and any(words[1:5]):
+            result.fail(f"{label}: torn snapshot, POWER_SEQUENCE 0 with nonzero readings {shown}")
+        elif whole.get(words[0] & 0xFFFF) != words:
+            result.fail(f"{label}: POWER_SEQUENCE {words[0] & 0xFFFF} with readings {shown}, not window "
+                        f"{names} whole")
+        else:
+            result.note(f"{label} (tx cycle {end}), held from t + {held - end}: POWER_SEQUENCE "
+                        f"{words[0] & 0xFFFF} whole, CFR_SEQUENCE {cfr & 0xFFFF}")
+    after_request = sum(1 for _, held in offsets if REPORT_CYCLES < held <= REPORT_CYCLES + 2)
+    result.note(f"tx resets at t + {', '.join(f'{offset:.2f}' for offset, _ in sorted(offsets))}, {after_request} "
+                f"of them held from the first or second cycle after the snapshot's request rises")
 
 
 # SCENARIO EXPECTATIONS

@@ -466,6 +466,7 @@ def check(directory, assume_latency=None):
             result.power = power_run
             _check(directory, plan, result, assume_latency, power_run)
             check_power.check(directory, plan, power_run, result)
+            check_cfr.check_snapshots(power_run, result)
         check_scenarios.check(directory, plan, result)
     except CheckError as error:
         result.fail(str(error))

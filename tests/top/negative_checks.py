@@ -21,6 +21,9 @@ OPTIONAL = {"netlist_netlist": ("tap.log", "words_sent.log")}
 
 
 def corrupt(text, item):
+    if item.get("all"):
+        text, count = re.subn(item["pattern"], item["replace"], text, flags=re.M)
+        return text if count else None
     matches = list(re.finditer(item["pattern"], text, re.M))
     occurrence = item.get("occurrence", 1)
     if len(matches) < occurrence:

@@ -1,4 +1,11 @@
 CFG_PS = 40002
+TX_PS = 8136
+SOFT_RESET = 0x007
+CFR_SEQUENCE = 0x0A7
+
+# cfg cycles from the edge that a SOFT_RESET write's last spi_sclk edge follows
+# to the tx reset
+RESET_EDGES = 5
 
 POWER_WINDOW, OVERPOWER_WINDOW, OVERPOWER_LEVEL, OVERPOWER_COUNT, OVERPOWER_CLEAR = 0x090, 0x091, 0x092, 0x093, 0x094
 POWER_SEQUENCE = 0x098
@@ -16,6 +23,7 @@ class PowerSteps:
         self.checks["power"] = {"trips": None, "tones": [], "spans": [], "phases": None,
                                 "capture_trip": False}
         self.marks = 0
+        self.meter_k = 16
 
     def mark(self, tag):
         self.command("mark", tag)
@@ -24,6 +32,8 @@ class PowerSteps:
     def step_power_settings(self, step):
         """Writes of the settings given, a burst where they are consecutive."""
         values = [(SETTINGS[name], int(str(step[name]), 0)) for name in ("k", "q", "level", "count") if name in step]
+        if "k" in step:
+            self.meter_k = min(max(int(str(step["k"]), 0) & 0x1F, 8), 20)
         run = []
         for address, value in values:
             if run and address != run[-1][0] + 1:
@@ -152,6 +162,54 @@ class PowerSteps:
                 self.spi_read(address, tag + "_back", expect=int(access["back"], 0))
             for follow in access.get("then", []):
                 getattr(self, "step_" + follow["do"])(follow)
+
+    # TX RESETS AGAINST THE WINDOW GRID
+    def step_snapshot_resets(self, step):
+        """One SOFT_RESET.TX per arc, each asserting the tx reset inside its
+        arc, given in tx cycles from the rising edge that starts the last tap
+        cycle t of a meter window, and each followed 0.6 us after the reset by
+        a read of CFR_SEQUENCE and a burst read of POWER_SEQUENCE to
+        POWER_TAKEN.
+
+        The write is held at its last bit, and the testbench raises that bit's
+        spi_sclk edge 1 ns after a cfg edge. The tx reset asserts RESET_EDGES
+        cfg cycles after that edge (two pin flops, the bus strobe, the
+        SOFT_RESET register and tx_reset_request, which sets the reset
+        asynchronously), and the testbench flags a reset that asserts at any
+        other edge. Against one window end the cfg edges fall 4.9 tx cycles
+        apart, and at k = 12 they move 0.42 tx cycles from one window to the
+        next, so the testbench predicts the window ends from the last report
+        of the tx probe and takes the first window in which a cfg edge puts
+        the reset inside an arc not yet hit, passing over at most `budget`
+        windows in all. It logs each reset with its window and offset, and the
+        checker holds the offset to its arc and the reads to the snapshots of
+        the last two windows before the reset."""
+        arcs = [(float(low), float(high)) for low, high in step["arcs"]]
+        if not 0 < len(arcs) <= 16:
+            raise PowerError(f"{self.name}: 1 to 16 arcs")
+        if any(abs(bound * 10 - round(bound * 10)) > 1e-9 or bound < 0 for arc in arcs for bound in arc):
+            raise PowerError(f"{self.name}: arcs are given in tenths of a tx cycle from t")
+        budget = step.get("budget", 24)
+        window_ps = (1 << self.meter_k) * TX_PS
+        self.command("snapshot_arcs", len(arcs), budget,
+                     *(f"{round(low * 10)} {round(high * 10)}" for low, high in arcs))
+        period = self.sclk_high + self.sclk_low
+        resets = []
+        for index in range(len(arcs)):
+            word = self.word_now()
+            self.command("spi_hold", 0, f"{SOFT_RESET:x}", "4")
+            self.time += 47 * period
+            tag = f"snapshot_reset_{index}"
+            self.command("spi_release_in_arc", RESET_EDGES, tag)
+            self.record_fault(step, word, "soft_reset_tx", mute=True)
+            self.time += period + self.spi_gap
+            self.unplanned += 3 * window_ps
+            self.spi_read(CFR_SEQUENCE, f"{tag}_cfr")
+            self.command("spi_read_burst", f"{POWER_SEQUENCE:x}", 6, f"{tag}_power")
+            self.time += self.spi_duration(16 + 32 * 6)
+            resets.append({"tag": tag, "cfr": f"{tag}_cfr", "power": f"{tag}_power"})
+        self.unplanned += budget * window_ps
+        self.checks["power"]["snapshot_resets"] = {"arcs": arcs, "resets": resets}
 
     def step_board_reset_access(self, step):
         """Board resets, each with one access in the first cfg cycle after the

@@ -67,6 +67,7 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
 
         self.commands = []
         self.time = 0
+        self.unplanned = 0          # ps that the testbench may run past self.time, in steps it times itself
         self.running = False
         self.run_time = 0           # time of word run_word in the current run
         self.run_word = 0
@@ -102,6 +103,7 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
         return self.run_time + (word - self.run_word) * WORD_PS
 
     def wait_word(self, word):
+        self.planned("wait_word")
         if word < self.word_now():
             raise ScheduleError(f"{self.name}: word {word} is already past ({self.word_now()})")
         self.command("wait_word", word)
@@ -113,7 +115,12 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
 
     def sync(self):
         """Hold the testbench at the planned time, after a poll."""
+        self.planned("wait_until")
         self.command("wait_until", self.time)
+
+    def planned(self, kind):
+        if self.unplanned:
+            raise ScheduleError(f"{self.name}: {kind} after a step that the testbench times itself")
 
     # GENERATED AND SENT WORDS
     def generated(self, sent):
@@ -685,7 +692,7 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
     # WORDS
     def words(self):
         """Sent words as 36-bit values, made with the model's encoder."""
-        count = self.word_now() + self.dropped + 4096
+        count = self.word_now() + self.dropped + 4096 + -(-self.unplanned // WORD_PS)
         turns = -(-(count - self.lead) // 8)
         carriers = []
         for segment in self.segments:
@@ -764,7 +771,7 @@ class Builder(TrainingSteps, PowerSteps, CfrSteps, CfrScenarioSteps):
         plan = {"name": self.name, "frame_length": self.frame_length, "lead": self.lead,
                 "host_timed": self.host_timed, "checks": self.checks,
                 "segments": self.segments, "commit_frames": self.commit_frames,
-                "planned_end_ps": self.time, "planned_words": self.word_now(),
+                "planned_end_ps": self.time + self.unplanned, "planned_words": self.word_now(),
                 "mute_bound": self.spec.get("mute_bound", 64),
                 "notice_delay_cycles": self.spec.get("notice_delay_cycles", 0),
                 "training": self.training_plan(), "jitter_seed": self.spec.get("seed", 1),

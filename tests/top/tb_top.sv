@@ -504,6 +504,28 @@ module tb_top;
                     dut.output_path.power_snapshot[15:0], dut.output_path.power_snapshot[47:16],
                     dut.output_path.power_snapshot[79:48], dut.output_path.power_snapshot[111:80],
                     dut.output_path.power_snapshot[143:112], dut.output_path.power_snapshot[175:144]);
+
+    always @(negedge cfg_clk)
+        if (event_fd != 0 && dut.output_path.cfr_counts_valid)
+            $fwrite(event_fd, "CFRSNAPSHOT %0t %0d %04h %08h %08h %08h %08h\n", $time, word_index,
+                    dut.output_path.cfr_counts[15:0], dut.output_path.cfr_counts[47:16],
+                    dut.output_path.cfr_counts[79:48], dut.output_path.cfr_counts[111:80],
+                    dut.output_path.cfr_counts[143:112]);
+
+    // The last window report, as its last tap cycle t and the rising edge
+    // that starts t, and the last tx release
+    integer report_cycle = -1;
+    time    report_start = 0;
+    time    tx_release_time = 0;
+
+    always @(negedge `TX_CLOCK)
+        if (`POWER.meter_end_delay[20]) begin
+            report_cycle = tx_count - 21;
+            report_start = tx_last - 20 * tx_period;
+        end
+
+    always @(negedge dut.output_path.tx_reset)
+        tx_release_time = $time;
 `endif
 
     // A power register write is logged at the cfg edge at which it takes effect,
@@ -1033,6 +1055,114 @@ module tb_top;
         end
     endtask
 
+    // TX RESET AGAINST THE WINDOW GRID
+    // The last bit of a held SOFT_RESET write is placed so that the tx reset
+    // asserts inside an arc of snapshot_arcs, given in tenths of a tx cycle
+    // from the rising edge that starts the last tap cycle t of a meter window.
+    // tx_reset_request is a cfg flop that sets the tx reset asynchronously, so
+    // the reset asserts at the cfg edge `edges` cycles after the one that the
+    // spi_sclk edge follows by 1 ns, and only cfg edges can place it. Against
+    // one window end they fall 4.9 tx cycles apart, so the task predicts the
+    // window ends from the last report, 2^k cycles apart, and takes the first
+    // window in which a cfg edge puts the reset inside an arc not yet hit. It
+    // returns 0.6 us after the reset asserts.
+    integer arc_count = 0;
+    integer arc_budget = 0;                 // windows that may still be passed over
+    integer arc_low [0:15];
+    integer arc_high [0:15];
+    reg     arc_used [0:15];
+
+`ifdef POWER_PROBE
+    time tx_reset_rise = 0;
+
+    always @(posedge dut.output_path.tx_reset)
+        tx_reset_rise = $time;
+
+    task automatic spi_release_in_arc(input integer edges, input [8*40-1:0] tag);
+        time    period;
+        time    base_start;
+        time    window_end;
+        time    earliest;
+        time    edge_time;
+        time    chosen_edge;
+        time    sclk_time;
+        integer base_cycle;
+        integer length;
+        integer window;
+        integer arc;
+        integer chosen;
+        integer cycles;
+        reg     searching;
+        begin
+            while (report_cycle < 0 || report_start < tx_release_time)
+                @(negedge `TX_CLOCK);
+            base_cycle = report_cycle;
+            base_start = report_start;
+            period     = tx_period;
+            length     = 1 << `POWER.in_force[44:40];
+            chosen      = -1;
+            chosen_edge = 0;
+            window_end  = 0;
+            window      = 0;
+            searching   = 1'b1;
+            while (searching) begin
+                window = window + 1;
+                window_end = base_start + window * length * period;
+                for (arc = 0; arc < arc_count; arc = arc + 1)
+                    if (!arc_used[arc]) begin
+                        earliest = window_end + (arc_low[arc] * period + 9) / 10 - edges * 2 * CFG_HALF;
+                        if (earliest < $time + 2000)
+                            earliest = $time + 2000;
+                        edge_time = (earliest + CFG_HALF - 1) / (2 * CFG_HALF) * 2 * CFG_HALF + CFG_HALF;
+                        if ((edge_time + edges * 2 * CFG_HALF - window_end) * 10 <= arc_high[arc] * period
+                            && (chosen < 0 || edge_time < chosen_edge)) begin
+                            chosen = arc;
+                            chosen_edge = edge_time;
+                        end
+                    end
+                if (chosen >= 0)
+                    searching = 1'b0;
+                else if (window_end > $time) begin
+                    if (arc_budget <= 0)
+                        searching = 1'b0;
+                    else
+                        arc_budget = arc_budget - 1;
+                end
+            end
+            if (chosen < 0) begin
+                log_error("no window within the arc budget places the tx reset in an open arc");
+                chosen_edge = ($time + 2000 + CFG_HALF - 1) / (2 * CFG_HALF) * 2 * CFG_HALF + CFG_HALF;
+            end else
+                arc_used[chosen] = 1'b1;
+
+            #(chosen_edge + 1000 - $time);
+            spi_sclk = 1'b1;
+            sclk_time = $time;
+            $fwrite(event_fd, "SPIW %0t %0d %03h %08h\n", $time, word_index, held_access_address,
+                    held_access_value);
+            #(sclk_high);
+            spi_sclk = 1'b0;
+            spi_end();
+            held_access_pending = 1'b0;
+            for (cycles = 0; cycles < 20 && tx_reset_rise < sclk_time; cycles = cycles + 1)
+                @(posedge cfg_clk);
+            #(1);
+            if (tx_reset_rise < sclk_time)
+                log_error("no tx reset within 20 cfg cycles of a placed SOFT_RESET write");
+            else if (tx_reset_rise != chosen_edge + edges * 2 * CFG_HALF)
+                log_error("tx reset asserted at another cfg edge than the one placed");
+            $fwrite(event_fd, "SNAPRESET %0t %0d %0d %0d %0d %0s\n", tx_reset_rise, word_index,
+                    base_cycle + window * length, chosen, (tx_reset_rise - window_end) * 1000 / period, tag);
+            if (tx_reset_rise + 600000 > $time)
+                #(tx_reset_rise + 600000 - $time);
+        end
+    endtask
+`else
+    task automatic spi_release_in_arc(input integer edges, input [8*40-1:0] tag);
+        log_error("a reset against the window grid needs the power probes");
+    endtask
+`endif
+
     // Releases of every domain as cfg sees them
     reg [2:0] held_seen = 3'b111;
 
@@ -1320,6 +1450,17 @@ module tb_top;
             end else if (op == "spi_release_after_soft_reset") begin
                 count = $fscanf(command_fd, "%d %d %s", index, limit, tag);
                 spi_release_after_soft_reset(index, limit, tag);
+            end else if (op == "snapshot_arcs") begin
+                count = $fscanf(command_fd, "%d %d", arc_count, arc_budget);
+                if (arc_count > 16)
+                    log_error("more than 16 arcs");
+                for (index = 0; index < arc_count && index < 16; index = index + 1) begin
+                    count = $fscanf(command_fd, "%d %d", arc_low[index], arc_high[index]);
+                    arc_used[index] = 1'b0;
+                end
+            end else if (op == "spi_release_in_arc") begin
+                count = $fscanf(command_fd, "%d %s", index, tag);
+                spi_release_in_arc(index, tag);
             end else if (op == "spi_release_after_rx_reset") begin
                 count = $fscanf(command_fd, "%d %s", index, tag);
                 spi_release_after_rx_reset(index, tag);
