@@ -1109,7 +1109,8 @@ returns the shadow and the committed values to their reset values.
   end only while spi_cs_n is high, by the rule and the cycles of the power
   readings (Power and protection registers). A burst read from 0x0A7 returns
   five words of one snapshot, and CFR_SEQUENCE matches POWER_SEQUENCE of the
-  same window. They keep their values through rx, eng and tx resets until the
+  same window, except after a tx reset that dropped one of the two snapshots
+  of a window (specification, Crest factor reduction, Resets). They keep their values through rx, eng and tx resets until the
   next snapshot, and the board reset returns them to zero.
 - The pulse RAMs have no reset. Their contents are undefined until written
   and are kept through every reset, the board reset included.

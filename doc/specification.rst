@@ -1966,7 +1966,10 @@ Resets
        acts as an anchor. An armed set is offered again and is taken at the
        ``Sw`` of its commit. cfg's committed, armed and switch holds are
        kept, so a write to the page in force stays refused through the reset.
-       The pulse RAMs keep their contents.
+       The pulse RAMs keep their contents. A tx reset within 0.16 us of a
+       window's snapshot requests drops the power snapshot and the CFR
+       snapshot or lets each arrive whole, each on its own, so CFR_SEQUENCE
+       can then name the window before the one that POWER_SEQUENCE names.
    * - board
      - Every CFR register returns to its reset value (CFR disabled, page 0
        committed, thresholds 32767, counts and snapshot zero), cfg's holds

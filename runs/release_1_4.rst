@@ -125,9 +125,9 @@ and 4a0c19a differ by the CFR page levels' restart select and the merges of
 the other tx mends, and seed 2 of bf72bc5 routed while seed 2 of 4a0c19a did
 not, so one seed's routability is not settled by either run.
 
-ecppack packed seeds 1, 3 and 4 (1,576,276 bytes for seed 1). Seed 1's
-placement is pictured in ``runs/pnr/placement.png`` (receiver orange, group
-0 dark blue, group 1 light blue, output path green, control pink).
+ecppack packed seeds 1, 3 and 4 (1,576,276 bytes for seed 1). The
+placement picture of this run was replaced by that of the run at 22f718b
+(``runs/snapshot_tx_reset.rst``).
 
 Synthesis
 ---------

@@ -76,9 +76,11 @@ the power registers are held to the snapshot that cfg held, and every settings
 write and clear to the specification's bounds (Determinism). Every read of
 the trip record (TRIP_MEAN_A and B) is held to each antenna's mean over the
 tripping protection window, summed from the tap, of the last trip that cfg
-took before the read, or to zero before the first. The power scenarios of
-the CI set are `power_*`, `overpower_*` and `trip_record_*`, tens to hundreds
-of microseconds each. `power_meter_k20`, whose window of 2^20 samples takes
+took before the read, or to zero before the first. Every CFR count snapshot
+that reaches cfg must carry the number of a window that tx reported before
+it. The power scenarios of the CI set are `power_*`, `overpower_*`,
+`trip_record_*` and `snapshot_tx_reset`, tens of microseconds to 2.6 ms
+each. `power_meter_k20`, whose window of 2^20 samples takes
 8.6 ms of simulated time, runs in `make top-frame` beside the full-length
 frame.
 
@@ -106,12 +108,16 @@ that `flow/fanout_keep.tsv` does not keep with a reason.
 
 main carries release 1.3 with the changes below, on the same pins, clocks
 and PLL settings; release 1.4 is not closed yet. `make release` ran in a
-clean clone of 4a0c19a with `HOME` unset (`runs/release_1_4.rst`): the
-release 1.3 rule is missed on tx's margin and on seed 2, and the output path
-misses its target out of context. `bash .ci/run` in a clean clone of
-bdd6493 with no `HOME` set passed 9 of 9 targets in 2,989 s beside the
-release run: make mutants 2,986 s (43 caught, 18 equivalent), make tb 2,409 s
-(53 passed, 2 listed misses), make unit 1,748 s, make model-test 281 s.
+clean clone of 22f718b with `HOME` unset (`runs/snapshot_tx_reset.rst`):
+the requirements' release rule is met, the release 1.3 rule is missed on
+seed 1's tx margin and on seed 3, and the control unit misses its tx target
+out of context. The earlier run at 4a0c19a is in `runs/release_1_4.rst`.
+`bash .ci/run` in a clean clone of ddb809d with no `HOME` set passed 9 of
+9 targets in 3,412 s beside the release run: make mutants 3,409 s (43
+caught, 18 equivalent), make tb 2,680 s (54 passed, 2 listed misses), make
+unit 2,031 s, make model-test 322 s.
+No ECO, patch or metal-change script exists in the tree: every layout is
+placed and routed anew from the synthesized netlist.
 
 - Crest factor reduction: one CFR unit per antenna between the final
   half-band and the trim line, `D_cfr = 157`, so LATENCY reads `L0 = 476`;
@@ -151,6 +157,15 @@ release run: make mutants 2,986 s (43 caught, 18 equivalent), make tb 2,409 s
   them.
 - A listed miss of the top-level testbench waives only the failure lines that
   contain its text.
+- A tx reset in the cycles after a meter snapshot's request no longer lets
+  cfg load a torn snapshot. The power snapshot's sequence and take numbers
+  and the held word of every `cdc_handshake` keep their values through a
+  source reset, so a snapshot that cfg still loads is whole, and a
+  simulation check stops a run in which a word changes while its
+  destination may load it. Cases: snapshot_tx_reset (CI set, eleven tx
+  resets placed from t + 17 to t + 30 after a window's last tap sample),
+  which fails on the RTL of 821419c, and cfr_reset_access, no longer a
+  listed miss (`runs/snapshot_tx_reset.rst`).
 - Timing work on the CFR image (`runs/cfr_timing.rst`): floorplan with engine
   group 0's square whole and the CFR generators moved out of the groups'
   squares, the power meter's peak compare on a copy of p, the slot
@@ -242,15 +257,17 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
 | CFR's contribution out of band at most -65 dBc | -85.39 dBc at worst, in each carrier's first empty adjacent channel | `make measure-cfr` at 3ef2e87 | met on the model |
 | Peaks dropped | 0.51% at worst (sparse plan), N = 5 | `make measure-cfr` at 3ef2e87 | measured |
 | CFR unit bit-exact to the model | 9 of 9 cases written from the specification; the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` at 4a0c19a, `make unit-cfr-development` in `make release` at 4a0c19a, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
-| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit), cfr_page_refusal, cfr_threshold_low, cfr_board_reset_access, cfr_power, cfr_tx_release_pages and cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) in CI; cfr_link_loss and cfr_trip_anchor listed misses on counts with the output bit-exact; full_frame_cfr (bit-exact with whole pulses, latency 477) and power_meter_k20 in `make top-frame`, with cfr_resets and cfr_reset_access listed misses; netlist_cfr and netlist_trip on the netlist | `make tb` at 934543a (53 passed, 2 listed misses), `make top-frame` and `make top-netlist` in `make release` at 4a0c19a | met for the cases run |
+| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit), cfr_page_refusal, cfr_threshold_low, cfr_board_reset_access, cfr_power, cfr_tx_release_pages and cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) in CI; cfr_link_loss and cfr_trip_anchor listed misses on counts with the output bit-exact; full_frame_cfr (bit-exact with whole pulses, latency 477), power_meter_k20 and cfr_reset_access in `make top-frame`, with cfr_resets a listed miss; netlist_cfr and netlist_trip on the netlist | `make tb` at 934543a (53 passed, 2 listed misses), `make top-frame` and `make top-netlist` in `make release` at 22f718b | met for the cases run |
 | Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, the short link stops included, LATENCY 476 | `make tb` at 934543a | met |
-| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,664 packed logic cells (64%), 22,961 LUT4, 11,910 CCU2C, 49,951 flip-flops | `make release` at 4a0c19a | multipliers and block RAMs met, logic about 3,700 cells over |
-| Units out of context a third above their clocks | link rx 204.79, eng 197.67; engine group eng 177.40 and 178.76; control unit cfg 52.61, rx 182.62, eng 177.02, tx 172.44; output path tx 146.16 and cfg 138.12 MHz, against 164.02 for tx | `make release` at 4a0c19a, `runs/release_1_4.rst` | output path not met |
-| Release rule of the requirements with CFR | seeds 1, 3 and 4 meet every clock with no hold violation, seed 2 misses tx (88.79 MHz after the reroute); seed 1 eng 122.96, rx 149.16, tx 127.24, cfg 54.95 MHz | `make release` at 4a0c19a, `runs/release_1_4.rst` | met |
-| Release 1.3 rule with CFR | seed 2 needed the reroute, and seed 1's tx has 3.5% (127.24 MHz against 129.09 for 5%); the timing trial at bf72bc5 routed all four seeds with no stop, every seed meeting, seed 1's tx at 127.68 | `make release` at 4a0c19a, `make pnr-seeds` at bf72bc5 (`runs/cfr_timing.rst`) | not met |
-| Pins, clocks and PLL | unchanged from release 1.3 (`git diff 5d4585f 4a0c19a` of `constraints/`, the clock generator and `doc/pinout.rst` is empty) | `runs/release_1_4.rst` | met |
-| Every clock crossing bounded in the routed delays | 2,895 endpoints, 0 faults, least margin 0.922 ns, after a classification row for the slot FIFO's Gray pointer; the release step failed on five crossings unclassified by name | `scripts/check_crossings.py` at bdd6493 on seed 1 of `make release` at 4a0c19a | met, step not run again |
-| Netlist, four-state run, bitstream | netlist_cfr, netlist_ramp, netlist_smoke and netlist_trip pass; the four-state runs pass; ecppack packs seeds 1, 3 and 4 (1,576,276 bytes for seed 1) | `make release` at 4a0c19a | met |
+| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,613 packed logic cells (64%), 22,926 LUT4, 11,907 CCU2C, 49,951 flip-flops | `make release` at 22f718b | multipliers and block RAMs met, logic about 3,600 cells over |
+| Units out of context a third above their clocks | link rx 204.79, eng 197.67; engine group eng 177.40 and 178.76; control unit cfg 53.08, rx 194.21, eng 165.78, tx 150.92 (172.44 at 4a0c19a); output path tx 172.06 (146.16 at 4a0c19a) and cfg 112.08 MHz, against 164.02 for tx | `make release` at 22f718b, `runs/snapshot_tx_reset.rst` | control unit's tx not met |
+| Release rule of the requirements with CFR | seeds 1, 2 and 4 meet every clock with no hold violation, seed 3 misses tx (98.87 MHz after the reroute); seed 1 eng 107.58, rx 169.72, tx 127.86, cfg 49.00 MHz | `make release` at 22f718b, `runs/snapshot_tx_reset.rst` | met |
+| Release 1.3 rule with CFR | seed 3 needed the reroute, and seed 1's tx has 4.0% (127.86 MHz against 129.09 for 5%); at 4a0c19a seed 2 needed the reroute and seed 1's tx had 3.5%; the timing trial at bf72bc5 routed all four seeds with no stop, every seed meeting, seed 1's tx at 127.68 | `make release` at 22f718b and at 4a0c19a, `make pnr-seeds` at bf72bc5 (`runs/cfr_timing.rst`) | not met |
+| Pins, clocks and PLL | unchanged from release 1.3 (`git diff 5d4585f 22f718b` of `constraints/`, the clock generator and `doc/pinout.rst` is empty) | `runs/snapshot_tx_reset.rst` | met |
+| Every clock crossing bounded in the routed delays | 2,895 endpoints, 98 dual-clock RAMs, 0 unclassified, 0 faults, least margin 0.922 ns on the tx edge-clock stop | `make crossings` on seed 1 in `make release` at 22f718b | met |
+| Netlist, four-state run, bitstream | netlist_cfr, netlist_ramp, netlist_smoke and netlist_trip pass; the four-state runs pass; ecppack packs seeds 1, 2 and 4 (1,577,375 bytes for seed 1) | `make release` at 22f718b | met |
+| Testbench line coverage of the RTL with CFR, 90% | 97.5% of 3,260 lines; cdc_handshake.v 61 of 61, tx_power.v 195 of 199, tx_cfr_counts.v 22 of 22 | `make top-coverage` in `make release` at 22f718b (4,764 s) | met |
+| A snapshot that cfg loads across a tx reset is whole | snapshot_tx_reset: eleven tx resets from t + 17.21 to t + 30.21 after a meter window's last tap sample, seven in the two cycles after the request, each followed by reads of CFR_SEQUENCE and of POWER_SEQUENCE to POWER_TAKEN, every read the snapshot of window n - 1 or n whole; fails on the RTL of 821419c (POWER_SEQUENCE 0 with the readings of the window, CFR_SEQUENCE 0); cfr_reset_access passes | `python3 tests/top/run_top.py --only snapshot_tx_reset` at 6bc4a3d and 821419c, window 250 and the default, `make top-frame` in `make release` at 22f718b | met for the cases run |
 | Short link clock stops | stops of 12 to 64 tx cycles in traffic, each that mutes restarting at L0 or L0 + 1 bit-exact with one mute and one framing loss, LINK_CLOCK_LOST clear | `make tb` at 934543a (link_short_stops), `runs/heartbeat_stops.rst` | met for the cases run |
 | Trip record | a trip by a gain commit and a trip by playback, each record read after the trip equal to the tapped window's mean and to the model; kept through the clear and a tx reset, replaced by the next trip, zero after the board reset; read in the first cfg cycle after each reset | `make tb` in `bash .ci/run` at 3ea1487 (trip_record_carriers, trip_record_resets), `make unit-cfg` (tb_cfg_power) | met for the cases run |
 
@@ -265,21 +282,25 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 ## Known issues
 
 - **Release 1.4 timing not closed.** The image with CFR misses the release
-  1.3 rule on its third place and route (after 01471de and 80bffcc): in
-  `make release` at 4a0c19a seed 1's tx has 3.5% (127.24 MHz against 129.09),
-  limited by the CFR anchor decision, which crosses the die from tx_control
-  to both CFR units with 6.02 ns of routing, and seed 2 did not converge and
-  missed tx after the reroute. seed 1's cfg is 54.95 MHz, 0.65 MHz below
-  80bffcc, the one clock slower than an earlier CFR figure. The best figure
-  is the trial at bf72bc5, every seed routed and meeting with tx 127.68 MHz
-  on seed 1. The output path out of context reaches tx 146.16 MHz against
-  164.02. A registered anchor, decided a cycle earlier in tx_control, is the
-  next step and is not built (`runs/release_1_4.rst`, `runs/cfr_timing.rst`).
-  In that release top-coverage measured 97.5% of 3,253 RTL lines but failed
-  on four scenarios whose link stops the model of 4a0c19a still took as rx
-  resets (mended in the model at 934543a, not run again), and top-sweep had
-  not ended when the figures were taken, so the release 1.3 sweep figures
-  stand.
+  1.3 rule. In `make release` at 22f718b seed 1's tx has 4.0% (127.86 MHz
+  against 129.09), limited by antenna A's playback address into its sample
+  RAM (7.25 ns of routing), and seed 3 stalled in the router and missed tx
+  (98.87 MHz) after the reroute; at 4a0c19a seed 1's tx had 3.5%, limited by
+  the CFR anchor decision across the die, and seed 2 needed the reroute.
+  Against 4a0c19a, seed 1's eng fell from 122.96 to 107.58 MHz and its cfg
+  from 54.95 to 49.00 MHz (17% and 96% above their constraints), the control
+  unit's tx out of context from 172.44 to 150.92 MHz, below its target of
+  164.02, on a load strobe copy of the tx slot-set transfer across the unit
+  (6.23 ns of routing), its eng from 177.02 to 165.78 MHz and the output
+  path's cfg from 138.12 to 112.08 MHz; the output path's tx rose from 146.16
+  to 172.06 MHz and meets its target. Each of these is one placement of a
+  changed netlist and no change was made for it. A CFR anchor decision of
+  its own per CFR unit was tried on seed 1 and gave tx 124.67 MHz, so it was
+  left out (`runs/snapshot_tx_reset.rst`, `runs/release_1_4.rst`,
+  `runs/cfr_timing.rst`).
+  In that release top-coverage passed with 97.5% of 3,260 RTL lines, and
+  top-sweep had not ended when these figures were taken, so the release 1.3
+  sweep figures stand.
 - **CFR logic above the plan.** Each unit takes about 3,300 logic cells
   against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
   the sum tree 185), and the image 53,561 packed cells against about
@@ -298,15 +319,6 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   cause is found by reasoning and not confirmed by a probe. The text of these
   misses ("CFR count read") would also waive a count read that did not
   happen or a sequence number that the model lacks.
-- **Power snapshot during a tx reset (cfr_reset_access, listed miss).** A tx
-  reset that asserts 21 or 22 tx cycles after a meter window end, one or two
-  cycles after the snapshot's request, lets cfg load that snapshot while tx
-  is held, with POWER_SEQUENCE and POWER_TAKEN cleared and the readings of
-  the window that ended. Five of the scenario's 16 tx resets land there at
-  e9589cd, where the specification has such a snapshot dropped or delivered
-  whole. No SPI read of the scenario saw the values. The CFR count snapshot
-  uses the same handshake with its data reset, so in the same case it would
-  deliver zero counts, which nothing checks.
 - **A peak just before an anchor at top level.** A trip's mute stops the
   link reads, so CFR's input is zero for about 7,500 cycles before the
   restart's anchor, and no top-level scenario places a peak in the last
@@ -329,8 +341,8 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   place, so it stops there, and no scenario writes in that range.
 - **CI time.** `make tb` and `make mutants` are each more than 25 minutes in
   their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
-  at (9 of 9 targets passed in about 30 minutes at 3ea1487, and in 2,989 s at
-  bdd6493 beside a release run, the longest lane make mutants with 2,986 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
+  at (9 of 9 targets passed in about 30 minutes at 3ea1487, and in 3,412 s at
+  ddb809d beside a release run, the longest lane make mutants with 3,409 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
 - **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
   DAC pins are counted through the project's own IDDRX2F and ODDRX2F
   simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
@@ -570,7 +582,12 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 - **Stale negative corruptions.** Three corruptions of `make -C tests/top
   negative` (training_crossing_late, power_trip_pins_late and
   power_trip_pins_early) find no line to corrupt in the logs of the present
-  testbench, so those checks are not shown to fail.
+  testbench, so those checks are not shown to fail. The run at ddb809d
+  caught the eleven new corruptions of snapshot_tx_reset, and its training
+  corruptions read sweep logs of an earlier run that had not ended, so six
+  more of them (training_output_unexpected, training_second_run_split and
+  the training_again entries) failed there and were not run again on a
+  finished sweep.
 - **Repeated code.** The control unit's training and power testbenches
   (`tb_cfg_training.v`, `tb_cfg_power.v`) repeat the SPI tasks and the
   unit's wiring of `tb_cfg_top.v`, the tx power testbenches
