@@ -95,6 +95,9 @@ after its fanout step failed: the mended netlist renamed the slot store's two
 cfg read selects (117 and 112 loads) after unrelated flops, driver and net
 alike. At 22f718b a keep row takes such a net by its loads.
 
+The run took 209 minutes, and 14 of its 16 steps passed; pnr-seeds and
+ooc-cfg failed.
+
 .. list-table:: Steps
    :header-rows: 1
 
@@ -131,7 +134,9 @@ alike. At 22f718b a keep row takes such a net by its loads.
      - passed in 4,764 s, 97.5% of 3,260 RTL lines (cdc_handshake.v 61 of
        61, tx_power.v 195 of 199, tx_cfr_counts.v 22 of 22)
    * - top-sweep
-     - had not ended when this record was written
+     - passed in 4,136 s: training_sweep (3,086 s), training_eye_choice
+       (3,258 s), training_reset_dwell, training_stuck_lanes and
+       training_wrap
 
 ``scripts/pnr_summary.py 1 1 2 3 4`` (MHz, routed over constraint)::
 

@@ -99,7 +99,8 @@ or one that has not fallen for 100 iterations before reaching zero) is
 placed and routed again without the timing-driven rip-up. The control
 unit's route out of context runs under a limit of one hour. The release
 took 32 minutes for release 1.0, 104 for release 1.1, 72 for both runs of
-release 1.2 and 86 for release 1.3, and writes `build/release/steps.txt`.
+release 1.2, 86 for release 1.3 and 209 for the release 1.4 run at 22f718b,
+and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
 that `flow/fanout_keep.tsv` does not keep with a reason.
@@ -299,8 +300,9 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   left out (`runs/snapshot_tx_reset.rst`, `runs/release_1_4.rst`,
   `runs/cfr_timing.rst`).
   In that release top-coverage passed with 97.5% of 3,260 RTL lines, and
-  top-sweep had not ended when these figures were taken, so the release 1.3
-  sweep figures stand.
+  top-sweep passed its five scenarios (training_sweep in 3,086 s and
+  training_eye_choice in 3,258 s); the release took 209 minutes, and 14 of
+  its 16 steps passed.
 - **CFR logic above the plan.** Each unit takes about 3,300 logic cells
   against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
   the sum tree 185), and the image 53,561 packed cells against about
