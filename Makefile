@@ -183,8 +183,9 @@ ooc-growth:
 	$(PYTHON) scripts/growth.py check $(GROWTH_BASELINE) $(GROWTH_OUT)/growth.tsv
 
 # Every step runs even when an earlier one fails, and the release fails if any
-# did. The place-and-route seeds take eight cores, and the other steps run
-# beside them in chains of their own.
+# did. The place-and-route seeds take four cores, and the other steps run
+# beside them in chains of their own; the three long top-level runs take a
+# chain each, so a release wants about fifteen cores.
 RELEASE_PNR := fanout pnr-seeds crossings
 RELEASE_OOC := ooc-link ooc-engine ooc-tx ooc-cfg unit-cfr-development
 RELEASE_MEASURE := measure-filters measure-evm measure-cfr
@@ -201,7 +202,7 @@ release:
 	        echo "$$step $$result in $$(( $$(date +%s) - start )) s" >> build/release/steps.txt; \
 	    done; }; \
 	run $(RELEASE_PNR) & run $(RELEASE_OOC) & run $(RELEASE_MEASURE) & \
-	run $(RELEASE_TOP) & run $(RELEASE_GATES) & wait
+	$(foreach step,$(RELEASE_TOP),run $(step) &) run $(RELEASE_GATES) & wait
 	cat build/release/steps.txt
 	test $$(grep -c " passed in " build/release/steps.txt) -eq $(words $(RELEASE_STEPS))
 

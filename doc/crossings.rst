@@ -473,9 +473,10 @@ handshake. The three slot-set transfers (``cfg_set_transfer``) change their
 ``held`` only while their handshake is idle: they shift in the ARM walk, or
 reload a half from the LUT RAM of the sets, and a send never starts in a cycle
 in which the sets or the valid flag change. The rx and eng destinations load
-the word one cycle after the acknowledge rises, from sixteen copies of the
-load strobe. The tx destination, twice as wide, loads it two cycles after the
-acknowledge rises, from 48 copies that take the strobe from six root copies.
+the word one cycle after the acknowledge rises, rx from sixteen copies of the
+load strobe and eng from 32. The tx destination, twice as wide, loads it two
+cycles after the acknowledge rises, from 106 copies of 23 bits that take the
+strobe from twelve root copies.
 The source changes the word only after the acknowledge has passed its
 two-flop synchronizer, at least two cfg cycles (80 ns) later, so the word is
 still held at the load. The tx copy has no reset. tx leaves its own reset

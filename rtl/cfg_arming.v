@@ -544,7 +544,11 @@ module cfg_arming (
         .destination_data  (rx_word)
     );
 
-    cfg_set_transfer eng_transfer (
+    // The eng word loads from 32 copies of the strobe, 35 bits each, because
+    // 16 copies of 69 bits spread too far for one eng cycle out of context
+    cfg_set_transfer #(
+        .LOAD_COPIES (32)
+    ) eng_transfer (
         .source_clk        (clk),
         .source_reset      (reset),
         .refresh           (eng_held),
@@ -572,9 +576,9 @@ module cfg_arming (
     // Only tx takes the ramp words, beside each slot of both halves. The
     // trims, ramp lengths and CFR sets change only at a walk or a commit,
     // which hold the send off. The tx word is twice as wide as the others, and
-    // it loads from 48 copies of the strobe, 51 bits each, because 32 copies
-    // of 77 bits spread too far for one cycle once the CFR sets joined the
-    // word. The copies take the strobe from six roots, because the
+    // it loads from 106 copies of the strobe, 23 bits each, six to a slot,
+    // because 48 copies of 51 bits still spread too far for one tx cycle out
+    // of context. The copies take the strobe from twelve roots, because the
     // acknowledge decision could not reach every copy across the output path
     // in one cycle.
     //
@@ -590,8 +594,8 @@ module cfg_arming (
         .PART_BITS       (SLOT_CONFIG_BITS + RAMP_WORD_BITS),
         .COMMITTED_RESET ({8{{RAMP_WORD_BITS{1'b0}}, 16'd19899, 52'd0}}),
         .FLAG_BITS       (227),
-        .LOAD_COPIES     (48),
-        .LOAD_ROOTS      (6),
+        .LOAD_COPIES     (106),
+        .LOAD_ROOTS      (12),
         .DATA_RESET      (0)
     ) tx_transfer (
         .source_clk        (clk),

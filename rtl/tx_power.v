@@ -308,19 +308,17 @@ module tx_power (
         end
 
     // WINDOW SETTINGS
-    // The level and the count limit of a protection window load 14 cycles
-    // after its first sample, once the window before it has been decided
-    // and the level shifted, so a take never changes them under a decision
-    // in flight
+    // The level, the count limit and q (a copy per antenna, below) of a
+    // protection window load 14 cycles after its first sample, once the
+    // window before it has been decided and the level shifted, so a take
+    // never changes them under a decision in flight.
     reg [43:0] window_level;
     reg [3:0]  window_limit;        // OVERPOWER_COUNT - 1
-    reg [3:0]  window_shift;        // q
 
     always @(posedge tx_clk)
         if (protection_start_delay[14]) begin
             window_level <= level_shifted;
             window_limit <= limit - 4'd1;
-            window_shift <= protection_shift;
         end
 
     // MEAN SHIFT
@@ -448,8 +446,16 @@ module tx_power (
             // It is held from t + 8 until the next window end, so the trip
             // decided in t + 8 loads it with the request in t + 9. q is at
             // least 4, so the low four bits of the sum never reach it.
+            // The select of q is a copy per antenna, because one copy
+            // driving the 64 mean bits of both antennas limited tx.
             wire [39:0] window_sum = {protection_high, protection_low_held};
             reg  [31:0] window_mean;
+            (* keep *) reg [3:0] window_shift;     // q
+
+            (* keep *)
+            always @(posedge tx_clk)
+                if (protection_start_delay[14])
+                    window_shift <= protection_shift;
 
             always @(posedge tx_clk)
                 if (protection_end_delay[7])
