@@ -544,8 +544,8 @@ module cfg_arming (
         .destination_data  (rx_word)
     );
 
-    // The eng word loads from 32 copies of the strobe, 35 bits each, because
-    // 16 copies of 69 bits spread too far for one eng cycle out of context
+    // The eng word loads from 32 copies of the strobe, 35 bits each, so that
+    // the flops of each copy lie within one eng cycle of it out of context
     cfg_set_transfer #(
         .LOAD_COPIES (32)
     ) eng_transfer (
@@ -577,8 +577,8 @@ module cfg_arming (
     // trims, ramp lengths and CFR sets change only at a walk or a commit,
     // which hold the send off. The tx word is twice as wide as the others, and
     // it loads from 106 copies of the strobe, 23 bits each, six to a slot,
-    // because 48 copies of 51 bits still spread too far for one tx cycle out
-    // of context. The copies take the strobe from twelve roots, because the
+    // so that the flops of each copy lie within one tx cycle of it out of
+    // context. The copies take the strobe from twelve roots, because the
     // acknowledge decision could not reach every copy across the output path
     // in one cycle.
     //

@@ -446,8 +446,8 @@ module tx_power (
             // It is held from t + 8 until the next window end, so the trip
             // decided in t + 8 loads it with the request in t + 9. q is at
             // least 4, so the low four bits of the sum never reach it.
-            // The select of q is a copy per antenna, because one copy
-            // driving the 64 mean bits of both antennas limited tx.
+            // The select of q is a copy per antenna, so that no register
+            // drives the 64 mean bits of both antennas.
             wire [39:0] window_sum = {protection_high, protection_low_held};
             reg  [31:0] window_mean;
             (* keep *) reg [3:0] window_shift;     // q
