@@ -16,8 +16,8 @@ module tx_cfr #(
     // STREAM
     input  wire [15:0]            x_i,
     input  wire [15:0]            x_q,
-    output reg  [15:0]            y_i,               // y[n] in the cycle DELAY after x[n]
-    output reg  [15:0]            y_q,
+    output wire [15:0]            y_i,               // y[n] in the cycle DELAY after x[n]
+    output wire [15:0]            y_q,
 
     // SETTINGS, taken for the sample that enters with the take
     input  wire                   take,
@@ -185,26 +185,49 @@ module tx_cfr #(
     // enters. A tx reset acts as an anchor in the cycle before its release.
     // Peaks before a + TAIL are not offered, and the output is zero in the
     // DELAY + TAIL cycles from the anchor.
+    //
+    // anchor is tx's decision, which crosses the output path, so it reaches
+    // flops here: anchored and output_anchored, each high in the cycle after
+    // the decision, like the anchor copies of tx_control, a copy in each
+    // generator, and allow, which gates every grant and so stays a register
+    // of its own. age, hold, the output and each generator's play flag take
+    // the decision's effect through logic behind the copies, equal in every
+    // cycle to registers loaded from the decision itself. The copies carry
+    // keep, because yosys would merge equal flops into one.
     localparam AGE_LIMIT = DELAY + TAIL;
     localparam AGE_BITS  = $clog2(AGE_LIMIT + 1);
     localparam integer OFFER_AGE = TAIL + OFFER;              // allow follows
     localparam integer HOLD_AGE  = DELAY + TAIL - 2;          // hold follows
 
-    reg [AGE_BITS-1:0] age;
-    reg                allow, hold;
+    (* keep *) reg     anchored, output_anchored;
+    reg [AGE_BITS-1:0] age_count;
+    reg                allow, hold_age;
+
+    (* keep *)
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset) begin
+            anchored        <= 1'b0;
+            output_anchored <= 1'b0;
+        end else begin
+            anchored        <= anchor;
+            output_anchored <= anchor;
+        end
+
+    wire [AGE_BITS-1:0] age   = anchored ? {{(AGE_BITS-1){1'b0}}, 1'b1} : age_count;
+    wire                hold  = anchored || hold_age;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
-            age   <= {{(AGE_BITS-1){1'b0}}, 1'b1};
-            allow <= 1'b0;
-            hold  <= 1'b1;
+            age_count <= {{(AGE_BITS-1){1'b0}}, 1'b1};
+            allow     <= 1'b0;
+            hold_age  <= 1'b1;
         end else begin
-            if (anchor)
-                age <= {{(AGE_BITS-1){1'b0}}, 1'b1};
-            else if (age != AGE_LIMIT[AGE_BITS-1:0])
-                age <= age + 1'b1;
-            allow <= !anchor && age >= OFFER_AGE[AGE_BITS-1:0];
-            hold  <= anchor || age <= HOLD_AGE[AGE_BITS-1:0];
+            if (age != AGE_LIMIT[AGE_BITS-1:0])
+                age_count <= age + 1'b1;
+            else
+                age_count <= age;
+            allow     <= !anchor && age >= OFFER_AGE[AGE_BITS-1:0];
+            hold_age  <= age <= HOLD_AGE[AGE_BITS-1:0];
         end
 
     // ALLOCATION
@@ -393,17 +416,24 @@ module tx_cfr #(
         saturated = value > 32767 ? 16'h7FFF : value < -32768 ? 16'h8000 : value[15:0];
     endfunction
 
+    // The output is zero in the cycle after an anchor decision through
+    // output_anchored, and from then on through hold
+    reg [15:0] output_i, output_q;
+
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
-            y_i <= 16'd0;
-            y_q <= 16'd0;
-        end else if (anchor || hold) begin
-            y_i <= 16'd0;
-            y_q <= 16'd0;
+            output_i <= 16'd0;
+            output_q <= 16'd0;
+        end else if (hold) begin
+            output_i <= 16'd0;
+            output_q <= 16'd0;
         end else begin
-            y_i <= saturated(difference_i);
-            y_q <= saturated(difference_q);
+            output_i <= saturated(difference_i);
+            output_q <= saturated(difference_q);
         end
+
+    assign y_i = output_anchored ? 16'd0 : output_i;
+    assign y_q = output_anchored ? 16'd0 : output_q;
 
     // PARAMETER LIMITS
     // Elaboration stops on a setting that the datapath does not hold

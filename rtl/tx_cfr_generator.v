@@ -7,7 +7,7 @@ module tx_cfr_generator #(
 ) (
     input  wire                            tx_clk,
     input  wire                            tx_reset,
-    input  wire                            clear,          // anchor, every generator is freed
+    input  wire                            clear,          // anchor decision, every generator is freed
 
     // ALLOCATION
     input  wire                            grant,
@@ -33,36 +33,52 @@ module tx_cfr_generator #(
 
     // PLAY COUNTER
     // The generator is free again in the cycle that addresses its last word,
-    // so a peak L samples after the one before takes it without a gap
-    reg       playing, last, page_held;
+    // so a peak L samples after the one before takes it without a gap. The
+    // clear reaches only the flop cleared, and playing is low in the cycle
+    // after it, as a play flag cleared by it would be. free leaves the clear
+    // out, because the unit makes no grant in that cycle. free is a register
+    // loaded with !play || last of the next cycle, because the unit's grant
+    // chain reads the free flags of all generators.
+    (* keep *) reg cleared;
+    reg       play, last, page_held, free_flag;
     reg [7:0] step;
     reg [3:1] first;                  // the peak's first word is addressed at 1
     reg [2:1] valid;                  // playing, delayed
+    wire      playing = play && !cleared;
+
+    (* keep *)
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            cleared <= 1'b0;
+        else
+            cleared <= clear;
 
     always @(posedge tx_clk or posedge tx_reset)
         if (tx_reset) begin
-            playing   <= 1'b0;
+            play      <= 1'b0;
             last      <= 1'b0;
+            free_flag <= 1'b1;
             page_held <= 1'b0;
             step      <= 8'd0;
             first     <= 3'b000;
             valid     <= 2'b00;
         end else begin
-            if (clear)
-                playing <= 1'b0;
-            else if (grant)
-                playing <= 1'b1;
+            if (grant)
+                play <= 1'b1;
             else if (last)
-                playing <= 1'b0;
+                play <= 1'b0;
+            else
+                play <= playing;
             if (grant)
                 page_held <= page;
             step  <= grant ? 8'd0 : step + 8'd1;
             last  <= !grant && step == LAST[7:0] - 8'd1;
+            free_flag <= !grant && (last || !playing || step == LAST[7:0] - 8'd1);
             first <= {first[2:1], grant};
             valid <= {valid[1], playing};
         end
 
-    assign free    = !playing || last;
+    assign free    = free_flag;
     assign reading = {playing && page_held, playing && !page_held};
 
     // PEAK ERROR

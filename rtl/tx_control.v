@@ -132,7 +132,7 @@ module tx_control (
 
     // CFR numbers the anchor by the sample that enters it in the anchor's
     // cycle and takes the pulse a cycle earlier, so it gets the decision
-    // itself, one LUT behind three flops
+    // itself, one LUT behind three flops, into copies of its own
     assign cfr_anchor = anchor_next;
 
     always @(posedge clk or posedge reset)
