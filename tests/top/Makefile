@@ -38,19 +38,22 @@ pin-trip-negative:
 negative:
 	cd $(ROOT) && $(PYTHON) tests/top/negative_checks.py
 
+# The full-size sets build and run in folders of their own, build/top-NAME,
+# so that the release runs them side by side
 full:
-	$(RUN) --set full --jobs 1 --timeout 14400
+	$(RUN) --build $(ROOT)/build/top-full --set full --jobs 1 --timeout 14400
 
 # The two whole sweeps run side by side, and the short cases follow them
 sweep:
-	$(RUN) --set sweep --jobs 2 --timeout 7200
+	$(RUN) --build $(ROOT)/build/top-sweep --set sweep --jobs 2 --timeout 7200
 
 coverage:
-	$(RUN) --set ci --coverage --jobs $(JOBS) --monitor-window 250
+	$(RUN) --build $(ROOT)/build/top-coverage --set ci --coverage --jobs $(JOBS) --monitor-window 250
 
 netlist:
-	$(RUN) --set netlist --dut netlist --jobs 1 --timeout 7200
+	$(RUN) --build $(ROOT)/build/top-netlist --set netlist --dut netlist --jobs 1 --timeout 7200
 
 four-state:
-	$(RUN) --set four_state --simulator icarus --jobs 1 --timeout 7200 --monitor-window 250
+	$(RUN) --build $(ROOT)/build/top-four-state --set four_state --simulator icarus --jobs 1 --timeout 7200 \
+	    --monitor-window 250
 

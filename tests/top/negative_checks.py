@@ -18,6 +18,8 @@ CORRUPTIONS = CASES / "negative" / "corruptions.json"
 LOGS = ("plan.json", "events.log", "words_sent.log", "dac_a.log", "dac_b.log", "tap.log")
 # A netlist run has no tap, and a run without the link sends no words
 OPTIONAL = {"netlist_netlist": ("tap.log", "words_sent.log")}
+# make top-sweep and make top-netlist run in folders of their own
+SET_FOLDERS = {"sweep": "top-sweep", "netlist_netlist": "top-netlist"}
 
 
 def corrupt(text, item):
@@ -44,8 +46,10 @@ def main():
         print("FAIL no corruption selected")
         return 1
     for item in items:
-        # A run of another set lies beside the ci folder
+        # A run of another set lies beside the ci folder or in its own build folder
         source = (runs.parent / item["set"] if "set" in item else runs) / item["run"]
+        if "set" in item and not source.exists() and item["set"] in SET_FOLDERS:
+            source = ROOT / "build" / SET_FOLDERS[item["set"]] / item["set"] / item["run"]
         target = ROOT / "build" / "top" / "negative" / item["name"]
         optional = OPTIONAL.get(item.get("set"), ())
         logs = [name for name in LOGS if name not in optional or (source / name).exists()]

@@ -329,6 +329,7 @@ def coverage_report(directories):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", default="ci", choices=["ci", "full", "sweep", "netlist", "four_state"])
     parser.add_argument("--only", nargs="*", default=[])
@@ -345,13 +346,18 @@ def main():
                         help="folder whose RTL files replace those of rtl/ (faulty copies)")
     parser.add_argument("--model-without-ramp", action="store_true",
                         help="diagnostic: leave RAMP writes out of the model, which fails every scenario")
+    parser.add_argument("--build", type=lambda text: pathlib.Path(text).resolve(), default=None,
+                        help="folder for the builds and runs in place of build/top, so that runs "
+                             "in folders of their own go side by side")
     parser.add_argument("--monitor-window", type=int, default=None,
                         help="cfg cycles per clock-monitor window where the scenario names none; "
                              "the RTL default (1 ms) when not given")
     arguments = parser.parse_args()
     check_top.MODEL_WITHOUT_RAMP = arguments.model_without_ramp
+    if arguments.build is not None:
+        BUILD = arguments.build
 
-    # Runs share build/top, so a second one waits for the first.
+    # Runs share their build folder, so a second one waits for the first.
     BUILD.mkdir(parents=True, exist_ok=True)
     lock = open(BUILD / "run.lock", "w")
     try:
