@@ -954,6 +954,13 @@ module tb_top;
         end
     endtask
 
+    // The arcs of snapshot_arcs, which the command reader fills in every build
+    integer arc_count = 0;
+    integer arc_budget = 0;                 // windows that may still be passed over
+    integer arc_low [0:15];
+    integer arc_high [0:15];
+    reg     arc_used [0:15];
+
 `ifdef RTL_DUT
     task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
         reg [31:0] data;
@@ -1066,11 +1073,6 @@ module tb_top;
     // window ends from the last report, 2^k cycles apart, and takes the first
     // window in which a cfg edge puts the reset inside an arc not yet hit. It
     // returns 0.6 us after the reset asserts.
-    integer arc_count = 0;
-    integer arc_budget = 0;                 // windows that may still be passed over
-    integer arc_low [0:15];
-    integer arc_high [0:15];
-    reg     arc_used [0:15];
 
 `ifdef POWER_PROBE
     time tx_reset_rise = 0;
@@ -1191,6 +1193,10 @@ module tb_top;
 `else
     task automatic spi_release_after_rx_reset(input integer offset, input [8*40-1:0] tag);
         log_error("the first access after an rx reset needs the RTL hierarchy");
+    endtask
+
+    task automatic spi_release_in_arc(input integer edges, input [8*40-1:0] tag);
+        log_error("a reset against the window grid needs the RTL hierarchy");
     endtask
 
     task automatic spi_release_after_soft_reset(input integer domain, input integer offset,
