@@ -85,7 +85,8 @@ each. `power_meter_k20`, whose window of 2^20 samples takes
 frame.
 
 Full-size runs are outside CI. `make release` runs them all from committed
-files, in five chains side by side, and fails if any step fails: synthesis
+files, in seven chains side by side (about fifteen cores), and fails if any
+step fails: synthesis
 and place and route on seeds 1 to 4 with the summary of every seed
 (`scripts/pnr_summary.py`), the crossing check on seed 1, each unit out of
 context, the CFR unit's development cases at three parameter sets (`make
@@ -93,13 +94,17 @@ unit-cfr-development`, about 2.5 minutes), the filter, EVM and CFR measurements,
 the full-length frame and the meter
 at k = 20 in Verilator, coverage, the whole lane-training sweeps (`make
 top-sweep`), the four-state run and the netlist smoke test, with `make
-fanout` ahead of the seeds. A seed whose router the flow stops (no
+fanout` ahead of the seeds. The full-size top-level runs each build and run
+in a folder of their own, `build/top-full`, `build/top-coverage`,
+`build/top-sweep`, `build/top-netlist` and `build/top-four-state`, because a
+top-level run locks its build folder. A seed whose router the flow stops (no
 convergence 50 iterations past zero overuse, an overuse that keeps rising,
 or one that has not fallen for 100 iterations before reaching zero) is
 placed and routed again without the timing-driven rip-up. The control
 unit's route out of context runs under a limit of one hour. The release
 took 32 minutes for release 1.0, 104 for release 1.1, 72 for both runs of
-release 1.2, 86 for release 1.3 and 209 for the release 1.4 run at 22f718b,
+release 1.2, 86 for release 1.3, 209 for the release 1.4 run at 22f718b and
+88 at c458c9f, the first with the top-level runs side by side,
 and writes `build/release/steps.txt`.
 `make fanout` lists every non-clock net of the synthesized netlist above 100
 loads, by clock domain, in `build/synth/fanout.txt`, and fails on any such net
@@ -109,14 +114,24 @@ that `flow/fanout_keep.tsv` does not keep with a reason.
 
 main carries release 1.3 with the changes below, on the same pins, clocks
 and PLL settings; release 1.4 is not closed yet. `make release` ran in a
-clean clone of 22f718b with `HOME` unset (`runs/snapshot_tx_reset.rst`):
-the requirements' release rule is met, the release 1.3 rule is missed on
-seed 1's tx margin and on seed 3, and the control unit misses its tx target
-out of context. The earlier run at 4a0c19a is in `runs/release_1_4.rst`.
-`bash .ci/run` in a clean clone of ddb809d with no `HOME` set passed 9 of
-9 targets in 3,412 s beside the release run: make mutants 3,409 s (43
-caught, 18 equivalent), make tb 2,680 s (54 passed, 2 listed misses), make
-unit 2,031 s, make model-test 322 s.
+clean clone of c458c9f with `HOME` unset (`runs/cfr_anchor_copies.rst`):
+the requirements' release rule is met with seeds 1, 3 and 4, the release
+1.3 rule is missed on seed 1's tx margin (128.90 MHz, 4.85% above the
+derived constraint where 5% is asked) and on seed 2, which misses tx, and
+every unit out of context meets its target. Against that run at 4a0c19a,
+seed 1's eng and the output path's cfg out of context are lower (Known
+issues). Two steps failed on faults outside the image: `make fanout` on two
+renamed nets, kept by rows of 1ee047a, and `make top-netlist`, whose
+testbench did not build without the RTL hierarchy, mended at d376c57, where
+`make top-netlist` passed in a clean clone. The runs at d1d6c71, 22f718b
+and 4a0c19a are in `runs/transfer_copies.rst`, `runs/snapshot_tx_reset.rst`
+and `runs/release_1_4.rst`.
+`bash .ci/run` with no `HOME` set passed 9 of 9 targets in a clean clone of
+d1d6c71 in 4,618 s beside a release run (make tb 2,962 s, make unit 2,482 s,
+make mutants 4,305 s); in a clean clone of c458c9f it failed make fanout on
+the two renamed nets; in a clean clone of d376c57 make fanout, make tb
+(2,919 s, 54 passed, 2 listed misses) and make unit (2,292 s) passed, and
+make mutants had caught every row up to M53 when these figures were taken.
 No ECO, patch or metal-change script exists in the tree: every layout is
 placed and routed anew from the synthesized netlist.
 
@@ -172,7 +187,12 @@ placed and routed anew from the synthesized netlist.
   squares, the power meter's peak compare on a copy of p, the slot
   configuration's input stage on anchor copies of its own, the CFR threshold
   compare a stage later, the slot FIFO full flag compared in Gray code, and
-  the CFR count events registered before the counts.
+  the CFR count events registered before the counts. Since then
+  (`runs/transfer_copies.rst`, `runs/cfr_anchor_copies.rst`): the tx and eng
+  slot-set words load from 106 and 32 strobe copies, each antenna's trip
+  mean selects on its own copy of q, each CFR unit takes the anchor
+  decision into flops of its own, and each CFR generator's free flag is a
+  register.
 
 The table below gives the figures of release 1.3 unless another run is
 named; with CFR in the path, LATENCY reads 476 and every earlier CI scenario
@@ -257,17 +277,17 @@ trim takes one per antenna. The multiplier count is 102, the 98 of release
 | EVM at most 4% per carrier with CFR on | 2.15 to 3.65% (the sparse 5 MHz plan is the worst); with CFR off below 0.171% | `make measure-cfr` at 3ef2e87 | met on the model |
 | CFR's contribution out of band at most -65 dBc | -85.39 dBc at worst, in each carrier's first empty adjacent channel | `make measure-cfr` at 3ef2e87 | met on the model |
 | Peaks dropped | 0.51% at worst (sparse plan), N = 5 | `make measure-cfr` at 3ef2e87 | measured |
-| CFR unit bit-exact to the model | 9 of 9 cases written from the specification; the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` at 4a0c19a, `make unit-cfr-development` in `make release` at 4a0c19a, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
-| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit), cfr_page_refusal, cfr_threshold_low, cfr_board_reset_access, cfr_power, cfr_tx_release_pages and cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) in CI; cfr_link_loss and cfr_trip_anchor listed misses on counts with the output bit-exact; full_frame_cfr (bit-exact with whole pulses, latency 477), power_meter_k20 and cfr_reset_access in `make top-frame`, with cfr_resets a listed miss; netlist_cfr and netlist_trip on the netlist | `make tb` at 934543a (53 passed, 2 listed misses), `make top-frame` and `make top-netlist` in `make release` at 22f718b | met for the cases run |
+| CFR unit bit-exact to the model | 9 of 9 cases written from the specification; the development cases 9 of 9 at three parameter sets and the peaky and anchor cases on the unit's synthesized netlist | `make unit-cfr` at b3ab678, `make unit-cfr-development` in `make release` at c458c9f, `make -C tests/unit/cfr netlist` at a46627e | met for the cases run |
+| RTL with CFR bit-exact to the model | cfr_steady (six carriers, pulses written over SPI, CFR enabled by a commit), cfr_page_refusal, cfr_threshold_low, cfr_board_reset_access, cfr_power, cfr_tx_release_pages and cfr_plan_changes (stop, start, retune and bandwidth change with their page-only commits and ramps) in CI; cfr_link_loss and cfr_trip_anchor listed misses on counts with the output bit-exact; full_frame_cfr (bit-exact with whole pulses, latency 477), power_meter_k20 and cfr_reset_access in `make top-frame`, with cfr_resets a listed miss; netlist_cfr and netlist_trip on the netlist | `make tb` at b3ab678 (54 passed, 2 listed misses), `make top-frame` in `make release` at c458c9f, `make top-netlist` at d376c57 | met for the cases run |
 | Latency fixed with CFR, 319 + D_cfr | 476 or 477 at every acquisition of every CI scenario, the short link stops included, LATENCY 476 | `make tb` at 934543a | met |
-| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,613 packed logic cells (64%), 22,926 LUT4, 11,907 CCU2C, 49,951 flip-flops | `make release` at 22f718b | multipliers and block RAMs met, logic about 3,600 cells over |
-| Units out of context a third above their clocks | link rx 204.79, eng 197.67; engine group eng 177.40 and 178.76; control unit cfg 53.08, rx 194.21, eng 165.78, tx 150.92 (172.44 at 4a0c19a); output path tx 172.06 (146.16 at 4a0c19a) and cfg 112.08 MHz, against 164.02 for tx | `make release` at 22f718b, `runs/snapshot_tx_reset.rst` | control unit's tx not met |
-| Release rule of the requirements with CFR | seeds 1, 2 and 4 meet every clock with no hold violation, seed 3 misses tx (98.87 MHz after the reroute); seed 1 eng 107.58, rx 169.72, tx 127.86, cfg 49.00 MHz | `make release` at 22f718b, `runs/snapshot_tx_reset.rst` | met |
-| Release 1.3 rule with CFR | seed 3 needed the reroute, and seed 1's tx has 4.0% (127.86 MHz against 129.09 for 5%); at 4a0c19a seed 2 needed the reroute and seed 1's tx had 3.5%; the timing trial at bf72bc5 routed all four seeds with no stop, every seed meeting, seed 1's tx at 127.68 | `make release` at 22f718b and at 4a0c19a, `make pnr-seeds` at bf72bc5 (`runs/cfr_timing.rst`) | not met |
-| Pins, clocks and PLL | unchanged from release 1.3 (`git diff 5d4585f 22f718b` of `constraints/`, the clock generator and `doc/pinout.rst` is empty) | `runs/snapshot_tx_reset.rst` | met |
-| Every clock crossing bounded in the routed delays | 2,895 endpoints, 98 dual-clock RAMs, 0 unclassified, 0 faults, least margin 0.922 ns on the tx edge-clock stop | `make crossings` on seed 1 in `make release` at 22f718b | met |
-| Netlist, four-state run, bitstream | netlist_cfr, netlist_ramp, netlist_smoke and netlist_trip pass; the four-state runs pass; ecppack packs seeds 1, 2 and 4 (1,577,375 bytes for seed 1) | `make release` at 22f718b | met |
-| Testbench line coverage of the RTL with CFR, 90% | 97.5% of 3,260 lines; cdc_handshake.v 61 of 61, tx_power.v 195 of 199, tx_cfr_counts.v 22 of 22 | `make top-coverage` in `make release` at 22f718b (4,764 s) | met |
+| Resources against the plan (at most 138 MULT18X18D, about 156 DP16KD, about 50,000 logic cells) | 136 MULT18X18D, 156 DP16KD, 53,686 packed logic cells (64%), 23,027 LUT4, 11,898 CCU2C, 50,059 flip-flops | `make release` at c458c9f | multipliers and block RAMs met, logic about 3,700 cells over |
+| Units out of context a third above their clocks | link rx 204.79, eng 197.67; engine group eng 177.40 and 178.76; control unit cfg 57.57, rx 188.43, eng 194.44, tx 210.57 (52.61, 182.62, 177.02 and 172.44 at 4a0c19a); output path tx 168.95 (146.16 at 4a0c19a) and cfg 117.54 MHz (138.12), against 164.02 for tx | `make release` at c458c9f, `runs/transfer_copies.rst`, `runs/cfr_anchor_copies.rst` | met |
+| Release rule of the requirements with CFR | seeds 1, 3 and 4 meet every clock with no hold violation, seed 2 misses tx (122.53 MHz); seed 1 eng 119.76, rx 150.81, tx 128.90, cfg 55.59 MHz (122.96, 149.16, 127.24 and 54.95 at 4a0c19a) | `make release` at c458c9f, `runs/cfr_anchor_copies.rst` | met |
+| Release 1.3 rule with CFR | every seed routed with no stop or reroute, but seed 2 misses tx and seed 1's tx has 4.85% (128.90 MHz against 129.09 for 5%); at d1d6c71 every seed met with seed 1's tx at 3.35%, at 22f718b seed 3 needed the reroute and seed 1's tx had 4.0%, at 4a0c19a seed 2 needed the reroute and seed 1's tx had 3.5% | `make release` at c458c9f, d1d6c71, 22f718b and 4a0c19a | not met |
+| Pins, clocks and PLL | unchanged from release 1.3 (`git diff 5d4585f d376c57` of `constraints/`, the clock generator and `doc/pinout.rst` is empty) | `runs/cfr_anchor_copies.rst` | met |
+| Every clock crossing bounded in the routed delays | 2,895 endpoints, 98 dual-clock RAMs, 0 unclassified, 0 faults, least margin 0.922 ns on the tx edge-clock stop | `make crossings` on seed 1 in `make release` at c458c9f | met |
+| Netlist, four-state run, bitstream | netlist_cfr, netlist_ramp, netlist_smoke and netlist_trip pass (the release's netlist step failed to build its testbench at c458c9f and passed at d376c57); the four-state runs pass; ecppack packs seeds 1, 3 and 4 (1,578,671 bytes for seed 1) | `make release` at c458c9f, `make top-netlist` at d376c57 | met |
+| Testbench line coverage of the RTL with CFR, 90% | 97.6% of 3,276 lines; cdc_handshake.v 61 of 61, tx_power.v 197 of 201, tx_cfr.v 95 of 95, tx_cfr_generator.v 47 of 47 | `make top-coverage` in `make release` at c458c9f (4,950 s) | met |
 | A snapshot that cfg loads across a tx reset is whole | snapshot_tx_reset: eleven tx resets from t + 17.21 to t + 30.21 after a meter window's last tap sample, seven in the two cycles after the request, each followed by reads of CFR_SEQUENCE and of POWER_SEQUENCE to POWER_TAKEN, every read the snapshot of window n - 1 or n whole; fails on the RTL of 821419c (POWER_SEQUENCE 0 with the readings of the window, CFR_SEQUENCE 0); cfr_reset_access passes | `python3 tests/top/run_top.py --only snapshot_tx_reset` at 6bc4a3d and 821419c, window 250 and the default, `make top-frame` in `make release` at 22f718b | met for the cases run |
 | Short link clock stops | stops of 12 to 64 tx cycles in traffic, each that mutes restarting at L0 or L0 + 1 bit-exact with one mute and one framing loss, LINK_CLOCK_LOST clear | `make tb` at 934543a (link_short_stops), `runs/heartbeat_stops.rst` | met for the cases run |
 | Trip record | a trip by a gain commit and a trip by playback, each record read after the trip equal to the tapped window's mean and to the model; kept through the clear and a tx reset, replaced by the next trip, zero after the board reset; read in the first cfg cycle after each reset | `make tb` in `bash .ci/run` at 3ea1487 (trip_record_carriers, trip_record_resets), `make unit-cfg` (tb_cfg_power) | met for the cases run |
@@ -283,26 +303,24 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 ## Known issues
 
 - **Release 1.4 timing not closed.** The image with CFR misses the release
-  1.3 rule. In `make release` at 22f718b seed 1's tx has 4.0% (127.86 MHz
-  against 129.09), limited by antenna A's playback address into its sample
-  RAM (7.25 ns of routing), and seed 3 stalled in the router and missed tx
-  (98.87 MHz) after the reroute; at 4a0c19a seed 1's tx had 3.5%, limited by
-  the CFR anchor decision across the die, and seed 2 needed the reroute.
-  Against 4a0c19a, seed 1's eng fell from 122.96 to 107.58 MHz and its cfg
-  from 54.95 to 49.00 MHz (17% and 96% above their constraints), the control
-  unit's tx out of context from 172.44 to 150.92 MHz, below its target of
-  164.02, on a load strobe copy of the tx slot-set transfer across the unit
-  (6.23 ns of routing), its eng from 177.02 to 165.78 MHz and the output
-  path's cfg from 138.12 to 112.08 MHz; the output path's tx rose from 146.16
-  to 172.06 MHz and meets its target. Each of these is one placement of a
-  changed netlist and no change was made for it. A CFR anchor decision of
-  its own per CFR unit was tried on seed 1 and gave tx 124.67 MHz, so it was
-  left out (`runs/snapshot_tx_reset.rst`, `runs/release_1_4.rst`,
-  `runs/cfr_timing.rst`).
-  In that release top-coverage passed with 97.5% of 3,260 RTL lines, and
-  top-sweep passed its five scenarios (training_sweep in 3,086 s and
-  training_eye_choice in 3,258 s); the release took 209 minutes, and 14 of
-  its 16 steps passed.
+  1.3 rule. In `make release` at c458c9f seed 1's tx has 4.85% (128.90 MHz
+  against 129.09), limited by antenna 0's trip mean select (its copy of q
+  into the 32 mean bits, 3.13 ns of routing), and seed 2 misses tx
+  (122.53 MHz) on the same select of antenna 1; the CFR anchor decision's
+  net into tx_control's anchor copies limits seeds 3 and 4. Against the
+  release 1.4 run at 4a0c19a, seed 1's tx (127.24), rx (149.16) and cfg
+  (54.95 MHz), the output path's tx out of context (146.16, below its target
+  then) and every figure of the control unit out of context are higher,
+  and two are lower, each far above its target and with no change made for
+  it: seed 1's eng, 119.76 MHz against 122.96 (30% above its constraint,
+  limited by the scheduler's read reset into a slot FIFO's head), and the
+  output path's cfg out of context, 117.54 MHz against 138.12 (target 34,
+  the host read of a capture RAM). The packed image has 22 logic cells more
+  (53,686). The per-antenna copy of q did not keep the mean select off the
+  limit (`runs/cfr_anchor_copies.rst`, `runs/transfer_copies.rst`).
+  The run took 88 minutes and 13 of its 16 steps passed; top-coverage
+  measured 97.6% of 3,276 RTL lines and top-sweep passed its five
+  scenarios.
 - **CFR logic above the plan.** Each unit takes about 3,300 logic cells
   against about 2,500 (the CORDIC about 530 CCU2C, the generator adders 255,
   the sum tree 185), and the image 53,561 packed cells against about
@@ -329,8 +347,14 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   bit-exact. The unit case anchor_peaks is the only test of that edge.
 - **CFR anchor net.** CFR takes the anchor a cycle ahead of the anchor's
   copies, so both units get `anchor_next` of tx_control, one LUT behind
-  three flops, and it crosses the output path. Its timing is in the
-  place-and-route runs of `runs/cfr_timing.rst` only.
+  three flops, and it crosses the output path. Each unit loads it into
+  flops of its own and forms age, hold, its output and the generators' play
+  flags behind them; `allow` is still loaded through one LUT from the
+  decision itself. The equality of the formed values with the registers of
+  before rests on their equations and on the unit and top-level cases; no
+  formal comparison was run. On seeds 3 and 4 of b3ab678 the decision's net
+  into tx_control's anchor copies still limits tx, with 6.07 and 6.09 ns of
+  routing (`runs/cfr_anchor_copies.rst`).
 - **CFR cases not run in full.** The CI scenarios write only 4 to 32 words
   of each pulse, because a whole pulse takes 2.7 ms over SPI, and rely on
   the simulated block RAM and the model's pages starting at zero;
@@ -567,9 +591,11 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   names that yosys gives them, and yosys renamed the half-band engine's
   write-data selects between two netlists, so a kept net can come back as
   unkept under a new name. The row for the ARM walk is kept under both of the
-  names seen so far. The slot store's read select is kept by a row that names
-  its driving LUT, because synthesis names that net after unrelated flops and
-  the name changed with RTL elsewhere.
+  names seen so far. The slot store's two read selects are kept by a row
+  that takes a net by its loads, which matched at 22f718b and d1d6c71, and
+  by two rows under the names of c458c9f's netlist, where synthesis named
+  the nets and their loads after unrelated cells; `make fanout` failed on
+  them in the release run and in `bash .ci/run` at c458c9f.
 - **Notice margin.** The specification derives 120 tx cycles (60 indices)
   from the arrival of the commit notice at tx to the read of the first
   ramp-down index at R = 64 and P = 128, against the 64 indices (128 tx
@@ -584,12 +610,15 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 - **Stale negative corruptions.** Three corruptions of `make -C tests/top
   negative` (training_crossing_late, power_trip_pins_late and
   power_trip_pins_early) find no line to corrupt in the logs of the present
-  testbench, so those checks are not shown to fail. The run at ddb809d
-  caught the eleven new corruptions of snapshot_tx_reset, and its training
-  corruptions read sweep logs of an earlier run that had not ended, so six
-  more of them (training_output_unexpected, training_second_run_split and
-  the training_again entries) failed there and were not run again on a
-  finished sweep.
+  testbench, so those checks are not shown to fail. `make -C tests/top
+  negative` on the logs of `bash .ci/run` at d376c57, with the finished
+  sweep of the release at c458c9f and the netlist runs at d376c57, caught
+  87 of the 91 corruptions, every one but those three and
+  training_output_unexpected: its zero written
+  as (5, 5) in training_stuck_lanes fails the run on the DAC pins against
+  the gated tap, not on the line it names ("DAC output not zero"), so the
+  check that a run with no acquisition keeps the DACs at zero is not shown
+  to fail on it. The cause was not looked into.
 - **Repeated code.** The control unit's training and power testbenches
   (`tb_cfg_training.v`, `tb_cfg_power.v`) repeat the SPI tasks and the
   unit's wiring of `tb_cfg_top.v`, the tx power testbenches
