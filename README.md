@@ -367,8 +367,9 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
   place, so it stops there, and no scenario writes in that range.
 - **CI time.** `make tb` and `make mutants` are each more than 25 minutes in
   their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
-  at (9 of 9 targets passed in about 30 minutes at 3ea1487, and in 3,412 s at
-  ddb809d beside a release run, the longest lane make mutants with 3,409 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
+  at (9 of 9 targets passed in about 30 minutes at 3ea1487, in 3,412 s at
+  ddb809d and in 4,618 s at d1d6c71, both beside a release run, the longest
+  lane make mutants with 3,409 and 4,305 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
 - **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
   DAC pins are counted through the project's own IDDRX2F and ODDRX2F
   simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
