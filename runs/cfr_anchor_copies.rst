@@ -181,10 +181,10 @@ this run.
 ``bash .ci/run`` in the clean clone of c458c9f failed ``make fanout`` on
 the same two nets; make unit passed there in 3,379 s, and the run was
 stopped once 1ee047a and d376c57 had changed the keep list and the
-testbench. In a clean clone of d376c57, ``bash .ci/run`` passed make
-fanout, make tb (2,919 s, 54 passed, 2 listed misses) and make unit
-(2,292 s), and make mutants had caught every row up to M53 when this record
-was written.
+testbench. In a clean clone of d376c57, ``bash .ci/run`` with no ``HOME``
+set passed 9 of 9 targets in 4,625 s: make tb 2,919 s (54 passed, 2 listed
+misses), make unit 2,292 s, make mutants 4,622 s (43 caught, 18
+equivalent).
 
 Not run or not checked
 ----------------------

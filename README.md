@@ -129,9 +129,10 @@ and `runs/release_1_4.rst`.
 `bash .ci/run` with no `HOME` set passed 9 of 9 targets in a clean clone of
 d1d6c71 in 4,618 s beside a release run (make tb 2,962 s, make unit 2,482 s,
 make mutants 4,305 s); in a clean clone of c458c9f it failed make fanout on
-the two renamed nets; in a clean clone of d376c57 make fanout, make tb
-(2,919 s, 54 passed, 2 listed misses) and make unit (2,292 s) passed, and
-make mutants had caught every row up to M53 when these figures were taken.
+the two renamed nets; in a clean clone of d376c57 it passed 9 of 9 in
+4,625 s, beside the end of the release run: make tb 2,919 s (54 passed, 2
+listed misses), make unit 2,292 s, make mutants 4,622 s (43 caught, 18
+equivalent).
 No ECO, patch or metal-change script exists in the tree: every layout is
 placed and routed anew from the synthesized netlist.
 
@@ -368,8 +369,8 @@ text and a passing scenario listed) at 3ea1487, and on an extra failure line
 - **CI time.** `make tb` and `make mutants` are each more than 25 minutes in
   their lanes, so `bash .ci/run` takes more than the twenty minutes it aims
   at (9 of 9 targets passed in about 30 minutes at 3ea1487, in 3,412 s at
-  ddb809d and in 4,618 s at d1d6c71, both beside a release run, the longest
-  lane make mutants with 3,409 and 4,305 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
+  ddb809d, in 4,618 s at d1d6c71 and in 4,625 s at d376c57, each beside a
+  release run, the longest lane make mutants with 3,409, 4,305 and 4,622 s); cfr_resets and cfr_reset_access run in `make top-frame` for that reason. cfr_plan_changes fails there (`make top-frame` at 46f6430: its polls of the page levels find no match and its pulse writes are refused), because the full set runs the link-clock monitor at its own window, which moves the restarts that its SPI schedule assumes; it passes in CI, where it runs.
 - **I/O cell latency.** L0 = 476, the mute bound and the trip bound at the
   DAC pins are counted through the project's own IDDRX2F and ODDRX2F
   simulation models (`sim/ecp5_models.v`), whose latency is not taken from a
